@@ -1,0 +1,148 @@
+mignonette-eq interface specification
+=====================================
+
+This document gives what is seen at the ports and registers of
+``mignonette_eq``, fully enough to verify the block from. The arithmetic of
+the soft values is in the block specification (doc/plan.rst).
+
+Ports
+-----
+
+All ports are synchronous to the clock named in the table and sampled on its
+rising edge, except the resets.
+
+================= ===== ====== ========= =====================================================
+port              dir   width  clock     meaning
+================= ===== ====== ========= =====================================================
+``clk``           in    1                equalizer clock, 156 MHz
+``rst_n``         in    1      async     clk-domain reset, active low
+``cfg_clk``       in    1                register clock, 50 MHz
+``cfg_rst_n``     in    1      async     cfg_clk-domain reset, active low
+``sample_valid``  in    1      clk       a sample is offered
+``sample_ready``  out   1      clk       the block accepts a sample
+``sample_data``   in    48     clk       antenna 0 I, antenna 0 Q, antenna 1 I, antenna 1 Q
+                                         from bit 0 up, 12-bit two's complement each
+``sample_tag``    in    12     clk       carrier 4:0, timeslot 7:5, training code 10:8,
+                                         modulation 11 (0 GMSK, 1 8PSK); read at a burst's
+                                         first sample
+``sample_last``   in    1      clk       the burst's last sample (sample 147)
+``soft_valid``    out   1      clk       a soft-value beat is offered
+``soft_ready``    in    1      clk       the decoder accepts the beat
+``soft_data``     out   18     clk       three 6-bit soft values, d0 in 5:0, d1 in 11:6,
+                                         d2 in 17:12
+``soft_tag``      out   12     clk       the burst's tag, constant over its beats
+``soft_first``    out   1      clk       first beat of a burst
+``soft_last``     out   1      clk       last (116th) beat of a burst
+``reg_req``       in    1      cfg_clk   register request
+``reg_write``     in    1      cfg_clk   1 for a write, 0 for a read
+``reg_addr``      in    8      cfg_clk   register address
+``reg_wdata``     in    32     cfg_clk   write data
+``reg_ack``       out   1      cfg_clk   request completed
+``reg_rdata``     out   32     cfg_clk   read data, valid while ``reg_ack`` is high
+``scan_en``       in    1      both      scan shift enable
+``test_mode``     in    1      both      test mode: reset synchronizers bypassed, clock
+                                         gates open
+``scan_in``       in    16     both      scan chain inputs (chain 15 on cfg_clk)
+``scan_out``      out   16     both      scan chain outputs
+================= ===== ====== ========= =====================================================
+
+In functional operation ``scan_en`` and ``test_mode`` are 0.
+
+Streams
+-------
+
+A sample or a soft-value beat is transferred on a rising edge of ``clk`` where
+its valid and ready are both high. The source holds data, tag and flags stable
+while valid is high and ready is low. ``sample_ready`` does not depend on
+``sample_valid`` in the same cycle, and ``soft_valid`` does not depend on
+``soft_ready`` in the same cycle.
+
+A burst is 148 samples, the last marked by ``sample_last``. The framing rules
+for a misplaced or missing ``sample_last`` are in the block specification. A
+committed burst gives exactly 116 beats with one ``soft_first`` and one
+``soft_last``. Bursts leave in the order in which they were committed. The tag
+of the beats is the tag of the burst's first sample.
+
+With bursts offered at one per 3,000 cycles and ``soft_ready`` held high, the
+last beat of a burst leaves at most 1,500 cycles after its last sample was
+accepted. With bursts offered back to back, the block sustains at least one
+burst per 3,000 cycles.
+
+Register port
+-------------
+
+A request is presented by raising ``reg_req`` with ``reg_write``, ``reg_addr``
+and ``reg_wdata``, all held stable until ``reg_ack`` is seen. ``reg_ack`` is
+high for exactly one cycle, the cycle after the block samples ``reg_req`` high
+while ``reg_ack`` is low. The request completes on that edge. For a read,
+``reg_rdata`` holds the data while ``reg_ack`` is high and is zero otherwise.
+The master lowers ``reg_req``, or presents its next request, in the cycle
+after the acknowledge, so requests can complete every second cycle.
+
+Addresses are word indices. An address not listed reads as zero, and a write
+to it is acknowledged and ignored. Bits not listed read as zero and ignore
+writes.
+
+======= ================== ===== ============ ==============================================
+address name               kind  reset        fields
+======= ================== ===== ============ ==============================================
+0x00    ``ID``             RO    0x4D455130   block identifier
+0x01    ``CONTROL``        RW    0x00000001   bit 0 enable: 1 accepts new bursts
+0x02    ``LOAD``           RW    0x00000400   bits 23:0 diagonal load added to the covariance
+0x03    ``STATUS``         RO                 bit 0 synced: the clk side holds every value
+                                              written; bit 1 clk side out of reset
+0x04    ``BURSTS_IN``      RO    0            bits 15:0 committed bursts, wrapping
+0x05    ``BURSTS_OUT``     RO    0            bits 15:0 bursts whose last beat left, wrapping
+0x06    ``FRAMING_ERRORS`` RO    0            bits 15:0 discarded bursts, wrapping
+0x07    ``FLOORED_PIVOTS`` RO    0            bits 15:0 bursts with a floored pivot, wrapping
+======= ================== ===== ============ ==============================================
+
+The counters count in the clk domain and are read from a snapshot that is
+renewed continuously. A counter change shows in a read that starts 24
+cfg_clk cycles or more after the event.
+
+Requests that meet
+------------------
+
+- A read of ``CONTROL`` or ``LOAD`` returns the last value written on the
+  register port, whether or not it has reached the clk side.
+- A write of ``CONTROL`` or ``LOAD`` that completes while an earlier value is
+  still crossing is held, and sent when that transfer ends. The clk side ends
+  with the last value written. ``STATUS`` bit 0 is 0 until then.
+- A burst uses the clk-side values of ``LOAD`` and ``CONTROL`` at its first
+  sample. A burst whose first sample is accepted 24 cfg_clk cycles (480 ns)
+  or more after the acknowledge of a write uses the written value. One whose
+  first sample was accepted before that acknowledge uses the earlier value.
+  In between, the order is free: the burst uses one value or the other.
+- Clearing the enable lets the burst in progress and the bursts in flight
+  finish. No new burst starts until the enable is set again.
+
+Resets
+------
+
+Either reset is asserted asynchronously and released synchronously inside the
+block. The minimum reset pulse is 160 ns for either reset, alone or together.
+While a domain is in reset its ports accept nothing: ``sample_ready`` and
+``soft_valid`` are low during ``rst_n``, and ``reg_ack`` is low during
+``cfg_rst_n``.
+
+``rst_n`` alone clears the whole clk domain: every burst in flight, every
+counter and the clk-side copies of the registers. A burst in mid-output ends
+without ``soft_last``. The decoder must discard an unfinished burst when it
+sees ``soft_first``, so a burst after the reset is never joined to the
+remains of one before it, even when both have the same tag. The cfg_clk
+registers keep their values and are sent to the clk side again.
+``sample_ready`` stays low until that reload is complete.
+
+``cfg_rst_n`` alone returns ``CONTROL`` and ``LOAD`` to their reset values and
+abandons a register request in progress. The clk side keeps running: bursts
+in flight finish, and the reset values are sent to the clk side, which takes
+them for the bursts that start after they arrive. ``sample_ready`` is low
+from the clk side's view of the reset until the reload is complete, which
+can stall a burst in mid-input.
+
+Either reset clears its own side of every crossing, and its synchronized copy
+clears the other side, so no transfer is left half done. A request that is
+presented in the first cycle after ``cfg_rst_n`` rises is acknowledged once
+the block has left reset, and a sample offered in the first cycle after
+``rst_n`` rises is accepted once ``sample_ready`` rises.
