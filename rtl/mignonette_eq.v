@@ -1,0 +1,247 @@
+module mignonette_eq (
+    input  wire        clk,
+    input  wire        rst_n,
+    input  wire        cfg_clk,
+    input  wire        cfg_rst_n,
+
+    input  wire        sample_valid,
+    output wire        sample_ready,
+    input  wire [47:0] sample_data,
+    input  wire [11:0] sample_tag,
+    input  wire        sample_last,
+
+    output wire        soft_valid,
+    input  wire        soft_ready,
+    output wire [17:0] soft_data,
+    output wire [11:0] soft_tag,
+    output wire        soft_first,
+    output wire        soft_last,
+
+    input  wire        reg_req,
+    input  wire        reg_write,
+    input  wire [7:0]  reg_addr,
+    input  wire [31:0] reg_wdata,
+    output wire        reg_ack,
+    output wire [31:0] reg_rdata,
+
+    input  wire        scan_en,
+    input  wire        test_mode,
+    input  wire [15:0] scan_in,
+    output wire [15:0] scan_out
+);
+
+    wire         clk_rst_n;
+    wire         cfg_enable;
+    wire [23:0]  cfg_load;
+    wire         cfg_loaded;
+    wire         count_in;
+    wire         count_out;
+    wire         count_framing;
+    wire         count_floored;
+
+    // ingest to estimator
+    wire         train_valid;
+    wire [4:0]   train_index;
+    wire [47:0]  train_data;
+    wire [11:0]  train_tag;
+    wire [23:0]  train_load;
+    wire         verdict_valid;
+    wire         verdict_commit;
+    wire         train_busy;
+
+    // raw buffers
+    wire         raw_read_enable;
+    wire         raw_read_buffer;
+    wire [7:0]   raw_read_address;
+    wire [47:0]  raw_read_data;
+    wire         raw_release;
+
+    // estimator to factorizer
+    wire         estimate_valid;
+    wire         estimate_ready;
+    wire [511:0] estimate_cov;
+    wire [319:0] estimate_taps;
+    wire [11:0]  estimate_tag;
+
+    // factorizer to whitener
+    wire         factor_valid;
+    wire         factor_ready;
+    wire [255:0] factor_g;
+    wire [319:0] factor_taps;
+    wire [11:0]  factor_tag;
+
+    // whitener to trellis
+    wire         burst_valid;
+    wire         burst_done;
+    wire [215:0] burst_g;
+    wire [239:0] burst_sr;
+    wire [4:0]   burst_shift;
+    wire [11:0]  burst_tag;
+    wire         w_read_enable;
+    wire [7:0]   w_read_address;
+    wire [63:0]  w_read_data;
+
+    // trellis to traceback
+    wire         t_write_enable;
+    wire [6:0]   t_write_address;
+    wire [127:0] t_write_data;
+    wire         trace_start;
+    wire [11:0]  trace_tag;
+    wire         trace_busy;
+
+    // chains are stitched after placement
+    assign scan_out = 16'b0;
+
+    registers u_registers (
+        .clk(clk),
+        .cfg_clk(cfg_clk),
+        .rst_n_async(rst_n),
+        .cfg_rst_n_async(cfg_rst_n),
+        .test_mode(test_mode),
+        .reg_req(reg_req),
+        .reg_write(reg_write),
+        .reg_addr(reg_addr),
+        .reg_wdata(reg_wdata),
+        .reg_ack(reg_ack),
+        .reg_rdata(reg_rdata),
+        .clk_rst_n(clk_rst_n),
+        .cfg_enable(cfg_enable),
+        .cfg_load(cfg_load),
+        .cfg_loaded(cfg_loaded),
+        .count_in(count_in),
+        .count_out(count_out),
+        .count_framing(count_framing),
+        .count_floored(count_floored)
+    );
+
+    ingest u_ingest (
+        .clk(clk),
+        .rst_n(clk_rst_n),
+        .test_mode(test_mode),
+        .sample_valid(sample_valid),
+        .sample_ready(sample_ready),
+        .sample_data(sample_data),
+        .sample_tag(sample_tag),
+        .sample_last(sample_last),
+        .cfg_enable(cfg_enable),
+        .cfg_load(cfg_load),
+        .cfg_loaded(cfg_loaded),
+        .count_in(count_in),
+        .count_framing(count_framing),
+        .train_valid(train_valid),
+        .train_index(train_index),
+        .train_data(train_data),
+        .train_tag(train_tag),
+        .train_load(train_load),
+        .verdict_valid(verdict_valid),
+        .verdict_commit(verdict_commit),
+        .train_busy(train_busy),
+        .raw_read_enable(raw_read_enable),
+        .raw_read_buffer(raw_read_buffer),
+        .raw_read_address(raw_read_address),
+        .raw_read_data(raw_read_data),
+        .raw_release(raw_release)
+    );
+
+    estimator u_estimator (
+        .clk(clk),
+        .rst_n(clk_rst_n),
+        .test_mode(test_mode),
+        .train_valid(train_valid),
+        .train_index(train_index),
+        .train_data(train_data),
+        .train_tag(train_tag),
+        .train_load(train_load),
+        .verdict_valid(verdict_valid),
+        .verdict_commit(verdict_commit),
+        .train_busy(train_busy),
+        .estimate_valid(estimate_valid),
+        .estimate_ready(estimate_ready),
+        .estimate_cov(estimate_cov),
+        .estimate_taps(estimate_taps),
+        .estimate_tag(estimate_tag)
+    );
+
+    factorizer u_factorizer (
+        .clk(clk),
+        .rst_n(clk_rst_n),
+        .test_mode(test_mode),
+        .estimate_valid(estimate_valid),
+        .estimate_ready(estimate_ready),
+        .estimate_cov(estimate_cov),
+        .estimate_taps(estimate_taps),
+        .estimate_tag(estimate_tag),
+        .factor_valid(factor_valid),
+        .factor_ready(factor_ready),
+        .factor_g(factor_g),
+        .factor_taps(factor_taps),
+        .factor_tag(factor_tag),
+        .count_floored(count_floored)
+    );
+
+    whitener u_whitener (
+        .clk(clk),
+        .rst_n(clk_rst_n),
+        .test_mode(test_mode),
+        .factor_valid(factor_valid),
+        .factor_ready(factor_ready),
+        .factor_g(factor_g),
+        .factor_taps(factor_taps),
+        .factor_tag(factor_tag),
+        .raw_read_enable(raw_read_enable),
+        .raw_read_buffer(raw_read_buffer),
+        .raw_read_address(raw_read_address),
+        .raw_read_data(raw_read_data),
+        .raw_release(raw_release),
+        .burst_valid(burst_valid),
+        .burst_done(burst_done),
+        .burst_g(burst_g),
+        .burst_sr(burst_sr),
+        .burst_shift(burst_shift),
+        .burst_tag(burst_tag),
+        .w_read_enable(w_read_enable),
+        .w_read_address(w_read_address),
+        .w_read_data(w_read_data)
+    );
+
+    trellis u_trellis (
+        .clk(clk),
+        .rst_n(clk_rst_n),
+        .test_mode(test_mode),
+        .burst_valid(burst_valid),
+        .burst_done(burst_done),
+        .burst_g(burst_g),
+        .burst_sr(burst_sr),
+        .burst_shift(burst_shift),
+        .burst_tag(burst_tag),
+        .w_read_enable(w_read_enable),
+        .w_read_address(w_read_address),
+        .w_read_data(w_read_data),
+        .t_write_enable(t_write_enable),
+        .t_write_address(t_write_address),
+        .t_write_data(t_write_data),
+        .trace_start(trace_start),
+        .trace_tag(trace_tag),
+        .trace_busy(trace_busy)
+    );
+
+    traceback u_traceback (
+        .clk(clk),
+        .rst_n(clk_rst_n),
+        .test_mode(test_mode),
+        .t_write_enable(t_write_enable),
+        .t_write_address(t_write_address),
+        .t_write_data(t_write_data),
+        .trace_start(trace_start),
+        .trace_tag(trace_tag),
+        .trace_busy(trace_busy),
+        .soft_valid(soft_valid),
+        .soft_ready(soft_ready),
+        .soft_data(soft_data),
+        .soft_tag(soft_tag),
+        .soft_first(soft_first),
+        .soft_last(soft_last),
+        .count_out(count_out)
+    );
+
+endmodule
