@@ -99,7 +99,9 @@ address name               kind  reset        fields
 
 The counters count in the clk domain and are read from a snapshot that is
 renewed continuously. A counter change shows in a read that starts 24
-cfg_clk cycles or more after the event.
+cfg_clk cycles or more after the event. After either reset the snapshot reads
+as zero until the first new snapshot arrives, at most 24 cfg_clk cycles after
+both resets have ended.
 
 Requests that meet
 ------------------

@@ -5,7 +5,7 @@ module clock_gate (
     output wire gated_clk
 );
 
-    sg13g2_slgcp_1 cell (
+    sg13g2_slgcp_1 gate_cell (
         .CLK(clk),
         .GATE(enable),
         .SCE(test_mode),
