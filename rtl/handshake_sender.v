@@ -1,0 +1,44 @@
+module handshake_sender #(
+    parameter WIDTH = 8
+) (
+    input  wire             clk,
+    input  wire             reset_n,
+    input  wire             send,
+    input  wire [WIDTH-1:0] data_in,
+    input  wire             ack_async,
+    output wire             ready,
+    output wire             delivered,
+    output reg              req,
+    output reg  [WIDTH-1:0] data_hold
+);
+
+    wire ack;
+
+    sync_2ff u_sync_ack (
+        .clk(clk),
+        .reset_n(reset_n),
+        .data_in(ack_async),
+        .data_out(ack)
+    );
+
+    assign ready = ~req & ~ack;
+    assign delivered = req & ack;
+
+    always @(posedge clk or negedge reset_n) begin
+        if (!reset_n) begin
+            req <= 1'b0;
+        end else if (send & ready) begin
+            req <= 1'b1;
+        end else if (ack) begin
+            req <= 1'b0;
+        end
+    end
+
+    // no reset, so a reset in mid-transfer leaves the value whole
+    always @(posedge clk) begin
+        if (send & ready) begin
+            data_hold <= data_in;
+        end
+    end
+
+endmodule
