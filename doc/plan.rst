@@ -200,6 +200,7 @@ i > j in the order (1,0), (2,0), (2,1), (3,0), (3,1), (3,2)::
     T_i,j = sat24( sum over k = j..i-1 of mul22(L_i,k, V_k,j) )
     V_i,j = sat24( -rnd( T_i,j * y_i , 16) )
 
+V_k,k = y_k is not saturated, so it can reach 2^23 when a pivot is floored.
 The whitening matrix is the last two rows, with 8 fractional bits::
 
     G_c,u = sat16( rnd(V_2+c,u , 8) )      c = 0, 1;  u = 0..3;  V_2,3 = 0

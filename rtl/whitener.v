@@ -1,0 +1,673 @@
+module whitener (
+    input  wire         clk,
+    input  wire         rst_n,
+    input  wire         test_mode,
+    input  wire         factor_valid,
+    output reg          factor_ready,
+    input  wire [255:0] factor_g,
+    input  wire [319:0] factor_taps,
+    input  wire [11:0]  factor_tag,
+    output wire         raw_read_enable,
+    output wire         raw_read_buffer,
+    output wire [7:0]   raw_read_address,
+    input  wire [47:0]  raw_read_data,
+    output reg          raw_release,
+    output reg          burst_valid,
+    input  wire         burst_done,
+    output reg  [215:0] burst_g,
+    output reg  [239:0] burst_sr,
+    output reg  [4:0]   burst_shift,
+    output reg  [11:0]  burst_tag,
+    input  wire         w_read_enable,
+    input  wire [7:0]   w_read_address,
+    output wire [63:0]  w_read_data
+);
+
+    // raw and W reads return data three cycles after the request
+    localparam READ_LATENCY = 3;
+
+    // burst states
+    localparam [2:0] IDLE = 3'd0;
+    localparam [2:0] PEAK = 3'd1;
+    localparam [2:0] GAP = 3'd2;
+    localparam [2:0] TAPS = 3'd3;
+    localparam [2:0] SAMPLES = 3'd4;
+    localparam [2:0] FINISH = 3'd5;
+
+    // pass kinds: the taps run twice, for the peak P and then for g, so gf is never stored
+    localparam [1:0] KIND_PEAK = 2'd0;
+    localparam [1:0] KIND_TAPS = 2'd1;
+    localparam [1:0] KIND_SAMPLES = 2'd2;
+
+    // s and SR engine states
+    localparam [2:0] ENGINE_IDLE = 3'd0;
+    localparam [2:0] ENGINE_SUM = 3'd1;
+    localparam [2:0] ENGINE_DRAIN = 3'd2;
+    localparam [2:0] ENGINE_COORDINATES = 3'd3;
+    localparam [2:0] ENGINE_FLUSH = 3'd4;
+
+    localparam [7:0] TAP_ITEMS = 8'd12;
+    localparam [7:0] SAMPLE_ITEMS = 8'd128;
+    localparam       READ_PHASE = (READ_LATENCY == 3) ? 1'b0 : 1'b1;
+
+    // rnd(x, k) and saturation to 9 (narrow) or 11 bits, for k = -11 .. 27
+    function [10:0] rounded(input signed [34:0] value, input signed [6:0] shift, input narrow);
+        reg signed [45:0] widened;
+        reg signed [45:0] bias;
+        reg        [5:0]  places;
+        reg signed [45:0] result;
+        begin
+            widened = {value, 11'd0};
+            places = shift[5:0] + 6'd11;
+            if (places == 6'd0)
+                bias = 46'sd0;
+            else
+                bias = (46'sd1 <<< (places - 6'd1)) - $signed({45'd0, value[34]});
+            result = (widened + bias) >>> places;
+            if (narrow) begin
+                if (result > 46'sd255)
+                    rounded = 11'h0ff;
+                else if (result < -46'sd256)
+                    rounded = 11'h700;
+                else
+                    rounded = {{2{result[8]}}, result[8:0]};
+            end else begin
+                if (result > 46'sd1023)
+                    rounded = 11'h3ff;
+                else if (result < -46'sd1024)
+                    rounded = 11'h400;
+                else
+                    rounded = result[10:0];
+            end
+        end
+    endfunction
+
+    // rnd(x, r) for r = 0 .. 12
+    function signed [11:0] coordinate_rounded(input signed [23:0] value, input [4:0] shift);
+        reg signed [23:0] bias;
+        reg signed [23:0] result;
+        begin
+            if (shift == 5'd0)
+                bias = 24'sd0;
+            else
+                bias = (24'sd1 <<< (shift - 5'd1)) - $signed({23'd0, value[23]});
+            result = (value + bias) >>> shift;
+            coordinate_rounded = result[11:0];
+        end
+    endfunction
+
+    // one byte of a tap part: low byte unsigned, high byte signed
+    function [11:0] tap_part(input [15:0] value, input high);
+        begin
+            tap_part = high ? {{4{value[15]}}, value[15:8]} : {4'd0, value[7:0]};
+        end
+    endfunction
+
+    function [15:0] g_word(input [255:0] g, input [3:0] index);
+        begin
+            g_word = g[16 * index +: 16];
+        end
+    endfunction
+
+    function [15:0] h_word(input [319:0] taps, input [4:0] index);
+        begin
+            h_word = taps[16 * index +: 16];
+        end
+    endfunction
+
+    reg  [2:0]  state;
+    reg  [8:0]  cycle;
+    reg         raw_buffer;
+    reg         w_target;
+    reg         w_announced;
+    reg  [READ_LATENCY-1:0] w_select;
+    reg         g_ready;
+    reg  [2:0]  engine_state;
+    reg         engine_done;
+    wire        datapath_clk;
+
+    wire [7:0]  slot = cycle[8:1];
+    wire        phase = cycle[0];
+    wire [7:0]  items = (state == SAMPLES) ? SAMPLE_ITEMS : TAP_ITEMS;
+    wire        in_pass = (state == PEAK) || (state == TAPS) || (state == SAMPLES);
+    wire        pass_end = in_pass && phase && (slot == items + 8'd1);
+    wire        compute = in_pass && (slot >= 8'd2);
+    wire [7:0]  compute_item = slot - 8'd2;
+    wire        latch = in_pass && phase && (slot >= 8'd1) && (slot <= items);
+    wire [7:0]  latch_item = slot - 8'd1;
+    wire [1:0]  kind = (state == PEAK) ? KIND_PEAK : (state == TAPS) ? KIND_TAPS : KIND_SAMPLES;
+
+    clock_gate u_clock_gate (
+        .clk(clk),
+        .enable((state != IDLE) || (engine_state != ENGINE_IDLE)),
+        .test_mode(test_mode),
+        .gated_clk(datapath_clk)
+    );
+
+    // raw reads: items 0..65 are samples 0..65, items 66..127 are samples 86..147
+    assign raw_read_enable = (state == SAMPLES) && (phase == READ_PHASE) && (slot < SAMPLE_ITEMS);
+    assign raw_read_address = (slot < 8'd66) ? slot : slot + 8'd20;
+    assign raw_read_buffer = raw_buffer;
+
+    // pipeline tokens
+    reg         token1_valid;
+    reg         token1_phase;
+    reg  [7:0]  token1_item;
+    reg  [1:0]  token1_kind;
+    reg         token2_valid;
+    reg         token2_phase;
+    reg  [7:0]  token2_item;
+    reg  [1:0]  token2_kind;
+    reg         token3_valid;
+    reg         token3_phase;
+    reg  [7:0]  token3_item;
+    reg  [1:0]  token3_kind;
+    reg         token4_valid;
+    reg         token4_phase;
+    reg  [7:0]  token4_item;
+    reg  [1:0]  token4_kind;
+    reg         write_valid;
+    wire        pipeline_busy = token1_valid | token2_valid | token3_valid | token4_valid | write_valid;
+
+    // engine control
+    reg  [2:0]  lag;
+    reg         term_component;
+    reg  [2:0]  term_tap;
+    reg  [1:0]  term_part;
+    reg  [1:0]  engine_wait;
+    reg  [1:0]  coordinate_index;
+    reg         product_valid;
+    reg         product_imag;
+    reg         product_negative;
+    reg         coordinate1_valid;
+    reg  [1:0]  coordinate1_index;
+    reg  [2:0]  coordinate1_lag;
+    reg         coordinate2_valid;
+    reg  [1:0]  coordinate2_index;
+    reg  [2:0]  coordinate2_lag;
+
+    // datapath registers
+    reg  [11:0] tag_work;
+    reg  [11:0] current_0_real;
+    reg  [11:0] current_0_imag;
+    reg  [11:0] current_1_real;
+    reg  [11:0] current_1_imag;
+    reg  [11:0] previous_0_real;
+    reg  [11:0] previous_0_imag;
+    reg  [11:0] previous_1_real;
+    reg  [11:0] previous_1_imag;
+    reg signed [28:0] z_product_0;
+    reg signed [28:0] z_product_1;
+    reg signed [28:0] z_product_2;
+    reg signed [28:0] z_product_3;
+    reg signed [28:0] hold_real;
+    reg signed [28:0] hold_imag;
+    reg signed [34:0] sum_real;
+    reg signed [34:0] sum_imag;
+    reg signed [34:0] sum_real_delay_1;
+    reg signed [34:0] sum_imag_delay_1;
+    reg signed [34:0] sum_real_delay_2;
+    reg signed [34:0] sum_imag_delay_2;
+    reg signed [34:0] value_real;
+    reg signed [34:0] value_imag;
+    reg  [34:0] peak_bits;
+    reg signed [6:0]  tap_shift;
+    reg  [10:0] round_real;
+    reg  [10:0] round_imag;
+    reg  [10:0] z0_real;
+    reg  [10:0] z0_imag;
+    reg  [7:0]  write_address;
+    reg  [63:0] write_data;
+    reg  [215:0] g_work;
+    reg signed [8:0]  term_a;
+    reg signed [8:0]  term_b;
+    reg signed [22:0] s_real;
+    reg signed [22:0] s_imag;
+    reg signed [23:0] coordinate_value;
+    reg signed [23:0] coordinate_scaled;
+
+    // whitening products
+    wire        [15:0] g_x_real = g_word(factor_g, phase ? 4'd8 : 4'd0);
+    wire        [15:0] g_x_imag = g_word(factor_g, phase ? 4'd9 : 4'd1);
+    wire        [15:0] g_y_real = g_word(factor_g, phase ? 4'd10 : 4'd2);
+    wire        [15:0] g_y_imag = g_word(factor_g, phase ? 4'd11 : 4'd3);
+    // G_0,3 is zero and G_0,2, G_1,3 are real (diagonal of V), so one multiplier serves both in phase 0
+    wire signed [15:0] g_z_first = phase ? g_word(factor_g, 4'd12) : g_word(factor_g, 4'd4);
+    wire signed [15:0] g_z_second = phase ? g_word(factor_g, 4'd13) : g_word(factor_g, 4'd14);
+    wire signed [11:0] z_operand_1 = phase ? current_0_imag : current_1_real;
+    wire signed [11:0] z_operand_3 = phase ? current_0_real : current_1_imag;
+    wire signed [28:0] x_real;
+    wire signed [28:0] x_imag;
+    wire signed [28:0] y_real;
+    wire signed [28:0] y_imag;
+
+    complex_multiplier u_multiplier_x (
+        .clk(datapath_clk),
+        .a_real(g_x_real),
+        .a_imag(g_x_imag),
+        .b_real(previous_0_real),
+        .b_imag(previous_0_imag),
+        .product_real(x_real),
+        .product_imag(x_imag)
+    );
+
+    complex_multiplier u_multiplier_y (
+        .clk(datapath_clk),
+        .a_real(g_y_real),
+        .a_imag(g_y_imag),
+        .b_real(previous_1_real),
+        .b_imag(previous_1_imag),
+        .product_real(y_real),
+        .product_imag(y_imag)
+    );
+
+    // W buffers: the target takes the whitener's writes, the other serves the trellis
+    wire        zero_write = (state == PEAK) && (cycle < 9'd5);
+    wire        w_write_enable = zero_write || write_valid;
+    wire [7:0]  w_write_address = zero_write ? 8'd189 + cycle[7:0] : write_address;
+    wire [63:0] w_write_data = zero_write ? 64'd0 : write_data;
+    wire [63:0] w0_read_data;
+    wire [63:0] w1_read_data;
+
+    mem_sp_256x64 u_mem_w0 (
+        .clk(clk),
+        .enable(w_target ? w_read_enable : w_write_enable),
+        .write(~w_target),
+        .address(w_target ? w_read_address : w_write_address),
+        .write_data(w_write_data),
+        .read_data(w0_read_data)
+    );
+
+    mem_sp_256x64 u_mem_w1 (
+        .clk(clk),
+        .enable(w_target ? w_write_enable : w_read_enable),
+        .write(w_target),
+        .address(w_target ? w_write_address : w_read_address),
+        .write_data(w_write_data),
+        .read_data(w1_read_data)
+    );
+
+    assign w_read_data = w_select[READ_LATENCY-1] ? w1_read_data : w0_read_data;
+
+    // burst control
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            state <= IDLE;
+            cycle <= 9'd0;
+            raw_buffer <= 1'b0;
+            w_target <= 1'b0;
+            w_announced <= 1'b0;
+            w_select <= {READ_LATENCY{1'b0}};
+            g_ready <= 1'b0;
+            factor_ready <= 1'b0;
+            raw_release <= 1'b0;
+            burst_valid <= 1'b0;
+            token1_valid <= 1'b0;
+            token1_phase <= 1'b0;
+            token1_item <= 8'd0;
+            token1_kind <= 2'd0;
+            token2_valid <= 1'b0;
+            token2_phase <= 1'b0;
+            token2_item <= 8'd0;
+            token2_kind <= 2'd0;
+            token3_valid <= 1'b0;
+            token3_phase <= 1'b0;
+            token3_item <= 8'd0;
+            token3_kind <= 2'd0;
+            token4_valid <= 1'b0;
+            token4_phase <= 1'b0;
+            token4_item <= 8'd0;
+            token4_kind <= 2'd0;
+            write_valid <= 1'b0;
+        end else begin
+            factor_ready <= 1'b0;
+            raw_release <= 1'b0;
+            w_select <= {w_select[READ_LATENCY-2:0], w_announced};
+            if (burst_done)
+                burst_valid <= 1'b0;
+
+            token1_valid <= compute;
+            token1_phase <= phase;
+            token1_item <= compute_item;
+            token1_kind <= kind;
+            token2_valid <= token1_valid;
+            token2_phase <= token1_phase;
+            token2_item <= token1_item;
+            token2_kind <= token1_kind;
+            token3_valid <= token2_valid && (token2_kind == KIND_SAMPLES || token2_item[0]);
+            token3_phase <= token2_phase;
+            token3_item <= token2_item;
+            token3_kind <= token2_kind;
+            token4_valid <= token3_valid && (token3_kind != KIND_PEAK);
+            token4_phase <= token3_phase;
+            token4_item <= token3_item;
+            token4_kind <= token3_kind;
+            write_valid <= token4_valid && (token4_kind == KIND_SAMPLES) && token4_phase &&
+                           (token4_item != 8'd66);
+            if (token4_valid && token4_kind == KIND_TAPS && token4_phase && token4_item == TAP_ITEMS - 8'd1)
+                g_ready <= 1'b1;
+
+            case (state)
+                IDLE: begin
+                    cycle <= 9'd0;
+                    if (factor_valid) begin
+                        state <= PEAK;
+                        g_ready <= 1'b0;
+                    end
+                end
+                PEAK: begin
+                    cycle <= cycle + 9'd1;
+                    if (pass_end)
+                        state <= GAP;
+                end
+                GAP: begin
+                    cycle <= 9'd0;
+                    if (!pipeline_busy)
+                        state <= TAPS;
+                end
+                TAPS: begin
+                    cycle <= cycle + 9'd1;
+                    if (pass_end) begin
+                        state <= SAMPLES;
+                        cycle <= 9'd0;
+                    end
+                end
+                SAMPLES: begin
+                    cycle <= cycle + 9'd1;
+                    if (pass_end) begin
+                        state <= FINISH;
+                        factor_ready <= 1'b1;
+                        raw_release <= 1'b1;
+                        raw_buffer <= ~raw_buffer;
+                    end
+                end
+                FINISH: begin
+                    if (!pipeline_busy && engine_done) begin
+                        state <= IDLE;
+                        burst_valid <= 1'b1;
+                        w_announced <= w_target;
+                        w_target <= ~w_target;
+                    end
+                end
+                default: state <= IDLE;
+            endcase
+        end
+    end
+
+    // s and SR engine control
+    wire engine_start = (engine_state == ENGINE_IDLE) && g_ready && !engine_done && !burst_valid &&
+                        (state != IDLE);
+    wire last_term = (term_part == 2'd3) && (term_tap == 3'd5 - lag) && term_component;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            engine_state <= ENGINE_IDLE;
+            engine_done <= 1'b0;
+            lag <= 3'd0;
+            term_component <= 1'b0;
+            term_tap <= 3'd0;
+            term_part <= 2'd0;
+            engine_wait <= 2'd0;
+            coordinate_index <= 2'd0;
+            product_valid <= 1'b0;
+            product_imag <= 1'b0;
+            product_negative <= 1'b0;
+            coordinate1_valid <= 1'b0;
+            coordinate1_index <= 2'd0;
+            coordinate1_lag <= 3'd0;
+            coordinate2_valid <= 1'b0;
+            coordinate2_index <= 2'd0;
+            coordinate2_lag <= 3'd0;
+        end else begin
+            if (state == IDLE && factor_valid)
+                engine_done <= 1'b0;
+            product_valid <= (engine_state == ENGINE_SUM);
+            product_imag <= term_part[1];
+            product_negative <= (term_part == 2'd3);
+            coordinate1_valid <= (engine_state == ENGINE_COORDINATES);
+            coordinate1_index <= coordinate_index;
+            coordinate1_lag <= lag;
+            coordinate2_valid <= coordinate1_valid;
+            coordinate2_index <= coordinate1_index;
+            coordinate2_lag <= coordinate1_lag;
+
+            case (engine_state)
+                ENGINE_IDLE: begin
+                    if (engine_start) begin
+                        engine_state <= ENGINE_SUM;
+                        lag <= 3'd0;
+                        term_component <= 1'b0;
+                        term_tap <= 3'd0;
+                        term_part <= 2'd0;
+                    end
+                end
+                ENGINE_SUM: begin
+                    term_part <= term_part + 2'd1;
+                    if (term_part == 2'd3) begin
+                        if (term_tap == 3'd5 - lag) begin
+                            term_tap <= 3'd0;
+                            term_component <= ~term_component;
+                        end else begin
+                            term_tap <= term_tap + 3'd1;
+                        end
+                    end
+                    if (last_term) begin
+                        engine_state <= ENGINE_DRAIN;
+                        engine_wait <= 2'd2;
+                    end
+                end
+                ENGINE_DRAIN: begin
+                    engine_wait <= engine_wait - 2'd1;
+                    if (engine_wait == 2'd0) begin
+                        coordinate_index <= 2'd0;
+                        if (lag == 3'd0) begin
+                            engine_state <= ENGINE_SUM;
+                            lag <= 3'd1;
+                        end else begin
+                            engine_state <= ENGINE_COORDINATES;
+                        end
+                    end
+                end
+                ENGINE_COORDINATES: begin
+                    coordinate_index <= coordinate_index + 2'd1;
+                    if (coordinate_index == 2'd3) begin
+                        if (lag == 3'd5) begin
+                            engine_state <= ENGINE_FLUSH;
+                            engine_wait <= 2'd3;
+                        end else begin
+                            engine_state <= ENGINE_SUM;
+                            lag <= lag + 3'd1;
+                        end
+                    end
+                end
+                ENGINE_FLUSH: begin
+                    engine_wait <= engine_wait - 2'd1;
+                    if (engine_wait == 2'd0) begin
+                        engine_state <= ENGINE_IDLE;
+                        engine_done <= 1'b1;
+                    end
+                end
+                default: engine_state <= ENGINE_IDLE;
+            endcase
+        end
+    end
+
+    // operand latch and sums
+    reg  [4:0]  tap_index;
+    reg         tap_high;
+    reg  [11:0] tap_current [0:3];
+    reg  [11:0] tap_previous [0:3];
+    integer     word;
+
+    always @(*) begin
+        tap_index = {1'b0, latch_item[4:1]};
+        tap_high = latch_item[0];
+        for (word = 0; word < 4; word = word + 1) begin
+            // word: antenna 0 real, antenna 0 imag, antenna 1 real, antenna 1 imag
+            if (tap_index <= 5'd4)
+                tap_current[word] = tap_part(h_word(factor_taps, 5'd10 * word[5:1] + 2 * tap_index + word[0]), tap_high);
+            else
+                tap_current[word] = 12'd0;
+            if (tap_index >= 5'd1)
+                tap_previous[word] = tap_part(h_word(factor_taps, 5'd10 * word[5:1] + 2 * (tap_index - 5'd1) + word[0]), tap_high);
+            else
+                tap_previous[word] = 12'd0;
+        end
+    end
+
+    // bitlen of the peak and the tap shift t = bitlen(P) - 8
+    reg  [5:0]  peak_length;
+    integer     bit_index;
+
+    always @(*) begin
+        peak_length = 6'd0;
+        for (bit_index = 0; bit_index < 35; bit_index = bit_index + 1)
+            if (peak_bits[bit_index])
+                peak_length = bit_index[5:0] + 6'd1;
+    end
+
+    wire [34:0] value_real_magnitude = value_real[34] ? -value_real : value_real;
+    wire [34:0] value_imag_magnitude = value_imag[34] ? -value_imag : value_imag;
+    wire signed [6:0] round_shift = (token3_kind == KIND_TAPS) ? tap_shift : tap_shift - 7'sd4;
+
+    // r = max(0, bitlen(s0) - 9)
+    reg  [4:0]  s0_length;
+
+    always @(*) begin
+        s0_length = 5'd0;
+        for (bit_index = 0; bit_index < 23; bit_index = bit_index + 1)
+            if (s_real[bit_index])
+                s0_length = bit_index[4:0] + 5'd1;
+    end
+
+    // dsc(u) = rnd(46341 u, 15)
+    wire signed [39:0] scaled_product = coordinate_value * 40'sd46341 + 40'sd16383 + $signed({39'd0, ~coordinate_value[23]});
+
+    // s terms: conj(g_c,k) g_c,k+l
+    wire [7:0] first_index = 8'd2 * (8'd6 * term_component + term_tap);
+    wire [7:0] second_index = 8'd2 * (8'd6 * term_component + term_tap + lag);
+
+    always @(posedge datapath_clk) begin
+        if (state == PEAK && cycle == 9'd0) begin
+            tag_work <= factor_tag;
+            peak_bits <= 35'd0;
+        end
+
+        if (latch) begin
+            if (state == SAMPLES) begin
+                current_0_real <= raw_read_data[11:0];
+                current_0_imag <= raw_read_data[23:12];
+                current_1_real <= raw_read_data[35:24];
+                current_1_imag <= raw_read_data[47:36];
+                if (latch_item == 8'd0) begin
+                    previous_0_real <= 12'd0;
+                    previous_0_imag <= 12'd0;
+                    previous_1_real <= 12'd0;
+                    previous_1_imag <= 12'd0;
+                end else begin
+                    previous_0_real <= current_0_real;
+                    previous_0_imag <= current_0_imag;
+                    previous_1_real <= current_1_real;
+                    previous_1_imag <= current_1_imag;
+                end
+            end else begin
+                current_0_real <= tap_current[0];
+                current_0_imag <= tap_current[1];
+                current_1_real <= tap_current[2];
+                current_1_imag <= tap_current[3];
+                previous_0_real <= tap_previous[0];
+                previous_0_imag <= tap_previous[1];
+                previous_1_real <= tap_previous[2];
+                previous_1_imag <= tap_previous[3];
+            end
+        end
+
+        // third multiplier
+        z_product_0 <= g_z_first * $signed(current_0_real);
+        z_product_2 <= g_z_first * $signed(current_0_imag);
+        z_product_1 <= g_z_second * z_operand_1;
+        z_product_3 <= g_z_second * z_operand_3;
+
+        // sum of the products of one component
+        if (token1_phase) begin
+            sum_real <= x_real + y_real + z_product_0 - z_product_1 + hold_real;
+            sum_imag <= x_imag + y_imag + z_product_2 + z_product_3 + hold_imag;
+        end else begin
+            sum_real <= x_real + y_real + z_product_0;
+            sum_imag <= x_imag + y_imag + z_product_2;
+            hold_real <= z_product_1;
+            hold_imag <= z_product_3;
+        end
+
+        // taps: join the low and high byte passes
+        sum_real_delay_1 <= sum_real;
+        sum_imag_delay_1 <= sum_imag;
+        sum_real_delay_2 <= sum_real_delay_1;
+        sum_imag_delay_2 <= sum_imag_delay_1;
+        if (token2_kind == KIND_SAMPLES) begin
+            value_real <= sum_real;
+            value_imag <= sum_imag;
+        end else begin
+            value_real <= (sum_real <<< 8) + sum_real_delay_2;
+            value_imag <= (sum_imag <<< 8) + sum_imag_delay_2;
+        end
+
+        // peak, rounding
+        if (token3_valid && token3_kind == KIND_PEAK)
+            peak_bits <= peak_bits | value_real_magnitude | value_imag_magnitude;
+        if (state == GAP)
+            tap_shift <= (peak_length == 6'd0) ? 7'sd0 : $signed({1'b0, peak_length}) - 7'sd8;
+        round_real <= rounded(value_real, round_shift, token3_kind == KIND_TAPS);
+        round_imag <= rounded(value_imag, round_shift, token3_kind == KIND_TAPS);
+
+        // g and W words
+        if (token4_valid && token4_kind == KIND_TAPS)
+            g_work[18 * (6 * token4_phase + token4_item[4:1]) +: 18] <= {round_imag[8:0], round_real[8:0]};
+        if (token4_valid && token4_kind == KIND_SAMPLES) begin
+            if (!token4_phase) begin
+                z0_real <= round_real;
+                z0_imag <= round_imag;
+            end else begin
+                write_address <= (token4_item < 8'd66) ? 8'd65 - token4_item : token4_item + 8'd61;
+                write_data <= {{5{round_imag[10]}}, round_imag, {5{round_real[10]}}, round_real,
+                               {5{z0_imag[10]}}, z0_imag, {5{z0_real[10]}}, z0_real};
+            end
+        end
+
+        // s accumulation
+        if (engine_start) begin
+            burst_g <= g_work;
+            burst_tag <= tag_work;
+        end
+        term_a <= g_work[9 * (first_index + (term_part == 2'd1 || term_part == 2'd3)) +: 9];
+        term_b <= g_work[9 * (second_index + (term_part == 2'd1 || term_part == 2'd2)) +: 9];
+        if (engine_state == ENGINE_IDLE || (engine_state == ENGINE_COORDINATES && coordinate_index == 2'd3) ||
+            (engine_state == ENGINE_DRAIN && engine_wait == 2'd0 && lag == 3'd0)) begin
+            s_real <= 23'sd0;
+            s_imag <= 23'sd0;
+        end else if (product_valid) begin
+            if (product_imag)
+                s_imag <= product_negative ? s_imag - term_a * term_b : s_imag + term_a * term_b;
+            else
+                s_real <= s_real + term_a * term_b;
+        end
+        if (engine_state == ENGINE_DRAIN && engine_wait == 2'd0 && lag == 3'd0)
+            burst_shift <= (s0_length > 5'd9) ? s0_length - 5'd9 : 5'd0;
+
+        // SR coordinates
+        case (coordinate_index)
+            2'd0: coordinate_value <= {s_real, 1'b0};
+            2'd1: coordinate_value <= s_real + s_imag;
+            2'd2: coordinate_value <= {s_imag, 1'b0};
+            default: coordinate_value <= s_imag - s_real;
+        endcase
+        if (coordinate1_index[0])
+            coordinate_scaled <= scaled_product[38:15];
+        else
+            coordinate_scaled <= coordinate_value;
+        if (coordinate2_valid)
+            burst_sr[12 * (4 * (coordinate2_lag - 3'd1) + coordinate2_index) +: 12] <=
+                coordinate_rounded(coordinate_scaled, burst_shift);
+    end
+
+endmodule
