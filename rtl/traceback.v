@@ -219,7 +219,13 @@ module traceback (
 
     // output queue, head in the low entry
     assign soft_valid = (queue_count != 3'd0);
-    assign {soft_tag, soft_first, soft_last, soft_data} = queue[WIDTH-1:0];
+    wire head_first;
+    wire head_last;
+    assign {soft_tag, head_first, head_last, soft_data} = queue[WIDTH-1:0];
+
+    // queue entries have no reset, so the flags are defined only with a beat
+    assign soft_first = head_first & soft_valid;
+    assign soft_last = head_last & soft_valid;
 
     wire pop = soft_valid & soft_ready;
     wire [2:0] fill = queue_count - {2'd0, pop};
