@@ -23,9 +23,9 @@ module trellis (
 
     // cycles of a burst, counted from its first gated edge
     localparam [7:0] read_end = 8'd132;
-    localparam [7:0] right_prime = 8'd11;
-    localparam [7:0] left_prime = 8'd77;
-    localparam [7:0] last = 8'd144;
+    localparam [7:0] right_prime = 8'd12;
+    localparam [7:0] left_prime = 8'd78;
+    localparam [7:0] last = 8'd145;
 
     wire gated_clk;
     reg  active;
@@ -152,12 +152,15 @@ module trellis (
 
     // matched filter
     reg reverse_read;
+    reg reverse_macro;
     reg reverse_data;
     wire [55:0] correlation;
 
+    // w_read_data follows the address register by three edges
     always @(posedge gated_clk) begin
         reverse_read <= !w_read_address[7];
-        reverse_data <= reverse_read;
+        reverse_macro <= reverse_read;
+        reverse_data <= reverse_macro;
     end
 
     matched_filter u_matched_filter (
