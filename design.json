@@ -60,7 +60,17 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=throughput",
+      "+test=backpressure",
+      "+test=framing",
+      "+test=limits",
+      "+test=gmsk",
+      "+test=metrics",
+      "+test=loadchange",
+      "+test=registers",
+      "+test=resets",
+      "+test=crossing"
     ]
   },
   "spec": "doc/plan.rst",

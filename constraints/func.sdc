@@ -7,10 +7,10 @@ set_clock_uncertainty -setup 0.19 [get_clocks {clk cfg_clk}]
 set_clock_uncertainty -hold 0.05 [get_clocks {clk cfg_clk}]
 
 # functional mode
-# the flow leaves scan_en and test_mode free so that shift paths get hold repair too
+# the flow leaves scan_en free so that shift paths get hold repair too
+set_case_analysis 0 [get_ports test_mode]
 if {[info exists ::env(SIGNOFF_MODE)]} {
     set_case_analysis 0 [get_ports scan_en]
-    set_case_analysis 0 [get_ports test_mode]
 }
 
 # on-chip variation
