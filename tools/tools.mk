@@ -1,0 +1,18 @@
+# command lines of the team's tools; the Makefile names only these variables
+
+# synthesis: gatesyn 0.19.0
+SYNTHESIZE = gatesyn --run-record $(BUILD)/synth/run.json tools/synth.tcl
+
+# place and route: laypnr 0.25.0, which runs OpenROAD's Tcl
+PNR = laypnr -exit
+
+# simulation: poppy 2026-12-14
+SIMULATE = poppy sim
+SIMULATE_SEED ?= 1
+
+# equivalence: eqcheck 0.14.0, against a reference written by synthesis
+EQ_REFERENCE = gatesyn ref --top $(DESIGN) --lib $(SLOW_CELL_LIB)
+EQCHECK = eqcheck --config
+
+# simulator run: file list, top module, further arguments
+SIMULATE_RUN = $(SIMULATE) -f $(1) --top $(2) --seed $(SIMULATE_SEED) $(3)
