@@ -1,0 +1,119 @@
+DESIGN := mignonette_eq
+BUILD ?= build
+THREADS ?= 8
+
+KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+SLOW_CELL_LIB := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+MACROS := RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist
+
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+FLOW_SDC ?= constraints/func.sdc
+FLOW_DIR := flow
+DESIGN_SETUP := flow/$(DESIGN)/setup.tcl
+include tools/tools.mk
+include scripts/checks.mk
+FLOW_LIB := $(wildcard flow/lib/*.tcl) $(DESIGN_SETUP)
+
+# synthesis settings
+export DESIGN THREADS FLOW_SDC FLOW_DIR DESIGN_SETUP RTL_FILES
+export BUILD_DIR := $(BUILD)
+export SYNTH_OUT := $(BUILD)/synth
+export SYNTH_NETLIST := $(BUILD)/synth/$(DESIGN).v
+export SYNTH_SDC := $(FLOW_SDC)
+export SYNTH_LIBERTY := $(SLOW_CELL_LIB) $(foreach m,$(MACROS),$(KIT)/sg13g2_sram/lib/$(m)_slow_1p08V_125C.lib)
+export TECH_LEF := $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef
+export SC_LEF := $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+export MACRO_LEFS := $(foreach m,$(MACROS),$(KIT)/sg13g2_sram/lef/$(m).lef)
+export SYNTH_DONT_USE := sg13g2_sdf* sg13g2_sighold sg13g2_lgcp_1 sg13g2_dfrbp_2
+export SYNTH_KEEP_MODULES := registers ingest estimator factorizer whitener trellis traceback state_unit
+export SDC_HELPER_DIR := /opt/signoff
+
+.PHONY: flow synth floorplan place cts route finish image check-floorplan clean-flow FORCE
+
+flow: route
+
+# a stage reruns when the content of its inputs or settings changes, not their dates
+define hash_inputs
+@mkdir -p $(@D)
+@{ sha256sum $(filter-out FORCE,$^); echo '$(1)'; } > $@.new
+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+define stage_log
+2>&1 | tee $(BUILD)/$(1)/$(2).log; test $${PIPESTATUS[0]} -eq 0
+endef
+SHELL := /bin/bash
+
+# synthesis
+synth: $(SYNTH_NETLIST)
+
+$(BUILD)/synth/inputs.sha: $(RTL_FILES) $(FLOW_SDC) tools/synth.tcl tools/tools.mk FORCE
+	$(call hash_inputs,$(SYNTH_DONT_USE) $(SYNTH_KEEP_MODULES))
+
+$(SYNTH_NETLIST): $(BUILD)/synth/inputs.sha
+	rm -rf $(BUILD)/synth/stages
+	$(SYNTHESIZE) $(call stage_log,synth,synth)
+
+# floorplan, scan swap and power grid
+floorplan: $(BUILD)/floorplan/$(DESIGN).odb
+
+$(BUILD)/floorplan/inputs.sha: $(SYNTH_NETLIST) $(FLOW_SDC) $(FLOW_LIB) flow/floorplan.tcl flow/scan_swap.tcl flow/power.tcl FORCE
+	$(call hash_inputs)
+
+$(BUILD)/floorplan/$(DESIGN).odb: $(BUILD)/floorplan/inputs.sha
+	$(PNR) flow/floorplan.tcl $(call stage_log,floorplan,floorplan)
+	$(PNR) flow/power.tcl $(call stage_log,floorplan,power)
+
+# placement, scan stitching and repair
+place: $(BUILD)/place/$(DESIGN).odb
+
+$(BUILD)/place/inputs.sha: $(BUILD)/floorplan/$(DESIGN).odb $(FLOW_SDC) $(FLOW_LIB) flow/place.tcl flow/scan_stitch.tcl FORCE
+	$(call hash_inputs)
+
+$(BUILD)/place/$(DESIGN).odb: $(BUILD)/place/inputs.sha
+	$(PNR) flow/place.tcl $(call stage_log,place,place)
+
+# clock tree
+cts: $(BUILD)/cts/$(DESIGN).odb
+
+$(BUILD)/cts/inputs.sha: $(BUILD)/place/$(DESIGN).odb $(FLOW_SDC) $(FLOW_LIB) flow/clock.tcl FORCE
+	$(call hash_inputs)
+
+$(BUILD)/cts/$(DESIGN).odb: $(BUILD)/cts/inputs.sha
+	$(PNR) flow/clock.tcl $(call stage_log,cts,cts)
+
+# global and detailed routing
+route: $(BUILD)/route/$(DESIGN).odb
+
+$(BUILD)/route/inputs.sha: $(BUILD)/cts/$(DESIGN).odb $(FLOW_SDC) $(FLOW_LIB) flow/route.tcl FORCE
+	$(call hash_inputs)
+
+$(BUILD)/route/$(DESIGN).odb: $(BUILD)/route/inputs.sha
+	$(PNR) flow/route.tcl $(call stage_log,route,route)
+
+# fill and GDS
+finish: $(BUILD)/final/$(DESIGN).gds
+
+$(BUILD)/final/inputs.sha: $(BUILD)/route/$(DESIGN).odb $(FLOW_LIB) flow/finish.tcl flow/merge_gds.py FORCE
+	$(call hash_inputs)
+
+$(BUILD)/final/$(DESIGN).gds: $(BUILD)/final/inputs.sha
+	$(PNR) flow/finish.tcl $(call stage_log,final,finish)
+	$(PYTHON_EXE) flow/merge_gds.py $(BUILD)/final/$(DESIGN).def $@ $(DESIGN) $(call stage_log,final,merge_gds)
+
+# pictures
+image: $(BUILD)/place/placed.png $(BUILD)/final/layout.png
+
+$(BUILD)/place/placed.png: $(BUILD)/place/$(DESIGN).odb flow/image.tcl
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(BUILD)/place/$(DESIGN).def IMAGE_PNG=$@ openroad -exit flow/image.tcl
+
+$(BUILD)/final/layout.png: $(BUILD)/final/$(DESIGN).gds flow/image.tcl
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(BUILD)/final/$(DESIGN).def IMAGE_PNG=$@ openroad -exit flow/image.tcl
+
+# floorplan and scan targets on the placed design
+CHECK_DEF ?= $(BUILD)/place/$(DESIGN).def
+check-floorplan: $(CHECK_DEF)
+	CHECK_DEF=$(CHECK_DEF) CHECK_CHAINS=$(BUILD)/place/scan_chains.txt openroad -exit flow/check_floorplan.tcl
+
+clean-flow:
+	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/place $(BUILD)/cts $(BUILD)/route $(BUILD)/final

@@ -1,0 +1,143 @@
+source $::env(FLOW_DIR)/lib/stage.tcl
+source $::env(DESIGN_SETUP)
+
+read_views
+read_verilog $::env(SYNTH_NETLIST)
+link_design $design
+read_timing
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# outline
+lassign [core_outline] core_width core_height
+set core_lx [expr {ceil($core_margin / 0.48) * 0.48}]
+set core_ly [expr {ceil($core_margin / 3.78) * 3.78}]
+set core_ux [expr {$core_lx + $core_width}]
+set core_uy [expr {$core_ly + $core_height}]
+initialize_floorplan -site $site \
+    -die_area [list 0 0 [expr {$core_ux + $core_lx}] [expr {$core_uy + $core_ly}]] \
+    -core_area [list $core_lx $core_ly $core_ux $core_uy]
+
+# tracks
+lassign $track_pitch track_x track_y
+foreach layer $track_layers {
+    make_tracks $layer -x_offset 0 -x_pitch $track_x -y_offset 0 -y_pitch $track_y
+}
+make_tracks TopMetal1 -x_offset 1.64 -x_pitch 3.28 -y_offset 1.64 -y_pitch 3.28
+make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# macros by master: the island, then rows north (index 0) and south (index 1)
+set row(north) {}
+set row(south) {}
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {$master ni $macro_masters} continue
+    set name [inst_path $inst]
+    if {$master eq $island_master} {
+        set island $inst
+    } elseif {[regexp {0/[^/]+$} $name]} {
+        lappend row(north) $inst
+    } else {
+        lappend row(south) $inst
+    }
+}
+foreach side {north south} {
+    set row($side) [lsort -command {apply {{a b} {
+        expr {[lsearch $::row_units [unit_of $a]] - [lsearch $::row_units [unit_of $b]]}
+    }}} $row($side)]
+}
+
+proc snap {value pitch} { expr {round($value / $pitch) * $pitch} }
+proc snap_down {value pitch} { expr {floor($value / $pitch + 1e-9) * $pitch} }
+proc snap_up {value pitch} { expr {ceil($value / $pitch - 1e-9) * $pitch} }
+
+set halos {}
+foreach side {north south} {
+    set used 0.0
+    foreach inst $row($side) { set used [expr {$used + [[$inst getMaster] getWidth] / double($dbu)}] }
+    set free [expr {$core_width - $used}]
+    set x $core_lx
+    foreach inst $row($side) share [lrange $gap_shares 0 end-1] {
+        set x [snap_down [expr {$x + $share * $free}] $track_x]
+        set width [expr {[[$inst getMaster] getWidth] / double($dbu)}]
+        set height [expr {[[$inst getMaster] getHeight] / double($dbu)}]
+        if {$side eq "north"} {
+            set y [expr {$core_ly + [snap_down [expr {$core_height - $height}] 3.78]}]
+            place_macro -macro_name [$inst getName] -location [list $x $y] -orientation R0 -exact
+            set halo [list [expr {$x - $row_halo_side}] [expr {$y - $row_halo_core}] \
+                [expr {$x + $width + $row_halo_side}] $core_uy]
+        } else {
+            set y $core_ly
+            place_macro -macro_name [$inst getName] -location [list $x $y] -orientation MX -exact
+            set halo [list [expr {$x - $row_halo_side}] $core_ly \
+                [expr {$x + $width + $row_halo_side}] [expr {$y + $height + $row_halo_core}]]
+        }
+        lappend halos $halo
+        set x [expr {$x + $width}]
+    }
+}
+
+lassign $island_center share_x share_y
+set width [expr {[[$island getMaster] getWidth] / double($dbu)}]
+set height [expr {[[$island getMaster] getHeight] / double($dbu)}]
+set x [snap [expr {$core_lx + $share_x * $core_width - $width / 2}] $track_x]
+set y [expr {$core_ly + [snap [expr {$share_y * $core_height - $height / 2}] 3.78]}]
+place_macro -macro_name [$island getName] -location [list $x $y] -orientation R0 -exact
+lappend halos [list [expr {$x - $island_halo}] [expr {$y - $island_halo}] \
+    [expr {$x + $width + $island_halo}] [expr {$y + $height + $island_halo}]]
+
+# keep-outs, snapped outwards to sites and rows
+foreach halo $halos {
+    lassign $halo lx ly ux uy
+    set lx [expr {max($core_lx, $core_lx + [snap_down [expr {$lx - $core_lx}] 0.48])}]
+    set ux [expr {min($core_ux, $core_lx + [snap_up [expr {$ux - $core_lx}] 0.48])}]
+    set ly [expr {max($core_ly, $core_ly + [snap_down [expr {$ly - $core_ly}] 3.78])}]
+    set uy [expr {min($core_uy, $core_ly + [snap_up [expr {$uy - $core_ly}] 3.78])}]
+    create_blockage -region [list $lx $ly $ux $uy]
+}
+foreach inst [concat $row(north) $row(south) [list $island]] { $inst setPlacementStatus FIRM }
+
+# rows under macros go, and so do the short pieces left in the gaps, which carry only pins
+cut_rows -row_min_width $least_row_width
+
+# pins: none behind the macro rows, clk at the south-west corner
+set die_uy [expr {$core_uy + $core_ly}]
+set die_ux [expr {$core_ux + $core_lx}]
+set excludes {}
+foreach inst $row(south) {
+    set box [$inst getBBox]
+    set from [expr {[$box xMin] / double($dbu)}]
+    set to [expr {[$box xMax] / double($dbu)}]
+    if {$to > $core_ux - $least_gap / 2} { set to $die_ux }
+    lappend excludes -exclude [format "bottom:%.2f-%.2f" $from $to]
+}
+set south_top [expr {[[[lindex $row(south) 0] getBBox] yMax] / double($dbu) + $row_halo_core}]
+set north_bottom [expr {[[[lindex $row(north) 0] getBBox] yMin] / double($dbu) - $row_halo_core}]
+foreach edge {left right} {
+    lappend excludes -exclude [format "%s:0-%.2f" $edge $south_top]
+    lappend excludes -exclude [format "%s:%.2f-%.2f" $edge $north_bottom $die_uy]
+}
+lappend excludes -exclude "bottom:0-[expr {$clock_pin_offset + 4}]"
+lappend excludes -exclude top:*
+
+proc ports {patterns} {
+    set names {}
+    foreach pattern $patterns {
+        foreach port [get_ports $pattern] { lappend names [get_name $port] }
+    }
+    return $names
+}
+set_io_pin_constraint -pin_names [ports $pins_west] -region left:*
+set_io_pin_constraint -pin_names [ports $pins_east] -region right:*
+set_io_pin_constraint -pin_names [ports $pins_south] -region bottom:*
+place_pin -pin_name $clock_port -layer $pin_layer_vertical -location [list $clock_pin_offset 0] -force_to_die_boundary
+
+# the south gaps are narrow, so pins take every track there
+place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical \
+    -min_distance 1 -min_distance_in_tracks {*}$excludes
+
+source $::env(FLOW_DIR)/scan_swap.tcl
+
+write_stage floorplan outline

@@ -1,0 +1,154 @@
+set design mignonette_eq
+set build $::env(BUILD_DIR)
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set flow_sdc $::env(FLOW_SDC)
+set_thread_count $::env(THREADS)
+
+# views
+set macro_masters {
+    RM_IHPSG13_1P_256x48_c2_bm_bist
+    RM_IHPSG13_1P_256x64_c2_bm_bist
+    RM_IHPSG13_1P_64x64_c2_bm_bist
+}
+set tech_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
+set cell_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+set macro_lefs [lmap master $macro_masters { string cat $kit/sg13g2_sram/lef/$master.lef }]
+
+# corners
+set corners {slow fast}
+set liberty(slow) [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib]
+set liberty(fast) [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib]
+foreach master $macro_masters {
+    lappend liberty(slow) $kit/sg13g2_sram/lib/${master}_slow_1p08V_125C.lib
+    lappend liberty(fast) $kit/sg13g2_sram/lib/${master}_fast_1p32V_m55C.lib
+}
+set derate_early 0.95
+set derate_late 1.05
+set dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+
+# floorplan
+set site CoreSite
+set target_utilization 0.62
+set aspect_ratio 1.5
+set core_margin 20.16
+set scan_area_master sg13g2_sdfrbp_1
+set island_master RM_IHPSG13_1P_64x64_c2_bm_bist
+set island_center {0.30 0.50}
+set island_halo 40.0
+set row_units {u_ingest u_whitener u_traceback}
+set row_halo_side 10.0
+set row_halo_core 15.0
+set gap_shares {0.40 0.32 0.28 0.0}
+set least_gap 50.0
+set least_row_width 80.0
+
+# pins
+set pins_west {sample_*}
+set pins_east {soft_*}
+set pins_south {reg_* scan_* test_mode rst_n cfg_rst_n cfg_clk}
+set clock_port clk
+set clock_pin_offset 24.0
+set pin_layer_vertical Metal2
+set pin_layer_horizontal Metal3
+
+# tracks on the cells' own grid
+set track_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
+set track_pitch {0.48 0.42}
+
+# routing
+set signal_layers Metal2-Metal5
+set clock_layers Metal2-Metal5
+set bottom_route_layer Metal2
+set top_signal_layer Metal5
+set route_adjustment {Metal2 0.65 Metal3 0.50 Metal4 0.15 Metal5 0.15}
+set antenna_diode sg13g2_antennanp
+set antenna_margin 30
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# power grid
+set supply_pins {
+    VDD {^VDD$ ^VDD!$ ^VDDARRAY!$}
+    VSS {^VSS$ ^VSS!$}
+}
+set ring {layers {Metal5 TopMetal1} width 5.0 spacing 2.0 offset 4.5}
+set rail_width 0.44
+# Metal5 straps lie midway between rails (pitch 26 rows, VDD 13 rows above VSS)
+set strap_metal5 {width 1.6 pitch 98.28 offset 99.37}
+set strap_topmetal1 {width 2.2 pitch 75.6 offset 13.6}
+set macro_strap {width 2.0 pitch 10.08 offset 2.0}
+set ir_drop_limit 0.03
+
+# regions: prefix, centre as shares of the core, cell density inside
+set regions {
+    u_trellis/u_state {center {0.66 0.50} density 0.60}
+}
+
+# scan
+set scan_chain_count 16
+set scan_config_chain 15
+set scan_config_clock cfg_clk
+set scan_twins {
+    sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+    sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+    sg13g2_dfrbp_1  sg13g2_sdfrbp_1
+    sg13g2_dfrbp_2  sg13g2_sdfrbp_2
+}
+set scan_data_pin SCD
+set scan_enable_pin SCE
+set scan_enable_port scan_en
+set scan_in_port scan_in
+set scan_out_port scan_out
+set sync_first_stage {*/stage1 */stage1$*}
+
+# placement
+set place_density 0.66
+set place_pad 1
+set setup_margin 0.0
+set hold_margin 0.05
+set utilization_band {0.57 0.67}
+set place_wns_target -0.32
+
+# clock tree
+set clock_buffer_list {sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2}
+set clock_root_buffer sg13g2_buf_16
+set clock_sink_cluster 8
+set clock_max_skew 0.4
+set clock_max_insertion 2.7
+
+# outline from the synthesized area until the RTL is frozen: every flop counted at
+# the scan flop's area, macros included
+proc core_outline {} {
+    set block [ord::get_db_block]
+    set scan_area [[[ord::get_db] findMaster $::scan_area_master] getArea]
+    set flops [dict keys $::scan_twins]
+    set area 0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master getName] in $flops} {
+            incr area $scan_area
+        } else {
+            incr area [$master getArea]
+        }
+    }
+    set dbu [$block getDbUnitsPerMicron]
+    set content [expr {double($area) / $dbu / $dbu}]
+    set width [expr {sqrt($content / $::target_utilization * $::aspect_ratio)}]
+    set row_width 0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master getName] in $::macro_masters && [$master getName] ne $::island_master} {
+            set row_width [expr {$row_width + [$master getWidth] / 2.0 / $dbu}]
+        }
+    }
+    set least_width [expr {$row_width + 3 * $::least_gap}]
+    if {$width < $least_width} {
+        puts "core_outline: $width um is narrower than the macro rows, widened to $least_width um"
+        set width $least_width
+    }
+    set width [expr {ceil($width / 0.48) * 0.48}]
+    set height [expr {ceil($width / $::aspect_ratio / 3.78) * 3.78}]
+    puts [format "core_outline: %.2f x %.2f um, content %.0f um2, utilization %.1f%%" \
+        $width $height $content [expr {100.0 * $content / $width / $height}]]
+    list $width $height
+}

@@ -1,0 +1,54 @@
+source $::env(FLOW_DIR)/lib/stage.tcl
+source $::env(DESIGN_SETUP)
+read_stage floorplan
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+
+# regions: a square of the group's own area at the given density, around a point of the core
+foreach {prefix where} $regions {
+    set members {}
+    set area 0.0
+    foreach inst [$block getInsts] {
+        if {[string first $prefix [inst_path $inst]] == 0} {
+            lappend members $inst
+            set area [expr {$area + [[$inst getMaster] getArea]}]
+        }
+    }
+    if {![llength $members]} continue
+    lassign [dict get $where center] share_x share_y
+    set side [expr {sqrt($area / [dict get $where density])}]
+    set x [expr {int([$core xMin] + $share_x * [$core dx] - $side / 2)}]
+    set y [expr {int([$core yMin] + $share_y * [$core dy] - $side / 2)}]
+    set name [string map {/ _} $prefix]
+    set region [odb::dbRegion_create $block $name]
+    odb::dbBox_create $region $x $y [expr {$x + int($side)}] [expr {$y + int($side)}]
+    set group [odb::dbGroup_create $region $name]
+    foreach inst $members { $group addInst $inst }
+    puts [format "region %s: %d cells in %.0f x %.0f um" $prefix [llength $members] [expr {$side / $dbu}] [expr {$side / $dbu}]]
+}
+
+# first placement, for the chains
+set_placement_padding -global -left $place_pad -right $place_pad
+global_placement -density $place_density -skip_io
+source $::env(FLOW_DIR)/scan_stitch.tcl
+write_stage place stitched
+
+# timing-driven placement of the stitched netlist
+global_placement -timing_driven -density $place_density
+estimate_parasitics -placement
+repair_design
+repair_tie_fanout sg13g2_tielo/L_LO
+repair_tie_fanout sg13g2_tiehi/L_HI
+detailed_placement
+write_stage place repaired
+
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $setup_margin
+detailed_placement
+check_placement
+
+estimate_parasitics -placement
+report_stage place $build/place/report.txt
+write_stage place
