@@ -1,0 +1,59 @@
+# checks of our own, beside sign-off
+REPORTS := $(BUILD)/reports
+CHECK_THREADS ?= 2
+CHECK_SDC ?= constraints/func.sdc
+
+SRAM_MODELS := $(foreach m,$(MACROS),$(KIT)/sg13g2_sram/verilog/$(m).v) \
+    $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+CELL_MODELS := $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+
+.PHONY: checks loop-report clock-report xcheck scan-shift
+
+checks: xcheck loop-report clock-report scan-shift
+
+# trellis loops on a placed or routed layout
+LOOP_DEF ?= $(BUILD)/place/$(DESIGN).def
+LOOP_SPEF ?=
+
+loop-report: $(LOOP_DEF) $(CHECK_SDC) scripts/loop_report.tcl
+	@mkdir -p $(REPORTS)
+	LOOP_DEF=$(LOOP_DEF) LOOP_SPEF='$(LOOP_SPEF)' LOOP_SDC=$(CHECK_SDC) LOOP_REPORT=$(REPORTS)/loop_report.txt \
+	    THREADS=$(CHECK_THREADS) $(PNR) scripts/loop_report.tcl 2>&1 | tee $(REPORTS)/loop_report.log; \
+	    test $${PIPESTATUS[0]} -eq 0
+
+# clock tree insertion, skew and SRAM alignment
+CLOCK_DEF ?= $(BUILD)/cts/$(DESIGN).def
+CLOCK_SPEF ?=
+
+clock-report: $(CLOCK_DEF) $(CHECK_SDC) scripts/clock_report.tcl
+	@mkdir -p $(REPORTS)
+	CLOCK_DEF=$(CLOCK_DEF) CLOCK_SPEF='$(CLOCK_SPEF)' CLOCK_SDC=$(CHECK_SDC) CLOCK_REPORT=$(REPORTS)/clock_report.txt \
+	    THREADS=$(CHECK_THREADS) $(PNR) scripts/clock_report.tcl 2>&1 | tee $(REPORTS)/clock_report.log; \
+	    test $${PIPESTATUS[0]} -eq 0
+
+# control outputs after reset, in four states
+xcheck: tests/xcheck_tb.sv $(RTL_FILES)
+	@mkdir -p $(BUILD)/xcheck $(REPORTS)
+	printf '%s\n' -DFUNCTIONAL $(RTL_FILES) $(foreach f,$(SRAM_MODELS) $(CELL_MODELS),'-v $(f)') \
+	    tests/xcheck_tb.sv > $(BUILD)/xcheck/files.f
+	$(call SIMULATE_RUN,$(BUILD)/xcheck/files.f,xcheck_tb,) 2>&1 \
+	    | tee $(REPORTS)/xcheck.log; test $${PIPESTATUS[0]} -eq 0
+	grep -q '^xcheck: pass' $(REPORTS)/xcheck.log
+
+# scan chains of the stitched netlist, shifted end to end
+SCAN_NETLIST ?= $(BUILD)/place/$(DESIGN).v
+SCAN_CHAINS ?= $(BUILD)/place/scan_chains.txt
+
+# the flops keep their Liberty function with nonblocking updates, so a clock gate's
+# delta delay can't race the chain the way the kit's primitive models do
+$(BUILD)/scan_shift/cells.v: $(SLOW_CELL_LIB)
+	@mkdir -p $(@D)
+	yosys -q -p 'read_liberty -ignore_miss_func $<; write_verilog -noattr $@'
+
+scan-shift: $(BUILD)/scan_shift/cells.v $(SCAN_NETLIST) $(SCAN_CHAINS) tests/scan_shift_tb.sv
+	@mkdir -p $(REPORTS)
+	printf '%s\n' -DFUNCTIONAL '-v $(BUILD)/scan_shift/cells.v' $(foreach f,$(SRAM_MODELS),'-v $(f)') \
+	    $(SCAN_NETLIST) tests/scan_shift_tb.sv > $(BUILD)/scan_shift/files.f
+	$(call SIMULATE_RUN,$(BUILD)/scan_shift/files.f,scan_shift_tb,+chains=$(SCAN_CHAINS)) 2>&1 \
+	    | tee $(REPORTS)/scan_shift.log; test $${PIPESTATUS[0]} -eq 0
+	grep -q '^scan shift: pass' $(REPORTS)/scan_shift.log
