@@ -1,0 +1,1122 @@
+`timescale 1ns/1ps
+
+module mignonette_eq_tb;
+
+  localparam int beats_per_burst = 116;
+  localparam real reset_ns = 160.0;
+  localparam real cfg_period_ns = 20.0;
+  localparam real crossing_ns = 24 * cfg_period_ns;
+  localparam int latency_limit = 1500;
+  localparam int burst_limit = 3000;
+  localparam real drive_ns = 1.0;
+
+  localparam logic [7:0] addr_id = 8'h00;
+  localparam logic [7:0] addr_control = 8'h01;
+  localparam logic [7:0] addr_load = 8'h02;
+  localparam logic [7:0] addr_status = 8'h03;
+  localparam logic [7:0] addr_bursts_in = 8'h04;
+  localparam logic [7:0] addr_bursts_out = 8'h05;
+  localparam logic [7:0] addr_framing = 8'h06;
+  localparam logic [7:0] addr_floored = 8'h07;
+  localparam logic [31:0] id_value = 32'h4D455130;
+  localparam logic [23:0] load_default = 24'h000400;
+
+  typedef int burst_list [$];
+
+  string test = "workload";
+  int unsigned seed = 1;
+  real period_ns = 6.41;
+
+  // clocks
+  logic clk = 1'b0;
+  logic cfg_clk = 1'b0;
+  real clk_edge_ns = 0.0;
+  real cfg_edge_ns = 0.0;
+  real cfg_toggle_ns = 0.0;
+  longint cycle = 0;
+
+  always @(posedge clk) cycle <= cycle + 1;
+
+  // inputs change drive_ns after a rising edge and outputs are sampled at the falling edge,
+  // which keeps the bench free of races with the design's flops in every simulator
+  task automatic clk_tick();
+    @(posedge clk);
+    #(drive_ns);
+  endtask
+
+  task automatic cfg_tick();
+    @(posedge cfg_clk);
+    #(drive_ns);
+  endtask
+
+  function automatic bit at_clk_drive();
+    real offset;
+    offset = $realtime - clk_edge_ns - drive_ns;
+    return clk === 1'b1 && offset < 0.0005 && offset > -0.0005;
+  endfunction
+
+  function automatic bit at_cfg_drive();
+    real offset;
+    offset = $realtime - cfg_edge_ns - drive_ns;
+    return cfg_clk === 1'b1 && offset < 0.0005 && offset > -0.0005;
+  endfunction
+
+  // design
+  logic rst_n = 1'b1;
+  logic cfg_rst_n = 1'b1;
+  logic sample_valid = 1'b0;
+  logic [47:0] sample_data = '0;
+  logic [11:0] sample_tag = '0;
+  logic sample_last = 1'b0;
+  wire sample_ready;
+  wire soft_valid;
+  logic soft_ready = 1'b0;
+  wire [17:0] soft_data;
+  wire [11:0] soft_tag;
+  wire soft_first;
+  wire soft_last;
+  logic reg_req = 1'b0;
+  logic reg_write = 1'b0;
+  logic [7:0] reg_addr = '0;
+  logic [31:0] reg_wdata = '0;
+  wire reg_ack;
+  wire [31:0] reg_rdata;
+  wire [15:0] scan_out;
+
+  mignonette_eq dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .cfg_clk(cfg_clk),
+    .cfg_rst_n(cfg_rst_n),
+    .sample_valid(sample_valid),
+    .sample_ready(sample_ready),
+    .sample_data(sample_data),
+    .sample_tag(sample_tag),
+    .sample_last(sample_last),
+    .soft_valid(soft_valid),
+    .soft_ready(soft_ready),
+    .soft_data(soft_data),
+    .soft_tag(soft_tag),
+    .soft_first(soft_first),
+    .soft_last(soft_last),
+    .reg_req(reg_req),
+    .reg_write(reg_write),
+    .reg_addr(reg_addr),
+    .reg_wdata(reg_wdata),
+    .reg_ack(reg_ack),
+    .reg_rdata(reg_rdata),
+    .scan_en(1'b0),
+    .test_mode(1'b0),
+    .scan_in(16'h0000),
+    .scan_out(scan_out)
+  );
+
+  // errors
+  int errors = 0;
+  int mismatches = 0;
+
+  task automatic fail(string message);
+    errors++;
+    if (errors - mismatches <= 40) $display("[%0.3f ns] ERROR %s", $realtime, message);
+  endtask
+
+  task automatic mismatch(string message);
+    mismatches++;
+    errors++;
+    if (mismatches <= 10) $display("[%0.3f ns] ERROR %s", $realtime, message);
+  endtask
+
+  task automatic finish_run();
+    if (errors == 0) begin
+      $display("BENCH PASS");
+      $finish;
+    end else begin
+      $display("BENCH FAIL %s: %0d errors, %0d of them beat mismatches", test, errors, mismatches);
+      $fatal(1, "bench failed");
+    end
+  endtask
+
+  task automatic abandon(string message);
+    fail(message);
+    finish_run();
+  endtask
+
+  // random numbers, the same in every simulator
+  int unsigned random_state = 32'h2545f491;
+
+  function automatic int unsigned random_word();
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 17;
+    random_state ^= random_state << 5;
+    return random_state;
+  endfunction
+
+  function automatic int random_between(int low, int high);
+    return low + int'(random_word() % (high - low + 1));
+  endfunction
+
+  function automatic real random_offset_ns(real span);
+    return 0.3 + (span - 0.6) * real'(random_word() % 1000) / 1000.0;
+  endfunction
+
+  // case sets
+  logic [63:0] in_mem [0:8191];
+  logic [31:0] out_mem [0:8191];
+  logic [31:0] load_mem [0:255];
+  logic [31:0] len_mem [0:7];
+  int start_line [0:256];
+  string set_name;
+  int in_lines;
+  int out_lines;
+  int set_bursts;
+  int set_committed;
+  int set_framing;
+  int set_floored;
+  bit set_simple;
+
+  task automatic load_set(string name);
+    string base;
+    int count;
+    base = {"tests/cases/", name};
+    $readmemh({base, "_len.hex"}, len_mem);
+    in_lines = len_mem[0];
+    out_lines = len_mem[1];
+    set_bursts = len_mem[2];
+    set_committed = len_mem[3];
+    set_framing = len_mem[4];
+    set_floored = len_mem[5];
+    if (in_lines < 1 || in_lines > 8192 || out_lines > 8192 || set_bursts < 1 || set_bursts > 256)
+      abandon($sformatf("case set %s has sizes out of range", name));
+    $readmemh({base, "_in.hex"}, in_mem);
+    $readmemh({base, "_out.hex"}, out_mem);
+    $readmemh({base, "_load.hex"}, load_mem);
+    set_name = name;
+    count = 0;
+    for (int line = 0; line < in_lines; line++)
+      if (in_mem[line][63]) begin
+        if (count < 256) start_line[count] = line;
+        count++;
+      end
+    if (count != set_bursts || !in_mem[0][63])
+      abandon($sformatf("case set %s: %0d burst marks, %0d bursts listed", name, count, set_bursts));
+    start_line[count] = in_lines;
+    set_simple = set_framing == 0 && set_committed == set_bursts && out_lines == set_bursts * beats_per_burst;
+  endtask
+
+  function automatic burst_list every_burst();
+    burst_list order;
+    for (int b = 0; b < set_bursts; b++) order.push_back(b);
+    return order;
+  endfunction
+
+  function automatic burst_list one_burst(int b);
+    burst_list order;
+    order.push_back(b);
+    return order;
+  endfunction
+
+  // expectations and tallies
+  logic [31:0] expect_q [$];
+  real commit_ns [$];
+  longint commit_cycle [$];
+  real last_beat_ns [$];
+  longint last_beat_cycle [$];
+  int tally_in = 0;
+  int tally_framing = 0;
+  int tally_floored = 0;
+  bit floored_known = 1;
+  int max_latency = 0;
+  int bursts_out = 0;
+  int beat_index = 0;
+  int beats_total = 0;
+  int dropped_beats = 0;
+
+  task automatic expect_burst(int b);
+    for (int i = 0; i < beats_per_burst; i++) expect_q.push_back(out_mem[b * beats_per_burst + i]);
+  endtask
+
+  task automatic expect_set();
+    for (int i = 0; i < out_lines; i++) expect_q.push_back(out_mem[i]);
+  endtask
+
+  function automatic int count_until(real times [$], real limit);
+    int count = 0;
+    foreach (times[i]) if (times[i] <= limit) count++;
+    return count;
+  endfunction
+
+  // soft-value monitor
+  bit checking = 0;
+  bit holding = 0;
+  logic [31:0] held_beat;
+
+  task automatic take_beat(logic [31:0] beat);
+    logic [31:0] want;
+    longint latency;
+    beats_total++;
+    if (expect_q.size() == 0) begin
+      fail($sformatf("extra beat %h (data %h tag %h first %b last %b)", beat, beat[17:0], beat[29:18], beat[30], beat[31]));
+      return;
+    end
+    want = expect_q.pop_front();
+    if (beat !== want)
+      mismatch($sformatf("beat %0d of burst %0d: data %h tag %h first %b last %b, expected data %h tag %h first %b last %b",
+        beat_index, bursts_out, beat[17:0], beat[29:18], beat[30], beat[31],
+        want[17:0], want[29:18], want[30], want[31]));
+    beat_index++;
+    if (beat[31] === 1'b1) begin
+      bursts_out++;
+      beat_index = 0;
+      last_beat_ns.push_back(clk_edge_ns + period_ns);
+      last_beat_cycle.push_back(cycle + 1);
+      if (commit_cycle.size() > 0) begin
+        latency = cycle + 1 - commit_cycle.pop_front();
+        if (latency > longint'(max_latency)) max_latency = int'(latency);
+      end
+    end
+  endtask
+
+  always @(negedge clk) begin
+    if (checking) begin
+      if (rst_n !== 1'b1) begin
+        if (sample_ready !== 1'b0 || soft_valid !== 1'b0)
+          fail($sformatf("sample_ready %b soft_valid %b during rst_n", sample_ready, soft_valid));
+        holding = 0;
+      end else begin
+        if ($isunknown({sample_ready, soft_valid}))
+          fail($sformatf("sample_ready %b soft_valid %b unknown", sample_ready, soft_valid));
+        if (holding && (soft_valid !== 1'b1 || {soft_last, soft_first, soft_tag, soft_data} !== held_beat))
+          fail("soft beat withdrawn or changed before soft_ready");
+        if (soft_valid === 1'b1 && soft_ready === 1'b1) take_beat({soft_last, soft_first, soft_tag, soft_data});
+        holding = soft_valid === 1'b1 && soft_ready !== 1'b1;
+        held_beat = {soft_last, soft_first, soft_tag, soft_data};
+      end
+    end
+  end
+
+  // register port monitor
+  bit request_seen = 0;
+  bit ack_seen = 0;
+
+  always @(negedge cfg_clk) begin
+    if (checking) begin
+      if ($isunknown(reg_ack)) fail("reg_ack unknown");
+      if (cfg_rst_n !== 1'b1 && reg_ack !== 1'b0) fail("reg_ack high during cfg_rst_n");
+      if (reg_ack === 1'b1 && ack_seen) fail("reg_ack high two cycles in a row");
+      if (reg_ack === 1'b1 && !request_seen) fail("reg_ack without a request");
+      if (reg_ack !== 1'b1 && reg_rdata !== 32'h0) fail($sformatf("reg_rdata %h while reg_ack is low", reg_rdata));
+    end
+    request_seen = reg_req === 1'b1 && reg_ack !== 1'b1;
+    ack_seen = reg_ack === 1'b1;
+  end
+
+  // register master
+  bit reg_busy = 0;
+  bit junk_idle = 0;
+  real reg_start_ns = 0.0;
+  real reg_ack_ns = 0.0;
+  real cfg_release_ns = 0.0;
+  logic control_value = 1'b1;
+  logic [23:0] load_value = load_default;
+  real load_ack_ns = -1.0e9;
+
+  task automatic reg_idle();
+    logic [31:0] junk;
+    reg_req = 1'b0;
+    if (junk_idle) begin
+      junk = random_word();
+      reg_write = junk[0];
+      reg_addr = junk[15:8];
+      reg_wdata = random_word();
+    end else begin
+      reg_write = 1'b0;
+      reg_addr = '0;
+      reg_wdata = '0;
+    end
+  endtask
+
+  task automatic reg_access(bit write, logic [7:0] addr, logic [31:0] wdata, output logic [31:0] rdata);
+    int edges;
+    while (reg_busy) cfg_tick();
+    reg_busy = 1;
+    if (!at_cfg_drive()) cfg_tick();
+    reg_req = 1'b1;
+    reg_write = write;
+    reg_addr = addr;
+    reg_wdata = write ? wdata : (junk_idle ? random_word() : 32'h0);
+    reg_start_ns = $realtime;
+    edges = 0;
+    do begin
+      @(negedge cfg_clk);
+      edges++;
+      if (edges > 400) abandon($sformatf("no reg_ack for %s of address %h", write ? "write" : "read", addr));
+    end while (reg_ack !== 1'b1);
+    // the block may still be leaving reset for a request right after cfg_rst_n
+    if (edges != 2 && reg_start_ns > cfg_release_ns + 4 * cfg_period_ns)
+      fail($sformatf("reg_ack for address %h came %0d cycles after the request was sampled", addr, edges - 1));
+    rdata = reg_rdata;
+    cfg_tick();
+    reg_ack_ns = cfg_edge_ns;
+    if (write && addr == addr_control) control_value = wdata[0];
+    if (write && addr == addr_load) begin
+      load_value = wdata[23:0];
+      load_ack_ns = $realtime;
+    end
+    reg_idle();
+    reg_busy = 0;
+  endtask
+
+  task automatic reg_read(logic [7:0] addr, output logic [31:0] value);
+    reg_access(1'b0, addr, 32'h0, value);
+  endtask
+
+  task automatic reg_write_value(logic [7:0] addr, logic [31:0] value);
+    logic [31:0] unused;
+    reg_access(1'b1, addr, value, unused);
+  endtask
+
+  task automatic expect_reg(logic [7:0] addr, logic [31:0] want, string what);
+    logic [31:0] value;
+    reg_read(addr, value);
+    if (value !== want) fail($sformatf("%s: address %h reads %h, expected %h", what, addr, value, want));
+  endtask
+
+  task automatic cfg_cycles(int count);
+    repeat (count) cfg_tick();
+  endtask
+
+  task automatic wait_until_ns(real limit);
+    if (!at_cfg_drive()) cfg_tick();
+    while ($realtime < limit) cfg_tick();
+  endtask
+
+  task automatic wait_status(logic [31:0] want, string what);
+    logic [31:0] value;
+    for (int i = 0; i < 150; i++) begin
+      reg_read(addr_status, value);
+      if (value === want) return;
+    end
+    fail($sformatf("%s: STATUS stays %h, expected %h", what, value, want));
+  endtask
+
+  task automatic expect_count(logic [7:0] addr, int want, string what);
+    expect_reg(addr, want & 32'hffff, what);
+  endtask
+
+  task automatic expect_count_between(logic [7:0] addr, real times [$], string what);
+    logic [31:0] value;
+    int low;
+    int high;
+    reg_read(addr, value);
+    low = count_until(times, reg_start_ns - crossing_ns);
+    high = count_until(times, reg_ack_ns);
+    if (value[31:16] !== 16'h0 || int'(value[15:0]) < low || int'(value[15:0]) > high)
+      fail($sformatf("%s: reads %h, expected %0d to %0d", what, value, low, high));
+  endtask
+
+  task automatic check_counters(string what);
+    real latest;
+    latest = 0.0;
+    if (commit_ns.size() > 0) latest = commit_ns[$];
+    if (last_beat_ns.size() > 0 && last_beat_ns[$] > latest) latest = last_beat_ns[$];
+    wait_until_ns(latest + crossing_ns + cfg_period_ns);
+    expect_count(addr_bursts_in, tally_in, {what, " BURSTS_IN"});
+    expect_count(addr_bursts_out, tally_in, {what, " BURSTS_OUT"});
+    expect_count(addr_framing, tally_framing, {what, " FRAMING_ERRORS"});
+    if (floored_known) expect_count(addr_floored, tally_floored, {what, " FLOORED_PIVOTS"});
+    expect_reg(addr_status, 32'h3, {what, " STATUS"});
+    if (bursts_out != tally_in) fail($sformatf("%s: %0d bursts left, %0d committed", what, bursts_out, tally_in));
+  endtask
+
+  // sample driver
+  int gap_mode = 0;
+  bit abort_input = 0;
+  bit load_writing = 0;
+  int active_burst = -1;
+  int active_sample = -1;
+  int list_base_out = 0;
+  int resume_at = 0;
+
+  task automatic present(int line);
+    sample_valid = 1'b1;
+    sample_data = in_mem[line][47:0];
+    sample_tag = in_mem[line][59:48];
+    sample_last = in_mem[line][60];
+  endtask
+
+  task automatic withdraw();
+    logic [63:0] junk;
+    sample_valid = 1'b0;
+    if (junk_idle) begin
+      junk = {random_word(), random_word()};
+      sample_data = junk[47:0];
+      sample_tag = junk[59:48];
+      sample_last = junk[60];
+    end
+  endtask
+
+  // sample_ready must not move when sample_valid flips for a moment inside one cycle; the flip
+  // is over before the falling edge, so no clock edge or transparent latch can take it
+  task automatic probe_ready();
+    logic level;
+    logic quiet;
+    logic pulsed;
+    logic settled;
+    if (cfg_toggle_ns > $realtime && cfg_toggle_ns < $realtime + 2.0) return;
+    level = sample_valid;
+    #1.0;
+    quiet = sample_ready;
+    sample_valid = !level;
+    #0.3;
+    pulsed = sample_ready;
+    sample_valid = level;
+    #0.3;
+    settled = sample_ready;
+    if (quiet !== pulsed || pulsed !== settled)
+      fail($sformatf("sample_ready %b %b %b follows sample_valid within a cycle", quiet, pulsed, settled));
+  endtask
+
+  task automatic write_load_ahead(logic [23:0] value);
+    load_writing = 1;
+    reg_write_value(addr_load, {8'h0, value});
+    load_writing = 0;
+  endtask
+
+  // a burst takes LOAD 24 cfg_clk cycles or more after the acknowledge
+  function automatic bit load_settled();
+    return clk_edge_ns + period_ns >= load_ack_ns + crossing_ns + 0.01;
+  endfunction
+
+  task automatic prepare_burst(int b);
+    if (load_writing || load_mem[b][23:0] !== load_value || !at_clk_drive() || !load_settled()) begin
+      withdraw();
+      while (load_writing) clk_tick();
+      if (load_mem[b][23:0] !== load_value) write_load_ahead(load_mem[b][23:0]);
+      if (!at_clk_drive()) clk_tick();
+      while (!load_settled()) clk_tick();
+    end
+  endtask
+
+  task automatic idle_cycles(int count);
+    withdraw();
+    repeat (count) begin
+      if (gap_mode != 0 && random_between(0, 2) == 0) probe_ready();
+      clk_tick();
+    end
+  endtask
+
+  task automatic send_burst(int b, int next, output bit aborted);
+    int first;
+    int stop;
+    int waited;
+    bit taken;
+    first = start_line[b];
+    stop = start_line[b + 1];
+    aborted = 0;
+    active_burst = b;
+    active_sample = -1;
+    for (int line = first; line < stop; line++) begin
+      present(line);
+      waited = 0;
+      forever begin
+        @(negedge clk);
+        if (abort_input) begin
+          aborted = 1;
+          break;
+        end
+        taken = rst_n === 1'b1 && sample_ready === 1'b1;
+        waited++;
+        if (waited > 40000) abandon($sformatf("%s burst %0d sample %0d never taken", set_name, b, line - first));
+        clk_tick();
+        if (taken) break;
+        if (gap_mode != 0 && random_between(0, 3) == 0) probe_ready();
+      end
+      if (aborted) begin
+        withdraw();
+        break;
+      end
+      active_sample = line - first;
+      if (line == first) begin
+        if (set_simple) expect_burst(b);
+        if (next >= 0 && load_mem[next][23:0] !== load_value)
+          fork
+            write_load_ahead(load_mem[next][23:0]);
+          join_none
+      end
+      if (line == stop - 1 && set_simple) begin
+        tally_in++;
+        commit_ns.push_back(clk_edge_ns);
+        commit_cycle.push_back(cycle);
+      end
+      if (gap_mode != 0 && line < stop - 1 && random_between(0, 7) == 0) idle_cycles(random_between(1, 5));
+    end
+    active_burst = -1;
+  endtask
+
+  task automatic send_list(burst_list order, int spacing);
+    longint start;
+    bit aborted;
+    bit whole;
+    whole = order.size() == set_bursts;
+    foreach (order[i]) if (order[i] != i) whole = 0;
+    if (!set_simple && !whole) abandon($sformatf("case set %s can only be sent whole", set_name));
+    if (!set_simple) expect_set();
+    list_base_out = bursts_out;
+    start = cycle + 2;
+    foreach (order[i]) begin
+      prepare_burst(order[i]);
+      if (cycle < start + longint'(spacing) * i) begin
+        withdraw();
+        while (cycle < start + longint'(spacing) * i) clk_tick();
+      end
+      if (gap_mode != 0 && random_between(0, 1) == 0) idle_cycles(random_between(1, 20));
+      send_burst(order[i], i + 1 < order.size() ? order[i + 1] : -1, aborted);
+      if (aborted) return;
+    end
+    withdraw();
+    if (!set_simple) begin
+      tally_in += set_committed;
+      tally_framing += set_framing;
+    end
+    if (whole) tally_floored += set_floored;
+    else if (set_floored != 0) floored_known = 0;
+  endtask
+
+  task automatic drain(int quiet);
+    int idle;
+    int pending;
+    idle = 0;
+    while (expect_q.size() > 0) begin
+      pending = expect_q.size();
+      @(negedge clk);
+      if (expect_q.size() != pending) idle = 0;
+      else idle++;
+      if (idle > 8000) abandon($sformatf("%0d expected beats never came", expect_q.size()));
+    end
+    repeat (quiet) clk_tick();
+    if (!at_clk_drive()) clk_tick();
+  endtask
+
+  // soft_ready
+  int ready_mode = 0;
+
+  // soft_valid and the beat must not move when soft_ready is pulsed inside one cycle
+  task automatic probe_valid();
+    logic [32:0] quiet;
+    logic [32:0] pulsed;
+    if (cfg_toggle_ns > $realtime && cfg_toggle_ns < $realtime + 2.0) return;
+    #1.0;
+    quiet = {soft_valid, soft_last, soft_first, soft_tag, soft_data};
+    soft_ready = 1'b1;
+    #0.3;
+    pulsed = {soft_valid, soft_last, soft_first, soft_tag, soft_data};
+    soft_ready = 1'b0;
+    if (quiet !== pulsed) fail("soft_valid or the beat follows soft_ready within a cycle");
+  endtask
+
+  task automatic drive_soft_ready();
+    int length;
+    clk_tick();
+    forever begin
+      case (ready_mode)
+        1: begin
+          if (random_between(0, 4) == 0) begin
+            soft_ready = 1'b0;
+            if (random_between(0, 3) == 0) probe_valid();
+          end else soft_ready = 1'b1;
+          clk_tick();
+        end
+        2: begin
+          soft_ready = 1'b0;
+          length = random_between(100, 800);
+          for (int i = 0; i < length && ready_mode == 2; i++) begin
+            if (random_between(0, 15) == 0) probe_valid();
+            clk_tick();
+          end
+          length = random_between(20, 300);
+          for (int i = 0; i < length && ready_mode == 2; i++) begin
+            soft_ready = random_between(0, 9) != 0;
+            clk_tick();
+          end
+        end
+        default: begin
+          soft_ready = 1'b1;
+          clk_tick();
+        end
+      endcase
+    end
+  endtask
+
+  // resets
+  task automatic clear_clk_side();
+    dropped_beats += expect_q.size();
+    expect_q.delete();
+    commit_ns.delete();
+    commit_cycle.delete();
+    last_beat_ns.delete();
+    resume_at = bursts_out - list_base_out;
+    bursts_out = 0;
+    beat_index = 0;
+    tally_in = 0;
+    tally_framing = 0;
+    tally_floored = 0;
+    floored_known = 1;
+    abort_input = 1;
+  endtask
+
+  task automatic clear_cfg_side();
+    control_value = 1'b1;
+    load_value = load_default;
+  endtask
+
+  task automatic reset_pulse(bit clk_side, bit cfg_side);
+    if (clk_side) begin
+      rst_n = 1'b0;
+      clear_clk_side();
+    end
+    if (cfg_side) begin
+      cfg_rst_n = 1'b0;
+      clear_cfg_side();
+    end
+    #(reset_ns);
+    if (clk_side) rst_n = 1'b1;
+    if (cfg_side) begin
+      cfg_rst_n = 1'b1;
+      cfg_release_ns = $realtime;
+    end
+    abort_input = 0;
+  endtask
+
+  task automatic power_on_reset();
+    #1.0;
+    rst_n = 1'b0;
+    cfg_rst_n = 1'b0;
+    checking = 1;
+    #(200.0);
+    rst_n = 1'b1;
+    cfg_rst_n = 1'b1;
+    cfg_release_ns = $realtime;
+  endtask
+
+  task automatic read_after_reset(bit clk_side, string what);
+    real released;
+    released = $realtime;
+    expect_reg(addr_id, id_value, {what, " ID"});
+    expect_reg(addr_control, 32'h1, {what, " CONTROL"});
+    expect_reg(addr_load, {8'h0, load_value}, {what, " LOAD"});
+    wait_status(32'h3, what);
+    wait_until_ns(released + crossing_ns + cfg_period_ns);
+    if (clk_side) begin
+      expect_count(addr_bursts_in, 0, {what, " BURSTS_IN"});
+      expect_count(addr_bursts_out, 0, {what, " BURSTS_OUT"});
+      expect_count(addr_framing, 0, {what, " FRAMING_ERRORS"});
+      expect_count(addr_floored, 0, {what, " FLOORED_PIVOTS"});
+    end else begin
+      expect_count_between(addr_bursts_in, commit_ns, {what, " BURSTS_IN"});
+      expect_count_between(addr_bursts_out, last_beat_ns, {what, " BURSTS_OUT"});
+      expect_count(addr_framing, tally_framing, {what, " FRAMING_ERRORS"});
+      if (floored_known) expect_count(addr_floored, tally_floored, {what, " FLOORED_PIVOTS"});
+    end
+    expect_reg(8'h9c, 32'h0, {what, " unlisted address"});
+  endtask
+
+  // send a list and hit it with a reset; bursts owed when rst_n hits are sent again
+  task automatic reset_during(burst_list order, int trigger, int position, int count, bit clk_side, bit cfg_side);
+    burst_list rest;
+    fork
+      send_list(order, 0);
+      begin
+        case (trigger)
+          0: wait (active_burst == order[position] && active_sample >= count);
+          1: wait (bursts_out - list_base_out == position && beat_index >= count);
+          default: repeat (count) clk_tick();
+        endcase
+        clk_tick();
+        #(random_offset_ns(2.0));
+        reset_pulse(clk_side, cfg_side);
+      end
+    join
+    if (clk_side) begin
+      for (int i = resume_at; i < order.size(); i++) rest.push_back(order[i]);
+      send_list(rest, 0);
+    end
+    drain(200);
+  endtask
+
+  // runs
+  task automatic run_workload();
+    load_set("workload");
+    send_list(every_burst(), 3000);
+    drain(600);
+    check_counters("workload");
+    $display("FIGURE latency_cycles %0d", max_latency);
+    if (max_latency > latency_limit) fail($sformatf("latency %0d cycles over %0d", max_latency, latency_limit));
+  endtask
+
+  task automatic run_throughput();
+    burst_list order;
+    int count;
+    int mean;
+    load_set("workload");
+    order = every_burst();
+    for (int b = 0; b < set_bursts; b++) order.push_back(b);
+    send_list(order, 0);
+    drain(300);
+    check_counters("throughput");
+    count = last_beat_cycle.size();
+    if (count < 2) abandon("too few bursts for a throughput figure");
+    mean = int'((last_beat_cycle[count - 1] - last_beat_cycle[0]) / longint'(count - 1));
+    $display("FIGURE burst_cycles %0d", mean);
+    if (mean > burst_limit) fail($sformatf("%0d cycles a burst, over %0d", mean, burst_limit));
+  endtask
+
+  task automatic run_backpressure();
+    junk_idle = 1;
+    gap_mode = 1;
+    ready_mode = 2;
+    load_set("workload");
+    send_list(every_burst(), 0);
+    load_set("loadchange");
+    send_list(every_burst(), 0);
+    drain(0);
+    ready_mode = 0;
+    drain(300);
+    check_counters("backpressure");
+  endtask
+
+  task automatic run_sets(string names [$], int mode);
+    junk_idle = 1;
+    gap_mode = 1;
+    ready_mode = mode;
+    foreach (names[i]) begin
+      load_set(names[i]);
+      send_list(every_burst(), 0);
+    end
+    drain(0);
+    ready_mode = 0;
+    drain(1500);
+    check_counters(test);
+  endtask
+
+  task automatic run_loadchange();
+    burst_list order;
+    load_set("loadchange");
+    send_list(every_burst(), 0);
+    order = every_burst();
+    order.reverse();
+    send_list(order, 0);
+    drain(300);
+    check_counters("loadchange");
+  endtask
+
+  task automatic run_registers();
+    burst_list order;
+    logic [31:0] value;
+    real first_ack;
+    int target;
+    int other;
+    junk_idle = 1;
+
+    // reset values
+    expect_reg(addr_id, id_value, "ID reset");
+    expect_reg(addr_control, 32'h1, "CONTROL reset");
+    expect_reg(addr_load, 32'h400, "LOAD reset");
+    wait_status(32'h3, "STATUS after power-on reset");
+    expect_count(addr_bursts_in, 0, "BURSTS_IN reset");
+    expect_count(addr_bursts_out, 0, "BURSTS_OUT reset");
+    expect_count(addr_framing, 0, "FRAMING_ERRORS reset");
+    expect_count(addr_floored, 0, "FLOORED_PIVOTS reset");
+
+    // unlisted addresses and read-only registers
+    for (int addr = 8; addr < 256; addr++) expect_reg(8'(addr), 32'h0, "unlisted address");
+    for (int addr = 8; addr < 256; addr++) reg_write_value(8'(addr), random_word());
+    reg_write_value(addr_id, 32'hffffffff);
+    reg_write_value(addr_status, 32'hffffffff);
+    for (int addr = 4; addr < 8; addr++) reg_write_value(8'(addr), random_word());
+    expect_reg(addr_id, id_value, "ID after writes");
+    expect_reg(addr_control, 32'h1, "CONTROL after other writes");
+    expect_reg(addr_load, 32'h400, "LOAD after other writes");
+    expect_reg(addr_status, 32'h3, "STATUS after other writes");
+    for (int addr = 4; addr < 8; addr++) expect_count(8'(addr), 0, "counter after a write");
+    for (int addr = 8; addr < 256; addr += 5) expect_reg(8'(addr), 32'h0, "unlisted address after writes");
+
+    // unlisted bits, back-to-back requests
+    reg_write_value(addr_control, 32'hfffffffe);
+    expect_reg(addr_control, 32'h0, "CONTROL bits");
+    first_ack = reg_ack_ns;
+    reg_write_value(addr_control, 32'hffffffff);
+    if (reg_ack_ns - first_ack > 2 * cfg_period_ns + 0.01) fail("back-to-back requests not every second cycle");
+    expect_reg(addr_control, 32'h1, "CONTROL bits");
+    reg_write_value(addr_load, 32'hffffffff);
+    expect_reg(addr_load, 32'h00ffffff, "LOAD bits");
+    reg_write_value(addr_load, 32'h5a000400);
+    expect_reg(addr_load, 32'h400, "LOAD bits");
+    wait_status(32'h3, "STATUS after LOAD writes");
+
+    // a write while the previous one is still crossing
+    load_set("loadchange");
+    target = -1;
+    for (int b = 0; b < set_bursts; b++) if (load_mem[b][23:0] != load_default) target = b;
+    if (target < 0) abandon("loadchange has no burst with a load other than the reset value");
+    reg_write_value(addr_load, load_mem[target] ^ 32'h0055aa);
+    reg_read(addr_status, value);
+    if (value[0] !== 1'b0) fail($sformatf("STATUS %h right after a LOAD write", value));
+    reg_write_value(addr_load, load_mem[target]);
+    reg_read(addr_load, value);
+    if (value !== {8'h0, load_mem[target][23:0]}) fail($sformatf("LOAD reads %h before it crossed", value));
+    reg_read(addr_status, value);
+    if (value[0] !== 1'b0) fail($sformatf("STATUS %h while the second LOAD write waits", value));
+    wait_status(32'h3, "STATUS after the held write");
+    send_list(one_burst(target), 0);
+    drain(0);
+
+    // counters show an event 24 cfg_clk cycles later
+    load_set("workload");
+    send_list(one_burst(0), 0);
+    wait_until_ns(commit_ns[$] + crossing_ns);
+    expect_count(addr_bursts_in, tally_in, "BURSTS_IN 24 cycles after the commit");
+    wait (bursts_out == tally_in);
+    wait_until_ns(last_beat_ns[$] + crossing_ns);
+    expect_count(addr_bursts_out, tally_in, "BURSTS_OUT 24 cycles after the last beat");
+
+    // enable cleared before a burst
+    reg_write_value(addr_control, 32'h0);
+    first_ack = reg_ack_ns;
+    wait_status(32'h3, "STATUS after clearing the enable");
+    wait_until_ns(first_ack + crossing_ns);
+    fork
+      send_list(one_burst(1), 0);
+      begin
+        repeat (400) clk_tick();
+        if (active_sample >= 0) fail("burst taken while the enable is 0");
+        reg_write_value(addr_control, 32'h1);
+      end
+    join
+
+    // enable cleared in mid-burst
+    order = one_burst(2);
+    order.push_back(3);
+    fork
+      send_list(order, 0);
+      begin
+        wait (active_burst == 2 && active_sample >= 10);
+        reg_write_value(addr_control, 32'h0);
+        wait (active_burst == 3);
+        repeat (400) clk_tick();
+        if (active_sample >= 0) fail("new burst taken after the enable was cleared");
+        reg_write_value(addr_control, 32'h1);
+      end
+    join
+    drain(0);
+
+    // clk side in reset
+    load_set("loadchange");
+    other = (target + 1) % set_bursts;
+    clk_tick();
+    #(random_offset_ns(2.0));
+    rst_n = 1'b0;
+    clear_clk_side();
+    cfg_cycles(20);
+    reg_read(addr_status, value);
+    if (value !== 32'h0) fail($sformatf("STATUS %h during rst_n", value));
+    reg_write_value(addr_load, load_mem[other]);
+    expect_reg(addr_load, {8'h0, load_mem[other][23:0]}, "LOAD written during rst_n");
+    cfg_cycles(10);
+    rst_n = 1'b1;
+    abort_input = 0;
+    read_after_reset(1, "after rst_n");
+    send_list(one_burst(other), 0);
+    drain(300);
+    check_counters("registers");
+  endtask
+
+  task automatic run_resets();
+    burst_list order;
+    bit aborted;
+    logic [31:0] value;
+    int position;
+    junk_idle = 1;
+    load_set("workload");
+    order = every_burst();
+    while (order.size() > 4) void'(order.pop_back());
+
+    // rst_n while a burst is input, then while one is output
+    reset_during(order, 0, 2, 70, 1, 0);
+    check_counters("rst_n during input");
+    reset_during(order, 1, 1, 50, 1, 0);
+    check_counters("rst_n during output");
+
+    // cfg_rst_n while traffic flows
+    reset_during(order, 0, 1, 40, 0, 1);
+    reset_during(order, 1, 2, 30, 0, 1);
+    check_counters("cfg_rst_n during traffic");
+
+    // both together
+    reset_during(order, 0, 1, 100, 1, 1);
+    expect_reg(addr_control, 32'h1, "CONTROL after both resets");
+    expect_reg(addr_load, 32'h400, "LOAD after both resets");
+    check_counters("both resets");
+
+    // random times
+    for (int i = 0; i < 3; i++) begin
+      position = random_between(0, 2);
+      reset_during(order, 2, 0, random_between(50, 2500), position != 1, position != 0);
+    end
+    check_counters("random resets");
+
+    // a sample in the first cycle after rst_n rises
+    clk_tick();
+    #(random_offset_ns(2.0));
+    rst_n = 1'b0;
+    clear_clk_side();
+    #(reset_ns);
+    clk_tick();
+    rst_n = 1'b1;
+    abort_input = 0;
+    list_base_out = 0;
+    send_burst(3, -1, aborted);
+    withdraw();
+    drain(300);
+
+    // a request in the first cycle after cfg_rst_n rises
+    load_set("loadchange");
+    position = -1;
+    for (int b = 0; b < set_bursts; b++) if (load_mem[b][23:0] != load_default) position = b;
+    if (position < 0) abandon("loadchange has no burst with a load other than the reset value");
+    reg_write_value(addr_load, 32'h00123456);
+    cfg_tick();
+    #(random_offset_ns(8.0));
+    cfg_rst_n = 1'b0;
+    clear_cfg_side();
+    #(reset_ns);
+    cfg_tick();
+    cfg_rst_n = 1'b1;
+    cfg_release_ns = $realtime;
+    reg_read(addr_load, value);
+    if (value !== 32'h400) fail($sformatf("LOAD reads %h in the first request after cfg_rst_n", value));
+    cfg_tick();
+    #(random_offset_ns(8.0));
+    cfg_rst_n = 1'b0;
+    clear_cfg_side();
+    #(reset_ns);
+    cfg_tick();
+    cfg_rst_n = 1'b1;
+    cfg_release_ns = $realtime;
+    reg_write_value(addr_load, load_mem[position]);
+    expect_reg(addr_load, {8'h0, load_mem[position][23:0]}, "LOAD written in the first request after cfg_rst_n");
+    wait_status(32'h3, "STATUS after the first request");
+    send_list(one_burst(position), 0);
+    drain(1500);
+    check_counters("resets");
+  endtask
+
+  task automatic run_crossing();
+    logic [23:0] loads [2];
+    int bursts [2];
+    int count;
+    real acked;
+    count = 0;
+    load_set("loadchange");
+    for (int b = 0; b < set_bursts; b++)
+      if (count < 2 && load_mem[b][23:0] != load_default && (count == 0 || load_mem[b][23:0] != loads[0])) begin
+        loads[count] = load_mem[b][23:0];
+        bursts[count] = b;
+        count++;
+      end
+    if (count == 0) abandon("loadchange has no burst with a load other than the reset value");
+    if (count == 1) begin
+      loads[1] = loads[0];
+      bursts[1] = bursts[0];
+    end
+
+    // cfg_rst_n in each cycle of a LOAD transfer
+    load_set("workload");
+    for (int k = 0; k <= 12; k++) begin
+      reg_write_value(addr_load, {8'h0, loads[k % 2]});
+      acked = reg_ack_ns;
+      wait_until_ns(acked + k * cfg_period_ns);
+      #(random_offset_ns(8.0));
+      reset_pulse(0, 1);
+      read_after_reset(0, $sformatf("cfg_rst_n %0d cycles after the acknowledge", k));
+      send_list(one_burst(k % set_bursts), 0);
+    end
+    drain(300);
+    check_counters("cfg_rst_n sweep");
+
+    // rst_n in each cycle of a LOAD transfer
+    load_set("loadchange");
+    for (int k = 0; k <= 12; k++) begin
+      reg_write_value(addr_load, {8'h0, loads[k % 2]});
+      acked = reg_ack_ns;
+      wait_until_ns(acked + k * cfg_period_ns);
+      #(random_offset_ns(8.0));
+      reset_pulse(1, 0);
+      read_after_reset(1, $sformatf("rst_n %0d cycles after the acknowledge", k));
+      send_list(one_burst(bursts[k % 2]), 0);
+      drain(0);
+    end
+    drain(300);
+    check_counters("rst_n sweep");
+  endtask
+
+  // watchdog
+  task automatic watchdog();
+    real limit_us;
+    limit_us = 1500.0;
+    void'($value$plusargs("watchdog_us=%f", limit_us));
+    #(limit_us * 1000.0);
+    abandon($sformatf("watchdog after %0.0f us", limit_us));
+  endtask
+
+  initial begin
+    real cfg_phase;
+    void'($value$plusargs("test=%s", test));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("period_ns=%f", period_ns));
+    random_state = random_state ^ (seed * 32'h9e3779b1);
+    if (random_state == 0) random_state = 1;
+    cfg_phase = 2.7 + 1.3 * (seed % 5);
+
+    fork
+      forever begin
+        #(period_ns / 2.0);
+        if (clk == 1'b0) clk_edge_ns = $realtime;
+        clk = ~clk;
+      end
+      begin
+        cfg_toggle_ns = cfg_phase;
+        #(cfg_phase);
+        forever begin
+          if (cfg_clk == 1'b0) cfg_edge_ns = $realtime;
+          cfg_toggle_ns = $realtime + cfg_period_ns / 2.0;
+          cfg_clk = ~cfg_clk;
+          #(cfg_period_ns / 2.0);
+        end
+      end
+      drive_soft_ready();
+      watchdog();
+    join_none
+
+    power_on_reset();
+    if (test != "registers") wait_status(32'h3, "STATUS after power-on reset");
+
+    case (test)
+      "workload": run_workload();
+      "throughput": run_throughput();
+      "backpressure": run_backpressure();
+      "framing": run_sets({"framing"}, 1);
+      "limits": run_sets({"limits"}, 1);
+      "gmsk": run_sets({"gmsk_lowsir"}, 1);
+      "metrics": run_sets({"maxmetric", "oldtaps", "correlated", "flat"}, 0);
+      "loadchange": run_loadchange();
+      "registers": run_registers();
+      "resets": run_resets();
+      "crossing": run_crossing();
+      default: abandon({"unknown test ", test});
+    endcase
+
+    $display("%s: %0d beats checked, %0d dropped by rst_n, %0d cycles", test, beats_total, dropped_beats, cycle);
+    finish_run();
+  end
+
+endmodule
