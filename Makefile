@@ -12,6 +12,7 @@ FLOW_DIR := flow
 DESIGN_SETUP := flow/$(DESIGN)/setup.tcl
 include tools/tools.mk
 include scripts/checks.mk
+include tests/test.mk
 FLOW_LIB := $(wildcard flow/lib/*.tcl) $(DESIGN_SETUP)
 
 # synthesis settings
@@ -67,7 +68,7 @@ $(BUILD)/floorplan/$(DESIGN).odb: $(BUILD)/floorplan/inputs.sha
 # placement, scan stitching and repair
 place: $(BUILD)/place/$(DESIGN).odb
 
-$(BUILD)/place/inputs.sha: $(BUILD)/floorplan/$(DESIGN).odb $(FLOW_SDC) $(FLOW_LIB) flow/place.tcl flow/scan_stitch.tcl FORCE
+$(BUILD)/place/inputs.sha: $(BUILD)/floorplan/$(DESIGN).odb $(FLOW_SDC) $(FLOW_LIB) flow/place.tcl flow/sram_registers.tcl flow/scan_stitch.tcl FORCE
 	$(call hash_inputs)
 
 $(BUILD)/place/$(DESIGN).odb: $(BUILD)/place/inputs.sha

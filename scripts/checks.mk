@@ -57,3 +57,12 @@ scan-shift: $(BUILD)/scan_shift/cells.v $(SCAN_NETLIST) $(SCAN_CHAINS) tests/sca
 	$(call SIMULATE_RUN,$(BUILD)/scan_shift/files.f,scan_shift_tb,+chains=$(SCAN_CHAINS)) 2>&1 \
 	    | tee $(REPORTS)/scan_shift.log; test $${PIPESTATUS[0]} -eq 0
 	grep -q '^scan shift: pass' $(REPORTS)/scan_shift.log
+
+# the routed design: legal macros, connected supplies, every net routed, no router violation,
+# and no negative slack that the open list does not name
+GATE_PENDING ?= signoff/pending
+
+flow-gate: $(BUILD)/route/$(DESIGN).odb scripts/flow_gate.tcl $(GATE_PENDING)
+	@mkdir -p $(REPORTS)
+	GATE_REPORT=$(REPORTS)/flow_gate.txt GATE_DRC=$(BUILD)/route/drc.rpt GATE_PENDING=$(GATE_PENDING) \
+	    $(PNR) scripts/flow_gate.tcl 2>&1 | tee $(REPORTS)/flow_gate.log; test $${PIPESTATUS[0]} -eq 0
