@@ -154,3 +154,16 @@ runs/.
        only a burst without ``sample_last`` on sample 147 skips samples
        through the next ``sample_last``.
      - ``framing`` run
+   * - R5
+     - On 8PSK bursts over dispersive channels the matched-filter metric
+       leaves the interference of the symbols after each decision in the
+       compare, because the state holds one symbol. The model's self-check
+       measured a symbol error rate of 0.084 on 48 8PSK bursts at 24 dB SNR
+       and 12 dB SIR (delay spread 0.5), and about 35 errors a burst on the
+       channel 1, 0.7, 0.5, 0.3, 0.2 at 45 dB; GMSK and two-tap channels give
+       none.
+     - serious
+     - Open. The fix is the direct (Forney) metric after an all-pass prefilter
+       per half (minimum phase on the right, maximum phase on the left), which
+       changes the whitener and the trellis and needs its own review.
+     - check_model.py prints the rates; listed in signoff/pending

@@ -390,6 +390,55 @@ The q-only terms are formed once in unit q and sent to every unit, so each
 state unit adds only its own per-step term and saturates. The winner reaches
 the select at about 4.0 ns, after the branch metrics are ready.
 
+Size
+----
+
+The first synthesis of the full design at 8 states gave 148,995 cells, of
+which 12,207 are registers, against the 105,000 of the requirements' plan
+(runs/synthesis.rst). The trellis holds 94,000 of them, because its eight
+state units compute 512 saturated branch metrics a step and its matched
+filter forms twelve complex products a step. The planned size of the block
+is therefore 150,000 cells, within the 210,000 that the size check allows.
+The requirements estimate that 4 states take about 40% of the cells off,
+which would come nearer 105,000. Only the 8-state trellis is implemented, so
+``TRELLIS_STATES`` is 8 and the 4-state trellis stays an open item.
+
+Floorplan
+---------
+
+The outline is a 3:2 rectangle sized for 62% utilization at placement, with
+every flop counted at the area of ``sg13g2_sdfrbp_1``. The synthesized area
+is 2.48 mm2 (SRAMs 0.565 mm2 included), and the scan swap adds about
+0.2 mm2, which gives a core of about 2,570 by 1,716 um and a die of
+2,609 by 1,761 um (4.6 mm2) once the 20 um margin for the supply ring is
+added. The outline is computed by the flow from the synthesized netlist
+until RTL freeze and fixed then.
+
+Data flows west to east. The SRAMs stand in two rows along the north and
+south core edges with their pins facing the core, because the macros block
+Metal1 to Metal4 and rows along the edges leave the middle whole.
+
+====== ======== ======== ========
+row    west     middle   east
+====== ======== ======== ========
+north  I0 (R0)  W0 (R0)  T0 (R0)
+south  I1 (MX)  W1 (MX)  T1 (MX)
+====== ======== ======== ========
+
+The six row macros take 2,165 um of each row, and the remaining width is
+left in gaps that carry the south pins. F is an island at 30% of the width
+and mid-height with a 40 um halo, beside the factorizer. The trellis state
+units are held in a region in the east centre between W0/W1 and T0/T1, sized
+from their cell area, with the matched filter and the traceback around it.
+The sample pins are on the west edge, the soft-value pins on the east edge,
+and the register port, resets and scan ports on the south edge. The clock
+pin is at the south-west corner.
+
+Signals route on Metal2 to Metal5 (Metal1 carries the cell rails). The grid
+uses Metal1 rails, horizontal Metal5 straps and vertical TopMetal1 straps,
+which are the block's supply pins. Metal5 straps cross every SRAM to reach
+its Metal4 supply pins. TopMetal2 is left to the chip.
+
 Burst flow and throughput
 -------------------------
 
