@@ -29,6 +29,8 @@ foreach {prefix where} $regions {
     puts [format "region %s: %d cells in %.0f x %.0f um" $prefix [llength $members] [expr {$side / $dbu}] [expr {$side / $dbu}]]
 }
 
+source $::env(FLOW_DIR)/sram_registers.tcl
+
 # first placement, for the chains
 set_placement_padding -global -left $place_pad -right $place_pad
 global_placement -density $place_density -skip_io

@@ -103,6 +103,9 @@ set sync_first_stage {*/stage1 */stage1$*}
 
 # placement
 set place_density 0.66
+set sram_registers {read_data* enable_q* write_q* read_q* address_q* write_data_q*}
+set sram_register_reach 30.0
+set sram_register_rows 6
 set place_pad 1
 set setup_margin 0.0
 set hold_margin 0.05
