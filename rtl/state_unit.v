@@ -2,6 +2,8 @@ module state_unit #(
     parameter index = 0
 ) (
     input  wire         clk,
+    input  wire         enable,
+    input  wire         test_mode,
     input  wire [111:0] metrics,
     input  wire [95:0]  branches,
     input  wire [47:0]  survivors,
@@ -23,6 +25,15 @@ module state_unit #(
 
     localparam [2:0] symbol = index;
     localparam real_state = (symbol[1:0] == 2'd0);
+
+    wire gated_clk;
+
+    clock_gate u_clock_gate (
+        .clk(clk),
+        .enable(enable),
+        .test_mode(test_mode),
+        .gated_clk(gated_clk)
+    );
 
     reg [55:0]  offset;
     reg [111:0] candidate_held;
@@ -79,7 +90,7 @@ module state_unit #(
                 assign shifted = value + term_1;
             end
 
-            always @(posedge clk) begin
+            always @(posedge gated_clk) begin
                 tail[14 * j +: 14] <= next_tail;
                 if (shifted > 15'sd8191) begin
                     offset[14 * j +: 14] <= 14'h1fff;
@@ -154,9 +165,20 @@ module state_unit #(
 
     generate
         for (p = 0; p < 8; p = p + 1) begin : winner
-            assign win[p] = &ahead[8 * p +: 8];
+            assign win[p] = &ahead[8 * p +: 8] & !preload;
         end
     endgenerate
+
+    // at the start of a half the next compare picks x(-2) in every state, which leaves metric 0
+    // at x(-1), 4095 elsewhere and the first branch metrics with x(-1) = p
+    // the winner is held at zero while preload is set, and the start values are or-ed in behind
+    // the select, so that no mux sits between the winner and the registers
+    wire [2:0]  first_winner = {training[1], 2'b00};
+    wire [2:0]  last_training = {training[0], 2'b00};
+    wire [13:0] first_metric = (symbol == first_winner) ? 14'd0 : 14'd4095;
+    wire [5:0]  first_survivor = {training[3], 2'b00, training[2], 2'b00};
+    wire [7:0]  first_open = (symbol == first_winner) ? 8'd1 << last_training : 8'd0;
+    wire [47:0] first_branch = {{12{first_open[7]}}, {12{first_open[6]}}, {12{first_open[5]}}, {12{first_open[4]}}};
 
     // select by the winner
     reg [13:0] chosen_metric;
@@ -165,23 +187,15 @@ module state_unit #(
     integer n;
 
     always @(*) begin
-        chosen_metric = 14'd0;
-        chosen_branch = 48'd0;
-        chosen_survivor = 6'd0;
+        chosen_metric = preload ? first_metric : 14'd0;
+        chosen_branch = preload ? first_branch : 48'd0;
+        chosen_survivor = preload ? first_survivor : 6'd0;
         for (n = 0; n < 8; n = n + 1) begin
             chosen_metric = chosen_metric | ({14{win[n]}} & candidate[14 * n +: 14]);
             chosen_branch = chosen_branch | ({48{win[n]}} & options[48 * n +: 48]);
             chosen_survivor = chosen_survivor | ({6{win[n]}} & {survivors[6 * n +: 3], n[2:0]});
         end
     end
-
-    // at the start of a half the next compare picks x(-2) in every state, which leaves metric 0
-    // at x(-1), 4095 elsewhere and the first branch metrics with x(-1) = p
-    wire [2:0]  first_winner = {training[1], 2'b00};
-    wire [2:0]  last_training = {training[0], 2'b00};
-    wire [13:0] first_metric = (symbol == first_winner) ? 14'd0 : 14'd4095;
-    wire [5:0]  first_survivor = {training[3], 2'b00, training[2], 2'b00};
-    wire [7:0]  first_open = (symbol == first_winner) ? 8'd1 << last_training : 8'd0;
 
     // gmsk blocks the complex states
     wire [7:0]  blocked = gmsk ? (real_state ? 8'hee : 8'hff) : 8'h00;
@@ -195,11 +209,11 @@ module state_unit #(
         end
     endgenerate
 
-    always @(posedge clk) begin
-        metric <= preload ? first_metric : chosen_metric;
-        survivor <= preload ? first_survivor : chosen_survivor;
-        newest <= preload ? 8'd1 << first_survivor[2:0] : win;
-        branch <= (next_branch & {96{!preload}}) | fill;
+    always @(posedge gated_clk) begin
+        metric <= chosen_metric;
+        survivor <= chosen_survivor;
+        newest <= win | ({8{preload}} & (8'd1 << first_survivor[2:0]));
+        branch <= next_branch | fill;
         candidate_held <= candidate;
         order_held <= order;
     end
@@ -236,14 +250,14 @@ module state_unit #(
     endgenerate
 
     // candidate spread under 8192
-    always @(posedge clk) begin
+    always @(posedge gated_clk) begin
         if (check) begin
             assert (&close);
         end
     end
 
     // real gmsk survivors
-    always @(posedge clk) begin
+    always @(posedge gated_clk) begin
         if (check && gmsk) begin
             assert (survivor[1:0] == 2'd0 && survivor[4:3] == 2'd0);
         end

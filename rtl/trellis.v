@@ -195,7 +195,9 @@ module trellis (
             state_unit #(
                 .index(s)
             ) unit (
-                .clk(gated_clk),
+                .clk(clk),
+                .enable(active),
+                .test_mode(test_mode),
                 .metrics(metrics),
                 .branches(incoming),
                 .survivors(survivors),
