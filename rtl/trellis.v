@@ -23,9 +23,9 @@ module trellis (
 
     // cycles of a burst, counted from its first gated edge
     localparam [7:0] read_end = 8'd132;
-    localparam [7:0] right_prime = 8'd12;
-    localparam [7:0] left_prime = 8'd78;
-    localparam [7:0] last = 8'd145;
+    localparam [7:0] right_prime = 8'd16;
+    localparam [7:0] left_prime = 8'd82;
+    localparam [7:0] last = 8'd149;
 
     wire gated_clk;
     reg  active;
