@@ -52,6 +52,8 @@ module state_unit #(
         end
     end
 
+    assign partial = picked_tail;
+
     // feedback terms, where a lag past three takes the inverted coordinate plus one
     genvar j;
     generate
@@ -69,17 +71,12 @@ module state_unit #(
             wire signed [11:0] term_5 = feedback[192 + 12 * lag_5[1:0] +: 12] ^ {12{lag_5[2]}};
             wire signed [13:0] sign_4 = {13'd0, lag_4[2]};
             wire signed [13:0] sign_5 = {13'd0, lag_5[2]};
-            wire signed [13:0] older = picked_tail[14 * j +: 14];
-            wire signed [13:0] sum;
             wire signed [13:0] next_tail;
             if (lag[2]) begin : negative
-                assign sum = older - term_2;
                 assign next_tail = term_4 + term_5 + sign_4 + sign_5 - term_3;
             end else begin : positive
-                assign sum = older + term_2;
                 assign next_tail = term_4 + term_5 + sign_4 + sign_5 + term_3;
             end
-            assign partial[14 * j +: 14] = sum;
 
             // own symbol, a step ahead
             wire signed [13:0] value = correlation[14 * j +: 14];
@@ -104,15 +101,24 @@ module state_unit #(
     endgenerate
 
     // branch metrics for every winner
+    // the S_2 term of winner q is added here and not in unit q, so the sum takes one carry chain
     wire [383:0] options;
 
     genvar q;
     generate
         for (q = 0; q < 8; q = q + 1) begin : winners
             for (j = 0; j < 4; j = j + 1) begin : coordinates
+                localparam [2:0] lag = j - q;
                 wire signed [13:0] own = offset[14 * j +: 14];
                 wire signed [13:0] other = partials[56 * q + 14 * j +: 14];
-                wire signed [14:0] psi = own + other;
+                wire signed [11:0] term = feedback[48 + 12 * lag[1:0] +: 12];
+                wire [14:0] own_wide = {own[13], own};
+                wire [14:0] other_wide = {other[13], other};
+                wire [14:0] term_wide = {{3{term[11] ^ lag[2]}}, term ^ {12{lag[2]}}};
+                wire [14:0] first_sum = own_wide ^ other_wide ^ term_wide;
+                wire [14:0] majority = (own_wide & other_wide) | (own_wide & term_wide) | (other_wide & term_wide);
+                wire [14:0] first_carry = {majority[13:0], lag[2]};
+                wire signed [14:0] psi = first_sum + first_carry;
                 wire signed [14:0] clamped = (psi > 15'sd2047) ? 15'sd2047 : (psi < -15'sd2048) ? -15'sd2048 : psi;
                 assign options[48 * q + 12 * j +: 12] = {~clamped[11], clamped[10:0]};
             end
