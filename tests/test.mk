@@ -21,3 +21,16 @@ function-check:
 
 early-check: $(BUILD)/place/$(DESIGN).def
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/place/$(DESIGN).def --out $(BUILD)/signoff/early -j $(SIGNOFF_JOBS)
+
+# the whole sign-off, run outside CI, and the checks of our own beside it
+.PHONY: signoff own-checks
+
+signoff: $(BUILD)/final/$(DESIGN).gds
+	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/$(DESIGN) -j $(SIGNOFF_JOBS); \
+	    status=$$?; $(MAKE) own-checks; exit $$status
+
+own-checks:
+	$(MAKE) xcheck
+	$(MAKE) scan-shift
+	$(MAKE) loop-report LOOP_DEF=$(BUILD)/final/$(DESIGN).def
+	$(MAKE) clock-report CLOCK_DEF=$(BUILD)/final/$(DESIGN).def
