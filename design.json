@@ -69,8 +69,7 @@
       "+test=metrics",
       "+test=loadchange",
       "+test=registers",
-      "+test=resets",
-      "+test=crossing"
+      "+test=resets"
     ]
   },
   "spec": "doc/plan.rst",

@@ -261,9 +261,10 @@ module factorizer (
         .read_data(memory_read_data)
     );
 
+    // runs during reset as well, so that the root unit's flops clear from any start value
     clock_gate u_clock_gate (
         .clk(clk),
-        .enable(state != IDLE),
+        .enable(state != IDLE || !rst_n),
         .test_mode(test_mode),
         .gated_clk(datapath_clk)
     );
@@ -647,6 +648,8 @@ module factorizer (
     wire signed [50:0] rounded_pair = rounded(pair_sum, pair_scale ? 5'd16 : 5'd22);
 
     // arithmetic datapath
+    integer     tap_word;
+
     always @(posedge datapath_clk) begin
         if (state == ACCEPT && word_count == 4'd0) begin
             exponent <= exponent_next[4:0];
@@ -723,7 +726,11 @@ module factorizer (
                 4'd2: factor_g[159:128] <= {g_entry(memory_read_data[63:32]), g_entry(memory_read_data[31:0])};
                 4'd3: factor_g[191:160] <= {g_entry(memory_read_data[63:32]), g_entry(memory_read_data[31:0])};
                 4'd4: factor_g[223:192] <= {g_entry(memory_read_data[63:32]), g_entry(memory_read_data[31:0])};
-                default: factor_taps[64 * (output_arrived_index - 4'd5) +: 64] <= memory_read_data;
+                // constant selects, for the same reason as in the whitener
+                default:
+                    for (tap_word = 0; tap_word < 5; tap_word = tap_word + 1)
+                        if (output_arrived_index == tap_word + 5)
+                            factor_taps[64 * tap_word +: 64] <= memory_read_data;
             endcase
         end
     end

@@ -59,9 +59,11 @@ module traceback (
 
     assign trace_busy = trace_start | (phase != IDLE) | (|pipe_valid);
 
+    // the clock also runs during reset. a reset that is already low when simulation starts
+    // gives no edge, and the flops below would keep their random start values.
     clock_gate u_clock_gate (
         .clk(clk),
-        .enable(trace_start | active),
+        .enable(trace_start | active | !rst_n),
         .test_mode(test_mode),
         .gated_clk(gated_clk)
     );

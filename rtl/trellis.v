@@ -61,7 +61,7 @@ module trellis (
 
     clock_gate u_clock_gate (
         .clk(clk),
-        .enable(active),
+        .enable(active | !rst_n),
         .test_mode(test_mode),
         .gated_clk(gated_clk)
     );

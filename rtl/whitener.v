@@ -547,6 +547,13 @@ module whitener (
     wire [7:0] first_index = 8'd2 * (8'd6 * term_component + term_tap);
     wire [7:0] second_index = 8'd2 * (8'd6 * term_component + term_tap + lag);
 
+    // words are written through constant selects. yosys turns a variable select on the left
+    // into a part-select with a negative base, which verilator reads as base 0.
+    wire [31:0] g_position = 6 * token4_phase + token4_item[4:1];
+    wire [31:0] sr_position = 4 * (coordinate2_lag - 3'd1) + coordinate2_index;
+    wire [11:0] sr_word = coordinate_rounded(coordinate_scaled, burst_shift);
+    integer     position;
+
     always @(posedge datapath_clk) begin
         if (state == PEAK && cycle == 9'd0) begin
             tag_work <= factor_tag;
@@ -622,7 +629,9 @@ module whitener (
 
         // g and W words
         if (token4_valid && token4_kind == KIND_TAPS)
-            g_work[18 * (6 * token4_phase + token4_item[4:1]) +: 18] <= {round_imag[8:0], round_real[8:0]};
+            for (position = 0; position < 12; position = position + 1)
+                if (g_position == position)
+                    g_work[18 * position +: 18] <= {round_imag[8:0], round_real[8:0]};
         if (token4_valid && token4_kind == KIND_SAMPLES) begin
             if (!token4_phase) begin
                 z0_real <= round_real;
@@ -666,8 +675,9 @@ module whitener (
         else
             coordinate_scaled <= coordinate_value;
         if (coordinate2_valid)
-            burst_sr[12 * (4 * (coordinate2_lag - 3'd1) + coordinate2_index) +: 12] <=
-                coordinate_rounded(coordinate_scaled, burst_shift);
+            for (position = 0; position < 20; position = position + 1)
+                if (sr_position == position)
+                    burst_sr[12 * position +: 12] <= sr_word;
     end
 
 endmodule

@@ -565,7 +565,8 @@ module mignonette_eq_tb;
     start = cycle + 2;
     foreach (order[i]) begin
       prepare_burst(order[i]);
-      if (cycle < start + longint'(spacing) * i) begin
+      if (spacing < 0) idle_cycles(random_between(0, -spacing));
+      else if (cycle < start + longint'(spacing) * i) begin
         withdraw();
         while (cycle < start + longint'(spacing) * i) clk_tick();
       end
@@ -778,6 +779,10 @@ module mignonette_eq_tb;
     send_list(every_burst(), 0);
     load_set("loadchange");
     send_list(every_burst(), 0);
+
+    // bursts at random distances meet every stage busy in turn
+    load_set("workload");
+    for (int i = 0; i < 3; i++) send_list(every_burst(), -1200);
     drain(0);
     ready_mode = 0;
     drain(300);
@@ -1007,10 +1012,12 @@ module mignonette_eq_tb;
     wait_status(32'h3, "STATUS after the first request");
     send_list(one_burst(position), 0);
     drain(1500);
-    check_counters("resets");
+    check_counters("first requests");
+    reset_sweep();
   endtask
 
-  task automatic run_crossing();
+  // each reset alone in each cycle of a LOAD transfer
+  task automatic reset_sweep();
     logic [23:0] loads [2];
     int bursts [2];
     int count;
@@ -1029,7 +1036,7 @@ module mignonette_eq_tb;
       bursts[1] = bursts[0];
     end
 
-    // cfg_rst_n in each cycle of a LOAD transfer
+    // cfg_rst_n
     load_set("workload");
     for (int k = 0; k <= 12; k++) begin
       reg_write_value(addr_load, {8'h0, loads[k % 2]});
@@ -1043,7 +1050,7 @@ module mignonette_eq_tb;
     drain(300);
     check_counters("cfg_rst_n sweep");
 
-    // rst_n in each cycle of a LOAD transfer
+    // rst_n
     load_set("loadchange");
     for (int k = 0; k <= 12; k++) begin
       reg_write_value(addr_load, {8'h0, loads[k % 2]});
@@ -1111,7 +1118,6 @@ module mignonette_eq_tb;
       "loadchange": run_loadchange();
       "registers": run_registers();
       "resets": run_resets();
-      "crossing": run_crossing();
       default: abandon({"unknown test ", test});
     endcase
 
