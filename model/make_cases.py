@@ -207,7 +207,8 @@ def gmsk_lowsir(rng):
 
 def flat(rng):
     cases = CaseSet("flat")
-    for index, modulation in enumerate([0, 1]):
+    # one burst for each training code, so every sequence of the table is exercised
+    for index, modulation in enumerate([0, 1, 0, 1, 0, 1, 0, 1]):
         code = 7 - index
         symbols, samples = channel.make_burst(rng, code, modulation, FLAT, amplitude=600, snr_db=40)
         cases.add(samples, make_tag(30, index, code, modulation), symbols=symbols)
