@@ -316,7 +316,6 @@ module mignonette_eq_tb;
   real reg_start_ns = 0.0;
   real reg_ack_ns = 0.0;
   real cfg_release_ns = 0.0;
-  logic control_value = 1'b1;
   logic [23:0] load_value = load_default;
   real load_ack_ns = -1.0e9;
 
@@ -357,10 +356,9 @@ module mignonette_eq_tb;
     rdata = reg_rdata;
     cfg_tick();
     reg_ack_ns = cfg_edge_ns;
-    if (write && addr == addr_control) control_value = wdata[0];
     if (write && addr == addr_load) begin
       load_value = wdata[23:0];
-      load_ack_ns = $realtime;
+      load_ack_ns = reg_ack_ns;
     end
     reg_idle();
     reg_busy = 0;
@@ -505,11 +503,30 @@ module mignonette_eq_tb;
     end
   endtask
 
+  // hold the presented sample until it is taken or rst_n hits
+  task automatic hand_over(string what, output bit aborted);
+    int waited;
+    bit taken;
+    aborted = 0;
+    waited = 0;
+    forever begin
+      @(negedge clk);
+      if (abort_input) begin
+        aborted = 1;
+        return;
+      end
+      taken = rst_n === 1'b1 && sample_ready === 1'b1;
+      waited++;
+      if (waited > 40000) abandon({what, " never taken"});
+      clk_tick();
+      if (taken) return;
+      if (gap_mode != 0 && random_between(0, 3) == 0) probe_ready();
+    end
+  endtask
+
   task automatic send_burst(int b, int next, output bit aborted);
     int first;
     int stop;
-    int waited;
-    bit taken;
     first = start_line[b];
     stop = start_line[b + 1];
     aborted = 0;
@@ -517,20 +534,7 @@ module mignonette_eq_tb;
     active_sample = -1;
     for (int line = first; line < stop; line++) begin
       present(line);
-      waited = 0;
-      forever begin
-        @(negedge clk);
-        if (abort_input) begin
-          aborted = 1;
-          break;
-        end
-        taken = rst_n === 1'b1 && sample_ready === 1'b1;
-        waited++;
-        if (waited > 40000) abandon($sformatf("%s burst %0d sample %0d never taken", set_name, b, line - first));
-        clk_tick();
-        if (taken) break;
-        if (gap_mode != 0 && random_between(0, 3) == 0) probe_ready();
-      end
+      hand_over($sformatf("%s burst %0d sample %0d", set_name, b, line - first), aborted);
       if (aborted) begin
         withdraw();
         break;
@@ -551,6 +555,25 @@ module mignonette_eq_tb;
       if (gap_mode != 0 && line < stop - 1 && random_between(0, 7) == 0) idle_cycles(random_between(1, 5));
     end
     active_burst = -1;
+  endtask
+
+  // the first count samples of burst b with sample_last on the last of them, or with count 148
+  // the whole burst without it and then extra samples up to one with sample_last
+  task automatic send_malformed(int b, int count, int extra);
+    logic [63:0] word;
+    bit aborted;
+    int total;
+    total = count + extra;
+    for (int i = 0; i < total; i++) begin
+      word = i < count ? in_mem[start_line[b] + i] : {random_word(), random_word()};
+      sample_valid = 1'b1;
+      sample_data = word[47:0];
+      sample_tag = word[59:48];
+      sample_last = i == total - 1;
+      hand_over($sformatf("malformed burst sample %0d", i), aborted);
+    end
+    withdraw();
+    tally_framing++;
   endtask
 
   task automatic send_list(burst_list order, int spacing);
@@ -666,7 +689,6 @@ module mignonette_eq_tb;
   endtask
 
   task automatic clear_cfg_side();
-    control_value = 1'b1;
     load_value = load_default;
   endtask
 
@@ -801,6 +823,22 @@ module mignonette_eq_tb;
     ready_mode = 0;
     drain(1500);
     check_counters(test);
+  endtask
+
+  // discarded bursts cut at every part of the burst, each followed by a good one
+  task automatic run_framing();
+    int cuts [$];
+    run_sets({"framing"}, 1);
+    cuts = {1, 2, 60, 61, 62, 75, 86, 87, 88, 120, 146, 147, 148, 148};
+    load_set("workload");
+    foreach (cuts[i]) begin
+      if (!at_clk_drive()) clk_tick();
+      if (cuts[i] < 148) send_malformed(i % set_bursts, cuts[i], 0);
+      else send_malformed(i % set_bursts, 148, random_between(1, 12));
+      send_list(one_burst((i + 1) % set_bursts), 0);
+    end
+    drain(1500);
+    check_counters("malformed bursts");
   endtask
 
   task automatic run_loadchange();
@@ -1111,7 +1149,7 @@ module mignonette_eq_tb;
       "workload": run_workload();
       "throughput": run_throughput();
       "backpressure": run_backpressure();
-      "framing": run_sets({"framing"}, 1);
+      "framing": run_framing();
       "limits": run_sets({"limits"}, 1);
       "gmsk": run_sets({"gmsk_lowsir"}, 1);
       "metrics": run_sets({"maxmetric", "oldtaps", "correlated", "flat"}, 0);
