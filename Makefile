@@ -11,6 +11,7 @@ FLOW_SDC ?= constraints/func.sdc
 FLOW_DIR := flow
 DESIGN_SETUP := flow/$(DESIGN)/setup.tcl
 include tools/tools.mk
+include tools/equiv.mk
 include scripts/checks.mk
 include tests/test.mk
 FLOW_LIB := $(wildcard flow/lib/*.tcl) $(DESIGN_SETUP)
@@ -29,9 +30,9 @@ export SYNTH_DONT_USE := sg13g2_sdf* sg13g2_sighold sg13g2_lgcp_1 sg13g2_dfrbp_2
 export SYNTH_KEEP_MODULES := registers ingest estimator factorizer whitener trellis traceback state_unit
 export SDC_HELPER_DIR := /opt/signoff
 
-.PHONY: flow synth floorplan place cts route finish image check-floorplan clean-flow FORCE
+.PHONY: flow synth floorplan place cts route eco finish image check-floorplan clean-flow FORCE
 
-flow: route
+flow: finish
 
 # a stage reruns when the content of its inputs or settings changes, not their dates
 define hash_inputs
@@ -48,8 +49,8 @@ SHELL := /bin/bash
 # synthesis
 synth: $(SYNTH_NETLIST)
 
-$(BUILD)/synth/inputs.sha: $(RTL_FILES) $(FLOW_SDC) tools/synth.tcl tools/tools.mk FORCE
-	$(call hash_inputs,$(SYNTH_DONT_USE) $(SYNTH_KEEP_MODULES))
+$(BUILD)/synth/inputs.sha: $(RTL_FILES) $(FLOW_SDC) tools/synth.tcl FORCE
+	$(call hash_inputs,$(SYNTHESIZE) $(SYNTH_DONT_USE) $(SYNTH_KEEP_MODULES))
 
 $(SYNTH_NETLIST): $(BUILD)/synth/inputs.sha
 	rm -rf $(BUILD)/synth/stages
@@ -68,7 +69,7 @@ $(BUILD)/floorplan/$(DESIGN).odb: $(BUILD)/floorplan/inputs.sha
 # placement, scan stitching and repair
 place: $(BUILD)/place/$(DESIGN).odb
 
-$(BUILD)/place/inputs.sha: $(BUILD)/floorplan/$(DESIGN).odb $(FLOW_SDC) $(FLOW_LIB) flow/place.tcl flow/sram_registers.tcl flow/scan_stitch.tcl FORCE
+$(BUILD)/place/inputs.sha: $(BUILD)/floorplan/$(DESIGN).odb $(FLOW_SDC) $(FLOW_LIB) flow/place.tcl flow/sram_registers.tcl flow/scan_stitch.tcl $(PLACE_HOOK) FORCE
 	$(call hash_inputs)
 
 $(BUILD)/place/$(DESIGN).odb: $(BUILD)/place/inputs.sha
@@ -77,7 +78,7 @@ $(BUILD)/place/$(DESIGN).odb: $(BUILD)/place/inputs.sha
 # clock tree
 cts: $(BUILD)/cts/$(DESIGN).odb
 
-$(BUILD)/cts/inputs.sha: $(BUILD)/place/$(DESIGN).odb $(FLOW_SDC) $(FLOW_LIB) flow/clock.tcl FORCE
+$(BUILD)/cts/inputs.sha: $(BUILD)/place/$(DESIGN).odb $(FLOW_SDC) $(FLOW_LIB) flow/clock.tcl $(CLOCK_HOOK) FORCE
 	$(call hash_inputs)
 
 $(BUILD)/cts/$(DESIGN).odb: $(BUILD)/cts/inputs.sha
@@ -92,14 +93,19 @@ $(BUILD)/route/inputs.sha: $(BUILD)/cts/$(DESIGN).odb $(FLOW_SDC) $(FLOW_LIB) fl
 $(BUILD)/route/$(DESIGN).odb: $(BUILD)/route/inputs.sha
 	$(PNR) flow/route.tcl $(call stage_log,route,route)
 
-# fill and GDS
-finish: $(BUILD)/final/$(DESIGN).gds
+# repair of the last misses on the routed design, fill, final database
+eco: $(BUILD)/final/$(DESIGN).odb
 
-$(BUILD)/final/inputs.sha: $(BUILD)/route/$(DESIGN).odb $(FLOW_LIB) flow/finish.tcl flow/merge_gds.py FORCE
+$(BUILD)/final/inputs.sha: $(BUILD)/route/$(DESIGN).odb $(FLOW_SDC) $(FLOW_LIB) flow/eco.tcl $(ECO_HOOK) FORCE
 	$(call hash_inputs)
 
-$(BUILD)/final/$(DESIGN).gds: $(BUILD)/final/inputs.sha
-	$(PNR) flow/finish.tcl $(call stage_log,final,finish)
+$(BUILD)/final/$(DESIGN).odb: $(BUILD)/final/inputs.sha
+	$(PNR) flow/eco.tcl $(call stage_log,final,eco)
+
+# GDS
+finish: $(BUILD)/final/$(DESIGN).gds
+
+$(BUILD)/final/$(DESIGN).gds: $(BUILD)/final/$(DESIGN).odb flow/merge_gds.py
 	$(PYTHON_EXE) flow/merge_gds.py $(BUILD)/final/$(DESIGN).def $@ $(DESIGN) $(call stage_log,final,merge_gds)
 
 # pictures

@@ -2,10 +2,46 @@ source $::env(FLOW_DIR)/lib/stage.tcl
 source $::env(DESIGN_SETUP)
 read_stage place
 
-# tree from clk at the south-west corner; the trunk levels get the builder's double-spaced rule
+set block [ord::get_db_block]
+
+# clock gates at the centroid of their registers, so that each gated branch starts amid its sinks
+proc centre_of_loads {net driver} {
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm getInst] eq $driver} continue
+        set box [[$iterm getInst] getBBox]
+        lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+        lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    if {![llength $xs]} { return "" }
+    list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+}
+
+set moved 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $clock_gate_master} continue
+    set net [[$inst findITerm $clock_gate_output] getNet]
+    if {$net eq "NULL"} continue
+    set centre [centre_of_loads $net $inst]
+    if {$centre eq ""} continue
+    lassign $centre x y
+    set box [$inst getBBox]
+    $inst setLocation [expr {$x - [$box dx] / 2}] [expr {$y - [$box dy] / 2}]
+    $inst setPlacementStatus PLACED
+    incr moved
+}
+puts "clock gates moved to their registers: $moved"
+detailed_placement
+
+# tree from clk at the south-west corner; the trunk levels get a double-spaced rule
 estimate_parasitics -placement
-clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffer_list \
-    -sink_clustering_size $clock_sink_cluster -max_skew $clock_max_skew -apply_ndr half
+if {[info exists ::env(CLOCK_HOOK)] && $::env(CLOCK_HOOK) ne ""} {
+    source $::env(CLOCK_HOOK)
+} else {
+    clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffer_list \
+        -sink_clustering_size $clock_sink_cluster -apply_ndr half
+}
 
 # port budgets now count from the built tree
 set ::clock_tree_built 1

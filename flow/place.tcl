@@ -1,6 +1,7 @@
 source $::env(FLOW_DIR)/lib/stage.tcl
 source $::env(DESIGN_SETUP)
 read_stage floorplan
+if {[info exists ::env(PLACE_HOOK)] && $::env(PLACE_HOOK) ne ""} { source $::env(PLACE_HOOK) }
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

@@ -21,6 +21,15 @@ proc is_blocked {box} {
     return 0
 }
 
+proc is_covered {box} {
+    lassign $box x0 y0 x1 y1
+    foreach blockage $::blockages {
+        lassign $blockage bx0 by0 bx1 by1
+        if {$bx0 <= $x0 && $bx1 >= $x1 && $by0 < $y1 && $y0 < $by1} { return 1 }
+    }
+    return 0
+}
+
 # the macro pin that a register's D or Q net reaches
 proc macro_pin_x {inst macro} {
     foreach pin {D Q} {
@@ -74,6 +83,8 @@ foreach macro [$block getInsts] {
     foreach row [$block getRows] {
         set box [$row getBBox]
         if {[$box xMax] <= [$macro_box xMin] || [$box xMin] >= [$macro_box xMax]} continue
+        # rows inside the island's wide keep-out would push every register past its end
+        if {[is_covered [list [$macro_box xMin] [$box yMin] [$macro_box xMax] [$box yMax]]]} continue
         if {$facing_down} {
             if {[$box yMax] > $pin_y} continue
             set distance [expr {$pin_y - [$box yMax]}]

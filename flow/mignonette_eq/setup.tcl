@@ -118,6 +118,8 @@ set clock_root_buffer sg13g2_buf_16
 set clock_sink_cluster 8
 set clock_max_skew 0.4
 set clock_max_insertion 2.7
+set clock_gate_master sg13g2_slgcp_1
+set clock_gate_output GCLK
 
 # outline from the synthesized area until the RTL is frozen: every flop counted at
 # the scan flop's area, macros included
