@@ -16,3 +16,8 @@ EQCHECK = eqcheck --config
 
 # simulator run: file list, top module, further arguments
 SIMULATE_RUN = $(SIMULATE) -f $(1) --top $(2) --seed $(SIMULATE_SEED) $(3)
+
+# steps that take the place-and-route tool's own commands, sourced by the flow scripts
+export PLACE_HOOK := tools/hooks/place.tcl
+export CLOCK_HOOK := tools/hooks/clock.tcl
+export ECO_HOOK := tools/hooks/eco.tcl
