@@ -208,7 +208,7 @@ module trellis (
                 .training(training),
                 .gmsk(gmsk),
                 .preload(preload),
-                .check(stepping),
+                .check(stepping && rst_n),
                 .metric(metrics[14 * s +: 14]),
                 .branch(branches[96 * s +: 96]),
                 .survivor(survivors[6 * s +: 6]),
