@@ -18,8 +18,8 @@ module state_unit #(
     output reg  [13:0]  metric,
     output reg  [95:0]  branch,
     output reg  [5:0]   survivor,
-    output reg  [55:0]  tail,
-    output wire [55:0]  partial,
+    output wire [55:0]  tail,
+    output reg  [55:0]  partial,
     output wire [11:0]  margin
 );
 
@@ -39,20 +39,10 @@ module state_unit #(
     reg [111:0] candidate_held;
     reg [27:0]  order_held;
 
-    // the tail of the three older feedback terms is held a step ahead, so the state that picks
-    // this one adds only its own S_2 term to it
-    reg [7:0]  newest;
+    // the tail of the three older feedback terms is picked by the winner at the end of the step
+    // that decides it, so the partial leaves a register and the state that picks this unit adds
+    // only its own S_2 term to it
     reg [55:0] picked_tail;
-    integer i;
-
-    always @(*) begin
-        picked_tail = 56'd0;
-        for (i = 0; i < 8; i = i + 1) begin
-            picked_tail = picked_tail | ({56{newest[i]}} & tails[56 * i +: 56]);
-        end
-    end
-
-    assign partial = picked_tail;
 
     // feedback terms, where a lag past three takes the inverted coordinate plus one
     genvar j;
@@ -87,8 +77,9 @@ module state_unit #(
                 assign shifted = value + term_1;
             end
 
+            assign tail[14 * j +: 14] = next_tail;
+
             always @(posedge gated_clk) begin
-                tail[14 * j +: 14] <= next_tail;
                 if (shifted > 15'sd8191) begin
                     offset[14 * j +: 14] <= 14'h1fff;
                 end else if (shifted < -15'sd8192) begin
@@ -196,7 +187,9 @@ module state_unit #(
         chosen_metric = preload ? first_metric : 14'd0;
         chosen_branch = preload ? first_branch : 48'd0;
         chosen_survivor = preload ? first_survivor : 6'd0;
+        picked_tail = 56'd0;
         for (n = 0; n < 8; n = n + 1) begin
+            picked_tail = picked_tail | ({56{win[n] | (preload && first_survivor[2:0] == n)}} & tails[56 * n +: 56]);
             chosen_metric = chosen_metric | ({14{win[n]}} & candidate[14 * n +: 14]);
             chosen_branch = chosen_branch | ({48{win[n]}} & options[48 * n +: 48]);
             chosen_survivor = chosen_survivor | ({6{win[n]}} & {survivors[6 * n +: 3], n[2:0]});
@@ -218,7 +211,7 @@ module state_unit #(
     always @(posedge gated_clk) begin
         metric <= chosen_metric;
         survivor <= chosen_survivor;
-        newest <= win | ({8{preload}} & (8'd1 << first_survivor[2:0]));
+        partial <= picked_tail;
         branch <= next_branch | fill;
         candidate_held <= candidate;
         order_held <= order;
