@@ -26,14 +26,28 @@ module state_unit #(
     localparam [2:0] symbol = index;
     localparam real_state = (symbol[1:0] == 2'd0);
 
-    wire gated_clk;
+    // one gate for each group of about fifty registers, so that every gated branch of the
+    // tree is a single level of leaf buffers and balances against the free branches
+    localparam groups = 7;
+    localparam [2:0] control_group = 0;
+    localparam [2:0] branch_group = 1;
+    localparam [2:0] partial_group = 3;
+    localparam [2:0] offset_group = 4;
+    localparam [2:0] held_group = 5;
 
-    clock_gate u_clock_gate (
-        .clk(clk),
-        .enable(enable),
-        .test_mode(test_mode),
-        .gated_clk(gated_clk)
-    );
+    wire [groups - 1:0] gated_clk;
+
+    genvar g;
+    generate
+        for (g = 0; g < groups; g = g + 1) begin : gates
+            clock_gate u_clock_gate (
+                .clk(clk),
+                .enable(enable),
+                .test_mode(test_mode),
+                .gated_clk(gated_clk[g])
+            );
+        end
+    endgenerate
 
     reg [55:0]  offset;
     reg [111:0] candidate_held;
@@ -79,7 +93,7 @@ module state_unit #(
 
             assign tail[14 * j +: 14] = next_tail;
 
-            always @(posedge gated_clk) begin
+            always @(posedge gated_clk[offset_group]) begin
                 if (shifted > 15'sd8191) begin
                     offset[14 * j +: 14] <= 14'h1fff;
                 end else if (shifted < -15'sd8192) begin
@@ -208,13 +222,30 @@ module state_unit #(
         end
     endgenerate
 
-    always @(posedge gated_clk) begin
+    always @(posedge gated_clk[control_group]) begin
         metric <= chosen_metric;
         survivor <= chosen_survivor;
-        partial <= picked_tail;
-        branch <= next_branch | fill;
-        candidate_held <= candidate;
         order_held <= order;
+    end
+
+    always @(posedge gated_clk[branch_group]) begin
+        branch[47:0] <= next_branch[47:0] | fill[47:0];
+    end
+
+    always @(posedge gated_clk[branch_group + 1]) begin
+        branch[95:48] <= next_branch[95:48] | fill[95:48];
+    end
+
+    always @(posedge gated_clk[partial_group]) begin
+        partial <= picked_tail;
+    end
+
+    always @(posedge gated_clk[held_group]) begin
+        candidate_held[55:0] <= candidate[55:0];
+    end
+
+    always @(posedge gated_clk[held_group + 1]) begin
+        candidate_held[111:56] <= candidate[111:56];
     end
 
     // bit margins of the last step
@@ -249,14 +280,14 @@ module state_unit #(
     endgenerate
 
     // candidate spread under 8192
-    always @(posedge gated_clk) begin
+    always @(posedge gated_clk[control_group]) begin
         if (check) begin
             assert (&close);
         end
     end
 
     // real gmsk survivors
-    always @(posedge gated_clk) begin
+    always @(posedge gated_clk[control_group]) begin
         if (check && gmsk) begin
             assert (survivor[1:0] == 2'd0 && survivor[4:3] == 2'd0);
         end
