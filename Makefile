@@ -21,7 +21,7 @@ export DESIGN THREADS FLOW_SDC FLOW_DIR DESIGN_SETUP RTL_FILES
 export BUILD_DIR := $(BUILD)
 export SYNTH_OUT := $(BUILD)/synth
 export SYNTH_NETLIST := $(BUILD)/synth/$(DESIGN).v
-export SYNTH_SDC := $(FLOW_SDC)
+export SYNTH_SDC := constraints/synth.sdc
 export SYNTH_LIBERTY := $(SLOW_CELL_LIB) $(foreach m,$(MACROS),$(KIT)/sg13g2_sram/lib/$(m)_slow_1p08V_125C.lib)
 export TECH_LEF := $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef
 export SC_LEF := $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
@@ -49,7 +49,7 @@ SHELL := /bin/bash
 # synthesis
 synth: $(SYNTH_NETLIST)
 
-$(BUILD)/synth/inputs.sha: $(RTL_FILES) $(FLOW_SDC) tools/synth.tcl FORCE
+$(BUILD)/synth/inputs.sha: $(RTL_FILES) $(FLOW_SDC) $(SYNTH_SDC) tools/synth.tcl FORCE
 	$(call hash_inputs,$(SYNTHESIZE) $(SYNTH_DONT_USE) $(SYNTH_KEEP_MODULES))
 
 $(SYNTH_NETLIST): $(BUILD)/synth/inputs.sha
