@@ -1,5 +1,5 @@
-# equivalence of the routed netlist with the RTL: eqcheck 0.14.0, reference by gatesyn 0.19.0
-EQUIV_NETLIST ?= $(BUILD)/route/$(DESIGN).v
+# equivalence of the final netlist with the RTL: eqcheck 0.14.0, reference by gatesyn 0.19.0
+EQUIV_NETLIST ?= $(BUILD)/final/$(DESIGN).v
 EQUIV_SYNTH_NETLIST ?= $(SYNTH_NETLIST)
 EQUIV_STAGES ?= $(BUILD)/synth/stages
 EQUIV_THREADS ?= 4
