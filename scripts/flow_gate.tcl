@@ -1,6 +1,6 @@
 source $::env(FLOW_DIR)/lib/stage.tcl
 source $::env(DESIGN_SETUP)
-read_stage route
+read_stage final
 
 set failures {}
 set out [open $::env(GATE_REPORT) w]

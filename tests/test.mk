@@ -5,7 +5,7 @@ FUNCTION_CHECKS ?= lock,design,bench
 
 .PHONY: test model-check cases-check function-check early-check
 
-test: model-check cases-check function-check xcheck flow check-floorplan flow-gate early-check
+test: model-check cases-check function-check xcheck flow check-floorplan flow-gate equiv early-check
 
 model-check:
 	python3 model/check_model.py
