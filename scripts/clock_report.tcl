@@ -93,6 +93,25 @@ dict for {clock entries} $by_clock {
 }
 puts $out ""
 
+# by unit, and by state unit inside the trellis
+puts $out [format "%-28s %6s %9s %9s %9s" unit sinks earliest latest mean]
+set by_unit [dict create]
+foreach entry [dict get $by_clock $clock_port] {
+    lassign $entry time pin
+    set parts [split $pin /]
+    set unit [lindex $parts 0]
+    if {$unit eq "u_trellis" && [string match "u_state*" [lindex $parts 1]]} {
+        set unit u_trellis/[lindex $parts 1]
+    }
+    dict lappend by_unit $unit $time
+}
+foreach unit [lsort [dict keys $by_unit]] {
+    set times [dict get $by_unit $unit]
+    puts $out [format "%-28s %6d %9.3f %9.3f %9.3f" $unit [llength $times] \
+        [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] [mean $times]]
+}
+puts $out ""
+
 # each SRAM against the registers beside it
 proc wrapper_registers {wrapper patterns} {
     set cells [get_cells -quiet [lmap pattern $patterns { string cat $wrapper / $pattern }]]
