@@ -48,6 +48,38 @@ set ::clock_tree_built 1
 read_sdc $flow_sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# the tree reaches a lone SRAM clock pin early, which costs hold at the SRAM inputs and the
+# read path's margin against its registers, so a delay buffer goes in front of each SRAM
+# that is early by more than the tolerance
+proc mean_clock_arrival {pins} {
+    set times [lmap pin $pins { get_property $pin arrival_max_rise }]
+    expr {[tcl::mathop::+ {*}$times] / double([llength $times])}
+}
+
+foreach master $macro_masters {
+    foreach macro [get_cells -quiet -filter "ref_name == $master"] {
+        set name [get_full_name $macro]
+        set wrapper [file dirname $name]
+        set registers [get_cells -quiet [lmap pattern $sram_registers { string cat $wrapper / $pattern }]]
+        set register_pins [get_pins -of_objects $registers -filter "is_register_clock"]
+        set target [mean_clock_arrival $register_pins]
+        for {set step 0} {$step < $sram_clock_delay_steps} {incr step} {
+            set clock_pin [get_pins $name/$macro_clock_pin]
+            set offset [expr {[get_property $clock_pin arrival_max_rise] - $target}]
+            if {$offset > -$sram_clock_tolerance} break
+            insert_buffer -buffer_cell $sram_clock_delay_cell -load_pins $clock_pin \
+                -buffer_name [string map {/ _} $wrapper]_clock_delay$step \
+                -net_name [string map {/ _} $wrapper]_clock_delay$step
+            estimate_parasitics -placement
+        }
+        set offset [expr {[get_property [get_pins $name/$macro_clock_pin] arrival_max_rise] - $target}]
+        puts [format "%s clocked %+.3f ns from its registers, %d delay buffers" $wrapper $offset $step]
+    }
+}
+detailed_placement
+
+file mkdir $build/cts
 report_clock_latency > $build/cts/latency.txt
 report_clock_skew >> $build/cts/latency.txt
 

@@ -120,6 +120,10 @@ set clock_max_skew 0.4
 set clock_max_insertion 2.7
 set clock_gate_master sg13g2_slgcp_1
 set clock_gate_output GCLK
+set macro_clock_pin A_CLK
+set sram_clock_tolerance 0.1
+set sram_clock_delay_cell sg13g2_buf_2
+set sram_clock_delay_steps 4
 
 # outline from the synthesized area until the RTL is frozen: every flop counted at
 # the scan flop's area, macros included
