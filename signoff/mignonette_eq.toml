@@ -1,5 +1,6 @@
 include = "signoff/mignonette_eq.limits.toml"
 design = "design.json"
+patience = 2
 
 [files]
 synth = "build/synth/mignonette_eq.v"
@@ -28,3 +29,12 @@ scheme = "reset"
 from = ["rst_n", "cfg_rst_n"]
 modes = ["func"]
 reason = "both resets are asynchronous pins released through two-stage synchronizers"
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan chains are stitched after global placement; the RTL declares the scan ports and ties scan_out low"
+
+[decks]
+extra_rules = false
