@@ -30,7 +30,7 @@ export SYNTH_DONT_USE := sg13g2_sdf* sg13g2_sighold sg13g2_lgcp_1 sg13g2_dfrbp_2
 export SYNTH_KEEP_MODULES := registers ingest estimator factorizer whitener trellis traceback state_unit
 export SDC_HELPER_DIR := /opt/signoff
 
-.PHONY: flow synth floorplan place cts route eco finish image check-floorplan clean-flow FORCE
+.PHONY: flow synth floorplan place cts route eco finish image picture check-floorplan clean-flow FORCE
 
 flow: finish
 
@@ -116,6 +116,12 @@ $(BUILD)/place/placed.png: $(BUILD)/place/$(DESIGN).odb flow/image.tcl
 
 $(BUILD)/final/layout.png: $(BUILD)/final/$(DESIGN).gds flow/image.tcl
 	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(BUILD)/final/$(DESIGN).def IMAGE_PNG=$@ openroad -exit flow/image.tcl
+
+# the README's picture of the routed block, 3 um a pixel
+picture: runs/layout.png
+
+runs/layout.png: $(BUILD)/final/$(DESIGN).gds flow/image.tcl
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(BUILD)/final/$(DESIGN).def IMAGE_PNG=$@ IMAGE_RESOLUTION=3.0 openroad -exit flow/image.tcl
 
 # floorplan and scan targets on the placed design
 CHECK_DEF ?= $(BUILD)/place/$(DESIGN).def

@@ -26,11 +26,12 @@ early-check: $(BUILD)/place/$(DESIGN).def
 .PHONY: signoff own-checks
 
 signoff: $(BUILD)/final/$(DESIGN).gds
-	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/$(DESIGN) -j $(SIGNOFF_JOBS); \
-	    status=$$?; $(MAKE) own-checks; exit $$status
+	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/$(DESIGN) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS); \
+	    status=$$?; $(MAKE) own-checks; own=$$?; test $$status -eq 0 -a $$own -eq 0
 
+# on the final layout, with the sign-off run's extracted wires where it left them
+SIGNOFF_SPEF = $(wildcard $(BUILD)/signoff/$(DESIGN)/parasitics/*.spef)
 own-checks:
-	$(MAKE) xcheck
-	$(MAKE) scan-shift
-	$(MAKE) loop-report LOOP_DEF=$(BUILD)/final/$(DESIGN).def
-	$(MAKE) clock-report CLOCK_DEF=$(BUILD)/final/$(DESIGN).def
+	$(MAKE) -k xcheck scan-shift loop-report clock-report SCAN_NETLIST=$(BUILD)/final/$(DESIGN).v \
+	    LOOP_DEF=$(BUILD)/final/$(DESIGN).def CLOCK_DEF=$(BUILD)/final/$(DESIGN).def \
+	    LOOP_SPEF='$(SIGNOFF_SPEF)' CLOCK_SPEF='$(SIGNOFF_SPEF)'

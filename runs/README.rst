@@ -1,0 +1,43 @@
+Runs
+====
+
+Every figure below comes from the stage reports of the flow (``make flow
+THREADS=8``) at the commit named, at the slow corner with 5% OCV and 190 ps
+of uncertainty, and hold at both corners. Placement slack is on placement
+estimates with ideal clocks, the tree's on placement estimates with the built
+tree, routing's on global-route estimates, and the repair stage's on
+extracted wires. Overflow is counted against the physical tracks; the tracks
+over the adjusted capacity (Metal2 at 0.65, Metal3 at 0.5) are given in the
+records. Area is the cell area with the SRAMs.
+
+========== ============== ========== =========== =========== ========== ======= ======= =========
+commit     stage          WNS (ns)   TNS (ns)    hold (ns)   overflow   DRC     cells   area mm2
+========== ============== ========== =========== =========== ========== ======= ======= =========
+d483a9c    synthesis                                                            148,995 2.48
+0700f25    placement      -1.031     -701.1      ideal                          191,350 3.15
+0700f25    clock tree     -1.999     -563.7      +0.051                         203,752 3.22
+0700f25    routing        -3.106     -2011.0     -0.387      0          0       214,756 3.40
+0700f25    repair, fill   -2.601     -1275.1     +0.025      0          0       214,821 3.40
+c927902    synthesis                                                            169,709 2.75
+84a0ea4    placement      -1.008     -830.8      ideal                          197,394 3.16
+84a0ea4    placement (a)  -1.893     -1848.6     ideal                          189,180
+84a0ea4    clock tree     -1.520     -1370.8     +0.029                         201,790 3.27
+84a0ea4    routing        -1.626     -1357.0     -0.014      0          0       204,921 3.31
+84a0ea4    repair, fill   -1.103     -1070.3     +0.056      0          0       206,267 3.32
+========== ============== ========== =========== =========== ========== ======= ======= =========
+
+(a) trial with the compare-select cores in a region of their own, not kept.
+
+Records
+-------
+
+============================ ===================================================
+record                       decided
+============================ ===================================================
+synthesis.rst                size at 8 states, ``TRELLIS_STATES`` kept at 8
+first_pass.rst               registered partial sums, seven clock gates a state
+                             unit, synthesis margin, SRAM clock delay
+core_region.rst              the loop needs a shorter logic depth, not a tighter
+                             placement
+second_pass.rst              the second pass to GDS and the first whole sign-off
+============================ ===================================================
