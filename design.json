@@ -13,6 +13,7 @@
     "rtl/mem_sp_256x48.v",
     "rtl/mem_sp_256x64.v",
     "rtl/mem_sp_64x64.v",
+    "rtl/prefix_adder.v",
     "rtl/reciprocal_sqrt.v",
     "rtl/registers.v",
     "rtl/reset_sync.v",

@@ -136,7 +136,14 @@ module state_unit #(
     genvar p;
     generate
         for (p = 0; p < 8; p = p + 1) begin : sums
-            assign candidate[14 * p +: 14] = metrics[14 * p +: 14] + {2'b00, branches[12 * p +: 12]};
+            prefix_adder #(
+                .width(14)
+            ) u_sum (
+                .a(metrics[14 * p +: 14]),
+                .b({2'b00, branches[12 * p +: 12]}),
+                .carry_in(1'b0),
+                .sum(candidate[14 * p +: 14])
+            );
         end
     endgenerate
 
@@ -155,7 +162,17 @@ module state_unit #(
                 localparam integer high_index = (a < b) ? b : a;
                 localparam integer slot = 7 * low_index - (low_index * (low_index - 1)) / 2 + high_index - low_index - 1;
                 if (a < b) begin : pair
-                    wire [13:0] difference = candidate[14 * b +: 14] - candidate[14 * a +: 14];
+                    wire [13:0] difference;
+
+                    prefix_adder #(
+                        .width(14)
+                    ) u_compare (
+                        .a(candidate[14 * b +: 14]),
+                        .b(~candidate[14 * a +: 14]),
+                        .carry_in(1'b1),
+                        .sum(difference)
+                    );
+
                     assign order[slot] = ~difference[13];
                     assign close[slot] = difference != 14'h1fff && difference != 14'h2000 && difference != 14'h2001;
                     assign ahead[8 * a + b] = order[slot];
