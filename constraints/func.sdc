@@ -7,10 +7,14 @@ set_clock_uncertainty -setup 0.19 [get_clocks {clk cfg_clk}]
 set_clock_uncertainty -hold 0.05 [get_clocks {clk cfg_clk}]
 
 # functional mode
-# the flow leaves scan_en free so that shift paths get hold repair too
+# the flow leaves scan_en free so that shift paths get hold repair too; its setup at the
+# functional clock is no real path, because scan_en is held low here and shift.sdc times it at
+# 40 ns, so the flow alone drops that check instead of buffering a 13,000-pin net for it
 set_case_analysis 0 [get_ports test_mode]
 if {[info exists ::env(SIGNOFF_MODE)]} {
     set_case_analysis 0 [get_ports scan_en]
+} else {
+    set_false_path -setup -from [get_ports scan_en]
 }
 
 # on-chip variation
