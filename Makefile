@@ -23,7 +23,7 @@ export SYNTH_OUT := $(BUILD)/synth
 export SYNTH_NETLIST := $(BUILD)/synth/$(DESIGN).v
 export SYNTH_SDC := constraints/synth.sdc
 export SYNTH_LIBERTY := $(SLOW_CELL_LIB) $(foreach m,$(MACROS),$(KIT)/sg13g2_sram/lib/$(m)_slow_1p08V_125C.lib)
-export TECH_LEF := $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef
+export TECH_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
 export SC_LEF := $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
 export MACRO_LEFS := $(foreach m,$(MACROS),$(KIT)/sg13g2_sram/lef/$(m).lef)
 export SYNTH_DONT_USE := sg13g2_sdf* sg13g2_sighold sg13g2_lgcp_1 sg13g2_dfrbp_2
@@ -50,7 +50,7 @@ SHELL := /bin/bash
 synth: $(SYNTH_NETLIST)
 
 $(BUILD)/synth/inputs.sha: $(RTL_FILES) $(FLOW_SDC) $(SYNTH_SDC) tools/synth.tcl FORCE
-	$(call hash_inputs,$(SYNTHESIZE) $(SYNTH_DONT_USE) $(SYNTH_KEEP_MODULES))
+	$(call hash_inputs,$(SYNTHESIZE) $(TECH_LEF) $(SYNTH_DONT_USE) $(SYNTH_KEEP_MODULES))
 
 $(SYNTH_NETLIST): $(BUILD)/synth/inputs.sha
 	rm -rf $(BUILD)/synth/stages

@@ -29,7 +29,7 @@ def main():
     lefdef = options.lefdef_config
     lefdef.map_file = os.path.join(platform, "sg13g2.map")
     lefdef.lef_files = [
-        os.path.join(kit, "sg13g2_stdcell", "lef", "sg13g2_tech.lef"),
+        os.path.join(platform, "lef", "sg13g2_tech.lef"),
         os.path.join(kit, "sg13g2_stdcell", "lef", "sg13g2_stdcell.lef"),
     ] + [os.path.join(kit, "sg13g2_sram", "lef", name + ".lef") for name in MACROS]
 

@@ -11,7 +11,8 @@ set macro_masters {
     RM_IHPSG13_1P_256x64_c2_bm_bist
     RM_IHPSG13_1P_64x64_c2_bm_bist
 }
-set tech_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
+# the platform's copy of the technology LEF, whose via rules the sign-off reads
+set tech_lef $platform/lef/sg13g2_tech.lef
 set cell_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
 set macro_lefs [lmap master $macro_masters { string cat $kit/sg13g2_sram/lef/$master.lef }]
 
