@@ -1,7 +1,8 @@
 # register patterns of the two loops
 set state_registers {u_trellis/u_state*/metric* u_trellis/u_state*/branch*}
-set survivor_registers {u_trellis/u_state*/survivor* u_trellis/u_state*/tail*}
-set branch_registers {u_trellis/u_state*/branch*}
+# the survivor reaches the branch metrics through the registered partial sums
+set survivor_registers {u_trellis/u_state*/survivor* u_trellis/u_state*/partial*}
+set branch_registers {u_trellis/u_state*/branch* u_trellis/u_state*/partial*}
 set data_pin D
 set path_count 5
 
