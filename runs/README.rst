@@ -24,9 +24,17 @@ c927902    synthesis                                                            
 84a0ea4    clock tree     -1.520     -1370.8     +0.029                         201,790 3.27
 84a0ea4    routing        -1.626     -1357.0     -0.014      0          0       204,921 3.31
 84a0ea4    repair, fill   -1.103     -1070.3     +0.056      0          0       206,267 3.32
+ce9246b    synthesis                                                            172,697 2.76
+ce9246b    placement      +0.046     0.0         ideal                          195,325 3.11
+ce9246b    clock tree     -0.547     -132.3      +0.022                         202,839 3.28
+ce9246b    routing        -1.281     -913.4      -0.370      0          0       203,387 3.27
+ce9246b    repair, fill   -1.752     -466.2      +0.051      0          0       205,602 3.28
+ce9246b    sign-off       -1.401                 -0.168                 (b)
 ========== ============== ========== =========== =========== ========== ======= ======= =========
 
 (a) trial with the compare-select cores in a region of their own, not kept.
+(b) the whole sign-off run, with its own extraction; runs/third_pass.rst gives
+its other checks.
 
 Records
 -------
@@ -39,5 +47,9 @@ first_pass.rst               registered partial sums, seven clock gates a state
                              unit, synthesis margin, SRAM clock delay
 core_region.rst              the loop needs a shorter logic depth, not a tighter
                              placement
-second_pass.rst              the second pass to GDS and the first whole sign-off
+second_pass.rst              the second pass to GDS and the first whole sign-off,
+                             which could not read the DEF; the prefix adder
+third_pass.rst               timing met at placement; the clock tree's skew and
+                             the hold repair behind it undo it after routing;
+                             the whole sign-off of this layout
 ============================ ===================================================

@@ -38,3 +38,19 @@ reason = "the scan chains are stitched after global placement; the RTL declares 
 
 [decks]
 extra_rules = false
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_registers.u_config_receiver.ack", "u_registers.u_config_sender.req", "u_registers.u_snapshot_receiver.ack", "u_registers.u_snapshot_sender.req"]
+reason = "request and acknowledge of the two register handshakes, each through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_registers.u_config_sender.data_hold", "u_registers.u_snapshot_sender.data_hold"]
+to = ["u_registers.u_config_receiver.data_out", "u_registers.u_snapshot_receiver.data_out"]
+reason = "holding registers loaded only as the request rises and captured once the synchronized request is seen"
+
+[[allow]]
+what = "unread_input"
+names = ["reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "no register has a field above bit 23, and the port keeps the requirements' 32 bits"
