@@ -30,7 +30,8 @@ signoff: $(BUILD)/final/$(DESIGN).gds
 	    status=$$?; $(MAKE) own-checks; own=$$?; test $$status -eq 0 -a $$own -eq 0
 
 # on the final layout, with the sign-off run's extracted wires where it left them
-SIGNOFF_SPEF = $(wildcard $(BUILD)/signoff/$(DESIGN)/parasitics/*.spef)
+SIGNOFF_PARASITICS = $(BUILD)/signoff/$(DESIGN)/parasitics
+SIGNOFF_SPEF = slow=$(SIGNOFF_PARASITICS)/slow_1p08V_125C.spef fast=$(SIGNOFF_PARASITICS)/fast_1p32V_m40C.spef
 own-checks:
 	$(MAKE) -k xcheck scan-shift loop-report clock-report SCAN_NETLIST=$(BUILD)/final/$(DESIGN).v \
 	    LOOP_DEF=$(BUILD)/final/$(DESIGN).def CLOCK_DEF=$(BUILD)/final/$(DESIGN).def \
