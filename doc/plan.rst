@@ -398,10 +398,11 @@ which 12,207 are registers, against the 105,000 of the requirements' plan
 (runs/synthesis.rst). The trellis holds 94,000 of them, because its eight
 state units compute 512 saturated branch metrics a step and its matched
 filter forms twelve complex products a step. Synthesis now aims 0.7 ns inside
-the clock to leave room for the trellis loop's wires, which gives 169,709
-cells (trellis 112,765, whitener 25,940, estimator 13,983, factorizer 12,760,
-traceback 2,269, registers 1,070, ingest 851). The planned size of the block
-is therefore 170,000 cells, within the 210,000 that the size check allows.
+the clock to leave room for the trellis loop's wires, and the candidates are
+added and compared in Sklansky prefix adders, which gives 172,697 cells
+(trellis 115,129, whitener 26,226, estimator 14,006, factorizer 13,095,
+traceback 2,263, registers 1,062, ingest 854). The planned size of the block
+is therefore 173,000 cells, within the 210,000 that the size check allows.
 The requirements estimate that 4 states take about 40% of the cells off,
 which would come nearer 105,000. Only the 8-state trellis is implemented, so
 ``TRELLIS_STATES`` is 8 and the 4-state trellis stays an open item.
@@ -411,11 +412,11 @@ Floorplan
 
 The outline is a 3:2 rectangle sized for 62% utilization at placement, with
 every flop counted at the area of ``sg13g2_sdfrbp_1``. The flow computes it
-from the synthesized netlist until RTL freeze. For the 169,709-cell netlist
-this gives a core of 2,690 by 1,796 um and a die of 2,730 by 1,841 um
-(5.03 mm2) with the 20 um margin for the supply ring. Placement adds about
-28,000 buffers and tie cells, so the measured utilization at placement is
-65.4% (runs/README.rst). At freeze the outline is recomputed from the placed
+from the synthesized netlist until RTL freeze. For the 172,697-cell netlist
+this gives a core of 2,701 by 1,803 um and a die of 2,742 by 1,843 um
+(5.07 mm2) with the 20 um margin for the supply ring. Placement adds about
+23,000 buffers and tie cells, so the measured utilization at placement is
+63.9% (runs/README.rst). At freeze the outline is recomputed from the placed
 cell area, so that 62% holds at placement.
 
 Data flows west to east. The SRAMs stand in two rows along the north and
