@@ -10,7 +10,7 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # outline
-lassign [core_outline] core_width core_height
+lassign $core_size core_width core_height
 set core_lx [expr {ceil($core_margin / 0.48) * 0.48}]
 set core_ly [expr {ceil($core_margin / 3.78) * 3.78}]
 set core_ux [expr {$core_lx + $core_width}]

@@ -40,8 +40,19 @@ write_stage place stitched
 
 # timing-driven placement of the stitched netlist
 global_placement -timing_driven -density $place_density
+
+# the regions have placed their groups; the buffers of the repairs and the tree need the room inside them
+foreach group [$block getGroups] {
+    foreach inst [$group getInsts] { $group removeInst $inst }
+    odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] { odb::dbRegion_destroy $region }
+
+# a buffer at every port, and buffer trees on the test mode and scan enable nets, which case
+# analysis would otherwise leave with all their loads
+buffer_ports -inputs -outputs
 estimate_parasitics -placement
-repair_design
+repair_design -case_ports -slew_margin $slew_margin
 repair_tie_fanout sg13g2_tielo/L_LO
 repair_tie_fanout sg13g2_tiehi/L_HI
 detailed_placement

@@ -30,10 +30,7 @@ set dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 
 # floorplan
 set site CoreSite
-set target_utilization 0.62
-set aspect_ratio 1.5
 set core_margin 20.16
-set scan_area_master sg13g2_sdfrbp_1
 set island_master RM_IHPSG13_1P_64x64_c2_bm_bist
 set island_center {0.30 0.50}
 set island_halo 40.0
@@ -108,6 +105,7 @@ set sram_registers {read_data* enable_q* write_q* read_q* address_q* write_data_
 set sram_register_reach 30.0
 set sram_register_rows 6
 set place_pad 1
+set slew_margin 20
 set setup_margin 0.0
 set hold_margin 0.05
 set utilization_band {0.57 0.67}
@@ -126,39 +124,6 @@ set sram_clock_tolerance 0.1
 set sram_clock_delay_cell sg13g2_buf_2
 set sram_clock_delay_steps 4
 
-# outline from the synthesized area until the RTL is frozen: every flop counted at
-# the scan flop's area, macros included
-proc core_outline {} {
-    set block [ord::get_db_block]
-    set scan_area [[[ord::get_db] findMaster $::scan_area_master] getArea]
-    set flops [dict keys $::scan_twins]
-    set area 0
-    foreach inst [$block getInsts] {
-        set master [$inst getMaster]
-        if {[$master getName] in $flops} {
-            incr area $scan_area
-        } else {
-            incr area [$master getArea]
-        }
-    }
-    set dbu [$block getDbUnitsPerMicron]
-    set content [expr {double($area) / $dbu / $dbu}]
-    set width [expr {sqrt($content / $::target_utilization * $::aspect_ratio)}]
-    set row_width 0
-    foreach inst [$block getInsts] {
-        set master [$inst getMaster]
-        if {[$master getName] in $::macro_masters && [$master getName] ne $::island_master} {
-            set row_width [expr {$row_width + [$master getWidth] / 2.0 / $dbu}]
-        }
-    }
-    set least_width [expr {$row_width + 3 * $::least_gap}]
-    if {$width < $least_width} {
-        puts "core_outline: $width um is narrower than the macro rows, widened to $least_width um"
-        set width $least_width
-    }
-    set width [expr {ceil($width / 0.48) * 0.48}]
-    set height [expr {ceil($width / $::aspect_ratio / 3.78) * 3.78}]
-    puts [format "core_outline: %.2f x %.2f um, content %.0f um2, utilization %.1f%%" \
-        $width $height $content [expr {100.0 * $content / $width / $height}]]
-    list $width $height
-}
+# outline, fixed at RTL freeze from the placed cell area of the frozen RTL (3,112,272 um2 with
+# every flop a scan flop, SRAMs included): a 3:2 core at 62%, on the site and row grid
+set core_size {2744.16 1829.52}
