@@ -411,13 +411,13 @@ Floorplan
 ---------
 
 The outline is a 3:2 rectangle sized for 62% utilization at placement, with
-every flop counted at the area of ``sg13g2_sdfrbp_1``. The flow computes it
-from the synthesized netlist until RTL freeze. For the 172,697-cell netlist
-this gives a core of 2,701 by 1,803 um and a die of 2,742 by 1,843 um
-(5.07 mm2) with the 20 um margin for the supply ring. Placement adds about
-23,000 buffers and tie cells, so the measured utilization at placement is
-63.9% (runs/README.rst). At freeze the outline is recomputed from the placed
-cell area, so that 62% holds at placement.
+every flop counted at the area of ``sg13g2_sdfrbp_1``. It was fixed at RTL
+freeze from the placed cell area of the frozen RTL (commit ce9246b), which
+is 3,112,272 um2 with every flop a scan flop and the SRAMs included, where
+the synthesized area alone misses the 23,000 buffers and tie cells that
+placement adds. At 62% this gives a core of 2,744.16 by 1,829.52 um (484
+rows), and with margins of 20.16 and 22.68 um for the supply ring a die of
+2,784.48 by 1,874.88 um (5,220,566 um2).
 
 Data flows west to east. The SRAMs stand in two rows along the north and
 south core edges with their pins facing the core, because the macros block
