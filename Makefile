@@ -30,7 +30,7 @@ export SYNTH_DONT_USE := sg13g2_sdf* sg13g2_sighold sg13g2_lgcp_1 sg13g2_dfrbp_2
 export SYNTH_KEEP_MODULES := registers ingest estimator factorizer whitener trellis traceback state_unit
 export SDC_HELPER_DIR := /opt/signoff
 
-.PHONY: flow synth floorplan place cts route eco finish image picture check-floorplan clean-flow FORCE
+.PHONY: flow synth floorplan place cts route eco finish handoff image picture check-floorplan clean-flow FORCE
 
 flow: finish
 
@@ -107,6 +107,31 @@ finish: $(BUILD)/final/$(DESIGN).gds
 
 $(BUILD)/final/$(DESIGN).gds: $(BUILD)/final/$(DESIGN).odb flow/merge_gds.py
 	$(PYTHON_EXE) flow/merge_gds.py $(BUILD)/final/$(DESIGN).def $@ $(DESIGN) $(call stage_log,final,merge_gds)
+
+# hand-off views of the final layout: GDS, abstract, netlist, parasitics, constraints by mode
+# and a timing model a corner; the models' constraints leave out the driving cell
+HANDOFF := $(BUILD)/handoff
+HANDOFF_VIEWS := $(addprefix $(HANDOFF)/$(DESIGN),.gds .lef .v .spef .func.sdc .shift.sdc _slow.lib _fast.lib)
+handoff: $(HANDOFF_VIEWS)
+
+$(HANDOFF)/$(DESIGN).gds: $(BUILD)/final/$(DESIGN).gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF)/$(DESIGN).lef $(HANDOFF)/$(DESIGN).v $(HANDOFF)/$(DESIGN).spef &: $(BUILD)/final/$(DESIGN).odb flow/handoff.tcl
+	@mkdir -p $(HANDOFF)
+	HANDOFF_VIEW=layout $(PNR) flow/handoff.tcl $(call stage_log,handoff,layout)
+
+$(HANDOFF)/$(DESIGN).%.sdc: $(BUILD)/final/$(DESIGN).odb constraints/%.sdc flow/handoff.tcl
+	@mkdir -p $(@D)
+	SIGNOFF_MODE=$* HANDOFF_VIEW=sdc_$* HANDOFF_SDC=constraints/$*.sdc $(PNR) flow/handoff.tcl $(call stage_log,handoff,sdc_$*)
+
+$(HANDOFF)/model.sdc: constraints/func.sdc
+	@mkdir -p $(@D)
+	grep -v '^set_driving_cell' $< > $@
+
+$(HANDOFF)/$(DESIGN)_%.lib: $(HANDOFF)/$(DESIGN).spef $(HANDOFF)/model.sdc flow/handoff.tcl
+	SIGNOFF_MODE=func HANDOFF_VIEW=lib_$* HANDOFF_SDC=$(HANDOFF)/model.sdc $(PNR) flow/handoff.tcl $(call stage_log,handoff,lib_$*)
 
 # pictures
 image: $(BUILD)/place/placed.png $(BUILD)/final/layout.png
