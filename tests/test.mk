@@ -3,9 +3,16 @@ SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 SIGNOFF_JOBS ?= 8
 FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
-.PHONY: test model-check cases-check function-check early-check
+.PHONY: test layout-check model-check cases-check function-check early-check
 
-test: model-check cases-check function-check xcheck flow check-floorplan flow-gate equiv early-check
+# the function checks run beside the flow, which is the long lane; the checks on the layout
+# follow the flow in their own make, since equivalence reads the final netlist by name
+test: model-check cases-check xcheck
+	$(MAKE) -j2 function-check layout-check
+
+layout-check:
+	$(MAKE) flow
+	$(MAKE) check-floorplan flow-gate equiv early-check
 
 model-check:
 	python3 model/check_model.py
