@@ -93,17 +93,36 @@ $(BUILD)/route/inputs.sha: $(BUILD)/cts/$(DESIGN).odb $(FLOW_SDC) $(FLOW_LIB) fl
 $(BUILD)/route/$(DESIGN).odb: $(BUILD)/route/inputs.sha
 	$(PNR) flow/route.tcl $(call stage_log,route,route)
 
-# repair of the last misses on the routed design, fill, final database
+# repair of the last misses on the routed design, on the router's own extraction
 eco: $(BUILD)/final/$(DESIGN).odb
 
-$(BUILD)/final/inputs.sha: $(BUILD)/route/$(DESIGN).odb $(FLOW_SDC) $(FLOW_LIB) flow/eco.tcl $(ECO_HOOK) FORCE
+$(BUILD)/eco/inputs.sha: $(BUILD)/route/$(DESIGN).odb $(FLOW_SDC) $(FLOW_LIB) flow/eco.tcl $(ECO_HOOK) FORCE
+	$(call hash_inputs)
+
+$(BUILD)/eco/$(DESIGN).odb: $(BUILD)/eco/inputs.sha
+	$(PNR) flow/eco.tcl $(call stage_log,eco,eco)
+
+# sign-off's extraction of a layout, by the open tools
+EXTRACT = EXTRACT_DEF=$(1) EXTRACT_SPEF=$(2) openroad -exit flow/extract.tcl
+
+$(BUILD)/eco/$(DESIGN).spef: $(BUILD)/eco/$(DESIGN).odb flow/extract.tcl
+	$(call EXTRACT,$(BUILD)/eco/$(DESIGN).def,$@) $(call stage_log,eco,extract)
+
+# the misses that sign-off's extraction shows, repaired, then the final database and its wires
+$(BUILD)/final/inputs.sha: $(BUILD)/eco/$(DESIGN).odb $(BUILD)/eco/$(DESIGN).spef $(FLOW_SDC) $(FLOW_LIB) flow/final.tcl FORCE
 	$(call hash_inputs)
 
 $(BUILD)/final/$(DESIGN).odb: $(BUILD)/final/inputs.sha
-	$(PNR) flow/eco.tcl $(call stage_log,final,eco)
+	ECO_SPEF=$(BUILD)/eco/$(DESIGN).spef $(PNR) flow/final.tcl $(call stage_log,final,final)
+
+$(BUILD)/final/$(DESIGN).spef: $(BUILD)/final/$(DESIGN).odb flow/extract.tcl
+	$(call EXTRACT,$(BUILD)/final/$(DESIGN).def,$@) $(call stage_log,final,extract)
+
+$(BUILD)/final/report.txt: $(BUILD)/final/$(DESIGN).spef flow/final_report.tcl
+	FINAL_SPEF=$< $(PNR) flow/final_report.tcl $(call stage_log,final,report)
 
 # GDS
-finish: $(BUILD)/final/$(DESIGN).gds
+finish: $(BUILD)/final/$(DESIGN).gds $(BUILD)/final/report.txt
 
 $(BUILD)/final/$(DESIGN).gds: $(BUILD)/final/$(DESIGN).odb flow/merge_gds.py
 	$(PYTHON_EXE) flow/merge_gds.py $(BUILD)/final/$(DESIGN).def $@ $(DESIGN) $(call stage_log,final,merge_gds)
@@ -118,7 +137,11 @@ $(HANDOFF)/$(DESIGN).gds: $(BUILD)/final/$(DESIGN).gds
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF)/$(DESIGN).lef $(HANDOFF)/$(DESIGN).v $(HANDOFF)/$(DESIGN).spef &: $(BUILD)/final/$(DESIGN).odb flow/handoff.tcl
+$(HANDOFF)/$(DESIGN).spef: $(BUILD)/final/$(DESIGN).spef
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF)/$(DESIGN).lef $(HANDOFF)/$(DESIGN).v &: $(BUILD)/final/$(DESIGN).odb flow/handoff.tcl
 	@mkdir -p $(HANDOFF)
 	HANDOFF_VIEW=layout $(PNR) flow/handoff.tcl $(call stage_log,handoff,layout)
 
@@ -154,4 +177,4 @@ check-floorplan: $(CHECK_DEF)
 	CHECK_DEF=$(CHECK_DEF) CHECK_CHAINS=$(BUILD)/place/scan_chains.txt openroad -exit flow/check_floorplan.tcl
 
 clean-flow:
-	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/place $(BUILD)/cts $(BUILD)/route $(BUILD)/final
+	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/place $(BUILD)/cts $(BUILD)/route $(BUILD)/eco $(BUILD)/final $(BUILD)/handoff

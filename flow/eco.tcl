@@ -3,7 +3,7 @@ source $::env(DESIGN_SETUP)
 read_stage route
 
 set extraction_rules $platform/rcx_patterns.rules
-file mkdir $build/final
+file mkdir $build/eco
 
 # the last setup and hold misses, on extracted wires, with only the touched nets rerouted;
 # fillers go first, since the repair needs the room
@@ -17,7 +17,7 @@ if {[info exists ::env(ECO_HOOK)] && $::env(ECO_HOOK) ne ""} {
     repair_timing -hold -hold_margin $hold_margin
     detailed_placement
     global_route -end_incremental
-    detailed_route -output_drc $build/final/drc.rpt -bottom_routing_layer $bottom_route_layer \
+    detailed_route -output_drc $build/eco/drc.rpt -bottom_routing_layer $bottom_route_layer \
         -top_routing_layer $top_signal_layer
 }
 
@@ -27,6 +27,4 @@ global_connect
 check_placement
 check_antennas
 
-extract_parasitics -ext_model_file $extraction_rules
-report_stage final $build/final/report.txt
-write_stage final
+write_stage eco

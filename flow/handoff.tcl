@@ -4,12 +4,10 @@ set out $build/handoff
 set view $::env(HANDOFF_VIEW)
 file mkdir $out
 
-# abstract, parasitics and netlist of the final layout
+# abstract and netlist of the final layout
 if {$view eq "layout"} {
     read_stage final
     write_abstract_lef -bloat_occupied_layers $out/$design.lef
-    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-    write_spef $out/$design.spef
     write_verilog $out/$design.v
     exit
 }

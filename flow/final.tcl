@@ -1,0 +1,28 @@
+source $::env(FLOW_DIR)/lib/stage.tcl
+source $::env(DESIGN_SETUP)
+read_stage eco
+
+# the rules hold one model, so both corners take the same wires
+foreach corner $corners { read_spef -corner $corner $::env(ECO_SPEF) }
+file mkdir $build/final
+
+# the misses that the extracted wires show, repaired with room for the timer's own reading of
+# resistive wires, which is kinder than sign-off's
+remove_fillers
+repair_design -slew_margin $slew_margin
+repair_timing -setup -setup_margin $final_setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+
+# only the nets that the repair touched are routed again
+global_route -start_incremental
+global_route -end_incremental
+repair_antennas $antenna_diode -ratio_margin $antenna_margin
+detailed_route -output_drc $build/final/drc.rpt -bottom_routing_layer $bottom_route_layer \
+    -top_routing_layer $top_signal_layer
+check_antennas
+
+filler_placement $fill_cells
+global_connect
+check_placement
+write_stage final
