@@ -48,13 +48,16 @@ foreach group [$block getGroups] {
 }
 foreach region [$block getRegions] { odb::dbRegion_destroy $region }
 
-# a buffer at every port, and buffer trees on the test mode and scan enable nets, which case
-# analysis would otherwise leave with all their loads
+# a tie cell for each constant pin before any repair; a constant net buffered as a tree has no
+# slew in the flow's timing, and sign-off finds its far pins over the limit
+repair_tie_fanout sg13g2_tielo/L_LO
+repair_tie_fanout sg13g2_tiehi/L_HI
+
+# a buffer at every port, and buffer trees on the nets of ports under case analysis, which
+# would otherwise keep all their loads
 buffer_ports -inputs -outputs
 estimate_parasitics -placement
 repair_design -case_ports -slew_margin $slew_margin
-repair_tie_fanout sg13g2_tielo/L_LO
-repair_tie_fanout sg13g2_tiehi/L_HI
 detailed_placement
 write_stage place repaired
 

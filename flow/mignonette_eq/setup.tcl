@@ -108,11 +108,17 @@ set place_pad 1
 set slew_margin 20
 set setup_margin 0.0
 set hold_margin 0.05
+# repair on sign-off's extraction keeps this in hand, since the flow's timer read 0.12 ns more slack
+# than sign-off on the same wires
+set final_setup_margin 0.15
 set utilization_band {0.57 0.67}
 set place_wns_target -0.32
 
 # clock tree
-set clock_buffer_list {sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2}
+# the tree's levels are all of the strongest buffer and the sink clusters of the next, since
+# weaker cells on the long upper nets cost 0.4 ns of insertion
+set clock_buffer_list {sg13g2_buf_16}
+set clock_leaf_buffer sg13g2_buf_8
 set clock_root_buffer sg13g2_buf_16
 set clock_sink_cluster 8
 set clock_max_skew 0.4
