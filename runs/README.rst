@@ -30,11 +30,25 @@ ce9246b    clock tree     -0.547     -132.3      +0.022                         
 ce9246b    routing        -1.281     -913.4      -0.370      0          0       203,387 3.27
 ce9246b    repair, fill   -1.752     -466.2      +0.051      0          0       205,602 3.28
 ce9246b    sign-off       -1.401                 -0.168                 (b)
+d9cf5d8    placement      +0.219     0.0         ideal                          189,877 3.06
+d9cf5d8    clock tree     +0.105     0.0         +0.051                         194,524 3.14
+d9cf5d8    routing        -1.005     -162.3      +0.057      0          0       195,798 3.13
+d9cf5d8    repair, fill   +0.006     0.0         +0.078      0          0       196,383 3.14
+d9cf5d8    sign-off (c)   -0.265     -15.02      +0.074
+be5d38d    synthesis                                                            172,097 2.76
+be5d38d    placement      +0.223     0.0         ideal                          191,164 3.08
+be5d38d    clock tree     +0.152     0.0         +0.051                         198,126 3.21
+be5d38d    routing        +0.130     0.0         +0.064      0          0       198,095 3.17
+be5d38d    final (d)      +0.100     0.0         +0.053      0          0       198,360 3.18
+be5d38d    sign-off (c)   +0.086                 +0.093
 ========== ============== ========== =========== =========== ========== ======= ======= =========
 
 (a) trial with the compare-select cores in a region of their own, not kept.
 (b) the whole sign-off run, with its own extraction; runs/third_pass.rst gives
-its other checks.
+its other checks. (c) ``signoff run --only slack,electrical,clocks``.
+(d) the last repair on sign-off's extraction (OpenRCX), read by the router's
+timer; from be5d38d on, the repair on the router's own extraction comes
+before it and is not reported.
 
 Records
 -------
@@ -52,4 +66,7 @@ second_pass.rst              the second pass to GDS and the first whole sign-off
 third_pass.rst               timing met at placement; the clock tree's skew and
                              the hold repair behind it undo it after routing;
                              the whole sign-off of this layout
+fourth_pass.rst              the tree of strong buffers; the last repair on
+                             sign-off's extraction, since the router's reads
+                             two to five times less resistance
 ============================ ===================================================

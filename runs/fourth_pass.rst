@@ -1,0 +1,138 @@
+Fourth pass: the clock tree, the extraction and the last repair
+================================================================
+
+The fourth pass took the frozen RTL of ce9246b through two flows. The first
+(commit d9cf5d8) removed the placement region of the state units after
+timing-driven placement, buffered every port, and fixed the outline. The
+second (commit be5d38d) rebuilt the clock tree from stronger buffers and
+moved the last repair onto sign-off's extraction. Both ran with ``make flow
+THREADS=8`` from synthesis to GDS, in under ten minutes each.
+
+Clock tree
+----------
+
+In the third pass the state-unit region kept every clock buffer out of the
+1,200 um square that holds the eight state units, so their gated branches
+were built from outside it, and skew reached 2.6 ns. Removing the region once
+the global placement has placed its group (d9cf5d8) let the tree builder put
+buffers among the state units. The first flow's tree then had 13 levels,
+with ``sg13g2_buf_2`` and ``sg13g2_buf_4`` cells on the long upper nets from
+the south-west corner: the path to the farthest SRAM went from the root
+``sg13g2_buf_16`` through a ``sg13g2_buf_4`` driving 118 fF (0.34 ns) and
+zigzagged between (1,200, 813) and (2,137, 181) um.
+
+Four trees were built from the same placement, with the own clock report on
+placement estimates (latest sink, skew, utilization after the tree):
+
+=============================================== ======== ====== ======
+buffers of the tree                             latest   skew   util
+=============================================== ======== ====== ======
+buf_8, buf_4, buf_2 (d9cf5d8)                   3.425    0.598  62.5%
+buf_16 and buf_8                                3.004    0.555  63.0%
+buf_16 only                                     2.915    0.428  63.7%
+buf_16, with buf_8 driving the sink clusters    3.008    0.330  63.1%
+=============================================== ======== ====== ======
+
+Two more trials were judged by the tree builder's own latency to the first
+level of sinks: a 300 um buffer spacing with buf_16 and buf_8 took its
+latest sink from 2.28 to 3.24 ns, and an 80 ps slew aim with the first
+buffer list from 2.41 to 2.45 ns, so neither was kept. The last row was taken (be5d38d). On the
+final layout with sign-off's parasitics the clock report gives:
+
+::
+
+    clock     sinks  earliest    latest      mean      skew
+    clk       12646     1.952     2.227     2.123     0.275
+    cfg_clk     161     0.580     0.589     0.585     0.009
+
+Every SRAM is within 0.112 ns of its registers. On the first flow's final
+layout the same report gave 2.281 to 2.783 ns (skew 0.501), over the 2.7 ns
+limit.
+
+Extraction
+----------
+
+The first flow's repair stage ended at +0.006 ns on the router's own
+extraction, while ``signoff run --only slack,electrical,clocks`` on that
+layout found setup at -0.265 ns (250 endpoints, -15.02 ns in all) and 66
+pins over the slew limit. The worst path ended in a single 2,511 um net from
+a ``sg13g2_buf_4`` to ``u_trellis/t_write_data[83]``, which sign-off read as
+519 fF and 0.85 ns of wire delay. A comparison of the two SPEF files of the
+same layout over all nets showed equal capacitance and two to five times the
+resistance in sign-off's (median ratio 4.65 over 50,476 nets above 200 ohm;
+the same net 3,112 ohm against 1,297). The router's option to take
+resistance from the technology LEF narrowed that to a median of 2.06, not
+enough. OpenRCX with the kit's rules, run from the open tools, reproduced
+sign-off's file exactly (every ratio 1.00), in 87 s.
+
+The last repair therefore runs on that file (``flow/extract.tcl`` and
+``flow/final.tcl``): extraction of the repaired layout, a repair of slew,
+setup and hold on it, an incremental route, and a second extraction for the
+final report and the flow gate. A trial of that repair on the first flow's
+layout took sign-off from -0.265 to -0.158 ns, where the router's timer read
+-0.036 ns on the same file, so the repair keeps 0.15 ns in hand
+(``final_setup_margin``).
+
+Slew
+----
+
+Of the 66 slew misses, 59 hung on one tie cell that drives 12,249 reset pins
+of registers without reset through a tree of 2,461 buffers, which timing
+repair in placement builds, and 7 on the ``test_mode`` tree. The router's
+timer treats both as constant and gives them no slew, while sign-off times
+them. In be5d38d the flow leaves ``test_mode`` free, with a false path from
+it, so its tree is repaired like any net; sign-off still holds it by case
+analysis. The tie tree is still built, and passes on this layout (see the
+open weaknesses below).
+
+Results
+-------
+
+====================== ======== ======== ========= ========= ======= =======
+stage                  WNS (ns) TNS (ns) hold slow hold fast cells   util
+====================== ======== ======== ========= ========= ======= =======
+d9cf5d8 placement      +0.219   0.0      ideal     ideal     189,877 61.0%
+d9cf5d8 clock tree     +0.105   0.0      +0.142    +0.051    194,524 62.5%
+d9cf5d8 routing        -1.005   -162.3   +0.148    +0.057    195,798 62.4%
+d9cf5d8 repair (a)     +0.006   0.0      +0.215    +0.078    196,383 62.5%
+d9cf5d8 sign-off       -0.265   -15.02             +0.074
+be5d38d placement      +0.223   0.0      ideal     ideal     191,164 61.4%
+be5d38d clock tree     +0.152   0.0      +0.162    +0.051    198,126 63.9%
+be5d38d routing        +0.130   0.0      +0.155    +0.064    198,095 63.2%
+be5d38d final (b)      +0.100   0.0      +0.234    +0.053    198,360 63.3%
+be5d38d sign-off       +0.086                      +0.093
+====================== ======== ======== ========= ========= ======= =======
+
+(a) on the router's extraction. (b) on sign-off's extraction, read by the
+router's timer. Routing figures are on global-route estimates. Both flows
+routed with 0 router violations and 0 antenna violations, and every gcell
+edge over its adjusted capacity still had free tracks (1,165 edges in
+be5d38d). The sign-off rows come from ``signoff run --only
+slack,electrical,clocks``, whose slack, electrical and clocks checks all
+passed on be5d38d; only their open rows were left to remove.
+
+The loop report on the final layout of be5d38d, with sign-off's parasitics:
+
+::
+
+    state metric loop, slow corner    worst setup slack 0.100 ns, worst hold slack 1.139 ns
+    survivor to branch metric, slow   worst setup slack 0.221 ns, worst hold slack 1.106 ns
+    state metric loop, fast corner    worst setup slack 3.378 ns, worst hold slack 0.406 ns
+    survivor to branch metric, fast   worst setup slack 3.596 ns, worst hold slack 0.415 ns
+    exceptions touching the loop paths: none
+
+The worst loop path has 26 cells, 5.525 ns of cell delay and 0.162 ns of
+wire.
+
+Open weaknesses
+---------------
+
+- Constant nets still reach the reset pins of registers without reset
+  through a buffer tree, which the flow's timing cannot see. Removing the
+  synthesis buffers behind the tie cells before timing-driven placement and
+  giving every pin its own tie cell removed the tree in a trial placement,
+  but added 13,615 tie cells and 1.8 points of utilization (63.2% at
+  placement), so it was not taken while this layout passes.
+- The router's timer reads about 0.1 ns more slack than sign-off on the same
+  parasitics, which the 0.15 ns margin covers only as far as these two runs
+  show.
