@@ -2,8 +2,8 @@ Integration notes
 =================
 
 mignonette-eq is delivered as one hard block, ``mignonette_eq``, with its GDS,
-LEF, gate-level netlist, constraints by mode and slow and fast Liberty timing
-views. The baseband carries two instances. Each serves 24 carriers on two
+LEF, gate-level netlist, SPEF, constraints by mode and slow and fast Liberty
+timing views. The baseband carries two instances. Each serves 24 carriers on two
 receive antennas, at most one burst per 3,000 cycles of ``clk``.
 
 Placement in the chip
@@ -60,3 +60,25 @@ driving cells, so the fast view carries the fast clock-to-output times. Port
 budgets count from the mean clock arrival at the block's port registers:
 samples 2.6 ns in and 3.2 ns out, soft values 3.2 ns out and 2.6 ns in, the
 register port 8.6 ns each way.
+
+``make handoff`` writes the views into ``build/handoff/``:
+
+=============================== ==============================================
+file                            contents
+=============================== ==============================================
+``mignonette_eq.gds``           the merged layout
+``mignonette_eq.lef``           abstract, with every used layer blocked over
+                                the block and antenna figures on the pins
+``mignonette_eq.v``             final netlist, flat
+``mignonette_eq.spef``          OpenRCX extraction of the final layout with the
+                                kit's rules, the one that sign-off reads
+``mignonette_eq.func.sdc``      functional-mode constraints, clock arrivals
+                                written out as figures
+``mignonette_eq.shift.sdc``     scan-shift constraints, likewise
+``mignonette_eq_slow.lib``      timing model, 1.08 V, 125 C
+``mignonette_eq_fast.lib``      timing model, 1.32 V, -40 C
+=============================== ==============================================
+
+The extraction rules hold one model, so the SPEF serves both corners. The
+Liberty models leave out path exceptions with -to or -through, which only
+makes them tighter.
