@@ -133,6 +133,11 @@ Open weaknesses
   giving every pin its own tie cell removed the tree in a trial placement,
   but added 13,615 tie cells and 1.8 points of utilization (63.2% at
   placement), so it was not taken while this layout passes.
-- The router's timer reads about 0.1 ns more slack than sign-off on the same
-  parasitics, which the 0.15 ns margin covers only as far as these two runs
-  show.
+- The router's timer and sign-off disagree on the same parasitics by a
+  varying amount: 0.12 ns on the trial repair of d9cf5d8 and 0.014 ns on
+  be5d38d, the router's timer reading more slack both times. The 0.15 ns
+  margin covers that only as far as these two runs show. Sign-off gives the
+  slow corner 12% more capacitance and the fast corner 12% less, since the
+  kit's rules are nominal. Read with that scaling, the final layout of
+  be5d38d showed -0.141 ns to the router's timer where sign-off found
+  +0.086 ns, so the flow reads the nominal file.
