@@ -178,8 +178,10 @@ proc next_links {net inverted} {
             }
         }
     }
+    # a functional output on the way is no chain end: the flop's Q feeds it beside the chain
     foreach bterm [$net getBTerms] {
-        if {[$bterm getIoType] eq "OUTPUT"} { lappend found [list port [$bterm getName] $inverted] }
+        if {[$bterm getIoType] ne "OUTPUT"} continue
+        if {[string first "$::scan_out_port\[" [$bterm getName]] == 0} { lappend found [list port [$bterm getName] $inverted] }
     }
     return $found
 }
