@@ -108,18 +108,34 @@ EXTRACT = EXTRACT_DEF=$(1) EXTRACT_SPEF=$(2) openroad -exit flow/extract.tcl
 $(BUILD)/eco/$(DESIGN).spef: $(BUILD)/eco/$(DESIGN).odb flow/extract.tcl
 	$(call EXTRACT,$(BUILD)/eco/$(DESIGN).def,$@) $(call stage_log,eco,extract)
 
+# the kit's rules are nominal, so the slow and fast corners take 12% more and less capacitance,
+# as sign-off gives them
+CORNER_CAPACITANCE_slow := 1.12
+CORNER_CAPACITANCE_fast := 0.88
+define corner_spef
+head -40 $(1) | grep -q '^\*C_UNIT 1 PF$$'
+sed -e '1,40s/^\*C_UNIT 1 PF$$/*C_UNIT $(CORNER_CAPACITANCE_$(2)) PF/' $(1) > $(3)
+endef
+
+$(BUILD)/eco/$(DESIGN).%.spef: $(BUILD)/eco/$(DESIGN).spef
+	$(call corner_spef,$<,$*,$@)
+
 # the misses that sign-off's extraction shows, repaired, then the final database and its wires
-$(BUILD)/final/inputs.sha: $(BUILD)/eco/$(DESIGN).odb $(BUILD)/eco/$(DESIGN).spef $(FLOW_SDC) $(FLOW_LIB) flow/final.tcl FORCE
+$(BUILD)/final/inputs.sha: $(BUILD)/eco/$(DESIGN).odb $(BUILD)/eco/$(DESIGN).slow.spef $(BUILD)/eco/$(DESIGN).fast.spef \
+    $(FLOW_SDC) $(FLOW_LIB) flow/final.tcl FORCE
 	$(call hash_inputs)
 
 $(BUILD)/final/$(DESIGN).odb: $(BUILD)/final/inputs.sha
-	ECO_SPEF=$(BUILD)/eco/$(DESIGN).spef $(PNR) flow/final.tcl $(call stage_log,final,final)
+	ECO_SPEF=$(BUILD)/eco/$(DESIGN) $(PNR) flow/final.tcl $(call stage_log,final,final)
 
 $(BUILD)/final/$(DESIGN).spef: $(BUILD)/final/$(DESIGN).odb flow/extract.tcl
 	$(call EXTRACT,$(BUILD)/final/$(DESIGN).def,$@) $(call stage_log,final,extract)
 
-$(BUILD)/final/report.txt: $(BUILD)/final/$(DESIGN).spef flow/final_report.tcl
-	FINAL_SPEF=$< $(PNR) flow/final_report.tcl $(call stage_log,final,report)
+$(BUILD)/final/$(DESIGN).%.spef: $(BUILD)/final/$(DESIGN).spef
+	$(call corner_spef,$<,$*,$@)
+
+$(BUILD)/final/report.txt: $(BUILD)/final/$(DESIGN).slow.spef $(BUILD)/final/$(DESIGN).fast.spef flow/final_report.tcl
+	FINAL_SPEF=$(BUILD)/final/$(DESIGN) $(PNR) flow/final_report.tcl $(call stage_log,final,report)
 
 # GDS
 finish: $(BUILD)/final/$(DESIGN).gds $(BUILD)/final/report.txt

@@ -2,12 +2,11 @@ source $::env(FLOW_DIR)/lib/stage.tcl
 source $::env(DESIGN_SETUP)
 read_stage eco
 
-# the rules hold one model, so both corners take the same wires
-foreach corner $corners { read_spef -corner $corner $::env(ECO_SPEF) }
+# sign-off's wires, one file a corner
+foreach corner $corners { read_spef -corner $corner $::env(ECO_SPEF).$corner.spef }
 file mkdir $build/final
 
-# the misses that the extracted wires show, repaired with room for the timer's own reading of
-# resistive wires, which is kinder than sign-off's
+# the misses that sign-off's wires show
 remove_fillers
 repair_design -slew_margin $slew_margin
 repair_timing -setup -setup_margin $final_setup_margin

@@ -62,8 +62,8 @@ scan-shift: $(BUILD)/scan_shift/cells.v $(SCAN_NETLIST) $(SCAN_CHAINS) tests/sca
 # and no negative slack that the open list does not name
 GATE_PENDING ?= signoff/pending
 
-flow-gate: $(BUILD)/final/$(DESIGN).odb $(BUILD)/final/$(DESIGN).spef scripts/flow_gate.tcl $(GATE_PENDING)
+flow-gate: $(BUILD)/final/$(DESIGN).odb $(BUILD)/final/$(DESIGN).slow.spef $(BUILD)/final/$(DESIGN).fast.spef scripts/flow_gate.tcl $(GATE_PENDING)
 	@mkdir -p $(REPORTS)
 	GATE_REPORT=$(REPORTS)/flow_gate.txt GATE_DRC=$(BUILD)/final/drc.rpt GATE_PENDING=$(GATE_PENDING) \
-	    GATE_SPEF=$(BUILD)/final/$(DESIGN).spef \
+	    GATE_SPEF=$(BUILD)/final/$(DESIGN) \
 	    $(PNR) scripts/flow_gate.tcl 2>&1 | tee $(REPORTS)/flow_gate.log; test $${PIPESTATUS[0]} -eq 0

@@ -1,7 +1,7 @@
 source $::env(FLOW_DIR)/lib/stage.tcl
 source $::env(DESIGN_SETUP)
 read_stage final
-foreach corner $::corners { read_spef -corner $corner $::env(GATE_SPEF) }
+foreach corner $::corners { read_spef -corner $corner $::env(GATE_SPEF).$corner.spef }
 
 set failures {}
 set out [open $::env(GATE_REPORT) w]

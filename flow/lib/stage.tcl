@@ -32,9 +32,9 @@ proc read_stage {stage {name ""}} {
     if {$name eq ""} { set name $::design }
     read_views
     read_db $::build/$stage/$name.odb
-    if {$stage in {cts route final}} { set ::clock_tree_built 1 }
+    if {$stage in {cts route eco final}} { set ::clock_tree_built 1 }
     read_timing
-    if {$stage in {cts route final}} { set_propagated_clock [all_clocks] }
+    if {$stage in {cts route eco final}} { set_propagated_clock [all_clocks] }
 }
 
 # laypnr's database can't be read by OpenROAD, so every stage leaves a DEF too

@@ -108,9 +108,9 @@ set place_pad 1
 set slew_margin 20
 set setup_margin 0.0
 set hold_margin 0.05
-# repair on sign-off's extraction keeps this in hand, since the flow's timer read 0.12 ns more slack
-# than sign-off on the same wires
-set final_setup_margin 0.15
+# repair on sign-off's extraction, with sign-off's corner capacitance, where the flow's timer read
+# 0.23 ns less slack than sign-off on the same wires; a little is kept in hand for the reroute
+set final_setup_margin 0.05
 set utilization_band {0.57 0.67}
 set place_wns_target -0.32
 
