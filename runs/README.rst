@@ -40,7 +40,8 @@ be5d38d    placement      +0.223     0.0         ideal                          
 be5d38d    clock tree     +0.152     0.0         +0.051                         198,126 3.21
 be5d38d    routing        +0.130     0.0         +0.064      0          0       198,095 3.17
 be5d38d    final (d)      +0.100     0.0         +0.053      0          0       198,360 3.18
-be5d38d    sign-off (c)   +0.086                 +0.093
+be5d38d    sign-off (b)   +0.086                 +0.093
+107b002    final (e)      +0.051     0.0         +0.095      0          0       198,854 3.18
 ========== ============== ========== =========== =========== ========== ======= ======= =========
 
 (a) trial with the compare-select cores in a region of their own, not kept.
@@ -48,7 +49,8 @@ be5d38d    sign-off (c)   +0.086                 +0.093
 its other checks. (c) ``signoff run --only slack,electrical,clocks``.
 (d) the last repair on sign-off's extraction (OpenRCX), read by the router's
 timer; from be5d38d on, the repair on the router's own extraction comes
-before it and is not reported.
+before it and is not reported. (e) as (d), with sign-off's corner
+capacitance (1.12 slow, 0.88 fast).
 
 Records
 -------

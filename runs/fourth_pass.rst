@@ -1,12 +1,14 @@
 Fourth pass: the clock tree, the extraction and the last repair
 ================================================================
 
-The fourth pass took the frozen RTL of ce9246b through two flows. The first
-(commit d9cf5d8) removed the placement region of the state units after
+The fourth pass took the frozen RTL of ce9246b through three flows. The
+first (commit d9cf5d8) removed the placement region of the state units after
 timing-driven placement, buffered every port, and fixed the outline. The
 second (commit be5d38d) rebuilt the clock tree from stronger buffers and
-moved the last repair onto sign-off's extraction. Both ran with ``make flow
-THREADS=8`` from synthesis to GDS, in under ten minutes each.
+moved the last repair onto sign-off's extraction. The third (commit 107b002)
+gave that repair sign-off's corner capacitance and propagated clocks. Each
+ran with ``make flow THREADS=8`` from synthesis to GDS in under ten
+minutes.
 
 Clock tree
 ----------
@@ -73,6 +75,31 @@ layout took sign-off from -0.265 to -0.158 ns, where the router's timer read
 -0.036 ns on the same file, so the repair keeps 0.15 ns in hand
 (``final_setup_margin``).
 
+The whole sign-off of be5d38d (run at da8fafa, with the open list
+emptied of the rows that had passed) ended SIGNOFF PASS with 29 checks
+passed, but the own loop report, which reads sign-off's slow and fast SPEF
+files, failed:
+
+::
+
+    state metric loop, slow corner   -0.141 ns  u_state[6].unit/metric[0] -> u_state[2].unit/branch[91]
+    survivor to branch metric, slow  -0.041 ns
+
+Sign-off's own timing of that same path gave +0.086 ns, its worst setup
+slack. Sign-off's slow file carries the capacitance of the nominal
+extraction times 1.12 (``*C_UNIT 1.12 PF``) and the fast one times 0.88,
+because the kit's rules hold one nominal model; the flow had read the
+nominal file at both corners. On the same slow file the router's timer reads
+0.23 ns less slack than sign-off's. The third flow writes the two corner
+files the same way and repairs on them with 0.05 ns in hand, so that the
+loop report passes on the router's timer while sign-off keeps its margin.
+
+The same flow found that the last repair had read the repair stage with
+ideal clocks, because the stage reader set propagated clocks only for the
+tree, route and final stages. In be5d38d that repair therefore found
+nothing to mend. With propagated clocks it resized 200 cells and added 486
+hold buffers.
+
 Slew
 ----
 
@@ -100,29 +127,30 @@ be5d38d placement      +0.223   0.0      ideal     ideal     191,164 61.4%
 be5d38d clock tree     +0.152   0.0      +0.162    +0.051    198,126 63.9%
 be5d38d routing        +0.130   0.0      +0.155    +0.064    198,095 63.2%
 be5d38d final (b)      +0.100   0.0      +0.234    +0.053    198,360 63.3%
-be5d38d sign-off       +0.086                      +0.093
+be5d38d sign-off (c)   +0.086                      +0.093
+107b002 final (d)      +0.051   0.0      +0.280    +0.095    198,854 63.3%
 ====================== ======== ======== ========= ========= ======= =======
 
-(a) on the router's extraction. (b) on sign-off's extraction, read by the
+(a) on the router's extraction. (b) on sign-off's extraction at nominal
+capacitance, read by the router's timer. (c) the whole sign-off, SIGNOFF
+PASS. (d) on sign-off's extraction with its corner capacitance, read by the
 router's timer. Routing figures are on global-route estimates. Both flows
 routed with 0 router violations and 0 antenna violations, and every gcell
 edge over its adjusted capacity still had free tracks (1,165 edges in
-be5d38d). The sign-off rows come from ``signoff run --only
-slack,electrical,clocks``, whose slack, electrical and clocks checks all
-passed on be5d38d; only their open rows were left to remove.
+be5d38d). The d9cf5d8 sign-off row comes from ``signoff run --only
+slack,electrical,clocks``. On be5d38d the same run passed slack, electrical
+and clocks, and failed only on their open rows, which were then removed.
 
-The loop report on the final layout of be5d38d, with sign-off's parasitics:
+The loop report on the final layout of 107b002, with the corner files of
+the flow's own OpenRCX extraction:
 
 ::
 
-    state metric loop, slow corner    worst setup slack 0.100 ns, worst hold slack 1.139 ns
-    survivor to branch metric, slow   worst setup slack 0.221 ns, worst hold slack 1.106 ns
-    state metric loop, fast corner    worst setup slack 3.378 ns, worst hold slack 0.406 ns
-    survivor to branch metric, fast   worst setup slack 3.596 ns, worst hold slack 0.415 ns
+    state metric loop, slow corner    worst setup slack 0.052 ns, worst hold slack 1.182 ns
+    survivor to branch metric, slow   worst setup slack 0.051 ns, worst hold slack 1.124 ns
+    state metric loop, fast corner    worst setup slack 3.487 ns, worst hold slack 0.389 ns
+    survivor to branch metric, fast   worst setup slack 3.707 ns, worst hold slack 0.409 ns
     exceptions touching the loop paths: none
-
-The worst loop path has 26 cells, 5.525 ns of cell delay and 0.162 ns of
-wire.
 
 Open weaknesses
 ---------------
@@ -133,11 +161,8 @@ Open weaknesses
   giving every pin its own tie cell removed the tree in a trial placement,
   but added 13,615 tie cells and 1.8 points of utilization (63.2% at
   placement), so it was not taken while this layout passes.
-- The router's timer and sign-off disagree on the same parasitics by a
-  varying amount: 0.12 ns on the trial repair of d9cf5d8 and 0.014 ns on
-  be5d38d, the router's timer reading more slack both times. The 0.15 ns
-  margin covers that only as far as these two runs show. Sign-off gives the
-  slow corner 12% more capacitance and the fast corner 12% less, since the
-  kit's rules are nominal. Read with that scaling, the final layout of
-  be5d38d showed -0.141 ns to the router's timer where sign-off found
-  +0.086 ns, so the flow reads the nominal file.
+- The router's timer and sign-off's disagree on identical parasitics: on
+  the worst loop path of be5d38d the router's read 0.23 ns less slack. The
+  loop report and the flow gate use the router's timer, so they are the
+  stricter of the two on that path; whether that holds on every path was
+  not checked.
