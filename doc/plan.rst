@@ -433,11 +433,22 @@ south  I1 (MX)  W1 (MX)  T1 (MX)
 The six row macros take 2,165 um of each row, and the remaining width is
 left in gaps that carry the south pins. F is an island at 30% of the width
 and mid-height with a 40 um halo, beside the factorizer. The trellis state
-units are held in a region in the east centre between W0/W1 and T0/T1, sized
-from their cell area, with the matched filter and the traceback around it.
+units are placed in a region in the east centre between W0/W1 and T0/T1,
+sized from their cell area, with the matched filter and the traceback around
+it. The region is removed once the timing-driven placement has placed them,
+because it would keep clock and repair buffers out from among them.
 The sample pins are on the west edge, the soft-value pins on the east edge,
 and the register port, resets and scan ports on the south edge. The clock
 pin is at the south-west corner.
+
+The clock tree is built of ``sg13g2_buf_16`` at every level, with
+``sg13g2_buf_8`` driving the sink clusters of at most eight pins (the
+Liberty fanout limit), and its upper half of levels routed with double
+spacing. Clock gates are placed at the centroid of their registers and copied
+per cluster. Weaker buffers on the long nets from the south-west corner cost
+about 0.4 ns of insertion. Each SRAM clock pin gets delay buffers until it is
+within 0.1 ns of its registers' mean arrival, because the read path has only
+about 0.25 ns to spare.
 
 Signals route on Metal2 to Metal5 (Metal1 carries the cell rails). The grid
 uses Metal1 rails, horizontal Metal5 straps and vertical TopMetal1 straps,

@@ -42,6 +42,7 @@ be5d38d    routing        +0.130     0.0         +0.064      0          0       
 be5d38d    final (d)      +0.100     0.0         +0.053      0          0       198,360 3.18
 be5d38d    sign-off (b)   +0.086                 +0.093
 107b002    final (e)      +0.051     0.0         +0.095      0          0       198,854 3.18
+107b002    sign-off (f)   +0.153                 +0.101                 0
 ========== ============== ========== =========== =========== ========== ======= ======= =========
 
 (a) trial with the compare-select cores in a region of their own, not kept.
@@ -50,7 +51,7 @@ its other checks. (c) ``signoff run --only slack,electrical,clocks``.
 (d) the last repair on sign-off's extraction (OpenRCX), read by the router's
 timer; from be5d38d on, the repair on the router's own extraction comes
 before it and is not reported. (e) as (d), with sign-off's corner
-capacitance (1.12 slow, 0.88 fast).
+capacitance (1.12 slow, 0.88 fast). (f) the whole sign-off, SIGNOFF PASS.
 
 Records
 -------

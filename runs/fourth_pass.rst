@@ -100,6 +100,27 @@ tree, route and final stages. In be5d38d that repair therefore found
 nothing to mend. With propagated clocks it resized 200 cells and added 486
 hold buffers.
 
+The whole sign-off of 107b002 (``make signoff SIGNOFF_JOBS=5
+SIGNOFF_FLAGS=--record``) took 45 minutes and wrote runs/signoff.csv:
+
+::
+
+    PASS  slack        39 of 39 items passed
+          setup/func/slow_1p08V_125C  0.15316 ns, u_factorizer/word_count[2] to u_factorizer/u_mem_f/write_data_q[21]
+          hold/func/fast_1p32V_m40C   0.10145 ns, u_whitener/u_mem_w0/read_q to u_whitener/u_mem_w0/macro/A_REN
+          recovery/shift/slow_1p08V_125C  0.35027 ns, rst_n to u_whitener/token1_phase
+    PASS  electrical   19 of 19 items passed
+    PASS  clocks       16 of 16 items passed (slew 65.268 ps at most 150, typical)
+    PASS  ir           drop/VDD 0.070083 %, drop/VSS 0.08025 % (at most 3)
+    PASS  drc          ran 590 KLayout rules
+    PASS  lvs          compared 459829 instances, 199383 nets and 212 ports
+    SIGNOFF PASS mignonette_eq: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+The own checks of the same run (xcheck, scan shift through all 16 chains of
+the final netlist, loop report and clock report, on sign-off's slow and fast
+parasitics) all passed. The clock report gave insertion 2.035 to 2.316 ns and
+skew 0.281 ns, with every SRAM within 0.110 ns of its registers.
+
 Slew
 ----
 
