@@ -443,12 +443,12 @@ pin is at the south-west corner.
 
 The clock tree is built of ``sg13g2_buf_16`` at every level, with
 ``sg13g2_buf_8`` driving the sink clusters of at most eight pins (the
-Liberty fanout limit), and its upper half of levels routed with double
-spacing. Clock gates are placed at the centroid of their registers and copied
+Liberty fanout limit), and the upper half of its levels routed with a
+non-default rule. Clock gates are placed at the centroid of their registers and copied
 per cluster. Weaker buffers on the long nets from the south-west corner cost
-about 0.4 ns of insertion. Each SRAM clock pin gets delay buffers until it is
-within 0.1 ns of its registers' mean arrival, because the read path has only
-about 0.25 ns to spare.
+about 0.4 ns of insertion. An SRAM whose clock arrives more than 0.1 ns before
+its registers' mean gets delay buffers in front of its clock pin, up to four,
+because the read path has only about 0.25 ns to spare.
 
 Signals route on Metal2 to Metal5 (Metal1 carries the cell rails). The grid
 uses Metal1 rails, horizontal Metal5 straps and vertical TopMetal1 straps,
