@@ -146,14 +146,14 @@ $(BUILD)/final/$(DESIGN).gds: $(BUILD)/final/$(DESIGN).odb flow/merge_gds.py
 # hand-off views of the final layout: GDS, abstract, netlist, parasitics, constraints by mode
 # and a timing model a corner; the models' constraints leave out the driving cell
 HANDOFF := $(BUILD)/handoff
-HANDOFF_VIEWS := $(addprefix $(HANDOFF)/$(DESIGN),.gds .lef .v .spef .func.sdc .shift.sdc _slow.lib _fast.lib)
+HANDOFF_VIEWS := $(addprefix $(HANDOFF)/$(DESIGN),.gds .lef .v _slow.spef _fast.spef .func.sdc .shift.sdc _slow.lib _fast.lib)
 handoff: $(HANDOFF_VIEWS)
 
 $(HANDOFF)/$(DESIGN).gds: $(BUILD)/final/$(DESIGN).gds
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF)/$(DESIGN).spef: $(BUILD)/final/$(DESIGN).spef
+$(HANDOFF)/$(DESIGN)_%.spef: $(BUILD)/final/$(DESIGN).%.spef
 	@mkdir -p $(@D)
 	cp $< $@
 
@@ -169,7 +169,7 @@ $(HANDOFF)/model.sdc: constraints/func.sdc
 	@mkdir -p $(@D)
 	grep -v '^set_driving_cell' $< > $@
 
-$(HANDOFF)/$(DESIGN)_%.lib: $(HANDOFF)/$(DESIGN).spef $(HANDOFF)/model.sdc flow/handoff.tcl
+$(HANDOFF)/$(DESIGN)_%.lib: $(HANDOFF)/$(DESIGN)_%.spef $(HANDOFF)/model.sdc flow/handoff.tcl
 	SIGNOFF_MODE=func HANDOFF_VIEW=lib_$* HANDOFF_SDC=$(HANDOFF)/model.sdc $(PNR) flow/handoff.tcl $(call stage_log,handoff,lib_$*)
 
 # pictures

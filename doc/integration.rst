@@ -70,8 +70,9 @@ file                            contents
 ``mignonette_eq.lef``           abstract, with every used layer blocked over
                                 the block and antenna figures on the pins
 ``mignonette_eq.v``             final netlist, flat
-``mignonette_eq.spef``          OpenRCX extraction of the final layout with the
-                                kit's rules, the one that sign-off reads
+``mignonette_eq_slow.spef``     OpenRCX extraction of the final layout with the
+                                kit's rules, capacitance times 1.12
+``mignonette_eq_fast.spef``     the same, capacitance times 0.88
 ``mignonette_eq.func.sdc``      functional-mode constraints, clock arrivals
                                 written out as figures
 ``mignonette_eq.shift.sdc``     scan-shift constraints, likewise
@@ -79,6 +80,6 @@ file                            contents
 ``mignonette_eq_fast.lib``      timing model, 1.32 V, -40 C
 =============================== ==============================================
 
-The extraction rules hold one model, so the SPEF serves both corners. The
-Liberty models leave out path exceptions with -to or -through, which only
+The kit's extraction rules hold one nominal model, so the corner files
+scale its capacitance as sign-off does. The Liberty models leave out path exceptions with -to or -through, which only
 makes them tighter.

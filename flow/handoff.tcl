@@ -37,5 +37,5 @@ read_db $build/final/$design.odb
 set ::clock_tree_built 1
 read_sdc $::env(HANDOFF_SDC)
 set_propagated_clock [all_clocks]
-read_spef -corner $corner $out/$design.spef
+read_spef -corner $corner $out/${design}_$corner.spef
 write_timing_model -corner $corner -library_name ${design}_$corner $out/${design}_$corner.lib
