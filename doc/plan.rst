@@ -22,21 +22,21 @@ Units
 
 Each unit is one module with one instance under the top.
 
-============================ ===================================================== ==========================
-unit (instance)              function                                              memories
-============================ ===================================================== ==========================
-ingest (``u_ingest``)        frames bursts, writes raw bursts, copies the          I0, I1 (256x48)
-                             training samples, gives each burst a verdict
-estimator (``u_estimator``)  taps, training residuals, covariance, diagonal load    none
-factorizer (``u_factorizer``) normalization, Cholesky with reciprocal square       F (64x64)
-                             root and pivot floor, last two rows of the inverse
-whitener (``u_whitener``)    whitened taps and samples, tap normalization,         W0, W1 (256x64)
-                             tap cross-products
-trellis (``u_trellis``)      matched-filter correlations, eight state units        none
-                             (``u_state[0..7]``), one trellis step per cycle
-traceback (``u_traceback``)  traceback of each half, soft values, output stream    T0, T1 (256x64, one word)
-registers (``u_registers``)  register port on cfg_clk, crossings to clk            none
-============================ ===================================================== ==========================
+============================= ===================================================== ==========================
+unit (instance)               function                                              memories
+============================= ===================================================== ==========================
+ingest (``u_ingest``)         frames bursts, writes raw bursts, copies the          I0, I1 (256x48)
+                              training samples, gives each burst a verdict
+estimator (``u_estimator``)   taps, training residuals, covariance, diagonal load    none
+factorizer (``u_factorizer``) normalization, Cholesky with reciprocal square        F (64x64)
+                              root and pivot floor, last two rows of the inverse
+whitener (``u_whitener``)     whitened taps and samples, tap normalization,         W0, W1 (256x64)
+                              tap cross-products
+trellis (``u_trellis``)       matched-filter correlations, eight state units        none
+                              (``u_state[0..7]``), one trellis step per cycle
+traceback (``u_traceback``)   traceback of each half, soft values, output stream    T0, T1 (256x64, one word)
+registers (``u_registers``)   register port on cfg_clk, crossings to clk            none
+============================= ===================================================== ==========================
 
 The SRAMs are the kit's single-port ``RM_IHPSG13_1P_256x48_c2_bm_bist``,
 ``RM_IHPSG13_1P_256x64_c2_bm_bist`` and ``RM_IHPSG13_1P_64x64_c2_bm_bist``.
@@ -251,7 +251,7 @@ The per-burst coordinates, for l = 1 to 5 and j = 0 to 3::
     SR_l[j] = rnd( C_j(s_l) , r )          right half
     SL_l[j] = rnd( C_j(conj(s_l)) , r )    left half
 
-Because |s_l| <= s0, each lies within [-1024, 1024].
+Because abs(s_l) <= s0, each lies within [-1024, 1024].
 
 Whitened samples go to W0 or W1 (the bursts alternate) in trellis order. The
 word holds z_0 real, z_0 imaginary, z_1 real and z_1 imaginary in bits 15:0,
@@ -480,12 +480,12 @@ burst far more often than the required one per 3,000 cycles.
 Clocks, resets and crossings
 ----------------------------
 
-=========== ========== ================================== ====================
-clock       port       frequency                          use
-=========== ========== ================================== ====================
-``clk``     ``clk``    156 MHz (6.410 ns), 25 MHz in shift equalizer datapath
-``cfg_clk`` ``cfg_clk`` 50 MHz (20 ns), 25 MHz in shift    register port
-=========== ========== ================================== ====================
+=========== =========== =================================== ====================
+clock       port        frequency                           use
+=========== =========== =================================== ====================
+``clk``     ``clk``     156 MHz (6.410 ns), 25 MHz in shift equalizer datapath
+``cfg_clk`` ``cfg_clk`` 50 MHz (20 ns), 25 MHz in shift     register port
+=========== =========== =================================== ====================
 
 Each reset (``rst_n`` for clk, ``cfg_rst_n`` for cfg_clk) is active low,
 asserted asynchronously and released through a two-stage synchronizer. The

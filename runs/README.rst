@@ -45,13 +45,14 @@ be5d38d    sign-off (b)   +0.086                 +0.093
 107b002    sign-off (f)   +0.153                 +0.101                 0
 ========== ============== ========== =========== =========== ========== ======= ======= =========
 
-(a) trial with the compare-select cores in a region of their own, not kept.
-(b) the whole sign-off run, with its own extraction; runs/third_pass.rst gives
-its other checks. (c) ``signoff run --only slack,electrical,clocks``.
-(d) the last repair on sign-off's extraction (OpenRCX), read by the router's
-timer; from be5d38d on, the repair on the router's own extraction comes
-before it and is not reported. (e) as (d), with sign-off's corner
-capacitance (1.12 slow, 0.88 fast). (f) the whole sign-off, SIGNOFF PASS.
+Notes to the table: (a) trial with the compare-select cores in a region of
+their own, not kept. (b) the whole sign-off run, with its own extraction;
+runs/third_pass.rst gives its other checks. (c) ``signoff run --only
+slack,electrical,clocks``. (d) the last repair on sign-off's extraction
+(OpenRCX), read by the router's timer; from be5d38d on, the repair on the
+router's own extraction comes before it and is not reported. (e) as (d),
+with sign-off's corner capacitance (1.12 slow, 0.88 fast). (f) the whole
+sign-off, SIGNOFF PASS.
 
 Records
 -------
