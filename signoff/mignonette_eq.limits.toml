@@ -85,3 +85,8 @@ max = 3000
 [[goal]]
 figure = "bench_latency_cycles"
 max = 1500
+
+# outline fixed at the RTL freeze: 3:2 core at 62% of the placed area, die 2,784.48 x 1,874.88 um
+[[goal]]
+figure = "die_area_um2"
+max = 5220566
