@@ -163,14 +163,14 @@ $(HANDOFF)/$(DESIGN).lef $(HANDOFF)/$(DESIGN).v &: $(BUILD)/final/$(DESIGN).odb 
 
 $(HANDOFF)/$(DESIGN).%.sdc: $(BUILD)/final/$(DESIGN).odb constraints/%.sdc flow/handoff.tcl
 	@mkdir -p $(@D)
-	SIGNOFF_MODE=$* HANDOFF_VIEW=sdc_$* HANDOFF_SDC=constraints/$*.sdc $(PNR) flow/handoff.tcl $(call stage_log,handoff,sdc_$*)
+	HANDOFF_VIEW=sdc_$* HANDOFF_SDC=constraints/$*.sdc $(PNR) flow/handoff.tcl $(call stage_log,handoff,sdc_$*)
 
 $(HANDOFF)/model.sdc: constraints/func.sdc
 	@mkdir -p $(@D)
 	grep -v '^set_driving_cell' $< > $@
 
 $(HANDOFF)/$(DESIGN)_%.lib: $(HANDOFF)/$(DESIGN)_%.spef $(HANDOFF)/model.sdc flow/handoff.tcl
-	SIGNOFF_MODE=func HANDOFF_VIEW=lib_$* HANDOFF_SDC=$(HANDOFF)/model.sdc $(PNR) flow/handoff.tcl $(call stage_log,handoff,lib_$*)
+	HANDOFF_VIEW=lib_$* HANDOFF_SDC=$(HANDOFF)/model.sdc $(PNR) flow/handoff.tcl $(call stage_log,handoff,lib_$*)
 
 # pictures
 image: $(BUILD)/place/placed.png $(BUILD)/final/layout.png

@@ -7,19 +7,8 @@ set_clock_uncertainty -setup 0.19 [get_clocks {clk cfg_clk}]
 set_clock_uncertainty -hold 0.05 [get_clocks {clk cfg_clk}]
 
 # functional mode
-# the flow leaves scan_en free so that shift paths get hold repair too; its setup at the
-# functional clock is no real path, because scan_en is held low here and shift.sdc times it at
-# 40 ns, so the flow alone drops that check instead of buffering a 13,000-pin net for it
-# test_mode is held by the tester in every mode; the flow leaves it free as well, because a
-# constant net has no slew in the flow's timing and its buffer tree would go unrepaired, and
-# times no path from it
-if {[info exists ::env(SIGNOFF_MODE)]} {
-    set_case_analysis 0 [get_ports test_mode]
-    set_case_analysis 0 [get_ports scan_en]
-} else {
-    set_false_path -from [get_ports test_mode]
-    set_false_path -setup -from [get_ports scan_en]
-}
+set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
 
 # on-chip variation
 set_timing_derate -early -cell_delay 0.95

@@ -45,7 +45,7 @@ if {[info exists ::env(CLOCK_HOOK)] && $::env(CLOCK_HOOK) ne ""} {
 
 # port budgets now count from the built tree
 set ::clock_tree_built 1
-read_sdc $flow_sdc
+read_constraints
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 

@@ -19,8 +19,18 @@ proc read_views {} {
     }
 }
 
-proc read_timing {} {
+# the functional constraints, with the flow's own relaxations of the test ports
+proc read_constraints {} {
     read_sdc $::flow_sdc
+    foreach port $::flow_free_ports {
+        unset_case_analysis [get_ports $port]
+    }
+    set_false_path -from [get_ports $::flow_untimed_ports]
+    set_false_path -setup -from [get_ports $::flow_setup_free_ports]
+}
+
+proc read_timing {} {
+    read_constraints
     source $::platform/setRC.tcl
     set_timing_derate -early $::derate_early
     set_timing_derate -late $::derate_late

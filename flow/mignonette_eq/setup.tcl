@@ -26,6 +26,18 @@ foreach master $macro_masters {
 }
 set derate_early 0.95
 set derate_late 1.05
+
+# test ports in the flow's timing
+# the functional constraints hold test_mode and scan_en at 0, and the flow frees both: a
+# constant net has no slew in the flow's timer, so the buffer tree of test_mode would go
+# unrepaired, and the shift paths from scan_en get their hold repair in the same passes
+set flow_free_ports {test_mode scan_en}
+# no path from test_mode is timed, because the tester holds it in every mode
+set flow_untimed_ports {test_mode}
+# setup from scan_en at the functional clock is no real path, because scan_en is low in
+# functional mode and the shift constraints time it at 40 ns, so the flow drops that check
+# instead of buffering a 13,000-pin net for it
+set flow_setup_free_ports {scan_en}
 set dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 
 # floorplan
