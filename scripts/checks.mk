@@ -7,7 +7,7 @@ SRAM_MODELS := $(foreach m,$(MACROS),$(KIT)/sg13g2_sram/verilog/$(m).v) \
     $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 CELL_MODELS := $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
 
-.PHONY: checks loop-report clock-report xcheck scan-shift
+.PHONY: checks loop-report clock-report xcheck scan-shift assertions
 
 checks: xcheck loop-report clock-report scan-shift
 
@@ -67,3 +67,16 @@ flow-gate: $(BUILD)/final/$(DESIGN).odb $(BUILD)/final/$(DESIGN).slow.spef $(BUI
 	GATE_REPORT=$(REPORTS)/flow_gate.txt GATE_DRC=$(BUILD)/final/drc.rpt GATE_PENDING=$(GATE_PENDING) \
 	    GATE_SPEF=$(BUILD)/final/$(DESIGN) \
 	    $(PNR) scripts/flow_gate.tcl 2>&1 | tee $(REPORTS)/flow_gate.log; test $${PIPESTATUS[0]} -eq 0
+
+# assertions on the register crossings and the ingest sample register, bound into the RTL
+# and run under the bench's runs with traffic, register writes and junk on idle inputs
+ASSERTION_RUNS ?= registers backpressure
+assertions: tests/hold_assertions.sv tb/mignonette_eq_tb.sv $(RTL_FILES)
+	@mkdir -p $(BUILD)/assertions $(REPORTS)
+	printf '%s\n' -DFUNCTIONAL $(RTL_FILES) $(foreach f,$(SRAM_MODELS) $(CELL_MODELS),'-v $(f)') \
+	    tests/hold_assertions.sv tb/mignonette_eq_tb.sv > $(BUILD)/assertions/files.f
+	for run in $(ASSERTION_RUNS); do \
+	    $(call SIMULATE_RUN,$(BUILD)/assertions/files.f,mignonette_eq_tb,+test=$$run) > $(BUILD)/assertions/$$run.log 2>&1; \
+	    status=$$?; grep -m 4 -A 1 '^ERROR' $(BUILD)/assertions/$$run.log; tail -n 2 $(BUILD)/assertions/$$run.log; \
+	    test $$status -eq 0 && tail -n 1 $(BUILD)/assertions/$$run.log | grep -q '^BENCH PASS' || exit 1; \
+	done | tee $(REPORTS)/assertions.log; test $${PIPESTATUS[0]} -eq 0

@@ -7,7 +7,7 @@ FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
 # the function checks run beside the flow, which is the long lane; the checks on the layout
 # follow the flow in their own make, since equivalence reads the final netlist by name
-test: model-check cases-check xcheck
+test: model-check cases-check xcheck assertions
 	$(MAKE) -j2 function-check layout-check
 
 layout-check:
@@ -40,6 +40,6 @@ signoff: $(BUILD)/final/$(DESIGN).gds
 SIGNOFF_PARASITICS = $(BUILD)/signoff/$(DESIGN)/parasitics
 SIGNOFF_SPEF = slow=$(SIGNOFF_PARASITICS)/slow_1p08V_125C.spef fast=$(SIGNOFF_PARASITICS)/fast_1p32V_m40C.spef
 own-checks:
-	$(MAKE) -k xcheck scan-shift loop-report clock-report SCAN_NETLIST=$(BUILD)/final/$(DESIGN).v \
+	$(MAKE) -k xcheck assertions scan-shift loop-report clock-report SCAN_NETLIST=$(BUILD)/final/$(DESIGN).v \
 	    LOOP_DEF=$(BUILD)/final/$(DESIGN).def CLOCK_DEF=$(BUILD)/final/$(DESIGN).def \
 	    LOOP_SPEF='$(SIGNOFF_SPEF)' CLOCK_SPEF='$(SIGNOFF_SPEF)'
