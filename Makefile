@@ -13,6 +13,7 @@ DESIGN_SETUP := flow/$(DESIGN)/setup.tcl
 include tools/tools.mk
 include tools/equiv.mk
 include scripts/checks.mk
+include scripts/views.mk
 include tests/test.mk
 FLOW_LIB := $(wildcard flow/lib/*.tcl) $(DESIGN_SETUP)
 
@@ -147,7 +148,8 @@ $(BUILD)/final/$(DESIGN).gds: $(BUILD)/final/$(DESIGN).odb flow/merge_gds.py
 # and a timing model a corner; the models' constraints leave out the driving cell
 HANDOFF := $(BUILD)/handoff
 HANDOFF_VIEWS := $(addprefix $(HANDOFF)/$(DESIGN),.gds .lef .v _slow.spef _fast.spef .func.sdc .shift.sdc _slow.lib _fast.lib)
-handoff: $(HANDOFF_VIEWS)
+HANDOFF_REPORTS := $(addprefix $(HANDOFF)/$(DESIGN),.loop_report.txt .clock_slow.txt .clock_fast.txt .scan_chains.txt)
+handoff: $(HANDOFF_VIEWS) $(HANDOFF_REPORTS)
 
 $(HANDOFF)/$(DESIGN).gds: $(BUILD)/final/$(DESIGN).gds
 	@mkdir -p $(@D)
@@ -165,12 +167,34 @@ $(HANDOFF)/$(DESIGN).%.sdc: $(BUILD)/final/$(DESIGN).odb constraints/%.sdc flow/
 	@mkdir -p $(@D)
 	HANDOFF_VIEW=sdc_$* HANDOFF_SDC=constraints/$*.sdc $(PNR) flow/handoff.tcl $(call stage_log,handoff,sdc_$*)
 
-$(HANDOFF)/model.sdc: constraints/func.sdc
+# written again on every call and replaced only when its content changes, so the models
+# follow the constraints' content and not their date
+$(HANDOFF)/model.sdc: constraints/func.sdc FORCE
 	@mkdir -p $(@D)
-	grep -v '^set_driving_cell' $< > $@
+	grep -v '^set_driving_cell' $< > $@.new
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(HANDOFF)/$(DESIGN)_%.lib: $(HANDOFF)/$(DESIGN)_%.spef $(HANDOFF)/model.sdc flow/handoff.tcl
 	HANDOFF_VIEW=lib_$* HANDOFF_SDC=$(HANDOFF)/model.sdc $(PNR) flow/handoff.tcl $(call stage_log,handoff,lib_$*)
+
+# the loops of the final layout and its clock tree at each corner, on the final wires
+FINAL_SPEF_PAIRS := slow=$(BUILD)/final/$(DESIGN).slow.spef fast=$(BUILD)/final/$(DESIGN).fast.spef
+
+$(HANDOFF)/$(DESIGN).loop_report.txt: $(BUILD)/final/$(DESIGN).slow.spef $(BUILD)/final/$(DESIGN).fast.spef \
+    constraints/func.sdc scripts/loop_report.tcl
+	@mkdir -p $(@D)
+	LOOP_DEF=$(BUILD)/final/$(DESIGN).def LOOP_SPEF='$(FINAL_SPEF_PAIRS)' LOOP_SDC=constraints/func.sdc LOOP_REPORT=$@ \
+	    $(PNR) scripts/loop_report.tcl $(call stage_log,handoff,loop_report)
+
+$(HANDOFF)/$(DESIGN).clock_%.txt: $(BUILD)/final/$(DESIGN).%.spef constraints/func.sdc scripts/clock_report.tcl
+	@mkdir -p $(@D)
+	CLOCK_DEF=$(BUILD)/final/$(DESIGN).def CLOCK_SPEF='$*=$<' CLOCK_CORNER=$* CLOCK_SDC=constraints/func.sdc CLOCK_REPORT=$@ \
+	    $(PNR) scripts/clock_report.tcl $(call stage_log,handoff,clock_$*)
+
+# scan chains in shift order, from scan_in to scan_out
+$(HANDOFF)/$(DESIGN).scan_chains.txt: $(BUILD)/place/scan_chains.txt
+	@mkdir -p $(@D)
+	cp $< $@
 
 # pictures
 image: $(BUILD)/place/placed.png $(BUILD)/final/layout.png

@@ -1,5 +1,6 @@
-# sinks and limits
-set corner slow
+# sinks and limits; the limits are the slow corner's, and the fast corner is reported for
+# balancing with the blocks around it
+set corner [expr {[info exists ::env(CLOCK_CORNER)] ? $::env(CLOCK_CORNER) : "slow"}]
 set macro_clock_pin A_CLK
 set read_registers {read_data*}
 set input_registers {enable_q* write_q* read_q* address_q* write_data_q*}
