@@ -148,3 +148,23 @@ clears the other side, so no transfer is left half done. A request that is
 presented in the first cycle after ``cfg_rst_n`` rises is acknowledged once
 the block has left reset, and a sample offered in the first cycle after
 ``rst_n`` rises is accepted once ``sample_ready`` rises.
+
+The release is counted in edges. Each count below starts at the first edge
+after the reset rises and holds when no edge of the other clock lies within
+1 ns of the cfg_clk edge named. With a clk edge that close, the block may take
+one clk edge more.
+
+=============================== ===========================================================
+after the release of            the block
+=============================== ===========================================================
+``cfg_rst_n``                   samples ``reg_req`` first on the third cfg_clk edge, so a
+                                request held from the first cycle has ``reg_ack`` high in
+                                the cycle after that edge
+``rst_n``                       reads ``STATUS`` bit 1 as 0 in a read sampled on the first
+                                or second cfg_clk edge and as 1 from the third
+either reset, or the later of   raises ``sample_ready`` after the third clk edge that
+both                            follows the third cfg_clk edge, when no burst is in
+                                flight and ``CONTROL`` enables, so a sample held from the
+                                first cycle is accepted on the fourth clk edge after that
+                                cfg_clk edge
+=============================== ===========================================================

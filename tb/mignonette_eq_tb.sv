@@ -61,6 +61,13 @@ module mignonette_eq_tb;
     return cfg_clk === 1'b1 && offset < 0.0005 && offset > -0.0005;
   endfunction
 
+  function automatic real edge_distance(real time_ns, real edge_ns, real period);
+    real phase;
+    phase = time_ns - edge_ns;
+    phase -= period * $floor(phase / period);
+    return phase < period - phase ? phase : period - phase;
+  endfunction
+
   // design
   logic rst_n = 1'b1;
   logic cfg_rst_n = 1'b1;
@@ -306,9 +313,11 @@ module mignonette_eq_tb;
       if (reg_ack === 1'b1 && !request_seen) fail("reg_ack without a request");
       if (reg_ack !== 1'b1 && reg_rdata !== 32'h0) fail($sformatf("reg_rdata %h while reg_ack is low", reg_rdata));
     end
-    request_seen = reg_req === 1'b1 && reg_ack !== 1'b1;
     ack_seen = reg_ack === 1'b1;
   end
+
+  // taken at the rising edge, because a request right after cfg_rst_n can start in mid-cycle
+  always @(posedge cfg_clk) request_seen = reg_req === 1'b1 && !ack_seen;
 
   // register master
   bit reg_busy = 0;
@@ -693,6 +702,9 @@ module mignonette_eq_tb;
   endtask
 
   task automatic reset_pulse(bit clk_side, bit cfg_side);
+    // move a pulse timed from cfg_clk off a falling clk edge, where the monitor would race the
+    // design's reset
+    if (clk_side && edge_distance($realtime, clk_edge_ns, period_ns / 2.0) < 0.1) #0.2;
     if (clk_side) begin
       rst_n = 1'b0;
       clear_clk_side();
@@ -710,11 +722,167 @@ module mignonette_eq_tb;
     abort_input = 0;
   endtask
 
+  // release counts
+  localparam real edge_margin_ns = 1.2;
+  bit release_loose = 0;
+
+  function automatic real third_cfg_edge(real release_ns);
+    return cfg_edge_ns + cfg_period_ns * ($floor((release_ns - cfg_edge_ns) / cfg_period_ns) + 3.0);
+  endfunction
+
+  function automatic bit release_clear(real release_ns, bit loose);
+    real third;
+    third = third_cfg_edge(release_ns);
+    if (edge_distance(release_ns, clk_edge_ns, period_ns) < edge_margin_ns) return 0;
+    if (edge_distance(release_ns, cfg_edge_ns, cfg_period_ns) < edge_margin_ns) return 0;
+    if (edge_distance(release_ns - reset_ns, clk_edge_ns, period_ns / 2.0) < 0.3) return 0;
+    if (edge_distance(release_ns - reset_ns, cfg_edge_ns, cfg_period_ns / 2.0) < 0.3) return 0;
+    if (loose) return 1;
+    return edge_distance(third, clk_edge_ns, period_ns) >= edge_margin_ns
+      && edge_distance(third - cfg_period_ns, clk_edge_ns, period_ns) >= edge_margin_ns;
+  endfunction
+
+  // at some clk periods no release keeps the named cfg_clk edges clear of clk edges, and the
+  // release is then only kept off the edges while watch_ready allows the extra clk edge
+  task automatic place_release(real earliest, output real release_ns);
+    release_ns = earliest + real'(random_word() % 16000) / 100.0;
+    for (int step = 0; step < 400; step++) begin
+      release_loose = step >= 200;
+      if (release_clear(release_ns, release_loose)) return;
+      release_ns += 2.5;
+    end
+    abandon("no reset release keeps clear of the clock edges");
+  endtask
+
+  // a read presented at once, which must be acknowledged in the cycle after the given cfg_clk edge
+  task automatic early_read(logic [7:0] addr, int edge_count, string what, output logic [31:0] value);
+    real start_ns;
+    int edges;
+    reg_busy = 1;
+    reg_req = 1'b1;
+    reg_write = 1'b0;
+    reg_addr = addr;
+    reg_wdata = junk_idle ? random_word() : 32'h0;
+    start_ns = $realtime;
+    edges = 0;
+    do begin
+      @(negedge cfg_clk);
+      if (cfg_edge_ns > start_ns) edges++;
+      if (edges > 400) abandon($sformatf("%s: no reg_ack", what));
+    end while (reg_ack !== 1'b1);
+    if (edges != edge_count)
+      fail($sformatf("%s: reg_ack in the cycle after cfg_clk edge %0d, expected edge %0d", what, edges, edge_count));
+    value = reg_rdata;
+    cfg_tick();
+    reg_ack_ns = cfg_edge_ns;
+    reg_idle();
+    reg_busy = 0;
+  endtask
+
+  task automatic watch_ready(real release_ns, string what);
+    real third;
+    int edges;
+    int allowed;
+    third = third_cfg_edge(release_ns);
+    allowed = release_loose ? 4 : 3;
+    edges = 0;
+    forever begin
+      @(negedge clk);
+      if (clk_edge_ns > third) edges++;
+      if (sample_ready === 1'b1 && edges < 3 || sample_ready !== 1'b1 && edges >= allowed) begin
+        fail($sformatf("%s: sample_ready %b after clk edge %0d past the third cfg_clk edge, expected high after edge 3",
+          what, sample_ready, edges));
+        return;
+      end
+      if (sample_ready === 1'b1) return;
+    end
+  endtask
+
+  // a negative release time stands for a reset that is not asserted
+  task automatic release_counted(real clk_release, real cfg_release, int status_edge, string what);
+    real later;
+    logic [31:0] status;
+    logic [31:0] load;
+    bit aborted;
+    later = clk_release > cfg_release ? clk_release : cfg_release;
+    fork
+      if (clk_release >= 0.0) begin
+        #(clk_release - $realtime);
+        rst_n = 1'b1;
+        // first STATUS read on cfg_clk edge 1 or 2
+        if (status_edge == 1) begin
+          early_read(addr_status, 1, {what, " STATUS"}, status);
+          if (status[1] !== 1'b0) fail($sformatf("%s: STATUS %h sampled on cfg_clk edge 1", what, status));
+          reg_read(addr_status, status);
+          if (status[1] !== 1'b1) fail($sformatf("%s: STATUS %h sampled on cfg_clk edge 3", what, status));
+        end else if (status_edge == 2) begin
+          cfg_tick();
+          reg_read(addr_status, status);
+          if (status[1] !== 1'b0) fail($sformatf("%s: STATUS %h sampled on cfg_clk edge 2", what, status));
+          reg_read(addr_status, status);
+          if (status[1] !== 1'b1) fail($sformatf("%s: STATUS %h sampled on cfg_clk edge 4", what, status));
+        end
+      end
+      if (cfg_release >= 0.0) begin
+        #(cfg_release - $realtime);
+        cfg_rst_n = 1'b1;
+        cfg_release_ns = $realtime;
+        early_read(addr_load, 3, {what, " first request"}, load);
+        if (load !== {8'h0, load_default}) fail($sformatf("%s: LOAD reads %h", what, load));
+      end
+      begin
+        #(later - $realtime);
+        abort_input = 0;
+        list_base_out = bursts_out;
+        fork
+          watch_ready(later, what);
+          send_burst(random_between(0, set_bursts - 1), -1, aborted);
+        join
+        withdraw();
+      end
+    join
+    drain(0);
+  endtask
+
+  // apart releases the two resets 20 to 180 ns apart, in random order
+  task automatic counted_reset(bit clk_side, bit cfg_side, bit apart, int status_edge, string what);
+    real first;
+    real later;
+    real clk_release;
+    real cfg_release;
+    place_release($realtime + reset_ns + 1.0, first);
+    later = first;
+    if (apart) place_release(first + cfg_period_ns, later);
+    clk_release = clk_side ? first : -1.0;
+    cfg_release = cfg_side ? first : -1.0;
+    if (apart && random_between(0, 1) == 0) clk_release = later;
+    else if (apart) cfg_release = later;
+    #(first - reset_ns - $realtime);
+    if (clk_side) begin
+      rst_n = 1'b0;
+      clear_clk_side();
+    end
+    if (cfg_side) begin
+      cfg_rst_n = 1'b0;
+      clear_cfg_side();
+    end
+    release_counted(clk_release, cfg_release, status_edge, what);
+  endtask
+
   task automatic power_on_reset();
+    real release_ns;
     #1.0;
     rst_n = 1'b0;
     cfg_rst_n = 1'b0;
     checking = 1;
+    if (test == "resets") begin
+      // placed once both clocks have run, because the placement counts from their last edges
+      load_set("workload");
+      #(reset_ns - 10.0);
+      place_release(1.0 + reset_ns, release_ns);
+      release_counted(release_ns, release_ns, 0, "power-on reset");
+      return;
+    end
     #(200.0);
     rst_n = 1'b1;
     cfg_rst_n = 1'b1;
@@ -983,6 +1151,14 @@ module mignonette_eq_tb;
     order = every_burst();
     while (order.size() > 4) void'(order.pop_back());
 
+    // release counts
+    counted_reset(0, 1, 0, 0, "cfg_rst_n");
+    counted_reset(1, 0, 0, 2, "rst_n");
+    counted_reset(1, 0, 0, 1, "rst_n");
+    counted_reset(1, 1, 0, 0, "both resets");
+    counted_reset(1, 1, 1, 0, "both resets apart");
+    check_counters("release counts");
+
     // rst_n while a burst is input, then while one is output
     reset_during(order, 0, 2, 70, 1, 0);
     check_counters("rst_n during input");
@@ -1051,7 +1227,24 @@ module mignonette_eq_tb;
     send_list(one_burst(position), 0);
     drain(1500);
     check_counters("first requests");
+    reset_after_last();
     reset_sweep();
+  endtask
+
+  // rst_n every 100 cycles from a burst's last sample until one comes after its last beat
+  task automatic reset_after_last();
+    load_set("workload");
+    for (int distance = 0; distance <= latency_limit; distance += 100) begin
+      send_list(one_burst(distance / 100 % set_bursts), 0);
+      repeat (distance) clk_tick();
+      #(random_offset_ns(2.0));
+      reset_pulse(1, 0);
+      if (resume_at != 0) break;
+      send_list(one_burst(distance / 100 % set_bursts), 0);
+      drain(0);
+    end
+    wait_status(32'h3, "STATUS after the last reset");
+    check_counters("rst_n after the last sample");
   endtask
 
   // each reset alone in each cycle of a LOAD transfer
