@@ -7,7 +7,9 @@ set_clock_uncertainty -setup 0.19 [get_clocks {clk cfg_clk}]
 set_clock_uncertainty -hold 0.05 [get_clocks {clk cfg_clk}]
 
 # functional mode
+# the chip holds test_mode low, which keeps the reset synchronizers and the clock gates in use
 set_case_analysis 0 [get_ports test_mode]
+# and scan_en low, so that every scan flop takes its functional input
 set_case_analysis 0 [get_ports scan_en]
 
 # on-chip variation
