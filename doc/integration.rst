@@ -69,7 +69,7 @@ south Metal2  113   ``clk``, ``cfg_clk``, ``rst_n``, ``cfg_rst_n``,         23.9
 north         0
 ===== ======= ===== ======================================================= ====================================
 
-The spans are those of the current hand-off abstract, which is the reference
+The spans are those of the hand-off abstract of release 7d209f9, which is the reference
 for the pin positions. Signal pins are 0.20 by 0.72 um shapes on the die
 boundary, at least one track apart (0.48 um on Metal2, 0.42 um on Metal3).
 No pin is placed behind an SRAM. The south pins therefore lie in the gaps of
@@ -104,16 +104,15 @@ specification's and apply at the slow corner.
 =========== ====== ============== ============== ============== =========================================
 clock       corner earliest (ns)  latest (ns)    skew (ns)      run
 =========== ====== ============== ============== ============== =========================================
-``clk``     slow   2.035          2.316          0.281          clock report, sign-off run of 107b002
-``clk``     fast   not measured   not measured   not measured
-``cfg_clk`` slow   0.580          0.589          0.009          clock report, final layout of be5d38d
-``cfg_clk`` fast   not measured   not measured   not measured
+``clk``     slow   2.035          2.316          0.281          clock report, release 7d209f9
+``clk``     fast   0.964          1.063          0.099          clock report, release 7d209f9
+``cfg_clk`` slow   0.603          0.615          0.011          clock report, release 7d209f9
+``cfg_clk`` fast   0.248          0.260          0.012          clock report, release 7d209f9
 limit       slow                  2.7            0.6
 =========== ====== ============== ============== ============== =========================================
 
-The clock report of the sign-off run of 107b002 timed the slow corner only,
-so no fast-corner insertion has been measured. The hand-off writes a clock
-report for each corner (see Hand-off views). The port budgets below count
+The hand-off writes the clock report of each corner (see Hand-off views).
+The port budgets below count
 from the mean arrival inside the block, so the clocks of the front end and
 the decoder are balanced against that arrival.
 
@@ -155,17 +154,17 @@ each reset pin to the registers at 6.0 ns, without clock latency, and check
 no hold on them. The crossings between ``clk`` and ``cfg_clk`` inside the
 block are bounded the same way.
 
-The sign-off run of 107b002 timed the block with these constraints, setup at
+The sign-off run of 7d209f9 timed the block with these constraints, setup at
 the slow corner (1.08 V, 125 C) and hold at both corners.
 
 ========= ====== ========== ===========================
 check     mode   slack (ns) run
 ========= ====== ========== ===========================
-setup     func   +0.153     sign-off run of 107b002
-hold      func   +0.101     sign-off run of 107b002
-setup     shift  +1.167     sign-off run of 107b002
-hold      shift  +0.101     sign-off run of 107b002
-recovery  shift  +0.350     sign-off run of 107b002
+setup     func   +0.153     sign-off run of 7d209f9
+hold      func   +0.101     sign-off run of 7d209f9
+setup     shift  +1.167     sign-off run of 7d209f9
+hold      shift  +0.101     sign-off run of 7d209f9
+recovery  shift  +0.350     sign-off run of 7d209f9
 ========= ====== ========== ===========================
 
 Power
@@ -196,16 +195,17 @@ only shapes of the block that it may reach.
 ================ ============== ============ =============================
 figure           value          limit        run
 ================ ============== ============ =============================
-IR drop, VDD     0.070%         3%           sign-off run of 107b002
-IR drop, VSS     0.080%         3%           sign-off run of 107b002
-workload power   35.7 mW                     sign-off run of 107b002
+IR drop, VDD     0.070%         3%           sign-off run of 7d209f9
+IR drop, VSS     0.080%         3%           sign-off run of 7d209f9
+workload power   35.7 mW                     sign-off run of 7d209f9
 ================ ============== ============ =============================
 
 The IR drop is static and counts from the block's TopMetal1 pins. The 3% per
 rail is the specification's limit for the block alone. The drop of the
 chip's grid up to those pins adds to that of the block, so the budget of
 each rail is shared between the two levels, and the chip's share must leave
-room for the block's. The corner of the power figure is not recorded.
+room for the block's. The power figure is that of the workload run at the typical corner (1.20 V,
+25 C).
 
 Routing layers
 --------------
@@ -295,9 +295,9 @@ ends on the first stage of a synchronizer.
 =============== =========== ========= ==========================================
 chains          clock       flops     source
 =============== =========== ========= ==========================================
-0 to 6, 8 to 13 ``clk``     842 each  chain list of the current layout
-7, 14           ``clk``     843 each  chain list of the current layout
-15              ``cfg_clk`` 161       chain list of the current layout
+0 to 6, 8 to 13 ``clk``     842 each  chain list, release 7d209f9
+7, 14           ``clk``     843 each  chain list, release 7d209f9
+15              ``cfg_clk`` 161       chain list, release 7d209f9
 =============== =========== ========= ==========================================
 
 Scan shift uses the shift mode, with ``scan_en`` and ``test_mode`` at 1
@@ -305,7 +305,7 @@ and both clocks at 25 MHz (40 ns), against the shift budgets of the port
 timing table. ``test_mode`` opens the clock gates and bypasses the reset
 synchronizers. ``scan_out[k]`` repeats ``scan_in[k]`` delayed by as many
 shift cycles as chain k has flops. The scan-shift check of the sign-off run
-of 107b002 shifted all 16 chains of the final netlist in this way, with both
+of 7d209f9 shifted all 16 chains of the final netlist in this way, with both
 resets released, and passed.
 
 In functional operation ``scan_en`` and ``test_mode`` are held at 0. The
@@ -313,9 +313,9 @@ constraints define only the functional and shift modes, so no capture mode
 has been timed.
 
 The chains are stitched by location, so their flop order changes with the
-layout. Placement writes the order to build/place/scan_chains.txt, one chain
-after the other from ``scan_in[k]`` to ``scan_out[k]``. The file is not
-among the hand-off views.
+layout. The hand-off gives the order of the release layout in
+mignonette_eq.scan_chains.txt, one chain after the other from ``scan_in[k]``
+to ``scan_out[k]``.
 
 Hand-off views
 --------------
@@ -351,6 +351,7 @@ file                               contents                                     
 ``mignonette_eq.clock_slow.txt``   insertion, skew and SRAM clock offsets at     the final DEF and the slow SPEF
                                    the slow corner
 ``mignonette_eq.clock_fast.txt``   the same at the fast corner                   the final DEF and the fast SPEF
+``mignonette_eq.scan_chains.txt``  the flops of each chain in shift order        the chain stitching of placement
 ================================== ============================================= =================================================
 
 The kit's extraction rules hold one nominal model, so the corner files scale
@@ -363,9 +364,14 @@ loaded the fast model would take the slow clock-to-output times and hide
 hold misses at the chip level. The driving cell is left out because it would
 be counted into each arc. The models cover the functional mode only and
 leave out path exceptions with ``-to`` or ``-through``, which can only make
-them tighter.
+them tighter. Their setup arcs on ``rst_n`` and ``cfg_rst_n`` count from the
+clock pin and so fold in the capture latency, which leaves them 0.40 ns
+(slow) and 0.19 ns (fast) more optimistic than the block. The chip must
+therefore keep its own 6.0 ns bound on the resets. ``make check-views``
+compares every other port of the models with the routed block within
+0.010 ns (runs/release_1.0.rst).
 
-The sign-off run of 107b002 found the layout clean in DRC, LVS and antenna
+The sign-off run of 7d209f9 found the layout clean in DRC, LVS and antenna
 checks. Its DRC used the kit's deck without the extra rules, which sign-off
 leaves out above 10,000 cells, and its DRC and LVS treated the SRAMs as
 black boxes. The same run proved the final netlist equal to the synthesis
@@ -383,11 +389,10 @@ path of be5d38d with the same parasitics.
 ========================== ====== ================ ================ ====================================
 loop                       corner setup slack (ns) hold slack (ns)  run
 ========================== ====== ================ ================ ====================================
-state-metric loop          slow   +0.052           +1.182           loop report, final layout of 107b002
-survivor to branch metric  slow   +0.051           +1.124           loop report, final layout of 107b002
-state-metric loop          fast   +3.487           +0.389           loop report, final layout of 107b002
-survivor to branch metric  fast   +3.707           +0.409           loop report, final layout of 107b002
+state-metric loop          slow   +0.052           +1.182           loop report, release 7d209f9
+survivor to branch metric  slow   +0.051           +1.124           loop report, release 7d209f9
+state-metric loop          fast   +3.487           +0.389           loop report, release 7d209f9
+survivor to branch metric  fast   +3.707           +0.409           loop report, release 7d209f9
 ========================== ====== ================ ================ ====================================
 
-No exception of the constraints touches a loop path (loop report, final
-layout of 107b002).
+No exception of the constraints touches a loop path (loop report, release 7d209f9).
