@@ -43,6 +43,12 @@ be5d38d    final (d)      +0.100     0.0         +0.053      0          0       
 be5d38d    sign-off (b)   +0.086                 +0.093
 107b002    final (e)      +0.051     0.0         +0.095      0          0       198,854 3.18
 107b002    sign-off (f)   +0.153                 +0.101                 0
+7d209f9    synthesis                                                            172,097 2.76
+7d209f9    placement      +0.223     0.0         ideal                          191,164 3.08
+7d209f9    clock tree     +0.152     0.0         +0.051                         198,126 3.21
+7d209f9    routing        +0.130     0.0         +0.064      0          0       198,095 3.17
+7d209f9    final (e)      +0.051     0.0         +0.095      0          0       198,854 3.18
+7d209f9    sign-off (f)   +0.153                 +0.101                 0
 ========== ============== ========== =========== =========== ========== ======= ======= =========
 
 Notes to the table: (a) trial with the compare-select cores in a region of
@@ -52,7 +58,8 @@ slack,electrical,clocks``. (d) the last repair on sign-off's extraction
 (OpenRCX), read by the router's timer; from be5d38d on, the repair on the
 router's own extraction comes before it and is not reported. (e) as (d),
 with sign-off's corner capacitance (1.12 slow, 0.88 fast). (f) the whole
-sign-off, SIGNOFF PASS.
+sign-off, SIGNOFF PASS. The rows of 7d209f9 come from a fresh clone with an
+empty build folder, and every report equals that of 107b002.
 
 Records
 -------
@@ -73,4 +80,9 @@ third_pass.rst               timing met at placement; the clock tree's skew and
 fourth_pass.rst              the tree of strong buffers; the last repair on
                              sign-off's extraction, since the router's reads
                              two to five times less resistance
+fifth_pass.rst               the functional constraints by case analysis alone,
+                             with the flow's relaxations in its settings; the
+                             surviving mutants; the whole sign-off of 7d209f9
+release_1.0.rst              the hand-off views of 7d209f9, their check against
+                             the layout, the loop report and the release verdict
 ============================ ===================================================
