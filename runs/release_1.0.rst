@@ -3,8 +3,8 @@ Release 1.0
 
 Release 1.0 hands the 8-state block, as signed off, to chip integration. It
 is made from commit 7d209f9, whose whole sign-off ended SIGNOFF PASS
-(runs/fifth_pass.rst). The commits after it change records and documents
-only. Every view below was built on this machine from a fresh clone of
+(runs/fifth_pass.rst). The commits after it change records, documents and
+one comment of the flow's stage library only. Every view below was built on this machine from a fresh clone of
 7d209f9 with an empty build folder:
 
 ::

@@ -47,7 +47,7 @@ proc read_stage {stage {name ""}} {
     if {$stage in {cts route eco final}} { set_propagated_clock [all_clocks] }
 }
 
-# laypnr's database can't be read by OpenROAD, so every stage leaves a DEF too
+# OpenROAD can't read the router's database, so every stage leaves a DEF too
 proc write_stage {stage {name ""}} {
     if {$name eq ""} { set name $::design }
     file mkdir $::build/$stage
