@@ -446,3 +446,352 @@ def equalize_burst(samples, tag, load):
             if key != "floored":
                 result[key] = value
     return result
+
+
+# direct metric after the minimum-phase prefilter
+
+PREFILTER_ROWS = 8
+METRIC_SHIFT = 19
+
+
+def sat_low(x, floor):
+    return floor if x < floor else x
+
+
+def prefilter(g, z, s0, s, r):
+    # normalized autocorrelation of the whitened channel, loaded by 1/32
+    shat = {0: rnd(s0, r - 12)}
+    for l in range(1, 6):
+        shat[l] = cmap(rnd, s[l], r - 12)
+    load = rnd(shat[0], 5)
+    T = {0: shat[0] + load}
+    for l in range(1, 6):
+        T[l] = shat[l]
+
+    # banded cholesky of the toeplitz matrix, row by row
+    rows = PREFILTER_ROWS
+    L = [dict() for i in range(rows)]
+    p = []
+    d = []
+    y = []
+    for i in range(rows):
+        first = max(0, i - 5)
+        for j in range(first, i):
+            column = T[i - j]
+            for k in range(first, j):
+                product = mul22(L[i][k], conj(L[j][k]))
+                column = (column[0] - product[0], column[1] - product[1])
+            L[i][j] = (sat(rnd(column[0] * y[j], 16), 24), sat(rnd(column[1] * y[j], 16), 24))
+        pivot = T[0] - sum(sq(L[i][k]) for k in range(first, i))
+        p.append(pivot)
+        d.append(sat_low(pivot, 256))
+        y.append(math.isqrt((1 << 54) // d[i]))
+
+    # spectral factor from the last row
+    last = rows - 1
+    f = [(rnd(d[last] * y[last], 16), 0)] + [L[last][last - k] for k in range(1, 6)]
+    phi = [cmap(sat, cmap(rnd, value, 7), 16) for value in f]
+    beta = [None] + [cmap(sat, cmap(rnd, cmul(conj(f[k]), (y[last], 0)), 24), 19) for k in range(1, 6)]
+    gain = y[last]
+
+    # matched filter over the burst and the five symbols before it
+    def whitened(c, m):
+        return z[c][m] if 0 <= m <= 147 else (0, 0)
+
+    Y = {}
+    Yhat = {}
+    for n in range(-5, 148):
+        Y[n] = csum(cmul(conj(g[c][k]), whitened(c, n + k)) for k in range(6) for c in range(2))
+        Yhat[n] = cmap(sat, cmap(rnd, Y[n], r - 3), 18)
+
+    def filtered(n, previous, coefficients):
+        total = cmul(Yhat[n], (gain, 0))
+        for k in range(1, 6):
+            product = cmul(coefficients[k], previous.get(k, (0, 0)))
+            total = (total[0] - product[0], total[1] - product[1])
+        return cmap(sat, cmap(rnd, total, 14), 18)
+
+    # right half backwards in time, left half forwards
+    u_right = {}
+    for n in range(147, 86, -1):
+        u_right[n] = filtered(n, {k: u_right.get(n + k, (0, 0)) for k in range(1, 6)}, beta)
+    beta_left = [None] + [conj(value) for value in beta[1:]]
+    u_left = {}
+    for n in range(-5, 61):
+        u_left[n] = filtered(n, {k: u_left.get(n - k, (0, 0)) for k in range(1, 6)}, beta_left)
+
+    # filtered samples in trellis order beside the whitened samples
+    def word(value):
+        return (value[0] & 0x3FFFF) | ((value[1] & 0x3FFFF) << 18)
+
+    u_words = {}
+    for i in range(61):
+        u_words[66 + i] = word(u_left[60 - i])
+        u_words[194 + i] = word(u_right[87 + i])
+
+    return {
+        "shat": shat,
+        "load_t": load,
+        "T": T,
+        "Lp": L,
+        "pp": p,
+        "dp": d,
+        "yp": y,
+        "f": f,
+        "phi": phi,
+        "beta": beta,
+        "Y": Y,
+        "Yhat": Yhat,
+        "u_right": u_right,
+        "u_left": u_left,
+        "u_words": u_words,
+    }
+
+
+def pair_tables(taps):
+    tables = {}
+    for j in range(6):
+        for k in range(j + 1, 6):
+            product = cmul(conj(taps[j]), taps[k])
+            tables[(j, k)] = [rnd(rotation(product, a), METRIC_SHIFT) for a in range(4)]
+    tables["energy"] = rnd(sum(tap[0] ** 2 + tap[1] ** 2 for tap in taps), METRIC_SHIFT)
+    return tables
+
+
+def step_terms(taps, u):
+    terms = []
+    for k in range(6):
+        product = cmul(conj(taps[k]), u)
+        terms.append([-rnd(rotation(product, a), METRIC_SHIFT) for a in range(4)])
+    energy = rnd(u[0] ** 2 + u[1] ** 2, METRIC_SHIFT)
+    return terms, energy
+
+
+def direct_metric(terms, energy, pairs, symbols):
+    total = energy + pairs["energy"]
+    for k in range(6):
+        total += coordinate(terms[k], symbols[k])
+    for j in range(6):
+        for k in range(j + 1, 6):
+            total += coordinate(pairs[(j, k)], symbols[j] - symbols[k])
+    return min(4095, max(0, total))
+
+
+def margin_field(margin):
+    return min(margin // 32, 15)
+
+
+def trellis_direct(phi, u_right, u_left, modulation, code=0, states=4):
+    training = training_states(code)
+    gmsk = modulation == 0
+    count = states
+
+    # exact symbol carried by a state when its parallel bit is c
+    def symbol_of(state, c):
+        if gmsk and count == 4:
+            return 2 * state
+        if count == 4:
+            return state + 4 * c
+        return state
+
+    def state_of(symbol):
+        if gmsk and count == 4:
+            return symbol // 2
+        return symbol % count
+
+    def branches(state):
+        # candidate symbols of a branch into the state
+        if count == 8:
+            if gmsk and state not in (0, 4):
+                return []
+            return [state]
+        if gmsk:
+            return [2 * state] if state in (0, 2) else []
+        return [state, state + 4]
+
+    result = {key: [[], []] for key in
+              ("B", "M", "winner", "margins", "margin_values", "parallel", "metric_spread", "candidate_spread")}
+    result["modulo_agrees"] = True
+    t_words = {}
+
+    for h in range(2):
+        if h == 0:
+            taps = phi
+            u = u_right
+            history = [training[21], training[22], training[23], training[24], training[25]]
+            positions = [87 + i for i in range(STEPS)]
+        else:
+            taps = [conj(value) for value in phi]
+            u = u_left
+            history = [training[4], training[3], training[2], training[1], training[0]]
+            positions = [60 - i for i in range(STEPS)]
+        pairs = pair_tables(taps)
+
+        # survivors hold exact symbols, newest last; the parallel field of the newest symbol rides along
+        last = history[-1]
+        M = [4095] * count
+        M[state_of(last)] = 0
+        exact = list(M)
+        survivors = []
+        parallel_fields = []
+        for state in range(count):
+            newest = last if state == state_of(last) else symbol_of(state, 0)
+            survivors.append(history[:-1] + [newest])
+            parallel_fields.append(15)
+
+        for i, n in enumerate(positions):
+            tail = i >= STEPS - 3
+            terms, energy = step_terms(taps, u[n])
+
+            # complete branch metrics with the parallel select ahead of the loop
+            B = []
+            choice = []
+            parallel = []
+            for p in range(count):
+                past = survivors[p][::-1]
+                if not branches(p) and gmsk:
+                    B.append([4095] * count)
+                    choice.append([symbol_of(state, 0) for state in range(count)])
+                    parallel.append([15] * count)
+                    continue
+                row = []
+                choice_row = []
+                parallel_row = []
+                for state in range(count):
+                    options = branches(state)
+                    if tail:
+                        options = [m for m in options if m == 0]
+                    if not options:
+                        row.append(4095)
+                        choice_row.append(symbol_of(state, 0))
+                        parallel_row.append(15)
+                        continue
+                    values = [direct_metric(terms, energy, pairs, [m] + past[:5]) for m in options]
+                    best = 0
+                    if len(values) == 2 and values[1] < values[0]:
+                        best = 1
+                    row.append(values[best])
+                    choice_row.append(options[best])
+                    parallel_row.append(margin_field(values[1 - best] - values[best]) if len(values) == 2 else 15)
+                B.append(row)
+                choice.append(choice_row)
+                parallel.append(parallel_row)
+
+            # add, compare, select
+            winners = []
+            fields = []
+            values = []
+            new_metrics = []
+            new_exact = []
+            candidates_exact = []
+            for state in range(count):
+                candidates = [(M[p] + B[p][state]) % MODULO for p in range(count)]
+                best = 0
+                for p in range(1, count):
+                    if (candidates[p] - candidates[best]) % MODULO & 0x2000:
+                        best = p
+                winner_symbol = survivors[best][-1]
+                margin_row = []
+                field_row = []
+                for b in range(3):
+                    rivals = [(candidates[p] - candidates[best]) % MODULO for p in range(count)
+                              if GRAY[survivors[p][-1]][b] != GRAY[winner_symbol][b]]
+                    margin = min(rivals) if rivals else 4095
+                    field = margin_field(margin)
+                    if count == 4 and b < 2:
+                        field = min(field, parallel_fields[best])
+                    margin_row.append(margin)
+                    field_row.append(field)
+                winners.append(best)
+                values.append(margin_row)
+                fields.append(field_row)
+                new_metrics.append(candidates[best])
+
+                exact_candidates = [exact[p] + B[p][state] for p in range(count)]
+                candidates_exact += exact_candidates
+                if exact_candidates.index(min(exact_candidates)) != best:
+                    result["modulo_agrees"] = False
+                new_exact.append(exact_candidates[best])
+
+            result["metric_spread"][h].append(max(exact) - min(exact))
+            result["candidate_spread"][h].append(max(candidates_exact) - min(candidates_exact))
+
+            # the step word names each winner by its exact symbol
+            word = 0
+            for state in range(count):
+                symbol = survivors[winners[state]][-1]
+                if count == 4:
+                    winner_field = (winners[state] & 3) | (4 * (symbol >> 2) if not gmsk else 0)
+                    word |= winner_field << (3 * state)
+                    for b in range(3):
+                        word |= fields[state][b] << (12 + 12 * state + 4 * b)
+                else:
+                    word |= winners[state] << (3 * state)
+                    for b in range(3):
+                        word |= fields[state][b] << (24 + 12 * state + 4 * b)
+            t_words[64 * h + i] = word
+
+            survivors = [(survivors[winners[state]] + [choice[winners[state]][state]])[-5:] for state in range(count)]
+            parallel_fields = [parallel[winners[state]][state] for state in range(count)]
+            M = new_metrics
+            exact = new_exact
+
+            result["B"][h].append(B)
+            result["M"][h].append(M)
+            result["winner"][h].append(winners)
+            result["margins"][h].append(fields)
+            result["margin_values"][h].append(values)
+            result["parallel"][h].append(parallel)
+
+        result["metric_spread"][h].append(max(exact) - min(exact))
+
+    result["t_words"] = t_words
+    return result
+
+
+def traced_symbols_direct(t_words, states, modulation):
+    symbols = {}
+    for h in range(2):
+        state = 0
+        for i in range(STEPS - 1, 0, -1):
+            word = t_words[64 * h + i]
+            if states == 4:
+                field = (word >> (3 * state)) & 7
+                margins = [(word >> (12 + 12 * state + 4 * b)) & 15 for b in range(3)]
+                predecessor = field & 3
+                symbol = 2 * predecessor if modulation == 0 else field
+            else:
+                symbol = (word >> (3 * state)) & 7
+                margins = [(word >> (24 + 12 * state + 4 * b)) & 15 for b in range(3)]
+                predecessor = symbol
+            n = 87 + i - 1 if h == 0 else 60 - (i - 1)
+            symbols[n] = (symbol, margins)
+            state = predecessor
+    return symbols
+
+
+def equalize_burst_direct(samples, tag, load, states=4):
+    modulation = modulation_of(tag)
+    estimated = estimate(samples, tag, load)
+    factored = factorize(estimated["Rp"])
+    whitened = whiten(factored["G"], estimated["H"], samples)
+    filtered = prefilter(whitened["g"], whitened["z"], whitened["s0"], whitened["s"], whitened["r"])
+    trellised = trellis_direct(filtered["phi"], filtered["u_right"], filtered["u_left"], modulation,
+                               code_of(tag), states)
+    symbols = traced_symbols_direct(trellised["t_words"], states, modulation)
+    beats = []
+    for n in list(DATA_LEFT) + list(DATA_RIGHT):
+        symbol, fields = symbols[n]
+        beats.append({
+            "soft": soft_value(symbol, fields, modulation),
+            "tag": tag,
+            "first": len(beats) == 0,
+            "last": len(beats) == 115,
+        })
+    result = {"beats": beats, "floored": factored["floored"],
+              "decisions": {n: symbols[n][0] for n in list(DATA_LEFT) + list(DATA_RIGHT)}}
+    for part in (estimated, factored, whitened, filtered, trellised):
+        for key, value in part.items():
+            if key != "floored":
+                result[key] = value
+    return result
