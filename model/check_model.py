@@ -171,6 +171,219 @@ def decaying_bursts(rng):
         yield f"decaying {index}", symbols, samples, tag, make_cases.DEFAULT_LOAD
 
 
+# the derivative: direct metric after the minimum-phase prefilter
+
+PROFILES = {
+    # amplitude profile of the five-tap exponential channel
+    "exponential": np.array([1, 0.7, 0.5, 0.3, 0.2]),
+    # power per symbol-spaced tap, paths of the typical-urban and hilly-terrain profiles moved to the nearest
+    # tap (3GPP TS 45.005, Annex C.3); the last hilly-terrain path is moved to tap 4
+    "urban": np.array([2.38, 0.258, 0, 0, 0]),
+    "hilly": np.array([2.24, 0, 0, 0, 0.175]),
+}
+NOISE_FREE_BURSTS = 8
+DIRECT_LIMITS = {0: 0.005, 1: 0.06}
+DIRECT_WORKLOAD_LIMIT = 0.03
+FACTOR_LIMIT = 32
+FILTER_LIMIT = 8
+
+
+def wilson(errors, count):
+    z = 1.96
+    rate = errors / count
+    centre = (rate + z * z / (2 * count)) / (1 + z * z / count)
+    half = z * np.sqrt(rate * (1 - rate) / count + z * z / (4 * count * count)) / (1 + z * z / count)
+    return centre - half, centre + half
+
+
+def profile_channel(rng, name):
+    if name == "flat":
+        return make_cases.FLAT
+    if name == "exponential":
+        shape = PROFILES[name] / np.sqrt(np.sum(PROFILES[name] ** 2))
+        return np.exp(1j * rng.uniform(0, 2 * np.pi, size=(2, 1))) * shape
+    power = PROFILES[name]
+    taps = (rng.normal(size=(2, 5)) + 1j * rng.normal(size=(2, 5))) * np.sqrt(power / 2)
+    return taps / np.sqrt(np.sum(np.abs(taps) ** 2, axis=1, keepdims=True))
+
+
+def check_direct_bounds(checks, label, result):
+    check_trellis_bounds(checks, label, result)
+    if equalizer.modulation_of(result["beats"][0]["tag"]) == 0:
+        live = {0, 2} if result["states"] == 4 else {0, 4}
+        winners = {w for h in range(2) for step in result["winner"][h] for w in step}
+        checks.expect(winners <= live, "gmsk survivors real", f"{label} {sorted(winners)}")
+        checks.expect(set(result["decisions"].values()) <= {0, 4}, "gmsk decisions real", label)
+
+
+def check_prefilter(checks, label, result):
+    # spectral factor against the float cholesky of the same loaded matrix
+    T = np.zeros((equalizer.PREFILTER_ROWS, equalizer.PREFILTER_ROWS), dtype=complex)
+    for i in range(equalizer.PREFILTER_ROWS):
+        for j in range(max(0, i - 5), i + 1):
+            T[i, j] = result["T"][0] if i == j else to_complex(result["T"][i - j])
+            T[j, i] = np.conj(T[i, j])
+    if min(result["pp"]) < 256:
+        return
+    row = np.linalg.cholesky(T / 2 ** 22)[-1, ::-1] * 2 ** 22
+    factor = np.array([to_complex(value) for value in result["f"]])
+    deviation = np.max(np.abs(factor - row))
+    checks.expect(deviation <= FACTOR_LIMIT, "spectral factor vs float", f"{label} {deviation:.1f}")
+    check_prefilter.worst_factor = max(check_prefilter.worst_factor, deviation)
+
+    # recursive filter against float with the model's coefficients
+    coefficients = [np.conj(factor[k]) / factor[0].real for k in range(6)]
+    scale = result["yp"][-1]
+    saturated = any(abs(part) >= 2 ** 17 - 1 for half in ("u_right", "u_left") for value in result[half].values()
+                    for part in value)
+    if saturated:
+        return
+    worst = 0.0
+    reference = {}
+    for n in range(152, 86, -1):
+        reference[n] = to_complex(result["Yhat"][n]) * scale / 2 ** 14 - sum(
+            coefficients[k] * reference.get(n + k, 0) for k in range(1, 6))
+        worst = max(worst, abs(reference[n] - to_complex(result["u_right"][n])))
+    reference = {}
+    for n in range(-5, 61):
+        reference[n] = to_complex(result["Yhat"][n]) * scale / 2 ** 14 - sum(
+            np.conj(coefficients[k]) * reference.get(n - k, 0) for k in range(1, 6))
+        worst = max(worst, abs(reference[n] - to_complex(result["u_left"][n])))
+    checks.expect(worst <= FILTER_LIMIT, "prefilter output vs float", f"{label} {worst:.1f}")
+    check_prefilter.worst_filter = max(check_prefilter.worst_filter, worst)
+
+
+check_prefilter.worst_factor = 0.0
+check_prefilter.worst_filter = 0.0
+
+
+def whitened_case(taps, symbols):
+    # a trellis-level case: component 0 carries the whitened taps, component 1 is zero
+    g = [[(tap, 0) for tap in taps], [(0, 0)] * 6]
+    points = [(round(255 * np.cos(np.pi * m / 4)), round(255 * np.sin(np.pi * m / 4))) for m in range(8)]
+    z0 = []
+    for n in range(148):
+        re = sum(taps[k] * points[symbols[n - k]][0] for k in range(6) if n - k >= 0) // 256
+        im = sum(taps[k] * points[symbols[n - k]][1] for k in range(6) if n - k >= 0) // 256
+        z0.append((re, im))
+    z = [z0, [(0, 0)] * 148]
+    s0 = sum(tap * tap for tap in taps)
+    s = {l: (sum(taps[k] * taps[k + l] for k in range(6 - l)), 0) for l in range(1, 6)}
+    r = max(0, equalizer.bitlen(s0) - 9) if s0 > 0 else 0
+    return g, z, s0, s, r
+
+
+def check_equal_taps(checks):
+    # one component with four equal taps, right half m0 then three m4, no noise
+    rng = np.random.default_rng(13)
+    for states in (4, 8):
+        for trial in range(4):
+            symbols = [0] * 148
+            for n in list(equalizer.DATA_LEFT) + list(equalizer.DATA_RIGHT):
+                symbols[n] = int(rng.integers(0, 8))
+            symbols[61:87] = equalizer.training_states(0)
+            symbols[87:91] = [0, 4, 4, 4]
+            g, z, s0, s, r = whitened_case([128, 128, 128, 128, 0, 0], symbols)
+            filtered = equalizer.prefilter(g, z, s0, s, r)
+            result = equalizer.trellis_direct(filtered["phi"], filtered["u_right"], filtered["u_left"], 1, 0, states)
+            traced = equalizer.traced_symbols_direct(result["t_words"], states, 1)
+            errors = sum(1 for n in list(equalizer.DATA_LEFT) + list(equalizer.DATA_RIGHT)
+                         if traced[n][0] != symbols[n])
+            checks.expect(errors == 0, "equal taps decisions", f"{states} states trial {trial} {errors}")
+
+
+def check_boundary_margins(checks):
+    # flat channel, each data point midway between two neighbouring symbols
+    for states in (4, 8):
+        symbols = [0] * 148
+        symbols[61:87] = equalizer.training_states(0)
+        g = [[(255, 0)] + [(0, 0)] * 5, [(0, 0)] * 6]
+        z0 = []
+        for n in range(148):
+            angle = np.pi * symbols[n] / 4
+            if n in equalizer.DATA_LEFT or n in equalizer.DATA_RIGHT:
+                angle = np.pi * ((n % 8) + 0.5) / 4
+            z0.append((round(255 * np.cos(angle)), round(255 * np.sin(angle))))
+        z = [z0, [(0, 0)] * 148]
+        s0 = 255 * 255
+        s = {l: (0, 0) for l in range(1, 6)}
+        r = equalizer.bitlen(s0) - 9
+        filtered = equalizer.prefilter(g, z, s0, s, r)
+        result = equalizer.trellis_direct(filtered["phi"], filtered["u_right"], filtered["u_left"], 1, 0, states)
+        traced = equalizer.traced_symbols_direct(result["t_words"], states, 1)
+        worst = 0
+        for n in list(equalizer.DATA_LEFT)[1:-1] + list(equalizer.DATA_RIGHT)[1:-1]:
+            low = n % 8
+            high = (low + 1) % 8
+            bit = [b for b in range(3) if equalizer.GRAY[low][b] != equalizer.GRAY[high][b]][0]
+            symbol, fields = traced[n]
+            worst = max(worst, fields[bit])
+        checks.expect(worst <= 1, "boundary bit margin field", f"{states} states largest field {worst}")
+
+
+def check_derivative(checks):
+    # noise-free bursts over the channel set
+    for states in (4, 8):
+        for offset, name in enumerate(("flat", "exponential", "urban", "hilly")):
+            rng = np.random.default_rng(31 + offset)
+            errors = 0
+            for index in range(NOISE_FREE_BURSTS):
+                modulation = index % 2
+                code = index % 8
+                tag = make_cases.make_tag(5, index % 8, code, modulation)
+                symbols, samples = channel.make_burst(rng, code, modulation, profile_channel(rng, name),
+                                                      amplitude=500, snr_db=None)
+                result = equalizer.equalize_burst_direct(samples, tag, make_cases.DEFAULT_LOAD, states)
+                for half in ("left", "right"):
+                    errors += symbol_errors(symbols, result, half)
+                check_direct_bounds(checks, f"{name} {index}", result)
+                check_prefilter(checks, f"{name} {index}", result)
+            print(f"noise-free {name} at {states} states: {errors} symbol errors in {116 * NOISE_FREE_BURSTS}")
+            checks.expect(errors == 0, "noise-free decisions", f"{name} {states} states {errors}")
+
+    # dispersive ensemble, the same bursts as the matched-filter figure
+    for states in (4, 8):
+        errors = {0: 0, 1: 0}
+        matched = {0: 0, 1: 0}
+        for label, symbols, samples, tag, load in ensemble(np.random.default_rng(11)):
+            modulation = equalizer.modulation_of(tag)
+            result = equalizer.equalize_burst_direct(samples, tag, load, states)
+            errors[modulation] += symbol_errors(symbols, result)
+            check_direct_bounds(checks, label, result)
+            check_prefilter(checks, label, result)
+            if states == 4:
+                matched[modulation] += symbol_errors(symbols, equalizer.equalize_burst(samples, tag, load))
+        count = 116 * ENSEMBLE_BURSTS // 2
+        for modulation, text in ((0, "gmsk"), (1, "8psk")):
+            low, high = wilson(errors[modulation], count)
+            print(f"direct metric, {states} states, ensemble {text}: {errors[modulation]} symbol errors in {count}, "
+                  f"rate {errors[modulation] / count:.4f} (95% interval {low:.4f} to {high:.4f})")
+            checks.expect(errors[modulation] / count <= DIRECT_LIMITS[modulation],
+                          f"direct ensemble {text} symbol error rate", f"{states} states")
+        if states == 4:
+            low, high = wilson(matched[1], count)
+            print(f"matched-filter metric, 8 states, same 8psk bursts: {matched[1]} in {count}, "
+                  f"rate {matched[1] / count:.4f} (95% interval {low:.4f} to {high:.4f})")
+            checks.expect(wilson(errors[1], count)[1] < low, "direct below matched filter outside both intervals")
+
+    # workload case set at both state counts
+    for states in (4, 8):
+        errors = 0
+        cases = make_cases.workload(np.random.default_rng(2024))
+        for burst in cases.bursts:
+            result = equalizer.equalize_burst_direct(burst["samples"], burst["tag"], burst["load"], states)
+            errors += symbol_errors(burst["symbols"], result)
+        count = 116 * len(cases.bursts)
+        print(f"direct metric, {states} states, workload case set: {errors} symbol errors in {count}, "
+              f"rate {errors / count:.4f}")
+        checks.expect(errors / count <= DIRECT_WORKLOAD_LIMIT, "direct workload symbol error rate", f"{states}")
+
+    check_equal_taps(checks)
+    check_boundary_margins(checks)
+    print(f"largest spectral factor deviation {check_prefilter.worst_factor:.1f} LSB, "
+          f"largest prefilter output deviation {check_prefilter.worst_filter:.2f} LSB")
+
+
 def main():
     checks = Checks()
     check_training(checks)
@@ -220,6 +433,8 @@ def main():
         check_arithmetic(checks, label, samples, tag, load, result)
     print(f"largest G deviation {check_arithmetic.worst_g:.2f} LSB, "
           f"largest whitened tap deviation {check_arithmetic.worst_taps:.2f} LSB")
+
+    check_derivative(checks)
 
     print(f"{checks.passed} passed, {checks.failed} failed")
     return 1 if checks.failed else 0

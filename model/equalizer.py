@@ -450,7 +450,7 @@ def equalize_burst(samples, tag, load):
 
 # direct metric after the minimum-phase prefilter
 
-PREFILTER_ROWS = 8
+PREFILTER_ROWS = 6
 METRIC_SHIFT = 19
 
 
@@ -494,13 +494,19 @@ def prefilter(g, z, s0, s, r):
     beta = [None] + [cmap(sat, cmap(rnd, cmul(conj(f[k]), (y[last], 0)), 24), 19) for k in range(1, 6)]
     gain = y[last]
 
-    # matched filter over the burst and the five symbols before it
+    # beyond the burst the whitened samples hold only the known tail symbols (m = 0) through the taps
     def whitened(c, m):
-        return z[c][m] if 0 <= m <= 147 else (0, 0)
+        if m < 0:
+            return (0, 0)
+        if m <= 147:
+            return z[c][m]
+        return csum(g[c][m - j] for j in range(145, 148) if 0 <= m - j <= 5)
+
+    # matched filter over the burst and five symbols either side
 
     Y = {}
     Yhat = {}
-    for n in range(-5, 148):
+    for n in range(-5, 153):
         Y[n] = csum(cmul(conj(g[c][k]), whitened(c, n + k)) for k in range(6) for c in range(2))
         Yhat[n] = cmap(sat, cmap(rnd, Y[n], r - 3), 18)
 
@@ -513,7 +519,7 @@ def prefilter(g, z, s0, s, r):
 
     # right half backwards in time, left half forwards
     u_right = {}
-    for n in range(147, 86, -1):
+    for n in range(152, 86, -1):
         u_right[n] = filtered(n, {k: u_right.get(n + k, (0, 0)) for k in range(1, 6)}, beta)
     beta_left = [None] + [conj(value) for value in beta[1:]]
     u_left = {}
@@ -788,7 +794,7 @@ def equalize_burst_direct(samples, tag, load, states=4):
             "first": len(beats) == 0,
             "last": len(beats) == 115,
         })
-    result = {"beats": beats, "floored": factored["floored"],
+    result = {"beats": beats, "floored": factored["floored"], "states": states,
               "decisions": {n: symbols[n][0] for n in list(DATA_LEFT) + list(DATA_RIGHT)}}
     for part in (estimated, factored, whitened, filtered, trellised):
         for key, value in part.items():
