@@ -186,6 +186,8 @@ DIRECT_LIMITS = {0: 0.005, 1: 0.06}
 DIRECT_WORKLOAD_LIMIT = 0.03
 FACTOR_LIMIT = 32
 FILTER_LIMIT = 8
+LATE_BURSTS = 60
+LATE_LIMIT = 0
 
 
 def wilson(errors, count):
@@ -221,7 +223,7 @@ def check_prefilter(checks, label, result):
     T = np.zeros((equalizer.PREFILTER_ROWS, equalizer.PREFILTER_ROWS), dtype=complex)
     for i in range(equalizer.PREFILTER_ROWS):
         for j in range(max(0, i - 5), i + 1):
-            T[i, j] = result["T"][0] if i == j else to_complex(result["T"][i - j])
+            T[i, j] = result["toeplitz"][0] if i == j else to_complex(result["toeplitz"][i - j])
             T[j, i] = np.conj(T[i, j])
     if min(result["pp"]) < 256:
         return
@@ -234,19 +236,19 @@ def check_prefilter(checks, label, result):
     # recursive filter against float with the model's coefficients
     coefficients = [np.conj(factor[k]) / factor[0].real for k in range(6)]
     scale = result["yp"][-1]
-    saturated = any(abs(part) >= 2 ** 17 - 1 for half in ("u_right", "u_left") for value in result[half].values()
+    saturated = any(abs(part) >= 2 ** 12 - 1 for half in ("u_right", "u_left") for value in result[half].values()
                     for part in value)
     if saturated:
         return
     worst = 0.0
     reference = {}
     for n in range(152, 86, -1):
-        reference[n] = to_complex(result["Yhat"][n]) * scale / 2 ** 14 - sum(
+        reference[n] = to_complex(result["Yhat"][n]) * scale / 2 ** 19 - sum(
             coefficients[k] * reference.get(n + k, 0) for k in range(1, 6))
         worst = max(worst, abs(reference[n] - to_complex(result["u_right"][n])))
     reference = {}
     for n in range(-5, 61):
-        reference[n] = to_complex(result["Yhat"][n]) * scale / 2 ** 14 - sum(
+        reference[n] = to_complex(result["Yhat"][n]) * scale / 2 ** 19 - sum(
             np.conj(coefficients[k]) * reference.get(n - k, 0) for k in range(1, 6))
         worst = max(worst, abs(reference[n] - to_complex(result["u_left"][n])))
     checks.expect(worst <= FILTER_LIMIT, "prefilter output vs float", f"{label} {worst:.1f}")
@@ -321,6 +323,47 @@ def check_boundary_margins(checks):
         checks.expect(worst <= 1, "boundary bit margin field", f"{states} states largest field {worst}")
 
 
+def late_case(rng, power):
+    # two whitened components with random taps of the given power profile, largest part 250, no noise
+    taps = (rng.normal(size=(2, 6)) + 1j * rng.normal(size=(2, 6))) * np.sqrt(power / 2)
+    taps *= 250 / max(np.max(np.abs(taps.real)), np.max(np.abs(taps.imag)))
+    g = [[(int(round(tap.real)), int(round(tap.imag))) for tap in row] for row in taps]
+    code = int(rng.integers(0, 8))
+    symbols = [0] * 148
+    for n in list(equalizer.DATA_LEFT) + list(equalizer.DATA_RIGHT):
+        symbols[n] = int(rng.integers(0, 8))
+    symbols[61:87] = equalizer.training_states(code)
+    points = np.exp(1j * np.pi * np.arange(8) / 4)
+    z = []
+    for c in range(2):
+        row = []
+        for n in range(148):
+            value = sum(to_complex(g[c][k]) * points[symbols[n - k]] for k in range(6) if n - k >= 0)
+            row.append((int(round(value.real)), int(round(value.imag))))
+        z.append(row)
+    s0 = sum(part * part for row in g for value in row for part in value)
+    s = {l: equalizer.csum(equalizer.cmul(equalizer.conj(g[c][k]), g[c][k + l]) for c in range(2)
+                           for k in range(6 - l)) for l in range(1, 6)}
+    r = max(0, equalizer.bitlen(s0) - 9)
+    return g, z, s0, s, r, symbols, code
+
+
+def check_late_taps(checks):
+    # six-tap whitened channels with strong late taps, where the right half's end is hardest
+    for name, power in (("late", np.array([0.09, 0.25, 0.49, 1, 1, 1])), ("equal", np.ones(6))):
+        rng = np.random.default_rng(21)
+        failing = 0
+        for index in range(LATE_BURSTS):
+            g, z, s0, s, r, symbols, code = late_case(rng, power)
+            filtered = equalizer.prefilter(g, z, s0, s, r)
+            result = equalizer.trellis_direct(filtered["phi"], filtered["u_right"], filtered["u_left"], 1, code, 4,
+                                              filtered["edge"])
+            traced = equalizer.traced_symbols_direct(result["t_words"], 4, 1)
+            failing += any(traced[n][0] != symbols[n] for n in list(equalizer.DATA_LEFT) + list(equalizer.DATA_RIGHT))
+        print(f"noise-free six-tap {name} profile, 4 states: {failing} of {LATE_BURSTS} bursts with a symbol error")
+        checks.expect(failing <= LATE_LIMIT, "six-tap channels without noise", f"{name} {failing}")
+
+
 def check_derivative(checks):
     # noise-free bursts over the channel set
     for states in (4, 8):
@@ -379,6 +422,7 @@ def check_derivative(checks):
         checks.expect(errors / count <= DIRECT_WORKLOAD_LIMIT, "direct workload symbol error rate", f"{states}")
 
     check_equal_taps(checks)
+    check_late_taps(checks)
     check_boundary_margins(checks)
     print(f"largest spectral factor deviation {check_prefilter.worst_factor:.1f} LSB, "
           f"largest prefilter output deviation {check_prefilter.worst_filter:.2f} LSB")
@@ -424,6 +468,9 @@ def main():
 
     # trellis bounds and gmsk survivors
     for label, name, symbols, samples, tag, load, result in runs:
+        if "states" in result:
+            check_direct_bounds(checks, label, result)
+            continue
         check_trellis_bounds(checks, label, result)
         if equalizer.modulation_of(result["beats"][0]["tag"]) == 0:
             check_gmsk(checks, label, result)

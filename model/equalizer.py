@@ -451,7 +451,8 @@ def equalize_burst(samples, tag, load):
 # direct metric after the minimum-phase prefilter
 
 PREFILTER_ROWS = 6
-METRIC_SHIFT = 19
+LOAD_SHIFT = 5
+METRIC_SHIFT = 9
 
 
 def sat_low(x, floor):
@@ -463,7 +464,7 @@ def prefilter(g, z, s0, s, r):
     shat = {0: rnd(s0, r - 12)}
     for l in range(1, 6):
         shat[l] = cmap(rnd, s[l], r - 12)
-    load = rnd(shat[0], 5)
+    load = rnd(shat[0], LOAD_SHIFT)
     T = {0: shat[0] + load}
     for l in range(1, 6):
         T[l] = shat[l]
@@ -490,8 +491,8 @@ def prefilter(g, z, s0, s, r):
     # spectral factor from the last row
     last = rows - 1
     f = [(rnd(d[last] * y[last], 16), 0)] + [L[last][last - k] for k in range(1, 6)]
-    phi = [cmap(sat, cmap(rnd, value, 7), 16) for value in f]
-    beta = [None] + [cmap(sat, cmap(rnd, cmul(conj(f[k]), (y[last], 0)), 24), 19) for k in range(1, 6)]
+    phi = [cmap(sat, cmap(rnd, value, 12), 11) for value in f]
+    beta = [None] + [cmap(sat, cmap(rnd, cmul(conj(f[k]), (y[last], 0)), 27), 15) for k in range(1, 6)]
     gain = y[last]
 
     # beyond the burst the whitened samples hold only the known tail symbols (m = 0) through the taps
@@ -514,8 +515,8 @@ def prefilter(g, z, s0, s, r):
         total = cmul(Yhat[n], (gain, 0))
         for k in range(1, 6):
             product = cmul(coefficients[k], previous.get(k, (0, 0)))
-            total = (total[0] - product[0], total[1] - product[1])
-        return cmap(sat, cmap(rnd, total, 14), 18)
+            total = (total[0] - 256 * product[0], total[1] - 256 * product[1])
+        return cmap(sat, cmap(rnd, total, 19), 13)
 
     # right half backwards in time, left half forwards
     u_right = {}
@@ -526,9 +527,25 @@ def prefilter(g, z, s0, s, r):
     for n in range(-5, 61):
         u_left[n] = filtered(n, {k: u_left.get(n - k, (0, 0)) for k in range(1, 6)}, beta_left)
 
+    # the continuation past the burst leaves out g_4 x(144) + g_5 x(143), so the right half's step 144
+    # takes back the cross term of that pair, scaled like the pair tables
+    cross = csum(cmul(conj(g[c][4]), g[c][5]) for c in range(2))
+    tail_pair = [-rnd(rotation(cross, a), r - 1) for a in range(4)]
+
+    # the trellis ends at 147, so the rows 148 and 149 of the filtered burst, which still hold x(143) and
+    # x(144), are added at step 144 as terms of those two symbols (the tails are m = 0)
+    first = cadd(u_right[148], cmap(lambda v: -v, csum(phi[1:4])))
+    second = cadd(u_right[149], cmap(lambda v: -v, csum(phi[2:5])))
+    newest = cadd(cmul(first, conj(phi[4])), cmul(second, conj(phi[5])))
+    edge = {
+        "newest": [-rnd(rotation(newest, a), METRIC_SHIFT) for a in range(4)],
+        "previous": [-rnd(rotation(cmul(first, conj(phi[5])), a), METRIC_SHIFT) for a in range(4)],
+        "pair": [tail_pair[a] + rnd(rotation(cmul(conj(phi[4]), phi[5]), a), METRIC_SHIFT) for a in range(4)],
+    }
+
     # filtered samples in trellis order beside the whitened samples
     def word(value):
-        return (value[0] & 0x3FFFF) | ((value[1] & 0x3FFFF) << 18)
+        return (value[0] & 0x1FFF) | ((value[1] & 0x1FFF) << 13)
 
     u_words = {}
     for i in range(61):
@@ -538,7 +555,7 @@ def prefilter(g, z, s0, s, r):
     return {
         "shat": shat,
         "load_t": load,
-        "T": T,
+        "toeplitz": T,
         "Lp": L,
         "pp": p,
         "dp": d,
@@ -551,43 +568,50 @@ def prefilter(g, z, s0, s, r):
         "u_right": u_right,
         "u_left": u_left,
         "u_words": u_words,
+        "tail_pair": tail_pair,
+        "edge": edge,
     }
 
 
-def pair_tables(taps):
-    tables = {}
-    for j in range(6):
-        for k in range(j + 1, 6):
-            product = cmul(conj(taps[j]), taps[k])
-            tables[(j, k)] = [rnd(rotation(product, a), METRIC_SHIFT) for a in range(4)]
-    tables["energy"] = rnd(sum(tap[0] ** 2 + tap[1] ** 2 for tap in taps), METRIC_SHIFT)
-    return tables
+def rotated(value, m):
+    # value x exp(j pi m / 4), the diagonal points rounded by 46341 / 2^16
+    m %= 8
+    if m >= 4:
+        return cmap(lambda v: -v, rotated(value, m - 4))
+    if m >= 2:
+        quarter = rotated(value, m - 2)
+        return (-quarter[1], quarter[0])
+    if m == 1:
+        return (rnd(46341 * (value[0] - value[1]), 16), rnd(46341 * (value[0] + value[1]), 16))
+    return value
 
 
-def step_terms(taps, u):
-    terms = []
+def residual_tables(taps):
+    return [[rotated(tap, m) for m in range(8)] for tap in taps]
+
+
+def direct_metric(u, tables, symbols, edge=None):
+    residual = u
     for k in range(6):
-        product = cmul(conj(taps[k]), u)
-        terms.append([-rnd(rotation(product, a), METRIC_SHIFT) for a in range(4)])
-    energy = rnd(u[0] ** 2 + u[1] ** 2, METRIC_SHIFT)
-    return terms, energy
-
-
-def direct_metric(terms, energy, pairs, symbols):
-    total = energy + pairs["energy"]
-    for k in range(6):
-        total += coordinate(terms[k], symbols[k])
-    for j in range(6):
-        for k in range(j + 1, 6):
-            total += coordinate(pairs[(j, k)], symbols[j] - symbols[k])
+        point = tables[k][symbols[k] % 8]
+        residual = (residual[0] - point[0], residual[1] - point[1])
+    total = rnd(residual[0] ** 2 + residual[1] ** 2, METRIC_SHIFT)
+    if edge is not None:
+        total += edge_term(edge, symbols)
     return min(4095, max(0, total))
+
+
+def edge_term(edge, symbols):
+    total = coordinate(edge["newest"], symbols[0]) + coordinate(edge["previous"], symbols[1])
+    total += coordinate(edge["pair"], symbols[0] - symbols[1])
+    return sat(total, 11)
 
 
 def margin_field(margin):
     return min(margin // 32, 15)
 
 
-def trellis_direct(phi, u_right, u_left, modulation, code=0, states=4):
+def trellis_direct(phi, u_right, u_left, modulation, code=0, states=4, edge=None):
     training = training_states(code)
     gmsk = modulation == 0
     count = states
@@ -631,7 +655,7 @@ def trellis_direct(phi, u_right, u_left, modulation, code=0, states=4):
             u = u_left
             history = [training[4], training[3], training[2], training[1], training[0]]
             positions = [60 - i for i in range(STEPS)]
-        pairs = pair_tables(taps)
+        tables = residual_tables(taps)
 
         # survivors hold exact symbols, newest last; the parallel field of the newest symbol rides along
         last = history[-1]
@@ -647,7 +671,6 @@ def trellis_direct(phi, u_right, u_left, modulation, code=0, states=4):
 
         for i, n in enumerate(positions):
             tail = i >= STEPS - 3
-            terms, energy = step_terms(taps, u[n])
 
             # complete branch metrics with the parallel select ahead of the loop
             B = []
@@ -672,7 +695,8 @@ def trellis_direct(phi, u_right, u_left, modulation, code=0, states=4):
                         choice_row.append(symbol_of(state, 0))
                         parallel_row.append(15)
                         continue
-                    values = [direct_metric(terms, energy, pairs, [m] + past[:5]) for m in options]
+                    extra = edge if h == 0 and n == 144 else None
+                    values = [direct_metric(u[n], tables, [m] + past[:5], extra) for m in options]
                     best = 0
                     if len(values) == 2 and values[1] < values[0]:
                         best = 1
@@ -783,7 +807,7 @@ def equalize_burst_direct(samples, tag, load, states=4):
     whitened = whiten(factored["G"], estimated["H"], samples)
     filtered = prefilter(whitened["g"], whitened["z"], whitened["s0"], whitened["s"], whitened["r"])
     trellised = trellis_direct(filtered["phi"], filtered["u_right"], filtered["u_left"], modulation,
-                               code_of(tag), states)
+                               code_of(tag), states, filtered["edge"])
     symbols = traced_symbols_direct(trellised["t_words"], states, modulation)
     beats = []
     for n in list(DATA_LEFT) + list(DATA_RIGHT):
