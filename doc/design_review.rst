@@ -131,7 +131,10 @@ runs/.
      - serious
      - The branch metric is the matched-filter (Ungerboeck) form, in which each
        decision collects the energy of all six taps on either half.
-       Decisions are also checked against the transmitted symbols.
+       Decisions are also checked against the transmitted symbols. The 4-state
+       derivative replaces it by the direct metric after a minimum-phase
+       prefilter per half, which puts the channel's energy on the newest
+       symbol on either half (V1).
      - check_model.py (case set ``flat``, symbol errors of both halves)
    * - R2
      - One stored metric difference per state cannot give three soft values a
@@ -163,7 +166,228 @@ runs/.
        channel 1, 0.7, 0.5, 0.3, 0.2 at 45 dB; GMSK and two-tap channels give
        none.
      - serious
-     - Open. The fix is the direct (Forney) metric after an all-pass prefilter
-       per half (minimum phase on the right, maximum phase on the left), which
-       changes the whitener and the trellis and needs its own review.
+     - Open in release 1.0. The 4-state derivative takes the direct metric
+       after a minimum-phase prefilter per half at both state counts, reviewed
+       below (V1).
      - check_model.py prints the rates; listed in signoff/pending
+
+Review of the 4-state revision
+------------------------------
+
+The revision that sets the trellis to 4 states was reviewed against the
+requirements, the plan and the specification of the 8-state design, with
+each case worked by hand from the specification's formulas. V1 and V2 are
+serious, V3 moderate. The plan was changed as the fix column gives.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - V1
+     - One whitened component with taps 128, 128, 128, 128, 0, 0, no noise,
+       right half, m0 sent and then m4 three times. With the matched-filter
+       metric Psi_0 is +256, so B(p, 0) = 2,304 and B(p, 4) = 1,791, and the
+       parallel select keeps m4 by a full margin before any compare. The next
+       step then takes m6. At 8 states both symbols survive and m0 wins by
+       37. Every channel whose later cross-products exceed s0 fails the same
+       way, such as (1, 0.7, 0.5, 0.3, 0.2), and so does the right half's
+       tail, where z is zero, so that tracing from state 0 no longer fixes
+       the tail symbol.
+     - serious
+     - The direct metric after a minimum-phase prefilter for each half, at 4
+       and 8 states. The tail symbols are forced on the last three steps of
+       each half.
+     - check_model.py: noise-free bursts over the channel set at 4 and 8
+       states, decisions against the transmitted symbols on both halves, and
+       the dispersive 8PSK rate against the matched-filter figure; ``v1`` run
+   * - V2
+     - Flat channel with g = 255 and a received point midway between m0 and
+       m1 (z = 236 + j98). m1 beats m0 by 1, so d0 is a coin toss, and the
+       8-state field is 0 (soft value +1). With the margin of a bit that
+       differs between k and k + 4 taken from the parallel select alone, the
+       margin is 1,881, the field 15 and the soft value +31, so near the
+       nominal level d0 and d1 always read at full confidence.
+     - serious
+     - For those bits the field is the smaller of the parallel margin, carried
+       with the survivor, and the margin over the competing predecessors
+       whose symbol differs in that bit. GMSK takes the margin between its
+       two states.
+     - ``v2`` run (directed: received points on the decision boundaries of
+       each bit, soft values against the model and against the expected
+       small magnitudes), ``gmsk`` run
+   * - V3
+     - With a core of 2,260 by 1,510 um and F at (0.30, 0.50), a stack of
+       I0/I1 at mid-west (x 0 to 596, y 636 to 874) overlaps F (x 286 to
+       1,070, y 723 to 787), and a stack of T0/T1 at mid-east contains the
+       centre of the state units' region.
+     - moderate
+     - F moves to the north-west, beside the factorizer. The region's centre
+       and size are stated for each option and checked against every halo
+       before global route.
+     - floorplan check of the derivative's floorplan, wire share in the loop
+       report at placement
+
+Second review of the 4-state revision
+-------------------------------------
+
+The revised specification was reviewed again against the requirements. Each
+case was worked through the formulas and through a bit-level model of the
+prefilter and the 4-state trellis written from the specification text alone.
+P10 came from the trial synthesis of the first derivative RTL
+(runs/derivative_trial.rst). P1 to P4 and P10 are serious, P5 to P7 moderate,
+P8 and P9 minor.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P1
+     - Noise-free 8PSK burst, training code 1, whitened taps
+       g_0 = (21-41j, -10+34j, -6-30j, 20+145j, 94-126j, -48+250j) and
+       g_1 = (2+6j, -7+61j, 46+18j, -101+109j, 73+80j, 248-202j). The
+       continuation past sample 147 holds only the tail, so Y(143) to Y(149)
+       miss g_4 x(144) + g_5 x(143) and g_5 x(144), and the backward
+       recursion carries the error into u_R(142) and earlier. Symbol 143
+       (sent 5) is decided 4 and symbol 144 (sent 1) is decided 3, with
+       fields up to 15. Of 60 bursts, 14 with a late profile (tap powers 0.09,
+       0.25, 0.49, 1, 1, 1) and 1 with an equal profile had errors at 142 to
+       144.
+     - serious
+     - Step 144 of the right half adds three per-burst tables, formed from
+       u_R(148), u_R(149), phi, g_4 and g_5, which restore the terms of
+       x(143) and x(144) that the continuation and the end of the trellis at
+       step 147 leave out. The claim that the continuation alone keeps those
+       decisions right was removed.
+     - check_model.py, noise-free six-tap whitened channels at 4 states, 60
+       bursts each of the late and the equal profile: 0 bursts with a symbol
+       error, 14 and 2 without the step-144 tables. One earlier draw of the
+       late profile with another seed still had symbol 144 wrong in one burst
+       (metric 20 for the sent sequence against 55,012 for the decided one),
+       cause not yet found (model/README.rst).
+   * - P2
+     - Burst A's last sample at cycle 0, its factorizer from 50 to 460. Burst
+       B follows back to back, has its last sample at 148, waits for the
+       factorizer until 460 and ends at 1,840, a latency of 1,692 cycles
+       against the 1,500 limit. The interface bounded the latency only for
+       one burst per 3,000 cycles, which the requirements do not ask.
+     - serious
+     - Ingest holds ``sample_ready`` at a burst's first sample until the
+       previous committed burst has left the factorizer. B's estimate then
+       finds the factorizer free, every later unit is free as well, and B
+       keeps the 1,430-cycle budget at any offered rate. The rule follows the
+       factorizer itself, not a count of cycles such as 262. The last samples
+       of consecutive bursts are at least 607 cycles apart, far above one
+       burst per 3,000 cycles.
+     - ``throughput`` run, which must measure the latency of every burst
+       against 1,500 as well as the interval
+   * - P3
+     - In the schedule of P2, A's recursions read g, r, beta and y_5 from
+       cycle 790 to 1,090 and its trellis uses phi until 1,240, while B's tap
+       pass and Cholesky produce new values from 870 to 1,200. The
+       specification gave the W buffer an owner but not these values, so one
+       register set would equalize A partly with B's channel.
+     - serious
+     - The prefilter holds its per-burst outputs (phi and its rotations,
+       beta, the step-144 tables and the tag) from the moment it offers the
+       burst until the trellis has finished that burst's last step, and
+       writes no later burst's results to them before then. The next burst's
+       factor work, matched filter and recursion may proceed in working
+       registers and the other W buffer. The ownership of W and of the
+       outputs is specified under Prefilter.
+     - the prefilter's back-to-back unit runs, ``throughput`` run
+   * - P4
+     - The last step of the survivor path, recomputed from the stated delays,
+       came to 5.71 ns, 6.00 ns with the derate against 6.22 ns. The same
+       method underestimated the 8-state survivor path of release 1.0 by 0.50
+       to 0.77 ns, so the expected slack was -0.28 ns or worse.
+     - serious
+     - Open. The path must be budgeted for the structure that is built. The
+       trial RTL formed the two parallel metrics and their half difference as
+       four-operand sums in the last stage and computed the candidates' terms
+       up to three steps ahead. It is settled with the RTL at placement. The
+       loop table is kept as an estimate. The survivor-path tables, which
+       were written for the expanded metric, were removed with it (P10).
+     - loop report of the first placed run, with the path listed stage by
+       stage
+   * - P5
+     - The parallel field P(p, s) needs both clamped parallel metrics. Both
+       sums at 4.96 ns, the clamp, a 12-bit difference, the limit to 15, the
+       winner select and setup came to 7.66 ns (8.04 ns derated) in one
+       cycle, and the budget did not list the path.
+     - moderate
+     - P(p, s) is first used one step after its branch, so it may be formed
+       in a later cycle from held values of D0 and D1, as long as every step
+       word stays as defined. The definition stays the clamped difference.
+       The trial RTL forms it one step late from held candidates.
+     - bit-exact comparison of the soft values with the model in every run,
+       loop report
+   * - P6
+     - On equal-power six-tap channels, the last row of the 6-row Cholesky
+       with the load of 1/32 leaves residual interference of up to 0.86 of
+       the 8PSK half-distance, against 0.17 with 12 rows and a load of
+       1/256.
+     - moderate
+     - None. On the ensemble, 6 or 12 rows with a load of 1/32 or 1/256 give
+       125 to 129 8PSK symbol errors in 2,784, and no noise-free error on the
+       six-tap bursts (model/README.rst, measured at the formats before
+       P10). 6 rows need the fewest reciprocal square roots.
+     - check_model.py, ensemble and six-tap bursts
+   * - P7
+     - The prefilter's 300 cycles were not derived. Six serial reciprocal
+       square roots of about 60 cycles each take about 360 cycles beside a
+       sample pass of about 250, and one recursion sample per cycle needs
+       about 7.1 ns with the derate, so the single-port W must interleave
+       the reads and writes of the halves.
+     - moderate
+     - The schedule of the trial RTL is specified: the matched filter on the
+       whitener's writes with Y stored in the free W cycles, the Cholesky
+       beside the sample pass on one complex multiplier and a reciprocal
+       square root, the recursion at one slot every two cycles over 132
+       slots, and the tables formed while it runs.
+     - workload run of the trial RTL: 290 cycles from the whitener's end to
+       the trellis's start, latency 1,431 cycles
+       (runs/derivative_trial.rst)
+   * - P8
+     - After ``cfg_rst_n`` alone in mid-input, the release table raised
+       ``sample_ready`` only when no burst was in flight. The burst in ingest
+       is in flight and cannot finish without it.
+     - minor
+     - ``sample_ready`` rises on the same count, subject only to ingest's
+       holds, and the stalled burst continues.
+     - ``resets`` run (each reset alone while a burst is input); a directed
+       case at samples 30 and 61 that checks the edge is not yet in it
+   * - P9
+     - 160 ns is 24.96 clk periods, so a 160-ns pulse holds 24 or 25 rising
+       clk edges, not 25 as the specification stated.
+     - minor
+     - The specification gives 8 cfg_clk cycles, which hold at least 24
+       rising clk edges. Nothing in the clk domain needs more than the edges
+       of its synchronizer.
+     - ``resets`` run (160-ns pulses at random phases)
+   * - P10
+     - Trial synthesis of the first derivative RTL, with the expanded direct
+       metric at the formats then specified: trellis 206,866 cells at 4
+       states (front end 52,360, each state unit about 35,000) and 789,600 at
+       8 states, prefilter 85,841, against the planned 46,000 and 10,000 to
+       20,000. The block would come to about 340,000 cells, beyond the
+       210,000 of the size check and beyond what the sign-off machine takes.
+     - serious
+     - The taps were narrowed to 11 bits, the filtered samples to 13 and the
+       recursive coefficients to 15, and each path's branch metric is the
+       rounded square of its complex residual in place of the 21 expanded
+       terms, in the model and in the specification. The residual form
+       rounds differently, so the model's rates were measured again (127
+       8PSK errors in 2,784, 125 before). The prefilter's multipliers are to
+       be time-shared in the next RTL, and the planned sizes stand until its
+       synthesis.
+     - synthesis cell count by unit of the next RTL (runs/synthesis.rst)

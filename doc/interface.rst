@@ -48,6 +48,19 @@ port              dir   width  clock     meaning
 
 In functional operation ``scan_en`` and ``test_mode`` are 0.
 
+Parameter
+---------
+
+=================== ======= ===================================================
+parameter           values  meaning
+=================== ======= ===================================================
+``TRELLIS_STATES``  4, 8    states of the trellis; the block is built with 4
+=================== ======= ===================================================
+
+Both values give the same ports, stream behaviour, latency limit and
+registers. They differ only in the soft values, each of which is given
+bit-exactly by the block specification for its value.
+
 Streams
 -------
 
@@ -63,10 +76,42 @@ committed burst gives exactly 116 beats with one ``soft_first`` and one
 ``soft_last``. Bursts leave in the order in which they were committed. The tag
 of the beats is the tag of the burst's first sample.
 
-With bursts offered at one per 3,000 cycles and ``soft_ready`` held high, the
-last beat of a burst leaves at most 1,500 cycles after its last sample was
-accepted. With bursts offered back to back, the block sustains at least one
-burst per 3,000 cycles.
+``sample_ready`` is low while the clk side is in reset or waits for its
+register reload, and otherwise only for one of ingest's holds:
+
+- at a burst's first sample, while ``CONTROL`` disables, while both raw
+  buffers are taken, or until the previous committed burst has left the
+  factorizer
+- at a burst's sample 61, while the previous burst's training samples are
+  still in use
+
+The hold at the first sample keeps bursts offered back to back from queuing
+at the factorizer (doc/plan.rst, Burst flow and throughput). With
+``soft_ready`` held high, the last beat of every burst leaves at most 1,500
+cycles after its last sample was accepted, at any offered rate, and bursts
+offered back to back are accepted at a rate of at least one per 3,000
+cycles.
+
+Soft values
+-----------
+
+Each beat carries the three soft values of one data symbol, for symbols 3 to
+60 and then 87 to 144. A soft value that carries a bit is a 6-bit
+two's-complement odd number from -31 to +31. Its sign is the hard decision
+(positive for 0) and its magnitude 2 q + 1 grows with the metric margin of
+that decision, with q from 0 to 15 in steps of 32 metric units
+(doc/plan.rst).
+
+- In 8PSK bursts the three values carry bits d0, d1 and d2 of the symbol.
+- In GMSK bursts d0 carries the GMSK bit and its margin, and the d1 and d2
+  fields are zero.
+
+At 4 states the two symbols of a subset, k and k + 4, differ in d0 and d1.
+The magnitudes of d0 and d1 are therefore limited both by the margin over
+the competing paths and by the margin of the choice between k and k + 4, so
+a symbol received near the decision boundary of any bit gives a small
+magnitude in that bit. In GMSK bursts the magnitude is the margin between
+the paths that end in symbol 0 and in symbol 4.
 
 Register port
 -------------
@@ -94,7 +139,8 @@ address name               kind  reset        fields
 0x04    ``BURSTS_IN``      RO    0            bits 15:0 committed bursts, wrapping
 0x05    ``BURSTS_OUT``     RO    0            bits 15:0 bursts whose last beat left, wrapping
 0x06    ``FRAMING_ERRORS`` RO    0            bits 15:0 discarded bursts, wrapping
-0x07    ``FLOORED_PIVOTS`` RO    0            bits 15:0 bursts with a floored pivot, wrapping
+0x07    ``FLOORED_PIVOTS`` RO    0            bits 15:0 bursts with a floored pivot in the
+                                              factorizer, wrapping
 ======= ================== ===== ============ ==============================================
 
 The counters count in the clk domain and are read from a snapshot that is
@@ -141,7 +187,8 @@ abandons a register request in progress. The clk side keeps running: bursts
 in flight finish, and the reset values are sent to the clk side, which takes
 them for the bursts that start after they arrive. ``sample_ready`` is low
 from the clk side's view of the reset until the reload is complete, which
-can stall a burst in mid-input.
+can stall a burst in mid-input. The stalled burst then continues and is
+committed or discarded by the framing rules.
 
 Either reset clears its own side of every crossing, and its synchronized copy
 clears the other side, so no transfer is left half done. A request that is
@@ -163,8 +210,9 @@ after the release of            the block
 ``rst_n``                       reads ``STATUS`` bit 1 as 0 in a read sampled on the first
                                 or second cfg_clk edge and as 1 from the third
 either reset, or the later of   raises ``sample_ready`` after the third clk edge that
-both                            follows the third cfg_clk edge, when no burst is in
-                                flight and ``CONTROL`` enables, so a sample held from the
+both                            follows the third cfg_clk edge, unless one of ingest's
+                                holds (Streams) applies then, so a sample held from the
                                 first cycle is accepted on the fourth clk edge after that
-                                cfg_clk edge
+                                cfg_clk edge. This holds in mid-input too, after
+                                ``cfg_rst_n`` alone.
 =============================== ===========================================================

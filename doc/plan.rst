@@ -4,11 +4,13 @@ mignonette-eq specification
 mignonette-eq is the uplink interference-rejection combining equalizer of the
 base-station baseband. It takes GSM and EDGE normal bursts from two receive
 antennas, estimates a 5-tap channel per antenna and a 4x4 spatial-temporal
-noise covariance from the training sequence, whitens the burst with the
-Cholesky factor of that covariance, and runs an 8-state reduced-state trellis
-with per-survivor decision feedback over the 6-tap whitened channel. Three
-6-bit soft values per symbol leave on a valid/ready stream with the burst's
-tag.
+noise covariance from the training sequence, and whitens the burst with the
+Cholesky factor of that covariance. A prefilter turns the 6-tap whitened
+channel of each half of the burst into its minimum-phase form, and a 4-state
+reduced-state trellis with per-survivor decision feedback decides the symbols
+with the direct (Euclidean) metric. Its states are the set partitions of
+8PSK into antipodal pairs. Three 6-bit soft values per symbol leave on a
+valid/ready stream with the burst's tag.
 
 The block is hardened flat in IHP SG13G2 (level and top module
 ``mignonette_eq``) and runs at 156 MHz (6.410 ns) from ``clk``. The register
@@ -17,14 +19,19 @@ registers are specified in the interface specification (doc/interface.rst);
 this document specifies the arithmetic, the burst flow, the clocks and resets,
 the timing budget of the trellis loop and the floorplan.
 
+The number of trellis states is the parameter ``TRELLIS_STATES``. The block
+is built with 4. The value 8 stays legal, with the same metric, in the RTL,
+the reference model and the testbench. Release 1.0 was built with 8 states
+and the matched-filter metric, which this specification replaces.
+
 Units
 -----
 
 Each unit is one module with one instance under the top.
 
-============================= ===================================================== ==========================
+============================= ===================================================== ============================
 unit (instance)               function                                              memories
-============================= ===================================================== ==========================
+============================= ===================================================== ============================
 ingest (``u_ingest``)         frames bursts, writes raw bursts, copies the          I0, I1 (256x48)
                               training samples, gives each burst a verdict
 estimator (``u_estimator``)   taps, training residuals, covariance, diagonal load    none
@@ -32,11 +39,14 @@ factorizer (``u_factorizer``) normalization, Cholesky with reciprocal square    
                               root and pivot floor, last two rows of the inverse
 whitener (``u_whitener``)     whitened taps and samples, tap normalization,         W0, W1 (256x64)
                               tap cross-products
-trellis (``u_trellis``)       matched-filter correlations, eight state units        none
-                              (``u_state[0..7]``), one trellis step per cycle
-traceback (``u_traceback``)   traceback of each half, soft values, output stream    T0, T1 (256x64, one word)
+prefilter (``u_prefilter``)   Cholesky of the tap autocorrelation, minimum-phase    W0, W1 (the whitener's)
+                              taps, matched filter, recursive filter of each half,
+                              rotated taps, step-144 tables
+trellis (``u_trellis``)       branch metrics, four state units (``u_state[0..3]``), none
+                              one trellis step per cycle
+traceback (``u_traceback``)   traceback of each half, soft values, output stream    T0, T1 (256x64, alternating)
 registers (``u_registers``)   register port on cfg_clk, crossings to clk            none
-============================= ===================================================== ==========================
+============================= ===================================================== ============================
 
 The SRAMs are the kit's single-port ``RM_IHPSG13_1P_256x48_c2_bm_bist``,
 ``RM_IHPSG13_1P_256x64_c2_bm_bist`` and ``RM_IHPSG13_1P_64x64_c2_bm_bist``.
@@ -62,6 +72,25 @@ imaginary part), and each operation below acts on both parts.
 - Unless a saturation is written, every intermediate value is exact. An
   implementation may use any width or order of operations that gives the same
   integers.
+- ``isqrt(x)`` is the integer square root, the largest y with y^2 <= x.
+- ``sq(v) = rnd(vr^2 + vi^2, 22)``, and ``mul22(a, b)`` is the complex
+  product of a and b with each part rounded by ``rnd(., 22)``.
+
+Rotation coordinates. For a complex v, with ``dsc(u) = rnd(46341 u, 15)``
+(46341 is 2^15 sqrt 2 rounded)::
+
+    C_0(v) = 2 Re v
+    C_1(v) = dsc(Re v + Im v)
+    C_2(v) = 2 Im v
+    C_3(v) = dsc(Im v - Re v)
+    C_a+4(v) = -C_a(v)
+
+C_a(v) approximates 2 Re(v exp(-j pi a / 4)), so a value rotated by symbol m
+has the coordinates ``C_a(v x_m) = C_(a - m) mod 8 (v)``, which is the
+definition used below, and a rotation costs only a selection and a sign.
+Because rnd rounds symmetrically, ``C_a(conj v) = C_(-a) mod 8 (v)`` exactly.
+A table X[a] given for a = 0 to 3 is extended by X[a + 4] = -X[a], and its
+index is always taken modulo 8.
 
 Burst format
 ------------
@@ -137,9 +166,10 @@ so results and raw buffers stay paired. The committed-burst counter counts
 committed bursts. A burst whose verdict is a discard produces no output.
 
 Ingest holds ``sample_ready`` low while the clk side is in reset or waits for
-its register reload, before a burst's first sample while the enable bit is 0
-or no raw buffer is free, and at a burst's sample 61 while the training copy
-still holds the previous burst's training samples.
+its register reload, at a burst's first sample while the enable bit is 0, no
+raw buffer is free or the previous committed burst has not yet left the
+factorizer (Burst flow and throughput), and at a burst's sample 61 while the
+training copy still holds the previous burst's training samples.
 
 Estimator
 ---------
@@ -178,9 +208,7 @@ Every real component is scaled to 24 bits::
 so the largest diagonal entry lies in [2^20, 2^22). Rw is read as a fraction
 with 22 fractional bits.
 
-Cholesky, for i = 0 to 3, with ``sq(v) = rnd(vr^2 + vi^2, 22)`` and
-``mul22(a, b)`` the complex product of a and b with each part rounded by
-``rnd(., 22)``::
+Cholesky, for i = 0 to 3::
 
     p_i = Rw_i,i - sum over k < i of sq(L_i,k)
     floored_i = (p_i < 256);  d_i = max(p_i, 256)
@@ -188,8 +216,7 @@ Cholesky, for i = 0 to 3, with ``sq(v) = rnd(vr^2 + vi^2, 22)`` and
     for r = i+1 .. 3:
         L_r,i = sat24( rnd( (Rw_r,i - sum over k < i of mul22(L_r,k, conj(L_i,k))) * y_i , 16) )
 
-``isqrt`` is the integer square root (the largest y with y^2 <= argument), so
-y_i is the largest integer with y_i^2 d_i <= 2^54. y_i has 16 fractional bits
+y_i is the largest integer with y_i^2 d_i <= 2^54. It has 16 fractional bits
 and lies in [2^16, 2^23]. The pivot floor, 256 (2^-14 of full scale), keeps an
 all-zero or singular covariance finite. A burst with any floored pivot
 increments the floored-pivot counter once.
@@ -231,112 +258,308 @@ Tap cross-products and metric scale, for lags l = 1 to 5::
     s_l = sum over c and k = 0..5-l of conj(g_c,k) g_c,k+l
     r = max(0, bitlen(s0) - 9)        (r = 0 for s0 = 0)
 
-so s0 / 2^r lies in [256, 512).
-
-Rotation coordinates. For a complex v, with ``dsc(u) = rnd(46341 u, 15)``
-(46341 is 2^15 sqrt 2 rounded)::
-
-    C_0(v) = 2 Re v
-    C_1(v) = dsc(Re v + Im v)
-    C_2(v) = 2 Im v
-    C_3(v) = dsc(Im v - Re v)
-    C_j+4(v) = -C_j(v)
-
-C_j(v) approximates 2 Re(v exp(-j pi j / 4)). A value rotated by symbol m has
-the coordinates ``C_j(v x_m) = C_(j - m) mod 8 (v)``, which is the definition
-used below, so the rotation costs only a selection and a sign.
-
-The per-burst coordinates, for l = 1 to 5 and j = 0 to 3::
-
-    SR_l[j] = rnd( C_j(s_l) , r )          right half
-    SL_l[j] = rnd( C_j(conj(s_l)) , r )    left half
-
-Because abs(s_l) <= s0, each lies within [-1024, 1024].
+so s0 / 2^r lies in [256, 512) and abs(s_l) <= s0. Because every part of g
+lies in [-256, 255], s0 < 2^21 and r <= 12. The prefilter takes g, s0, s_l
+and r.
 
 Whitened samples go to W0 or W1 (the bursts alternate) in trellis order. The
 word holds z_0 real, z_0 imaginary, z_1 real and z_1 imaginary in bits 15:0,
 31:16, 47:32 and 63:48, each sign-extended. Address i = 0 to 65 holds
 z(65 - i), for the left half. Address 128 + i holds z(87 + i) for i = 0 to 60
-and zero for i = 61 to 65, for the right half.
+and zero for i = 61 to 65, for the right half. The prefilter reads them back
+and writes its filtered samples into the same buffer.
+
+Prefilter
+---------
+
+The trellis uses the direct metric, which needs a channel whose energy
+arrives first. The prefilter finds the minimum-phase spectral factor f of the
+whitened channel from the Cholesky factor of its autocorrelation matrix. It
+then filters the matched-filter output of the burst by the inverse of the
+conjugate time-reversed factor, run backwards in time for the right half,
+where it is stable, and by the mirror image of that filter, run forwards in
+time, for the left half. The trellis then sees the taps phi (a rounded f) on
+the right half and conj(phi) on the left. Of all the channels with the same
+spectrum, the minimum-phase one puts the most energy on the newest symbol, on
+either half. The prefilter runs once per burst.
+
+Normalization and load. Because r <= 12, the shift below is exact::
+
+    shat_0 = s0 * 2^(12 - r)
+    shat_l = s_l * 2^(12 - r)            l = 1..5
+    T_0 = shat_0 + rnd(shat_0, 5)
+    T_l = shat_l                         l = 1..5
+
+shat_0 lies in [2^20, 2^21) unless every tap is zero, so T has the
+factorizer's format (22 fractional bits, within 24 bits) without saturation.
+The load of 1/32 keeps the matrix well conditioned on channels with a deep
+spectral null.
+
+Cholesky. A is the 6x6 Hermitian Toeplitz matrix with A_i,j = T_(i-j) for
+i >= j. It is factored row by row, i = 0 to 5, each row's entries for
+j = 0 to i - 1 before its pivot, in the arithmetic of the factorizer::
+
+    L_i,j = sat24( rnd( (T_(i-j) - sum over k < j of mul22(L_i,k, conj(L_j,k))) * y_j , 16) )
+    p_i = T_0 - sum over k < i of sq(L_i,k)
+    d_i = max(p_i, 256)
+    y_i = isqrt( floor(2^54 / d_i) )
+
+The autocorrelation has five lags, so the band of the factor covers all six
+rows. A floored pivot of the prefilter is not counted.
+
+Taps and recursive coefficients, from the last row (f has 22 fractional bits,
+phi 10 and beta 11)::
+
+    f_0 = rnd(d_5 * y_5 , 16)                              (real)
+    f_k = L_5,5-k                                          k = 1..5
+    phi_k = sat11( rnd(f_k , 12) )                         k = 0..5
+    beta_k = sat15( rnd( conj(f_k) * y_5 , 27) )           k = 1..5
+
+beta_k approximates 2^11 conj(f_k) / f_0. The squares of f sum to about
+T_0 2^22, so every part of phi lies within about 735 and sat11 does not
+engage.
+
+Matched filter. Past the burst the whitened samples are continued with the
+response of the three known tail symbols (m = 0), and before it they are
+zero. For m = 148 to 152 and c = 0, 1::
+
+    z_c(m) = sum over k = m-147 .. min(5, m-145) of g_c,k
+
+and z_c(m) = 0 for m < 0 and m > 152. The continuation cannot hold the data
+symbols 143 and 144, which reach z(148) and z(149) through g_4 and g_5. The
+step-144 tables below make up for them. For n = -5 to 60 and n = 87 to 152::
+
+    Y(n) = sum over c = 0, 1 and k = 0..5 of conj(g_c,k) z_c(n + k)
+    Yhat(n) = sat18( rnd(Y(n) , r - 3) )
+
+Every part of Y fits 24 bits.
+
+Recursive filter. The right half runs backwards in time, n = 152 down to 87,
+with u_R(m) = 0 for m > 152. The left half runs forwards, n = -5 up to 60,
+with u_L(m) = 0 for m < -5::
+
+    u_R(n) = sat13( rnd( Yhat(n) * y_5 - 256 * sum over k = 1..5 of beta_k * u_R(n + k) , 19) )
+    u_L(n) = sat13( rnd( Yhat(n) * y_5 - 256 * sum over k = 1..5 of conj(beta_k) * u_L(n - k) , 19) )
+
+Each product and the sum are exact, and each sample is rounded and saturated
+once. Y is zero beyond both starting points, so the recursions need no other
+start value. Read as integers, u_R(n) approximates the sum of phi_k x(n - k)
+and u_L(n) the sum of conj(phi_k) x(n + k), with the symbols x of unit
+magnitude and x(m) = 0 outside the burst.
+
+The filtered samples go into the burst's W buffer in trellis order, beside
+the whitened samples. Address 66 + i holds u_L(60 - i) and address 194 + i
+holds u_R(87 + i), for i = 0 to 60, with the real part in bits 12:0, the
+imaginary part in bits 25:13 (two's complement) and bits 63:26 zero.
+Addresses 127 and 255 are not written. Of the other samples only u_R(148) and
+u_R(149) are used, for the step-144 tables.
+
+Step-144 tables. The trellis ends at step 147, but u_R(148) still holds
+x(144) through phi_4 and x(143) through phi_5, and u_R(149) holds x(144)
+through phi_5. Once the right half's recursion has passed them, the prefilter
+forms three tables for a = 0 to 3, each extended by X[a + 4] = -X[a]::
+
+    e_148 = u_R(148) - (phi_1 + phi_2 + phi_3)
+    e_149 = u_R(149) - (phi_2 + phi_3 + phi_4)
+    X_new[a]  = -rnd( C_a( e_148 conj(phi_4) + e_149 conj(phi_5) ) , 9)
+    X_prev[a] = -rnd( C_a( e_148 conj(phi_5) ) , 9)
+    X_pair[a] = -rnd( C_a( sum over c of conj(g_c,4) g_c,5 ) , r - 1)
+                + rnd( C_a( conj(phi_4) phi_5 ) , 9)
+
+e_148 and e_149 are exact and remove the known tail symbols. X_new and
+X_prev are the symbol terms of the squared distance of e_148 and e_149 from
+the responses of x(144) and x(143), on the scale of the metric. The first
+part of X_pair takes back the cross term of g_4 x(144) and g_5 x(143), which
+the continuation leaves out of the matched filter. For all-zero taps r - 1 is
+negative and that part is zero.
+
+Schedule. The matched filter runs on the whitened samples as the whitener
+writes them, and stores Y at the W address of the filtered sample of the same
+n, in the cycles that the whitener's writes leave free. Y(-5) to Y(-1) and
+Y(143) to Y(152) are held in registers. The Cholesky needs only s0, s_l and
+r, which the whitener has after its tap pass, so it runs beside the
+whitener's sample pass on one complex multiplier and an instance of the
+factorizer's reciprocal square root. After the sample pass the recursion
+takes one slot every two cycles, because a read and a write of the
+single-port W alternate. Its 132 slots run the right half, n = 152 down to
+87, then the left half, n = -5 up to 60. Each slot takes Y from W or the
+registers, forms Yhat and u, and writes u over Y for n = 87 to 147 and 0 to
+60. The rotated taps of the trellis and the step-144 tables are formed while
+the recursion runs. The trellis starts when the last filtered sample is
+written.
+
+The 132 slots take 264 cycles. The trial RTL measured 290 cycles from the
+whitener's end to the trellis's start (runs/derivative_trial.rst).
+
+Ownership. A burst owns its W buffer from the whitener's first write to the
+trellis's last step, and bursts alternate between W0 and W1. The prefilter
+gives the trellis one set of per-burst outputs: phi and its rotations, beta,
+the step-144 tables and the tag. The set is loaded when the prefilter offers
+the burst to the trellis and held until the trellis has finished that
+burst's last step. The next burst's Cholesky, matched filter and recursion
+may run in the meantime, in the prefilter's working registers and the other
+W buffer, but its results are not written into the output set before that
+step.
 
 Trellis
 -------
 
 The trellis runs the right half first, symbols 87 to 147 in increasing order,
 then the left half, symbols 60 down to 0. Step i = 0 to 60 of a half decides
-symbol n_i (87 + i on the right, 60 - i on the left). In what follows x_(i-l)
-is the symbol decided l steps before step i; before the first step these are
-training symbols: 86, 85, 84, 83, 82 on the right and 61, 62, 63, 64, 65 on the
-left.
+symbol n_i (87 + i on the right, 60 - i on the left) from the filtered sample
+u(n_i), which is u_R(n_i) at W address 194 + i on the right and u_L(n_i) at
+address 66 + i on the left. Steps 58, 59 and 60 of each half decide tail
+symbols.
 
-Matched filter. For the symbol n of each step, with z_c(m) = 0 for m > 147::
+States. At 4 states a state is the set partition (subset) of the newest
+symbol, k = m mod 4, which holds the two antipodal points k and k + 4. At 8
+states a state is the newest symbol m. Either way each survivor holds the five
+newest symbols of its path exactly, so every symbol of the metric is known
+per survivor.
 
-    Y(n) = sum over k = 0..5 and c = 0, 1 of conj(g_c,k) z_c(n + k)
-    YC[j] = -rnd( C_j(Y(n)) , r )           j = 0..3
+Direct metric. The taps are t_k = phi_k on the right half and
+t_k = conj(phi_k) on the left, k = 0 to 5. For each half the trellis uses the
+rotated taps R_k[m] = rho(t_k, m), m = 0 to 7, where rho(v, m) approximates
+v exp(j pi m / 4)::
 
-This is the matched-filter (Ungerboeck) form of the metric, in which the
-decision of every symbol collects the energy of all six whitened taps, on
-either half.
+    rho(v, 0) = v
+    rho(v, 1) = ( rnd(46341 (Re v - Im v), 16) , rnd(46341 (Re v + Im v), 16) )
+    rho(v, m) = (-Im rho(v, m-2) , Re rho(v, m-2))      m = 2, 3
+    rho(v, m) = -rho(v, m - 4)                          m = 4..7
 
-Branch metric. The trellis has eight states, the newest symbol. The branch
-from state p to state s at step i, on a path whose decided symbols are
-x_(i-1) = p and x_(i-2) to x_(i-5) (the four newest symbols of p's survivor),
-is formed from::
+The metric of a path whose new symbol is m_0 and whose five previous symbols
+are m_1 (the newest) to m_5 is::
 
-    Psi_j = YC[j] + sum over l = 1..5 of S_l[(j - m(x_(i-l))) mod 8]      j = 0..3
+    e = u(n_i) - sum over k = 0..5 of R_k[m_k]
+    D(m_0 .. m_5) = clamp( rnd( |e|^2 , 9) + E )
 
-where S_l is SR_l on the right half and SL_l on the left, and S_l[k + 4] =
--S_l[k]. The complete branch metric, an integer in [0, 4095], is::
+with ``clamp(x) = min(4095, max(0, x))``. It is the squared distance between
+u(n_i) and the path's response divided by 2^9. E is zero except at the right
+half's step 57, for symbol 144, where it is taken from the prefilter's tables::
 
-    B(p, s) = 2048 + sat12(Psi_s)           s = 0..3
-    B(p, s) = 4095 - B(p, s - 4)            s = 4..7
+    E = sat11( X_new[m_0] + X_prev[m_1] + X_pair[m_0 - m_1] )
 
-In GMSK bursts every branch into or out of a state other than 0 and 4 is held
-at 4095, so no survivor holds a non-real symbol.
+The previous symbols are x(n-1) to x(n-5) on the right half and x(n+1) to
+x(n+5) on the left. e is exact, and each of its parts fits 15 bits. Because E
+is at least -1,024, the rounded square may be limited to any value from 5,119
+up without changing D.
+
+Branches. The symbols allowed on a branch into state s are:
+
+=============== ============================================================
+configuration   allowed symbols into state s
+=============== ============================================================
+4 states, 8PSK  s and s + 4, the two parallel branches
+4 states, GMSK  0 into state 0 and 4 into state 2; none into states 1 and 3
+8 states, 8PSK  s
+8 states, GMSK  s into states 0 and 4; none into the others
+=============== ============================================================
+
+On the tail steps only the symbol 0 is allowed, so only state 0 has a branch.
+GMSK at 4 states is thus the 2-state trellis of symbols 0 and 4 on states 0
+and 2, with no parallel branches.
+
+The branch from state p to state s appends to p's survivor a symbol x(p, s),
+has the metric B(p, s) in [0, 4095] and carries a 4-bit parallel field
+P(p, s):
+
+- In a GMSK burst, a state p with no allowed symbol (1 and 3 at 4 states,
+  other than 0 and 4 at 8) has B(p, s) = 4095 for every s.
+- A branch into a state with no allowed symbol has B(p, s) = 4095.
+- A branch with one allowed symbol m has B(p, s) = D(m, m_1 .. m_5), where
+  m_1 to m_5 are the symbols of p's survivor, newest first.
+- A branch with the two parallel symbols s and s + 4 takes s + 4 only if
+  D1 = D(s + 4, m_1 .. m_5) is less than D0 = D(s, m_1 .. m_5), and s on a tie.
+  B(p, s) is the smaller of the two and
+  ``P(p, s) = min(floor(|D0 - D1| / 32), 15)``.
+
+A branch held at 4095 appends s (2s in a 4-state GMSK burst). P(p, s) is 15
+on every branch without a parallel choice. Every branch metric is complete
+before the loop, so the parallel select is made ahead of it. P(p, s) is first
+used one step after its branch is taken, so it may be formed in a later cycle
+from held values of D0 and D1, as long as every step word stays as defined.
 
 Add, compare and select. State metrics are 14-bit modulo integers. For each
-state s, the eight candidates M(p) + B(p, s) are compared by the sign (bit 13)
-of their 14-bit difference, and the smallest wins; a tie goes to the lower p.
-The winner's candidate becomes M(s), and s's survivor becomes the winner's
-survivor with p appended. Before the first step of a half, M is 0 for the
-state of the last training symbol (m(x_(-1))) and 4095 for the others, and every
-survivor holds the training symbols.
+state s the candidates M(p) + B(p, s), one per state p, are compared by the
+sign (bit 13) of their 14-bit difference, and the smallest wins; a tie goes to
+the lower p. With the winner w, M(s) becomes w's candidate, s's survivor
+becomes the four newest symbols of w's survivor with x(w, s) appended as the
+newest, and s's parallel field becomes P(w, s).
+
+Start of a half. Let h_1 to h_5 be the training symbols before the first step,
+newest first: 86, 85, 84, 83, 82 on the right and 61, 62, 63, 64, 65 on the
+left. The state of h_1 (h_1 mod 4 at 4 states, h_1 / 2 in a 4-state GMSK
+burst, h_1 at 8 states) starts with M = 0 and the survivor h_1 .. h_5. Every
+other state s starts with M = 4095 and the survivor (s, h_2 .. h_5), with 2s
+in place of s in a 4-state GMSK burst. Every parallel field starts at 15.
 
 Because every branch metric is complete and saturated to [0, 4095] before the
 loop, the state metrics never spread by more than 4,095 and the candidates by
-more than 8,190, which is under 2^13, so the modulo compare is exact.
+more than 8,190, which is under 2^13, so the modulo compare is exact. This
+holds in GMSK bursts too, where the candidates from the states without
+symbols are the largest.
 
-Bit margins. For each state s and bit b (d0, d1, d2) of the winning
-predecessor w, the margin is the smallest candidate difference
-M(p) + B(p, s) - (M(w) + B(w, s)) over the predecessors p whose bit b differs
-from w's. Its 4-bit field is ``min(floor(margin / 32), 15)``.
+Bit margins. Let w win state s and let x_w be the newest symbol of w's
+survivor, that is, the symbol of the previous step on the winning path. For
+each bit b (d0, d1, d2), the margin is the smallest candidate difference
+M(p) + B(p, s) - (M(w) + B(w, s)) over the states p whose survivor's newest
+symbol differs from x_w in bit b, or 4095 if there is none. Its 4-bit field
+is::
 
-The trellis writes one 128-bit word a step into T0 (bits 63:0) and T1 (bits
-127:64) at address 64 h + i, with h = 0 for the right half and 1 for the left.
-Bits 3 s + 2 to 3 s hold state s's winning predecessor. Bits 24 + 12 s + 4 b +
-3 to 24 + 12 s + 4 b hold the margin field of bit b of state s. Bits 127:120
-are zero.
+    q_b = min( floor(margin / 32) , 15 )
+
+At 4 states the two symbols of a subset differ in d0 and d1 and agree in d2.
+For d0 and d1 the field is therefore limited further to the parallel field
+carried with w's survivor, ``q_b = min(q_b, P_w)``, because that bit was
+also decided by the parallel select. At 8 states the newest symbol of p's
+survivor is p, which is the rule of release 1.0. Margins and fields use the
+survivors and parallel fields from before the step's update.
+
+Step word. At 4 states the trellis writes one 64-bit word a step at address
+64 h + i, with h = 0 for the right half and 1 for the left. Bits 3 s + 2 to
+3 s hold state s's winner field: x_w in 8PSK bursts, and w (0 or 2) in GMSK
+bursts. Bits 12 + 12 s + 4 b + 3 to 12 + 12 s + 4 b hold q_b of state s, and
+bits 63:60 are zero. The bursts alternate between T0 and T1, starting with T0
+after reset, so a burst uses 122 of the 256 words of its buffer.
+
+At 8 states the word is 128 bits, written into T0 (bits 63:0) and T1 (bits
+127:64) at address 64 h + i. Bits 3 s + 2 to 3 s hold w, bits
+24 + 12 s + 4 b + 3 to 24 + 12 s + 4 b hold q_b of state s, and bits
+127:120 are zero.
 
 Traceback and soft values
 -------------------------
 
-Each half is traced back from state 0 (the tail symbol) at its last step. At
-step i the traced state s gives the symbol of step i - 1 (its winning
-predecessor) and that symbol's three margin fields q_b. Soft value b of a
-symbol is::
+Each half is traced back from state 0, the tail symbol, at its last step. At
+step i = 60 down to 1 the entry of the traced state s in the step word gives
+its winner field f and three fields q_b, which belong to the symbol of step
+i - 1:
+
+=================== ================== ===================
+configuration       symbol of step i-1  next traced state
+=================== ================== ===================
+4 states, 8PSK      f                  f mod 4
+4 states, GMSK      2 f                f
+8 states            f                  f
+=================== ================== ===================
+
+Soft value b of a symbol is::
 
     soft_b = +(2 q_b + 1)   if bit b of the traced symbol is 0
     soft_b = -(2 q_b + 1)   if it is 1
 
 as a 6-bit two's-complement number, so its sign is always the hard decision.
 In GMSK bursts the first field carries the GMSK bit (0 for m = 0, 1 for m = 4)
-with the margin of d0 and the other two fields are zero.
+with the field of d0, and the other two fields are zero. At 4 states this is
+the margin between states 0 and 2, because the candidates from states 1 and 3
+are never smaller than those from states 2 and 0.
 
 The soft values of data symbols 3 to 60 and then 87 to 144 leave in that order,
 116 beats a burst, with ``soft_data`` bits 5:0, 11:6 and 17:12 holding fields
 d0, d1 and d2. ``soft_first`` marks the first beat and ``soft_last`` the 116th.
-The trellis and traceback of one burst run in sequence, because T0 and T1 are
-written and read as one word.
+At 4 states the traceback of one burst runs while the trellis writes the next
+burst into the other T buffer. At 8 states T0 and T1 are written and read as
+one word, so the trellis and traceback of consecutive bursts run in sequence.
 
 Loop timing budget
 ------------------
@@ -347,135 +570,407 @@ multicycle or false-path exception. The budget below is 6.41 ns less 0.19 ns
 of setup uncertainty, 6.22 ns, against the stage delays times 1.05 for the
 late derate. The cell delays are read from the slow Liberty at 0.15 ns input
 slew and 10 fF load (flip-flop clock to output 0.40 ns, XOR 0.25 ns, AOI and
-OAI 0.20 ns, 2:1 multiplexer 0.24 ns, 4-input AND 0.29 ns). A full-adder level
-counts as two XOR delays and a 14-bit carry-propagate sum or sign as a
-logarithmic carry tree of four AOI/OAI levels and an XOR.
+OAI 0.20 ns, 2:1 multiplexer 0.24 ns, 3-input AND 0.25 ns, 4-input AND
+0.29 ns, buffer 0.18 ns).
+A carry-save level counts as 0.48 ns, and a 14-bit carry-propagate sum or
+sign as a logarithmic carry tree of four AOI/OAI levels and an XOR (1.10 ns
+with its wire). The table is an estimate for 4 states, the configuration
+that is built, from these delays. The wire across the trellis region is kept
+at the 8-state figure, although the region holds half as many state units.
+
+The loop compares four candidates per state. Each state unit selects its own
+metric and its next four branch metrics with its own winner at the end of a
+step, so the loop holds only the compare, the winner and the select.
 
 ======================================================= ===========
 loop stage (state unit s)                                ns
 ======================================================= ===========
 M(p) and B(p, s) registers, clock to output              0.40
-wire from unit p across the core region (600 um)         0.50
+wire from unit p across the trellis region (600 um)      0.50
 four-operand difference in carry-save form, 2 levels     0.96
-sign of the 14-bit difference                            1.10
-one-hot winner, AND of 7 signs                           0.41
-winner fan-out to about 130 select bits, 2 buffers       0.40
-one-hot select of M, 8 branch metrics and survivor       0.45
+sign of the 14-bit difference, six per unit              1.10
+one-hot winner, AND of 3 signs                           0.25
+winner fan-out to about 300 select bits, 3 buffers       0.54
+one-hot 4:1 select of M, 4 next branch metrics,          0.40
+parallel bits and fields, survivor (2 AOI levels)
 wire inside the unit                                     0.30
 setup                                                    0.30
-sum                                                      4.82
-with 5% derate, against 6.22                             5.06
+sum                                                      4.75
+with 5% derate, against 6.22                             4.99
 ======================================================= ===========
 
-The naive order (select, add, compare tree, select) counts about 6.3 ns of
-cells, which is why the branch metrics are selected at the end of the
-previous step.
+The naive order (select, add, compare tree, select) counted about 6.3 ns of
+cells at 8 states, which is why the branch metrics are selected at the end
+of the previous step.
 
-======================================================= ===========
-survivor stage (unit q to unit p)                        ns
-======================================================= ===========
-survivor register, clock to output                       0.40
-term selection and sign (4:1 multiplexer, XOR)           0.50
-four terms in carry-save form, 2 levels                  0.96
-wire to the eight units                                  0.50
-add YCp (one level) and carry-propagate, 14 bits         1.58
-saturation to 12 bits                                    0.45
-select by the winner                                     0.45
-setup                                                    0.30
-sum                                                      5.14
-with 5% derate, against 6.22                             5.40
-======================================================= ===========
+The survivor path runs from the winner of one step to the branch metrics of
+the next. A branch metric B(p, s) of the next step depends on the winner w of
+p in this step, on the symbol x(w, p) that the branch from w appended and on
+the four newest symbols of w's survivor. The residual's terms from w's
+survivor can be formed for every candidate w before the winner is known,
+which leaves x(w, p), the parallel choice, the square and the clamp after
+it. The path is therefore split over several steps, with the candidates'
+terms formed ahead of the winner and selected by it. The trial RTL, built for
+the expanded form of the metric that this specification used before, formed
+the two parallel metrics and their half difference as four-operand sums in
+its last stage and computed the candidates' terms up to three steps ahead.
 
-The q-only terms are formed once in unit q and sent to every unit, so each
-state unit adds only its own per-step term and saturates. The winner reaches
-the select at about 4.0 ns, after the branch metrics are ready.
+The survivor path has no budget yet. It is budgeted for the structure that
+is built, from the loop report of that RTL at placement, where it is listed
+stage by stage with the loop. The same method budgeted the 8-state survivor
+path of release 1.0 at 5.40 ns, and that path closed in the layout at
++0.051 ns of slack, so the method underestimated it by 0.50 to 0.77 ns. With
+that correction the loop keeps at least 0.46 ns.
 
 Size
 ----
 
 The first synthesis of the full design at 8 states gave 148,995 cells, of
 which 12,207 are registers, against the 105,000 of the requirements' plan
-(runs/synthesis.rst). The trellis holds 94,000 of them, because its eight
-state units compute 512 saturated branch metrics a step and its matched
-filter forms twelve complex products a step. Synthesis now aims 0.7 ns inside
+(runs/synthesis.rst). The trellis held 94,000 of them, because its eight
+state units computed 512 saturated branch metrics a step and its matched
+filter formed twelve complex products a step. Synthesis aims 0.7 ns inside
 the clock to leave room for the trellis loop's wires, and the candidates are
-added and compared in Sklansky prefix adders, which gives 172,697 cells
-(trellis 115,129, whitener 26,226, estimator 14,006, factorizer 13,095,
-traceback 2,263, registers 1,062, ingest 854). The planned size of the block
-is therefore 173,000 cells, within the 210,000 that the size check allows.
-The requirements estimate that 4 states take about 40% of the cells off,
-which would come nearer 105,000. Only the 8-state trellis is implemented, so
-``TRELLIS_STATES`` is 8 and the 4-state trellis stays an open item.
+added and compared in Sklansky prefix adders, which gave 172,697 cells for
+the frozen RTL of release 1.0, commit ce9246b (trellis 115,129, whitener
+26,226, estimator 14,006, factorizer 13,095, traceback 2,263, registers 1,062,
+ingest 854), within the 210,000 that the size check allows.
+
+The derivative sets ``TRELLIS_STATES`` to 4, which the requirements estimate
+to take about 40% of the cells off. Its trellis is planned at about 46,000
+cells, with four candidates per state and four branch metrics per unit, and
+the prefilter at 10,000 to 20,000, so the block comes to about 115,000
+cells.
+
+The derivative's RTL is not yet on main. A trial RTL with the expanded form
+of the metric and the wider formats that this specification used before (taps
+of 16 bits, filtered samples of 18, recursive coefficients of 19) was
+synthesized by unit (runs/derivative_trial.rst):
+
+==================================== ============ ============
+unit                                 trial cells  plan
+==================================== ============ ============
+trellis at 4 states                  206,866      46,000
+of which the front end               52,360
+of which each state unit             about 35,000
+trellis at 8 states                  789,600
+prefilter                            85,841       10,000 to 20,000
+==================================== ============ ============
+
+With these units the block would come to about 340,000 cells, beyond the
+210,000 of the size check and beyond what the sign-off machine can take. The
+formats were therefore narrowed and the branch metric takes the square of the
+complex residual in place of 21 expanded terms, as specified above. The
+prefilter's multipliers are to be time-shared in the next RTL. The planned
+sizes stand until that RTL is synthesized, and they are corrected only from
+the synthesis of the RTL that lands. Its outline is fixed at its RTL freeze
+by the rule below.
 
 Floorplan
 ---------
 
-The outline is a 3:2 rectangle sized for 62% utilization at placement, with
-every flop counted at the area of ``sg13g2_sdfrbp_1``. It was fixed at RTL
-freeze from the placed cell area of the frozen RTL (commit ce9246b), which
-is 3,112,272 um2 with every flop a scan flop and the SRAMs included, where
-the synthesized area alone misses the 23,000 buffers and tie cells that
-placement adds. At 62% this gives a core of 2,744.16 by 1,829.52 um (484
-rows), and with margins of 20.16 and 22.68 um for the supply ring a die of
-2,784.48 by 1,874.88 um (5,220,566 um2).
+The outline is a 3:2 rectangle on the grid of ``CoreSite`` (0.48 by 3.78 um),
+sized for 62% utilization at placement with every flop counted at the area of
+``sg13g2_sdfrbp_1`` and the SRAMs included. The supply ring takes margins of
+20.16 um on the west and east and 22.68 um on the south and north. Until the
+4-state RTL is frozen, the core is held at 2,330.40 by 1,553.58 um (4,855 sites
+by 411 rows, 3.620 mm2), which fits a placed area of 2.245 mm2, and the die is
+2,370.72 by 1,598.94 um (3.791 mm2). The outline is ``core_size`` in
+flow/mignonette_eq/setup.tcl. Every position, keep-out, strap and pin span
+below is derived from it by the floorplan and grid scripts, so at freeze only
+that setting changes and the provisional cell count of the state-unit region
+is dropped.
 
-Data flows west to east. The SRAMs stand in two rows along the north and
-south core edges with their pins facing the core, because the macros block
-Metal1 to Metal4 and rows along the edges leave the middle whole.
+Release 1.0 kept all six SRAMs in two rows of three. Its outline was fixed at
+the freeze of commit ce9246b from a placed cell area of 3,112,272 um2: a core
+of 2,744.16 by 1,829.52 um and a die of 2,784.48 by 1,874.88 um (5,220,566
+um2). Signals route on Metal2 to Metal5 (Metal1 carries the cell rails), and
+TopMetal2 is left to the chip.
 
-====== ======== ======== ========
-row    west     middle   east
-====== ======== ======== ========
-north  I0 (R0)  W0 (R0)  T0 (R0)
-south  I1 (MX)  W1 (MX)  T1 (MX)
-====== ======== ======== ========
+Macros
+~~~~~~
 
-The six row macros take 2,165 um of each row, and the remaining width is
-left in gaps that carry the south pins. F is an island at 30% of the width
-and mid-height with a 40 um halo, beside the factorizer. The trellis state
-units are placed in a region in the east centre between W0/W1 and T0/T1,
-sized from their cell area, with the matched filter and the traceback around
-it. The region is removed once the timing-driven placement has placed them,
-because it would keep clock and repair buffers out from among them.
-The sample pins are on the west edge, the soft-value pins on the east edge,
-and the register port, resets and scan ports on the south edge. The clock
-pin is at the south-west corner.
+Data flows west to east. The SRAMs stand along the north and south core edges
+with their pins facing the core, because the macros block Metal1 to Metal4 and
+edge rows leave the middle whole. The six row macros of release 1.0 would take
+2,165.44 um of a 2,330.40 um row, which leaves too little for their side
+keep-outs and the south pins. One SRAM pair therefore leaves the rows for a
+stack at the middle of its edge. The choice is a setting (``floorplan_option``,
+or ``FLOORPLAN_OPTION`` in the environment), and both options are kept until
+global route.
 
-The clock tree is built of ``sg13g2_buf_16`` at every level, with
-``sg13g2_buf_8`` driving the sink clusters of at most eight pins (the
-Liberty fanout limit), and the upper half of its levels routed with a
-non-default rule. Clock gates are placed at the centroid of their registers and copied
-per cluster. Weaker buffers on the long nets from the south-west corner cost
-about 0.4 ns of insertion. An SRAM whose clock arrives more than 0.1 ns before
-its registers' mean gets delay buffers in front of its clock pin, up to four,
-because the read path has only about 0.25 ns to spare.
+======== =================== =================== ==================================
+option   north row (R0)      south row (MX)      stack
+======== =================== =================== ==================================
+east     I0, W0              I1, W1              T0 over T1 at mid-east, beside the
+                                                 traceback and the soft-value pins
+west     W0, T0              W1, T1              I0 over I1 at mid-west, beside
+                                                 ingest and the sample pins
+======== =================== =================== ==================================
 
-Signals route on Metal2 to Metal5 (Metal1 carries the cell rails). The grid
-uses Metal1 rails, horizontal Metal5 straps and vertical TopMetal1 straps,
-which are the block's supply pins. Metal5 straps cross every SRAM to reach
-its Metal4 supply pins. TopMetal2 is left to the chip.
+A row's free width is shared out before, between and after its two macros, in
+the shares 0.06, 0.06 and 0.88 (east) or 0.70, 0.30 and 0 (west). North macros
+are R0 on the highest row that holds them, south macros MX on the core's south
+edge.
+
+The stack stands back to back. The upper macro is MX with its pins to the
+north, and the lower is R0 with its pins to the south. Each wrapper's registers
+are placed against the pin edge of its macro, so the two wrappers get open
+rows above and below the stack, and no channel between the macros has to carry
+both macros' nets. The upper macro sits on the first row boundary above the
+lower one (2.18 um apart, no row between them), the pair is centred on the
+core's mid-height to within one row, and it stands against its edge to within
+one site. On the floorplans of both options, the 859 wrapper registers of the
+release 1.0 netlist all found rows on the pin side of their macros, in 4 to 9
+rows each.
+
+F (64x64) is an island in R0 with its pins to the south, centred at 25% of the
+core width. The top of its keep-out meets the north row's keep-out line, which
+keeps it clear of either stack and of the state-unit region. No macro is
+turned by 90 degrees.
+
+Lower-left corners in um, from the floorplan of each option:
+
+====== ========================= =========================
+macro  option east               option west
+====== ========================= =========================
+I0     (76.80, 1,455.30) R0      (20.16, 801.36) MX
+I1     (76.80, 22.68) MX         (20.16, 680.40) R0
+W0     (730.08, 1,455.30) R0     (552.96, 1,455.30) R0
+W1     (730.08, 22.68) MX        (552.96, 22.68) MX
+T0     (1,565.76, 801.36) MX     (1,565.76, 1,455.30) R0
+T1     (1,565.76, 680.40) R0     (1,565.76, 22.68) MX
+F      (210.72, 1,334.34) R0     (210.72, 1,334.34) R0
+====== ========================= =========================
+
+Every keep-out is a placement blockage, snapped outwards to sites and rows and
+clipped to the core.
+
+=============== ===================================================================
+macros          keep-out
+=============== ===================================================================
+row macros      10 um at each side, 15 um on the pin side, to the core edge behind
+stack           10 um on the core side, 15 um north of the upper and south of the
+                lower macro, the gap between the two, to the core edge behind
+F               40 um on every side
+=============== ===================================================================
+
+State-unit region
+~~~~~~~~~~~~~~~~~
+
+The state units (``u_trellis/u_state``) are placed in a square region of
+their own cell area at a density of 0.60, removed after the timing-driven
+placement. Until the 4-state netlist is synthesized, the region is sized for
+four units of 8,000 cells at the 12.13 um2 mean cell area of the release 1.0
+state units, which gives a side of 804.30 um. In option east the region lies
+between W0 and W1 with T0/T1 to its east, in option west between the W and T
+rows.
+
+========= ================== ======================= ===================
+option    centre (shares)    centre (um)             side (um)
+========= ================== ======================= ===================
+east      0.47, 0.50         (1,115.45, 799.47)      804.30
+west      0.66, 0.50         (1,558.22, 799.47)      804.30
+========= ================== ======================= ===================
+
+Clearance from the region to each macro's keep-out, in um:
+
+========== ======= ======= ======= ======= ======= ======= =======
+option     I0      I1      W0      W1      T0      T1      F
+========== ======= ======= ======= ======= ======= ======= =======
+east       238.68  240.86  238.68  240.86  38.16   38.16   92.72
+west       529.44  529.44  238.68  240.86  238.68  240.86  120.88
+========== ======= ======= ======= ======= ======= ======= =======
+
+With the release 1.0 centre of (0.66, 0.50), option east's region would
+overlap the T0/T1 keep-out by about 400 um.
+
+Pins
+~~~~
+
+The pins keep the edges of release 1.0. The sample pins are on the west edge,
+the soft-value pins on the east edge, and the register port, resets and scan
+ports on the south edge. ``clk`` is centred 24.0 um east of the south-west
+corner, and no other pin lies within 28 um of that corner. No pin lies behind
+a macro. West and east pins lie between the keep-outs of the two rows, and
+above or below the stack's keep-out on its edge. South pins lie in the gaps of
+the south row.
+
+======= ====== ========================== ==========================
+edge    pins   option east (um)           option west (um)
+======= ====== ========================== ==========================
+west    63     425.46 to 779.94           500.64 to 953.82, 11 above
+                                          and 52 below the stack
+east    34     377.58 to 574.98, all      191.52 to 273.84
+               below the stack
+south   113    24.00 to 2,368.80          24.00 to 1,565.76
+======= ====== ========================== ==========================
+
+The pin optimizer places these spans on the unplaced netlist, and they stay
+fixed through placement.
+
+Power grid
+~~~~~~~~~~
+
+The grid uses Metal1 rails, horizontal Metal5 straps and vertical TopMetal1
+straps, which are the block's supply pins. The strap widths and pitches are
+kept from release 1.0, whose static IR drop was 0.08% against the 3% limit.
+The offsets are derived from the core by flow/power.tcl. Each pattern of
+alternating VSS and VDD straps is centred on the core, and the Metal5 pitch is
+an even number of rows, so that both nets lie midway between two rails. The
+grid generator's offset counts to a strap's centre.
+
+====================== =========== ======= ======== ===================================================
+element                layer       width   pitch    arrangement
+====================== =========== ======= ======== ===================================================
+rails                  Metal1      0.44    one row  along the cell rows
+horizontal straps      Metal5      1.6     98.28    26 rows, VDD 13 rows above VSS, 16 VSS and 15 VDD,
+                                                    the outer ones 39.69 um (10.5 rows) from the core edge
+SRAM straps            Metal5      2.0     10.08    across each SRAM to its Metal4 supply pins, joined
+                                                    to TopMetal1
+vertical straps, pins  TopMetal1   2.2     75.6     31 VSS and 30 VDD, the outer ones 31.20 um from the
+                                                    core edge
+ring                   Metal5,     5.0     2.0      4.5 um outside the core
+                       TopMetal1           spacing
+====================== =========== ======= ======== ===================================================
+
+In both options every SRAM has at least 408 Metal4-to-Metal5 vias and 60
+Metal5-to-TopMetal1 vias on each supply net (F has the fewest). Where a
+TopMetal1 strap falls within a strap width of a macro edge, the grid generator
+leaves out the vias of that strap at the edge. These are nine rail vias
+inside F's keep-out in both options and two SRAM strap vias at the east edge
+of W0 in option west. The other straps on the same rails and SRAM straps
+carry the current.
+
+Clock
+~~~~~
+
+The clock tree keeps the plan of release 1.0. ``clk`` enters at the
+south-west corner, every level is ``sg13g2_buf_16`` with ``sg13g2_buf_8``
+driving the sink clusters of at most eight pins, and the upper half of the
+levels is routed with a non-default rule. The trunk runs from the corner to
+the state-unit region, and every distance is shorter than in release 1.0,
+whose latest sink arrived at 2.316 ns against the 2.7 ns limit, so the tree
+settings are unchanged.
+
+================================== =========== =========== =============
+Manhattan distance from ``clk``    option east option west release 1.0
+================================== =========== =========== =============
+to the state-unit region's centre  1,891 um    2,333 um    2,744 um
+to the farthest SRAM clock pin     2,848 um    3,383 um    4,073 um
+================================== =========== =========== =============
+
+Floorplan check
+~~~~~~~~~~~~~~~
+
+``make check-floorplan`` (flow/check_floorplan.tcl) reads the DEF of the
+floorplan or of the placed design and fails on any of the following:
+
+- a core that is not 3:2 or off the site and row grid, or, on the placed
+  design, a utilization outside 57% to 67%
+- a macro that is not fixed, off the track and row grid, in the wrong
+  orientation, off its edge, or without its keep-out
+- a row macro of a unit that the option does not put in the rows, or a stack
+  that is not two macros, aligned, on adjacent rows and at mid-height
+- an F that is not in the north-west, or whose keep-out meets another macro's
+- a state-unit region that leaves the core or meets a macro's keep-out
+- a pin on the wrong edge or behind a macro, or ``clk`` away from the
+  south-west corner
+- a Metal5 strap that is not midway between rails, or an SRAM without Metal5
+  straps on its Metal4 supply pins and TopMetal1 straps joined to them, on
+  either net
+- signal wires above Metal5 or supply shapes on TopMetal2
+- on the placed design, cells inside a keep-out or a broken scan chain
+
+It prints the stage, the utilization, the outline that the rule gives for the
+netlist at hand, each macro's position, the region's clearances, the pins on
+each side of the stack, the clock distances above and the straps over each
+SRAM.
+
+Both options pass on their floorplans. The check fails on these inputs:
+
+====================================================== ===========================================================
+input                                                  result
+====================================================== ===========================================================
+option east, T0 moved 200 um west                      5 failures: off the track grid, not on the east edge, no
+                                                       keep-out, stack not aligned, region meets T0's keep-out
+option east, T1 in MX                                  1 failure: T1 is MX, R0 expected
+option west, F back at (0.30, 0.50)                    3 failures: no keep-out, F's keep-out meets those of I0
+                                                       and I1
+option east, region centre at (0.66, 0.50)             2 failures: the region meets the keep-outs of T0 and T1
+option east, one Metal5 VDD strap moved 1 um north     1 failure: the strap is not midway between rails
+====================================================== ===========================================================
+
+Choice at global route
+~~~~~~~~~~~~~~~~~~~~~~
+
+The option is chosen at global route with the derivative's netlist, on the
+overflow of the global route (route/route.log and route/congestion.rpt) and
+the trellis loop's wire share at placement (the loop report). Each option runs
+in a build folder of its own, because the stage hashes do not include the
+option:
+
+::
+
+    make route BUILD=$BUILD_ROOT/east FLOORPLAN_OPTION=east THREADS=4
+    make loop-report BUILD=$BUILD_ROOT/east
+    make route BUILD=$BUILD_ROOT/west FLOORPLAN_OPTION=west THREADS=4
+    make loop-report BUILD=$BUILD_ROOT/west
+
+The route target also runs the detailed route. The global route is written
+first, as route/global.def.
 
 Burst flow and throughput
 -------------------------
 
 Ping-pong buffers let several bursts be in flight: one in ingest, one in
-estimation, factorization and whitening, and one in the trellis and traceback.
-Backpressure runs from ``soft_ready`` back to ``sample_ready`` through the
-buffers, and no sample or soft value is dropped.
+estimation and factorization, one in whitening, prefiltering and the trellis,
+which holds its W buffer from the whitener's sample pass to the trellis's
+last step, and one in the traceback. The prefilter's per-burst outputs are
+held for the trellis as given under Prefilter. At 4 states the step words of
+consecutive bursts alternate between T0 and T1, so the trellis of one burst
+overlaps the traceback of the one before. Backpressure runs from
+``soft_ready`` back to ``sample_ready`` through the buffers, and no sample or
+soft value is dropped.
 
-=============================================== ==================
-stage after the burst's last sample              cycles (budget)
-=============================================== ==================
-estimator (training ended 61 samples earlier)    50
-factorizer                                       500
-whitener, taps and 148 samples at two a cycle    340
-trellis, 2 x 61 steps and pipeline               140
-traceback and 116 soft-value beats                200
-total, against the 1,500-cycle limit             1,230
-=============================================== ==================
+The latency from a burst's last sample to its last soft value is budgeted by
+stage below, for a burst that finds every unit free. The release 1.0 figures
+were measured in the workload run, at the handshakes between the units, for
+the first burst.
 
-No stage takes more than about 500 cycles of a burst, so the block accepts a
-burst far more often than the required one per 3,000 cycles.
+============================================= =============== ============
+stage after the burst's last sample           release 1.0     budget
+============================================= =============== ============
+estimator (training ended 61 samples earlier) 50              50
+factorizer                                    409             410
+whitener, taps and sample pass, with the      327             330
+prefilter's Cholesky beside the sample pass
+prefilter, matched filter and recursions      none            300
+trellis, 2 x 61 steps and pipeline            150             150
+traceback and 116 soft-value beats            181             190
+total, against the 1,500-cycle limit          1,117           1,430
+============================================= =============== ============
+
+The trial RTL of the derivative measured a latency of 1,431 cycles in the
+workload run, of which 290 were the prefilter's, and an interval of 579
+cycles a burst with bursts offered back to back (runs/derivative_trial.rst).
+
+Bursts offered back to back would queue at the factorizer. Take a burst A
+whose last sample is accepted at cycle 0, so that A leaves the factorizer at
+460. A burst B that follows without a gap has its last sample at 148 and its
+estimate at 198, waits for the factorizer until 460, and ends 1,692 cycles
+after its last sample, beyond the limit. Ingest therefore holds
+``sample_ready`` low at a burst's first sample until the previous committed
+burst has left the factorizer. B's first sample is then accepted at 460 or
+later, and its estimate is ready at 657 or later, with the factorizer free.
+B reaches the whitener at 1,067 or later, after A has left it at 790, and
+the trellis at 1,697 or later, after A's trellis and traceback have ended at
+1,240 and 1,430. B uses the other W and T buffers, so it sees every unit free
+and keeps the budget of 1,430 cycles, whatever the offered rate. The last
+samples of consecutive bursts are at least 607 cycles apart, so the block
+still accepts a burst far more often than the required one per 3,000 cycles,
+at either number of states. The trial RTL had no such hold, which is why its
+interval was below 607 cycles.
 
 Clocks, resets and crossings
 ----------------------------
@@ -489,8 +984,9 @@ clock       port        frequency                           use
 
 Each reset (``rst_n`` for clk, ``cfg_rst_n`` for cfg_clk) is active low,
 asserted asynchronously and released through a two-stage synchronizer. The
-minimum reset pulse is 160 ns (8 cfg_clk cycles, 25 clk cycles), which covers
-both synchronizers and a handshake in flight. The reset behaviour is specified
+minimum reset pulse is 160 ns (8 cfg_clk cycles, which hold at least 24
+rising clk edges), which covers both synchronizers and a handshake in
+flight. The reset behaviour is specified
 in the interface specification.
 
 Register values cross from cfg_clk to clk by a request/acknowledge handshake.

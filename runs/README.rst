@@ -85,4 +85,7 @@ fifth_pass.rst               the functional constraints by case analysis alone,
                              surviving mutants; the whole sign-off of 7d209f9
 release_1.0.rst              the hand-off views of 7d209f9, their check against
                              the layout, the loop report and the release verdict
+derivative_trial.rst         the first RTL of the 4-state derivative, bit-exact
+                             but three times the planned size; the residual form
+                             of the branch metric and narrower formats
 ============================ ===================================================
