@@ -28,7 +28,7 @@ export TECH_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
 export SC_LEF := $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
 export MACRO_LEFS := $(foreach m,$(MACROS),$(KIT)/sg13g2_sram/lef/$(m).lef)
 export SYNTH_DONT_USE := sg13g2_sdf* sg13g2_sighold sg13g2_lgcp_1 sg13g2_dfrbp_2
-export SYNTH_KEEP_MODULES := registers ingest estimator factorizer whitener trellis traceback state_unit
+export SYNTH_KEEP_MODULES := registers ingest estimator factorizer whitener prefilter trellis traceback state_unit
 export SDC_HELPER_DIR := /opt/signoff
 
 .PHONY: flow synth floorplan place cts route eco finish handoff image picture check-floorplan clean-flow FORCE
@@ -60,8 +60,9 @@ $(SYNTH_NETLIST): $(BUILD)/synth/inputs.sha
 # floorplan, scan swap and power grid
 floorplan: $(BUILD)/floorplan/$(DESIGN).odb
 
+# the option of the floorplan, when given in the environment, is part of the stage's inputs
 $(BUILD)/floorplan/inputs.sha: $(SYNTH_NETLIST) $(FLOW_SDC) $(FLOW_LIB) flow/floorplan.tcl flow/scan_swap.tcl flow/power.tcl FORCE
-	$(call hash_inputs)
+	$(call hash_inputs,$(FLOORPLAN_OPTION))
 
 $(BUILD)/floorplan/$(DESIGN).odb: $(BUILD)/floorplan/inputs.sha
 	$(PNR) flow/floorplan.tcl $(call stage_log,floorplan,floorplan)

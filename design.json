@@ -1,18 +1,20 @@
 {
   "top": "mignonette_eq",
   "files": [
+    "rtl/branch_metric.v",
     "rtl/clock_gate.v",
     "rtl/complex_multiplier.v",
     "rtl/covariance_ring.v",
+    "rtl/edge_table.v",
     "rtl/estimator.v",
     "rtl/factorizer.v",
     "rtl/handshake_receiver.v",
     "rtl/handshake_sender.v",
     "rtl/ingest.v",
-    "rtl/matched_filter.v",
     "rtl/mem_sp_256x48.v",
     "rtl/mem_sp_256x64.v",
     "rtl/mem_sp_64x64.v",
+    "rtl/prefilter.v",
     "rtl/prefix_adder.v",
     "rtl/reciprocal_sqrt.v",
     "rtl/registers.v",
@@ -70,7 +72,9 @@
       "+test=metrics",
       "+test=loadchange",
       "+test=registers",
-      "+test=resets"
+      "+test=resets",
+      "+test=v1",
+      "+test=v2"
     ]
   },
   "spec": "doc/plan.rst",

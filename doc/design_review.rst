@@ -281,15 +281,16 @@ P8 and P9 minor.
        against the 1,500 limit. The interface bounded the latency only for
        one burst per 3,000 cycles, which the requirements do not ask.
      - serious
-     - Ingest holds ``sample_ready`` at a burst's first sample until the
-       previous committed burst has left the factorizer. B's estimate then
-       finds the factorizer free, every later unit is free as well, and B
-       keeps the 1,430-cycle budget at any offered rate. The rule follows the
-       factorizer itself, not a count of cycles such as 262. The last samples
-       of consecutive bursts are at least 607 cycles apart, far above one
-       burst per 3,000 cycles.
-     - ``throughput`` run, which must measure the latency of every burst
-       against 1,500 as well as the interval
+     - Ingest counts the committed bursts that have not yet left the
+       factorizer and holds ``sample_ready`` at a burst's first sample while
+       that count is not zero. A burst leaves the factorizer at the end of
+       the whitener's sample pass, 785 cycles after its last sample, and B's
+       first sample waits until then. B then finds the factorizer and every
+       later unit free. The rule follows the factorizer itself, not a count
+       of cycles. Back to back, no burst took more than 1,416 cycles, and
+       the bursts left every 933 cycles, far above one burst per 3,000.
+     - ``throughput`` run, which checks the latency of every burst against
+       1,500 as well as the interval (1,416 and 933 cycles)
    * - P3
      - In the schedule of P2, A's recursions read g, r, beta and y_5 from
        cycle 790 to 1,090 and its trellis uses phi until 1,240, while B's tap
@@ -311,14 +312,18 @@ P8 and P9 minor.
        method underestimated the 8-state survivor path of release 1.0 by 0.50
        to 0.77 ns, so the expected slack was -0.28 ns or worse.
      - serious
-     - Open. The path must be budgeted for the structure that is built. The
-       trial RTL formed the two parallel metrics and their half difference as
-       four-operand sums in the last stage and computed the candidates' terms
-       up to three steps ahead. It is settled with the RTL at placement. The
-       loop table is kept as an estimate. The survivor-path tables, which
-       were written for the expanded metric, were removed with it (P10).
-     - loop report of the first placed run, with the path listed stage by
-       stage
+     - The trellis interleaves the right and left halves slot by slot, so
+       each step takes a metric slot (offset subtraction and the eight
+       rounded squares, ending in the unit's bundle) and a select slot
+       (clamp, parallel pick, candidate sums, compares, one-hot select),
+       while one step still finishes every cycle and no path is multicycle.
+       Both slots are budgeted in the specification against 5.30 ns. The
+       metric slot meets synthesis's estimate at 5.28 ns, and the zero-wire
+       slacks are +0.90 ns (metric slot) and +1.03 ns (select slot), beyond
+       the 0.70 ns held back for wires.
+     - synthesis's estimate and zero-wire timing of the trellis, and the
+       wire share in the loop report of the first placed run, with both
+       slots listed stage by stage
    * - P5
      - The parallel field P(p, s) needs both clamped parallel metrics. Both
        sums at 4.96 ns, the clamp, a 12-bit difference, the limit to 15, the
@@ -349,14 +354,13 @@ P8 and P9 minor.
        about 7.1 ns with the derate, so the single-port W must interleave
        the reads and writes of the halves.
      - moderate
-     - The schedule of the trial RTL is specified: the matched filter on the
+     - The schedule that is built is specified: the matched filter on the
        whitener's writes with Y stored in the free W cycles, the Cholesky
        beside the sample pass on one complex multiplier and a reciprocal
        square root, the recursion at one slot every two cycles over 132
-       slots, and the tables formed while it runs.
-     - workload run of the trial RTL: 290 cycles from the whitener's end to
-       the trellis's start, latency 1,431 cycles
-       (runs/derivative_trial.rst)
+       slots on three complex units, and the tables formed while it runs.
+     - workload run: 287 cycles from the whitener's end to the trellis's
+       start, latency 1,416 cycles
    * - P8
      - After ``cfg_rst_n`` alone in mid-input, the release table raised
        ``sample_ready`` only when no burst was in flight. The burst in ingest
@@ -387,7 +391,11 @@ P8 and P9 minor.
        rounded square of its complex residual in place of the 21 expanded
        terms, in the model and in the specification. The residual form
        rounds differently, so the model's rates were measured again (127
-       8PSK errors in 2,784, 125 before). The prefilter's multipliers are to
-       be time-shared in the next RTL, and the planned sizes stand until its
-       synthesis.
-     - synthesis cell count by unit of the next RTL (runs/synthesis.rst)
+       8PSK errors in 2,784, 125 before). In the RTL the trellis came from
+       206,866 to 41,417 cells and the prefilter, whose multipliers are now
+       time-shared, from 85,841 to 61,113. The first synthesis of the whole
+       block at 4 states gave 163,079 cells, 14,423 of them registers, and
+       2,713,551 um2 with the SRAMs. That is still off the requirements'
+       105,000 but within the size check's 210,000, and the planned size was
+       corrected to about 165,000 cells.
+     - synthesis cell count by unit of the whole block

@@ -51,15 +51,18 @@ In functional operation ``scan_en`` and ``test_mode`` are 0.
 Parameter
 ---------
 
-=================== ======= ===================================================
-parameter           values  meaning
-=================== ======= ===================================================
-``TRELLIS_STATES``  4, 8    states of the trellis; the block is built with 4
-=================== ======= ===================================================
+``mignonette_eq`` has one module parameter.
 
-Both values give the same ports, stream behaviour, latency limit and
-registers. They differ only in the soft values, each of which is given
-bit-exactly by the block specification for its value.
+=================== ======= ======== ==========================================
+parameter           values  default  meaning
+=================== ======= ======== ==========================================
+``TRELLIS_STATES``  4, 8    4        states of the trellis
+=================== ======= ======== ==========================================
+
+The block is hardened with the default. Both values give the same ports,
+stream behaviour, latency limit and registers. They differ only in the soft
+values, each of which is given bit-exactly by the block specification for
+its value.
 
 Streams
 -------
@@ -80,8 +83,8 @@ of the beats is the tag of the burst's first sample.
 register reload, and otherwise only for one of ingest's holds:
 
 - at a burst's first sample, while ``CONTROL`` disables, while both raw
-  buffers are taken, or until the previous committed burst has left the
-  factorizer
+  buffers are taken, or while a committed burst has not yet left the
+  factorizer, which it does at the end of the whitener's sample pass
 - at a burst's sample 61, while the previous burst's training samples are
   still in use
 
@@ -90,7 +93,9 @@ at the factorizer (doc/plan.rst, Burst flow and throughput). With
 ``soft_ready`` held high, the last beat of every burst leaves at most 1,500
 cycles after its last sample was accepted, at any offered rate, and bursts
 offered back to back are accepted at a rate of at least one per 3,000
-cycles.
+cycles. At 4 states the testbench measures 1,416 cycles from a burst's last
+sample to its last beat, for a burst alone and for bursts offered back to
+back, and one burst every 933 cycles when they are offered back to back.
 
 Soft values
 -----------

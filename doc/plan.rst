@@ -43,7 +43,7 @@ prefilter (``u_prefilter``)   Cholesky of the tap autocorrelation, minimum-phase
                               taps, matched filter, recursive filter of each half,
                               rotated taps, step-144 tables
 trellis (``u_trellis``)       branch metrics, four state units (``u_state[0..3]``), none
-                              one trellis step per cycle
+                              edge table, one trellis step per cycle
 traceback (``u_traceback``)   traceback of each half, soft values, output stream    T0, T1 (256x64, alternating)
 registers (``u_registers``)   register port on cfg_clk, crossings to clk            none
 ============================= ===================================================== ============================
@@ -167,9 +167,9 @@ committed bursts. A burst whose verdict is a discard produces no output.
 
 Ingest holds ``sample_ready`` low while the clk side is in reset or waits for
 its register reload, at a burst's first sample while the enable bit is 0, no
-raw buffer is free or the previous committed burst has not yet left the
-factorizer (Burst flow and throughput), and at a burst's sample 61 while the
-training copy still holds the previous burst's training samples.
+raw buffer is free or a committed burst has not yet left the factorizer
+(Burst flow and throughput), and at a burst's sample 61 while the training
+copy still holds the previous burst's training samples.
 
 Estimator
 ---------
@@ -373,39 +373,57 @@ part of X_pair takes back the cross term of g_4 x(144) and g_5 x(143), which
 the continuation leaves out of the matched filter. For all-zero taps r - 1 is
 negative and that part is zero.
 
-Schedule. The matched filter runs on the whitened samples as the whitener
-writes them, and stores Y at the W address of the filtered sample of the same
-n, in the cycles that the whitener's writes leave free. Y(-5) to Y(-1) and
-Y(143) to Y(152) are held in registers. The Cholesky needs only s0, s_l and
-r, which the whitener has after its tap pass, so it runs beside the
-whitener's sample pass on one complex multiplier and an instance of the
-factorizer's reciprocal square root. After the sample pass the recursion
-takes one slot every two cycles, because a read and a write of the
-single-port W alternate. Its 132 slots run the right half, n = 152 down to
-87, then the left half, n = -5 up to 60. Each slot takes Y from W or the
-registers, forms Yhat and u, and writes u over Y for n = 87 to 147 and 0 to
-60. The rotated taps of the trellis and the step-144 tables are formed while
-the recursion runs. The trellis starts when the last filtered sample is
-written.
+Schedule. The prefilter takes a burst in two passes. The front pass runs
+beside the whitener's sample pass and starts when the whitener offers g, s0,
+s_l and r at the end of its tap pass. The filter pass follows the whitener's
+end.
 
-The 132 slots take 264 cycles. The trial RTL measured 290 cycles from the
-whitener's end to the trellis's start (runs/derivative_trial.rst).
+In the front pass the matched filter runs on the whitened samples as the
+whitener writes them. It forms the six products conj(g_c,k) z_c(n + k) of one
+component a cycle, two cycles a sample, which keeps pace with the whitener's
+writes. Taps 0 to 2 run on the recursion's three complex units,
+which are otherwise idle in this pass, and taps 3 to 5 on three complex
+multipliers of their own with three real products each. Y(n) is stored at
+the W address of the filtered sample of the same n, in the cycles that the
+whitener's writes leave free, and Y(-5) to Y(-1) and Y(148) to Y(152) are
+held in registers. The ten continuation samples past z(147) follow the
+burst, two cycles apart. Meanwhile the engine forms the tail cross term
+(the sum over c of conj(g_c,4) g_c,5) and the banded Cholesky, row by row.
+The engine is one complex multiplier of four real products, which takes an
+operation every two cycles, with an instance of the factorizer's reciprocal
+square root.
+
+The filter pass starts once the whitener has ended and turned its W buffers
+over, the continuation is filtered and y_5 is known. The recursion takes one
+slot every two cycles, because a read and a write of the single-port W
+alternate. Its 132 slots run the right half, n = 152 down to 87, then the
+left half, n = -5 up to 60. In each slot the three complex units form Yhat
+y_5, beta_4 u and beta_5 u in one cycle and beta_1 u to beta_3 u in the
+other. A slot's u is complete eight cycles after its read and is written
+over Y for n = 87 to 147 and 0 to 60. Beside the recursion the engine forms
+beta (before its first use, nine cycles into the pass), f_0 and phi_0, the
+rotated taps A_k[1] and, once u_R(148) and u_R(149) exist, the step-144
+tables. The pass takes 273 cycles, the 264 of its slots and the pipeline, and the burst
+is offered to the trellis 287 cycles after the whitener's end (workload
+run).
 
 Ownership. A burst owns its W buffer from the whitener's first write to the
 trellis's last step, and bursts alternate between W0 and W1. The prefilter
-gives the trellis one set of per-burst outputs: phi and its rotations, beta,
-the step-144 tables and the tag. The set is loaded when the prefilter offers
-the burst to the trellis and held until the trellis has finished that
-burst's last step. The next burst's Cholesky, matched filter and recursion
-may run in the meantime, in the prefilter's working registers and the other
-W buffer, but its results are not written into the output set before that
-step.
+gives the trellis one set of per-burst outputs: phi_k and its rotation
+A_k[1] for k = 0 to 5, the three step-144 tables of coordinates and the tag.
+The set is written only in the filter pass and held until the trellis has
+finished that burst's last step. The whitener turns its buffers over only
+once the trellis has released the other one, so the next burst's filter pass
+cannot start before that step. The next burst's matched filter and Cholesky
+run in the meantime, in the prefilter's working registers and the other W
+buffer.
 
 Trellis
 -------
 
-The trellis runs the right half first, symbols 87 to 147 in increasing order,
-then the left half, symbols 60 down to 0. Step i = 0 to 60 of a half decides
+The trellis decides the right half, symbols 87 to 147 in increasing order,
+and the left half, symbols 60 down to 0, with the steps of the two halves
+interleaved (Trellis pipeline). Step i = 0 to 60 of a half decides
 symbol n_i (87 + i on the right, 60 - i on the left) from the filtered sample
 u(n_i), which is u_R(n_i) at W address 194 + i on the right and u_L(n_i) at
 address 66 + i on the left. Steps 58, 59 and 60 of each half decide tail
@@ -561,121 +579,182 @@ At 4 states the traceback of one burst runs while the trellis writes the next
 burst into the other T buffer. At 8 states T0 and T1 are written and read as
 one word, so the trellis and traceback of consecutive bursts run in sequence.
 
+Trellis pipeline
+----------------
+
+A branch metric of step n + 1 from state s depends on all five symbols of
+s's survivor, which the select of step n decides, so the square has to
+follow that select. In the same cycle as the add, compare and select it does
+not fit (about 8.8 ns of cells), and formed ahead of the select for every
+candidate predecessor it would need 128 complex squares a step. The right
+and left halves are independent trellises, so the trellis interleaves them
+slot by slot, with the right half on even and the left half on odd slots.
+Each step takes a metric slot and then a select slot. The state units still
+finish one step every cycle, each of their two register stages holds one
+half, and no path is multicycle. A burst takes 124 slots, 62 a half with the
+start step, and 133 cycles from the launch until the trellis releases it.
+
+The residual register of state unit s holds r(s) = u(n) less the sum over
+k = 1 to 5 of the rotated taps of s's survivor, formed by the previous
+select. In the metric slot the unit computes:
+
+- d = r(s) - c, where each part of c is 0, +phi_0, -phi_0, +q or -q
+  (q = Re A_0[1], phi_0 is real), which takes eight subtractions.
+- X(m) = (d_re^2 + d_im^2 + 256 + 512 E(m)) >> 9 for the eight symbols m,
+  one merged sum each, which equals ``rnd(|d|^2, 9) + E``. A part outside
+  [-2048, 2047] gives 8191, which clamps. E(m) is nonzero only at the right
+  half's step for symbol 144.
+- The older part of the next residual, u(n + 1) less the rotated taps 2 to 5
+  of the survivor's four newest symbols, with adds only.
+- The hold flags of branches without a symbol (tail steps, GMSK).
+
+These are registered in the unit's bundle. In the select slot unit s reads
+the bundle of every unit p and computes:
+
+- D0 = clamp(X_p(s)) and D1 = clamp(X_p(s + 4)), the pick D1 < D0, both
+  candidates M(p) + D0 and M(p) + D1 beside the pick, then the chosen one,
+  and the parallel field from ``|D0 - D1|``.
+- The six pairwise compares of the 14-bit candidates and the one-hot winner,
+  forced to unit 0 at a half's start step.
+- The next residual of each candidate, its older part minus or plus A_1[s]
+  by the pick (A_1[s + 4] = -A_1[s]).
+- A one-hot AND-OR select of the metric, survivor, parallel field and
+  residual.
+
+The margins and the step word are formed one cycle later from the held
+candidates, compare results and newest symbols, and written to T a cycle
+after that.
+
+The left half runs on conj(u) with negated symbol indices. Because the left
+tables are A^L_k[m] = conj(A_k[-m]), the residual on conj(u) is the
+conjugate of the left half's residual and ``|d|^2`` is the same, so both halves
+use the right half's tables.
+
+The edge table holds E(m_0, m_1) for the 64 pairs of the newest and previous
+symbol, 11 bits each. The trellis fills it from the prefilter's coordinate
+tables, one entry a cycle in the 64 cycles after the launch, well before the
+right half reaches symbol 144, and gates its clock for the rest of the
+burst. At 4 states unit s reads the rows of the previous symbols s and
+s + 4.
+
 Loop timing budget
 ------------------
 
-The add-compare-select loop and the survivor-to-branch-metric path must both
-close in one 6.41 ns cycle at the slow corner (1.08 V, 125 C) with no
-multicycle or false-path exception. The budget below is 6.41 ns less 0.19 ns
-of setup uncertainty, 6.22 ns, against the stage delays times 1.05 for the
-late derate. The cell delays are read from the slow Liberty at 0.15 ns input
-slew and 10 fF load (flip-flop clock to output 0.40 ns, XOR 0.25 ns, AOI and
-OAI 0.20 ns, 2:1 multiplexer 0.24 ns, 3-input AND 0.25 ns, 4-input AND
-0.29 ns, buffer 0.18 ns).
-A carry-save level counts as 0.48 ns, and a 14-bit carry-propagate sum or
-sign as a logarithmic carry tree of four AOI/OAI levels and an XOR (1.10 ns
-with its wire). The table is an estimate for 4 states, the configuration
-that is built, from these delays. The wire across the trellis region is kept
-at the 8-state figure, although the region holds half as many state units.
+The select slot (the loop: metric, candidate, winner, metric) and the metric
+slot (the survivor path: winner, residual, branch metric) must each close in
+one 6.41 ns cycle at the slow corner (1.08 V, 125 C) with no multicycle or
+false-path exception. The clock is reduced by 0.89 ns of setup uncertainty,
+0.19 ns for the block and 0.70 ns held back for the wires of the trellis,
+and every delay is derated by 1.05. Timing analysis then requires the data
+at 5.30 ns, after the setup time of the capturing flip-flop.
 
-The loop compares four candidates per state. Each state unit selects its own
-metric and its next four branch metrics with its own winner at the end of a
-step, so the loop holds only the compare, the winner and the select.
+The planned delays are read from the slow Liberty at 0.15 ns input slew and
+10 fF load (flip-flop clock to output 0.40 ns, XOR 0.25 ns, AOI and OAI
+0.20 ns, 2:1 multiplexer 0.24 ns, 4-input AND 0.29 ns, buffer 0.18 ns). Their
+totals count the setup time again, which keeps them on the safe side. The
+metric slot is compared with synthesis's timing estimate of the trellis,
+synthesized alone at 4 states, and the select slot with static timing of the
+same netlist with ideal clocks and no wire delay.
 
-======================================================= ===========
-loop stage (state unit s)                                ns
-======================================================= ===========
-M(p) and B(p, s) registers, clock to output              0.40
-wire from unit p across the trellis region (600 um)      0.50
-four-operand difference in carry-save form, 2 levels     0.96
-sign of the 14-bit difference, six per unit              1.10
-one-hot winner, AND of 3 signs                           0.25
-winner fan-out to about 300 select bits, 3 buffers       0.54
-one-hot 4:1 select of M, 4 next branch metrics,          0.40
-parallel bits and fields, survivor (2 AOI levels)
-wire inside the unit                                     0.30
-setup                                                    0.30
-sum                                                      4.75
-with 5% derate, against 6.22                             4.99
-======================================================= ===========
+============================================================ ======= ========
+metric slot (survivor path)                                  planned estimate
+============================================================ ======= ========
+residual register, clock to output                           0.40    0.39
+16-bit offset subtraction (prefix carry)                     1.30    1.35
+two 12-bit squares, bias and edge term, radix-4 tree,        3.30    3.54
+25-bit sum
+setup                                                        0.20
+total, against 5.30                                          5.20    5.28
+============================================================ ======= ========
 
-The naive order (select, add, compare tree, select) counted about 6.3 ns of
-cells at 8 states, which is why the branch metrics are selected at the end
-of the previous step.
+============================================================ ======= =========
+select slot (loop)                                           planned zero-wire
+============================================================ ======= =========
+bundle register, clock to output                             0.40    0.26
+clamp to [0, 4095] (OR3, AOI)                                0.50    0.55
+14-bit candidate sum beside the 12-bit parallel compare      1.30    1.20
+pick (2:1)                                                   0.25    0.20
+sign of the 14-bit difference, six per unit                  1.20    1.15
+one-hot winner (AND4)                                        0.30    0.25
+fan-out to about 60 select bits, AND-OR select               0.70    0.68
+setup                                                        0.20
+total, against 5.30                                          4.85    4.29
+============================================================ ======= =========
 
-The survivor path runs from the winner of one step to the branch metrics of
-the next. A branch metric B(p, s) of the next step depends on the winner w of
-p in this step, on the symbol x(w, p) that the branch from w appended and on
-the four newest symbols of w's survivor. The residual's terms from w's
-survivor can be formed for every candidate w before the winner is known,
-which leaves x(w, p), the parallel choice, the square and the clamp after
-it. The path is therefore split over several steps, with the candidates'
-terms formed ahead of the winner and selected by it. The trial RTL, built for
-the expanded form of the metric that this specification used before, formed
-the two parallel metrics and their half difference as four-operand sums in
-its last stage and computed the candidates' terms up to three steps ahead.
+In the final trellis RTL the metric slot meets synthesis's estimate with
+0.02 ns to spare. The zero-wire slacks are +0.90 ns for the metric slot,
++1.03 ns for the select slot and +0.99 ns for the step word, beyond the
+0.70 ns held back for wires. The wire share is measured at placement
+in the loop report, where both slots are listed stage by stage.
 
-The survivor path has no budget yet. It is budgeted for the structure that
-is built, from the loop report of that RTL at placement, where it is listed
-stage by stage with the loop. The same method budgeted the 8-state survivor
-path of release 1.0 at 5.40 ns, and that path closed in the layout at
-+0.051 ns of slack, so the method underestimated it by 0.50 to 0.77 ns. With
-that correction the loop keeps at least 0.46 ns.
+The 8-state survivor path of release 1.0 was budgeted at 5.40 ns by the
+same Liberty figures and closed in the layout at +0.051 ns, so those figures
+underestimated that path by 0.50 to 0.77 ns once wires were added. The slots
+are therefore judged by the estimate and the zero-wire timing of the
+netlist, not by the planned column.
 
 Size
 ----
 
-The first synthesis of the full design at 8 states gave 148,995 cells, of
-which 12,207 are registers, against the 105,000 of the requirements' plan
-(runs/synthesis.rst). The trellis held 94,000 of them, because its eight
-state units computed 512 saturated branch metrics a step and its matched
-filter formed twelve complex products a step. Synthesis aims 0.7 ns inside
+Release 1.0, at 8 states with the matched-filter metric, gave 148,995 cells
+in its first synthesis, of which 12,207 are registers, against the 105,000
+of the requirements' plan (runs/synthesis.rst). Synthesis aims 0.7 ns inside
 the clock to leave room for the trellis loop's wires, and the candidates are
 added and compared in Sklansky prefix adders, which gave 172,697 cells for
 the frozen RTL of release 1.0, commit ce9246b (trellis 115,129, whitener
-26,226, estimator 14,006, factorizer 13,095, traceback 2,263, registers 1,062,
-ingest 854), within the 210,000 that the size check allows.
+26,226, estimator 14,006, factorizer 13,095, traceback 2,263, registers
+1,062, ingest 854), within the 210,000 that the size check allows.
 
-The derivative sets ``TRELLIS_STATES`` to 4, which the requirements estimate
-to take about 40% of the cells off. Its trellis is planned at about 46,000
-cells, with four candidates per state and four branch metrics per unit, and
-the prefilter at 10,000 to 20,000, so the block comes to about 115,000
-cells.
+The first synthesis of the whole block at 4 states gave 163,079 cells, of
+which 14,423 are registers, and 2,713,551 um2 with the SRAMs. The first RTL
+of the derivative, with the expanded metric at the wider formats, had been
+synthesized by unit (runs/derivative_trial.rst).
 
-The derivative's RTL is not yet on main. A trial RTL with the expanded form
-of the metric and the wider formats that this specification used before (taps
-of 16 bits, filtered samples of 18, recursive coefficients of 19) was
-synthesized by unit (runs/derivative_trial.rst):
+================ ============ ============ ==================
+unit             first RTL    4 states     plan
+================ ============ ============ ==================
+``u_prefilter``  85,841       61,113       10,000 to 20,000
+``u_trellis``    206,866      41,417       about 46,000
+``u_whitener``                30,241
+``u_estimator``               13,757
+``u_factorizer``              12,424
+``u_traceback``               2,057
+``u_registers``               1,059
+``u_ingest``                  847
+top                           164
+block                         163,079      105,000
+================ ============ ============ ==================
 
-==================================== ============ ============
-unit                                 trial cells  plan
-==================================== ============ ============
-trellis at 4 states                  206,866      46,000
-of which the front end               52,360
-of which each state unit             about 35,000
-trellis at 8 states                  789,600
-prefilter                            85,841       10,000 to 20,000
-==================================== ============ ============
+The block is still off the 105,000 cells of the requirements' plan, and the
+planned size is corrected to about 165,000 cells. The trellis came to its
+estimate, 41,417 cells against about 46,000. The prefilter needs its
+six-product recursion, a matched filter at the whitener's rate and a
+Cholesky engine, for which the plan had estimated 10,000 to 20,000 cells,
+and the whitener now streams its samples to the prefilter. At equal metric
+the 4-state trellis takes about 40% of the 8-state one's cells (104,278
+for the trellis alone at 8 states), but the prefilter that the direct
+metric needs returns most of the difference. The block stays within the
+210,000 cells of the size check.
 
-With these units the block would come to about 340,000 cells, beyond the
-210,000 of the size check and beyond what the sign-off machine can take. The
-formats were therefore narrowed and the branch metric takes the square of the
-complex residual in place of 21 expanded terms, as specified above. The
-prefilter's multipliers are to be time-shared in the next RTL. The planned
-sizes stand until that RTL is synthesized, and they are corrected only from
-the synthesis of the RTL that lands. Its outline is fixed at its RTL freeze
-by the rule below.
+These figures precede the timing work on the prefilter and the whitener.
+Synthesis's estimate of the layout missed the clock by 0.69 ns, on a path
+through the prefilter's recursion units. At 8 states the trellis alone
+misses synthesis's estimate by 0.85 ns in the metric slot. That value stays
+legal in the RTL, the model and the testbench, but it would need timing work
+before it could be built.
 
 Floorplan
 ---------
 
 The outline is a 3:2 rectangle on the grid of ``CoreSite`` (0.48 by 3.78 um),
-sized for 62% utilization at placement with every flop counted at the area of
-``sg13g2_sdfrbp_1`` and the SRAMs included. The supply ring takes margins of
-20.16 um on the west and east and 22.68 um on the south and north. Until the
-4-state RTL is frozen, the core is held at 2,330.40 by 1,553.58 um (4,855 sites
-by 411 rows, 3.620 mm2), which fits a placed area of 2.245 mm2, and the die is
-2,370.72 by 1,598.94 um (3.791 mm2). The outline is ``core_size`` in
+sized for 62% utilization at placement from the synthesized area with every
+flop counted at the area of ``sg13g2_sdfrbp_1``, 5% added for placement's
+buffers and the SRAMs included. The supply ring takes margins of 20.16 um on
+the west and east and 22.68 um on the south and north. Until the 4-state RTL
+is frozen, the outline is provisional and taken from the first synthesis at
+4 states: a core of 2,733.12 by 1,821.96 um (5,694 sites by 482 rows,
+4.980 mm2), which fits a placed area of 3.087 mm2, and a die of 2,773.44 by
+1,867.32 um (5.179 mm2). The outline is ``core_size`` in
 flow/mignonette_eq/setup.tcl. Every position, keep-out, strap and pin span
 below is derived from it by the floorplan and grid scripts, so at freeze only
 that setting changes and the provisional cell count of the state-unit region
@@ -692,12 +771,12 @@ Macros
 
 Data flows west to east. The SRAMs stand along the north and south core edges
 with their pins facing the core, because the macros block Metal1 to Metal4 and
-edge rows leave the middle whole. The six row macros of release 1.0 would take
-2,165.44 um of a 2,330.40 um row, which leaves too little for their side
-keep-outs and the south pins. One SRAM pair therefore leaves the rows for a
-stack at the middle of its edge. The choice is a setting (``floorplan_option``,
-or ``FLOORPLAN_OPTION`` in the environment), and both options are kept until
-global route.
+edge rows leave the middle whole. On the earlier provisional core, 2,330.40 um
+wide, the six row macros of release 1.0 would have taken 2,165.44 um of a
+row, which left too little for their side keep-outs and the south pins. One
+SRAM pair therefore leaves the rows for a stack at the middle of its edge.
+The choice is a setting (``floorplan_option``, or ``FLOORPLAN_OPTION`` in
+the environment), and both options are kept until global route.
 
 ======== =================== =================== ==================================
 option   north row (R0)      south row (MX)      stack
@@ -720,27 +799,27 @@ rows above and below the stack, and no channel between the macros has to carry
 both macros' nets. The upper macro sits on the first row boundary above the
 lower one (2.18 um apart, no row between them), the pair is centred on the
 core's mid-height to within one row, and it stands against its edge to within
-one site. On the floorplans of both options, the 859 wrapper registers of the
-release 1.0 netlist all found rows on the pin side of their macros, in 4 to 9
-rows each.
+one site. On the floorplans of both options on the earlier core, the 859
+wrapper registers of the release 1.0 netlist all found rows on the pin side
+of their macros, in 4 to 9 rows each.
 
 F (64x64) is an island in R0 with its pins to the south, centred at 25% of the
 core width. The top of its keep-out meets the north row's keep-out line, which
 keeps it clear of either stack and of the state-unit region. No macro is
 turned by 90 degrees.
 
-Lower-left corners in um, from the floorplan of each option:
+Lower-left corners in um, from the outline by the rules above:
 
 ====== ========================= =========================
 macro  option east               option west
 ====== ========================= =========================
-I0     (76.80, 1,455.30) R0      (20.16, 801.36) MX
-I1     (76.80, 22.68) MX         (20.16, 680.40) R0
-W0     (730.08, 1,455.30) R0     (552.96, 1,455.30) R0
-W1     (730.08, 22.68) MX        (552.96, 22.68) MX
-T0     (1,565.76, 801.36) MX     (1,565.76, 1,455.30) R0
-T1     (1,565.76, 680.40) R0     (1,565.76, 22.68) MX
-F      (210.72, 1,334.34) R0     (210.72, 1,334.34) R0
+I0     (101.28, 1,723.68) R0     (20.16, 933.66) MX
+I1     (101.28, 22.68) MX        (20.16, 812.70) R0
+W0     (778.56, 1,723.68) R0     (834.72, 1,723.68) R0
+W1     (778.56, 22.68) MX        (834.72, 22.68) MX
+T0     (1,968.48, 933.66) MX     (1,968.00, 1,723.68) R0
+T1     (1,968.48, 812.70) R0     (1,968.00, 22.68) MX
+F      (311.04, 1,602.72) R0     (311.04, 1,602.72) R0
 ====== ========================= =========================
 
 Every keep-out is a placement blockage, snapped outwards to sites and rows and
@@ -760,30 +839,21 @@ State-unit region
 
 The state units (``u_trellis/u_state``) are placed in a square region of
 their own cell area at a density of 0.60, removed after the timing-driven
-placement. Until the 4-state netlist is synthesized, the region is sized for
-four units of 8,000 cells at the 12.13 um2 mean cell area of the release 1.0
-state units, which gives a side of 804.30 um. In option east the region lies
-between W0 and W1 with T0/T1 to its east, in option west between the W and T
-rows.
+placement. Until the 4-state RTL is frozen, the floorplan check sizes it for
+41,000 cells, the four units of the first synthesis, at the netlist's mean
+cell area. In option east the region lies between W0 and W1 with T0/T1 to
+its east, in option west between the W and T rows.
 
-========= ================== ======================= ===================
-option    centre (shares)    centre (um)             side (um)
-========= ================== ======================= ===================
-east      0.47, 0.50         (1,115.45, 799.47)      804.30
-west      0.66, 0.50         (1,558.22, 799.47)      804.30
-========= ================== ======================= ===================
+========= ================== =======================
+option    centre (shares)    centre (um)
+========= ================== =======================
+east      0.47, 0.50         (1,304.73, 933.66)
+west      0.66, 0.50         (1,824.02, 933.66)
+========= ================== =======================
 
-Clearance from the region to each macro's keep-out, in um:
-
-========== ======= ======= ======= ======= ======= ======= =======
-option     I0      I1      W0      W1      T0      T1      F
-========== ======= ======= ======= ======= ======= ======= =======
-east       238.68  240.86  238.68  240.86  38.16   38.16   92.72
-west       529.44  529.44  238.68  240.86  238.68  240.86  120.88
-========== ======= ======= ======= ======= ======= ======= =======
-
-With the release 1.0 centre of (0.66, 0.50), option east's region would
-overlap the T0/T1 keep-out by about 400 um.
+The region's side and its clearance to each macro's keep-out follow from
+the netlist and are printed by the floorplan check, which fails if the
+region meets a keep-out.
 
 Pins
 ~~~~
@@ -796,18 +866,11 @@ a macro. West and east pins lie between the keep-outs of the two rows, and
 above or below the stack's keep-out on its edge. South pins lie in the gaps of
 the south row.
 
-======= ====== ========================== ==========================
-edge    pins   option east (um)           option west (um)
-======= ====== ========================== ==========================
-west    63     425.46 to 779.94           500.64 to 953.82, 11 above
-                                          and 52 below the stack
-east    34     377.58 to 574.98, all      191.52 to 273.84
-               below the stack
-south   113    24.00 to 2,368.80          24.00 to 1,565.76
-======= ====== ========================== ==========================
-
-The pin optimizer places these spans on the unplaced netlist, and they stay
-fixed through placement.
+The west edge holds 63 pins, the east edge 34 and the south edge 113. The
+floorplan script derives each edge's spans from the keep-outs, and the
+floorplan check prints them with the pins above and below the stack. The pin
+optimizer places the pins within the spans on the unplaced netlist, and they
+stay fixed through placement.
 
 Power grid
 ~~~~~~~~~~
@@ -824,23 +887,23 @@ grid generator's offset counts to a strap's centre.
 element                layer       width   pitch    arrangement
 ====================== =========== ======= ======== ===================================================
 rails                  Metal1      0.44    one row  along the cell rows
-horizontal straps      Metal5      1.6     98.28    26 rows, VDD 13 rows above VSS, 16 VSS and 15 VDD,
-                                                    the outer ones 39.69 um (10.5 rows) from the core edge
+horizontal straps      Metal5      1.6     98.28    26 rows, VDD 13 rows above VSS, 19 VSS and 18 VDD,
+                                                    the outer ones 24.57 um (6.5 rows) from the south and
+                                                    28.35 um (7.5 rows) from the north core edge
 SRAM straps            Metal5      2.0     10.08    across each SRAM to its Metal4 supply pins, joined
                                                     to TopMetal1
-vertical straps, pins  TopMetal1   2.2     75.6     31 VSS and 30 VDD, the outer ones 31.20 um from the
+vertical straps, pins  TopMetal1   2.2     75.6     36 VSS and 36 VDD, the outer ones 24.66 um from the
                                                     core edge
 ring                   Metal5,     5.0     2.0      4.5 um outside the core
                        TopMetal1           spacing
 ====================== =========== ======= ======== ===================================================
 
-In both options every SRAM has at least 408 Metal4-to-Metal5 vias and 60
-Metal5-to-TopMetal1 vias on each supply net (F has the fewest). Where a
-TopMetal1 strap falls within a strap width of a macro edge, the grid generator
-leaves out the vias of that strap at the edge. These are nine rail vias
-inside F's keep-out in both options and two SRAM strap vias at the east edge
-of W0 in option west. The other straps on the same rails and SRAM straps
-carry the current.
+The Metal5 pattern is centred to within one row, because 482 rows are not a
+whole number of half pitches. Where a TopMetal1 strap falls within a strap
+width of a macro edge, the grid generator leaves out the vias of that strap
+at the edge, and the other straps on the same rails and SRAM straps carry
+the current. The floorplan check lists the straps and vias over each SRAM on
+either net.
 
 Clock
 ~~~~~
@@ -856,8 +919,8 @@ settings are unchanged.
 ================================== =========== =========== =============
 Manhattan distance from ``clk``    option east option west release 1.0
 ================================== =========== =========== =============
-to the state-unit region's centre  1,891 um    2,333 um    2,744 um
-to the farthest SRAM clock pin     2,848 um    3,383 um    4,073 um
+to the state-unit region's centre  2,214 um    2,733 um    2,744 um
+to the farthest SRAM clock pin     3,383 um    4,054 um    4,073 um
 ================================== =========== =========== =============
 
 Floorplan check
@@ -887,7 +950,8 @@ netlist at hand, each macro's position, the region's clearances, the pins on
 each side of the stack, the clock distances above and the straps over each
 SRAM.
 
-Both options pass on their floorplans. The check fails on these inputs:
+On the earlier provisional core both options passed on their floorplans, and
+the check failed on these inputs:
 
 ====================================================== ===========================================================
 input                                                  result
@@ -904,21 +968,28 @@ option east, one Metal5 VDD strap moved 1 um north     1 failure: the strap is n
 Choice at global route
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The option is chosen at global route with the derivative's netlist, on the
-overflow of the global route (route/route.log and route/congestion.rpt) and
-the trellis loop's wire share at placement (the loop report). Each option runs
-in a build folder of its own, because the stage hashes do not include the
-option:
+The option was chosen with the first synthesis of the whole block at 4 states,
+each option in a build folder of its own (``make route BUILD=...
+FLOORPLAN_OPTION=east|west THREADS=5``), on the overflow of the global route
+and the loop's wire share at placement (runs/derivative_floorplan.rst).
 
-::
+====================================== ========================= =========================
+figure                                 option east               option west
+====================================== ========================= =========================
+placement                              failed: 58 overlapping    legal, 61.7% utilization
+                                       cells after the timing
+                                       repair
+worst setup slack at placement         -0.760 ns (I0 read path)  +0.047 ns
+global route, edges over the adjusted  not reached               57 edges, 71 tracks,
+capacity                                                         no physical overflow
+loop at placement: slack, wire delay   not reached               +0.289 ns, 0.05 ns
+====================================== ========================= =========================
 
-    make route BUILD=$BUILD_ROOT/east FLOORPLAN_OPTION=east THREADS=4
-    make loop-report BUILD=$BUILD_ROOT/east
-    make route BUILD=$BUILD_ROOT/west FLOORPLAN_OPTION=west THREADS=4
-    make loop-report BUILD=$BUILD_ROOT/west
-
-The route target also runs the detailed route. The global route is written
-first, as route/global.def.
+Option west is taken: I0 and I1 stand in a stack at mid-west beside ingest and
+the sample pins, W and T stay in the north and south rows, and the state-unit
+region is centred at (0.66, 0.50). The setting ``floorplan_option`` is west,
+and the environment variable ``FLOORPLAN_OPTION`` overrides it for such
+comparisons.
 
 Burst flow and throughput
 -------------------------
@@ -933,44 +1004,45 @@ overlaps the traceback of the one before. Backpressure runs from
 ``soft_ready`` back to ``sample_ready`` through the buffers, and no sample or
 soft value is dropped.
 
-The latency from a burst's last sample to its last soft value is budgeted by
-stage below, for a burst that finds every unit free. The release 1.0 figures
-were measured in the workload run, at the handshakes between the units, for
-the first burst.
+The latency from a burst's last sample to its last soft value is given by
+stage below, for a burst that finds every unit free. Both columns were
+measured in the workload run, at the handshakes between the units, for the
+first burst.
 
 ============================================= =============== ============
-stage after the burst's last sample           release 1.0     budget
+stage after the burst's last sample           release 1.0     4 states
 ============================================= =============== ============
-estimator (training ended 61 samples earlier) 50              50
-factorizer                                    409             410
-whitener, taps and sample pass, with the      327             330
-prefilter's Cholesky beside the sample pass
-prefilter, matched filter and recursions      none            300
-trellis, 2 x 61 steps and pipeline            150             150
-traceback and 116 soft-value beats            181             190
-total, against the 1,500-cycle limit          1,117           1,430
+estimator and factorizer (training ended 61   459             459
+samples earlier)
+whitener, tap and sample passes, with the     327             355
+prefilter's front pass beside the sample pass
+prefilter's filter pass, to the trellis's     none            287
+launch
+trellis, both halves and pipeline             150             133
+traceback and 116 soft-value beats            181             182
+total, against the 1,500-cycle limit          1,117           1,416
 ============================================= =============== ============
 
-The trial RTL of the derivative measured a latency of 1,431 cycles in the
-workload run, of which 290 were the prefilter's, and an interval of 579
-cycles a burst with bursts offered back to back (runs/derivative_trial.rst).
+The whitener reads G and the channel taps from the factorizer's output
+registers throughout its sample pass, so a burst leaves the factorizer when
+that pass ends. The factorizer may work on the next burst in the meantime,
+but it holds that burst's result until then. Take a burst A whose last
+sample is accepted at cycle 0. A leaves the factorizer at 785, its whitener
+ends at 814 and its trellis releases the W buffer at 1,234. A burst B that
+followed A without a gap would have its result held in the factorizer until
+786 at the earliest and would end at least 1,595 cycles after its last
+sample, beyond the limit.
 
-Bursts offered back to back would queue at the factorizer. Take a burst A
-whose last sample is accepted at cycle 0, so that A leaves the factorizer at
-460. A burst B that follows without a gap has its last sample at 148 and its
-estimate at 198, waits for the factorizer until 460, and ends 1,692 cycles
-after its last sample, beyond the limit. Ingest therefore holds
-``sample_ready`` low at a burst's first sample until the previous committed
-burst has left the factorizer. B's first sample is then accepted at 460 or
-later, and its estimate is ready at 657 or later, with the factorizer free.
-B reaches the whitener at 1,067 or later, after A has left it at 790, and
-the trellis at 1,697 or later, after A's trellis and traceback have ended at
-1,240 and 1,430. B uses the other W and T buffers, so it sees every unit free
-and keeps the budget of 1,430 cycles, whatever the offered rate. The last
-samples of consecutive bursts are at least 607 cycles apart, so the block
-still accepts a burst far more often than the required one per 3,000 cycles,
-at either number of states. The trial RTL had no such hold, which is why its
-interval was below 607 cycles.
+Ingest therefore counts the committed bursts that have not yet left the
+factorizer and holds ``sample_ready`` low at a burst's first sample while
+that count is not zero. B's first sample is then accepted at 786 or later
+and its last at 933 or later. Its result leaves the factorizer after A has
+left the whitener, and its filter pass starts after A's trellis has
+released the other W buffer, so B sees every unit free, uses the other W
+and T buffers and keeps the latency of 1,416 cycles. In the throughput run,
+which offers the workload bursts back to back, no burst took more than
+1,416 cycles and the bursts left every 933 cycles, far more often than the
+required one per 3,000 cycles.
 
 Clocks, resets and crossings
 ----------------------------

@@ -20,14 +20,36 @@ proc on_pitch {value pitch} {
 }
 
 # core as the floorplan drew it
+foreach lib [[ord::get_db] getLibs] {
+    set found [$lib findSite $site]
+    if {$found ne "NULL"} { set site_master $found }
+}
+set site_width [um [$site_master getWidth]]
+set row_height [um [$site_master getHeight]]
 set die [$block getDieArea]
-set core_lx [expr {ceil($core_margin / 0.48) * 0.48}]
-set core_ly [expr {ceil($core_margin / 3.78) * 3.78}]
+set core_lx [expr {ceil($core_margin / $site_width) * $site_width}]
+set core_ly [expr {ceil($core_margin / $row_height) * $row_height}]
 set core_ux [expr {[um [$die xMax]] - $core_lx}]
 set core_uy [expr {[um [$die yMax]] - $core_ly}]
-set core_area [expr {($core_ux - $core_lx) * ($core_uy - $core_ly)}]
+set core_width [expr {$core_ux - $core_lx}]
+set core_height [expr {$core_uy - $core_ly}]
+set core_area [expr {$core_width * $core_height}]
+set middle_x [expr {($core_lx + $core_ux) / 2}]
+set middle [expr {($core_ly + $core_uy) / 2}]
+puts [format "option %s, core %.2f x %.2f um (%.3f), %d rows" $floorplan_option $core_width $core_height \
+    [expr {$core_width / $core_height}] [expr {round($core_height / $row_height)}]]
+if {![on_pitch $core_width $site_width] || ![on_pitch $core_height $row_height]} { fail "the core is off the site and row grid" }
+if {abs($core_width - 1.5 * $core_height) > $site_width / 2 + 1e-6} { fail "the core is not 3:2" }
 
-# utilization at placement, macros included, fill left out
+# cells placed means the placed design, else the floorplan
+set placed 0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock] && [$inst isPlaced]} { incr placed }
+}
+set stage [expr {$placed ? "placement" : "floorplan"}]
+puts "stage: $stage"
+
+# utilization, macros included, fill left out; the band holds at placement
 set cell_area 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -37,20 +59,64 @@ foreach inst [$block getInsts] {
 set utilization [expr {$cell_area / $core_area}]
 lassign $utilization_band low high
 puts [format "utilization %.1f%% (band %.0f%% to %.0f%%)" [expr {100 * $utilization}] [expr {100 * $low}] [expr {100 * $high}]]
-if {$utilization < $low || $utilization > $high} { fail "utilization outside the band" }
+if {$stage eq "placement" && ($utilization < $low || $utilization > $high)} { fail "utilization outside the band" }
 
-# macros: placed, on the grid and tracks, oriented to face the core, with their keep-outs
-set macros {}
+# the rule's outline for this netlist, every flop at the area of sg13g2_sdfrbp_1
+set scan_flop [[ord::get_db] findMaster [dict get $scan_twins sg13g2_dfrbp_1]]
+set scan_flop_area [expr {[um [$scan_flop getWidth]] * [um [$scan_flop getHeight]]}]
+set rule_area 0.0
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] in $macro_masters} { lappend macros $inst }
+    set master [$inst getMaster]
+    if {[$master isFiller]} continue
+    if {[$master getName] in $scan_twins} {
+        set rule_area [expr {$rule_area + $scan_flop_area}]
+    } else {
+        set rule_area [expr {$rule_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+    }
 }
-if {[llength $macros] != 7} { fail "[llength $macros] macros, 7 expected" }
+set rows [expr {ceil(sqrt($rule_area / $utilization_target / 1.5) / $row_height)}]
+puts [format "area %.0f um2 with every flop a %s: %.0f%% of this core, core at %.0f%% %.2f x %.2f um" \
+    $rule_area [$scan_flop getName] [expr {100 * $rule_area / $core_area}] [expr {100 * $utilization_target}] \
+    [expr {round(1.5 * $rows * $row_height / $site_width) * $site_width}] [expr {$rows * $row_height}]]
+
+# blockages
 set blockages {}
 foreach blockage [$block getBlockages] {
     set box [$blockage getBBox]
     lappend blockages [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
 }
-set middle [expr {($core_ly + $core_uy) / 2}]
+proc overlaps {a b} {
+    lassign $a ax0 ay0 ax1 ay1
+    lassign $b bx0 by0 bx1 by1
+    expr {$ax0 < $bx1 - 1e-6 && $bx0 < $ax1 - 1e-6 && $ay0 < $by1 - 1e-6 && $by0 < $ay1 - 1e-6}
+}
+proc clearance {a b} {
+    lassign $a ax0 ay0 ax1 ay1
+    lassign $b bx0 by0 bx1 by1
+    expr {max($bx0 - $ax1, $ax0 - $bx1, $by0 - $ay1, $ay0 - $by1)}
+}
+
+# macros by role: the island, the stack at its edge and the rows
+set macros {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] in $macro_masters} { lappend macros $inst }
+}
+if {[llength $macros] != 7} { fail "[llength $macros] macros, 7 expected" }
+set stack {}
+foreach inst $macros {
+    if {[unit_of $inst] eq $stack_unit} { lappend stack $inst }
+}
+set stack [lsort -command {apply {{a b} { string compare [inst_path $a] [inst_path $b] }}} $stack]
+if {[llength $stack] != 2} { fail "[llength $stack] macros of $stack_unit, a stack of 2 expected" }
+
+proc box_of {inst} {
+    set box [$inst getBBox]
+    list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]
+}
+
+# each macro's keep-out as left, bottom, right, top
+set keepouts {}
+set island {}
 foreach inst $macros {
     set name [inst_path $inst]
     set master [[$inst getMaster] getName]
@@ -59,31 +125,44 @@ foreach inst $macros {
     set x [um $x]
     set y [um $y]
     if {![on_pitch $x 0.005] || ![on_pitch $y 0.005]} { fail "$name off the manufacturing grid" }
-    if {![on_pitch $x 0.48] || ![on_pitch [expr {$y - $core_ly}] 3.78]} { fail "$name off the track grid at ($x, $y)" }
-    set box [$inst getBBox]
-    set lx [um [$box xMin]]
-    set ly [um [$box yMin]]
-    set ux [um [$box xMax]]
-    set uy [um [$box yMax]]
+    if {![on_pitch $x $site_width] || ![on_pitch [expr {$y - $core_ly}] $row_height]} { fail "$name off the track grid at ($x, $y)" }
+    lassign [box_of $inst] lx ly ux uy
     set orient [$inst getOrient]
+    set edge_side [expr {$stack_edge eq "east" ? "right" : "left"}]
     if {$master eq $island_master} {
+        lappend island $name
         set want R0
         set halo [list $island_halo $island_halo $island_halo $island_halo]
+        if {($lx + $ux) / 2 > $middle_x || ($ly + $uy) / 2 < $middle} { fail "$name is not in the north-west" }
+    } elseif {$inst in $stack} {
+        set upper [expr {$inst eq [lindex $stack 0]}]
+        set want [expr {$upper ? "MX" : "R0"}]
+        set halo [expr {$upper ? [list 0 0 0 $row_halo_core] : [list 0 $row_halo_core 0 0]}]
+        if {$stack_edge eq "east"} {
+            lset halo 0 $row_halo_side
+            if {$core_ux - $ux > $site_width - 1e-6 || $ux > $core_ux + 1e-6} { fail "$name is not on the east edge" }
+        } else {
+            lset halo 2 $row_halo_side
+            if {abs($lx - $core_lx) > 1e-6} { fail "$name is not on the west edge" }
+        }
     } elseif {$ly > $middle} {
         set want R0
         set halo [list $row_halo_side $row_halo_core $row_halo_side 0]
-        if {$uy < $core_uy - 3.78} { fail "$name is not on the north edge" }
+        if {$uy < $core_uy - $row_height} { fail "$name is not on the north edge" }
+        if {[unit_of $inst] ni $row_units} { fail "$name is in the north row, which holds [join $row_units {, }]" }
     } else {
         set want MX
         set halo [list $row_halo_side 0 $row_halo_side $row_halo_core]
         if {$ly > $core_ly + 1e-6} { fail "$name is not on the south edge" }
+        if {[unit_of $inst] ni $row_units} { fail "$name is in the south row, which holds [join $row_units {, }]" }
     }
     if {$orient ne $want} { fail "$name is $orient, $want expected" }
 
-    # a blockage must cover the macro grown by its halo (left bottom right top), within the core
+    # a blockage must cover the macro grown by its halo, within the core
     lassign $halo left bottom right top
     set need [list [expr {max($core_lx, $lx - $left)}] [expr {max($core_ly, $ly - $bottom)}] \
         [expr {min($core_ux, $ux + $right)}] [expr {min($core_uy, $uy + $top)}]]
+    dict set keepouts $name $need
     set covered 0
     foreach blockage $blockages {
         lassign $blockage bx0 by0 bx1 by1
@@ -91,6 +170,57 @@ foreach inst $macros {
         if {$bx0 <= $nx0 + 1e-6 && $by0 <= $ny0 + 1e-6 && $bx1 >= $nx1 - 1e-6 && $by1 >= $ny1 - 1e-6} { set covered 1 }
     }
     if {!$covered} { fail "$name has no keep-out of $halo um" }
+    puts [format "macro %-28s %-2s at (%.2f, %.2f) to (%.2f, %.2f)" $name $orient $lx $ly $ux $uy]
+}
+
+# the stack: one above the other at the middle of its edge, on adjacent rows
+if {[llength $stack] == 2} {
+    lassign [box_of [lindex $stack 0]] ax0 ay0 ax1 ay1
+    lassign [box_of [lindex $stack 1]] bx0 by0 bx1 by1
+    if {abs($ax0 - $bx0) > 1e-6} { fail "the stack's macros are not aligned" }
+    if {$ay0 < $by1 || $ay0 - $by1 > $row_height} { fail "the stack's upper macro is not on the row above the lower" }
+    if {abs(($ay1 + $by0) / 2 - $middle) > $row_height} { fail "the stack is not at the middle of its edge" }
+}
+
+# the island's keep-out meets no other
+foreach name [dict keys $keepouts] {
+    if {$name in $island} continue
+    foreach own $island {
+        if {[overlaps [dict get $keepouts $own] [dict get $keepouts $name]]} { fail "the keep-outs of $own and $name meet" }
+    }
+}
+
+# the state-unit region, as placement makes it, clear of every keep-out
+set region_boxes {}
+foreach {prefix where} $regions {
+    set count 0
+    set area 0.0
+    foreach inst [$block getInsts] {
+        if {[string first $prefix [inst_path $inst]] == 0} {
+            incr count
+            set area [expr {$area + [um [[$inst getMaster] getWidth]] * [um [[$inst getMaster] getHeight]]}]
+        }
+    }
+    if {!$count} { fail "region $prefix has no cells"; continue }
+    set mean [expr {$area / $count}]
+    if {[dict exists $where cells]} {
+        set count [dict get $where cells]
+        set area [expr {$mean * $count}]
+    }
+    lassign [dict get $where center] share_x share_y
+    set side [expr {sqrt($area / [dict get $where density])}]
+    set cx [expr {$core_lx + $share_x * $core_width}]
+    set cy [expr {$core_ly + $share_y * $core_height}]
+    set box [list [expr {$cx - $side / 2}] [expr {$cy - $side / 2}] [expr {$cx + $side / 2}] [expr {$cy + $side / 2}]]
+    lappend region_boxes $box
+    puts [format "region %s: %d cells of %.2f um2, centre (%.2f, %.2f), %.2f um square" $prefix $count $mean $cx $cy $side]
+    lassign $box rx0 ry0 rx1 ry1
+    if {$rx0 < $core_lx || $ry0 < $core_ly || $rx1 > $core_ux || $ry1 > $core_uy} { fail "region $prefix leaves the core" }
+    foreach name [dict keys $keepouts] {
+        set gap [clearance $box [dict get $keepouts $name]]
+        puts [format "  clear of %-28s by %8.2f um" $name $gap]
+        if {$gap <= 0} { fail "region $prefix meets the keep-out of $name" }
+    }
 }
 
 # no standard cell inside a keep-out
@@ -107,9 +237,17 @@ foreach inst [$block getInsts] {
 }
 if {$intruders} { fail "$intruders cells inside macro keep-outs" }
 
-# pins by side, clk at the south-west corner, pin layers
+# pins by side, none behind a macro at the edge, clk at the south-west corner, pin layers
 set die_ux [um [$die xMax]]
 set die_uy [um [$die yMax]]
+set behind {west {} east {} south {}}
+foreach inst $macros {
+    lassign [dict get $keepouts [inst_path $inst]] lx ly ux uy
+    if {$lx - $core_lx < $least_gap} { dict lappend behind west [list $ly $uy] }
+    if {$core_ux - $ux < $least_gap} { dict lappend behind east [list $ly $uy] }
+    if {$ly - $core_ly < $least_gap} { dict lappend behind south [list {*}[lrange [box_of $inst] 0 0] {*}[lrange [box_of $inst] 2 2]] }
+}
+set stack_pins {above 0 below 0}
 foreach bterm [$block getBTerms] {
     set name [$bterm getName]
     if {[$bterm getSigType] in {POWER GROUND}} continue
@@ -124,8 +262,19 @@ foreach bterm [$block getBTerms] {
     if {[um [$box xMax]] > $die_ux - 1} { set side east }
     if {[um [$box yMin]] < 1} { set side south }
     if {[um [$box yMax]] > $die_uy - 1} { set side north }
+    if {$side in {west east south}} {
+        set along [expr {$side eq "south" ? $x : $y}]
+        foreach span [dict get $behind $side] {
+            lassign $span from to
+            if {$along > $from && $along < $to} { fail "pin $name behind a macro on the $side edge" }
+        }
+    }
+    if {$side eq $stack_edge && [llength $stack] == 2} {
+        dict incr stack_pins [expr {$y > $middle ? "above" : "below"}]
+    }
     if {$name eq $clock_port} {
         if {$side ne "south" || $x > 2 * $clock_pin_offset} { fail "$clock_port at ($x, $y), not at the south-west corner" }
+        set clock_pin [list $x $y]
         continue
     }
     set want ""
@@ -134,6 +283,86 @@ foreach bterm [$block getBTerms] {
     }
     if {$want eq ""} { fail "pin $name has no side in the settings"; continue }
     if {$side ne $want} { fail "pin $name on the $side edge, $want expected" }
+}
+puts "pins on the $stack_edge edge: [dict get $stack_pins above] above the stack, [dict get $stack_pins below] below"
+
+# clock trunk to the region's centre, and the farthest SRAM clock pin
+if {[info exists clock_pin] && [llength $region_boxes]} {
+    lassign $clock_pin px py
+    lassign [lindex $region_boxes 0] rx0 ry0 rx1 ry1
+    puts [format "clock trunk to the region centre: %.0f um" [expr {abs(($rx0 + $rx1) / 2 - $px) + abs(($ry0 + $ry1) / 2 - $py)}]]
+    set farthest 0.0
+    foreach inst $macros {
+        set box [[$inst findITerm $macro_clock_pin] getBBox]
+        set reach [expr {abs([um [expr {([$box xMin] + [$box xMax]) / 2}]] - $px) + abs([um [expr {([$box yMin] + [$box yMax]) / 2}]] - $py)}]
+        set farthest [expr {max($farthest, $reach)}]
+    }
+    puts [format "clock to the farthest SRAM clock pin: %.0f um" $farthest]
+}
+
+# supplies: Metal5 core straps midway between rails, and straps over every SRAM that reach
+# its Metal4 pins and join TopMetal1, on both nets
+proc via_layers {box} {
+    set via [$box getTechVia]
+    if {$via eq "NULL"} { set via [$box getBlockVia] }
+    if {$via eq "NULL"} { return {} }
+    list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]
+}
+set strap_centres {Metal5 {} TopMetal1 {}}
+set straps {}
+set vias {}
+foreach net [$block getNets] {
+    if {![$net isSpecial] || [$net getSigType] ni {POWER GROUND}} continue
+    set net_name [$net getName]
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            set shape [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+            if {[$box isVia]} {
+                dict lappend vias [join [via_layers $box] -]/$net_name $shape
+                continue
+            }
+            set layer [[$box getTechLayer] getName]
+            lassign $shape x0 y0 x1 y1
+            dict lappend straps $layer/$net_name $shape
+            if {$layer eq "TopMetal1" && abs(($x1 - $x0) - [dict get $strap_topmetal1 width]) < 1e-6} {
+                dict set strap_centres TopMetal1 [format %.3f [expr {($x0 + $x1) / 2}]] $net_name
+            }
+            if {$layer eq "Metal5" && abs(($y1 - $y0) - [dict get $strap_metal5 width]) < 1e-6 && $x1 - $x0 > [dict get $strap_metal5 pitch]} {
+                dict set strap_centres Metal5 [format %.3f [expr {($y0 + $y1) / 2}]] $net_name
+                set rows_up [expr {(($y0 + $y1) / 2 - $core_ly) / $row_height}]
+                if {abs($rows_up - floor($rows_up) - 0.5) > 1e-6} { fail "Metal5 strap of $net_name at y [expr {($y0 + $y1) / 2}] is not midway between rails" }
+            }
+        }
+    }
+}
+if {[dict size $straps]} {
+    foreach {layer low high} [list Metal5 $core_ly $core_uy TopMetal1 $core_lx $core_ux] {
+        set centres [lsort -real [dict keys [dict get $strap_centres $layer]]]
+        set nets [lmap centre $centres { dict get $strap_centres $layer $centre }]
+        if {![llength $centres]} { fail "no $layer straps"; continue }
+        puts [format "%s straps: %d VDD, %d VSS, %.2f um to the first, %.2f um from the last to the core edge" $layer \
+            [llength [lsearch -all $nets VDD]] [llength [lsearch -all $nets VSS]] \
+            [expr {[lindex $centres 0] - $low}] [expr {$high - [lindex $centres end]}]]
+    }
+    foreach inst $macros {
+        set name [inst_path $inst]
+        set macro_box [box_of $inst]
+        foreach net {VDD VSS} {
+            set found 0
+            foreach shape [expr {[dict exists $vias Metal4-Metal5/$net] ? [dict get $vias Metal4-Metal5/$net] : {}}] {
+                if {[overlaps $shape $macro_box]} { incr found }
+            }
+            set crossing 0
+            foreach shape [expr {[dict exists $vias Metal5-TopMetal1/$net] ? [dict get $vias Metal5-TopMetal1/$net] : {}}] {
+                if {[overlaps $shape $macro_box]} { incr crossing }
+            }
+            if {!$found} { fail "no Metal5 strap of $net reaches the Metal4 pins of $name" }
+            if {!$crossing} { fail "no TopMetal1 strap of $net joins the straps over $name" }
+            puts [format "  %-28s %s: %4d Metal4 vias, %3d TopMetal1 vias" $name $net $found $crossing]
+        }
+    }
+} elseif {$stage eq "floorplan"} {
+    fail "no power grid in the floorplan"
 }
 
 # routing layers: signals up to Metal5, supplies on TopMetal1 at most
@@ -203,43 +432,48 @@ proc follow {net} {
     return {}
 }
 
-set scan_masters [dict values $scan_twins]
-set flops 0
-foreach inst [$block getInsts] { if {[[$inst getMaster] getName] in $scan_masters} { incr flops } }
-set listed {}
-set file [open $::env(CHECK_CHAINS)]
-foreach line [split [read $file] \n] {
-    if {[regexp {^chain (\d+) (\d+) flops} $line -> k count]} { dict set listed $k $count }
-}
-close $file
-set in_chains 0
-for {set k 0} {$k < $scan_chain_count} {incr k} {
-    set bterm [$block findBTerm "$scan_in_port\[$k\]"]
-    if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} { fail "$scan_in_port\[$k\] is not connected"; continue }
-    set net [$bterm getNet]
-    set length 0
-    set last ""
-    while 1 {
-        set link [follow $net]
-        if {![llength $link]} { fail "chain $k breaks after $length flops"; break }
-        lassign $link kind what inverted
-        if {$inverted} { fail "chain $k is inverted after $length flops" }
-        if {$kind eq "port"} {
-            if {$what ne "$scan_out_port\[$k\]"} { fail "chain $k ends at $what" }
-            break
-        }
-        incr length
-        set last $what
-        if {$length > $flops} { fail "chain $k loops"; break }
-        set net [[$what findITerm Q] getNet]
+# the chains are stitched after the first placement
+if {$stage eq "placement"} {
+    set scan_masters [dict values $scan_twins]
+    set flops 0
+    foreach inst [$block getInsts] { if {[[$inst getMaster] getName] in $scan_masters} { incr flops } }
+    set listed {}
+    set file [open $::env(CHECK_CHAINS)]
+    foreach line [split [read $file] \n] {
+        if {[regexp {^chain (\d+) (\d+) flops} $line -> k count]} { dict set listed $k $count }
     }
-    if {$last ne "" && [is_sync_first $last]} { fail "chain $k ends on [inst_path $last]" }
-    if {$length == 0} { fail "chain $k is empty" }
-    puts "chain $k: $length flops"
-    if {![dict exists $listed $k] || [dict get $listed $k] != $length} { fail "chain $k differs from the chain list" }
-    incr in_chains $length
+    close $file
+    set in_chains 0
+    for {set k 0} {$k < $scan_chain_count} {incr k} {
+        set bterm [$block findBTerm "$scan_in_port\[$k\]"]
+        if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} { fail "$scan_in_port\[$k\] is not connected"; continue }
+        set net [$bterm getNet]
+        set length 0
+        set last ""
+        while 1 {
+            set link [follow $net]
+            if {![llength $link]} { fail "chain $k breaks after $length flops"; break }
+            lassign $link kind what inverted
+            if {$inverted} { fail "chain $k is inverted after $length flops" }
+            if {$kind eq "port"} {
+                if {$what ne "$scan_out_port\[$k\]"} { fail "chain $k ends at $what" }
+                break
+            }
+            incr length
+            set last $what
+            if {$length > $flops} { fail "chain $k loops"; break }
+            set net [[$what findITerm Q] getNet]
+        }
+        if {$last ne "" && [is_sync_first $last]} { fail "chain $k ends on [inst_path $last]" }
+        if {$length == 0} { fail "chain $k is empty" }
+        puts "chain $k: $length flops"
+        if {![dict exists $listed $k] || [dict get $listed $k] != $length} { fail "chain $k differs from the chain list" }
+        incr in_chains $length
+    }
+    if {$in_chains != $flops} { fail "$in_chains of $flops scan flops in chains" }
+} else {
+    puts "scan chains: not yet stitched"
 }
-if {$in_chains != $flops} { fail "$in_chains of $flops scan flops in chains" }
 
 if {$failures} {
     puts "check_floorplan: $failures failures"

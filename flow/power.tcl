@@ -11,6 +11,31 @@ foreach {net patterns} $supply_pins {
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
+# strap offsets from the core: each pattern of alternating VDD and VSS straps is centred on
+# the core, and the Metal5 straps lie midway between two rails
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set core_width [expr {[$core dx] / double($dbu)}]
+set core_height [expr {[$core dy] / double($dbu)}]
+set row_height [expr {[[[lindex [$block getRows] 0] getSite] getHeight] / double($dbu)}]
+
+set half_rows [expr {round([dict get $strap_metal5 pitch] / $row_height / 2)}]
+if {abs(2 * $half_rows * $row_height - [dict get $strap_metal5 pitch]) > 1e-6} {
+    error "Metal5 strap pitch [dict get $strap_metal5 pitch] is no even number of rows"
+}
+set rows [expr {round($core_height / $row_height)}]
+set count [expr {$rows / $half_rows}]
+set first_row [expr {($rows - 1 - $half_rows * ($count - 1)) / 2}]
+set centre [expr {($first_row + 0.5) * $row_height}]
+dict set strap_metal5 offset [format %.3f $centre]
+
+set half_pitch [expr {[dict get $strap_topmetal1 pitch] / 2}]
+set count [expr {int($core_width / $half_pitch)}]
+set centre [expr {($core_width - $half_pitch * ($count - 1)) / 2}]
+dict set strap_topmetal1 offset [format %.2f [expr {round($centre / 0.01) * 0.01}]]
+puts "straps: Metal5 $strap_metal5, TopMetal1 $strap_topmetal1"
+
 # core grid: rails on Metal1 and vertical TopMetal1, the block's pins
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 add_pdn_ring -grid core -layers [dict get $ring layers] -widths [dict get $ring width] \

@@ -557,6 +557,20 @@ module factorizer (
         end
     end
 
+    // tap words 8 to 12 of the accept pass, zero past the fifth
+    function [63:0] taps_word(input [319:0] taps, input [2:0] index);
+        begin
+            case (index)
+                3'd0: taps_word = taps[63:0];
+                3'd1: taps_word = taps[127:64];
+                3'd2: taps_word = taps[191:128];
+                3'd3: taps_word = taps[255:192];
+                3'd4: taps_word = taps[319:256];
+                default: taps_word = 64'd0;
+            endcase
+        end
+    endfunction
+
     // F port requests
     always @(*) begin
         memory_enable = 1'b0;
@@ -569,9 +583,9 @@ module factorizer (
                 memory_write = 1'b1;
                 memory_address = {2'b00, word_count};
                 if (word_count < 4'd8)
-                    memory_write_data = estimate_cov[64 * word_count +: 64];
+                    memory_write_data = estimate_cov[64 * word_count[2:0] +: 64];
                 else
-                    memory_write_data = estimate_taps[64 * (word_count - 4'd8) +: 64];
+                    memory_write_data = taps_word(estimate_taps, word_count[2:0]);
             end
             RUN: begin
                 case (op)

@@ -23,6 +23,7 @@ module ingest (
     output reg         verdict_valid,
     output reg         verdict_commit,
     input  wire        train_busy,
+    input  wire        factor_handoff,
 
     input  wire        raw_read_enable,
     input  wire        raw_read_buffer,
@@ -34,6 +35,7 @@ module ingest (
     reg  [7:0]  index;
     reg         skipping;
     reg  [1:0]  committed;
+    reg  [1:0]  unfactored;
     reg         write_buffer;
 
     reg         write_pending;
@@ -46,9 +48,10 @@ module ingest (
     wire [47:0] read_data_0;
     wire [47:0] read_data_1;
 
-    // acceptance
+    // acceptance; a burst starts only once the previous committed burst has left the factorizer,
+    // so that bursts offered back to back never queue there and each keeps the latency budget
     wire first = (index == 8'd0) & ~skipping;
-    wire start_held = ~cfg_enable | committed[1];
+    wire start_held = ~cfg_enable | committed[1] | (unfactored != 2'd0);
     wire training_held = (index == 8'd61) & train_busy;
 
     assign sample_ready = cfg_loaded & ~(first ? start_held : training_held);
@@ -82,9 +85,11 @@ module ingest (
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             committed <= 2'd0;
+            unfactored <= 2'd0;
             write_buffer <= 1'b0;
         end else begin
             committed <= committed + {1'b0, commit} - {1'b0, raw_release};
+            unfactored <= unfactored + {1'b0, commit} - {1'b0, factor_handoff};
             if (commit)
                 write_buffer <= ~write_buffer;
         end

@@ -1,4 +1,6 @@
-module mignonette_eq (
+module mignonette_eq #(
+    parameter TRELLIS_STATES = 4
+) (
     input  wire        clk,
     input  wire        rst_n,
     input  wire        cfg_clk,
@@ -70,13 +72,34 @@ module mignonette_eq (
     wire [319:0] factor_taps;
     wire [11:0]  factor_tag;
 
-    // whitener to trellis
+    // whitener to prefilter
+    wire         whitened_valid;
+    wire         whitened_ready;
+    wire [215:0] whitened_g;
+    wire [11:0]  whitened_tag;
+    wire         products_valid;
+    wire [275:0] products;
+    wire [4:0]   products_shift;
+    wire         z_valid;
+    wire [7:0]   z_address;
+    wire [63:0]  z_word;
+    wire         stream_write_request;
+    wire [7:0]   stream_write_address;
+    wire [63:0]  stream_write_data;
+    wire         stream_write_grant;
+    wire         stream_busy;
+    wire         samples_done;
+    wire         filter_enable;
+    wire         filter_write;
+    wire [7:0]   filter_address;
+    wire [63:0]  filter_data;
+
+    // prefilter to trellis, and the trellis's reads of the W buffer
     wire         burst_valid;
     wire         burst_done;
-    wire [215:0] burst_g;
-    wire [239:0] burst_sr;
-    wire [4:0]   burst_shift;
     wire [11:0]  burst_tag;
+    wire [263:0] burst_taps;
+    wire [179:0] burst_edge;
     wire         w_read_enable;
     wire [7:0]   w_read_address;
     wire [63:0]  w_read_data;
@@ -136,6 +159,7 @@ module mignonette_eq (
         .verdict_valid(verdict_valid),
         .verdict_commit(verdict_commit),
         .train_busy(train_busy),
+        .factor_handoff(factor_valid & factor_ready),
         .raw_read_enable(raw_read_enable),
         .raw_read_buffer(raw_read_buffer),
         .raw_read_address(raw_read_address),
@@ -193,26 +217,74 @@ module mignonette_eq (
         .raw_read_address(raw_read_address),
         .raw_read_data(raw_read_data),
         .raw_release(raw_release),
+        .whitened_valid(whitened_valid),
+        .whitened_ready(whitened_ready),
+        .whitened_g(whitened_g),
+        .whitened_tag(whitened_tag),
+        .products_valid(products_valid),
+        .products(products),
+        .products_shift(products_shift),
+        .z_valid(z_valid),
+        .z_address(z_address),
+        .z_word(z_word),
+        .stream_write_request(stream_write_request),
+        .stream_write_address(stream_write_address),
+        .stream_write_data(stream_write_data),
+        .stream_write_grant(stream_write_grant),
+        .stream_busy(stream_busy),
+        .samples_done(samples_done),
+        .filter_enable(filter_enable),
+        .filter_write(filter_write),
+        .filter_address(filter_address),
+        .filter_data(filter_data),
         .burst_valid(burst_valid),
-        .burst_done(burst_done),
-        .burst_g(burst_g),
-        .burst_sr(burst_sr),
-        .burst_shift(burst_shift),
-        .burst_tag(burst_tag),
         .w_read_enable(w_read_enable),
         .w_read_address(w_read_address),
         .w_read_data(w_read_data)
     );
 
-    trellis u_trellis (
+    prefilter u_prefilter (
+        .clk(clk),
+        .rst_n(clk_rst_n),
+        .test_mode(test_mode),
+        .whitened_valid(whitened_valid),
+        .whitened_ready(whitened_ready),
+        .whitened_g(whitened_g),
+        .whitened_tag(whitened_tag),
+        .products_valid(products_valid),
+        .products(products),
+        .products_shift(products_shift),
+        .z_valid(z_valid),
+        .z_address(z_address),
+        .z_word(z_word),
+        .stream_write_request(stream_write_request),
+        .stream_write_address(stream_write_address),
+        .stream_write_data(stream_write_data),
+        .stream_write_grant(stream_write_grant),
+        .stream_busy(stream_busy),
+        .samples_done(samples_done),
+        .filter_enable(filter_enable),
+        .filter_write(filter_write),
+        .filter_address(filter_address),
+        .filter_data(filter_data),
+        .w_read_data(w_read_data),
+        .burst_valid(burst_valid),
+        .burst_done(burst_done),
+        .burst_tag(burst_tag),
+        .burst_taps(burst_taps),
+        .burst_edge(burst_edge)
+    );
+
+    trellis #(
+        .TRELLIS_STATES(TRELLIS_STATES)
+    ) u_trellis (
         .clk(clk),
         .rst_n(clk_rst_n),
         .test_mode(test_mode),
         .burst_valid(burst_valid),
         .burst_done(burst_done),
-        .burst_g(burst_g),
-        .burst_sr(burst_sr),
-        .burst_shift(burst_shift),
+        .burst_taps(burst_taps),
+        .burst_edge(burst_edge),
         .burst_tag(burst_tag),
         .w_read_enable(w_read_enable),
         .w_read_address(w_read_address),
@@ -225,7 +297,9 @@ module mignonette_eq (
         .trace_busy(trace_busy)
     );
 
-    traceback u_traceback (
+    traceback #(
+        .TRELLIS_STATES(TRELLIS_STATES)
+    ) u_traceback (
         .clk(clk),
         .rst_n(clk_rst_n),
         .test_mode(test_mode),

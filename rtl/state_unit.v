@@ -1,313 +1,399 @@
 module state_unit #(
-    parameter index = 0
+    parameter index = 0,
+    parameter states = 4
 ) (
-    input  wire         clk,
-    input  wire         enable,
-    input  wire         test_mode,
-    input  wire [111:0] metrics,
-    input  wire [95:0]  branches,
-    input  wire [47:0]  survivors,
-    input  wire [447:0] tails,
-    input  wire [447:0] partials,
-    input  wire [55:0]  correlation,
-    input  wire [239:0] feedback,
-    input  wire [3:0]   training,
-    input  wire         gmsk,
-    input  wire         preload,
-    input  wire         check,
-    output reg  [13:0]  metric,
-    output reg  [95:0]  branch,
-    output reg  [5:0]   survivor,
-    output wire [55:0]  tail,
-    output reg  [55:0]  partial,
-    output wire [11:0]  margin
+    input  wire                     clk,
+    input  wire                     gmsk,
+
+    // metric stage
+    input  wire                     metric_left,
+    input  wire                     metric_start,
+    input  wire                     metric_edge,
+    input  wire                     metric_tail,
+    input  wire [11:0]              training,
+    input  wire [27:0]              sample,
+    input  wire [263:0]             taps,
+    input  wire [47:0]              offsets,
+    input  wire [47:0]              offsets_mirror,
+    input  wire                     next_left,
+    input  wire [175:0]             edge_rows,
+
+    // select stage
+    input  wire                     select_left,
+    input  wire                     start_choice,
+    input  wire                     start_open,
+    input  wire [196 * states - 1:0] bundles,
+    output reg  [195:0]             bundle,
+
+    // decisions of the last step
+    output wire [2:0]               winner_field,
+    output wire [11:0]              margin
 );
 
-    localparam [2:0] symbol = index;
-    localparam real_state = (symbol[1:0] == 2'd0);
+    localparam N = states;
+    localparam PAIRS = N * (N - 1) / 2;
 
-    // one gate for each group of about fifty registers, so that every gated branch of the
-    // tree is a single level of leaf buffers and balances against the free branches
-    localparam groups = 7;
-    localparam [2:0] control_group = 0;
-    localparam [2:0] branch_group = 1;
-    localparam [2:0] partial_group = 3;
-    localparam [2:0] offset_group = 4;
-    localparam [2:0] held_group = 5;
+    // state s carries the symbols base(s) and base(s) + 4
+    wire [2:0] own_base = (N == 4 && gmsk) ? 2 * index : index;
+    wire       own_dead = gmsk && (N == 4 ? index % 2 == 1 : index % 4 != 0);
 
-    wire [groups - 1:0] gated_clk;
+    // rotated tap k: 0 to 3 quarter turns of A_k[0] or A_k[1], negated for the upper half
+    function [23:0] rotated;
+        input [263:0] entries;
+        input integer k;
+        input [2:0] m;
+        reg [10:0] first;
+        reg [10:0] second;
+        reg [11:0] real_part;
+        reg [11:0] imag_part;
+        begin
+            first = entries[44 * k + (m[0] ? 22 : 0) +: 11];
+            second = entries[44 * k + (m[0] ? 33 : 11) +: 11];
+            real_part = m[1] ? {second[10], second} : {first[10], first};
+            imag_part = m[1] ? {first[10], first} : {second[10], second};
+            if (m[2] ^ m[1]) begin
+                real_part = -real_part;
+            end
+            if (m[2]) begin
+                imag_part = -imag_part;
+            end
+            rotated = {imag_part, real_part};
+        end
+    endfunction
 
-    genvar g;
+    // the left half runs on conj(u) with negated symbols, which leaves every metric unchanged
+    function [2:0] domain;
+        input [2:0] m;
+        input left;
+        begin
+            domain = left ? 3'd0 - m : m;
+        end
+    endfunction
+
+    function signed [15:0] widen;
+        input [11:0] value;
+        begin
+            widen = {{4{value[11]}}, value};
+        end
+    endfunction
+
+    function [13:0] clamp;
+        input [15:0] value;
+        begin
+            if (value[15]) begin
+                clamp = 14'd0;
+            end else if (value[14:12] != 3'd0 || value[11:0] == 12'hfff) begin
+                clamp = 14'd4095;
+            end else begin
+                clamp = {2'b00, value[11:0]};
+            end
+        end
+    endfunction
+
+    // loop registers written by the select stage
+    reg signed [14:0] residual_real;
+    reg signed [14:0] residual_imag;
+    reg [13:0]        metric;
+    reg [11:0]        survivor;
+    reg [3:0]         parallel_field;
+
+    // metric stage: residuals against the eight points of the newest tap
+    wire [11:0] older = metric_start ? training : survivor;
+    wire signed [15:0] part_real [0:4];
+    wire signed [15:0] part_imag [0:4];
+
+    // offsets of the newest tap, registered in every unit for the half of the next cycle
+    reg [47:0] offsets_real;
+    reg [47:0] offsets_imag;
+
+    always @(posedge clk) begin
+        offsets_real <= offsets;
+        offsets_imag <= next_left ? offsets_mirror : offsets;
+    end
+
+    wire signed [15:0] residual_real_wide = {residual_real[14], residual_real};
+    wire signed [15:0] residual_imag_wide = {residual_imag[14], residual_imag};
+
+    assign part_real[0] = residual_real_wide;
+    assign part_imag[0] = residual_imag_wide;
+
+    genvar c;
     generate
-        for (g = 0; g < groups; g = g + 1) begin : gates
-            clock_gate u_clock_gate (
-                .clk(clk),
-                .enable(enable),
-                .test_mode(test_mode),
-                .gated_clk(gated_clk[g])
+        for (c = 1; c < 5; c = c + 1) begin : parts
+            assign part_real[c] = residual_real_wide - widen(offsets_real[12 * (c - 1) +: 12]);
+            assign part_imag[c] = residual_imag_wide - widen(offsets_imag[12 * (c - 1) +: 12]);
+        end
+    endgenerate
+
+    // offsets of symbols 0 to 7 as indices into 0, +phi_0, -phi_0, +q, -q (q = A_0[1] real)
+    localparam [23:0] real_choice = {3'd3, 3'd0, 3'd4, 3'd2, 3'd4, 3'd0, 3'd3, 3'd1};
+    localparam [23:0] imag_choice = {3'd4, 3'd2, 3'd4, 3'd0, 3'd3, 3'd1, 3'd3, 3'd0};
+
+    // edge terms of the unit's newest symbol, right half only
+    wire        edge_row = N == 4 && !gmsk && survivor[2];
+    wire [87:0] edge_terms = metric_edge ? (edge_row ? edge_rows[88 +: 88] : edge_rows[0 +: 88]) : 88'd0;
+
+    wire [127:0] metrics_next;
+
+    genvar m;
+    generate
+        for (m = 0; m < 8; m = m + 1) begin : symbols
+            branch_metric u_metric (
+                .residual_real(part_real[real_choice[3 * m +: 3]]),
+                .residual_imag(part_imag[imag_choice[3 * m +: 3]]),
+                .edge_term(edge_terms[11 * m +: 11]),
+                .metric(metrics_next[16 * m +: 16])
             );
         end
     endgenerate
 
-    reg [55:0]  offset;
-    reg [111:0] candidate_held;
-    reg [27:0]  order_held;
+    // older part of the next step's residual, u(n + 1) less taps 2 to 5 of the survivor
+    wire [23:0] tap_2 = rotated(taps, 2, domain(older[2:0], metric_left));
+    wire [23:0] tap_3 = rotated(taps, 3, domain(older[5:3], metric_left));
+    wire [23:0] tap_4 = rotated(taps, 4, domain(older[8:6], metric_left));
+    wire [23:0] tap_5 = rotated(taps, 5, domain(older[11:9], metric_left));
 
-    // the tail of the three older feedback terms is picked by the winner at the end of the step
-    // that decides it, so the partial leaves a register and the state that picks this unit adds
-    // only its own S_2 term to it
-    reg [55:0] picked_tail;
+    wire signed [15:0] older_real_wide = {{2{sample[13]}}, sample[13:0]} - widen(tap_2[11:0]) - widen(tap_3[11:0])
+                                       - widen(tap_4[11:0]) - widen(tap_5[11:0]);
+    wire signed [15:0] older_imag_wide = {{2{sample[27]}}, sample[27:14]} - widen(tap_2[23:12]) - widen(tap_3[23:12])
+                                       - widen(tap_4[23:12]) - widen(tap_5[23:12]);
+    wire signed [14:0] older_real = older_real_wide[14:0];
+    wire signed [14:0] older_imag = older_imag_wide[14:0];
 
-    // feedback terms, where a lag past three takes the inverted coordinate plus one
-    genvar j;
-    generate
-        for (j = 0; j < 4; j = j + 1) begin : terms
-            localparam [2:0] lag = j - index;
-            localparam integer lag_1 = 12 * lag[1:0];
-            localparam integer lag_2 = 48 + 12 * lag[1:0];
-            localparam integer lag_3 = 96 + 12 * lag[1:0];
-            wire [2:0] lag_4 = j - survivor[2:0];
-            wire [2:0] lag_5 = j - survivor[5:3];
-            wire signed [11:0] term_1 = feedback[lag_1 +: 12];
-            wire signed [11:0] term_2 = feedback[lag_2 +: 12];
-            wire signed [11:0] term_3 = feedback[lag_3 +: 12];
-            wire signed [11:0] term_4 = feedback[144 + 12 * lag_4[1:0] +: 12] ^ {12{lag_4[2]}};
-            wire signed [11:0] term_5 = feedback[192 + 12 * lag_5[1:0] +: 12] ^ {12{lag_5[2]}};
-            wire signed [13:0] sign_4 = {13'd0, lag_4[2]};
-            wire signed [13:0] sign_5 = {13'd0, lag_5[2]};
-            wire signed [13:0] next_tail;
-            if (lag[2]) begin : negative
-                assign next_tail = term_4 + term_5 + sign_4 + sign_5 - term_3;
-            end else begin : positive
-                assign next_tail = term_4 + term_5 + sign_4 + sign_5 + term_3;
-            end
+    // branches without a symbol are held at 4095: every symbol but 0 on the tail steps, and in gmsk
+    // bursts the symbols of dead states and every branch of a dead state
+    reg [7:0] held;
+    integer k;
 
-            // own symbol, a step ahead
-            wire signed [13:0] value = correlation[14 * j +: 14];
-            wire signed [14:0] shifted;
-            if (lag[2]) begin : below
-                assign shifted = value - term_1;
-            end else begin : above
-                assign shifted = value + term_1;
-            end
-
-            assign tail[14 * j +: 14] = next_tail;
-
-            always @(posedge gated_clk[offset_group]) begin
-                if (shifted > 15'sd8191) begin
-                    offset[14 * j +: 14] <= 14'h1fff;
-                end else if (shifted < -15'sd8192) begin
-                    offset[14 * j +: 14] <= 14'h2000;
-                end else begin
-                    offset[14 * j +: 14] <= shifted[13:0];
-                end
-            end
+    always @(*) begin
+        for (k = 0; k < 8; k = k + 1) begin
+            held[k] = (metric_tail && k != 0) || (gmsk && (own_dead || (k != 0 && k != 4)));
         end
-    endgenerate
+    end
 
-    // branch metrics for every winner
-    // the S_2 term of winner q is added here and not in unit q, so the sum takes one carry chain
-    wire [383:0] options;
+    always @(posedge clk) begin
+        bundle <= {held, older_imag, older_real, parallel_field, older, metric, metrics_next};
+    end
 
-    genvar q;
-    generate
-        for (q = 0; q < 8; q = q + 1) begin : winners
-            for (j = 0; j < 4; j = j + 1) begin : coordinates
-                localparam [2:0] lag = j - q;
-                wire signed [13:0] own = offset[14 * j +: 14];
-                wire signed [13:0] other = partials[56 * q + 14 * j +: 14];
-                wire signed [11:0] term = feedback[48 + 12 * lag[1:0] +: 12];
-                wire [14:0] own_wide = {own[13], own};
-                wire [14:0] other_wide = {other[13], other};
-                wire [14:0] term_wide = {{3{term[11] ^ lag[2]}}, term ^ {12{lag[2]}}};
-                wire [14:0] first_sum = own_wide ^ other_wide ^ term_wide;
-                wire [14:0] majority = (own_wide & other_wide) | (own_wide & term_wide) | (other_wide & term_wide);
-                wire [14:0] first_carry = {majority[13:0], lag[2]};
-                wire signed [14:0] psi = first_sum + first_carry;
-                wire signed [14:0] clamped = (psi > 15'sd2047) ? 15'sd2047 : (psi < -15'sd2048) ? -15'sd2048 : psi;
-                assign options[48 * q + 12 * j +: 12] = {~clamped[11], clamped[10:0]};
-            end
-        end
-    endgenerate
+    // select stage controls, copied per unit to keep their fan-out local
+    reg split;
+    reg shifted;
+    reg select_start;
+    reg choose_start;
+    reg open_start;
 
-    // candidates
-    wire [111:0] candidate;
+    always @(posedge clk) begin
+        split <= N == 4 && !gmsk && !metric_tail;
+        shifted <= N == 4 && gmsk && index == 2;
+        select_start <= metric_start;
+        choose_start <= start_choice;
+        open_start <= start_open;
+    end
+
+    // select stage: the branch from each unit p into this state
+    wire [2:0]  newest_symbol = own_base;
+
+    // tap 1 of the two symbols this state appends
+    wire [23:0]        tap_1 = rotated(taps, 1, domain(newest_symbol, select_left));
+    wire signed [14:0] tap_1_real = {{3{tap_1[11]}}, tap_1[11:0]};
+    wire signed [14:0] tap_1_imag = {{3{tap_1[23]}}, tap_1[23:12]};
+
+    wire [14 * N - 1:0] candidates;
+    wire [N - 1:0]      choices;
+    wire [4 * N - 1:0]  fields;
+    wire [30 * N - 1:0] residuals;
 
     genvar p;
     generate
-        for (p = 0; p < 8; p = p + 1) begin : sums
-            prefix_adder #(
-                .width(14)
-            ) u_sum (
-                .a(metrics[14 * p +: 14]),
-                .b({2'b00, branches[12 * p +: 12]}),
-                .carry_in(1'b0),
-                .sum(candidate[14 * p +: 14])
-            );
+        for (p = 0; p < N; p = p + 1) begin : branches
+            wire [195:0] source = bundles[196 * p +: 196];
+            // a 4-state gmsk burst has symbol 4 on state 2
+            wire [15:0]  first_metric = (index == 2 && shifted) ? source[64 +: 16] : source[16 * index +: 16];
+            wire         first_held = (index == 2 && shifted) ? source[188 + 4] : source[188 + index];
+            wire [15:0]  second_metric = source[16 * ((index + 4) % 8) +: 16];
+
+            wire [13:0] low = first_held ? 14'd4095 : clamp(first_metric);
+            wire [13:0] high = clamp(second_metric);
+            wire [13:0] source_metric = source[128 +: 14];
+
+            // both sums are formed while the parallel select settles
+            wire [13:0] low_sum = source_metric + low;
+            wire [13:0] high_sum = source_metric + high;
+            wire        pick = split && high < low;
+            wire [11:0] gap = pick ? low[11:0] - high[11:0] : high[11:0] - low[11:0];
+
+            assign candidates[14 * p +: 14] = pick ? high_sum : low_sum;
+            assign choices[p] = pick;
+            assign fields[4 * p +: 4] = (!split || gap[11:9] != 3'd0) ? 4'hf : gap[8:5];
+
+            // next residual for either parallel symbol, taken by the choice
+            wire signed [14:0] base_real = source[158 +: 15];
+            wire signed [14:0] base_imag = source[173 +: 15];
+            wire signed [14:0] plus_real = base_real + tap_1_real;
+            wire signed [14:0] plus_imag = base_imag + tap_1_imag;
+            wire signed [14:0] minus_real = base_real - tap_1_real;
+            wire signed [14:0] minus_imag = base_imag - tap_1_imag;
+            assign residuals[30 * p +: 30] = (N == 4 && (select_start ? choose_start : pick))
+                                           ? {plus_imag, plus_real} : {minus_imag, minus_real};
         end
     endgenerate
 
-    // pairwise compares, ties to the lower state
-    wire [27:0] order;
-    wire [27:0] close;
-    wire [63:0] ahead;
-    wire [63:0] ahead_held;
+    // pairwise compares of the 14-bit candidates, ties to the lower unit
+    wire [PAIRS - 1:0] order;
+    wire [N * N - 1:0] ahead;
 
-    genvar a;
-    genvar b;
+    genvar q;
     generate
-        for (a = 0; a < 8; a = a + 1) begin : rows
-            for (b = 0; b < 8; b = b + 1) begin : columns
-                localparam integer low_index = (a < b) ? a : b;
-                localparam integer high_index = (a < b) ? b : a;
-                localparam integer slot = 7 * low_index - (low_index * (low_index - 1)) / 2 + high_index - low_index - 1;
-                if (a < b) begin : pair
-                    wire [13:0] difference;
-
-                    prefix_adder #(
-                        .width(14)
-                    ) u_compare (
-                        .a(candidate[14 * b +: 14]),
-                        .b(~candidate[14 * a +: 14]),
-                        .carry_in(1'b1),
-                        .sum(difference)
-                    );
-
-                    assign order[slot] = ~difference[13];
-                    assign close[slot] = difference != 14'h1fff && difference != 14'h2000 && difference != 14'h2001;
-                    assign ahead[8 * a + b] = order[slot];
-                    assign ahead_held[8 * a + b] = order_held[slot];
-                end else if (a > b) begin : mirror
-                    assign ahead[8 * a + b] = ~order[slot];
-                    assign ahead_held[8 * a + b] = ~order_held[slot];
+        for (p = 0; p < N; p = p + 1) begin : rows
+            for (q = 0; q < N; q = q + 1) begin : columns
+                localparam integer low_index = p < q ? p : q;
+                localparam integer high_index = p < q ? q : p;
+                localparam integer slot = (N - 1) * low_index - (low_index * (low_index - 1)) / 2 + high_index - low_index - 1;
+                if (p < q) begin : pair
+                    wire [13:0] difference = candidates[14 * q +: 14] - candidates[14 * p +: 14];
+                    assign order[slot] = !difference[13];
+                    assign ahead[N * p + q] = order[slot];
+                end else if (p > q) begin : mirror
+                    assign ahead[N * p + q] = !order[slot];
                 end else begin : self
-                    assign ahead[8 * a + b] = 1'b1;
-                    assign ahead_held[8 * a + b] = 1'b1;
+                    assign ahead[N * p + q] = 1'b1;
                 end
             end
         end
     endgenerate
 
-    // one-hot winner
-    wire [7:0] win;
+    // one-hot winner, unit 0 at the start of a half, when every unit holds the same survivor
+    wire [N - 1:0] win;
 
     generate
-        for (p = 0; p < 8; p = p + 1) begin : winner
-            assign win[p] = &ahead[8 * p +: 8] & !preload;
+        for (p = 0; p < N; p = p + 1) begin : winners
+            assign win[p] = select_start ? p == 0 : &ahead[N * p +: N];
         end
     endgenerate
 
-    // at the start of a half the next compare picks x(-2) in every state, which leaves metric 0
-    // at x(-1), 4095 elsewhere and the first branch metrics with x(-1) = p
-    // the winner is held at zero while preload is set, and the start values are or-ed in behind
-    // the select, so that no mux sits between the winner and the registers
-    wire [2:0]  first_winner = {training[1], 2'b00};
-    wire [2:0]  last_training = {training[0], 2'b00};
-    wire [13:0] first_metric = (symbol == first_winner) ? 14'd0 : 14'd4095;
-    wire [5:0]  first_survivor = {training[3], 2'b00, training[2], 2'b00};
-    wire [7:0]  first_open = (symbol == first_winner) ? 8'd1 << last_training : 8'd0;
-    wire [47:0] first_branch = {{12{first_open[7]}}, {12{first_open[6]}}, {12{first_open[5]}}, {12{first_open[4]}}};
-
-    // select by the winner
     reg [13:0] chosen_metric;
-    reg [47:0] chosen_branch;
-    reg [5:0]  chosen_survivor;
+    reg [8:0]  chosen_older;
+    reg        chosen_choice;
+    reg [3:0]  chosen_field;
+    reg [29:0] chosen_residual;
+    reg [3:0]  chosen_parallel;
     integer n;
 
     always @(*) begin
-        chosen_metric = preload ? first_metric : 14'd0;
-        chosen_branch = preload ? first_branch : 48'd0;
-        chosen_survivor = preload ? first_survivor : 6'd0;
-        picked_tail = 56'd0;
-        for (n = 0; n < 8; n = n + 1) begin
-            picked_tail = picked_tail | ({56{win[n] | (preload && first_survivor[2:0] == n)}} & tails[56 * n +: 56]);
-            chosen_metric = chosen_metric | ({14{win[n]}} & candidate[14 * n +: 14]);
-            chosen_branch = chosen_branch | ({48{win[n]}} & options[48 * n +: 48]);
-            chosen_survivor = chosen_survivor | ({6{win[n]}} & {survivors[6 * n +: 3], n[2:0]});
+        chosen_metric = 14'd0;
+        chosen_older = 9'd0;
+        chosen_choice = 1'b0;
+        chosen_field = 4'd0;
+        chosen_residual = 30'd0;
+        chosen_parallel = 4'd0;
+        for (n = 0; n < N; n = n + 1) begin
+            chosen_metric = chosen_metric | ({14{win[n]}} & candidates[14 * n +: 14]);
+            chosen_older = chosen_older | ({9{win[n]}} & bundles[196 * n + 142 +: 9]);
+            chosen_choice = chosen_choice | (win[n] & choices[n]);
+            chosen_field = chosen_field | ({4{win[n]}} & fields[4 * n +: 4]);
+            chosen_residual = chosen_residual | ({30{win[n]}} & residuals[30 * n +: 30]);
+            chosen_parallel = chosen_parallel | ({4{win[n]}} & bundles[196 * n + 154 +: 4]);
         end
     end
 
-    // gmsk blocks the complex states
-    wire [7:0]  blocked = gmsk ? (real_state ? 8'hee : 8'hff) : 8'h00;
-    wire [7:0]  filled = preload ? ~first_open : blocked;
-    wire [95:0] fill;
-    wire [95:0] next_branch = {~chosen_branch, chosen_branch};
+    wire [2:0] appended = own_base + {(select_start ? choose_start && N == 4 : chosen_choice), 2'b00};
+
+    always @(posedge clk) begin
+        metric <= select_start ? (open_start ? 14'd0 : 14'd4095) : chosen_metric;
+        survivor <= {chosen_older, appended};
+        parallel_field <= select_start ? 4'hf : chosen_field;
+        {residual_imag, residual_real} <= chosen_residual;
+    end
+
+    // held for the bit margins one cycle later
+    reg [14 * N - 1:0] candidates_held;
+    reg [PAIRS - 1:0]  order_held;
+    reg [N - 1:0]      win_held;
+    reg [3 * N - 1:0]  newest_held;
+    reg [3:0]          parallel_held;
+
+    always @(posedge clk) begin
+        candidates_held <= candidates;
+        order_held <= order;
+        win_held <= win;
+        parallel_held <= chosen_parallel;
+        for (n = 0; n < N; n = n + 1) begin
+            newest_held[3 * n +: 3] <= bundles[196 * n + 142 +: 3];
+        end
+    end
+
+    wire [N * N - 1:0] ahead_held;
 
     generate
-        for (p = 0; p < 8; p = p + 1) begin : fills
-            assign fill[12 * p +: 12] = {12{filled[p]}};
+        for (p = 0; p < N; p = p + 1) begin : held_rows
+            for (q = 0; q < N; q = q + 1) begin : held_columns
+                localparam integer low_index = p < q ? p : q;
+                localparam integer high_index = p < q ? q : p;
+                localparam integer slot = (N - 1) * low_index - (low_index * (low_index - 1)) / 2 + high_index - low_index - 1;
+                if (p < q) begin : pair
+                    assign ahead_held[N * p + q] = order_held[slot];
+                end else if (p > q) begin : mirror
+                    assign ahead_held[N * p + q] = !order_held[slot];
+                end else begin : self
+                    assign ahead_held[N * p + q] = 1'b1;
+                end
+            end
         end
     endgenerate
 
-    always @(posedge gated_clk[control_group]) begin
-        metric <= chosen_metric;
-        survivor <= chosen_survivor;
-        order_held <= order;
+    reg [2:0] winner_symbol;
+    reg [2:0] winner_index;
+
+    always @(*) begin
+        winner_symbol = 3'd0;
+        winner_index = 3'd0;
+        for (n = 0; n < N; n = n + 1) begin
+            if (win_held[n]) begin
+                winner_symbol = newest_held[3 * n +: 3];
+                winner_index = n[2:0];
+            end
+        end
     end
 
-    always @(posedge gated_clk[branch_group]) begin
-        branch[47:0] <= next_branch[47:0] | fill[47:0];
-    end
+    assign winner_field = N == 4 ? {winner_symbol[2] && !gmsk, winner_index[1:0]} : winner_index;
 
-    always @(posedge gated_clk[branch_group + 1]) begin
-        branch[95:48] <= next_branch[95:48] | fill[95:48];
-    end
-
-    always @(posedge gated_clk[partial_group]) begin
-        partial <= picked_tail;
-    end
-
-    always @(posedge gated_clk[held_group]) begin
-        candidate_held[55:0] <= candidate[55:0];
-    end
-
-    always @(posedge gated_clk[held_group + 1]) begin
-        candidate_held[111:56] <= candidate[111:56];
-    end
-
-    // bit margins of the last step
+    // bit masks of the gray map, d0 to d2
     localparam [23:0] bit_masks = {8'h33, 8'h87, 8'he1};
-
-    wire [2:0] winner_symbol = survivor[2:0];
 
     genvar d;
     generate
         for (d = 0; d < 3; d = d + 1) begin : bits
             localparam [7:0] mask = bit_masks[8 * d +: 8];
             wire own_bit = mask[winner_symbol];
-            wire [7:0] least;
-            for (p = 0; p < 8; p = p + 1) begin : members
-                localparam [7:0] peers = mask[p] ? mask : ~mask;
-                assign least[p] = (mask[p] != own_bit) && (&(ahead_held[8 * p +: 8] | ~peers));
+            wire [N - 1:0] rival;
+            wire [N - 1:0] least;
+
+            for (p = 0; p < N; p = p + 1) begin : members
+                assign rival[p] = mask[newest_held[3 * p +: 3]] != own_bit;
             end
 
-            reg [13:0] rival;
-            integer m;
+            for (p = 0; p < N; p = p + 1) begin : firsts
+                assign least[p] = rival[p] && (&(ahead_held[N * p +: N] | ~rival));
+            end
+
+            reg [13:0] nearest;
 
             always @(*) begin
-                rival = 14'd0;
-                for (m = 0; m < 8; m = m + 1) begin
-                    rival = rival | ({14{least[m]}} & candidate_held[14 * m +: 14]);
+                nearest = 14'd0;
+                for (n = 0; n < N; n = n + 1) begin
+                    nearest = nearest | ({14{least[n]}} & candidates_held[14 * n +: 14]);
                 end
             end
 
-            wire [13:0] gap = rival - metric;
-            assign margin[4 * d +: 4] = (gap[13:9] != 5'd0) ? 4'hf : gap[8:5];
+            wire [13:0] gap = nearest - metric;
+            wire [3:0]  field = (!(|rival) || gap[13:9] != 5'd0) ? 4'hf : gap[8:5];
+
+            if (N == 4 && d < 2) begin : parallel_bits
+                assign margin[4 * d +: 4] = parallel_held < field ? parallel_held : field;
+            end else begin : subset_bits
+                assign margin[4 * d +: 4] = field;
+            end
         end
     endgenerate
-
-    // candidate spread under 8192
-    always @(posedge gated_clk[control_group]) begin
-        if (check) begin
-            assert (&close);
-        end
-    end
-
-    // real gmsk survivors
-    always @(posedge gated_clk[control_group]) begin
-        if (check && gmsk) begin
-            assert (survivor[1:0] == 2'd0 && survivor[4:3] == 2'd0);
-        end
-    end
 
 endmodule

@@ -1,4 +1,6 @@
-module traceback (
+module traceback #(
+    parameter TRELLIS_STATES = 4
+) (
     input  wire         clk,
     input  wire         rst_n,
     input  wire         test_mode,
@@ -68,26 +70,43 @@ module traceback (
         .gated_clk(gated_clk)
     );
 
-    // t0 and t1 as one word
-    wire memory_enable = issue | t_write_enable;
-    wire memory_write = t_write_enable & ~issue;
-    wire [7:0] memory_address = issue ? {1'b0, read_address} : {1'b0, t_write_address};
+    // at 8 states t0 and t1 hold one word; at 4 states the bursts alternate between them, and the
+    // trellis writes one while the other is traced
+    localparam SPLIT = TRELLIS_STATES == 4;
+
+    reg write_bank;
+    reg read_bank;
+
+    always @(posedge gated_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            write_bank <= 1'b0;
+            read_bank <= 1'b0;
+        end else if (trace_start & SPLIT) begin
+            write_bank <= ~write_bank;
+            read_bank <= write_bank;
+        end
+    end
+
+    wire t0_write = t_write_enable & (!SPLIT | !write_bank);
+    wire t1_write = t_write_enable & (!SPLIT | write_bank);
+    wire t0_read = issue & (!SPLIT | !read_bank);
+    wire t1_read = issue & (!SPLIT | read_bank);
 
     mem_sp_256x64 u_mem_t0 (
         .clk(clk),
-        .enable(memory_enable),
-        .write(memory_write),
-        .address(memory_address),
+        .enable(t0_read | t0_write),
+        .write(t0_write & ~t0_read),
+        .address(t0_read ? {1'b0, read_address} : {1'b0, t_write_address}),
         .write_data(t_write_data[63:0]),
         .read_data(t0_read_data)
     );
 
     mem_sp_256x64 u_mem_t1 (
         .clk(clk),
-        .enable(memory_enable),
-        .write(memory_write),
-        .address(memory_address),
-        .write_data(t_write_data[127:64]),
+        .enable(t1_read | t1_write),
+        .write(t1_write & ~t1_read),
+        .address(t1_read ? {1'b0, read_address} : {1'b0, t_write_address}),
+        .write_data(SPLIT ? t_write_data[63:0] : t_write_data[127:64]),
         .read_data(t1_read_data)
     );
 
@@ -174,13 +193,18 @@ module traceback (
     wire first = pipe_flags[6*LATENCY-5];
     wire last = pipe_flags[6*LATENCY-6];
 
+    // at 4 states the field is the exact symbol, whose low bits name the predecessor; a gmsk
+    // predecessor p stands for the symbol 2p
     wire [2:0] state = data_replay ? data_state : data_restart ? 3'd0 : trace_state;
-    wire [2:0] symbol = word[3*state +: 3];
-    wire [11:0] margin = word[24 + 12*state +: 12];
+    wire [63:0] step_word = read_bank ? t1_read_data : t0_read_data;
+    wire [2:0] field = SPLIT ? step_word[3*state[1:0] +: 3] : word[3*state +: 3];
+    wire [11:0] margin = SPLIT ? step_word[12 + 12*state[1:0] +: 12] : word[24 + 12*state +: 12];
+    wire [2:0] predecessor = SPLIT ? {1'b0, field[1:0]} : field;
+    wire [2:0] symbol = (SPLIT & ~tag[11]) ? {field[1:0], 1'b0} : field;
 
     always @(posedge gated_clk) begin
         if (data_valid & ~data_replay) begin
-            trace_state <= symbol;
+            trace_state <= predecessor;
         end
     end
 
@@ -188,7 +212,7 @@ module traceback (
     always @(posedge gated_clk) begin
         for (path_index = 1; path_index <= 58; path_index = path_index + 1) begin
             if (data_valid & data_right & (data_step == path_index[5:0] + 6'd1)) begin
-                path[3*(path_index-1) +: 3] <= symbol;
+                path[3*(path_index-1) +: 3] <= predecessor;
             end
         end
     end

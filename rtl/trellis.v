@@ -1,13 +1,14 @@
-module trellis (
+module trellis #(
+    parameter TRELLIS_STATES = 4
+) (
     input  wire         clk,
     input  wire         rst_n,
     input  wire         test_mode,
 
     input  wire         burst_valid,
-    output wire         burst_done,
-    input  wire [215:0] burst_g,
-    input  wire [239:0] burst_sr,
-    input  wire [4:0]   burst_shift,
+    output reg          burst_done,
+    input  wire [263:0] burst_taps,
+    input  wire [179:0] burst_edge,
     input  wire [11:0]  burst_tag,
     output reg          w_read_enable,
     output reg  [7:0]   w_read_address,
@@ -21,34 +22,46 @@ module trellis (
     input  wire         trace_busy
 );
 
-    // cycles of a burst, counted from its first gated edge
-    localparam [7:0] read_end = 8'd132;
-    localparam [7:0] right_prime = 8'd16;
-    localparam [7:0] left_prime = 8'd82;
-    localparam [7:0] last = 8'd149;
+    localparam N = TRELLIS_STATES;
 
-    wire gated_clk;
-    reg  active;
-    reg  [1:0] rest;
-    reg  [7:0] cycle;
+    // the halves are independent trellises, so they alternate slot by slot (right half on even slots,
+    // 62 slots each with the start step) and every step gets one cycle for its branch metrics and one
+    // for its select
+    localparam [7:0] SLOTS = 8'd124;
 
     // burst schedule on the free clock
-    wire finish = cycle == last;
-    wire launch = !active && rest == 2'd0 && burst_valid && !trace_busy;
+    reg        active;
+    reg        pending;
+    reg  [1:0] rest;
+    reg  [7:0] entry;
+    reg        finish;
 
-    // a new burst waits three cycles, so that burst_valid and trace_busy have answered
-    // burst_done and trace_start
+    wire open_trace = N == 4 ? !pending : !pending && !trace_busy;
+    wire launch = !active && rest == 2'd0 && open_trace && burst_valid;
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             active <= 1'b0;
+            pending <= 1'b0;
             rest <= 2'd0;
+            burst_done <= 1'b0;
+            trace_start <= 1'b0;
         end else begin
             if (launch) begin
                 active <= 1'b1;
             end else if (finish) begin
                 active <= 1'b0;
             end
+            burst_done <= finish;
+            trace_start <= pending && !trace_busy && !trace_start;
             if (finish) begin
+                pending <= 1'b1;
+            end else if (trace_start) begin
+                pending <= 1'b0;
+            end
+
+            // burst_valid and trace_busy answer burst_done and trace_start before the next launch
+            if (finish || trace_start) begin
                 rest <= 2'd3;
             end else if (rest != 2'd0) begin
                 rest <= rest - 2'd1;
@@ -56,8 +69,7 @@ module trellis (
         end
     end
 
-    // the parameter set is read to the end, so it is freed with the trace
-    assign burst_done = trace_start;
+    wire gated_clk;
 
     clock_gate u_clock_gate (
         .clk(clk),
@@ -66,50 +78,19 @@ module trellis (
         .gated_clk(gated_clk)
     );
 
-    // step control
-    reg left_phase;
-    reg prime;
-    reg preload;
-
-    wire right_write = cycle >= right_prime + 8'd5 && cycle <= right_prime + 8'd65;
-    wire left_write = cycle >= left_prime + 8'd5 && cycle <= left_prime + 8'd65;
-    wire right_step = cycle >= right_prime + 8'd4 && cycle <= right_prime + 8'd64;
-    wire left_step = cycle >= left_prime + 8'd4 && cycle <= left_prime + 8'd64;
-    wire stepping = right_step || left_step;
-
-    always @(posedge gated_clk or negedge rst_n) begin
-        if (!rst_n) begin
-            cycle <= 8'd0;
-            w_read_enable <= 1'b0;
-            w_read_address <= 8'd0;
-            t_write_enable <= 1'b0;
-            t_write_address <= 7'd0;
-            trace_start <= 1'b0;
-            left_phase <= 1'b0;
-            prime <= 1'b0;
-            preload <= 1'b0;
-        end else begin
-            cycle <= finish ? 8'd0 : cycle + 8'd1;
-            w_read_enable <= cycle < read_end;
-            w_read_address <= (cycle < read_end / 8'd2) ? cycle + 8'd128 : cycle - read_end / 8'd2;
-            t_write_enable <= right_write || left_write;
-            t_write_address <= left_write ? cycle[6:0] - left_prime[6:0] + 7'd59 : cycle[6:0] - right_prime[6:0] - 7'd5;
-            trace_start <= cycle == last - 8'd1;
-            left_phase <= cycle > right_prime + 8'd64 && cycle != last;
-            prime <= cycle == right_prime || cycle == left_prime;
-            preload <= cycle == right_prime || cycle == right_prime + 8'd1 || cycle == left_prime || cycle == left_prime + 8'd1;
-        end
-    end
-
-    // burst parameters, which the whitener holds until burst_done
-    reg [11:0]  tag;
-    reg [4:0]   history;
-    reg [239:0] feedback;
-    reg [25:0]  pattern;
+    reg [11:0] tag;
 
     assign trace_tag = tag;
 
+    always @(posedge clk) begin
+        if (launch) begin
+            tag <= burst_tag;
+        end
+    end
+
     wire gmsk = !tag[11];
+
+    reg [25:0] pattern;
 
     always @(*) begin
         case (tag[10:8])
@@ -124,106 +105,197 @@ module trellis (
         endcase
     end
 
-    // training bits of x(-1) to x(-5)
-    wire [4:0] right_history = {pattern[21], pattern[22], pattern[23], pattern[24], pattern[25]};
-    wire [4:0] left_history = pattern[4:0];
+    // edge terms of step 144, one entry a cycle from the launch on
+    reg [6:0] edge_count;
 
-    always @(posedge gated_clk) begin
-        tag <= burst_tag;
-        history <= left_phase ? left_history : right_history;
-    end
-
-    // feedback coordinates S_l[0..3], SL_l on the left half
-    genvar l;
-    generate
-        for (l = 0; l < 5; l = l + 1) begin : lags
-            wire [11:0] right_0 = burst_sr[48 * l +: 12];
-            wire [11:0] right_1 = burst_sr[48 * l + 12 +: 12];
-            wire [11:0] right_2 = burst_sr[48 * l + 24 +: 12];
-            wire [11:0] right_3 = burst_sr[48 * l + 36 +: 12];
-            wire [47:0] right = {right_3, right_2, right_1, right_0};
-            wire [47:0] left = {-right_1, -right_2, -right_3, right_0};
-
-            always @(posedge gated_clk) begin
-                feedback[48 * l +: 48] <= left_phase ? left : right;
-            end
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            edge_count <= 7'd0;
+        end else if (launch) begin
+            edge_count <= 7'd64;
+        end else if (edge_count != 7'd0) begin
+            edge_count <= edge_count - 7'd1;
         end
-    endgenerate
-
-    // matched filter
-    reg reverse_read;
-    reg reverse_macro;
-    reg reverse_data;
-    wire [55:0] correlation;
-
-    // w_read_data follows the address register by three edges
-    always @(posedge gated_clk) begin
-        reverse_read <= !w_read_address[7];
-        reverse_macro <= reverse_read;
-        reverse_data <= reverse_macro;
     end
 
-    matched_filter u_matched_filter (
-        .clk(gated_clk),
-        .sample(w_read_data),
-        .reverse(reverse_data),
-        .burst_g(burst_g),
-        .burst_shift(burst_shift),
-        .correlation(correlation)
+    wire [703:0] edge_entries;
+
+    edge_table #(
+        .states(N)
+    ) u_edge_table (
+        .clk(clk),
+        .test_mode(test_mode),
+        .fill(edge_count != 7'd0),
+        .entry(edge_count[5:0] - 6'd1),
+        .gmsk(gmsk),
+        .edge_terms(burst_edge),
+        .table_entries(edge_entries)
     );
 
-    // state units
-    wire [111:0] metrics;
-    wire [767:0] branches;
-    wire [47:0]  survivors;
-    wire [447:0] tails;
-    wire [447:0] partials;
-    wire [95:0]  margins;
+    // read sequence, u of step index j / 2 at slot j, one step ahead of its metrics
+    wire       entry_left = entry[0];
+    wire [6:0] entry_index = entry[7:1];
+    wire       issuing = active && entry < SLOTS;
 
-    // the survivors start two symbols older, so that the first tails hold training symbols
-    wire [3:0] training = {prime ? history[4] : history[3], prime ? history[3] : history[2], history[1:0]};
+    // control word: valid, left, step index plus one (0 to 61)
+    reg [8:0] read_control [0:4];
+
+    always @(posedge gated_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            entry <= 8'd0;
+            w_read_enable <= 1'b0;
+            w_read_address <= 8'd0;
+            read_control[0] <= 9'd0;
+            read_control[1] <= 9'd0;
+            read_control[2] <= 9'd0;
+            read_control[3] <= 9'd0;
+            read_control[4] <= 9'd0;
+        end else begin
+            entry <= finish ? 8'd0 : issuing ? entry + 8'd1 : entry;
+            w_read_enable <= issuing && entry_index <= 7'd60;
+            w_read_address <= (entry_left ? 8'd66 : 8'd194) + {1'b0, entry_index};
+            read_control[0] <= {issuing, entry_left, entry_index};
+            read_control[1] <= read_control[0];
+            read_control[2] <= read_control[1];
+            read_control[3] <= read_control[2];
+            read_control[4] <= read_control[3];
+        end
+    end
+
+    // the read data is captured with no logic in front, as it comes from the other side of the core
+    wire [6:0] read_index = read_control[3][6:0];
+    wire       read_valid = read_control[3][8] && read_index <= 7'd60;
+    reg [25:0] captured;
+
+    always @(posedge gated_clk) begin
+        captured <= read_valid ? w_read_data[25:0] : 26'd0;
+    end
+
+    // metric stage
+    wire [8:0] metric_control = read_control[4];
+    wire       metric_left = metric_control[7];
+    wire [6:0] metric_index = metric_control[6:0];
+    wire       metric_start = metric_index == 7'd0;
+    wire       metric_edge = metric_control[8] && !metric_left && metric_index == 7'd58;
+    wire       metric_tail = metric_index >= 7'd59;
+
+    wire signed [13:0] captured_real = {captured[12], captured[12:0]};
+    wire signed [13:0] captured_imag = {captured[25], captured[25:13]};
+    wire [27:0] sample = {metric_left ? -captured_imag : captured_imag, captured_real};
+
+    // training symbols before the first step, newest first: right 86 to 82, left 61 to 65
+    wire [4:0] history = metric_left ? pattern[4:0]
+                                     : {pattern[21], pattern[22], pattern[23], pattern[24], pattern[25]};
+    wire [11:0] training = {history[4], 2'b00, history[3], 2'b00, history[2], 2'b00, history[1], 2'b00};
+
+    // residual offsets of the newest tap beside 0: +phi_0, -phi_0, +q, -q, and for the left half's
+    // imaginary parts the mirror
+    wire signed [11:0] phi_0 = {burst_taps[10], burst_taps[10:0]};
+    wire signed [11:0] diagonal_0 = {burst_taps[32], burst_taps[32:22]};
+    wire [47:0] offsets = {-diagonal_0, diagonal_0, -phi_0, phi_0};
+    wire [47:0] offsets_mirror = {diagonal_0, -diagonal_0, phi_0, -phi_0};
+
+    // select stage, one cycle behind
+    reg  [8:0] select_control;
+
+    always @(posedge gated_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            select_control <= 9'd0;
+        end else begin
+            select_control <= metric_control;
+        end
+    end
+
+    wire       select_left = select_control[7];
+
+    // state units
+    wire [196 * N - 1:0] bundles;
+    wire [3 * N - 1:0]   winner_fields;
+    wire [12 * N - 1:0]  margins;
 
     genvar s;
-    genvar p;
     generate
-        for (s = 0; s < 8; s = s + 1) begin : u_state
-            wire [95:0] incoming;
-            for (p = 0; p < 8; p = p + 1) begin : sources
-                assign incoming[12 * p +: 12] = branches[96 * p + 12 * s +: 12];
+        for (s = 0; s < N; s = s + 1) begin : u_state
+            wire [175:0] edge_rows;
+
+            if (N == 4) begin : paired_rows
+                assign edge_rows = {edge_entries[88 * (s + 4) +: 88], edge_entries[88 * s +: 88]};
+            end else begin : single_row
+                assign edge_rows = {88'd0, edge_entries[88 * s +: 88]};
             end
 
+            // the state of the newest training symbol starts open, taken by the units a cycle later
+            wire start_open = N == 8 ? (history[0] ? s == 4 : s == 0)
+                                     : gmsk ? (history[0] ? s == 2 : s == 0) : s == 0;
+            wire start_choice = N == 4 && !gmsk && s == 0 && history[0];
+
             state_unit #(
-                .index(s)
+                .index(s),
+                .states(N)
             ) unit (
-                .clk(clk),
-                .enable(active),
-                .test_mode(test_mode),
-                .metrics(metrics),
-                .branches(incoming),
-                .survivors(survivors),
-                .tails(tails),
-                .partials(partials),
-                .correlation(correlation),
-                .feedback(feedback),
-                .training(training),
+                .clk(gated_clk),
                 .gmsk(gmsk),
-                .preload(preload),
-                .check(stepping && rst_n),
-                .metric(metrics[14 * s +: 14]),
-                .branch(branches[96 * s +: 96]),
-                .survivor(survivors[6 * s +: 6]),
-                .tail(tails[56 * s +: 56]),
-                .partial(partials[56 * s +: 56]),
+                .metric_left(metric_left),
+                .metric_start(metric_start),
+                .metric_edge(metric_edge),
+                .metric_tail(metric_tail),
+                .training(training),
+                .sample(sample),
+                .taps(burst_taps),
+                .offsets(offsets),
+                .offsets_mirror(offsets_mirror),
+                .next_left(read_control[3][7]),
+                .edge_rows(edge_rows),
+                .select_left(select_left),
+                .start_choice(start_choice),
+                .start_open(start_open),
+                .bundles(bundles),
+                .bundle(bundles[196 * s +: 196]),
+                .winner_field(winner_fields[3 * s +: 3]),
                 .margin(margins[12 * s +: 12])
             );
         end
     endgenerate
 
-    // decisions of each step
-    wire [23:0] predecessors = {survivors[44:42], survivors[38:36], survivors[32:30], survivors[26:24], survivors[20:18], survivors[14:12], survivors[8:6], survivors[2:0]};
+    // decisions of each step, one cycle after its select
+    reg [8:0] word_control;
+
+    always @(posedge gated_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            word_control <= 9'd0;
+        end else begin
+            word_control <= select_control;
+        end
+    end
+
+    wire [6:0] word_step = word_control[6:0] - 7'd1;
+    wire       word_valid = word_control[8] && word_control[6:0] != 7'd0;
+
+    reg [127:0] word;
+    integer u;
+
+    always @(*) begin
+        word = 128'd0;
+        for (u = 0; u < N; u = u + 1) begin
+            word[3 * u +: 3] = winner_fields[3 * u +: 3];
+            word[3 * N + 12 * u +: 12] = margins[12 * u +: 12];
+        end
+    end
+
+    always @(posedge gated_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            t_write_enable <= 1'b0;
+            t_write_address <= 7'd0;
+            finish <= 1'b0;
+        end else begin
+            t_write_enable <= word_valid;
+            t_write_address <= {word_control[7], word_step[5:0]};
+            finish <= word_valid && word_control[7] && word_step == 7'd60;
+        end
+    end
 
     always @(posedge gated_clk) begin
-        t_write_data <= {8'd0, margins, predecessors};
+        t_write_data <= word;
     end
 
 endmodule

@@ -12,12 +12,27 @@ module whitener (
     output wire [7:0]   raw_read_address,
     input  wire [47:0]  raw_read_data,
     output reg          raw_release,
-    output reg          burst_valid,
-    input  wire         burst_done,
-    output reg  [215:0] burst_g,
-    output reg  [239:0] burst_sr,
-    output reg  [4:0]   burst_shift,
-    output reg  [11:0]  burst_tag,
+    output wire         whitened_valid,
+    input  wire         whitened_ready,
+    output wire [215:0] whitened_g,
+    output wire [11:0]  whitened_tag,
+    output reg          products_valid,
+    output wire [275:0] products,
+    output reg  [4:0]   products_shift,
+    output wire         z_valid,
+    output wire [7:0]   z_address,
+    output wire [63:0]  z_word,
+    input  wire         stream_write_request,
+    input  wire [7:0]   stream_write_address,
+    input  wire [63:0]  stream_write_data,
+    output wire         stream_write_grant,
+    input  wire         stream_busy,
+    output reg          samples_done,
+    input  wire         filter_enable,
+    input  wire         filter_write,
+    input  wire [7:0]   filter_address,
+    input  wire [63:0]  filter_data,
+    input  wire         burst_valid,
     input  wire         w_read_enable,
     input  wire [7:0]   w_read_address,
     output wire [63:0]  w_read_data
@@ -33,18 +48,12 @@ module whitener (
     localparam [2:0] TAPS = 3'd3;
     localparam [2:0] SAMPLES = 3'd4;
     localparam [2:0] FINISH = 3'd5;
+    localparam [2:0] OFFER = 3'd6;
 
     // pass kinds: the taps run twice, for the peak P and then for g, so gf is never stored
     localparam [1:0] KIND_PEAK = 2'd0;
     localparam [1:0] KIND_TAPS = 2'd1;
     localparam [1:0] KIND_SAMPLES = 2'd2;
-
-    // s and SR engine states
-    localparam [2:0] ENGINE_IDLE = 3'd0;
-    localparam [2:0] ENGINE_SUM = 3'd1;
-    localparam [2:0] ENGINE_DRAIN = 3'd2;
-    localparam [2:0] ENGINE_COORDINATES = 3'd3;
-    localparam [2:0] ENGINE_FLUSH = 3'd4;
 
     localparam [7:0] TAP_ITEMS = 8'd12;
     localparam [7:0] SAMPLE_ITEMS = 8'd128;
@@ -82,20 +91,6 @@ module whitener (
         end
     endfunction
 
-    // rnd(x, r) for r = 0 .. 12
-    function signed [11:0] coordinate_rounded(input signed [23:0] value, input [4:0] shift);
-        reg signed [23:0] bias;
-        reg signed [23:0] result;
-        begin
-            if (shift == 5'd0)
-                bias = 24'sd0;
-            else
-                bias = (24'sd1 <<< (shift - 5'd1)) - $signed({23'd0, value[23]});
-            result = (value + bias) >>> shift;
-            coordinate_rounded = result[11:0];
-        end
-    endfunction
-
     // one byte of a tap part: low byte unsigned, high byte signed
     function [11:0] tap_part(input [15:0] value, input high);
         begin
@@ -109,9 +104,14 @@ module whitener (
         end
     endfunction
 
+    // word 20 and up are not taps; they read as zero, never past the vector
     function [15:0] h_word(input [319:0] taps, input [4:0] index);
+        integer position;
         begin
-            h_word = taps[16 * index +: 16];
+            h_word = 16'd0;
+            for (position = 0; position < 20; position = position + 1)
+                if (index == position)
+                    h_word = taps[16 * position +: 16];
         end
     endfunction
 
@@ -121,9 +121,8 @@ module whitener (
     reg         w_target;
     reg         w_announced;
     reg  [READ_LATENCY-1:0] w_select;
-    reg         g_ready;
-    reg  [2:0]  engine_state;
-    reg         engine_done;
+    reg         cross_active;
+    reg  [3:0]  cross_count;
     wire        datapath_clk;
 
     wire [7:0]  slot = cycle[8:1];
@@ -139,7 +138,7 @@ module whitener (
 
     clock_gate u_clock_gate (
         .clk(clk),
-        .enable((state != IDLE) || (engine_state != ENGINE_IDLE)),
+        .enable((state != IDLE) || cross_active),
         .test_mode(test_mode),
         .gated_clk(datapath_clk)
     );
@@ -168,23 +167,6 @@ module whitener (
     reg  [1:0]  token4_kind;
     reg         write_valid;
     wire        pipeline_busy = token1_valid | token2_valid | token3_valid | token4_valid | write_valid;
-
-    // engine control
-    reg  [2:0]  lag;
-    reg         term_component;
-    reg  [2:0]  term_tap;
-    reg  [1:0]  term_part;
-    reg  [1:0]  engine_wait;
-    reg  [1:0]  coordinate_index;
-    reg         product_valid;
-    reg         product_imag;
-    reg         product_negative;
-    reg         coordinate1_valid;
-    reg  [1:0]  coordinate1_index;
-    reg  [2:0]  coordinate1_lag;
-    reg         coordinate2_valid;
-    reg  [1:0]  coordinate2_index;
-    reg  [2:0]  coordinate2_lag;
 
     // datapath registers
     reg  [11:0] tag_work;
@@ -219,21 +201,28 @@ module whitener (
     reg  [7:0]  write_address;
     reg  [63:0] write_data;
     reg  [215:0] g_work;
-    reg signed [8:0]  term_a;
-    reg signed [8:0]  term_b;
-    reg signed [22:0] s_real;
-    reg signed [22:0] s_imag;
-    reg signed [23:0] coordinate_value;
-    reg signed [23:0] coordinate_scaled;
+    reg  [215:0] cross_taps;
+    reg signed [22:0] cross_real [0:5];
+    reg signed [22:0] cross_imag [0:5];
 
-    // whitening products
-    wire        [15:0] g_x_real = g_word(factor_g, phase ? 4'd8 : 4'd0);
-    wire        [15:0] g_x_imag = g_word(factor_g, phase ? 4'd9 : 4'd1);
-    wire        [15:0] g_y_real = g_word(factor_g, phase ? 4'd10 : 4'd2);
-    wire        [15:0] g_y_imag = g_word(factor_g, phase ? 4'd11 : 4'd3);
+    // whitening products, with the G words of the phase chosen a cycle ahead
+    wire        next_phase = in_pass && !phase;
+    reg         [15:0] g_x_real;
+    reg         [15:0] g_x_imag;
+    reg         [15:0] g_y_real;
+    reg         [15:0] g_y_imag;
     // G_0,3 is zero and G_0,2, G_1,3 are real (diagonal of V), so one multiplier serves both in phase 0
-    wire signed [15:0] g_z_first = phase ? g_word(factor_g, 4'd12) : g_word(factor_g, 4'd4);
-    wire signed [15:0] g_z_second = phase ? g_word(factor_g, 4'd13) : g_word(factor_g, 4'd14);
+    reg  signed [15:0] g_z_first;
+    reg  signed [15:0] g_z_second;
+
+    always @(posedge datapath_clk) begin
+        g_x_real <= g_word(factor_g, next_phase ? 4'd8 : 4'd0);
+        g_x_imag <= g_word(factor_g, next_phase ? 4'd9 : 4'd1);
+        g_y_real <= g_word(factor_g, next_phase ? 4'd10 : 4'd2);
+        g_y_imag <= g_word(factor_g, next_phase ? 4'd11 : 4'd3);
+        g_z_first <= next_phase ? g_word(factor_g, 4'd12) : g_word(factor_g, 4'd4);
+        g_z_second <= next_phase ? g_word(factor_g, 4'd13) : g_word(factor_g, 4'd14);
+    end
     wire signed [11:0] z_operand_1 = phase ? current_0_imag : current_1_real;
     wire signed [11:0] z_operand_3 = phase ? current_0_real : current_1_imag;
     wire signed [28:0] x_real;
@@ -261,29 +250,36 @@ module whitener (
         .product_imag(y_imag)
     );
 
-    // W buffers: the target takes the whitener's writes, the other serves the trellis
+    // W buffers: the target takes the whitened samples and the prefilter's stream words in the
+    // free cycles, the other serves the prefilter's filter pass and then the trellis
     wire        zero_write = (state == PEAK) && (cycle < 9'd5);
-    wire        w_write_enable = zero_write || write_valid;
-    wire [7:0]  w_write_address = zero_write ? 8'd189 + cycle[7:0] : write_address;
-    wire [63:0] w_write_data = zero_write ? 64'd0 : write_data;
+    wire        own_write = zero_write || write_valid;
+    wire        w_write_enable = own_write || stream_write_request;
+    wire [7:0]  w_write_address = zero_write ? 8'd189 + cycle[7:0] : write_valid ? write_address : stream_write_address;
+    wire [63:0] w_write_data = zero_write ? 64'd0 : write_valid ? write_data : stream_write_data;
+    wire        read_side_enable = burst_valid ? w_read_enable : filter_enable;
+    wire        read_side_write = !burst_valid && filter_write;
+    wire [7:0]  read_side_address = burst_valid ? w_read_address : filter_address;
     wire [63:0] w0_read_data;
     wire [63:0] w1_read_data;
 
+    assign stream_write_grant = stream_write_request && !own_write;
+
     mem_sp_256x64 u_mem_w0 (
         .clk(clk),
-        .enable(w_target ? w_read_enable : w_write_enable),
-        .write(~w_target),
-        .address(w_target ? w_read_address : w_write_address),
-        .write_data(w_write_data),
+        .enable(w_target ? read_side_enable : w_write_enable),
+        .write(w_target ? read_side_write : 1'b1),
+        .address(w_target ? read_side_address : w_write_address),
+        .write_data(w_target ? filter_data : w_write_data),
         .read_data(w0_read_data)
     );
 
     mem_sp_256x64 u_mem_w1 (
         .clk(clk),
-        .enable(w_target ? w_write_enable : w_read_enable),
-        .write(w_target),
-        .address(w_target ? w_write_address : w_read_address),
-        .write_data(w_write_data),
+        .enable(w_target ? w_write_enable : read_side_enable),
+        .write(w_target ? 1'b1 : read_side_write),
+        .address(w_target ? w_write_address : read_side_address),
+        .write_data(w_target ? w_write_data : filter_data),
         .read_data(w1_read_data)
     );
 
@@ -298,10 +294,9 @@ module whitener (
             w_target <= 1'b0;
             w_announced <= 1'b0;
             w_select <= {READ_LATENCY{1'b0}};
-            g_ready <= 1'b0;
             factor_ready <= 1'b0;
             raw_release <= 1'b0;
-            burst_valid <= 1'b0;
+            samples_done <= 1'b0;
             token1_valid <= 1'b0;
             token1_phase <= 1'b0;
             token1_item <= 8'd0;
@@ -322,9 +317,8 @@ module whitener (
         end else begin
             factor_ready <= 1'b0;
             raw_release <= 1'b0;
+            samples_done <= 1'b0;
             w_select <= {w_select[READ_LATENCY-2:0], w_announced};
-            if (burst_done)
-                burst_valid <= 1'b0;
 
             token1_valid <= compute;
             token1_phase <= phase;
@@ -344,16 +338,12 @@ module whitener (
             token4_kind <= token3_kind;
             write_valid <= token4_valid && (token4_kind == KIND_SAMPLES) && token4_phase &&
                            (token4_item != 8'd66);
-            if (token4_valid && token4_kind == KIND_TAPS && token4_phase && token4_item == TAP_ITEMS - 8'd1)
-                g_ready <= 1'b1;
 
             case (state)
                 IDLE: begin
                     cycle <= 9'd0;
-                    if (factor_valid) begin
+                    if (factor_valid)
                         state <= PEAK;
-                        g_ready <= 1'b0;
-                    end
                 end
                 PEAK: begin
                     cycle <= cycle + 9'd1;
@@ -367,10 +357,13 @@ module whitener (
                 end
                 TAPS: begin
                     cycle <= cycle + 9'd1;
-                    if (pass_end) begin
+                    if (pass_end)
+                        state <= OFFER;
+                end
+                OFFER: begin
+                    cycle <= 9'd0;
+                    if (whitened_valid && whitened_ready)
                         state <= SAMPLES;
-                        cycle <= 9'd0;
-                    end
                 end
                 SAMPLES: begin
                     cycle <= cycle + 9'd1;
@@ -381,10 +374,11 @@ module whitener (
                         raw_buffer <= ~raw_buffer;
                     end
                 end
+                // the target turns over only once the trellis has released the other buffer
                 FINISH: begin
-                    if (!pipeline_busy && engine_done) begin
+                    if (!pipeline_busy && products_valid && !stream_busy && !burst_valid) begin
                         state <= IDLE;
-                        burst_valid <= 1'b1;
+                        samples_done <= 1'b1;
                         w_announced <= w_target;
                         w_target <= ~w_target;
                     end
@@ -394,101 +388,26 @@ module whitener (
         end
     end
 
-    // s and SR engine control
-    wire engine_start = (engine_state == ENGINE_IDLE) && g_ready && !engine_done && !burst_valid &&
-                        (state != IDLE);
-    wire last_term = (term_part == 2'd3) && (term_tap == 3'd5 - lag) && term_component;
+    // tap cross-products, from the moment the prefilter takes the taps
+    wire cross_start = whitened_valid && whitened_ready;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            engine_state <= ENGINE_IDLE;
-            engine_done <= 1'b0;
-            lag <= 3'd0;
-            term_component <= 1'b0;
-            term_tap <= 3'd0;
-            term_part <= 2'd0;
-            engine_wait <= 2'd0;
-            coordinate_index <= 2'd0;
-            product_valid <= 1'b0;
-            product_imag <= 1'b0;
-            product_negative <= 1'b0;
-            coordinate1_valid <= 1'b0;
-            coordinate1_index <= 2'd0;
-            coordinate1_lag <= 3'd0;
-            coordinate2_valid <= 1'b0;
-            coordinate2_index <= 2'd0;
-            coordinate2_lag <= 3'd0;
+            cross_active <= 1'b0;
+            cross_count <= 4'd0;
+            products_valid <= 1'b0;
         end else begin
-            if (state == IDLE && factor_valid)
-                engine_done <= 1'b0;
-            product_valid <= (engine_state == ENGINE_SUM);
-            product_imag <= term_part[1];
-            product_negative <= (term_part == 2'd3);
-            coordinate1_valid <= (engine_state == ENGINE_COORDINATES);
-            coordinate1_index <= coordinate_index;
-            coordinate1_lag <= lag;
-            coordinate2_valid <= coordinate1_valid;
-            coordinate2_index <= coordinate1_index;
-            coordinate2_lag <= coordinate1_lag;
-
-            case (engine_state)
-                ENGINE_IDLE: begin
-                    if (engine_start) begin
-                        engine_state <= ENGINE_SUM;
-                        lag <= 3'd0;
-                        term_component <= 1'b0;
-                        term_tap <= 3'd0;
-                        term_part <= 2'd0;
-                    end
+            if (cross_start) begin
+                cross_active <= 1'b1;
+                cross_count <= 4'd0;
+                products_valid <= 1'b0;
+            end else if (cross_active) begin
+                cross_count <= cross_count + 4'd1;
+                if (cross_count == 4'd12) begin
+                    cross_active <= 1'b0;
+                    products_valid <= 1'b1;
                 end
-                ENGINE_SUM: begin
-                    term_part <= term_part + 2'd1;
-                    if (term_part == 2'd3) begin
-                        if (term_tap == 3'd5 - lag) begin
-                            term_tap <= 3'd0;
-                            term_component <= ~term_component;
-                        end else begin
-                            term_tap <= term_tap + 3'd1;
-                        end
-                    end
-                    if (last_term) begin
-                        engine_state <= ENGINE_DRAIN;
-                        engine_wait <= 2'd2;
-                    end
-                end
-                ENGINE_DRAIN: begin
-                    engine_wait <= engine_wait - 2'd1;
-                    if (engine_wait == 2'd0) begin
-                        coordinate_index <= 2'd0;
-                        if (lag == 3'd0) begin
-                            engine_state <= ENGINE_SUM;
-                            lag <= 3'd1;
-                        end else begin
-                            engine_state <= ENGINE_COORDINATES;
-                        end
-                    end
-                end
-                ENGINE_COORDINATES: begin
-                    coordinate_index <= coordinate_index + 2'd1;
-                    if (coordinate_index == 2'd3) begin
-                        if (lag == 3'd5) begin
-                            engine_state <= ENGINE_FLUSH;
-                            engine_wait <= 2'd3;
-                        end else begin
-                            engine_state <= ENGINE_SUM;
-                            lag <= lag + 3'd1;
-                        end
-                    end
-                end
-                ENGINE_FLUSH: begin
-                    engine_wait <= engine_wait - 2'd1;
-                    if (engine_wait == 2'd0) begin
-                        engine_state <= ENGINE_IDLE;
-                        engine_done <= 1'b1;
-                    end
-                end
-                default: engine_state <= ENGINE_IDLE;
-            endcase
+            end
         end
     end
 
@@ -536,23 +455,35 @@ module whitener (
     always @(*) begin
         s0_length = 5'd0;
         for (bit_index = 0; bit_index < 23; bit_index = bit_index + 1)
-            if (s_real[bit_index])
+            if (cross_real[0][bit_index])
                 s0_length = bit_index[4:0] + 5'd1;
     end
 
-    // dsc(u) = rnd(46341 u, 15)
-    wire signed [39:0] scaled_product = coordinate_value * 40'sd46341 + 40'sd16383 + $signed({39'd0, ~coordinate_value[23]});
-
-    // s terms: conj(g_c,k) g_c,k+l
-    wire [7:0] first_index = 8'd2 * (8'd6 * term_component + term_tap);
-    wire [7:0] second_index = 8'd2 * (8'd6 * term_component + term_tap + lag);
+    // s terms conj(g_c,k) g_c,k+l, with tap q = 6 c + k in lane 0 at count q
+    wire [3:0]  cross_tap = (cross_count < 4'd6) ? cross_count : cross_count - 4'd6;
+    wire signed [8:0] lead_real = cross_taps[8:0];
+    wire signed [8:0] lead_imag = cross_taps[17:9];
 
     // words are written through constant selects. yosys turns a variable select on the left
     // into a part-select with a negative base, which verilator reads as base 0.
     wire [31:0] g_position = 6 * token4_phase + token4_item[4:1];
-    wire [31:0] sr_position = 4 * (coordinate2_lag - 3'd1) + coordinate2_index;
-    wire [11:0] sr_word = coordinate_rounded(coordinate_scaled, burst_shift);
     integer     position;
+    integer     lag;
+
+    assign whitened_valid = (state == OFFER) && !pipeline_busy;
+    assign whitened_g = g_work;
+    assign whitened_tag = tag_work;
+    assign z_valid = write_valid;
+    assign z_address = write_address;
+    assign z_word = write_data;
+
+    genvar l;
+    generate
+        for (l = 0; l < 6; l = l + 1) begin : lags
+            assign products[46 * l +: 23] = cross_real[l];
+            assign products[46 * l + 23 +: 23] = cross_imag[l];
+        end
+    endgenerate
 
     always @(posedge datapath_clk) begin
         if (state == PEAK && cycle == 9'd0) begin
@@ -644,40 +575,24 @@ module whitener (
         end
 
         // s accumulation
-        if (engine_start) begin
-            burst_g <= g_work;
-            burst_tag <= tag_work;
+        if (cross_start) begin
+            cross_taps <= g_work;
+            for (lag = 0; lag < 6; lag = lag + 1) begin
+                cross_real[lag] <= 23'sd0;
+                cross_imag[lag] <= 23'sd0;
+            end
+        end else if (cross_active && cross_count < 4'd12) begin
+            cross_taps <= {18'd0, cross_taps[215:18]};
+            for (lag = 0; lag < 6; lag = lag + 1)
+                if (cross_tap + lag < 6) begin
+                    cross_real[lag] <= cross_real[lag] + lead_real * $signed(cross_taps[18 * lag +: 9]) +
+                                     lead_imag * $signed(cross_taps[18 * lag + 9 +: 9]);
+                    cross_imag[lag] <= cross_imag[lag] + lead_real * $signed(cross_taps[18 * lag + 9 +: 9]) -
+                                     lead_imag * $signed(cross_taps[18 * lag +: 9]);
+                end
         end
-        term_a <= g_work[9 * (first_index + (term_part == 2'd1 || term_part == 2'd3)) +: 9];
-        term_b <= g_work[9 * (second_index + (term_part == 2'd1 || term_part == 2'd2)) +: 9];
-        if (engine_state == ENGINE_IDLE || (engine_state == ENGINE_COORDINATES && coordinate_index == 2'd3) ||
-            (engine_state == ENGINE_DRAIN && engine_wait == 2'd0 && lag == 3'd0)) begin
-            s_real <= 23'sd0;
-            s_imag <= 23'sd0;
-        end else if (product_valid) begin
-            if (product_imag)
-                s_imag <= product_negative ? s_imag - term_a * term_b : s_imag + term_a * term_b;
-            else
-                s_real <= s_real + term_a * term_b;
-        end
-        if (engine_state == ENGINE_DRAIN && engine_wait == 2'd0 && lag == 3'd0)
-            burst_shift <= (s0_length > 5'd9) ? s0_length - 5'd9 : 5'd0;
-
-        // SR coordinates
-        case (coordinate_index)
-            2'd0: coordinate_value <= {s_real, 1'b0};
-            2'd1: coordinate_value <= s_real + s_imag;
-            2'd2: coordinate_value <= {s_imag, 1'b0};
-            default: coordinate_value <= s_imag - s_real;
-        endcase
-        if (coordinate1_index[0])
-            coordinate_scaled <= scaled_product[38:15];
-        else
-            coordinate_scaled <= coordinate_value;
-        if (coordinate2_valid)
-            for (position = 0; position < 20; position = position + 1)
-                if (sr_position == position)
-                    burst_sr[12 * position +: 12] <= sr_word;
+        if (cross_active && cross_count == 4'd12)
+            products_shift <= (s0_length > 5'd9) ? s0_length - 5'd9 : 5'd0;
     end
 
 endmodule

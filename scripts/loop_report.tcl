@@ -1,8 +1,9 @@
-# register patterns of the two loops
-set state_registers {u_trellis/u_state*/metric* u_trellis/u_state*/branch*}
-# the survivor reaches the branch metrics through the registered partial sums
-set survivor_registers {u_trellis/u_state*/survivor* u_trellis/u_state*/partial*}
-set branch_registers {u_trellis/u_state*/branch* u_trellis/u_state*/partial*}
+# register patterns of the two loops: the select slot closes the metric loop from the branch
+# bundle to the metric, survivor and residual registers, and the metric slot runs from the
+# survivor and residual to the next bundle
+set state_registers {u_trellis/u_state*/bundle* u_trellis/u_state*/metric* u_trellis/u_state*/residual*}
+set survivor_registers {u_trellis/u_state*/survivor* u_trellis/u_state*/residual*}
+set branch_registers {u_trellis/u_state*/bundle*}
 set data_pin D
 set path_count 5
 

@@ -21,6 +21,19 @@ module mignonette_eq_tb;
   localparam logic [31:0] id_value = 32'h4D455130;
   localparam logic [23:0] load_default = 24'h000400;
 
+  // the design's own default is 4 states; the 8-state build defines the macro
+`ifdef TRELLIS_STATES
+  localparam int trellis_states = `TRELLIS_STATES;
+`else
+  localparam int trellis_states = 4;
+`endif
+
+  // rst_n in cycles after a burst's last sample, from just past the whitener's end (786, budget 790)
+  // to before the earliest first beat (786 + 132 recursion samples + 122 trellis steps)
+  localparam int prefilter_first = 800;
+  localparam int prefilter_last = 1000;
+  localparam int prefilter_step = 25;
+
   typedef int burst_list [$];
 
   string test = "workload";
@@ -90,7 +103,11 @@ module mignonette_eq_tb;
   wire [31:0] reg_rdata;
   wire [15:0] scan_out;
 
-  mignonette_eq dut (
+  mignonette_eq
+`ifdef TRELLIS_STATES
+    #(.TRELLIS_STATES(`TRELLIS_STATES))
+`endif
+    dut (
     .clk(clk),
     .rst_n(rst_n),
     .cfg_clk(cfg_clk),
@@ -171,6 +188,7 @@ module mignonette_eq_tb;
   logic [31:0] out_mem [0:8191];
   logic [31:0] load_mem [0:255];
   logic [31:0] len_mem [0:7];
+  logic [11:0] check_mem [0:8191];
   int start_line [0:256];
   string set_name;
   int in_lines;
@@ -179,6 +197,7 @@ module mignonette_eq_tb;
   int set_committed;
   int set_framing;
   int set_floored;
+  int set_checks;
   bit set_simple;
 
   task automatic load_set(string name);
@@ -192,11 +211,16 @@ module mignonette_eq_tb;
     set_committed = len_mem[3];
     set_framing = len_mem[4];
     set_floored = len_mem[5];
+    set_checks = len_mem[6];
     if (in_lines < 1 || in_lines > 8192 || out_lines > 8192 || set_bursts < 1 || set_bursts > 256)
       abandon($sformatf("case set %s has sizes out of range", name));
+    if (set_checks != 0 && set_checks != out_lines)
+      abandon($sformatf("case set %s has %0d check lines for %0d beats", name, set_checks, out_lines));
     $readmemh({base, "_in.hex"}, in_mem);
     $readmemh({base, "_out.hex"}, out_mem);
     $readmemh({base, "_load.hex"}, load_mem);
+    for (int line = 0; line < out_lines; line++) check_mem[line] = '0;
+    if (set_checks != 0) $readmemh({base, "_check.hex"}, check_mem);
     set_name = name;
     count = 0;
     for (int line = 0; line < in_lines; line++)
@@ -223,7 +247,8 @@ module mignonette_eq_tb;
   endfunction
 
   // expectations and tallies
-  logic [31:0] expect_q [$];
+  // each entry holds the beat in bits 31:0 and its check word in bits 43:32
+  logic [43:0] expect_q [$];
   real commit_ns [$];
   longint commit_cycle [$];
   real last_beat_ns [$];
@@ -239,11 +264,12 @@ module mignonette_eq_tb;
   int dropped_beats = 0;
 
   task automatic expect_burst(int b);
-    for (int i = 0; i < beats_per_burst; i++) expect_q.push_back(out_mem[b * beats_per_burst + i]);
+    for (int i = 0; i < beats_per_burst; i++)
+      expect_q.push_back({check_mem[b * beats_per_burst + i], out_mem[b * beats_per_burst + i]});
   endtask
 
   task automatic expect_set();
-    for (int i = 0; i < out_lines; i++) expect_q.push_back(out_mem[i]);
+    for (int i = 0; i < out_lines; i++) expect_q.push_back({check_mem[i], out_mem[i]});
   endtask
 
   function automatic int count_until(real times [$], real limit);
@@ -257,15 +283,59 @@ module mignonette_eq_tb;
   bit holding = 0;
   logic [31:0] held_beat;
 
+  // soft-value format: three odd values in 8PSK, the GMSK bit alone with an odd value in GMSK
+  int gmsk_beats = 0;
+  int psk_beats = 0;
+
+  task automatic check_format(logic [31:0] beat);
+    if (beat[29] === 1'b0) begin
+      gmsk_beats++;
+      if (beat[17:6] !== 12'h0 || beat[0] !== 1'b1)
+        fail($sformatf("GMSK beat with data %h, expected an odd first field and zero in the others", beat[17:0]));
+    end else begin
+      psk_beats++;
+      if (beat[0] !== 1'b1 || beat[6] !== 1'b1 || beat[12] !== 1'b1)
+        fail($sformatf("8PSK beat with data %h, expected three odd fields", beat[17:0]));
+    end
+  endtask
+
+  // directed expectations that hold whatever the model gives: the sign of a soft value against the
+  // bit that was sent, and a small magnitude for a point on that bit's decision boundary
+  int sign_checks = 0;
+  int small_checks = 0;
+
+  task automatic check_directed(logic [17:0] data, logic [11:0] check);
+    logic signed [5:0] value;
+    for (int b = 0; b < 3; b++) begin
+      value = data[6 * b +: 6];
+      if (check[4 + b]) begin
+        sign_checks++;
+        if ((value < 0) != check[b])
+          fail($sformatf("beat %0d of burst %0d: d%0d soft value %0d, expected bit %b", beat_index, bursts_out,
+            b, value, check[b]));
+      end
+      if (check[8 + b]) begin
+        small_checks++;
+        if (value > 3 || value < -3)
+          fail($sformatf("beat %0d of burst %0d: d%0d soft value %0d on its decision boundary, expected -3 to 3",
+            beat_index, bursts_out, b, value));
+      end
+    end
+  endtask
+
   task automatic take_beat(logic [31:0] beat);
+    logic [43:0] entry;
     logic [31:0] want;
     longint latency;
     beats_total++;
+    check_format(beat);
     if (expect_q.size() == 0) begin
       fail($sformatf("extra beat %h (data %h tag %h first %b last %b)", beat, beat[17:0], beat[29:18], beat[30], beat[31]));
       return;
     end
-    want = expect_q.pop_front();
+    entry = expect_q.pop_front();
+    want = entry[31:0];
+    check_directed(beat[17:0], entry[43:32]);
     if (beat !== want)
       mismatch($sformatf("beat %0d of burst %0d: data %h tag %h first %b last %b, expected data %h tag %h first %b last %b",
         beat_index, bursts_out, beat[17:0], beat[29:18], beat[30], beat[31],
@@ -934,12 +1004,30 @@ module mignonette_eq_tb;
     drain(200);
   endtask
 
+  // every check that the set's check words list must have run
+  task automatic expect_directed_counts(string name);
+    int signs;
+    int smalls;
+    signs = 0;
+    smalls = 0;
+    for (int line = 0; line < set_checks; line++)
+      for (int b = 0; b < 3; b++) begin
+        signs += check_mem[line][4 + b];
+        smalls += check_mem[line][8 + b];
+      end
+    $display("%s: %0d signs and %0d boundary magnitudes checked", name, sign_checks, small_checks);
+    if (set_checks == 0 || sign_checks != signs || small_checks != smalls)
+      fail($sformatf("%s: %0d signs and %0d magnitudes checked, the set lists %0d and %0d", name,
+        sign_checks, small_checks, signs, smalls));
+  endtask
+
   // runs
-  task automatic run_workload();
-    load_set("workload");
+  task automatic run_workload(string name);
+    load_set(name);
     send_list(every_burst(), 3000);
     drain(600);
-    check_counters("workload");
+    check_counters(name);
+    if (set_checks != 0) expect_directed_counts(name);
     $display("FIGURE latency_cycles %0d", max_latency);
     if (max_latency > latency_limit) fail($sformatf("latency %0d cycles over %0d", max_latency, latency_limit));
   endtask
@@ -959,6 +1047,11 @@ module mignonette_eq_tb;
     mean = int'((last_beat_cycle[count - 1] - last_beat_cycle[0]) / longint'(count - 1));
     $display("FIGURE burst_cycles %0d", mean);
     if (mean > burst_limit) fail($sformatf("%0d cycles a burst, over %0d", mean, burst_limit));
+
+    // the latency limit holds at any offered rate
+    $display("throughput: latency up to %0d cycles", max_latency);
+    if (max_latency > latency_limit)
+      fail($sformatf("latency %0d cycles over %0d with bursts back to back", max_latency, latency_limit));
   endtask
 
   task automatic run_backpressure();
@@ -1007,6 +1100,23 @@ module mignonette_eq_tb;
     end
     drain(1500);
     check_counters("malformed bursts");
+  endtask
+
+  // GMSK at low signal-to-interference ratio, then GMSK and 8PSK bursts back to back
+  task automatic run_gmsk();
+    run_sets({"gmsk_lowsir"}, 1);
+    gap_mode = 0;
+    load_set("gmsk_mixed");
+    send_list(every_burst(), 0);
+    drain(300);
+    check_counters("gmsk_mixed");
+    $display("gmsk: %0d GMSK and %0d 8PSK beats", gmsk_beats, psk_beats);
+    if (gmsk_beats == 0 || psk_beats == 0) fail("no mix of GMSK and 8PSK beats");
+  endtask
+
+  task automatic run_directed(string name);
+    run_sets({name}, 1);
+    expect_directed_counts(name);
   endtask
 
   task automatic run_loadchange();
@@ -1228,6 +1338,7 @@ module mignonette_eq_tb;
     drain(1500);
     check_counters("first requests");
     reset_after_last();
+    reset_in_prefilter();
     reset_sweep();
   endtask
 
@@ -1245,6 +1356,31 @@ module mignonette_eq_tb;
     end
     wait_status(32'h3, "STATUS after the last reset");
     check_counters("rst_n after the last sample");
+  endtask
+
+  // rst_n once the whitener has finished a burst and before its trellis starts, which is also before
+  // any of its beats; the next burst, another one, must then arrive alone and complete
+  task automatic reset_in_prefilter();
+    int beats_before;
+    int count;
+    load_set("workload");
+    count = 0;
+    for (int distance = prefilter_first; distance <= prefilter_last; distance += prefilter_step) begin
+      send_list(one_burst(count % set_bursts), 0);
+      beats_before = beats_total;
+      while (cycle < commit_cycle[$] + distance) clk_tick();
+      #(random_offset_ns(2.0));
+      if (beats_total != beats_before)
+        fail($sformatf("%0d beats of a burst before rst_n %0d cycles after its last sample",
+          beats_total - beats_before, distance));
+      reset_pulse(1, 0);
+      wait_status(32'h3, $sformatf("STATUS after rst_n %0d cycles after the last sample", distance));
+      send_list(one_burst((count + 1) % set_bursts), 0);
+      drain(0);
+      count++;
+    end
+    drain(300);
+    check_counters("rst_n in the prefilter");
   endtask
 
   // each reset alone in each cycle of a LOAD transfer
@@ -1338,13 +1474,19 @@ module mignonette_eq_tb;
     power_on_reset();
     if (test != "registers") wait_status(32'h3, "STATUS after power-on reset");
 
+    if (test == "states8" && trellis_states != 8 || test != "states8" && trellis_states != 4)
+      abandon($sformatf("run %s does not fit a design built with %0d states", test, trellis_states));
+
     case (test)
-      "workload": run_workload();
+      "workload": run_workload("workload");
+      "states8": run_workload("states8");
       "throughput": run_throughput();
       "backpressure": run_backpressure();
       "framing": run_framing();
       "limits": run_sets({"limits"}, 1);
-      "gmsk": run_sets({"gmsk_lowsir"}, 1);
+      "gmsk": run_gmsk();
+      "v1": run_directed("v1");
+      "v2": run_directed("v2");
       "metrics": run_sets({"maxmetric", "oldtaps", "correlated", "flat"}, 0);
       "loadchange": run_loadchange();
       "registers": run_registers();

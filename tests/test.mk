@@ -3,11 +3,11 @@ SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 SIGNOFF_JOBS ?= 8
 FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
-.PHONY: test layout-check model-check cases-check function-check early-check
+.PHONY: test layout-check model-check cases-check function-check early-check bench-states8
 
 # the function checks run beside the flow, which is the long lane; the checks on the layout
 # follow the flow in their own make, since equivalence reads the final netlist by name
-test: model-check cases-check xcheck assertions
+test: model-check cases-check xcheck assertions bench-states8
 	$(MAKE) -j2 function-check layout-check
 
 layout-check:
@@ -22,6 +22,15 @@ cases-check:
 	rm -rf $(BUILD)/cases
 	CASES_DIR=$(BUILD)/cases python3 model/make_cases.py
 	diff -r $(BUILD)/cases tests/cases
+
+# the testbench on the 8-state build, which keeps that state count legal
+bench-states8: tb/mignonette_eq_tb.sv $(RTL_FILES)
+	@mkdir -p $(BUILD)/bench_states8 $(REPORTS)
+	printf '%s\n' -DFUNCTIONAL -DTRELLIS_STATES=8 $(RTL_FILES) $(foreach f,$(SRAM_MODELS) $(CELL_MODELS),'-v $(f)') \
+	    tb/mignonette_eq_tb.sv > $(BUILD)/bench_states8/files.f
+	$(call SIMULATE_RUN,$(BUILD)/bench_states8/files.f,mignonette_eq_tb,+test=states8) 2>&1 \
+	    | tee $(REPORTS)/bench_states8.log; test $${PIPESTATUS[0]} -eq 0
+	grep -q '^BENCH PASS' $(REPORTS)/bench_states8.log
 
 function-check:
 	signoff run $(SIGNOFF_CONFIG) --only $(FUNCTION_CHECKS) --out $(BUILD)/signoff/function -j $(SIGNOFF_JOBS)

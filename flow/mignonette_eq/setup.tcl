@@ -41,17 +41,43 @@ set flow_setup_free_ports {scan_en}
 set dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 
 # floorplan
+set utilization_target 0.62
 set site CoreSite
 set core_margin 20.16
-set island_master RM_IHPSG13_1P_64x64_c2_bm_bist
-set island_center {0.30 0.50}
-set island_halo 40.0
-set row_units {u_ingest u_whitener u_traceback}
 set row_halo_side 10.0
 set row_halo_core 15.0
-set gap_shares {0.40 0.32 0.28 0.0}
 set least_gap 50.0
 set least_row_width 80.0
+
+# F stands in the north-west, its keep-out against the north row's
+set island_master RM_IHPSG13_1P_64x64_c2_bm_bist
+set island_share_x 0.25
+set island_halo 40.0
+
+# one SRAM pair leaves the rows for a stack at the middle of its edge, because the six row
+# macros and their keep-outs leave the south pins too little of a row
+set floorplan_option west
+if {[info exists ::env(FLOORPLAN_OPTION)]} { set floorplan_option $::env(FLOORPLAN_OPTION) }
+set floorplan_options {
+    east {
+        stack_unit u_traceback
+        stack_edge east
+        row_units {u_ingest u_whitener}
+        gap_shares {0.06 0.06 0.88}
+        region_center {0.47 0.50}
+    }
+    west {
+        stack_unit u_ingest
+        stack_edge west
+        row_units {u_whitener u_traceback}
+        gap_shares {0.70 0.30 0.0}
+        region_center {0.66 0.50}
+    }
+}
+if {![dict exists $floorplan_options $floorplan_option]} {
+    error "floorplan option $floorplan_option is none of [dict keys $floorplan_options]"
+}
+dict with floorplan_options $floorplan_option {}
 
 # pins
 set pins_west {sample_*}
@@ -83,16 +109,17 @@ set supply_pins {
 }
 set ring {layers {Metal5 TopMetal1} width 5.0 spacing 2.0 offset 4.5}
 set rail_width 0.44
-# Metal5 straps lie midway between rails (pitch 26 rows, VDD 13 rows above VSS)
-set strap_metal5 {width 1.6 pitch 98.28 offset 99.37}
-set strap_topmetal1 {width 2.2 pitch 75.6 offset 13.6}
+# the straps' offsets follow from the core (flow/power.tcl), and the Metal5 pitch is an even
+# number of rows, so that both nets lie midway between rails
+set strap_metal5 {width 1.6 pitch 98.28}
+set strap_topmetal1 {width 2.2 pitch 75.6}
 set macro_strap {width 2.0 pitch 10.08 offset 2.0}
 set ir_drop_limit 0.03
 
 # regions: prefix, centre as shares of the core, cell density inside
-set regions {
-    u_trellis/u_state {center {0.66 0.50} density 0.60}
-}
+# placement sizes a region from its cells; the floorplan check sizes the state units' region for
+# the four units' 41,000 cells of the first synthesis at the netlist's mean area
+set regions [list u_trellis/u_state [list center $region_center density 0.60 cells 41000]]
 
 # scan
 set scan_chain_count 16
@@ -142,6 +169,7 @@ set sram_clock_tolerance 0.1
 set sram_clock_delay_cell sg13g2_buf_2
 set sram_clock_delay_steps 4
 
-# outline, fixed at RTL freeze from the placed cell area of the frozen RTL (3,112,272 um2 with
-# every flop a scan flop, SRAMs included): a 3:2 core at 62%, on the site and row grid
-set core_size {2744.16 1829.52}
+# outline, provisional until the 4-state RTL is frozen: the first synthesis at 4 states (2,713,551
+# um2 with the SRAMs, 14,423 registers) with every flop a scan flop and 5% for placement's buffers
+# gives about 3.09 mm2 placed, so a 3:2 core of 482 rows at 62% on the site grid
+set core_size {2733.12 1821.96}

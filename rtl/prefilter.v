@@ -1,0 +1,1370 @@
+module prefilter (
+    input  wire         clk,
+    input  wire         rst_n,
+    input  wire         test_mode,
+
+    input  wire         whitened_valid,
+    output wire         whitened_ready,
+    input  wire [215:0] whitened_g,
+    input  wire [11:0]  whitened_tag,
+    input  wire         products_valid,
+    input  wire [275:0] products,
+    input  wire [4:0]   products_shift,
+    input  wire         z_valid,
+    input  wire [7:0]   z_address,
+    input  wire [63:0]  z_word,
+    output reg          stream_write_request,
+    output reg  [7:0]   stream_write_address,
+    output reg  [63:0]  stream_write_data,
+    input  wire         stream_write_grant,
+    output wire         stream_busy,
+    input  wire         samples_done,
+    output reg          filter_enable,
+    output reg          filter_write,
+    output reg  [7:0]   filter_address,
+    output wire [63:0]  filter_data,
+    input  wire [63:0]  w_read_data,
+
+    output reg          burst_valid,
+    input  wire         burst_done,
+    output reg  [11:0]  burst_tag,
+    output reg  [263:0] burst_taps,
+    output reg  [179:0] burst_edge
+);
+
+    // unit states
+    localparam [1:0] IDLE = 2'd0;
+    localparam [1:0] FRONT = 2'd1;
+    localparam [1:0] FILTER = 2'd2;
+
+    // engine operations
+    localparam [3:0] OP_LOAD_PIVOT = 4'd0;
+    localparam [3:0] OP_ROOT = 4'd1;
+    localparam [3:0] OP_LOAD_COLUMN = 4'd2;
+    localparam [3:0] OP_MAC = 4'd3;
+    localparam [3:0] OP_SCALE = 4'd4;
+    localparam [3:0] OP_SQUARE = 4'd5;
+    localparam [3:0] OP_GAIN = 4'd6;
+    localparam [3:0] OP_BETA = 4'd7;
+    localparam [3:0] OP_CROSS = 4'd8;
+    localparam [3:0] OP_SYNC = 4'd9;
+    localparam [3:0] OP_ROTATE = 4'd10;
+    localparam [3:0] OP_EDGE = 4'd11;
+    localparam [3:0] OP_DIAGONAL = 4'd12;
+    localparam [3:0] OP_AXIS = 4'd13;
+    localparam [3:0] OP_CORNER = 4'd14;
+    localparam [3:0] OP_END = 4'd15;
+
+    // stream destinations of Y
+    localparam [1:0] TO_NONE = 2'd0;
+    localparam [1:0] TO_MEMORY = 2'd1;
+    localparam [1:0] TO_LEFT_EDGE = 2'd2;
+    localparam [1:0] TO_RIGHT_EDGE = 2'd3;
+
+    localparam [7:0] LAST_SLOT = 8'd131;
+    localparam [7:0] LEFT_SLOT = 8'd66;
+    localparam [8:0] LAST_TICK = 9'd272;
+
+    // the diagonal points of the rotations scale by 46341 / 2^16
+    localparam signed [24:0] DIAGONAL = 25'sd46341;
+
+    // program: operation, row i, column j, k (inner index, tap, or table)
+    function [12:0] program_word(input [6:0] index);
+        begin
+            case (index)
+                // tail cross term, while g is held
+                7'd0: program_word = {OP_CROSS, 3'd0, 3'd0, 3'd0};
+                7'd1: program_word = {OP_CROSS, 3'd0, 3'd0, 3'd1};
+                // banded cholesky
+                7'd2: program_word = {OP_LOAD_PIVOT, 3'd0, 3'd0, 3'd0};
+                7'd3: program_word = {OP_ROOT, 3'd0, 3'd0, 3'd0};
+                7'd4: program_word = {OP_LOAD_PIVOT, 3'd1, 3'd0, 3'd0};
+                7'd5: program_word = {OP_LOAD_COLUMN, 3'd1, 3'd0, 3'd0};
+                7'd6: program_word = {OP_SCALE, 3'd1, 3'd0, 3'd0};
+                7'd7: program_word = {OP_SQUARE, 3'd1, 3'd0, 3'd0};
+                7'd8: program_word = {OP_ROOT, 3'd1, 3'd0, 3'd0};
+                7'd9: program_word = {OP_LOAD_COLUMN, 3'd2, 3'd0, 3'd0};
+                7'd10: program_word = {OP_SCALE, 3'd2, 3'd0, 3'd0};
+                7'd11: program_word = {OP_LOAD_COLUMN, 3'd3, 3'd0, 3'd0};
+                7'd12: program_word = {OP_SCALE, 3'd3, 3'd0, 3'd0};
+                7'd13: program_word = {OP_LOAD_COLUMN, 3'd4, 3'd0, 3'd0};
+                7'd14: program_word = {OP_SCALE, 3'd4, 3'd0, 3'd0};
+                7'd15: program_word = {OP_LOAD_COLUMN, 3'd5, 3'd0, 3'd0};
+                7'd16: program_word = {OP_SCALE, 3'd5, 3'd0, 3'd0};
+                7'd17: program_word = {OP_LOAD_PIVOT, 3'd2, 3'd0, 3'd0};
+                7'd18: program_word = {OP_SQUARE, 3'd2, 3'd0, 3'd0};
+                7'd19: program_word = {OP_LOAD_COLUMN, 3'd2, 3'd1, 3'd0};
+                7'd20: program_word = {OP_MAC, 3'd2, 3'd1, 3'd0};
+                7'd21: program_word = {OP_SCALE, 3'd2, 3'd1, 3'd0};
+                7'd22: program_word = {OP_SQUARE, 3'd2, 3'd0, 3'd1};
+                7'd23: program_word = {OP_ROOT, 3'd2, 3'd0, 3'd0};
+                7'd24: program_word = {OP_LOAD_COLUMN, 3'd3, 3'd1, 3'd0};
+                7'd25: program_word = {OP_MAC, 3'd3, 3'd1, 3'd0};
+                7'd26: program_word = {OP_SCALE, 3'd3, 3'd1, 3'd0};
+                7'd27: program_word = {OP_LOAD_COLUMN, 3'd4, 3'd1, 3'd0};
+                7'd28: program_word = {OP_MAC, 3'd4, 3'd1, 3'd0};
+                7'd29: program_word = {OP_SCALE, 3'd4, 3'd1, 3'd0};
+                7'd30: program_word = {OP_LOAD_COLUMN, 3'd5, 3'd1, 3'd0};
+                7'd31: program_word = {OP_MAC, 3'd5, 3'd1, 3'd0};
+                7'd32: program_word = {OP_SCALE, 3'd5, 3'd1, 3'd0};
+                7'd33: program_word = {OP_LOAD_PIVOT, 3'd3, 3'd0, 3'd0};
+                7'd34: program_word = {OP_SQUARE, 3'd3, 3'd0, 3'd0};
+                7'd35: program_word = {OP_SQUARE, 3'd3, 3'd0, 3'd1};
+                7'd36: program_word = {OP_LOAD_COLUMN, 3'd3, 3'd2, 3'd0};
+                7'd37: program_word = {OP_MAC, 3'd3, 3'd2, 3'd0};
+                7'd38: program_word = {OP_MAC, 3'd3, 3'd2, 3'd1};
+                7'd39: program_word = {OP_SCALE, 3'd3, 3'd2, 3'd0};
+                7'd40: program_word = {OP_SQUARE, 3'd3, 3'd0, 3'd2};
+                7'd41: program_word = {OP_ROOT, 3'd3, 3'd0, 3'd0};
+                7'd42: program_word = {OP_LOAD_COLUMN, 3'd4, 3'd2, 3'd0};
+                7'd43: program_word = {OP_MAC, 3'd4, 3'd2, 3'd0};
+                7'd44: program_word = {OP_MAC, 3'd4, 3'd2, 3'd1};
+                7'd45: program_word = {OP_SCALE, 3'd4, 3'd2, 3'd0};
+                7'd46: program_word = {OP_LOAD_COLUMN, 3'd5, 3'd2, 3'd0};
+                7'd47: program_word = {OP_MAC, 3'd5, 3'd2, 3'd0};
+                7'd48: program_word = {OP_MAC, 3'd5, 3'd2, 3'd1};
+                7'd49: program_word = {OP_SCALE, 3'd5, 3'd2, 3'd0};
+                7'd50: program_word = {OP_LOAD_PIVOT, 3'd4, 3'd0, 3'd0};
+                7'd51: program_word = {OP_SQUARE, 3'd4, 3'd0, 3'd0};
+                7'd52: program_word = {OP_SQUARE, 3'd4, 3'd0, 3'd1};
+                7'd53: program_word = {OP_SQUARE, 3'd4, 3'd0, 3'd2};
+                7'd54: program_word = {OP_LOAD_COLUMN, 3'd4, 3'd3, 3'd0};
+                7'd55: program_word = {OP_MAC, 3'd4, 3'd3, 3'd0};
+                7'd56: program_word = {OP_MAC, 3'd4, 3'd3, 3'd1};
+                7'd57: program_word = {OP_MAC, 3'd4, 3'd3, 3'd2};
+                7'd58: program_word = {OP_SCALE, 3'd4, 3'd3, 3'd0};
+                7'd59: program_word = {OP_SQUARE, 3'd4, 3'd0, 3'd3};
+                7'd60: program_word = {OP_ROOT, 3'd4, 3'd0, 3'd0};
+                7'd61: program_word = {OP_LOAD_COLUMN, 3'd5, 3'd3, 3'd0};
+                7'd62: program_word = {OP_MAC, 3'd5, 3'd3, 3'd0};
+                7'd63: program_word = {OP_MAC, 3'd5, 3'd3, 3'd1};
+                7'd64: program_word = {OP_MAC, 3'd5, 3'd3, 3'd2};
+                7'd65: program_word = {OP_SCALE, 3'd5, 3'd3, 3'd0};
+                7'd66: program_word = {OP_LOAD_PIVOT, 3'd5, 3'd0, 3'd0};
+                7'd67: program_word = {OP_SQUARE, 3'd5, 3'd0, 3'd0};
+                7'd68: program_word = {OP_SQUARE, 3'd5, 3'd0, 3'd1};
+                7'd69: program_word = {OP_SQUARE, 3'd5, 3'd0, 3'd2};
+                7'd70: program_word = {OP_SQUARE, 3'd5, 3'd0, 3'd3};
+                7'd71: program_word = {OP_LOAD_COLUMN, 3'd5, 3'd4, 3'd0};
+                7'd72: program_word = {OP_MAC, 3'd5, 3'd4, 3'd0};
+                7'd73: program_word = {OP_MAC, 3'd5, 3'd4, 3'd1};
+                7'd74: program_word = {OP_MAC, 3'd5, 3'd4, 3'd2};
+                7'd75: program_word = {OP_MAC, 3'd5, 3'd4, 3'd3};
+                7'd76: program_word = {OP_SCALE, 3'd5, 3'd4, 3'd0};
+                7'd77: program_word = {OP_SQUARE, 3'd5, 3'd0, 3'd4};
+                7'd78: program_word = {OP_ROOT, 3'd5, 3'd0, 3'd0};
+                // the rest runs beside the filter pass, each beta before its first use. beta_4 is
+                // needed at tick 11 and goes ahead of the pass, the others follow at ticks 5 to 11.
+                7'd79: program_word = {OP_BETA, 3'd5, 3'd1, 3'd4};
+                7'd80: program_word = {OP_SYNC, 3'd0, 3'd0, 3'd0};
+                7'd81: program_word = {OP_BETA, 3'd5, 3'd4, 3'd1};
+                7'd82: program_word = {OP_BETA, 3'd5, 3'd3, 3'd2};
+                7'd83: program_word = {OP_BETA, 3'd5, 3'd2, 3'd3};
+                7'd84: program_word = {OP_BETA, 3'd5, 3'd0, 3'd5};
+                7'd85: program_word = {OP_GAIN, 3'd5, 3'd0, 3'd0};
+                7'd86: program_word = {OP_ROTATE, 3'd0, 3'd0, 3'd1};
+                7'd87: program_word = {OP_ROTATE, 3'd0, 3'd0, 3'd2};
+                7'd88: program_word = {OP_ROTATE, 3'd0, 3'd0, 3'd3};
+                7'd89: program_word = {OP_ROTATE, 3'd0, 3'd0, 3'd4};
+                7'd90: program_word = {OP_ROTATE, 3'd0, 3'd0, 3'd5};
+                7'd91: program_word = {OP_ROTATE, 3'd0, 3'd0, 3'd0};
+                // edge terms: newest in two parts, previous, pair; then per value the coordinates
+                // 0 and 2, dsc(re + im) and dsc(im - re), and their coordinates 1 and 3. The cross
+                // term goes before the pair, which adds to the same table.
+                7'd92: program_word = {OP_EDGE, 3'd0, 3'd0, 3'd0};
+                7'd93: program_word = {OP_EDGE, 3'd0, 3'd0, 3'd1};
+                7'd94: program_word = {OP_EDGE, 3'd0, 3'd0, 3'd2};
+                7'd95: program_word = {OP_EDGE, 3'd0, 3'd0, 3'd3};
+                7'd96: program_word = {OP_AXIS, 3'd0, 3'd0, 3'd0};
+                7'd97: program_word = {OP_DIAGONAL, 3'd0, 3'd0, 3'd0};
+                7'd98: program_word = {OP_CORNER, 3'd0, 3'd0, 3'd0};
+                7'd99: program_word = {OP_AXIS, 3'd0, 3'd0, 3'd1};
+                7'd100: program_word = {OP_DIAGONAL, 3'd0, 3'd0, 3'd1};
+                7'd101: program_word = {OP_CORNER, 3'd0, 3'd0, 3'd1};
+                7'd102: program_word = {OP_AXIS, 3'd0, 3'd0, 3'd2};
+                7'd103: program_word = {OP_DIAGONAL, 3'd0, 3'd0, 3'd2};
+                7'd104: program_word = {OP_CORNER, 3'd0, 3'd0, 3'd2};
+                7'd105: program_word = {OP_AXIS, 3'd0, 3'd0, 3'd3};
+                7'd106: program_word = {OP_DIAGONAL, 3'd0, 3'd0, 3'd3};
+                7'd107: program_word = {OP_CORNER, 3'd0, 3'd0, 3'd3};
+                default: program_word = {OP_END, 3'd0, 3'd0, 3'd0};
+            endcase
+        end
+    endfunction
+
+    // position of L(i, j), j < i, in the entry array
+    function [3:0] entry(input [2:0] i, input [2:0] j);
+        begin
+            entry = ({2'd0, i} * ({2'd0, i} - 5'd1)) / 5'd2 + {2'd0, j};
+        end
+    endfunction
+
+    // rnd(x, k), ties away from zero, and x itself for k = 0
+    function signed [50:0] rounded(input signed [50:0] value, input [4:0] shift);
+        begin
+            if (shift == 5'd0)
+                rounded = value;
+            else
+                rounded = (value + (51'sd1 <<< (shift - 5'd1)) - $signed({50'd0, value[50]})) >>> shift;
+        end
+    endfunction
+
+    function [23:0] saturated24(input signed [50:0] value);
+        begin
+            if (value > 51'sd8388607)
+                saturated24 = 24'h7fffff;
+            else if (value < -51'sd8388608)
+                saturated24 = 24'h800000;
+            else
+                saturated24 = value[23:0];
+        end
+    endfunction
+
+    function [14:0] saturated15(input signed [50:0] value);
+        begin
+            if (value > 51'sd16383)
+                saturated15 = 15'h3fff;
+            else if (value < -51'sd16384)
+                saturated15 = 15'h4000;
+            else
+                saturated15 = value[14:0];
+        end
+    endfunction
+
+    function signed [24:0] clamped25(input signed [31:0] value);
+        begin
+            if (value > 32'sd16777215)
+                clamped25 = 25'sd16777215;
+            else if (value < -32'sd16777216)
+                clamped25 = -25'sd16777216;
+            else
+                clamped25 = value[24:0];
+        end
+    endfunction
+
+    // phi = sat11(rnd(f, 12))
+    function [10:0] tap_value(input signed [23:0] value);
+        reg signed [23:0] result;
+        begin
+            result = (value + 24'sd2047 + $signed({23'd0, ~value[23]})) >>> 12;
+            if (result > 24'sd1023)
+                tap_value = 11'h3ff;
+            else if (result < -24'sd1024)
+                tap_value = 11'h400;
+            else
+                tap_value = result[10:0];
+        end
+    endfunction
+
+    // Yhat = sat18(rnd(Y, r - 3)), formed as rnd(8 Y, r) for r = 0 .. 12
+    function [17:0] normalized(input signed [23:0] value, input [4:0] shift);
+        reg signed [26:0] widened;
+        reg signed [26:0] bias;
+        reg signed [26:0] result;
+        begin
+            widened = {value, 3'd0};
+            if (shift == 5'd0)
+                bias = 27'sd0;
+            else
+                bias = (27'sd1 <<< (shift - 5'd1)) - $signed({26'd0, value[23]});
+            result = (widened + bias) >>> shift;
+            if (result > 27'sd131071)
+                normalized = 18'h1ffff;
+            else if (result < -27'sd131072)
+                normalized = 18'h20000;
+            else
+                normalized = result[17:0];
+        end
+    endfunction
+
+    // u = sat13(rnd(x, 19))
+    function [12:0] filtered(input signed [42:0] value);
+        reg signed [42:0] result;
+        begin
+            result = (value + 43'sd262143 + $signed({42'd0, ~value[42]})) >>> 19;
+            if (result > 43'sd4095)
+                filtered = 13'h0fff;
+            else if (result < -43'sd4096)
+                filtered = 13'h1000;
+            else
+                filtered = result[12:0];
+        end
+    endfunction
+
+    function signed [10:0] tap_part(input [263:0] taps, input [2:0] k, input [1:0] field);
+        begin
+            case (k)
+                3'd1: tap_part = taps[44 + 11 * field +: 11];
+                3'd2: tap_part = taps[88 + 11 * field +: 11];
+                3'd3: tap_part = taps[132 + 11 * field +: 11];
+                3'd4: tap_part = taps[176 + 11 * field +: 11];
+                3'd5: tap_part = taps[220 + 11 * field +: 11];
+                default: tap_part = taps[11 * field +: 11];
+            endcase
+        end
+    endfunction
+
+    reg  [1:0]  state;
+    reg         samples_seen;
+    reg         stream_done;
+    reg         cholesky_done;
+    reg         edges_done;
+    wire        datapath_clk;
+
+    assign whitened_ready = (state == IDLE);
+    wire   accept = whitened_valid && whitened_ready;
+
+    assign stream_busy = (state == FRONT) && !(stream_done && !stream_write_request);
+
+    // open during reset too, so that the root unit clears from any start value
+    clock_gate u_clock_gate (
+        .clk(clk),
+        .enable(state != IDLE || accept || !rst_n),
+        .test_mode(test_mode),
+        .gated_clk(datapath_clk)
+    );
+
+    // matched filter over the whitened stream
+    reg         event_valid;
+    reg  [1:0]  event_target;
+    reg  [7:0]  event_index;
+    reg         product0_valid;
+    reg  [1:0]  product0_target;
+    reg  [7:0]  product0_index;
+    reg         product1_valid;
+    reg  [1:0]  product1_target;
+    reg  [7:0]  product1_index;
+    reg         product2_valid;
+    reg  [1:0]  product2_target;
+    reg  [7:0]  product2_index;
+    reg         product3_valid;
+    reg  [1:0]  product3_target;
+    reg  [7:0]  product3_index;
+    reg  [3:0]  flush_count;
+    reg         flush_wait;
+
+    reg  [43:0] window [0:5];
+    reg signed [20:0] product_real [3:5];
+    reg signed [20:0] product_imag [3:5];
+    reg signed [23:0] partial_real;
+    reg signed [23:0] partial_imag;
+    reg signed [23:0] left_edge_real [0:4];
+    reg signed [23:0] left_edge_imag [0:4];
+    reg signed [23:0] right_edge_real [0:4];
+    reg signed [23:0] right_edge_imag [0:4];
+
+    // taps 0 .. 2 of the matched filter run on the recursion's units, idle until the filter pass
+    reg signed [29:0] pair_a_real;
+    reg signed [29:0] pair_a_imag;
+    reg signed [29:0] pair_b_real;
+    reg signed [29:0] pair_b_imag;
+    reg signed [23:0] near_real;
+    reg signed [23:0] near_imag;
+
+    wire        flush_event = (state == FRONT) && (flush_count != 4'd0) && !flush_wait;
+    wire [3:0]  flush_number = 4'd10 - flush_count;
+    wire        stream_event = z_valid || flush_event;
+    wire        first_sample = z_valid && (z_address == 8'd65 || z_address == 8'd128);
+
+    // destination of Y(n), n = m - 5, for the sample m at this address
+    reg  [1:0]  arriving_target;
+    reg  [7:0]  arriving_index;
+
+    always @(*) begin
+        arriving_target = TO_NONE;
+        arriving_index = 8'd0;
+        if (flush_event && flush_number < 4'd5) begin
+            arriving_target = TO_MEMORY;
+            arriving_index = 8'd250 + {4'd0, flush_number};
+        end else if (flush_event) begin
+            arriving_target = TO_RIGHT_EDGE;
+            arriving_index = {4'd0, flush_number} - 8'd5;
+        end else if (z_address < 8'd61) begin
+            arriving_target = TO_MEMORY;
+            arriving_index = z_address + 8'd66;
+        end else if (z_address < 8'd66) begin
+            arriving_target = TO_LEFT_EDGE;
+            arriving_index = 8'd65 - z_address;
+        end else if (z_address >= 8'd133) begin
+            arriving_target = TO_MEMORY;
+            arriving_index = z_address + 8'd61;
+        end
+    end
+
+    // past the burst the samples are the three tail symbols through the taps, z_c(148 + e) being the
+    // sum of g_c,d over d = e + 1 .. e + 3 within the six taps
+    reg  [43:0] tail_sample;
+    integer     part;
+    integer     tail_tap;
+
+    always @(*) begin
+        for (part = 0; part < 4; part = part + 1) begin
+            tail_sample[11 * part +: 11] = 11'd0;
+            for (tail_tap = 1; tail_tap < 6; tail_tap = tail_tap + 1)
+                if (tail_tap > flush_number && tail_tap <= flush_number + 3)
+                    tail_sample[11 * part +: 11] = tail_sample[11 * part +: 11] +
+                        {{2{whitened_g[18 * (6 * (part / 2) + tail_tap) + 9 * (part % 2) + 8]}},
+                         whitened_g[18 * (6 * (part / 2) + tail_tap) + 9 * (part % 2) +: 9]};
+        end
+    end
+
+    wire [43:0] arriving_sample = flush_event ? tail_sample :
+                                  {z_word[58:48], z_word[42:32], z_word[26:16], z_word[10:0]};
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            event_valid <= 1'b0;
+            event_target <= TO_NONE;
+            event_index <= 8'd0;
+            product0_valid <= 1'b0;
+            product0_target <= TO_NONE;
+            product0_index <= 8'd0;
+            product1_valid <= 1'b0;
+            product1_target <= TO_NONE;
+            product1_index <= 8'd0;
+            product2_valid <= 1'b0;
+            product2_target <= TO_NONE;
+            product2_index <= 8'd0;
+            product3_valid <= 1'b0;
+            product3_target <= TO_NONE;
+            product3_index <= 8'd0;
+            flush_count <= 4'd0;
+            flush_wait <= 1'b0;
+            stream_done <= 1'b0;
+            stream_write_request <= 1'b0;
+        end else begin
+            event_valid <= stream_event && (state == FRONT);
+            event_target <= arriving_target;
+            event_index <= arriving_index;
+            product0_valid <= event_valid;
+            product0_target <= event_target;
+            product0_index <= event_index;
+            product1_valid <= product0_valid;
+            product1_target <= product0_target;
+            product1_index <= product0_index;
+            product2_valid <= product1_valid;
+            product2_target <= product1_target;
+            product2_index <= product1_index;
+            product3_valid <= product2_valid;
+            product3_target <= product2_target;
+            product3_index <= product2_index;
+
+            // ten samples past z(147), two cycles apart
+            flush_wait <= flush_event;
+            if (accept) begin
+                flush_count <= 4'd0;
+                stream_done <= 1'b0;
+            end else if (z_valid && z_address == 8'd188) begin
+                flush_count <= 4'd10;
+                flush_wait <= 1'b1;
+            end else if (flush_event) begin
+                flush_count <= flush_count - 4'd1;
+            end
+            if (product3_valid && product3_target == TO_RIGHT_EDGE && product3_index == 8'd4)
+                stream_done <= 1'b1;
+
+            if (product3_valid && product3_target == TO_MEMORY)
+                stream_write_request <= 1'b1;
+            else if (stream_write_grant)
+                stream_write_request <= 1'b0;
+        end
+    end
+
+    // products of taps 0 .. 2 in 24 bits, the largest being 2 x 256 x 1024
+    reg signed [23:0] tap_sum_real;
+    reg signed [23:0] tap_sum_imag;
+    wire signed [23:0] stream_real = partial_real + tap_sum_real;
+    wire signed [23:0] stream_imag = partial_imag + tap_sum_imag;
+
+    integer tap;
+    reg  [43:0] next_window [0:5];
+    reg  [21:0] tap_z [0:5];
+    reg  [17:0] tap_g [0:5];
+    reg signed [11:0] z_sum [3:5];
+    reg signed [9:0]  g_sum [3:5];
+    reg signed [9:0]  g_difference [3:5];
+    reg signed [20:0] common [3:5];
+    reg signed [20:0] shared_product [3:5];
+    reg signed [20:0] imag_cross_product [3:5];
+    reg signed [20:0] real_cross_product [3:5];
+
+    // operands of the next cycle: component 0 of a new window, else component 1
+    reg  [21:0] next_z [0:5];
+    reg  [17:0] next_g [0:5];
+
+    integer operand;
+
+    always @(*)
+        for (operand = 0; operand < 6; operand = operand + 1) begin
+            next_z[operand] = stream_event ? next_window[operand][21:0] : window[operand][43:22];
+            next_g[operand] = stream_event ? whitened_g[18 * operand +: 18] : whitened_g[18 * (operand + 6) +: 18];
+        end
+
+    integer shared;
+
+    always @(*)
+        for (shared = 3; shared < 6; shared = shared + 1)
+            common[shared] = $signed(tap_g[shared][8:0]) * z_sum[shared];
+
+    integer shifted_tap;
+
+    always @(*) begin
+        for (shifted_tap = 0; shifted_tap < 5; shifted_tap = shifted_tap + 1)
+            next_window[shifted_tap] = first_sample ? 44'd0 : window[shifted_tap + 1];
+        next_window[5] = arriving_sample;
+    end
+
+    always @(posedge datapath_clk) begin
+        if (stream_event)
+            for (tap = 0; tap < 6; tap = tap + 1)
+                window[tap] <= next_window[tap];
+
+        // conj(g_c,k) z_c(n + k), component 0 then component 1, with the operands chosen a cycle ahead
+        for (tap = 0; tap < 6; tap = tap + 1) begin
+            tap_z[tap] <= next_z[tap];
+            tap_g[tap] <= next_g[tap];
+        end
+        // taps 3 .. 5 in three products: g_re (z_re + z_im), z_im (g_re - g_im), z_re (g_re + g_im)
+        for (tap = 3; tap < 6; tap = tap + 1) begin
+            z_sum[tap] <= $signed(next_z[tap][10:0]) + $signed(next_z[tap][21:11]);
+            g_sum[tap] <= $signed(next_g[tap][8:0]) + $signed(next_g[tap][17:9]);
+            g_difference[tap] <= $signed(next_g[tap][8:0]) - $signed(next_g[tap][17:9]);
+            shared_product[tap] <= common[tap];
+            imag_cross_product[tap] <= $signed(tap_z[tap][21:11]) * g_difference[tap];
+            real_cross_product[tap] <= $signed(tap_z[tap][10:0]) * g_sum[tap];
+            product_real[tap] <= shared_product[tap] - imag_cross_product[tap];
+            product_imag[tap] <= shared_product[tap] - real_cross_product[tap];
+        end
+        tap_sum_real <= $signed(pair_a_real[23:0]) + $signed(pair_b_real[23:0]) + near_real +
+                        product_real[3] + product_real[4] + product_real[5];
+        tap_sum_imag <= $signed(pair_a_imag[23:0]) + $signed(pair_b_imag[23:0]) + near_imag +
+                        product_imag[3] + product_imag[4] + product_imag[5];
+        partial_real <= tap_sum_real;
+        partial_imag <= tap_sum_imag;
+
+        if (product3_valid) begin
+            stream_write_address <= product3_index;
+            stream_write_data <= {16'd0, stream_imag, stream_real};
+            for (tap = 0; tap < 5; tap = tap + 1)
+                if (product3_target == TO_LEFT_EDGE && product3_index == tap) begin
+                    left_edge_real[tap] <= stream_real;
+                    left_edge_imag[tap] <= stream_imag;
+                end
+            for (tap = 0; tap < 5; tap = tap + 1)
+                if (product3_target == TO_RIGHT_EDGE && product3_index == tap) begin
+                    right_edge_real[tap] <= stream_real;
+                    right_edge_imag[tap] <= stream_imag;
+                end
+        end
+    end
+
+
+    // autocorrelation loaded by 1/32: T_l = s_l 2^(12 - r), read from the held cross-products,
+    // and T_0 = shat_0 + rnd(shat_0, 5)
+    reg         loaded;
+    reg         shifted;
+    reg  [23:0] load_diagonal;
+    reg  [4:0]  shift_held;
+    wire [3:0]  load_shift = 4'd12 - shift_held[3:0];
+    wire [34:0] shat_0 = {12'd0, products[22:0]} << (4'd12 - products_shift[3:0]);
+
+    function signed [31:0] lag_part(input [275:0] terms, input [2:0] lag, input imaginary, input [3:0] shift);
+        reg signed [34:0] widened;
+        begin
+            case (lag)
+                3'd1: widened = $signed(terms[46 + 23 * imaginary +: 23]);
+                3'd2: widened = $signed(terms[92 + 23 * imaginary +: 23]);
+                3'd3: widened = $signed(terms[138 + 23 * imaginary +: 23]);
+                3'd4: widened = $signed(terms[184 + 23 * imaginary +: 23]);
+                3'd5: widened = $signed(terms[230 + 23 * imaginary +: 23]);
+                default: widened = 35'sd0;
+            endcase
+            widened = widened <<< shift;
+            lag_part = {{8{widened[23]}}, widened[23:0]};
+        end
+    endfunction
+
+    // engine sequencer
+    reg  [6:0]  pc;
+    reg  [7:0]  y_valid;
+    reg  [15:0] entry_valid;
+    reg  [2:0]  root_row;
+    reg         taps_written;
+    reg         edge_ready;
+    reg  [4:1]  stage_valid;
+    reg  [3:0]  stage_op [1:4];
+    reg  [3:0]  stage_target [1:4];
+    reg  [4:0]  result_shift_held;
+
+    reg  [12:0] instruction;
+    wire [3:0]  op = instruction[12:9];
+    wire [2:0]  row = instruction[8:6];
+    wire [2:0]  column_index = instruction[5:3];
+    wire [2:0]  inner = instruction[2:0];
+
+    reg         column_busy;
+    reg         pivot_busy;
+    integer     stage;
+    integer     busy_stage;
+
+    always @(*) begin
+        column_busy = 1'b0;
+        pivot_busy = 1'b0;
+        for (busy_stage = 1; busy_stage < 5; busy_stage = busy_stage + 1) begin
+            if (stage_valid[busy_stage] && stage_op[busy_stage] == OP_MAC)
+                column_busy = 1'b1;
+            if (stage_valid[busy_stage] && stage_op[busy_stage] == OP_SQUARE)
+                pivot_busy = 1'b1;
+        end
+    end
+
+    wire        product_busy = |stage_valid;
+
+    // a MAC reads its b entry a cycle ahead, so that one read port serves the entries
+    reg         mac_ready;
+    reg  [47:0] fetched_b;
+    wire        mac_fetch = (state != IDLE) && (op == OP_MAC) && !mac_ready &&
+                            entry_valid[entry(row, inner)] && entry_valid[entry(column_index, inner)];
+
+    wire        root_busy;
+    wire        root_done;
+    wire [23:0] root;
+
+    reg         issue;
+
+    always @(*) begin
+        case (op)
+            OP_CROSS: issue = 1'b1;
+            OP_ROTATE: issue = taps_written;
+            OP_LOAD_PIVOT, OP_LOAD_COLUMN: issue = loaded;
+            OP_ROOT: issue = !pivot_busy && !root_busy;
+            OP_MAC: issue = mac_ready;
+            OP_SCALE: issue = y_valid[column_index] && !column_busy;
+            OP_SQUARE: issue = entry_valid[entry(row, inner)];
+            OP_GAIN: issue = y_valid[5];
+            OP_BETA: issue = y_valid[5] && entry_valid[entry(3'd5, column_index)];
+            OP_SYNC: issue = (state == FILTER);
+            OP_EDGE: issue = edge_ready;
+            OP_AXIS, OP_DIAGONAL, OP_CORNER: issue = !product_busy;
+            default: issue = 1'b0;
+        endcase
+    end
+
+    // an operation holds its operands for two cycles, the high and the low half of b
+    wire        multiplies = (op != OP_LOAD_PIVOT) && (op != OP_LOAD_COLUMN) && (op != OP_ROOT) && (op != OP_SYNC);
+    wire        step = (state != IDLE) && issue && !stage_valid[1];
+
+    // engine datapath
+    reg  [47:0] entries [0:15];
+    reg  [23:0] y_value [0:7];
+    reg  [22:0] last_pivot;
+    reg signed [31:0] column_real;
+    reg signed [31:0] column_imag;
+    reg signed [31:0] pivot;
+    reg  [14:0] beta_real [1:5];
+    reg  [14:0] beta_imag [1:5];
+    reg signed [19:0] cross_real;
+    reg signed [19:0] cross_imag;
+    reg signed [31:0] edge_real [0:2];
+    reg signed [31:0] edge_imag [0:2];
+    reg signed [26:0] diagonal_real;
+    reg signed [26:0] diagonal_imag;
+    reg signed [24:0] operand_a_real;
+    reg signed [24:0] operand_a_imag;
+    reg  [12:0] low_b_real;
+    reg  [12:0] low_b_imag;
+    reg signed [13:0] part_b_real;
+    reg signed [13:0] part_b_imag;
+    reg signed [39:0] engine_real;
+    reg signed [39:0] engine_imag;
+    reg signed [39:0] high_real;
+    reg signed [39:0] high_imag;
+    reg signed [50:0] result_real;
+    reg signed [50:0] result_imag;
+
+    wire        pivot_floored = (pivot < 32'sd256);
+    wire [22:0] pivot_value = pivot_floored ? 23'd256 : pivot[22:0];
+
+    reciprocal_sqrt u_reciprocal_sqrt (
+        .clk(datapath_clk),
+        .rst_n(rst_n),
+        .start(step && op == OP_ROOT),
+        .pivot(pivot_value),
+        .busy(root_busy),
+        .done(root_done),
+        .root(root)
+    );
+
+    // entry indices as wires, so that no function is called inside a conditional of a process
+    wire [3:0]  target_entry = entry(row, column_index);
+    wire [3:0]  column_entry = entry(column_index, inner);
+    wire [3:0]  row_entry = entry(row, (op == OP_BETA) ? column_index : inner);
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            pc <= 7'd0;
+            instruction <= program_word(7'd0);
+            result_shift_held <= 5'd0;
+            y_valid <= 8'd0;
+            entry_valid <= 16'd0;
+            root_row <= 3'd0;
+            cholesky_done <= 1'b0;
+            edges_done <= 1'b0;
+            loaded <= 1'b0;
+            shifted <= 1'b0;
+            stage_valid <= 4'd0;
+            mac_ready <= 1'b0;
+            for (stage = 1; stage < 5; stage = stage + 1) begin
+                stage_op[stage] <= OP_END;
+                stage_target[stage] <= 4'd0;
+            end
+        end else begin
+            stage_valid <= {stage_valid[3:1], step && multiplies};
+            stage_op[1] <= op;
+            stage_target[1] <= (op == OP_LOAD_PIVOT || op == OP_LOAD_COLUMN || op == OP_MAC || op == OP_SCALE ||
+                                op == OP_SQUARE) ? target_entry : {1'b0, inner};
+            for (stage = 2; stage < 5; stage = stage + 1) begin
+                stage_op[stage] <= stage_op[stage - 1];
+                stage_target[stage] <= stage_target[stage - 1];
+            end
+            result_shift_held <= result_shift(stage_op[2], stage_target[2][1:0], shift_held);
+
+            if (accept || step)
+                mac_ready <= 1'b0;
+            else if (mac_fetch)
+                mac_ready <= 1'b1;
+            if (accept) begin
+                pc <= 7'd0;
+                instruction <= program_word(7'd0);
+                y_valid <= 8'd0;
+                entry_valid <= 16'd0;
+                cholesky_done <= 1'b0;
+                edges_done <= 1'b0;
+                loaded <= 1'b0;
+                shifted <= 1'b0;
+            end else begin
+                if (products_valid && state != IDLE)
+                    shifted <= 1'b1;
+                if (shifted)
+                    loaded <= 1'b1;
+                if (step) begin
+                    pc <= pc + 7'd1;
+                    instruction <= program_word(pc + 7'd1);
+                end
+                if (step && op == OP_ROOT)
+                    root_row <= row;
+                if (root_done)
+                    y_valid[root_row] <= 1'b1;
+                if (stage_valid[4] && stage_op[4] == OP_SCALE)
+                    entry_valid[stage_target[4]] <= 1'b1;
+                if (state != IDLE && op == OP_SYNC && y_valid[5])
+                    cholesky_done <= 1'b1;
+                if (state != IDLE && op == OP_END && !product_busy)
+                    edges_done <= 1'b1;
+            end
+        end
+    end
+
+    // operands; every product is a times conj(b)
+    reg signed [24:0] next_a_real;
+    reg signed [24:0] next_a_imag;
+    reg signed [24:0] next_b_real;
+    reg signed [24:0] next_b_imag;
+    reg  [47:0] read_entry;
+    reg signed [11:0] tap_real;
+    reg signed [11:0] tap_imag;
+    reg signed [31:0] edge_value_real;
+    reg signed [31:0] edge_value_imag;
+
+    // rows 148 and 149 of the right half less the tail symbols through the taps
+    reg  [25:0] u_148;
+    reg  [25:0] u_149;
+    wire signed [13:0] first_real = $signed(u_148[12:0]) - tap_part(burst_taps, 3'd1, 2'd0) -
+                                    tap_part(burst_taps, 3'd2, 2'd0) - tap_part(burst_taps, 3'd3, 2'd0);
+    wire signed [13:0] first_imag = $signed(u_148[25:13]) - tap_part(burst_taps, 3'd1, 2'd1) -
+                                    tap_part(burst_taps, 3'd2, 2'd1) - tap_part(burst_taps, 3'd3, 2'd1);
+    wire signed [13:0] second_real = $signed(u_149[12:0]) - tap_part(burst_taps, 3'd2, 2'd0) -
+                                     tap_part(burst_taps, 3'd3, 2'd0) - tap_part(burst_taps, 3'd4, 2'd0);
+    wire signed [13:0] second_imag = $signed(u_149[25:13]) - tap_part(burst_taps, 3'd2, 2'd1) -
+                                     tap_part(burst_taps, 3'd3, 2'd1) - tap_part(burst_taps, 3'd4, 2'd1);
+    wire signed [10:0] phi4_real = tap_part(burst_taps, 3'd4, 2'd0);
+    wire signed [10:0] phi4_imag = tap_part(burst_taps, 3'd4, 2'd1);
+    wire signed [10:0] phi5_real = tap_part(burst_taps, 3'd5, 2'd0);
+    wire signed [10:0] phi5_imag = tap_part(burst_taps, 3'd5, 2'd1);
+
+    always @(*) begin
+        read_entry = entries[(op == OP_MAC && !mac_ready) ? column_entry : row_entry];
+        tap_real = tap_part(burst_taps, inner, 2'd0);
+        tap_imag = tap_part(burst_taps, inner, 2'd1);
+        case (inner[1:0])
+            2'd0: begin
+                edge_value_real = edge_real[0];
+                edge_value_imag = edge_imag[0];
+            end
+            2'd1: begin
+                edge_value_real = edge_real[1];
+                edge_value_imag = edge_imag[1];
+            end
+            2'd2: begin
+                edge_value_real = {{12{cross_real[19]}}, cross_real};
+                edge_value_imag = {{12{cross_imag[19]}}, cross_imag};
+            end
+            default: begin
+                edge_value_real = edge_real[2];
+                edge_value_imag = edge_imag[2];
+            end
+        endcase
+        next_a_real = $signed(read_entry[23:0]);
+        next_a_imag = $signed(read_entry[47:24]);
+        next_b_real = $signed(fetched_b[23:0]);
+        next_b_imag = $signed(fetched_b[47:24]);
+        case (op)
+            OP_SCALE: begin
+                next_a_real = clamped25(column_real);
+                next_a_imag = clamped25(column_imag);
+                next_b_real = $signed({1'b0, y_value[column_index]});
+                next_b_imag = 25'sd0;
+            end
+            OP_SQUARE: begin
+                next_b_real = next_a_real;
+                next_b_imag = next_a_imag;
+            end
+            OP_GAIN: begin
+                next_a_real = $signed({2'b0, last_pivot});
+                next_a_imag = 25'sd0;
+                next_b_real = $signed({1'b0, y_value[5]});
+                next_b_imag = 25'sd0;
+            end
+            OP_BETA: begin
+                next_b_real = $signed({1'b0, y_value[5]});
+                next_b_imag = 25'sd0;
+            end
+            // g_c,5 conj(g_c,4)
+            OP_CROSS: begin
+                next_a_real = $signed(whitened_g[18 * (6 * inner[0] + 5) +: 9]);
+                next_a_imag = $signed(whitened_g[18 * (6 * inner[0] + 5) + 9 +: 9]);
+                next_b_real = $signed(whitened_g[18 * (6 * inner[0] + 4) +: 9]);
+                next_b_imag = $signed(whitened_g[18 * (6 * inner[0] + 4) + 9 +: 9]);
+            end
+            // A_k[1] = (rnd(46341 (re - im), 16), rnd(46341 (re + im), 16))
+            OP_ROTATE: begin
+                next_a_real = tap_real - tap_imag;
+                next_a_imag = tap_real + tap_imag;
+                next_b_real = DIAGONAL;
+                next_b_imag = 25'sd0;
+            end
+            // first conj(phi_4), second conj(phi_5), first conj(phi_5), phi_5 conj(phi_4)
+            OP_EDGE: begin
+                next_a_real = (inner[1:0] == 2'd1) ? second_real : (inner[1:0] == 2'd3) ? phi5_real : first_real;
+                next_a_imag = (inner[1:0] == 2'd1) ? second_imag : (inner[1:0] == 2'd3) ? phi5_imag : first_imag;
+                next_b_real = (inner[1:0] == 2'd1 || inner[1:0] == 2'd2) ? phi5_real : phi4_real;
+                next_b_imag = (inner[1:0] == 2'd1 || inner[1:0] == 2'd2) ? phi5_imag : phi4_imag;
+            end
+            // dsc(re + im) and dsc(im - re) of an edge value
+            OP_DIAGONAL: begin
+                next_a_real = clamped25(edge_value_real + edge_value_imag);
+                next_a_imag = clamped25(edge_value_imag - edge_value_real);
+                next_b_real = DIAGONAL;
+                next_b_imag = 25'sd0;
+            end
+            // coordinates through the rounder: -rnd(C, 9), -rnd(2 C, r) for the cross term and
+            // +rnd(C, 9) for the pair, the sign and the factor being carried by b
+            OP_AXIS: begin
+                next_a_real = clamped25(edge_value_real);
+                next_a_imag = clamped25(edge_value_imag);
+                next_b_real = coordinate_scale(inner[1:0]) <<< 1;
+                next_b_imag = 25'sd0;
+            end
+            OP_CORNER: begin
+                next_a_real = clamped25({{5{diagonal_real[26]}}, diagonal_real});
+                next_a_imag = clamped25({{5{diagonal_imag[26]}}, diagonal_imag});
+                next_b_real = coordinate_scale(inner[1:0]);
+                next_b_imag = 25'sd0;
+            end
+            default: begin
+            end
+        endcase
+    end
+
+
+    function signed [24:0] coordinate_scale(input [1:0] table_index);
+        begin
+            case (table_index)
+                2'd2: coordinate_scale = -25'sd2;
+                2'd3: coordinate_scale = 25'sd1;
+                default: coordinate_scale = -25'sd1;
+            endcase
+        end
+    endfunction
+
+    function [4:0] result_shift(input [3:0] operation, input [1:0] table_index, input [4:0] tail_shift);
+        begin
+            case (operation)
+                OP_AXIS, OP_CORNER: result_shift = (table_index == 2'd2) ? tail_shift : 5'd9;
+                OP_MAC, OP_SQUARE: result_shift = 5'd22;
+                OP_BETA: result_shift = 5'd27;
+                OP_DIAGONAL: result_shift = 5'd15;
+                OP_CROSS, OP_EDGE: result_shift = 5'd0;
+                default: result_shift = 5'd16;
+            endcase
+        end
+    endfunction
+
+    // the low half joins the high half and is rounded in one stage
+    wire signed [50:0] sum_real = (high_real <<< 13) + engine_real;
+    wire signed [50:0] sum_imag = (high_imag <<< 13) + engine_imag;
+
+    integer index;
+
+    always @(posedge datapath_clk) begin
+        if (shifted && !loaded)
+            load_diagonal <= load_diagonal + {5'd0, load_diagonal[23:5]} + {23'd0, load_diagonal[4]};
+        if (products_valid && !shifted) begin
+            load_diagonal <= shat_0[23:0];
+            shift_held <= products_shift;
+        end
+        if (accept) begin
+            cross_real <= 20'sd0;
+            cross_imag <= 20'sd0;
+        end
+        if (step) begin
+            case (op)
+                OP_LOAD_PIVOT: pivot <= $signed({8'd0, load_diagonal});
+                OP_LOAD_COLUMN: begin
+                    column_real <= lag_part(products, row - column_index, 1'b0, load_shift);
+                    column_imag <= lag_part(products, row - column_index, 1'b1, load_shift);
+                end
+                OP_ROOT: if (row == 3'd5) last_pivot <= pivot_value;
+                default: begin
+                end
+            endcase
+            operand_a_real <= next_a_real;
+            operand_a_imag <= next_a_imag;
+            low_b_real <= next_b_real[12:0];
+            low_b_imag <= next_b_imag[12:0];
+        end
+        if (mac_fetch)
+            fetched_b <= read_entry;
+
+        // b in a signed high part and an unsigned low part of 13 bits, one part a cycle
+        if (step) begin
+            part_b_real <= {{2{next_b_real[24]}}, next_b_real[24:13]};
+            part_b_imag <= {{2{next_b_imag[24]}}, next_b_imag[24:13]};
+        end else if (stage_valid[1]) begin
+            part_b_real <= {1'b0, low_b_real};
+            part_b_imag <= {1'b0, low_b_imag};
+        end
+        if (root_done)
+            for (index = 0; index < 8; index = index + 1)
+                if (root_row == index)
+                    y_value[index] <= root;
+
+        engine_real <= operand_a_real * part_b_real + operand_a_imag * part_b_imag;
+        engine_imag <= operand_a_imag * part_b_real - operand_a_real * part_b_imag;
+        high_real <= engine_real;
+        high_imag <= engine_imag;
+        result_real <= rounded(sum_real, result_shift_held);
+        result_imag <= rounded(sum_imag, result_shift_held);
+
+        if (stage_valid[4]) begin
+            case (stage_op[4])
+                OP_MAC: begin
+                    column_real <= column_real - result_real[31:0];
+                    column_imag <= column_imag - result_imag[31:0];
+                end
+                OP_SQUARE: pivot <= pivot - result_real[31:0];
+                OP_SCALE:
+                    for (index = 0; index < 16; index = index + 1)
+                        if (stage_target[4] == index)
+                            entries[index] <= {saturated24(result_imag), saturated24(result_real)};
+                OP_BETA:
+                    for (index = 1; index < 6; index = index + 1)
+                        if (stage_target[4] == index) begin
+                            beta_real[index] <= saturated15(result_real);
+                            beta_imag[index] <= saturated15(-result_imag);
+                        end
+                OP_CROSS: begin
+                    cross_real <= cross_real + result_real[19:0];
+                    cross_imag <= cross_imag + result_imag[19:0];
+                end
+                OP_DIAGONAL: begin
+                    diagonal_real <= result_real[26:0];
+                    diagonal_imag <= result_imag[26:0];
+                end
+                OP_EDGE:
+                    case (stage_target[4][1:0])
+                        2'd0: begin
+                            edge_real[0] <= result_real[31:0];
+                            edge_imag[0] <= result_imag[31:0];
+                        end
+                        2'd1: begin
+                            edge_real[0] <= edge_real[0] + result_real[31:0];
+                            edge_imag[0] <= edge_imag[0] + result_imag[31:0];
+                        end
+                        2'd2: begin
+                            edge_real[1] <= result_real[31:0];
+                            edge_imag[1] <= result_imag[31:0];
+                        end
+                        default: begin
+                            edge_real[2] <= result_real[31:0];
+                            edge_imag[2] <= result_imag[31:0];
+                        end
+                    endcase
+                default: begin
+                end
+            endcase
+        end
+    end
+
+    // unit control
+    reg  [8:0]  tick;
+    wire        filter_start = (state == FRONT) && samples_seen && cholesky_done && stream_done;
+    wire        filter_end = (state == FILTER) && (tick >= LAST_TICK) && edges_done;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            state <= IDLE;
+            samples_seen <= 1'b0;
+            tick <= 9'd0;
+            burst_valid <= 1'b0;
+            taps_written <= 1'b0;
+        end else begin
+            if (burst_done)
+                burst_valid <= 1'b0;
+            taps_written <= (state == FILTER);
+            case (state)
+                IDLE: begin
+                    samples_seen <= 1'b0;
+                    if (accept)
+                        state <= FRONT;
+                end
+                FRONT: begin
+                    tick <= 9'd0;
+                    if (samples_done)
+                        samples_seen <= 1'b1;
+                    if (filter_start)
+                        state <= FILTER;
+                end
+                FILTER: begin
+                    if (tick != LAST_TICK)
+                        tick <= tick + 9'd1;
+                    if (filter_end) begin
+                        state <= IDLE;
+                        burst_valid <= 1'b1;
+                    end
+                end
+                default: state <= IDLE;
+            endcase
+        end
+    end
+
+    // slots: right half n = 152 down to 87 in slots 0 .. 65, left half n = -5 up to 60 in slots
+    // 66 .. 131, one every two ticks. Slot j reads Y at tick 2j, takes it at 2j + 4, forms Yhat at
+    // 2j + 5, multiplies at 2j + 6 and 2j + 7, and has u at the end of 2j + 8; the write goes out at
+    // 2j + 10. Reads leave on odd and writes on even cycles.
+    function slot_left(input [7:0] slot);
+        begin
+            slot_left = (slot >= LEFT_SLOT);
+        end
+    endfunction
+
+    function [6:0] slot_position(input [7:0] slot);
+        begin
+            slot_position = slot_left(slot) ? slot[6:0] - 7'd66 : slot[6:0];
+        end
+    endfunction
+
+    // Y(-5 .. -1) and Y(148 .. 152) were kept in registers by the stream
+    function slot_edge(input [7:0] slot);
+        begin
+            slot_edge = (slot < 8'd5) || (slot >= LEFT_SLOT && slot < 8'd71);
+        end
+    endfunction
+
+    // u(148 .. 152) and u(-5 .. -1) only feed the recursion
+    function slot_stored(input [7:0] slot);
+        begin
+            slot_stored = (slot >= 8'd5 && slot < LEFT_SLOT) || (slot >= 8'd71);
+        end
+    endfunction
+
+    function [7:0] slot_address(input [7:0] slot);
+        begin
+            slot_address = slot_left(slot) ? 8'd197 - slot : 8'd3 - slot;
+        end
+    endfunction
+
+    wire        filtering = (state == FILTER);
+    wire [7:0]  read_slot = tick[8:1];
+    wire        read_tick = filtering && !tick[0] && (read_slot <= LAST_SLOT);
+    wire [8:0]  write_offset = tick - 9'd9;
+    wire [7:0]  write_slot = write_offset[8:1];
+    wire        write_tick = filtering && tick[0] && (tick >= 9'd9) && (write_slot <= LAST_SLOT);
+    wire [8:0]  fetch_offset = tick - 9'd4;
+    wire [7:0]  fetch_slot = fetch_offset[8:1];
+    wire        fetch_tick = filtering && !tick[0] && (tick >= 9'd4) && (fetch_slot <= LAST_SLOT);
+    wire        finish_tick = filtering && !tick[0] && (tick >= 9'd8) && (tick <= 9'd270);
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            filter_enable <= 1'b0;
+            filter_write <= 1'b0;
+            filter_address <= 8'd0;
+        end else begin
+            filter_enable <= (read_tick && !slot_edge(read_slot)) || (write_tick && slot_stored(write_slot));
+            filter_write <= write_tick;
+            filter_address <= write_tick ? slot_address(write_slot) : slot_address(read_slot);
+        end
+    end
+
+    // Y of the slot, from the buffer or the edge registers
+    reg  [11:0] tag;
+    reg  [47:0] fetched;
+    reg  [47:0] edge_y;
+    wire [3:0]  edge_index = slot_left(fetch_slot) ? fetch_slot - LEFT_SLOT : 8'd4 - fetch_slot;
+
+    integer edge_entry;
+
+    always @(*) begin
+        edge_y = 48'd0;
+        for (edge_entry = 0; edge_entry < 5; edge_entry = edge_entry + 1)
+            if (edge_index == edge_entry)
+                edge_y = slot_left(fetch_slot) ? {left_edge_imag[edge_entry], left_edge_real[edge_entry]} :
+                                                 {right_edge_imag[edge_entry], right_edge_real[edge_entry]};
+    end
+
+    // recursion: u(n) = sat13(rnd(Yhat(n) y5 - 256 sum beta_k u(n -+ k), 19)), conj(beta) on the left.
+    // Slot j has beta_4 u and beta_5 u on the pair units at tick 2j + 4, beta_2 u and beta_3 u at
+    // 2j + 5, Yhat y5 on the near unit at 2j + 6 and beta_1 u at 2j + 7, and u at the end of 2j + 8.
+    // The pair units take two cycles a product and the near unit one, because beta_1 u closes the
+    // loop through u(n - 1). A term whose u lies before the half has its beta taken out, and the
+    // history is cleared at the start of the pass, so that no unknown value enters a product.
+    reg signed [12:0] history_real [1:4];
+    reg signed [12:0] history_imag [1:4];
+
+    assign filter_data = {38'd0, history_imag[1], history_real[1]};
+
+    wire [8:0]  next_tick = filtering ? tick + 9'd1 : 9'd0;
+    wire [8:0]  next_offset = next_tick - 9'd6;
+    wire [7:0]  next_slot = next_offset[8:1];
+    wire [6:0]  next_position = slot_position(next_slot);
+    wire [8:0]  pair_offset = next_tick - 9'd4;
+    wire [7:0]  pair_slot = pair_offset[8:1];
+    wire [6:0]  pair_position = slot_position(pair_slot);
+    wire        next_filtering = filter_start || (filtering && !filter_end);
+
+    function [25:0] stream_u(input [21:0] z);
+        begin
+            stream_u = {{2{z[21]}}, z[21:11], {2{z[10]}}, z[10:0]};
+        end
+    endfunction
+
+    function [29:0] stream_beta(input [17:0] g);
+        begin
+            stream_beta = {{6{g[17]}}, g[17:9], {6{g[8]}}, g[8:0]};
+        end
+    endfunction
+
+    function [29:0] beta_term(input [14:0] term_real, input [14:0] term_imag, input enable);
+        begin
+            beta_term = enable ? {term_imag, term_real} : 30'd0;
+        end
+    endfunction
+
+    // pair unit operands, a cycle ahead; the pair a unit takes u(n - 2) straight from the history
+    reg  [25:0] pair_a_u;
+    reg  [25:0] pair_b_u;
+    reg  [29:0] pair_a_beta;
+    reg  [29:0] pair_b_beta;
+    reg         pair_a_live;
+    reg         pair_left;
+
+    always @(posedge datapath_clk) begin
+        pair_a_live <= next_filtering && next_tick[0];
+        pair_left <= !next_filtering || slot_left(pair_slot);
+        if (!next_filtering) begin
+            pair_a_u <= stream_u(next_z[0]);
+            pair_b_u <= stream_u(next_z[1]);
+            pair_a_beta <= stream_beta(next_g[0]);
+            pair_b_beta <= stream_beta(next_g[1]);
+        end else if (next_tick[0]) begin
+            pair_b_u <= {history_imag[1], history_real[1]};
+            pair_a_beta <= beta_term(beta_real[2], beta_imag[2], pair_position >= 7'd2);
+            pair_b_beta <= beta_term(beta_real[3], beta_imag[3], pair_position >= 7'd3);
+        end else begin
+            pair_a_u <= {history_imag[2], history_real[2]};
+            pair_b_u <= {history_imag[3], history_real[3]};
+            pair_a_beta <= beta_term(beta_real[4], beta_imag[4], pair_position >= 7'd4);
+            pair_b_beta <= beta_term(beta_real[5], beta_imag[5], pair_position >= 7'd5);
+        end
+    end
+
+    wire [25:0] pair_a_operand = pair_a_live ? {history_imag[1], history_real[1]} : pair_a_u;
+
+    // four partial products a unit, then the complex sum, with the signs of conj(beta) on the left
+    reg signed [27:0] pair_a_part [0:3];
+    reg signed [27:0] pair_b_part [0:3];
+    reg         pair_part_left;
+
+    // near unit operands, a cycle ahead: Yhat against the two 12-bit halves of y5, or beta_1
+    // against u(n - 1) straight from the history, or the stream's tap 2
+    reg signed [17:0] near_a [0:3];
+    reg signed [12:0] near_b [0:3];
+    reg         near_live;
+    reg         near_left;
+    reg signed [30:0] near_part [0:3];
+    reg         near_part_left;
+    reg signed [42:0] pair_sum_real;
+    reg signed [42:0] pair_sum_imag;
+
+    wire signed [12:0] gain_high = $signed({1'b0, y_value[5][23:12]});
+    wire signed [12:0] gain_low = $signed({1'b0, y_value[5][11:0]});
+    wire        near_yhat_next = next_filtering && !next_tick[0];
+    wire [29:0] near_beta_next = beta_term(beta_real[1], beta_imag[1], next_position >= 7'd1);
+    wire signed [12:0] near_u_real = near_live ? history_real[1] : near_b[0];
+    wire signed [12:0] near_u_imag = near_live ? history_imag[1] : near_b[1];
+
+    integer part_index;
+
+    always @(posedge datapath_clk) begin
+        near_live <= next_filtering && next_tick[0];
+        near_left <= !next_filtering || slot_left(next_slot);
+        if (!next_filtering) begin
+            near_a[0] <= $signed(next_g[2][8:0]);
+            near_a[1] <= $signed(next_g[2][17:9]);
+            near_a[2] <= $signed(next_g[2][8:0]);
+            near_a[3] <= $signed(next_g[2][17:9]);
+            near_b[0] <= $signed(next_z[2][10:0]);
+            near_b[1] <= $signed(next_z[2][21:11]);
+            near_b[2] <= $signed(next_z[2][21:11]);
+            near_b[3] <= $signed(next_z[2][10:0]);
+        end else if (near_yhat_next) begin
+            near_a[0] <= normalized(fetched[23:0], shift_held);
+            near_a[1] <= normalized(fetched[23:0], shift_held);
+            near_a[2] <= normalized(fetched[47:24], shift_held);
+            near_a[3] <= normalized(fetched[47:24], shift_held);
+            near_b[0] <= gain_high;
+            near_b[1] <= gain_low;
+            near_b[2] <= gain_high;
+            near_b[3] <= gain_low;
+        end else begin
+            near_a[0] <= $signed(near_beta_next[14:0]);
+            near_a[1] <= $signed(near_beta_next[29:15]);
+            near_a[2] <= $signed(near_beta_next[14:0]);
+            near_a[3] <= $signed(near_beta_next[29:15]);
+        end
+
+        near_part[0] <= near_a[0] * near_u_real;
+        near_part[1] <= near_a[1] * near_u_imag;
+        near_part[2] <= near_a[2] * (near_live ? history_imag[1] : near_b[2]);
+        near_part[3] <= near_a[3] * (near_live ? history_real[1] : near_b[3]);
+        near_part_left <= near_left;
+        near_real <= near_part[0] + near_part[1];
+        near_imag <= near_part[2] - near_part[3];
+
+        pair_a_part[0] <= $signed(pair_a_beta[14:0]) * $signed(pair_a_operand[12:0]);
+        pair_a_part[1] <= $signed(pair_a_beta[29:15]) * $signed(pair_a_operand[25:13]);
+        pair_a_part[2] <= $signed(pair_a_beta[14:0]) * $signed(pair_a_operand[25:13]);
+        pair_a_part[3] <= $signed(pair_a_beta[29:15]) * $signed(pair_a_operand[12:0]);
+        pair_b_part[0] <= $signed(pair_b_beta[14:0]) * $signed(pair_b_u[12:0]);
+        pair_b_part[1] <= $signed(pair_b_beta[29:15]) * $signed(pair_b_u[25:13]);
+        pair_b_part[2] <= $signed(pair_b_beta[14:0]) * $signed(pair_b_u[25:13]);
+        pair_b_part[3] <= $signed(pair_b_beta[29:15]) * $signed(pair_b_u[12:0]);
+        pair_part_left <= pair_left;
+        pair_a_real <= pair_part_left ? pair_a_part[0] + pair_a_part[1] : pair_a_part[0] - pair_a_part[1];
+        pair_a_imag <= pair_part_left ? pair_a_part[2] - pair_a_part[3] : pair_a_part[2] + pair_a_part[3];
+        pair_b_real <= pair_part_left ? pair_b_part[0] + pair_b_part[1] : pair_b_part[0] - pair_b_part[1];
+        pair_b_imag <= pair_part_left ? pair_b_part[2] - pair_b_part[3] : pair_b_part[2] + pair_b_part[3];
+    end
+
+    reg signed [42:0] slot_partial_real;
+    reg signed [42:0] slot_partial_imag;
+
+    wire signed [42:0] near_loop_real = near_part_left ? near_part[0] + near_part[1] : near_part[0] - near_part[1];
+    wire signed [42:0] near_loop_imag = near_part_left ? near_part[2] - near_part[3] : near_part[2] + near_part[3];
+    wire signed [42:0] output_real = slot_partial_real - (near_loop_real <<< 8);
+    wire signed [42:0] output_imag = slot_partial_imag - (near_loop_imag <<< 8);
+
+    always @(posedge datapath_clk) begin
+        if (accept)
+            tag <= whitened_tag;
+
+        if (fetch_tick)
+            fetched <= slot_edge(fetch_slot) ? edge_y : w_read_data[47:0];
+
+        // beta_4 u + beta_5 u on even ticks, then Yhat y5 less the pair terms on odd ticks
+        if (filtering && !tick[0]) begin
+            pair_sum_real <= pair_a_real + pair_b_real;
+            pair_sum_imag <= pair_a_imag + pair_b_imag;
+        end
+        if (filtering && tick[0]) begin
+            slot_partial_real <= (near_part[0] <<< 12) + near_part[1] -
+                                 ((pair_a_real + pair_b_real + pair_sum_real) <<< 8);
+            slot_partial_imag <= (near_part[2] <<< 12) + near_part[3] -
+                                 ((pair_a_imag + pair_b_imag + pair_sum_imag) <<< 8);
+        end
+
+        if (filter_start)
+            for (index = 1; index < 5; index = index + 1) begin
+                history_real[index] <= 13'sd0;
+                history_imag[index] <= 13'sd0;
+            end
+        if (finish_tick) begin
+            history_real[1] <= filtered(output_real);
+            history_imag[1] <= filtered(output_imag);
+            for (index = 2; index < 5; index = index + 1) begin
+                history_real[index] <= history_real[index - 1];
+                history_imag[index] <= history_imag[index - 1];
+            end
+        end
+        if (finish_tick && tick == 9'd14)
+            u_149 <= {filtered(output_imag), filtered(output_real)};
+        if (finish_tick && tick == 9'd16)
+            u_148 <= {filtered(output_imag), filtered(output_real)};
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            edge_ready <= 1'b0;
+        else
+            edge_ready <= filtering && (edge_ready || (finish_tick && tick == 9'd16));
+    end
+
+    // per-burst outputs, written only in the filter pass, which starts after the last burst_done
+    function [14:0] edge_sum(input [14:0] held, input [14:0] value, input add);
+        begin
+            edge_sum = add ? held + value : value;
+        end
+    endfunction
+
+    always @(posedge datapath_clk) begin
+        if (filter_start) begin
+            burst_tag <= tag;
+            for (index = 1; index < 6; index = index + 1)
+                burst_taps[44 * index +: 22] <= {tap_value(entries[10 + 5 - index][47:24]),
+                                                  tap_value(entries[10 + 5 - index][23:0])};
+        end
+        if (stage_valid[4] && stage_op[4] == OP_GAIN)
+            burst_taps[21:0] <= {11'd0, tap_value(result_real[23:0])};
+        if (stage_valid[4] && stage_op[4] == OP_ROTATE)
+            for (index = 0; index < 6; index = index + 1)
+                if (stage_target[4] == index)
+                    burst_taps[44 * index + 22 +: 22] <= {result_imag[10:0], result_real[10:0]};
+        if (stage_valid[4] && (stage_op[4] == OP_AXIS || stage_op[4] == OP_CORNER))
+            for (index = 0; index < 3; index = index + 1)
+                if (stage_target[4][1:0] == index || (index == 2 && stage_target[4][1:0] == 2'd3)) begin
+                    if (stage_op[4] == OP_AXIS) begin
+                        burst_edge[60 * index +: 15] <= edge_sum(burst_edge[60 * index +: 15], result_real[14:0],
+                                                                 stage_target[4][1:0] == 2'd3);
+                        burst_edge[60 * index + 30 +: 15] <= edge_sum(burst_edge[60 * index + 30 +: 15],
+                                                                      result_imag[14:0], stage_target[4][1:0] == 2'd3);
+                    end else begin
+                        burst_edge[60 * index + 15 +: 15] <= edge_sum(burst_edge[60 * index + 15 +: 15],
+                                                                      result_real[14:0], stage_target[4][1:0] == 2'd3);
+                        burst_edge[60 * index + 45 +: 15] <= edge_sum(burst_edge[60 * index + 45 +: 15],
+                                                                      result_imag[14:0], stage_target[4][1:0] == 2'd3);
+                    end
+                end
+    end
+
+endmodule
