@@ -747,18 +747,18 @@ Floorplan
 ---------
 
 The outline is a 3:2 rectangle on the grid of ``CoreSite`` (0.48 by 3.78 um),
-sized for 62% utilization at placement from the synthesized area with every
-flop counted at the area of ``sg13g2_sdfrbp_1``, 5% added for placement's
-buffers and the SRAMs included. The supply ring takes margins of 20.16 um on
-the west and east and 22.68 um on the south and north. Until the 4-state RTL
-is frozen, the outline is provisional and taken from the first synthesis at
-4 states: a core of 2,733.12 by 1,821.96 um (5,694 sites by 482 rows,
-4.980 mm2), which fits a placed area of 3.087 mm2, and a die of 2,773.44 by
-1,867.32 um (5.179 mm2). The outline is ``core_size`` in
-flow/mignonette_eq/setup.tcl. Every position, keep-out, strap and pin span
-below is derived from it by the floorplan and grid scripts, so at freeze only
-that setting changes and the provisional cell count of the state-unit region
-is dropped.
+sized for 62% utilization at placement with every flop counted at the area of
+``sg13g2_sdfrbp_1`` and the SRAMs included. It was fixed at the freeze of the
+4-state RTL (commit 6622e1a) from the placed cell area of that RTL, 3,010,595
+um2: a core of 2,699.04 by 1,799.28 um (5,623 sites by 476 rows, 4.856 mm2,
+61.99% at that area), and with the supply ring's margins of 20.16 um on the
+west and east and 22.68 um on the south and north a die of 2,739.36 by
+1,844.64 um (5,053,133 um2), which is a goal of the sign-off configuration.
+The first pass ran on a provisional core of 2,733.12 by 1,821.96 um, taken
+from the synthesized area with 5% added for placement's buffers. The outline
+is ``core_size`` in flow/mignonette_eq/setup.tcl, and every position,
+keep-out, strap and pin span below is derived from it by the floorplan and
+grid scripts.
 
 Release 1.0 kept all six SRAMs in two rows of three. Its outline was fixed at
 the freeze of commit ce9246b from a placed cell area of 3,112,272 um2: a core
@@ -808,19 +808,24 @@ core width. The top of its keep-out meets the north row's keep-out line, which
 keeps it clear of either stack and of the state-unit region. No macro is
 turned by 90 degrees.
 
-Lower-left corners in um, from the outline by the rules above:
+Lower-left corners in um on the fixed outline, option west, from the floorplan
+check of the final layout:
 
-====== ========================= =========================
-macro  option east               option west
-====== ========================= =========================
-I0     (101.28, 1,723.68) R0     (20.16, 933.66) MX
-I1     (101.28, 22.68) MX        (20.16, 812.70) R0
-W0     (778.56, 1,723.68) R0     (834.72, 1,723.68) R0
-W1     (778.56, 22.68) MX        (834.72, 22.68) MX
-T0     (1,968.48, 933.66) MX     (1,968.00, 1,723.68) R0
-T1     (1,968.48, 812.70) R0     (1,968.00, 22.68) MX
-F      (311.04, 1,602.72) R0     (311.04, 1,602.72) R0
-====== ========================= =========================
+====== ==================== =====
+macro  corner               orient
+====== ==================== =====
+I0     (20.16, 922.32)      MX
+I1     (20.16, 801.36)      R0
+W0     (811.20, 1,701.00)   R0
+W1     (811.20, 22.68)      MX
+T0     (1,934.40, 1,701.00) R0
+T1     (1,934.40, 22.68)    MX
+F      (302.88, 1,580.04)   R0
+====== ==================== =====
+
+The state units' region there holds 41,731 cells of 11.87 um2 on average,
+a square of 908.74 um centred at (1,801.53, 922.32), and stands at least
+219.80 um clear of F and 309.31 um clear of the row macros.
 
 Every keep-out is a placement blockage, snapped outwards to sites and rows and
 clipped to the core.
@@ -887,19 +892,18 @@ grid generator's offset counts to a strap's centre.
 element                layer       width   pitch    arrangement
 ====================== =========== ======= ======== ===================================================
 rails                  Metal1      0.44    one row  along the cell rows
-horizontal straps      Metal5      1.6     98.28    26 rows, VDD 13 rows above VSS, 19 VSS and 18 VDD,
-                                                    the outer ones 24.57 um (6.5 rows) from the south and
-                                                    28.35 um (7.5 rows) from the north core edge
+horizontal straps      Metal5      1.6     98.28    26 rows, VDD 13 rows above VSS, 18 VSS and 18 VDD,
+                                                    the outer ones 39.69 um (10.5 rows) from the core
+                                                    edges
 SRAM straps            Metal5      2.0     10.08    across each SRAM to its Metal4 supply pins, joined
                                                     to TopMetal1
-vertical straps, pins  TopMetal1   2.2     75.6     36 VSS and 36 VDD, the outer ones 24.66 um from the
-                                                    core edge
+vertical straps, pins  TopMetal1   2.2     75.6     36 VSS and 35 VDD, the outer ones 26.52 um from the
+                                                    core edges
 ring                   Metal5,     5.0     2.0      4.5 um outside the core
                        TopMetal1           spacing
 ====================== =========== ======= ======== ===================================================
 
-The Metal5 pattern is centred to within one row, because 482 rows are not a
-whole number of half pitches. Where a TopMetal1 strap falls within a strap
+Where a TopMetal1 strap falls within a strap
 width of a macro edge, the grid generator leaves out the vias of that strap
 at the edge, and the other straps on the same rails and SRAM straps carry
 the current. The floorplan check lists the straps and vias over each SRAM on
@@ -916,12 +920,16 @@ the state-unit region, and every distance is shorter than in release 1.0,
 whose latest sink arrived at 2.316 ns against the 2.7 ns limit, so the tree
 settings are unchanged.
 
-================================== =========== =========== =============
-Manhattan distance from ``clk``    option east option west release 1.0
-================================== =========== =========== =============
-to the state-unit region's centre  2,214 um    2,733 um    2,744 um
-to the farthest SRAM clock pin     3,383 um    4,054 um    4,073 um
-================================== =========== =========== =============
+================================== =========== =============
+Manhattan distance from ``clk``    option west release 1.0
+================================== =========== =============
+to the state-unit region's centre  2,699 um    2,744 um
+to the farthest SRAM clock pin     3,998 um    4,073 um
+================================== =========== =============
+
+On the final layout of the fixed outline the clock arrives at its sinks
+between 2.343 and 2.564 ns at the slow corner on the flow's extraction, a
+skew of 0.221 ns (clock report).
 
 Floorplan check
 ~~~~~~~~~~~~~~~

@@ -117,9 +117,8 @@ set macro_strap {width 2.0 pitch 10.08 offset 2.0}
 set ir_drop_limit 0.03
 
 # regions: prefix, centre as shares of the core, cell density inside
-# placement sizes a region from its cells; the floorplan check sizes the state units' region for
-# the four units' 41,000 cells of the first synthesis at the netlist's mean area
-set regions [list u_trellis/u_state [list center $region_center density 0.60 cells 41000]]
+# placement sizes the region from the cells under the prefix, and the floorplan check does the same
+set regions [list u_trellis/u_state [list center $region_center density 0.60]]
 
 # scan
 set scan_chain_count 16
@@ -169,7 +168,7 @@ set sram_clock_tolerance 0.1
 set sram_clock_delay_cell sg13g2_buf_2
 set sram_clock_delay_steps 4
 
-# outline, provisional until the 4-state RTL is frozen: the first synthesis at 4 states (2,713,551
-# um2 with the SRAMs, 14,423 registers) with every flop a scan flop and 5% for placement's buffers
-# gives about 3.09 mm2 placed, so a 3:2 core of 482 rows at 62% on the site grid
-set core_size {2733.12 1821.96}
+# outline, fixed at the freeze of the 4-state RTL (commit 6622e1a) from its placed cell area, 3,010,595
+# um2 with every flop a scan flop and the SRAMs included: a 3:2 core at 62% on the site and row grid,
+# 5,623 sites by 476 rows, and with the ring margins a die of 2,739.36 by 1,844.64 um
+set core_size {2699.04 1799.28}
