@@ -9,6 +9,12 @@ datapath runs at 156 MHz from ``clk`` and the register port at 50 MHz from
 ``cfg_clk``. The baseband carries two instances. Each serves 24 carriers
 and receives at most one burst per 3,000 ``clk`` cycles.
 
+These notes describe the block of release 1.0 (commit 7d209f9), whose views
+were handed over. The 4-state derivative on main keeps the ports, streams,
+registers and resets, but has its own outline (a die of 2,739.36 by 1,844.64
+um), floorplan (doc/plan.rst) and figures; its notes follow when its views
+are built.
+
 The ports, streams, registers and resets are specified in the interface
 specification (doc/interface.rst) and the block itself in the block
 specification (doc/plan.rst).

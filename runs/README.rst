@@ -49,6 +49,15 @@ be5d38d    sign-off (b)   +0.086                 +0.093
 7d209f9    routing        +0.130     0.0         +0.064      0          0       198,095 3.17
 7d209f9    final (e)      +0.051     0.0         +0.095      0          0       198,854 3.18
 7d209f9    sign-off (f)   +0.153                 +0.101                 0
+6622e1a    synthesis                                                            162,989 2.74
+6622e1a    placement (g)  -0.013     -0.013      ideal                          175,912 3.01
+6622e1a    clock tree (g) -0.171     -1.080      +0.050                         179,530 3.11
+6622e1a    routing (g)    +0.035     0.0         +0.065      0          0       181,156 3.11
+6622e1a    final (g)      -0.015     -0.015      +0.098      0          0       181,935 3.12
+0e6b602    placement      +0.029     0.0         ideal                          176,399 3.01
+0e6b602    clock tree     -0.026     -0.055      +0.051                         179,045 3.08
+0e6b602    routing        +0.092     0.0         +0.061      0          0       179,730 3.09
+0e6b602    final          +0.052     0.0         +0.090      0          0       180,467 3.09
 ========== ============== ========== =========== =========== ========== ======= ======= =========
 
 Notes to the table: (a) trial with the compare-select cores in a region of
@@ -59,7 +68,10 @@ slack,electrical,clocks``. (d) the last repair on sign-off's extraction
 router's own extraction comes before it and is not reported. (e) as (d),
 with sign-off's corner capacitance (1.12 slow, 0.88 fast). (f) the whole
 sign-off, SIGNOFF PASS. The rows of 7d209f9 come from a fresh clone with an
-empty build folder, and every report equals that of 107b002.
+empty build folder, and every report equals that of 107b002. (g) the 4-state
+derivative on the provisional core of 2,733.12 by 1,821.96 um, before its
+outline was fixed from this placement; the rows of 0e6b602 are on the fixed
+outline. Hold is the worse of the two corners.
 
 Records
 -------
@@ -88,4 +100,8 @@ release_1.0.rst              the hand-off views of 7d209f9, their check against
 derivative_trial.rst         the first RTL of the 4-state derivative, bit-exact
                              but three times the planned size; the residual form
                              of the branch metric and narrower formats
+derivative_floorplan.rst     the floorplan options of the derivative at global
+                             route; I0/I1 stacked at mid-west
+derivative_pass.rst          the derivative's first full pass, its freeze and
+                             outline, and the pass on the fixed outline
 ============================ ===================================================
