@@ -17,6 +17,7 @@ FLAT = np.array([[1, 0, 0, 0, 0], [1, 0, 0, 0, 0]], dtype=complex)
 EQUAL_TAPS = np.array([[1, 1, 1, 1, 0], [0, 0, 0, 0, 0]], dtype=complex)
 TWO_TAPS = np.array([[1, 1, 0.1, 0, 0], [1j, 1j, 0.1j, 0, 0]]) / np.sqrt(2.01)
 LATE_PROFILE = np.array([0.09, 0.25, 0.49, 1, 1])
+NULL_COUNT = 4
 DATA = list(equalizer.DATA_LEFT) + list(equalizer.DATA_RIGHT)
 DETECTED_PART = 1620
 EXACT_PART = 1024
@@ -244,6 +245,62 @@ def late_burst(rng, code, tag, states):
     raise RuntimeError("no draw is decided by the step-144 terms")
 
 
+# the step-144 tables rebuilt from the three values behind them, one of which may be altered first
+def edge_tables(result, alter=None):
+    phi = result["phi"]
+    first = equalizer.cadd(result["u_right"][148], equalizer.cmap(lambda v: -v, equalizer.csum(phi[1:4])))
+    second = equalizer.cadd(result["u_right"][149], equalizer.cmap(lambda v: -v, equalizer.csum(phi[2:5])))
+    values = {
+        "newest": equalizer.cadd(equalizer.cmul(first, equalizer.conj(phi[4])),
+                                 equalizer.cmul(second, equalizer.conj(phi[5]))),
+        "previous": equalizer.cmul(first, equalizer.conj(phi[5])),
+        "pair": equalizer.cmul(equalizer.conj(phi[4]), phi[5]),
+    }
+    if alter is not None:
+        alter(values)
+    shift = equalizer.METRIC_SHIFT
+    return {
+        "newest": [-equalizer.rnd(equalizer.rotation(values["newest"], a), shift) for a in range(4)],
+        "previous": [-equalizer.rnd(equalizer.rotation(values["previous"], a), shift) for a in range(4)],
+        "pair": [result["tail_pair"][a] + equalizer.rnd(equalizer.rotation(values["pair"], a), shift)
+                 for a in range(4)],
+    }
+
+
+def beats_with_edge(result, tag, edge, states):
+    modulation = equalizer.modulation_of(tag)
+    trellised = equalizer.trellis_direct(result["phi"], result["u_right"], result["u_left"], modulation,
+                                         equalizer.code_of(tag), states, edge)
+    traced = equalizer.traced_symbols_direct(trellised["t_words"], states, modulation)
+    return [equalizer.soft_value(traced[n][0], traced[n][1], modulation) for n in DATA]
+
+
+def part_left_out(name, part):
+    def alter(values):
+        value = list(values[name])
+        value[part] = 0
+        values[name] = tuple(value)
+    return alter
+
+
+# Both antennas see the same four spectral nulls, so the loaded factor departs from the channel and the
+# rows past the burst give the newest symbol's step-144 value some size. The first draw whose soft
+# values change when either part of that value is left out is kept.
+def newest_edge_burst(rng, code, tag, states):
+    for _ in range(500):
+        zeros = np.exp(2j * np.pi * rng.uniform(size=NULL_COUNT))
+        taps = np.poly(zeros)
+        taps = np.vstack([taps, taps * np.exp(2j * np.pi * rng.uniform())]) / np.sqrt(np.sum(np.abs(taps) ** 2))
+        symbols, samples = channel.make_burst(rng, code, 1, taps, amplitude=500, snr_db=25)
+        result = equalizer.equalize_burst_direct(samples, tag, DEFAULT_LOAD, states)
+        assert edge_tables(result) == result["edge"]
+        base = [beat["soft"] for beat in result["beats"]]
+        if all(beats_with_edge(result, tag, edge_tables(result, part_left_out("newest", part)), states) != base
+               for part in range(2)):
+            return symbols, samples
+    raise RuntimeError("no draw depends on both parts of the newest step-144 value")
+
+
 def workload(rng):
     cases = CaseSet("workload")
     for index, modulation in enumerate([0, 1, 1, 0, 1, 0]):
@@ -469,8 +526,18 @@ def states8(rng):
     return cases
 
 
+def edges(rng):
+    cases = CaseSet("edges")
+    for index in range(2):
+        code = 3 + 2 * index
+        tag = make_tag(17, index, code, 1)
+        symbols, samples = newest_edge_burst(rng, code, tag, STATES)
+        cases.add(samples, tag, symbols=symbols)
+    return cases
+
+
 GENERATORS = [workload, maxmetric, oldtaps, correlated, loadchange, framing, limits, gmsk_lowsir, flat,
-              gmsk_mixed, v1, v2, states8]
+              gmsk_mixed, v1, v2, states8, edges]
 
 
 def build(seed_base=2024):

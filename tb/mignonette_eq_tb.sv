@@ -34,6 +34,9 @@ module mignonette_eq_tb;
   localparam int prefilter_last = 1000;
   localparam int prefilter_step = 25;
 
+  // cycles that an offered sample must wait before the input counts as backed up
+  localparam int backed_up_cycles = 3000;
+
   typedef int burst_list [$];
 
   string test = "workload";
@@ -742,6 +745,10 @@ module mignonette_eq_tb;
             clk_tick();
           end
         end
+        3: begin
+          soft_ready = 1'b0;
+          clk_tick();
+        end
         default: begin
           soft_ready = 1'b1;
           clk_tick();
@@ -1070,6 +1077,42 @@ module mignonette_eq_tb;
     ready_mode = 0;
     drain(300);
     check_counters("backpressure");
+    fill_every_buffer();
+  endtask
+
+  // soft_ready held low while bursts come back to back, until a sample has waited backed_up_cycles,
+  // so that every buffer holds a burst and each stage waits on the one after it
+  task automatic fill_every_buffer();
+    burst_list order;
+    bit sent;
+    int waiting;
+    int taken;
+    gap_mode = 0;
+    load_set("workload");
+    order = every_burst();
+    for (int b = 0; b < set_bursts; b++) order.push_back(b);
+    ready_mode = 3;
+    sent = 0;
+    waiting = 0;
+    taken = tally_in;
+    fork
+      begin
+        send_list(order, 0);
+        sent = 1;
+      end
+      begin
+        while (!sent && waiting < backed_up_cycles) begin
+          @(negedge clk);
+          waiting = sample_valid === 1'b1 && sample_ready !== 1'b1 ? waiting + 1 : 0;
+        end
+        taken = tally_in - taken;
+        $display("backpressure: %0d bursts taken with soft_ready low", taken);
+        if (sent) fail($sformatf("all %0d bursts taken with soft_ready low", order.size()));
+        ready_mode = 0;
+      end
+    join
+    drain(300);
+    check_counters("backpressure with every buffer full");
   endtask
 
   task automatic run_sets(string names [$], int mode);
@@ -1487,7 +1530,7 @@ module mignonette_eq_tb;
       "gmsk": run_gmsk();
       "v1": run_directed("v1");
       "v2": run_directed("v2");
-      "metrics": run_sets({"maxmetric", "oldtaps", "correlated", "flat"}, 0);
+      "metrics": run_sets({"maxmetric", "oldtaps", "correlated", "flat", "edges"}, 0);
       "loadchange": run_loadchange();
       "registers": run_registers();
       "resets": run_resets();
