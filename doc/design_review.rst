@@ -287,10 +287,10 @@ P8 and P9 minor.
        the whitener's sample pass, 785 cycles after its last sample, and B's
        first sample waits until then. B then finds the factorizer and every
        later unit free. The rule follows the factorizer itself, not a count
-       of cycles. Back to back, no burst took more than 1,416 cycles, and
+       of cycles. Back to back, no burst took more than 1,417 cycles, and
        the bursts left every 933 cycles, far above one burst per 3,000.
      - ``throughput`` run, which checks the latency of every burst against
-       1,500 as well as the interval (1,416 and 933 cycles)
+       1,500 as well as the interval (1,417 and 933 cycles)
    * - P3
      - In the schedule of P2, A's recursions read g, r, beta and y_5 from
        cycle 790 to 1,090 and its trellis uses phi until 1,240, while B's tap
@@ -360,7 +360,7 @@ P8 and P9 minor.
        square root, the recursion at one slot every two cycles over 132
        slots on three complex units, and the tables formed while it runs.
      - workload run: 287 cycles from the whitener's end to the trellis's
-       start, latency 1,416 cycles
+       start, latency 1,417 cycles
    * - P8
      - After ``cfg_rst_n`` alone in mid-input, the release table raised
        ``sample_ready`` only when no burst was in flight. The burst in ingest

@@ -93,7 +93,7 @@ at the factorizer (doc/plan.rst, Burst flow and throughput). With
 ``soft_ready`` held high, the last beat of every burst leaves at most 1,500
 cycles after its last sample was accepted, at any offered rate, and bursts
 offered back to back are accepted at a rate of at least one per 3,000
-cycles. At 4 states the testbench measures 1,416 cycles from a burst's last
+cycles. At 4 states the testbench measures 1,417 cycles from a burst's last
 sample to its last beat, for a burst alone and for bursts offered back to
 back, and one burst every 933 cycles when they are offered back to back.
 

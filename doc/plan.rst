@@ -738,7 +738,11 @@ metric needs returns most of the difference. The block stays within the
 
 These figures precede the timing work on the prefilter and the whitener.
 Synthesis's estimate of the layout missed the clock by 0.69 ns, on a path
-through the prefilter's recursion units. At 8 states the trellis alone
+through the prefilter's recursion units. After that work the frozen RTL
+(commit 6622e1a) gives 162,989 cells and 15,299 registers (prefilter 55,654,
+trellis 44,779, whitener 31,489, estimator 14,027, factorizer 12,842,
+traceback 2,089, registers 1,061, ingest 885, top 163), and the estimate
+misses the clock by 0.08 ns. At 8 states the trellis alone
 misses synthesis's estimate by 0.85 ns in the metric slot. That value stays
 legal in the RTL, the model and the testbench, but it would need timing work
 before it could be built.
@@ -1031,6 +1035,10 @@ traceback and 116 soft-value beats            181             182
 total, against the 1,500-cycle limit          1,117           1,416
 ============================================= =============== ============
 
+The split was measured on the RTL before the prefilter's and the whitener's
+pipelines were last deepened for timing; the frozen RTL (commit 6622e1a)
+measures 1,417 cycles in all.
+
 The whitener reads G and the channel taps from the factorizer's output
 registers throughout its sample pass, so a burst leaves the factorizer when
 that pass ends. The factorizer may work on the next burst in the meantime,
@@ -1047,9 +1055,9 @@ that count is not zero. B's first sample is then accepted at 786 or later
 and its last at 933 or later. Its result leaves the factorizer after A has
 left the whitener, and its filter pass starts after A's trellis has
 released the other W buffer, so B sees every unit free, uses the other W
-and T buffers and keeps the latency of 1,416 cycles. In the throughput run,
+and T buffers and keeps the latency of 1,417 cycles. In the throughput run,
 which offers the workload bursts back to back, no burst took more than
-1,416 cycles and the bursts left every 933 cycles, far more often than the
+1,417 cycles and the bursts left every 933 cycles, far more often than the
 required one per 3,000 cycles.
 
 Clocks, resets and crossings
