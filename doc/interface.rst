@@ -159,9 +159,20 @@ Requests that meet
 
 - A read of ``CONTROL`` or ``LOAD`` returns the last value written on the
   register port, whether or not it has reached the clk side.
-- A write of ``CONTROL`` or ``LOAD`` that completes while an earlier value is
-  still crossing is held, and sent when that transfer ends. The clk side ends
-  with the last value written. ``STATUS`` bit 0 is 0 until then.
+- ``CONTROL`` and ``LOAD`` cross together, one transfer at a time. A
+  transfer starts on the cfg_clk edge after a write completes. A write that
+  completes while an earlier transfer is in flight is held, and one transfer
+  is sent when that transfer ends, with the values after the last write
+  completed by then. The clk side ends with the last value written.
+  ``STATUS`` bit 0 is 0 until then.
+- Each transfer carries the values held when it starts. The clk side takes
+  them when it arrives and keeps them until the next transfer arrives, so it
+  holds the values of every transfer in turn, each for at least one clk
+  cycle. This holds at any ratio of the two clock periods, with ``clk``
+  slower than ``cfg_clk`` too. A transfer ends within 8 cfg_clk cycles and
+  8 clk cycles of its start. For example, a write that clears the enable
+  while no transfer is in flight, followed at once by a write that sets it,
+  makes ``sample_ready`` low between bursts for at least one clk cycle.
 - A burst uses the clk-side values of ``LOAD`` and ``CONTROL`` at its first
   sample. A burst whose first sample is accepted 24 cfg_clk cycles (480 ns)
   or more after the acknowledge of a write uses the written value. One whose

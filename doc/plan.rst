@@ -1079,8 +1079,10 @@ in the interface specification.
 
 Register values cross from cfg_clk to clk by a request/acknowledge handshake.
 The data waits in a holding register without reset in the cfg_clk domain,
-loaded only when the request rises, so a reset in mid-transfer cannot tear it.
-Counter snapshots cross back the same way.
+loaded only when the request rises, so a reset in mid-transfer cannot tear it,
+and neither can a write while the clk side captures. Counter snapshots cross
+back the same way. Both handshakes make no assumption on the ratio of the
+clock periods.
 
 Modes
 -----
