@@ -9,11 +9,12 @@ datapath runs at 156 MHz from ``clk`` and the register port at 50 MHz from
 ``cfg_clk``. The baseband carries two instances. Each serves 24 carriers
 and receives at most one burst per 3,000 ``clk`` cycles.
 
-These notes describe the block of release 1.0 (commit 7d209f9), whose views
-were handed over. The 4-state derivative on main keeps the ports, streams,
-registers and resets, but has its own outline (a die of 2,739.36 by 1,844.64
-um), floorplan (doc/plan.rst) and figures; its notes follow when its views
-are built.
+These notes describe the 4-state derivative on main. Release 1.0 (commit
+7d209f9), the 8-state block, has its own notes in that commit. The figures
+below come from the whole sign-off run of 79de4ed on a fresh clone and from
+the hand-off views of 47c002c, which were built from the same final DEF.
+That run ended open on the testbench's mutant score alone, so the derivative
+is not signed off. Every check of the layout passed.
 
 The ports, streams, registers and resets are specified in the interface
 specification (doc/interface.rst) and the block itself in the block
@@ -37,11 +38,11 @@ below, with heights measured from the instance's lower edge as placed.
 ============ ================================ ================================ ======================================
 orientation  sample pins                      soft-value pins                  south-edge group and ``clk``
 ============ ================================ ================================ ======================================
-R0           west edge, 500.96 to 916.54 um   east edge, 200.24 to 305.86 um   south edge, ``clk`` 24.0 um from the
+R0           west edge, 221.66 to 764.92 um   east edge, 381.26 to 576.34 um   south edge, ``clk`` 24.0 um from the
                                                                                south-west corner
-MY           east edge, 500.96 to 916.54 um   west edge, 200.24 to 305.86 um   south edge in reverse order, ``clk``
+MY           east edge, 221.66 to 764.92 um   west edge, 381.26 to 576.34 um   south edge in reverse order, ``clk``
                                                                                24.0 um from the south-east corner
-MX           west edge, 958.34 to 1,373.92    east edge, 1,569.02 to 1,674.64  north edge, ``clk`` 24.0 um from the
+MX           west edge, 1,079.72 to 1,622.98  east edge, 1,268.30 to 1,463.38  north edge, ``clk`` 24.0 um from the
              um, in reverse order             um, in reverse order             north-west corner
 ============ ================================ ================================ ======================================
 
@@ -53,37 +54,40 @@ clock pin is no longer at the south-west corner, where the clock pad is.
 Outline and pins
 ----------------
 
-The outline was fixed at RTL freeze (commit ce9246b).
+The outline was fixed at the freeze of the derivative's RTL (commit 6622e1a)
+and set in the flow by commit 0e6b602.
 
 ====== ========================= ==================================================
 item   size                      note
 ====== ========================= ==================================================
-die    2,784.48 by 1,874.88 um   5,220,566 um2, the SIZE of the abstract
-core   2,744.16 by 1,829.52 um   484 rows, lower-left corner at (20.16, 22.68) um
+die    2,739.36 by 1,844.64 um   5,053,133 um2, the SIZE of the abstract
+core   2,699.04 by 1,799.28 um   476 rows, lower-left corner at (20.16, 22.68) um
 ====== ========================= ==================================================
 
 ===== ======= ===== ======================================================= ====================================
 edge  layer   pins  ports                                                   span along the edge
 ===== ======= ===== ======================================================= ====================================
-west  Metal3  63    ``sample_valid``, ``sample_ready``, ``sample_data``,    500.96 to 916.54 um north of the
+west  Metal3  63    ``sample_valid``, ``sample_ready``, ``sample_data``,    221.66 to 764.92 um north of the
                     ``sample_tag``, ``sample_last``                         south-west corner
-east  Metal3  34    ``soft_valid``, ``soft_ready``, ``soft_data``,          200.24 to 305.86 um north of the
+east  Metal3  34    ``soft_valid``, ``soft_ready``, ``soft_data``,          381.26 to 576.34 um north of the
                     ``soft_tag``, ``soft_first``, ``soft_last``             south-east corner
-south Metal2  113   ``clk``, ``cfg_clk``, ``rst_n``, ``cfg_rst_n``,         23.90 to 1,979.14 um east of the
+south Metal2  113   ``clk``, ``cfg_clk``, ``rst_n``, ``cfg_rst_n``,         23.90 to 1,934.50 um east of the
                     ``reg_*``, ``scan_en``, ``test_mode``, ``scan_in``,     south-west corner
                     ``scan_out``
 north         0
 ===== ======= ===== ======================================================= ====================================
 
-The spans are those of the hand-off abstract of release 7d209f9, which is the reference
-for the pin positions. Signal pins are 0.20 by 0.72 um shapes on the die
-boundary, at least one track apart (0.48 um on Metal2, 0.42 um on Metal3).
-No pin is placed behind an SRAM. The south pins therefore lie in the gaps of
-the south SRAM row, and the west and east pins between the two rows. The
-supply pins are described under Power.
+The spans are those of the abstract of the hand-off of 47c002c, which is the
+reference for the pin positions. Signal pins are 0.20 by 0.72 um shapes on
+the die boundary, at least one track apart (0.48 um on Metal2, 0.42 um on
+Metal3). No pin is placed behind an SRAM. The south pins therefore lie in the
+gaps of the south SRAM row and the east pins between the two rows. The west
+pins lie between the south row and the SRAM stack at mid-west. The supply
+pins are described under Power.
 
-``clk`` is a Metal2 pin centred 24.0 um east of the south-west corner. No
-other pin lies within 28 um of that corner.
+``clk`` is a Metal2 pin centred 24.0 um east of the south-west corner. The
+closest other pin is ``reg_wdata[24]``, centred 28.32 um east of the corner
+and so 4.32 um from ``clk``.
 
 No halo or keep-out around the block is specified.
 
@@ -110,10 +114,10 @@ specification's and apply at the slow corner.
 =========== ====== ============== ============== ============== =========================================
 clock       corner earliest (ns)  latest (ns)    skew (ns)      run
 =========== ====== ============== ============== ============== =========================================
-``clk``     slow   2.035          2.316          0.281          clock report, release 7d209f9
-``clk``     fast   0.964          1.063          0.099          clock report, release 7d209f9
-``cfg_clk`` slow   0.603          0.615          0.011          clock report, release 7d209f9
-``cfg_clk`` fast   0.248          0.260          0.012          clock report, release 7d209f9
+``clk``     slow   2.343          2.564          0.221          clock report, hand-off of 47c002c
+``clk``     fast   0.981          1.085          0.105          clock report, hand-off of 47c002c
+``cfg_clk`` slow   0.440          0.451          0.011          clock report, hand-off of 47c002c
+``cfg_clk`` fast   0.190          0.198          0.008          clock report, hand-off of 47c002c
 limit       slow                  2.7            0.6
 =========== ====== ============== ============== ============== =========================================
 
@@ -160,17 +164,20 @@ each reset pin to the registers at 6.0 ns, without clock latency, and check
 no hold on them. The crossings between ``clk`` and ``cfg_clk`` inside the
 block are bounded the same way.
 
-The sign-off run of 7d209f9 timed the block with these constraints, setup at
-the slow corner (1.08 V, 125 C) and hold at both corners.
+The sign-off run of 79de4ed timed the block with these constraints at the
+slow, typical and fast corners. The worst setup and recovery slacks are those
+of the slow corner (1.08 V, 125 C), and the worst hold slacks those of the
+fast corner (1.32 V, -40 C).
 
 ========= ====== ========== ===========================
 check     mode   slack (ns) run
 ========= ====== ========== ===========================
-setup     func   +0.153     sign-off run of 7d209f9
-hold      func   +0.101     sign-off run of 7d209f9
-setup     shift  +1.167     sign-off run of 7d209f9
-hold      shift  +0.101     sign-off run of 7d209f9
-recovery  shift  +0.350     sign-off run of 7d209f9
+setup     func   +0.124     sign-off run of 79de4ed
+hold      func   +0.098     sign-off run of 79de4ed
+recovery  func   +1.525     sign-off run of 79de4ed
+setup     shift  +2.013     sign-off run of 79de4ed
+hold      shift  +0.098     sign-off run of 79de4ed
+recovery  shift  +1.347     sign-off run of 79de4ed
 ========= ====== ========== ===========================
 
 Power
@@ -188,8 +195,8 @@ horizontal straps      Metal5                1.6          98.28        VDD and V
                                                                        TopMetal1
 SRAM straps            Metal5                2.0          10.08        across each SRAM to its Metal4 supply
                                                                        pins, joined to TopMetal1
-vertical straps, pins  TopMetal1             2.2          75.6         VDD and VSS alternating, 36 VDD and
-                                                                       37 VSS straps
+vertical straps, pins  TopMetal1             2.2          75.6         VDD and VSS alternating, 35 VDD and
+                                                                       36 VSS straps
 ring                   Metal5 and TopMetal1  5.0          2.0 spacing  4.5 um outside the core, VDD outside
                                                                        VSS
 ====================== ===================== ============ ============ ==========================================
@@ -201,17 +208,17 @@ only shapes of the block that it may reach.
 ================ ============== ============ =============================
 figure           value          limit        run
 ================ ============== ============ =============================
-IR drop, VDD     0.070%         3%           sign-off run of 7d209f9
-IR drop, VSS     0.080%         3%           sign-off run of 7d209f9
-workload power   35.7 mW                     sign-off run of 7d209f9
+IR drop, VDD     0.084%         3%           sign-off run of 79de4ed
+IR drop, VSS     0.109%         3%           sign-off run of 79de4ed
+workload power   43.5 mW                     sign-off run of 79de4ed
 ================ ============== ============ =============================
 
 The IR drop is static and counts from the block's TopMetal1 pins. The 3% per
 rail is the specification's limit for the block alone. The drop of the
 chip's grid up to those pins adds to that of the block, so the budget of
 each rail is shared between the two levels, and the chip's share must leave
-room for the block's. The power figure is that of the workload run at the typical corner (1.20 V,
-25 C).
+room for the block's. The power figure is that of the workload run at the
+typical corner (1.20 V, 25 C).
 
 Routing layers
 --------------
@@ -293,25 +300,25 @@ to 31. In GMSK bursts d0 carries the GMSK bit and d1 and d2 are zero.
 Scan
 ----
 
-Full scan covers the 12,793 registers in 16 chains, chain k running from
+Full scan covers the 15,299 registers in 16 chains, chain k running from
 ``scan_in[k]`` to ``scan_out[k]``. Chain 15 holds the ``cfg_clk`` registers
 and chains 0 to 14 the ``clk`` registers, so no chain mixes clocks. No chain
 ends on the first stage of a synchronizer.
 
-=============== =========== ========= ==========================================
-chains          clock       flops     source
-=============== =========== ========= ==========================================
-0 to 6, 8 to 13 ``clk``     842 each  chain list, release 7d209f9
-7, 14           ``clk``     843 each  chain list, release 7d209f9
-15              ``cfg_clk`` 161       chain list, release 7d209f9
-=============== =========== ========= ==========================================
+======================== =========== ========== =================================
+chains                   clock       flops      source
+======================== =========== ========== =================================
+0 to 3, 5 to 8, 10 to 13 ``clk``     1,009 each chain list, hand-off of 47c002c
+4, 9, 14                 ``clk``     1,010 each chain list, hand-off of 47c002c
+15                       ``cfg_clk`` 161        chain list, hand-off of 47c002c
+======================== =========== ========== =================================
 
 Scan shift uses the shift mode, with ``scan_en`` and ``test_mode`` at 1
 and both clocks at 25 MHz (40 ns), against the shift budgets of the port
 timing table. ``test_mode`` opens the clock gates and bypasses the reset
 synchronizers. ``scan_out[k]`` repeats ``scan_in[k]`` delayed by as many
 shift cycles as chain k has flops. The scan-shift check of the sign-off run
-of 7d209f9 shifted all 16 chains of the final netlist in this way, with both
+of 79de4ed shifted all 16 chains of the final netlist in this way, with both
 resets released, and passed.
 
 In functional operation ``scan_en`` and ``test_mode`` are held at 0. The
@@ -319,7 +326,7 @@ constraints define only the functional and shift modes, so no capture mode
 has been timed.
 
 The chains are stitched by location, so their flop order changes with the
-layout. The hand-off gives the order of the release layout in
+layout. The hand-off gives the order of this layout in
 mignonette_eq.scan_chains.txt, one chain after the other from ``scan_in[k]``
 to ``scan_out[k]``.
 
@@ -371,17 +378,21 @@ hold misses at the chip level. The driving cell is left out because it would
 be counted into each arc. The models cover the functional mode only and
 leave out path exceptions with ``-to`` or ``-through``, which can only make
 them tighter. Their setup arcs on ``rst_n`` and ``cfg_rst_n`` count from the
-clock pin and so fold in the capture latency, which leaves them 0.40 ns
-(slow) and 0.19 ns (fast) more optimistic than the block. The chip must
-therefore keep its own 6.0 ns bound on the resets. ``make check-views``
-compares every other port of the models with the routed block within
-0.010 ns (runs/release_1.0.rst).
+clock pin and so fold in the capture latency, which leaves them 0.42 ns
+(slow) and 0.19 ns (fast) more optimistic than the block (views check of the
+hand-off of 47c002c). The chip must therefore keep its own 6.0 ns bound on
+the resets. ``make check-views`` compares the models with the routed block
+within 0.010 ns at every port except the resets, the clocks, ``scan_en`` and
+``test_mode`` (held by case analysis) and the eight inputs that drive nothing
+(``reg_wdata[31:24]``), at 0 ns input transitions and the 15 fF load. On the
+hand-off of 47c002c it passed on 392 port checks at each corner, and no model
+differed from the block by more than 0.003 ns (slow) or 0.005 ns (fast).
 
-The sign-off run of 7d209f9 found the layout clean in DRC, LVS and antenna
+The sign-off run of 79de4ed found the layout clean in DRC, LVS and antenna
 checks. Its DRC used the kit's deck without the extra rules, which sign-off
-leaves out above 10,000 cells, and its DRC and LVS treated the SRAMs as
-black boxes. The same run proved the final netlist equal to the synthesis
-netlist register by register.
+leaves out above 10,000 cells, and did not check density. Its DRC and LVS
+treated the SRAMs as black boxes. The same run proved the final netlist
+equal to the synthesis netlist register by register (15,299 registers).
 
 The loop report times the state-metric loop and the survivor to
 branch-metric path against one 6.41 ns cycle in functional mode. For the
@@ -395,10 +406,11 @@ path of be5d38d with the same parasitics.
 ========================== ====== ================ ================ ====================================
 loop                       corner setup slack (ns) hold slack (ns)  run
 ========================== ====== ================ ================ ====================================
-state-metric loop          slow   +0.052           +1.182           loop report, release 7d209f9
-survivor to branch metric  slow   +0.051           +1.124           loop report, release 7d209f9
-state-metric loop          fast   +3.487           +0.389           loop report, release 7d209f9
-survivor to branch metric  fast   +3.707           +0.409           loop report, release 7d209f9
+state-metric loop          slow   +0.052           +0.504           loop report, hand-off of 47c002c
+survivor to branch metric  slow   +0.122           +0.601           loop report, hand-off of 47c002c
+state-metric loop          fast   +3.720           +0.166           loop report, hand-off of 47c002c
+survivor to branch metric  fast   +3.720           +0.209           loop report, hand-off of 47c002c
 ========================== ====== ================ ================ ====================================
 
-No exception of the constraints touches a loop path (loop report, release 7d209f9).
+No exception of the constraints touches a loop path (loop report, hand-off
+of 47c002c).
