@@ -37,6 +37,13 @@ module mignonette_eq_tb;
   // cycles that an offered sample must wait before the input counts as backed up
   localparam int backed_up_cycles = 3000;
 
+  // register crossing at clk periods above cfg_clk's, besides +period_ns; sample_ready is given
+  // a few clk cycles after the clk side takes the enable, because the specification names no delay
+  localparam real slow_periods_ns [2] = '{30.0, 23.0};
+  localparam int pulse_trials = 6;
+  localparam int triple_trials = 3;
+  localparam int ready_settle_cycles = 4;
+
   typedef int burst_list [$];
 
   string test = "workload";
@@ -1173,10 +1180,117 @@ module mignonette_eq_tb;
     check_counters("loadchange");
   endtask
 
+  // enable pulse through the register crossing
+  bit pulse_watching = 0;
+  int ready_lows = 0;
+
+  always @(negedge clk) if (pulse_watching && sample_ready !== 1'b1) ready_lows++;
+
+  function automatic real transfer_bound_ns();
+    return 8.0 * cfg_period_ns + 8.0 * period_ns;
+  endfunction
+
+  // a held write goes out when the transfer in flight ends, so the last one can take two bounds
+  task automatic wait_crossing_idle();
+    wait_until_ns(reg_ack_ns + 2.0 * transfer_bound_ns() + cfg_period_ns);
+  endtask
+
+  task automatic set_clk_period(real period);
+    clk_tick();
+    period_ns = period;
+    repeat (2) clk_tick();
+  endtask
+
+  // one stretched clk cycle moves clk's phase against cfg_clk
+  task automatic shift_clk_phase(real shift_ns);
+    real nominal;
+    nominal = period_ns;
+    clk_tick();
+    period_ns = nominal + shift_ns;
+    clk_tick();
+    period_ns = nominal;
+    clk_tick();
+  endtask
+
+  // CONTROL 0 and then 1 in the next request slot, with a LOAD write between them if asked;
+  // with a burst, its first sample is offered once sample_ready has been low, so it must
+  // take the LOAD that crossed together with the enable
+  task automatic enable_pulse(bit with_load, logic [23:0] load_new, int burst, string what);
+    string label;
+    real limit_ns;
+    bit aborted;
+
+    label = $sformatf("%s at clk %0.2f ns", what, period_ns);
+    wait_crossing_idle();
+    shift_clk_phase(random_offset_ns(period_ns));
+    cfg_cycles(random_between(0, 3));
+    @(negedge clk);
+    if (sample_ready !== 1'b1) fail({label, ": sample_ready low before the writes"});
+
+    // writes
+    ready_lows = 0;
+    pulse_watching = 1;
+    reg_write_value(addr_control, 32'h0);
+    if (with_load) reg_write_value(addr_load, {8'h0, load_new});
+    reg_write_value(addr_control, 32'h1);
+    limit_ns = reg_ack_ns + 2.0 * transfer_bound_ns() + ready_settle_cycles * period_ns;
+
+    // offered burst
+    if (burst >= 0) begin
+      if (!at_clk_drive()) clk_tick();
+      while (ready_lows == 0 && $realtime < limit_ns) clk_tick();
+      pulse_watching = 0;
+      if (ready_lows == 0) begin
+        fail({label, ": sample_ready never low for the cleared enable"});
+        return;
+      end
+      fork
+        begin
+          send_burst(burst, -1, aborted);
+          withdraw();
+        end
+        begin
+          do @(negedge clk); while (active_sample < 0 && $realtime < limit_ns);
+          if (active_sample < 0) fail({label, ": first sample not taken within the crossing bound"});
+        end
+      join
+      if (set_floored != 0) floored_known = 0;
+      drain(0);
+      return;
+    end
+
+    // low within the bound, then high
+    while ($realtime < limit_ns) clk_tick();
+    pulse_watching = 0;
+    if (ready_lows == 0) fail({label, ": sample_ready never low for the cleared enable"});
+    ready_lows = 0;
+    pulse_watching = 1;
+    repeat (16) clk_tick();
+    pulse_watching = 0;
+    if (ready_lows != 0) fail($sformatf("%s: sample_ready low in %0d cycles after both transfers", label, ready_lows));
+    expect_reg(addr_control, 32'h1, {label, " CONTROL"});
+    if (with_load) expect_reg(addr_load, {8'h0, load_new}, {label, " LOAD"});
+    wait_status(32'h3, {label, " STATUS"});
+  endtask
+
+  task automatic pulse_trials_at(real period, int burst);
+    wait_crossing_idle();
+    set_clk_period(period);
+    for (int trial = 0; trial < pulse_trials; trial++)
+      enable_pulse(0, '0, -1, $sformatf("enable pulse %0d", trial));
+    for (int trial = 0; trial < triple_trials; trial++)
+      enable_pulse(1, 24'(random_word()), -1, $sformatf("three writes %0d", trial));
+    reg_write_value(addr_load, {8'h0, load_default});
+    enable_pulse(1, load_mem[burst][23:0], burst, "three writes then a burst");
+    reg_write_value(addr_load, {8'h0, load_default});
+    wait_crossing_idle();
+  endtask
+
   task automatic run_registers();
     burst_list order;
     logic [31:0] value;
     real first_ack;
+    real nominal;
     int target;
     int other;
     junk_idle = 1;
@@ -1272,6 +1386,14 @@ module mignonette_eq_tb;
       end
     join
     drain(0);
+
+    // enable pulse at the nominal and slow clk periods
+    load_set("loadchange");
+    nominal = period_ns;
+    pulse_trials_at(nominal, target);
+    foreach (slow_periods_ns[p]) pulse_trials_at(slow_periods_ns[p], target);
+    set_clk_period(nominal);
+    wait_status(32'h3, "STATUS after the enable pulses");
 
     // clk side in reset
     load_set("loadchange");
