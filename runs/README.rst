@@ -59,6 +59,7 @@ be5d38d    sign-off (b)   +0.086                 +0.093
 0e6b602    routing        +0.092     0.0         +0.061      0          0       179,730 3.09
 0e6b602    final          +0.052     0.0         +0.090      0          0       180,467 3.09
 79de4ed    sign-off (h)   +0.124                 +0.098                 0
+6ab64e4    sign-off (i)   +0.124                 +0.098                 0
 ========== ============== ========== =========== =========== ========== ======= ======= =========
 
 Notes to the table: (a) trial with the compare-select cores in a region of
@@ -73,7 +74,8 @@ empty build folder, and every report equals that of 107b002. (g) the 4-state
 derivative on the provisional core of 2,733.12 by 1,821.96 um, before its
 outline was fixed from this placement; the rows of 0e6b602 are on the fixed
 outline. Hold is the worse of the two corners. (h) the whole sign-off of the
-derivative, SIGNOFF OPEN on the mutant check.
+derivative, SIGNOFF OPEN on the mutant check. (i) the same layout after the
+testbench's crossing pulses, SIGNOFF PASS.
 
 Records
 -------
@@ -106,6 +108,7 @@ derivative_floorplan.rst     the floorplan options of the derivative at global
                              route; I0/I1 stacked at mid-west
 derivative_pass.rst          the derivative's first full pass, its freeze and
                              outline, and the pass on the fixed outline
-derivative_signoff.rst       the whole sign-off of the derivative, open on the
-                             mutant check
+derivative_signoff.rst       the whole sign-offs of the derivative, open on the
+                             mutant check, then SIGNOFF PASS at 6ab64e4
+derivative_handoff.rst       the derivative's hand-off views and their check
 ============================ ===================================================
