@@ -757,7 +757,7 @@ sized for 62% utilization at placement with every flop counted at the area of
 um2: a core of 2,699.04 by 1,799.28 um (5,623 sites by 476 rows, 4.856 mm2,
 61.99% at that area), and with the supply ring's margins of 20.16 um on the
 west and east and 22.68 um on the south and north a die of 2,739.36 by
-1,844.64 um (5,053,133 um2), which is a goal of the sign-off configuration.
+1,844.64 um (5,053,133 um2), which is the die-area goal of the locked limits.
 The first pass ran on a provisional core of 2,733.12 by 1,821.96 um, taken
 from the synthesized area with 5% added for placement's buffers. The outline
 is ``core_size`` in flow/mignonette_eq/setup.tcl, and every position,

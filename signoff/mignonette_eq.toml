@@ -2,12 +2,6 @@ include = "signoff/mignonette_eq.limits.toml"
 design = "design.json"
 patience = 2
 
-# outline of the 4-state derivative, fixed at its RTL freeze (6622e1a): 3:2 core at 62% of the
-# placed area, die 2,739.36 x 1,844.64 um
-[[goal]]
-figure = "die_area_um2"
-max = 5053134
-
 [files]
 synth = "build/synth/mignonette_eq.v"
 def = "build/final/mignonette_eq.def"
