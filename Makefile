@@ -175,8 +175,9 @@ $(HANDOFF)/model.sdc: constraints/func.sdc FORCE
 	grep -v '^set_driving_cell' $< > $@.new
 	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-$(HANDOFF)/$(DESIGN)_%.lib: $(HANDOFF)/$(DESIGN)_%.spef $(HANDOFF)/model.sdc flow/handoff.tcl
+$(HANDOFF)/$(DESIGN)_%.lib: $(HANDOFF)/$(DESIGN)_%.spef $(HANDOFF)/model.sdc flow/handoff.tcl flow/reset_arcs.py
 	HANDOFF_VIEW=lib_$* HANDOFF_SDC=$(HANDOFF)/model.sdc $(PNR) flow/handoff.tcl $(call stage_log,handoff,lib_$*)
+	python3 flow/reset_arcs.py $(HANDOFF)/$(DESIGN)_$*.model.lib $(HANDOFF)/$(DESIGN)_$*.reset_latency.txt $@
 
 # the loops of the final layout and its clock tree at each corner, on the final wires
 FINAL_SPEF_PAIRS := slow=$(BUILD)/final/$(DESIGN).slow.spef fast=$(BUILD)/final/$(DESIGN).fast.spef

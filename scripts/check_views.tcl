@@ -396,12 +396,9 @@ if {[string match model_* $step]} {
             clock { dict lappend exempt "clock" $name }
             case { dict lappend exempt "held at [dict get $row value] by case analysis" $name }
             unloaded { dict lappend exempt "drives nothing in the block" $name }
-            bound {
-                dict lappend exempt "only a max-delay bound, which no check arc can hold" \
-                    "$name (setup slack of model [get_property $port slack_max], block [dict get $row slack_max] ns)"
-            }
         }
-        if {[dict get $row kind] ne "timed"} continue
+        # the resets carry only a max-delay bound, which the model holds as setup arcs
+        if {[dict get $row kind] ni {timed bound}} continue
         set timed 0
         foreach check {setup hold} side {max min} {
             set block [number [dict get $row slack_$side]]
@@ -442,6 +439,10 @@ if {[string match model_* $step]} {
                 $direction $check [llength $group] [tcl::mathfunc::min {*}$differences] [tcl::mathfunc::max {*}$differences] \
                 [lindex $group 0 1] [tcl::mathfunc::max {*}$credits]]
         }
+    }
+    foreach item $compared {
+        if {[dict get [dict get $rows [lindex $item 1]] kind] ne "bound"} continue
+        note [format "  bound %-10s %-5s model %8.4f block %8.4f difference %+.4f" {*}[lrange $item 1 1] {*}[lrange $item 3 6]]
     }
     foreach item [lrange $compared 0 4] {
         note [format "  %-16s %-6s %-5s model %8.4f block %8.4f difference %+.4f" {*}[lrange $item 1 6]]
