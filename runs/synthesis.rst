@@ -78,3 +78,112 @@ therefore still off the requirements' 105,000; the specification corrects the
 planned size to about 165,000 with this reason, and nothing was padded or
 cut. The first RTL of the derivative, at wider formats and with the expanded
 metric, was far larger (runs/derivative_trial.rst).
+
+Prefilter and whitener by sub-block
+-----------------------------------
+
+The flow synthesis of the derivative's RTL (commit 6622e1a,
+build/synth/mignonette_eq.v, 162,989 cells) flattens each unit, and inside a
+unit only the registers, clock gates and SRAMs keep their RTL names. The cells
+of u_prefilter and u_whitener were therefore counted by cone. A register,
+clock gate or SRAM belongs to the row whose names it falls under. A
+combinational cell belongs to the rows whose registers, SRAMs or unit outputs
+it reaches before the next register. A cell that reaches several rows goes to
+the datapath row among them, or, where none is a datapath row, to the table
+among them, and is otherwise counted as shared. This rule places 2,247 of the
+prefilter's cells and 349 of the whitener's, and leaves 1,306 and 105 shared.
+The cones of the control registers and of the unit's outputs are counted under
+control and muxes. Area is the cell area of the slow Liberty.
+
+The tables are written by scripts/cells_by_block.py, which reads
+build/synth by default. It compares the netlist as read with the cell count and
+area that synthesis reports, and each unit's rows with the unit's count in
+cells_by_unit.txt, and it stops on a register that no row names, a row that
+names no register, and a cell that drives nothing. The rows add up to 55,654
+and 31,489 cells, the units' totals. A netlist without the prefilter's cells
+failed with ``107334 cells read, synthesis reports 162989``, and one with a
+register renamed failed with ``u_prefilter/spare[5]$_DFFE_PP_ matches no
+sub-block, or more than one``.
+
+A second synthesis, with reciprocal_sqrt and complex_multiplier kept as modules
+and the same script and settings otherwise (165,060 cells), shows how close the
+cones come to the module boundaries. There they put 1,381 of the 1,384 cells of
+u_reciprocal_sqrt in its row (3 shared) and all 7,143 cells of u_multiplier_x
+and u_multiplier_y in theirs, with one cell more. In the flow netlist the same
+rows hold 1,327 and 6,949 cells, as synthesis optimizes across the boundaries
+of a module that it flattens.
+
+================================ ======= ===== ========== ======================================================
+sub-block                        cells   share area (um2) registers
+================================ ======= ===== ========== ======================================================
+matched filter, taps 3 to 5        5,779   10%     75,415 ``tap_z``, ``tap_g``, ``z_sum``, ``g_sum``,
+                                                          ``g_difference``, ``shared_product``,
+                                                          ``imag_cross_product``, ``real_cross_product``,
+                                                          ``product_real``, ``product_imag``
+matched filter, window and sum     2,443    4%     39,097 ``window``, ``tap_sum_*``, ``partial_*``,
+                                                          ``stream_write_data``
+recursion, pair and near units    18,183   33%    213,969 ``pair_*``, ``near_*``, ``slot_partial_*``,
+                                                          ``history_*``
+engine, multiply-accumulate       15,426   28%    173,548 ``operand_a_*``, ``low_b_*``, ``part_b_*``,
+                                                          ``fetched_b``, ``engine_*``, ``high_*``,
+                                                          ``result_real``, ``result_imag``,
+                                                          ``result_shift_held``, ``column_*``, ``pivot``,
+                                                          ``last_pivot``, ``load_diagonal``, ``shift_held``
+engine, entries                    3,443    6%     67,886 ``entries``, ``y_value``
+reciprocal square root             1,327    2%     18,078 ``u_reciprocal_sqrt/*``
+tables, Y edges                    1,659    3%     34,080 ``left_edge_*``, ``right_edge_*``
+tables, phi and rotated            1,280    2%     21,830 ``burst_taps``
+tables, beta                         598    1%     11,155 ``beta_*``
+tables, edge terms and tail pair   2,731    5%     45,551 ``burst_edge``, ``edge_real``, ``edge_imag``,
+                                                          ``cross_*``, ``diagonal_*``, ``u_148``, ``u_149``
+registers                            255   <1%     12,523 ``event_*``, ``product?_*``, ``flush_*``,
+                                                          ``stream_write_address``, ``stream_write_request``,
+                                                          ``stream_done``, ``fetched``, ``tag``, ``burst_tag``,
+                                                          ``burst_valid``, ``filter_*``, ``state``,
+                                                          ``samples_seen``, ``tick``, ``pc``, ``instruction``,
+                                                          ``stage_*``, ``y_valid``, ``entry_valid``,
+                                                          ``root_row``, ``cholesky_done``, ``edges_done``,
+                                                          ``edge_ready``, ``loaded``, ``shifted``,
+                                                          ``mac_ready``, ``taps_written``
+control and muxes                  1,224    2%     11,417 ``u_clock_gate/*``
+shared                             1,306    2%     11,689
+u_prefilter                       55,654          736,236
+================================ ======= ===== ========== ======================================================
+
+The recursion's pair and near units, twelve real products of 15 or 18 by 13
+bits that also form taps 0 to 2 of the matched filter in the front pass, and
+the engine's multiply-accumulate, four products of 25 by 14 bits with a 51-bit
+rounder, take 33,609 cells, 61% of the prefilter and more than the plan's
+estimate for the whole unit. The matched filter's own products of taps 3 to 5
+take 10%. Most shared cells are the stream's input selects (``tail_sample``,
+``next_window``, ``next_z``), which feed the window, the operands of taps 3 to
+5 and the recursion units, and the sum of the pair units' outputs, which the
+tap sum and the recursion both take.
+
+================================ ======= ===== ========== ======================================================
+sub-block                        cells   share area (um2) registers
+================================ ======= ===== ========== ======================================================
+complex multipliers                6,949   22%     72,668 ``u_multiplier_x/*``, ``u_multiplier_y/*``
+multiplier operands                  321    1%      6,751 ``g_x_*``, ``g_y_*``, ``g_z_*``
+third multiplier                   3,337   11%     36,381 ``z_product_?``
+accumulation                       2,376    8%     35,939 ``sum_*``, ``hold_*``, ``value_*``
+rounding and peak                  3,404   11%     35,151 ``round_*``, ``peak_bits``, ``tap_shift``
+tap cross-products                10,206   32%    108,501 ``cross_real``, ``cross_imag``, ``products_shift``
+operand latch                      1,650    5%     19,412 ``current_*``, ``previous_*``
+tap tables                         1,780    6%     32,744 ``g_work``, ``cross_taps``
+W buffers                            687    2%    202,312 ``u_mem_w0/*``, ``u_mem_w1/*``
+registers                            182    1%      8,925 ``token?_*``, ``write_*``, ``z0_*``, ``tag_work``,
+                                                          ``state``, ``cycle``, ``raw_buffer``, ``raw_release``,
+                                                          ``w_target``, ``w_announced``, ``w_select``,
+                                                          ``factor_ready``, ``samples_done``,
+                                                          ``products_valid``, ``cross_active``, ``cross_count``
+control and muxes                    492    2%      4,372 ``u_clock_gate/*``
+shared                               105   <1%        925
+u_whitener                        31,489          564,082
+================================ ======= ===== ========== ======================================================
+
+The tap cross-products (``cross_real``, ``cross_imag``) are the largest part
+of the whitener, larger than the two complex multipliers, because all 24
+products of 9 by 9 bits of the six lags are formed in parallel, although the
+accumulation runs for only 12 cycles a burst. The W buffers are 687 cells but
+202,312 um2, 36% of the whitener's area.
