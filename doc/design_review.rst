@@ -239,8 +239,9 @@ The revised specification was reviewed again against the requirements. Each
 case was worked through the formulas and through a bit-level model of the
 prefilter and the 4-state trellis written from the specification text alone.
 P10 came from the trial synthesis of the first derivative RTL
-(runs/derivative_trial.rst). P1 to P4 and P10 are serious, P5 to P7 moderate,
-P8 and P9 minor.
+(runs/derivative_trial.rst). P1 to P4 and P10 are serious, P5 to P7 and P11
+moderate, P8 and P9 minor. P11 came from a larger noise-free draw of the
+model after the freeze.
 
 .. list-table::
    :header-rows: 1
@@ -270,10 +271,8 @@ P8 and P9 minor.
        decisions right was removed.
      - check_model.py, noise-free six-tap whitened channels at 4 states, 60
        bursts each of the late and the equal profile: 0 bursts with a symbol
-       error, 14 and 2 without the step-144 tables. One earlier draw of the
-       late profile with another seed still had symbol 144 wrong in one burst
-       (metric 20 for the sent sequence against 55,012 for the decided one),
-       cause not yet found (model/README.rst).
+       error, 14 and 2 without the step-144 tables. The errors of this kind
+       that remain are P11.
    * - P2
      - Burst A's last sample at cycle 0, its factorizer from 50 to 460. Burst
        B follows back to back, has its last sample at 148, waits for the
@@ -399,3 +398,31 @@ P8 and P9 minor.
        105,000 but within the size check's 210,000, and the planned size was
        corrected to about 165,000 cells.
      - synthesis cell count by unit of the whole block
+   * - P11
+     - Noise-free six-tap burst of check_model.py's late profile, seed 15,
+       burst 7. Symbol 144 (sent 1) is decided 0 at 4 and at 8 states,
+       although the sent sequence leaves a squared error of 41 on the
+       burst's own 148 samples against 37,598 for the decided one. The
+       continuation past sample 147 still leaves out g_4 x(144) + g_5
+       x(143) and g_5 x(144), and the backward recursion spreads that error
+       over u_R(141) to u_R(149), as residuals of up to 338 on the sent path
+       against about 40 elsewhere. The step-144 tables restore only rows 148
+       and 149, and rows 141 to 143 depend on x(143) and x(144) before the
+       trellis reaches them. The sent path meets tail state 0 at step 145
+       13 metric units behind the decided one, and would have led by 60 at
+       step 147. In 1,000 bursts each, 3 of the late profile and 1 of the
+       equal profile have one or two errors at symbols 142 to 144, the same
+       bursts at 4 and at 8 states. With the true samples past the burst
+       every such burst is decided right, so the cause is the prefilter's
+       handling of the burst's end, in the model and the RTL alike, and not
+       the 4-state search.
+     - moderate
+     - None in this release. The exact remedy factors the truncated
+       observation at the burst's end, which gives the last right-half steps
+       their own tap tables. That changes the state units' tables and the
+       survivor to branch-metric path, which closes at +0.122 ns, and needs
+       a review of its own. The draw stays in the model check as a listed
+       miss.
+     - check_model.py: the draw as a listed miss at 4 and 8 states, and the
+       same draw decided right with the true samples past the burst;
+       ``check_model.py --edge-rate`` for the rate over 1,000 bursts

@@ -21,6 +21,7 @@ class Checks:
     def __init__(self):
         self.passed = 0
         self.failed = 0
+        self.missed = 0
 
     def expect(self, condition, label, detail=""):
         if condition:
@@ -29,6 +30,15 @@ class Checks:
             self.failed += 1
             print(f"FAIL {label} {detail}".rstrip())
         return condition
+
+    def miss(self, outcome, listed, label):
+        # a listed miss must keep failing as listed, so a change to it is seen either way
+        if outcome == listed:
+            self.missed += 1
+            print(f"MISS (listed) {label}: {outcome}")
+        else:
+            self.failed += 1
+            print(f"FAIL listed miss {label}: {outcome}, listed as {listed}")
 
 
 def to_complex(pair):
@@ -188,6 +198,14 @@ FACTOR_LIMIT = 32
 FILTER_LIMIT = 8
 LATE_BURSTS = 60
 LATE_LIMIT = 0
+TAP_PROFILES = {"late": np.array([0.09, 0.25, 0.49, 1, 1, 1]), "equal": np.ones(6)}
+
+# noise-free draws decided wrongly at the right half's end, at 4 and at 8 states alike, because the
+# continuation past the burst cannot carry g_4 x(144) + g_5 x(143) and g_5 x(144) (model/README.rst);
+# each entry is profile, seed, burst and the wrong symbols
+LISTED_MISSES = [("late", 15, 7, [144])]
+EDGE_RATE_SEED = 31
+EDGE_RATE_BURSTS = 1000
 
 
 def wilson(errors, count):
@@ -348,9 +366,72 @@ def late_case(rng, power):
     return g, z, s0, s, r, symbols, code
 
 
+def past_burst(g, symbols):
+    # the whitened samples that a longer observation would hold past the burst, data symbols included
+    points = np.exp(1j * np.pi * np.arange(8) / 4)
+    beyond = []
+    for c in range(2):
+        row = {}
+        for m in range(148, 158):
+            value = sum(to_complex(g[c][k]) * points[symbols[m - k]] for k in range(6) if m - k <= 147)
+            row[m] = (int(round(value.real)), int(round(value.imag)))
+        beyond.append(row)
+    return beyond
+
+
+def wrong_symbols(case, states, beyond=None):
+    # with the true samples past the burst the step-144 tables are left out, since rows 148 and 149
+    # then hold no missing terms
+    g, z, s0, s, r, symbols, code = case
+    filtered = equalizer.prefilter(g, z, s0, s, r, beyond)
+    edge = filtered["edge"] if beyond is None else None
+    result = equalizer.trellis_direct(filtered["phi"], filtered["u_right"], filtered["u_left"], 1, code, states, edge)
+    traced = equalizer.traced_symbols_direct(result["t_words"], states, 1)
+    return sorted(n for n in list(equalizer.DATA_LEFT) + list(equalizer.DATA_RIGHT) if traced[n][0] != symbols[n])
+
+
+def drawn_case(name, seed, index):
+    rng = np.random.default_rng(seed)
+    for _ in range(index):
+        late_case(rng, TAP_PROFILES[name])
+    return late_case(rng, TAP_PROFILES[name])
+
+
+def check_listed_misses(checks):
+    for name, seed, index, listed in LISTED_MISSES:
+        case = drawn_case(name, seed, index)
+        for states in (4, 8):
+            label = f"six-tap {name} profile, seed {seed}, burst {index}, {states} states, wrong symbols"
+            checks.miss(wrong_symbols(case, states), listed, label)
+            truth = wrong_symbols(case, states, past_burst(case[0], case[5]))
+            checks.expect(truth == [], "listed miss with the true samples past the burst", f"{label} {truth}")
+
+
+def edge_rate():
+    # noise-free rate of the right half's end error, and the same draws with the true samples past the burst
+    failures = 0
+    for name in TAP_PROFILES:
+        for states in (4, 8):
+            rng = np.random.default_rng(EDGE_RATE_SEED)
+            failing = []
+            failing_truth = []
+            for index in range(EDGE_RATE_BURSTS):
+                case = late_case(rng, TAP_PROFILES[name])
+                wrong = wrong_symbols(case, states)
+                if wrong:
+                    failing.append(f"{index}:{','.join(map(str, wrong))}")
+                if wrong_symbols(case, states, past_burst(case[0], case[5])):
+                    failing_truth.append(index)
+            print(f"six-tap {name} profile, {states} states, seed {EDGE_RATE_SEED}: {len(failing)} of "
+                  f"{EDGE_RATE_BURSTS} bursts with a symbol error ({' '.join(failing) or 'none'}), "
+                  f"{len(failing_truth)} with the true samples past the burst")
+            failures += len(failing_truth)
+    return 1 if failures else 0
+
+
 def check_late_taps(checks):
     # six-tap whitened channels with strong late taps, where the right half's end is hardest
-    for name, power in (("late", np.array([0.09, 0.25, 0.49, 1, 1, 1])), ("equal", np.ones(6))):
+    for name, power in TAP_PROFILES.items():
         rng = np.random.default_rng(21)
         failing = 0
         for index in range(LATE_BURSTS):
@@ -423,12 +504,15 @@ def check_derivative(checks):
 
     check_equal_taps(checks)
     check_late_taps(checks)
+    check_listed_misses(checks)
     check_boundary_margins(checks)
     print(f"largest spectral factor deviation {check_prefilter.worst_factor:.1f} LSB, "
           f"largest prefilter output deviation {check_prefilter.worst_filter:.2f} LSB")
 
 
 def main():
+    if sys.argv[1:] == ["--edge-rate"]:
+        return edge_rate()
     checks = Checks()
     check_training(checks)
 
@@ -483,7 +567,7 @@ def main():
 
     check_derivative(checks)
 
-    print(f"{checks.passed} passed, {checks.failed} failed")
+    print(f"{checks.passed} passed, {checks.failed} failed, {checks.missed} listed misses")
     return 1 if checks.failed else 0
 
 

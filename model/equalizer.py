@@ -459,7 +459,7 @@ def sat_low(x, floor):
     return floor if x < floor else x
 
 
-def prefilter(g, z, s0, s, r):
+def prefilter(g, z, s0, s, r, beyond=None):
     # normalized autocorrelation of the whitened channel, loaded by 1/32
     shat = {0: rnd(s0, r - 12)}
     for l in range(1, 6):
@@ -495,12 +495,15 @@ def prefilter(g, z, s0, s, r):
     beta = [None] + [cmap(sat, cmap(rnd, cmul(conj(f[k]), (y[last], 0)), 27), 15) for k in range(1, 6)]
     gain = y[last]
 
-    # beyond the burst the whitened samples hold only the known tail symbols (m = 0) through the taps
+    # beyond the burst the whitened samples hold only the known tail symbols (m = 0) through the taps;
+    # a check can pass the true samples past the burst instead (beyond[c][m])
     def whitened(c, m):
         if m < 0:
             return (0, 0)
         if m <= 147:
             return z[c][m]
+        if beyond is not None:
+            return beyond[c][m]
         return csum(g[c][m - j] for j in range(145, 148) if 0 <= m - j <= 5)
 
     # matched filter over the burst and five symbols either side
