@@ -173,6 +173,11 @@ Requests that meet
   8 clk cycles of its start. For example, a write that clears the enable
   while no transfer is in flight, followed at once by a write that sets it,
   makes ``sample_ready`` low between bursts for at least one clk cycle.
+- At a burst's first sample, with no other hold, ``sample_ready`` follows the
+  clk-side enable from the clk edge at which a transfer arrives, with no
+  delay of its own. Ingest forms it from the clk-side copy of ``CONTROL``
+  without a further register, so the transfer bound above is also the bound
+  from the write's transfer start to ``sample_ready``.
 - A burst uses the clk-side values of ``LOAD`` and ``CONTROL`` at its first
   sample. A burst whose first sample is accepted 24 cfg_clk cycles (480 ns)
   or more after the acknowledge of a write uses the written value. One whose
@@ -226,9 +231,16 @@ after the release of            the block
 ``rst_n``                       reads ``STATUS`` bit 1 as 0 in a read sampled on the first
                                 or second cfg_clk edge and as 1 from the third
 either reset, or the later of   raises ``sample_ready`` after the third clk edge that
-both                            follows the third cfg_clk edge, unless one of ingest's
-                                holds (Streams) applies then, so a sample held from the
-                                first cycle is accepted on the fourth clk edge after that
-                                cfg_clk edge. This holds in mid-input too, after
+both                            follows both the third cfg_clk edge and the second clk
+                                edge, unless one of ingest's holds (Streams) applies then,
+                                so a sample held from the first cycle is accepted on the
+                                fourth such clk edge. This holds in mid-input too, after
                                 ``cfg_rst_n`` alone.
 =============================== ===========================================================
+
+The clk side of the register crossing leaves reset on the second clk edge,
+and the reload request that the cfg_clk side raises on its third edge is
+sampled only from the clk edge after that. With ``clk`` faster than
+``cfg_clk`` the second clk edge always comes first, so the count runs from
+the third cfg_clk edge. With ``clk`` slower it can come later, and the count
+then runs from the second clk edge.

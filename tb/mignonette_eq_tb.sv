@@ -37,18 +37,20 @@ module mignonette_eq_tb;
   // cycles that an offered sample must wait before the input counts as backed up
   localparam int backed_up_cycles = 3000;
 
-  // register crossing at clk periods above cfg_clk's, besides +period_ns; sample_ready is given
-  // a few clk cycles after the clk side takes the enable, because the specification names no delay
+  // register crossing at clk periods above cfg_clk's, besides +period_ns
   localparam real slow_periods_ns [2] = '{30.0, 23.0};
   localparam int pulse_trials = 6;
   localparam int triple_trials = 3;
-  localparam int ready_settle_cycles = 4;
+
+  // the watchdog's default at the nominal clk period, stretched for a slower one
+  localparam real nominal_period_ns = 6.41;
+  localparam real watchdog_nominal_us = 1500.0;
 
   typedef int burst_list [$];
 
   string test = "workload";
   int unsigned seed = 1;
-  real period_ns = 6.41;
+  real period_ns = nominal_period_ns;
 
   // clocks
   logic clk = 1'b0;
@@ -863,19 +865,37 @@ module mignonette_eq_tb;
     reg_busy = 0;
   endtask
 
+  // releases by the edge that their count runs from
+  int releases_from_cfg = 0;
+  int releases_from_clk = 0;
+
+  // the count runs from the later of the third cfg_clk edge and the second clk edge after the
+  // release; the second clk edge comes later only with clk slower than cfg_clk
   task automatic watch_ready(real release_ns, string what);
-    real third;
+    real start_ns;
+    string start;
+    int clk_edges;
     int edges;
     int allowed;
-    third = third_cfg_edge(release_ns);
+    start_ns = third_cfg_edge(release_ns);
+    start = "third cfg_clk edge";
     allowed = release_loose ? 4 : 3;
+    clk_edges = 0;
     edges = 0;
     forever begin
       @(negedge clk);
-      if (clk_edge_ns > third) edges++;
+      if (clk_edge_ns > release_ns) clk_edges++;
+      if (clk_edge_ns > release_ns && clk_edges == 2) begin
+        if (clk_edge_ns > start_ns) begin
+          start_ns = clk_edge_ns;
+          start = "second clk edge";
+          releases_from_clk++;
+        end else releases_from_cfg++;
+      end
+      if (clk_edge_ns > start_ns) edges++;
       if (sample_ready === 1'b1 && edges < 3 || sample_ready !== 1'b1 && edges >= allowed) begin
-        fail($sformatf("%s: sample_ready %b after clk edge %0d past the third cfg_clk edge, expected high after edge 3",
-          what, sample_ready, edges));
+        fail($sformatf("%s: sample_ready %b after clk edge %0d past the %s, expected high after edge 3",
+          what, sample_ready, edges, start));
         return;
       end
       if (sample_ready === 1'b1) return;
@@ -1182,9 +1202,17 @@ module mignonette_eq_tb;
 
   // enable pulse through the register crossing
   bit pulse_watching = 0;
-  int ready_lows = 0;
+  bit pulse_low_seen = 0;
+  real first_low_edge_ns = 0.0;
+  real last_low_edge_ns = 0.0;
 
-  always @(negedge clk) if (pulse_watching && sample_ready !== 1'b1) ready_lows++;
+  // the clk edges after which sample_ready reads low
+  always @(negedge clk)
+    if (pulse_watching && sample_ready !== 1'b1) begin
+      if (!pulse_low_seen) first_low_edge_ns = clk_edge_ns;
+      last_low_edge_ns = clk_edge_ns;
+      pulse_low_seen = 1;
+    end
 
   function automatic real transfer_bound_ns();
     return 8.0 * cfg_period_ns + 8.0 * period_ns;
@@ -1217,7 +1245,8 @@ module mignonette_eq_tb;
   // take the LOAD that crossed together with the enable
   task automatic enable_pulse(bit with_load, logic [23:0] load_new, int burst, string what);
     string label;
-    real limit_ns;
+    real fall_limit_ns;
+    real rise_limit_ns;
     bit aborted;
 
     label = $sformatf("%s at clk %0.2f ns", what, period_ns);
@@ -1228,20 +1257,23 @@ module mignonette_eq_tb;
     if (sample_ready !== 1'b1) fail({label, ": sample_ready low before the writes"});
 
     // writes
-    ready_lows = 0;
+    pulse_low_seen = 0;
     pulse_watching = 1;
     reg_write_value(addr_control, 32'h0);
+    fall_limit_ns = reg_ack_ns + transfer_bound_ns();
     if (with_load) reg_write_value(addr_load, {8'h0, load_new});
     reg_write_value(addr_control, 32'h1);
-    limit_ns = reg_ack_ns + 2.0 * transfer_bound_ns() + ready_settle_cycles * period_ns;
+
+    // the last write may wait for a transfer that started on the edge it completed on, at the latest
+    rise_limit_ns = reg_ack_ns - cfg_period_ns + 2.0 * transfer_bound_ns();
 
     // offered burst
     if (burst >= 0) begin
       if (!at_clk_drive()) clk_tick();
-      while (ready_lows == 0 && $realtime < limit_ns) clk_tick();
-      pulse_watching = 0;
-      if (ready_lows == 0) begin
-        fail({label, ": sample_ready never low for the cleared enable"});
+      while (!pulse_low_seen && clk_edge_ns <= fall_limit_ns + 0.01) clk_tick();
+      if (!pulse_low_seen || first_low_edge_ns > fall_limit_ns + 0.01) begin
+        pulse_watching = 0;
+        fail($sformatf("%s: sample_ready not low within a transfer bound of %0.2f ns", label, transfer_bound_ns()));
         return;
       end
       fork
@@ -1250,8 +1282,12 @@ module mignonette_eq_tb;
           withdraw();
         end
         begin
-          do @(negedge clk); while (active_sample < 0 && $realtime < limit_ns);
-          if (active_sample < 0) fail({label, ": first sample not taken within the crossing bound"});
+          do @(negedge clk); while (active_sample < 0 && clk_edge_ns <= rise_limit_ns + period_ns + 0.01);
+          pulse_watching = 0;
+          if (last_low_edge_ns > rise_limit_ns + 0.01)
+            fail($sformatf("%s: sample_ready low after the clk edge at %0.3f ns, %0.3f ns past the bound of two transfers",
+              label, last_low_edge_ns, last_low_edge_ns - rise_limit_ns));
+          else if (active_sample < 0) fail({label, ": first sample not taken within the bound of two transfers"});
         end
       join
       if (set_floored != 0) floored_known = 0;
@@ -1259,15 +1295,17 @@ module mignonette_eq_tb;
       return;
     end
 
-    // low within the bound, then high
-    while ($realtime < limit_ns) clk_tick();
-    pulse_watching = 0;
-    if (ready_lows == 0) fail({label, ": sample_ready never low for the cleared enable"});
-    ready_lows = 0;
-    pulse_watching = 1;
+    // low within one transfer bound, then high from two on
+    while (clk_edge_ns <= rise_limit_ns + 0.01) clk_tick();
     repeat (16) clk_tick();
     pulse_watching = 0;
-    if (ready_lows != 0) fail($sformatf("%s: sample_ready low in %0d cycles after both transfers", label, ready_lows));
+    if (!pulse_low_seen) fail({label, ": sample_ready never low for the cleared enable"});
+    else if (first_low_edge_ns > fall_limit_ns + 0.01)
+      fail($sformatf("%s: sample_ready first low after the clk edge at %0.3f ns, %0.3f ns past the transfer bound",
+        label, first_low_edge_ns, first_low_edge_ns - fall_limit_ns));
+    if (pulse_low_seen && last_low_edge_ns > rise_limit_ns + 0.01)
+      fail($sformatf("%s: sample_ready low after the clk edge at %0.3f ns, %0.3f ns past the bound of two transfers",
+        label, last_low_edge_ns, last_low_edge_ns - rise_limit_ns));
     expect_reg(addr_control, 32'h1, {label, " CONTROL"});
     if (with_load) expect_reg(addr_load, {8'h0, load_new}, {label, " LOAD"});
     wait_status(32'h3, {label, " STATUS"});
@@ -1433,6 +1471,8 @@ module mignonette_eq_tb;
     counted_reset(1, 1, 0, 0, "both resets");
     counted_reset(1, 1, 1, 0, "both resets apart");
     check_counters("release counts");
+    $display("resets: %0d releases counted from the third cfg_clk edge, %0d from the second clk edge",
+      releases_from_cfg, releases_from_clk);
 
     // rst_n while a burst is input, then while one is output
     reset_during(order, 0, 2, 70, 1, 0);
@@ -1601,7 +1641,8 @@ module mignonette_eq_tb;
   // watchdog
   task automatic watchdog();
     real limit_us;
-    limit_us = 1500.0;
+    limit_us = watchdog_nominal_us;
+    if (period_ns > nominal_period_ns) limit_us = watchdog_nominal_us * period_ns / nominal_period_ns;
     void'($value$plusargs("watchdog_us=%f", limit_us));
     #(limit_us * 1000.0);
     abandon($sformatf("watchdog after %0.0f us", limit_us));

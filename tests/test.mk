@@ -3,11 +3,11 @@ SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 SIGNOFF_JOBS ?= 8
 FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
-.PHONY: test layout-check model-check cases-check function-check early-check bench-states8
+.PHONY: test layout-check model-check cases-check function-check early-check bench-states8 bench-slow-clk
 
 # the function checks run beside the flow, which is the long lane; the checks on the layout
 # follow the flow in their own make, since equivalence reads the final netlist by name
-test: model-check cases-check xcheck assertions bench-states8
+test: model-check cases-check xcheck assertions bench-states8 bench-slow-clk
 	$(MAKE) -j2 function-check layout-check
 
 layout-check:
@@ -31,6 +31,26 @@ bench-states8: tb/mignonette_eq_tb.sv $(RTL_FILES)
 	$(call SIMULATE_RUN,$(BUILD)/bench_states8/files.f,mignonette_eq_tb,+test=states8) 2>&1 \
 	    | tee $(REPORTS)/bench_states8.log; test $${PIPESTATUS[0]} -eq 0
 	grep -q '^BENCH PASS' $(REPORTS)/bench_states8.log
+
+# the resets and registers runs with clk slower than cfg_clk, which the register crossing must
+# meet at any ratio of the periods; sign-off runs the bench at the nominal period
+SLOW_CLK_NS ?= 30
+
+# bench seed 5 has three of its six releases at 30 ns with the second clk edge after the third
+# cfg_clk edge, and the target fails if a change to the bench leaves it none
+SLOW_CLK_SEED ?= 5
+
+bench-slow-clk: tb/mignonette_eq_tb.sv $(RTL_FILES)
+	@mkdir -p $(BUILD)/bench_slow_clk $(REPORTS)
+	printf '%s\n' -DFUNCTIONAL $(RTL_FILES) $(foreach f,$(SRAM_MODELS) $(CELL_MODELS),'-v $(f)') \
+	    tb/mignonette_eq_tb.sv > $(BUILD)/bench_slow_clk/files.f
+	$(call SIMULATE_RUN,$(BUILD)/bench_slow_clk/files.f,mignonette_eq_tb,+test=resets +seed=$(SLOW_CLK_SEED) \
+	    +period_ns=$(SLOW_CLK_NS)) 2>&1 | tee $(REPORTS)/bench_slow_clk_resets.log; test $${PIPESTATUS[0]} -eq 0
+	grep -q '^BENCH PASS' $(REPORTS)/bench_slow_clk_resets.log
+	grep -Eq '^resets: .*, [1-9][0-9]* from the second clk edge' $(REPORTS)/bench_slow_clk_resets.log
+	$(call SIMULATE_RUN,$(BUILD)/bench_slow_clk/files.f,mignonette_eq_tb,+test=registers +period_ns=$(SLOW_CLK_NS)) 2>&1 \
+	    | tee $(REPORTS)/bench_slow_clk_registers.log; test $${PIPESTATUS[0]} -eq 0
+	grep -q '^BENCH PASS' $(REPORTS)/bench_slow_clk_registers.log
 
 function-check:
 	signoff run $(SIGNOFF_CONFIG) --only $(FUNCTION_CHECKS) --out $(BUILD)/signoff/function -j $(SIGNOFF_JOBS)
