@@ -240,8 +240,8 @@ case was worked through the formulas and through a bit-level model of the
 prefilter and the 4-state trellis written from the specification text alone.
 P10 came from the trial synthesis of the first derivative RTL
 (runs/derivative_trial.rst). P1 to P4 and P10 are serious, P5 to P7 and P11
-moderate, P8 and P9 minor. P11 came from a larger noise-free draw of the
-model after the freeze.
+moderate, P8, P9 and P12 minor. P11 came from a larger noise-free draw of the
+model after the freeze, and P12 from the testbench at a slow ``clk``.
 
 .. list-table::
    :header-rows: 1
@@ -426,3 +426,17 @@ model after the freeze.
      - check_model.py: the draw as a listed miss at 4 and 8 states, and the
        same draw decided right with the true samples past the burst;
        ``check_model.py --edge-rate`` for the rate over 1,000 bursts
+   * - P12
+     - ``clk`` at 30 ns, slower than ``cfg_clk``. Both resets are released at
+       258.39 ns. The third cfg_clk edge is at 306.6 ns and the second clk
+       edge at 315 ns, so the clk side of the register crossing is still in
+       reset when the reload request rises, and ``sample_ready`` rises after
+       405 ns. The interface specification counted three clk edges from the
+       third cfg_clk edge, which gives 375 ns. The testbench's resets run
+       failed at this order of edges (10 of 108 releases over its seeds at
+       30 and 23 ns) and passed at 6.41 ns, where the order never occurs.
+     - minor
+     - The specification counts the three clk edges from the later of the
+       third cfg_clk edge and the second clk edge. The RTL is unchanged.
+     - ``resets`` run at 30 ns in ``make bench-slow-clk``, with a seed that
+       has releases in both orders
