@@ -9,12 +9,11 @@ datapath runs at 156 MHz from ``clk`` and the register port at 50 MHz from
 ``cfg_clk``. The baseband carries two instances. Each serves 24 carriers
 and receives at most one burst per 3,000 ``clk`` cycles.
 
-These notes describe the 4-state derivative on main. Release 1.0 (commit
-7d209f9), the 8-state block, has its own notes in that commit. The figures
-below come from the whole sign-off run of 79de4ed on a fresh clone and from
-the hand-off views of 47c002c, which were built from the same final DEF.
-That run ended open on the testbench's mutant score alone, so the derivative
-is not signed off. Every check of the layout passed.
+These notes describe release 2.0 (commit 7e34722), the 4-state block.
+Release 1.0 (commit 7d209f9), the 8-state block, has its own notes in that
+commit. The figures below come from the whole sign-off run of release 2.0 on
+a fresh clone, which ended SIGNOFF PASS, and from the hand-off views built
+from the same final DEF (runs/release_2.0.rst).
 
 The ports, streams, registers and resets are specified in the interface
 specification (doc/interface.rst) and the block itself in the block
@@ -77,7 +76,7 @@ south Metal2  113   ``clk``, ``cfg_clk``, ``rst_n``, ``cfg_rst_n``,         23.9
 north         0
 ===== ======= ===== ======================================================= ====================================
 
-The spans are those of the abstract of the hand-off of 47c002c, which is the
+The spans are those of the abstract of the release 2.0 hand-off, which is the
 reference for the pin positions. Signal pins are 0.20 by 0.72 um shapes on
 the die boundary, at least one track apart (0.48 um on Metal2, 0.42 um on
 Metal3). No pin is placed behind an SRAM. The south pins therefore lie in the
@@ -114,10 +113,10 @@ specification's and apply at the slow corner.
 =========== ====== ============== ============== ============== =========================================
 clock       corner earliest (ns)  latest (ns)    skew (ns)      run
 =========== ====== ============== ============== ============== =========================================
-``clk``     slow   2.343          2.564          0.221          clock report, hand-off of 47c002c
-``clk``     fast   0.981          1.085          0.105          clock report, hand-off of 47c002c
-``cfg_clk`` slow   0.440          0.451          0.011          clock report, hand-off of 47c002c
-``cfg_clk`` fast   0.190          0.198          0.008          clock report, hand-off of 47c002c
+``clk``     slow   2.343          2.564          0.221          clock report, release 2.0 hand-off
+``clk``     fast   0.981          1.085          0.105          clock report, release 2.0 hand-off
+``cfg_clk`` slow   0.440          0.451          0.011          clock report, release 2.0 hand-off
+``cfg_clk`` fast   0.190          0.198          0.008          clock report, release 2.0 hand-off
 limit       slow                  2.7            0.6
 =========== ====== ============== ============== ============== =========================================
 
@@ -164,7 +163,7 @@ each reset pin to the registers at 6.0 ns, without clock latency, and check
 no hold on them. The crossings between ``clk`` and ``cfg_clk`` inside the
 block are bounded the same way.
 
-The sign-off run of 79de4ed timed the block with these constraints at the
+The release 2.0 sign-off timed the block with these constraints at the
 slow, typical and fast corners. The worst setup and recovery slacks are those
 of the slow corner (1.08 V, 125 C), and the worst hold slacks those of the
 fast corner (1.32 V, -40 C).
@@ -172,12 +171,12 @@ fast corner (1.32 V, -40 C).
 ========= ====== ========== ===========================
 check     mode   slack (ns) run
 ========= ====== ========== ===========================
-setup     func   +0.124     sign-off run of 79de4ed
-hold      func   +0.098     sign-off run of 79de4ed
-recovery  func   +1.525     sign-off run of 79de4ed
-setup     shift  +2.013     sign-off run of 79de4ed
-hold      shift  +0.098     sign-off run of 79de4ed
-recovery  shift  +1.347     sign-off run of 79de4ed
+setup     func   +0.124     release 2.0 sign-off
+hold      func   +0.098     release 2.0 sign-off
+recovery  func   +1.525     release 2.0 sign-off
+setup     shift  +2.013     release 2.0 sign-off
+hold      shift  +0.098     release 2.0 sign-off
+recovery  shift  +1.347     release 2.0 sign-off
 ========= ====== ========== ===========================
 
 Power
@@ -208,9 +207,9 @@ only shapes of the block that it may reach.
 ================ ============== ============ =============================
 figure           value          limit        run
 ================ ============== ============ =============================
-IR drop, VDD     0.084%         3%           sign-off run of 79de4ed
-IR drop, VSS     0.109%         3%           sign-off run of 79de4ed
-workload power   43.5 mW                     sign-off run of 79de4ed
+IR drop, VDD     0.084%         3%           release 2.0 sign-off
+IR drop, VSS     0.109%         3%           release 2.0 sign-off
+workload power   43.5 mW                     release 2.0 sign-off
 ================ ============== ============ =============================
 
 The IR drop is static and counts from the block's TopMetal1 pins. The 3% per
@@ -308,9 +307,9 @@ ends on the first stage of a synchronizer.
 ======================== =========== ========== =================================
 chains                   clock       flops      source
 ======================== =========== ========== =================================
-0 to 3, 5 to 8, 10 to 13 ``clk``     1,009 each chain list, hand-off of 47c002c
-4, 9, 14                 ``clk``     1,010 each chain list, hand-off of 47c002c
-15                       ``cfg_clk`` 161        chain list, hand-off of 47c002c
+0 to 3, 5 to 8, 10 to 13 ``clk``     1,009 each chain list, release 2.0 hand-off
+4, 9, 14                 ``clk``     1,010 each chain list, release 2.0 hand-off
+15                       ``cfg_clk`` 161        chain list, release 2.0 hand-off
 ======================== =========== ========== =================================
 
 Scan shift uses the shift mode, with ``scan_en`` and ``test_mode`` at 1
@@ -318,7 +317,7 @@ and both clocks at 25 MHz (40 ns), against the shift budgets of the port
 timing table. ``test_mode`` opens the clock gates and bypasses the reset
 synchronizers. ``scan_out[k]`` repeats ``scan_in[k]`` delayed by as many
 shift cycles as chain k has flops. The scan-shift check of the sign-off run
-of 79de4ed shifted all 16 chains of the final netlist in this way, with both
+of release 2.0 shifted all 16 chains of the final netlist in this way, with both
 resets released, and passed.
 
 In functional operation ``scan_en`` and ``test_mode`` are held at 0. The
@@ -377,18 +376,24 @@ loaded the fast model would take the slow clock-to-output times and hide
 hold misses at the chip level. The driving cell is left out because it would
 be counted into each arc. The models cover the functional mode only and
 leave out path exceptions with ``-to`` or ``-through``, which can only make
-them tighter. Their setup arcs on ``rst_n`` and ``cfg_rst_n`` count from the
-clock pin and so fold in the capture latency, which leaves them 0.42 ns
-(slow) and 0.19 ns (fast) more optimistic than the block (views check of the
-hand-off of 47c002c). The chip must therefore keep its own 6.0 ns bound on
-the resets. ``make check-views`` compares the models with the routed block
-within 0.010 ns at every port except the resets, the clocks, ``scan_en`` and
-``test_mode`` (held by case analysis) and the eight inputs that drive nothing
+them tighter. The resets ``rst_n`` and ``cfg_rst_n`` appear as setup arcs to
+both clocks. An arc of that kind counts from the model's clock pin, so the
+model writer takes the capture latency off it, which the block's 6.0 ns
+bound on the resets does not do. The hand-off adds the latency of the worst
+register back to these arcs, so under the same bound the chip sees each reset
+with at most the block's slack (runs/reset_arcs.rst). The models'
+reset slack is 0.0066 to 0.0070 ns (slow) and 0.0005 to 0.0007 ns (fast)
+below the block's. Against the chip's clock at the model's clock pin, these
+arcs are pessimistic by that latency (about 2.19 ns slow for ``clk``).
+``make check-views`` compares the models with the routed block within 0.010
+ns at every port except the clocks, ``scan_en`` and ``test_mode`` (held by
+case analysis) and the eight inputs that drive nothing
 (``reg_wdata[31:24]``), at 0 ns input transitions and the 15 fF load. On the
-hand-off of 47c002c it passed on 392 port checks at each corner, and no model
-differed from the block by more than 0.003 ns (slow) or 0.005 ns (fast).
+release 2.0 hand-off it passed on 394 port checks at each corner. No model
+slack exceeded the block's by more than 0.0001 ns, and none fell below it by
+more than 0.0070 ns (slow) or 0.0049 ns (fast).
 
-The sign-off run of 79de4ed found the layout clean in DRC, LVS and antenna
+The release 2.0 sign-off found the layout clean in DRC, LVS and antenna
 checks. Its DRC used the kit's deck without the extra rules, which sign-off
 leaves out above 10,000 cells, and did not check density. Its DRC and LVS
 treated the SRAMs as black boxes. The same run proved the final netlist
@@ -406,11 +411,11 @@ path of be5d38d with the same parasitics.
 ========================== ====== ================ ================ ====================================
 loop                       corner setup slack (ns) hold slack (ns)  run
 ========================== ====== ================ ================ ====================================
-state-metric loop          slow   +0.052           +0.504           loop report, hand-off of 47c002c
-survivor to branch metric  slow   +0.122           +0.601           loop report, hand-off of 47c002c
-state-metric loop          fast   +3.720           +0.166           loop report, hand-off of 47c002c
-survivor to branch metric  fast   +3.720           +0.209           loop report, hand-off of 47c002c
+state-metric loop          slow   +0.052           +0.504           loop report, release 2.0 hand-off
+survivor to branch metric  slow   +0.122           +0.601           loop report, release 2.0 hand-off
+state-metric loop          fast   +3.720           +0.166           loop report, release 2.0 hand-off
+survivor to branch metric  fast   +3.720           +0.209           loop report, release 2.0 hand-off
 ========================== ====== ================ ================ ====================================
 
-No exception of the constraints touches a loop path (loop report, hand-off
-of 47c002c).
+No exception of the constraints touches a loop path (loop report, release
+2.0 hand-off).

@@ -60,6 +60,7 @@ be5d38d    sign-off (b)   +0.086                 +0.093
 0e6b602    final          +0.052     0.0         +0.090      0          0       180,467 3.09
 79de4ed    sign-off (h)   +0.124                 +0.098                 0
 6ab64e4    sign-off (i)   +0.124                 +0.098                 0
+7e34722    sign-off (j)   +0.124                 +0.098                 0
 ========== ============== ========== =========== =========== ========== ======= ======= =========
 
 Notes to the table: (a) trial with the compare-select cores in a region of
@@ -75,7 +76,8 @@ derivative on the provisional core of 2,733.12 by 1,821.96 um, before its
 outline was fixed from this placement; the rows of 0e6b602 are on the fixed
 outline. Hold is the worse of the two corners. (h) the whole sign-off of the
 derivative, SIGNOFF OPEN on the mutant check. (i) the same layout after the
-testbench's crossing pulses, SIGNOFF PASS.
+testbench's crossing pulses, SIGNOFF PASS. (j) release 2.0, the same
+layout built again from a fresh clone, SIGNOFF PASS.
 
 Records
 -------
@@ -111,4 +113,8 @@ derivative_pass.rst          the derivative's first full pass, its freeze and
 derivative_signoff.rst       the whole sign-offs of the derivative, open on the
                              mutant check, then SIGNOFF PASS at 6ab64e4
 derivative_handoff.rst       the derivative's hand-off views and their check
+reset_arcs.rst               the timing models' reset arcs get back the capture
+                             latency; the views check compares the resets
+release_2.0.rst              the sign-off, hand-off views, views check and release
+                             verdict of 7e34722
 ============================ ===================================================
