@@ -7,7 +7,7 @@ FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
 # the function checks run beside the flow, which is the long lane; the checks on the layout
 # follow the flow in their own make, since equivalence reads the final netlist by name
-test: model-check cases-check xcheck assertions bench-states8 bench-slow-clk
+test: model-check cases-check xcheck assertions bench-states8 bench-slow-clk bench-backpressure
 	$(MAKE) -j2 function-check layout-check
 
 layout-check:
@@ -51,6 +51,32 @@ bench-slow-clk: tb/mignonette_eq_tb.sv $(RTL_FILES)
 	$(call SIMULATE_RUN,$(BUILD)/bench_slow_clk/files.f,mignonette_eq_tb,+test=registers +period_ns=$(SLOW_CLK_NS)) 2>&1 \
 	    | tee $(REPORTS)/bench_slow_clk_registers.log; test $${PIPESTATUS[0]} -eq 0
 	grep -q '^BENCH PASS' $(REPORTS)/bench_slow_clk_registers.log
+
+.PHONY: bench-backpressure stage-latency
+
+# back-to-back bursts behind a long soft_ready hold, released at once and then in random pulses
+BACKPRESSURE_SEED ?= 1
+
+bench-backpressure: tests/backpressure_tb.sv $(RTL_FILES)
+	@mkdir -p $(BUILD)/bench_backpressure $(REPORTS)
+	printf '%s\n' -DFUNCTIONAL $(RTL_FILES) $(foreach f,$(SRAM_MODELS) $(CELL_MODELS),'-v $(f)') \
+	    tests/backpressure_tb.sv > $(BUILD)/bench_backpressure/files.f
+	$(call SIMULATE_RUN,$(BUILD)/bench_backpressure/files.f,backpressure_tb,+release=full) 2>&1 \
+	    | tee $(REPORTS)/bench_backpressure_full.log; test $${PIPESTATUS[0]} -eq 0
+	grep -q '^BENCH PASS' $(REPORTS)/bench_backpressure_full.log
+	$(call SIMULATE_RUN,$(BUILD)/bench_backpressure/files.f,backpressure_tb,+release=pulses +seed=$(BACKPRESSURE_SEED)) \
+	    2>&1 | tee $(REPORTS)/bench_backpressure_pulses.log; test $${PIPESTATUS[0]} -eq 0
+	grep -q '^BENCH PASS' $(REPORTS)/bench_backpressure_pulses.log
+
+# cycles from a burst's last sample to each unit handshake, for the workload set; a measurement,
+# so it stays out of make test, and it fails when a probe never fires
+stage-latency: tests/stage_latency_tb.sv $(RTL_FILES)
+	@mkdir -p $(BUILD)/stage_latency $(REPORTS)
+	printf '%s\n' -DFUNCTIONAL $(RTL_FILES) $(foreach f,$(SRAM_MODELS) $(CELL_MODELS),'-v $(f)') \
+	    tests/stage_latency_tb.sv > $(BUILD)/stage_latency/files.f
+	$(call SIMULATE_RUN,$(BUILD)/stage_latency/files.f,stage_latency_tb,) 2>&1 \
+	    | tee $(REPORTS)/stage_latency.log; test $${PIPESTATUS[0]} -eq 0
+	grep -q '^BENCH PASS' $(REPORTS)/stage_latency.log
 
 function-check:
 	signoff run $(SIGNOFF_CONFIG) --only $(FUNCTION_CHECKS) --out $(BUILD)/signoff/function -j $(SIGNOFF_JOBS)
