@@ -232,6 +232,55 @@ The whitening matrix is the last two rows, with 8 fractional bits::
 
     G_c,u = sat16( rnd(V_2+c,u , 8) )      c = 0, 1;  u = 0..3;  V_2,3 = 0
 
+Engine. The factorizer has one multiplier of 25 by 25 bits, which takes one
+real product a cycle, a rounder of 51 bits and one reciprocal square root
+unit, which takes 37 cycles a root. Two programs run on them. The first
+factors the 4x4 covariance as above. The second runs the prefilter's banded
+6x6 Cholesky, f_0, beta_k, phi_0 to phi_5, the rotated taps A_k[1] and the
+step-144 tables (Prefilter) by the same formulas, so every value is the
+integer that the formulas define. A complex multiply-accumulate takes four
+products, and a square sq(L) or a scale by a real y takes two. The
+rounder takes the shifts of both programs (9, 15, 16, 22 and 27, and r - 1
+for the tail cross term), and six registers hold y_0 to y_5, of which the
+first program uses four.
+
+The first program keeps its sequence and its 394 cycles, in which every
+store and scale waits for the pipeline to empty. The second program starts
+one product a cycle and waits only for an operand that is not yet written or
+a root that is not yet known. At the first program's pace the 6x6 Cholesky
+alone would keep the engine busy for about 435 cycles, longer than the front
+pass.
+
+The 6x6 job keeps its values in the F words that the 4x4 job leaves unused,
+one complex value a word with the real part in bits 31:0 and the imaginary
+part in bits 63:32.
+
+================ ============================================ ============================================
+F words          4x4 job                                      6x6 job
+================ ============================================ ============================================
+0 to 7           R', diagonal pairs, then R_10 to R_32
+8 to 12          channel taps H
+16 to 21         L_10 to L_32
+24 to 29         V_10 to V_32
+32 to 35         partial sums
+36 to 41                                                      T_0 to T_5
+42 to 56                                                      L_i,j at word 42 + i(i - 1)/2 + j
+57 to 59                                                      partial sums of the next entry and pivot
+60                                                            tail cross term
+61 to 63                                                      sums of the step-144 tables before C_a
+================ ============================================ ============================================
+
+Words 13 to 15, 22, 23, 30 and 31 are not used. The second program writes
+none of the factorizer's output registers, which hold G and the channel taps
+for the whitener throughout its sample pass. It takes T_l from the whitener
+as each lag becomes final, and u_R(148) and u_R(149) from the prefilter once
+the right half's recursion has formed them. Its results go into the
+prefilter's registers: y_5 and beta_k as soon as they are formed, and the
+taps, their rotations and the tables in the filter pass. A burst occupies
+the factorizer from the start of its first program until the second
+program's last job, the step-144 tables, has ended (Burst flow and
+throughput).
+
 Whitener
 --------
 
@@ -259,8 +308,8 @@ Tap cross-products and metric scale, for lags l = 1 to 5::
     r = max(0, bitlen(s0) - 9)        (r = 0 for s0 = 0)
 
 so s0 / 2^r lies in [256, 512) and abs(s_l) <= s0. Because every part of g
-lies in [-256, 255], s0 < 2^21 and r <= 12. The prefilter takes g, s0, s_l
-and r.
+lies in [-256, 255], s0 < 2^21 and r <= 12. The prefilter takes g and r, and
+the factorizer's second program takes s0 and s_l (Factorizer).
 
 Whitened samples go to W0 or W1 (the bursts alternate) in trellis order. The
 word holds z_0 real, z_0 imaginary, z_1 real and z_1 imaginary in bits 15:0,
@@ -268,6 +317,61 @@ word holds z_0 real, z_0 imaginary, z_1 real and z_1 imaginary in bits 15:0,
 z(65 - i), for the left half. Address 128 + i holds z(87 + i) for i = 0 to 60
 and zero for i = 61 to 65, for the right half. The prefilter reads them back
 and writes its filtered samples into the same buffer.
+
+Cross-products. s0, s_1 to s_5 and the tail cross term, the sum over c of
+conj(g_c,4) g_c,5 (Prefilter), are formed on one complex multiply-accumulate
+of 9 by 9 bits, which takes one complex product a cycle from the cycle in
+which the prefilter takes g. They are formed in the order s0, s_1 to s_5,
+then the tail term, so that s0 takes 12 products, s_l takes 12 - 2l and the
+tail term 2. Each is offered as soon as it is final, s0 with r, and the
+factorizer loads T_l (Prefilter) as its lag becomes valid. Cycles count from
+the front pass's first cycle, and the first use is that of the engine
+schedule under Prefilter.
+
+================== ========= ========== ============= ===================================
+value              products  final at   written to F  first use
+================== ========= ========== ============= ===================================
+s0, r, T_0         12        13         16            17, the root of row 0
+s_1, T_1           10        23         24            54, L_1,0
+s_2, T_2           8         31         32            56, L_2,0
+s_3, T_3           6         37         38            58, L_3,0
+s_4, T_4           4         41         42            60, L_4,0
+s_5, T_5           2         43         44            62, L_5,0
+tail cross term    2         45         45            filter pass, after tick 16
+================== ========= ========== ============= ===================================
+
+Every lag but the first is final at least 18 cycles before its first use,
+and T_0 starts the pivot chain.
+
+Widths. Every product and register has the width that the formats give (G
+and H 16 bits, samples 12, g 9, z 11), and no more.
+
+================================================ ============== ============
+value                                            operands       bits
+================================================ ============== ============
+sample product G_c,u r_a(n)                      16 x 12        28
+zf part, a sum of eight products                                31
+tap product, one byte of H (high byte signed,    16 x 9         25
+low byte unsigned)
+sum of one byte pass                                            28
+gf part, the two passes joined                                  35
+peak P                                                          34, unsigned
+cross product conj(g) g, one real product        9 x 9          18
+complex part of a cross product                                 19
+s0                                                              21, unsigned
+s_l and its partial sums                                        22
+tail cross term                                                 20
+T_0 and T_l                                                     22
+================================================ ============== ============
+
+Two complex multipliers form G_c,0 and G_c,1 times the previous samples, and
+a third of four products of 16 by 12 bits forms the terms of G_c,2 and
+G_c,3 (G_0,2 and G_1,3 are real, G_0,3 is zero and G_1,2 is complex). Each
+of its four products is used in both cycles of a sample, so it keeps that
+form. For k > 0 the rounding forms rnd(x, k) by shifting first,
+``floor( (floor((x - s) / 2^(k-1)) + 1) / 2 )`` with s = 1 for x < 0 and 0
+otherwise, so the add after the shift is only as wide as the 9-bit or 11-bit
+result and its saturation check.
 
 Prefilter
 ---------
@@ -374,49 +478,138 @@ the continuation leaves out of the matched filter. For all-zero taps r - 1 is
 negative and that part is zero.
 
 Schedule. The prefilter takes a burst in two passes. The front pass runs
-beside the whitener's sample pass and starts when the whitener offers g, s0,
-s_l and r at the end of its tap pass. The filter pass follows the whitener's
-end.
+beside the whitener's sample pass and starts when the prefilter takes g and
+r at the end of the whitener's tap pass. The filter pass follows the
+whitener's end. The Cholesky, f_0, beta_k, phi_0, the rotated taps and the
+step-144 tables run on the factorizer's engine, in its second program
+(Factorizer). The prefilter itself holds the matched filter, the recursion
+and the registers that the trellis reads.
 
 In the front pass the matched filter runs on the whitened samples as the
 whitener writes them. It forms the six products conj(g_c,k) z_c(n + k) of one
 component a cycle, two cycles a sample, which keeps pace with the whitener's
-writes. Taps 0 to 2 run on the recursion's three complex units,
-which are otherwise idle in this pass, and taps 3 to 5 on three complex
-multipliers of their own with three real products each. Y(n) is stored at
-the W address of the filtered sample of the same n, in the cycles that the
-whitener's writes leave free, and Y(-5) to Y(-1) and Y(148) to Y(152) are
-held in registers. The ten continuation samples past z(147) follow the
-burst, two cycles apart. Meanwhile the engine forms the tail cross term
-(the sum over c of conj(g_c,4) g_c,5) and the banded Cholesky, row by row.
-The engine is one complex multiplier of four real products, which takes an
-operation every two cycles, with an instance of the factorizer's reciprocal
-square root.
+writes. Taps 0 to 2 run on the recursion's three complex units, which are
+otherwise idle in this pass, and taps 3 to 5 on three complex multipliers of
+their own with three real products each. Y(n) is stored at the W address of
+the filtered sample of the same n, in the cycles that the whitener's writes
+leave free, and Y(-5) to Y(-1) and Y(148) to Y(152) are held in registers.
+The ten continuation samples past z(147) follow the burst, two cycles apart.
+
+Meanwhile the factorizer factors the matrix A. It starts the root of row 0 as soon as
+T_0 is written, 17 cycles into the front pass. After each y_j it scales the
+entries L_i,j of column j, and during each root it forms the sums of the
+next rows that need no new y. This order gives the same integers as the row
+order above, because each entry depends only on entries of earlier columns
+and on y_j. The pivot chain that gates the filter pass is, for each row
+i = 1 to 5, the scale of L_i,i-1 by y_(i-1), its square subtracted from the
+pivot, and the root. Cycles count from the front pass's
+first cycle.
+
+============= ============= ============
+value known   release 2.0   estimate
+============= ============= ============
+y_0           55            54
+y_1           103           110
+y_2           151           168
+y_3           203           224
+y_4           254           280
+y_5           302           336
+============= ============= ============
+
+The release 2.0 column is measured in the workload run. The estimate counts
+one product a cycle, five cycles from a product to its result, four more
+for a write to F and its read, and 37 cycles a root, so a row takes 56
+cycles against about 50 on the four products a cycle of release 2.0. The
+engine is busy for 140 of the 336 cycles. Right after y_5 the factorizer
+forms beta_1 to beta_5 in that order, two products each, so beta_k is held
+2k + 5 cycles after y_5. Then it forms f_0 and phi_0.
 
 The filter pass starts once the whitener has ended and turned its W buffers
-over, the continuation is filtered and y_5 is known. The recursion takes one
-slot every two cycles, because a read and a write of the single-port W
-alternate. Its 132 slots run the right half, n = 152 down to 87, then the
-left half, n = -5 up to 60. In each slot the three complex units form Yhat
-y_5, beta_4 u and beta_5 u in one cycle and beta_1 u to beta_3 u in the
-other. A slot's u is complete eight cycles after its read and is written
-over Y for n = 87 to 147 and 0 to 60. Beside the recursion the engine forms
-beta (before its first use, nine cycles into the pass), f_0 and phi_0, the
-rotated taps A_k[1] and, once u_R(148) and u_R(149) exist, the step-144
-tables. The pass takes 273 cycles, the 264 of its slots and the pipeline, and the burst
-is offered to the trellis 287 cycles after the whitener's end (workload
-run).
+over, the continuation is filtered, y_5 is known and beta_1 is held, which is
+7 cycles after y_5. In release 2.0 it started 2 cycles after y_5, 304 cycles
+into the front pass and 12 cycles after the whitener's end. The 1,500-cycle
+limit lets the pass start at most 83 cycles later, so y_5 must be known by
+cycle 380. The budget is cycle 355, which keeps 25 cycles of the limit in
+reserve, and the estimate is cycle 336.
+
+The recursion takes one slot every two cycles, because a read and a write of
+the single-port W alternate. Its 132 slots run the right half, n = 152 down
+to 87, then the left half, n = -5 up to 60. In each slot the three complex
+units form Yhat y_5, beta_4 u and beta_5 u in one cycle and beta_1 u to
+beta_3 u in the other. A slot's u is complete eight cycles after its read and
+is written over Y for n = 87 to 147 and 0 to 60. Three complex units are
+needed for both halves to stay in the pass. With two, a slot would take
+three cycles and the 132 slots 396 cycles against 264, for a latency of
+1,549 cycles (design review, A1). Counted in ticks from the pass's start,
+beta_k is held from tick 2k - 2 and first used at ticks 8, 8, 10, 11 and 13
+for k = 1 to 5. Beside the recursion the factorizer writes phi_0 to phi_5
+and forms the rotated taps A_k[1], and once u_R(148) and u_R(149) exist
+(tick 16) it forms the step-144 tables, about 40 products, by tick 100 (tick
+96 in release 2.0). The pass takes 273 cycles, the 264 of its slots and the
+pipeline, and the burst is offered to the trellis 274 cycles after the pass
+starts.
+
+W port. The schedule of the single-port W buffer is that of release 2.0,
+because neither the whitener's cross-products nor the factorizer's engine
+uses W. Cycles of the front pass count from its first cycle, and ticks of
+the filter pass from its start (workload run).
+
+============= ============================= ====================================================
+pass          cycles                        use of the port
+============= ============================= ====================================================
+front pass    alternate cycles 11 to 265    127 writes of whitened samples
+front pass    free cycles, 28 to 281        122 writes of Y, the last nine after the whitener's
+                                            last write
+filter pass   even ticks 12 to 264          122 reads of Y, slots 5 to 65 and 71 to 131
+filter pass   odd ticks 21 to 273           122 writes of u, slots 5 to 65 and 71 to 131
+============= ============================= ====================================================
+
+The whitener ends 292 cycles into the front pass. A Y write waits for a
+cycle without a whitener's write, so the two never meet. Slots 0 to 4 and
+66 to 70 take Y from the edge registers, and their u (n = 148 to 152 and
+-5 to -1) is not stored.
 
 Ownership. A burst owns its W buffer from the whitener's first write to the
 trellis's last step, and bursts alternate between W0 and W1. The prefilter
 gives the trellis one set of per-burst outputs: phi_k and its rotation
 A_k[1] for k = 0 to 5, the three step-144 tables of coordinates and the tag.
 The set is written only in the filter pass and held until the trellis has
-finished that burst's last step. The whitener turns its buffers over only
-once the trellis has released the other one, so the next burst's filter pass
-cannot start before that step. The next burst's matched filter and Cholesky
-run in the meantime, in the prefilter's working registers and the other W
-buffer.
+finished that burst's last step. y_5 and beta_k are the recursion's working
+registers, written in the front pass, which starts only after the previous
+burst's filter pass has ended. The whitener turns its buffers over only once
+the trellis has released the other one, so the next burst's filter pass
+cannot start before that step. The next burst's matched filter runs in the
+meantime in the other W buffer, and its Cholesky in the factorizer.
+
+Widths. Every product and register has the width that the formulas and
+formats give, and no more (Y within 24 bits, Yhat 18, beta 15, u 13, phi 11,
+y_5 24 bits unsigned because a floored pivot gives 2^23).
+
+================================================ ============== ============
+value                                            operands       bits
+================================================ ============== ============
+matched-filter product conj(g) z, one real       9 x 11         20
+product
+complex part of a matched-filter product                        21
+Y, a sum of twelve complex products                             24
+Yhat                                                            18
+Yhat y_5, one real product                       18 x 24        42
+beta_k u, one real product                       15 x 13        28
+complex part of beta_k u                                        29
+sum of beta_2 u to beta_5 u                                     31
+sum before the rounding to u                                    42
+u and its history                                               13
+y_5                                                             24, unsigned
+beta_k                                                          15
+phi_k and A_k[1]                                                11
+u_R(148) and u_R(149)                                           13
+e_148 and e_149                                                 14
+================================================ ============== ============
+
+The near unit forms Yhat y_5 from the two 12-bit halves of y_5, 18 by 13
+bits a product. The factorizer's multiplier of 25 by 25 bits is as wide as
+the operands of the release 2.0 engine, so every product of the second
+program fits it.
 
 Trellis
 -------
@@ -696,56 +889,128 @@ netlist, not by the planned column.
 Size
 ----
 
-Release 1.0, at 8 states with the matched-filter metric, gave 148,995 cells
-in its first synthesis, of which 12,207 are registers, against the 105,000
-of the requirements' plan (runs/synthesis.rst). Synthesis aims 0.7 ns inside
-the clock to leave room for the trellis loop's wires, and the candidates are
-added and compared in Sklansky prefix adders, which gave 172,697 cells for
-the frozen RTL of release 1.0, commit ce9246b (trellis 115,129, whitener
-26,226, estimator 14,006, factorizer 13,095, traceback 2,263, registers
-1,062, ingest 854), within the 210,000 that the size check allows.
+Release 1.0, at 8 states with the matched-filter metric, gave 172,697 cells
+for its frozen RTL (commit ce9246b). The first synthesis of the whole block
+at 4 states gave 163,079 cells, and release 2.0 (frozen RTL 6622e1a,
+released as 7e34722) gives 162,989 cells and 15,299 registers, with
+synthesis's estimate 0.08 ns short of the clock (runs/synthesis.rst). At 8
+states the trellis alone misses that estimate by 0.85 ns in the metric slot,
+so the value 8 stays legal in the RTL, the model and the testbench but
+would need timing work before it could be built. The requirements' plan is
+about 105,000 cells, and the size check allows 210,000.
 
-The first synthesis of the whole block at 4 states gave 163,079 cells, of
-which 14,423 are registers, and 2,713,551 um2 with the SRAMs. The first RTL
-of the derivative, with the expanded metric at the wider formats, had been
-synthesized by unit (runs/derivative_trial.rst).
+The datapath specified here runs the prefilter's Cholesky on the
+factorizer's engine, forms the whitener's cross-products on one complex
+multiply-accumulate and gives every product and register of the two units
+the width that the formulas need. Its budget at synthesis is at most
+135,000 cells, and the unit budgets below add up to 134,919.
+Counts of release 2.0 are those of its netlist, by unit and by sub-block
+(runs/synthesis.rst). Every other figure in this section is an estimate
+until the synthesis of the RTL gives the measured counts.
 
-================ ============ ============ ==================
-unit             first RTL    4 states     plan
-================ ============ ============ ==================
-``u_prefilter``  85,841       61,113       10,000 to 20,000
-``u_trellis``    206,866      41,417       about 46,000
-``u_whitener``                30,241
-``u_estimator``               13,757
-``u_factorizer``              12,424
-``u_traceback``               2,057
-``u_registers``               1,059
-``u_ingest``                  847
-top                           164
-block                         163,079      105,000
-================ ============ ============ ==================
+================= ============ ============
+unit              release 2.0  budget
+================= ============ ============
+``u_prefilter``   55,654       33,000
+``u_trellis``     44,779       44,779
+``u_whitener``    31,489       23,000
+``u_estimator``   14,027       14,027
+``u_factorizer``  12,842       15,900
+``u_traceback``   2,089        2,089
+``u_registers``   1,061        1,061
+``u_ingest``      885          900
+top               163          163
+block             162,989      134,919
+================= ============ ============
 
-The block is still off the 105,000 cells of the requirements' plan, and the
-planned size is corrected to about 165,000 cells. The trellis came to its
-estimate, 41,417 cells against about 46,000. The prefilter needs its
-six-product recursion, a matched filter at the whitener's rate and a
-Cholesky engine, for which the plan had estimated 10,000 to 20,000 cells,
-and the whitener now streams its samples to the prefilter. At equal metric
-the 4-state trellis takes about 40% of the 8-state one's cells (104,278
-for the trellis alone at 8 states), but the prefilter that the direct
-metric needs returns most of the difference. The block stays within the
-210,000 cells of the size check.
+Prefilter. The prefilter has no multiply-accumulate engine, entries or
+reciprocal square root of its own, which take 20,196 cells in release 2.0.
+Nor does it hold the edge terms' working registers (``edge_*``, ``cross_*``,
+``diagonal_*``, 286 of the row's 518 register bits) or the engine's program
+and sequencer. It holds y_5 in a register and has a port through which the
+factorizer writes beta, the taps and the tables.
 
-These figures precede the timing work on the prefilter and the whitener.
-Synthesis's estimate of the layout missed the clock by 0.69 ns, on a path
-through the prefilter's recursion units. After that work the frozen RTL
-(commit 6622e1a) gives 162,989 cells and 15,299 registers (prefilter 55,654,
-trellis 44,779, whitener 31,489, estimator 14,027, factorizer 12,842,
-traceback 2,089, registers 1,061, ingest 885, top 163), and the estimate
-misses the clock by 0.08 ns. At 8 states the trellis alone
-misses synthesis's estimate by 0.85 ns in the metric slot. That value stays
-legal in the RTL, the model and the testbench, but it would need timing work
-before it could be built.
+=================================================== ============ ============
+sub-block                                           release 2.0  change
+=================================================== ============ ============
+engine, multiply-accumulate                         15,426       -15,426
+engine, entries                                     3,443        -3,443
+reciprocal square root                              1,327        -1,327
+tables, edge terms and tail pair                    2,731        about -1,500
+control and muxes, registers (program, sequencer)   1,479        about -850
+recursion and matched filter, widths                26,405       about -200
+y_5 register and the factorizer's write port                     about +300
+``u_prefilter``                                     55,654       about 33,200
+=================================================== ============ ============
+
+The estimate lies about 200 cells over the budget, which is within the error
+of the estimates. The whitener's estimate lies 1,300 cells under its budget,
+which covers such a miss within the block's budget.
+
+Whitener. The whitener forms its cross-products on one complex
+multiply-accumulate with an accumulator of 22 bits a part, where release 2.0
+had 24 parallel products of 9 by 9 bits, used for 12 cycles a burst.
+
+=================================================== ============ ============
+sub-block                                           release 2.0  change
+=================================================== ============ ============
+tap cross-products                                  10,206       -10,206
+one complex multiply-accumulate and sequencing                   about +1,500
+rounding and peak, shift before the add             3,404        about -900
+third multiplier, products at 28 bits               3,337        about -100
+accumulation, byte-pass sums at 28 bits             2,376        about -100
+``u_whitener``                                      31,489       about 21,700
+=================================================== ============ ============
+
+Factorizer. The second program and its outputs add to the factorizer.
+
+=================================================== ============
+addition                                            cells
+=================================================== ============
+second program (about 120 words) and a sequencer    about 1,100
+that starts a product a cycle
+y_4 and y_5 registers                               about 250
+rounder shifts 9, 15, 27 and r - 1                  about 500
+T_l load path, step-144 operands (e_148, e_149,     about 650
+coordinate selects)
+write port to the prefilter, inputs from the        about 500
+whitener and the prefilter
+total                                               about 3,000
+=================================================== ============
+
+The factorizer is estimated at 15,842 cells, and ingest at 900, since its
+count of bursts in the factorizer falls at the end of a burst's last engine
+job. With the other units unchanged, the block is estimated at 133,752 cells
+(33,208 + 44,779 + 21,683 + 14,027 + 15,842 + 2,089 + 1,061 + 900 + 163),
+1,248 under the budget.
+
+Other sources were examined and are kept or rejected as follows.
+
+====================================== ============= ==========================================================
+source                                 release 2.0   finding
+====================================== ============= ==========================================================
+matched filter's own complex           5,779         Kept. Twelve complex products a sample at two cycles a
+multipliers of taps 3 to 5                           sample need six complex units, and three of them are the
+                                                     recursion's. Without the other three the matched filter
+                                                     takes four cycles a sample, the front pass about 290
+                                                     cycles more, and the latency about 1,745 cycles, over
+                                                     the limit.
+recursion with two complex units       18,183        Rejected (A1). A slot takes three cycles, the filter
+                                                     pass 396 cycles against 264, and the latency 1,549.
+whitener, third multiplier             3,337         Kept in its form, four products of 16 by 12 bits, each
+                                                     used in both cycles of a sample. The products are 28
+                                                     bits wide, estimated at 3,237 cells.
+whitener, rounding and peak            3,404         The rounding shifts first and adds at the result's
+                                                     width, estimated at about 2,500 cells.
+estimator and factorizer datapaths     14,027 and    Not shared. The covariance needs six products of 14 by
+                                       12,842        14 bits a cycle for the 84 cycles of its run at the end
+                                                     of the training. On the factorizer's one product a
+                                                     cycle it would take about 500 cycles, over 400 more
+                                                     than the 83 cycles the latency leaves. The factorizer's
+                                                     products of 25 by 25 bits would take four passes each
+                                                     on the estimator's units, which would slow the 4x4 job
+                                                     about fourfold.
+====================================== ============= ==========================================================
 
 Floorplan
 ---------
@@ -1017,48 +1282,91 @@ overlaps the traceback of the one before. Backpressure runs from
 soft value is dropped.
 
 The latency from a burst's last sample to its last soft value is given by
-stage below, for a burst that finds every unit free. Both columns were
-measured in the workload run, at the handshakes between the units, for the
-first burst.
+stage below, for a burst that finds every unit free. The release 2.0 column
+is measured on its frozen RTL in the workload run, at the handshakes between
+the units, for the first burst. The budget column holds the estimate in
+parentheses.
 
-============================================= =============== ============
-stage after the burst's last sample           release 1.0     4 states
-============================================= =============== ============
+============================================= =============== ==============
+stage after the burst's last sample           release 2.0     budget
+============================================= =============== ==============
 estimator and factorizer (training ended 61   459             459
 samples earlier)
-whitener, tap and sample passes, with the     327             355
+whitener, tap and sample passes, with the     357             357
 prefilter's front pass beside the sample pass
-prefilter's filter pass, to the trellis's     none            287
-launch
-trellis, both halves and pipeline             150             133
-traceback and 116 soft-value beats            181             182
-total, against the 1,500-cycle limit          1,117           1,416
-============================================= =============== ============
+prefilter's filter pass, from the whitener's  286             344 (325)
+end to the trellis's launch
+trellis, both halves and pipeline             133             133
+traceback and 116 soft-value beats            182             182
+total, against the 1,500-cycle limit          1,417           1,475 (1,456)
+============================================= =============== ==============
 
-The split was measured on the RTL before the prefilter's and the whitener's
-pipelines were last deepened for timing; the frozen RTL (commit 6622e1a)
-measures 1,417 cycles in all.
+Only the filter pass's start moves, with y_5 (Prefilter). The serial
+cross-products are final 45 cycles into the front pass, long before the
+whitener's end at 292, and the factorizer's first program keeps its timing.
 
 The whitener reads G and the channel taps from the factorizer's output
-registers throughout its sample pass, so a burst leaves the factorizer when
-that pass ends. The factorizer may work on the next burst in the meantime,
-but it holds that burst's result until then. Take a burst A whose last
-sample is accepted at cycle 0. A leaves the factorizer at 785, its whitener
-ends at 814 and its trellis releases the W buffer at 1,234. A burst B that
-followed A without a gap would have its result held in the factorizer until
-786 at the earliest and would end at least 1,595 cycles after its last
-sample, beyond the limit.
+registers throughout its sample pass, and the factorizer's second program
+runs the burst's Cholesky in the front pass and its step-144 tables in the
+filter pass. A burst therefore counts as in the factorizer until its last
+engine job, the tables, has ended, about 100 cycles into its filter pass.
+The tables need u_R(148) and u_R(149), which exist only in the filter pass,
+and under backpressure that pass can start while the next burst would be
+factored (design review, A2). Ingest counts the committed bursts that have
+not yet left the factorizer and holds ``sample_ready`` low at a burst's
+first sample while that count is not zero. The factorizer is therefore idle
+in the front pass but for the burst's own second program, and every job of
+both programs finds the engine free.
 
-Ingest therefore counts the committed bursts that have not yet left the
-factorizer and holds ``sample_ready`` low at a burst's first sample while
-that count is not zero. B's first sample is then accepted at 786 or later
-and its last at 933 or later. Its result leaves the factorizer after A has
-left the whitener, and its filter pass starts after A's trellis has
-released the other W buffer, so B sees every unit free, uses the other W
-and T buffers and keeps the latency of 1,417 cycles. In the throughput run,
-which offers the workload bursts back to back, no burst took more than
-1,417 cycles and the bursts left every 933 cycles, far more often than the
+The hold acts only on a burst's first sample, so it never lengthens the
+latency of a burst that finds every unit free. Take a burst A whose last
+sample is accepted at cycle 0, and a burst B offered right behind it. By the
+estimates above A's front pass starts at 524, y_5 is known at 860, the
+filter pass starts at 867 and the tables end by 967. B's first sample is
+accepted at 968 and its last at 1,115. The factorizer takes B's estimate at
+1,153, the prefilter has been idle since A's filter pass ended at 1,140 when
+B's front pass starts at 1,639, and A's trellis has released the other W
+buffer at 1,274, before B's filter pass at 1,982. B therefore sees every
+unit free and keeps the latency of 1,456 cycles. Back-to-back bursts leave
+every 1,115 cycles by the estimate, and every 1,075 if y_5 came at its
+release 2.0 time, against 933 in release 2.0 (throughput run) and the
 required one per 3,000 cycles.
+
+Under backpressure the factorizer holds one burst at a time in the same way.
+Take bursts X, Y, Z, A and B offered back to back while ``soft_ready`` is
+low, which it stays for 6,881 cycles. Cycles count from the cycle in which
+``soft_ready`` falls. The release 2.0 column is measured in the backpressure
+run, which holds this case, and the other column follows from the stage
+figures and the estimates above.
+
+=========================================================== ============= ==========
+event                                                       release 2.0   this design
+=========================================================== ============= ==========
+X's last sample                                             148           148
+X's traceback starts and waits for ``soft_ready``           1,384         1,423
+Y's last sample                                             1,081         1,263
+Y's trellis ends into T1, Y waits for the traceback         2,316         2,537
+Z's last sample                                             2,014         2,378
+Z's filter pass ends, Z's outputs wait for the trellis      3,115         3,518
+A's last sample                                             2,947         3,493
+A's sample pass ends, A's whitener waits for Z's trellis    3,732         4,278
+A leaves the factorizer                                     3,732         7,237
+B's first sample                                            3,733         7,238
+``soft_ready`` rises                                        6,881         6,881
+Z's trellis                                                 7,001         7,001
+A's filter pass starts                                      7,137         7,137
+B's last sample                                             3,880         7,385
+B's last soft value                                         8,304         8,841
+=========================================================== ============= ==========
+
+In release 2.0 B is factored from cycle 3,918 and its result waits in the
+factorizer for the whitener. With the hold, B's samples wait at ingest
+instead, so no job of B can meet A's tables on the engine. A's filter pass
+starts when Z's trellis releases the W buffer, as before, and the hold
+releases B once A's tables have ended. From its last sample B sees every
+unit free and takes 1,456 cycles. Its last soft value comes 537 cycles later
+than in release 2.0, because its estimation and factorization no longer
+overlap the stall.
 
 Clocks, resets and crossings
 ----------------------------
