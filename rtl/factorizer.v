@@ -12,7 +12,23 @@ module factorizer (
     output reg  [255:0] factor_g,
     output reg  [319:0] factor_taps,
     output reg  [11:0]  factor_tag,
-    output reg          count_floored
+    output reg          count_floored,
+
+    input  wire         engine_start,
+    input  wire [5:0]   products_valid,
+    input  wire [275:0] products,
+    input  wire [4:0]   products_shift,
+    input  wire [39:0]  products_cross,
+    input  wire         engine_filter,
+    input  wire         engine_edge,
+    output wire [3:0]   engine_select,
+    input  wire [63:0]  engine_operand,
+    output wire         engine_front_done,
+    output reg          engine_done,
+    output wire [23:0]  engine_gain,
+    output wire         engine_result_valid,
+    output wire [4:0]   engine_result_target,
+    output wire [63:0]  engine_result
 );
 
     // the wrapper's input, macro and output registers give three cycles from request to data
@@ -24,6 +40,7 @@ module factorizer (
     localparam [2:0] RUN = 3'd2;
     localparam [2:0] OUTPUT_WAIT = 3'd3;
     localparam [2:0] OUTPUT = 3'd4;
+    localparam [2:0] ENGINE = 3'd5;
 
     // microcode operations
     localparam [2:0] OP_LOAD = 3'd0;
@@ -32,6 +49,8 @@ module factorizer (
     localparam [2:0] OP_SCALE = 3'd3;
     localparam [2:0] OP_DIV = 3'd4;
     localparam [2:0] OP_END = 3'd5;
+    localparam [2:0] OP_SQUARE = 3'd6;
+    localparam [2:0] OP_WAIT = 3'd7;
 
     // load modes
     localparam [2:0] LD_ZERO = 3'd0;
@@ -39,6 +58,9 @@ module factorizer (
     localparam [2:0] LD_DIAG_HIGH = 3'd2;
     localparam [2:0] LD_OFF = 3'd3;
     localparam [2:0] LD_RAW = 3'd4;
+    localparam [2:0] LD_LAG = 3'd5;
+    localparam [2:0] LD_PORT = 3'd6;
+    localparam [2:0] LD_PIVOT = 3'd7;
 
     // multiply modes: bit 0 conjugates b, bit 1 subtracts, bit 2 takes b from y
     localparam [2:0] MC_ADD = 3'd0;
@@ -49,7 +71,31 @@ module factorizer (
     localparam [2:0] SC_L = 3'd0;
     localparam [2:0] SC_V = 3'd2;
 
-    // F word map
+    // wait conditions of the engine
+    localparam [2:0] WAIT_FILTER = 3'd0;
+    localparam [2:0] WAIT_EDGE = 3'd1;
+    localparam [2:0] WAIT_DRAIN = 3'd2;
+
+    // accumulators: two complex ones and the real pivot sum
+    localparam [1:0] ACC_A = 2'd0;
+    localparam [1:0] ACC_B = 2'd1;
+    localparam [1:0] ACC_P = 2'd2;
+
+    // rounding of a product pair
+    localparam [2:0] SH_22 = 3'd0;
+    localparam [2:0] SH_16 = 3'd1;
+    localparam [2:0] SH_27 = 3'd2;
+    localparam [2:0] SH_15 = 3'd3;
+    localparam [2:0] SH_9 = 3'd4;
+    localparam [2:0] SH_R = 3'd5;
+
+    // scale destinations: an F word, the prefilter's targets 1 to 25, or the accumulator
+    localparam [4:0] TO_MEMORY = 5'd0;
+    localparam [4:0] TO_ACCUMULATOR = 5'd31;
+
+    // the tail cross term on the engine's operand port
+    localparam [3:0] PORT_CROSS = 4'd15;
+
     localparam [5:0] R_D01 = 6'd0;
     localparam [5:0] R_D23 = 6'd1;
     localparam [5:0] R_10 = 6'd2;
@@ -81,6 +127,7 @@ module factorizer (
     localparam [5:0] Y3 = 6'd3;
 
     // program: operation, mode, a (address), b (address or y index)
+
     function [17:0] program_word(input [6:0] index);
         begin
             case (index)
@@ -166,15 +213,188 @@ module factorizer (
         end
     endfunction
 
-    // rnd(x, k) for k > 0, ties away from zero
-    function signed [50:0] rounded(input signed [50:0] value, input [4:0] shift);
-        reg signed [50:0] bias;
+    // engine program: operation, mode, a, b, multiplier source, rounding, destination,
+    // accumulator, raw result, turned operand
+    function [34:0] engine_word(input [7:0] index);
         begin
-            bias = (51'sd1 <<< (shift - 5'd1)) - $signed({50'd0, value[50]});
-            rounded = (value + bias) >>> shift;
+            case (index)
+                // banded cholesky, each root shadowed by the next column, pivot sum and the critical entry
+                8'd0: engine_word = {4'd0, 3'd5, 6'd0, 6'd0, 4'd0, 3'd0, 5'd0, 2'd2, 1'b0, 1'b0};
+                8'd1: engine_word = {4'd4, 3'd0, 6'd0, 6'd0, 4'd0, 3'd0, 5'd0, 2'd0, 1'b0, 1'b0};
+                8'd2: engine_word = {4'd0, 3'd5, 6'd0, 6'd1, 4'd0, 3'd0, 5'd0, 2'd0, 1'b0, 1'b0};
+                8'd3: engine_word = {4'd0, 3'd5, 6'd0, 6'd2, 4'd0, 3'd0, 5'd0, 2'd1, 1'b0, 1'b0};
+                8'd4: engine_word = {4'd0, 3'd5, 6'd0, 6'd0, 4'd0, 3'd0, 5'd0, 2'd2, 1'b0, 1'b0};
+                8'd5: engine_word = {4'd3, 3'd0, 6'd36, 6'd0, 4'd0, 3'd1, 5'd0, 2'd0, 1'b0, 1'b0};
+                8'd6: engine_word = {4'd6, 3'd0, 6'd0, 6'd0, 4'd0, 3'd0, 5'd0, 2'd2, 1'b0, 1'b0};
+                8'd7: engine_word = {4'd4, 3'd0, 6'd0, 6'd0, 4'd1, 3'd0, 5'd0, 2'd0, 1'b0, 1'b0};
+                // in the shadow of root 1
+                8'd8: engine_word = {4'd3, 3'd0, 6'd37, 6'd0, 4'd0, 3'd1, 5'd0, 2'd1, 1'b0, 1'b0};
+                8'd9: engine_word = {4'd0, 3'd5, 6'd0, 6'd3, 4'd0, 3'd0, 5'd0, 2'd0, 1'b0, 1'b0};
+                8'd10: engine_word = {4'd3, 3'd0, 6'd39, 6'd0, 4'd0, 3'd1, 5'd0, 2'd0, 1'b0, 1'b0};
+                8'd11: engine_word = {4'd0, 3'd5, 6'd0, 6'd4, 4'd0, 3'd0, 5'd0, 2'd1, 1'b0, 1'b0};
+                8'd12: engine_word = {4'd3, 3'd0, 6'd42, 6'd0, 4'd0, 3'd1, 5'd0, 2'd1, 1'b0, 1'b0};
+                8'd13: engine_word = {4'd0, 3'd5, 6'd0, 6'd5, 4'd0, 3'd0, 5'd0, 2'd0, 1'b0, 1'b0};
+                8'd14: engine_word = {4'd3, 3'd0, 6'd46, 6'd0, 4'd0, 3'd1, 5'd0, 2'd0, 1'b0, 1'b0};
+                8'd15: engine_word = {4'd0, 3'd5, 6'd0, 6'd0, 4'd0, 3'd0, 5'd0, 2'd2, 1'b0, 1'b0};
+                8'd16: engine_word = {4'd1, 3'd3, 6'd37, 6'd37, 4'd0, 3'd0, 5'd0, 2'd2, 1'b0, 1'b0};
+                8'd17: engine_word = {4'd0, 3'd5, 6'd0, 6'd1, 4'd0, 3'd0, 5'd0, 2'd0, 1'b0, 1'b0};
+                8'd18: engine_word = {4'd1, 3'd3, 6'd37, 6'd36, 4'd0, 3'd0, 5'd0, 2'd0, 1'b0, 1'b0};
+                8'd19: engine_word = {4'd0, 3'd5, 6'd0, 6'd2, 4'd0, 3'd0, 5'd0, 2'd1, 1'b0, 1'b0};
+                8'd20: engine_word = {4'd1, 3'd3, 6'd39, 6'd36, 4'd0, 3'd0, 5'd0, 2'd1, 1'b0, 1'b0};
+                8'd21: engine_word = {4'd3, 3'd0, 6'd38, 6'd0, 4'd1, 3'd1, 5'd0, 2'd0, 1'b0, 1'b0};
+                8'd22: engine_word = {4'd6, 3'd0, 6'd0, 6'd0, 4'd0, 3'd0, 5'd0, 2'd2, 1'b0, 1'b0};
+                8'd23: engine_word = {4'd4, 3'd0, 6'd0, 6'd0, 4'd2, 3'd0, 5'd0, 2'd0, 1'b0, 1'b0};
+                // in the shadow of root 2
+                8'd24: engine_word = {4'd3, 3'd0, 6'd40, 6'd0, 4'd1, 3'd1, 5'd0, 2'd1, 1'b0, 1'b0};
+                8'd25: engine_word = {4'd0, 3'd5, 6'd0, 6'd3, 4'd0, 3'd0, 5'd0, 2'd0, 1'b0, 1'b0};
+                8'd26: engine_word = {4'd1, 3'd3, 6'd42, 6'd36, 4'd0, 3'd0, 5'd0, 2'd0, 1'b0, 1'b0};
+                8'd27: engine_word = {4'd0, 3'd5, 6'd0, 6'd4, 4'd0, 3'd0, 5'd0, 2'd1, 1'b0, 1'b0};
+                8'd28: engine_word = {4'd1, 3'd3, 6'd46, 6'd36, 4'd0, 3'd0, 5'd0, 2'd1, 1'b0, 1'b0};
+                8'd29: engine_word = {4'd3, 3'd0, 6'd43, 6'd0, 4'd1, 3'd1, 5'd0, 2'd0, 1'b0, 1'b0};
+                8'd30: engine_word = {4'd3, 3'd0, 6'd47, 6'd0, 4'd1, 3'd1, 5'd0, 2'd1, 1'b0, 1'b0};
+                8'd31: engine_word = {4'd0, 3'd5, 6'd0, 6'd0, 4'd0, 3'd0, 5'd0, 2'd2, 1'b0, 1'b0};
+                8'd32: engine_word = {4'd1, 3'd3, 6'd39, 6'd39, 4'd0, 3'd0, 5'd0, 2'd2, 1'b0, 1'b0};
+                8'd33: engine_word = {4'd1, 3'd3, 6'd40, 6'd40, 4'd0, 3'd0, 5'd0, 2'd2, 1'b0, 1'b0};
+                8'd34: engine_word = {4'd0, 3'd5, 6'd0, 6'd1, 4'd0, 3'd0, 5'd0, 2'd0, 1'b0, 1'b0};
+                8'd35: engine_word = {4'd1, 3'd3, 6'd39, 6'd37, 4'd0, 3'd0, 5'd0, 2'd0, 1'b0, 1'b0};
+                8'd36: engine_word = {4'd1, 3'd3, 6'd40, 6'd38, 4'd0, 3'd0, 5'd0, 2'd0, 1'b0, 1'b0};
+                8'd37: engine_word = {4'd0, 3'd5, 6'd0, 6'd2, 4'd0, 3'd0, 5'd0, 2'd1, 1'b0, 1'b0};
+                8'd38: engine_word = {4'd1, 3'd3, 6'd42, 6'd37, 4'd0, 3'd0, 5'd0, 2'd1, 1'b0, 1'b0};
+                8'd39: engine_word = {4'd1, 3'd3, 6'd43, 6'd38, 4'd0, 3'd0, 5'd0, 2'd1, 1'b0, 1'b0};
+                8'd40: engine_word = {4'd3, 3'd0, 6'd41, 6'd0, 4'd2, 3'd1, 5'd0, 2'd0, 1'b0, 1'b0};
+                8'd41: engine_word = {4'd6, 3'd0, 6'd0, 6'd0, 4'd0, 3'd0, 5'd0, 2'd2, 1'b0, 1'b0};
+                8'd42: engine_word = {4'd4, 3'd0, 6'd0, 6'd0, 4'd3, 3'd0, 5'd0, 2'd0, 1'b0, 1'b0};
+                // in the shadow of root 3
+                8'd43: engine_word = {4'd3, 3'd0, 6'd44, 6'd0, 4'd2, 3'd1, 5'd0, 2'd1, 1'b0, 1'b0};
+                8'd44: engine_word = {4'd0, 3'd5, 6'd0, 6'd3, 4'd0, 3'd0, 5'd0, 2'd0, 1'b0, 1'b0};
+                8'd45: engine_word = {4'd1, 3'd3, 6'd46, 6'd37, 4'd0, 3'd0, 5'd0, 2'd0, 1'b0, 1'b0};
+                8'd46: engine_word = {4'd1, 3'd3, 6'd47, 6'd38, 4'd0, 3'd0, 5'd0, 2'd0, 1'b0, 1'b0};
+                8'd47: engine_word = {4'd0, 3'd5, 6'd0, 6'd0, 4'd0, 3'd0, 5'd0, 2'd2, 1'b0, 1'b0};
+                8'd48: engine_word = {4'd1, 3'd3, 6'd42, 6'd42, 4'd0, 3'd0, 5'd0, 2'd2, 1'b0, 1'b0};
+                8'd49: engine_word = {4'd1, 3'd3, 6'd43, 6'd43, 4'd0, 3'd0, 5'd0, 2'd2, 1'b0, 1'b0};
+                8'd50: engine_word = {4'd1, 3'd3, 6'd44, 6'd44, 4'd0, 3'd0, 5'd0, 2'd2, 1'b0, 1'b0};
+                8'd51: engine_word = {4'd3, 3'd0, 6'd48, 6'd0, 4'd2, 3'd1, 5'd0, 2'd0, 1'b0, 1'b0};
+                8'd52: engine_word = {4'd0, 3'd5, 6'd0, 6'd1, 4'd0, 3'd0, 5'd0, 2'd1, 1'b0, 1'b0};
+                8'd53: engine_word = {4'd1, 3'd3, 6'd42, 6'd39, 4'd0, 3'd0, 5'd0, 2'd1, 1'b0, 1'b0};
+                8'd54: engine_word = {4'd1, 3'd3, 6'd43, 6'd40, 4'd0, 3'd0, 5'd0, 2'd1, 1'b0, 1'b0};
+                8'd55: engine_word = {4'd1, 3'd3, 6'd44, 6'd41, 4'd0, 3'd0, 5'd0, 2'd1, 1'b0, 1'b0};
+                8'd56: engine_word = {4'd0, 3'd5, 6'd0, 6'd2, 4'd0, 3'd0, 5'd0, 2'd0, 1'b0, 1'b0};
+                8'd57: engine_word = {4'd1, 3'd3, 6'd46, 6'd39, 4'd0, 3'd0, 5'd0, 2'd0, 1'b0, 1'b0};
+                8'd58: engine_word = {4'd1, 3'd3, 6'd47, 6'd40, 4'd0, 3'd0, 5'd0, 2'd0, 1'b0, 1'b0};
+                8'd59: engine_word = {4'd1, 3'd3, 6'd48, 6'd41, 4'd0, 3'd0, 5'd0, 2'd0, 1'b0, 1'b0};
+                8'd60: engine_word = {4'd3, 3'd0, 6'd45, 6'd0, 4'd3, 3'd1, 5'd0, 2'd1, 1'b0, 1'b0};
+                8'd61: engine_word = {4'd6, 3'd0, 6'd0, 6'd0, 4'd0, 3'd0, 5'd0, 2'd2, 1'b0, 1'b0};
+                8'd62: engine_word = {4'd4, 3'd0, 6'd0, 6'd0, 4'd4, 3'd0, 5'd0, 2'd0, 1'b0, 1'b0};
+                // in the shadow of root 4
+                8'd63: engine_word = {4'd3, 3'd0, 6'd49, 6'd0, 4'd3, 3'd1, 5'd0, 2'd0, 1'b0, 1'b0};
+                8'd64: engine_word = {4'd0, 3'd5, 6'd0, 6'd0, 4'd0, 3'd0, 5'd0, 2'd2, 1'b0, 1'b0};
+                8'd65: engine_word = {4'd1, 3'd3, 6'd46, 6'd46, 4'd0, 3'd0, 5'd0, 2'd2, 1'b0, 1'b0};
+                8'd66: engine_word = {4'd1, 3'd3, 6'd47, 6'd47, 4'd0, 3'd0, 5'd0, 2'd2, 1'b0, 1'b0};
+                8'd67: engine_word = {4'd1, 3'd3, 6'd48, 6'd48, 4'd0, 3'd0, 5'd0, 2'd2, 1'b0, 1'b0};
+                8'd68: engine_word = {4'd1, 3'd3, 6'd49, 6'd49, 4'd0, 3'd0, 5'd0, 2'd2, 1'b0, 1'b0};
+                8'd69: engine_word = {4'd0, 3'd5, 6'd0, 6'd1, 4'd0, 3'd0, 5'd0, 2'd1, 1'b0, 1'b0};
+                8'd70: engine_word = {4'd1, 3'd3, 6'd46, 6'd42, 4'd0, 3'd0, 5'd0, 2'd1, 1'b0, 1'b0};
+                8'd71: engine_word = {4'd1, 3'd3, 6'd47, 6'd43, 4'd0, 3'd0, 5'd0, 2'd1, 1'b0, 1'b0};
+                8'd72: engine_word = {4'd1, 3'd3, 6'd48, 6'd44, 4'd0, 3'd0, 5'd0, 2'd1, 1'b0, 1'b0};
+                8'd73: engine_word = {4'd1, 3'd3, 6'd49, 6'd45, 4'd0, 3'd0, 5'd0, 2'd1, 1'b0, 1'b0};
+                8'd74: engine_word = {4'd3, 3'd0, 6'd50, 6'd0, 4'd4, 3'd1, 5'd0, 2'd1, 1'b0, 1'b0};
+                8'd75: engine_word = {4'd6, 3'd0, 6'd0, 6'd0, 4'd0, 3'd0, 5'd0, 2'd2, 1'b0, 1'b0};
+                8'd76: engine_word = {4'd4, 3'd0, 6'd0, 6'd0, 4'd5, 3'd0, 5'd0, 2'd0, 1'b0, 1'b0};
+                // beta_k from f_k = L(5, 5 - k), two loads ahead
+                8'd77: engine_word = {4'd0, 3'd4, 6'd50, 6'd0, 4'd0, 3'd0, 5'd0, 2'd0, 1'b0, 1'b0};
+                8'd78: engine_word = {4'd0, 3'd4, 6'd49, 6'd0, 4'd0, 3'd0, 5'd0, 2'd1, 1'b0, 1'b0};
+                8'd79: engine_word = {4'd3, 3'd0, 6'd0, 6'd0, 4'd5, 3'd2, 5'd1, 2'd0, 1'b0, 1'b0};
+                8'd80: engine_word = {4'd0, 3'd4, 6'd48, 6'd0, 4'd0, 3'd0, 5'd0, 2'd0, 1'b0, 1'b0};
+                8'd81: engine_word = {4'd3, 3'd0, 6'd0, 6'd0, 4'd5, 3'd2, 5'd2, 2'd1, 1'b0, 1'b0};
+                8'd82: engine_word = {4'd0, 3'd4, 6'd47, 6'd0, 4'd0, 3'd0, 5'd0, 2'd1, 1'b0, 1'b0};
+                8'd83: engine_word = {4'd3, 3'd0, 6'd0, 6'd0, 4'd5, 3'd2, 5'd3, 2'd0, 1'b0, 1'b0};
+                8'd84: engine_word = {4'd0, 3'd4, 6'd46, 6'd0, 4'd0, 3'd0, 5'd0, 2'd0, 1'b0, 1'b0};
+                8'd85: engine_word = {4'd3, 3'd0, 6'd0, 6'd0, 4'd5, 3'd2, 5'd4, 2'd1, 1'b0, 1'b0};
+                8'd86: engine_word = {4'd3, 3'd0, 6'd0, 6'd0, 4'd5, 3'd2, 5'd5, 2'd0, 1'b0, 1'b0};
+                8'd87: engine_word = {4'd7, 3'd0, 6'd0, 6'd0, 4'd0, 3'd0, 5'd0, 2'd0, 1'b0, 1'b0};
+                // filter pass: phi, f_0, the rotated taps
+                8'd88: engine_word = {4'd0, 3'd4, 6'd50, 6'd0, 4'd0, 3'd0, 5'd0, 2'd0, 1'b0, 1'b0};
+                8'd89: engine_word = {4'd3, 3'd0, 6'd0, 6'd0, 4'd8, 3'd6, 5'd7, 2'd0, 1'b0, 1'b0};
+                8'd90: engine_word = {4'd0, 3'd4, 6'd49, 6'd0, 4'd0, 3'd0, 5'd0, 2'd1, 1'b0, 1'b0};
+                8'd91: engine_word = {4'd3, 3'd0, 6'd0, 6'd0, 4'd8, 3'd6, 5'd8, 2'd1, 1'b0, 1'b0};
+                8'd92: engine_word = {4'd0, 3'd4, 6'd48, 6'd0, 4'd0, 3'd0, 5'd0, 2'd0, 1'b0, 1'b0};
+                8'd93: engine_word = {4'd3, 3'd0, 6'd0, 6'd0, 4'd8, 3'd6, 5'd9, 2'd0, 1'b0, 1'b0};
+                8'd94: engine_word = {4'd0, 3'd4, 6'd47, 6'd0, 4'd0, 3'd0, 5'd0, 2'd1, 1'b0, 1'b0};
+                8'd95: engine_word = {4'd3, 3'd0, 6'd0, 6'd0, 4'd8, 3'd6, 5'd10, 2'd1, 1'b0, 1'b0};
+                8'd96: engine_word = {4'd0, 3'd4, 6'd46, 6'd0, 4'd0, 3'd0, 5'd0, 2'd0, 1'b0, 1'b0};
+                8'd97: engine_word = {4'd3, 3'd0, 6'd0, 6'd0, 4'd8, 3'd6, 5'd11, 2'd0, 1'b0, 1'b0};
+                8'd98: engine_word = {4'd0, 3'd7, 6'd0, 6'd0, 4'd0, 3'd0, 5'd0, 2'd0, 1'b0, 1'b0};
+                8'd99: engine_word = {4'd3, 3'd0, 6'd0, 6'd0, 4'd5, 3'd1, 5'd6, 2'd0, 1'b0, 1'b0};
+                8'd100: engine_word = {4'd7, 3'd2, 6'd0, 6'd0, 4'd0, 3'd0, 5'd0, 2'd0, 1'b0, 1'b0};
+                8'd101: engine_word = {4'd0, 3'd6, 6'd0, 6'd9, 4'd0, 3'd0, 5'd0, 2'd0, 1'b0, 1'b0};
+                8'd102: engine_word = {4'd3, 3'd0, 6'd0, 6'd0, 4'd6, 3'd1, 5'd13, 2'd0, 1'b0, 1'b0};
+                8'd103: engine_word = {4'd0, 3'd6, 6'd0, 6'd10, 4'd0, 3'd0, 5'd0, 2'd1, 1'b0, 1'b0};
+                8'd104: engine_word = {4'd3, 3'd0, 6'd0, 6'd0, 4'd6, 3'd1, 5'd14, 2'd1, 1'b0, 1'b0};
+                8'd105: engine_word = {4'd0, 3'd6, 6'd0, 6'd11, 4'd0, 3'd0, 5'd0, 2'd0, 1'b0, 1'b0};
+                8'd106: engine_word = {4'd3, 3'd0, 6'd0, 6'd0, 4'd6, 3'd1, 5'd15, 2'd0, 1'b0, 1'b0};
+                8'd107: engine_word = {4'd0, 3'd6, 6'd0, 6'd12, 4'd0, 3'd0, 5'd0, 2'd1, 1'b0, 1'b0};
+                8'd108: engine_word = {4'd3, 3'd0, 6'd0, 6'd0, 4'd6, 3'd1, 5'd16, 2'd1, 1'b0, 1'b0};
+                8'd109: engine_word = {4'd0, 3'd6, 6'd0, 6'd13, 4'd0, 3'd0, 5'd0, 2'd0, 1'b0, 1'b0};
+                8'd110: engine_word = {4'd3, 3'd0, 6'd0, 6'd0, 4'd6, 3'd1, 5'd17, 2'd0, 1'b0, 1'b0};
+                8'd111: engine_word = {4'd0, 3'd6, 6'd0, 6'd8, 4'd0, 3'd0, 5'd0, 2'd1, 1'b0, 1'b0};
+                8'd112: engine_word = {4'd3, 3'd0, 6'd0, 6'd0, 4'd6, 3'd1, 5'd12, 2'd1, 1'b0, 1'b0};
+                // step-144 tables once u(148) and u(149) exist
+                8'd113: engine_word = {4'd7, 3'd1, 6'd0, 6'd0, 4'd0, 3'd0, 5'd0, 2'd0, 1'b0, 1'b0};
+                8'd114: engine_word = {4'd0, 3'd6, 6'd0, 6'd0, 4'd0, 3'd0, 5'd0, 2'd0, 1'b0, 1'b0};
+                8'd115: engine_word = {4'd2, 3'd0, 6'd51, 6'd0, 4'd0, 3'd0, 5'd0, 2'd0, 1'b0, 1'b0};
+                8'd116: engine_word = {4'd0, 3'd6, 6'd0, 6'd1, 4'd0, 3'd0, 5'd0, 2'd1, 1'b0, 1'b0};
+                8'd117: engine_word = {4'd2, 3'd0, 6'd52, 6'd0, 4'd0, 3'd0, 5'd0, 2'd1, 1'b0, 1'b0};
+                8'd118: engine_word = {4'd0, 3'd6, 6'd0, 6'd2, 4'd0, 3'd0, 5'd0, 2'd0, 1'b0, 1'b0};
+                8'd119: engine_word = {4'd2, 3'd0, 6'd53, 6'd0, 4'd0, 3'd0, 5'd0, 2'd0, 1'b0, 1'b0};
+                8'd120: engine_word = {4'd0, 3'd6, 6'd0, 6'd3, 4'd0, 3'd0, 5'd0, 2'd1, 1'b0, 1'b0};
+                8'd121: engine_word = {4'd2, 3'd0, 6'd54, 6'd0, 4'd0, 3'd0, 5'd0, 2'd1, 1'b0, 1'b0};
+                8'd122: engine_word = {4'd0, 3'd0, 6'd0, 6'd0, 4'd0, 3'd0, 5'd0, 2'd0, 1'b0, 1'b0};
+                8'd123: engine_word = {4'd1, 3'd1, 6'd51, 6'd53, 4'd0, 3'd6, 5'd0, 2'd0, 1'b0, 1'b0};
+                8'd124: engine_word = {4'd1, 3'd1, 6'd52, 6'd54, 4'd0, 3'd6, 5'd0, 2'd0, 1'b0, 1'b0};
+                8'd125: engine_word = {4'd0, 3'd0, 6'd0, 6'd0, 4'd0, 3'd0, 5'd0, 2'd1, 1'b0, 1'b0};
+                8'd126: engine_word = {4'd1, 3'd1, 6'd51, 6'd54, 4'd0, 3'd6, 5'd0, 2'd1, 1'b0, 1'b0};
+                8'd127: engine_word = {4'd3, 3'd0, 6'd0, 6'd0, 4'd9, 3'd4, 5'd18, 2'd0, 1'b0, 1'b0};
+                8'd128: engine_word = {4'd3, 3'd0, 6'd0, 6'd0, 4'd6, 3'd3, 5'd31, 2'd0, 1'b1, 1'b1};
+                8'd129: engine_word = {4'd3, 3'd0, 6'd0, 6'd0, 4'd7, 3'd4, 5'd19, 2'd0, 1'b0, 1'b0};
+                8'd130: engine_word = {4'd3, 3'd0, 6'd0, 6'd0, 4'd9, 3'd4, 5'd20, 2'd1, 1'b0, 1'b0};
+                8'd131: engine_word = {4'd3, 3'd0, 6'd0, 6'd0, 4'd6, 3'd3, 5'd31, 2'd1, 1'b1, 1'b1};
+                8'd132: engine_word = {4'd3, 3'd0, 6'd0, 6'd0, 4'd7, 3'd4, 5'd21, 2'd1, 1'b0, 1'b0};
+                // the cross term is written first, the pair adds to it
+                8'd133: engine_word = {4'd0, 3'd6, 6'd0, 6'd15, 4'd0, 3'd0, 5'd0, 2'd0, 1'b0, 1'b0};
+                8'd134: engine_word = {4'd3, 3'd0, 6'd0, 6'd0, 4'd11, 3'd5, 5'd22, 2'd0, 1'b0, 1'b0};
+                8'd135: engine_word = {4'd3, 3'd0, 6'd0, 6'd0, 4'd6, 3'd3, 5'd31, 2'd0, 1'b1, 1'b1};
+                8'd136: engine_word = {4'd3, 3'd0, 6'd0, 6'd0, 4'd9, 3'd5, 5'd23, 2'd0, 1'b0, 1'b0};
+                8'd137: engine_word = {4'd0, 3'd0, 6'd0, 6'd0, 4'd0, 3'd0, 5'd0, 2'd1, 1'b0, 1'b0};
+                8'd138: engine_word = {4'd1, 3'd1, 6'd54, 6'd53, 4'd0, 3'd6, 5'd0, 2'd1, 1'b0, 1'b0};
+                8'd139: engine_word = {4'd3, 3'd0, 6'd0, 6'd0, 4'd10, 3'd4, 5'd24, 2'd1, 1'b0, 1'b0};
+                8'd140: engine_word = {4'd3, 3'd0, 6'd0, 6'd0, 4'd6, 3'd3, 5'd31, 2'd1, 1'b1, 1'b1};
+                8'd141: engine_word = {4'd3, 3'd0, 6'd0, 6'd0, 4'd8, 3'd4, 5'd25, 2'd1, 1'b0, 1'b0};
+                8'd142: engine_word = {4'd5, 3'd0, 6'd0, 6'd0, 4'd0, 3'd0, 5'd0, 2'd0, 1'b0, 1'b0};
+                default: engine_word = {4'd5, 3'd0, 6'd0, 6'd0, 4'd0, 3'd0, 5'd0, 2'd0, 1'b0, 1'b0};
+            endcase
         end
     endfunction
 
+    // the unit's own program in the engine's format
+    function [34:0] own_word(input [17:0] value);
+        begin
+            own_word = {1'b0, value[17:15], value[14:12], value[11:6], value[5:0], 2'b00, value[1:0],
+                        (value[17:15] == OP_SCALE) ? SH_16 : SH_22, TO_MEMORY, ACC_A, 1'b0, 1'b0};
+        end
+    endfunction
+
+    // rnd(x, k), ties away from zero, and x itself for k = 0
+    function signed [50:0] rounded(input signed [50:0] value, input [4:0] shift);
+        reg signed [50:0] bias;
+        begin
+            if (shift == 5'd0) begin
+                rounded = value;
+            end else begin
+                bias = (51'sd1 <<< (shift - 5'd1)) - $signed({50'd0, value[50]});
+                rounded = (value + bias) >>> shift;
+            end
+        end
+    endfunction
     function [31:0] saturated24(input signed [33:0] value);
         begin
             if (value > 34'sd8388607)
@@ -233,17 +453,29 @@ module factorizer (
     endfunction
 
     reg  [2:0]  state;
-    reg  [6:0]  pc;
+    reg  [7:0]  pc;
     reg  [1:0]  step;
     reg  [3:0]  word_count;
+    reg         engine_pending;
     wire        datapath_clk;
 
-    wire [17:0] instruction = program_word(pc);
-    wire [2:0]  op = instruction[17:15];
-    wire [2:0]  mode = instruction[14:12];
-    wire [5:0]  address_a = instruction[11:6];
-    wire [5:0]  address_b = instruction[5:0];
-    wire [1:0]  y_index = instruction[1:0];
+    // instruction fields
+    wire        engine_mode = (state == ENGINE);
+    wire [34:0] engine_instruction = engine_word(pc);
+    wire [17:0] own_program_word = program_word(pc[6:0]);
+    wire [34:0] own_instruction = own_word(own_program_word);
+    wire [34:0] instruction = engine_mode ? engine_instruction : own_instruction;
+    wire [2:0]  op = instruction[33:31];
+    wire [2:0]  mode = instruction[30:28];
+    wire [5:0]  address_a = instruction[27:22];
+    wire [5:0]  address_b = instruction[21:16];
+    wire [3:0]  source = instruction[15:12];
+    wire [2:0]  shift_code = instruction[11:9];
+    wire [4:0]  target = instruction[8:4];
+    wire [1:0]  dest = instruction[3:2];
+    wire        raw = instruction[1];
+    wire        turn = instruction[0];
+    wire        running = (state == RUN) || engine_mode;
 
     // F port
     reg         memory_enable;
@@ -275,43 +507,70 @@ module factorizer (
     reg  [READ_LATENCY-1:0] fetch_b_token;
     reg  [READ_LATENCY-1:0] output_token;
     reg  [2:0]  load_mode [0:READ_LATENCY-1];
+    reg  [1:0]  load_dest [0:READ_LATENCY-1];
+    reg  [3:0]  load_index [0:READ_LATENCY-1];
     reg  [2:0]  fetch_mode [0:READ_LATENCY-1];
-    reg  [1:0]  fetch_y [0:READ_LATENCY-1];
+    reg  [2:0]  fetch_y [0:READ_LATENCY-1];
+    reg  [1:0]  fetch_dest [0:READ_LATENCY-1];
+    reg  [2:0]  fetch_shift [0:READ_LATENCY-1];
     reg  [3:0]  output_index [0:READ_LATENCY-1];
     wire        load_arrived = load_token[READ_LATENCY-1];
     wire        fetch_a_arrived = fetch_a_token[READ_LATENCY-1];
     wire        fetch_b_arrived = fetch_b_token[READ_LATENCY-1];
     wire        output_arrived = output_token[READ_LATENCY-1];
     wire [2:0]  load_arrived_mode = load_mode[READ_LATENCY-1];
+    wire [1:0]  load_arrived_dest = load_dest[READ_LATENCY-1];
+    wire [3:0]  load_arrived_index = load_index[READ_LATENCY-1];
     wire [2:0]  fetch_arrived_mode = fetch_mode[READ_LATENCY-1];
-    wire [1:0]  fetch_arrived_y = fetch_y[READ_LATENCY-1];
+    wire [2:0]  fetch_arrived_y = fetch_y[READ_LATENCY-1];
     wire [3:0]  output_arrived_index = output_index[READ_LATENCY-1];
     integer     stage;
+
+    // product stages; a scale carries its destination to the round stage
     reg         product_active;
     reg  [1:0]  product_count;
     reg  [2:0]  product_mode;
+    reg  [1:0]  product_dest;
+    reg  [2:0]  product_shift;
     reg         issue_valid;
     reg         issue_first;
     reg         issue_last;
     reg         issue_imag;
     reg         issue_scale;
+    reg  [1:0]  issue_dest;
+    reg  [2:0]  issue_shift;
+    reg  [11:0] issue_tag;
     reg         multiply_valid;
     reg         multiply_first;
     reg         multiply_last;
     reg         multiply_imag;
     reg         multiply_scale;
+    reg  [1:0]  multiply_dest;
+    reg  [2:0]  multiply_shift;
+    reg  [11:0] multiply_tag;
     reg         pair_valid;
     reg         pair_imag;
     reg         pair_scale;
+    reg  [1:0]  pair_dest;
+    reg  [2:0]  pair_shift;
+    reg  [11:0] pair_tag;
     reg         round_valid;
     reg         round_imag;
     reg         round_scale;
+    reg  [1:0]  round_dest;
+    reg  [11:0] round_tag;
+    reg         finish_valid;
+    reg  [1:0]  finish_dest;
+    reg  [11:0] finish_tag;
 
     // datapath registers
     reg signed [4:0]  exponent;
     reg        [11:0] tag;
     reg signed [31:0] accumulator_real;
     reg signed [31:0] accumulator_imag;
+    reg signed [31:0] second_real;
+    reg signed [31:0] second_imag;
+    reg signed [31:0] pivot_sum;
     reg        [63:0] operand_a_fetch;
     reg        [63:0] operand_a;
     reg        [63:0] operand_b;
@@ -322,26 +581,130 @@ module factorizer (
     reg signed [33:0] round_result;
     reg        [31:0] result_real;
     reg        [31:0] result_imag;
-    reg        [23:0] y_value [0:3];
-    reg        [3:0]  y_valid;
+    reg        [23:0] y_value [0:5];
+    reg        [5:0]  y_valid;
     reg               floored;
 
-    wire pipeline_busy = (|load_token) | (|fetch_a_token) | (|fetch_b_token) | product_active |
-                         issue_valid | multiply_valid | pair_valid | round_valid;
+    // tag: destination, F address, raw result
+    wire [4:0]  finish_target = finish_tag[11:7];
+    wire [5:0]  finish_address = finish_tag[6:1];
+    wire        finish_to_memory = finish_valid && (finish_target == TO_MEMORY);
+    wire        finish_to_accumulator = finish_valid && (finish_target == TO_ACCUMULATOR);
 
-    // pivot of the current DIV: p = ACC real part, floored below 256
-    wire        pivot_floored = (accumulator_real < 32'sd256);
-    wire [22:0] pivot = pivot_floored ? 23'd256 : accumulator_real[22:0];
+    assign engine_result_valid = finish_valid && (finish_target != TO_MEMORY) && (finish_target != TO_ACCUMULATOR);
+    assign engine_result_target = finish_target;
+    assign engine_result = {result_imag, result_real};
+    assign engine_gain = y_value[5];
+    assign engine_select = load_arrived_index;
+
+    function [2:0] dest_bit(input [1:0] value);
+        begin
+            case (value)
+                ACC_A: dest_bit = 3'b001;
+                ACC_B: dest_bit = 3'b010;
+                default: dest_bit = 3'b100;
+            endcase
+        end
+    endfunction
+
+    // accumulators with a value still on its way
+    reg  [2:0]  dest_busy;
+    reg         scale_busy;
+    reg         write_hazard_a;
+    reg         write_hazard_b;
+
+    wire        issue_writes = issue_valid && (!issue_scale || issue_tag[11:7] == TO_ACCUMULATOR);
+    wire        multiply_writes = multiply_valid && (!multiply_scale || multiply_tag[11:7] == TO_ACCUMULATOR);
+    wire        pair_writes = pair_valid && (!pair_scale || pair_tag[11:7] == TO_ACCUMULATOR);
+    wire        round_writes = round_valid && (!round_scale || round_tag[11:7] == TO_ACCUMULATOR);
+
+    function pending_write(input valid, input scale, input [11:0] scale_tag, input [5:0] address);
+        begin
+            pending_write = valid && scale && (scale_tag[11:7] == TO_MEMORY) && (scale_tag[6:1] == address);
+        end
+    endfunction
+
+    always @(*) begin
+        dest_busy = 3'b000;
+        for (stage = 0; stage < READ_LATENCY; stage = stage + 1) begin
+            dest_busy = dest_busy | ({3{load_token[stage]}} & dest_bit(load_dest[stage]));
+            dest_busy = dest_busy | ({3{fetch_a_token[stage] | fetch_b_token[stage]}} & dest_bit(fetch_dest[stage]));
+        end
+        dest_busy = dest_busy | ({3{product_active}} & dest_bit(product_dest));
+        dest_busy = dest_busy | ({3{issue_writes}} & dest_bit(issue_dest));
+        dest_busy = dest_busy | ({3{multiply_writes}} & dest_bit(multiply_dest));
+        dest_busy = dest_busy | ({3{pair_writes}} & dest_bit(pair_dest));
+        dest_busy = dest_busy | ({3{round_writes}} & dest_bit(round_dest));
+        dest_busy = dest_busy | ({3{finish_to_accumulator}} & dest_bit(finish_dest));
+        scale_busy = (issue_valid && issue_scale) || (multiply_valid && multiply_scale) ||
+                     (pair_valid && pair_scale) || (round_valid && round_scale) || finish_valid;
+        write_hazard_a = pending_write(issue_valid, issue_scale, issue_tag, address_a) ||
+                         pending_write(multiply_valid, multiply_scale, multiply_tag, address_a) ||
+                         pending_write(pair_valid, pair_scale, pair_tag, address_a) ||
+                         pending_write(round_valid, round_scale, round_tag, address_a) ||
+                         pending_write(finish_valid, 1'b1, finish_tag, address_a);
+        write_hazard_b = pending_write(issue_valid, issue_scale, issue_tag, address_b) ||
+                         pending_write(multiply_valid, multiply_scale, multiply_tag, address_b) ||
+                         pending_write(pair_valid, pair_scale, pair_tag, address_b) ||
+                         pending_write(round_valid, round_scale, round_tag, address_b) ||
+                         pending_write(finish_valid, 1'b1, finish_tag, address_b);
+    end
+
+    wire pipeline_busy = (|load_token) | (|fetch_a_token) | (|fetch_b_token) | product_active |
+                         issue_valid | multiply_valid | pair_valid | round_valid | finish_valid;
+
+    // pivot of the current DIV, floored below 256: the real part of A, or the engine's pivot sum
+    wire signed [31:0] pivot_source = engine_mode ? pivot_sum : accumulator_real;
+    wire        pivot_floored = (pivot_source < 32'sd256);
+    wire [22:0] pivot = pivot_floored ? 23'd256 : pivot_source[22:0];
 
     wire        root_busy;
     wire        root_done;
     wire [23:0] root;
-    reg  [1:0]  root_index;
+    reg  [2:0]  root_index;
+
+    // sequencer conditions
+    wire        port_free = !finish_to_memory;
+    wire        memory_load = (mode == LD_DIAG_LOW) || (mode == LD_DIAG_HIGH) || (mode == LD_OFF) || (mode == LD_RAW);
+    wire [2:0]  lag = address_b[2:0];
+    wire [7:0]  lags_valid = {2'b00, products_valid};
+    wire        lag_ready = (mode != LD_LAG) || lags_valid[lag];
+    wire        load_go = running && (op == OP_LOAD) && lag_ready && !(|(dest_busy & dest_bit(dest))) &&
+                          (!memory_load || (port_free && !write_hazard_a));
+    wire        mac_a_go = running && (op == OP_MAC) && (step == 2'd0) && port_free && !write_hazard_a;
+    wire        mac_b_go = running && (op == OP_MAC) && (step == 2'd1) &&
+                           (mode[2] || (port_free && !write_hazard_b));
+    wire        mac_go = (op == OP_MAC) && ((step == 2'd0) ? mac_a_go : (step == 2'd1) ? mac_b_go : running);
+    wire        store_go = running && (op == OP_STORE) && port_free && !(|(dest_busy & dest_bit(dest)));
+    wire        multiplier_free = !product_active && !fetch_b_arrived;
+    wire [7:0]  roots_valid = {2'b11, y_valid};
+    wire        source_ready = source[3] || roots_valid[source[2:0]];
+    wire        scale_first = running && (op == OP_SCALE) && (step == 2'd0) && multiplier_free && source_ready &&
+                              !(|(dest_busy & dest_bit(dest)));
+    // a square starts when the real part of the scale has landed and the imaginary part is in rounding
+    wire        scale_landing = !(issue_valid && issue_scale) && !(multiply_valid && multiply_scale) &&
+                                !(pair_valid && pair_scale) && (!(round_valid && round_scale) || round_imag);
+    wire        square_first = running && (op == OP_SQUARE) && (step == 2'd0) && multiplier_free && scale_landing;
+    wire        issue_first_product = scale_first || square_first;
+    wire        issue_second_product = running && (op == OP_SCALE || op == OP_SQUARE) && (step == 2'd1);
+    wire [1:0]  pivot_dest = engine_mode ? ACC_P : ACC_A;
+    wire        div_go = running && (op == OP_DIV) && !root_busy && !(|(dest_busy & dest_bit(pivot_dest)));
+    reg         wait_go;
+
+    always @(*) begin
+        case (mode)
+            WAIT_FILTER: wait_go = engine_filter && !pipeline_busy;
+            WAIT_EDGE: wait_go = engine_edge;
+            default: wait_go = !pipeline_busy;
+        endcase
+    end
+
+    assign engine_front_done = engine_mode && (op == OP_WAIT) && (mode == WAIT_FILTER) && !pipeline_busy;
 
     reciprocal_sqrt u_reciprocal_sqrt (
         .clk(datapath_clk),
         .rst_n(rst_n),
-        .start(state == RUN && op == OP_DIV && !pipeline_busy && !root_busy),
+        .start(div_go),
         .pivot(pivot),
         .busy(root_busy),
         .done(root_done),
@@ -377,47 +740,72 @@ module factorizer (
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             state <= IDLE;
-            pc <= 7'd0;
+            pc <= 8'd0;
             step <= 2'd0;
             word_count <= 4'd0;
+            engine_pending <= 1'b0;
+            engine_done <= 1'b0;
             load_token <= {READ_LATENCY{1'b0}};
             fetch_a_token <= {READ_LATENCY{1'b0}};
             fetch_b_token <= {READ_LATENCY{1'b0}};
             output_token <= {READ_LATENCY{1'b0}};
             for (stage = 0; stage < READ_LATENCY; stage = stage + 1) begin
                 load_mode[stage] <= 3'd0;
+                load_dest[stage] <= 2'd0;
+                load_index[stage] <= 4'd0;
                 fetch_mode[stage] <= 3'd0;
-                fetch_y[stage] <= 2'd0;
+                fetch_y[stage] <= 3'd0;
+                fetch_dest[stage] <= 2'd0;
+                fetch_shift[stage] <= 3'd0;
                 output_index[stage] <= 4'd0;
             end
             product_active <= 1'b0;
             product_count <= 2'd0;
             product_mode <= 3'd0;
+            product_dest <= 2'd0;
+            product_shift <= 3'd0;
             issue_valid <= 1'b0;
             issue_first <= 1'b0;
             issue_last <= 1'b0;
             issue_imag <= 1'b0;
             issue_scale <= 1'b0;
+            issue_dest <= 2'd0;
+            issue_shift <= 3'd0;
+            issue_tag <= 12'd0;
             multiply_valid <= 1'b0;
             multiply_first <= 1'b0;
             multiply_last <= 1'b0;
             multiply_imag <= 1'b0;
             multiply_scale <= 1'b0;
+            multiply_dest <= 2'd0;
+            multiply_shift <= 3'd0;
+            multiply_tag <= 12'd0;
             pair_valid <= 1'b0;
             pair_imag <= 1'b0;
             pair_scale <= 1'b0;
+            pair_dest <= 2'd0;
+            pair_shift <= 3'd0;
+            pair_tag <= 12'd0;
             round_valid <= 1'b0;
             round_imag <= 1'b0;
             round_scale <= 1'b0;
-            y_valid <= 4'd0;
-            root_index <= 2'd0;
+            round_dest <= 2'd0;
+            round_tag <= 12'd0;
+            finish_valid <= 1'b0;
+            finish_dest <= 2'd0;
+            finish_tag <= 12'd0;
+            y_valid <= 6'd0;
+            root_index <= 3'd0;
             floored <= 1'b0;
             factor_valid <= 1'b0;
             count_floored <= 1'b0;
         end else begin
             count_floored <= 1'b0;
+            engine_done <= 1'b0;
             if (factor_valid && factor_ready)
                 factor_valid <= 1'b0;
+            if (engine_start)
+                engine_pending <= 1'b1;
 
             // read returns
             load_token <= {load_token[READ_LATENCY-2:0], 1'b0};
@@ -426,22 +814,30 @@ module factorizer (
             output_token <= {output_token[READ_LATENCY-2:0], 1'b0};
             for (stage = 1; stage < READ_LATENCY; stage = stage + 1) begin
                 load_mode[stage] <= load_mode[stage - 1];
+                load_dest[stage] <= load_dest[stage - 1];
+                load_index[stage] <= load_index[stage - 1];
                 fetch_mode[stage] <= fetch_mode[stage - 1];
                 fetch_y[stage] <= fetch_y[stage - 1];
+                fetch_dest[stage] <= fetch_dest[stage - 1];
+                fetch_shift[stage] <= fetch_shift[stage - 1];
                 output_index[stage] <= output_index[stage - 1];
             end
             if (root_done)
-                y_valid[root_index] <= 1'b1;
+                for (stage = 0; stage < 6; stage = stage + 1)
+                    if (root_index == stage)
+                        y_valid[stage] <= 1'b1;
 
-            // product issue: a MAC runs four products, a SCALE two
+            // product issue: a MAC runs four products, a scale, a square or a pivot term two
             issue_valid <= 1'b0;
             if (fetch_b_arrived) begin
                 product_active <= 1'b1;
                 product_count <= 2'd0;
                 product_mode <= fetch_arrived_mode;
+                product_dest <= fetch_dest[READ_LATENCY-1];
+                product_shift <= fetch_shift[READ_LATENCY-1];
             end else if (product_active) begin
                 product_count <= product_count + 2'd1;
-                if (product_count == 2'd3)
+                if (product_count == 2'd3 || (product_count == 2'd1 && product_dest == ACC_P))
                     product_active <= 1'b0;
             end
             if (product_active) begin
@@ -450,88 +846,129 @@ module factorizer (
                 issue_last <= product_count[0];
                 issue_imag <= product_count[1];
                 issue_scale <= 1'b0;
+                issue_dest <= product_dest;
+                issue_shift <= product_shift;
             end
-            if (state == RUN && op == OP_SCALE && step != 2'd2 &&
-                (step == 2'd1 || (!pipeline_busy && y_valid[y_index]))) begin
+            if (issue_first_product || issue_second_product) begin
                 issue_valid <= 1'b1;
-                issue_first <= 1'b1;
-                issue_last <= 1'b1;
-                issue_imag <= step[0];
-                issue_scale <= 1'b1;
+                issue_first <= (op == OP_SCALE) || (step == 2'd0);
+                issue_last <= (op == OP_SCALE) || (step == 2'd1);
+                issue_imag <= (op == OP_SCALE) && step[0];
+                issue_scale <= (op == OP_SCALE);
+                issue_dest <= dest;
+                issue_shift <= shift_code;
+                issue_tag <= {target, address_a, raw};
             end
             multiply_valid <= issue_valid;
             multiply_first <= issue_first;
             multiply_last <= issue_last;
             multiply_imag <= issue_imag;
             multiply_scale <= issue_scale;
+            multiply_dest <= issue_dest;
+            multiply_shift <= issue_shift;
+            multiply_tag <= issue_tag;
             pair_valid <= multiply_valid && multiply_last;
             pair_imag <= multiply_imag;
             pair_scale <= multiply_scale;
+            pair_dest <= multiply_dest;
+            pair_shift <= multiply_shift;
+            pair_tag <= multiply_tag;
             round_valid <= pair_valid;
             round_imag <= pair_imag;
             round_scale <= pair_scale;
+            round_dest <= pair_dest;
+            round_tag <= pair_tag;
+            finish_valid <= round_valid && round_scale && round_imag;
+            finish_dest <= round_dest;
+            finish_tag <= round_tag;
 
             case (state)
                 IDLE: begin
                     word_count <= 4'd0;
-                    if (estimate_valid)
+                    pc <= 8'd0;
+                    step <= 2'd0;
+                    if (engine_pending || engine_start) begin
+                        state <= ENGINE;
+                        engine_pending <= 1'b0;
+                        y_valid <= 6'd0;
+                    end else if (estimate_valid) begin
                         state <= ACCEPT;
+                    end
                 end
                 ACCEPT: begin
                     word_count <= word_count + 4'd1;
                     if (word_count == 4'd12) begin
                         state <= RUN;
-                        pc <= 7'd0;
+                        pc <= 8'd0;
                         step <= 2'd0;
-                        y_valid <= 4'd0;
+                        y_valid <= 6'd0;
                         floored <= 1'b0;
                     end
                 end
-                RUN: begin
+                RUN, ENGINE: begin
                     case (op)
                         OP_LOAD: begin
-                            load_token[0] <= 1'b1;
-                            load_mode[0] <= mode;
-                            pc <= pc + 7'd1;
+                            if (load_go) begin
+                                load_token[0] <= 1'b1;
+                                load_mode[0] <= mode;
+                                load_dest[0] <= dest;
+                                load_index[0] <= address_b[3:0];
+                                pc <= pc + 8'd1;
+                            end
                         end
                         OP_MAC: begin
-                            step <= step + 2'd1;
-                            if (step == 2'd1) begin
-                                fetch_b_token[0] <= 1'b1;
-                                fetch_mode[0] <= mode;
-                                fetch_y[0] <= y_index;
+                            if (mac_go) begin
+                                step <= step + 2'd1;
+                                if (step == 2'd1) begin
+                                    fetch_b_token[0] <= 1'b1;
+                                    fetch_mode[0] <= mode;
+                                    fetch_y[0] <= source[2:0];
+                                    fetch_dest[0] <= dest;
+                                    fetch_shift[0] <= shift_code;
+                                end
+                                if (step == 2'd0) begin
+                                    fetch_a_token[0] <= 1'b1;
+                                    fetch_dest[0] <= dest;
+                                end
+                                if (step == 2'd3 || (step == 2'd1 && dest == ACC_P)) begin
+                                    step <= 2'd0;
+                                    pc <= pc + 8'd1;
+                                end
                             end
-                            if (step == 2'd0)
-                                fetch_a_token[0] <= 1'b1;
-                            if (step == 2'd3)
-                                pc <= pc + 7'd1;
                         end
                         OP_STORE: begin
-                            if (!pipeline_busy)
-                                pc <= pc + 7'd1;
+                            if (store_go)
+                                pc <= pc + 8'd1;
                         end
-                        OP_SCALE: begin
-                            if (step == 2'd0) begin
-                                if (!pipeline_busy && y_valid[y_index])
-                                    step <= 2'd1;
+                        OP_SCALE, OP_SQUARE: begin
+                            if (issue_first_product) begin
+                                step <= 2'd1;
                             end else if (step == 2'd1) begin
-                                step <= 2'd2;
-                            end else if (!pipeline_busy) begin
                                 step <= 2'd0;
-                                pc <= pc + 7'd1;
+                                pc <= pc + 8'd1;
                             end
                         end
                         OP_DIV: begin
-                            if (!pipeline_busy && !root_busy) begin
-                                root_index <= y_index;
-                                if (pivot_floored)
+                            if (div_go) begin
+                                root_index <= source[2:0];
+                                if (pivot_floored && !engine_mode)
                                     floored <= 1'b1;
-                                pc <= pc + 7'd1;
+                                pc <= pc + 8'd1;
                             end
                         end
+                        OP_WAIT: begin
+                            if (wait_go)
+                                pc <= pc + 8'd1;
+                        end
                         default: begin
-                            if (!pipeline_busy)
-                                state <= OUTPUT_WAIT;
+                            if (!pipeline_busy) begin
+                                if (engine_mode) begin
+                                    state <= IDLE;
+                                    engine_done <= 1'b1;
+                                end else begin
+                                    state <= OUTPUT_WAIT;
+                                end
+                            end
                         end
                     endcase
                 end
@@ -571,65 +1008,193 @@ module factorizer (
         end
     endfunction
 
-    // F port requests
+    // accumulator of the current operation
+    reg signed [31:0] store_value_real;
+    reg signed [31:0] store_value_imag;
+    reg signed [33:0] store_real;
+    reg signed [33:0] store_imag;
+
+    always @(*) begin
+        if (dest == ACC_B) begin
+            store_value_real = second_real;
+            store_value_imag = second_imag;
+        end else begin
+            store_value_real = accumulator_real;
+            store_value_imag = accumulator_imag;
+        end
+        store_real = {{2{store_value_real[31]}}, store_value_real};
+        store_imag = {{2{store_value_imag[31]}}, store_value_imag};
+    end
+
+    // F port requests; a scale's write goes first and holds the sequencer's access for a cycle
     always @(*) begin
         memory_enable = 1'b0;
         memory_write = 1'b0;
         memory_address = 6'd0;
         memory_write_data = 64'd0;
-        case (state)
-            ACCEPT: begin
-                memory_enable = 1'b1;
-                memory_write = 1'b1;
-                memory_address = {2'b00, word_count};
-                if (word_count < 4'd8)
-                    memory_write_data = estimate_cov[64 * word_count[2:0] +: 64];
-                else
-                    memory_write_data = taps_word(estimate_taps, word_count[2:0]);
+        if (finish_to_memory) begin
+            memory_enable = 1'b1;
+            memory_write = 1'b1;
+            memory_address = finish_address;
+            memory_write_data = {result_imag, result_real};
+        end else begin
+            case (state)
+                ACCEPT: begin
+                    memory_enable = 1'b1;
+                    memory_write = 1'b1;
+                    memory_address = {2'b00, word_count};
+                    if (word_count < 4'd8)
+                        memory_write_data = estimate_cov[64 * word_count[2:0] +: 64];
+                    else
+                        memory_write_data = taps_word(estimate_taps, word_count[2:0]);
+                end
+                RUN, ENGINE: begin
+                    case (op)
+                        OP_LOAD: begin
+                            memory_enable = load_go && memory_load;
+                            memory_address = address_a;
+                        end
+                        OP_MAC: begin
+                            memory_enable = mac_a_go || (mac_b_go && !mode[2]);
+                            memory_address = (step == 2'd0) ? address_a : address_b;
+                        end
+                        OP_STORE: begin
+                            memory_enable = store_go;
+                            memory_write = 1'b1;
+                            memory_address = address_a;
+                            if (mode == ST_SAT)
+                                memory_write_data = {saturated24(store_imag), saturated24(store_real)};
+                            else
+                                memory_write_data = {store_value_imag, store_value_real};
+                        end
+                        default: begin
+                        end
+                    endcase
+                end
+                OUTPUT: begin
+                    memory_enable = (word_count < 4'd10);
+                    case (word_count)
+                        4'd0: memory_address = V20;
+                        4'd1: memory_address = V21;
+                        4'd2: memory_address = V30;
+                        4'd3: memory_address = V31;
+                        4'd4: memory_address = V32;
+                        default: memory_address = TAPS + {2'b00, word_count - 4'd5};
+                    endcase
+                end
+                default: begin
+                end
+            endcase
+        end
+    end
+
+    // autocorrelation loaded by 1/32: T_l = s_l 2^(12 - r), T_0 = shat_0 + rnd(shat_0, 5)
+    wire [3:0]  load_shift = 4'd12 - products_shift[3:0];
+    wire [34:0] shat_0 = {12'd0, products[22:0]} << load_shift;
+    wire [23:0] load_diagonal = shat_0[23:0] + {5'd0, shat_0[23:5]} + {23'd0, shat_0[4]};
+
+    function signed [31:0] lag_part(input [275:0] terms, input [2:0] lag_index, input imaginary, input [3:0] shift);
+        reg signed [34:0] widened;
+        begin
+            case (lag_index)
+                3'd1: widened = $signed(terms[46 + 23 * imaginary +: 23]);
+                3'd2: widened = $signed(terms[92 + 23 * imaginary +: 23]);
+                3'd3: widened = $signed(terms[138 + 23 * imaginary +: 23]);
+                3'd4: widened = $signed(terms[184 + 23 * imaginary +: 23]);
+                3'd5: widened = $signed(terms[230 + 23 * imaginary +: 23]);
+                default: widened = 35'sd0;
+            endcase
+            widened = widened <<< shift;
+            lag_part = {{8{widened[23]}}, widened[23:0]};
+        end
+    endfunction
+
+    // value of an arriving load
+    reg signed [31:0] load_real;
+    reg signed [31:0] load_imag;
+
+    always @(*) begin
+        case (load_arrived_mode)
+            LD_DIAG_LOW: begin
+                load_real = normalized(memory_read_data[31:0], exponent);
+                load_imag = 32'sd0;
             end
-            RUN: begin
-                case (op)
-                    OP_LOAD: begin
-                        memory_enable = (mode != LD_ZERO);
-                        memory_address = address_a;
-                    end
-                    OP_MAC: begin
-                        memory_enable = (step == 2'd0) || (step == 2'd1 && !mode[2]);
-                        memory_address = (step == 2'd0) ? address_a : address_b;
-                    end
-                    OP_STORE: begin
-                        memory_enable = !pipeline_busy;
-                        memory_write = 1'b1;
-                        memory_address = address_a;
-                        if (mode == ST_SAT)
-                            memory_write_data = {saturated24({{2{accumulator_imag[31]}}, accumulator_imag}),
-                                                 saturated24({{2{accumulator_real[31]}}, accumulator_real})};
-                        else
-                            memory_write_data = {accumulator_imag, accumulator_real};
-                    end
-                    OP_SCALE: begin
-                        memory_enable = (step == 2'd2) && !pipeline_busy;
-                        memory_write = 1'b1;
-                        memory_address = address_a;
-                        memory_write_data = {result_imag, result_real};
-                    end
-                    default: begin
-                    end
-                endcase
+            LD_DIAG_HIGH: begin
+                load_real = normalized(memory_read_data[63:32], exponent);
+                load_imag = 32'sd0;
             end
-            OUTPUT: begin
-                memory_enable = (word_count < 4'd10);
-                case (word_count)
-                    4'd0: memory_address = V20;
-                    4'd1: memory_address = V21;
-                    4'd2: memory_address = V30;
-                    4'd3: memory_address = V31;
-                    4'd4: memory_address = V32;
-                    default: memory_address = TAPS + {2'b00, word_count - 4'd5};
-                endcase
+            LD_OFF: begin
+                load_real = normalized(memory_read_data[31:0], exponent);
+                load_imag = normalized(memory_read_data[63:32], exponent);
+            end
+            LD_RAW: begin
+                load_real = memory_read_data[31:0];
+                load_imag = memory_read_data[63:32];
+            end
+            LD_LAG: begin
+                if (load_arrived_index[2:0] == 3'd0) begin
+                    load_real = {8'd0, load_diagonal};
+                    load_imag = 32'sd0;
+                end else begin
+                    load_real = lag_part(products, load_arrived_index[2:0], 1'b0, load_shift);
+                    load_imag = lag_part(products, load_arrived_index[2:0], 1'b1, load_shift);
+                end
+            end
+            LD_PORT: begin
+                if (load_arrived_index == PORT_CROSS) begin
+                    load_real = {{12{products_cross[19]}}, products_cross[19:0]};
+                    load_imag = {{12{products_cross[39]}}, products_cross[39:20]};
+                end else begin
+                    load_real = engine_operand[31:0];
+                    load_imag = engine_operand[63:32];
+                end
+            end
+            LD_PIVOT: begin
+                load_real = pivot_sum;
+                load_imag = 32'sd0;
             end
             default: begin
+                load_real = 32'sd0;
+                load_imag = 32'sd0;
             end
+        endcase
+    end
+
+    // operands of the turned scale: re + im and im - re
+    wire signed [31:0] turned_real = store_value_real + store_value_imag;
+    wire signed [31:0] turned_imag = store_value_imag - store_value_real;
+
+    // y of a MAC, read through a total selection
+    reg  [23:0] fetched_y;
+
+    always @(*) begin
+        case (fetch_arrived_y)
+            3'd0: fetched_y = y_value[0];
+            3'd1: fetched_y = y_value[1];
+            3'd2: fetched_y = y_value[2];
+            3'd3: fetched_y = y_value[3];
+            3'd4: fetched_y = y_value[4];
+            default: fetched_y = y_value[5];
+        endcase
+    end
+
+    // multiplier source of a scale: y, 46341 (2^15 sqrt 2 rounded) or a small factor
+    reg signed [24:0] source_value;
+
+    always @(*) begin
+        case (source)
+            4'd0: source_value = {1'b0, y_value[0]};
+            4'd1: source_value = {1'b0, y_value[1]};
+            4'd2: source_value = {1'b0, y_value[2]};
+            4'd3: source_value = {1'b0, y_value[3]};
+            4'd4: source_value = {1'b0, y_value[4]};
+            4'd5: source_value = {1'b0, y_value[5]};
+            4'd6: source_value = 25'sd46341;
+            4'd7: source_value = -25'sd1;
+            4'd8: source_value = 25'sd1;
+            4'd9: source_value = -25'sd2;
+            4'd10: source_value = 25'sd2;
+            default: source_value = -25'sd4;
         endcase
     end
 
@@ -637,8 +1202,20 @@ module factorizer (
     reg               sign_negative;
     reg signed [24:0] next_a;
     reg signed [24:0] next_b;
+    reg signed [31:0] scale_operand;
 
     always @(*) begin
+        if (turn) begin
+            if (step[0])
+                scale_operand = turned_imag;
+            else
+                scale_operand = turned_real;
+        end else begin
+            if (step[0])
+                scale_operand = store_value_imag;
+            else
+                scale_operand = store_value_real;
+        end
         next_a = 25'sd0;
         next_b = 25'sd0;
         sign_negative = 1'b0;
@@ -651,18 +1228,39 @@ module factorizer (
                 default: sign_negative = 1'b0;
             endcase
             sign_negative = sign_negative ^ product_mode[1];
+        end else if (op == OP_SQUARE) begin
+            // p -= sq(L), from the scale that has just ended
+            next_a = step[0] ? result_imag[24:0] : result_real[24:0];
+            next_b = next_a;
+            sign_negative = 1'b1;
         end else begin
             // clamping the accumulator to 25 bits changes no L, since y >= 2^16 saturates any clamped value
-            next_a = step[0] ? clamped25(accumulator_imag) : clamped25(accumulator_real);
-            next_b = {1'b0, y_value[y_index]};
+            next_a = clamped25(scale_operand);
+            next_b = source_value;
             sign_negative = mode[1];
         end
     end
 
-    wire signed [50:0] rounded_pair = rounded(pair_sum, pair_scale ? 5'd16 : 5'd22);
+    reg  [4:0]  round_shift;
+
+    always @(*) begin
+        case (pair_shift)
+            SH_22: round_shift = 5'd22;
+            SH_16: round_shift = 5'd16;
+            SH_27: round_shift = 5'd27;
+            SH_15: round_shift = 5'd15;
+            SH_9: round_shift = 5'd9;
+            SH_R: round_shift = products_shift;
+            default: round_shift = 5'd0;
+        endcase
+    end
+
+    wire signed [50:0] rounded_pair = rounded(pair_sum, round_shift);
+    wire        round_raw = round_tag[0];
 
     // arithmetic datapath
     integer     tap_word;
+    integer     index;
 
     always @(posedge datapath_clk) begin
         if (state == ACCEPT && word_count == 4'd0) begin
@@ -670,41 +1268,50 @@ module factorizer (
             tag <= estimate_tag;
         end
 
-        if (load_arrived) begin
-            case (load_arrived_mode)
-                LD_DIAG_LOW: begin
-                    accumulator_real <= normalized(memory_read_data[31:0], exponent);
-                    accumulator_imag <= 32'sd0;
-                end
-                LD_DIAG_HIGH: begin
-                    accumulator_real <= normalized(memory_read_data[63:32], exponent);
-                    accumulator_imag <= 32'sd0;
-                end
-                LD_OFF: begin
-                    accumulator_real <= normalized(memory_read_data[31:0], exponent);
-                    accumulator_imag <= normalized(memory_read_data[63:32], exponent);
-                end
-                LD_RAW: begin
-                    accumulator_real <= memory_read_data[31:0];
-                    accumulator_imag <= memory_read_data[63:32];
-                end
-                default: begin
-                    accumulator_real <= 32'sd0;
-                    accumulator_imag <= 32'sd0;
-                end
-            endcase
-        end else if (round_valid && !round_scale) begin
+        // accumulators: loads, products, and a scale's result turned back
+        if (load_arrived && load_arrived_dest == ACC_A) begin
+            accumulator_real <= load_real;
+            accumulator_imag <= load_imag;
+        end else if (finish_to_accumulator && finish_dest == ACC_A) begin
+            accumulator_real <= result_real;
+            accumulator_imag <= result_imag;
+        end else if (round_valid && !round_scale && round_dest == ACC_A) begin
             if (round_imag)
                 accumulator_imag <= accumulator_imag + round_result[31:0];
             else
                 accumulator_real <= accumulator_real + round_result[31:0];
         end
+        if (load_arrived && load_arrived_dest == ACC_B) begin
+            second_real <= load_real;
+            second_imag <= load_imag;
+        end else if (finish_to_accumulator && finish_dest == ACC_B) begin
+            second_real <= result_real;
+            second_imag <= result_imag;
+        end else if (round_valid && !round_scale && round_dest == ACC_B) begin
+            if (round_imag)
+                second_imag <= second_imag + round_result[31:0];
+            else
+                second_real <= second_real + round_result[31:0];
+        end
+        if (load_arrived && load_arrived_dest == ACC_P)
+            pivot_sum <= load_real;
+        else if (round_valid && !round_scale && round_dest == ACC_P && !round_imag)
+            pivot_sum <= pivot_sum + round_result[31:0];
+        else if (div_go && engine_mode)
+            pivot_sum <= {9'd0, pivot};
 
         if (round_valid && round_scale) begin
-            if (round_imag)
-                result_imag <= saturated24(round_result);
-            else
-                result_real <= saturated24(round_result);
+            if (round_imag) begin
+                if (round_raw)
+                    result_imag <= round_result[31:0];
+                else
+                    result_imag <= saturated24(round_result);
+            end else begin
+                if (round_raw)
+                    result_real <= round_result[31:0];
+                else
+                    result_real <= saturated24(round_result);
+            end
         end
 
         if (fetch_a_arrived)
@@ -712,7 +1319,7 @@ module factorizer (
         if (fetch_b_arrived) begin
             operand_a <= operand_a_fetch;
             if (fetch_arrived_mode[2])
-                operand_b <= {32'd0, 8'd0, y_value[fetch_arrived_y]};
+                operand_b <= {32'd0, 8'd0, fetched_y};
             else
                 operand_b <= memory_read_data;
         end
@@ -725,7 +1332,9 @@ module factorizer (
         round_result <= rounded_pair[33:0];
 
         if (root_done)
-            y_value[root_index] <= root;
+            for (index = 0; index < 6; index = index + 1)
+                if (root_index == index)
+                    y_value[index] <= root;
 
         if (output_arrived) begin
             case (output_arrived_index)

@@ -23,7 +23,7 @@ module ingest (
     output reg         verdict_valid,
     output reg         verdict_commit,
     input  wire        train_busy,
-    input  wire        factor_handoff,
+    input  wire        factor_release,
 
     input  wire        raw_read_enable,
     input  wire        raw_read_buffer,
@@ -49,7 +49,9 @@ module ingest (
     wire [47:0] read_data_1;
 
     // acceptance; a burst starts only once the previous committed burst has left the factorizer,
-    // so that bursts offered back to back never queue there and each keeps the latency budget
+    // so that bursts offered back to back never queue there and each keeps the latency budget.
+    // The factorizer releases a burst after the last of the prefilter's jobs that it runs, so
+    // those jobs never meet the next burst's factorization.
     wire first = (index == 8'd0) & ~skipping;
     wire start_held = ~cfg_enable | committed[1] | (unfactored != 2'd0);
     wire training_held = (index == 8'd61) & train_busy;
@@ -89,7 +91,7 @@ module ingest (
             write_buffer <= 1'b0;
         end else begin
             committed <= committed + {1'b0, commit} - {1'b0, raw_release};
-            unfactored <= unfactored + {1'b0, commit} - {1'b0, factor_handoff};
+            unfactored <= unfactored + {1'b0, commit} - {1'b0, factor_release};
             if (commit)
                 write_buffer <= ~write_buffer;
         end

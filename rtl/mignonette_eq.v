@@ -77,9 +77,10 @@ module mignonette_eq #(
     wire         whitened_ready;
     wire [215:0] whitened_g;
     wire [11:0]  whitened_tag;
-    wire         products_valid;
+    wire [5:0]   products_valid;
     wire [275:0] products;
     wire [4:0]   products_shift;
+    wire [39:0]  products_cross;
     wire         z_valid;
     wire [7:0]   z_address;
     wire [63:0]  z_word;
@@ -93,6 +94,19 @@ module mignonette_eq #(
     wire         filter_write;
     wire [7:0]   filter_address;
     wire [63:0]  filter_data;
+
+    // prefilter jobs on the factorizer
+    wire         engine_start;
+    wire         engine_filter;
+    wire         engine_edge;
+    wire [3:0]   engine_select;
+    wire [63:0]  engine_operand;
+    wire         engine_front_done;
+    wire         engine_done;
+    wire [23:0]  engine_gain;
+    wire         engine_result_valid;
+    wire [4:0]   engine_result_target;
+    wire [63:0]  engine_result;
 
     // prefilter to trellis, and the trellis's reads of the W buffer
     wire         burst_valid;
@@ -159,7 +173,7 @@ module mignonette_eq #(
         .verdict_valid(verdict_valid),
         .verdict_commit(verdict_commit),
         .train_busy(train_busy),
-        .factor_handoff(factor_valid & factor_ready),
+        .factor_release(engine_done),
         .raw_read_enable(raw_read_enable),
         .raw_read_buffer(raw_read_buffer),
         .raw_read_address(raw_read_address),
@@ -200,7 +214,22 @@ module mignonette_eq #(
         .factor_g(factor_g),
         .factor_taps(factor_taps),
         .factor_tag(factor_tag),
-        .count_floored(count_floored)
+        .count_floored(count_floored),
+        .engine_start(engine_start),
+        .products_valid(products_valid),
+        .products(products),
+        .products_shift(products_shift),
+        .products_cross(products_cross),
+        .engine_filter(engine_filter),
+        .engine_edge(engine_edge),
+        .engine_select(engine_select),
+        .engine_operand(engine_operand),
+        .engine_front_done(engine_front_done),
+        .engine_done(engine_done),
+        .engine_gain(engine_gain),
+        .engine_result_valid(engine_result_valid),
+        .engine_result_target(engine_result_target),
+        .engine_result(engine_result)
     );
 
     whitener u_whitener (
@@ -224,6 +253,7 @@ module mignonette_eq #(
         .products_valid(products_valid),
         .products(products),
         .products_shift(products_shift),
+        .products_cross(products_cross),
         .z_valid(z_valid),
         .z_address(z_address),
         .z_word(z_word),
@@ -252,7 +282,6 @@ module mignonette_eq #(
         .whitened_g(whitened_g),
         .whitened_tag(whitened_tag),
         .products_valid(products_valid),
-        .products(products),
         .products_shift(products_shift),
         .z_valid(z_valid),
         .z_address(z_address),
@@ -268,6 +297,17 @@ module mignonette_eq #(
         .filter_address(filter_address),
         .filter_data(filter_data),
         .w_read_data(w_read_data),
+        .engine_start(engine_start),
+        .engine_filter(engine_filter),
+        .engine_edge(engine_edge),
+        .engine_select(engine_select),
+        .engine_operand(engine_operand),
+        .engine_front_done(engine_front_done),
+        .engine_done(engine_done),
+        .engine_gain(engine_gain),
+        .engine_result_valid(engine_result_valid),
+        .engine_result_target(engine_result_target),
+        .engine_result(engine_result),
         .burst_valid(burst_valid),
         .burst_done(burst_done),
         .burst_tag(burst_tag),

@@ -7,8 +7,7 @@ module prefilter (
     output wire         whitened_ready,
     input  wire [215:0] whitened_g,
     input  wire [11:0]  whitened_tag,
-    input  wire         products_valid,
-    input  wire [275:0] products,
+    input  wire [5:0]   products_valid,
     input  wire [4:0]   products_shift,
     input  wire         z_valid,
     input  wire [7:0]   z_address,
@@ -25,6 +24,18 @@ module prefilter (
     output wire [63:0]  filter_data,
     input  wire [63:0]  w_read_data,
 
+    output wire         engine_start,
+    output wire         engine_filter,
+    output wire         engine_edge,
+    input  wire [3:0]   engine_select,
+    output reg  [63:0]  engine_operand,
+    input  wire         engine_front_done,
+    input  wire         engine_done,
+    input  wire [23:0]  engine_gain,
+    input  wire         engine_result_valid,
+    input  wire [4:0]   engine_result_target,
+    input  wire [63:0]  engine_result,
+
     output reg          burst_valid,
     input  wire         burst_done,
     output reg  [11:0]  burst_tag,
@@ -37,23 +48,6 @@ module prefilter (
     localparam [1:0] FRONT = 2'd1;
     localparam [1:0] FILTER = 2'd2;
 
-    // engine operations
-    localparam [3:0] OP_LOAD_PIVOT = 4'd0;
-    localparam [3:0] OP_ROOT = 4'd1;
-    localparam [3:0] OP_LOAD_COLUMN = 4'd2;
-    localparam [3:0] OP_MAC = 4'd3;
-    localparam [3:0] OP_SCALE = 4'd4;
-    localparam [3:0] OP_SQUARE = 4'd5;
-    localparam [3:0] OP_GAIN = 4'd6;
-    localparam [3:0] OP_BETA = 4'd7;
-    localparam [3:0] OP_CROSS = 4'd8;
-    localparam [3:0] OP_SYNC = 4'd9;
-    localparam [3:0] OP_ROTATE = 4'd10;
-    localparam [3:0] OP_EDGE = 4'd11;
-    localparam [3:0] OP_DIAGONAL = 4'd12;
-    localparam [3:0] OP_AXIS = 4'd13;
-    localparam [3:0] OP_CORNER = 4'd14;
-    localparam [3:0] OP_END = 4'd15;
 
     // stream destinations of Y
     localparam [1:0] TO_NONE = 2'd0;
@@ -65,180 +59,21 @@ module prefilter (
     localparam [7:0] LEFT_SLOT = 8'd66;
     localparam [8:0] LAST_TICK = 9'd272;
 
-    // the diagonal points of the rotations scale by 46341 / 2^16
-    localparam signed [24:0] DIAGONAL = 25'sd46341;
+    // results of the factorizer's engine jobs
+    localparam [4:0] TO_BETA = 5'd1;
+    localparam [4:0] TO_GAIN = 5'd6;
+    localparam [4:0] TO_TAP = 5'd7;
+    localparam [4:0] TO_ROTATED = 5'd12;
+    localparam [4:0] TO_TABLE = 5'd18;
 
-    // program: operation, row i, column j, k (inner index, tap, or table)
-    function [12:0] program_word(input [6:0] index);
+    function [14:0] saturated15(input signed [31:0] value);
         begin
-            case (index)
-                // tail cross term, while g is held
-                7'd0: program_word = {OP_CROSS, 3'd0, 3'd0, 3'd0};
-                7'd1: program_word = {OP_CROSS, 3'd0, 3'd0, 3'd1};
-                // banded cholesky
-                7'd2: program_word = {OP_LOAD_PIVOT, 3'd0, 3'd0, 3'd0};
-                7'd3: program_word = {OP_ROOT, 3'd0, 3'd0, 3'd0};
-                7'd4: program_word = {OP_LOAD_PIVOT, 3'd1, 3'd0, 3'd0};
-                7'd5: program_word = {OP_LOAD_COLUMN, 3'd1, 3'd0, 3'd0};
-                7'd6: program_word = {OP_SCALE, 3'd1, 3'd0, 3'd0};
-                7'd7: program_word = {OP_SQUARE, 3'd1, 3'd0, 3'd0};
-                7'd8: program_word = {OP_ROOT, 3'd1, 3'd0, 3'd0};
-                7'd9: program_word = {OP_LOAD_COLUMN, 3'd2, 3'd0, 3'd0};
-                7'd10: program_word = {OP_SCALE, 3'd2, 3'd0, 3'd0};
-                7'd11: program_word = {OP_LOAD_COLUMN, 3'd3, 3'd0, 3'd0};
-                7'd12: program_word = {OP_SCALE, 3'd3, 3'd0, 3'd0};
-                7'd13: program_word = {OP_LOAD_COLUMN, 3'd4, 3'd0, 3'd0};
-                7'd14: program_word = {OP_SCALE, 3'd4, 3'd0, 3'd0};
-                7'd15: program_word = {OP_LOAD_COLUMN, 3'd5, 3'd0, 3'd0};
-                7'd16: program_word = {OP_SCALE, 3'd5, 3'd0, 3'd0};
-                7'd17: program_word = {OP_LOAD_PIVOT, 3'd2, 3'd0, 3'd0};
-                7'd18: program_word = {OP_SQUARE, 3'd2, 3'd0, 3'd0};
-                7'd19: program_word = {OP_LOAD_COLUMN, 3'd2, 3'd1, 3'd0};
-                7'd20: program_word = {OP_MAC, 3'd2, 3'd1, 3'd0};
-                7'd21: program_word = {OP_SCALE, 3'd2, 3'd1, 3'd0};
-                7'd22: program_word = {OP_SQUARE, 3'd2, 3'd0, 3'd1};
-                7'd23: program_word = {OP_ROOT, 3'd2, 3'd0, 3'd0};
-                7'd24: program_word = {OP_LOAD_COLUMN, 3'd3, 3'd1, 3'd0};
-                7'd25: program_word = {OP_MAC, 3'd3, 3'd1, 3'd0};
-                7'd26: program_word = {OP_SCALE, 3'd3, 3'd1, 3'd0};
-                7'd27: program_word = {OP_LOAD_COLUMN, 3'd4, 3'd1, 3'd0};
-                7'd28: program_word = {OP_MAC, 3'd4, 3'd1, 3'd0};
-                7'd29: program_word = {OP_SCALE, 3'd4, 3'd1, 3'd0};
-                7'd30: program_word = {OP_LOAD_COLUMN, 3'd5, 3'd1, 3'd0};
-                7'd31: program_word = {OP_MAC, 3'd5, 3'd1, 3'd0};
-                7'd32: program_word = {OP_SCALE, 3'd5, 3'd1, 3'd0};
-                7'd33: program_word = {OP_LOAD_PIVOT, 3'd3, 3'd0, 3'd0};
-                7'd34: program_word = {OP_SQUARE, 3'd3, 3'd0, 3'd0};
-                7'd35: program_word = {OP_SQUARE, 3'd3, 3'd0, 3'd1};
-                7'd36: program_word = {OP_LOAD_COLUMN, 3'd3, 3'd2, 3'd0};
-                7'd37: program_word = {OP_MAC, 3'd3, 3'd2, 3'd0};
-                7'd38: program_word = {OP_MAC, 3'd3, 3'd2, 3'd1};
-                7'd39: program_word = {OP_SCALE, 3'd3, 3'd2, 3'd0};
-                7'd40: program_word = {OP_SQUARE, 3'd3, 3'd0, 3'd2};
-                7'd41: program_word = {OP_ROOT, 3'd3, 3'd0, 3'd0};
-                7'd42: program_word = {OP_LOAD_COLUMN, 3'd4, 3'd2, 3'd0};
-                7'd43: program_word = {OP_MAC, 3'd4, 3'd2, 3'd0};
-                7'd44: program_word = {OP_MAC, 3'd4, 3'd2, 3'd1};
-                7'd45: program_word = {OP_SCALE, 3'd4, 3'd2, 3'd0};
-                7'd46: program_word = {OP_LOAD_COLUMN, 3'd5, 3'd2, 3'd0};
-                7'd47: program_word = {OP_MAC, 3'd5, 3'd2, 3'd0};
-                7'd48: program_word = {OP_MAC, 3'd5, 3'd2, 3'd1};
-                7'd49: program_word = {OP_SCALE, 3'd5, 3'd2, 3'd0};
-                7'd50: program_word = {OP_LOAD_PIVOT, 3'd4, 3'd0, 3'd0};
-                7'd51: program_word = {OP_SQUARE, 3'd4, 3'd0, 3'd0};
-                7'd52: program_word = {OP_SQUARE, 3'd4, 3'd0, 3'd1};
-                7'd53: program_word = {OP_SQUARE, 3'd4, 3'd0, 3'd2};
-                7'd54: program_word = {OP_LOAD_COLUMN, 3'd4, 3'd3, 3'd0};
-                7'd55: program_word = {OP_MAC, 3'd4, 3'd3, 3'd0};
-                7'd56: program_word = {OP_MAC, 3'd4, 3'd3, 3'd1};
-                7'd57: program_word = {OP_MAC, 3'd4, 3'd3, 3'd2};
-                7'd58: program_word = {OP_SCALE, 3'd4, 3'd3, 3'd0};
-                7'd59: program_word = {OP_SQUARE, 3'd4, 3'd0, 3'd3};
-                7'd60: program_word = {OP_ROOT, 3'd4, 3'd0, 3'd0};
-                7'd61: program_word = {OP_LOAD_COLUMN, 3'd5, 3'd3, 3'd0};
-                7'd62: program_word = {OP_MAC, 3'd5, 3'd3, 3'd0};
-                7'd63: program_word = {OP_MAC, 3'd5, 3'd3, 3'd1};
-                7'd64: program_word = {OP_MAC, 3'd5, 3'd3, 3'd2};
-                7'd65: program_word = {OP_SCALE, 3'd5, 3'd3, 3'd0};
-                7'd66: program_word = {OP_LOAD_PIVOT, 3'd5, 3'd0, 3'd0};
-                7'd67: program_word = {OP_SQUARE, 3'd5, 3'd0, 3'd0};
-                7'd68: program_word = {OP_SQUARE, 3'd5, 3'd0, 3'd1};
-                7'd69: program_word = {OP_SQUARE, 3'd5, 3'd0, 3'd2};
-                7'd70: program_word = {OP_SQUARE, 3'd5, 3'd0, 3'd3};
-                7'd71: program_word = {OP_LOAD_COLUMN, 3'd5, 3'd4, 3'd0};
-                7'd72: program_word = {OP_MAC, 3'd5, 3'd4, 3'd0};
-                7'd73: program_word = {OP_MAC, 3'd5, 3'd4, 3'd1};
-                7'd74: program_word = {OP_MAC, 3'd5, 3'd4, 3'd2};
-                7'd75: program_word = {OP_MAC, 3'd5, 3'd4, 3'd3};
-                7'd76: program_word = {OP_SCALE, 3'd5, 3'd4, 3'd0};
-                7'd77: program_word = {OP_SQUARE, 3'd5, 3'd0, 3'd4};
-                7'd78: program_word = {OP_ROOT, 3'd5, 3'd0, 3'd0};
-                // the rest runs beside the filter pass, each beta before its first use. beta_4 is
-                // needed at tick 11 and goes ahead of the pass, the others follow at ticks 5 to 11.
-                7'd79: program_word = {OP_BETA, 3'd5, 3'd1, 3'd4};
-                7'd80: program_word = {OP_SYNC, 3'd0, 3'd0, 3'd0};
-                7'd81: program_word = {OP_BETA, 3'd5, 3'd4, 3'd1};
-                7'd82: program_word = {OP_BETA, 3'd5, 3'd3, 3'd2};
-                7'd83: program_word = {OP_BETA, 3'd5, 3'd2, 3'd3};
-                7'd84: program_word = {OP_BETA, 3'd5, 3'd0, 3'd5};
-                7'd85: program_word = {OP_GAIN, 3'd5, 3'd0, 3'd0};
-                7'd86: program_word = {OP_ROTATE, 3'd0, 3'd0, 3'd1};
-                7'd87: program_word = {OP_ROTATE, 3'd0, 3'd0, 3'd2};
-                7'd88: program_word = {OP_ROTATE, 3'd0, 3'd0, 3'd3};
-                7'd89: program_word = {OP_ROTATE, 3'd0, 3'd0, 3'd4};
-                7'd90: program_word = {OP_ROTATE, 3'd0, 3'd0, 3'd5};
-                7'd91: program_word = {OP_ROTATE, 3'd0, 3'd0, 3'd0};
-                // edge terms: newest in two parts, previous, pair; then per value the coordinates
-                // 0 and 2, dsc(re + im) and dsc(im - re), and their coordinates 1 and 3. The cross
-                // term goes before the pair, which adds to the same table.
-                7'd92: program_word = {OP_EDGE, 3'd0, 3'd0, 3'd0};
-                7'd93: program_word = {OP_EDGE, 3'd0, 3'd0, 3'd1};
-                7'd94: program_word = {OP_EDGE, 3'd0, 3'd0, 3'd2};
-                7'd95: program_word = {OP_EDGE, 3'd0, 3'd0, 3'd3};
-                7'd96: program_word = {OP_AXIS, 3'd0, 3'd0, 3'd0};
-                7'd97: program_word = {OP_DIAGONAL, 3'd0, 3'd0, 3'd0};
-                7'd98: program_word = {OP_CORNER, 3'd0, 3'd0, 3'd0};
-                7'd99: program_word = {OP_AXIS, 3'd0, 3'd0, 3'd1};
-                7'd100: program_word = {OP_DIAGONAL, 3'd0, 3'd0, 3'd1};
-                7'd101: program_word = {OP_CORNER, 3'd0, 3'd0, 3'd1};
-                7'd102: program_word = {OP_AXIS, 3'd0, 3'd0, 3'd2};
-                7'd103: program_word = {OP_DIAGONAL, 3'd0, 3'd0, 3'd2};
-                7'd104: program_word = {OP_CORNER, 3'd0, 3'd0, 3'd2};
-                7'd105: program_word = {OP_AXIS, 3'd0, 3'd0, 3'd3};
-                7'd106: program_word = {OP_DIAGONAL, 3'd0, 3'd0, 3'd3};
-                7'd107: program_word = {OP_CORNER, 3'd0, 3'd0, 3'd3};
-                default: program_word = {OP_END, 3'd0, 3'd0, 3'd0};
-            endcase
-        end
-    endfunction
-
-    // position of L(i, j), j < i, in the entry array
-    function [3:0] entry(input [2:0] i, input [2:0] j);
-        begin
-            entry = ({2'd0, i} * ({2'd0, i} - 5'd1)) / 5'd2 + {2'd0, j};
-        end
-    endfunction
-
-    // rnd(x, k), ties away from zero, and x itself for k = 0
-    function signed [50:0] rounded(input signed [50:0] value, input [4:0] shift);
-        begin
-            if (shift == 5'd0)
-                rounded = value;
-            else
-                rounded = (value + (51'sd1 <<< (shift - 5'd1)) - $signed({50'd0, value[50]})) >>> shift;
-        end
-    endfunction
-
-    function [23:0] saturated24(input signed [50:0] value);
-        begin
-            if (value > 51'sd8388607)
-                saturated24 = 24'h7fffff;
-            else if (value < -51'sd8388608)
-                saturated24 = 24'h800000;
-            else
-                saturated24 = value[23:0];
-        end
-    endfunction
-
-    function [14:0] saturated15(input signed [50:0] value);
-        begin
-            if (value > 51'sd16383)
+            if (value > 32'sd16383)
                 saturated15 = 15'h3fff;
-            else if (value < -51'sd16384)
+            else if (value < -32'sd16384)
                 saturated15 = 15'h4000;
             else
                 saturated15 = value[14:0];
-        end
-    endfunction
-
-    function signed [24:0] clamped25(input signed [31:0] value);
-        begin
-            if (value > 32'sd16777215)
-                clamped25 = 25'sd16777215;
-            else if (value < -32'sd16777216)
-                clamped25 = -25'sd16777216;
-            else
-                clamped25 = value[24:0];
         end
     endfunction
 
@@ -307,7 +142,6 @@ module prefilter (
     reg  [1:0]  state;
     reg         samples_seen;
     reg         stream_done;
-    reg         cholesky_done;
     reg         edges_done;
     wire        datapath_clk;
 
@@ -316,10 +150,9 @@ module prefilter (
 
     assign stream_busy = (state == FRONT) && !(stream_done && !stream_write_request);
 
-    // open during reset too, so that the root unit clears from any start value
     clock_gate u_clock_gate (
         .clk(clk),
-        .enable(state != IDLE || accept || !rst_n),
+        .enable(state != IDLE || accept),
         .test_mode(test_mode),
         .gated_clk(datapath_clk)
     );
@@ -559,222 +392,34 @@ module prefilter (
     end
 
 
-    // autocorrelation loaded by 1/32: T_l = s_l 2^(12 - r), read from the held cross-products,
-    // and T_0 = shat_0 + rnd(shat_0, 5)
-    reg         loaded;
+
+    integer     index;
+
+    // r of the burst, with s0
     reg         shifted;
-    reg  [23:0] load_diagonal;
     reg  [4:0]  shift_held;
-    wire [3:0]  load_shift = 4'd12 - shift_held[3:0];
-    wire [34:0] shat_0 = {12'd0, products[22:0]} << (4'd12 - products_shift[3:0]);
-
-    function signed [31:0] lag_part(input [275:0] terms, input [2:0] lag, input imaginary, input [3:0] shift);
-        reg signed [34:0] widened;
-        begin
-            case (lag)
-                3'd1: widened = $signed(terms[46 + 23 * imaginary +: 23]);
-                3'd2: widened = $signed(terms[92 + 23 * imaginary +: 23]);
-                3'd3: widened = $signed(terms[138 + 23 * imaginary +: 23]);
-                3'd4: widened = $signed(terms[184 + 23 * imaginary +: 23]);
-                3'd5: widened = $signed(terms[230 + 23 * imaginary +: 23]);
-                default: widened = 35'sd0;
-            endcase
-            widened = widened <<< shift;
-            lag_part = {{8{widened[23]}}, widened[23:0]};
-        end
-    endfunction
-
-    // engine sequencer
-    reg  [6:0]  pc;
-    reg  [7:0]  y_valid;
-    reg  [15:0] entry_valid;
-    reg  [2:0]  root_row;
-    reg         taps_written;
-    reg         edge_ready;
-    reg  [4:1]  stage_valid;
-    reg  [3:0]  stage_op [1:4];
-    reg  [3:0]  stage_target [1:4];
-    reg  [4:0]  result_shift_held;
-
-    reg  [12:0] instruction;
-    wire [3:0]  op = instruction[12:9];
-    wire [2:0]  row = instruction[8:6];
-    wire [2:0]  column_index = instruction[5:3];
-    wire [2:0]  inner = instruction[2:0];
-
-    reg         column_busy;
-    reg         pivot_busy;
-    integer     stage;
-    integer     busy_stage;
-
-    always @(*) begin
-        column_busy = 1'b0;
-        pivot_busy = 1'b0;
-        for (busy_stage = 1; busy_stage < 5; busy_stage = busy_stage + 1) begin
-            if (stage_valid[busy_stage] && stage_op[busy_stage] == OP_MAC)
-                column_busy = 1'b1;
-            if (stage_valid[busy_stage] && stage_op[busy_stage] == OP_SQUARE)
-                pivot_busy = 1'b1;
-        end
-    end
-
-    wire        product_busy = |stage_valid;
-
-    // a MAC reads its b entry a cycle ahead, so that one read port serves the entries
-    reg         mac_ready;
-    reg  [47:0] fetched_b;
-    wire        mac_fetch = (state != IDLE) && (op == OP_MAC) && !mac_ready &&
-                            entry_valid[entry(row, inner)] && entry_valid[entry(column_index, inner)];
-
-    wire        root_busy;
-    wire        root_done;
-    wire [23:0] root;
-
-    reg         issue;
-
-    always @(*) begin
-        case (op)
-            OP_CROSS: issue = 1'b1;
-            OP_ROTATE: issue = taps_written;
-            OP_LOAD_PIVOT, OP_LOAD_COLUMN: issue = loaded;
-            OP_ROOT: issue = !pivot_busy && !root_busy;
-            OP_MAC: issue = mac_ready;
-            OP_SCALE: issue = y_valid[column_index] && !column_busy;
-            OP_SQUARE: issue = entry_valid[entry(row, inner)];
-            OP_GAIN: issue = y_valid[5];
-            OP_BETA: issue = y_valid[5] && entry_valid[entry(3'd5, column_index)];
-            OP_SYNC: issue = (state == FILTER);
-            OP_EDGE: issue = edge_ready;
-            OP_AXIS, OP_DIAGONAL, OP_CORNER: issue = !product_busy;
-            default: issue = 1'b0;
-        endcase
-    end
-
-    // an operation holds its operands for two cycles, the high and the low half of b
-    wire        multiplies = (op != OP_LOAD_PIVOT) && (op != OP_LOAD_COLUMN) && (op != OP_ROOT) && (op != OP_SYNC);
-    wire        step = (state != IDLE) && issue && !stage_valid[1];
-
-    // engine datapath
-    reg  [47:0] entries [0:15];
-    reg  [23:0] y_value [0:7];
-    reg  [22:0] last_pivot;
-    reg signed [31:0] column_real;
-    reg signed [31:0] column_imag;
-    reg signed [31:0] pivot;
-    reg  [14:0] beta_real [1:5];
-    reg  [14:0] beta_imag [1:5];
-    reg signed [19:0] cross_real;
-    reg signed [19:0] cross_imag;
-    reg signed [31:0] edge_real [0:2];
-    reg signed [31:0] edge_imag [0:2];
-    reg signed [26:0] diagonal_real;
-    reg signed [26:0] diagonal_imag;
-    reg signed [24:0] operand_a_real;
-    reg signed [24:0] operand_a_imag;
-    reg  [12:0] low_b_real;
-    reg  [12:0] low_b_imag;
-    reg signed [13:0] part_b_real;
-    reg signed [13:0] part_b_imag;
-    reg signed [39:0] engine_real;
-    reg signed [39:0] engine_imag;
-    reg signed [39:0] high_real;
-    reg signed [39:0] high_imag;
-    reg signed [50:0] result_real;
-    reg signed [50:0] result_imag;
-
-    wire        pivot_floored = (pivot < 32'sd256);
-    wire [22:0] pivot_value = pivot_floored ? 23'd256 : pivot[22:0];
-
-    reciprocal_sqrt u_reciprocal_sqrt (
-        .clk(datapath_clk),
-        .rst_n(rst_n),
-        .start(step && op == OP_ROOT),
-        .pivot(pivot_value),
-        .busy(root_busy),
-        .done(root_done),
-        .root(root)
-    );
-
-    // entry indices as wires, so that no function is called inside a conditional of a process
-    wire [3:0]  target_entry = entry(row, column_index);
-    wire [3:0]  column_entry = entry(column_index, inner);
-    wire [3:0]  row_entry = entry(row, (op == OP_BETA) ? column_index : inner);
 
     always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            pc <= 7'd0;
-            instruction <= program_word(7'd0);
-            result_shift_held <= 5'd0;
-            y_valid <= 8'd0;
-            entry_valid <= 16'd0;
-            root_row <= 3'd0;
-            cholesky_done <= 1'b0;
-            edges_done <= 1'b0;
-            loaded <= 1'b0;
+        if (!rst_n)
             shifted <= 1'b0;
-            stage_valid <= 4'd0;
-            mac_ready <= 1'b0;
-            for (stage = 1; stage < 5; stage = stage + 1) begin
-                stage_op[stage] <= OP_END;
-                stage_target[stage] <= 4'd0;
-            end
-        end else begin
-            stage_valid <= {stage_valid[3:1], step && multiplies};
-            stage_op[1] <= op;
-            stage_target[1] <= (op == OP_LOAD_PIVOT || op == OP_LOAD_COLUMN || op == OP_MAC || op == OP_SCALE ||
-                                op == OP_SQUARE) ? target_entry : {1'b0, inner};
-            for (stage = 2; stage < 5; stage = stage + 1) begin
-                stage_op[stage] <= stage_op[stage - 1];
-                stage_target[stage] <= stage_target[stage - 1];
-            end
-            result_shift_held <= result_shift(stage_op[2], stage_target[2][1:0], shift_held);
-
-            if (accept || step)
-                mac_ready <= 1'b0;
-            else if (mac_fetch)
-                mac_ready <= 1'b1;
-            if (accept) begin
-                pc <= 7'd0;
-                instruction <= program_word(7'd0);
-                y_valid <= 8'd0;
-                entry_valid <= 16'd0;
-                cholesky_done <= 1'b0;
-                edges_done <= 1'b0;
-                loaded <= 1'b0;
-                shifted <= 1'b0;
-            end else begin
-                if (products_valid && state != IDLE)
-                    shifted <= 1'b1;
-                if (shifted)
-                    loaded <= 1'b1;
-                if (step) begin
-                    pc <= pc + 7'd1;
-                    instruction <= program_word(pc + 7'd1);
-                end
-                if (step && op == OP_ROOT)
-                    root_row <= row;
-                if (root_done)
-                    y_valid[root_row] <= 1'b1;
-                if (stage_valid[4] && stage_op[4] == OP_SCALE)
-                    entry_valid[stage_target[4]] <= 1'b1;
-                if (state != IDLE && op == OP_SYNC && y_valid[5])
-                    cholesky_done <= 1'b1;
-                if (state != IDLE && op == OP_END && !product_busy)
-                    edges_done <= 1'b1;
-            end
-        end
+        else if (accept)
+            shifted <= 1'b0;
+        else if (products_valid[0] && state != IDLE)
+            shifted <= 1'b1;
     end
 
-    // operands; every product is a times conj(b)
-    reg signed [24:0] next_a_real;
-    reg signed [24:0] next_a_imag;
-    reg signed [24:0] next_b_real;
-    reg signed [24:0] next_b_imag;
-    reg  [47:0] read_entry;
-    reg signed [11:0] tap_real;
-    reg signed [11:0] tap_imag;
-    reg signed [31:0] edge_value_real;
-    reg signed [31:0] edge_value_imag;
+    always @(posedge datapath_clk)
+        if (products_valid[0] && !shifted)
+            shift_held <= products_shift;
+
+    // engine jobs run on the factorizer from the taps' acceptance to the last table
+    reg         edge_ready;
+    reg  [14:0] beta_real [1:5];
+    reg  [14:0] beta_imag [1:5];
+
+    assign engine_start = accept;
+    assign engine_filter = (state == FILTER);
+    assign engine_edge = edge_ready;
 
     // rows 148 and 149 of the right half less the tail symbols through the taps
     reg  [25:0] u_148;
@@ -787,238 +432,27 @@ module prefilter (
                                      tap_part(burst_taps, 3'd3, 2'd0) - tap_part(burst_taps, 3'd4, 2'd0);
     wire signed [13:0] second_imag = $signed(u_149[25:13]) - tap_part(burst_taps, 3'd2, 2'd1) -
                                      tap_part(burst_taps, 3'd3, 2'd1) - tap_part(burst_taps, 3'd4, 2'd1);
-    wire signed [10:0] phi4_real = tap_part(burst_taps, 3'd4, 2'd0);
-    wire signed [10:0] phi4_imag = tap_part(burst_taps, 3'd4, 2'd1);
-    wire signed [10:0] phi5_real = tap_part(burst_taps, 3'd5, 2'd0);
-    wire signed [10:0] phi5_imag = tap_part(burst_taps, 3'd5, 2'd1);
+
+    // operands of the engine: e_148, e_149, phi_4, phi_5, and phi_k as (re - im, re + im) for A_k[1]
+    wire [2:0]  operand_tap = engine_select[3] ? engine_select[2:0] : {2'b10, engine_select[0]};
+    wire signed [10:0] operand_tap_real = tap_part(burst_taps, operand_tap, 2'd0);
+    wire signed [10:0] operand_tap_imag = tap_part(burst_taps, operand_tap, 2'd1);
+    wire signed [11:0] rotation_real = operand_tap_real - operand_tap_imag;
+    wire signed [11:0] rotation_imag = operand_tap_real + operand_tap_imag;
 
     always @(*) begin
-        read_entry = entries[(op == OP_MAC && !mac_ready) ? column_entry : row_entry];
-        tap_real = tap_part(burst_taps, inner, 2'd0);
-        tap_imag = tap_part(burst_taps, inner, 2'd1);
-        case (inner[1:0])
-            2'd0: begin
-                edge_value_real = edge_real[0];
-                edge_value_imag = edge_imag[0];
-            end
-            2'd1: begin
-                edge_value_real = edge_real[1];
-                edge_value_imag = edge_imag[1];
-            end
-            2'd2: begin
-                edge_value_real = {{12{cross_real[19]}}, cross_real};
-                edge_value_imag = {{12{cross_imag[19]}}, cross_imag};
-            end
-            default: begin
-                edge_value_real = edge_real[2];
-                edge_value_imag = edge_imag[2];
-            end
+        case (engine_select)
+            4'd0: engine_operand = {{18{first_imag[13]}}, first_imag, {18{first_real[13]}}, first_real};
+            4'd1: engine_operand = {{18{second_imag[13]}}, second_imag, {18{second_real[13]}}, second_real};
+            4'd2, 4'd3: engine_operand = {{21{operand_tap_imag[10]}}, operand_tap_imag,
+                                          {21{operand_tap_real[10]}}, operand_tap_real};
+            default: engine_operand = {{20{rotation_imag[11]}}, rotation_imag, {20{rotation_real[11]}}, rotation_real};
         endcase
-        next_a_real = $signed(read_entry[23:0]);
-        next_a_imag = $signed(read_entry[47:24]);
-        next_b_real = $signed(fetched_b[23:0]);
-        next_b_imag = $signed(fetched_b[47:24]);
-        case (op)
-            OP_SCALE: begin
-                next_a_real = clamped25(column_real);
-                next_a_imag = clamped25(column_imag);
-                next_b_real = $signed({1'b0, y_value[column_index]});
-                next_b_imag = 25'sd0;
-            end
-            OP_SQUARE: begin
-                next_b_real = next_a_real;
-                next_b_imag = next_a_imag;
-            end
-            OP_GAIN: begin
-                next_a_real = $signed({2'b0, last_pivot});
-                next_a_imag = 25'sd0;
-                next_b_real = $signed({1'b0, y_value[5]});
-                next_b_imag = 25'sd0;
-            end
-            OP_BETA: begin
-                next_b_real = $signed({1'b0, y_value[5]});
-                next_b_imag = 25'sd0;
-            end
-            // g_c,5 conj(g_c,4)
-            OP_CROSS: begin
-                next_a_real = $signed(whitened_g[18 * (6 * inner[0] + 5) +: 9]);
-                next_a_imag = $signed(whitened_g[18 * (6 * inner[0] + 5) + 9 +: 9]);
-                next_b_real = $signed(whitened_g[18 * (6 * inner[0] + 4) +: 9]);
-                next_b_imag = $signed(whitened_g[18 * (6 * inner[0] + 4) + 9 +: 9]);
-            end
-            // A_k[1] = (rnd(46341 (re - im), 16), rnd(46341 (re + im), 16))
-            OP_ROTATE: begin
-                next_a_real = tap_real - tap_imag;
-                next_a_imag = tap_real + tap_imag;
-                next_b_real = DIAGONAL;
-                next_b_imag = 25'sd0;
-            end
-            // first conj(phi_4), second conj(phi_5), first conj(phi_5), phi_5 conj(phi_4)
-            OP_EDGE: begin
-                next_a_real = (inner[1:0] == 2'd1) ? second_real : (inner[1:0] == 2'd3) ? phi5_real : first_real;
-                next_a_imag = (inner[1:0] == 2'd1) ? second_imag : (inner[1:0] == 2'd3) ? phi5_imag : first_imag;
-                next_b_real = (inner[1:0] == 2'd1 || inner[1:0] == 2'd2) ? phi5_real : phi4_real;
-                next_b_imag = (inner[1:0] == 2'd1 || inner[1:0] == 2'd2) ? phi5_imag : phi4_imag;
-            end
-            // dsc(re + im) and dsc(im - re) of an edge value
-            OP_DIAGONAL: begin
-                next_a_real = clamped25(edge_value_real + edge_value_imag);
-                next_a_imag = clamped25(edge_value_imag - edge_value_real);
-                next_b_real = DIAGONAL;
-                next_b_imag = 25'sd0;
-            end
-            // coordinates through the rounder: -rnd(C, 9), -rnd(2 C, r) for the cross term and
-            // +rnd(C, 9) for the pair, the sign and the factor being carried by b
-            OP_AXIS: begin
-                next_a_real = clamped25(edge_value_real);
-                next_a_imag = clamped25(edge_value_imag);
-                next_b_real = coordinate_scale(inner[1:0]) <<< 1;
-                next_b_imag = 25'sd0;
-            end
-            OP_CORNER: begin
-                next_a_real = clamped25({{5{diagonal_real[26]}}, diagonal_real});
-                next_a_imag = clamped25({{5{diagonal_imag[26]}}, diagonal_imag});
-                next_b_real = coordinate_scale(inner[1:0]);
-                next_b_imag = 25'sd0;
-            end
-            default: begin
-            end
-        endcase
-    end
-
-
-    function signed [24:0] coordinate_scale(input [1:0] table_index);
-        begin
-            case (table_index)
-                2'd2: coordinate_scale = -25'sd2;
-                2'd3: coordinate_scale = 25'sd1;
-                default: coordinate_scale = -25'sd1;
-            endcase
-        end
-    endfunction
-
-    function [4:0] result_shift(input [3:0] operation, input [1:0] table_index, input [4:0] tail_shift);
-        begin
-            case (operation)
-                OP_AXIS, OP_CORNER: result_shift = (table_index == 2'd2) ? tail_shift : 5'd9;
-                OP_MAC, OP_SQUARE: result_shift = 5'd22;
-                OP_BETA: result_shift = 5'd27;
-                OP_DIAGONAL: result_shift = 5'd15;
-                OP_CROSS, OP_EDGE: result_shift = 5'd0;
-                default: result_shift = 5'd16;
-            endcase
-        end
-    endfunction
-
-    // the low half joins the high half and is rounded in one stage
-    wire signed [50:0] sum_real = (high_real <<< 13) + engine_real;
-    wire signed [50:0] sum_imag = (high_imag <<< 13) + engine_imag;
-
-    integer index;
-
-    always @(posedge datapath_clk) begin
-        if (shifted && !loaded)
-            load_diagonal <= load_diagonal + {5'd0, load_diagonal[23:5]} + {23'd0, load_diagonal[4]};
-        if (products_valid && !shifted) begin
-            load_diagonal <= shat_0[23:0];
-            shift_held <= products_shift;
-        end
-        if (accept) begin
-            cross_real <= 20'sd0;
-            cross_imag <= 20'sd0;
-        end
-        if (step) begin
-            case (op)
-                OP_LOAD_PIVOT: pivot <= $signed({8'd0, load_diagonal});
-                OP_LOAD_COLUMN: begin
-                    column_real <= lag_part(products, row - column_index, 1'b0, load_shift);
-                    column_imag <= lag_part(products, row - column_index, 1'b1, load_shift);
-                end
-                OP_ROOT: if (row == 3'd5) last_pivot <= pivot_value;
-                default: begin
-                end
-            endcase
-            operand_a_real <= next_a_real;
-            operand_a_imag <= next_a_imag;
-            low_b_real <= next_b_real[12:0];
-            low_b_imag <= next_b_imag[12:0];
-        end
-        if (mac_fetch)
-            fetched_b <= read_entry;
-
-        // b in a signed high part and an unsigned low part of 13 bits, one part a cycle
-        if (step) begin
-            part_b_real <= {{2{next_b_real[24]}}, next_b_real[24:13]};
-            part_b_imag <= {{2{next_b_imag[24]}}, next_b_imag[24:13]};
-        end else if (stage_valid[1]) begin
-            part_b_real <= {1'b0, low_b_real};
-            part_b_imag <= {1'b0, low_b_imag};
-        end
-        if (root_done)
-            for (index = 0; index < 8; index = index + 1)
-                if (root_row == index)
-                    y_value[index] <= root;
-
-        engine_real <= operand_a_real * part_b_real + operand_a_imag * part_b_imag;
-        engine_imag <= operand_a_imag * part_b_real - operand_a_real * part_b_imag;
-        high_real <= engine_real;
-        high_imag <= engine_imag;
-        result_real <= rounded(sum_real, result_shift_held);
-        result_imag <= rounded(sum_imag, result_shift_held);
-
-        if (stage_valid[4]) begin
-            case (stage_op[4])
-                OP_MAC: begin
-                    column_real <= column_real - result_real[31:0];
-                    column_imag <= column_imag - result_imag[31:0];
-                end
-                OP_SQUARE: pivot <= pivot - result_real[31:0];
-                OP_SCALE:
-                    for (index = 0; index < 16; index = index + 1)
-                        if (stage_target[4] == index)
-                            entries[index] <= {saturated24(result_imag), saturated24(result_real)};
-                OP_BETA:
-                    for (index = 1; index < 6; index = index + 1)
-                        if (stage_target[4] == index) begin
-                            beta_real[index] <= saturated15(result_real);
-                            beta_imag[index] <= saturated15(-result_imag);
-                        end
-                OP_CROSS: begin
-                    cross_real <= cross_real + result_real[19:0];
-                    cross_imag <= cross_imag + result_imag[19:0];
-                end
-                OP_DIAGONAL: begin
-                    diagonal_real <= result_real[26:0];
-                    diagonal_imag <= result_imag[26:0];
-                end
-                OP_EDGE:
-                    case (stage_target[4][1:0])
-                        2'd0: begin
-                            edge_real[0] <= result_real[31:0];
-                            edge_imag[0] <= result_imag[31:0];
-                        end
-                        2'd1: begin
-                            edge_real[0] <= edge_real[0] + result_real[31:0];
-                            edge_imag[0] <= edge_imag[0] + result_imag[31:0];
-                        end
-                        2'd2: begin
-                            edge_real[1] <= result_real[31:0];
-                            edge_imag[1] <= result_imag[31:0];
-                        end
-                        default: begin
-                            edge_real[2] <= result_real[31:0];
-                            edge_imag[2] <= result_imag[31:0];
-                        end
-                    endcase
-                default: begin
-                end
-            endcase
-        end
     end
 
     // unit control
     reg  [8:0]  tick;
-    wire        filter_start = (state == FRONT) && samples_seen && cholesky_done && stream_done;
+    wire        filter_start = (state == FRONT) && samples_seen && engine_front_done && stream_done;
     wire        filter_end = (state == FILTER) && (tick >= LAST_TICK) && edges_done;
 
     always @(posedge clk or negedge rst_n) begin
@@ -1027,11 +461,9 @@ module prefilter (
             samples_seen <= 1'b0;
             tick <= 9'd0;
             burst_valid <= 1'b0;
-            taps_written <= 1'b0;
         end else begin
             if (burst_done)
                 burst_valid <= 1'b0;
-            taps_written <= (state == FILTER);
             case (state)
                 IDLE: begin
                     samples_seen <= 1'b0;
@@ -1217,8 +649,8 @@ module prefilter (
     reg signed [42:0] pair_sum_real;
     reg signed [42:0] pair_sum_imag;
 
-    wire signed [12:0] gain_high = $signed({1'b0, y_value[5][23:12]});
-    wire signed [12:0] gain_low = $signed({1'b0, y_value[5][11:0]});
+    wire signed [12:0] gain_high = $signed({1'b0, engine_gain[23:12]});
+    wire signed [12:0] gain_low = $signed({1'b0, engine_gain[11:0]});
     wire        near_yhat_next = next_filtering && !next_tick[0];
     wire [29:0] near_beta_next = beta_term(beta_real[1], beta_imag[1], next_position >= 7'd1);
     wire signed [12:0] near_u_real = near_live ? history_real[1] : near_b[0];
@@ -1330,6 +762,30 @@ module prefilter (
             edge_ready <= filtering && (edge_ready || (finish_tick && tick == 9'd16));
     end
 
+
+    // edges done once the factorizer has ended the burst's last job
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            edges_done <= 1'b0;
+        else if (accept)
+            edges_done <= 1'b0;
+        else if (engine_done && state != IDLE)
+            edges_done <= 1'b1;
+    end
+
+    // beta, working state of the filter pass
+    wire [4:0]  result_offset = engine_result_target - TO_BETA;
+    wire signed [31:0] result_real = engine_result[31:0];
+    wire signed [31:0] result_imag = engine_result[63:32];
+
+    always @(posedge datapath_clk)
+        if (engine_result_valid)
+            for (index = 1; index < 6; index = index + 1)
+                if (result_offset == index - 1) begin
+                    beta_real[index] <= saturated15(result_real);
+                    beta_imag[index] <= saturated15(-result_imag);
+                end
+
     // per-burst outputs, written only in the filter pass, which starts after the last burst_done
     function [14:0] edge_sum(input [14:0] held, input [14:0] value, input add);
         begin
@@ -1337,32 +793,40 @@ module prefilter (
         end
     endfunction
 
+    wire [4:0]  tap_offset = engine_result_target - TO_TAP;
+    wire [4:0]  rotated_offset = engine_result_target - TO_ROTATED;
+    wire [4:0]  table_offset = engine_result_target - TO_TABLE;
+    wire        table_write = engine_result_valid && (engine_result_target >= TO_TABLE);
+    wire        table_corner = table_offset[0];
+    wire [1:0]  table_index = table_offset[2:1];
+    wire        table_add = (table_index == 2'd3);
+
     always @(posedge datapath_clk) begin
-        if (filter_start) begin
+        if (filter_start)
             burst_tag <= tag;
-            for (index = 1; index < 6; index = index + 1)
-                burst_taps[44 * index +: 22] <= {tap_value(entries[10 + 5 - index][47:24]),
-                                                  tap_value(entries[10 + 5 - index][23:0])};
-        end
-        if (stage_valid[4] && stage_op[4] == OP_GAIN)
+        if (engine_result_valid && engine_result_target == TO_GAIN)
             burst_taps[21:0] <= {11'd0, tap_value(result_real[23:0])};
-        if (stage_valid[4] && stage_op[4] == OP_ROTATE)
+        if (engine_result_valid)
+            for (index = 1; index < 6; index = index + 1)
+                if (tap_offset == index - 1)
+                    burst_taps[44 * index +: 22] <= {tap_value(result_imag[23:0]), tap_value(result_real[23:0])};
+        if (engine_result_valid)
             for (index = 0; index < 6; index = index + 1)
-                if (stage_target[4] == index)
+                if (rotated_offset == index)
                     burst_taps[44 * index + 22 +: 22] <= {result_imag[10:0], result_real[10:0]};
-        if (stage_valid[4] && (stage_op[4] == OP_AXIS || stage_op[4] == OP_CORNER))
+        if (table_write)
             for (index = 0; index < 3; index = index + 1)
-                if (stage_target[4][1:0] == index || (index == 2 && stage_target[4][1:0] == 2'd3)) begin
-                    if (stage_op[4] == OP_AXIS) begin
+                if (table_index == index || (index == 2 && table_add)) begin
+                    if (!table_corner) begin
                         burst_edge[60 * index +: 15] <= edge_sum(burst_edge[60 * index +: 15], result_real[14:0],
-                                                                 stage_target[4][1:0] == 2'd3);
+                                                                 table_add);
                         burst_edge[60 * index + 30 +: 15] <= edge_sum(burst_edge[60 * index + 30 +: 15],
-                                                                      result_imag[14:0], stage_target[4][1:0] == 2'd3);
+                                                                      result_imag[14:0], table_add);
                     end else begin
                         burst_edge[60 * index + 15 +: 15] <= edge_sum(burst_edge[60 * index + 15 +: 15],
-                                                                      result_real[14:0], stage_target[4][1:0] == 2'd3);
+                                                                      result_real[14:0], table_add);
                         burst_edge[60 * index + 45 +: 15] <= edge_sum(burst_edge[60 * index + 45 +: 15],
-                                                                      result_imag[14:0], stage_target[4][1:0] == 2'd3);
+                                                                      result_imag[14:0], table_add);
                     end
                 end
     end

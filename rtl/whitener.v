@@ -16,9 +16,10 @@ module whitener (
     input  wire         whitened_ready,
     output wire [215:0] whitened_g,
     output wire [11:0]  whitened_tag,
-    output reg          products_valid,
+    output reg  [5:0]   products_valid,
     output wire [275:0] products,
     output reg  [4:0]   products_shift,
+    output reg  [39:0]  products_cross,
     output wire         z_valid,
     output wire [7:0]   z_address,
     output wire [63:0]  z_word,
@@ -122,7 +123,7 @@ module whitener (
     reg         w_announced;
     reg  [READ_LATENCY-1:0] w_select;
     reg         cross_active;
-    reg  [3:0]  cross_count;
+    reg  [5:0]  cross_step;
     wire        datapath_clk;
 
     wire [7:0]  slot = cycle[8:1];
@@ -178,20 +179,22 @@ module whitener (
     reg  [11:0] previous_0_imag;
     reg  [11:0] previous_1_real;
     reg  [11:0] previous_1_imag;
-    reg signed [28:0] z_product_0;
-    reg signed [28:0] z_product_1;
-    reg signed [28:0] z_product_2;
-    reg signed [28:0] z_product_3;
-    reg signed [28:0] hold_real;
-    reg signed [28:0] hold_imag;
-    reg signed [34:0] sum_real;
-    reg signed [34:0] sum_imag;
-    reg signed [34:0] sum_real_delay_1;
-    reg signed [34:0] sum_imag_delay_1;
-    reg signed [34:0] sum_real_delay_2;
-    reg signed [34:0] sum_imag_delay_2;
-    reg signed [34:0] value_real;
-    reg signed [34:0] value_imag;
+    // widths from the bounds: a sample sum below 2^29, a low byte sum below 2^26 and gf below
+    // 2^33, all in magnitude. the byte passes join modulo 2^34, so the high byte needs no more
+    reg signed [27:0] z_product_0;
+    reg signed [27:0] z_product_1;
+    reg signed [27:0] z_product_2;
+    reg signed [27:0] z_product_3;
+    reg signed [27:0] hold_real;
+    reg signed [27:0] hold_imag;
+    reg signed [29:0] sum_real;
+    reg signed [29:0] sum_imag;
+    reg signed [26:0] sum_real_delay_1;
+    reg signed [26:0] sum_imag_delay_1;
+    reg signed [26:0] sum_real_delay_2;
+    reg signed [26:0] sum_imag_delay_2;
+    reg signed [33:0] value_real;
+    reg signed [33:0] value_imag;
     reg  [34:0] peak_bits;
     reg signed [6:0]  tap_shift;
     reg  [10:0] round_real;
@@ -199,11 +202,8 @@ module whitener (
     reg  [10:0] z0_real;
     reg  [10:0] z0_imag;
     reg  [7:0]  write_address;
-    reg  [63:0] write_data;
+    reg  [43:0] write_data;
     reg  [215:0] g_work;
-    reg  [215:0] cross_taps;
-    reg signed [22:0] cross_real [0:5];
-    reg signed [22:0] cross_imag [0:5];
 
     // whitening products, with the G words of the phase chosen a cycle ahead
     wire        next_phase = in_pass && !phase;
@@ -256,7 +256,9 @@ module whitener (
     wire        own_write = zero_write || write_valid;
     wire        w_write_enable = own_write || stream_write_request;
     wire [7:0]  w_write_address = zero_write ? 8'd189 + cycle[7:0] : write_valid ? write_address : stream_write_address;
-    wire [63:0] w_write_data = zero_write ? 64'd0 : write_valid ? write_data : stream_write_data;
+    wire [63:0] write_word = {{5{write_data[43]}}, write_data[43:33], {5{write_data[32]}}, write_data[32:22],
+                              {5{write_data[21]}}, write_data[21:11], {5{write_data[10]}}, write_data[10:0]};
+    wire [63:0] w_write_data = zero_write ? 64'd0 : write_valid ? write_word : stream_write_data;
     wire        read_side_enable = burst_valid ? w_read_enable : filter_enable;
     wire        read_side_write = !burst_valid && filter_write;
     wire [7:0]  read_side_address = burst_valid ? w_read_address : filter_address;
@@ -376,7 +378,7 @@ module whitener (
                 end
                 // the target turns over only once the trellis has released the other buffer
                 FINISH: begin
-                    if (!pipeline_busy && products_valid && !stream_busy && !burst_valid) begin
+                    if (!pipeline_busy && (&products_valid) && !stream_busy && !burst_valid) begin
                         state <= IDLE;
                         samples_done <= 1'b1;
                         w_announced <= w_target;
@@ -389,24 +391,35 @@ module whitener (
     end
 
     // tap cross-products, from the moment the prefilter takes the taps
+    localparam [5:0] CROSS_STEPS = 6'd36;
+
     wire cross_start = whitened_valid && whitened_ready;
+    wire cross_issue = cross_start || (cross_step != 6'd0);
+    reg  term_valid;
+    reg  term_last;
+    reg  [2:0] term_lag_held;
+    reg  cross_done;
+    reg  [2:0] cross_done_lag;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             cross_active <= 1'b0;
-            cross_count <= 4'd0;
-            products_valid <= 1'b0;
+            cross_step <= 6'd0;
+            products_valid <= 6'd0;
+            term_valid <= 1'b0;
+            cross_done <= 1'b0;
         end else begin
+            term_valid <= cross_issue;
+            cross_done <= term_valid && term_last;
+            if (cross_issue)
+                cross_step <= (cross_step == CROSS_STEPS - 6'd1) ? 6'd0 : cross_step + 6'd1;
             if (cross_start) begin
                 cross_active <= 1'b1;
-                cross_count <= 4'd0;
-                products_valid <= 1'b0;
-            end else if (cross_active) begin
-                cross_count <= cross_count + 4'd1;
-                if (cross_count == 4'd12) begin
+                products_valid <= 6'd0;
+            end else if (cross_done) begin
+                products_valid[cross_done_lag] <= 1'b1;
+                if (cross_done_lag == 3'd5)
                     cross_active <= 1'b0;
-                    products_valid <= 1'b1;
-                end
             end
         end
     end
@@ -445,45 +458,133 @@ module whitener (
                 peak_length = bit_index[5:0] + 6'd1;
     end
 
-    wire [34:0] value_real_magnitude = value_real[34] ? -value_real : value_real;
-    wire [34:0] value_imag_magnitude = value_imag[34] ? -value_imag : value_imag;
+    wire [34:0] value_real_magnitude = value_real[33] ? -value_real : value_real;
+    wire [34:0] value_imag_magnitude = value_imag[33] ? -value_imag : value_imag;
     wire signed [6:0] round_shift = (token3_kind == KIND_TAPS) ? tap_shift : tap_shift - 7'sd4;
+
+    // cross-product steps: s0 two taps a step, then every lag with k falling and c = 0, 1 at
+    // each k, so that the first two terms of s_1 make up the tail cross term
+    reg         step_first;
+    reg         step_last;
+    reg         step_capture;
+    reg  [2:0]  step_lag;
+    reg  [3:0]  step_lead;
+    reg  [3:0]  step_partner;
+    integer     term_lag;
+    integer     term_k;
+    integer     term_c;
+    integer     term_number;
+    integer     lead_index;
+    integer     partner_index;
+
+    always @(*) begin
+        step_first = 1'b0;
+        step_last = 1'b0;
+        step_capture = 1'b0;
+        step_lag = 3'd0;
+        step_lead = 4'd0;
+        step_partner = 4'd0;
+        lead_index = 0;
+        partner_index = 0;
+        for (term_k = 0; term_k < 6; term_k = term_k + 1)
+            if (cross_step == term_k) begin
+                step_first = (term_k == 0);
+                step_last = (term_k == 5);
+                lead_index = 2 * term_k;
+                partner_index = 2 * term_k + 1;
+                step_lead = lead_index[3:0];
+                step_partner = partner_index[3:0];
+            end
+        term_number = 6;
+        for (term_lag = 1; term_lag < 6; term_lag = term_lag + 1)
+            for (term_k = 5 - term_lag; term_k >= 0; term_k = term_k - 1)
+                for (term_c = 0; term_c < 2; term_c = term_c + 1) begin
+                    if (cross_step == term_number) begin
+                        step_first = (term_k == 5 - term_lag) && (term_c == 0);
+                        step_last = (term_k == 0) && (term_c == 1);
+                        step_capture = (term_number == 8);
+                        lead_index = 6 * term_c + term_k;
+                        partner_index = lead_index + term_lag;
+                        step_lag = term_lag[2:0];
+                        step_lead = lead_index[3:0];
+                        step_partner = partner_index[3:0];
+                    end
+                    term_number = term_number + 1;
+                end
+    end
+
+    // the taps are read straight from g_work, which holds until the next tap pass
+    function [17:0] g_tap(input [215:0] taps, input [3:0] index);
+        integer position;
+        begin
+            g_tap = 18'd0;
+            for (position = 0; position < 12; position = position + 1)
+                if (index == position)
+                    g_tap = taps[18 * position +: 18];
+        end
+    endfunction
+
+    reg         term_square;
+    reg         term_first;
+    reg         term_capture;
+    reg  [17:0] lead_tap;
+    reg  [17:0] partner_tap;
+    reg signed [21:0] cross_real;
+    reg signed [21:0] cross_imag;
+    reg  [20:0] s0_held;
+    reg signed [21:0] s1_real;
+    reg signed [21:0] s1_imag;
+    reg signed [21:0] s2_real;
+    reg signed [21:0] s2_imag;
+    reg signed [20:0] s3_real;
+    reg signed [20:0] s3_imag;
+    reg signed [20:0] s4_real;
+    reg signed [20:0] s4_imag;
+    reg signed [19:0] s5_real;
+    reg signed [19:0] s5_imag;
+
+    // one complex multiply-accumulate. for s0 the four products square the parts of two taps
+    wire signed [8:0]  lead_real = lead_tap[8:0];
+    wire signed [8:0]  lead_imag = lead_tap[17:9];
+    wire signed [8:0]  partner_real = partner_tap[8:0];
+    wire signed [8:0]  partner_imag = partner_tap[17:9];
+    wire signed [17:0] cross_product_0 = lead_real * (term_square ? lead_real : partner_real);
+    wire signed [17:0] cross_product_1 = lead_imag * (term_square ? lead_imag : partner_imag);
+    wire signed [17:0] cross_product_2 = partner_imag * (term_square ? partner_imag : lead_real);
+    wire signed [17:0] cross_product_3 = partner_real * (term_square ? partner_real : lead_imag);
+    wire signed [21:0] cross_base_real = term_first ? 22'sd0 : cross_real;
+    wire signed [21:0] cross_base_imag = term_first ? 22'sd0 : cross_imag;
+    wire signed [21:0] cross_term_3 = term_square ? cross_product_3 : -cross_product_3;
+    wire        [20:0] s0_sum = cross_real[20:0] + cross_imag[20:0];
 
     // r = max(0, bitlen(s0) - 9)
     reg  [4:0]  s0_length;
 
     always @(*) begin
         s0_length = 5'd0;
-        for (bit_index = 0; bit_index < 23; bit_index = bit_index + 1)
-            if (cross_real[0][bit_index])
+        for (bit_index = 0; bit_index < 21; bit_index = bit_index + 1)
+            if (s0_sum[bit_index])
                 s0_length = bit_index[4:0] + 5'd1;
     end
-
-    // s terms conj(g_c,k) g_c,k+l, with tap q = 6 c + k in lane 0 at count q
-    wire [3:0]  cross_tap = (cross_count < 4'd6) ? cross_count : cross_count - 4'd6;
-    wire signed [8:0] lead_real = cross_taps[8:0];
-    wire signed [8:0] lead_imag = cross_taps[17:9];
 
     // words are written through constant selects. yosys turns a variable select on the left
     // into a part-select with a negative base, which verilator reads as base 0.
     wire [31:0] g_position = 6 * token4_phase + token4_item[4:1];
     integer     position;
-    integer     lag;
 
     assign whitened_valid = (state == OFFER) && !pipeline_busy;
     assign whitened_g = g_work;
     assign whitened_tag = tag_work;
     assign z_valid = write_valid;
     assign z_address = write_address;
-    assign z_word = write_data;
+    assign z_word = write_word;
 
-    genvar l;
-    generate
-        for (l = 0; l < 6; l = l + 1) begin : lags
-            assign products[46 * l +: 23] = cross_real[l];
-            assign products[46 * l + 23 +: 23] = cross_imag[l];
-        end
-    endgenerate
+    assign products[45:0] = {23'd0, 2'd0, s0_held};
+    assign products[91:46] = {{1{s1_imag[21]}}, s1_imag, {1{s1_real[21]}}, s1_real};
+    assign products[137:92] = {{1{s2_imag[21]}}, s2_imag, {1{s2_real[21]}}, s2_real};
+    assign products[183:138] = {{2{s3_imag[20]}}, s3_imag, {2{s3_real[20]}}, s3_real};
+    assign products[229:184] = {{2{s4_imag[20]}}, s4_imag, {2{s4_real[20]}}, s4_real};
+    assign products[275:230] = {{3{s5_imag[19]}}, s5_imag, {3{s5_real[19]}}, s5_real};
 
     always @(posedge datapath_clk) begin
         if (state == PEAK && cycle == 9'd0) begin
@@ -538,8 +639,8 @@ module whitener (
         end
 
         // taps: join the low and high byte passes
-        sum_real_delay_1 <= sum_real;
-        sum_imag_delay_1 <= sum_imag;
+        sum_real_delay_1 <= sum_real[26:0];
+        sum_imag_delay_1 <= sum_imag[26:0];
         sum_real_delay_2 <= sum_real_delay_1;
         sum_imag_delay_2 <= sum_imag_delay_1;
         if (token2_kind == KIND_SAMPLES) begin
@@ -569,30 +670,54 @@ module whitener (
                 z0_imag <= round_imag;
             end else begin
                 write_address <= (token4_item < 8'd66) ? 8'd65 - token4_item : token4_item + 8'd61;
-                write_data <= {{5{round_imag[10]}}, round_imag, {5{round_real[10]}}, round_real,
-                               {5{z0_imag[10]}}, z0_imag, {5{z0_real[10]}}, z0_real};
+                write_data <= {round_imag, round_real, z0_imag, z0_real};
             end
         end
 
         // s accumulation
-        if (cross_start) begin
-            cross_taps <= g_work;
-            for (lag = 0; lag < 6; lag = lag + 1) begin
-                cross_real[lag] <= 23'sd0;
-                cross_imag[lag] <= 23'sd0;
-            end
-        end else if (cross_active && cross_count < 4'd12) begin
-            cross_taps <= {18'd0, cross_taps[215:18]};
-            for (lag = 0; lag < 6; lag = lag + 1)
-                if (cross_tap + lag < 6) begin
-                    cross_real[lag] <= cross_real[lag] + lead_real * $signed(cross_taps[18 * lag +: 9]) +
-                                     lead_imag * $signed(cross_taps[18 * lag + 9 +: 9]);
-                    cross_imag[lag] <= cross_imag[lag] + lead_real * $signed(cross_taps[18 * lag + 9 +: 9]) -
-                                     lead_imag * $signed(cross_taps[18 * lag +: 9]);
-                end
+        if (cross_issue) begin
+            term_square <= (step_lag == 3'd0);
+            term_first <= step_first;
+            term_last <= step_last;
+            term_capture <= step_capture;
+            term_lag_held <= step_lag;
+            lead_tap <= g_tap(g_work, step_lead);
+            partner_tap <= g_tap(g_work, step_partner);
         end
-        if (cross_active && cross_count == 4'd12)
-            products_shift <= (s0_length > 5'd9) ? s0_length - 5'd9 : 5'd0;
+        if (term_valid) begin
+            cross_real <= cross_base_real + cross_product_0 + cross_product_1;
+            cross_imag <= cross_base_imag + cross_product_2 + cross_term_3;
+        end
+        if (term_valid && term_capture)
+            products_cross <= {cross_imag[19:0], cross_real[19:0]};
+        cross_done_lag <= term_lag_held;
+        if (cross_done)
+            case (cross_done_lag)
+                3'd0: begin
+                    s0_held <= s0_sum;
+                    products_shift <= (s0_length > 5'd9) ? s0_length - 5'd9 : 5'd0;
+                end
+                3'd1: begin
+                    s1_real <= cross_real;
+                    s1_imag <= cross_imag;
+                end
+                3'd2: begin
+                    s2_real <= cross_real;
+                    s2_imag <= cross_imag;
+                end
+                3'd3: begin
+                    s3_real <= cross_real[20:0];
+                    s3_imag <= cross_imag[20:0];
+                end
+                3'd4: begin
+                    s4_real <= cross_real[20:0];
+                    s4_imag <= cross_imag[20:0];
+                end
+                default: begin
+                    s5_real <= cross_real[19:0];
+                    s5_imag <= cross_imag[19:0];
+                end
+            endcase
     end
 
 endmodule
