@@ -440,3 +440,152 @@ model after the freeze, and P12 from the testbench at a slow ``clk``.
        third cfg_clk edge and the second clk edge. The RTL is unchanged.
      - ``resets`` run at 30 ns in ``make bench-slow-clk``, with a seed that
        has releases in both orders
+
+Review of the area revision
+---------------------------
+
+The revision that takes area out of the prefilter and the whitener was
+reviewed twice, each time against the requirements and the plan alone, with
+each case worked from the plan's own figures. A1 to A3 came from the first
+reading, before any RTL of the revision, and A4 to A10 from the second,
+which read the revised plan while its RTL was being written. A1, A2, A4 and A5 are
+serious, A3, A6 and A9 moderate, A7, A8 and A10 minor. The plan was changed
+as the fix column gives, and the RTL was checked against it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - A1
+     - Filtering the left half in the front pass. y_5 comes from a strictly
+       serial pivot chain (six reciprocal square roots of 37 cycles each),
+       about 300 cycles into the front pass, where 66 slots would need it by
+       about 149. The W port already carries 127 whitener writes and 122 Y
+       writes in the pass's 289 cycles, and the recursion's units form taps
+       0 to 2 on every stream cycle. The filter pass keeps its 132 slots, so
+       fewer recursion products (two complex units, 3 cycles a slot) give
+       396 cycles against 264 and a latency of 1,549.
+     - serious
+     - Direction withdrawn. The recursion keeps three complex products a
+       cycle, and both halves stay in the filter pass.
+     - ``workload`` run (latency at most 1,500, 1,413 on the first RTL of
+       the revision) and ``make stage-latency`` for the chain by stage
+   * - A2
+     - Shared engine under backpressure. Bursts X, Y, Z, A, B back to back
+       with ``soft_ready`` low: Z's trellis waits, A's filter pass waits, A
+       has left the factorizer at 785, so B is accepted over 786 to 933 and
+       factored over about 1,230 to 1,379. When ``soft_ready`` rises A's
+       filter pass starts near 1,248, and its step-144 table jobs, which need
+       u_R(148) and u_R(149), fall inside B's Cholesky. Without arbitration
+       B's G or A's tables are corrupted.
+     - serious
+     - A burst counts as in the factorizer until its last engine job ends,
+       and ingest holds the next burst's first sample until then.
+     - ``make bench-backpressure`` (five or more bursts back to back with
+       ``soft_ready`` held low until the next burst is factored, every beat
+       bit-exact)
+   * - A3
+     - The first targets (prefilter 20,000, whitener 22,000, block 125,000)
+       do not add up. The prefilter rows that no direction removes sum to
+       13,238, taps 0 to 2 need three complex products at the whitener's
+       pace, and without A1's direction the prefilter lands near 33,000. The
+       whitener without its cross-products is 21,283 before the serial
+       multiply-accumulate and its eleven 23-bit accumulators.
+     - moderate
+     - Targets from a sub-block budget per direction: prefilter 33,000,
+       whitener 23,000, block 135,000. Further sources were examined and
+       are listed with their findings (matched-filter taps 3 to 5, the
+       whitener's third multiplier and rounding, the factorizer's and the
+       estimator's datapaths).
+     - cells by unit and by sub-block of the flow synthesis at RTL freeze
+       (runs/synthesis.rst), against the budget
+   * - A4
+     - The outline was fixed at release 2.0 for a placed area of 3,010,595
+       um2 in a core of 4,856,329 um2 (61.99%). The revision takes about
+       29,000 cells out. At release 2.0's mean of 15.2 um2 a cell the placed
+       area falls to about 2,566,000 um2, 52.8% of the core, and any mean
+       above 8.3 um2 a cell puts it under the floorplan check's 57% floor.
+     - serious
+     - The outline, macro positions, region, pin spans, strap offsets and
+       clock distances are derived again by the plan's rule from the placed
+       area of the revision's frozen RTL, and the Floorplan section is
+       replaced from the new floorplan.
+     - floorplan check at placement on the new outline (utilization)
+   * - A5
+     - T_0 = shat_0 + rnd(shat_0, 5) reaches 2,162,687, over the 22 bits
+       signed that the plan gave it. Taps g_0,0 = 180 and g_0,1 = 17 + 5j,
+       the others zero, give s0 = 32,714, r = 6 and T_0 = 2,159,124, which
+       22 bits read as -2,035,180. y_0 is then 2^23, every L saturates, and
+       every soft value of the burst is wrong. T_0 reaches 2^21 from
+       s0 / 2^r of about 496.5 up.
+     - serious
+     - T_0 is 22 bits unsigned (23 signed), and the load path carries it
+       unsigned in 24 bits into the pivot sum. T_l stays 22 bits signed.
+     - the locked case sets: 4 of their 51 committed bursts lie in the
+       range (``workload`` burst 5, ``framing`` burst 1, ``flat`` burst 7,
+       ``maxmetric`` burst 3, s0 / 2^r from 497.65 to 509.38), in the
+       ``workload``, ``throughput``, ``framing`` and ``metrics`` runs. With
+       T_0 wrapped to 22 bits signed the model changes 113 to 116 of the
+       116 soft values of each.
+   * - A6
+     - The second program forms beta_1 to beta_5, f_0, phi and A_k[1] right
+       after y_5 and waits for nothing else. Under the backpressure case of
+       the plan, A's y_5 is known at 4,353 and its phi and A_k[1] would be
+       written by about 4,400, while Z's set must stay valid through Z's
+       trellis at 7,001 to 7,134. Z is then decoded with A's taps.
+     - moderate
+     - The engine waits for the filter pass to start after beta_5 and before
+       its first write to the per-burst set. The filter pass starts only
+       when the engine has reached that wait.
+     - ``make bench-backpressure`` (Z's soft values bit-exact behind the
+       hold)
+   * - A7
+     - The plan let the prefilter take r with g at the start of the front
+       pass, but r is known only with s0. Burst Z with r = 6 followed by A
+       with r = 12 would give A's Yhat and X_pair Z's scale.
+     - minor
+     - The prefilter and the factorizer take r with s0, 8 cycles into the
+       front pass. Nothing needs r before the filter pass, because the
+       matched filter stores Y.
+     - ``workload`` and ``throughput`` runs (bursts of different r back to
+       back, bit-exact)
+   * - A8
+     - The rounder's shifts (9, 15, 16, 22, 27, r - 1) leave out the 12 of
+       phi and the 11-bit and 15-bit saturations, and the list claimed to
+       cover both programs.
+     - minor
+     - The rounder takes 9, 15, 16, 22, 27 and r, or none, and the first
+       part of X_pair is formed with r on twice or four times the operand.
+       The prefilter's write port forms phi's rnd(f, 12) and sat11 and
+       beta's sat15, and the load path forms T_0's rnd(shat_0, 5).
+     - bit-exact soft values in every run of the locked testbench
+   * - A9
+     - The unit budgets sum to 134,919, 28% above the requirements' plan of
+       about 105,000 cells, and the plan named no limit that the 135,000
+       answers to.
+     - moderate
+     - The Size section states the deviation (about 30,000 cells) and what
+       limits it: the latency, which keeps the recursion's three complex
+       units, the matched filter's own multipliers and the separate
+       estimator and factorizer, and the trellis loop, which keeps the four
+       state units. The size check's 210,000 remains the sign-off limit.
+     - cells by unit of the flow synthesis at RTL freeze (runs/synthesis.rst);
+       141,025 at the first synthesis of the revised RTL
+   * - A10
+     - Small figures: the interval with y_5 at its release 2.0 time is 1,081
+       cycles, not 1,075. u_R(148) exists at tick 18, not 16. The tail cross
+       term's F write and the root of row 0's F round trip did not follow
+       the plan's own rules. The A1 latency and the cycles the latency leaves
+       still rested on release 2.0 timing.
+     - minor
+     - Figures corrected. The lags and the tail cross term are not stored in
+       F, and T_0 goes from the whitener's register into the pivot sum. The
+       A1 latency is about 1,545 and the free cycles 87 on the first RTL of
+       the revision. Every beta_k is held before the filter pass starts.
+     - ``throughput`` run for the interval (1,160 cycles on the first RTL
+       of the revision), ``make stage-latency`` for the chain

@@ -36,12 +36,14 @@ ingest (``u_ingest``)         frames bursts, writes raw bursts, copies the      
                               training samples, gives each burst a verdict
 estimator (``u_estimator``)   taps, training residuals, covariance, diagonal load    none
 factorizer (``u_factorizer``) normalization, Cholesky with reciprocal square        F (64x64)
-                              root and pivot floor, last two rows of the inverse
+                              root and pivot floor, last two rows of the inverse,
+                              and on the same engine the prefilter's Cholesky,
+                              beta, f_0, phi, rotated taps and step-144 tables
 whitener (``u_whitener``)     whitened taps and samples, tap normalization,         W0, W1 (256x64)
-                              tap cross-products
-prefilter (``u_prefilter``)   Cholesky of the tap autocorrelation, minimum-phase    W0, W1 (the whitener's)
-                              taps, matched filter, recursive filter of each half,
-                              rotated taps, step-144 tables
+                              tap cross-products on one multiply-accumulate
+prefilter (``u_prefilter``)   matched filter, recursive filter of each half,        W0, W1 (the whitener's)
+                              per-burst taps, rotated taps and step-144 tables
+                              for the trellis
 trellis (``u_trellis``)       branch metrics, four state units (``u_state[0..3]``), none
                               edge table, one trellis step per cycle
 traceback (``u_traceback``)   traceback of each half, soft values, output stream    T0, T1 (256x64, alternating)
@@ -233,27 +235,43 @@ The whitening matrix is the last two rows, with 8 fractional bits::
     G_c,u = sat16( rnd(V_2+c,u , 8) )      c = 0, 1;  u = 0..3;  V_2,3 = 0
 
 Engine. The factorizer has one multiplier of 25 by 25 bits, which takes one
-real product a cycle, a rounder of 51 bits and one reciprocal square root
-unit, which takes 37 cycles a root. Two programs run on them. The first
-factors the 4x4 covariance as above. The second runs the prefilter's banded
-6x6 Cholesky, f_0, beta_k, phi_0 to phi_5, the rotated taps A_k[1] and the
-step-144 tables (Prefilter) by the same formulas, so every value is the
-integer that the formulas define. A complex multiply-accumulate takes four
-products, and a square sq(L) or a scale by a real y takes two. The
-rounder takes the shifts of both programs (9, 15, 16, 22 and 27, and r - 1
-for the tail cross term), and six registers hold y_0 to y_5, of which the
-first program uses four.
+real product a cycle, a rounder of 51 bits, one reciprocal square root unit,
+which takes 37 cycles a root, two complex accumulators of 32 bits a part and
+a real pivot sum. Two programs run on them. The first factors the 4x4
+covariance as above. The second runs the prefilter's banded 6x6 Cholesky,
+beta_k, f_0, phi_0 to phi_5, the rotated taps A_k[1] and the step-144 tables
+(Prefilter) by the same formulas, so every value is the integer that the
+formulas define. A complex multiply-accumulate takes four products, and a
+square sq(L) or a scale by a real factor takes two. The rounder takes the
+shifts 9, 15, 16, 22, 27 and r, or none. The first part of X_pair is formed
+as rnd(-4 Re v, r) and rnd(-2 dsc(.), r), which equal the terms with r - 1
+for every r from 0 to 12. Results bound for F or an accumulator are
+saturated to 24 bits where the formulas saturate. The prefilter's write port
+forms phi_k = sat11(rnd(f_k, 12)) and beta_k's sat15 and conjugate, and the
+load path from the whitener forms T_0 (Prefilter). Six registers hold y_0
+to y_5, of which the first program uses four.
 
-The first program keeps its sequence and its 394 cycles, in which every
-store and scale waits for the pipeline to empty. The second program starts
-one product a cycle and waits only for an operand that is not yet written or
-a root that is not yet known. At the first program's pace the 6x6 Cholesky
-alone would keep the engine busy for about 435 cycles, longer than the front
-pass.
+The first program keeps its sequence. Where release 2.0 let every store and
+scale wait for the pipeline to empty, it now runs under the operand checks
+of the second program, and the first RTL of the revision offers its result
+51 cycles earlier. The second program is a
+static sequence of 143 words that starts one product a cycle. An instruction
+waits only for an operand that is not yet formed (a lag whose valid bit is
+low, an F word whose write is in flight, a root not yet known) and at three
+waits of its own:
 
-The 6x6 job keeps its values in the F words that the 4x4 job leaves unused,
-one complex value a word with the real part in bits 31:0 and the imaginary
-part in bits 63:32.
+- after beta_5, until the prefilter's filter pass has started, before the
+  first write to the per-burst set (f_0, phi, A_k[1] and the tables)
+- after f_0 and phi, until the pipeline has drained, because the rotated
+  taps read phi back through the prefilter's operand port
+- before the tables, until u_R(148) and u_R(149) exist
+
+At the first program's pace the 6x6 Cholesky alone would keep the engine
+busy for about 435 cycles, longer than the front pass.
+
+The 6x6 job keeps its entries and the operands of the tables in the F words
+that the 4x4 job leaves unused, one complex value a word with the real part
+in bits 31:0 and the imaginary part in bits 63:32.
 
 ================ ============================================ ============================================
 F words          4x4 job                                      6x6 job
@@ -263,23 +281,24 @@ F words          4x4 job                                      6x6 job
 16 to 21         L_10 to L_32
 24 to 29         V_10 to V_32
 32 to 35         partial sums
-36 to 41                                                      T_0 to T_5
-42 to 56                                                      L_i,j at word 42 + i(i - 1)/2 + j
-57 to 59                                                      partial sums of the next entry and pivot
-60                                                            tail cross term
-61 to 63                                                      sums of the step-144 tables before C_a
+36 to 50                                                      L_i,j at word 36 + i(i - 1)/2 + j
+51 to 54                                                      e_148, e_149, phi_4 and phi_5
 ================ ============================================ ============================================
 
-Words 13 to 15, 22, 23, 30 and 31 are not used. The second program writes
-none of the factorizer's output registers, which hold G and the channel taps
-for the whitener throughout its sample pass. It takes T_l from the whitener
-as each lag becomes final, and u_R(148) and u_R(149) from the prefilter once
-the right half's recursion has formed them. Its results go into the
-prefilter's registers: y_5 and beta_k as soon as they are formed, and the
-taps, their rotations and the tables in the filter pass. A burst occupies
-the factorizer from the start of its first program until the second
-program's last job, the step-144 tables, has ended (Burst flow and
-throughput).
+Words 13 to 15, 22, 23, 30, 31 and 55 to 63 are not used. The lags T_0 to
+T_5, r and the tail cross term are not stored in F. The second program
+loads them from the whitener's registers, which hold them until the
+prefilter takes the next burst's taps, after this burst's tables have ended.
+Partial sums and the pivot stay in the accumulators. The second program
+writes none of the factorizer's output registers, which hold G and the
+channel taps for the whitener throughout its sample pass. Its results go to
+the prefilter's registers by target: beta_k as soon as they are formed, and
+f_0, phi, the rotated taps and the tables in the filter pass. The recursion
+reads y_5 from the factorizer's own register, which only the next burst's
+second program overwrites, in a front pass that starts after this burst's
+filter pass. A burst occupies the factorizer from the start of its first
+program until the second program's last job, the step-144 tables, has ended
+(Burst flow and throughput).
 
 Whitener
 --------
@@ -308,8 +327,9 @@ Tap cross-products and metric scale, for lags l = 1 to 5::
     r = max(0, bitlen(s0) - 9)        (r = 0 for s0 = 0)
 
 so s0 / 2^r lies in [256, 512) and abs(s_l) <= s0. Because every part of g
-lies in [-256, 255], s0 < 2^21 and r <= 12. The prefilter takes g and r, and
-the factorizer's second program takes s0 and s_l (Factorizer).
+lies in [-256, 255], s0 < 2^21 and r <= 12. The prefilter takes g, and r
+with s0, and the factorizer's second program takes s0, s_l and r
+(Factorizer).
 
 Whitened samples go to W0 or W1 (the bursts alternate) in trellis order. The
 word holds z_0 real, z_0 imaginary, z_1 real and z_1 imaginary in bits 15:0,
@@ -320,28 +340,29 @@ and writes its filtered samples into the same buffer.
 
 Cross-products. s0, s_1 to s_5 and the tail cross term, the sum over c of
 conj(g_c,4) g_c,5 (Prefilter), are formed on one complex multiply-accumulate
-of 9 by 9 bits, which takes one complex product a cycle from the cycle in
-which the prefilter takes g. They are formed in the order s0, s_1 to s_5,
-then the tail term, so that s0 takes 12 products, s_l takes 12 - 2l and the
-tail term 2. Each is offered as soon as it is final, s0 with r, and the
-factorizer loads T_l (Prefilter) as its lag becomes valid. Cycles count from
-the front pass's first cycle, and the first use is that of the engine
-schedule under Prefilter.
+of 9 by 9 bits, four real products a cycle, from the cycle in which the
+prefilter takes g. It runs 36 steps: six for s0, each squaring the parts of
+two taps, then 12 - 2l steps for s_l, l = 1 to 5, with k falling and both
+components at each k. The first two steps of s_1 are the tail cross term,
+which is captured from the partial sum. Each value is held in a register
+of its own with a valid bit, s0 with r, and the factorizer loads T_l
+(Prefilter) once its valid bit is set. Cycles count from the front pass's
+first cycle.
 
-================== ========= ========== ============= ===================================
-value              products  final at   written to F  first use
-================== ========= ========== ============= ===================================
-s0, r, T_0         12        13         16            17, the root of row 0
-s_1, T_1           10        23         24            54, L_1,0
-s_2, T_2           8         31         32            56, L_2,0
-s_3, T_3           6         37         38            58, L_3,0
-s_4, T_4           4         41         42            60, L_4,0
-s_5, T_5           2         43         44            62, L_5,0
-tail cross term    2         45         45            filter pass, after tick 16
-================== ========= ========== ============= ===================================
+================== ======= ========= ==========================================
+value              steps   valid at  first use
+================== ======= ========= ==========================================
+s0, r, T_0         6       8         the root of row 0
+tail cross term    2       10        X_pair, in the filter pass
+s_1, T_1           10      18        L_1,0, after y_0
+s_2, T_2           8       26        L_2,0, after y_0
+s_3, T_3           6       32        L_3,0, after y_0
+s_4, T_4           4       36        L_4,0, after y_0
+s_5, T_5           2       38        L_5,0, after y_0
+================== ======= ========= ==========================================
 
-Every lag but the first is final at least 18 cycles before its first use,
-and T_0 starts the pivot chain.
+Every lag is valid by cycle 38, before y_0, and T_0 starts the pivot chain
+without a round trip through F.
 
 Widths. Every product and register has the width that the formats give (G
 and H 16 bits, samples 12, g 9, z 11), and no more.
@@ -361,8 +382,13 @@ complex part of a cross product                                 19
 s0                                                              21, unsigned
 s_l and its partial sums                                        22
 tail cross term                                                 20
-T_0 and T_l                                                     22
+T_0, at most 2,162,687                                          22, unsigned
+T_l                                                             22
 ================================================ ============== ============
+
+Unless every tap is zero, T_0 lies in [2^20, 2^21 + 2^16) and reaches 2^21
+from s0 / 2^r of about 496.5 up, so as a signed value it needs 23 bits. The
+load path carries it unsigned in 24 bits into the pivot sum.
 
 Two complex multipliers form G_c,0 and G_c,1 times the previous samples, and
 a third of four products of 16 by 12 bits forms the terms of G_c,2 and
@@ -478,9 +504,10 @@ the continuation leaves out of the matched filter. For all-zero taps r - 1 is
 negative and that part is zero.
 
 Schedule. The prefilter takes a burst in two passes. The front pass runs
-beside the whitener's sample pass and starts when the prefilter takes g and
-r at the end of the whitener's tap pass. The filter pass follows the
-whitener's end. The Cholesky, f_0, beta_k, phi_0, the rotated taps and the
+beside the whitener's sample pass and starts when the prefilter takes g at
+the end of the whitener's tap pass. r comes with s0, 8 cycles later, and is
+first used in the filter pass, because the matched filter stores Y, not
+Yhat. The filter pass follows the whitener's end. The Cholesky, f_0, beta_k, phi_0, the rotated taps and the
 step-144 tables run on the factorizer's engine, in its second program
 (Factorizer). The prefilter itself holds the matched filter, the recursion
 and the registers that the trellis reads.
@@ -495,8 +522,9 @@ the filtered sample of the same n, in the cycles that the whitener's writes
 leave free, and Y(-5) to Y(-1) and Y(148) to Y(152) are held in registers.
 The ten continuation samples past z(147) follow the burst, two cycles apart.
 
-Meanwhile the factorizer factors the matrix A. It starts the root of row 0 as soon as
-T_0 is written, 17 cycles into the front pass. After each y_j it scales the
+Meanwhile the factorizer factors the matrix A. It loads T_0 into the pivot
+sum as soon as its valid bit is set, 8 cycles into the front pass, and
+starts the root of row 0 about four cycles later. After each y_j it scales the
 entries L_i,j of column j, and during each root it forms the sums of the
 next rows that need no new y. This order gives the same integers as the row
 order above, because each entry depends only on entries of earlier columns
@@ -520,17 +548,21 @@ The release 2.0 column is measured in the workload run. The estimate counts
 one product a cycle, five cycles from a product to its result, four more
 for a write to F and its read, and 37 cycles a root, so a row takes 56
 cycles against about 50 on the four products a cycle of release 2.0. The
-engine is busy for 140 of the 336 cycles. Right after y_5 the factorizer
-forms beta_1 to beta_5 in that order, two products each, so beta_k is held
-2k + 5 cycles after y_5. Then it forms f_0 and phi_0.
+engine is busy for 140 of the 336 cycles. The first RTL of the revision
+knows y_5 40 cycles after the whitener's end, against 10 in release 2.0.
+Right after y_5 the factorizer forms beta_1 to beta_5 in that order, two
+products each, so beta_5 is held about 15 cycles after y_5. The engine then
+waits for the filter pass before it forms f_0 and phi.
 
 The filter pass starts once the whitener has ended and turned its W buffers
-over, the continuation is filtered, y_5 is known and beta_1 is held, which is
-7 cycles after y_5. In release 2.0 it started 2 cycles after y_5, 304 cycles
-into the front pass and 12 cycles after the whitener's end. The 1,500-cycle
-limit lets the pass start at most 83 cycles later, so y_5 must be known by
-cycle 380. The budget is cycle 355, which keeps 25 cycles of the limit in
-reserve, and the estimate is cycle 336.
+over, the continuation is filtered, and the engine has written beta_5 and
+reached its wait, 19 cycles after y_5 in the first RTL of the revision. In
+release 2.0 it started 2 cycles after y_5, 304 cycles into the front pass
+and 12 cycles after the whitener's end. The 1,500-cycle limit lets the pass
+start at most 83 cycles later, so y_5 must be known by cycle 368. The budget
+is cycle 355, which keeps 13 cycles of the limit in reserve, and the
+estimate is cycle 336. The first RTL of the revision knows y_5 at cycle 331
+(stage-latency run).
 
 The recursion takes one slot every two cycles, because a read and a write of
 the single-port W alternate. Its 132 slots run the right half, n = 152 down
@@ -540,14 +572,15 @@ beta_3 u in the other. A slot's u is complete eight cycles after its read and
 is written over Y for n = 87 to 147 and 0 to 60. Three complex units are
 needed for both halves to stay in the pass. With two, a slot would take
 three cycles and the 132 slots 396 cycles against 264, for a latency of
-1,549 cycles (design review, A1). Counted in ticks from the pass's start,
-beta_k is held from tick 2k - 2 and first used at ticks 8, 8, 10, 11 and 13
-for k = 1 to 5. Beside the recursion the factorizer writes phi_0 to phi_5
-and forms the rotated taps A_k[1], and once u_R(148) and u_R(149) exist
-(tick 16) it forms the step-144 tables, about 40 products, by tick 100 (tick
-96 in release 2.0). The pass takes 273 cycles, the 264 of its slots and the
-pipeline, and the burst is offered to the trellis 274 cycles after the pass
-starts.
+about 1,545 cycles on the first RTL of the revision, 1,413 + 132 (design
+review, A1). Every beta_k is held before the pass starts. Counted in ticks
+from the pass's start, the factorizer writes f_0 and phi_0 to phi_5 beside
+the recursion, drains its pipeline, forms the rotated taps A_k[1] from phi,
+and once u_R(148) and u_R(149) exist (tick 18) it forms the step-144 tables,
+about 40 products, by tick 100 (tick 96 in release 2.0). The pass takes 273
+cycles, the 264 of its slots and the pipeline, and the burst is offered to
+the trellis 274 cycles after the pass starts. The pass ends only once the
+factorizer has ended the tables.
 
 W port. The schedule of the single-port W buffer is that of release 2.0,
 because neither the whitener's cross-products nor the factorizer's engine
@@ -574,9 +607,12 @@ trellis's last step, and bursts alternate between W0 and W1. The prefilter
 gives the trellis one set of per-burst outputs: phi_k and its rotation
 A_k[1] for k = 0 to 5, the three step-144 tables of coordinates and the tag.
 The set is written only in the filter pass and held until the trellis has
-finished that burst's last step. y_5 and beta_k are the recursion's working
-registers, written in the front pass, which starts only after the previous
-burst's filter pass has ended. The whitener turns its buffers over only once
+finished that burst's last step. The factorizer writes none of it before its
+wait for the filter pass, so a burst held at the end of its front pass
+leaves the set of the burst ahead intact (design review, A6). beta_k, in the
+prefilter, and y_5, in the factorizer's root register, are the recursion's
+working registers. Both are written in the front pass, which starts only
+after the previous burst's filter pass has ended. The whitener turns its buffers over only once
 the trellis has released the other one, so the next burst's filter pass
 cannot start before that step. The next burst's matched filter runs in the
 meantime in the other W buffer, and its Cholesky in the factorizer.
@@ -903,32 +939,58 @@ The datapath specified here runs the prefilter's Cholesky on the
 factorizer's engine, forms the whitener's cross-products on one complex
 multiply-accumulate and gives every product and register of the two units
 the width that the formulas need. Its budget at synthesis is at most
-135,000 cells, and the unit budgets below add up to 134,919.
-Counts of release 2.0 are those of its netlist, by unit and by sub-block
-(runs/synthesis.rst). Every other figure in this section is an estimate
-until the synthesis of the RTL gives the measured counts.
+135,000 cells, and the unit budgets below add up to 134,919. Counts of
+release 2.0 are those of its netlist, by unit and by sub-block
+(runs/synthesis.rst). The first synthesis of the revised RTL is listed
+beside them. The sub-block figures below are estimates until the synthesis
+of the frozen RTL gives the measured counts by unit and by sub-block.
 
-================= ============ ============
-unit              release 2.0  budget
-================= ============ ============
-``u_prefilter``   55,654       33,000
-``u_trellis``     44,779       44,779
-``u_whitener``    31,489       23,000
-``u_estimator``   14,027       14,027
-``u_factorizer``  12,842       15,900
-``u_traceback``   2,089        2,089
-``u_registers``   1,061        1,061
-``u_ingest``      885          900
-top               163          163
-block             162,989      134,919
-================= ============ ============
+================= ============ ============ ================
+unit              release 2.0  budget       first synthesis
+================= ============ ============ ================
+``u_prefilter``   55,654       33,000       33,822
+``u_trellis``     44,779       44,779       45,659
+``u_whitener``    31,489       23,000       24,807
+``u_estimator``   14,027       14,027       14,046
+``u_factorizer``  12,842       15,900       18,438
+``u_traceback``   2,089        2,089        2,050
+``u_registers``   1,061        1,061        1,063
+``u_ingest``      885          900          872
+top               163          163          268
+block             162,989      134,919      141,025
+================= ============ ============ ================
+
+The first synthesis lies 6,106 cells over the unit budgets, most of it in
+the factorizer (2,538), the whitener (1,807), the trellis (880, which the
+revision does not change) and the prefilter (822). The RTL is trimmed
+without functional change until its freeze, and the freeze's counts are
+judged against the budget.
+
+The budget deviates from the requirements' plan of about 105,000 cells by
+about 30,000 (29%). The units that the revision leaves unchanged take
+63,004 cells in release 2.0, which leaves about 42,000 of the 105,000 for
+the prefilter, the whitener and the factorizer, against their budgets of
+71,900. Two limits keep the difference:
+
+- The 1,500-cycle latency, of which the first RTL of the revision leaves 87
+  cycles free, keeps the recursion's three complex units (18,183 cells),
+  the matched filter's own multipliers (5,779) and the estimator's and the
+  factorizer's separate datapaths, as the table of other sources below
+  gives.
+- The trellis loop at 156 MHz keeps the four state units and their
+  branch metrics, 44,779 cells, which no direction of this revision
+  touches.
+
+The size check's 210,000 cells is the limit that sign-off holds the block
+to, and the budget keeps 75,000 cells below it.
 
 Prefilter. The prefilter has no multiply-accumulate engine, entries or
 reciprocal square root of its own, which take 20,196 cells in release 2.0.
 Nor does it hold the edge terms' working registers (``edge_*``, ``cross_*``,
 ``diagonal_*``, 286 of the row's 518 register bits) or the engine's program
-and sequencer. It holds y_5 in a register and has a port through which the
-factorizer writes beta, the taps and the tables.
+and sequencer. It reads y_5 from the factorizer, offers the table and
+rotation operands on a port, and has a port through which the factorizer
+writes beta, the taps and the tables.
 
 =================================================== ============ ============
 sub-block                                           release 2.0  change
@@ -967,16 +1029,21 @@ Factorizer. The second program and its outputs add to the factorizer.
 =================================================== ============
 addition                                            cells
 =================================================== ============
-second program (about 120 words) and a sequencer    about 1,100
+second program (143 words) and a sequencer          about 1,100
 that starts a product a cycle
-y_4 and y_5 registers                               about 250
-rounder shifts 9, 15, 27 and r - 1                  about 500
-T_l load path, step-144 operands (e_148, e_149,     about 650
-coordinate selects)
+y_4 and y_5 registers, pivot sum, second            about 250
+accumulator
+rounder shifts 9, 15, 27 and r, factors 1, -1,      about 500
+2, -2, -4 and 46341
+T_l load path with T_0's rnd(shat_0, 5), step-144   about 650
+operands (e_148, e_149, coordinate selects)
 write port to the prefilter, inputs from the        about 500
 whitener and the prefilter
 total                                               about 3,000
 =================================================== ============
+
+The prefilter's write port adds phi's rnd(f, 12) and sat11, and beta's sat15
+and conjugate, a few tens of cells.
 
 The factorizer is estimated at 15,842 cells, and ingest at 900, since its
 count of bursts in the factorizer falls at the end of a burst's last engine
@@ -996,7 +1063,8 @@ multipliers of taps 3 to 5                           sample need six complex uni
                                                      cycles more, and the latency about 1,745 cycles, over
                                                      the limit.
 recursion with two complex units       18,183        Rejected (A1). A slot takes three cycles, the filter
-                                                     pass 396 cycles against 264, and the latency 1,549.
+                                                     pass 396 cycles against 264, and the latency about
+                                                     1,545 on the first RTL of the revision.
 whitener, third multiplier             3,337         Kept in its form, four products of 16 by 12 bits, each
                                                      used in both cycles of a sample. The products are 28
                                                      bits wide, estimated at 3,237 cells.
@@ -1006,7 +1074,7 @@ estimator and factorizer datapaths     14,027 and    Not shared. The covariance 
                                        12,842        14 bits a cycle for the 84 cycles of its run at the end
                                                      of the training. On the factorizer's one product a
                                                      cycle it would take about 500 cycles, over 400 more
-                                                     than the 83 cycles the latency leaves. The factorizer's
+                                                     than the 87 cycles the latency leaves. The factorizer's
                                                      products of 25 by 25 bits would take four passes each
                                                      on the estimator's units, which would slow the 4x4 job
                                                      about fourfold.
@@ -1028,6 +1096,13 @@ from the synthesized area with 5% added for placement's buffers. The outline
 is ``core_size`` in flow/mignonette_eq/setup.tcl, and every position,
 keep-out, strap and pin span below is derived from it by the floorplan and
 grid scripts.
+
+The outline, the macro positions, the region and the pin spans and strap
+offsets below are those of release 2.0. The area revision takes about
+20,000 cells out, so on that outline its placed design would fall below the
+check's 57% floor (design review, A4). They are derived again by the same
+rule from the placed area of the revision's frozen RTL, and this section's
+figures are replaced from the new floorplan and its check.
 
 Release 1.0 kept all six SRAMs in two rows of three. Its outline was fixed at
 the freeze of commit ce9246b from a placed cell area of 3,112,272 um2: a core
@@ -1285,25 +1360,29 @@ The latency from a burst's last sample to its last soft value is given by
 stage below, for a burst that finds every unit free. The release 2.0 column
 is measured on its frozen RTL in the workload run, at the handshakes between
 the units, for the first burst. The budget column holds the estimate in
-parentheses.
+parentheses, and the first RTL of the revision is measured the same way
+(stage-latency run). The frozen RTL is measured by the same run at its
+freeze.
 
-============================================= =============== ==============
-stage after the burst's last sample           release 2.0     budget
-============================================= =============== ==============
-estimator and factorizer (training ended 61   459             459
+============================================= ============ ============== ==========
+stage after the burst's last sample           release 2.0  budget         first RTL
+============================================= ============ ============== ==========
+estimator and factorizer (training ended 61   459          459            408
 samples earlier)
-whitener, tap and sample passes, with the     357             357
+whitener, tap and sample passes, with the     357          357            357
 prefilter's front pass beside the sample pass
-prefilter's filter pass, from the whitener's  286             344 (325)
+prefilter's filter pass, from the whitener's  286          356 (337)      333
 end to the trellis's launch
-trellis, both halves and pipeline             133             133
-traceback and 116 soft-value beats            182             182
-total, against the 1,500-cycle limit          1,417           1,475 (1,456)
-============================================= =============== ==============
+trellis, both halves and pipeline             133          133            133
+traceback and 116 soft-value beats            182          182            182
+total, against the 1,500-cycle limit          1,417        1,487 (1,468)  1,413
+============================================= ============ ============== ==========
 
-Only the filter pass's start moves, with y_5 (Prefilter). The serial
-cross-products are final 45 cycles into the front pass, long before the
-whitener's end at 292, and the factorizer's first program keeps its timing.
+In the budget only the filter pass's start moves, with y_5 and the engine's
+wait after beta_5 (Prefilter). The serial cross-products are valid 38
+cycles into the front pass, long before the whitener's end at 292. The
+first RTL of the revision also ends the factorizer's first program 51
+cycles earlier (Factorizer), which the budget does not count on.
 
 The whitener reads G and the channel taps from the factorizer's output
 registers throughout its sample pass, and the factorizer's second program
@@ -1328,9 +1407,10 @@ accepted at 968 and its last at 1,115. The factorizer takes B's estimate at
 B's front pass starts at 1,639, and A's trellis has released the other W
 buffer at 1,274, before B's filter pass at 1,982. B therefore sees every
 unit free and keeps the latency of 1,456 cycles. Back-to-back bursts leave
-every 1,115 cycles by the estimate, and every 1,075 if y_5 came at its
+every 1,115 cycles by the estimate, and every 1,081 if y_5 came at its
 release 2.0 time, against 933 in release 2.0 (throughput run) and the
-required one per 3,000 cycles.
+required one per 3,000 cycles. The first RTL of the revision gives 1,160
+cycles in the throughput run.
 
 Under backpressure the factorizer holds one burst at a time in the same way.
 Take bursts X, Y, Z, A and B offered back to back while ``soft_ready`` is

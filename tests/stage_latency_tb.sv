@@ -1,8 +1,8 @@
 `timescale 1ns/1ps
 
-// unit probes, with y_5 settable by -DPROBE_Y5 for when it moves to the factorizer
+// unit probes; y_5 is formed on the factorizer, in its second program
 `ifndef PROBE_Y5
-`define PROBE_Y5 dut.u_prefilter.y_valid[5]
+`define PROBE_Y5 dut.u_factorizer.y_valid[5]
 `endif
 `define PROBE_ESTIMATE (dut.estimate_valid & dut.estimate_ready)
 `define PROBE_FACTOR_OFFERED dut.factor_valid
