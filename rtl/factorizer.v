@@ -23,10 +23,10 @@ module factorizer (
     input  wire         engine_edge,
     output wire [3:0]   engine_select,
     input  wire [63:0]  engine_operand,
-    output wire         engine_front_done,
+    output reg          engine_front_done,
     output reg          engine_done,
     output wire [23:0]  engine_gain,
-    output wire         engine_result_valid,
+    output reg          engine_result_valid,
     output wire [4:0]   engine_result_target,
     output wire [63:0]  engine_result
 );
@@ -64,6 +64,7 @@ module factorizer (
 
     // multiply modes: bit 0 conjugates b, bit 1 subtracts, bit 2 takes b from y
     localparam [2:0] MC_ADD = 3'd0;
+    localparam [2:0] MC_ADD_CONJ = 3'd1;
     localparam [2:0] MC_SUB_CONJ = 3'd3;
     localparam [2:0] MC_ADD_Y = 3'd4;
     localparam [2:0] ST_RAW = 3'd0;
@@ -88,13 +89,73 @@ module factorizer (
     localparam [2:0] SH_15 = 3'd3;
     localparam [2:0] SH_9 = 3'd4;
     localparam [2:0] SH_R = 3'd5;
+    localparam [2:0] SH_NONE = 3'd6;
 
-    // scale destinations: an F word, the prefilter's targets 1 to 25, or the accumulator
+    // multiplier sources of a scale, and the root of a DIV
+    localparam [3:0] SRC_Y0 = 4'd0;
+    localparam [3:0] SRC_Y1 = 4'd1;
+    localparam [3:0] SRC_Y2 = 4'd2;
+    localparam [3:0] SRC_Y3 = 4'd3;
+    localparam [3:0] SRC_Y4 = 4'd4;
+    localparam [3:0] SRC_Y5 = 4'd5;
+    localparam [3:0] SRC_SQRT2 = 4'd6;
+    localparam [3:0] SRC_MINUS1 = 4'd7;
+    localparam [3:0] SRC_PLUS1 = 4'd8;
+    localparam [3:0] SRC_MINUS2 = 4'd9;
+    localparam [3:0] SRC_PLUS2 = 4'd10;
+    localparam [3:0] SRC_MINUS4 = 4'd11;
+
+    // scale flags: raw result and turned operand
+    localparam [1:0] SCALE_PLAIN = 2'b00;
+    localparam [1:0] SCALE_TURNED = 2'b11;
+
+    // scale destinations: an F word, the prefilter's tables, or the accumulator
     localparam [4:0] TO_MEMORY = 5'd0;
+    localparam [4:0] TO_BETA1 = 5'd1;
+    localparam [4:0] TO_BETA2 = 5'd2;
+    localparam [4:0] TO_BETA3 = 5'd3;
+    localparam [4:0] TO_BETA4 = 5'd4;
+    localparam [4:0] TO_BETA5 = 5'd5;
+    localparam [4:0] TO_GAIN = 5'd6;
+    localparam [4:0] TO_TAP1 = 5'd7;
+    localparam [4:0] TO_TAP2 = 5'd8;
+    localparam [4:0] TO_TAP3 = 5'd9;
+    localparam [4:0] TO_TAP4 = 5'd10;
+    localparam [4:0] TO_TAP5 = 5'd11;
+    localparam [4:0] TO_ROTATED0 = 5'd12;
+    localparam [4:0] TO_ROTATED1 = 5'd13;
+    localparam [4:0] TO_ROTATED2 = 5'd14;
+    localparam [4:0] TO_ROTATED3 = 5'd15;
+    localparam [4:0] TO_ROTATED4 = 5'd16;
+    localparam [4:0] TO_ROTATED5 = 5'd17;
+    localparam [4:0] TO_NEW_AXIS = 5'd18;
+    localparam [4:0] TO_NEW_CORNER = 5'd19;
+    localparam [4:0] TO_PREVIOUS_AXIS = 5'd20;
+    localparam [4:0] TO_PREVIOUS_CORNER = 5'd21;
+    localparam [4:0] TO_CROSS_AXIS = 5'd22;
+    localparam [4:0] TO_CROSS_CORNER = 5'd23;
+    localparam [4:0] TO_PAIR_AXIS = 5'd24;
+    localparam [4:0] TO_PAIR_CORNER = 5'd25;
     localparam [4:0] TO_ACCUMULATOR = 5'd31;
 
-    // the tail cross term on the engine's operand port
-    localparam [3:0] PORT_CROSS = 4'd15;
+    // lags of a LD_LAG and operands of a LD_PORT, in the b field
+    localparam [5:0] LAG0 = 6'd0;
+    localparam [5:0] LAG1 = 6'd1;
+    localparam [5:0] LAG2 = 6'd2;
+    localparam [5:0] LAG3 = 6'd3;
+    localparam [5:0] LAG4 = 6'd4;
+    localparam [5:0] LAG5 = 6'd5;
+    localparam [5:0] PORT_E148 = 6'd0;
+    localparam [5:0] PORT_E149 = 6'd1;
+    localparam [5:0] PORT_PHI4 = 6'd2;
+    localparam [5:0] PORT_PHI5 = 6'd3;
+    localparam [5:0] PORT_TAP0 = 6'd8;
+    localparam [5:0] PORT_TAP1 = 6'd9;
+    localparam [5:0] PORT_TAP2 = 6'd10;
+    localparam [5:0] PORT_TAP3 = 6'd11;
+    localparam [5:0] PORT_TAP4 = 6'd12;
+    localparam [5:0] PORT_TAP5 = 6'd13;
+    localparam [5:0] PORT_CROSS = 6'd15;
 
     localparam [5:0] R_D01 = 6'd0;
     localparam [5:0] R_D23 = 6'd1;
@@ -125,6 +186,27 @@ module factorizer (
     localparam [5:0] Y1 = 6'd1;
     localparam [5:0] Y2 = 6'd2;
     localparam [5:0] Y3 = 6'd3;
+
+    // engine words in F: the banded factor C, then e_148, e_149, phi_4 and phi_5
+    localparam [5:0] C10 = 6'd36;
+    localparam [5:0] C20 = 6'd37;
+    localparam [5:0] C21 = 6'd38;
+    localparam [5:0] C30 = 6'd39;
+    localparam [5:0] C31 = 6'd40;
+    localparam [5:0] C32 = 6'd41;
+    localparam [5:0] C40 = 6'd42;
+    localparam [5:0] C41 = 6'd43;
+    localparam [5:0] C42 = 6'd44;
+    localparam [5:0] C43 = 6'd45;
+    localparam [5:0] C50 = 6'd46;
+    localparam [5:0] C51 = 6'd47;
+    localparam [5:0] C52 = 6'd48;
+    localparam [5:0] C53 = 6'd49;
+    localparam [5:0] C54 = 6'd50;
+    localparam [5:0] E148 = 6'd51;
+    localparam [5:0] E149 = 6'd52;
+    localparam [5:0] PHI4 = 6'd53;
+    localparam [5:0] PHI5 = 6'd54;
 
     // program: operation, mode, a (address), b (address or y index)
 
@@ -214,187 +296,206 @@ module factorizer (
     endfunction
 
     // engine program: operation, mode, a, b, multiplier source, rounding, destination,
-    // accumulator, raw result, turned operand
-    function [34:0] engine_word(input [7:0] index);
+    // accumulator, scale flags
+    function [33:0] engine_word(input [7:0] index);
         begin
             case (index)
-                // banded cholesky, each root shadowed by the next column, pivot sum and the critical entry
-                8'd0: engine_word = {4'd0, 3'd5, 6'd0, 6'd0, 4'd0, 3'd0, 5'd0, 2'd2, 1'b0, 1'b0};
-                8'd1: engine_word = {4'd4, 3'd0, 6'd0, 6'd0, 4'd0, 3'd0, 5'd0, 2'd0, 1'b0, 1'b0};
-                8'd2: engine_word = {4'd0, 3'd5, 6'd0, 6'd1, 4'd0, 3'd0, 5'd0, 2'd0, 1'b0, 1'b0};
-                8'd3: engine_word = {4'd0, 3'd5, 6'd0, 6'd2, 4'd0, 3'd0, 5'd0, 2'd1, 1'b0, 1'b0};
-                8'd4: engine_word = {4'd0, 3'd5, 6'd0, 6'd0, 4'd0, 3'd0, 5'd0, 2'd2, 1'b0, 1'b0};
-                8'd5: engine_word = {4'd3, 3'd0, 6'd36, 6'd0, 4'd0, 3'd1, 5'd0, 2'd0, 1'b0, 1'b0};
-                8'd6: engine_word = {4'd6, 3'd0, 6'd0, 6'd0, 4'd0, 3'd0, 5'd0, 2'd2, 1'b0, 1'b0};
-                8'd7: engine_word = {4'd4, 3'd0, 6'd0, 6'd0, 4'd1, 3'd0, 5'd0, 2'd0, 1'b0, 1'b0};
+                // banded cholesky, roots 0 and 1
+                8'd0:   engine_word = {OP_LOAD, LD_LAG, 6'd0, LAG0, 4'd0, 3'd0, 5'd0, ACC_P, 2'd0};
+                8'd1:   engine_word = {OP_DIV, 3'd0, 6'd0, 6'd0, SRC_Y0, 3'd0, 5'd0, ACC_A, 2'd0};
+                8'd2:   engine_word = {OP_LOAD, LD_LAG, 6'd0, LAG1, 4'd0, 3'd0, 5'd0, ACC_A, 2'd0};
+                8'd3:   engine_word = {OP_LOAD, LD_LAG, 6'd0, LAG2, 4'd0, 3'd0, 5'd0, ACC_B, 2'd0};
+                8'd4:   engine_word = {OP_LOAD, LD_LAG, 6'd0, LAG0, 4'd0, 3'd0, 5'd0, ACC_P, 2'd0};
+                8'd5:   engine_word = {OP_SCALE, SC_L, C10, 6'd0, SRC_Y0, SH_16, TO_MEMORY, ACC_A, SCALE_PLAIN};
+                8'd6:   engine_word = {OP_SQUARE, 3'd0, 6'd0, 6'd0, 4'd0, 3'd0, 5'd0, ACC_P, 2'd0};
+                8'd7:   engine_word = {OP_DIV, 3'd0, 6'd0, 6'd0, SRC_Y1, 3'd0, 5'd0, ACC_A, 2'd0};
                 // in the shadow of root 1
-                8'd8: engine_word = {4'd3, 3'd0, 6'd37, 6'd0, 4'd0, 3'd1, 5'd0, 2'd1, 1'b0, 1'b0};
-                8'd9: engine_word = {4'd0, 3'd5, 6'd0, 6'd3, 4'd0, 3'd0, 5'd0, 2'd0, 1'b0, 1'b0};
-                8'd10: engine_word = {4'd3, 3'd0, 6'd39, 6'd0, 4'd0, 3'd1, 5'd0, 2'd0, 1'b0, 1'b0};
-                8'd11: engine_word = {4'd0, 3'd5, 6'd0, 6'd4, 4'd0, 3'd0, 5'd0, 2'd1, 1'b0, 1'b0};
-                8'd12: engine_word = {4'd3, 3'd0, 6'd42, 6'd0, 4'd0, 3'd1, 5'd0, 2'd1, 1'b0, 1'b0};
-                8'd13: engine_word = {4'd0, 3'd5, 6'd0, 6'd5, 4'd0, 3'd0, 5'd0, 2'd0, 1'b0, 1'b0};
-                8'd14: engine_word = {4'd3, 3'd0, 6'd46, 6'd0, 4'd0, 3'd1, 5'd0, 2'd0, 1'b0, 1'b0};
-                8'd15: engine_word = {4'd0, 3'd5, 6'd0, 6'd0, 4'd0, 3'd0, 5'd0, 2'd2, 1'b0, 1'b0};
-                8'd16: engine_word = {4'd1, 3'd3, 6'd37, 6'd37, 4'd0, 3'd0, 5'd0, 2'd2, 1'b0, 1'b0};
-                8'd17: engine_word = {4'd0, 3'd5, 6'd0, 6'd1, 4'd0, 3'd0, 5'd0, 2'd0, 1'b0, 1'b0};
-                8'd18: engine_word = {4'd1, 3'd3, 6'd37, 6'd36, 4'd0, 3'd0, 5'd0, 2'd0, 1'b0, 1'b0};
-                8'd19: engine_word = {4'd0, 3'd5, 6'd0, 6'd2, 4'd0, 3'd0, 5'd0, 2'd1, 1'b0, 1'b0};
-                8'd20: engine_word = {4'd1, 3'd3, 6'd39, 6'd36, 4'd0, 3'd0, 5'd0, 2'd1, 1'b0, 1'b0};
-                8'd21: engine_word = {4'd3, 3'd0, 6'd38, 6'd0, 4'd1, 3'd1, 5'd0, 2'd0, 1'b0, 1'b0};
-                8'd22: engine_word = {4'd6, 3'd0, 6'd0, 6'd0, 4'd0, 3'd0, 5'd0, 2'd2, 1'b0, 1'b0};
-                8'd23: engine_word = {4'd4, 3'd0, 6'd0, 6'd0, 4'd2, 3'd0, 5'd0, 2'd0, 1'b0, 1'b0};
+                8'd8:   engine_word = {OP_SCALE, SC_L, C20, 6'd0, SRC_Y0, SH_16, TO_MEMORY, ACC_B, SCALE_PLAIN};
+                8'd9:   engine_word = {OP_LOAD, LD_LAG, 6'd0, LAG3, 4'd0, 3'd0, 5'd0, ACC_A, 2'd0};
+                8'd10:  engine_word = {OP_SCALE, SC_L, C30, 6'd0, SRC_Y0, SH_16, TO_MEMORY, ACC_A, SCALE_PLAIN};
+                8'd11:  engine_word = {OP_LOAD, LD_LAG, 6'd0, LAG4, 4'd0, 3'd0, 5'd0, ACC_B, 2'd0};
+                8'd12:  engine_word = {OP_SCALE, SC_L, C40, 6'd0, SRC_Y0, SH_16, TO_MEMORY, ACC_B, SCALE_PLAIN};
+                8'd13:  engine_word = {OP_LOAD, LD_LAG, 6'd0, LAG5, 4'd0, 3'd0, 5'd0, ACC_A, 2'd0};
+                8'd14:  engine_word = {OP_SCALE, SC_L, C50, 6'd0, SRC_Y0, SH_16, TO_MEMORY, ACC_A, SCALE_PLAIN};
+                8'd15:  engine_word = {OP_LOAD, LD_LAG, 6'd0, LAG0, 4'd0, 3'd0, 5'd0, ACC_P, 2'd0};
+                8'd16:  engine_word = {OP_MAC, MC_SUB_CONJ, C20, C20, 4'd0, SH_22, 5'd0, ACC_P, 2'd0};
+                8'd17:  engine_word = {OP_LOAD, LD_LAG, 6'd0, LAG1, 4'd0, 3'd0, 5'd0, ACC_A, 2'd0};
+                8'd18:  engine_word = {OP_MAC, MC_SUB_CONJ, C20, C10, 4'd0, SH_22, 5'd0, ACC_A, 2'd0};
+                8'd19:  engine_word = {OP_LOAD, LD_LAG, 6'd0, LAG2, 4'd0, 3'd0, 5'd0, ACC_B, 2'd0};
+                8'd20:  engine_word = {OP_MAC, MC_SUB_CONJ, C30, C10, 4'd0, SH_22, 5'd0, ACC_B, 2'd0};
+                8'd21:  engine_word = {OP_SCALE, SC_L, C21, 6'd0, SRC_Y1, SH_16, TO_MEMORY, ACC_A, SCALE_PLAIN};
+                8'd22:  engine_word = {OP_SQUARE, 3'd0, 6'd0, 6'd0, 4'd0, 3'd0, 5'd0, ACC_P, 2'd0};
+                8'd23:  engine_word = {OP_DIV, 3'd0, 6'd0, 6'd0, SRC_Y2, 3'd0, 5'd0, ACC_A, 2'd0};
                 // in the shadow of root 2
-                8'd24: engine_word = {4'd3, 3'd0, 6'd40, 6'd0, 4'd1, 3'd1, 5'd0, 2'd1, 1'b0, 1'b0};
-                8'd25: engine_word = {4'd0, 3'd5, 6'd0, 6'd3, 4'd0, 3'd0, 5'd0, 2'd0, 1'b0, 1'b0};
-                8'd26: engine_word = {4'd1, 3'd3, 6'd42, 6'd36, 4'd0, 3'd0, 5'd0, 2'd0, 1'b0, 1'b0};
-                8'd27: engine_word = {4'd0, 3'd5, 6'd0, 6'd4, 4'd0, 3'd0, 5'd0, 2'd1, 1'b0, 1'b0};
-                8'd28: engine_word = {4'd1, 3'd3, 6'd46, 6'd36, 4'd0, 3'd0, 5'd0, 2'd1, 1'b0, 1'b0};
-                8'd29: engine_word = {4'd3, 3'd0, 6'd43, 6'd0, 4'd1, 3'd1, 5'd0, 2'd0, 1'b0, 1'b0};
-                8'd30: engine_word = {4'd3, 3'd0, 6'd47, 6'd0, 4'd1, 3'd1, 5'd0, 2'd1, 1'b0, 1'b0};
-                8'd31: engine_word = {4'd0, 3'd5, 6'd0, 6'd0, 4'd0, 3'd0, 5'd0, 2'd2, 1'b0, 1'b0};
-                8'd32: engine_word = {4'd1, 3'd3, 6'd39, 6'd39, 4'd0, 3'd0, 5'd0, 2'd2, 1'b0, 1'b0};
-                8'd33: engine_word = {4'd1, 3'd3, 6'd40, 6'd40, 4'd0, 3'd0, 5'd0, 2'd2, 1'b0, 1'b0};
-                8'd34: engine_word = {4'd0, 3'd5, 6'd0, 6'd1, 4'd0, 3'd0, 5'd0, 2'd0, 1'b0, 1'b0};
-                8'd35: engine_word = {4'd1, 3'd3, 6'd39, 6'd37, 4'd0, 3'd0, 5'd0, 2'd0, 1'b0, 1'b0};
-                8'd36: engine_word = {4'd1, 3'd3, 6'd40, 6'd38, 4'd0, 3'd0, 5'd0, 2'd0, 1'b0, 1'b0};
-                8'd37: engine_word = {4'd0, 3'd5, 6'd0, 6'd2, 4'd0, 3'd0, 5'd0, 2'd1, 1'b0, 1'b0};
-                8'd38: engine_word = {4'd1, 3'd3, 6'd42, 6'd37, 4'd0, 3'd0, 5'd0, 2'd1, 1'b0, 1'b0};
-                8'd39: engine_word = {4'd1, 3'd3, 6'd43, 6'd38, 4'd0, 3'd0, 5'd0, 2'd1, 1'b0, 1'b0};
-                8'd40: engine_word = {4'd3, 3'd0, 6'd41, 6'd0, 4'd2, 3'd1, 5'd0, 2'd0, 1'b0, 1'b0};
-                8'd41: engine_word = {4'd6, 3'd0, 6'd0, 6'd0, 4'd0, 3'd0, 5'd0, 2'd2, 1'b0, 1'b0};
-                8'd42: engine_word = {4'd4, 3'd0, 6'd0, 6'd0, 4'd3, 3'd0, 5'd0, 2'd0, 1'b0, 1'b0};
+                8'd24:  engine_word = {OP_SCALE, SC_L, C31, 6'd0, SRC_Y1, SH_16, TO_MEMORY, ACC_B, SCALE_PLAIN};
+                8'd25:  engine_word = {OP_LOAD, LD_LAG, 6'd0, LAG3, 4'd0, 3'd0, 5'd0, ACC_A, 2'd0};
+                8'd26:  engine_word = {OP_MAC, MC_SUB_CONJ, C40, C10, 4'd0, SH_22, 5'd0, ACC_A, 2'd0};
+                8'd27:  engine_word = {OP_LOAD, LD_LAG, 6'd0, LAG4, 4'd0, 3'd0, 5'd0, ACC_B, 2'd0};
+                8'd28:  engine_word = {OP_MAC, MC_SUB_CONJ, C50, C10, 4'd0, SH_22, 5'd0, ACC_B, 2'd0};
+                8'd29:  engine_word = {OP_SCALE, SC_L, C41, 6'd0, SRC_Y1, SH_16, TO_MEMORY, ACC_A, SCALE_PLAIN};
+                8'd30:  engine_word = {OP_SCALE, SC_L, C51, 6'd0, SRC_Y1, SH_16, TO_MEMORY, ACC_B, SCALE_PLAIN};
+                8'd31:  engine_word = {OP_LOAD, LD_LAG, 6'd0, LAG0, 4'd0, 3'd0, 5'd0, ACC_P, 2'd0};
+                8'd32:  engine_word = {OP_MAC, MC_SUB_CONJ, C30, C30, 4'd0, SH_22, 5'd0, ACC_P, 2'd0};
+                8'd33:  engine_word = {OP_MAC, MC_SUB_CONJ, C31, C31, 4'd0, SH_22, 5'd0, ACC_P, 2'd0};
+                8'd34:  engine_word = {OP_LOAD, LD_LAG, 6'd0, LAG1, 4'd0, 3'd0, 5'd0, ACC_A, 2'd0};
+                8'd35:  engine_word = {OP_MAC, MC_SUB_CONJ, C30, C20, 4'd0, SH_22, 5'd0, ACC_A, 2'd0};
+                8'd36:  engine_word = {OP_MAC, MC_SUB_CONJ, C31, C21, 4'd0, SH_22, 5'd0, ACC_A, 2'd0};
+                8'd37:  engine_word = {OP_LOAD, LD_LAG, 6'd0, LAG2, 4'd0, 3'd0, 5'd0, ACC_B, 2'd0};
+                8'd38:  engine_word = {OP_MAC, MC_SUB_CONJ, C40, C20, 4'd0, SH_22, 5'd0, ACC_B, 2'd0};
+                8'd39:  engine_word = {OP_MAC, MC_SUB_CONJ, C41, C21, 4'd0, SH_22, 5'd0, ACC_B, 2'd0};
+                8'd40:  engine_word = {OP_SCALE, SC_L, C32, 6'd0, SRC_Y2, SH_16, TO_MEMORY, ACC_A, SCALE_PLAIN};
+                8'd41:  engine_word = {OP_SQUARE, 3'd0, 6'd0, 6'd0, 4'd0, 3'd0, 5'd0, ACC_P, 2'd0};
+                8'd42:  engine_word = {OP_DIV, 3'd0, 6'd0, 6'd0, SRC_Y3, 3'd0, 5'd0, ACC_A, 2'd0};
                 // in the shadow of root 3
-                8'd43: engine_word = {4'd3, 3'd0, 6'd44, 6'd0, 4'd2, 3'd1, 5'd0, 2'd1, 1'b0, 1'b0};
-                8'd44: engine_word = {4'd0, 3'd5, 6'd0, 6'd3, 4'd0, 3'd0, 5'd0, 2'd0, 1'b0, 1'b0};
-                8'd45: engine_word = {4'd1, 3'd3, 6'd46, 6'd37, 4'd0, 3'd0, 5'd0, 2'd0, 1'b0, 1'b0};
-                8'd46: engine_word = {4'd1, 3'd3, 6'd47, 6'd38, 4'd0, 3'd0, 5'd0, 2'd0, 1'b0, 1'b0};
-                8'd47: engine_word = {4'd0, 3'd5, 6'd0, 6'd0, 4'd0, 3'd0, 5'd0, 2'd2, 1'b0, 1'b0};
-                8'd48: engine_word = {4'd1, 3'd3, 6'd42, 6'd42, 4'd0, 3'd0, 5'd0, 2'd2, 1'b0, 1'b0};
-                8'd49: engine_word = {4'd1, 3'd3, 6'd43, 6'd43, 4'd0, 3'd0, 5'd0, 2'd2, 1'b0, 1'b0};
-                8'd50: engine_word = {4'd1, 3'd3, 6'd44, 6'd44, 4'd0, 3'd0, 5'd0, 2'd2, 1'b0, 1'b0};
-                8'd51: engine_word = {4'd3, 3'd0, 6'd48, 6'd0, 4'd2, 3'd1, 5'd0, 2'd0, 1'b0, 1'b0};
-                8'd52: engine_word = {4'd0, 3'd5, 6'd0, 6'd1, 4'd0, 3'd0, 5'd0, 2'd1, 1'b0, 1'b0};
-                8'd53: engine_word = {4'd1, 3'd3, 6'd42, 6'd39, 4'd0, 3'd0, 5'd0, 2'd1, 1'b0, 1'b0};
-                8'd54: engine_word = {4'd1, 3'd3, 6'd43, 6'd40, 4'd0, 3'd0, 5'd0, 2'd1, 1'b0, 1'b0};
-                8'd55: engine_word = {4'd1, 3'd3, 6'd44, 6'd41, 4'd0, 3'd0, 5'd0, 2'd1, 1'b0, 1'b0};
-                8'd56: engine_word = {4'd0, 3'd5, 6'd0, 6'd2, 4'd0, 3'd0, 5'd0, 2'd0, 1'b0, 1'b0};
-                8'd57: engine_word = {4'd1, 3'd3, 6'd46, 6'd39, 4'd0, 3'd0, 5'd0, 2'd0, 1'b0, 1'b0};
-                8'd58: engine_word = {4'd1, 3'd3, 6'd47, 6'd40, 4'd0, 3'd0, 5'd0, 2'd0, 1'b0, 1'b0};
-                8'd59: engine_word = {4'd1, 3'd3, 6'd48, 6'd41, 4'd0, 3'd0, 5'd0, 2'd0, 1'b0, 1'b0};
-                8'd60: engine_word = {4'd3, 3'd0, 6'd45, 6'd0, 4'd3, 3'd1, 5'd0, 2'd1, 1'b0, 1'b0};
-                8'd61: engine_word = {4'd6, 3'd0, 6'd0, 6'd0, 4'd0, 3'd0, 5'd0, 2'd2, 1'b0, 1'b0};
-                8'd62: engine_word = {4'd4, 3'd0, 6'd0, 6'd0, 4'd4, 3'd0, 5'd0, 2'd0, 1'b0, 1'b0};
+                8'd43:  engine_word = {OP_SCALE, SC_L, C42, 6'd0, SRC_Y2, SH_16, TO_MEMORY, ACC_B, SCALE_PLAIN};
+                8'd44:  engine_word = {OP_LOAD, LD_LAG, 6'd0, LAG3, 4'd0, 3'd0, 5'd0, ACC_A, 2'd0};
+                8'd45:  engine_word = {OP_MAC, MC_SUB_CONJ, C50, C20, 4'd0, SH_22, 5'd0, ACC_A, 2'd0};
+                8'd46:  engine_word = {OP_MAC, MC_SUB_CONJ, C51, C21, 4'd0, SH_22, 5'd0, ACC_A, 2'd0};
+                8'd47:  engine_word = {OP_LOAD, LD_LAG, 6'd0, LAG0, 4'd0, 3'd0, 5'd0, ACC_P, 2'd0};
+                8'd48:  engine_word = {OP_MAC, MC_SUB_CONJ, C40, C40, 4'd0, SH_22, 5'd0, ACC_P, 2'd0};
+                8'd49:  engine_word = {OP_MAC, MC_SUB_CONJ, C41, C41, 4'd0, SH_22, 5'd0, ACC_P, 2'd0};
+                8'd50:  engine_word = {OP_MAC, MC_SUB_CONJ, C42, C42, 4'd0, SH_22, 5'd0, ACC_P, 2'd0};
+                8'd51:  engine_word = {OP_SCALE, SC_L, C52, 6'd0, SRC_Y2, SH_16, TO_MEMORY, ACC_A, SCALE_PLAIN};
+                8'd52:  engine_word = {OP_LOAD, LD_LAG, 6'd0, LAG1, 4'd0, 3'd0, 5'd0, ACC_B, 2'd0};
+                8'd53:  engine_word = {OP_MAC, MC_SUB_CONJ, C40, C30, 4'd0, SH_22, 5'd0, ACC_B, 2'd0};
+                8'd54:  engine_word = {OP_MAC, MC_SUB_CONJ, C41, C31, 4'd0, SH_22, 5'd0, ACC_B, 2'd0};
+                8'd55:  engine_word = {OP_MAC, MC_SUB_CONJ, C42, C32, 4'd0, SH_22, 5'd0, ACC_B, 2'd0};
+                8'd56:  engine_word = {OP_LOAD, LD_LAG, 6'd0, LAG2, 4'd0, 3'd0, 5'd0, ACC_A, 2'd0};
+                8'd57:  engine_word = {OP_MAC, MC_SUB_CONJ, C50, C30, 4'd0, SH_22, 5'd0, ACC_A, 2'd0};
+                8'd58:  engine_word = {OP_MAC, MC_SUB_CONJ, C51, C31, 4'd0, SH_22, 5'd0, ACC_A, 2'd0};
+                8'd59:  engine_word = {OP_MAC, MC_SUB_CONJ, C52, C32, 4'd0, SH_22, 5'd0, ACC_A, 2'd0};
+                8'd60:  engine_word = {OP_SCALE, SC_L, C43, 6'd0, SRC_Y3, SH_16, TO_MEMORY, ACC_B, SCALE_PLAIN};
+                8'd61:  engine_word = {OP_SQUARE, 3'd0, 6'd0, 6'd0, 4'd0, 3'd0, 5'd0, ACC_P, 2'd0};
+                8'd62:  engine_word = {OP_DIV, 3'd0, 6'd0, 6'd0, SRC_Y4, 3'd0, 5'd0, ACC_A, 2'd0};
                 // in the shadow of root 4
-                8'd63: engine_word = {4'd3, 3'd0, 6'd49, 6'd0, 4'd3, 3'd1, 5'd0, 2'd0, 1'b0, 1'b0};
-                8'd64: engine_word = {4'd0, 3'd5, 6'd0, 6'd0, 4'd0, 3'd0, 5'd0, 2'd2, 1'b0, 1'b0};
-                8'd65: engine_word = {4'd1, 3'd3, 6'd46, 6'd46, 4'd0, 3'd0, 5'd0, 2'd2, 1'b0, 1'b0};
-                8'd66: engine_word = {4'd1, 3'd3, 6'd47, 6'd47, 4'd0, 3'd0, 5'd0, 2'd2, 1'b0, 1'b0};
-                8'd67: engine_word = {4'd1, 3'd3, 6'd48, 6'd48, 4'd0, 3'd0, 5'd0, 2'd2, 1'b0, 1'b0};
-                8'd68: engine_word = {4'd1, 3'd3, 6'd49, 6'd49, 4'd0, 3'd0, 5'd0, 2'd2, 1'b0, 1'b0};
-                8'd69: engine_word = {4'd0, 3'd5, 6'd0, 6'd1, 4'd0, 3'd0, 5'd0, 2'd1, 1'b0, 1'b0};
-                8'd70: engine_word = {4'd1, 3'd3, 6'd46, 6'd42, 4'd0, 3'd0, 5'd0, 2'd1, 1'b0, 1'b0};
-                8'd71: engine_word = {4'd1, 3'd3, 6'd47, 6'd43, 4'd0, 3'd0, 5'd0, 2'd1, 1'b0, 1'b0};
-                8'd72: engine_word = {4'd1, 3'd3, 6'd48, 6'd44, 4'd0, 3'd0, 5'd0, 2'd1, 1'b0, 1'b0};
-                8'd73: engine_word = {4'd1, 3'd3, 6'd49, 6'd45, 4'd0, 3'd0, 5'd0, 2'd1, 1'b0, 1'b0};
-                8'd74: engine_word = {4'd3, 3'd0, 6'd50, 6'd0, 4'd4, 3'd1, 5'd0, 2'd1, 1'b0, 1'b0};
-                8'd75: engine_word = {4'd6, 3'd0, 6'd0, 6'd0, 4'd0, 3'd0, 5'd0, 2'd2, 1'b0, 1'b0};
-                8'd76: engine_word = {4'd4, 3'd0, 6'd0, 6'd0, 4'd5, 3'd0, 5'd0, 2'd0, 1'b0, 1'b0};
-                // beta_k from f_k = L(5, 5 - k), two loads ahead
-                8'd77: engine_word = {4'd0, 3'd4, 6'd50, 6'd0, 4'd0, 3'd0, 5'd0, 2'd0, 1'b0, 1'b0};
-                8'd78: engine_word = {4'd0, 3'd4, 6'd49, 6'd0, 4'd0, 3'd0, 5'd0, 2'd1, 1'b0, 1'b0};
-                8'd79: engine_word = {4'd3, 3'd0, 6'd0, 6'd0, 4'd5, 3'd2, 5'd1, 2'd0, 1'b0, 1'b0};
-                8'd80: engine_word = {4'd0, 3'd4, 6'd48, 6'd0, 4'd0, 3'd0, 5'd0, 2'd0, 1'b0, 1'b0};
-                8'd81: engine_word = {4'd3, 3'd0, 6'd0, 6'd0, 4'd5, 3'd2, 5'd2, 2'd1, 1'b0, 1'b0};
-                8'd82: engine_word = {4'd0, 3'd4, 6'd47, 6'd0, 4'd0, 3'd0, 5'd0, 2'd1, 1'b0, 1'b0};
-                8'd83: engine_word = {4'd3, 3'd0, 6'd0, 6'd0, 4'd5, 3'd2, 5'd3, 2'd0, 1'b0, 1'b0};
-                8'd84: engine_word = {4'd0, 3'd4, 6'd46, 6'd0, 4'd0, 3'd0, 5'd0, 2'd0, 1'b0, 1'b0};
-                8'd85: engine_word = {4'd3, 3'd0, 6'd0, 6'd0, 4'd5, 3'd2, 5'd4, 2'd1, 1'b0, 1'b0};
-                8'd86: engine_word = {4'd3, 3'd0, 6'd0, 6'd0, 4'd5, 3'd2, 5'd5, 2'd0, 1'b0, 1'b0};
-                8'd87: engine_word = {4'd7, 3'd0, 6'd0, 6'd0, 4'd0, 3'd0, 5'd0, 2'd0, 1'b0, 1'b0};
-                // filter pass: phi, f_0, the rotated taps
-                8'd88: engine_word = {4'd0, 3'd4, 6'd50, 6'd0, 4'd0, 3'd0, 5'd0, 2'd0, 1'b0, 1'b0};
-                8'd89: engine_word = {4'd3, 3'd0, 6'd0, 6'd0, 4'd8, 3'd6, 5'd7, 2'd0, 1'b0, 1'b0};
-                8'd90: engine_word = {4'd0, 3'd4, 6'd49, 6'd0, 4'd0, 3'd0, 5'd0, 2'd1, 1'b0, 1'b0};
-                8'd91: engine_word = {4'd3, 3'd0, 6'd0, 6'd0, 4'd8, 3'd6, 5'd8, 2'd1, 1'b0, 1'b0};
-                8'd92: engine_word = {4'd0, 3'd4, 6'd48, 6'd0, 4'd0, 3'd0, 5'd0, 2'd0, 1'b0, 1'b0};
-                8'd93: engine_word = {4'd3, 3'd0, 6'd0, 6'd0, 4'd8, 3'd6, 5'd9, 2'd0, 1'b0, 1'b0};
-                8'd94: engine_word = {4'd0, 3'd4, 6'd47, 6'd0, 4'd0, 3'd0, 5'd0, 2'd1, 1'b0, 1'b0};
-                8'd95: engine_word = {4'd3, 3'd0, 6'd0, 6'd0, 4'd8, 3'd6, 5'd10, 2'd1, 1'b0, 1'b0};
-                8'd96: engine_word = {4'd0, 3'd4, 6'd46, 6'd0, 4'd0, 3'd0, 5'd0, 2'd0, 1'b0, 1'b0};
-                8'd97: engine_word = {4'd3, 3'd0, 6'd0, 6'd0, 4'd8, 3'd6, 5'd11, 2'd0, 1'b0, 1'b0};
-                8'd98: engine_word = {4'd0, 3'd7, 6'd0, 6'd0, 4'd0, 3'd0, 5'd0, 2'd0, 1'b0, 1'b0};
-                8'd99: engine_word = {4'd3, 3'd0, 6'd0, 6'd0, 4'd5, 3'd1, 5'd6, 2'd0, 1'b0, 1'b0};
-                8'd100: engine_word = {4'd7, 3'd2, 6'd0, 6'd0, 4'd0, 3'd0, 5'd0, 2'd0, 1'b0, 1'b0};
-                8'd101: engine_word = {4'd0, 3'd6, 6'd0, 6'd9, 4'd0, 3'd0, 5'd0, 2'd0, 1'b0, 1'b0};
-                8'd102: engine_word = {4'd3, 3'd0, 6'd0, 6'd0, 4'd6, 3'd1, 5'd13, 2'd0, 1'b0, 1'b0};
-                8'd103: engine_word = {4'd0, 3'd6, 6'd0, 6'd10, 4'd0, 3'd0, 5'd0, 2'd1, 1'b0, 1'b0};
-                8'd104: engine_word = {4'd3, 3'd0, 6'd0, 6'd0, 4'd6, 3'd1, 5'd14, 2'd1, 1'b0, 1'b0};
-                8'd105: engine_word = {4'd0, 3'd6, 6'd0, 6'd11, 4'd0, 3'd0, 5'd0, 2'd0, 1'b0, 1'b0};
-                8'd106: engine_word = {4'd3, 3'd0, 6'd0, 6'd0, 4'd6, 3'd1, 5'd15, 2'd0, 1'b0, 1'b0};
-                8'd107: engine_word = {4'd0, 3'd6, 6'd0, 6'd12, 4'd0, 3'd0, 5'd0, 2'd1, 1'b0, 1'b0};
-                8'd108: engine_word = {4'd3, 3'd0, 6'd0, 6'd0, 4'd6, 3'd1, 5'd16, 2'd1, 1'b0, 1'b0};
-                8'd109: engine_word = {4'd0, 3'd6, 6'd0, 6'd13, 4'd0, 3'd0, 5'd0, 2'd0, 1'b0, 1'b0};
-                8'd110: engine_word = {4'd3, 3'd0, 6'd0, 6'd0, 4'd6, 3'd1, 5'd17, 2'd0, 1'b0, 1'b0};
-                8'd111: engine_word = {4'd0, 3'd6, 6'd0, 6'd8, 4'd0, 3'd0, 5'd0, 2'd1, 1'b0, 1'b0};
-                8'd112: engine_word = {4'd3, 3'd0, 6'd0, 6'd0, 4'd6, 3'd1, 5'd12, 2'd1, 1'b0, 1'b0};
-                // step-144 tables once u(148) and u(149) exist
-                8'd113: engine_word = {4'd7, 3'd1, 6'd0, 6'd0, 4'd0, 3'd0, 5'd0, 2'd0, 1'b0, 1'b0};
-                8'd114: engine_word = {4'd0, 3'd6, 6'd0, 6'd0, 4'd0, 3'd0, 5'd0, 2'd0, 1'b0, 1'b0};
-                8'd115: engine_word = {4'd2, 3'd0, 6'd51, 6'd0, 4'd0, 3'd0, 5'd0, 2'd0, 1'b0, 1'b0};
-                8'd116: engine_word = {4'd0, 3'd6, 6'd0, 6'd1, 4'd0, 3'd0, 5'd0, 2'd1, 1'b0, 1'b0};
-                8'd117: engine_word = {4'd2, 3'd0, 6'd52, 6'd0, 4'd0, 3'd0, 5'd0, 2'd1, 1'b0, 1'b0};
-                8'd118: engine_word = {4'd0, 3'd6, 6'd0, 6'd2, 4'd0, 3'd0, 5'd0, 2'd0, 1'b0, 1'b0};
-                8'd119: engine_word = {4'd2, 3'd0, 6'd53, 6'd0, 4'd0, 3'd0, 5'd0, 2'd0, 1'b0, 1'b0};
-                8'd120: engine_word = {4'd0, 3'd6, 6'd0, 6'd3, 4'd0, 3'd0, 5'd0, 2'd1, 1'b0, 1'b0};
-                8'd121: engine_word = {4'd2, 3'd0, 6'd54, 6'd0, 4'd0, 3'd0, 5'd0, 2'd1, 1'b0, 1'b0};
-                8'd122: engine_word = {4'd0, 3'd0, 6'd0, 6'd0, 4'd0, 3'd0, 5'd0, 2'd0, 1'b0, 1'b0};
-                8'd123: engine_word = {4'd1, 3'd1, 6'd51, 6'd53, 4'd0, 3'd6, 5'd0, 2'd0, 1'b0, 1'b0};
-                8'd124: engine_word = {4'd1, 3'd1, 6'd52, 6'd54, 4'd0, 3'd6, 5'd0, 2'd0, 1'b0, 1'b0};
-                8'd125: engine_word = {4'd0, 3'd0, 6'd0, 6'd0, 4'd0, 3'd0, 5'd0, 2'd1, 1'b0, 1'b0};
-                8'd126: engine_word = {4'd1, 3'd1, 6'd51, 6'd54, 4'd0, 3'd6, 5'd0, 2'd1, 1'b0, 1'b0};
-                8'd127: engine_word = {4'd3, 3'd0, 6'd0, 6'd0, 4'd9, 3'd4, 5'd18, 2'd0, 1'b0, 1'b0};
-                8'd128: engine_word = {4'd3, 3'd0, 6'd0, 6'd0, 4'd6, 3'd3, 5'd31, 2'd0, 1'b1, 1'b1};
-                8'd129: engine_word = {4'd3, 3'd0, 6'd0, 6'd0, 4'd7, 3'd4, 5'd19, 2'd0, 1'b0, 1'b0};
-                8'd130: engine_word = {4'd3, 3'd0, 6'd0, 6'd0, 4'd9, 3'd4, 5'd20, 2'd1, 1'b0, 1'b0};
-                8'd131: engine_word = {4'd3, 3'd0, 6'd0, 6'd0, 4'd6, 3'd3, 5'd31, 2'd1, 1'b1, 1'b1};
-                8'd132: engine_word = {4'd3, 3'd0, 6'd0, 6'd0, 4'd7, 3'd4, 5'd21, 2'd1, 1'b0, 1'b0};
+                8'd63:  engine_word = {OP_SCALE, SC_L, C53, 6'd0, SRC_Y3, SH_16, TO_MEMORY, ACC_A, SCALE_PLAIN};
+                8'd64:  engine_word = {OP_LOAD, LD_LAG, 6'd0, LAG0, 4'd0, 3'd0, 5'd0, ACC_P, 2'd0};
+                8'd65:  engine_word = {OP_MAC, MC_SUB_CONJ, C50, C50, 4'd0, SH_22, 5'd0, ACC_P, 2'd0};
+                8'd66:  engine_word = {OP_MAC, MC_SUB_CONJ, C51, C51, 4'd0, SH_22, 5'd0, ACC_P, 2'd0};
+                8'd67:  engine_word = {OP_MAC, MC_SUB_CONJ, C52, C52, 4'd0, SH_22, 5'd0, ACC_P, 2'd0};
+                8'd68:  engine_word = {OP_MAC, MC_SUB_CONJ, C53, C53, 4'd0, SH_22, 5'd0, ACC_P, 2'd0};
+                8'd69:  engine_word = {OP_LOAD, LD_LAG, 6'd0, LAG1, 4'd0, 3'd0, 5'd0, ACC_B, 2'd0};
+                8'd70:  engine_word = {OP_MAC, MC_SUB_CONJ, C50, C40, 4'd0, SH_22, 5'd0, ACC_B, 2'd0};
+                8'd71:  engine_word = {OP_MAC, MC_SUB_CONJ, C51, C41, 4'd0, SH_22, 5'd0, ACC_B, 2'd0};
+                8'd72:  engine_word = {OP_MAC, MC_SUB_CONJ, C52, C42, 4'd0, SH_22, 5'd0, ACC_B, 2'd0};
+                8'd73:  engine_word = {OP_MAC, MC_SUB_CONJ, C53, C43, 4'd0, SH_22, 5'd0, ACC_B, 2'd0};
+                8'd74:  engine_word = {OP_SCALE, SC_L, C54, 6'd0, SRC_Y4, SH_16, TO_MEMORY, ACC_B, SCALE_PLAIN};
+                8'd75:  engine_word = {OP_SQUARE, 3'd0, 6'd0, 6'd0, 4'd0, 3'd0, 5'd0, ACC_P, 2'd0};
+                8'd76:  engine_word = {OP_DIV, 3'd0, 6'd0, 6'd0, SRC_Y5, 3'd0, 5'd0, ACC_A, 2'd0};
+                // beta_k from f_k = C(5, 5 - k)
+                8'd77:  engine_word = {OP_LOAD, LD_RAW, C54, 6'd0, 4'd0, 3'd0, 5'd0, ACC_A, 2'd0};
+                8'd78:  engine_word = {OP_LOAD, LD_RAW, C53, 6'd0, 4'd0, 3'd0, 5'd0, ACC_B, 2'd0};
+                8'd79:  engine_word = {OP_SCALE, SC_L, 6'd0, 6'd0, SRC_Y5, SH_27, TO_BETA1, ACC_A, SCALE_PLAIN};
+                8'd80:  engine_word = {OP_LOAD, LD_RAW, C52, 6'd0, 4'd0, 3'd0, 5'd0, ACC_A, 2'd0};
+                8'd81:  engine_word = {OP_SCALE, SC_L, 6'd0, 6'd0, SRC_Y5, SH_27, TO_BETA2, ACC_B, SCALE_PLAIN};
+                8'd82:  engine_word = {OP_LOAD, LD_RAW, C51, 6'd0, 4'd0, 3'd0, 5'd0, ACC_B, 2'd0};
+                8'd83:  engine_word = {OP_SCALE, SC_L, 6'd0, 6'd0, SRC_Y5, SH_27, TO_BETA3, ACC_A, SCALE_PLAIN};
+                8'd84:  engine_word = {OP_LOAD, LD_RAW, C50, 6'd0, 4'd0, 3'd0, 5'd0, ACC_A, 2'd0};
+                8'd85:  engine_word = {OP_SCALE, SC_L, 6'd0, 6'd0, SRC_Y5, SH_27, TO_BETA4, ACC_B, SCALE_PLAIN};
+                8'd86:  engine_word = {OP_SCALE, SC_L, 6'd0, 6'd0, SRC_Y5, SH_27, TO_BETA5, ACC_A, SCALE_PLAIN};
+                8'd87:  engine_word = {OP_WAIT, WAIT_FILTER, 6'd0, 6'd0, 4'd0, 3'd0, 5'd0, ACC_A, 2'd0};
+                // filter pass: phi, f_0 and the rotated taps
+                8'd88:  engine_word = {OP_LOAD, LD_RAW, C54, 6'd0, 4'd0, 3'd0, 5'd0, ACC_A, 2'd0};
+                8'd89:  engine_word = {OP_SCALE, SC_L, 6'd0, 6'd0, SRC_PLUS1, SH_NONE, TO_TAP1, ACC_A, SCALE_PLAIN};
+                8'd90:  engine_word = {OP_LOAD, LD_RAW, C53, 6'd0, 4'd0, 3'd0, 5'd0, ACC_B, 2'd0};
+                8'd91:  engine_word = {OP_SCALE, SC_L, 6'd0, 6'd0, SRC_PLUS1, SH_NONE, TO_TAP2, ACC_B, SCALE_PLAIN};
+                8'd92:  engine_word = {OP_LOAD, LD_RAW, C52, 6'd0, 4'd0, 3'd0, 5'd0, ACC_A, 2'd0};
+                8'd93:  engine_word = {OP_SCALE, SC_L, 6'd0, 6'd0, SRC_PLUS1, SH_NONE, TO_TAP3, ACC_A, SCALE_PLAIN};
+                8'd94:  engine_word = {OP_LOAD, LD_RAW, C51, 6'd0, 4'd0, 3'd0, 5'd0, ACC_B, 2'd0};
+                8'd95:  engine_word = {OP_SCALE, SC_L, 6'd0, 6'd0, SRC_PLUS1, SH_NONE, TO_TAP4, ACC_B, SCALE_PLAIN};
+                8'd96:  engine_word = {OP_LOAD, LD_RAW, C50, 6'd0, 4'd0, 3'd0, 5'd0, ACC_A, 2'd0};
+                8'd97:  engine_word = {OP_SCALE, SC_L, 6'd0, 6'd0, SRC_PLUS1, SH_NONE, TO_TAP5, ACC_A, SCALE_PLAIN};
+                8'd98:  engine_word = {OP_LOAD, LD_PIVOT, 6'd0, 6'd0, 4'd0, 3'd0, 5'd0, ACC_A, 2'd0};
+                8'd99:  engine_word = {OP_SCALE, SC_L, 6'd0, 6'd0, SRC_Y5, SH_16, TO_GAIN, ACC_A, SCALE_PLAIN};
+                8'd100: engine_word = {OP_WAIT, WAIT_DRAIN, 6'd0, 6'd0, 4'd0, 3'd0, 5'd0, ACC_A, 2'd0};
+                8'd101: engine_word = {OP_LOAD, LD_PORT, 6'd0, PORT_TAP1, 4'd0, 3'd0, 5'd0, ACC_A, 2'd0};
+                8'd102: engine_word = {OP_SCALE, SC_L, 6'd0, 6'd0, SRC_SQRT2, SH_16, TO_ROTATED1, ACC_A, SCALE_PLAIN};
+                8'd103: engine_word = {OP_LOAD, LD_PORT, 6'd0, PORT_TAP2, 4'd0, 3'd0, 5'd0, ACC_B, 2'd0};
+                8'd104: engine_word = {OP_SCALE, SC_L, 6'd0, 6'd0, SRC_SQRT2, SH_16, TO_ROTATED2, ACC_B, SCALE_PLAIN};
+                8'd105: engine_word = {OP_LOAD, LD_PORT, 6'd0, PORT_TAP3, 4'd0, 3'd0, 5'd0, ACC_A, 2'd0};
+                8'd106: engine_word = {OP_SCALE, SC_L, 6'd0, 6'd0, SRC_SQRT2, SH_16, TO_ROTATED3, ACC_A, SCALE_PLAIN};
+                8'd107: engine_word = {OP_LOAD, LD_PORT, 6'd0, PORT_TAP4, 4'd0, 3'd0, 5'd0, ACC_B, 2'd0};
+                8'd108: engine_word = {OP_SCALE, SC_L, 6'd0, 6'd0, SRC_SQRT2, SH_16, TO_ROTATED4, ACC_B, SCALE_PLAIN};
+                8'd109: engine_word = {OP_LOAD, LD_PORT, 6'd0, PORT_TAP5, 4'd0, 3'd0, 5'd0, ACC_A, 2'd0};
+                8'd110: engine_word = {OP_SCALE, SC_L, 6'd0, 6'd0, SRC_SQRT2, SH_16, TO_ROTATED5, ACC_A, SCALE_PLAIN};
+                8'd111: engine_word = {OP_LOAD, LD_PORT, 6'd0, PORT_TAP0, 4'd0, 3'd0, 5'd0, ACC_B, 2'd0};
+                8'd112: engine_word = {OP_SCALE, SC_L, 6'd0, 6'd0, SRC_SQRT2, SH_16, TO_ROTATED0, ACC_B, SCALE_PLAIN};
+                // step-144 tables
+                8'd113: engine_word = {OP_WAIT, WAIT_EDGE, 6'd0, 6'd0, 4'd0, 3'd0, 5'd0, ACC_A, 2'd0};
+                8'd114: engine_word = {OP_LOAD, LD_PORT, 6'd0, PORT_E148, 4'd0, 3'd0, 5'd0, ACC_A, 2'd0};
+                8'd115: engine_word = {OP_STORE, ST_RAW, E148, 6'd0, 4'd0, 3'd0, 5'd0, ACC_A, 2'd0};
+                8'd116: engine_word = {OP_LOAD, LD_PORT, 6'd0, PORT_E149, 4'd0, 3'd0, 5'd0, ACC_B, 2'd0};
+                8'd117: engine_word = {OP_STORE, ST_RAW, E149, 6'd0, 4'd0, 3'd0, 5'd0, ACC_B, 2'd0};
+                8'd118: engine_word = {OP_LOAD, LD_PORT, 6'd0, PORT_PHI4, 4'd0, 3'd0, 5'd0, ACC_A, 2'd0};
+                8'd119: engine_word = {OP_STORE, ST_RAW, PHI4, 6'd0, 4'd0, 3'd0, 5'd0, ACC_A, 2'd0};
+                8'd120: engine_word = {OP_LOAD, LD_PORT, 6'd0, PORT_PHI5, 4'd0, 3'd0, 5'd0, ACC_B, 2'd0};
+                8'd121: engine_word = {OP_STORE, ST_RAW, PHI5, 6'd0, 4'd0, 3'd0, 5'd0, ACC_B, 2'd0};
+                8'd122: engine_word = {OP_LOAD, LD_ZERO, 6'd0, 6'd0, 4'd0, 3'd0, 5'd0, ACC_A, 2'd0};
+                8'd123: engine_word = {OP_MAC, MC_ADD_CONJ, E148, PHI4, 4'd0, SH_NONE, 5'd0, ACC_A, 2'd0};
+                8'd124: engine_word = {OP_MAC, MC_ADD_CONJ, E149, PHI5, 4'd0, SH_NONE, 5'd0, ACC_A, 2'd0};
+                8'd125: engine_word = {OP_LOAD, LD_ZERO, 6'd0, 6'd0, 4'd0, 3'd0, 5'd0, ACC_B, 2'd0};
+                8'd126: engine_word = {OP_MAC, MC_ADD_CONJ, E148, PHI5, 4'd0, SH_NONE, 5'd0, ACC_B, 2'd0};
+                8'd127: engine_word = {OP_SCALE, SC_L, 6'd0, 6'd0, SRC_MINUS2, SH_9, TO_NEW_AXIS, ACC_A, SCALE_PLAIN};
+                8'd128: engine_word = {OP_SCALE, SC_L, 6'd0, 6'd0, SRC_SQRT2, SH_15, TO_ACCUMULATOR, ACC_A, SCALE_TURNED};
+                8'd129: engine_word = {OP_SCALE, SC_L, 6'd0, 6'd0, SRC_MINUS1, SH_9, TO_NEW_CORNER, ACC_A, SCALE_PLAIN};
+                8'd130: engine_word = {OP_SCALE, SC_L, 6'd0, 6'd0, SRC_MINUS2, SH_9, TO_PREVIOUS_AXIS, ACC_B, SCALE_PLAIN};
+                8'd131: engine_word = {OP_SCALE, SC_L, 6'd0, 6'd0, SRC_SQRT2, SH_15, TO_ACCUMULATOR, ACC_B, SCALE_TURNED};
+                8'd132: engine_word = {OP_SCALE, SC_L, 6'd0, 6'd0, SRC_MINUS1, SH_9, TO_PREVIOUS_CORNER, ACC_B, SCALE_PLAIN};
                 // the cross term is written first, the pair adds to it
-                8'd133: engine_word = {4'd0, 3'd6, 6'd0, 6'd15, 4'd0, 3'd0, 5'd0, 2'd0, 1'b0, 1'b0};
-                8'd134: engine_word = {4'd3, 3'd0, 6'd0, 6'd0, 4'd11, 3'd5, 5'd22, 2'd0, 1'b0, 1'b0};
-                8'd135: engine_word = {4'd3, 3'd0, 6'd0, 6'd0, 4'd6, 3'd3, 5'd31, 2'd0, 1'b1, 1'b1};
-                8'd136: engine_word = {4'd3, 3'd0, 6'd0, 6'd0, 4'd9, 3'd5, 5'd23, 2'd0, 1'b0, 1'b0};
-                8'd137: engine_word = {4'd0, 3'd0, 6'd0, 6'd0, 4'd0, 3'd0, 5'd0, 2'd1, 1'b0, 1'b0};
-                8'd138: engine_word = {4'd1, 3'd1, 6'd54, 6'd53, 4'd0, 3'd6, 5'd0, 2'd1, 1'b0, 1'b0};
-                8'd139: engine_word = {4'd3, 3'd0, 6'd0, 6'd0, 4'd10, 3'd4, 5'd24, 2'd1, 1'b0, 1'b0};
-                8'd140: engine_word = {4'd3, 3'd0, 6'd0, 6'd0, 4'd6, 3'd3, 5'd31, 2'd1, 1'b1, 1'b1};
-                8'd141: engine_word = {4'd3, 3'd0, 6'd0, 6'd0, 4'd8, 3'd4, 5'd25, 2'd1, 1'b0, 1'b0};
-                8'd142: engine_word = {4'd5, 3'd0, 6'd0, 6'd0, 4'd0, 3'd0, 5'd0, 2'd0, 1'b0, 1'b0};
-                default: engine_word = {4'd5, 3'd0, 6'd0, 6'd0, 4'd0, 3'd0, 5'd0, 2'd0, 1'b0, 1'b0};
+                8'd133: engine_word = {OP_LOAD, LD_PORT, 6'd0, PORT_CROSS, 4'd0, 3'd0, 5'd0, ACC_A, 2'd0};
+                8'd134: engine_word = {OP_SCALE, SC_L, 6'd0, 6'd0, SRC_MINUS4, SH_R, TO_CROSS_AXIS, ACC_A, SCALE_PLAIN};
+                8'd135: engine_word = {OP_SCALE, SC_L, 6'd0, 6'd0, SRC_SQRT2, SH_15, TO_ACCUMULATOR, ACC_A, SCALE_TURNED};
+                8'd136: engine_word = {OP_SCALE, SC_L, 6'd0, 6'd0, SRC_MINUS2, SH_R, TO_CROSS_CORNER, ACC_A, SCALE_PLAIN};
+                8'd137: engine_word = {OP_LOAD, LD_ZERO, 6'd0, 6'd0, 4'd0, 3'd0, 5'd0, ACC_B, 2'd0};
+                8'd138: engine_word = {OP_MAC, MC_ADD_CONJ, PHI5, PHI4, 4'd0, SH_NONE, 5'd0, ACC_B, 2'd0};
+                8'd139: engine_word = {OP_SCALE, SC_L, 6'd0, 6'd0, SRC_PLUS2, SH_9, TO_PAIR_AXIS, ACC_B, SCALE_PLAIN};
+                8'd140: engine_word = {OP_SCALE, SC_L, 6'd0, 6'd0, SRC_SQRT2, SH_15, TO_ACCUMULATOR, ACC_B, SCALE_TURNED};
+                8'd141: engine_word = {OP_SCALE, SC_L, 6'd0, 6'd0, SRC_PLUS1, SH_9, TO_PAIR_CORNER, ACC_B, SCALE_PLAIN};
+                8'd142: engine_word = {OP_END, 3'd0, 6'd0, 6'd0, 4'd0, 3'd0, 5'd0, ACC_A, 2'd0};
+                default: engine_word = {OP_END, 3'd0, 6'd0, 6'd0, 4'd0, 3'd0, 5'd0, ACC_A, 2'd0};
             endcase
         end
     endfunction
 
     // the unit's own program in the engine's format
-    function [34:0] own_word(input [17:0] value);
+    function [33:0] own_word(input [17:0] value);
         begin
-            own_word = {1'b0, value[17:15], value[14:12], value[11:6], value[5:0], 2'b00, value[1:0],
-                        (value[17:15] == OP_SCALE) ? SH_16 : SH_22, TO_MEMORY, ACC_A, 1'b0, 1'b0};
+            own_word = {value[17:15], value[14:12], value[11:6], value[5:0], 2'b00, value[1:0],
+                        (value[17:15] == OP_SCALE) ? SH_16 : SH_22, TO_MEMORY, ACC_A, SCALE_PLAIN};
         end
     endfunction
 
-    // rnd(x, k), ties away from zero, and x itself for k = 0
-    function signed [50:0] rounded(input signed [50:0] value, input [4:0] shift);
-        reg signed [50:0] bias;
+    // rnd(x, k), ties away from zero, as floor((floor((x - s) / 2^(k-1)) + 1) / 2) with s = 1 for x < 0.
+    // x is shifted with one fraction bit more, so that k = 0 gives x itself, and only the 34 bits
+    // that the pipeline keeps are added.
+    function [33:0] rounded(input signed [50:0] value, input [4:0] shift);
+        reg signed [51:0] widened;
+        reg signed [51:0] shifted;
+        reg        [34:0] sum;
+        reg               exact;
         begin
-            if (shift == 5'd0) begin
-                rounded = value;
-            end else begin
-                bias = (51'sd1 <<< (shift - 5'd1)) - $signed({50'd0, value[50]});
-                rounded = (value + bias) >>> shift;
-            end
+            widened = {value, 1'b0};
+            shifted = widened >>> shift;
+            exact = ((widened & ~({52{1'b1}} << shift)) == 52'd0);
+            sum = shifted[34:0] + {34'd0, !(value[50] && exact)};
+            rounded = sum[34:1];
         end
     endfunction
+    // the shift of a rounding code, decoded a stage ahead of the rounder
+    function [4:0] round_amount(input [2:0] code);
+        begin
+            case (code)
+                SH_22: round_amount = 5'd22;
+                SH_16: round_amount = 5'd16;
+                SH_27: round_amount = 5'd27;
+                SH_15: round_amount = 5'd15;
+                SH_9: round_amount = 5'd9;
+                SH_R: round_amount = products_shift;
+                default: round_amount = 5'd0;
+            endcase
+        end
+    endfunction
+
     function [31:0] saturated24(input signed [33:0] value);
         begin
             if (value > 34'sd8388607)
@@ -461,10 +562,10 @@ module factorizer (
 
     // instruction fields
     wire        engine_mode = (state == ENGINE);
-    wire [34:0] engine_instruction = engine_word(pc);
+    wire [33:0] engine_instruction = engine_word(pc);
     wire [17:0] own_program_word = program_word(pc[6:0]);
-    wire [34:0] own_instruction = own_word(own_program_word);
-    wire [34:0] instruction = engine_mode ? engine_instruction : own_instruction;
+    wire [33:0] own_instruction = own_word(own_program_word);
+    wire [33:0] instruction = engine_mode ? engine_instruction : own_instruction;
     wire [2:0]  op = instruction[33:31];
     wire [2:0]  mode = instruction[30:28];
     wire [5:0]  address_a = instruction[27:22];
@@ -552,7 +653,7 @@ module factorizer (
     reg         pair_imag;
     reg         pair_scale;
     reg  [1:0]  pair_dest;
-    reg  [2:0]  pair_shift;
+    reg  [4:0]  pair_amount;
     reg  [11:0] pair_tag;
     reg         round_valid;
     reg         round_imag;
@@ -591,11 +692,11 @@ module factorizer (
     wire        finish_to_memory = finish_valid && (finish_target == TO_MEMORY);
     wire        finish_to_accumulator = finish_valid && (finish_target == TO_ACCUMULATOR);
 
-    assign engine_result_valid = finish_valid && (finish_target != TO_MEMORY) && (finish_target != TO_ACCUMULATOR);
     assign engine_result_target = finish_target;
     assign engine_result = {result_imag, result_real};
     assign engine_gain = y_value[5];
-    assign engine_select = load_arrived_index;
+    // the prefilter registers the operand, so its select leaves a stage ahead of the load
+    assign engine_select = load_index[READ_LATENCY-2];
 
     function [2:0] dest_bit(input [1:0] value);
         begin
@@ -699,7 +800,15 @@ module factorizer (
         endcase
     end
 
-    assign engine_front_done = engine_mode && (op == OP_WAIT) && (mode == WAIT_FILTER) && !pipeline_busy;
+    // the front pass ends when the wait for the filter pass meets an idle pipeline. The flag is set a
+    // cycle ahead from the pipeline's next state, so that it leaves a register; the wait always
+    // follows a scale, so the pipeline is never idle in its first cycle.
+    wire pipeline_idle_next = !(|load_token[READ_LATENCY-2:0]) && !(|fetch_a_token[READ_LATENCY-2:0]) &&
+                              !(|fetch_b_token) && !product_active && !issue_valid &&
+                              !(multiply_valid && multiply_last) && !pair_valid &&
+                              !(round_valid && round_scale && round_imag);
+    wire front_done_next = engine_mode && (op == OP_WAIT) && (mode == WAIT_FILTER) && pipeline_idle_next &&
+                           !wait_go;
 
     reciprocal_sqrt u_reciprocal_sqrt (
         .clk(datapath_clk),
@@ -745,6 +854,8 @@ module factorizer (
             word_count <= 4'd0;
             engine_pending <= 1'b0;
             engine_done <= 1'b0;
+            engine_front_done <= 1'b0;
+            engine_result_valid <= 1'b0;
             load_token <= {READ_LATENCY{1'b0}};
             fetch_a_token <= {READ_LATENCY{1'b0}};
             fetch_b_token <= {READ_LATENCY{1'b0}};
@@ -784,7 +895,7 @@ module factorizer (
             pair_imag <= 1'b0;
             pair_scale <= 1'b0;
             pair_dest <= 2'd0;
-            pair_shift <= 3'd0;
+            pair_amount <= 5'd0;
             pair_tag <= 12'd0;
             round_valid <= 1'b0;
             round_imag <= 1'b0;
@@ -871,7 +982,7 @@ module factorizer (
             pair_imag <= multiply_imag;
             pair_scale <= multiply_scale;
             pair_dest <= multiply_dest;
-            pair_shift <= multiply_shift;
+            pair_amount <= round_amount(multiply_shift);
             pair_tag <= multiply_tag;
             round_valid <= pair_valid;
             round_imag <= pair_imag;
@@ -879,6 +990,9 @@ module factorizer (
             round_dest <= pair_dest;
             round_tag <= pair_tag;
             finish_valid <= round_valid && round_scale && round_imag;
+            engine_result_valid <= round_valid && round_scale && round_imag &&
+                                   (round_tag[11:7] != TO_MEMORY) && (round_tag[11:7] != TO_ACCUMULATOR);
+            engine_front_done <= front_done_next;
             finish_dest <= round_dest;
             finish_tag <= round_tag;
 
@@ -1183,17 +1297,17 @@ module factorizer (
 
     always @(*) begin
         case (source)
-            4'd0: source_value = {1'b0, y_value[0]};
-            4'd1: source_value = {1'b0, y_value[1]};
-            4'd2: source_value = {1'b0, y_value[2]};
-            4'd3: source_value = {1'b0, y_value[3]};
-            4'd4: source_value = {1'b0, y_value[4]};
-            4'd5: source_value = {1'b0, y_value[5]};
-            4'd6: source_value = 25'sd46341;
-            4'd7: source_value = -25'sd1;
-            4'd8: source_value = 25'sd1;
-            4'd9: source_value = -25'sd2;
-            4'd10: source_value = 25'sd2;
+            SRC_Y0: source_value = {1'b0, y_value[0]};
+            SRC_Y1: source_value = {1'b0, y_value[1]};
+            SRC_Y2: source_value = {1'b0, y_value[2]};
+            SRC_Y3: source_value = {1'b0, y_value[3]};
+            SRC_Y4: source_value = {1'b0, y_value[4]};
+            SRC_Y5: source_value = {1'b0, y_value[5]};
+            SRC_SQRT2: source_value = 25'sd46341;
+            SRC_MINUS1: source_value = -25'sd1;
+            SRC_PLUS1: source_value = 25'sd1;
+            SRC_MINUS2: source_value = -25'sd2;
+            SRC_PLUS2: source_value = 25'sd2;
             default: source_value = -25'sd4;
         endcase
     end
@@ -1241,22 +1355,22 @@ module factorizer (
         end
     end
 
-    reg  [4:0]  round_shift;
+    wire [33:0] rounded_pair = rounded(pair_sum, pair_amount);
+    wire        round_raw = round_tag[0];
+
+    // one adder for every accumulator part, since a product pair lands one part a cycle
+    wire        round_add = round_valid && !round_scale;
+    reg signed [31:0] addend;
 
     always @(*) begin
-        case (pair_shift)
-            SH_22: round_shift = 5'd22;
-            SH_16: round_shift = 5'd16;
-            SH_27: round_shift = 5'd27;
-            SH_15: round_shift = 5'd15;
-            SH_9: round_shift = 5'd9;
-            SH_R: round_shift = products_shift;
-            default: round_shift = 5'd0;
+        case (round_dest)
+            ACC_A: addend = round_imag ? accumulator_imag : accumulator_real;
+            ACC_B: addend = round_imag ? second_imag : second_real;
+            default: addend = pivot_sum;
         endcase
     end
 
-    wire signed [50:0] rounded_pair = rounded(pair_sum, round_shift);
-    wire        round_raw = round_tag[0];
+    wire signed [31:0] accumulated = addend + round_result[31:0];
 
     // arithmetic datapath
     integer     tap_word;
@@ -1275,11 +1389,11 @@ module factorizer (
         end else if (finish_to_accumulator && finish_dest == ACC_A) begin
             accumulator_real <= result_real;
             accumulator_imag <= result_imag;
-        end else if (round_valid && !round_scale && round_dest == ACC_A) begin
+        end else if (round_add && round_dest == ACC_A) begin
             if (round_imag)
-                accumulator_imag <= accumulator_imag + round_result[31:0];
+                accumulator_imag <= accumulated;
             else
-                accumulator_real <= accumulator_real + round_result[31:0];
+                accumulator_real <= accumulated;
         end
         if (load_arrived && load_arrived_dest == ACC_B) begin
             second_real <= load_real;
@@ -1287,16 +1401,16 @@ module factorizer (
         end else if (finish_to_accumulator && finish_dest == ACC_B) begin
             second_real <= result_real;
             second_imag <= result_imag;
-        end else if (round_valid && !round_scale && round_dest == ACC_B) begin
+        end else if (round_add && round_dest == ACC_B) begin
             if (round_imag)
-                second_imag <= second_imag + round_result[31:0];
+                second_imag <= accumulated;
             else
-                second_real <= second_real + round_result[31:0];
+                second_real <= accumulated;
         end
         if (load_arrived && load_arrived_dest == ACC_P)
             pivot_sum <= load_real;
-        else if (round_valid && !round_scale && round_dest == ACC_P && !round_imag)
-            pivot_sum <= pivot_sum + round_result[31:0];
+        else if (round_add && round_dest == ACC_P && !round_imag)
+            pivot_sum <= accumulated;
         else if (div_go && engine_mode)
             pivot_sum <= {9'd0, pivot};
 
@@ -1329,7 +1443,7 @@ module factorizer (
         product <= multiplier_a * multiplier_b;
         if (multiply_valid)
             pair_sum <= multiply_first ? {product[49], product} : pair_sum + {product[49], product};
-        round_result <= rounded_pair[33:0];
+        round_result <= rounded_pair;
 
         if (root_done)
             for (index = 0; index < 6; index = index + 1)

@@ -24,11 +24,11 @@ module prefilter (
     output wire [63:0]  filter_data,
     input  wire [63:0]  w_read_data,
 
-    output wire         engine_start,
-    output wire         engine_filter,
+    output reg          engine_start,
+    output reg          engine_filter,
     output wire         engine_edge,
     input  wire [3:0]   engine_select,
-    output reg  [63:0]  engine_operand,
+    output wire [63:0]  engine_operand,
     input  wire         engine_front_done,
     input  wire         engine_done,
     input  wire [23:0]  engine_gain,
@@ -417,8 +417,6 @@ module prefilter (
     reg  [14:0] beta_real [1:5];
     reg  [14:0] beta_imag [1:5];
 
-    assign engine_start = accept;
-    assign engine_filter = (state == FILTER);
     assign engine_edge = edge_ready;
 
     // rows 148 and 149 of the right half less the tail symbols through the taps
@@ -433,22 +431,38 @@ module prefilter (
     wire signed [13:0] second_imag = $signed(u_149[25:13]) - tap_part(burst_taps, 3'd2, 2'd1) -
                                      tap_part(burst_taps, 3'd3, 2'd1) - tap_part(burst_taps, 3'd4, 2'd1);
 
-    // operands of the engine: e_148, e_149, phi_4, phi_5, and phi_k as (re - im, re + im) for A_k[1]
+    // operands of the engine: e_148, e_149, phi_4, phi_5, and phi_k as (re - im, re + im) for A_k[1].
+    // The select comes a cycle ahead of the load, so the operand leaves a register.
     wire [2:0]  operand_tap = engine_select[3] ? engine_select[2:0] : {2'b10, engine_select[0]};
     wire signed [10:0] operand_tap_real = tap_part(burst_taps, operand_tap, 2'd0);
     wire signed [10:0] operand_tap_imag = tap_part(burst_taps, operand_tap, 2'd1);
     wire signed [11:0] rotation_real = operand_tap_real - operand_tap_imag;
     wire signed [11:0] rotation_imag = operand_tap_real + operand_tap_imag;
+    reg  signed [13:0] operand_real;
+    reg  signed [13:0] operand_imag;
 
-    always @(*) begin
+    always @(posedge datapath_clk) begin
         case (engine_select)
-            4'd0: engine_operand = {{18{first_imag[13]}}, first_imag, {18{first_real[13]}}, first_real};
-            4'd1: engine_operand = {{18{second_imag[13]}}, second_imag, {18{second_real[13]}}, second_real};
-            4'd2, 4'd3: engine_operand = {{21{operand_tap_imag[10]}}, operand_tap_imag,
-                                          {21{operand_tap_real[10]}}, operand_tap_real};
-            default: engine_operand = {{20{rotation_imag[11]}}, rotation_imag, {20{rotation_real[11]}}, rotation_real};
+            4'd0: begin
+                operand_real <= first_real;
+                operand_imag <= first_imag;
+            end
+            4'd1: begin
+                operand_real <= second_real;
+                operand_imag <= second_imag;
+            end
+            4'd2, 4'd3: begin
+                operand_real <= operand_tap_real;
+                operand_imag <= operand_tap_imag;
+            end
+            default: begin
+                operand_real <= rotation_real;
+                operand_imag <= rotation_imag;
+            end
         endcase
     end
+
+    assign engine_operand = {{18{operand_imag[13]}}, operand_imag, {18{operand_real[13]}}, operand_real};
 
     // unit control
     reg  [8:0]  tick;
@@ -461,7 +475,11 @@ module prefilter (
             samples_seen <= 1'b0;
             tick <= 9'd0;
             burst_valid <= 1'b0;
+            engine_start <= 1'b0;
+            engine_filter <= 1'b0;
         end else begin
+            engine_start <= accept;
+            engine_filter <= filter_start || (engine_filter && !filter_end);
             if (burst_done)
                 burst_valid <= 1'b0;
             case (state)
