@@ -60,59 +60,53 @@ module whitener (
     localparam [7:0] SAMPLE_ITEMS = 8'd128;
     localparam       READ_PHASE = (READ_LATENCY == 3) ? 1'b0 : 1'b1;
 
-    // rnd(x, k) and saturation to 9 (narrow) or 11 bits, for k = -11 .. 27
-    function [10:0] rounded(input signed [34:0] value, input signed [6:0] shift, input narrow);
-        reg signed [45:0] widened;
-        reg signed [45:0] bias;
+    // rnd(x, k) and saturation to 9 (narrow) or 11 bits, for k = -11 .. 27. the shift comes first:
+    // floor(x / 2^(k-1)) gains one unless x < 0 and no bit is dropped, and its lowest bit is
+    // then dropped, so the add is only as wide as the result and its saturation check
+    function [10:0] rounded(input signed [33:0] value, input signed [6:0] shift, input narrow);
         reg        [5:0]  places;
-        reg signed [45:0] result;
+        reg signed [45:0] quotient;
+        reg        [45:0] dropped;
+        reg        [12:0] total;
         begin
-            widened = {value, 11'd0};
             places = shift[5:0] + 6'd11;
-            if (places == 6'd0)
-                bias = 46'sd0;
-            else
-                bias = (46'sd1 <<< (places - 6'd1)) - $signed({45'd0, value[34]});
-            result = (widened + bias) >>> places;
+            quotient = $signed({value, 12'd0}) >>> places;
+            dropped = {value, 12'd0} & ~({46{1'b1}} << places);
+            total = {quotient[11], quotient[11:0]} + {12'd0, !value[33] || (dropped != 46'd0)};
             if (narrow) begin
-                if (result > 46'sd255)
+                if (quotient[45:9] != {37{quotient[45]}})
+                    rounded = quotient[45] ? 11'h700 : 11'h0ff;
+                else if (total[10:9] == 2'b01)
                     rounded = 11'h0ff;
-                else if (result < -46'sd256)
-                    rounded = 11'h700;
                 else
-                    rounded = {{2{result[8]}}, result[8:0]};
+                    rounded = {{2{total[9]}}, total[9:1]};
             end else begin
-                if (result > 46'sd1023)
+                if (quotient[45:11] != {35{quotient[45]}})
+                    rounded = quotient[45] ? 11'h400 : 11'h3ff;
+                else if (total[12:11] == 2'b01)
                     rounded = 11'h3ff;
-                else if (result < -46'sd1024)
-                    rounded = 11'h400;
                 else
-                    rounded = result[10:0];
+                    rounded = total[11:1];
             end
         end
     endfunction
 
-    // one byte of a tap part: low byte unsigned, high byte signed
-    function [11:0] tap_part(input [15:0] value, input high);
+    // byte of H for tap item 2k + high (low byte unsigned, high byte signed), zero at k = 5
+    function [11:0] tap_byte(input [319:0] taps, input [1:0] word, input [3:0] item);
+        integer k;
+        reg [15:0] value;
         begin
-            tap_part = high ? {{4{value[15]}}, value[15:8]} : {4'd0, value[7:0]};
+            value = 16'd0;
+            for (k = 0; k < 5; k = k + 1)
+                if (item[3:1] == k)
+                    value = taps[16 * (10 * word[1] + 2 * k + word[0]) +: 16];
+            tap_byte = item[0] ? {{4{value[15]}}, value[15:8]} : {4'd0, value[7:0]};
         end
     endfunction
 
     function [15:0] g_word(input [255:0] g, input [3:0] index);
         begin
             g_word = g[16 * index +: 16];
-        end
-    endfunction
-
-    // word 20 and up are not taps; they read as zero, never past the vector
-    function [15:0] h_word(input [319:0] taps, input [4:0] index);
-        integer position;
-        begin
-            h_word = 16'd0;
-            for (position = 0; position < 20; position = position + 1)
-                if (index == position)
-                    h_word = taps[16 * position +: 16];
         end
     endfunction
 
@@ -179,6 +173,10 @@ module whitener (
     reg  [11:0] previous_0_imag;
     reg  [11:0] previous_1_real;
     reg  [11:0] previous_1_imag;
+    reg  [8:0]  earlier_0_real;
+    reg  [8:0]  earlier_0_imag;
+    reg  [8:0]  earlier_1_real;
+    reg  [8:0]  earlier_1_imag;
     // widths from the bounds: a sample sum below 2^29, a low byte sum below 2^26 and gf below
     // 2^33, all in magnitude. the byte passes join modulo 2^34, so the high byte needs no more
     reg signed [27:0] z_product_0;
@@ -424,29 +422,6 @@ module whitener (
         end
     end
 
-    // operand latch and sums
-    reg  [4:0]  tap_index;
-    reg         tap_high;
-    reg  [11:0] tap_current [0:3];
-    reg  [11:0] tap_previous [0:3];
-    integer     word;
-
-    always @(*) begin
-        tap_index = {1'b0, latch_item[4:1]};
-        tap_high = latch_item[0];
-        for (word = 0; word < 4; word = word + 1) begin
-            // word: antenna 0 real, antenna 0 imag, antenna 1 real, antenna 1 imag
-            if (tap_index <= 5'd4)
-                tap_current[word] = tap_part(h_word(factor_taps, 5'd10 * word[5:1] + 2 * tap_index + word[0]), tap_high);
-            else
-                tap_current[word] = 12'd0;
-            if (tap_index >= 5'd1)
-                tap_previous[word] = tap_part(h_word(factor_taps, 5'd10 * word[5:1] + 2 * (tap_index - 5'd1) + word[0]), tap_high);
-            else
-                tap_previous[word] = 12'd0;
-        end
-    end
-
     // bitlen of the peak and the tap shift t = bitlen(P) - 8
     reg  [5:0]  peak_length;
     integer     bit_index;
@@ -610,14 +585,26 @@ module whitener (
                     previous_1_imag <= current_1_imag;
                 end
             end else begin
-                current_0_real <= tap_current[0];
-                current_0_imag <= tap_current[1];
-                current_1_real <= tap_current[2];
-                current_1_imag <= tap_current[3];
-                previous_0_real <= tap_previous[0];
-                previous_0_imag <= tap_previous[1];
-                previous_1_real <= tap_previous[2];
-                previous_1_imag <= tap_previous[3];
+                // the previous tap is the item two latches back, carried here rather than selected
+                current_0_real <= tap_byte(factor_taps, 2'd0, latch_item[3:0]);
+                current_0_imag <= tap_byte(factor_taps, 2'd1, latch_item[3:0]);
+                current_1_real <= tap_byte(factor_taps, 2'd2, latch_item[3:0]);
+                current_1_imag <= tap_byte(factor_taps, 2'd3, latch_item[3:0]);
+                earlier_0_real <= current_0_real[8:0];
+                earlier_0_imag <= current_0_imag[8:0];
+                earlier_1_real <= current_1_real[8:0];
+                earlier_1_imag <= current_1_imag[8:0];
+                if (latch_item < 8'd2) begin
+                    previous_0_real <= 12'd0;
+                    previous_0_imag <= 12'd0;
+                    previous_1_real <= 12'd0;
+                    previous_1_imag <= 12'd0;
+                end else begin
+                    previous_0_real <= {{3{earlier_0_real[8]}}, earlier_0_real};
+                    previous_0_imag <= {{3{earlier_0_imag[8]}}, earlier_0_imag};
+                    previous_1_real <= {{3{earlier_1_real[8]}}, earlier_1_real};
+                    previous_1_imag <= {{3{earlier_1_imag[8]}}, earlier_1_imag};
+                end
             end
         end
 
