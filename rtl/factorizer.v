@@ -466,19 +466,18 @@ module factorizer (
     endfunction
 
     // rnd(x, k), ties away from zero, as floor((floor((x - s) / 2^(k-1)) + 1) / 2) with s = 1 for x < 0.
-    // x is shifted with one fraction bit more, so that k = 0 gives x itself, and only the 34 bits
-    // that the pipeline keeps are added.
-    function [33:0] rounded(input signed [50:0] value, input [4:0] shift);
+    // x is shifted with one fraction bit more, so that k = 0 gives x itself. The result is the upper 34
+    // bits of the shifted value plus a round-up bit, which is added a stage later to keep the carry
+    // chain out of the shifter's stage.
+    function [34:0] shifted_pair(input signed [50:0] value, input [4:0] shift);
         reg signed [51:0] widened;
         reg signed [51:0] shifted;
-        reg        [34:0] sum;
         reg               exact;
         begin
             widened = {value, 1'b0};
             shifted = widened >>> shift;
             exact = ((widened & ~({52{1'b1}} << shift)) == 52'd0);
-            sum = shifted[34:0] + {34'd0, !(value[50] && exact)};
-            rounded = sum[34:1];
+            shifted_pair = {shifted[34:1], shifted[0] && !(value[50] && exact)};
         end
     endfunction
     // the shift of a rounding code, decoded a stage ahead of the rounder
@@ -667,11 +666,13 @@ module factorizer (
     // datapath registers
     reg signed [4:0]  exponent;
     reg        [11:0] tag;
-    reg signed [31:0] accumulator_real;
-    reg signed [31:0] accumulator_imag;
-    reg signed [31:0] second_real;
-    reg signed [31:0] second_imag;
-    reg signed [31:0] pivot_sum;
+    // sat24 entries give mul22 terms within 2^47 / 2^22, so a row (at most four terms) stays within 2^23 + 2^27,
+    // a pivot (T_0 < 2^22 less five squares) within 2^22 + 5 * 2^25 < 2^28, and a table sum within 2^25
+    reg signed [28:0] accumulator_real;
+    reg signed [28:0] accumulator_imag;
+    reg signed [28:0] second_real;
+    reg signed [28:0] second_imag;
+    reg signed [28:0] pivot_sum;
     reg        [63:0] operand_a_fetch;
     reg        [63:0] operand_a;
     reg        [63:0] operand_b;
@@ -679,7 +680,8 @@ module factorizer (
     reg signed [24:0] multiplier_b;
     reg signed [49:0] product;
     reg signed [50:0] pair_sum;
-    reg signed [33:0] round_result;
+    reg signed [33:0] round_base;
+    reg               round_up;
     reg        [31:0] result_real;
     reg        [31:0] result_imag;
     reg        [23:0] y_value [0:5];
@@ -755,8 +757,8 @@ module factorizer (
                          issue_valid | multiply_valid | pair_valid | round_valid | finish_valid;
 
     // pivot of the current DIV, floored below 256: the real part of A, or the engine's pivot sum
-    wire signed [31:0] pivot_source = engine_mode ? pivot_sum : accumulator_real;
-    wire        pivot_floored = (pivot_source < 32'sd256);
+    wire signed [28:0] pivot_source = engine_mode ? pivot_sum : accumulator_real;
+    wire        pivot_floored = (pivot_source < 29'sd256);
     wire [22:0] pivot = pivot_floored ? 23'd256 : pivot_source[22:0];
 
     wire        root_busy;
@@ -1123,8 +1125,8 @@ module factorizer (
     endfunction
 
     // accumulator of the current operation
-    reg signed [31:0] store_value_real;
-    reg signed [31:0] store_value_imag;
+    reg signed [28:0] store_value_real;
+    reg signed [28:0] store_value_imag;
     reg signed [33:0] store_real;
     reg signed [33:0] store_imag;
 
@@ -1136,8 +1138,8 @@ module factorizer (
             store_value_real = accumulator_real;
             store_value_imag = accumulator_imag;
         end
-        store_real = {{2{store_value_real[31]}}, store_value_real};
-        store_imag = {{2{store_value_imag[31]}}, store_value_imag};
+        store_real = {{5{store_value_real[28]}}, store_value_real};
+        store_imag = {{5{store_value_imag[28]}}, store_value_imag};
     end
 
     // F port requests; a scale's write goes first and holds the sequencer's access for a cycle
@@ -1179,7 +1181,7 @@ module factorizer (
                             if (mode == ST_SAT)
                                 memory_write_data = {saturated24(store_imag), saturated24(store_real)};
                             else
-                                memory_write_data = {store_value_imag, store_value_real};
+                                memory_write_data = {store_imag[31:0], store_real[31:0]};
                         end
                         default: begin
                         end
@@ -1275,8 +1277,8 @@ module factorizer (
     end
 
     // operands of the turned scale: re + im and im - re
-    wire signed [31:0] turned_real = store_value_real + store_value_imag;
-    wire signed [31:0] turned_imag = store_value_imag - store_value_real;
+    wire signed [29:0] turned_real = store_value_real + store_value_imag;
+    wire signed [29:0] turned_imag = store_value_imag - store_value_real;
 
     // y of a MAC, read through a total selection
     reg  [23:0] fetched_y;
@@ -1355,12 +1357,13 @@ module factorizer (
         end
     end
 
-    wire [33:0] rounded_pair = rounded(pair_sum, pair_amount);
+    wire [34:0] pair_shifted = shifted_pair(pair_sum, pair_amount);
+    wire signed [33:0] round_result = round_base + {33'd0, round_up};
     wire        round_raw = round_tag[0];
 
     // one adder for every accumulator part, since a product pair lands one part a cycle
     wire        round_add = round_valid && !round_scale;
-    reg signed [31:0] addend;
+    reg signed [28:0] addend;
 
     always @(*) begin
         case (round_dest)
@@ -1370,7 +1373,9 @@ module factorizer (
         endcase
     end
 
-    wire signed [31:0] accumulated = addend + round_result[31:0];
+    // the round-up bit enters as the carry of the accumulating add
+    wire [29:0] accumulated_sum = {addend, 1'b1} + {round_base[28:0], round_up};
+    wire signed [28:0] accumulated = accumulated_sum[29:1];
 
     // arithmetic datapath
     integer     tap_word;
@@ -1384,11 +1389,11 @@ module factorizer (
 
         // accumulators: loads, products, and a scale's result turned back
         if (load_arrived && load_arrived_dest == ACC_A) begin
-            accumulator_real <= load_real;
-            accumulator_imag <= load_imag;
+            accumulator_real <= load_real[28:0];
+            accumulator_imag <= load_imag[28:0];
         end else if (finish_to_accumulator && finish_dest == ACC_A) begin
-            accumulator_real <= result_real;
-            accumulator_imag <= result_imag;
+            accumulator_real <= result_real[28:0];
+            accumulator_imag <= result_imag[28:0];
         end else if (round_add && round_dest == ACC_A) begin
             if (round_imag)
                 accumulator_imag <= accumulated;
@@ -1396,11 +1401,11 @@ module factorizer (
                 accumulator_real <= accumulated;
         end
         if (load_arrived && load_arrived_dest == ACC_B) begin
-            second_real <= load_real;
-            second_imag <= load_imag;
+            second_real <= load_real[28:0];
+            second_imag <= load_imag[28:0];
         end else if (finish_to_accumulator && finish_dest == ACC_B) begin
-            second_real <= result_real;
-            second_imag <= result_imag;
+            second_real <= result_real[28:0];
+            second_imag <= result_imag[28:0];
         end else if (round_add && round_dest == ACC_B) begin
             if (round_imag)
                 second_imag <= accumulated;
@@ -1408,11 +1413,11 @@ module factorizer (
                 second_real <= accumulated;
         end
         if (load_arrived && load_arrived_dest == ACC_P)
-            pivot_sum <= load_real;
+            pivot_sum <= load_real[28:0];
         else if (round_add && round_dest == ACC_P && !round_imag)
             pivot_sum <= accumulated;
         else if (div_go && engine_mode)
-            pivot_sum <= {9'd0, pivot};
+            pivot_sum <= {6'd0, pivot};
 
         if (round_valid && round_scale) begin
             if (round_imag) begin
@@ -1443,7 +1448,8 @@ module factorizer (
         product <= multiplier_a * multiplier_b;
         if (multiply_valid)
             pair_sum <= multiply_first ? {product[49], product} : pair_sum + {product[49], product};
-        round_result <= rounded_pair;
+        round_base <= pair_shifted[34:1];
+        round_up <= pair_shifted[0];
 
         if (root_done)
             for (index = 0; index < 6; index = index + 1)

@@ -179,20 +179,20 @@ module prefilter (
     reg  [43:0] window [0:5];
     reg signed [20:0] product_real [3:5];
     reg signed [20:0] product_imag [3:5];
-    reg signed [23:0] partial_real;
-    reg signed [23:0] partial_imag;
+    reg signed [22:0] partial_real;
+    reg signed [22:0] partial_imag;
     reg signed [23:0] left_edge_real [0:4];
     reg signed [23:0] left_edge_imag [0:4];
     reg signed [23:0] right_edge_real [0:4];
     reg signed [23:0] right_edge_imag [0:4];
 
     // taps 0 .. 2 of the matched filter run on the recursion's units, idle until the filter pass
-    reg signed [29:0] pair_a_real;
-    reg signed [29:0] pair_a_imag;
-    reg signed [29:0] pair_b_real;
-    reg signed [29:0] pair_b_imag;
-    reg signed [23:0] near_real;
-    reg signed [23:0] near_imag;
+    reg signed [28:0] pair_a_real;
+    reg signed [28:0] pair_a_imag;
+    reg signed [28:0] pair_b_real;
+    reg signed [28:0] pair_b_imag;
+    reg signed [20:0] near_real;
+    reg signed [20:0] near_imag;
 
     wire        flush_event = (state == FRONT) && (flush_count != 4'd0) && !flush_wait;
     wire [3:0]  flush_number = 4'd10 - flush_count;
@@ -303,9 +303,9 @@ module prefilter (
         end
     end
 
-    // products of taps 0 .. 2 in 24 bits, the largest being 2 x 256 x 1024
-    reg signed [23:0] tap_sum_real;
-    reg signed [23:0] tap_sum_imag;
+    // a product part is at most 2 x 256 x 1024, so six of them fit 23 bits and the twelve of Y 24
+    reg signed [22:0] tap_sum_real;
+    reg signed [22:0] tap_sum_imag;
     wire signed [23:0] stream_real = partial_real + tap_sum_real;
     wire signed [23:0] stream_imag = partial_imag + tap_sum_imag;
 
@@ -318,7 +318,7 @@ module prefilter (
     reg signed [9:0]  g_difference [3:5];
     reg signed [20:0] common [3:5];
     reg signed [20:0] shared_product [3:5];
-    reg signed [20:0] imag_cross_product [3:5];
+    reg signed [19:0] imag_cross_product [3:5];
     reg signed [20:0] real_cross_product [3:5];
 
     // operands of the next cycle: component 0 of a new window, else component 1
@@ -368,9 +368,9 @@ module prefilter (
             product_real[tap] <= shared_product[tap] - imag_cross_product[tap];
             product_imag[tap] <= shared_product[tap] - real_cross_product[tap];
         end
-        tap_sum_real <= $signed(pair_a_real[23:0]) + $signed(pair_b_real[23:0]) + near_real +
+        tap_sum_real <= $signed(pair_a_real[22:0]) + $signed(pair_b_real[22:0]) + near_real +
                         product_real[3] + product_real[4] + product_real[5];
-        tap_sum_imag <= $signed(pair_a_imag[23:0]) + $signed(pair_b_imag[23:0]) + near_imag +
+        tap_sum_imag <= $signed(pair_a_imag[22:0]) + $signed(pair_b_imag[22:0]) + near_imag +
                         product_imag[3] + product_imag[4] + product_imag[5];
         partial_real <= tap_sum_real;
         partial_imag <= tap_sum_imag;
@@ -422,20 +422,20 @@ module prefilter (
     // rows 148 and 149 of the right half less the tail symbols through the taps
     reg  [25:0] u_148;
     reg  [25:0] u_149;
-    wire signed [13:0] first_real = $signed(u_148[12:0]) - tap_part(burst_taps, 3'd1, 2'd0) -
-                                    tap_part(burst_taps, 3'd2, 2'd0) - tap_part(burst_taps, 3'd3, 2'd0);
-    wire signed [13:0] first_imag = $signed(u_148[25:13]) - tap_part(burst_taps, 3'd1, 2'd1) -
-                                    tap_part(burst_taps, 3'd2, 2'd1) - tap_part(burst_taps, 3'd3, 2'd1);
-    wire signed [13:0] second_real = $signed(u_149[12:0]) - tap_part(burst_taps, 3'd2, 2'd0) -
-                                     tap_part(burst_taps, 3'd3, 2'd0) - tap_part(burst_taps, 3'd4, 2'd0);
-    wire signed [13:0] second_imag = $signed(u_149[25:13]) - tap_part(burst_taps, 3'd2, 2'd1) -
-                                     tap_part(burst_taps, 3'd3, 2'd1) - tap_part(burst_taps, 3'd4, 2'd1);
 
     // operands of the engine: e_148, e_149, phi_4, phi_5, and phi_k as (re - im, re + im) for A_k[1].
-    // The select comes a cycle ahead of the load, so the operand leaves a register.
-    wire [2:0]  operand_tap = engine_select[3] ? engine_select[2:0] : {2'b10, engine_select[0]};
+    // The select comes a cycle ahead of the load, so the operand leaves a register. e_148 and e_149
+    // share one subtraction, with phi_1 or phi_4 taken through the tap select.
+    wire [2:0]  operand_tap = engine_select[3] ? engine_select[2:0] :
+                              engine_select[1] ? {2'b10, engine_select[0]} :
+                              engine_select[0] ? 3'd4 : 3'd1;
     wire signed [10:0] operand_tap_real = tap_part(burst_taps, operand_tap, 2'd0);
     wire signed [10:0] operand_tap_imag = tap_part(burst_taps, operand_tap, 2'd1);
+    wire signed [11:0] middle_real = tap_part(burst_taps, 3'd2, 2'd0) + tap_part(burst_taps, 3'd3, 2'd0);
+    wire signed [11:0] middle_imag = tap_part(burst_taps, 3'd2, 2'd1) + tap_part(burst_taps, 3'd3, 2'd1);
+    wire [25:0] edge_u = engine_select[0] ? u_149 : u_148;
+    wire signed [13:0] edge_real = $signed(edge_u[12:0]) - operand_tap_real - middle_real;
+    wire signed [13:0] edge_imag = $signed(edge_u[25:13]) - operand_tap_imag - middle_imag;
     wire signed [11:0] rotation_real = operand_tap_real - operand_tap_imag;
     wire signed [11:0] rotation_imag = operand_tap_real + operand_tap_imag;
     reg  signed [13:0] operand_real;
@@ -443,13 +443,9 @@ module prefilter (
 
     always @(posedge datapath_clk) begin
         case (engine_select)
-            4'd0: begin
-                operand_real <= first_real;
-                operand_imag <= first_imag;
-            end
-            4'd1: begin
-                operand_real <= second_real;
-                operand_imag <= second_imag;
+            4'd0, 4'd1: begin
+                operand_real <= edge_real;
+                operand_imag <= edge_imag;
             end
             4'd2, 4'd3: begin
                 operand_real <= operand_tap_real;
@@ -657,15 +653,16 @@ module prefilter (
     reg         pair_part_left;
 
     // near unit operands, a cycle ahead: Yhat against the two 12-bit halves of y5, or beta_1
-    // against u(n - 1) straight from the history, or the stream's tap 2
-    reg signed [17:0] near_a [0:3];
+    // against u(n - 1) straight from the history, or the stream's tap 2. Products 0 and 2 share
+    // their first operand, as do products 1 and 3.
+    reg signed [17:0] near_a [0:1];
     reg signed [12:0] near_b [0:3];
     reg         near_live;
     reg         near_left;
     reg signed [30:0] near_part [0:3];
     reg         near_part_left;
-    reg signed [42:0] pair_sum_real;
-    reg signed [42:0] pair_sum_imag;
+    reg signed [29:0] pair_sum_real;
+    reg signed [29:0] pair_sum_imag;
 
     wire signed [12:0] gain_high = $signed({1'b0, engine_gain[23:12]});
     wire signed [12:0] gain_low = $signed({1'b0, engine_gain[11:0]});
@@ -682,32 +679,26 @@ module prefilter (
         if (!next_filtering) begin
             near_a[0] <= $signed(next_g[2][8:0]);
             near_a[1] <= $signed(next_g[2][17:9]);
-            near_a[2] <= $signed(next_g[2][8:0]);
-            near_a[3] <= $signed(next_g[2][17:9]);
             near_b[0] <= $signed(next_z[2][10:0]);
             near_b[1] <= $signed(next_z[2][21:11]);
             near_b[2] <= $signed(next_z[2][21:11]);
             near_b[3] <= $signed(next_z[2][10:0]);
         end else if (near_yhat_next) begin
             near_a[0] <= normalized(fetched[23:0], shift_held);
-            near_a[1] <= normalized(fetched[23:0], shift_held);
-            near_a[2] <= normalized(fetched[47:24], shift_held);
-            near_a[3] <= normalized(fetched[47:24], shift_held);
+            near_a[1] <= normalized(fetched[47:24], shift_held);
             near_b[0] <= gain_high;
-            near_b[1] <= gain_low;
-            near_b[2] <= gain_high;
+            near_b[1] <= gain_high;
+            near_b[2] <= gain_low;
             near_b[3] <= gain_low;
         end else begin
             near_a[0] <= $signed(near_beta_next[14:0]);
             near_a[1] <= $signed(near_beta_next[29:15]);
-            near_a[2] <= $signed(near_beta_next[14:0]);
-            near_a[3] <= $signed(near_beta_next[29:15]);
         end
 
         near_part[0] <= near_a[0] * near_u_real;
         near_part[1] <= near_a[1] * near_u_imag;
-        near_part[2] <= near_a[2] * (near_live ? history_imag[1] : near_b[2]);
-        near_part[3] <= near_a[3] * (near_live ? history_real[1] : near_b[3]);
+        near_part[2] <= near_a[0] * (near_live ? history_imag[1] : near_b[2]);
+        near_part[3] <= near_a[1] * (near_live ? history_real[1] : near_b[3]);
         near_part_left <= near_left;
         near_real <= near_part[0] + near_part[1];
         near_imag <= near_part[2] - near_part[3];
@@ -727,13 +718,14 @@ module prefilter (
         pair_b_imag <= pair_part_left ? pair_b_part[2] - pair_b_part[3] : pair_b_part[2] + pair_b_part[3];
     end
 
-    reg signed [42:0] slot_partial_real;
-    reg signed [42:0] slot_partial_imag;
+    // Yhat y5 is within 2^40 and the beta terms within 2^37, so the sums fit 42 bits
+    reg signed [41:0] slot_partial_real;
+    reg signed [41:0] slot_partial_imag;
 
-    wire signed [42:0] near_loop_real = near_part_left ? near_part[0] + near_part[1] : near_part[0] - near_part[1];
-    wire signed [42:0] near_loop_imag = near_part_left ? near_part[2] - near_part[3] : near_part[2] + near_part[3];
-    wire signed [42:0] output_real = slot_partial_real - (near_loop_real <<< 8);
-    wire signed [42:0] output_imag = slot_partial_imag - (near_loop_imag <<< 8);
+    wire signed [28:0] near_loop_real = near_part_left ? near_part[0] + near_part[1] : near_part[0] - near_part[1];
+    wire signed [28:0] near_loop_imag = near_part_left ? near_part[2] - near_part[3] : near_part[2] + near_part[3];
+    wire signed [41:0] output_real = slot_partial_real - (near_loop_real <<< 8);
+    wire signed [41:0] output_imag = slot_partial_imag - (near_loop_imag <<< 8);
 
     always @(posedge datapath_clk) begin
         if (accept)
@@ -748,9 +740,9 @@ module prefilter (
             pair_sum_imag <= pair_a_imag + pair_b_imag;
         end
         if (filtering && tick[0]) begin
-            slot_partial_real <= (near_part[0] <<< 12) + near_part[1] -
+            slot_partial_real <= (near_part[0] <<< 12) + near_part[2] -
                                  ((pair_a_real + pair_b_real + pair_sum_real) <<< 8);
-            slot_partial_imag <= (near_part[2] <<< 12) + near_part[3] -
+            slot_partial_imag <= (near_part[1] <<< 12) + near_part[3] -
                                  ((pair_a_imag + pair_b_imag + pair_sum_imag) <<< 8);
         end
 
