@@ -113,14 +113,15 @@ set stack_ly [expr {$y_low - $row_halo_core}]
 set stack_uy [expr {$y_low + $stack_height + $row_halo_core}]
 lappend halos [list [lindex $halo_x 0] $stack_ly [lindex $halo_x 1] $stack_uy]
 
-# island under the north keep-out, pins to the south
+# island below the north keep-out, pins to the south
 set north_line [expr {$core_uy - $row_halo_core}]
 foreach inst $row(north) {
     set north_line [expr {min($north_line, [[$inst getBBox] yMin] / double($dbu) - $row_halo_core)}]
 }
 lassign [size_of $island] width height
 set x [snap [expr {$core_lx + $island_share_x * $core_width - $width / 2}] $track_x]
-set y [expr {$core_ly + [snap_down [expr {$north_line - $island_halo - $height - $core_ly}] $row_height]}]
+set y [expr {$core_ly + [snap_down [expr {$north_line - $island_halo - $height - $core_ly}] $row_height] \
+    - $island_rows_below * $row_height}]
 place_macro -macro_name [$island getName] -location [list $x $y] -orientation R0 -exact
 lappend halos [list [expr {$x - $island_halo}] [expr {$y - $island_halo}] \
     [expr {$x + $width + $island_halo}] [expr {$y + $height + $island_halo}]]

@@ -187,3 +187,156 @@ of the whitener, larger than the two complex multipliers, because all 24
 products of 9 by 9 bits of the six lags are formed in parallel, although the
 accumulation runs for only 12 cycles a burst. The W buffers are 687 cells but
 202,312 um2, 36% of the whitener's area.
+
+The area revision
+-----------------
+
+The revision runs the prefilter's Cholesky, beta, phi, rotated taps and
+step-144 tables on the factorizer's multiplier and reciprocal square root,
+forms the whitener's tap cross-products on one complex multiply-accumulate,
+and narrows the two units' registers to the widths of the specification's
+formulas (doc/plan.rst, Size). It was synthesized by the flow, with the same
+settings as release 2.0, at each step that landed. The function is unchanged:
+every step passed the locked testbench bit-exact, with 1,413 cycles from the
+last sample to the last soft value (release 2.0: 1,417).
+
+======================================== ========= ========== ============ ===========
+step (commit)                            block     prefilter  factorizer   whitener
+======================================== ========= ========== ============ ===========
+release 2.0 (7e34722)                    162,989   55,654     12,842       31,489
+shared engine, serial cross-products     141,025   33,822     18,438       24,807
+(3d3e0fc)
+engine table by names, registered unit   138,907   33,832     17,104       (a)
+boundaries, shift-first rounder
+(c69b1d1)
+whitener rounding and tap operands       137,541   34,028     17,486       21,033
+(70072f6)
+29-bit accumulators, rounder split,      135,304   33,504     16,341       21,070
+prefilter widths (71f2015, frozen)
+======================================== ========= ========== ============ ===========
+
+(a) Run with a whitener between 3d3e0fc's and 70072f6's; its own count was
+not kept.
+
+The counts of one unit move by several hundred cells from one run to the
+next when only another unit's RTL changes, because synthesis maps the block
+flat. Each figure is that step's whole-block run.
+
+The frozen RTL (commit 71f2015) gives 135,304 cells by unit:
+
+================ ========= ============ ========== ===================
+unit             cells     release 2.0  budget     against budget
+================ ========= ============ ========== ===================
+``u_trellis``    46,065    44,779       44,779     +1,286 (unchanged)
+``u_prefilter``  33,504    55,654       33,000     +504
+``u_whitener``   21,070    31,489       23,000     -1,930
+``u_factorizer`` 16,341    12,842       15,900     +441
+``u_estimator``  14,109    14,027       14,027     +82 (unchanged)
+``u_traceback``  2,043     2,089        2,089      -46
+``u_registers``  1,068     1,061        1,061      +7
+``u_ingest``     871       885          900        -29
+top              233       163          163        +70
+block            135,304   162,989      134,919    +385
+================ ========= ============ ========== ===================
+
+The block lies 304 cells over the revision's target of 135,000 and the
+prefilter 504 over its 33,000, after three rounds of area work. The trellis,
+which the revision does not change, came out 1,286 cells larger than in
+release 2.0 from the same RTL. What limits the rest is given in the
+specification (Size): the 1,500-cycle latency keeps the recursion's three
+complex units (18,342 cells) and the matched filter's own multipliers
+(5,661), and the trellis loop keeps the state units. Synthesis's layout
+estimate misses the clock by 0.09 ns, on the path from ingest's sample index
+to ``sample_ready`` (release 2.0: 0.08 ns, in the prefilter).
+
+The sub-block tables of the frozen netlist follow, written by
+scripts/cells_by_block.py with the rows of the revised units, for the
+prefilter, the whitener and the factorizer in that order. In the prefilter
+the engine's rows are gone, and "engine operand" holds the registers through
+which the factorizer reads the table operands. In the factorizer,
+"accumulators" holds the two complex accumulators and the pivot sum of the
+shared engine, and "multiplier and rounding" its one multiplier and the
+rounder of both programs.
+
+================================ ======= ===== ========== ======================================================
+sub-block                        cells   share area (um2) registers
+================================ ======= ===== ========== ======================================================
+matched filter, taps 3 to 5        5,661   17%     74,432 ``tap_z``, ``tap_g``, ``z_sum``, ``g_sum``,
+                                                          ``g_difference``, ``shared_product``,
+                                                          ``imag_cross_product``, ``real_cross_product``,
+                                                          ``product_real``, ``product_imag``
+matched filter, window and sum     2,413    7%     38,359 ``window``, ``tap_sum_*``, ``partial_*``,
+                                                          ``stream_write_data``
+recursion, pair and near units    18,342   55%    214,519 ``pair_*``, ``near_*``, ``slot_partial_*``,
+                                                          ``history_*``
+tables, Y edges                    1,658    5%     33,882 ``left_edge_*``, ``right_edge_*``
+tables, phi and rotated              950    3%     18,470 ``burst_taps``
+tables, beta                         619    2%     11,369 ``beta_*``
+tables, edge terms                 1,140    3%     19,516 ``burst_edge``, ``u_148``, ``u_149``
+registers                            175    1%      8,598 ``event_*``, ``product?_*``, ``flush_*``,
+                                                          ``stream_write_address``, ``stream_write_request``,
+                                                          ``stream_done``, ``fetched``, ``tag``, ``burst_tag``,
+                                                          ``burst_valid``, ``filter_*``, ``state``,
+                                                          ``samples_seen``, ``tick``, ``edges_done``,
+                                                          ``edge_ready``, ``shifted``, ``shift_held``,
+                                                          ``engine_start``, ``engine_filter``
+engine operand                       680    2%      7,853 ``operand_real``, ``operand_imag``
+control and muxes                    930    3%      8,872 ``u_clock_gate/*``
+shared                               936    3%      8,432
+u_prefilter                       33,504          444,302
+================================ ======= ===== ========== ======================================================
+
+================================ ======= ===== ========== ======================================================
+sub-block                        cells   share area (um2) registers
+================================ ======= ===== ========== ======================================================
+complex multipliers                6,986   33%     73,246 ``u_multiplier_x/*``, ``u_multiplier_y/*``
+multiplier operands                  322    2%      6,750 ``g_x_*``, ``g_y_*``, ``g_z_*``
+third multiplier                   3,341   16%     36,553 ``z_product_?``
+accumulation                       2,027   10%     30,994 ``sum_*``, ``hold_*``, ``value_*``
+rounding and peak                  1,511    7%     16,484 ``round_*``, ``peak_bits``, ``tap_shift``
+tap cross-products                 3,803   18%     50,678 ``cross_real``, ``cross_imag``, ``products_shift``,
+                                                          ``products_cross``, ``s?_*``, ``lead_tap``,
+                                                          ``partner_tap``, ``term_*``, ``cross_done*``,
+                                                          ``cross_step``
+operand latch                        903    4%     13,544 ``current_*``, ``previous_*``, ``earlier_*``
+tap tables                           787    4%     15,199 ``g_work``
+W buffers                            691    3%    202,255 ``u_mem_w0/*``, ``u_mem_w1/*``
+registers                            163    1%      8,000 ``token?_*``, ``write_*``, ``z0_*``, ``tag_work``,
+                                                          ``state``, ``cycle``, ``raw_buffer``, ``raw_release``,
+                                                          ``w_target``, ``w_announced``, ``w_select``,
+                                                          ``factor_ready``, ``samples_done``,
+                                                          ``products_valid``, ``cross_active``
+control and muxes                    446    2%      3,920 ``u_clock_gate/*``
+shared                                90   <1%        708
+u_whitener                        21,070          458,331
+================================ ======= ===== ========== ======================================================
+
+================================ ======= ===== ========== ======================================================
+sub-block                        cells   share area (um2) registers
+================================ ======= ===== ========== ======================================================
+multiplier and rounding            5,339   33%     61,866 ``multiplier_a``, ``multiplier_b``, ``product``,
+                                                          ``pair_sum``, ``round_base``, ``round_up``,
+                                                          ``result_real``, ``result_imag``
+accumulators                       4,493   27%     53,634 ``accumulator_*``, ``second_*``, ``pivot_sum``,
+                                                          ``operand_a``, ``operand_a_fetch``, ``operand_b``,
+                                                          ``exponent``
+reciprocal square root             1,377    8%     18,599 ``u_reciprocal_sqrt/*``
+roots                                500    3%      9,985 ``y_value``
+outputs                            2,008   12%     39,137 ``factor_g``, ``factor_taps``, ``factor_tag``, ``tag``
+F memory                           1,614   10%     71,647 ``u_mem_f/*``
+registers                            224    1%     11,006 ``state``, ``pc``, ``step``, ``word_count``,
+                                                          ``engine_pending``, ``engine_done``,
+                                                          ``engine_front_done``, ``engine_result_valid``,
+                                                          ``output_token``, ``load_*``, ``fetch_*``,
+                                                          ``output_index``, ``product_*``, ``issue_*``,
+                                                          ``multiply_*``, ``pair_valid``, ``pair_imag``,
+                                                          ``pair_scale``, ``pair_dest``, ``pair_amount``,
+                                                          ``pair_tag``, ``round_valid``, ``round_imag``,
+                                                          ``round_scale``, ``round_dest``, ``round_tag``,
+                                                          ``finish_*``, ``y_valid``, ``root_index``,
+                                                          ``floored``, ``factor_valid``, ``count_floored``
+control and muxes                    341    2%      3,007 ``u_clock_gate/*``
+shared                               445    3%      3,798
+u_factorizer                      16,341          272,679
+================================ ======= ===== ========== ======================================================
+

@@ -49,10 +49,12 @@ set row_halo_core 15.0
 set least_gap 50.0
 set least_row_width 80.0
 
-# F stands in the north-west, its keep-out against the north row's
+# F stands in the north-west, eight rows below the north row's keep-out, because its keep-out
+# lies under W0's pins and the rows between the two hold W0's wrapper registers (seven rows)
 set island_master RM_IHPSG13_1P_64x64_c2_bm_bist
 set island_share_x 0.25
 set island_halo 40.0
+set island_rows_below 8
 
 # one SRAM pair leaves the rows for a stack at the middle of its edge, because the six row
 # macros and their keep-outs leave the south pins too little of a row
@@ -168,7 +170,7 @@ set sram_clock_tolerance 0.1
 set sram_clock_delay_cell sg13g2_buf_2
 set sram_clock_delay_steps 4
 
-# outline, fixed at the freeze of the 4-state RTL (commit 6622e1a) from its placed cell area, 3,010,595
-# um2 with every flop a scan flop and the SRAMs included: a 3:2 core at 62% on the site and row grid,
-# 5,623 sites by 476 rows, and with the ring margins a die of 2,739.36 by 1,844.64 um
-set core_size {2699.04 1799.28}
+# outline, fixed at the freeze of the area revision's RTL (commit 71f2015) from its placed cell area,
+# 2,708,469 um2 with every flop a scan flop and the SRAMs included: a 3:2 core at 62% on the site and
+# row grid, 5,339 sites by 452 rows, and with the ring margins a die of 2,603.04 by 1,753.92 um
+set core_size {2562.72 1708.56}
