@@ -33,7 +33,8 @@ module backpressure_tb;
   // plusargs
   string release_mode = "full";
   string cases = "tests/cases";
-  string set_name = "workload";
+  // the edges set's step-144 terms reach the prefilter's tables, which the workload's barely do
+  string set_name = "workload,edges";
   int unsigned seed = 1;
   int repeats = 2;
   int hold_cycles = hold_default;
@@ -139,42 +140,65 @@ module backpressure_tb;
   int set_bursts;
   int first_line [0:256];
 
-  task automatic read_set();
+  // one set, appended to those read before it
+  task automatic read_one_set(string name);
     string base;
     int count;
-    base = {cases, "/", set_name};
+    int lines;
+    int beats;
+    int bursts;
+    base = {cases, "/", name};
+    for (int line = 0; line < 8; line++) length_lines[line] = 'x;
     $readmemh({base, "_len.hex"}, length_lines);
     if ($isunknown(length_lines[0]) || $isunknown(length_lines[4])) abandon({"no lengths in ", base, "_len.hex"});
-    transfers = length_lines[0];
-    set_beats = length_lines[1];
-    set_bursts = length_lines[2];
+    lines = length_lines[0];
+    beats = length_lines[1];
+    bursts = length_lines[2];
 
     // committed bursts only, so beat n belongs to burst n / 116
-    if (transfers > 4096 || set_bursts > 256 || set_bursts < 1) abandon({"sizes out of range in ", base});
-    if (length_lines[3] != set_bursts || length_lines[4] != 0 || set_beats != set_bursts * beats_per_burst ||
-        transfers != set_bursts * samples_per_burst)
-      abandon({"set ", set_name, " has framing errors or uncommitted bursts"});
-    $readmemh({base, "_in.hex"}, in_lines);
-    $readmemh({base, "_out.hex"}, out_lines);
-    $readmemh({base, "_load.hex"}, load_lines);
+    if (transfers + lines > 4096 || set_bursts + bursts > 256 || bursts < 1)
+      abandon({"sizes out of range in ", base});
+    if (length_lines[3] != bursts || length_lines[4] != 0 || beats != bursts * beats_per_burst ||
+        lines != bursts * samples_per_burst)
+      abandon({"set ", name, " has framing errors or uncommitted bursts"});
+    $readmemh({base, "_in.hex"}, in_lines, transfers);
+    $readmemh({base, "_out.hex"}, out_lines, set_beats);
+    $readmemh({base, "_load.hex"}, load_lines, set_bursts);
 
     count = 0;
-    for (int line = 0; line < transfers; line++) begin
-      if ($isunknown(in_lines[line])) abandon($sformatf("%s_in.hex line %0d missing", base, line));
+    for (int line = transfers; line < transfers + lines; line++) begin
+      if ($isunknown(in_lines[line])) abandon($sformatf("%s_in.hex line %0d missing", base, line - transfers));
       if (in_lines[line][63]) begin
-        first_line[count] = line;
+        first_line[set_bursts + count] = line;
         count++;
       end
     end
-    for (int line = 0; line < set_beats; line++)
-      if ($isunknown(out_lines[line])) abandon($sformatf("%s_out.hex line %0d missing", base, line));
-    for (int b = 0; b < set_bursts; b++)
-      if ($isunknown(load_lines[b])) abandon($sformatf("%s_load.hex line %0d missing", base, b));
-    if (count != set_bursts) abandon($sformatf("%0d burst marks for %0d bursts", count, set_bursts));
-    first_line[count] = transfers;
-    for (int b = 0; b < set_bursts; b++)
+    for (int line = set_beats; line < set_beats + beats; line++)
+      if ($isunknown(out_lines[line])) abandon($sformatf("%s_out.hex line %0d missing", base, line - set_beats));
+    for (int b = set_bursts; b < set_bursts + bursts; b++)
+      if ($isunknown(load_lines[b])) abandon($sformatf("%s_load.hex line %0d missing", base, b - set_bursts));
+    if (count != bursts) abandon($sformatf("%0d burst marks for %0d bursts in %s", count, bursts, name));
+    transfers += lines;
+    set_beats += beats;
+    set_bursts += bursts;
+    first_line[set_bursts] = transfers;
+    for (int b = set_bursts - bursts; b < set_bursts; b++)
       if (!in_lines[first_line[b + 1] - 1][60]) abandon($sformatf("burst %0d has no sample_last", b));
-    $display("set %s: %0d bursts, %0d samples, %0d beats, offered %0d times", set_name, set_bursts, transfers,
+  endtask
+
+  // sets named in a comma-separated list, offered in that order
+  task automatic read_set();
+    int from = 0;
+    transfers = 0;
+    set_beats = 0;
+    set_bursts = 0;
+    for (int i = 0; i <= set_name.len(); i++)
+      if (i == set_name.len() || set_name[i] == ",") begin
+        if (i > from) read_one_set(set_name.substr(from, i - 1));
+        from = i + 1;
+      end
+    if (set_bursts < 1) abandon({"no set in +set=", set_name});
+    $display("sets %s: %0d bursts, %0d samples, %0d beats, offered %0d times", set_name, set_bursts, transfers,
              set_beats, repeats);
   endtask
 
