@@ -61,6 +61,13 @@ be5d38d    sign-off (b)   +0.086                 +0.093
 79de4ed    sign-off (h)   +0.124                 +0.098                 0
 6ab64e4    sign-off (i)   +0.124                 +0.098                 0
 7e34722    sign-off (j)   +0.124                 +0.098                 0
+71f2015    synthesis                                                            135,304 2.40
+71f2015    placement (k)  -0.063     -0.275      ideal                          146,710 2.64
+71f2015    final (l)      -0.021     -0.041      +0.084      0          0
+7f04298    placement      +0.329     0.0         ideal                          145,991 2.65
+7f04298    clock tree     +0.183     0.0         +0.050                         149,230 2.73
+7f04298    routing        +0.184     0.0         +0.060      0          0       149,602 2.73
+7f04298    final          +0.070     0.0         +0.085      0          0       150,742 2.74
 ========== ============== ========== =========== =========== ========== ======= ======= =========
 
 Notes to the table: (a) trial with the compare-select cores in a region of
@@ -77,7 +84,11 @@ outline was fixed from this placement; the rows of 0e6b602 are on the fixed
 outline. Hold is the worse of the two corners. (h) the whole sign-off of the
 derivative, SIGNOFF OPEN on the mutant check. (i) the same layout after the
 testbench's crossing pulses, SIGNOFF PASS. (j) release 2.0, the same
-layout built again from a fresh clone, SIGNOFF PASS.
+layout built again from a fresh clone, SIGNOFF PASS. (k) the area revision's
+frozen RTL on a provisional core of 2,574.24 by 1,716.12 um, from which its
+outline was fixed. (l) the fixed outline with F against the north row's
+keep-out, not committed; F was then moved eight rows lower
+(runs/area_pass.rst).
 
 Records
 -------
@@ -85,7 +96,8 @@ Records
 ============================ ===================================================
 record                       decided
 ============================ ===================================================
-synthesis.rst                size at 8 states, ``TRELLIS_STATES`` kept at 8
+synthesis.rst                size at 8 states, ``TRELLIS_STATES`` kept at 8;
+                             the area revision by step, unit and sub-block
 first_pass.rst               registered partial sums, seven clock gates a state
                              unit, synthesis margin, SRAM clock delay
 core_region.rst              the loop needs a shorter logic depth, not a tighter
@@ -117,4 +129,7 @@ reset_arcs.rst               the timing models' reset arcs get back the capture
                              latency; the views check compares the resets
 release_2.0.rst              the sign-off, hand-off views, views check and release
                              verdict of 7e34722
+area_pass.rst                the area revision's outline from its frozen RTL; F
+                             eight rows below the north row's keep-out, so that
+                             W0's read registers stand at their pins
 ============================ ===================================================
