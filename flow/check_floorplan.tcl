@@ -369,16 +369,26 @@ if {[dict size $straps]} {
 set tech [[ord::get_db] getTech]
 set top_level [[$tech findLayer $top_signal_layer] getRoutingLevel]
 if {[lindex [split $signal_layers -] end] ne $top_signal_layer} { fail "the flow routes signals up to [lindex [split $signal_layers -] end]" }
+set above {}
+foreach layer [$tech getLayers] {
+    if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] > $top_level} { lappend above [$layer getName] }
+}
+# the routed nets as the DEF gives them, since the database offers no walk over a wire's shapes here
 set high 0
-foreach net [$block getNets] {
-    if {[$net isSpecial]} continue
-    set wire [$net getWire]
-    if {$wire eq "NULL"} continue
-    foreach shape [$wire getShapes] {
-        if {[$shape isVia]} continue
-        if {[[$shape getTechLayer] getRoutingLevel] > $top_level} { incr high; break }
+set def [open $::env(CHECK_DEF)]
+set in_nets 0
+set net_high 0
+while {[gets $def line] >= 0} {
+    if {[regexp {^NETS } $line]} { set in_nets 1; continue }
+    if {!$in_nets} continue
+    if {[regexp {^END NETS} $line]} break
+    if {[regexp {^\s*- } $line]} { set net_high 0 }
+    if {$net_high} continue
+    foreach layer $above {
+        if {[regexp "(ROUTED|NEW) $layer " $line]} { incr high; set net_high 1; break }
     }
 }
+close $def
 if {$high} { fail "$high signal nets above $top_signal_layer" }
 foreach net [$block getNets] {
     if {![$net isSpecial]} continue

@@ -10,9 +10,12 @@ FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 test: model-check cases-check xcheck assertions bench-states8 bench-slow-clk bench-backpressure
 	$(MAKE) -j2 function-check layout-check
 
+# the floorplan check runs on the placed design for utilization and chains, and on the final
+# one for the routing layers, which only the routed nets show
 layout-check:
 	$(MAKE) flow
 	$(MAKE) check-floorplan flow-gate equiv early-check
+	$(MAKE) check-floorplan CHECK_DEF=$(BUILD)/final/$(DESIGN).def
 
 model-check:
 	python3 model/check_model.py
