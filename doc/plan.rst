@@ -236,7 +236,7 @@ The whitening matrix is the last two rows, with 8 fractional bits::
 
 Engine. The factorizer has one multiplier of 25 by 25 bits, which takes one
 real product a cycle, a rounder of 51 bits, one reciprocal square root unit,
-which takes 37 cycles a root, two complex accumulators of 32 bits a part and
+which takes 37 cycles a root, two complex accumulators of 29 bits a part and
 a real pivot sum. Two programs run on them. The first factors the 4x4
 covariance as above. The second runs the prefilter's banded 6x6 Cholesky,
 beta_k, f_0, phi_0 to phi_5, the rotated taps A_k[1] and the step-144 tables
@@ -253,8 +253,8 @@ to y_5, of which the first program uses four.
 
 The first program keeps its sequence. Where release 2.0 let every store and
 scale wait for the pipeline to empty, it now runs under the operand checks
-of the second program, and the first RTL of the revision offers its result
-51 cycles earlier. The second program is a
+of the second program, and it offers its result 51 cycles earlier. The
+second program is a
 static sequence of 143 words that starts one product a cycle. An instruction
 waits only for an operand that is not yet formed (a lag whose valid bit is
 low, an F word whose write is in flight, a root not yet known) and at three
@@ -548,21 +548,21 @@ The release 2.0 column is measured in the workload run. The estimate counts
 one product a cycle, five cycles from a product to its result, four more
 for a write to F and its read, and 37 cycles a root, so a row takes 56
 cycles against about 50 on the four products a cycle of release 2.0. The
-engine is busy for 140 of the 336 cycles. The first RTL of the revision
-knows y_5 40 cycles after the whitener's end, against 10 in release 2.0.
+engine is busy for 140 of the 336 cycles. The RTL knows y_5 40 cycles after
+the whitener's end, against 10 in release 2.0.
 Right after y_5 the factorizer forms beta_1 to beta_5 in that order, two
 products each, so beta_5 is held about 15 cycles after y_5. The engine then
 waits for the filter pass before it forms f_0 and phi.
 
 The filter pass starts once the whitener has ended and turned its W buffers
 over, the continuation is filtered, and the engine has written beta_5 and
-reached its wait, 19 cycles after y_5 in the first RTL of the revision. In
+reached its wait, 19 cycles after y_5. In
 release 2.0 it started 2 cycles after y_5, 304 cycles into the front pass
 and 12 cycles after the whitener's end. The 1,500-cycle limit lets the pass
 start at most 83 cycles later, so y_5 must be known by cycle 368. The budget
 is cycle 355, which keeps 13 cycles of the limit in reserve, and the
-estimate is cycle 336. The first RTL of the revision knows y_5 at cycle 331
-(stage-latency run).
+estimate is cycle 336. The frozen RTL knows y_5 at cycle 331 (stage-latency
+run).
 
 The recursion takes one slot every two cycles, because a read and a write of
 the single-port W alternate. Its 132 slots run the right half, n = 152 down
@@ -572,12 +572,13 @@ beta_3 u in the other. A slot's u is complete eight cycles after its read and
 is written over Y for n = 87 to 147 and 0 to 60. Three complex units are
 needed for both halves to stay in the pass. With two, a slot would take
 three cycles and the 132 slots 396 cycles against 264, for a latency of
-about 1,545 cycles on the first RTL of the revision, 1,413 + 132 (design
+about 1,545 cycles on the frozen RTL, 1,413 + 132 (design
 review, A1). Every beta_k is held before the pass starts. Counted in ticks
 from the pass's start, the factorizer writes f_0 and phi_0 to phi_5 beside
 the recursion, drains its pipeline, forms the rotated taps A_k[1] from phi,
 and once u_R(148) and u_R(149) exist (tick 18) it forms the step-144 tables,
-about 40 products, by tick 100 (tick 96 in release 2.0). The pass takes 273
+about 40 products. Its second program ends at tick 188 (the tables ended at
+tick 96 in release 2.0). The pass takes 273
 cycles, the 264 of its slots and the pipeline, and the burst is offered to
 the trellis 274 cycles after the pass starts. The pass ends only once the
 factorizer has ended the tables.
@@ -940,41 +941,44 @@ factorizer's engine, forms the whitener's cross-products on one complex
 multiply-accumulate and gives every product and register of the two units
 the width that the formulas need. Its budget at synthesis is at most
 135,000 cells, and the unit budgets below add up to 134,919. Counts of
-release 2.0 are those of its netlist, by unit and by sub-block
-(runs/synthesis.rst). The first synthesis of the revised RTL is listed
-beside them. The sub-block figures below are estimates until the synthesis
-of the frozen RTL gives the measured counts by unit and by sub-block.
+release 2.0 and of the frozen RTL of this datapath (commit 71f2015) are
+those of their netlists, by unit and by sub-block (runs/synthesis.rst).
 
-================= ============ ============ ================
-unit              release 2.0  budget       first synthesis
-================= ============ ============ ================
-``u_prefilter``   55,654       33,000       33,822
-``u_trellis``     44,779       44,779       45,659
-``u_whitener``    31,489       23,000       24,807
-``u_estimator``   14,027       14,027       14,046
-``u_factorizer``  12,842       15,900       18,438
-``u_traceback``   2,089        2,089        2,050
-``u_registers``   1,061        1,061        1,063
-``u_ingest``      885          900          872
-top               163          163          268
-block             162,989      134,919      141,025
-================= ============ ============ ================
+================= ============ ============ ============
+unit              release 2.0  budget       frozen RTL
+================= ============ ============ ============
+``u_prefilter``   55,654       33,000       33,504
+``u_trellis``     44,779       44,779       46,065
+``u_whitener``    31,489       23,000       21,070
+``u_estimator``   14,027       14,027       14,109
+``u_factorizer``  12,842       15,900       16,341
+``u_traceback``   2,089        2,089        2,043
+``u_registers``   1,061        1,061        1,068
+``u_ingest``      885          900          871
+top               163          163          233
+block             162,989      134,919      135,304
+================= ============ ============ ============
 
-The first synthesis lies 6,106 cells over the unit budgets, most of it in
-the factorizer (2,538), the whitener (1,807), the trellis (880, which the
-revision does not change) and the prefilter (822). The RTL is trimmed
-without functional change until its freeze, and the freeze's counts are
-judged against the budget.
+The frozen RTL gives 135,304 cells, so the block misses its target of
+135,000 by 304 cells, and the prefilter misses its 33,000 by 504. Both
+targets stand unmet. The whitener lies 1,930 cells under its budget and the
+factorizer 441 over it. The trellis and the estimator, whose RTL is that of
+release 2.0, come out 1,286 and 82 cells larger, because synthesis maps the
+block flat and a unit's count moves with the rest of the netlist.
+Synthesis's timing estimate misses the clock by 0.09 ns, on the path from
+ingest's sample index to ``sample_ready`` (release 2.0: 0.08 ns, in the
+prefilter).
 
 The budget deviates from the requirements' plan of about 105,000 cells by
 about 30,000 (29%). The units that the revision leaves unchanged take
 63,004 cells in release 2.0, which leaves about 42,000 of the 105,000 for
 the prefilter, the whitener and the factorizer, against their budgets of
-71,900. Two limits keep the difference:
+71,900 and their 70,915 cells in the frozen RTL. Two limits keep the
+difference, and they also keep the prefilter above its budget:
 
-- The 1,500-cycle latency, of which the first RTL of the revision leaves 87
-  cycles free, keeps the recursion's three complex units (18,183 cells),
-  the matched filter's own multipliers (5,779) and the estimator's and the
+- The 1,500-cycle latency, of which the frozen RTL leaves 87 cycles free,
+  keeps the recursion's three complex units (18,342 cells), the matched
+  filter's own multipliers (5,661) and the estimator's and the
   factorizer's separate datapaths, as the table of other sources below
   gives.
 - The trellis loop at 156 MHz keeps the four state units and their
@@ -989,67 +993,84 @@ reciprocal square root of its own, which take 20,196 cells in release 2.0.
 Nor does it hold the edge terms' working registers (``edge_*``, ``cross_*``,
 ``diagonal_*``, 286 of the row's 518 register bits) or the engine's program
 and sequencer. It reads y_5 from the factorizer, offers the table and
-rotation operands on a port, and has a port through which the factorizer
-writes beta, the taps and the tables.
+rotation operands on a port (the engine operand row), and has a port
+through which the factorizer writes beta, the taps and the tables.
 
 =================================================== ============ ============
-sub-block                                           release 2.0  change
+sub-block                                           release 2.0  frozen RTL
 =================================================== ============ ============
-engine, multiply-accumulate                         15,426       -15,426
-engine, entries                                     3,443        -3,443
-reciprocal square root                              1,327        -1,327
-tables, edge terms and tail pair                    2,731        about -1,500
-control and muxes, registers (program, sequencer)   1,479        about -850
-recursion and matched filter, widths                26,405       about -200
-y_5 register and the factorizer's write port                     about +300
-``u_prefilter``                                     55,654       about 33,200
+recursion, pair and near units                      18,183       18,342
+matched filter, taps 3 to 5                         5,779        5,661
+matched filter, window and sum                      2,443        2,413
+tables, Y edges                                     1,659        1,658
+tables, phi and rotated                             1,280        950
+tables, beta                                        598          619
+tables, edge terms (release 2.0: and tail pair)     2,731        1,140
+engine, multiply-accumulate                         15,426
+engine, entries                                     3,443
+reciprocal square root                              1,327
+engine operand                                                   680
+control and muxes                                   1,224        930
+registers                                           255          175
+shared                                              1,306        936
+``u_prefilter``                                     55,654       33,504
 =================================================== ============ ============
 
-The estimate lies about 200 cells over the budget, which is within the error
-of the estimates. The whitener's estimate lies 1,300 cells under its budget,
-which covers such a miss within the block's budget.
+The recursion and the matched filter take 26,416 of the prefilter's 33,504
+cells, as many as in release 2.0 (26,405), because the widths that the
+formulas give leave their products as they were. These are the units that
+the latency keeps (below), so the prefilter stays 504 cells over its budget.
 
 Whitener. The whitener forms its cross-products on one complex
 multiply-accumulate with an accumulator of 22 bits a part, where release 2.0
 had 24 parallel products of 9 by 9 bits, used for 12 cycles a burst.
 
 =================================================== ============ ============
-sub-block                                           release 2.0  change
+sub-block                                           release 2.0  frozen RTL
 =================================================== ============ ============
-tap cross-products                                  10,206       -10,206
-one complex multiply-accumulate and sequencing                   about +1,500
-rounding and peak, shift before the add             3,404        about -900
-third multiplier, products at 28 bits               3,337        about -100
-accumulation, byte-pass sums at 28 bits             2,376        about -100
-``u_whitener``                                      31,489       about 21,700
+complex multipliers                                 6,949        6,986
+multiplier operands                                 321          322
+third multiplier                                    3,337        3,341
+accumulation                                        2,376        2,027
+rounding and peak                                   3,404        1,511
+tap cross-products                                  10,206       3,803
+operand latch                                       1,650        903
+tap tables                                          1,780        787
+W buffers                                           687          691
+registers                                           182          163
+control and muxes                                   492          446
+shared                                              105          90
+``u_whitener``                                      31,489       21,070
 =================================================== ============ ============
 
-Factorizer. The second program and its outputs add to the factorizer.
+Factorizer. The second program and its outputs add to the factorizer: the
+second program (143 words) and a sequencer that starts a product a cycle,
+the y_4 and y_5 registers, the pivot sum and the second accumulator, the
+rounder's shifts 9, 15, 27 and r and its factors 1, -1, 2, -2, -4 and 46341,
+the T_l load path with T_0's rnd(shat_0, 5) and the step-144 operands
+(e_148, e_149 and the coordinate selects), and the write port to the
+prefilter with its inputs from the whitener and the prefilter. Together
+these add 3,499 cells to release 2.0's 12,842.
 
 =================================================== ============
-addition                                            cells
+sub-block                                           frozen RTL
 =================================================== ============
-second program (143 words) and a sequencer          about 1,100
-that starts a product a cycle
-y_4 and y_5 registers, pivot sum, second            about 250
-accumulator
-rounder shifts 9, 15, 27 and r, factors 1, -1,      about 500
-2, -2, -4 and 46341
-T_l load path with T_0's rnd(shat_0, 5), step-144   about 650
-operands (e_148, e_149, coordinate selects)
-write port to the prefilter, inputs from the        about 500
-whitener and the prefilter
-total                                               about 3,000
+multiplier and rounding                             5,339
+accumulators                                        4,493
+reciprocal square root                              1,377
+roots                                               500
+outputs                                             2,008
+F memory                                            1,614
+registers                                           224
+control and muxes                                   341
+shared                                              445
+``u_factorizer``                                    16,341
 =================================================== ============
 
 The prefilter's write port adds phi's rnd(f, 12) and sat11, and beta's sat15
-and conjugate, a few tens of cells.
-
-The factorizer is estimated at 15,842 cells, and ingest at 900, since its
-count of bursts in the factorizer falls at the end of a burst's last engine
-job. With the other units unchanged, the block is estimated at 133,752 cells
-(33,208 + 44,779 + 21,683 + 14,027 + 15,842 + 2,089 + 1,061 + 900 + 163),
-1,248 under the budget.
+and conjugate, a few tens of cells. Ingest's count of bursts in the
+factorizer, which falls at the end of a burst's last engine job, is within
+its budget of 900 cells.
 
 Other sources were examined and are kept or rejected as follows.
 
@@ -1064,12 +1085,12 @@ multipliers of taps 3 to 5                           sample need six complex uni
                                                      the limit.
 recursion with two complex units       18,183        Rejected (A1). A slot takes three cycles, the filter
                                                      pass 396 cycles against 264, and the latency about
-                                                     1,545 on the first RTL of the revision.
+                                                     1,545 on the frozen RTL.
 whitener, third multiplier             3,337         Kept in its form, four products of 16 by 12 bits, each
                                                      used in both cycles of a sample. The products are 28
-                                                     bits wide, estimated at 3,237 cells.
+                                                     bits wide, 3,341 cells in the frozen RTL.
 whitener, rounding and peak            3,404         The rounding shifts first and adds at the result's
-                                                     width, estimated at about 2,500 cells.
+                                                     width, 1,511 cells in the frozen RTL.
 estimator and factorizer datapaths     14,027 and    Not shared. The covariance needs six products of 14 by
                                        12,842        14 bits a cycle for the 84 cycles of its run at the end
                                                      of the training. On the factorizer's one product a
@@ -1085,24 +1106,22 @@ Floorplan
 
 The outline is a 3:2 rectangle on the grid of ``CoreSite`` (0.48 by 3.78 um),
 sized for 62% utilization at placement with every flop counted at the area of
-``sg13g2_sdfrbp_1`` and the SRAMs included. It was fixed at the freeze of the
-4-state RTL (commit 6622e1a) from the placed cell area of that RTL, 3,010,595
-um2: a core of 2,699.04 by 1,799.28 um (5,623 sites by 476 rows, 4.856 mm2,
-61.99% at that area), and with the supply ring's margins of 20.16 um on the
-west and east and 22.68 um on the south and north a die of 2,739.36 by
-1,844.64 um (5,053,133 um2), which is the die-area goal of the locked limits.
-The first pass ran on a provisional core of 2,733.12 by 1,821.96 um, taken
-from the synthesized area with 5% added for placement's buffers. The outline
-is ``core_size`` in flow/mignonette_eq/setup.tcl, and every position,
-keep-out, strap and pin span below is derived from it by the floorplan and
-grid scripts.
+``sg13g2_sdfrbp_1`` and the SRAMs included. It is fixed at the freeze of the
+RTL (commit 71f2015) from the placed cell area of that RTL on a provisional
+core of 2,574.24 by 1,716.12 um, 2,708,469 um2: a core of 2,562.72 by
+1,708.56 um (5,339 sites by 452 rows, 4.379 mm2, 61.86% at that area), and
+with the supply ring's margins of 20.16 um on the west and east and 22.68 um
+on the south and north a die of 2,603.04 by 1,753.92 um (4,565,524 um2). This
+is the die-area goal of the sign-off configuration, against 5,053,133 um2 for
+release 2.0, which the locked limits keep. The outline is ``core_size`` in
+flow/mignonette_eq/setup.tcl, and every position, keep-out, strap and pin
+span below is derived from it by the floorplan and grid scripts.
 
-The outline, the macro positions, the region and the pin spans and strap
-offsets below are those of release 2.0. The area revision takes about
-20,000 cells out, so on that outline its placed design would fall below the
-check's 57% floor (design review, A4). They are derived again by the same
-rule from the placed area of the revision's frozen RTL, and this section's
-figures are replaced from the new floorplan and its check.
+On the placement of the fixed outline the utilization is 60.6%, within the
+floorplan check's band of 57% to 67%. The rule gives 2,724,169 um2 for that
+placement and a core of 2,568.48 by 1,712.34 um, 12 sites wider and one row
+taller than the fixed core. Release 2.0's core of 2,699.04 by 1,799.28 um
+would leave this design below the check's 57% floor (design review, A4).
 
 Release 1.0 kept all six SRAMs in two rows of three. Its outline was fixed at
 the freeze of commit ce9246b from a placed cell area of 3,112,272 um2: a core
@@ -1134,7 +1153,10 @@ west     W0, T0              W1, T1              I0 over I1 at mid-west, beside
 A row's free width is shared out before, between and after its two macros, in
 the shares 0.06, 0.06 and 0.88 (east) or 0.70, 0.30 and 0 (west). North macros
 are R0 on the highest row that holds them, south macros MX on the core's south
-edge.
+edge. On the fixed outline each row of option west has 993.76 um free beside
+its two macros of 784.48 um, so the W macros start 695.52 um from the core's
+west edge, 297.92 um separate them from the T macros, and the T macros end
+0.32 um short of the east edge.
 
 The stack stands back to back. The upper macro is MX with its pins to the
 north, and the lower is R0 with its pins to the south. Each wrapper's registers
@@ -1145,12 +1167,23 @@ lower one (2.18 um apart, no row between them), the pair is centred on the
 core's mid-height to within one row, and it stands against its edge to within
 one site. On the floorplans of both options on the earlier core, the 859
 wrapper registers of the release 1.0 netlist all found rows on the pin side
-of their macros, in 4 to 9 rows each.
+of their macros, in 4 to 9 rows each. On the fixed outline W0's and W1's
+registers take 5 rows each.
 
 F (64x64) is an island in R0 with its pins to the south, centred at 25% of the
-core width. The top of its keep-out meets the north row's keep-out line, which
-keeps it clear of either stack and of the state-unit region. No macro is
-turned by 90 degrees.
+core width. Its keep-out ends eight rows (30.24 um) below the north row's
+keep-out line (``island_rows_below`` in the setup). F's keep-out lies under
+the western part of W0, and the rows between the two hold W0's wrapper
+registers. With the keep-out against the line, those registers need 7 rows,
+18 of W0's 48 read registers are placed 100 to 570 um east of their pins,
+and the read path from W0 misses the clock. Eight rows lower, W0's
+registers fit in 5 rows within reach of their pins, and F's keep-out stays
+clear of the stack and of the state-unit region. No macro is turned by 90
+degrees.
+
+The factorizer, which also runs the prefilter's engine jobs, has no region of
+its own. On the first placement of the fixed outline its cells centre near
+(848, 856) um, between F and the W macros.
 
 Lower-left corners in um on the fixed outline, option west, from the floorplan
 check of the final layout:
@@ -1158,18 +1191,19 @@ check of the final layout:
 ====== ==================== =====
 macro  corner               orient
 ====== ==================== =====
-I0     (20.16, 922.32)      MX
-I1     (20.16, 801.36)      R0
-W0     (811.20, 1,701.00)   R0
-W1     (811.20, 22.68)      MX
-T0     (1,934.40, 1,701.00) R0
-T1     (1,934.40, 22.68)    MX
-F      (302.88, 1,580.04)   R0
+I0     (20.16, 876.96)      MX
+I1     (20.16, 756.00)      R0
+W0     (715.68, 1,610.28)   R0
+W1     (715.68, 22.68)      MX
+T0     (1,798.08, 1,610.28) R0
+T1     (1,798.08, 22.68)    MX
+F      (268.80, 1,459.08)   R0
 ====== ==================== =====
 
-The state units' region there holds 41,731 cells of 11.87 um2 on average,
-a square of 908.74 um centred at (1,801.53, 922.32), and stands at least
-219.80 um clear of F and 309.31 um clear of the row macros.
+The state units' region there holds 40,716 cells of 12.09 um2 on average,
+a square of 905.66 um centred at (1,711.56, 876.96). It stands 165.45 um
+clear of F's keep-out, 265.49 um of the north row's, 267.67 um of the south
+row's and 632.09 um of the stack's.
 
 Every keep-out is a placement blockage, snapped outwards to sites and rows and
 clipped to the core.
@@ -1188,16 +1222,15 @@ State-unit region
 
 The state units (``u_trellis/u_state``) are placed in a square region of
 their own cell area at a density of 0.60, removed after the timing-driven
-placement. Until the 4-state RTL is frozen, the floorplan check sizes it for
-41,000 cells, the four units of the first synthesis, at the netlist's mean
-cell area. In option east the region lies between W0 and W1 with T0/T1 to
-its east, in option west between the W and T rows.
+placement. The floorplan check sizes it the same way, from the cells of the
+netlist at hand. In option east the region lies between W0 and W1 with T0/T1
+to its east, in option west between the W and T rows.
 
 ========= ================== =======================
 option    centre (shares)    centre (um)
 ========= ================== =======================
-east      0.47, 0.50         (1,304.73, 933.66)
-west      0.66, 0.50         (1,824.02, 933.66)
+east      0.47, 0.50         (1,224.64, 876.96)
+west      0.66, 0.50         (1,711.56, 876.96)
 ========= ================== =======================
 
 The region's side and its clearance to each macro's keep-out follow from
@@ -1219,7 +1252,8 @@ The west edge holds 63 pins, the east edge 34 and the south edge 113. The
 floorplan script derives each edge's spans from the keep-outs, and the
 floorplan check prints them with the pins above and below the stack. The pin
 optimizer places the pins within the spans on the unplaced netlist, and they
-stay fixed through placement.
+stay fixed through placement. On the fixed outline all 63 west pins lie
+below the stack and none above it.
 
 Power grid
 ~~~~~~~~~~
@@ -1236,12 +1270,12 @@ grid generator's offset counts to a strap's centre.
 element                layer       width   pitch    arrangement
 ====================== =========== ======= ======== ===================================================
 rails                  Metal1      0.44    one row  along the cell rows
-horizontal straps      Metal5      1.6     98.28    26 rows, VDD 13 rows above VSS, 18 VSS and 18 VDD,
-                                                    the outer ones 39.69 um (10.5 rows) from the core
+horizontal straps      Metal5      1.6     98.28    26 rows, VDD 13 rows above VSS, 17 VSS and 17 VDD,
+                                                    the outer ones 43.47 um (11.5 rows) from the core
                                                     edges
 SRAM straps            Metal5      2.0     10.08    across each SRAM to its Metal4 supply pins, joined
                                                     to TopMetal1
-vertical straps, pins  TopMetal1   2.2     75.6     36 VSS and 35 VDD, the outer ones 26.52 um from the
+vertical straps, pins  TopMetal1   2.2     75.6     34 VSS and 33 VDD, the outer ones 33.96 um from the
                                                     core edges
 ring                   Metal5,     5.0     2.0      4.5 um outside the core
                        TopMetal1           spacing
@@ -1251,7 +1285,8 @@ Where a TopMetal1 strap falls within a strap
 width of a macro edge, the grid generator leaves out the vias of that strap
 at the edge, and the other straps on the same rails and SRAM straps carry
 the current. The floorplan check lists the straps and vias over each SRAM on
-either net.
+either net. On the final layout every SRAM has 408 to 816 Metal4 vias and 60
+to 132 TopMetal1 vias on each net, the fewest on F.
 
 Clock
 ~~~~~
@@ -1264,16 +1299,17 @@ the state-unit region, and every distance is shorter than in release 1.0,
 whose latest sink arrived at 2.316 ns against the 2.7 ns limit, so the tree
 settings are unchanged.
 
-================================== =========== =============
-Manhattan distance from ``clk``    option west release 1.0
-================================== =========== =============
-to the state-unit region's centre  2,699 um    2,744 um
-to the farthest SRAM clock pin     3,998 um    4,073 um
-================================== =========== =============
+================================== ============= =========== ===========
+Manhattan distance from ``clk``    fixed outline release 2.0 release 1.0
+================================== ============= =========== ===========
+to the state-unit region's centre  2,564 um      2,699 um    2,744 um
+to the farthest SRAM clock pin     3,771 um      3,998 um    4,073 um
+================================== ============= =========== ===========
 
 On the final layout of the fixed outline the clock arrives at its sinks
-between 2.343 and 2.564 ns at the slow corner on the flow's extraction, a
-skew of 0.221 ns (clock report).
+between 1.898 and 2.133 ns at the slow corner on the flow's extraction, a
+skew of 0.235 ns (clock report). Sign-off's figures will be added with the
+release.
 
 Floorplan check
 ~~~~~~~~~~~~~~~
@@ -1302,8 +1338,9 @@ netlist at hand, each macro's position, the region's clearances, the pins on
 each side of the stack, the clock distances above and the straps over each
 SRAM.
 
-On the earlier provisional core both options passed on their floorplans, and
-the check failed on these inputs:
+On a provisional core of release 2.0 both options passed on their
+floorplans, and the check failed on these inputs, which were not repeated on
+the fixed outline:
 
 ====================================================== ===========================================================
 input                                                  result
@@ -1357,15 +1394,13 @@ overlaps the traceback of the one before. Backpressure runs from
 soft value is dropped.
 
 The latency from a burst's last sample to its last soft value is given by
-stage below, for a burst that finds every unit free. The release 2.0 column
-is measured on its frozen RTL in the workload run, at the handshakes between
-the units, for the first burst. The budget column holds the estimate in
-parentheses, and the first RTL of the revision is measured the same way
-(stage-latency run). The frozen RTL is measured by the same run at its
-freeze.
+stage below, for a burst that finds every unit free. The release 2.0 and
+frozen RTL columns are measured at the handshakes between the units, for the
+first burst (stage-latency run), each on its frozen RTL. The budget column
+holds the estimate in parentheses.
 
 ============================================= ============ ============== ==========
-stage after the burst's last sample           release 2.0  budget         first RTL
+stage after the burst's last sample           release 2.0  budget         frozen RTL
 ============================================= ============ ============== ==========
 estimator and factorizer (training ended 61   459          459            408
 samples earlier)
@@ -1381,14 +1416,15 @@ total, against the 1,500-cycle limit          1,417        1,487 (1,468)  1,413
 In the budget only the filter pass's start moves, with y_5 and the engine's
 wait after beta_5 (Prefilter). The serial cross-products are valid 38
 cycles into the front pass, long before the whitener's end at 292. The
-first RTL of the revision also ends the factorizer's first program 51
-cycles earlier (Factorizer), which the budget does not count on.
+factorizer's first program also ends 51 cycles earlier than in release 2.0
+(Factorizer), which the budget does not count on. The first RTL of the
+revision gave the same figures as the frozen RTL.
 
 The whitener reads G and the channel taps from the factorizer's output
 registers throughout its sample pass, and the factorizer's second program
 runs the burst's Cholesky in the front pass and its step-144 tables in the
 filter pass. A burst therefore counts as in the factorizer until its last
-engine job, the tables, has ended, about 100 cycles into its filter pass.
+engine job, the tables, has ended, 188 cycles into its filter pass.
 The tables need u_R(148) and u_R(149), which exist only in the filter pass,
 and under backpressure that pass can start while the next burst would be
 factored (design review, A2). Ingest counts the committed bursts that have
@@ -1399,54 +1435,54 @@ both programs finds the engine free.
 
 The hold acts only on a burst's first sample, so it never lengthens the
 latency of a burst that finds every unit free. Take a burst A whose last
-sample is accepted at cycle 0, and a burst B offered right behind it. By the
-estimates above A's front pass starts at 524, y_5 is known at 860, the
-filter pass starts at 867 and the tables end by 967. B's first sample is
-accepted at 968 and its last at 1,115. The factorizer takes B's estimate at
-1,153, the prefilter has been idle since A's filter pass ended at 1,140 when
-B's front pass starts at 1,639, and A's trellis has released the other W
-buffer at 1,274, before B's filter pass at 1,982. B therefore sees every
-unit free and keeps the latency of 1,456 cycles. Back-to-back bursts leave
-every 1,115 cycles by the estimate, and every 1,081 if y_5 came at its
-release 2.0 time, against 933 in release 2.0 (throughput run) and the
-required one per 3,000 cycles. The first RTL of the revision gives 1,160
-cycles in the throughput run.
+sample is accepted at cycle 0, and a burst B offered right behind it. A's
+front pass starts at 473, y_5 is known at 804, the filter pass starts at 823
+and the tables end at 1,011. B's first sample is accepted at 1,013 and its
+last at 1,160. The factorizer takes B's estimate at 1,210, the prefilter
+has been idle since A's filter pass ended at 1,096 when B's front pass
+starts at 1,633, and A's trellis has released the other W buffer at 1,230,
+before B's filter pass at 1,983. B therefore sees every unit free and keeps
+the latency of 1,413 cycles. Back-to-back bursts leave every 1,160 cycles
+(throughput run), against 933 in release 2.0 and the required one per 3,000
+cycles.
 
 Under backpressure the factorizer holds one burst at a time in the same way.
-Take bursts X, Y, Z, A and B offered back to back while ``soft_ready`` is
-low, which it stays for 6,881 cycles. Cycles count from the cycle in which
-``soft_ready`` falls. The release 2.0 column is measured in the backpressure
-run, which holds this case, and the other column follows from the stage
-figures and the estimates above.
+The backpressure run offers the workload set's six bursts and the edges
+set's two back to back, twice over, 16 bursts in all, with ``soft_ready``
+low from the start and raised 5,597 cycles after the first burst's first
+sample. X, Y, Z, A and B below are the first five bursts of the workload
+set. Cycles count from the acceptance of X's first sample. The release 2.0
+column is the same bench on release 2.0's RTL, without the checkers bound to
+the revised prefilter and whitener. The run prints each burst's first and
+last sample and last soft value, so the events inside the units are not
+listed.
 
 =========================================================== ============= ==========
-event                                                       release 2.0   this design
+event                                                       release 2.0   frozen RTL
 =========================================================== ============= ==========
-X's last sample                                             148           148
-X's traceback starts and waits for ``soft_ready``           1,384         1,423
-Y's last sample                                             1,081         1,263
-Y's trellis ends into T1, Y waits for the traceback         2,316         2,537
-Z's last sample                                             2,014         2,378
-Z's filter pass ends, Z's outputs wait for the trellis      3,115         3,518
-A's last sample                                             2,947         3,493
-A's sample pass ends, A's whitener waits for Z's trellis    3,732         4,278
-A leaves the factorizer                                     3,732         7,237
-B's first sample                                            3,733         7,238
-``soft_ready`` rises                                        6,881         6,881
-Z's trellis                                                 7,001         7,001
-A's filter pass starts                                      7,137         7,137
-B's last sample                                             3,880         7,385
-B's last soft value                                         8,304         8,841
+X's last sample                                             147           147
+Y's last sample                                             1,080         1,307
+Z's last sample                                             2,013         2,467
+A's last sample                                             2,946         3,627
+B's first sample                                            3,732         6,043
+B's last sample                                             3,879         6,190
+``soft_ready`` rises                                        5,597         5,597
+X's last soft value                                         5,713         5,713
+A's last soft value                                         6,443         6,443
+B's last soft value                                         7,021         7,603
 =========================================================== ============= ==========
 
-In release 2.0 B is factored from cycle 3,918 and its result waits in the
-factorizer for the whitener. With the hold, B's samples wait at ingest
-instead, so no job of B can meet A's tables on the engine. A's filter pass
-starts when Z's trellis releases the W buffer, as before, and the hold
-releases B once A's tables have ended. From its last sample B sees every
-unit free and takes 1,456 cycles. Its last soft value comes 537 cycles later
-than in release 2.0, because its estimation and factorization no longer
-overlap the stall.
+In release 2.0 all five bursts are taken during the hold, and B's result
+waits in the factorizer for the whitener. With the hold at ingest, each
+burst waits for the one ahead to leave the factorizer, so X to A are taken
+1,160 cycles apart and B's first sample waits from cycle 3,628. No job of B
+can meet A's tables on the engine. A's filter pass starts when Z's trellis
+releases the W buffer, as before, and the hold releases B 446 cycles after
+``soft_ready`` rises, once A's tables have ended. From its last sample B
+sees every unit free and takes 1,413 cycles. Its last soft value comes 582
+cycles later than in release 2.0, because its estimation and factorization
+no longer overlap the stall. At most four bursts are in flight, against
+five in release 2.0.
 
 Clocks, resets and crossings
 ----------------------------
