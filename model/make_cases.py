@@ -246,10 +246,12 @@ def late_burst(rng, code, tag, states):
 
 
 # the step-144 tables rebuilt from the three values behind them, one of which may be altered first
-def edge_tables(result, alter=None):
+def edge_tables(result, alter=None, operand=None):
     phi = result["phi"]
     first = equalizer.cadd(result["u_right"][148], equalizer.cmap(lambda v: -v, equalizer.csum(phi[1:4])))
     second = equalizer.cadd(result["u_right"][149], equalizer.cmap(lambda v: -v, equalizer.csum(phi[2:5])))
+    if operand is not None:
+        first, second = operand(first), operand(second)
     values = {
         "newest": equalizer.cadd(equalizer.cmul(first, equalizer.conj(phi[4])),
                                  equalizer.cmul(second, equalizer.conj(phi[5]))),
@@ -299,6 +301,29 @@ def newest_edge_burst(rng, code, tag, states):
                for part in range(2)):
             return symbols, samples
     raise RuntimeError("no draw depends on both parts of the newest step-144 value")
+
+
+def imaginary_bit_cleared(value):
+    return (value[0], value[1] & ~1)
+
+
+# Over the channels of newest_edge_burst, the first draw without symbol errors whose soft values change
+# when the imaginary parts of e_148 and e_149 lose their lowest bit is kept. The bit can be dropped
+# before or after phi_2 + phi_3 is taken off, so a draw is kept only where that sum's imaginary part is
+# even and both give the same value.
+def edge_bit_burst(rng, code, tag, states):
+    for _ in range(2000):
+        zeros = np.exp(2j * np.pi * rng.uniform(size=NULL_COUNT))
+        taps = np.poly(zeros)
+        taps = np.vstack([taps, taps * np.exp(2j * np.pi * rng.uniform())]) / np.sqrt(np.sum(np.abs(taps) ** 2))
+        symbols, samples = channel.make_burst(rng, code, 1, taps, amplitude=500, snr_db=30)
+        result = equalizer.equalize_burst_direct(samples, tag, DEFAULT_LOAD, states)
+        if equalizer.csum(result["phi"][2:4])[1] % 2 or errors(symbols, result) > 0:
+            continue
+        base = [beat["soft"] for beat in result["beats"]]
+        if beats_with_edge(result, tag, edge_tables(result, operand=imaginary_bit_cleared), states) != base:
+            return symbols, samples
+    raise RuntimeError("no draw depends on the lowest bit of e_148 and e_149")
 
 
 def workload(rng):
@@ -536,8 +561,20 @@ def edges(rng):
     return cases
 
 
+def edge_bits(rng):
+    cases = CaseSet("edge_bits")
+    for index, code in enumerate([0, 2, 6]):
+        tag = make_tag(9, index, code, 1)
+        symbols, samples = edge_bit_burst(rng, code, tag, STATES)
+        result = cases.add(samples, tag, symbols=symbols)
+        base = [beat["soft"] for beat in result["beats"]]
+        assert equalizer.csum(result["phi"][2:4])[1] % 2 == 0
+        assert beats_with_edge(result, tag, edge_tables(result, operand=imaginary_bit_cleared), STATES) != base
+    return cases
+
+
 GENERATORS = [workload, maxmetric, oldtaps, correlated, loadchange, framing, limits, gmsk_lowsir, flat,
-              gmsk_mixed, v1, v2, states8, edges]
+              gmsk_mixed, v1, v2, states8, edges, edge_bits]
 
 
 def build(seed_base=2024):

@@ -33,8 +33,9 @@ module backpressure_tb;
   // plusargs
   string release_mode = "full";
   string cases = "tests/cases";
-  // the edges set's step-144 terms reach the prefilter's tables, which the workload's barely do
-  string set_name = "workload,edges";
+  // the edges set's step-144 terms reach the prefilter's tables, which the workload's barely do, and
+  // the soft values of edge_bits turn on the lowest bit of e_148 and e_149
+  string set_name = "workload,edges,edge_bits";
   int unsigned seed = 1;
   int repeats = 2;
   int hold_cycles = hold_default;
