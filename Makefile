@@ -124,7 +124,7 @@ $(BUILD)/eco/$(DESIGN).%.spef: $(BUILD)/eco/$(DESIGN).spef
 
 # the misses that sign-off's extraction shows, repaired, then the final database and its wires
 $(BUILD)/final/inputs.sha: $(BUILD)/eco/$(DESIGN).odb $(BUILD)/eco/$(DESIGN).slow.spef $(BUILD)/eco/$(DESIGN).fast.spef \
-    $(FLOW_SDC) $(FLOW_LIB) flow/final.tcl FORCE
+    $(FLOW_SDC) $(FLOW_LIB) flow/final.tcl flow/port_buffers.tcl FORCE
 	$(call hash_inputs)
 
 $(BUILD)/final/$(DESIGN).odb: $(BUILD)/final/inputs.sha

@@ -6,8 +6,10 @@ read_stage eco
 foreach corner $corners { read_spef -corner $corner $::env(ECO_SPEF).$corner.spef }
 file mkdir $build/final
 
-# the misses that sign-off's wires show
+# the misses that sign-off's wires show, and port buffers that the earlier repairs removed
 remove_fillers
+set port_buffer_cell sg13g2_buf_4
+source $::env(FLOW_DIR)/port_buffers.tcl
 repair_design -slew_margin $slew_margin
 repair_timing -setup -setup_margin $final_setup_margin
 repair_timing -hold -hold_margin $hold_margin
