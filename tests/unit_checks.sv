@@ -226,14 +226,14 @@ module cross_check (
                 for (int l = 0; l < 6; l++)
                     if (products_valid[l] && !valid_before[l]) begin
                         if (lag_part(l, 0) != expected_real[l] || lag_part(l, 1) != expected_imag[l])
-                            $fatal(1, "cross check: burst %0d s_%0d is %0d%+0dj, expected %0d%+0dj", bursts, l,
+                            $fatal(1, "cross check: burst %0d s_%0d is (%0d, %0d), expected (%0d, %0d)", bursts, l,
                                    lag_part(l, 0), lag_part(l, 1), expected_real[l], expected_imag[l]);
                         if (l == 0 && products_shift != expected_shift)
                             $fatal(1, "cross check: burst %0d r is %0d, expected %0d", bursts, products_shift,
                                    expected_shift);
                         if (l == 1 && (longint'($signed(products_cross[19:0])) != expected_cross_real ||
                                        longint'($signed(products_cross[39:20])) != expected_cross_imag))
-                            $fatal(1, "cross check: burst %0d X is %0d%+0dj, expected %0d%+0dj", bursts,
+                            $fatal(1, "cross check: burst %0d X is (%0d, %0d), expected (%0d, %0d)", bursts,
                                    $signed(products_cross[19:0]), $signed(products_cross[39:20]),
                                    expected_cross_real, expected_cross_imag);
                         if (l > 0 && !valid_before[l - 1] && !products_valid[l - 1])
