@@ -87,3 +87,43 @@ extraction the loop report gives +0.120 ns for the state-metric loop and
 with no exception on either, and the clock report an insertion of 1.898 to
 2.133 ns and a skew of 0.235 ns. The whole sign-off is recorded with the
 release.
+
+First whole sign-off
+--------------------
+
+The whole sign-off (``make signoff``) of commit bd9037e, from a fresh clone
+with the locked limits copied in and an empty build folder, ended SIGNOFF
+FAIL with 26 checks passed and three failed:
+
+::
+
+   FAIL  electrical   18 of 19 items passed
+           fail port_buffers: 2 ports meet logic with no buffer or pad between: cfg_rst_n, rst_n
+   ERROR coverage     1 of 2 items passed
+           error run: the bench does not build: tests/unit_checks.sv:229:29: Unknown $display-like format code: '%+'
+   FAIL  mutants      1 of 2 items passed
+           fail all: 83.333 % (at least 85), 25 of 30 caught (2 others proved equivalent, 1 set aside)
+
+The placement's setup repair had taken the port buffers of ``rst_n`` and
+``cfg_rst_n`` away to speed their recovery paths, so each port drove an
+inverter and an and2 in ``u_registers`` directly. The final stage now puts a
+buffer back between every input port and its logic where one is missing
+(flow/port_buffers.tcl): ``rst_n``, ``cfg_rst_n``, ``scan_in[11]`` and
+``scan_in[12]``. The final repair keeps setup at +0.070 ns and hold at
++0.085 ns with no DRC, and the electrical check then passed 19 of 19. The
+further bench's checkers used a print format that the coverage build's
+compiler does not read; printed as pairs, the coverage check passed (98.1%
+of lines and 96.9% of branches by the locked testbench alone).
+
+The new survivor 0 of the mutant draw clears the lowest bit of the
+imaginary parts of e_148 and e_149 (rtl/prefilter.v:438). The locked
+testbench's sets never turn a soft value on that bit. The case set
+``edge_bits``, which the case generator draws so that the last soft value of
+each of its three bursts changes with that bit, makes the further bench
+catch it at the ports, and the mutant check gives 26 of 30 (86.7%) with the
+further bench. Survivor 25 (the root unit's operand registers reloading in
+every idle cycle) changes no port value for any input, because the registers
+that differ are loaded again on the start cycle before they are read, but
+the check's proof does not decide it within its time. By the locked
+testbench alone the draw stays at 25 of 30, which is what binds at a
+release.
