@@ -473,8 +473,8 @@ as the fix column gives, and the RTL was checked against it.
      - serious
      - Direction withdrawn. The recursion keeps three complex products a
        cycle, and both halves stay in the filter pass.
-     - ``workload`` run (latency at most 1,500, 1,413 on the first RTL of
-       the revision) and ``make stage-latency`` for the chain by stage
+     - ``workload`` run (latency at most 1,500: 1,413 on the frozen RTL,
+       71f2015) and ``make stage-latency`` for the chain by stage
    * - A2
      - Shared engine under backpressure. Bursts X, Y, Z, A, B back to back
        with ``soft_ready`` low: Z's trellis waits, A's filter pass waits, A
@@ -486,9 +486,10 @@ as the fix column gives, and the RTL was checked against it.
      - serious
      - A burst counts as in the factorizer until its last engine job ends,
        and ingest holds the next burst's first sample until then.
-     - ``make bench-backpressure`` (five or more bursts back to back with
-       ``soft_ready`` held low until the next burst is factored, every beat
-       bit-exact)
+     - ``make bench-backpressure`` (16 bursts back to back with
+       ``soft_ready`` held low past the point where the next burst would be
+       factored, every beat bit-exact): passes on the frozen RTL, and fails
+       on a copy of ingest without the factorizer's hold
    * - A3
      - The first targets (prefilter 20,000, whitener 22,000, block 125,000)
        do not add up. The prefilter rows that no direction removes sum to
@@ -503,7 +504,8 @@ as the fix column gives, and the RTL was checked against it.
        whitener's third multiplier and rounding, the factorizer's and the
        estimator's datapaths).
      - cells by unit and by sub-block of the flow synthesis at RTL freeze
-       (runs/synthesis.rst), against the budget
+       (runs/synthesis.rst): block 135,304 and prefilter 33,504, over their
+       targets of 135,000 and 33,000, whitener 21,070 under its 23,000
    * - A4
      - The outline was fixed at release 2.0 for a placed area of 3,010,595
        um2 in a core of 4,856,329 um2 (61.99%). The revision takes about
@@ -515,7 +517,8 @@ as the fix column gives, and the RTL was checked against it.
        clock distances are derived again by the plan's rule from the placed
        area of the revision's frozen RTL, and the Floorplan section is
        replaced from the new floorplan.
-     - floorplan check at placement on the new outline (utilization)
+     - floorplan check at placement on the new outline: 60.6%, within the
+       band of 57% to 67% (runs/area_pass.rst)
    * - A5
      - T_0 = shat_0 + rnd(shat_0, 5) reaches 2,162,687, over the 22 bits
        signed that the plan gave it. Taps g_0,0 = 180 and g_0,1 = 17 + 5j,
@@ -574,8 +577,8 @@ as the fix column gives, and the RTL was checked against it.
        units, the matched filter's own multipliers and the separate
        estimator and factorizer, and the trellis loop, which keeps the four
        state units. The size check's 210,000 remains the sign-off limit.
-     - cells by unit of the flow synthesis at RTL freeze (runs/synthesis.rst);
-       141,025 at the first synthesis of the revised RTL
+     - cells by unit of the flow synthesis at RTL freeze (runs/synthesis.rst):
+       135,304 (141,025 at the first synthesis of the revised RTL)
    * - A10
      - Small figures: the interval with y_5 at its release 2.0 time is 1,081
        cycles, not 1,075. u_R(148) exists at tick 18, not 16. The tail cross
@@ -587,5 +590,5 @@ as the fix column gives, and the RTL was checked against it.
        F, and T_0 goes from the whitener's register into the pivot sum. The
        A1 latency is about 1,545 and the free cycles 87 on the first RTL of
        the revision. Every beta_k is held before the filter pass starts.
-     - ``throughput`` run for the interval (1,160 cycles on the first RTL
-       of the revision), ``make stage-latency`` for the chain
+     - ``throughput`` run for the interval (1,160 cycles on the frozen
+       RTL), ``make stage-latency`` for the chain
