@@ -23,7 +23,8 @@ foreach bterm [$block getBTerms] {
     foreach iterm $loads { if {![is_single_stage $iterm]} { incr logic } }
     if {!$logic} continue
 
-    set name [$bterm getName]
+    # bus bits named without brackets, which escaped names would carry into the parasitics
+    set name [string map {[ _ ] {}} [$bterm getName]]
     set inst [odb::dbInst_create $block $port_buffer_master "port_buffer_$name"]
     set buffered [odb::dbNet_create $block "${name}_buffered"]
     foreach iterm $loads {
@@ -35,5 +36,5 @@ foreach bterm [$block getBTerms] {
     set box [$bterm getBBox]
     $inst setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
     $inst setPlacementStatus PLACED
-    puts "port_buffers: $name buffered, [llength $loads] loads moved behind port_buffer_$name"
+    puts "port_buffers: [$bterm getName] buffered, [llength $loads] loads moved behind port_buffer_$name"
 }
