@@ -111,6 +111,10 @@ buffer back between every input port and its logic where one is missing
 (flow/port_buffers.tcl): ``rst_n``, ``cfg_rst_n``, ``scan_in[11]`` and
 ``scan_in[12]``. The final repair keeps setup at +0.070 ns and hold at
 +0.085 ns with no DRC, and the electrical check then passed 19 of 19. The
+first names of these buffers carried the bus bit in brackets
+(``port_buffer_scan_in[11]``), which sign-off's power and IR runs could not
+match between its parasitics and the layout; named ``port_buffer_scan_in_11``
+they passed (44.4 mW). The
 further bench's checkers used a print format that the coverage build's
 compiler does not read; printed as pairs, the coverage check passed (98.1%
 of lines and 96.9% of branches by the locked testbench alone).
