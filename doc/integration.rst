@@ -9,11 +9,14 @@ datapath runs at 156 MHz from ``clk`` and the register port at 50 MHz from
 ``cfg_clk``. The baseband carries two instances. Each serves 24 carriers
 and receives at most one burst per 3,000 ``clk`` cycles.
 
-These notes describe release 2.0 (commit 7e34722), the 4-state block.
-Release 1.0 (commit 7d209f9), the 8-state block, has its own notes in that
-commit. The figures below come from the whole sign-off run of release 2.0 on
-a fresh clone, which ended SIGNOFF PASS, and from the hand-off views built
-from the same final DEF (runs/release_2.0.rst).
+These notes describe release 3.0 (commit 52c5787), the area revision of the
+4-state block. It keeps the ports, registers, clocks, modes and constraints
+of release 2.0 (commit 7e34722) with a smaller netlist (135,297 cells at
+synthesis, the SRAMs aside) on a smaller outline. Release 2.0 and release
+1.0 (commit 7d209f9, the 8-state block) have their own notes in those
+commits. The figures below come from the whole sign-off run of release 3.0
+on a fresh clone, which ended SIGNOFF PASS, and from the hand-off views
+built from the same final DEF (runs/release_3.0.rst).
 
 The ports, streams, registers and resets are specified in the interface
 specification (doc/interface.rst) and the block itself in the block
@@ -37,11 +40,11 @@ below, with heights measured from the instance's lower edge as placed.
 ============ ================================ ================================ ======================================
 orientation  sample pins                      soft-value pins                  south-edge group and ``clk``
 ============ ================================ ================================ ======================================
-R0           west edge, 221.66 to 764.92 um   east edge, 381.26 to 576.34 um   south edge, ``clk`` 24.0 um from the
+R0           west edge, 427.04 to 740.98 um   east edge, 347.66 to 467.14 um   south edge, ``clk`` 24.0 um from the
                                                                                south-west corner
-MY           east edge, 221.66 to 764.92 um   west edge, 381.26 to 576.34 um   south edge in reverse order, ``clk``
+MY           east edge, 427.04 to 740.98 um   west edge, 347.66 to 467.14 um   south edge in reverse order, ``clk``
                                                                                24.0 um from the south-east corner
-MX           west edge, 1,079.72 to 1,622.98  east edge, 1,268.30 to 1,463.38  north edge, ``clk`` 24.0 um from the
+MX           west edge, 1,012.94 to 1,326.88  east edge, 1,286.78 to 1,406.26  north edge, ``clk`` 24.0 um from the
              um, in reverse order             um, in reverse order             north-west corner
 ============ ================================ ================================ ======================================
 
@@ -53,30 +56,31 @@ clock pin is no longer at the south-west corner, where the clock pad is.
 Outline and pins
 ----------------
 
-The outline was fixed at the freeze of the derivative's RTL (commit 6622e1a)
-and set in the flow by commit 0e6b602.
+The outline was fixed at the freeze of the area revision's RTL (commit
+71f2015) and set in the flow by commit 7f04298. The die is 9.6% smaller in
+area than that of release 2.0 (2,739.36 by 1,844.64 um).
 
 ====== ========================= ==================================================
 item   size                      note
 ====== ========================= ==================================================
-die    2,739.36 by 1,844.64 um   5,053,133 um2, the SIZE of the abstract
-core   2,699.04 by 1,799.28 um   476 rows, lower-left corner at (20.16, 22.68) um
+die    2,603.04 by 1,753.92 um   4,565,524 um2, the SIZE of the abstract
+core   2,562.72 by 1,708.56 um   452 rows, lower-left corner at (20.16, 22.68) um
 ====== ========================= ==================================================
 
 ===== ======= ===== ======================================================= ====================================
 edge  layer   pins  ports                                                   span along the edge
 ===== ======= ===== ======================================================= ====================================
-west  Metal3  63    ``sample_valid``, ``sample_ready``, ``sample_data``,    221.66 to 764.92 um north of the
+west  Metal3  63    ``sample_valid``, ``sample_ready``, ``sample_data``,    427.04 to 740.98 um north of the
                     ``sample_tag``, ``sample_last``                         south-west corner
-east  Metal3  34    ``soft_valid``, ``soft_ready``, ``soft_data``,          381.26 to 576.34 um north of the
+east  Metal3  34    ``soft_valid``, ``soft_ready``, ``soft_data``,          347.66 to 467.14 um north of the
                     ``soft_tag``, ``soft_first``, ``soft_last``             south-east corner
-south Metal2  113   ``clk``, ``cfg_clk``, ``rst_n``, ``cfg_rst_n``,         23.90 to 1,934.50 um east of the
+south Metal2  113   ``clk``, ``cfg_clk``, ``rst_n``, ``cfg_rst_n``,         23.90 to 1,798.18 um east of the
                     ``reg_*``, ``scan_en``, ``test_mode``, ``scan_in``,     south-west corner
                     ``scan_out``
 north         0
 ===== ======= ===== ======================================================= ====================================
 
-The spans are those of the abstract of the release 2.0 hand-off, which is the
+The spans are those of the abstract of the release 3.0 hand-off, which is the
 reference for the pin positions. Signal pins are 0.20 by 0.72 um shapes on
 the die boundary, at least one track apart (0.48 um on Metal2, 0.42 um on
 Metal3). No pin is placed behind an SRAM. The south pins therefore lie in the
@@ -113,17 +117,16 @@ specification's and apply at the slow corner.
 =========== ====== ============== ============== ============== =========================================
 clock       corner earliest (ns)  latest (ns)    skew (ns)      run
 =========== ====== ============== ============== ============== =========================================
-``clk``     slow   2.343          2.564          0.221          clock report, release 2.0 hand-off
-``clk``     fast   0.981          1.085          0.105          clock report, release 2.0 hand-off
-``cfg_clk`` slow   0.440          0.451          0.011          clock report, release 2.0 hand-off
-``cfg_clk`` fast   0.190          0.198          0.008          clock report, release 2.0 hand-off
+``clk``     slow   1.898          2.133          0.235          clock report, release 3.0 hand-off
+``clk``     fast   0.907          1.033          0.126          clock report, release 3.0 hand-off
+``cfg_clk`` slow   0.525          0.533          0.008          clock report, release 3.0 hand-off
+``cfg_clk`` fast   0.219          0.228          0.008          clock report, release 3.0 hand-off
 limit       slow                  2.7            0.6
 =========== ====== ============== ============== ============== =========================================
 
 The hand-off writes the clock report of each corner (see Hand-off views).
-The port budgets below count
-from the mean arrival inside the block, so the clocks of the front end and
-the decoder are balanced against that arrival.
+The port budgets below count from the mean arrival inside the block, so the
+clocks of the front end and the decoder are balanced against that arrival.
 
 Port timing
 -----------
@@ -163,7 +166,7 @@ each reset pin to the registers at 6.0 ns, without clock latency, and check
 no hold on them. The crossings between ``clk`` and ``cfg_clk`` inside the
 block are bounded the same way.
 
-The release 2.0 sign-off timed the block with these constraints at the
+The release 3.0 sign-off timed the block with these constraints at the
 slow, typical and fast corners. The worst setup and recovery slacks are those
 of the slow corner (1.08 V, 125 C), and the worst hold slacks those of the
 fast corner (1.32 V, -40 C).
@@ -171,12 +174,12 @@ fast corner (1.32 V, -40 C).
 ========= ====== ========== ===========================
 check     mode   slack (ns) run
 ========= ====== ========== ===========================
-setup     func   +0.124     release 2.0 sign-off
-hold      func   +0.098     release 2.0 sign-off
-recovery  func   +1.525     release 2.0 sign-off
-setup     shift  +2.013     release 2.0 sign-off
-hold      shift  +0.098     release 2.0 sign-off
-recovery  shift  +1.347     release 2.0 sign-off
+setup     func   +0.186     release 3.0 sign-off
+hold      func   +0.093     release 3.0 sign-off
+recovery  func   +1.085     release 3.0 sign-off
+setup     shift  +2.026     release 3.0 sign-off
+hold      shift  +0.093     release 3.0 sign-off
+recovery  shift  +0.880     release 3.0 sign-off
 ========= ====== ========== ===========================
 
 Power
@@ -190,12 +193,12 @@ block.
 element                layer                 width (um)   pitch (um)   arrangement
 ====================== ===================== ============ ============ ==========================================
 rails                  Metal1                0.44         one row      along the cell rows
-horizontal straps      Metal5                1.6          98.28        VDD and VSS alternating, joined to
-                                                                       TopMetal1
+horizontal straps      Metal5                1.6          98.28        VDD and VSS alternating, 17 VDD and
+                                                                       17 VSS straps, joined to TopMetal1
 SRAM straps            Metal5                2.0          10.08        across each SRAM to its Metal4 supply
                                                                        pins, joined to TopMetal1
-vertical straps, pins  TopMetal1             2.2          75.6         VDD and VSS alternating, 35 VDD and
-                                                                       36 VSS straps
+vertical straps, pins  TopMetal1             2.2          75.6         VDD and VSS alternating, 33 VDD and
+                                                                       34 VSS straps
 ring                   Metal5 and TopMetal1  5.0          2.0 spacing  4.5 um outside the core, VDD outside
                                                                        VSS
 ====================== ===================== ============ ============ ==========================================
@@ -207,9 +210,9 @@ only shapes of the block that it may reach.
 ================ ============== ============ =============================
 figure           value          limit        run
 ================ ============== ============ =============================
-IR drop, VDD     0.084%         3%           release 2.0 sign-off
-IR drop, VSS     0.109%         3%           release 2.0 sign-off
-workload power   43.5 mW                     release 2.0 sign-off
+IR drop, VDD     0.076%         3%           release 3.0 sign-off
+IR drop, VSS     0.074%         3%           release 3.0 sign-off
+workload power   44.4 mW                     release 3.0 sign-off
 ================ ============== ============ =============================
 
 The IR drop is static and counts from the block's TopMetal1 pins. The 3% per
@@ -217,7 +220,7 @@ rail is the specification's limit for the block alone. The drop of the
 chip's grid up to those pins adds to that of the block, so the budget of
 each rail is shared between the two levels, and the chip's share must leave
 room for the block's. The power figure is that of the workload run at the
-typical corner (1.20 V, 25 C).
+typical corner (1.20 V, 25 C). Release 2.0 drew 43.5 mW on the same run.
 
 Routing layers
 --------------
@@ -299,7 +302,7 @@ to 31. In GMSK bursts d0 carries the GMSK bit and d1 and d2 are zero.
 Scan
 ----
 
-Full scan covers the 15,299 registers in 16 chains, chain k running from
+Full scan covers the 13,349 registers in 16 chains, chain k running from
 ``scan_in[k]`` to ``scan_out[k]``. Chain 15 holds the ``cfg_clk`` registers
 and chains 0 to 14 the ``clk`` registers, so no chain mixes clocks. No chain
 ends on the first stage of a synchronizer.
@@ -307,9 +310,9 @@ ends on the first stage of a synchronizer.
 ======================== =========== ========== =================================
 chains                   clock       flops      source
 ======================== =========== ========== =================================
-0 to 3, 5 to 8, 10 to 13 ``clk``     1,009 each chain list, release 2.0 hand-off
-4, 9, 14                 ``clk``     1,010 each chain list, release 2.0 hand-off
-15                       ``cfg_clk`` 161        chain list, release 2.0 hand-off
+0 to 3, 5 to 8, 10 to 13 ``clk``     879 each   chain list, release 3.0 hand-off
+4, 9, 14                 ``clk``     880 each   chain list, release 3.0 hand-off
+15                       ``cfg_clk`` 161        chain list, release 3.0 hand-off
 ======================== =========== ========== =================================
 
 Scan shift uses the shift mode, with ``scan_en`` and ``test_mode`` at 1
@@ -317,8 +320,8 @@ and both clocks at 25 MHz (40 ns), against the shift budgets of the port
 timing table. ``test_mode`` opens the clock gates and bypasses the reset
 synchronizers. ``scan_out[k]`` repeats ``scan_in[k]`` delayed by as many
 shift cycles as chain k has flops. The scan-shift check of the sign-off run
-of release 2.0 shifted all 16 chains of the final netlist in this way, with both
-resets released, and passed.
+of release 3.0 shifted all 16 chains of the final netlist in this way, with
+both resets released, and passed.
 
 In functional operation ``scan_en`` and ``test_mode`` are held at 0. The
 constraints define only the functional and shift modes, so no capture mode
@@ -382,22 +385,49 @@ model writer takes the capture latency off it, which the block's 6.0 ns
 bound on the resets does not do. The hand-off adds the latency of the worst
 register back to these arcs, so under the same bound the chip sees each reset
 with at most the block's slack (runs/reset_arcs.rst). The models'
-reset slack is 0.0066 to 0.0070 ns (slow) and 0.0005 to 0.0007 ns (fast)
-below the block's. Against the chip's clock at the model's clock pin, these
-arcs are pessimistic by that latency (about 2.19 ns slow for ``clk``).
-``make check-views`` compares the models with the routed block within 0.010
+reset slack is 0.0005 to 0.0008 ns below the block's at both corners.
+Against the chip's clock at the model's clock pin, these arcs are
+pessimistic by that latency (about 1.82 ns slow for ``clk``).
+
+``make check-views`` compares the abstract with the final DEF (size, and the
+layers and rectangles of every pin), checks that the supply pins lie on
+TopMetal1 alone and that nothing in the abstract reaches TopMetal2, and reads
+both written constraint files on the routed block to look for unconstrained
+endpoints. It then compares the models with the routed block within 0.010
 ns at every port except the clocks, ``scan_en`` and ``test_mode`` (held by
 case analysis) and the eight inputs that drive nothing
-(``reg_wdata[31:24]``), at 0 ns input transitions and the 15 fF load. On the
-release 2.0 hand-off it passed on 394 port checks at each corner. No model
-slack exceeded the block's by more than 0.0001 ns, and none fell below it by
-more than 0.0070 ns (slow) or 0.0049 ns (fast).
+(``reg_wdata[31:24]``), at 0 ns input transitions and the 15 fF load. The
+resets are compared on their 6.0 ns bound.
 
-The release 2.0 sign-off found the layout clean in DRC, LVS and antenna
+On the release 3.0 hand-off the check failed on one of its 394 port checks
+at the slow corner, where the model gives the hold check of ``soft_ready``
+0.6310 ns of slack against the block's 0.6511 ns, which is outside the
+tolerance. The model errs on the safe side there, since its slack is the
+smaller, and the cause has not been traced (runs/release_3.0.rst). No model
+slack exceeded the block's by more than 0.0001 ns at either corner.
+
+======================= ====== ======== ================================================
+comparison              corner result   detail
+======================= ====== ======== ================================================
+abstract against DEF           pass     size equal to the die, 212 pins with equal
+                                        layers and rectangles, 35 ``VDD`` and 36 ``VSS``
+                                        shapes on TopMetal1, none on TopMetal2
+functional constraints         pass     no unconstrained endpoint besides the eight
+                                        unused inputs
+shift constraints              pass     the same
+timing model            slow   fail     worst -0.0200 ns (``soft_ready`` hold), next
+                                        -0.0030 ns (``reg_addr[6]`` setup)
+timing model            fast   pass     worst -0.0083 ns (``soft_ready`` hold), next
+                                        -0.0051 ns (``reg_addr[7]`` setup)
+======================= ====== ======== ================================================
+
+The differences are model slack less block slack.
+
+The release 3.0 sign-off found the layout clean in DRC, LVS and antenna
 checks. Its DRC used the kit's deck without the extra rules, which sign-off
 leaves out above 10,000 cells, and did not check density. Its DRC and LVS
 treated the SRAMs as black boxes. The same run proved the final netlist
-equal to the synthesis netlist register by register (15,299 registers).
+equal to the synthesis netlist register by register (13,349 registers).
 
 The loop report times the state-metric loop and the survivor to
 branch-metric path against one 6.41 ns cycle in functional mode. For the
@@ -411,11 +441,11 @@ path of be5d38d with the same parasitics.
 ========================== ====== ================ ================ ====================================
 loop                       corner setup slack (ns) hold slack (ns)  run
 ========================== ====== ================ ================ ====================================
-state-metric loop          slow   +0.052           +0.504           loop report, release 2.0 hand-off
-survivor to branch metric  slow   +0.122           +0.601           loop report, release 2.0 hand-off
-state-metric loop          fast   +3.720           +0.166           loop report, release 2.0 hand-off
-survivor to branch metric  fast   +3.720           +0.209           loop report, release 2.0 hand-off
+state-metric loop          slow   +0.120           +0.538           loop report, release 3.0 hand-off
+survivor to branch metric  slow   +0.260           +0.719           loop report, release 3.0 hand-off
+state-metric loop          fast   +3.770           +0.166           loop report, release 3.0 hand-off
+survivor to branch metric  fast   +3.770           +0.246           loop report, release 3.0 hand-off
 ========================== ====== ================ ================ ====================================
 
 No exception of the constraints touches a loop path (loop report, release
-2.0 hand-off).
+3.0 hand-off).

@@ -68,6 +68,9 @@ be5d38d    sign-off (b)   +0.086                 +0.093
 7f04298    clock tree     +0.183     0.0         +0.050                         149,230 2.73
 7f04298    routing        +0.184     0.0         +0.060      0          0       149,602 2.73
 7f04298    final          +0.070     0.0         +0.085      0          0       150,742 2.74
+bd9037e    sign-off (m)   +0.186                 +0.093                 0
+52c5787    final          +0.070     0.0         +0.085      0          0       150,746 2.74
+52c5787    sign-off (n)   +0.186                 +0.093                 0
 ========== ============== ========== =========== =========== ========== ======= ======= =========
 
 Notes to the table: (a) trial with the compare-select cores in a region of
@@ -88,7 +91,11 @@ layout built again from a fresh clone, SIGNOFF PASS. (k) the area revision's
 frozen RTL on a provisional core of 2,574.24 by 1,716.12 um, from which its
 outline was fixed. (l) the fixed outline with F against the north row's
 keep-out, not committed; F was then moved eight rows lower
-(runs/area_pass.rst).
+(runs/area_pass.rst). (m) the whole sign-off, SIGNOFF FAIL on the port buffers of
+the resets, the further bench's build for coverage and the mutant bar
+(runs/area_pass.rst). (n) release 3.0, the whole sign-off from a fresh
+clone, SIGNOFF PASS; the release run fails on the mutant bar alone
+(runs/release_3.0.rst).
 
 Records
 -------
@@ -132,4 +139,6 @@ release_2.0.rst              the sign-off, hand-off views, views check and relea
 area_pass.rst                the area revision's outline from its frozen RTL; F
                              eight rows below the north row's keep-out, so that
                              W0's read registers stand at their pins
+release_3.0.rst              the sign-off, hand-off views, views check and release
+                             verdict of 52c5787
 ============================ ===================================================
