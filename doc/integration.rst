@@ -403,7 +403,10 @@ On the release 3.0 hand-off the check failed on one of its 394 port checks
 at the slow corner, where the model gives the hold check of ``soft_ready``
 0.6310 ns of slack against the block's 0.6511 ns, which is outside the
 tolerance. The model errs on the safe side there, since its slack is the
-smaller, and the cause has not been traced (runs/release_3.0.rst). No model
+smaller. The model writer gives the paths into
+``u_traceback/queue_count[0]`` 0.014 to 0.020 ns less delay than the timer
+reports for them (runs/soft_ready_model.rst), so the chip sees up to 0.020
+ns less hold slack on ``soft_ready`` than the block has. No model
 slack exceeded the block's by more than 0.0001 ns at either corner.
 
 ======================= ====== ======== ================================================

@@ -141,4 +141,6 @@ area_pass.rst                the area revision's outline from its frozen RTL; F
                              W0's read registers stand at their pins
 release_3.0.rst              the sign-off, hand-off views, views check and release
                              verdict of 52c5787
+soft_ready_model.rst         the slow model's hold of ``soft_ready``, 0.020 ns
+                             tighter than the block, traced to the model writer
 ============================ ===================================================

@@ -122,8 +122,10 @@ The slow model is 0.020 ns tighter than the block on the hold of
 The block's worst hold path from ``soft_ready`` runs through a hold buffer
 and the port's input buffer to ``u_traceback/queue_count[0]`` (0.6511 ns
 falling, about 0.67 ns rising), whose clock passes the traceback's clock
-gate and arrives at 2.0544 ns; neither edge gives the model's 0.6310 ns, and
-the cause was not traced further. Every other port of both models lies within
+gate and arrives at 2.0544 ns; neither edge gives the model's 0.6310 ns.
+runs/soft_ready_model.rst traces the difference to the model writer, which
+gives the paths into ``u_traceback/queue_count[0]`` 0.014 to 0.020 ns less
+delay than the timer does. Every other port of both models lies within
 -0.0083 and +0.0001 ns of the block, the resets included.
 
 Release verdict
@@ -153,7 +155,7 @@ What was not checked
 
 - The release run fails on the mutant bar by the locked testbench alone.
 - The views check fails on the hold of ``soft_ready`` in the slow model, as
-  above.
+  above (runs/soft_ready_model.rst).
 - The views check compares the timing models only at 0 ns input transitions
   and at the 15 fF load, and exempts the clocks, the two test ports held by
   case analysis and the eight unused ``reg_wdata`` inputs.
