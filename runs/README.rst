@@ -143,4 +143,6 @@ release_3.0.rst              the sign-off, hand-off views, views check and relea
                              verdict of 52c5787
 soft_ready_model.rst         the slow model's hold of ``soft_ready``, 0.020 ns
                              tighter than the block, traced to the model writer
+release_rebuilds.rst         the rebuild commands of releases 2.0 and 1.0 run
+                             again from their commits
 ============================ ===================================================

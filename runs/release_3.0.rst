@@ -164,4 +164,5 @@ What was not checked
 - 1,737 compare points of sign-off's equivalence against the RTL rest on
   random simulation.
 - The views were not read into a chip-level run.
-- The rebuild commands of releases 2.0 and 1.0 were not run again.
+- The rebuild commands of releases 2.0 and 1.0 were run again later, each
+  from its own commit (runs/release_rebuilds.rst).
