@@ -7,8 +7,9 @@ ns, which is 0.0200 ns apart against a tolerance of 0.010 ns. The fast
 model is 0.0083 ns tighter on the same port. Every other compared port of
 both models lies within -0.0051 and +0.0001 ns of the block. This record
 traces the difference on the final layout of 52c5787 with its slow
-parasitics, in sessions that load the slow corner alone and read the model
-constraints of the hand-off, as the hand-off does.
+parasitics (and, below, at the fast corner), in sessions that load one
+corner alone and read the model constraints of the hand-off, as the
+hand-off does.
 
 The hold arc of an input in the model is the largest margin over the paths
 from that input, where the margin is the capture clock latency, less the data
@@ -65,6 +66,19 @@ therefore belongs to the paths into ``queue_count[0]``, while the paths into
 input buffer, are modelled exactly. With the xnor2 held unate the offset
 falls to 0.0138 ns but stays.
 
+The same two sessions at the fast corner, on the fast parasitics:
+
+==================================== ================= ================= ====================
+fast corner, session change          model             block             model less block
+==================================== ================= ================= ====================
+none                                 0.6121 / 0.6006   0.6038 / 0.6006   +0.0083 / 0.0000
+the a21o before ``queue_count[0]``   0.5750 / 0.6006   0.5750 / 0.6006   0.0000 / 0.0000
+disabled
+==================================== ================= ================= ====================
+
+There the falling margin is set by ``queue_count[0]`` and the rising one by
+``queue_count[2]``, and the offset is again confined to the first.
+
 Diagnosis
 ---------
 
@@ -83,4 +97,3 @@ Not checked
 
 - The stage inside the xnor2, nor2 and a21o chain where the writer departs
   from the timer was not found; the experiments stop at the two changes above.
-- The fast model's 0.0083 ns on the same port was not traced separately.
