@@ -396,18 +396,21 @@ both written constraint files on the routed block to look for unconstrained
 endpoints. It then compares the models with the routed block within 0.010
 ns at every port except the clocks, ``scan_en`` and ``test_mode`` (held by
 case analysis) and the eight inputs that drive nothing
-(``reg_wdata[31:24]``), at 0 ns input transitions and the 15 fF load. The
-resets are compared on their 6.0 ns bound.
+(``reg_wdata[31:24]``), at 0 ns input transitions and the 15 fF load, and
+compares every input again behind the specification's driver, sg13g2_buf_4,
+with the clocks at an ideal edge. The resets are compared on their 6.0 ns
+bound.
 
 On the release 3.0 hand-off the check failed on one of its 394 port checks
 at the slow corner, where the model gives the hold check of ``soft_ready``
 0.6310 ns of slack against the block's 0.6511 ns, which is outside the
-tolerance. The model errs on the safe side there, since its slack is the
-smaller. The model writer gives the paths into
-``u_traceback/queue_count[0]`` 0.014 to 0.020 ns less delay than the timer
-reports for them (runs/soft_ready_model.rst), so the chip sees up to 0.020
-ns less hold slack on ``soft_ready`` than the block has. No model
-slack exceeded the block's by more than 0.0001 ns at either corner.
+tolerance, and behind the driver by the same 0.020 ns. The model errs on the
+safe side there, since its slack is the smaller. The model writer gives the
+paths into ``u_traceback/queue_count[0]`` 0.014 to 0.020 ns less delay than
+the timer reports for them (runs/soft_ready_model.rst), so the chip sees up
+to 0.020 ns less hold slack on ``soft_ready`` than the block has. No model
+slack exceeded the block's by more than 0.0001 ns at either corner with bare
+inputs, or by more than 0.0008 ns behind the driver.
 
 ======================= ====== ======== ================================================
 comparison              corner result   detail
@@ -422,6 +425,10 @@ timing model            slow   fail     worst -0.0200 ns (``soft_ready`` hold), 
                                         -0.0030 ns (``reg_addr[6]`` setup)
 timing model            fast   pass     worst -0.0083 ns (``soft_ready`` hold), next
                                         -0.0051 ns (``reg_addr[7]`` setup)
+inputs behind driver    slow   fail     worst -0.0199 ns (``soft_ready`` hold), others
+                                        -0.0036 to +0.0008 ns
+inputs behind driver    fast   pass     worst -0.0083 ns (``soft_ready`` hold), others
+                                        -0.0056 to +0.0003 ns
 ======================= ====== ======== ================================================
 
 The differences are model slack less block slack.

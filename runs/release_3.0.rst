@@ -128,6 +128,22 @@ gives the paths into ``u_traceback/queue_count[0]`` 0.014 to 0.020 ns less
 delay than the timer does. Every other port of both models lies within
 -0.0083 and +0.0001 ns of the block, the resets included.
 
+After the release the views check was extended to compare every input a
+second time behind the specification's driver, sg13g2_buf_4, with the clocks
+at an ideal edge (scripts/README.rst, Timing model). Run on the same views,
+rebuilt by ``make handoff`` from the release's layout with equal digests
+apart from the time stamps of the GDS and SPEF, it gave:
+
+::
+
+    model slow behind sg13g2_buf_4: 228 input checks, -0.0199 to +0.0008, worst at soft_ready hold
+    FAIL port soft_ready hold behind sg13g2_buf_4: model slack 0.6531 ns, block 0.6730 ns, off by -0.0199 ns
+    model fast behind sg13g2_buf_4: 228 input checks, -0.0083 to +0.0003, worst at soft_ready hold
+
+Behind the driver, every input but ``soft_ready`` lies within -0.0056 and
++0.0008 ns of the block, and ``soft_ready`` keeps the offset of the model
+writer (runs/soft_ready_model.rst).
+
 Release verdict
 ---------------
 
@@ -156,9 +172,10 @@ What was not checked
 - The release run fails on the mutant bar by the locked testbench alone.
 - The views check fails on the hold of ``soft_ready`` in the slow model, as
   above (runs/soft_ready_model.rst).
-- The views check compares the timing models only at 0 ns input transitions
+- The views check compared the timing models only at 0 ns input transitions
   and at the 15 fF load, and exempts the clocks, the two test ports held by
-  case analysis and the eight unused ``reg_wdata`` inputs.
+  case analysis and the eight unused ``reg_wdata`` inputs. It was later
+  extended to time every data input again behind sg13g2_buf_4 (below).
 - DRC ran without the kit's extra rules and without density, and the SRAMs
   are black boxes in DRC and LVS.
 - 1,737 compare points of sign-off's equivalence against the RTL rest on

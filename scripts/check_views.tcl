@@ -6,6 +6,9 @@ set work $::env(VIEWS_WORK)
 set lines {}
 set failures {}
 
+# the specification's driver of every input
+set port_driver sg13g2_buf_4
+
 proc note {line} { lappend ::lines $line }
 proc fail {message} { lappend ::failures $message }
 
@@ -289,6 +292,21 @@ if {[string match block_* $step]} {
     }
     close $data
     note "block $corner: [dict size $ports] ports timed under [file tail $sdc] with [file tail $spef]"
+
+    # the inputs again behind the specification's driver, which model.sdc leaves out; the
+    # clocks keep their ideal edge, so only the data transition at each input changes
+    set data_inputs [lmap port [all_inputs] { if {[get_full_name $port] in $clock_ports} continue; set port }]
+    set_driving_cell -lib_cell $port_driver -pin X $data_inputs
+    set data [open $work/${corner}_driven.txt w]
+    set driven 0
+    foreach port $data_inputs {
+        set name [get_full_name $port]
+        if {$name in [dict keys $supply_pins]} continue
+        puts $data [list name $name slack_max [get_property $port slack_max] slack_min [get_property $port slack_min]]
+        incr driven
+    }
+    close $data
+    note "block $corner: $driven inputs timed again behind $port_driver"
     finish
 }
 
@@ -298,9 +316,13 @@ if {[string match model_* $step]} {
     set lib $handoff/${design}_$corner.lib
     set sdc $handoff/model.sdc
     set figures $work/${corner}_ports.txt
-    require $lib $sdc $figures
+    set driven_figures $work/${corner}_driven.txt
+    set cell_lib [lsearch -inline $liberty($corner) */sg13g2_stdcell_*]
+    require $lib $sdc $figures $driven_figures $cell_lib
     define_corners $corner
     quietly "$corner model" { read_liberty -corner $corner $lib }
+    # for the port driver only
+    quietly "$corner cells" { read_liberty -corner $corner $cell_lib }
     set cell [get_lib_cells -quiet */$design]
     if {[llength $cell] != 1} {
         fail "[file tail $lib] holds no cell $design"
@@ -448,6 +470,58 @@ if {[string match model_* $step]} {
         note [format "  %-16s %-6s %-5s model %8.4f block %8.4f difference %+.4f" {*}[lrange $item 1 6]]
     }
     dict for {reason names} $exempt { note "  exempt, $reason: [join [lsort -dictionary $names] {, }]" }
+
+    # the same inputs behind the specification's driver, against the block's figures so driven
+    set driven_rows {}
+    set handle [open $driven_figures]
+    foreach line [split [read $handle] \n] {
+        if {$line eq ""} continue
+        if {[catch {dict get $line name} name] || [catch {dict get $line slack_max}] || [catch {dict get $line slack_min}]} {
+            fail "unparsed line in [file tail $driven_figures]: [string range $line 0 80]"
+            continue
+        }
+        dict set driven_rows $name $line
+    }
+    close $handle
+    set clock_ports [lmap name [dict keys $rows] { if {[dict get $rows $name kind] ne "clock"} continue; set name }]
+    set data_inputs [lmap port [all_inputs] { if {[get_full_name $port] in $clock_ports} continue; set port }]
+    set_driving_cell -lib_cell $port_driver -pin X $data_inputs
+    set driven_compared {}
+    dict for {name row} $rows {
+        if {[dict get $row kind] ni {timed bound} || [dict get $row direction] ne "input"} continue
+        if {![dict exists $driven_rows $name]} {
+            fail "port $name has no figures behind $port_driver in [file tail $driven_figures]"
+            continue
+        }
+        set port [get_ports $name]
+        foreach check {setup hold} side {max min} {
+            set block [number [dict get $driven_rows $name slack_$side]]
+            set model [number [get_property $port slack_$side]]
+            if {$block eq "" && $model eq ""} continue
+            if {$block eq "" || $model eq ""} {
+                fail "port $name behind $port_driver: $check slack [expr {$model eq "" ? "missing in the model" : "missing in the block"}]"
+                continue
+            }
+            set difference [expr {$model - $block}]
+            lappend driven_compared [list [expr {abs($difference)}] $name $check $model $block $difference]
+            if {abs($difference) > $tolerance} {
+                fail [format "port %s %s behind %s: model slack %.4f ns, block %.4f ns, off by %+.4f ns" $name $check $port_driver $model $block $difference]
+            }
+        }
+    }
+    set driven_compared [lsort -real -decreasing -index 0 $driven_compared]
+    set table [open $work/${corner}_driven_compare.txt w]
+    puts $table [format "%-16s %-5s %9s %9s %10s" port check model block difference]
+    foreach item $driven_compared { puts $table [format "%-16s %-5s %9.4f %9.4f %+10.4f" {*}[lrange $item 1 end]] }
+    close $table
+    if {![llength $driven_compared]} {
+        fail "no input compared behind $port_driver"
+    } else {
+        set differences [lmap item $driven_compared { lindex $item 5 }]
+        note [format "model %s behind %s: %d input checks, %+.4f to %+.4f, worst at %s %s" $corner $port_driver \
+            [llength $driven_compared] [tcl::mathfunc::min {*}$differences] [tcl::mathfunc::max {*}$differences] \
+            [lindex $driven_compared 0 1] [lindex $driven_compared 0 2]]
+    }
     finish
 }
 
