@@ -86,8 +86,8 @@ max = 3000
 figure = "bench_latency_cycles"
 max = 1500
 
-# outline of the 4-state block, fixed at its RTL freeze: 3:2 core at 62% of the placed area,
-# die 2,739.36 x 1,844.64 um
+# outline of the area revision, fixed at its RTL freeze: 3:2 core at 62% of the placed area,
+# die 2,603.04 x 1,753.92 um
 [[goal]]
 figure = "die_area_um2"
-max = 5053134
+max = 4565524

@@ -60,9 +60,3 @@ reason = "holding registers loaded only as the request rises and captured once t
 what = "unread_input"
 names = ["reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
 reason = "no register has a field above bit 23, and the port keeps the requirements' 32 bits"
-
-# outline of the area revision, fixed at its RTL freeze (71f2015): 3:2 core at 62% of the placed area,
-# die 2,603.04 x 1,753.92 um
-[[goal]]
-figure = "die_area_um2"
-max = 4565524
