@@ -37,6 +37,16 @@ module mignonette_eq_tb;
   // cycles that an offered sample must wait before the input counts as backed up
   localparam int backed_up_cycles = 3000;
 
+  // a factorizer that took a burst while the burst ahead still waited for its filter pass would
+  // accept bursts every 933 cycles, each leaving it 785 cycles after its last sample; the hold ends
+  // one such period after the fifth burst would have left it, so its release meets a Cholesky
+  localparam int unheld_accept_period = 933;
+  localparam int unheld_factorizer_exit = 785;
+  localparam int release_hold_cycles = 4 * unheld_accept_period + 147 + unheld_factorizer_exit + unheld_accept_period;
+
+  // one burst ahead of the factorizer's exit, one in each W buffer and one in each T buffer
+  localparam int in_flight_limit = 5;
+
   // register crossing at clk periods above cfg_clk's, besides +period_ns
   localparam real slow_periods_ns [2] = '{30.0, 23.0};
   localparam int pulse_trials = 6;
@@ -271,6 +281,12 @@ module mignonette_eq_tb;
   bit floored_known = 1;
   int max_latency = 0;
   int bursts_out = 0;
+  int bursts_started = 0;
+  int in_flight_base = 0;
+  bit in_flight_check = 0;
+  int most_in_flight = 0;
+  longint release_cycle = -1;
+  int latency_after_release = 0;
   int beat_index = 0;
   int beats_total = 0;
   int dropped_beats = 0;
@@ -338,6 +354,7 @@ module mignonette_eq_tb;
   task automatic take_beat(logic [31:0] beat);
     logic [43:0] entry;
     logic [31:0] want;
+    longint committed;
     longint latency;
     beats_total++;
     check_format(beat);
@@ -359,8 +376,11 @@ module mignonette_eq_tb;
       last_beat_ns.push_back(clk_edge_ns + period_ns);
       last_beat_cycle.push_back(cycle + 1);
       if (commit_cycle.size() > 0) begin
-        latency = cycle + 1 - commit_cycle.pop_front();
+        committed = commit_cycle.pop_front();
+        latency = cycle + 1 - committed;
         if (latency > longint'(max_latency)) max_latency = int'(latency);
+        if (release_cycle >= 0 && committed > release_cycle && latency > longint'(latency_after_release))
+          latency_after_release = int'(latency);
       end
     end
   endtask
@@ -632,6 +652,12 @@ module mignonette_eq_tb;
       end
       active_sample = line - first;
       if (line == first) begin
+        bursts_started++;
+        if (bursts_started - bursts_out - in_flight_base > most_in_flight)
+          most_in_flight = bursts_started - bursts_out - in_flight_base;
+        if (in_flight_check && bursts_started - bursts_out - in_flight_base > in_flight_limit)
+          fail($sformatf("%s burst %0d taken with %0d bursts in flight, limit %0d", set_name, b,
+            bursts_started - bursts_out - in_flight_base, in_flight_limit));
         if (set_simple) expect_burst(b);
         if (next >= 0 && load_mem[next][23:0] !== load_value)
           fork
@@ -1105,6 +1131,7 @@ module mignonette_eq_tb;
     drain(300);
     check_counters("backpressure");
     fill_every_buffer();
+    hold_past_factorizer();
   endtask
 
   // soft_ready held low while bursts come back to back, until a sample has waited backed_up_cycles,
@@ -1140,6 +1167,54 @@ module mignonette_eq_tb;
     join
     drain(300);
     check_counters("backpressure with every buffer full");
+  endtask
+
+  // bursts back to back behind one long soft_ready hold (design review A2), the sets with large
+  // step-144 terms first, so the bursts held at the filter pass are the ones whose tables matter
+  task automatic hold_past_factorizer();
+    string names [$];
+    bit sent;
+    longint first_taken;
+    int held;
+    int out_base;
+    names = {"edges", "edge_bits", "workload", "edges", "edge_bits"};
+    out_base = bursts_out;
+    gap_mode = 0;
+    ready_mode = 3;
+    sent = 0;
+    in_flight_base = bursts_started - bursts_out;
+    most_in_flight = 0;
+    in_flight_check = 1;
+    fork
+      begin
+        foreach (names[i]) begin
+          load_set(names[i]);
+          send_list(every_burst(), 0);
+        end
+        sent = 1;
+      end
+      begin
+        held = bursts_started;
+        wait (bursts_started > held);
+        first_taken = cycle;
+        while (cycle < first_taken + release_hold_cycles) @(negedge clk);
+        held = bursts_started - held;
+        release_cycle = cycle;
+        $display("backpressure: soft_ready released %0d cycles after the first sample, %0d bursts taken, %0d beats out",
+          release_hold_cycles, held, bursts_out - out_base);
+        if (sent) fail("every burst taken during the soft_ready hold");
+        if (sample_valid !== 1'b1 || sample_ready === 1'b1) fail("the input did not back up during the soft_ready hold");
+        ready_mode = 0;
+      end
+    join
+    drain(300);
+    in_flight_check = 0;
+    $display("backpressure: up to %0d bursts in flight, latency after the release up to %0d cycles", most_in_flight,
+      latency_after_release);
+    if (latency_after_release == 0) fail("no burst committed after the release");
+    if (latency_after_release > latency_limit)
+      fail($sformatf("latency %0d cycles over %0d after the release", latency_after_release, latency_limit));
+    check_counters("backpressure after one long hold");
   endtask
 
   task automatic run_sets(string names [$], int mode);
@@ -1693,7 +1768,7 @@ module mignonette_eq_tb;
       "gmsk": run_gmsk();
       "v1": run_directed("v1");
       "v2": run_directed("v2");
-      "metrics": run_sets({"maxmetric", "oldtaps", "correlated", "flat", "edges"}, 0);
+      "metrics": run_sets({"maxmetric", "oldtaps", "correlated", "flat", "edges", "edge_bits"}, 0);
       "loadchange": run_loadchange();
       "registers": run_registers();
       "resets": run_resets();
