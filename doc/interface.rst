@@ -84,7 +84,8 @@ register reload, and otherwise only for one of ingest's holds:
 
 - at a burst's first sample, while ``CONTROL`` disables, while both raw
   buffers are taken, or while a committed burst has not yet left the
-  factorizer, which it does at the end of the whitener's sample pass
+  factorizer, which it does when the factorizer ends the burst's step-144
+  tables, 188 cycles into the prefilter's filter pass
 - at a burst's sample 61, while the previous burst's training samples are
   still in use
 
@@ -93,9 +94,10 @@ at the factorizer (doc/plan.rst, Burst flow and throughput). With
 ``soft_ready`` held high, the last beat of every burst leaves at most 1,500
 cycles after its last sample was accepted, at any offered rate, and bursts
 offered back to back are accepted at a rate of at least one per 3,000
-cycles. At 4 states the testbench measures 1,417 cycles from a burst's last
+cycles. At 4 states the testbench measures 1,413 cycles from a burst's last
 sample to its last beat, for a burst alone and for bursts offered back to
-back, and one burst every 933 cycles when they are offered back to back.
+back, and one burst every 1,160 cycles when they are offered back to back
+(release 3.0's workload and throughput runs).
 
 Soft values
 -----------
