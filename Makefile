@@ -14,6 +14,7 @@ include tools/tools.mk
 include tools/equiv.mk
 include scripts/checks.mk
 include scripts/views.mk
+include eco/eco.mk
 include tests/test.mk
 FLOW_LIB := $(wildcard flow/lib/*.tcl) $(DESIGN_SETUP)
 
