@@ -28,3 +28,54 @@ $(ECO_SOURCE)/.applied: $(ECO_BUILD)/source.sha
 
 eco-model-check: $(ECO_SOURCE)/.applied
 	cd $(ECO_SOURCE) && python3 model/check_model.py
+
+# the layout of release 3.1: the patched RTL synthesized as release 3.0 was, its netlist
+# compared with release 3.0's final database, and the edits made on that database; each stage
+# reruns when the content of its inputs changes
+ECO_RTL = python3 -c 'import json; print(" ".join("$(ECO_SOURCE)/" + f for f in json.load(open("$(ECO_SOURCE)/design.json"))["files"]))'
+ECO_FINAL := $(ECO_BUILD)/final
+.PHONY: eco-synth eco-edits eco-layout eco-equiv
+
+eco-synth: $(ECO_SOURCE)/.applied
+	$(MAKE) synth BUILD=$(ECO_BUILD) RTL_FILES="$$($(ECO_RTL))"
+
+eco-edits: eco-synth
+	$(MAKE) $(ECO_BUILD)/eco/edits.tcl
+
+$(ECO_BUILD)/eco/inputs.sha: $(ECO_BUILD)/synth/$(DESIGN).v $(BUILD)/final/$(DESIGN).odb flow/eco_diff.py flow/eco_netlist.py FORCE
+	$(call hash_inputs)
+
+$(ECO_BUILD)/eco/edits.tcl: $(ECO_BUILD)/eco/inputs.sha
+	python3 flow/eco_diff.py $(BUILD)/final/$(DESIGN).v $(ECO_BUILD)/synth/$(DESIGN).v $@ $(ECO_BUILD)/eco/diff.json \
+	    $(SYNTH_LIBERTY) $(call stage_log,release31/eco,diff)
+
+# on release 3.0's final database and sign-off wires, as make rebuilds them
+$(ECO_FINAL)/inputs.sha: $(ECO_BUILD)/eco/edits.tcl $(BUILD)/final/$(DESIGN).odb $(BUILD)/final/$(DESIGN).slow.spef \
+    $(BUILD)/final/$(DESIGN).fast.spef $(BUILD)/place/scan_chains.txt flow/functional_eco.tcl $(FLOW_LIB) FORCE
+	$(call hash_inputs)
+
+$(ECO_FINAL)/$(DESIGN).odb: $(ECO_FINAL)/inputs.sha
+	BUILD_DIR=$(ECO_BUILD) ECO_BASE=$(BUILD)/final ECO_SPEF=$(BUILD)/final/$(DESIGN) \
+	    ECO_EDITS=$(ECO_BUILD)/eco/edits.tcl ECO_OUT=$(ECO_BUILD)/eco ECO_CHAINS=$(BUILD)/place/scan_chains.txt \
+	    $(PNR) flow/functional_eco.tcl $(call stage_log,release31/eco,layout)
+	mkdir -p $(ECO_BUILD)/place
+	cp $(ECO_BUILD)/eco/scan_chains.txt $(ECO_BUILD)/place/scan_chains.txt
+
+$(ECO_FINAL)/$(DESIGN).spef: $(ECO_FINAL)/$(DESIGN).odb flow/extract.tcl
+	$(call EXTRACT,$(ECO_FINAL)/$(DESIGN).def,$@) $(call stage_log,release31/final,extract)
+
+$(ECO_FINAL)/$(DESIGN).%.spef: $(ECO_FINAL)/$(DESIGN).spef
+	$(call corner_spef,$<,$*,$@)
+
+$(ECO_FINAL)/report.txt: $(ECO_FINAL)/$(DESIGN).slow.spef $(ECO_FINAL)/$(DESIGN).fast.spef flow/final_report.tcl
+	BUILD_DIR=$(ECO_BUILD) FINAL_SPEF=$(ECO_FINAL)/$(DESIGN) $(PNR) flow/final_report.tcl $(call stage_log,release31/final,report)
+
+$(ECO_FINAL)/$(DESIGN).gds: $(ECO_FINAL)/$(DESIGN).odb flow/merge_gds.py
+	$(PYTHON_EXE) flow/merge_gds.py $(ECO_FINAL)/$(DESIGN).def $@ $(DESIGN) $(call stage_log,release31/final,merge_gds)
+
+eco-layout: eco-edits
+	$(MAKE) $(ECO_FINAL)/$(DESIGN).gds $(ECO_FINAL)/report.txt
+
+# the ECO's netlist against the patched RTL, through the patched synthesis
+eco-equiv: eco-layout
+	$(MAKE) equiv BUILD=$(ECO_BUILD) RTL_FILES="$$($(ECO_RTL))" EQUIV_NETLIST=$(ECO_FINAL)/$(DESIGN).v

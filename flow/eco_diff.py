@@ -1,0 +1,280 @@
+import collections
+import json
+import os
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import eco_netlist
+
+# the edits that turn a routed database into the patched RTL's netlist. Registers keep their
+# RTL names and are matched by them; every other net is matched by its function of the
+# registers, macros and ports, taken as its values over random patterns of those sources. Only
+# the inputs of registers, macros and output ports whose function changed are touched: each is
+# hooked to an existing net of its new function where one exists, and to new gates copied from
+# the patched netlist where none does. Cells left without loads are swept by the flow script.
+
+routed_path, patched_path, edits_path, report_path = sys.argv[1:5]
+liberty_paths = sys.argv[5:]
+
+functions = {}
+directions = eco_netlist.liberty_pins(liberty_paths, functions)
+scan_twins = {
+    'sg13g2_dfrbpq_1': 'sg13g2_sdfrbpq_1',
+    'sg13g2_dfrbpq_2': 'sg13g2_sdfrbpq_2',
+    'sg13g2_dfrbp_1': 'sg13g2_sdfrbp_1',
+    'sg13g2_dfrbp_2': 'sg13g2_sdfrbp_2',
+}
+scan_pins = {'SCD', 'SCE'}
+
+
+def is_source(master):
+    return master.startswith('RM_') or 'dfr' in master or master.startswith('sg13g2_slgcp') or \
+        master.startswith('sg13g2_dll') or master.startswith('sg13g2_dlh')
+
+
+def is_register(master):
+    return 'dfr' in master
+
+
+def direction(master, pin):
+    pins = directions[master]
+    return pins.get(pin, pins.get(pin.split('[')[0]))
+
+
+routed = eco_netlist.Netlist(routed_path, directions)
+patched = eco_netlist.Netlist(patched_path, directions)
+routed_values = eco_netlist.Values(routed, is_source, functions)
+patched_values = eco_netlist.Values(patched, is_source, functions)
+words = routed_values.words
+pattern_bits = 64 * words
+
+
+def db_name(name):
+    # the database escapes separators and brackets of flat names
+    if not name.startswith('\\'):
+        return name
+    return name[1:].replace('/', '\\/').replace('[', '\\[').replace(']', '\\]')
+
+
+def unit_of(name):
+    name = name.lstrip('\\')
+    return name.split('/')[0] if '/' in name else 'top'
+
+
+def population(value):
+    return sum(bin(int(word)).count('1') for word in value)
+
+
+def trusted(value):
+    # a function that is nearly constant over the patterns is not told apart from its neighbours
+    count = population(value)
+    return pattern_bits // 64 <= count <= pattern_bits - pattern_bits // 64
+
+
+# sources of both netlists by their RTL name
+def sources(netlist):
+    found = {}
+    for name, (master, connections) in netlist.cells.items():
+        if is_source(master):
+            found[eco_netlist.base_name(name)] = name
+    return found
+
+
+routed_sources = sources(routed)
+patched_sources = sources(patched)
+
+# existing nets by value, preferring the drivers that synthesis made over repair buffers and
+# never taking the clock tree's nets for data
+repair_prefixes = ('rebuffer', 'hold', 'fanout', 'remap', 'load_slew', 'input', 'output', 'split', 'clone', 'wire')
+
+
+def driver_rank(cell):
+    if cell == '<port>':
+        return 3
+    if cell.lstrip('\\').startswith('clkbuf') or cell.lstrip('\\').startswith('clkload'):
+        return None
+    if cell.lstrip('\\').startswith(repair_prefixes):
+        return 2
+    return 1
+
+
+by_value = {}
+for net, (cell, pin) in routed.driver.items():
+    rank = driver_rank(cell)
+    if rank is None:
+        continue
+    if cell != '<port>':
+        master = routed.cells[cell][0]
+        if master.startswith('sg13g2_tie'):
+            continue
+    key = routed_values.key(net)
+    if key not in by_value or rank < by_value[key][0]:
+        by_value[key] = (rank, cell, pin)
+
+# endpoints: the inputs of registers, clock gates and macros, and the output ports
+changed = []
+new_sources = []
+removed_sources = []
+for base, name in sorted(patched_sources.items()):
+    master, connections = patched.cells[name]
+    if base not in routed_sources:
+        new_sources.append(name)
+        continue
+    routed_name = routed_sources[base]
+    routed_master, routed_connections = routed.cells[routed_name]
+    routed_pins = dict(routed_connections)
+    for pin, net in connections:
+        if direction(master, pin) == 'output':
+            continue
+        if pin not in routed_pins:
+            raise SystemExit('pin %s of %s is not in the routed netlist' % (pin, routed_name))
+        if not (patched_values.of(net) == routed_values.of(routed_pins[pin])).all():
+            changed.append((routed_name, pin, net))
+for base, name in sorted(routed_sources.items()):
+    if base not in patched_sources:
+        removed_sources.append(name)
+for port in patched.outputs:
+    if port.startswith('scan_out'):
+        continue
+    if not (patched_values.of(port) == routed_values.of(port)).all():
+        changed.append(('<port>', port, port))
+
+# nets of the patched netlist, resolved to an existing driver or to a new gate
+lines = []
+resolved = {}
+new_cells = collections.Counter()
+reused = collections.Counter()
+counter = [0]
+
+
+def tcl_word(text):
+    return '{' + text + '}'
+
+
+def resolve(net):
+    # iterative, since cones run deep
+    stack = [net]
+    while stack:
+        current = stack[-1]
+        if current in resolved:
+            stack.pop()
+            continue
+        cell, pin = patched.driver[current]
+        if cell == '<port>':
+            resolved[current] = 'port ' + tcl_word(pin)
+            stack.pop()
+            continue
+        master, connections = patched.cells[cell]
+        value = patched_values.of(current)
+        key = value.tobytes()
+        if master.startswith('sg13g2_tie'):
+            counter[0] += 1
+            name = 'eco_tie_%d' % counter[0]
+            lines.append('eco_cell %s %s' % (name, master))
+            lines.append('eco_drive %s %s eco_net_%d' % (name, pin, counter[0]))
+            resolved[current] = 'new eco_net_%d' % counter[0]
+            new_cells[unit_of(cell)] += 1
+            stack.pop()
+            continue
+        if is_source(master):
+            base = eco_netlist.base_name(cell)
+            if base in routed_sources:
+                resolved[current] = 'db %s %s' % (tcl_word(db_name(routed_sources[base])), pin)
+            else:
+                resolved[current] = 'new ' + tcl_word('eco_q_' + db_name(base).replace('\\', ''))
+            stack.pop()
+            continue
+        if key in by_value and trusted(value):
+            rank, driver, driver_pin = by_value[key]
+            if driver == '<port>':
+                resolved[current] = 'port ' + tcl_word(driver_pin)
+            else:
+                resolved[current] = 'db %s %s' % (tcl_word(db_name(driver)), driver_pin)
+            reused[unit_of(cell)] += 1
+            stack.pop()
+            continue
+        inputs = [(p, n) for p, n in connections if p != pin]
+        missing = [n for p, n in inputs if n not in resolved]
+        if missing:
+            stack.extend(missing)
+            continue
+        counter[0] += 1
+        name = 'eco_%d' % counter[0]
+        output = 'eco_net_%d' % counter[0]
+        lines.append('eco_cell %s %s' % (name, master))
+        lines.append('eco_drive %s %s %s' % (name, pin, output))
+        for p, n in inputs:
+            lines.append('eco_hook %s %s %s' % (name, p, resolved[n]))
+        resolved[current] = 'new ' + output
+        new_cells[unit_of(cell)] += 1
+        stack.pop()
+    return resolved[net]
+
+
+# new registers, clock gates and macros first, so that cones can read their outputs
+new_registers = []
+for name in new_sources:
+    master, connections = patched.cells[name]
+    if not is_register(master):
+        raise SystemExit('new source %s (%s) is not a register; the script adds only registers' % (name, master))
+    instance = 'eco_reg_' + db_name(eco_netlist.base_name(name)).replace('\\', '')
+    lines.append('eco_cell %s %s' % (tcl_word(instance), scan_twins[master]))
+    for pin, net in connections:
+        if direction(master, pin) == 'output':
+            lines.append('eco_drive %s %s %s' % (tcl_word(instance), pin, tcl_word('eco_q_' + instance[8:])))
+    new_registers.append((instance, name))
+    new_cells[unit_of(name)] += 1
+
+# a clock or reset pin of a new register takes the net of the nearest existing register whose
+# pin has the same function, so new flops hang on the built tree's leaves
+like_candidates = {}
+for instance, name in new_registers:
+    master, connections = patched.cells[name]
+    for pin, net in connections:
+        if direction(master, pin) == 'output':
+            continue
+        if pin in ('CLK', 'RESET_B'):
+            key = (pin, patched_values.key(net))
+            if key not in like_candidates:
+                like_candidates[key] = sorted(
+                    db_name(routed_sources[base]) for base, routed_name in routed_sources.items()
+                    if base in patched_sources and pin in dict(routed.cells[routed_name][1])
+                    and is_register(routed.cells[routed_name][0])
+                    and routed_values.key(dict(routed.cells[routed_name][1])[pin]) == key[1])
+            candidates = like_candidates[key]
+            if not candidates:
+                raise SystemExit('no existing register has the %s of %s' % (pin, name))
+            lines.append('eco_hook_like %s %s {%s}' % (tcl_word(instance), pin,
+                                                       ' '.join(tcl_word(c) for c in candidates[:200])))
+        else:
+            lines.append('eco_hook %s %s %s' % (tcl_word(instance), pin, resolve(net)))
+
+for routed_name, pin, net in changed:
+    target = resolve(net)
+    if routed_name == '<port>':
+        lines.append('eco_rehook_port %s %s' % (tcl_word(pin), target))
+    else:
+        lines.append('eco_rehook %s %s %s' % (tcl_word(db_name(routed_name)), pin, target))
+
+for name in removed_sources:
+    master = routed.cells[name][0]
+    if not is_register(master):
+        raise SystemExit('source %s (%s) is gone from the patched netlist; the script removes only registers' %
+                         (name, master))
+    lines.append('eco_remove_register %s' % tcl_word(db_name(name)))
+
+with open(edits_path, 'w') as handle:
+    handle.write('\n'.join(lines) + '\n')
+
+report = {
+    'changed_endpoints': collections.Counter(unit_of(name if name != '<port>' else 'top') for name, _, _ in changed),
+    'new_cells': new_cells,
+    'reused_nets': reused,
+    'new_registers': len(new_registers),
+    'removed_registers': len(removed_sources),
+    'patterns': pattern_bits,
+}
+with open(report_path, 'w') as handle:
+    json.dump(report, handle, indent=1, sort_keys=True)
+print('eco_diff: %d endpoints changed, %d cells new (%d registers), %d registers removed, %d nets reused' %
+      (len(changed), sum(new_cells.values()), len(new_registers), len(removed_sources), sum(reused.values())))
