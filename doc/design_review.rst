@@ -417,15 +417,17 @@ model after the freeze, and P12 from the testbench at a slow ``clk``.
        handling of the burst's end, in the model and the RTL alike, and not
        the 4-state search.
      - moderate
-     - None in this release. The exact remedy factors the truncated
-       observation at the burst's end, which gives the last right-half steps
-       their own tap tables. That changes the state units' tables and the
-       survivor to branch-metric path, which closes at +0.122 ns, and needs
-       a review of its own. The draw stays in the model check as a listed
-       miss.
+     - None in releases 2.0 and 3.0. The remedy factors the truncated
+       observation at the burst's end, with the known tail on the
+       observation side and six end rows of their own factor (Review of the
+       burst-end remedy, E1 to E4 and B1). It is in release 3.1's model
+       (eco/model.patch), but it does not fit as an ECO on release 3.0, so
+       it waits for a new RTL release (runs/burst_end_remedy.rst). The draw
+       stays in release 3.0's model check as a listed miss.
      - check_model.py: the draw as a listed miss at 4 and 8 states, and the
        same draw decided right with the true samples past the burst;
-       ``check_model.py --edge-rate`` for the rate over 1,000 bursts
+       ``check_model.py --edge-rate`` for the rate over 1,000 bursts;
+       ``make eco-model-check`` for the remedy
    * - P12
      - ``clk`` at 30 ns, slower than ``cfg_clk``. Both resets are released at
        258.39 ns. The third cfg_clk edge is at 306.6 ns and the second clk
@@ -592,3 +594,141 @@ as the fix column gives, and the RTL was checked against it.
        the revision. Every beta_k is held before the filter pass starts.
      - ``throughput`` run for the interval (1,160 cycles on the frozen
        RTL), ``make stage-latency`` for the chain
+
+Review of the burst-end remedy
+------------------------------
+
+The remedy for finding P11 was planned as a functional ECO on release 3.0
+(release 3.1). The plan's revision was read once against the requirements
+alone, with each case worked from the block specification's figures (E1 to
+E4, all serious). The specification's revision for the remedy, written
+after the model had chosen four end rows, was then given with the
+requirements to one fresh reviewer, who worked its formulas, schedule and
+budgets by hand and in floating point (B1 to B7: B1 serious, B2 moderate,
+B3 to B7 minor). The remedy was changed in the model for B1. The
+specification's revision and its RTL did not land, because the remedy does
+not fit the ECO's budgets (runs/burst_end_remedy.rst), so the fixes of B2 to
+B7 stand for the specification of the new RTL release that takes the
+remedy, and the tests named for them are that release's: none has run on a
+landed RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - Cost of the exact remedy. One set of six rotated taps counts 950
+       cells in release 3.0 and one set of five recursive coefficients 619,
+       so a row with its own factor costs about 1,570 cells before its root
+       and step select. With the tail symbols among the unknowns, rows 142
+       to 147 differ, about 9,400 cells, against the plan's headroom.
+     - serious
+     - The remedy is costed per row in cells and roots before the model
+       chooses it, against about 5,000 cells added with removed cells
+       credited, and the tail symbols move to the observation side so that
+       fewer rows change.
+     - runs/burst_end_remedy.rst (cost per row); trial synthesis of the
+       first RTL: +8,792 cells for four end rows
+   * - E2
+     - Latency of the end factor. The recursion reads the end rows early in
+       the filter pass, so their roots must run in the front pass beside the
+       six stationary ones; twelve roots of 37 cycles end near cycle 456 and
+       the latency rises from 1,413 to about 1,512 cycles.
+     - serious
+     - The end rows' roots get their own line in the latency chain; a
+       remedy with fewer rows is preferred, and a second root unit is kept
+       out of the budget.
+     - stage latencies of the first RTL: 1,624 cycles, y_5 at cycle 503 of
+       the front pass
+   * - E3
+     - A new factor alone is not exact: the recursion filters Y with the
+       continuation z(148) = g_1 + g_2 + g_3 and z(149) = g_2 + g_3 + g_4,
+       so rows 143 and 144 keep terms of g alone (12% and 32% of s0 on P1's
+       taps, against a decision distance of 38%), and step-144 tables kept
+       beside the new rows add back terms that the truncated observation
+       leaves out.
+     - serious
+     - The truncated observation is used throughout: the tail's response is
+       taken off samples 145 to 147, nothing follows sample 147, and the
+       step-144 tables and the edge table are removed.
+     - ``make eco-model-check``: the edge-rate draw (1,000 bursts of each
+       profile, seed 31) with no error at 4 and at 8 states, P1 and P11
+       decided right
+   * - E4
+     - The model has no place in the ECO: release 3.0's model check keeps
+       P11's burst as a listed miss, and the remedy changes u_R(141) to
+       u_R(147) in nearly every burst, so changing the model in place would
+       leave release 3.0 without a model of its RTL.
+     - serious
+     - The remedy's model, model check and README are a patch in eco/,
+       applied to a copy of the tree by ``make eco-source``; release 3.0's
+       model and cases stay.
+     - ``make model-check`` (release 3.0) and ``make eco-model-check``
+       (release 3.1), both in ``make test``
+   * - B1
+     - Four end rows stop before the truncated factor has settled. One
+       whitened component with taps 128, 0, 0, 0, 128 and -255: rows 140 and
+       139 keep the stationary taps although their own factor would give
+       phi'_1 = -18 for -187 and phi'_0 = 373 for 570. In the bit-exact
+       model 10 of 12 noise-free bursts from seed 1 are decided wrong at
+       symbols 134 to 144 with four end rows, against 7 of 12 in release
+       3.0.
+     - serious
+     - Six end rows (139 to 144) in the model, which decide all 12 right at
+       4 and at 8 states and keep the edge-rate draw, P1, P11 and the
+       ensemble (126 of 2,784) as with four. The two extra rows raise the
+       remedy's cost beyond the ECO's budget.
+     - ``make eco-model-check``: review channel B1, 12 bursts at 4 and 8
+       states
+   * - B2
+     - The rule for the trellis's tap register named the row of the slot's
+       own step, while the slots of step n form the residual of step n + 1.
+       Read literally, step 141 takes the stationary taps and step 145 the
+       taps of row 144, so the tail step's metric is not zero.
+     - moderate
+     - The rule is stated by step: the slots of step n take row n + 1, and
+       the zero replaces the reads of u(145) to u(147). The first RTL, which
+       is bit-exact to the model on every case set, already loads row n + 1.
+     - bit-exact soft values of the first RTL (not landed) on every case
+       set of the patched model
+   * - B3
+     - The last engine job was said to end 39 cycles later than release
+       3.0's tables; the text's own example gives 31.
+     - minor
+     - 31 cycles.
+     - ``throughput`` run (interval)
+   * - B4
+     - z' on samples 145 to 147 was given 13 bits, but lies within -1,789
+       and 1,791.
+     - minor
+     - 12 bits.
+     - directed burst with z(147) = -1,024 and g_0 to g_2 at 255
+   * - B5
+     - FLOORED_PIVOTS counts a floored pivot "in the factorizer", but only
+       the 4x4 job counts it; an all-zero burst at the reset LOAD floors
+       every stationary and end pivot and no 4x4 pivot.
+     - minor
+     - The interface defines the counter by the factorization of the noise
+       covariance alone.
+     - directed all-zero burst at the reset LOAD, counter read before and
+       after
+   * - B6
+     - With the left half first, the recursion's history holds u_L(56) to
+       u_L(60) when the right half starts, and the slot rule did not say
+       that coefficients with n + k > 144 are zero or that the history is
+       cleared.
+     - minor
+     - Both stated in the slot rule.
+     - bit-exact filtered samples across the halves' boundary
+   * - B7
+     - The cell items of the prefilter and the factorizer exceeded their
+       unit budgets, and the Size text still described release 3.0's
+       program.
+     - minor
+     - Budgets set from the items, with the added program words costed.
+     - trial synthesis by unit

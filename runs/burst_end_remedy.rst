@@ -8,10 +8,12 @@ in 3 of 1,000 bursts of the late profile and 1 of 1,000 of the equal profile
 continuation past sample 147 leaves out g_4 x(144) + g_5 x(143) in sample 148
 and g_5 x(144) in sample 149, and the backward recursion spreads that error
 over u_R(141) to u_R(149) before the trellis has decided those symbols. The
-fix reaches the block as a functional ECO on release 3.0's routed database
-(release 3.1). This record gives the remedy that the model chose, before any
-RTL. The model, its check and README changes are eco/model.patch, applied
-by ``make eco-model-check``, which runs the patched check.
+fix was planned as a functional ECO on release 3.0's routed database
+(release 3.1). This record gives the remedy that the model chose, its cost
+in a first RTL, and the outcome: the remedy does not fit the ECO's cell and
+latency budgets, so it waits for a new RTL release. The model, its check
+and README changes are eco/model.patch, applied by ``make eco-model-check``,
+which runs the patched check.
 
 Remedy
 ------
@@ -21,8 +23,8 @@ whitened samples 145 to 147, the samples past 147 are zero, and the right
 half's tail steps add nothing to the metric. The autocorrelation of the data
 symbols then differs from the stationary one only in the corner of x(143)
 and x(144), by the squares of g_4 and g_5, the square of g_5 and conj(g_4) g_5, which the
-whitener's cross-product steps already form. Rows 141 to 144 get their own
-factor rows from the first four columns of the Cholesky of that truncated
+whitener's cross-product steps already form. Rows 139 to 144 get their own
+factor rows from the first six columns of the Cholesky of that truncated
 matrix, run from x(144) backwards in the engine's arithmetic. Each end row
 has its own root, six taps with their rotated tables, and five recursive
 coefficients. The right half's recursion starts at n = 144. The
@@ -55,15 +57,30 @@ end rows  late, 31     equal, 31    late, 32     equal, 32    late, 33     equal
 6         0            0            not run      not run      not run      not run
 ========= ============ ============ ============ ============ ============ ============
 
-Four end rows (141 to 144) are the fewest without an error on 6,000 draws.
-Three rows fail equal-profile burst 775 of seed 31 at symbols 141, 143 and
-144.
+Four end rows (141 to 144) were the fewest without an error on 6,000 draws,
+and three rows fail equal-profile burst 775 of seed 31 at symbols 141, 143
+and 144. The design review of the specification's revision then found a
+channel that four rows do not serve (review finding B1, doc/design_review.rst):
+one whitened component with taps 128, 0, 0, 0, 128 and -255. On 12
+noise-free bursts from seed 1 the bit-exact model gives:
+
+============================== ============ ============
+model                          4 states     8 states
+============================== ============ ============
+release 3.0                    7 of 12      not run
+four end rows                  10 of 12     10 of 12
+six end rows                   0 of 12      0 of 12
+============================== ============ ============
+
+The entries are bursts with a symbol error, at symbols 134 to 144. The model
+therefore takes six end rows (139 to 144), and the patched check runs these
+12 bursts at both state counts.
 
 Acceptance
 ----------
 
-Patched model, four end rows (``make eco-model-check``, 48 s, and
-``check_model.py --edge-rate`` in the patched copy, 96 s):
+Patched model, six end rows (``make eco-model-check``, 54 s, and
+``check_model.py --edge-rate`` in the patched copy, 110 s):
 
 ================================================ ================ ================
 check                                            4 states         8 states
@@ -72,30 +89,32 @@ edge-rate draw, late, seed 31, bursts with error 0 of 1,000       0 of 1,000
 edge-rate draw, equal, seed 31                   0 of 1,000       0 of 1,000
 review burst P1                                  right            right
 review burst P11 (late, seed 15, burst 7)        right            right
+review channel B1, 12 bursts with error          0                0
 ensemble 8PSK symbol errors                      126 of 2,784     126 of 2,784
 ensemble GMSK symbol errors                      0 of 2,784       0 of 2,784
 every noise-free check                           pass             pass
 ================================================ ================ ================
 
 Release 3.0 gives 127 of 2,784 on the 8PSK ensemble and decides P11 wrong.
-The patched check passes 3,332 items. Its new checks were seen to fail on
+The patched check passes 3,654 items. Its new checks were seen to fail on
 release 3.0's arithmetic (P11 at both state counts, the end-row residual
 ratio of 5.33 and 2.32 against 1.5, and 3 and 1 bursts in the draw), on the
 patched model with the stationary taps in the end rows (P1, P11, residual,
-and the end rows' float comparison off by up to 678,623 LSB), and with three
-end rows (equal burst 775).
+and the end rows' float comparison off by up to 678,623 LSB), with three
+end rows (equal burst 775), and with four end rows (channel B1, 10 of 12 at
+both state counts). With six rows the largest residual on the sent path at
+the end rows is 125 on the late profile, against 254 with four.
 
 P1's whitened taps and the symbols x(143) = 5 and x(144) = 1 are those of
 the review. Its other data symbols were not recorded there and are drawn
 from seed 1; without the step-144 tables release 3.0 decides 143 and 144
 wrong on that burst, as the review reported.
 
-Cost
-----
+Cost before RTL
+---------------
 
-The figures are estimates from release 3.0's synthesis by sub-block
-(runs/synthesis.rst) and from register bits. Nothing of the remedy has been
-synthesized yet.
+The model's choice of four rows was first costed from release 3.0's
+synthesis by sub-block (runs/synthesis.rst) and from register bits:
 
 =============================================================== ======================
 item                                                            cells
@@ -111,38 +130,83 @@ total, one reciprocal square root                               about +3,100 to 
 second reciprocal square root, if taken                         +1,377
 =============================================================== ======================
 
-The budget is about 5,000 cells added, with removed cells credited. The
-end chain adds about 224 real products and four roots on the factorizer's
-engine, against about 40 products of the step-144 tables that it removes.
+The budget is about 5,000 cells added, with removed cells credited. On the
+specification's estimate of 56 cycles a row and 37 a root, the four end
+roots between the stationary ones put y_5 at about cycle 406 of the front
+pass, against 331 in release 3.0, and the latency at about 1,485 cycles.
 
-Latency
+First RTL
+---------
+
+The specification was revised for four end rows (one root unit, the end
+roots in the stationary chain's idle root time, the left half of the filter
+pass first so that the right half needs the end rows only from tick 139,
+rotated tables formed in the prefilter, a tap register in the trellis loaded
+a step ahead) and an RTL written to it. The RTL was bit-exact to the patched
+model of four rows in every run of the testbench at 4 states and in the
+8-state run, on cases written by that model. It missed both budgets:
+
+=============================================== ============ ===========
+figure                                          release 3.0  first RTL
+=============================================== ============ ===========
+last sample to last soft value, workload run    1,413        1,624
+y_5, cycles into the front pass                 331          503
+filter pass, from the whitener's end            333          559
+interval, bursts back to back                   1,160        1,448
+block cells at synthesis (flow's count)         135,304      144,096
+prefilter                                       33,504       38,683
+factorizer                                      16,341       18,721
+trellis                                         46,065       47,401
+whitener                                        21,070       21,024
+=============================================== ============ ===========
+
+The engine issues its words in order and is busy through most of the
+stationary chain, so each end-chain word between stationary words delayed
+y_5 almost cycle for cycle; the root unit's idle time was not the limit. The
+pass then held 41 cycles for the end rows. The cells went to the end rows'
+registers (taps, rotated tables, coefficients and roots) in the prefilter,
+the end chain in the factorizer, and a tap register in the trellis that
+costs more than the edge table it replaces. The trial synthesis missed the
+clock by 1.3% on a path from ingest to ``sample_ready``, and the layout was
+not tried. The RTL and the specification's revision are not in the
+repository.
+
+Outcome
 -------
 
-The end rows' roots are needed before the filter pass, because the right
-half's recursion starts at n = 144 and its slot q needs end root q. On the
-specification's estimate of 56 cycles a row and 37 a root, one root unit
-with the end roots between the stationary ones puts them at cycles 91, 165,
-239 and 313 of the front pass and y_5 at about 406, against the budget of
-355 and the bound of 368 that the specification derives from the stage
-budgets. Each end root takes 18 cycles more than the gap of the stationary
-chain that it fills, 72 in all, so on the frozen RTL's measured y_5 of 331
-and latency of 1,413 the latency would come to about 1,485 cycles against
-the 1,500 limit. The two figures differ because the bound of 368 counts the
-estimator and factorizer stage at its budget of 459 cycles, where the RTL
-measures 408. With a second root unit the end roots end near 54, 110, 166
-and 222 and y_5 stays near 336, less the multiplier's contention, which
-was not modelled. Review row E2 keeps a second root unit out of the budget.
-The schedule of the end chain is fixed in the specification's revision and
-measured on the patched RTL.
+No remedy fits the ECO. Four end rows measured +8,792 cells and 1,624
+cycles in a first RTL, against about 5,000 and 1,500, and do not decide the
+review's channel B1 right. Six end rows, which do, add two more rows of the
+same registers and two more roots: at the first RTL's cost of about 2,200
+cells a row that is about +13,000 cells, and the review's own estimate from
+the specification's items is about +7,700. Either is beyond the ECO's
+budget of about 5,000, and the latency must first be brought back under
+1,500 by a new schedule of the end chain. By the revision's rule, a new RTL
+release is planned instead of ECO attempts. It keeps the truncated
+observation and six end rows of this model, and needs from the
+specification, before RTL:
+
+- the end rows' taps, coefficients and roots held in the factorizer's F
+  memory and read slot by slot, not in registers, or another store that
+  costs less than about 2,200 cells a row;
+- the end chain scheduled where it does not delay y_5, for example after
+  y_5 over the filter pass's left half, with its line in the latency chain
+  counted from the engine's issue order;
+- a new outline at its RTL freeze, since the cells no longer fit release
+  3.0's placement at 62%.
+
+The ECO stage itself (flow/eco_diff.py, flow/functional_eco.tcl, ``make
+eco-layout``) was built and tried on a one-bit stand-in change of the
+prefilter, which it added to release 3.0's layout with 8 cells and proved
+equal to the stand-in RTL. It stays for a later functional change.
 
 Not checked
 -----------
 
-- Four rows rest on 6,000 draws of two synthetic profiles. The worst
-  residual on the sent path at the end rows is still 254 on the late
-  profile, against 115 in the middle rows.
+- Six rows rest on 6,000 draws of two synthetic profiles and the 12 bursts
+  of one constructed channel; no sweep of channels with most energy in the
+  late taps was run.
 - The end rows lie within 29.8 LSB of the float Cholesky, against a limit
   of 32.
-- No cell or cycle figure above has been synthesized or simulated.
-- The state units switch tap tables at steps 141 to 144, which touches the
-  survivor to branch-metric path (+0.260 ns in release 3.0's loop report).
+- The cost and latency of six end rows are estimates; only the first RTL,
+  with four, was synthesized and simulated.
