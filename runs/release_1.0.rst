@@ -147,3 +147,63 @@ What was not checked
   agreement with sign-off's on identical wires was measured on one path
   only.
 - No capture mode is constrained or timed; the modes are func and shift.
+
+Summary and targets
+-------------------
+
+The summary and targets table below stood in the README while release 1.0 was the newest release.
+
+Release 1.0 is the 8-state block with the matched-filter metric. Its RTL was
+frozen at commit ce9246b, and its outline was fixed then from the placed cell
+area of that RTL (3,112,272 um2 with every flop a scan flop and the SRAMs): a
+3:2 core of 2,744.16 by 1,829.52 um at 62%, and a die of 2,784.48 by 1,874.88
+um (5,220,566 um2). At its release two items stood in signoff/pending,
+neither of them a sign-off check: the block was 172,097 cells at synthesis
+where the requirements plan 105,000, and 8PSK bursts on dispersive channels
+showed an error floor (0.084). Release 2.0 addresses both. The release run
+(``signoff run --release``) on 7d209f9 also ended SIGNOFF PASS.
+
+Figures are from the whole sign-off run of commit 7d209f9 and the own checks
+of that run (runs/fifth_pass.rst, and runs/signoff.csv in that commit), unless a row names
+another run. The layout is byte-identical to that of 107b002, and every
+figure repeats. Timing is at the slow corner (1.08 V, 125 C) with 5% OCV and
+190 ps of uncertainty, hold at the fast corner (1.32 V, -40 C) too.
+
+========================= ==================== =================== =====================
+target                    limit                measured            run
+========================= ==================== =================== =====================
+setup, clk at 6.41 ns     slack >= 0           +0.153 ns           sign-off, 7d209f9
+hold, fast corner         slack >= 0           +0.101 ns           sign-off, 7d209f9
+scan shift, 25 MHz        slack >= 0           met (b)             sign-off, 7d209f9
+state-metric loop         closed, no exception +0.052 ns, none     loop report, 7d209f9
+survivor path             closed, no exception +0.051 ns, none     loop report, 7d209f9
+clock insertion           2.7 ns at most       2.316 ns            clock report, 7d209f9
+clock skew                0.6 ns at most       0.281 ns            clock report, 7d209f9
+SRAM clock to registers   0.2 ns at most       0.110 ns            clock report, 7d209f9
+clock slew, typical       150 ps at most       65 ps               sign-off, 7d209f9
+throughput                3,000 cycles a burst 460 cycles          bench, 7d209f9
+last sample to last beat  1,500 cycles         1,117 cycles        bench, 7d209f9
+soft values               bit-exact to model   bit-exact           bench, 7d209f9
+coverage, lines/branches  90%                  97.4% / 95.9%       sign-off, 7d209f9
+mutants, all/control      85% / 70%            90% / 95%           sign-off, 7d209f9
+equivalence to RTL        proved               proved (c)          sign-off, 7d209f9
+cells                     105,000 planned      172,097 (synthesis) flow, 7d209f9
+utilization at placement  62%                  61.4%               flow, 7d209f9
+workload power                                 35.7 mW             sign-off, 7d209f9
+static IR drop per rail   3% at most           0.070% / 0.080%     sign-off, 7d209f9
+DRC, LVS, antennas        clean                clean (a)           sign-off, 7d209f9
+slew, load, fanout, ports within limits        within limits       sign-off, 7d209f9
+die area                  5,220,566 um2        5,220,566 um2       sign-off, 7d209f9
+========================= ==================== =================== =====================
+
+(a) The kit's DRC deck without its extra rules, which sign-off leaves out over
+10,000 cells; the SRAMs are black boxes in DRC and LVS. (b) Recovery +0.350
+ns, setup +1.167 ns and hold +0.101 ns in shift mode. (c) Against the RTL,
+11,730 of 12,793 registers are proved and the rest rest on 64 random runs of
+20,000 cycles; the final netlist is proved equal to the synthesis netlist
+register by register. The loop and clock reports read
+sign-off's slow and fast parasitics; the loop report times them with the
+router's timer, which reads less slack than sign-off on the worst loop path.
+
+The picture of release 1.0 was drawn from the final DEF of 107b002, which
+equals that of 7d209f9.

@@ -152,3 +152,95 @@ What was not checked
   constrained or timed.
 - The testbench does not check the release count in mid-input after
   ``cfg_rst_n`` alone (tb/README.rst).
+
+Summary and targets
+-------------------
+
+The summary, targets table and open items below stood in the README while
+release 2.0 was the newest release.
+
+Release 2.0 sets ``TRELLIS_STATES`` to 4 (set partitions of 8PSK) and
+replaces the matched-filter metric of release 1.0 by a direct metric after a
+minimum-phase prefilter per half. Its specification is doc/plan.rst and
+doc/interface.rst, its design review doc/design_review.rst, and its bit-exact
+model model/. In the model check (``make model-check``) it decides every
+noise-free burst right over flat, exponential, typical-urban and
+hilly-terrain channels at 4 and 8 states, and its 8PSK symbol error rate at
+delay spread 0.5, 24 dB SNR and 12 dB SIR is 0.0456 (127 of 2,784 symbols,
+95% interval 0.0385 to 0.0540) against 0.0844 for release 1.0's metric on the
+same bursts (model/README.rst). The RTL is bit-exact to the model in the
+testbench at 4 states and, in a short run, at 8.
+
+Its first synthesis gave 163,079 cells (runs/synthesis.rst). The trellis came
+down to 41,417 cells from release 1.0's 115,129, but the prefilter adds about
+56,000, so the planned size is corrected to about 165,000. The floorplan
+option with I0/I1 stacked at mid-west was chosen at global route
+(runs/derivative_floorplan.rst). The RTL is frozen at commit 6622e1a, and the
+outline was fixed from that RTL's placed cell area (3,010,595 um2): a 3:2 core
+of 2,699.04 by 1,799.28 um at 62% and a die of 2,739.36 by 1,844.64 um
+(5,053,133 um2), the die-area goal of the locked limits.
+
+The figures below are from the whole sign-off run of 7e34722 and the
+own checks of that run (runs/release_2.0.rst, runs/signoff.csv), unless a row
+names another run. Timing is at the slow corner (1.08 V, 125 C) with 5% OCV
+and 190 ps of uncertainty, hold at the fast corner (1.32 V, -40 C) too.
+
+========================= ==================== =================== =====================
+target                    limit                measured            run
+========================= ==================== =================== =====================
+setup, clk at 6.41 ns     slack >= 0           +0.124 ns           sign-off, 7e34722
+hold, fast corner         slack >= 0           +0.098 ns           sign-off, 7e34722
+scan shift, 25 MHz        slack >= 0           +1.347 ns (b)       sign-off, 7e34722
+state-metric loop         closed, no exception +0.052 ns, none     loop report, 7e34722
+survivor path             closed, no exception +0.122 ns, none     loop report, 7e34722
+clock insertion           2.7 ns at most       2.564 ns            clock report, 7e34722
+clock skew                0.6 ns at most       0.221 ns            clock report, 7e34722
+throughput                3,000 cycles a burst 933 cycles          bench, 7e34722
+last sample to last beat  1,500 cycles         1,417 cycles        bench, 7e34722
+soft values               bit-exact to model   bit-exact           bench, 7e34722
+8PSK symbol error rate    below 0.084          0.0456 (model)      model check, 7e34722
+coverage, lines/branches  90%                  97.7% / 96.6%       sign-off, 7e34722
+mutants, all/control      85% / 70%            86.7% / 95%         sign-off, 7e34722
+equivalence to RTL        proved               proved (c)          sign-off, 7e34722
+cells                     165,000 planned      162,989 (synthesis) flow, 7e34722
+utilization at placement  62%                  62.07%              flow, 0e6b602
+workload power                                 43.5 mW             sign-off, 7e34722
+static IR drop per rail   3% at most           0.084% / 0.109%     sign-off, 7e34722
+DRC, LVS, antennas        clean                clean (a)           sign-off, 7e34722
+timing models             within 0.010 ns      -0.0070 to +0.0001  views check, 7e34722
+die area                  5,053,134 um2        5,053,133 um2       sign-off, 7e34722
+========================= ==================== =================== =====================
+
+(a) The kit's DRC deck without its extra rules, which sign-off leaves out over
+10,000 cells; the SRAMs are black boxes in DRC and LVS. The loop and clock
+reports read sign-off's slow and fast parasitics. (b) The worst shift check
+is the recovery of a register reset by ``rst_n``. (c) The final netlist is
+proved equal to the synthesis netlist register by register. Against the RTL,
+2,027 of 47,806 compare points rest on 20,000 random cycles instead
+of a proof, with the scan ports in functional mode. Five mutants survive, each
+shown in tb/README.rst to give the same value on every port for every allowed
+input. The timing-model row gives model slack less block slack in ns over
+every compared port of both corners. The picture is drawn by ``make picture`` from the final DEF of
+0e6b602, which equals that of 7e34722.
+
+Open items at the release
+-------------------------
+
+- The block is 162,989 cells at synthesis against the requirements' 105,000,
+  because the prefilter takes 55,654 cells where the plan estimated 10,000 to
+  20,000 (runs/synthesis.rst gives it by sub-block).
+- Noise-free bursts on six-tap channels with strong late taps can be decided
+  wrong at symbols 142 to 144, at 4 and 8 states alike: 3 of 1,000 bursts of
+  the late profile and 1 of 1,000 of the equal profile. The prefilter's
+  continuation past the burst leaves out the last data symbols' terms, and
+  the fix changes the state units' tables (review finding P11,
+  model/README.rst). The model check keeps one such burst as a listed miss.
+- The floorplan option with T0/T1 stacked at mid-east was dropped at global
+  route, and its placement overlaps were not traced
+  (runs/derivative_floorplan.rst).
+- DRC runs without the kit's extra rules and without density, and the SRAMs
+  are black boxes in DRC and LVS.
+- Against the RTL, 2,027 of 47,806 compare points of the equivalence
+  check rest on random simulation, not on a proof.
+- The timing models are compared with the block at 0 ns input transitions and
+  the 15 fF load only.

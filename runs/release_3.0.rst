@@ -2,43 +2,57 @@ Release 3.0
 ===========
 
 Release 3.0 hands the area revision of the 4-state block to chip
-integration. It is made from commit 52c5787. Every result below was built on
-this machine from a fresh clone of that commit, with the locked limits copied
-in (they equal the committed copies) and an empty build folder:
+integration. It was first made from commit 52c5787, and completed at commit
+593c7e3, whose testbench plays the ``edge_bits`` set in its metrics run and
+the case of review finding A2 in its backpressure run, so that the testbench
+alone meets the mutant bar of a release (tb/README.rst). Every result below
+was built on this machine from a fresh clone of 593c7e3, with the locked
+limits copied in (they equal the committed copies) and an empty build
+folder:
 
 ::
 
     git clone <repository> release && cd release
     rsync -rl --exclude pending <locked limits>/ .
-    make signoff THREADS=8 SIGNOFF_JOBS=5 SIGNOFF_FLAGS=--record
+    make signoff THREADS=8 SIGNOFF_JOBS=5
     make handoff THREADS=8
     make check-views
     signoff run signoff/mignonette_eq.toml --release --out build/signoff/release -j 5
 
 The RTL is the frozen RTL of 71f2015. The layout is that of the flow at
 52c5787, whose final stage puts back the port buffers that the placement's
-repair removed (runs/area_pass.rst).
+repair removed (runs/area_pass.rst). The commits from 52c5787 to 593c7e3
+change no RTL, constraint or flow script, and the rebuilt layout is the
+same: the final netlist has the digest that the views table below records
+for 52c5787's build (130b660e...), and the final DEF of the fresh clone
+(cf23f26a8120a5e7754770494f47a0adb11128aff8edc687dae78a16d3d61c97) equals
+that of 52c5787's layout as rebuilt in the earlier build folder.
 
 Sign-off
 --------
 
-``make signoff`` took 43 minutes, the flow included, and ended:
+``make signoff`` took 37 minutes, the flow included, and ended:
 
 ::
 
-    PASS  mutants      2 of 2 items passed, 2230 s
-    PASS  goals        4 of 4 items passed, 0 s
-    SIGNOFF PASS mignonette_eq: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    PASS  mutants      2 of 2 items passed, 1941 s
+            note: all: 86.7% by the design's own bench alone, which is what binds at a release
+            note: control: 95.0% by the design's own bench alone, which is what binds at a release
+    PASS  goals        3 of 3 items passed, 0 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS mignonette_eq: 30 passed; not applicable: frozen, rebuilt, levels, faults
     xcheck: 399 clk and 129 cfg_clk edges after reset, 0 unknown outputs, sample_ready 1
     scan shift: pass
     loop report: pass
     clock report: pass
 
-``--record`` wrote the figures to runs/signoff.csv, which is committed with
-them. The own checks ran in the same make: the four-state reset check, the
-crossing and sample assertions, scan shift through all 16 chains (879 or 880
-flops each on ``clk``, 161 on ``cfg_clk``), the loop report and the clock
-report.
+The record check compared the run's figures with runs/signoff.csv, which
+52c5787's run wrote with ``--record``, and found all 17 within 2%, so no
+figure moved and the file was not written again. The die-area goal is now
+one of the locked limits. The own checks ran in the same make: the
+four-state reset check, the crossing and sample assertions, scan shift
+through all 16 chains (879 or 880 flops each on ``clk``, 161 on
+``cfg_clk``), the loop report and the clock report.
 
 ======================================= =============================
 figure                                  value
@@ -63,19 +77,19 @@ DRC, LVS, antennas                      clean (see below)
 ======================================= =============================
 
 Sign-off's synthesis count (135,297) leaves out the seven SRAMs, which the
-flow's count of 135,304 includes. The mutant figure counts the further
-bench tests/backpressure_tb.sv; by the locked testbench alone it is 83.3%
-(25 of 30), and 95% in control. Against the RTL, 1,737 of 41,956 compare
-points of sign-off's equivalence check rest on 20,000 random cycles, and
-the final netlist is proved equal to the synthesis netlist register by
-register. Both die-area goals are met: the locked limits' 5,053,134 um2 and
-the revision's 4,565,524 um2.
+flow's count of 135,304 includes. The mutant figures are those of the
+testbench alone (26 of 30 and 19 of 20); at 52c5787 the testbench caught 25
+of 30 and the further bench brought the whole sign-off to 26. Against the
+RTL, 1,737 of 41,956 compare points of sign-off's equivalence check rest on
+20,000 random cycles, and the final netlist is proved equal to the
+synthesis netlist register by register. The die-area goal of the locked
+limits, 4,565,524 um2, is met.
 
 Views
 -----
 
 The views are in build/handoff/ and are not committed. Their sizes and
-digests:
+digests, as 52c5787's build wrote them:
 
 ================================= ======================= =========== ================================================================
 file                              view                    bytes       SHA-256
@@ -95,6 +109,12 @@ file                              view                    bytes       SHA-256
 ``mignonette_eq.scan_chains.txt`` scan chain order        555,373     c0139cdc997bc5dcc33dde5ac8d2e2c37048d63c7da7fc8f1127acf5f80f3e22
 ================================= ======================= =========== ================================================================
 
+The views that 593c7e3's fresh clone built have the same digests, but for
+the GDS and the two SPEF files. The SPEF files differ in their ``*DATE``
+line alone. The GDS files differ in 1,506 bytes of the cells' time stamps
+and are equal by a layout comparison of all 250 cells (KLayout's
+LayoutDiff).
+
 The tools and their versions are those of tools/README.rst, with the
 sign-off command at 1.6d.
 
@@ -102,7 +122,7 @@ Views against the layout
 ------------------------
 
 ``make check-views`` failed on one of the 394 port checks of the slow
-model:
+model, in 52c5787's build and again in 593c7e3's, with the same figures:
 
 ::
 
@@ -147,35 +167,33 @@ writer (runs/soft_ready_model.rst).
 Release verdict
 ---------------
 
-``signoff run signoff/mignonette_eq.toml --release`` on the release build
-took 36 minutes and ended:
+``signoff run signoff/mignonette_eq.toml --release`` on 593c7e3's release
+build took 33 minutes and ended:
 
 ::
 
-    FAIL  mutants      1 of 2 items passed, 2137 s
-            fail all: 83.333 % (at least 85), 25 of 30 caught (2 others proved equivalent, 1 set aside)
-    PASS  goals        4 of 4 items passed, 0 s
+    PASS  lock         2 of 2 items passed, 1 s
+    PASS  mutants      2 of 2 items passed, 1920 s
+    PASS  goals        3 of 3 items passed, 0 s
     PASS  record       17 of 17 items passed, 0 s
-    SIGNOFF FAIL mignonette_eq (not signed off): 29 passed; failed: mutants; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS mignonette_eq: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
-Every other check passed, and the record check compared 17 figures with
-runs/signoff.csv. A release run counts the locked testbench alone, without
-the further bench that catches survivor 0 at the ports through the case set
-``edge_bits`` (runs/area_pass.rst, tb/README.rst). By that bench the draw
-stays at 25 of 30, under the bar of 85%, so the release bar is not met until
-the further bench joins the locked testbench. signoff/pending lists the two
-cell targets of the revision, which are the project's own items.
+A release counts the locked testbench alone, without the further bench. At
+52c5787 it caught 25 of 30 mutants and the release run failed on the bar of
+85% (SIGNOFF FAIL, 29 passed, failed: mutants); the testbench of 593c7e3
+catches survivor 0 at the ports with the ``edge_bits`` set and reaches 26
+of 30. signoff/pending lists the two cell targets of the revision and the
+views check's tool fault, which are the project's own items.
 
 What was not checked
 --------------------
 
-- The release run fails on the mutant bar by the locked testbench alone.
 - The views check fails on the hold of ``soft_ready`` in the slow model, as
   above (runs/soft_ready_model.rst).
 - The views check compared the timing models only at 0 ns input transitions
   and at the 15 fF load, and exempts the clocks, the two test ports held by
   case analysis and the eight unused ``reg_wdata`` inputs. It was later
-  extended to time every data input again behind sg13g2_buf_4 (below).
+  extended to time every data input again behind sg13g2_buf_4 (above).
 - DRC ran without the kit's extra rules and without density, and the SRAMs
   are black boxes in DRC and LVS.
 - 1,737 compare points of sign-off's equivalence against the RTL rest on
