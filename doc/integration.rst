@@ -9,14 +9,15 @@ datapath runs at 156 MHz from ``clk`` and the register port at 50 MHz from
 ``cfg_clk``. The baseband carries two instances. Each serves 24 carriers
 and receives at most one burst per 3,000 ``clk`` cycles.
 
-These notes describe release 3.0 (commit 52c5787), the area revision of the
-4-state block. It keeps the ports, registers, clocks, modes and constraints
+These notes describe release 3.0 (commit 593c7e3, whose layout is that of
+52c5787), the area revision of the 4-state block. It keeps the ports, registers, clocks, modes and constraints
 of release 2.0 (commit 7e34722) with a smaller netlist (135,297 cells at
 synthesis, the SRAMs aside) on a smaller outline. Release 2.0 and release
 1.0 (commit 7d209f9, the 8-state block) have their own notes in those
 commits. The figures below come from the whole sign-off run of release 3.0
-on a fresh clone, which ended SIGNOFF PASS, and from the hand-off views
-built from the same final DEF (runs/release_3.0.rst).
+on a fresh clone, which ended SIGNOFF PASS in the whole sign-off and in the
+release run, and from the hand-off views built from the same final DEF
+(runs/release_3.0.rst).
 
 The ports, streams, registers and resets are specified in the interface
 specification (doc/interface.rst) and the block itself in the block
