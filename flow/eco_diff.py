@@ -245,7 +245,7 @@ for instance, name in new_registers:
             if not candidates:
                 raise SystemExit('no existing register has the %s of %s' % (pin, name))
             lines.append('eco_hook_like %s %s {%s}' % (tcl_word(instance), pin,
-                                                       ' '.join(tcl_word(c) for c in candidates[:200])))
+                                                       ' '.join(tcl_word(c) for c in candidates)))
         else:
             lines.append('eco_hook %s %s %s' % (tcl_word(instance), pin, resolve(net)))
 
@@ -256,12 +256,16 @@ for routed_name, pin, net in changed:
     else:
         lines.append('eco_rehook %s %s %s' % (tcl_word(db_name(routed_name)), pin, target))
 
+# a removed clock gate goes with its registers, and the tree below it is swept as dead cells
 for name in removed_sources:
     master = routed.cells[name][0]
-    if not is_register(master):
-        raise SystemExit('source %s (%s) is gone from the patched netlist; the script removes only registers' %
-                         (name, master))
-    lines.append('eco_remove_register %s' % tcl_word(db_name(name)))
+    if is_register(master):
+        lines.append('eco_remove_register %s' % tcl_word(db_name(name)))
+    elif master.startswith('sg13g2_slgcp'):
+        lines.append('eco_remove_cell %s' % tcl_word(db_name(name)))
+    else:
+        raise SystemExit('source %s (%s) is gone from the patched netlist; the script removes only registers and '
+                         'clock gates' % (name, master))
 
 with open(edits_path, 'w') as handle:
     handle.write('\n'.join(lines) + '\n')

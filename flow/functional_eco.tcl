@@ -31,6 +31,9 @@ foreach inst [$block getInsts] {
 }
 global_route -start_incremental
 
+# above this many new cells the placer spreads them; a few are only legalized
+set eco_spread_cells 200
+
 set new_cells {}
 set touched {}
 set deferred {}
@@ -121,25 +124,67 @@ proc eco_hook_like {name pin candidates} {
     lappend ::deferred [list $name $pin $candidates]
 }
 
-# a removed register leaves its scan chain joined around it
+# scan chains in shift order, traced from each scan_in through flops and the buffer and
+# inverter trees that repair left between them
+proc next_in_chain {net} {
+    set queue [list $net 0]
+    set seen {}
+    while {[llength $queue] > 0} {
+        set queue [lassign $queue net parity]
+        if {[dict exists $seen [$net getName]]} continue
+        dict set seen [$net getName] 1
+        foreach bterm [$net getBTerms] {
+            if {[string match "$::scan_out_port*" [$bterm getName]]} { return [list port [$bterm getName] $parity] }
+        }
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {[[$iterm getMTerm] getName] eq $::scan_data_pin} { return [list flop $inst $parity] }
+            set master [[$inst getMaster] getName]
+            if {![string match sg13g2_buf* $master] && ![string match sg13g2_dly* $master] && ![string match sg13g2_inv* $master]} continue
+            foreach out_iterm [$inst getITerms] {
+                if {[$out_iterm isOutputSignal] && [$out_iterm getNet] ne "NULL"} {
+                    lappend queue [$out_iterm getNet] [expr {$parity ^ [string match sg13g2_inv* $master]}]
+                }
+            }
+        }
+    }
+    return {}
+}
+
+# a removed register leaves its scan chain joined around it: the next flop of the chain, or the
+# scan_out port, behind any buffers that repair put on the way, takes the removed flop's scan input
 proc eco_remove_register {name} {
     set inst [find_inst $name]
     set scan_in [[$inst findITerm $::scan_data_pin] getNet]
     set q [[$inst findITerm Q] getNet]
     if {$q ne "NULL"} {
-        foreach iterm [$q getITerms] {
-            if {[[$iterm getMTerm] getName] eq $::scan_data_pin} {
-                $iterm disconnect
-                $iterm connect $scan_in
-            }
-        }
-        foreach bterm [$q getBTerms] {
+        set step [next_in_chain $q]
+        if {$step eq ""} { error "eco: $name has no successor in its scan chain" }
+        lassign $step kind item parity
+        if {$kind eq "port"} {
+            set bterm [[ord::get_db_block] findBTerm $item]
+            set old [$bterm getNet]
             $bterm disconnect
             $bterm connect $scan_in
+        } else {
+            set iterm [$item findITerm $::scan_data_pin]
+            set old [$iterm getNet]
+            $iterm disconnect
+            $iterm connect $scan_in
         }
-        lappend ::touched $q
+        lappend ::touched $q $old
     }
     lappend ::touched $scan_in
+    odb::dbInst_destroy $inst
+    incr ::removed
+}
+
+proc eco_remove_cell {name} {
+    set inst [find_inst $name]
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL"} { lappend ::touched [$iterm getNet] }
+    }
     odb::dbInst_destroy $inst
     incr ::removed
 }
@@ -233,13 +278,17 @@ for {set pass 0} {$pass < 50 && [llength $waiting] > 0} {incr pass} {
 }
 if {[llength $waiting] > 0} { error "eco: [llength $waiting] new cells reach no placed cell" }
 
-# only new cells move: the rest is locked around the legalization
+# only new cells move: the rest is locked while the placer spreads the new cells from those
+# starting points at the flow's density, and while they are legalized
 set locked {}
 foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $new_cells} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
     }
+}
+if {[llength $new_cells] > $eco_spread_cells} {
+    global_placement -incremental -density $place_density -pad_left $place_pad -pad_right $place_pad
 }
 detailed_placement
 foreach inst $locked { $inst setPlacementStatus PLACED }
@@ -399,34 +448,6 @@ check_antennas
 filler_placement $fill_cells
 global_connect
 check_placement
-
-# scan chains in shift order, traced from each scan_in through flops and the buffer and
-# inverter trees that repair left between them
-proc next_in_chain {net} {
-    set queue [list $net 0]
-    set seen {}
-    while {[llength $queue] > 0} {
-        set queue [lassign $queue net parity]
-        if {[dict exists $seen [$net getName]]} continue
-        dict set seen [$net getName] 1
-        foreach bterm [$net getBTerms] {
-            if {[string match "$::scan_out_port*" [$bterm getName]]} { return [list port [$bterm getName] $parity] }
-        }
-        foreach iterm [$net getITerms] {
-            if {![$iterm isInputSignal]} continue
-            set inst [$iterm getInst]
-            if {[[$iterm getMTerm] getName] eq $::scan_data_pin} { return [list flop $inst $parity] }
-            set master [[$inst getMaster] getName]
-            if {![string match sg13g2_buf* $master] && ![string match sg13g2_dly* $master] && ![string match sg13g2_inv* $master]} continue
-            foreach out_iterm [$inst getITerms] {
-                if {[$out_iterm isOutputSignal] && [$out_iterm getNet] ne "NULL"} {
-                    lappend queue [$out_iterm getNet] [expr {$parity ^ [string match sg13g2_inv* $master]}]
-                }
-            }
-        }
-    }
-    return {}
-}
 
 set report [open $out/scan_chains.txt w]
 set total 0
