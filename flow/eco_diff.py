@@ -7,11 +7,12 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import eco_netlist
 
 # the edits that turn a routed database into the patched RTL's netlist. Registers keep their
-# RTL names and are matched by them; every other net is matched by its function of the
-# registers, macros and ports, taken as its values over random patterns of those sources. Only
-# the inputs of registers, macros and output ports whose function changed are touched: each is
-# hooked to an existing net of its new function where one exists, and to new gates copied from
-# the patched netlist where none does. Cells left without loads are swept by the flow script.
+# RTL names and are matched by them. The input of a register, macro or output port is taken as
+# unchanged when it has the same values over random patterns of the registers, macros and ports
+# and depends on the same of them; every other input gets the patched netlist's whole cone, copied
+# gate for gate down to registers, ports and ties, so that no existing net is trusted for a
+# function it merely resembles. Cells left without loads are swept by the flow script, and the
+# equivalence proof judges the result.
 
 routed_path, patched_path, edits_path, report_path = sys.argv[1:5]
 liberty_paths = sys.argv[5:]
@@ -45,6 +46,9 @@ routed = eco_netlist.Netlist(routed_path, directions)
 patched = eco_netlist.Netlist(patched_path, directions)
 routed_values = eco_netlist.Values(routed, is_source, functions)
 patched_values = eco_netlist.Values(patched, is_source, functions)
+support_index = {}
+routed_support = eco_netlist.Supports(routed, is_source, support_index)
+patched_support = eco_netlist.Supports(patched, is_source, support_index)
 words = routed_values.words
 pattern_bits = 64 * words
 
@@ -61,16 +65,6 @@ def unit_of(name):
     return name.split('/')[0] if '/' in name else 'top'
 
 
-def population(value):
-    return sum(bin(int(word)).count('1') for word in value)
-
-
-def trusted(value):
-    # a function that is nearly constant over the patterns is not told apart from its neighbours
-    count = population(value)
-    return pattern_bits // 64 <= count <= pattern_bits - pattern_bits // 64
-
-
 # sources of both netlists by their RTL name
 def sources(netlist):
     found = {}
@@ -83,33 +77,11 @@ def sources(netlist):
 routed_sources = sources(routed)
 patched_sources = sources(patched)
 
-# existing nets by value, preferring the drivers that synthesis made over repair buffers and
-# never taking the clock tree's nets for data
-repair_prefixes = ('rebuffer', 'hold', 'fanout', 'remap', 'load_slew', 'input', 'output', 'split', 'clone', 'wire')
+# a net stands for another when both have the same values and depend on the same sources
+def same_function(patched_net, routed_net):
+    return (patched_values.of(patched_net) == routed_values.of(routed_net)).all() and \
+        patched_support.of(patched_net) == routed_support.of(routed_net)
 
-
-def driver_rank(cell):
-    if cell == '<port>':
-        return 3
-    if cell.lstrip('\\').startswith('clkbuf') or cell.lstrip('\\').startswith('clkload'):
-        return None
-    if cell.lstrip('\\').startswith(repair_prefixes):
-        return 2
-    return 1
-
-
-by_value = {}
-for net, (cell, pin) in routed.driver.items():
-    rank = driver_rank(cell)
-    if rank is None:
-        continue
-    if cell != '<port>':
-        master = routed.cells[cell][0]
-        if master.startswith('sg13g2_tie'):
-            continue
-    key = routed_values.key(net)
-    if key not in by_value or rank < by_value[key][0]:
-        by_value[key] = (rank, cell, pin)
 
 # endpoints: the inputs of registers, clock gates and macros, and the output ports
 changed = []
@@ -128,7 +100,7 @@ for base, name in sorted(patched_sources.items()):
             continue
         if pin not in routed_pins:
             raise SystemExit('pin %s of %s is not in the routed netlist' % (pin, routed_name))
-        if not (patched_values.of(net) == routed_values.of(routed_pins[pin])).all():
+        if not same_function(net, routed_pins[pin]):
             changed.append((routed_name, pin, net))
 for base, name in sorted(routed_sources.items()):
     if base not in patched_sources:
@@ -136,14 +108,13 @@ for base, name in sorted(routed_sources.items()):
 for port in patched.outputs:
     if port.startswith('scan_out'):
         continue
-    if not (patched_values.of(port) == routed_values.of(port)).all():
+    if not same_function(port, port):
         changed.append(('<port>', port, port))
 
 # nets of the patched netlist, resolved to an existing driver or to a new gate
 lines = []
 resolved = {}
 new_cells = collections.Counter()
-reused = collections.Counter()
 counter = [0]
 
 
@@ -182,15 +153,6 @@ def resolve(net):
                 resolved[current] = 'db %s %s' % (tcl_word(db_name(routed_sources[base])), pin)
             else:
                 resolved[current] = 'new ' + tcl_word('eco_q_' + db_name(base).replace('\\', ''))
-            stack.pop()
-            continue
-        if key in by_value and trusted(value):
-            rank, driver, driver_pin = by_value[key]
-            if driver == '<port>':
-                resolved[current] = 'port ' + tcl_word(driver_pin)
-            else:
-                resolved[current] = 'db %s %s' % (tcl_word(db_name(driver)), driver_pin)
-            reused[unit_of(cell)] += 1
             stack.pop()
             continue
         inputs = [(p, n) for p, n in connections if p != pin]
@@ -273,12 +235,11 @@ with open(edits_path, 'w') as handle:
 report = {
     'changed_endpoints': collections.Counter(unit_of(name if name != '<port>' else 'top') for name, _, _ in changed),
     'new_cells': new_cells,
-    'reused_nets': reused,
     'new_registers': len(new_registers),
     'removed_registers': len(removed_sources),
     'patterns': pattern_bits,
 }
 with open(report_path, 'w') as handle:
     json.dump(report, handle, indent=1, sort_keys=True)
-print('eco_diff: %d endpoints changed, %d cells new (%d registers), %d registers removed, %d nets reused' %
-      (len(changed), sum(new_cells.values()), len(new_registers), len(removed_sources), sum(reused.values())))
+print('eco_diff: %d endpoints changed, %d cells new (%d registers), %d registers removed' %
+      (len(changed), sum(new_cells.values()), len(new_registers), len(removed_sources)))

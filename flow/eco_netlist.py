@@ -209,3 +209,54 @@ class Values:
 
     def key(self, net):
         return self.of(net).tobytes()
+
+
+class Supports:
+    # the sources that a net depends on, as a bit set over an index that both netlists share;
+    # random patterns can miss a dependence behind a rare condition, the support cannot
+    def __init__(self, netlist, is_source, index):
+        self.netlist = netlist
+        self.is_source = is_source
+        self.index = index
+        self.memo = {}
+
+    def bit(self, key):
+        if key not in self.index:
+            self.index[key] = len(self.index)
+        return 1 << self.index[key]
+
+    def of(self, net):
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            if current in self.memo:
+                stack.pop()
+                continue
+            driver = self.netlist.driver.get(current)
+            if driver is None:
+                raise SystemExit('net %s has no driver' % current)
+            cell, pin = driver
+            if cell == '<port>':
+                self.memo[current] = self.bit('port:' + pin)
+                stack.pop()
+                continue
+            master, connections = self.netlist.cells[cell]
+            if master.startswith('sg13g2_tie'):
+                self.memo[current] = 0
+                stack.pop()
+                continue
+            if self.is_source(master):
+                self.memo[current] = self.bit('source:%s:%s' % (base_name(cell), pin))
+                stack.pop()
+                continue
+            inputs = [n for p, n in connections if p != pin]
+            missing = [n for n in inputs if n not in self.memo]
+            if missing:
+                stack.extend(missing)
+                continue
+            value = 0
+            for n in inputs:
+                value |= self.memo[n]
+            self.memo[current] = value
+            stack.pop()
+        return self.memo[net]
