@@ -632,8 +632,8 @@ landed RTL.
        chooses it, against about 5,000 cells added with removed cells
        credited, and the tail symbols move to the observation side so that
        fewer rows change.
-     - runs/burst_end_remedy.rst (cost per row); trial synthesis of the
-       first RTL: +8,792 cells for four end rows
+     - runs/burst_end_remedy.rst (cost per row); trial syntheses of two
+       RTLs of four end rows: +8,792 and +3,979 cells
    * - E2
      - Latency of the end factor. The recursion reads the end rows early in
        the filter pass, so their roots must run in the front pass beside the
@@ -643,8 +643,8 @@ landed RTL.
      - The end rows' roots get their own line in the latency chain; a
        remedy with fewer rows is preferred, and a second root unit is kept
        out of the budget.
-     - stage latencies of the first RTL: 1,624 cycles, y_5 at cycle 503 of
-       the front pass
+     - stage latencies of two RTLs of four end rows: 1,624 and 1,455
+       cycles; about 1,612 for six rows on a cycle model of the engine
    * - E3
      - A new factor alone is not exact: the recursion filters Y with the
        continuation z(148) = g_1 + g_2 + g_3 and z(149) = g_2 + g_3 + g_4,
@@ -681,8 +681,9 @@ landed RTL.
      - serious
      - Six end rows (139 to 144) in the model, which decide all 12 right at
        4 and at 8 states and keep the edge-rate draw, P1, P11 and the
-       ensemble (126 of 2,784) as with four. The two extra rows raise the
-       remedy's cost beyond the ECO's budget.
+       ensemble (126 of 2,784) as with four. Six rows need 310 products on
+       the multiplier instead of 172, about 1,612 cycles and +8,100 cells,
+       so the remedy no longer fits the ECO's budget.
      - ``make eco-model-check``: review channel B1, 12 bursts at 4 and 8
        states
    * - B2

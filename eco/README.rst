@@ -18,19 +18,25 @@ eco/model.patch   the burst-end remedy in the reference model, with six end rows
 ================= ==============================================================
 
 ``make eco-model-check`` runs the patched model check in the copy, and
-``make test`` includes it. The remedy does not fit the ECO's budgets: a
-first RTL of four end rows measured +8,792 cells and 1,624 cycles of
-latency, and the review's channel B1 needs six rows. It waits for a new RTL
-release (runs/burst_end_remedy.rst).
+``make test`` includes it. The remedy does not fit the ECO's budgets: an
+RTL of four end rows fits them (1,455 cycles, +3,979 cells) but leaves the
+review's channel B1 wrong, and six rows need about 1,612 cycles and +8,100
+cells. It waits for a new RTL release (runs/burst_end_remedy.rst).
 
 The ECO stage is in place for a later functional change. ``make
 eco-layout`` synthesizes the patched RTL as release 3.0 was synthesized,
 compares its netlist with release 3.0's final netlist (flow/eco_diff.py:
-registers by name, every other net by its values over random patterns of
-the registers, macros and ports), makes the edits on release 3.0's final
-database, sweeps the cells left without loads, places only new cells, hooks
+registers by name, and each register, macro or port input by its values
+over random patterns of the registers, macros and ports and by the sources
+it depends on), copies the whole cone of every changed input into release
+3.0's final database, sweeps the cells left without loads, places only new cells, hooks
 new flops on their clock tree's leaves and into the scan chains, repairs,
 routes the touched nets again and writes the GDS in build/release31/final
 (flow/functional_eco.tcl). ``make eco-equiv`` proves the result equal to the
-patched synthesis and that to the patched RTL. Both were run on a one-bit
-stand-in change of the prefilter, which is not in eco/.
+patched synthesis and that to the patched RTL. On a one-bit stand-in change
+of the prefilter both pass (485 cells added). On the RTL of four end rows
+(2,655 changed inputs, 63,207 cells added) the proof found 26 registers
+whose inputs had passed as unchanged on the random patterns but differ in
+rare control states (runs/burst_end_remedy.rst). The proof is the judge of
+every ECO layout, and a change of that size needs a loop that rebuilds the
+registers it names. Neither change is in eco/.

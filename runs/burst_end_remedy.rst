@@ -10,8 +10,9 @@ and g_5 x(144) in sample 149, and the backward recursion spreads that error
 over u_R(141) to u_R(149) before the trellis has decided those symbols. The
 fix was planned as a functional ECO on release 3.0's routed database
 (release 3.1). This record gives the remedy that the model chose, its cost
-in a first RTL, and the outcome: the remedy does not fit the ECO's cell and
-latency budgets, so it waits for a new RTL release. The model, its check
+in RTL and in the layout, and the outcome: no form of the remedy that the
+review accepts fits the ECO's cell and latency budgets, so it waits for a
+new RTL release. The model, its check
 and README changes are eco/model.patch, applied by ``make eco-model-check``,
 which runs the patched check.
 
@@ -135,70 +136,106 @@ specification's estimate of 56 cycles a row and 37 a root, the four end
 roots between the stationary ones put y_5 at about cycle 406 of the front
 pass, against 331 in release 3.0, and the latency at about 1,485 cycles.
 
-First RTL
+RTL attempts
+------------
+
+The specification was revised for four end rows and an RTL written to it,
+twice. Both RTLs were bit-exact to the patched model of four rows in every
+run of the testbench at 4 states and in the 8-state run, on cases written by
+that model. The first put the end roots into the stationary chain's idle
+root time, the left half of the filter pass first so that the right half
+needs the end rows only from tick 139, the rotated tables into the
+prefilter, and a tap register into the trellis. The engine issues its words
+in order and is busy through most of the stationary chain, so each end word
+between stationary words delayed y_5 almost cycle for cycle, and the root
+unit's idle time was not the limit. The second runs the engine's second
+program as two streams, the stationary one first and the end stream in its
+waits, with a sequencer that issues a scale in one cycle, and replaces the
+first attempt's shifters over the tap and coefficient tables by plain
+multiplexers. The end chain of four rows is 172 products on the one
+multiplier.
+
+=============================================== ============ =========== ===========
+figure                                          release 3.0  first RTL   second RTL
+=============================================== ============ =========== ===========
+last sample to last soft value, workload run    1,413        1,624       1,455
+y_5, cycles into the front pass                 331          503         322
+filter pass, from the whitener's end            333          559         394
+interval, bursts back to back                   1,160        1,448       1,233
+block cells at synthesis (flow's count)         135,304      144,096     139,283
+prefilter                                       33,504       38,683      38,363
+factorizer                                      16,341       18,721      18,923
+trellis                                         46,065       47,401      42,644
+whitener                                        21,070       21,024      21,153
+=============================================== ============ =========== ===========
+
+The second RTL meets the budgets with four end rows: 45 cycles under the
+latency limit and +3,979 cells, within the run-to-run spread of about 1,300
+cells that its trial syntheses showed. It does not serve channel B1, on
+which four rows decide 10 of 12 bursts wrong. Six end rows need the end
+chain's six columns down to its row 10: 310 products on the multiplier
+instead of 172, and twelve roots. On a cycle model of the second RTL's
+engine, which reproduces its 1,455 cycles, the best of four placements of
+the end roots completes the end rows at tick 357 of the filter pass, for a
+latency of about 1,612 cycles; with the multiplier busy in every cycle after
+y_5 the latency could not fall under about 1,546. The end coefficients
+formed outside the engine and a second multiplier together would give about
+1,486, and the multiplier alone costs about 5,700 cells. Scaled from the
+second RTL's synthesis by sub-block, six end rows cost about +8,100 cells.
+No RTL of six rows was written. None of these RTLs is in the repository.
+
+ECO trial
 ---------
 
-The specification was revised for four end rows (one root unit, the end
-roots in the stationary chain's idle root time, the left half of the filter
-pass first so that the right half needs the end rows only from tick 139,
-rotated tables formed in the prefilter, a tap register in the trellis loaded
-a step ahead) and an RTL written to it. The RTL was bit-exact to the patched
-model of four rows in every run of the testbench at 4 states and in the
-8-state run, on cases written by that model. It missed both budgets:
+The ECO stage (flow/eco_diff.py, flow/functional_eco.tcl) was run on the
+second RTL of four rows, to see the layout that such an ECO gives. The
+patched synthesis changed the function of 1,961 register and macro inputs,
+mostly in the prefilter, the factorizer and the trellis, whose logic
+synthesis rebuilt: 28,607 cells were added (2,152 of them registers), 1,231
+registers removed and 19,865 cells swept, and only 2,606 existing nets could
+be reused. With the new cells spread by the placer among the locked old ones
+the layout routed with no DRC violation, and the chains held all 14,271
+flops, but after one round of repair setup stood at -3.03 ns (worst paths
+into the new end-tap registers, behind up to five hold delay cells) with
+4,539 hold buffers and 3,206 cells resized, and utilization rose from 62% to
+68%.
 
-=============================================== ============ ===========
-figure                                          release 3.0  first RTL
-=============================================== ============ ===========
-last sample to last soft value, workload run    1,413        1,624
-y_5, cycles into the front pass                 331          503
-filter pass, from the whitener's end            333          559
-interval, bursts back to back                   1,160        1,448
-block cells at synthesis (flow's count)         135,304      144,096
-prefilter                                       33,504       38,683
-factorizer                                      16,341       18,721
-trellis                                         46,065       47,401
-whitener                                        21,070       21,024
-=============================================== ============ ===========
-
-The engine issues its words in order and is busy through most of the
-stationary chain, so each end-chain word between stationary words delayed
-y_5 almost cycle for cycle; the root unit's idle time was not the limit. The
-pass then held 41 cycles for the end rows. The cells went to the end rows'
-registers (taps, rotated tables, coefficients and roots) in the prefilter,
-the end chain in the factorizer, and a tap register in the trellis that
-costs more than the edge table it replaces. The trial synthesis missed the
-clock by 1.3% on a path from ingest to ``sample_ready``, and the layout was
-not tried. The RTL and the specification's revision are not in the
-repository.
+The equivalence check then rejected that layout against the patched
+synthesis: a net of the removed edge table
+(``u_trellis/u_edge_table/entries[331]``) was left without a driver in
+logic that the stage had kept,
+because the inputs that read it had the same values on all 1,024 random
+patterns, the step that selects the table being rare among them. A second
+run, which also compared the sources that each net depends on, still reused
+old nets of resembling function for new cones, and the check found 268
+registers differing. The stage now copies each changed input's whole cone
+from the patched netlist and reuses no existing net. Run so, it changed
+2,655 inputs, added 63,207 cells and swept 50,440, and the check found 26
+registers of the prefilter's recursion history differing: their inputs had
+passed as unchanged, with the same values and sources, but differ in rare
+control states. That layout missed setup by 14.2 ns. A change of this size
+is a new layout, not an ECO, and the stage needs a proof-guided loop (the
+registers that the proof names rebuilt, and proved again) before it serves
+one. On the one-bit stand-in change it adds 485 cells and is proved equal.
 
 Outcome
 -------
 
-No remedy fits the ECO. Four end rows measured +8,792 cells and 1,624
-cycles in a first RTL, against about 5,000 and 1,500, and do not decide the
-review's channel B1 right. Six end rows, which do, add two more rows of the
-same registers and two more roots: at the first RTL's cost of about 2,200
-cells a row that is about +13,000 cells, and the review's own estimate from
-the specification's items is about +7,700. Either is beyond the ECO's
-budget of about 5,000, and the latency must first be brought back under
-1,500 by a new schedule of the end chain. By the revision's rule, a new RTL
-release is planned instead of ECO attempts. It keeps the truncated
-observation and six end rows of this model, and needs from the
-specification, before RTL:
+No remedy fits the ECO. The four-row remedy, which fits the cell and
+latency budgets in its second RTL, does not decide the review's channel B1
+right, and there does worse than release 3.0. Six end rows, which decide it
+right, need about 1,612 cycles on the one multiplier and about +8,100 cells,
+against 1,500 and about 5,000. By the revision's rule a new RTL release is
+planned instead of ECO attempts. It keeps the truncated observation and the
+six end rows of this model, and needs from the specification, before RTL:
 
-- the end rows' taps, coefficients and roots held in the factorizer's F
-  memory and read slot by slot, not in registers, or another store that
-  costs less than about 2,200 cells a row;
-- the end chain scheduled where it does not delay y_5, for example after
-  y_5 over the filter pass's left half, with its line in the latency chain
-  counted from the engine's issue order;
-- a new outline at its RTL freeze, since the cells no longer fit release
-  3.0's placement at 62%.
-
-The ECO stage itself (flow/eco_diff.py, flow/functional_eco.tcl, ``make
-eco-layout``) was built and tried on a one-bit stand-in change of the
-prefilter, which it added to release 3.0's layout with 8 cells and proved
-equal to the stand-in RTL. It stays for a later functional change.
+- the end chain's products served at two a cycle (a second multiplier on
+  the engine's sequencer) or formed outside the engine, with its line in the
+  latency chain counted from the engine's issue order;
+- the end rows' taps and coefficients held where they cost less than in
+  registers, since the factorizer's F memory has 13 words free;
+- a full flow with a new outline at its RTL freeze, since about 20% of the
+  block's cells change.
 
 Not checked
 -----------
@@ -208,5 +245,7 @@ Not checked
   late taps was run.
 - The end rows lie within 29.8 LSB of the float Cholesky, against a limit
   of 32.
-- The cost and latency of six end rows are estimates; only the first RTL,
-  with four, was synthesized and simulated.
+- The cost and latency of six end rows are estimates from a cycle model of
+  the engine and from the second RTL's synthesis; no RTL of six rows was
+  written.
+- The ECO trial was one round; its timing was not taken further.
