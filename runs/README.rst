@@ -71,6 +71,8 @@ be5d38d    sign-off (b)   +0.086                 +0.093
 bd9037e    sign-off (m)   +0.186                 +0.093                 0
 52c5787    final          +0.070     0.0         +0.085      0          0       150,746 2.74
 52c5787    sign-off (n)   +0.186                 +0.093                 0
+593c7e3    sign-off (o)   +0.186                 +0.093                 0
+6eebefb    ECO (p)        -14.232    -11567.7    -1.386      0          0       180,787 3.14
 ========== ============== ========== =========== =========== ========== ======= ======= =========
 
 Notes to the table: (a) trial with the compare-select cores in a region of
@@ -95,7 +97,12 @@ keep-out, not committed; F was then moved eight rows lower
 the resets, the further bench's build for coverage and the mutant bar
 (runs/area_pass.rst). (n) release 3.0, the whole sign-off from a fresh
 clone, SIGNOFF PASS; the release run fails on the mutant bar alone
-(runs/release_3.0.rst).
+(runs/release_3.0.rst). (o) release 3.0 completed, the same layout from a
+fresh clone, SIGNOFF PASS in the whole sign-off and in the release run.
+(p) the functional ECO stage on release 3.0's final database with an RTL of
+the burst-end remedy that is not in the repository (runs/burst_end_remedy.rst);
+the router's timer on the router's extraction, hold at the slow corner
+(-0.953 ns at the fast one); the proof rejected it.
 
 Records
 -------
@@ -140,9 +147,13 @@ area_pass.rst                the area revision's outline from its frozen RTL; F
                              eight rows below the north row's keep-out, so that
                              W0's read registers stand at their pins
 release_3.0.rst              the sign-off, hand-off views, views check and release
-                             verdict of 52c5787
+                             verdict of 52c5787, and of 593c7e3, which meets the
+                             release bar
 soft_ready_model.rst         the slow model's hold of ``soft_ready``, 0.020 ns
                              tighter than the block, traced to the model writer
 release_rebuilds.rst         the rebuild commands of releases 2.0 and 1.0 run
                              again from their commits
+burst_end_remedy.rst         the remedy of finding P11 in the model, six end rows;
+                             two RTLs and a layout trial of four; no accepted
+                             form fits as an ECO, so a new RTL release is planned
 ============================ ===================================================
