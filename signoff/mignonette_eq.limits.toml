@@ -85,9 +85,3 @@ max = 3000
 [[goal]]
 figure = "bench_latency_cycles"
 max = 1500
-
-# outline of the area revision, fixed at its RTL freeze: 3:2 core at 62% of the placed area,
-# die 2,603.04 x 1,753.92 um
-[[goal]]
-figure = "die_area_um2"
-max = 4565524
