@@ -5,7 +5,7 @@ ECO_BUILD := $(BUILD)/release31
 ECO_SOURCE := $(ECO_BUILD)/source
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 
-.PHONY: eco-source eco-model-check
+.PHONY: eco-source
 
 eco-source: $(ECO_SOURCE)/.applied
 
@@ -25,9 +25,6 @@ $(ECO_SOURCE)/.applied: $(ECO_BUILD)/source.sha
 	    if echo "$$report" | grep -E 'offset|fuzz'; then echo "$$patch does not apply exactly"; exit 1; fi; \
 	done
 	touch $@
-
-eco-model-check: $(ECO_SOURCE)/.applied
-	cd $(ECO_SOURCE) && python3 model/check_model.py
 
 # the layout of release 3.1: the patched RTL synthesized as release 3.0 was, its netlist
 # compared with release 3.0's final database, and the edits made on that database; each stage

@@ -21,7 +21,6 @@ class Checks:
     def __init__(self):
         self.passed = 0
         self.failed = 0
-        self.missed = 0
 
     def expect(self, condition, label, detail=""):
         if condition:
@@ -30,15 +29,6 @@ class Checks:
             self.failed += 1
             print(f"FAIL {label} {detail}".rstrip())
         return condition
-
-    def miss(self, outcome, listed, label):
-        # a listed miss must keep failing as listed, so a change to it is seen either way
-        if outcome == listed:
-            self.missed += 1
-            print(f"MISS (listed) {label}: {outcome}")
-        else:
-            self.failed += 1
-            print(f"FAIL listed miss {label}: {outcome}, listed as {listed}")
 
 
 def to_complex(pair):
@@ -200,12 +190,15 @@ LATE_BURSTS = 60
 LATE_LIMIT = 0
 TAP_PROFILES = {"late": np.array([0.09, 0.25, 0.49, 1, 1, 1]), "equal": np.ones(6)}
 
-# noise-free draws decided wrongly at the right half's end, at 4 and at 8 states alike, because the
-# continuation past the burst cannot carry g_4 x(144) + g_5 x(143) and g_5 x(144) (model/README.rst);
-# each entry is profile, seed, burst and the wrong symbols
-LISTED_MISSES = [("late", 15, 7, [144])]
+# bursts of the design review that release 3.0 decided wrongly at the right half's end: P11 is burst 7
+# of the late profile from seed 15, P1 is given by its whitened taps (training code 1, x(143) = 5 and
+# x(144) = 1) and its other data symbols are drawn from seed 1
+P11_BURST = ("late", 15, 7)
+P1_TAPS = [[21 - 41j, -10 + 34j, -6 - 30j, 20 + 145j, 94 - 126j, -48 + 250j],
+           [2 + 6j, -7 + 61j, 46 + 18j, -101 + 109j, 73 + 80j, 248 - 202j]]
 EDGE_RATE_SEED = 31
 EDGE_RATE_BURSTS = 1000
+END_RESIDUAL_LIMIT = 1.5
 
 
 def wilson(errors, count):
@@ -236,6 +229,23 @@ def check_direct_bounds(checks, label, result):
         checks.expect(set(result["decisions"].values()) <= {0, 4}, "gmsk decisions real", label)
 
 
+def end_matrix(result):
+    # the truncated loaded matrix from x(144) backwards, over the rows that the end rows need
+    size = equalizer.END_ROWS + 5
+    toeplitz = result["toeplitz"]
+    matrix = np.zeros((size, size), dtype=complex)
+    for i in range(size):
+        for j in range(max(0, i - 5), i + 1):
+            if (i, j) in result["corner"]:
+                value = result["corner"][(i, j)]
+                value = value if i == j else to_complex(value)
+            else:
+                value = toeplitz[0] if i == j else np.conj(to_complex(toeplitz[i - j]))
+            matrix[i, j] = value
+            matrix[j, i] = np.conj(value)
+    return matrix
+
+
 def check_prefilter(checks, label, result):
     # spectral factor against the float cholesky of the same loaded matrix
     T = np.zeros((equalizer.PREFILTER_ROWS, equalizer.PREFILTER_ROWS), dtype=complex)
@@ -243,7 +253,7 @@ def check_prefilter(checks, label, result):
         for j in range(max(0, i - 5), i + 1):
             T[i, j] = result["toeplitz"][0] if i == j else to_complex(result["toeplitz"][i - j])
             T[j, i] = np.conj(T[i, j])
-    if min(result["pp"]) < 256:
+    if min(result["pp"]) < 256 or min(result["end_pivots"]) < 256:
         return
     row = np.linalg.cholesky(T / 2 ** 22)[-1, ::-1] * 2 ** 22
     factor = np.array([to_complex(value) for value in result["f"]])
@@ -251,22 +261,38 @@ def check_prefilter(checks, label, result):
     checks.expect(deviation <= FACTOR_LIMIT, "spectral factor vs float", f"{label} {deviation:.1f}")
     check_prefilter.worst_factor = max(check_prefilter.worst_factor, deviation)
 
-    # recursive filter against float with the model's coefficients
-    coefficients = [np.conj(factor[k]) / factor[0].real for k in range(6)]
-    scale = result["yp"][-1]
+    # end rows against the float cholesky of the truncated matrix
+    columns = np.linalg.cholesky(end_matrix(result) / 2 ** 22) * 2 ** 22
+    rows = {}
+    for q, n in enumerate(result["end_rows"]):
+        rows[n] = np.array([to_complex(value) for value in result["end_f"][n]])
+        reference = np.array([columns[q, q]] + [np.conj(columns[q + k, q]) for k in range(1, 6)])
+        deviation = np.max(np.abs(rows[n] - reference))
+        checks.expect(deviation <= FACTOR_LIMIT, "end row vs float", f"{label} row {n} {deviation:.1f}")
+        check_prefilter.worst_end = max(check_prefilter.worst_end, deviation)
+
+    # recursive filter against float with the model's rows
+    def row_of(n):
+        return rows.get(n, factor)
+
+    def gain_of(n):
+        return result["end_y"][equalizer.LAST_DATA - n] if n in rows else result["yp"][-1]
+
     saturated = any(abs(part) >= 2 ** 12 - 1 for half in ("u_right", "u_left") for value in result[half].values()
                     for part in value)
     if saturated:
         return
     worst = 0.0
     reference = {}
-    for n in range(152, 86, -1):
-        reference[n] = to_complex(result["Yhat"][n]) * scale / 2 ** 19 - sum(
-            coefficients[k] * reference.get(n + k, 0) for k in range(1, 6))
+    for n in range(equalizer.LAST_DATA, 86, -1):
+        reference[n] = to_complex(result["Yhat"][n]) * gain_of(n) / 2 ** 19 - sum(
+            np.conj(row_of(n + k)[k]) / row_of(n)[0].real * reference[n + k]
+            for k in range(1, 6) if n + k <= equalizer.LAST_DATA)
         worst = max(worst, abs(reference[n] - to_complex(result["u_right"][n])))
+    coefficients = [np.conj(factor[k]) / factor[0].real for k in range(6)]
     reference = {}
     for n in range(-5, 61):
-        reference[n] = to_complex(result["Yhat"][n]) * scale / 2 ** 19 - sum(
+        reference[n] = to_complex(result["Yhat"][n]) * result["yp"][-1] / 2 ** 19 - sum(
             np.conj(coefficients[k]) * reference.get(n - k, 0) for k in range(1, 6))
         worst = max(worst, abs(reference[n] - to_complex(result["u_left"][n])))
     checks.expect(worst <= FILTER_LIMIT, "prefilter output vs float", f"{label} {worst:.1f}")
@@ -274,6 +300,7 @@ def check_prefilter(checks, label, result):
 
 
 check_prefilter.worst_factor = 0.0
+check_prefilter.worst_end = 0.0
 check_prefilter.worst_filter = 0.0
 
 
@@ -305,7 +332,8 @@ def check_equal_taps(checks):
             symbols[87:91] = [0, 4, 4, 4]
             g, z, s0, s, r = whitened_case([128, 128, 128, 128, 0, 0], symbols)
             filtered = equalizer.prefilter(g, z, s0, s, r)
-            result = equalizer.trellis_direct(filtered["phi"], filtered["u_right"], filtered["u_left"], 1, 0, states)
+            result = equalizer.trellis_direct(filtered["phi"], filtered["u_right"], filtered["u_left"], 1, 0, states,
+                                              filtered["end_phi"])
             traced = equalizer.traced_symbols_direct(result["t_words"], states, 1)
             errors = sum(1 for n in list(equalizer.DATA_LEFT) + list(equalizer.DATA_RIGHT)
                          if traced[n][0] != symbols[n])
@@ -329,7 +357,8 @@ def check_boundary_margins(checks):
         s = {l: (0, 0) for l in range(1, 6)}
         r = equalizer.bitlen(s0) - 9
         filtered = equalizer.prefilter(g, z, s0, s, r)
-        result = equalizer.trellis_direct(filtered["phi"], filtered["u_right"], filtered["u_left"], 1, 0, states)
+        result = equalizer.trellis_direct(filtered["phi"], filtered["u_right"], filtered["u_left"], 1, 0, states,
+                                          filtered["end_phi"])
         traced = equalizer.traced_symbols_direct(result["t_words"], states, 1)
         worst = 0
         for n in list(equalizer.DATA_LEFT)[1:-1] + list(equalizer.DATA_RIGHT)[1:-1]:
@@ -351,6 +380,10 @@ def late_case(rng, power):
     for n in list(equalizer.DATA_LEFT) + list(equalizer.DATA_RIGHT):
         symbols[n] = int(rng.integers(0, 8))
     symbols[61:87] = equalizer.training_states(code)
+    return noise_free_case(g, symbols, code)
+
+
+def noise_free_case(g, symbols, code):
     points = np.exp(1j * np.pi * np.arange(8) / 4)
     z = []
     for c in range(2):
@@ -366,26 +399,23 @@ def late_case(rng, power):
     return g, z, s0, s, r, symbols, code
 
 
-def past_burst(g, symbols):
-    # the whitened samples that a longer observation would hold past the burst, data symbols included
-    points = np.exp(1j * np.pi * np.arange(8) / 4)
-    beyond = []
-    for c in range(2):
-        row = {}
-        for m in range(148, 158):
-            value = sum(to_complex(g[c][k]) * points[symbols[m - k]] for k in range(6) if m - k <= 147)
-            row[m] = (int(round(value.real)), int(round(value.imag)))
-        beyond.append(row)
-    return beyond
+def p1_case():
+    rng = np.random.default_rng(1)
+    g = [[(int(tap.real), int(tap.imag)) for tap in row] for row in P1_TAPS]
+    symbols = [0] * 148
+    for n in list(equalizer.DATA_LEFT) + list(equalizer.DATA_RIGHT):
+        symbols[n] = int(rng.integers(0, 8))
+    symbols[143] = 5
+    symbols[144] = 1
+    symbols[61:87] = equalizer.training_states(1)
+    return noise_free_case(g, symbols, 1)
 
 
-def wrong_symbols(case, states, beyond=None):
-    # with the true samples past the burst the step-144 tables are left out, since rows 148 and 149
-    # then hold no missing terms
+def wrong_symbols(case, states):
     g, z, s0, s, r, symbols, code = case
-    filtered = equalizer.prefilter(g, z, s0, s, r, beyond)
-    edge = filtered["edge"] if beyond is None else None
-    result = equalizer.trellis_direct(filtered["phi"], filtered["u_right"], filtered["u_left"], 1, code, states, edge)
+    filtered = equalizer.prefilter(g, z, s0, s, r)
+    result = equalizer.trellis_direct(filtered["phi"], filtered["u_right"], filtered["u_left"], 1, code, states,
+                                      filtered["end_phi"])
     traced = equalizer.traced_symbols_direct(result["t_words"], states, 1)
     return sorted(n for n in list(equalizer.DATA_LEFT) + list(equalizer.DATA_RIGHT) if traced[n][0] != symbols[n])
 
@@ -397,36 +427,76 @@ def drawn_case(name, seed, index):
     return late_case(rng, TAP_PROFILES[name])
 
 
-def check_listed_misses(checks):
-    for name, seed, index, listed in LISTED_MISSES:
-        case = drawn_case(name, seed, index)
+def check_review_bursts(checks):
+    name, seed, index = P11_BURST
+    for label, case in ((f"P1, code 1", p1_case()), (f"P11, {name} profile, seed {seed}, burst {index}",
+                                                     drawn_case(name, seed, index))):
         for states in (4, 8):
-            label = f"six-tap {name} profile, seed {seed}, burst {index}, {states} states, wrong symbols"
-            checks.miss(wrong_symbols(case, states), listed, label)
-            truth = wrong_symbols(case, states, past_burst(case[0], case[5]))
-            checks.expect(truth == [], "listed miss with the true samples past the burst", f"{label} {truth}")
+            wrong = wrong_symbols(case, states)
+            print(f"review burst {label}, {states} states: wrong symbols {wrong or 'none'}")
+            checks.expect(wrong == [], "review burst decisions", f"{label} {states} states {wrong}")
 
 
-def edge_rate():
-    # noise-free rate of the right half's end error, and the same draws with the true samples past the burst
-    failures = 0
+# review finding B1: a channel whose late taps carry most of the energy, where the truncated
+# factor has not settled four rows from the end
+B1_TAPS = [[(128, 0), (0, 0), (0, 0), (0, 0), (128, 0), (-255, 0)], [(0, 0)] * 6]
+B1_BURSTS = 12
+
+
+def check_late_channel(checks):
+    for states in (4, 8):
+        rng = np.random.default_rng(1)
+        failing = []
+        for index in range(B1_BURSTS):
+            code = int(rng.integers(0, 8))
+            symbols = [0] * 148
+            for n in list(equalizer.DATA_LEFT) + list(equalizer.DATA_RIGHT):
+                symbols[n] = int(rng.integers(0, 8))
+            symbols[61:87] = equalizer.training_states(code)
+            wrong = wrong_symbols(noise_free_case(B1_TAPS, symbols, code), states)
+            if wrong:
+                failing.append(f"{index}:{','.join(map(str, wrong))}")
+        print(f"review channel B1, {states} states: {len(failing)} of {B1_BURSTS} bursts with a symbol error "
+              f"({' '.join(failing) or 'none'})")
+        checks.expect(failing == [], "review channel B1 decisions", f"{states} states {len(failing)}")
+
+
+def edge_rate(checks, states_list, bursts=EDGE_RATE_BURSTS):
+    # noise-free draws of both profiles, every data symbol of every burst decided right
     for name in TAP_PROFILES:
-        for states in (4, 8):
+        for states in states_list:
             rng = np.random.default_rng(EDGE_RATE_SEED)
             failing = []
-            failing_truth = []
-            for index in range(EDGE_RATE_BURSTS):
-                case = late_case(rng, TAP_PROFILES[name])
-                wrong = wrong_symbols(case, states)
+            for index in range(bursts):
+                wrong = wrong_symbols(late_case(rng, TAP_PROFILES[name]), states)
                 if wrong:
                     failing.append(f"{index}:{','.join(map(str, wrong))}")
-                if wrong_symbols(case, states, past_burst(case[0], case[5])):
-                    failing_truth.append(index)
-            print(f"six-tap {name} profile, {states} states, seed {EDGE_RATE_SEED}: {len(failing)} of "
-                  f"{EDGE_RATE_BURSTS} bursts with a symbol error ({' '.join(failing) or 'none'}), "
-                  f"{len(failing_truth)} with the true samples past the burst")
-            failures += len(failing_truth)
-    return 1 if failures else 0
+            print(f"six-tap {name} profile, {states} states, seed {EDGE_RATE_SEED}: {len(failing)} of {bursts} "
+                  f"bursts with a symbol error ({' '.join(failing) or 'none'})")
+            checks.expect(failing == [], "six-tap edge draw", f"{name} {states} states {len(failing)}")
+
+
+def check_end_residuals(checks):
+    # the sent path's residual on the right half's last 14 rows against the rows before them
+    points = np.exp(1j * np.pi * np.arange(8) / 4)
+    for name, power in TAP_PROFILES.items():
+        rng = np.random.default_rng(21)
+        middle = []
+        end = []
+        for index in range(LATE_BURSTS):
+            g, z, s0, s, r, symbols, code = late_case(rng, power)
+            filtered = equalizer.prefilter(g, z, s0, s, r)
+            residual = {}
+            for n in range(87, equalizer.LAST_DATA + 1):
+                taps = filtered["end_phi"].get(n, filtered["phi"])
+                path = sum(to_complex(taps[k]) * points[symbols[n - k]] for k in range(6))
+                residual[n] = abs(to_complex(filtered["u_right"][n]) - path)
+            middle.append(max(residual[n] for n in range(87, 131)))
+            end.append(max(residual[n] for n in range(131, equalizer.LAST_DATA + 1)))
+        ratio = np.median(end) / np.median(middle)
+        print(f"six-tap {name} profile, sent path's largest residual: rows 87 to 130 median {np.median(middle):.0f}, "
+              f"rows 131 to 144 median {np.median(end):.0f}, largest {max(end):.0f}")
+        checks.expect(ratio <= END_RESIDUAL_LIMIT, "end rows residual", f"{name} {ratio:.2f}")
 
 
 def check_late_taps(checks):
@@ -435,12 +505,7 @@ def check_late_taps(checks):
         rng = np.random.default_rng(21)
         failing = 0
         for index in range(LATE_BURSTS):
-            g, z, s0, s, r, symbols, code = late_case(rng, power)
-            filtered = equalizer.prefilter(g, z, s0, s, r)
-            result = equalizer.trellis_direct(filtered["phi"], filtered["u_right"], filtered["u_left"], 1, code, 4,
-                                              filtered["edge"])
-            traced = equalizer.traced_symbols_direct(result["t_words"], 4, 1)
-            failing += any(traced[n][0] != symbols[n] for n in list(equalizer.DATA_LEFT) + list(equalizer.DATA_RIGHT))
+            failing += bool(wrong_symbols(late_case(rng, power), 4))
         print(f"noise-free six-tap {name} profile, 4 states: {failing} of {LATE_BURSTS} bursts with a symbol error")
         checks.expect(failing <= LATE_LIMIT, "six-tap channels without noise", f"{name} {failing}")
 
@@ -504,16 +569,22 @@ def check_derivative(checks):
 
     check_equal_taps(checks)
     check_late_taps(checks)
-    check_listed_misses(checks)
+    check_review_bursts(checks)
+    check_late_channel(checks)
+    check_end_residuals(checks)
+    edge_rate(checks, (4,))
     check_boundary_margins(checks)
     print(f"largest spectral factor deviation {check_prefilter.worst_factor:.1f} LSB, "
+          f"largest end row deviation {check_prefilter.worst_end:.1f} LSB, "
           f"largest prefilter output deviation {check_prefilter.worst_filter:.2f} LSB")
 
 
 def main():
-    if sys.argv[1:] == ["--edge-rate"]:
-        return edge_rate()
     checks = Checks()
+    if sys.argv[1:] == ["--edge-rate"]:
+        edge_rate(checks, (4, 8))
+        print(f"{checks.passed} passed, {checks.failed} failed")
+        return 1 if checks.failed else 0
     check_training(checks)
 
     sets = make_cases.build()
@@ -567,7 +638,7 @@ def main():
 
     check_derivative(checks)
 
-    print(f"{checks.passed} passed, {checks.failed} failed, {checks.missed} listed misses")
+    print(f"{checks.passed} passed, {checks.failed} failed")
     return 1 if checks.failed else 0
 
 

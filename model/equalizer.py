@@ -451,15 +451,25 @@ def equalize_burst(samples, tag, load):
 # direct metric after the minimum-phase prefilter
 
 PREFILTER_ROWS = 6
+END_ROWS = 6
 LOAD_SHIFT = 5
 METRIC_SHIFT = 9
+LAST_DATA = 144
 
 
 def sat_low(x, floor):
     return floor if x < floor else x
 
 
-def prefilter(g, z, s0, s, r, beyond=None):
+def negate(a):
+    return (-a[0], -a[1])
+
+
+def csub(a, b):
+    return (a[0] - b[0], a[1] - b[1])
+
+
+def prefilter(g, z, s0, s, r):
     # normalized autocorrelation of the whitened channel, loaded by 1/32
     shat = {0: rnd(s0, r - 12)}
     for l in range(1, 6):
@@ -480,8 +490,7 @@ def prefilter(g, z, s0, s, r, beyond=None):
         for j in range(first, i):
             column = T[i - j]
             for k in range(first, j):
-                product = mul22(L[i][k], conj(L[j][k]))
-                column = (column[0] - product[0], column[1] - product[1])
+                column = csub(column, mul22(L[i][k], conj(L[j][k])))
             L[i][j] = (sat(rnd(column[0] * y[j], 16), 24), sat(rnd(column[1] * y[j], 16), 24))
         pivot = T[0] - sum(sq(L[i][k]) for k in range(first, i))
         p.append(pivot)
@@ -495,56 +504,100 @@ def prefilter(g, z, s0, s, r, beyond=None):
     beta = [None] + [cmap(sat, cmap(rnd, cmul(conj(f[k]), (y[last], 0)), 27), 15) for k in range(1, 6)]
     gain = y[last]
 
-    # beyond the burst the whitened samples hold only the known tail symbols (m = 0) through the taps;
-    # a check can pass the true samples past the burst instead (beyond[c][m])
-    def whitened(c, m):
-        if m < 0:
+    # the observation ends at sample 147, so the autocorrelation of x(143) and x(144) loses the terms
+    # of samples 148 and 149; the known tail is moved to the observation side
+    tail_power = [sum(part * part for c in range(2) for part in g[c][k]) for k in (4, 5)]
+    cross = csum(cmul(conj(g[c][4]), g[c][5]) for c in range(2))
+    corner = {
+        (0, 0): T[0] - rnd(tail_power[0] + tail_power[1], r - 12),
+        (1, 1): T[0] - rnd(tail_power[1], r - 12),
+        (1, 0): conj(csub(T[1], cmap(rnd, cross, r - 12))),
+    }
+
+    # cholesky of the truncated matrix taken from x(144) backwards, index q for x(144 - q); only the
+    # first END_ROWS columns are formed, rows 144 - q of the factor
+    def entry(i, j):
+        if (i, j) in corner:
+            return corner[(i, j)]
+        return T[0] if i == j else conj(T[i - j])
+
+    C = [dict() for i in range(END_ROWS + 5)]
+    end_pivots = []
+    end_d = []
+    end_y = []
+    for i in range(END_ROWS + 5):
+        first = max(0, i - 5)
+        for j in range(first, min(i, END_ROWS)):
+            column = entry(i, j)
+            for k in range(first, j):
+                column = csub(column, mul22(C[i][k], conj(C[j][k])))
+            C[i][j] = (sat(rnd(column[0] * end_y[j], 16), 24), sat(rnd(column[1] * end_y[j], 16), 24))
+        if i < END_ROWS:
+            pivot = entry(i, i) - sum(sq(C[i][k]) for k in range(first, i))
+            end_pivots.append(pivot)
+            end_d.append(sat_low(pivot, 256))
+            end_y.append(math.isqrt((1 << 54) // end_d[i]))
+
+    # taps and root of each end row, n = 144 - q
+    end_rows = [LAST_DATA - q for q in range(END_ROWS)]
+    end_f = {}
+    end_phi = {}
+    row_gain = {}
+    for q, n in enumerate(end_rows):
+        end_f[n] = [(rnd(end_d[q] * end_y[q], 16), 0)] + [conj(C[q + k][q]) for k in range(1, 6)]
+        end_phi[n] = [cmap(sat, cmap(rnd, value, 12), 11) for value in end_f[n]]
+        row_gain[n] = end_y[q]
+
+    def gain_of(n):
+        return row_gain.get(n, gain)
+
+    # recursive coefficients of each end row, scaled by the root of the sample that they filter
+    end_beta = {}
+    for n in end_rows:
+        end_beta[n] = [None] + [cmap(sat, cmap(rnd, cmul(conj(end_f[n][k]), (gain_of(n - k), 0)), 27), 15)
+                                for k in range(1, 6)]
+
+    def coefficient(n, k):
+        if n + k > LAST_DATA:
             return (0, 0)
-        if m <= 147:
+        if n + k in end_beta:
+            return end_beta[n + k][k]
+        return beta[k]
+
+    # whitened samples with the tail's response taken off samples 145 to 147, and zero past the burst
+    def observed(c, m):
+        if m < 0 or m > 147:
+            return (0, 0)
+        if m < 145:
             return z[c][m]
-        if beyond is not None:
-            return beyond[c][m]
-        return csum(g[c][m - j] for j in range(145, 148) if 0 <= m - j <= 5)
+        tail = csum(g[c][m - j] for j in range(145, m + 1))
+        return cmap(sat, csub(z[c][m], tail), 11)
 
-    # matched filter over the burst and five symbols either side
-
+    # matched filter over the left half and five symbols before it, and over the right half's data
     Y = {}
     Yhat = {}
-    for n in range(-5, 153):
-        Y[n] = csum(cmul(conj(g[c][k]), whitened(c, n + k)) for k in range(6) for c in range(2))
+    for n in list(range(-5, 61)) + list(range(87, LAST_DATA + 1)):
+        Y[n] = csum(cmul(conj(g[c][k]), observed(c, n + k)) for k in range(6) for c in range(2))
         Yhat[n] = cmap(sat, cmap(rnd, Y[n], r - 3), 18)
 
-    def filtered(n, previous, coefficients):
-        total = cmul(Yhat[n], (gain, 0))
+    def filtered(n, previous, coefficients, row_gain):
+        total = cmul(Yhat[n], (row_gain, 0))
         for k in range(1, 6):
             product = cmul(coefficients[k], previous.get(k, (0, 0)))
             total = (total[0] - 256 * product[0], total[1] - 256 * product[1])
         return cmap(sat, cmap(rnd, total, 19), 13)
 
-    # right half backwards in time, left half forwards
+    # right half backwards in time from x(144), left half forwards
     u_right = {}
-    for n in range(152, 86, -1):
-        u_right[n] = filtered(n, {k: u_right.get(n + k, (0, 0)) for k in range(1, 6)}, beta)
+    for n in range(LAST_DATA, 86, -1):
+        coefficients = [None] + [coefficient(n, k) for k in range(1, 6)]
+        u_right[n] = filtered(n, {k: u_right.get(n + k, (0, 0)) for k in range(1, 6)}, coefficients, gain_of(n))
+    for n in range(LAST_DATA + 1, 148):
+        u_right[n] = (0, 0)
     beta_left = [None] + [conj(value) for value in beta[1:]]
     u_left = {}
     for n in range(-5, 61):
-        u_left[n] = filtered(n, {k: u_left.get(n - k, (0, 0)) for k in range(1, 6)}, beta_left)
-
-    # the continuation past the burst leaves out g_4 x(144) + g_5 x(143), so the right half's step 144
-    # takes back the cross term of that pair, scaled like the pair tables
-    cross = csum(cmul(conj(g[c][4]), g[c][5]) for c in range(2))
-    tail_pair = [-rnd(rotation(cross, a), r - 1) for a in range(4)]
-
-    # the trellis ends at 147, so the rows 148 and 149 of the filtered burst, which still hold x(143) and
-    # x(144), are added at step 144 as terms of those two symbols (the tails are m = 0)
-    first = cadd(u_right[148], cmap(lambda v: -v, csum(phi[1:4])))
-    second = cadd(u_right[149], cmap(lambda v: -v, csum(phi[2:5])))
-    newest = cadd(cmul(first, conj(phi[4])), cmul(second, conj(phi[5])))
-    edge = {
-        "newest": [-rnd(rotation(newest, a), METRIC_SHIFT) for a in range(4)],
-        "previous": [-rnd(rotation(cmul(first, conj(phi[5])), a), METRIC_SHIFT) for a in range(4)],
-        "pair": [tail_pair[a] + rnd(rotation(cmul(conj(phi[4]), phi[5]), a), METRIC_SHIFT) for a in range(4)],
-    }
+        u_left[n] = filtered(n, {k: u_left.get(n - k, (0, 0)) for k in range(1, 6)}, beta_left, gain)
 
     # filtered samples in trellis order beside the whitened samples
     def word(value):
@@ -566,13 +619,20 @@ def prefilter(g, z, s0, s, r, beyond=None):
         "f": f,
         "phi": phi,
         "beta": beta,
+        "corner": corner,
+        "end_rows": end_rows,
+        "end_L": C,
+        "end_pivots": end_pivots,
+        "end_d": end_d,
+        "end_y": end_y,
+        "end_f": end_f,
+        "end_phi": end_phi,
+        "end_beta": end_beta,
         "Y": Y,
         "Yhat": Yhat,
         "u_right": u_right,
         "u_left": u_left,
         "u_words": u_words,
-        "tail_pair": tail_pair,
-        "edge": edge,
     }
 
 
@@ -593,28 +653,20 @@ def residual_tables(taps):
     return [[rotated(tap, m) for m in range(8)] for tap in taps]
 
 
-def direct_metric(u, tables, symbols, edge=None):
+def direct_metric(u, tables, symbols):
     residual = u
     for k in range(6):
         point = tables[k][symbols[k] % 8]
         residual = (residual[0] - point[0], residual[1] - point[1])
     total = rnd(residual[0] ** 2 + residual[1] ** 2, METRIC_SHIFT)
-    if edge is not None:
-        total += edge_term(edge, symbols)
-    return min(4095, max(0, total))
-
-
-def edge_term(edge, symbols):
-    total = coordinate(edge["newest"], symbols[0]) + coordinate(edge["previous"], symbols[1])
-    total += coordinate(edge["pair"], symbols[0] - symbols[1])
-    return sat(total, 11)
+    return min(4095, total)
 
 
 def margin_field(margin):
     return min(margin // 32, 15)
 
 
-def trellis_direct(phi, u_right, u_left, modulation, code=0, states=4, edge=None):
+def trellis_direct(phi, u_right, u_left, modulation, code=0, states=4, end_phi=None):
     training = training_states(code)
     gmsk = modulation == 0
     count = states
@@ -659,6 +711,9 @@ def trellis_direct(phi, u_right, u_left, modulation, code=0, states=4, edge=None
             history = [training[4], training[3], training[2], training[1], training[0]]
             positions = [60 - i for i in range(STEPS)]
         tables = residual_tables(taps)
+        end_tables = {}
+        if h == 0 and end_phi is not None:
+            end_tables = {n: residual_tables(end_phi[n]) for n in end_phi}
 
         # survivors hold exact symbols, newest last; the parallel field of the newest symbol rides along
         last = history[-1]
@@ -698,8 +753,11 @@ def trellis_direct(phi, u_right, u_left, modulation, code=0, states=4, edge=None
                         choice_row.append(symbol_of(state, 0))
                         parallel_row.append(15)
                         continue
-                    extra = edge if h == 0 and n == 144 else None
-                    values = [direct_metric(u[n], tables, [m] + past[:5], extra) for m in options]
+                    # the right half's tail lies on the observation side, so its steps add nothing
+                    if h == 0 and tail:
+                        values = [0 for m in options]
+                    else:
+                        values = [direct_metric(u[n], end_tables.get(n, tables), [m] + past[:5]) for m in options]
                     best = 0
                     if len(values) == 2 and values[1] < values[0]:
                         best = 1
@@ -810,7 +868,7 @@ def equalize_burst_direct(samples, tag, load, states=4):
     whitened = whiten(factored["G"], estimated["H"], samples)
     filtered = prefilter(whitened["g"], whitened["z"], whitened["s0"], whitened["s"], whitened["r"])
     trellised = trellis_direct(filtered["phi"], filtered["u_right"], filtered["u_left"], modulation,
-                               code_of(tag), states, filtered["edge"])
+                               code_of(tag), states, filtered["end_phi"])
     symbols = traced_symbols_direct(trellised["t_words"], states, modulation)
     beats = []
     for n in list(DATA_LEFT) + list(DATA_RIGHT):

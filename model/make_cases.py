@@ -124,7 +124,7 @@ def evaluated_branches(samples, tag, load, states):
     branches = []
     metric = equalizer.direct_metric
 
-    def recording(u, tables, symbols, edge=None):
+    def recording(u, tables, symbols):
         frame = sys._getframe(1)
         while frame.f_code is not equalizer.trellis_direct.__code__:
             frame = frame.f_back
@@ -133,9 +133,8 @@ def evaluated_branches(samples, tag, load, states):
             point = tables[k][symbols[k] % 8]
             residual = (residual[0] - point[0], residual[1] - point[1])
         square = equalizer.rnd(residual[0] ** 2 + residual[1] ** 2, equalizer.METRIC_SHIFT)
-        branches.append({"tail": frame.f_locals["tail"], "edge": edge is not None, "residual": residual,
-                         "square": square})
-        return metric(u, tables, symbols, edge)
+        branches.append({"tail": frame.f_locals["tail"], "residual": residual, "square": square})
+        return metric(u, tables, symbols)
 
     equalizer.direct_metric = recording
     try:
@@ -145,13 +144,13 @@ def evaluated_branches(samples, tag, load, states):
     return result, branches
 
 
-# Branches outside the forced tail steps and the step that adds the edge terms. A residual part of
+# Branches outside the forced tail steps. A residual part of
 # 1,620 or more clamps the metric on its own, while parts from 1,024 up to that need their exact
 # square wherever the metric stays below 4095.
 def clamp_census(branches):
     census = {"high": 0, "zero": 0, "detected": 0, "exact": 0, "wide": 0}
     for branch in branches:
-        if branch["tail"] or branch["edge"]:
+        if branch["tail"]:
             continue
         part = max(abs(value) for value in branch["residual"])
         census["high"] += branch["square"] > 4095
@@ -199,8 +198,8 @@ def saturating_burst(rng, code, tag, states):
             return symbols, samples, census
 
 
-# soft values of a burst decided with the step-144 terms left out
-def beats_without_edge(result, tag, states):
+# soft values of a burst decided with the stationary taps on the end rows too
+def beats_without_end_rows(result, tag, states):
     modulation = equalizer.modulation_of(tag)
     trellised = equalizer.trellis_direct(result["phi"], result["u_right"], result["u_left"], modulation,
                                          equalizer.code_of(tag), states)
@@ -228,8 +227,8 @@ def assert_directed(cases):
 
 # Without noise and with LOAD at 0 the whitener follows the covariance of the quantization error
 # alone, which gives the whitened channel a sixth tap. Over channels whose power lies in their last
-# taps, the first draw that the step-144 terms decide is kept: every data symbol right with them, and
-# a sign of the check words wrong without them.
+# taps, the first draw that the end rows decide is kept: every data symbol right with them, and a sign
+# of the check words wrong with the stationary taps in their place.
 def late_burst(rng, code, tag, states):
     for _ in range(1000):
         taps = (rng.normal(size=(2, 5)) + 1j * rng.normal(size=(2, 5))) * np.sqrt(LATE_PROFILE / 2)
@@ -240,90 +239,61 @@ def late_burst(rng, code, tag, states):
         if sum(power[4:]) <= sum(power[:4]) or errors(symbols, result) > 0:
             continue
         words = [check_word(hard_bits(symbols[n], 1), 7, 0) for n in DATA]
-        if directed_failures(beats_without_edge(result, tag, states), words) > 0:
+        if directed_failures(beats_without_end_rows(result, tag, states), words) > 0:
             return symbols, samples, words
-    raise RuntimeError("no draw is decided by the step-144 terms")
+    raise RuntimeError("no draw is decided by the end rows")
 
 
-# the step-144 tables rebuilt from the three values behind them, one of which may be altered first
-def edge_tables(result, alter=None, operand=None):
-    phi = result["phi"]
-    first = equalizer.cadd(result["u_right"][148], equalizer.cmap(lambda v: -v, equalizer.csum(phi[1:4])))
-    second = equalizer.cadd(result["u_right"][149], equalizer.cmap(lambda v: -v, equalizer.csum(phi[2:5])))
-    if operand is not None:
-        first, second = operand(first), operand(second)
-    values = {
-        "newest": equalizer.cadd(equalizer.cmul(first, equalizer.conj(phi[4])),
-                                 equalizer.cmul(second, equalizer.conj(phi[5]))),
-        "previous": equalizer.cmul(first, equalizer.conj(phi[5])),
-        "pair": equalizer.cmul(equalizer.conj(phi[4]), phi[5]),
-    }
-    if alter is not None:
-        alter(values)
-    shift = equalizer.METRIC_SHIFT
-    return {
-        "newest": [-equalizer.rnd(equalizer.rotation(values["newest"], a), shift) for a in range(4)],
-        "previous": [-equalizer.rnd(equalizer.rotation(values["previous"], a), shift) for a in range(4)],
-        "pair": [result["tail_pair"][a] + equalizer.rnd(equalizer.rotation(values["pair"], a), shift)
-                 for a in range(4)],
-    }
-
-
-def beats_with_edge(result, tag, edge, states):
+def beats_with_end_taps(result, tag, end_phi, states):
     modulation = equalizer.modulation_of(tag)
     trellised = equalizer.trellis_direct(result["phi"], result["u_right"], result["u_left"], modulation,
-                                         equalizer.code_of(tag), states, edge)
+                                         equalizer.code_of(tag), states, end_phi)
     traced = equalizer.traced_symbols_direct(trellised["t_words"], states, modulation)
     return [equalizer.soft_value(traced[n][0], traced[n][1], modulation) for n in DATA]
 
 
-def part_left_out(name, part):
-    def alter(values):
-        value = list(values[name])
-        value[part] = 0
-        values[name] = tuple(value)
-    return alter
+def row_replaced(result, n):
+    end_phi = dict(result["end_phi"])
+    end_phi[n] = result["phi"]
+    return end_phi
 
 
-# Both antennas see the same four spectral nulls, so the loaded factor departs from the channel and the
-# rows past the burst give the newest symbol's step-144 value some size. The first draw whose soft
-# values change when either part of that value is left out is kept.
-def newest_edge_burst(rng, code, tag, states):
+def null_channel(rng):
+    zeros = np.exp(2j * np.pi * rng.uniform(size=NULL_COUNT))
+    taps = np.poly(zeros)
+    return np.vstack([taps, taps * np.exp(2j * np.pi * rng.uniform())]) / np.sqrt(np.sum(np.abs(taps) ** 2))
+
+
+# Both antennas see the same four spectral nulls, so the factor converges slowly from the burst's end.
+# The first draw whose soft values change when either the first or the last end row takes the
+# stationary taps is kept.
+def end_row_burst(rng, code, tag, states):
+    rows = [equalizer.LAST_DATA, equalizer.LAST_DATA - equalizer.END_ROWS + 1]
     for _ in range(500):
-        zeros = np.exp(2j * np.pi * rng.uniform(size=NULL_COUNT))
-        taps = np.poly(zeros)
-        taps = np.vstack([taps, taps * np.exp(2j * np.pi * rng.uniform())]) / np.sqrt(np.sum(np.abs(taps) ** 2))
-        symbols, samples = channel.make_burst(rng, code, 1, taps, amplitude=500, snr_db=25)
+        symbols, samples = channel.make_burst(rng, code, 1, null_channel(rng), amplitude=500, snr_db=25)
         result = equalizer.equalize_burst_direct(samples, tag, DEFAULT_LOAD, states)
-        assert edge_tables(result) == result["edge"]
         base = [beat["soft"] for beat in result["beats"]]
-        if all(beats_with_edge(result, tag, edge_tables(result, part_left_out("newest", part)), states) != base
-               for part in range(2)):
+        if all(beats_with_end_taps(result, tag, row_replaced(result, n), states) != base for n in rows):
             return symbols, samples
-    raise RuntimeError("no draw depends on both parts of the newest step-144 value")
+    raise RuntimeError("no draw depends on both the first and the last end row")
 
 
-def imaginary_bit_cleared(value):
-    return (value[0], value[1] & ~1)
+def end_taps_bit_cleared(result):
+    return {n: [(tap[0], tap[1] & ~1) for tap in taps] for n, taps in result["end_phi"].items()}
 
 
-# Over the channels of newest_edge_burst, the first draw without symbol errors whose soft values change
-# when the imaginary parts of e_148 and e_149 lose their lowest bit is kept. The bit can be dropped
-# before or after phi_2 + phi_3 is taken off, so a draw is kept only where that sum's imaginary part is
-# even and both give the same value.
-def edge_bit_burst(rng, code, tag, states):
+# Over the channels of end_row_burst, the first draw without symbol errors whose soft values change
+# when the imaginary parts of the end rows' taps lose their lowest bit is kept.
+def end_bit_burst(rng, code, tag, states):
     for _ in range(2000):
-        zeros = np.exp(2j * np.pi * rng.uniform(size=NULL_COUNT))
-        taps = np.poly(zeros)
-        taps = np.vstack([taps, taps * np.exp(2j * np.pi * rng.uniform())]) / np.sqrt(np.sum(np.abs(taps) ** 2))
-        symbols, samples = channel.make_burst(rng, code, 1, taps, amplitude=500, snr_db=30)
+        symbols, samples = channel.make_burst(rng, code, 1, null_channel(rng), amplitude=500, snr_db=30)
         result = equalizer.equalize_burst_direct(samples, tag, DEFAULT_LOAD, states)
-        if equalizer.csum(result["phi"][2:4])[1] % 2 or errors(symbols, result) > 0:
+        if errors(symbols, result) > 0:
             continue
         base = [beat["soft"] for beat in result["beats"]]
-        if beats_with_edge(result, tag, edge_tables(result, operand=imaginary_bit_cleared), states) != base:
+        if beats_with_end_taps(result, tag, end_taps_bit_cleared(result), states) != base:
             return symbols, samples
-    raise RuntimeError("no draw depends on the lowest bit of e_148 and e_149")
+    raise RuntimeError("no draw depends on the lowest bit of the end rows' taps")
 
 
 def workload(rng):
@@ -556,7 +526,7 @@ def edges(rng):
     for index in range(2):
         code = 3 + 2 * index
         tag = make_tag(17, index, code, 1)
-        symbols, samples = newest_edge_burst(rng, code, tag, STATES)
+        symbols, samples = end_row_burst(rng, code, tag, STATES)
         cases.add(samples, tag, symbols=symbols)
     return cases
 
@@ -565,11 +535,10 @@ def edge_bits(rng):
     cases = CaseSet("edge_bits")
     for index, code in enumerate([0, 2, 6]):
         tag = make_tag(9, index, code, 1)
-        symbols, samples = edge_bit_burst(rng, code, tag, STATES)
+        symbols, samples = end_bit_burst(rng, code, tag, STATES)
         result = cases.add(samples, tag, symbols=symbols)
         base = [beat["soft"] for beat in result["beats"]]
-        assert equalizer.csum(result["phi"][2:4])[1] % 2 == 0
-        assert beats_with_edge(result, tag, edge_tables(result, operand=imaginary_bit_cleared), STATES) != base
+        assert beats_with_end_taps(result, tag, end_taps_bit_cleared(result), STATES) != base
     return cases
 
 

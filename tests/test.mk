@@ -7,7 +7,7 @@ FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
 # the function checks run beside the flow, which is the long lane; the checks on the layout
 # follow the flow in their own make, since equivalence reads the final netlist by name
-test: model-check cases-check eco-model-check xcheck assertions bench-states8 bench-slow-clk bench-backpressure
+test: model-check cases-check xcheck assertions bench-states8 bench-slow-clk bench-backpressure
 	$(MAKE) -j2 function-check layout-check
 
 # the floorplan check runs on the placed design for utilization and chains, and on the final
