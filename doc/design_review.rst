@@ -417,17 +417,16 @@ model after the freeze, and P12 from the testbench at a slow ``clk``.
        handling of the burst's end, in the model and the RTL alike, and not
        the 4-state search.
      - moderate
-     - None in releases 2.0 and 3.0. The remedy factors the truncated
-       observation at the burst's end, with the known tail on the
-       observation side and six end rows of their own factor (Review of the
-       burst-end remedy, E1 to E4 and B1). It is in release 3.1's model
-       (eco/model.patch), but it does not fit as an ECO on release 3.0, so
-       it waits for a new RTL release (runs/burst_end_remedy.rst). The draw
-       stays in release 3.0's model check as a listed miss.
-     - check_model.py: the draw as a listed miss at 4 and 8 states, and the
-       same draw decided right with the true samples past the burst;
-       ``check_model.py --edge-rate`` for the rate over 1,000 bursts;
-       ``make eco-model-check`` for the remedy
+     - None in releases 2.0 and 3.0, whose model check keeps the draw as a
+       listed miss. Release 4.0 factors the truncated observation at the
+       burst's end, with the known tail on the observation side and six
+       end rows of their own factor (Review of the burst-end remedy, E1 to
+       E4 and B1, and Review of release 4.0). The remedy did not fit as an
+       ECO on release 3.0 (runs/burst_end_remedy.rst).
+     - ``make model-check``: the burst decided right at 4 and 8 states,
+       and the edge-rate draw (1,000 bursts of each profile, seed 31) with
+       no error at 4 states; ``check_model.py --edge-rate`` at 4 and 8
+       states
    * - P12
      - ``clk`` at 30 ns, slower than ``cfg_clk``. Both resets are released at
        258.39 ns. The third cfg_clk edge is at 306.6 ns and the second clk
@@ -656,7 +655,7 @@ landed RTL.
      - The truncated observation is used throughout: the tail's response is
        taken off samples 145 to 147, nothing follows sample 147, and the
        step-144 tables and the edge table are removed.
-     - ``make eco-model-check``: the edge-rate draw (1,000 bursts of each
+     - ``make model-check``: the edge-rate draw (1,000 bursts of each
        profile, seed 31) with no error at 4 and at 8 states, P1 and P11
        decided right
    * - E4
@@ -668,8 +667,9 @@ landed RTL.
      - The remedy's model, model check and README are a patch in eco/,
        applied to a copy of the tree by ``make eco-source``; release 3.0's
        model and cases stay.
-     - ``make model-check`` (release 3.0) and ``make eco-model-check``
-       (release 3.1), both in ``make test``
+     - ``make model-check`` and ``make eco-model-check`` at release 3.0's
+       commit; the remedy's model became the model in place for release
+       4.0 (G6)
    * - B1
      - Four end rows stop before the truncated factor has settled. One
        whitened component with taps 128, 0, 0, 0, 128 and -255: rows 140 and
@@ -684,7 +684,7 @@ landed RTL.
        ensemble (126 of 2,784) as with four. Six rows need 310 products on
        the multiplier instead of 172, about 1,612 cycles and +8,100 cells,
        so the remedy no longer fits the ECO's budget.
-     - ``make eco-model-check``: review channel B1, 12 bursts at 4 and 8
+     - ``make model-check``: review channel B1, 12 bursts at 4 and 8
        states
    * - B2
      - The rule for the trellis's tap register named the row of the slot's
@@ -707,8 +707,11 @@ landed RTL.
      - z' on samples 145 to 147 was given 13 bits, but lies within -1,789
        and 1,791.
      - minor
-     - 12 bits.
-     - directed burst with z(147) = -1,024 and g_0 to g_2 at 255
+     - The model saturates z' to 11 bits, as every other whitened sample,
+       so the matched filter keeps its 11-bit operand. The specification
+       follows the model (G7), which replaces this row's first fix of 12
+       bits.
+     - ``make model-check``, bit-exact cases of release 4.0
    * - B5
      - FLOORED_PIVOTS counts a floored pivot "in the factorizer", but only
        the 4x4 job counts it; an all-zero burst at the reset LOAD floors
@@ -733,3 +736,106 @@ landed RTL.
      - minor
      - Budgets set from the items, with the added program words costed.
      - trial synthesis by unit
+
+Review of release 4.0
+---------------------
+
+The remedy is built as a new RTL release, release 4.0, from release 3.0's
+RTL. The plan of that release was read by one fresh reviewer against the
+requirements, the block specification, the remedy's run record and the
+six-row model, with each case worked by hand (G1 to G5: G1 and G2
+serious, G3 to G5 moderate; G6 to G8 minor). Each finding was checked
+against the model or the RTL of the four-row attempt.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - The end chain takes six roots, not twelve (twelve is the whole second
+       program). Counted with twelve, a second root unit seems to end near
+       cycle 710 and is rejected, but with six it ends near 374. With the
+       count right the one multiplier binds: about 460 products lie between
+       y_0 (cycle 54) and the last end coefficient, which the right half
+       needs about tick 150 of a filter pass that takes the left half
+       first, so the pass cannot start before about cycle 364.
+     - serious
+     - Six end roots. Every latency direction is counted against the root
+       unit and the multiplier from the engine's issue order, and the
+       chosen one is given with its latency chain by stage and at least 40
+       cycles of reserve.
+     - latency chain by stage in the specification; ``make stage-latency``
+       and the workload run's latency on the RTL
+   * - G2
+     - One tap register loaded a step ahead cannot serve halves that
+       alternate cycle by cycle. At right-half step 138 the metric stage
+       needs phi_0 and q of row 138 and taps 2 to 5 of row 139, while the
+       select stage, on a left-half step, needs the stationary tap 1. On
+       channel B1 row 138's phi_0 is 373 against 570, so the residual moves
+       by about 76 and steps 138 to 144 are not bit-exact.
+     - serious
+     - A metric-stage tap register (tap 0 of row n, taps 2 to 5 of row
+       n + 1, with the offsets) and a select-stage tap register (tap 1 of
+       row n + 1), each loaded every cycle for the half that enters its
+       stage, with its multiplexer in front of the register. Nothing is
+       added between the select of one step and the metric of the next.
+     - bit-exact soft values on the testbench's end-row set; loop report
+   * - G3
+     - Without the tail cross term the corner of the truncated matrix is
+       wrong: on B1 the stationary T_1 is -522,240 and the scaled cross term
+       -522,240, so the corner entry is 0, while without the term it stays
+       at a third of T_0 on every burst with g_4 and g_5 nonzero.
+     - moderate
+     - The cross term stays, the tail powers are captured beside it, and
+       only its use in the step-144 tables goes.
+     - bit-exact end rows against the model on cases with g_4 and g_5
+       nonzero
+   * - G4
+     - F cannot hold or deliver the end sets: about 2,628 bits against about
+       1,280 free, one 64-bit port against a row every two cycles, and
+       under backpressure the next burst's end chain would overwrite the
+       taps of the burst held in the trellis.
+     - moderate
+     - End sets in registers: the recursion's in the prefilter, the
+       trellis's six rows in a 6 by 264-bit register file in the trellis,
+       written only after the burst's own filter-pass wait. F holds only
+       the end Cholesky's working entries, in words that the 4x4 job leaves
+       unused during the second program.
+     - the backpressure run's case of bursts back to back behind a long
+       ``soft_ready`` hold, every beat bit-exact; cells by sub-block
+   * - G5
+     - The P11, B1 and edge-rate bursts exist only in the whitened domain,
+       so the testbench, which drives the ports, cannot carry them.
+     - moderate
+     - They stay in the model check. The testbench takes port-level bursts
+       that the case generator draws and keeps only where the end rows
+       decide them, at least one per profile and one with most energy in
+       the late taps.
+     - ``make model-check``; the testbench's end-row set, seen to fail on
+       an RTL with the stationary taps in the end rows
+   * - G6
+     - Once the model changes in place, release 3.0's ECO patch no longer
+       applies and its check in the test command would fail.
+     - minor
+     - The patch and its check retire, and release 3.0 keeps its model at
+       its own commit.
+     - ``make test``
+   * - G7
+     - Row B4 gave z' on samples 145 to 147 12 bits, while the model
+       saturates it to 11.
+     - minor
+     - The specification follows the model, and B4 is corrected.
+     - ``make model-check``
+   * - G8
+     - Six rows and the cheapest latency fix leave about 200 cells under a
+       cap of 145,000, against a spread of about 1,300 cells between
+       syntheses of nearly the same RTL, before the tap registers.
+     - minor
+     - The cap is 148,000 cells at synthesis, and the budget is set from
+       the chosen items.
+     - cells by unit and sub-block from the flow's synthesis
