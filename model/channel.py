@@ -74,3 +74,45 @@ def make_burst(rng, code, modulation, channel, amplitude=400.0, snr_db=25.0, sir
 def saturated_fraction(samples):
     parts = [part for sample in samples for antenna in sample for part in antenna]
     return sum(1 for part in parts if part in (FULL_SCALE, -FULL_SCALE - 1)) / len(parts)
+
+
+# whitened six-tap channels of two components with most of their energy in the late taps
+
+LATE_CLASSES = ("late-heavy", "last-tap", "two-ray", "rising")
+
+
+def rayleigh(rng, power):
+    return (rng.normal(size=(2, 6)) + 1j * rng.normal(size=(2, 6))) * np.sqrt(np.asarray(power) / 2)
+
+
+def phase(rng, size):
+    return np.exp(2j * np.pi * rng.uniform(size=size))
+
+
+def late_channel(rng, kind, index):
+    if kind == "late-heavy":
+        # equal mean power on every tap, redrawn until taps 4 and 5 hold more than half of the energy
+        while True:
+            taps = rayleigh(rng, np.ones(6))
+            power = np.abs(taps) ** 2
+            if np.sum(power[:, 4:]) > np.sum(power) / 2:
+                return taps
+    if kind == "last-tap":
+        # like review channel B1: unit last tap, weaker first tap, sparse middle; odd draws keep one component
+        taps = rayleigh(rng, [0, 0.01, 0.01, 0.01, 0, 0])
+        taps[:, 5] = phase(rng, 2)
+        taps[:, 4] = rng.uniform(0, 0.6, 2) * phase(rng, 2)
+        taps[:, 0] = rng.uniform(0.25, 0.6, 2) * phase(rng, 2)
+        if index % 2:
+            taps[1] = 0
+        return taps
+    if kind == "two-ray":
+        # first ray at tap 0, second at tap 4 on even draws and tap 5 on odd ones, 0.7 to 2 times as strong
+        taps = np.zeros((2, 6), dtype=complex)
+        taps[:, 0] = phase(rng, 2)
+        taps[:, 4 + index % 2] = rng.uniform(0.7, 2.0, 2) * phase(rng, 2)
+        return taps
+    if kind == "rising":
+        # mean power of tap k rising as a^k, a from 1.25 to 3
+        return rayleigh(rng, rng.uniform(1.25, 3.0) ** np.arange(6))
+    raise ValueError(kind)

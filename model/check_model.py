@@ -1,5 +1,6 @@
 import os
 import sys
+from concurrent.futures import ProcessPoolExecutor
 
 os.environ.setdefault("OPENBLAS_NUM_THREADS", "1")
 os.environ.setdefault("OMP_NUM_THREADS", "1")
@@ -199,6 +200,20 @@ P1_TAPS = [[21 - 41j, -10 + 34j, -6 - 30j, 20 + 145j, 94 - 126j, -48 + 250j],
 EDGE_RATE_SEED = 31
 EDGE_RATE_BURSTS = 1000
 END_RESIDUAL_LIMIT = 1.5
+LATE_DRAW_SEED = 41
+LATE_DRAW_BURSTS = {4: 1000, 8: 250}
+LATE_DRAW_PROCESSES = 4
+LATE_ROW_COUNTS = list(range(11))
+
+# bursts in error with six end rows in the whole draw, as measured; six rows do not serve every burst of
+# the last-tap and two-ray classes
+LATE_DRAW_LIMITS = {4: {"late-heavy": 0, "last-tap": 29, "two-ray": 2, "rising": 0},
+                    8: {"late-heavy": 0, "last-tap": 8, "two-ray": 1, "rising": 0}}
+
+# bursts among the first 250 of each class that need the most end rows and that six rows decode at both
+# state counts; the last-tap and two-ray bursts are in error with four rows
+LATE_SUBSET = {"late-heavy": (78, 184), "last-tap": (1, 11, 17, 21, 96, 120), "two-ray": (0, 100),
+               "rising": (18, 44)}
 
 
 def wilson(errors, count):
@@ -231,7 +246,7 @@ def check_direct_bounds(checks, label, result):
 
 def end_matrix(result):
     # the truncated loaded matrix from x(144) backwards, over the rows that the end rows need
-    size = equalizer.END_ROWS + 5
+    size = len(result["end_rows"]) + 5
     toeplitz = result["toeplitz"]
     matrix = np.zeros((size, size), dtype=complex)
     for i in range(size):
@@ -373,7 +388,11 @@ def check_boundary_margins(checks):
 def late_case(rng, power):
     # two whitened components with random taps of the given power profile, largest part 250, no noise
     taps = (rng.normal(size=(2, 6)) + 1j * rng.normal(size=(2, 6))) * np.sqrt(power / 2)
-    taps *= 250 / max(np.max(np.abs(taps.real)), np.max(np.abs(taps.imag)))
+    return scaled_case(rng, taps)
+
+
+def scaled_case(rng, taps):
+    taps = taps * 250 / max(np.max(np.abs(taps.real)), np.max(np.abs(taps.imag)))
     g = [[(int(round(tap.real)), int(round(tap.imag))) for tap in row] for row in taps]
     code = int(rng.integers(0, 8))
     symbols = [0] * 148
@@ -411,9 +430,9 @@ def p1_case():
     return noise_free_case(g, symbols, 1)
 
 
-def wrong_symbols(case, states):
+def wrong_symbols(case, states, end_rows=equalizer.END_ROWS):
     g, z, s0, s, r, symbols, code = case
-    filtered = equalizer.prefilter(g, z, s0, s, r)
+    filtered = equalizer.prefilter(g, z, s0, s, r, end_rows)
     result = equalizer.trellis_direct(filtered["phi"], filtered["u_right"], filtered["u_left"], 1, code, states,
                                       filtered["end_phi"])
     traced = equalizer.traced_symbols_direct(result["t_words"], states, 1)
@@ -474,6 +493,80 @@ def edge_rate(checks, states_list, bursts=EDGE_RATE_BURSTS):
             print(f"six-tap {name} profile, {states} states, seed {EDGE_RATE_SEED}: {len(failing)} of {bursts} "
                   f"bursts with a symbol error ({' '.join(failing) or 'none'})")
             checks.expect(failing == [], "six-tap edge draw", f"{name} {states} states {len(failing)}")
+
+
+def late_draw_case(kind, index):
+    # every burst has its own seed, so a subset is drawn without the bursts before it
+    rng = np.random.default_rng((LATE_DRAW_SEED, channel.LATE_CLASSES.index(kind), index))
+    return scaled_case(rng, channel.late_channel(rng, kind, index))
+
+
+def row_study(job):
+    kind, index, states = job
+    case = late_draw_case(kind, index)
+    return [wrong_symbols(case, states, rows) for rows in LATE_ROW_COUNTS]
+
+
+def fewest_rows(wrong):
+    # fewest end rows that decode the burst, and the count from which every larger one does too
+    passing = [rows for rows, symbols in zip(LATE_ROW_COUNTS, wrong) if not symbols]
+    settled = None
+    for rows, symbols in reversed(list(zip(LATE_ROW_COUNTS, wrong))):
+        if symbols:
+            break
+        settled = rows
+    return (passing[0] if passing else None), settled
+
+
+def spread(table):
+    keys = sorted(key for key in table if key is not None)
+    text = " ".join(f"{key}:{table[key]}" for key in keys)
+    return text + (f" none:{table[None]}" if None in table else "")
+
+
+def late_draw(checks, states, count, processes=LATE_DRAW_PROCESSES):
+    six = LATE_ROW_COUNTS.index(equalizer.END_ROWS)
+    for kind in channel.LATE_CLASSES:
+        with ProcessPoolExecutor(max_workers=processes) as pool:
+            wrong = list(pool.map(row_study, [(kind, index, states) for index in range(count)], chunksize=10))
+
+        # distribution of the rows needed
+        fewest = {}
+        settled = {}
+        for runs in wrong:
+            first, last = fewest_rows(runs)
+            fewest[first] = fewest.get(first, 0) + 1
+            settled[last] = settled.get(last, 0) + 1
+        print(f"late draw {kind}, {states} states, {count} bursts: fewest end rows {spread(fewest)}; "
+              f"rows from which all up to {LATE_ROW_COUNTS[-1]} decode {spread(settled)}")
+        errors = [sum(bool(runs[position]) for runs in wrong) for position in range(len(LATE_ROW_COUNTS))]
+        print(f"late draw {kind}, {states} states: bursts in error per end row count "
+              + " ".join(f"{rows}:{errors[position]}" for position, rows in enumerate(LATE_ROW_COUNTS)))
+
+        # bursts that six rows leave in error
+        failing = [f"{index}:{','.join(map(str, runs[six]))} (fewest {fewest_rows(runs)[0]})"
+                   for index, runs in enumerate(wrong) if runs[six]]
+        low, high = wilson(len(failing), count)
+        print(f"late draw {kind}, {states} states, {equalizer.END_ROWS} end rows: {len(failing)} of {count} bursts "
+              f"with a symbol error (95% interval {max(low, 0):.4f} to {high:.4f}) {' '.join(failing)}")
+        checks.expect(len(failing) <= LATE_DRAW_LIMITS[states][kind], "late draw",
+                      f"{kind} {states} states {len(failing)}")
+
+
+def check_late_subset(checks, end_rows=equalizer.END_ROWS):
+    # bursts of the late draw that the end rows decide, at both state counts
+    failing = []
+    for kind, indices in LATE_SUBSET.items():
+        for index in indices:
+            case = late_draw_case(kind, index)
+            for states in (4, 8):
+                wrong = wrong_symbols(case, states, end_rows)
+                if wrong:
+                    failing.append(f"{kind} {index} {states} states:{','.join(map(str, wrong))}")
+    count = sum(len(indices) for indices in LATE_SUBSET.values())
+    print(f"late draw subset, {end_rows} end rows: {len(failing)} of {2 * count} decodes with a symbol error "
+          f"({' '.join(failing) or 'none'})")
+    checks.expect(failing == [], "late draw subset", f"{end_rows} end rows {len(failing)}")
 
 
 def check_end_residuals(checks):
@@ -571,6 +664,7 @@ def check_derivative(checks):
     check_late_taps(checks)
     check_review_bursts(checks)
     check_late_channel(checks)
+    check_late_subset(checks)
     check_end_residuals(checks)
     edge_rate(checks, (4,))
     check_boundary_margins(checks)
@@ -581,6 +675,11 @@ def check_derivative(checks):
 
 def main():
     checks = Checks()
+    if sys.argv[1:] == ["--late-draw"]:
+        for states, count in LATE_DRAW_BURSTS.items():
+            late_draw(checks, states, count)
+        print(f"{checks.passed} passed, {checks.failed} failed")
+        return 1 if checks.failed else 0
     if sys.argv[1:] == ["--edge-rate"]:
         edge_rate(checks, (4, 8))
         print(f"{checks.passed} passed, {checks.failed} failed")

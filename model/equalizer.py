@@ -469,7 +469,7 @@ def csub(a, b):
     return (a[0] - b[0], a[1] - b[1])
 
 
-def prefilter(g, z, s0, s, r):
+def prefilter(g, z, s0, s, r, end_rows=END_ROWS):
     # normalized autocorrelation of the whitened channel, loaded by 1/32
     shat = {0: rnd(s0, r - 12)}
     for l in range(1, 6):
@@ -515,35 +515,35 @@ def prefilter(g, z, s0, s, r):
     }
 
     # cholesky of the truncated matrix taken from x(144) backwards, index q for x(144 - q); only the
-    # first END_ROWS columns are formed, rows 144 - q of the factor
+    # first end_rows columns are formed, rows 144 - q of the factor
     def entry(i, j):
         if (i, j) in corner:
             return corner[(i, j)]
         return T[0] if i == j else conj(T[i - j])
 
-    C = [dict() for i in range(END_ROWS + 5)]
+    C = [dict() for i in range(end_rows + 5)]
     end_pivots = []
     end_d = []
     end_y = []
-    for i in range(END_ROWS + 5):
+    for i in range(end_rows + 5):
         first = max(0, i - 5)
-        for j in range(first, min(i, END_ROWS)):
+        for j in range(first, min(i, end_rows)):
             column = entry(i, j)
             for k in range(first, j):
                 column = csub(column, mul22(C[i][k], conj(C[j][k])))
             C[i][j] = (sat(rnd(column[0] * end_y[j], 16), 24), sat(rnd(column[1] * end_y[j], 16), 24))
-        if i < END_ROWS:
+        if i < end_rows:
             pivot = entry(i, i) - sum(sq(C[i][k]) for k in range(first, i))
             end_pivots.append(pivot)
             end_d.append(sat_low(pivot, 256))
             end_y.append(math.isqrt((1 << 54) // end_d[i]))
 
     # taps and root of each end row, n = 144 - q
-    end_rows = [LAST_DATA - q for q in range(END_ROWS)]
+    last_rows = [LAST_DATA - q for q in range(end_rows)]
     end_f = {}
     end_phi = {}
     row_gain = {}
-    for q, n in enumerate(end_rows):
+    for q, n in enumerate(last_rows):
         end_f[n] = [(rnd(end_d[q] * end_y[q], 16), 0)] + [conj(C[q + k][q]) for k in range(1, 6)]
         end_phi[n] = [cmap(sat, cmap(rnd, value, 12), 11) for value in end_f[n]]
         row_gain[n] = end_y[q]
@@ -553,7 +553,7 @@ def prefilter(g, z, s0, s, r):
 
     # recursive coefficients of each end row, scaled by the root of the sample that they filter
     end_beta = {}
-    for n in end_rows:
+    for n in last_rows:
         end_beta[n] = [None] + [cmap(sat, cmap(rnd, cmul(conj(end_f[n][k]), (gain_of(n - k), 0)), 27), 15)
                                 for k in range(1, 6)]
 
@@ -620,7 +620,7 @@ def prefilter(g, z, s0, s, r):
         "phi": phi,
         "beta": beta,
         "corner": corner,
-        "end_rows": end_rows,
+        "end_rows": last_rows,
         "end_L": C,
         "end_pivots": end_pivots,
         "end_d": end_d,
