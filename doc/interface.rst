@@ -84,8 +84,9 @@ register reload, and otherwise only for one of ingest's holds:
 
 - at a burst's first sample, while ``CONTROL`` disables, while both raw
   buffers are taken, or while a committed burst has not yet left the
-  factorizer, which it does when the factorizer ends the burst's step-144
-  tables, 188 cycles into the prefilter's filter pass
+  factorizer, which it does when the factorizer ends the burst's last
+  engine job, a tap of the end rows, about 346 cycles into the prefilter's
+  filter pass (estimate)
 - at a burst's sample 61, while the previous burst's training samples are
   still in use
 
@@ -94,10 +95,18 @@ at the factorizer (doc/plan.rst, Burst flow and throughput). With
 ``soft_ready`` held high, the last beat of every burst leaves at most 1,500
 cycles after its last sample was accepted, at any offered rate, and bursts
 offered back to back are accepted at a rate of at least one per 3,000
-cycles. At 4 states the testbench measures 1,413 cycles from a burst's last
-sample to its last beat, for a burst alone and for bursts offered back to
-back, and one burst every 1,160 cycles when they are offered back to back
-(release 3.0's workload and throughput runs).
+cycles. At 4 states the latency from a burst's last sample to its last beat
+is estimated at 1,495 cycles, for a burst alone and for bursts offered back
+to back, and bursts offered back to back are accepted one every 1,315
+cycles (estimates before the RTL, to be replaced by the workload and
+throughput runs; release 3.0 measured 1,413 and 1,160 cycles).
+
+With ``soft_ready`` held low from a burst's first sample, the input backs
+up and ``sample_ready`` stays low until the bursts in flight can move. A
+testbench that checks the factorizer's hold at the first sample holds
+``soft_ready`` low for 5,801 cycles from the first accepted sample
+(estimate, derived in doc/plan.rst, Burst flow and throughput; release 3.0
+used 5,597).
 
 Soft values
 -----------
@@ -147,7 +156,8 @@ address name               kind  reset        fields
 0x05    ``BURSTS_OUT``     RO    0            bits 15:0 bursts whose last beat left, wrapping
 0x06    ``FRAMING_ERRORS`` RO    0            bits 15:0 discarded bursts, wrapping
 0x07    ``FLOORED_PIVOTS`` RO    0            bits 15:0 bursts with a floored pivot in the
-                                              factorizer, wrapping
+                                              factorization of the noise covariance,
+                                              wrapping
 ======= ================== ===== ============ ==============================================
 
 The counters count in the clk domain and are read from a snapshot that is

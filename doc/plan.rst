@@ -38,14 +38,16 @@ estimator (``u_estimator``)   taps, training residuals, covariance, diagonal loa
 factorizer (``u_factorizer``) normalization, Cholesky with reciprocal square        F (64x64)
                               root and pivot floor, last two rows of the inverse,
                               and on the same engine the prefilter's Cholesky,
-                              beta, f_0, phi, rotated taps and step-144 tables
+                              the end rows' Cholesky with a root unit of its
+                              own, beta, f_0, phi and the end rows' taps
 whitener (``u_whitener``)     whitened taps and samples, tap normalization,         W0, W1 (256x64)
                               tap cross-products on one multiply-accumulate
-prefilter (``u_prefilter``)   matched filter, recursive filter of each half,        W0, W1 (the whitener's)
-                              per-burst taps, rotated taps and step-144 tables
-                              for the trellis
+prefilter (``u_prefilter``)   matched filter, recursive filter of each half with    W0, W1 (the whitener's)
+                              the end rows' coefficients, per-burst taps and
+                              rotated taps for the trellis
 trellis (``u_trellis``)       branch metrics, four state units (``u_state[0..3]``), none
-                              edge table, one trellis step per cycle
+                              end rows' register file, tap registers by stage,
+                              one trellis step per cycle
 traceback (``u_traceback``)   traceback of each half, soft values, output stream    T0, T1 (256x64, alternating)
 registers (``u_registers``)   register port on cfg_clk, crossings to clk            none
 ============================= ===================================================== ============================
@@ -77,22 +79,6 @@ imaginary part), and each operation below acts on both parts.
 - ``isqrt(x)`` is the integer square root, the largest y with y^2 <= x.
 - ``sq(v) = rnd(vr^2 + vi^2, 22)``, and ``mul22(a, b)`` is the complex
   product of a and b with each part rounded by ``rnd(., 22)``.
-
-Rotation coordinates. For a complex v, with ``dsc(u) = rnd(46341 u, 15)``
-(46341 is 2^15 sqrt 2 rounded)::
-
-    C_0(v) = 2 Re v
-    C_1(v) = dsc(Re v + Im v)
-    C_2(v) = 2 Im v
-    C_3(v) = dsc(Im v - Re v)
-    C_a+4(v) = -C_a(v)
-
-C_a(v) approximates 2 Re(v exp(-j pi a / 4)), so a value rotated by symbol m
-has the coordinates ``C_a(v x_m) = C_(a - m) mod 8 (v)``, which is the
-definition used below, and a rotation costs only a selection and a sign.
-Because rnd rounds symmetrically, ``C_a(conj v) = C_(-a) mod 8 (v)`` exactly.
-A table X[a] given for a = 0 to 3 is extended by X[a + 4] = -X[a], and its
-index is always taken modulo 8.
 
 Burst format
 ------------
@@ -234,71 +220,197 @@ The whitening matrix is the last two rows, with 8 fractional bits::
 
     G_c,u = sat16( rnd(V_2+c,u , 8) )      c = 0, 1;  u = 0..3;  V_2,3 = 0
 
-Engine. The factorizer has one multiplier of 25 by 25 bits, which takes one
-real product a cycle, a rounder of 51 bits, one reciprocal square root unit,
-which takes 37 cycles a root, two complex accumulators of 29 bits a part and
-a real pivot sum. Two programs run on them. The first factors the 4x4
-covariance as above. The second runs the prefilter's banded 6x6 Cholesky,
-beta_k, f_0, phi_0 to phi_5, the rotated taps A_k[1] and the step-144 tables
-(Prefilter) by the same formulas, so every value is the integer that the
-formulas define. A complex multiply-accumulate takes four products, and a
-square sq(L) or a scale by a real factor takes two. The rounder takes the
-shifts 9, 15, 16, 22, 27 and r, or none. The first part of X_pair is formed
-as rnd(-4 Re v, r) and rnd(-2 dsc(.), r), which equal the terms with r - 1
-for every r from 0 to 12. Results bound for F or an accumulator are
-saturated to 24 bits where the formulas saturate. The prefilter's write port
-forms phi_k = sat11(rnd(f_k, 12)) and beta_k's sat15 and conjugate, and the
-load path from the whitener forms T_0 (Prefilter). Six registers hold y_0
-to y_5, of which the first program uses four.
+Engine. The factorizer has one multiplier, which takes one real product a
+cycle, a rounder of 51 bits, two reciprocal square root units of 18 cycles a
+root, complex accumulators of 29 bits a part and two real pivot sums (P and
+Q). Two programs run on them. The first
+factors the 4x4 covariance as above. The second runs the prefilter's banded
+6x6 Cholesky, beta_k, f_0 and phi_0 to phi_5, and the six end rows with
+their roots, coefficients and taps (Prefilter), by the same formulas, so
+every value is the integer that the formulas define. A complex
+multiply-accumulate takes three products, and a square sq(L) or a scale by a
+real factor takes two. The complex product of a and b is formed exactly, in
+Gauss's form, before mul22 rounds it::
 
-The first program keeps its sequence. Where release 2.0 let every store and
-scale wait for the pipeline to empty, it now runs under the operand checks
-of the second program, and it offers its result 51 cycles earlier. The
-second program is a
-static sequence of 143 words that starts one product a cycle. An instruction
-waits only for an operand that is not yet formed (a lag whose valid bit is
-low, an F word whose write is in flight, a root not yet known) and at three
-waits of its own:
+    k1 = b0 (a0 + a1)      k2 = a0 (b1 - b0)      k3 = a1 (b0 + b1)
+    Re(a b) = k1 - k3      Im(a b) = k1 + k2
 
-- after beta_5, until the prefilter's filter pass has started, before the
-  first write to the per-burst set (f_0, phi, A_k[1] and the tables)
-- after f_0 and phi, until the pipeline has drained, because the rotated
-  taps read phi back through the prefilter's operand port
-- before the tables, until u_R(148) and u_R(149) exist
+so it gives the same integers as the four products of the formula. The
+pre-sums are one bit wider than their operands, and the multiplier is as
+wide as the widest pre-sum and operand that the programs give it. The rounder takes the shifts 16, 22 and 27, or none.
+Results bound for F or an accumulator are saturated to 24 bits where the
+formulas saturate. The load path from the whitener forms T_0, the lags and
+their conjugates, and the three corner entries of the end matrix
+(Prefilter). It takes the tail terms off before the shift to the lags'
+scale, which keeps them exact, so one shifter serves each part of a lag and
+one the tail terms of the diagonal. The prefilter's write port forms phi_k =
+sat11(rnd(f_k, 12)), beta_k's sat15 and the conjugates, and the rotated taps
+A_k[1] from phi.
 
-At the first program's pace the 6x6 Cholesky alone would keep the engine
-busy for about 435 cycles, longer than the front pass.
+The first root unit serves the first program and the stationary chain, and
+its registers hold y_0 to y_5, of which the first program uses four. The
+second serves the end chain alone and holds the end roots y'_0 to y'_5. Both
+give isqrt(floor(2^54 / d)) by the same logic. A root unit divides 2^54 by d
+with three quotient bits a cycle, MSB first, and forms the integer square
+root of the quotient by the digit recurrence at the same time: it takes two
+quotient bits a root bit as soon as the divide has made them, up to two root
+bits a cycle. Both recurrences end together, 18 cycles after the start,
+against 37 in release 3.0, where the divide ended before the root began.
 
-The 6x6 job keeps its entries and the operands of the tables in the F words
-that the 4x4 job leaves unused, one complex value a word with the real part
-in bits 31:0 and the imaginary part in bits 63:32.
+The sequencer spends two cycles on a multiply-accumulate, one for each F
+read, and one on a scale or a square, whose second product issues by itself
+in the next cycle. After a multiply-accumulate of three products the next
+one waits a cycle, so the multiplier takes one product a cycle while loads,
+stores and scales fill the cycles in between. A word waits only for an
+operand that is not yet formed (a lag or tail term whose valid bit is low,
+an F word whose write is in flight, an accumulator whose value is on its
+way, a root not yet known, its root unit still busy) and at the waits of its
+program. The first program keeps its sequence and offers its result 5 cycles
+earlier than in release 3.0.
+
+The second program runs as two streams on the one multiplier:
+
+=================== =========== =============================================================
+stream              words       work
+=================== =========== =============================================================
+stationary          89          6x6 Cholesky, beta_1 to beta_5, then a wait for the filter
+                                pass, then f_0 and phi
+end                 about 270   end chain (11 rows by 6 columns, six roots) and the end
+                                coefficients, then in the filter pass f'_0 and the taps of
+                                the six end rows
+=================== =========== =============================================================
+
+The stationary stream has priority. In a cycle in which no word of several
+cycles is in progress, its next word issues if its operands and units are
+ready, and otherwise the end stream's next word issues if its own are. The
+end stream therefore takes every cycle that the stationary stream leaves
+free, and a stationary word is delayed only by a conflict with an end word
+that issued before it (the F port, the multiplier's pace, a square
+pending). A word of several cycles keeps its stream to its last cycle, and
+neither stream starts a scale or a square while the other stream's next
+word is a square, because a square takes the result of the scale before it.
+
+The end stream starts with the front pass. Its first word loads the corner
+pivot B_0,0 once T_0 and the tail powers are valid, 8 cycles into the pass,
+and its second starts y'_0 on the second root unit, beside the root of y_0.
+Its other operands, the lags and the tail cross term, are valid by cycle 38
+(Whitener).
+
+While the stationary stream runs, it uses A, B and P, and the end stream C,
+D and Q. The stationary pivots are formed in P, which keeps d_5 for f_0
+until the filter pass, and the end pivots in Q. The floored end pivot d'_q
+is left in Q and stored to F for f'_0. Besides the end of its program, the
+end stream has two waits:
+
+=================== ==================================================================
+wait                until
+=================== ==================================================================
+stationary end      beta_5 is written, after which the end stream also uses A and B
+filter pass         the filter pass has started, before the first write to the
+                    trellis's end rows (f'_0 and the end taps)
+=================== ==================================================================
+
+Every end root and every end coefficient sets a valid bit in the prefilter
+when it is written, and the right half of the filter pass waits for the bits
+of each slot (Prefilter, Schedule). The front pass ends when the stationary
+stream has reached its wait with beta_5 written. The order of both streams
+was found on a cycle model of the engine that reproduces release 3.0's and
+the four-row RTL's traces. The engine's timing does not depend on the data,
+so one trace holds for every burst, but any change to an issue rule or a
+wait needs the order to be found again.
+
+The second program keeps its entries in the F words, one complex value a
+word with the real part in bits 31:0 and the imaginary part in bits 63:32.
+The end chain takes words 0 to 35, which hold the 4x4 job's values only
+until the first program has written G and the channel taps out. The next
+burst's first program cannot start before this burst's last engine job has
+ended (Burst flow and throughput), so no job of the next burst writes them
+while the end chain needs them.
 
 ================ ============================================ ============================================
-F words          4x4 job                                      6x6 job
+F words          4x4 job                                      second program
 ================ ============================================ ============================================
-0 to 7           R', diagonal pairs, then R_10 to R_32
-8 to 12          channel taps H
-16 to 21         L_10 to L_32
-24 to 29         V_10 to V_32
-32 to 35         partial sums
+0 to 29          R' (0 to 7), channel taps H (8 to 12),       end chain, C_i,q at word 5 q + i - q - 1
+                 L_10 to L_32 (16 to 21), V_10 to V_32        (q = 0 to 5, i = q + 1 to q + 5)
+                 (24 to 29)
+30 to 35         partial sums (32 to 35)                      end pivots d'_0 to d'_5
 36 to 50                                                      L_i,j at word 36 + i(i - 1)/2 + j
-51 to 54                                                      e_148, e_149, phi_4 and phi_5
 ================ ============================================ ============================================
 
-Words 13 to 15, 22, 23, 30, 31 and 55 to 63 are not used. The lags T_0 to
-T_5, r and the tail cross term are not stored in F. The second program
-loads them from the whitener's registers, which hold them until the
-prefilter takes the next burst's taps, after this burst's tables have ended.
-Partial sums and the pivot stay in the accumulators. The second program
-writes none of the factorizer's output registers, which hold G and the
-channel taps for the whitener throughout its sample pass. Its results go to
-the prefilter's registers by target: beta_k as soon as they are formed, and
-f_0, phi, the rotated taps and the tables in the filter pass. The recursion
-reads y_5 from the factorizer's own register, which only the next burst's
-second program overwrites, in a front pass that starts after this burst's
-filter pass. A burst occupies the factorizer from the start of its first
-program until the second program's last job, the step-144 tables, has ended
-(Burst flow and throughput).
+Words 51 to 63 are not used. The lags T_0 to T_5, r, the tail powers and
+the tail cross term are not stored in F. The second program loads them from
+the whitener's registers, which hold them until the prefilter takes the next
+burst's taps, after this burst's last engine job has ended. Partial sums stay
+in the accumulators. The second program writes none of the factorizer's
+output registers, which hold G and the channel taps for the whitener
+throughout its sample pass. Its results go to the prefilter and the trellis
+by target and row: beta_k, the end coefficients and their valid bits to the
+prefilter as soon as they are formed, f_0 and phi to the prefilter's
+per-burst set, and f'_0 and the end taps to the trellis's end rows, in the
+filter pass. The recursion reads y_5 and y'_0 to y'_5 from the factorizer's
+root registers, which only the next burst's second program overwrites, in a
+front pass that starts after this burst's filter pass. A burst occupies the
+factorizer from the start of its first program until the second program's
+last job, a tap of an end row, has ended (Burst flow and throughput).
+
+Latency of the end chain. With four products a complex multiply-accumulate,
+the end chain needs 310 real products on the multiplier (30 entry scales, 40
+complex multiply-accumulates, 15 squares and 30 end coefficients of two
+products each), the stationary chain 150, and the taps and gains written in
+the filter pass 84 more. About 460 products therefore lie between y_0 and
+the last end coefficient, and none can start before the first root is known
+(design review, G1). The right half of the filter pass uses end coefficient
+(q, k) first at its slot q + k, and the last one, (5, 5), about 153 ticks
+into the pass (Prefilter, Schedule). With the multiplier busy a fraction b
+of the cycles from y_0 to that coefficient, the latency is about 946 + 460 /
+b cycles once the pass has to wait, 1,406 for b = 1, and b stays between
+0.80 and 0.87 on every order found. The directions below were counted on
+the cycle model against both the root units and the multiplier, in the
+engine's issue order, each with an order of both streams found for it.
+Cycles count from the front pass's first cycle, the cells against release
+3.0 with six end rows (Size), and every figure is an estimate. The cells of
+the 18-cycle root unit are from its synthesis alone (1,638 against 1,397 for
+the unit of release 3.0), and the other cell figures are scaled from the
+synthesis of the units that they change.
+
+=============================================== ======== ===== ====== ============ ======== =========
+direction                                       cells    y_5   y'_5   last end     filter   latency
+                                                                      coefficient  start
+=============================================== ======== ===== ====== ============ ======== =========
+one root unit, end roots in the stationary      0        323   595    701          347      1,612
+chain's root waits (four-row engine)
+second root unit, four-row issue rule           +1,377   321   603    702          342      1,594
+second root unit, end stream in every free      +2,500   328   503    603          352      1,495
+cycle from cycle 8
+the same with the right half first              +2,500   328   503    603          352      1,627
+the same, a third end accumulator               +3,300   357   495    594          391      1,483
+the same, both root units of 19 cycles          +3,800   316   459    566          342      1,458
+the same, end coefficients formed off the       +7,000   326   499    about 535    349      1,449
+engine (roots of 37 cycles)
+the same, engine at two products a cycle        +8,200   303   411    480          324      1,372
+(roots of 37 cycles)
+second root unit, every free cycle, complex     +3,100   318   460    554          340      1,446
+multiply-accumulate in three products
+the same, both root units of 18 cycles          +3,600   275   417    526          297      1,416
+=============================================== ======== ===== ====== ============ ======== =========
+
+All rows but the first and the fourth take the left half first. The second
+root unit lets both chains start their roots at once, but on its own it
+leaves the multiplier idle in the stationary chain's waits, and only the
+rule that gives the end stream every free cycle fills them. Faster roots
+shorten both chains, but the multiplier still binds. A second multiplier
+or an engine of two products a cycle takes the multiplier off the critical
+path, and forming the end coefficients off the engine removes 60 of the 460
+products, but either one costs more than the cells that the block has left
+(Size). The complex multiply-accumulate in three products removes 60 of the
+460 products as well (160 of the end chain's 310 products are complex
+multiply-accumulates), at the cost of two pre-adders and one bit more on
+the multiplier's inputs.
+
+The last row is taken: a second root unit, the end stream in every free
+cycle, the left half first, the complex multiply-accumulate in three
+products and both root units of 18 cycles. The estimate is 1,416 cycles,
+44 under the 1,460 that the budget keeps and 84 under the limit.
 
 Whitener
 --------
@@ -338,27 +450,38 @@ z(65 - i), for the left half. Address 128 + i holds z(87 + i) for i = 0 to 60
 and zero for i = 61 to 65, for the right half. The prefilter reads them back
 and writes its filtered samples into the same buffer.
 
-Cross-products. s0, s_1 to s_5 and the tail cross term, the sum over c of
-conj(g_c,4) g_c,5 (Prefilter), are formed on one complex multiply-accumulate
-of 9 by 9 bits, four real products a cycle, from the cycle in which the
-prefilter takes g. It runs 36 steps: six for s0, each squaring the parts of
-two taps, then 12 - 2l steps for s_l, l = 1 to 5, with k falling and both
-components at each k. The first two steps of s_1 are the tail cross term,
-which is captured from the partial sum. Each value is held in a register
-of its own with a valid bit, s0 with r, and the factorizer loads T_l
-(Prefilter) once its valid bit is set. Cycles count from the front pass's
+Cross-products. s0, s_1 to s_5, the two tail powers and the tail cross term
+(Prefilter) are formed on one complex multiply-accumulate of 9 by 9 bits,
+four real products a cycle, from the cycle in which the prefilter takes g::
+
+    p_45 = sum over c of ( |g_c,4|^2 + |g_c,5|^2 )
+    p_5  = sum over c of |g_c,5|^2
+    x_45 = sum over c of conj(g_c,4) g_c,5
+
+It runs 36 steps: six for s0, each squaring the parts of two taps into the
+real part (the first tap) and the imaginary part (the second), then 12 - 2l
+steps for s_l, l = 1 to 5, with k falling and both components at each k.
+The s0 steps take the tap pairs (4, 5) of both components first, so after
+two steps the partial sum holds the squares of g_4 in its real part and
+those of g_5 in its imaginary part. p_45 is captured as the sum of the two
+parts and p_5 as the imaginary part. The first two steps of s_1 are x_45,
+which is captured from the partial sum as in release 3.0. Each value is held
+in a register of its own with a valid bit, the tail powers and s0 with r,
+and the factorizer loads T_l and the corner entries of the end matrix
+(Prefilter) once the valid bit is set. Cycles count from the front pass's
 first cycle.
 
 ================== ======= ========= ==========================================
 value              steps   valid at  first use
 ================== ======= ========= ==========================================
-s0, r, T_0         6       8         the root of row 0
-tail cross term    2       10        X_pair, in the filter pass
-s_1, T_1           10      18        L_1,0, after y_0
-s_2, T_2           8       26        L_2,0, after y_0
-s_3, T_3           6       32        L_3,0, after y_0
-s_4, T_4           4       36        L_4,0, after y_0
-s_5, T_5           2       38        L_5,0, after y_0
+s0, r, T_0, p_45,  6       8         the root of row 0 and the end root y'_0,
+p_5                                  side by side
+tail cross term    2       10        B_1,0 of the end chain, after y'_0
+s_1, T_1           10      18        L_1,0 after y_0, C_2,1 after y'_1
+s_2, T_2           8       26        L_2,0 after y_0, C_2,0 after y'_0
+s_3, T_3           6       32        L_3,0 after y_0, C_3,0 after y'_0
+s_4, T_4           4       36        L_4,0 after y_0, C_4,0 after y'_0
+s_5, T_5           2       38        L_5,0 after y_0, C_5,0 after y'_0
 ================== ======= ========= ==========================================
 
 Every lag is valid by cycle 38, before y_0, and T_0 starts the pivot chain
@@ -380,6 +503,8 @@ peak P                                                          34, unsigned
 cross product conj(g) g, one real product        9 x 9          18
 complex part of a cross product                                 19
 s0                                                              21, unsigned
+p_5                                                             19, unsigned
+p_45                                                            20, unsigned
 s_l and its partial sums                                        22
 tail cross term                                                 20
 T_0, at most 2,162,687                                          22, unsigned
@@ -449,204 +574,253 @@ beta_k approximates 2^11 conj(f_k) / f_0. The squares of f sum to about
 T_0 2^22, so every part of phi lies within about 735 and sat11 does not
 engage.
 
-Matched filter. Past the burst the whitened samples are continued with the
-response of the three known tail symbols (m = 0), and before it they are
-zero. For m = 148 to 152 and c = 0, 1::
+Matched filter. The known tail is moved to the observation side. Its
+response is taken off the last three whitened samples, and the samples
+before the burst and past it are zero. For m = 145 to 147 and c = 0, 1::
 
-    z_c(m) = sum over k = m-147 .. min(5, m-145) of g_c,k
+    z'_c(m) = sat11( z_c(m) - sum over j = 145..m of g_c,m-j )
 
-and z_c(m) = 0 for m < 0 and m > 152. The continuation cannot hold the data
-symbols 143 and 144, which reach z(148) and z(149) through g_4 and g_5. The
-step-144 tables below make up for them. For n = -5 to 60 and n = 87 to 152::
+z'_c(m) = z_c(m) for m = 0 to 144, and z'_c(m) = 0 for m < 0 and m > 147.
+Before the saturation each part of z' lies within -1,789 and 1,791, 12 bits,
+and sat11 keeps the matched filter's 11-bit operand (design review, M2).
+For n = -5 to 60 and n = 87 to 144::
 
-    Y(n) = sum over c = 0, 1 and k = 0..5 of conj(g_c,k) z_c(n + k)
+    Y(n) = sum over c = 0, 1 and k = 0..5 of conj(g_c,k) z'_c(n + k)
     Yhat(n) = sat18( rnd(Y(n) , r - 3) )
 
 Every part of Y fits 24 bits.
 
-Recursive filter. The right half runs backwards in time, n = 152 down to 87,
-with u_R(m) = 0 for m > 152. The left half runs forwards, n = -5 up to 60,
-with u_L(m) = 0 for m < -5::
+End rows. With the tail on the observation side, the autocorrelation of the
+data symbols lacks the terms of samples 148 and 149 at x(143) and x(144).
+The truncated matrix B, taken from x(144) backwards (index q for x(144 - q)),
+differs from the stationary one only in that corner, by the tail powers and
+the tail cross term of the whitener::
 
-    u_R(n) = sat13( rnd( Yhat(n) * y_5 - 256 * sum over k = 1..5 of beta_k * u_R(n + k) , 19) )
+    B_0,0 = T_0 - rnd(p_45 , r - 12)
+    B_1,1 = T_0 - rnd(p_5 , r - 12)
+    B_1,0 = conj( T_1 - rnd(x_45 , r - 12) )
+    B_i,i = T_0                          i >= 2
+    B_i,j = conj( T_(i-j) )              i > j, i - j <= 5, (i, j) not (1, 0)
+
+Because r <= 12 the shifts are exact. The first six columns of its Cholesky
+factor are formed in the arithmetic of the Cholesky above, for rows i = 0 to
+10 and, within each row, columns j = max(0, i - 5) to min(i, 6) - 1 before
+the pivot of rows 0 to 5::
+
+    C_i,j = sat24( rnd( (B_i,j - sum over k = max(0, i-5) .. j-1 of mul22(C_i,k, conj(C_j,k))) * y'_j , 16) )
+    p'_i = B_i,i - sum over k < i of sq(C_i,k)            i = 0..5
+    d'_i = max(p'_i, 256)
+    y'_i = isqrt( floor(2^54 / d'_i) )
+
+Column q gives end row n = 144 - q, q = 0 to 5, with its own root, taps and
+coefficients::
+
+    f'_n,0 = rnd(d'_q * y'_q , 16)                           (real)
+    f'_n,k = conj(C_q+k,q)                                   k = 1..5
+    phi'_n,k = sat11( rnd(f'_n,k , 12) )                     k = 0..5
+    beta'_n,k = sat15( rnd( conj(f'_n,k) * y(n - k) , 27) )  k = 1..5
+
+where y(m) is the root of the sample that the coefficient filters, y'_(144-m)
+for an end row m (139 to 144) and y_5 for m <= 138. Rows 138 and earlier keep
+f, phi and beta. A floored end pivot is not counted.
+
+The number of end rows is six. Four rows decide the noise-free bursts of
+the edge-rate draw right but leave 10 of the 12 bursts of review channel B1
+wrong at symbols 134 to 144 (one whitened component with taps 128, 0, 0, 0,
+128 and -255), and six decide all of them right at 4 and at 8 states
+(design review, B1). The truncated factor converges to the stationary one
+only slowly, so the rows that it changes are chosen by these draws and not
+by a bound.
+
+Recursive filter. The right half runs backwards in time, n = 144 down to 87,
+with u_R(m) = 0 for m > 144. The left half runs forwards, n = -5 up to 60,
+with u_L(m) = 0 for m < -5. The right half's coefficient b_n,k is
+beta'_(n+k),k if n + k is an end row, 0 if n + k > 144, and beta_k
+otherwise, and its gain is y(n) as above::
+
+    u_R(n) = sat13( rnd( Yhat(n) * y(n) - 256 * sum over k = 1..5 of b_n,k * u_R(n + k) , 19) )
     u_L(n) = sat13( rnd( Yhat(n) * y_5 - 256 * sum over k = 1..5 of conj(beta_k) * u_L(n - k) , 19) )
 
 Each product and the sum are exact, and each sample is rounded and saturated
-once. Y is zero beyond both starting points, so the recursions need no other
-start value. Read as integers, u_R(n) approximates the sum of phi_k x(n - k)
-and u_L(n) the sum of conj(phi_k) x(n + k), with the symbols x of unit
-magnitude and x(m) = 0 outside the burst.
+once. Y is zero beyond both starting points, and the zero coefficients past
+sample 144 take no value of the left half's history, so the recursions need
+no start value and no clear between the halves. Read as integers, u_R(n)
+approximates the sum of phi_k x(n - k) (phi'_n on the end rows) and u_L(n)
+the sum of conj(phi_k) x(n + k), with the symbols x of unit magnitude and
+x(m) = 0 outside the burst and on the right half's tail.
 
 The filtered samples go into the burst's W buffer in trellis order, beside
-the whitened samples. Address 66 + i holds u_L(60 - i) and address 194 + i
-holds u_R(87 + i), for i = 0 to 60, with the real part in bits 12:0, the
-imaginary part in bits 25:13 (two's complement) and bits 63:26 zero.
-Addresses 127 and 255 are not written. Of the other samples only u_R(148) and
-u_R(149) are used, for the step-144 tables.
-
-Step-144 tables. The trellis ends at step 147, but u_R(148) still holds
-x(144) through phi_4 and x(143) through phi_5, and u_R(149) holds x(144)
-through phi_5. Once the right half's recursion has passed them, the prefilter
-forms three tables for a = 0 to 3, each extended by X[a + 4] = -X[a]::
-
-    e_148 = u_R(148) - (phi_1 + phi_2 + phi_3)
-    e_149 = u_R(149) - (phi_2 + phi_3 + phi_4)
-    X_new[a]  = -rnd( C_a( e_148 conj(phi_4) + e_149 conj(phi_5) ) , 9)
-    X_prev[a] = -rnd( C_a( e_148 conj(phi_5) ) , 9)
-    X_pair[a] = -rnd( C_a( sum over c of conj(g_c,4) g_c,5 ) , r - 1)
-                + rnd( C_a( conj(phi_4) phi_5 ) , 9)
-
-e_148 and e_149 are exact and remove the known tail symbols. X_new and
-X_prev are the symbol terms of the squared distance of e_148 and e_149 from
-the responses of x(144) and x(143), on the scale of the metric. The first
-part of X_pair takes back the cross term of g_4 x(144) and g_5 x(143), which
-the continuation leaves out of the matched filter. For all-zero taps r - 1 is
-negative and that part is zero.
+the whitened samples. Address 66 + i holds u_L(60 - i) for i = 0 to 60, and
+address 194 + i holds u_R(87 + i) for i = 0 to 57, with the real part in
+bits 12:0, the imaginary part in bits 25:13 (two's complement) and bits
+63:26 zero. Addresses 127 and 252 to 255 are not written, and the trellis
+does not read them (Trellis).
 
 Schedule. The prefilter takes a burst in two passes. The front pass runs
 beside the whitener's sample pass and starts when the prefilter takes g at
 the end of the whitener's tap pass. r comes with s0, 8 cycles later, and is
 first used in the filter pass, because the matched filter stores Y, not
-Yhat. The filter pass follows the whitener's end. The Cholesky, f_0, beta_k, phi_0, the rotated taps and the
-step-144 tables run on the factorizer's engine, in its second program
-(Factorizer). The prefilter itself holds the matched filter, the recursion
-and the registers that the trellis reads.
+Yhat. The filter pass follows the whitener's end. The Cholesky, f_0, beta_k,
+phi and the end chain run on the factorizer's engine, in its second program
+(Factorizer). The prefilter itself holds the matched filter, the recursion,
+the rotation of the taps and the recursion's registers.
 
 In the front pass the matched filter runs on the whitened samples as the
-whitener writes them. It forms the six products conj(g_c,k) z_c(n + k) of one
-component a cycle, two cycles a sample, which keeps pace with the whitener's
-writes. Taps 0 to 2 run on the recursion's three complex units, which are
-otherwise idle in this pass, and taps 3 to 5 on three complex multipliers of
-their own with three real products each. Y(n) is stored at the W address of
-the filtered sample of the same n, in the cycles that the whitener's writes
-leave free, and Y(-5) to Y(-1) and Y(148) to Y(152) are held in registers.
-The ten continuation samples past z(147) follow the burst, two cycles apart.
+whitener writes them. It forms the six products conj(g_c,k) z'_c(n + k) of
+one component a cycle, two cycles a sample, which keeps pace with the
+whitener's writes. Taps 0 to 2 run on the recursion's three complex units,
+which are otherwise idle in this pass, and taps 3 to 5 on three complex
+multipliers of their own with three real products each. z(145) to z(147)
+enter less the tail's response, whose parts are sums of up to three taps.
+Y(n) is stored at the W address of the filtered sample of the same n, in the
+cycles that the whitener's writes leave free, and Y(-5) to Y(-1) are held in
+registers. Two zero samples follow z(147), two cycles apart, for Y(143) and
+Y(144).
 
-Meanwhile the factorizer factors the matrix A. It loads T_0 into the pivot
-sum as soon as its valid bit is set, 8 cycles into the front pass, and
-starts the root of row 0 about four cycles later. After each y_j it scales the
-entries L_i,j of column j, and during each root it forms the sums of the
-next rows that need no new y. This order gives the same integers as the row
-order above, because each entry depends only on entries of earlier columns
-and on y_j. The pivot chain that gates the filter pass is, for each row
-i = 1 to 5, the scale of L_i,i-1 by y_(i-1), its square subtracted from the
-pivot, and the root. Cycles count from the front pass's
-first cycle.
+Meanwhile the factorizer factors the matrix A on its stationary stream and
+the end matrix B on its end stream (Factorizer). The stationary stream loads
+T_0 into its pivot sum as soon as the valid bit is set, 8 cycles into the
+front pass, and starts the root of row 0 four cycles later. After each y_j it
+scales the entries L_i,j of column j, and during each root it forms the sums
+of the next rows that need no new y. This order gives the same integers as
+the row order above, because each entry depends only on entries of earlier
+columns and on y_j. The pivot chain that gates the filter pass is, for each
+row i = 1 to 5, the scale of L_i,i-1 by y_(i-1), its square subtracted from
+the pivot, and the root. The end chain is the same kind of chain on B, six
+roots on the second root unit, with its products in the cycles that the
+stationary chain leaves free. Cycles count from the front pass's first
+cycle. The estimates are those of the cycle model for the engine taken
+(Factorizer), and the RTL column is filled from the stage-latency run.
 
-============= ============= ============
-value known   release 2.0   estimate
-============= ============= ============
-y_0           55            54
-y_1           103           110
-y_2           151           168
-y_3           203           224
-y_4           254           280
-y_5           302           336
-============= ============= ============
-
-The release 2.0 column is measured in the workload run. The estimate counts
-one product a cycle, five cycles from a product to its result, four more
-for a write to F and its read, and 37 cycles a root, so a row takes 56
-cycles against about 50 on the four products a cycle of release 2.0. The
-engine is busy for 140 of the 336 cycles. The RTL knows y_5 40 cycles after
-the whitener's end, against 10 in release 2.0.
-Right after y_5 the factorizer forms beta_1 to beta_5 in that order, two
-products each, so beta_5 is held about 15 cycles after y_5. The engine then
-waits for the filter pass before it forms f_0 and phi.
+============= =============== ============== ============
+value known   release 3.0 RTL estimate 4.0   RTL 4.0
+============= =============== ============== ============
+y_0           49              49
+y'_0                          68
+y_1           98              98
+y'_1                          134
+y_2           149             147
+y_3           213             196
+y'_2                          266
+y_4           281             279
+y_5           331             328
+y'_3                          376
+y'_4                          439
+y'_5                          503
+============= =============== ============== ============
 
 The filter pass starts once the whitener has ended and turned its W buffers
-over, the continuation is filtered, and the engine has written beta_5 and
-reached its wait, 19 cycles after y_5. In
-release 2.0 it started 2 cycles after y_5, 304 cycles into the front pass
-and 12 cycles after the whitener's end. The 1,500-cycle limit lets the pass
-start at most 83 cycles later, so y_5 must be known by cycle 368. The budget
-is cycle 355, which keeps 13 cycles of the limit in reserve, and the
-estimate is cycle 336. The frozen RTL knows y_5 at cycle 331 (stage-latency
-run).
+over, the two zero samples are filtered, and the stationary stream has
+written beta_5 and reached its wait, at about cycle 352 of the front pass
+(release 3.0: 351).
 
 The recursion takes one slot every two cycles, because a read and a write of
-the single-port W alternate. Its 132 slots run the right half, n = 152 down
-to 87, then the left half, n = -5 up to 60. In each slot the three complex
-units form Yhat y_5, beta_4 u and beta_5 u in one cycle and beta_1 u to
-beta_3 u in the other. A slot's u is complete eight cycles after its read and
-is written over Y for n = 87 to 147 and 0 to 60. Three complex units are
-needed for both halves to stay in the pass. With two, a slot would take
-three cycles and the 132 slots 396 cycles against 264, for a latency of
-about 1,545 cycles on the frozen RTL, 1,413 + 132 (design
-review, A1). Every beta_k is held before the pass starts. Counted in ticks
-from the pass's start, the factorizer writes f_0 and phi_0 to phi_5 beside
-the recursion, drains its pipeline, forms the rotated taps A_k[1] from phi,
-and once u_R(148) and u_R(149) exist (tick 18) it forms the step-144 tables,
-about 40 products. Its second program ends at tick 188 (the tables ended at
-tick 96 in release 2.0). The pass takes 273
-cycles, the 264 of its slots and the pipeline, and the burst is offered to
-the trellis 274 cycles after the pass starts. The pass ends only once the
-factorizer has ended the tables.
+the single-port W alternate. Its 125 slots run the left half, n = -5 up to
+60 (slots 0 to 65), one slot without a sample (66), then the right half,
+n = 144 down to 87 (slots 67 to 124). Slot j reads its Y at tick 2j, so the
+right half's first read is at tick 134. In each slot the three complex units
+form Yhat y, beta_4 u and beta_5 u in one cycle and beta_1 u to beta_3 u in
+the other. A slot's u is complete eight cycles after its read and is written
+over Y for n = 0 to 60 and 87 to 144. Three complex units are needed for
+both halves to stay in the pass. With two, a slot would take three cycles
+and the 125 slots 375 cycles against 250 (design review, A1). Every beta_k
+is held before the pass starts.
 
-W port. The schedule of the single-port W buffer is that of release 2.0,
-because neither the whitener's cross-products nor the factorizer's engine
-uses W. Cycles of the front pass count from its first cycle, and ticks of
-the filter pass from its start (workload run).
+The right half's gain and coefficients are chosen by slot: y'_j for
+n = 144 - j with j <= 5, and for each k the end coefficient of row n + k
+while n + k is an end row. End coefficient (q, k) is therefore first used
+at the right half's slot j = q + k, and the last, (5, 5), at j = 10, tick
+154. Before the read of slot j the pass holds until the valid bits of y'_j
+and of every end coefficient of that slot are set, so the right half never
+takes an end value before it is written, and the slots in flight complete.
+On the cycle model the pass holds about 102 cycles, because the last end coefficient is written about 251 cycles
+after the pass starts, against 153 without a hold. Without a hold the pass
+takes 259 cycles, the 250 of its slots and the pipeline, against 273 in
+release 3.0, because the right half starts at n = 144. The burst is offered
+to the trellis when the pass ends, about 361 cycles after it starts with the
+hold, and the pass ends only once the factorizer has ended its last job.
+
+Counted in ticks from the pass's start, the end stream forms the rest of the
+end chain and the end coefficients, then f'_0 and the taps of the six end
+rows (36 scales), and the stationary stream f_0 and phi_0 to phi_5. The
+prefilter's write port forms the rotated tap A_k[1] of each tap in the cycle
+after its phi is written. The last engine job ends at about tick 348, before
+the pass ends.
+
+W port. The schedule of the single-port W buffer follows that of release
+3.0, with the recursion's halves in the new order. Neither the whitener's
+cross-products nor the factorizer's engine uses W. Cycles of the front pass
+count from its first cycle, and ticks of the filter pass from its start,
+without a hold. A hold delays every later read and write by its length.
 
 ============= ============================= ====================================================
 pass          cycles                        use of the port
 ============= ============================= ====================================================
 front pass    alternate cycles 11 to 265    127 writes of whitened samples
-front pass    free cycles, 28 to 281        122 writes of Y, the last nine after the whitener's
+front pass    free cycles from 28           119 writes of Y, the last ones after the whitener's
                                             last write
-filter pass   even ticks 12 to 264          122 reads of Y, slots 5 to 65 and 71 to 131
-filter pass   odd ticks 21 to 273           122 writes of u, slots 5 to 65 and 71 to 131
+filter pass   even ticks 10 to 130 and      119 reads of Y, slots 5 to 65 and 67 to 124
+              134 to 248
+filter pass   odd ticks 19 to 139 and       119 writes of u, slots 5 to 65 and 67 to 124
+              143 to 257
 ============= ============================= ====================================================
 
-The whitener ends 292 cycles into the front pass. A Y write waits for a
-cycle without a whitener's write, so the two never meet. Slots 0 to 4 and
-66 to 70 take Y from the edge registers, and their u (n = 148 to 152 and
--5 to -1) is not stored.
+The whitener ends 276 cycles into the front pass. A Y write waits for a
+cycle without a whitener's write, so the two never meet. Slots 0 to 4 take
+Y from the edge registers, and their u (n = -5 to -1) is not stored. Slot 66
+reads and writes nothing.
 
 Ownership. A burst owns its W buffer from the whitener's first write to the
 trellis's last step, and bursts alternate between W0 and W1. The prefilter
-gives the trellis one set of per-burst outputs: phi_k and its rotation
-A_k[1] for k = 0 to 5, the three step-144 tables of coordinates and the tag.
-The set is written only in the filter pass and held until the trellis has
-finished that burst's last step. The factorizer writes none of it before its
-wait for the filter pass, so a burst held at the end of its front pass
-leaves the set of the burst ahead intact (design review, A6). beta_k, in the
-prefilter, and y_5, in the factorizer's root register, are the recursion's
-working registers. Both are written in the front pass, which starts only
-after the previous burst's filter pass has ended. The whitener turns its buffers over only once
-the trellis has released the other one, so the next burst's filter pass
-cannot start before that step. The next burst's matched filter runs in the
+gives the trellis one set of per-burst outputs, phi_k and its rotation
+A_k[1] for k = 0 to 5 and the tag, and the factorizer writes the six end
+rows into the trellis's register file (Trellis). Both are written only in
+the filter pass, after the engine's wait for it, and held until the trellis
+has finished that burst's last step. A burst held at the end of its front
+pass therefore leaves the sets of the burst ahead intact (design review,
+A6), and no end row is ever in memory that the next burst's front pass
+writes (design review, R4). beta_k, the 150 bits of end coefficients of each
+end row and their valid bits, in the prefilter, and y_5 and y'_0 to y'_5, in
+the factorizer's root registers, are the recursion's working registers.
+They are written in the front pass and, for the end chain, in the filter
+pass before the right half uses them. The valid bits are cleared when the
+front pass starts, and a front pass starts only after the previous burst's
+filter pass has ended. The whitener turns its buffers over only once the
+trellis has released the other one, so the next burst's filter pass cannot
+start before that step. The next burst's matched filter runs in the
 meantime in the other W buffer, and its Cholesky in the factorizer.
 
 Widths. Every product and register has the width that the formulas and
 formats give, and no more (Y within 24 bits, Yhat 18, beta 15, u 13, phi 11,
-y_5 24 bits unsigned because a floored pivot gives 2^23).
+the roots 24 bits unsigned because a floored pivot gives 2^23).
 
 ================================================ ============== ============
 value                                            operands       bits
 ================================================ ============== ============
-matched-filter product conj(g) z, one real       9 x 11         20
+z' on samples 145 to 147, before sat11                          12
+matched-filter product conj(g) z', one real      9 x 11         20
 product
 complex part of a matched-filter product                        21
 Y, a sum of twelve complex products                             24
 Yhat                                                            18
-Yhat y_5, one real product                       18 x 24        42
+Yhat y, one real product                         18 x 24        42
 beta_k u, one real product                       15 x 13        28
 complex part of beta_k u                                        29
 sum of beta_2 u to beta_5 u                                     31
 sum before the rounding to u                                    42
 u and its history                                               13
-y_5                                                             24, unsigned
-beta_k                                                          15
-phi_k and A_k[1]                                                11
-u_R(148) and u_R(149)                                           13
-e_148 and e_149                                                 14
+y_5 and y'_0 to y'_5                                            24, unsigned
+beta_k and beta'_n,k                                            15
+phi_k, phi'_n,k, A_k[1] and A'_n,k[1]                           11
+rotation product 46341 (Re phi -+ Im phi)        16 x 12        28
 ================================================ ============== ============
 
-The near unit forms Yhat y_5 from the two 12-bit halves of y_5, 18 by 13
-bits a product. The factorizer's multiplier of 25 by 25 bits is as wide as
-the operands of the release 2.0 engine, so every product of the second
-program fits it.
+The near unit forms Yhat y from the two 12-bit halves of the slot's root, 18
+by 13 bits a product. The factorizer's multiplier of 25 by 25 bits is as wide
+as the operands of the release 2.0 engine, so every product of the second
+program fits it. The rotated tap is rnd(46341 (Re phi - Im phi), 16) and
+rnd(46341 (Re phi + Im phi), 16) (Trellis), and its parts lie within about
+735, as those of phi.
 
 Trellis
 -------
@@ -657,7 +831,8 @@ interleaved (Trellis pipeline). Step i = 0 to 60 of a half decides
 symbol n_i (87 + i on the right, 60 - i on the left) from the filtered sample
 u(n_i), which is u_R(n_i) at W address 194 + i on the right and u_L(n_i) at
 address 66 + i on the left. Steps 58, 59 and 60 of each half decide tail
-symbols.
+symbols. On the right half's tail steps the trellis takes zero in place of
+the filtered sample and does not read W.
 
 States. At 4 states a state is the set partition (subset) of the newest
 symbol, k = m mod 4, which holds the two antipodal points k and k + 4. At 8
@@ -665,8 +840,10 @@ states a state is the newest symbol m. Either way each survivor holds the five
 newest symbols of its path exactly, so every symbol of the metric is known
 per survivor.
 
-Direct metric. The taps are t_k = phi_k on the right half and
-t_k = conj(phi_k) on the left, k = 0 to 5. For each half the trellis uses the
+Direct metric. The taps of step n are t_k = phi_k on the right half, except
+at the end rows n = 139 to 144 (right-half steps 52 to 57), where they are
+phi'_n,k, and on the tail steps, where they are zero, and t_k = conj(phi_k)
+on the left, k = 0 to 5. For each step the trellis uses the
 rotated taps R_k[m] = rho(t_k, m), m = 0 to 7, where rho(v, m) approximates
 v exp(j pi m / 4)::
 
@@ -679,18 +856,14 @@ The metric of a path whose new symbol is m_0 and whose five previous symbols
 are m_1 (the newest) to m_5 is::
 
     e = u(n_i) - sum over k = 0..5 of R_k[m_k]
-    D(m_0 .. m_5) = clamp( rnd( |e|^2 , 9) + E )
+    D(m_0 .. m_5) = min( rnd( |e|^2 , 9) , 4095 )
 
-with ``clamp(x) = min(4095, max(0, x))``. It is the squared distance between
-u(n_i) and the path's response divided by 2^9. E is zero except at the right
-half's step 57, for symbol 144, where it is taken from the prefilter's tables::
-
-    E = sat11( X_new[m_0] + X_prev[m_1] + X_pair[m_0 - m_1] )
-
-The previous symbols are x(n-1) to x(n-5) on the right half and x(n+1) to
-x(n+5) on the left. e is exact, and each of its parts fits 15 bits. Because E
-is at least -1,024, the rounded square may be limited to any value from 5,119
-up without changing D.
+It is the squared distance between u(n_i) and the path's response divided
+by 2^9. On the right half's tail steps, n = 145 to 147, the tail is already
+on the observation side and D = 0. The previous symbols are x(n-1) to x(n-5)
+on the right half and x(n+1) to x(n+5) on the left. e is exact, and each of
+its parts fits 15 bits, so the rounded square may be limited to any value
+from 4,095 up without changing D.
 
 Branches. The symbols allowed on a branch into state s are:
 
@@ -830,10 +1003,9 @@ select. In the metric slot the unit computes:
 
 - d = r(s) - c, where each part of c is 0, +phi_0, -phi_0, +q or -q
   (q = Re A_0[1], phi_0 is real), which takes eight subtractions.
-- X(m) = (d_re^2 + d_im^2 + 256 + 512 E(m)) >> 9 for the eight symbols m,
-  one merged sum each, which equals ``rnd(|d|^2, 9) + E``. A part outside
-  [-2048, 2047] gives 8191, which clamps. E(m) is nonzero only at the right
-  half's step for symbol 144.
+- X(m) = (d_re^2 + d_im^2 + 256) >> 9 for the eight symbols m, one merged
+  sum each, which equals ``rnd(|d|^2, 9)``. A part outside [-2048, 2047]
+  gives 8191, which clamps.
 - The older part of the next residual, u(n + 1) less the rotated taps 2 to 5
   of the survivor's four newest symbols, with adds only.
 - The hold flags of branches without a symbol (tail steps, GMSK).
@@ -860,12 +1032,43 @@ tables are A^L_k[m] = conj(A_k[-m]), the residual on conj(u) is the
 conjugate of the left half's residual and ``|d|^2`` is the same, so both halves
 use the right half's tables.
 
-The edge table holds E(m_0, m_1) for the 64 pairs of the newest and previous
-symbol, 11 bits each. The trellis fills it from the prefilter's coordinate
-tables, one entry a cycle in the 64 cycles after the launch, well before the
-right half reaches symbol 144, and gates its clock for the rest of the
-burst. At 4 states unit s reads the rows of the previous symbols s and
-s + 4.
+Tap registers. The state units read their taps from two registers of the
+trellis, one for each stage, each loaded in every cycle for the half that
+enters its stage in the next cycle, with its multiplexer in front of the
+register (design review, R2). A tap is phi_k and A_k[1], 44 bits. The slots
+of step n use row n for the offsets of the metric slot and row n + 1 for the
+older part of the next residual and its last term:
+
+==================== ============================================= ======
+register             contents                                      bits
+==================== ============================================= ======
+metric stage         offsets of tap 0 of row n (+phi_0, -phi_0,    224
+                     +q and -q, 12 bits each), taps 2 to 5 of row
+                     n + 1
+select stage         tap 1 of row n + 1                            44
+==================== ============================================= ======
+
+A row is the stationary set on the left half and on the right half's rows
+87 to 138, end row n from the register file on rows 139 to 144, and zero on
+rows 145 to 147. The metric slot of step 51 therefore takes tap 0 of row
+138 and taps 2 to 5 of end row 139, and that of step 57 tap 0 of end row
+144 and the zero row. On the tail steps the residual and the offsets are
+zero, so every allowed branch has D = 0 with no change to the state units.
+The left half always takes the stationary set. The state units see
+registered taps as in release 3.0, and nothing is added between the select
+of one step and the metric of the next, so the loop and the survivor path
+keep their depth.
+
+The register file holds the six end rows, 6 by 264 bits (six taps of 44
+bits a row). The factorizer writes it in the filter pass, after the
+engine's wait for the pass, through the prefilter's write port, which forms
+phi'_n,k and A'_n,k[1] as for the stationary set, and it is held until the
+trellis has finished the burst's last step (Prefilter, Ownership). Its
+select by row is a plain multiplexer of the six rows in front of each stage
+register, so no row index becomes a shift of the whole file.
+
+The edge table of release 3.0 and the edge term E of its metric are
+removed.
 
 Loop timing budget
 ------------------
@@ -891,8 +1094,7 @@ metric slot (survivor path)                                  planned estimate
 ============================================================ ======= ========
 residual register, clock to output                           0.40    0.39
 16-bit offset subtraction (prefix carry)                     1.30    1.35
-two 12-bit squares, bias and edge term, radix-4 tree,        3.30    3.54
-25-bit sum
+two 12-bit squares and bias, radix-4 tree, 25-bit sum        3.30    3.54
 setup                                                        0.20
 total, against 5.30                                          5.20    5.28
 ============================================================ ======= ========
@@ -1047,8 +1249,8 @@ Factorizer. The second program and its outputs add to the factorizer: the
 second program (143 words) and a sequencer that starts a product a cycle,
 the y_4 and y_5 registers, the pivot sum and the second accumulator, the
 rounder's shifts 9, 15, 27 and r and its factors 1, -1, 2, -2, -4 and 46341,
-the T_l load path with T_0's rnd(shat_0, 5) and the step-144 operands
-(e_148, e_149 and the coordinate selects), and the write port to the
+the T_l load path with T_0's rnd(shat_0, 5) and the edge-term operands
+and the coordinate selects, and the write port to the
 prefilter with its inputs from the whitener and the prefilter. Together
 these add 3,499 cells to release 2.0's 12,842.
 
@@ -1100,6 +1302,58 @@ estimator and factorizer datapaths     14,027 and    Not shared. The covariance 
                                                      on the estimator's units, which would slow the 4x4 job
                                                      about fourfold.
 ====================================== ============= ==========================================================
+
+Release 4.0. The burst-end remedy with six end rows is budgeted at most
+148,000 cells at synthesis, against release 3.0's 135,304. The estimate
+starts from the trial synthesis of an RTL of four end rows (139,283 cells,
+the end taps in the prefilter, the end roots on the one root unit), adds the
+two further end rows scaled from its sub-blocks, and adds the items of the
+engine taken (Factorizer) and of the trellis's tap registers. The cells that
+the remedy removes are already credited in that trial: the trellis's edge
+table and edge term (the trellis fell by 3,421 cells), the prefilter's edge
+terms, engine operand port and right Y edge registers, and the factorizer's
+table words. Every figure is an estimate, and synthesis of nearly the same
+RTL has moved the flat count by about 1,300 cells between runs.
+
+=============================================================== ============
+item                                                            estimate
+=============================================================== ============
+four end rows on the one root unit (trial synthesis)            +3,979
+end rows 139 and 140: taps and rotated taps, 528 bits           +1,670
+end rows 139 and 140: coefficients, 300 bits                    +1,050
+end roots y'_4 and y'_5                                         +160
+recursion's coefficient and gain select over six rows           +450
+register file row select, six rows                              +300
+end program, about 270 words                                    +450
+second reciprocal square root unit (release 3.0's count)        +1,377
+fourth complex accumulator (D)                                  +800
+issue in every free cycle, valid bits of the end values         +300
+two stage tap registers in place of one                         +200
+total against release 3.0                                       +10,736
+=============================================================== ============
+
+================= ============ ============ ============ ============
+unit              release 3.0  four rows    budget 4.0   RTL 4.0
+                               (trial)
+================= ============ ============ ============ ============
+``u_prefilter``   33,504       38,363       36,700
+``u_trellis``     46,065       42,644       48,200
+``u_factorizer``  16,341       18,923       22,000
+``u_whitener``    21,070       21,153       21,200
+other units       18,324       18,200       18,300
+block             135,304      139,283      146,400
+================= ============ ============ ============ ============
+
+The end taps move from the prefilter, where the four-row RTL held them
+(3,335 cells), to the trellis's register file of six rows (about 5,000), so
+the prefilter falls and the trellis rises against the four-row trial. The
+unit budgets add up to 146,400, which keeps 1,600 cells under the limit of
+148,000, about the spread between runs. The block deviates from the
+requirements' plan of about 105,000 cells by about 41,000 (39%): the 30,000
+of release 3.0 (below) and about 11,000 for the end rows, the second root
+unit and the tap registers. The end coefficients formed off the engine would
+take about 4,500 cells more and the engine at two products a cycle about
+5,700, which puts either over the limit (Factorizer).
 
 Floorplan
 ---------
@@ -1394,72 +1648,77 @@ overlaps the traceback of the one before. Backpressure runs from
 soft value is dropped.
 
 The latency from a burst's last sample to its last soft value is given by
-stage below, for a burst that finds every unit free. The release 2.0 and
-frozen RTL columns are measured at the handshakes between the units, for the
-first burst (stage-latency run), each on its frozen RTL. The budget column
-holds the estimate in parentheses.
+stage below, for a burst that finds every unit free. The release 3.0 column
+is measured at the handshakes between the units, for the first burst
+(stage-latency run), on its frozen RTL, and the RTL 4.0 column will be
+measured the same way. The budget keeps 40 cycles of the 1,500-cycle limit
+in reserve, and the estimate is that of the cycle model of the engine
+(Factorizer).
 
-============================================= ============ ============== ==========
-stage after the burst's last sample           release 2.0  budget         frozen RTL
-============================================= ============ ============== ==========
-estimator and factorizer (training ended 61   459          459            408
+============================================= ============ ========== ========== ==========
+stage after the burst's last sample           release 3.0  budget 4.0 estimate   RTL 4.0
+                                                                      4.0
+============================================= ============ ========== ========== ==========
+estimator and factorizer (training ended 61   408          403        384
 samples earlier)
-whitener, tap and sample passes, with the     357          357            357
+whitener, tap and sample passes, with the     357          342        342
 prefilter's front pass beside the sample pass
-prefilter's filter pass, from the whitener's  286          356 (337)      333
-end to the trellis's launch
-trellis, both halves and pipeline             133          133            133
-traceback and 116 soft-value beats            182          182            182
-total, against the 1,500-cycle limit          1,417        1,487 (1,468)  1,413
-============================================= ============ ============== ==========
+prefilter's filter pass, from the whitener's  333          399        374
+end to the trellis's launch, with its hold
+trellis, both halves and pipeline             133          133        133
+traceback and 116 soft-value beats            182          183        183
+total, against the 1,500-cycle limit          1,413        1,460      1,416
+============================================= ============ ========== ========== ==========
 
-In the budget only the filter pass's start moves, with y_5 and the engine's
-wait after beta_5 (Prefilter). The serial cross-products are valid 38
-cycles into the front pass, long before the whitener's end at 292. The
-factorizer's first program also ends 51 cycles earlier than in release 2.0
-(Factorizer), which the budget does not count on. The first RTL of the
-revision gave the same figures as the frozen RTL.
+The factorizer offers its result about 19 cycles earlier than in release
+3.0, because its four roots take 18 cycles each. The whitener ends 15 cycles
+earlier, because two zero samples follow the burst in place of the ten
+samples of the continuation of release 3.0. Without a hold the filter pass
+would take 259 cycles against 273, because the right half's recursion
+starts at n = 144. On the estimate the pass starts about 75 cycles after the
+whitener's end, once beta_5 is written, and waits about 40 cycles for the
+end coefficients (Prefilter, Schedule), so it takes about 374 cycles, 25
+under its budget. Every other stage keeps its release 3.0 figure.
 
 The whitener reads G and the channel taps from the factorizer's output
 registers throughout its sample pass, and the factorizer's second program
-runs the burst's Cholesky in the front pass and its step-144 tables in the
-filter pass. A burst therefore counts as in the factorizer until its last
-engine job, the tables, has ended, 188 cycles into its filter pass.
-The tables need u_R(148) and u_R(149), which exist only in the filter pass,
-and under backpressure that pass can start while the next burst would be
-factored (design review, A2). Ingest counts the committed bursts that have
-not yet left the factorizer and holds ``sample_ready`` low at a burst's
-first sample while that count is not zero. The factorizer is therefore idle
-in the front pass but for the burst's own second program, and every job of
-both programs finds the engine free.
+runs the burst's Cholesky and most of the end chain in the front pass, and
+the rest of the end chain, the end coefficients and the taps of the end
+rows in the filter pass. A burst therefore counts as in the factorizer until
+its last engine job, a tap of an end row, has ended, about 346 cycles into
+its filter pass with the hold (design review, A2). The end rows may be
+written only in the filter pass, and under backpressure that pass can start
+while the next burst would be factored. Ingest counts the committed bursts
+that have not yet left the factorizer and holds ``sample_ready`` low at a
+burst's first sample while that count is not zero. The factorizer is
+therefore idle in the front pass but for the burst's own second program,
+and every job of both programs finds the engine free.
 
 The hold acts only on a burst's first sample, so it never lengthens the
 latency of a burst that finds every unit free. Take a burst A whose last
-sample is accepted at cycle 0, and a burst B offered right behind it. A's
-front pass starts at 473, y_5 is known at 804, the filter pass starts at 823
-and the tables end at 1,011. B's first sample is accepted at 1,013 and its
-last at 1,160. The factorizer takes B's estimate at 1,210, the prefilter
-has been idle since A's filter pass ended at 1,096 when B's front pass
-starts at 1,633, and A's trellis has released the other W buffer at 1,230,
-before B's filter pass at 1,983. B therefore sees every unit free and keeps
-the latency of 1,413 cycles. Back-to-back bursts leave every 1,160 cycles
-(throughput run), against 933 in release 2.0 and the required one per 3,000
-cycles.
+sample is accepted at cycle 0, and a burst B offered right behind it, with
+the estimates above. A's front pass starts at 469, y_5 is known at 797, the
+filter pass starts at 821 and the last engine job ends at 1,167. B's first
+sample waits for that job, and its last sample is accepted at 1,315. A's
+filter pass ends at 1,182, before B's front pass starts at 1,784, and A's
+trellis releases the other W buffer at 1,315, before B's filter pass at
+2,136. B therefore sees every unit free and keeps the latency of A.
+Back-to-back bursts leave every 1,315 cycles (estimate), against 1,160 in
+release 3.0 and the required one per 3,000 cycles.
 
 Under backpressure the factorizer holds one burst at a time in the same way.
 The backpressure run offers the workload set's six bursts and the edges
 set's two back to back, twice over, 16 bursts in all, with ``soft_ready``
-low from the start and raised 5,597 cycles after the first burst's first
-sample. X, Y, Z, A and B below are the first five bursts of the workload
-set. Cycles count from the acceptance of X's first sample. The release 2.0
-column is the same bench on release 2.0's RTL, without the checkers bound to
-the revised prefilter and whitener. The run prints each burst's first and
-last sample and last soft value, so the events inside the units are not
-listed.
+low from the start and raised some time after the first burst's first
+sample. The release 2.0 and 3.0 columns below give the run on those
+releases. X, Y, Z, A and B are the first five bursts of the workload set.
+Cycles count from the acceptance of X's first sample. The run prints each
+burst's first and last sample and last soft value, so the events inside the
+units are not listed.
 
-=========================================================== ============= ==========
-event                                                       release 2.0   frozen RTL
-=========================================================== ============= ==========
+=========================================================== ============= ===========
+event                                                       release 2.0   release 3.0
+=========================================================== ============= ===========
 X's last sample                                             147           147
 Y's last sample                                             1,080         1,307
 Z's last sample                                             2,013         2,467
@@ -1470,19 +1729,35 @@ B's last sample                                             3,879         6,190
 X's last soft value                                         5,713         5,713
 A's last soft value                                         6,443         6,443
 B's last soft value                                         7,021         7,603
-=========================================================== ============= ==========
+=========================================================== ============= ===========
 
 In release 2.0 all five bursts are taken during the hold, and B's result
 waits in the factorizer for the whitener. With the hold at ingest, each
 burst waits for the one ahead to leave the factorizer, so X to A are taken
-1,160 cycles apart and B's first sample waits from cycle 3,628. No job of B
-can meet A's tables on the engine. A's filter pass starts when Z's trellis
-releases the W buffer, as before, and the hold releases B 446 cycles after
-``soft_ready`` rises, once A's tables have ended. From its last sample B
-sees every unit free and takes 1,413 cycles. Its last soft value comes 582
-cycles later than in release 2.0, because its estimation and factorization
-no longer overlap the stall. At most four bursts are in flight, against
-five in release 2.0.
+1,160 cycles apart in release 3.0 and B's first sample waits from cycle
+3,628. A's filter pass starts when Z's trellis releases the W buffer, and
+the hold releases B once A's last engine job has ended. From its last sample
+B sees every unit free and keeps the latency of a single burst. At most four
+bursts are in flight, against five in release 2.0. Release 4.0 keeps the
+hold and this order of events, and each burst waits for the last engine job
+of the one ahead, which ends about 156 cycles later after its last sample
+than the tables of release 3.0.
+
+The release of ``soft_ready`` is placed where a factorizer without the hold
+would have let a filter pass and its engine jobs meet the next burst's
+Cholesky. Such a factorizer takes the next burst while the burst ahead
+waits for its filter pass, so it releases each burst X_f cycles after its
+last sample, when the stationary stream reaches its wait, and accepts one
+every P = X_f + 148 cycles. The release comes one such period after the
+fifth burst would have left it::
+
+    hold = 4 P + 147 + X_f + P
+
+Release 2.0's figures, X_f = 785 and P = 933, give the 5,597 cycles used in
+releases 2.0 and 3.0. In release 4.0 the stationary stream reaches its wait
+about 819 cycles after the last sample (469 + 350), so X_f = 819, P = 967
+and the hold is 5,801 cycles (estimate). The run takes X_f from the
+stage-latency run of the RTL at hand.
 
 Clocks, resets and crossings
 ----------------------------
