@@ -5,7 +5,6 @@
     "rtl/clock_gate.v",
     "rtl/complex_multiplier.v",
     "rtl/covariance_ring.v",
-    "rtl/edge_table.v",
     "rtl/estimator.v",
     "rtl/factorizer.v",
     "rtl/handshake_receiver.v",

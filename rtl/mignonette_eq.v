@@ -81,6 +81,7 @@ module mignonette_eq #(
     wire [275:0] products;
     wire [4:0]   products_shift;
     wire [39:0]  products_cross;
+    wire [37:0]  products_tail;
     wire         z_valid;
     wire [7:0]   z_address;
     wire [63:0]  z_word;
@@ -98,14 +99,14 @@ module mignonette_eq #(
     // prefilter jobs on the factorizer
     wire         engine_start;
     wire         engine_filter;
-    wire         engine_edge;
-    wire [3:0]   engine_select;
-    wire [63:0]  engine_operand;
     wire         engine_front_done;
     wire         engine_done;
+    wire         engine_rows_ready;
     wire [23:0]  engine_gain;
+    wire [143:0] engine_end_gains;
     wire         engine_result_valid;
     wire [4:0]   engine_result_target;
+    wire [2:0]   engine_result_row;
     wire [63:0]  engine_result;
 
     // prefilter to trellis, and the trellis's reads of the W buffer
@@ -113,7 +114,10 @@ module mignonette_eq #(
     wire         burst_done;
     wire [11:0]  burst_tag;
     wire [263:0] burst_taps;
-    wire [179:0] burst_edge;
+    wire         end_tap_write;
+    wire [2:0]   end_tap_row;
+    wire [2:0]   end_tap_index;
+    wire [43:0]  end_tap_value;
     wire         w_read_enable;
     wire [7:0]   w_read_address;
     wire [63:0]  w_read_data;
@@ -220,15 +224,16 @@ module mignonette_eq #(
         .products(products),
         .products_shift(products_shift),
         .products_cross(products_cross),
+        .products_tail(products_tail),
         .engine_filter(engine_filter),
-        .engine_edge(engine_edge),
-        .engine_select(engine_select),
-        .engine_operand(engine_operand),
         .engine_front_done(engine_front_done),
         .engine_done(engine_done),
+        .engine_rows_ready(engine_rows_ready),
         .engine_gain(engine_gain),
+        .engine_end_gains(engine_end_gains),
         .engine_result_valid(engine_result_valid),
         .engine_result_target(engine_result_target),
+        .engine_result_row(engine_result_row),
         .engine_result(engine_result)
     );
 
@@ -254,6 +259,7 @@ module mignonette_eq #(
         .products(products),
         .products_shift(products_shift),
         .products_cross(products_cross),
+        .products_tail(products_tail),
         .z_valid(z_valid),
         .z_address(z_address),
         .z_word(z_word),
@@ -299,20 +305,23 @@ module mignonette_eq #(
         .w_read_data(w_read_data),
         .engine_start(engine_start),
         .engine_filter(engine_filter),
-        .engine_edge(engine_edge),
-        .engine_select(engine_select),
-        .engine_operand(engine_operand),
         .engine_front_done(engine_front_done),
         .engine_done(engine_done),
+        .engine_rows_ready(engine_rows_ready),
         .engine_gain(engine_gain),
+        .engine_end_gains(engine_end_gains),
         .engine_result_valid(engine_result_valid),
         .engine_result_target(engine_result_target),
+        .engine_result_row(engine_result_row),
         .engine_result(engine_result),
         .burst_valid(burst_valid),
         .burst_done(burst_done),
         .burst_tag(burst_tag),
         .burst_taps(burst_taps),
-        .burst_edge(burst_edge)
+        .end_tap_write(end_tap_write),
+        .end_tap_row(end_tap_row),
+        .end_tap_index(end_tap_index),
+        .end_tap_value(end_tap_value)
     );
 
     trellis #(
@@ -324,7 +333,10 @@ module mignonette_eq #(
         .burst_valid(burst_valid),
         .burst_done(burst_done),
         .burst_taps(burst_taps),
-        .burst_edge(burst_edge),
+        .end_tap_write(end_tap_write),
+        .end_tap_row(end_tap_row),
+        .end_tap_index(end_tap_index),
+        .end_tap_value(end_tap_value),
         .burst_tag(burst_tag),
         .w_read_enable(w_read_enable),
         .w_read_address(w_read_address),

@@ -26,21 +26,24 @@ module prefilter (
 
     output reg          engine_start,
     output reg          engine_filter,
-    output wire         engine_edge,
-    input  wire [3:0]   engine_select,
-    output wire [63:0]  engine_operand,
     input  wire         engine_front_done,
     input  wire         engine_done,
+    input  wire         engine_rows_ready,
     input  wire [23:0]  engine_gain,
+    input  wire [143:0] engine_end_gains,
     input  wire         engine_result_valid,
     input  wire [4:0]   engine_result_target,
+    input  wire [2:0]   engine_result_row,
     input  wire [63:0]  engine_result,
 
     output reg          burst_valid,
     input  wire         burst_done,
     output reg  [11:0]  burst_tag,
     output reg  [263:0] burst_taps,
-    output reg  [179:0] burst_edge
+    output reg          end_tap_write,
+    output reg  [2:0]   end_tap_row,
+    output reg  [2:0]   end_tap_index,
+    output reg  [43:0]  end_tap_value
 );
 
     // unit states
@@ -53,18 +56,16 @@ module prefilter (
     localparam [1:0] TO_NONE = 2'd0;
     localparam [1:0] TO_MEMORY = 2'd1;
     localparam [1:0] TO_LEFT_EDGE = 2'd2;
-    localparam [1:0] TO_RIGHT_EDGE = 2'd3;
 
-    localparam [7:0] LAST_SLOT = 8'd131;
-    localparam [7:0] LEFT_SLOT = 8'd66;
-    localparam [8:0] LAST_TICK = 9'd272;
+    localparam [7:0] LAST_SLOT = 8'd127;
+    localparam [7:0] RIGHT_SLOT = 8'd70;
+    localparam [8:0] LAST_TICK = 9'd264;
+    localparam [8:0] HOLD_TICK = 9'd139;
 
     // results of the factorizer's engine jobs
     localparam [4:0] TO_BETA = 5'd1;
     localparam [4:0] TO_GAIN = 5'd6;
     localparam [4:0] TO_TAP = 5'd7;
-    localparam [4:0] TO_ROTATED = 5'd12;
-    localparam [4:0] TO_TABLE = 5'd18;
 
     function [14:0] saturated15(input signed [31:0] value);
         begin
@@ -77,17 +78,30 @@ module prefilter (
         end
     endfunction
 
-    // phi = sat11(rnd(f, 12))
-    function [10:0] tap_value(input signed [23:0] value);
-        reg signed [23:0] result;
+    // phi = sat11(rnd(f, 12)), of f or of its negation
+    function [10:0] tap_value(input signed [23:0] value, input negate);
+        reg signed [24:0] widened;
+        reg signed [24:0] result;
         begin
-            result = (value + 24'sd2047 + $signed({23'd0, ~value[23]})) >>> 12;
-            if (result > 24'sd1023)
+            widened = negate ? -$signed({value[23], value}) : $signed({value[23], value});
+            result = (widened + 25'sd2047 + $signed({24'd0, ~widened[24]})) >>> 12;
+            if (result > 25'sd1023)
                 tap_value = 11'h3ff;
-            else if (result < -24'sd1024)
+            else if (result < -25'sd1024)
                 tap_value = 11'h400;
             else
                 tap_value = result[10:0];
+        end
+    endfunction
+
+    // rnd(46341 v, 16), the part of a tap turned by 45 degrees
+    function [10:0] rotation(input signed [11:0] value);
+        reg signed [28:0] product;
+        reg signed [28:0] result;
+        begin
+            product = value * 29'sd46341;
+            result = (product + 29'sd32767 + $signed({28'd0, ~product[28]})) >>> 16;
+            rotation = result[10:0];
         end
     endfunction
 
@@ -123,19 +137,6 @@ module prefilter (
                 filtered = 13'h1000;
             else
                 filtered = result[12:0];
-        end
-    endfunction
-
-    function signed [10:0] tap_part(input [263:0] taps, input [2:0] k, input [1:0] field);
-        begin
-            case (k)
-                3'd1: tap_part = taps[44 + 11 * field +: 11];
-                3'd2: tap_part = taps[88 + 11 * field +: 11];
-                3'd3: tap_part = taps[132 + 11 * field +: 11];
-                3'd4: tap_part = taps[176 + 11 * field +: 11];
-                3'd5: tap_part = taps[220 + 11 * field +: 11];
-                default: tap_part = taps[11 * field +: 11];
-            endcase
         end
     endfunction
 
@@ -183,8 +184,6 @@ module prefilter (
     reg signed [22:0] partial_imag;
     reg signed [23:0] left_edge_real [0:4];
     reg signed [23:0] left_edge_imag [0:4];
-    reg signed [23:0] right_edge_real [0:4];
-    reg signed [23:0] right_edge_imag [0:4];
 
     // taps 0 .. 2 of the matched filter run on the recursion's units, idle until the filter pass
     reg signed [28:0] pair_a_real;
@@ -195,7 +194,7 @@ module prefilter (
     reg signed [20:0] near_imag;
 
     wire        flush_event = (state == FRONT) && (flush_count != 4'd0) && !flush_wait;
-    wire [3:0]  flush_number = 4'd10 - flush_count;
+    wire [3:0]  flush_number = 4'd2 - flush_count;
     wire        stream_event = z_valid || flush_event;
     wire        first_sample = z_valid && (z_address == 8'd65 || z_address == 8'd128);
 
@@ -206,12 +205,9 @@ module prefilter (
     always @(*) begin
         arriving_target = TO_NONE;
         arriving_index = 8'd0;
-        if (flush_event && flush_number < 4'd5) begin
+        if (flush_event) begin
             arriving_target = TO_MEMORY;
             arriving_index = 8'd250 + {4'd0, flush_number};
-        end else if (flush_event) begin
-            arriving_target = TO_RIGHT_EDGE;
-            arriving_index = {4'd0, flush_number} - 8'd5;
         end else if (z_address < 8'd61) begin
             arriving_target = TO_MEMORY;
             arriving_index = z_address + 8'd66;
@@ -224,24 +220,33 @@ module prefilter (
         end
     end
 
-    // past the burst the samples are the three tail symbols through the taps, z_c(148 + e) being the
-    // sum of g_c,d over d = e + 1 .. e + 3 within the six taps
-    reg  [43:0] tail_sample;
+    // the tail symbols' response comes off z(145) to z(147), at addresses 186 to 188, as the sum of
+    // g_c,d over d = 0 .. m - 145
+    wire        tail_arriving = z_address >= 8'd186;
+    wire [1:0]  tail_last = z_address[1:0] - 2'd2;
+    reg  [43:0] observed;
+    reg signed [12:0] observed_part;
     integer     part;
     integer     tail_tap;
 
     always @(*) begin
         for (part = 0; part < 4; part = part + 1) begin
-            tail_sample[11 * part +: 11] = 11'd0;
-            for (tail_tap = 1; tail_tap < 6; tail_tap = tail_tap + 1)
-                if (tail_tap > flush_number && tail_tap <= flush_number + 3)
-                    tail_sample[11 * part +: 11] = tail_sample[11 * part +: 11] +
-                        {{2{whitened_g[18 * (6 * (part / 2) + tail_tap) + 9 * (part % 2) + 8]}},
-                         whitened_g[18 * (6 * (part / 2) + tail_tap) + 9 * (part % 2) +: 9]};
+            observed_part = $signed(z_word[16 * part +: 11]);
+            for (tail_tap = 0; tail_tap < 3; tail_tap = tail_tap + 1)
+                if (tail_tap <= tail_last)
+                    observed_part = observed_part -
+                        $signed(whitened_g[18 * (6 * (part / 2) + tail_tap) + 9 * (part % 2) +: 9]);
+            if (observed_part > 13'sd1023)
+                observed[11 * part +: 11] = 11'h3ff;
+            else if (observed_part < -13'sd1024)
+                observed[11 * part +: 11] = 11'h400;
+            else
+                observed[11 * part +: 11] = observed_part[10:0];
         end
     end
 
-    wire [43:0] arriving_sample = flush_event ? tail_sample :
+    wire [43:0] arriving_sample = flush_event ? 44'd0 :
+                                  tail_arriving ? observed :
                                   {z_word[58:48], z_word[42:32], z_word[26:16], z_word[10:0]};
 
     always @(posedge clk or negedge rst_n) begin
@@ -282,18 +287,18 @@ module prefilter (
             product3_target <= product2_target;
             product3_index <= product2_index;
 
-            // ten samples past z(147), two cycles apart
+            // two zero samples past z(147), two cycles apart
             flush_wait <= flush_event;
             if (accept) begin
                 flush_count <= 4'd0;
                 stream_done <= 1'b0;
             end else if (z_valid && z_address == 8'd188) begin
-                flush_count <= 4'd10;
+                flush_count <= 4'd2;
                 flush_wait <= 1'b1;
             end else if (flush_event) begin
                 flush_count <= flush_count - 4'd1;
             end
-            if (product3_valid && product3_target == TO_RIGHT_EDGE && product3_index == 8'd4)
+            if (product3_valid && product3_target == TO_MEMORY && product3_index == 8'd251)
                 stream_done <= 1'b1;
 
             if (product3_valid && product3_target == TO_MEMORY)
@@ -383,11 +388,6 @@ module prefilter (
                     left_edge_real[tap] <= stream_real;
                     left_edge_imag[tap] <= stream_imag;
                 end
-            for (tap = 0; tap < 5; tap = tap + 1)
-                if (product3_target == TO_RIGHT_EDGE && product3_index == tap) begin
-                    right_edge_real[tap] <= stream_real;
-                    right_edge_imag[tap] <= stream_imag;
-                end
         end
     end
 
@@ -412,58 +412,19 @@ module prefilter (
         if (products_valid[0] && !shifted)
             shift_held <= products_shift;
 
-    // engine jobs run on the factorizer from the taps' acceptance to the last table
-    reg         edge_ready;
+    // recursive coefficients: the stationary row's, and those of end rows 144 - q
     reg  [14:0] beta_real [1:5];
     reg  [14:0] beta_imag [1:5];
-
-    assign engine_edge = edge_ready;
-
-    // rows 148 and 149 of the right half less the tail symbols through the taps
-    reg  [25:0] u_148;
-    reg  [25:0] u_149;
-
-    // operands of the engine: e_148, e_149, phi_4, phi_5, and phi_k as (re - im, re + im) for A_k[1].
-    // The select comes a cycle ahead of the load, so the operand leaves a register. e_148 and e_149
-    // share one subtraction, with phi_1 or phi_4 taken through the tap select.
-    wire [2:0]  operand_tap = engine_select[3] ? engine_select[2:0] :
-                              engine_select[1] ? {2'b10, engine_select[0]} :
-                              engine_select[0] ? 3'd4 : 3'd1;
-    wire signed [10:0] operand_tap_real = tap_part(burst_taps, operand_tap, 2'd0);
-    wire signed [10:0] operand_tap_imag = tap_part(burst_taps, operand_tap, 2'd1);
-    wire signed [11:0] middle_real = tap_part(burst_taps, 3'd2, 2'd0) + tap_part(burst_taps, 3'd3, 2'd0);
-    wire signed [11:0] middle_imag = tap_part(burst_taps, 3'd2, 2'd1) + tap_part(burst_taps, 3'd3, 2'd1);
-    wire [25:0] edge_u = engine_select[0] ? u_149 : u_148;
-    wire signed [13:0] edge_real = $signed(edge_u[12:0]) - operand_tap_real - middle_real;
-    wire signed [13:0] edge_imag = $signed(edge_u[25:13]) - operand_tap_imag - middle_imag;
-    wire signed [11:0] rotation_real = operand_tap_real - operand_tap_imag;
-    wire signed [11:0] rotation_imag = operand_tap_real + operand_tap_imag;
-    reg  signed [13:0] operand_real;
-    reg  signed [13:0] operand_imag;
-
-    always @(posedge datapath_clk) begin
-        case (engine_select)
-            4'd0, 4'd1: begin
-                operand_real <= edge_real;
-                operand_imag <= edge_imag;
-            end
-            4'd2, 4'd3: begin
-                operand_real <= operand_tap_real;
-                operand_imag <= operand_tap_imag;
-            end
-            default: begin
-                operand_real <= rotation_real;
-                operand_imag <= rotation_imag;
-            end
-        endcase
-    end
-
-    assign engine_operand = {{18{operand_imag[13]}}, operand_imag, {18{operand_real[13]}}, operand_real};
 
     // unit control
     reg  [8:0]  tick;
     wire        filter_start = (state == FRONT) && samples_seen && engine_front_done && stream_done;
     wire        filter_end = (state == FILTER) && (tick >= LAST_TICK) && edges_done;
+
+    // The right half starts once the engine has passed its mark, after which every end root and
+    // coefficient still to come is written before the recursion reads it; its timing from there on
+    // does not depend on the pass.
+    wire        hold = (tick == HOLD_TICK) && !engine_rows_ready;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -492,7 +453,7 @@ module prefilter (
                         state <= FILTER;
                 end
                 FILTER: begin
-                    if (tick != LAST_TICK)
+                    if (tick != LAST_TICK && !hold)
                         tick <= tick + 9'd1;
                     if (filter_end) begin
                         state <= IDLE;
@@ -504,39 +465,50 @@ module prefilter (
         end
     end
 
-    // slots: right half n = 152 down to 87 in slots 0 .. 65, left half n = -5 up to 60 in slots
-    // 66 .. 131, one every two ticks. Slot j reads Y at tick 2j, takes it at 2j + 4, forms Yhat at
+    // slots: left half n = -5 up to 60 in slots 0 .. 65, right half n = 144 down to 87 in slots
+    // 70 .. 127, one every two ticks. Slot j reads Y at tick 2j, takes it at 2j + 4, forms Yhat at
     // 2j + 5, multiplies at 2j + 6 and 2j + 7, and has u at the end of 2j + 8; the write goes out at
-    // 2j + 10. Reads leave on odd and writes on even cycles.
+    // 2j + 10. Reads leave on odd and writes on even cycles. Slots 66 to 69 carry zeros and clear the
+    // history, and the pass may hold at tick 139, where only they are in flight.
     function slot_left(input [7:0] slot);
         begin
-            slot_left = (slot >= LEFT_SLOT);
+            slot_left = (slot < 8'd66);
+        end
+    endfunction
+
+    function slot_gap(input [7:0] slot);
+        begin
+            slot_gap = (slot >= 8'd66) && (slot < RIGHT_SLOT);
         end
     endfunction
 
     function [6:0] slot_position(input [7:0] slot);
         begin
-            slot_position = slot_left(slot) ? slot[6:0] - 7'd66 : slot[6:0];
+            if (slot_left(slot))
+                slot_position = slot[6:0];
+            else if (slot_gap(slot))
+                slot_position = 7'd0;
+            else
+                slot_position = slot[6:0] - 7'd70;
         end
     endfunction
 
-    // Y(-5 .. -1) and Y(148 .. 152) were kept in registers by the stream
+    // Y(-5 .. -1) were kept in registers by the stream, and u(-5 .. -1) only feed the recursion
     function slot_edge(input [7:0] slot);
         begin
-            slot_edge = (slot < 8'd5) || (slot >= LEFT_SLOT && slot < 8'd71);
+            slot_edge = (slot < 8'd5);
         end
     endfunction
 
-    // u(148 .. 152) and u(-5 .. -1) only feed the recursion
     function slot_stored(input [7:0] slot);
         begin
-            slot_stored = (slot >= 8'd5 && slot < LEFT_SLOT) || (slot >= 8'd71);
+            slot_stored = !slot_edge(slot) && !slot_gap(slot);
         end
     endfunction
 
     function [7:0] slot_address(input [7:0] slot);
         begin
-            slot_address = slot_left(slot) ? 8'd197 - slot : 8'd3 - slot;
+            slot_address = slot_left(slot) ? 8'd131 - slot : 8'd65 - slot;
         end
     endfunction
 
@@ -549,7 +521,7 @@ module prefilter (
     wire [8:0]  fetch_offset = tick - 9'd4;
     wire [7:0]  fetch_slot = fetch_offset[8:1];
     wire        fetch_tick = filtering && !tick[0] && (tick >= 9'd4) && (fetch_slot <= LAST_SLOT);
-    wire        finish_tick = filtering && !tick[0] && (tick >= 9'd8) && (tick <= 9'd270);
+    wire        finish_tick = filtering && !tick[0] && (tick >= 9'd8) && (tick <= 9'd262);
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -557,7 +529,7 @@ module prefilter (
             filter_write <= 1'b0;
             filter_address <= 8'd0;
         end else begin
-            filter_enable <= (read_tick && !slot_edge(read_slot)) || (write_tick && slot_stored(write_slot));
+            filter_enable <= (read_tick && slot_stored(read_slot)) || (write_tick && slot_stored(write_slot));
             filter_write <= write_tick;
             filter_address <= write_tick ? slot_address(write_slot) : slot_address(read_slot);
         end
@@ -567,7 +539,7 @@ module prefilter (
     reg  [11:0] tag;
     reg  [47:0] fetched;
     reg  [47:0] edge_y;
-    wire [3:0]  edge_index = slot_left(fetch_slot) ? fetch_slot - LEFT_SLOT : 8'd4 - fetch_slot;
+    wire [2:0]  edge_index = fetch_slot[2:0];
 
     integer edge_entry;
 
@@ -575,8 +547,7 @@ module prefilter (
         edge_y = 48'd0;
         for (edge_entry = 0; edge_entry < 5; edge_entry = edge_entry + 1)
             if (edge_index == edge_entry)
-                edge_y = slot_left(fetch_slot) ? {left_edge_imag[edge_entry], left_edge_real[edge_entry]} :
-                                                 {right_edge_imag[edge_entry], right_edge_real[edge_entry]};
+                edge_y = {left_edge_imag[edge_entry], left_edge_real[edge_entry]};
     end
 
     // recursion: u(n) = sat13(rnd(Yhat(n) y5 - 256 sum beta_k u(n -+ k), 19)), conj(beta) on the left.
@@ -590,7 +561,7 @@ module prefilter (
 
     assign filter_data = {38'd0, history_imag[1], history_real[1]};
 
-    wire [8:0]  next_tick = filtering ? tick + 9'd1 : 9'd0;
+    wire [8:0]  next_tick = !filtering ? 9'd0 : hold ? tick : tick + 9'd1;
     wire [8:0]  next_offset = next_tick - 9'd6;
     wire [7:0]  next_slot = next_offset[8:1];
     wire [6:0]  next_position = slot_position(next_slot);
@@ -611,11 +582,40 @@ module prefilter (
         end
     endfunction
 
-    function [29:0] beta_term(input [14:0] term_real, input [14:0] term_imag, input enable);
+    // coefficient k of a slot, none before the half's start
+    function [29:0] coefficient(input [2:0] k, input [6:0] position, input left, input [29:0] stationary,
+                                input [179:0] ends);
+        reg [6:0] row;
         begin
-            beta_term = enable ? {term_imag, term_real} : 30'd0;
+            row = position - {4'd0, k};
+            coefficient = 30'd0;
+            if (position >= {4'd0, k}) begin
+                if (left || row >= 7'd6)
+                    coefficient = stationary;
+                else
+                    case (row[2:0])
+                        3'd0: coefficient = ends[29:0];
+                        3'd1: coefficient = ends[59:30];
+                        3'd2: coefficient = ends[89:60];
+                        3'd3: coefficient = ends[119:90];
+                        3'd4: coefficient = ends[149:120];
+                        default: coefficient = ends[179:150];
+                    endcase
+            end
         end
     endfunction
+
+    // stationary and end coefficients
+    wire [149:0] stationary_coefficients;
+    wire [899:0] end_coefficients;
+
+    genvar term;
+    genvar end_row;
+    generate
+        for (term = 1; term < 6; term = term + 1) begin : coefficients
+            assign stationary_coefficients[30 * (term - 1) +: 30] = {beta_imag[term], beta_real[term]};
+        end
+    endgenerate
 
     // pair unit operands, a cycle ahead; the pair a unit takes u(n - 2) straight from the history
     reg  [25:0] pair_a_u;
@@ -635,13 +635,17 @@ module prefilter (
             pair_b_beta <= stream_beta(next_g[1]);
         end else if (next_tick[0]) begin
             pair_b_u <= {history_imag[1], history_real[1]};
-            pair_a_beta <= beta_term(beta_real[2], beta_imag[2], pair_position >= 7'd2);
-            pair_b_beta <= beta_term(beta_real[3], beta_imag[3], pair_position >= 7'd3);
+            pair_a_beta <= coefficient(3'd2, pair_position, slot_left(pair_slot), stationary_coefficients[30 +: 30],
+                                       end_coefficients[180 +: 180]);
+            pair_b_beta <= coefficient(3'd3, pair_position, slot_left(pair_slot), stationary_coefficients[60 +: 30],
+                                       end_coefficients[360 +: 180]);
         end else begin
             pair_a_u <= {history_imag[2], history_real[2]};
             pair_b_u <= {history_imag[3], history_real[3]};
-            pair_a_beta <= beta_term(beta_real[4], beta_imag[4], pair_position >= 7'd4);
-            pair_b_beta <= beta_term(beta_real[5], beta_imag[5], pair_position >= 7'd5);
+            pair_a_beta <= coefficient(3'd4, pair_position, slot_left(pair_slot), stationary_coefficients[90 +: 30],
+                                       end_coefficients[540 +: 180]);
+            pair_b_beta <= coefficient(3'd5, pair_position, slot_left(pair_slot), stationary_coefficients[120 +: 30],
+                                       end_coefficients[720 +: 180]);
         end
     end
 
@@ -664,10 +668,26 @@ module prefilter (
     reg signed [29:0] pair_sum_real;
     reg signed [29:0] pair_sum_imag;
 
-    wire signed [12:0] gain_high = $signed({1'b0, engine_gain[23:12]});
-    wire signed [12:0] gain_low = $signed({1'b0, engine_gain[11:0]});
+    // y'_q for n = 144 - q, y_5 otherwise
+    wire        next_end = !slot_left(next_slot) && !slot_gap(next_slot) && next_position < 7'd6;
+    reg  [23:0] slot_gain;
+
+    always @(*) begin
+        case ({next_end, next_position[2:0]})
+            4'b1000: slot_gain = engine_end_gains[23:0];
+            4'b1001: slot_gain = engine_end_gains[47:24];
+            4'b1010: slot_gain = engine_end_gains[71:48];
+            4'b1011: slot_gain = engine_end_gains[95:72];
+            4'b1100: slot_gain = engine_end_gains[119:96];
+            4'b1101: slot_gain = engine_end_gains[143:120];
+            default: slot_gain = engine_gain;
+        endcase
+    end
+    wire signed [12:0] gain_high = $signed({1'b0, slot_gain[23:12]});
+    wire signed [12:0] gain_low = $signed({1'b0, slot_gain[11:0]});
     wire        near_yhat_next = next_filtering && !next_tick[0];
-    wire [29:0] near_beta_next = beta_term(beta_real[1], beta_imag[1], next_position >= 7'd1);
+    wire [29:0] near_beta_next = coefficient(3'd1, next_position, slot_left(next_slot), stationary_coefficients[0 +: 30],
+                                             end_coefficients[0 +: 180]);
     wire signed [12:0] near_u_real = near_live ? history_real[1] : near_b[0];
     wire signed [12:0] near_u_imag = near_live ? history_imag[1] : near_b[1];
 
@@ -732,7 +752,7 @@ module prefilter (
             tag <= whitened_tag;
 
         if (fetch_tick)
-            fetched <= slot_edge(fetch_slot) ? edge_y : w_read_data[47:0];
+            fetched <= slot_edge(fetch_slot) ? edge_y : slot_gap(fetch_slot) ? 48'd0 : w_read_data[47:0];
 
         // beta_4 u + beta_5 u on even ticks, then Yhat y5 less the pair terms on odd ticks
         if (filtering && !tick[0]) begin
@@ -759,19 +779,7 @@ module prefilter (
                 history_imag[index] <= history_imag[index - 1];
             end
         end
-        if (finish_tick && tick == 9'd14)
-            u_149 <= {filtered(output_imag), filtered(output_real)};
-        if (finish_tick && tick == 9'd16)
-            u_148 <= {filtered(output_imag), filtered(output_real)};
     end
-
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n)
-            edge_ready <= 1'b0;
-        else
-            edge_ready <= filtering && (edge_ready || (finish_tick && tick == 9'd16));
-    end
-
 
     // edges done once the factorizer has ended the burst's last job
     always @(posedge clk or negedge rst_n) begin
@@ -783,62 +791,94 @@ module prefilter (
             edges_done <= 1'b1;
     end
 
-    // beta, working state of the filter pass
+    // coefficients, working state of the filter pass; the stationary row's are conjugated
     wire [4:0]  result_offset = engine_result_target - TO_BETA;
     wire signed [31:0] result_real = engine_result[31:0];
     wire signed [31:0] result_imag = engine_result[63:32];
+    wire        result_end = engine_result_row != 3'd0;
+    wire [2:0]  result_row = engine_result_row - 3'd1;
 
     always @(posedge datapath_clk)
-        if (engine_result_valid)
+        if (engine_result_valid && !result_end)
             for (index = 1; index < 6; index = index + 1)
                 if (result_offset == index - 1) begin
                     beta_real[index] <= saturated15(result_real);
                     beta_imag[index] <= saturated15(-result_imag);
                 end
 
-    // per-burst outputs, written only in the filter pass, which starts after the last burst_done
-    function [14:0] edge_sum(input [14:0] held, input [14:0] value, input add);
-        begin
-            edge_sum = add ? held + value : value;
-        end
-    endfunction
+    // each end coefficient is written once a burst, through a clock gate of its own
+    genvar end_term;
+    generate
+        for (end_row = 0; end_row < 6; end_row = end_row + 1) begin : end_rows
+            for (end_term = 1; end_term < 6; end_term = end_term + 1) begin : end_terms
+                wire term_clk;
+                reg  [14:0] end_beta_real;
+                reg  [14:0] end_beta_imag;
 
-    wire [4:0]  tap_offset = engine_result_target - TO_TAP;
-    wire [4:0]  rotated_offset = engine_result_target - TO_ROTATED;
-    wire [4:0]  table_offset = engine_result_target - TO_TABLE;
-    wire        table_write = engine_result_valid && (engine_result_target >= TO_TABLE);
-    wire        table_corner = table_offset[0];
-    wire [1:0]  table_index = table_offset[2:1];
-    wire        table_add = (table_index == 2'd3);
+                clock_gate u_term_clock_gate (
+                    .clk(clk),
+                    .enable(engine_result_valid && result_end && result_row == end_row &&
+                            result_offset == end_term - 1),
+                    .test_mode(test_mode),
+                    .gated_clk(term_clk)
+                );
+
+                always @(posedge term_clk) begin
+                    end_beta_real <= saturated15(result_real);
+                    end_beta_imag <= saturated15(result_imag);
+                end
+
+                assign end_coefficients[180 * (end_term - 1) + 30 * end_row +: 30] = {end_beta_imag, end_beta_real};
+            end
+        end
+    endgenerate
+
+    // per-burst outputs, written only in the filter pass, which starts after the last burst_done.
+    // An end row's taps are conj(C), and each tap is turned by 45 degrees a cycle after its phi. The
+    // end rows' taps go to the trellis's own registers, with the turned tap beside phi.
+    wire [4:0]  tap_offset = engine_result_target - TO_GAIN;
+    wire        tap_write = engine_result_valid && engine_result_target >= TO_GAIN && engine_result_target <= TO_TAP + 5'd4;
+    wire [10:0] phi_real = tap_value(result_real[23:0], 1'b0);
+    wire [10:0] phi_imag = (engine_result_target == TO_GAIN) ? 11'd0 : tap_value(result_imag[23:0], result_end);
+
+    reg         turn_valid;
+    reg  [2:0]  turn_row;
+    reg  [2:0]  turn_tap;
+    reg  [21:0] turn_phi;
+
+    wire signed [11:0] turn_difference = $signed(turn_phi[10:0]) - $signed(turn_phi[21:11]);
+    wire signed [11:0] turn_sum = $signed(turn_phi[10:0]) + $signed(turn_phi[21:11]);
+    wire [21:0] turned = {rotation(turn_sum), rotation(turn_difference)};
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            turn_valid <= 1'b0;
+            end_tap_write <= 1'b0;
+        end else begin
+            turn_valid <= tap_write;
+            end_tap_write <= turn_valid && turn_row != 3'd0;
+        end
+    end
 
     always @(posedge datapath_clk) begin
         if (filter_start)
             burst_tag <= tag;
-        if (engine_result_valid && engine_result_target == TO_GAIN)
-            burst_taps[21:0] <= {11'd0, tap_value(result_real[23:0])};
-        if (engine_result_valid)
-            for (index = 1; index < 6; index = index + 1)
-                if (tap_offset == index - 1)
-                    burst_taps[44 * index +: 22] <= {tap_value(result_imag[23:0]), tap_value(result_real[23:0])};
-        if (engine_result_valid)
-            for (index = 0; index < 6; index = index + 1)
-                if (rotated_offset == index)
-                    burst_taps[44 * index + 22 +: 22] <= {result_imag[10:0], result_real[10:0]};
-        if (table_write)
-            for (index = 0; index < 3; index = index + 1)
-                if (table_index == index || (index == 2 && table_add)) begin
-                    if (!table_corner) begin
-                        burst_edge[60 * index +: 15] <= edge_sum(burst_edge[60 * index +: 15], result_real[14:0],
-                                                                 table_add);
-                        burst_edge[60 * index + 30 +: 15] <= edge_sum(burst_edge[60 * index + 30 +: 15],
-                                                                      result_imag[14:0], table_add);
-                    end else begin
-                        burst_edge[60 * index + 15 +: 15] <= edge_sum(burst_edge[60 * index + 15 +: 15],
-                                                                      result_real[14:0], table_add);
-                        burst_edge[60 * index + 45 +: 15] <= edge_sum(burst_edge[60 * index + 45 +: 15],
-                                                                      result_imag[14:0], table_add);
-                    end
-                end
+        if (tap_write) begin
+            turn_row <= engine_result_row;
+            turn_tap <= tap_offset[2:0];
+            turn_phi <= {phi_imag, phi_real};
+        end
+        for (index = 0; index < 6; index = index + 1) begin
+            if (tap_write && !result_end && tap_offset == index)
+                burst_taps[44 * index +: 22] <= {phi_imag, phi_real};
+            if (turn_valid && turn_row == 3'd0 && turn_tap == index)
+                burst_taps[44 * index + 22 +: 22] <= turned;
+        end
+        if (turn_valid) begin
+            end_tap_row <= turn_row - 3'd1;
+            end_tap_index <= turn_tap;
+            end_tap_value <= {turned, turn_phi};
+        end
     end
 
 endmodule

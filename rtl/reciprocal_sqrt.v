@@ -1,4 +1,6 @@
-module reciprocal_sqrt (
+module reciprocal_sqrt #(
+    parameter DIVIDE_BITS = 3
+) (
     input  wire        clk,
     input  wire        rst_n,
     input  wire        start,
@@ -8,67 +10,39 @@ module reciprocal_sqrt (
     output reg  [23:0] root
 );
 
-    localparam [1:0] IDLE = 2'd0;
-    localparam [1:0] DIVIDE = 2'd1;
-    localparam [1:0] SQUARE_ROOT = 2'd2;
+    // the root takes two quotient bits a root bit as soon as the divide has made them, up to two
+    // root bits a cycle, so both recurrences run at once
+    localparam [4:0] DIVIDE_LAST = 48 / DIVIDE_BITS - 1;
 
-    reg [1:0]  state;
-    reg [4:0]  count;
+    reg        running;
+    reg        dividing;
+    reg [4:0]  divide_count;
+    reg [4:0]  root_count;
     reg [22:0] divisor;
     reg [23:0] remainder;
-    reg [47:0] quotient;
+    reg [5:0]  pending;
+    reg [2:0]  pending_count;
     reg [26:0] root_remainder;
 
-    reg [23:0] partial;
-    reg [23:0] shifted;
-    reg [1:0]  quotient_bits;
-    reg [26:0] trial_remainder;
-    reg [26:0] trial;
-    reg [23:0] next_root;
-    reg [47:0] next_quotient;
-    integer    step;
+    reg [23:0]            partial;
+    reg [23:0]            shifted;
+    reg [DIVIDE_BITS-1:0] quotient_bits;
+    reg [1:0]             take;
+    reg [5:0]             window;
+    reg [26:0]            trial_remainder;
+    reg [26:0]            trial;
+    reg [23:0]            next_root;
+    reg [5:0]             next_pending;
+    reg [2:0]             kept;
+    integer               step;
 
-    assign busy = (state != IDLE);
+    assign busy = running;
 
-    // control
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            state <= IDLE;
-            count <= 5'd0;
-            done <= 1'b0;
-        end else begin
-            done <= 1'b0;
-            case (state)
-                IDLE: begin
-                    if (start) begin
-                        state <= DIVIDE;
-                        count <= 5'd23;
-                    end
-                end
-                DIVIDE: begin
-                    count <= count - 5'd1;
-                    if (count == 5'd0) begin
-                        state <= SQUARE_ROOT;
-                        count <= 5'd11;
-                    end
-                end
-                SQUARE_ROOT: begin
-                    count <= count - 5'd1;
-                    if (count == 5'd0) begin
-                        state <= IDLE;
-                        done <= 1'b1;
-                    end
-                end
-                default: state <= IDLE;
-            endcase
-        end
-    end
-
-    // two quotient bits of floor(2^54 / pivot) per cycle
+    // quotient bits of floor(2^54 / pivot)
     always @(*) begin
         partial = remainder;
-        quotient_bits = 2'b00;
-        for (step = 1; step >= 0; step = step - 1) begin
+        quotient_bits = {DIVIDE_BITS{1'b0}};
+        for (step = DIVIDE_BITS - 1; step >= 0; step = step - 1) begin
             shifted = {partial[22:0], 1'b0};
             if (shifted >= {1'b0, divisor}) begin
                 partial = shifted - {1'b0, divisor};
@@ -79,50 +53,90 @@ module reciprocal_sqrt (
         end
     end
 
-    // two root bits of isqrt(quotient) per cycle
+    // root bits of isqrt(quotient) from the quotient bits already made
     always @(*) begin
+        if (pending_count >= 3'd4 && root_count <= 5'd22)
+            take = 2'd2;
+        else if (pending_count >= 3'd2 && root_count <= 5'd23)
+            take = 2'd1;
+        else
+            take = 2'd0;
+
         trial_remainder = root_remainder;
         next_root = root;
-        next_quotient = quotient;
+        window = pending;
         for (step = 0; step < 2; step = step + 1) begin
-            trial_remainder = {trial_remainder[24:0], next_quotient[47:46]};
-            next_quotient = {next_quotient[45:0], 2'b00};
-            trial = {1'b0, next_root, 2'b01};
-            if (trial_remainder >= trial) begin
-                trial_remainder = trial_remainder - trial;
-                next_root = {next_root[22:0], 1'b1};
-            end else begin
-                next_root = {next_root[22:0], 1'b0};
+            if (step < take) begin
+                trial_remainder = {trial_remainder[24:0], window[5:4]};
+                window = {window[3:0], 2'b00};
+                trial = {1'b0, next_root, 2'b01};
+                if (trial_remainder >= trial) begin
+                    trial_remainder = trial_remainder - trial;
+                    next_root = {next_root[22:0], 1'b1};
+                end else begin
+                    next_root = {next_root[22:0], 1'b0};
+                end
+            end
+        end
+
+        // new quotient bits go behind those left over
+        kept = pending_count - {take, 1'b0};
+        next_pending = window;
+        if (dividing) begin
+            for (step = 0; step < DIVIDE_BITS; step = step + 1) begin
+                next_pending[5 - kept - step] = quotient_bits[DIVIDE_BITS - 1 - step];
+            end
+        end
+    end
+
+    // control
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            running <= 1'b0;
+            dividing <= 1'b0;
+            divide_count <= 5'd0;
+            root_count <= 5'd0;
+            pending_count <= 3'd0;
+            done <= 1'b0;
+        end else begin
+            done <= 1'b0;
+            if (start && !running) begin
+                running <= 1'b1;
+                dividing <= 1'b1;
+                divide_count <= DIVIDE_LAST;
+                root_count <= 5'd0;
+                pending_count <= 3'd0;
+            end else if (running) begin
+                if (dividing) begin
+                    divide_count <= divide_count - 5'd1;
+                    if (divide_count == 5'd0)
+                        dividing <= 1'b0;
+                end
+                root_count <= root_count + {3'd0, take};
+                pending_count <= pending_count - {take, 1'b0} + (dividing ? DIVIDE_BITS[2:0] : 3'd0);
+                if (root_count + {3'd0, take} == 5'd24) begin
+                    running <= 1'b0;
+                    done <= 1'b1;
+                end
             end
         end
     end
 
     // datapath
     always @(posedge clk) begin
-        case (state)
-            IDLE: begin
-                if (start) begin
-                    divisor <= pivot;
-                    remainder <= 24'd64;
-                    quotient <= 48'd0;
-                end
-            end
-            DIVIDE: begin
+        if (start && !running) begin
+            divisor <= pivot;
+            remainder <= 24'd64;
+            pending <= 6'd0;
+            root <= 24'd0;
+            root_remainder <= 27'd0;
+        end else if (running) begin
+            if (dividing)
                 remainder <= partial;
-                quotient <= {quotient[45:0], quotient_bits};
-                if (count == 5'd0) begin
-                    root <= 24'd0;
-                    root_remainder <= 27'd0;
-                end
-            end
-            SQUARE_ROOT: begin
-                root <= next_root;
-                root_remainder <= trial_remainder;
-                quotient <= next_quotient;
-            end
-            default: begin
-            end
-        endcase
+            pending <= next_pending;
+            root <= next_root;
+            root_remainder <= trial_remainder;
+        end
     end
 
 endmodule

@@ -8,18 +8,17 @@ module state_unit #(
     // metric stage
     input  wire                     metric_left,
     input  wire                     metric_start,
-    input  wire                     metric_edge,
     input  wire                     metric_tail,
     input  wire [11:0]              training,
     input  wire [27:0]              sample,
-    input  wire [263:0]             taps,
+    input  wire [175:0]             older_taps,
     input  wire [47:0]              offsets,
     input  wire [47:0]              offsets_mirror,
     input  wire                     next_left,
-    input  wire [175:0]             edge_rows,
 
     // select stage
     input  wire                     select_left,
+    input  wire [43:0]              select_tap,
     input  wire                     start_choice,
     input  wire                     start_open,
     input  wire [196 * states - 1:0] bundles,
@@ -38,6 +37,8 @@ module state_unit #(
     wire       own_dead = gmsk && (N == 4 ? index % 2 == 1 : index % 4 != 0);
 
     // rotated tap k: 0 to 3 quarter turns of A_k[0] or A_k[1], negated for the upper half
+    wire [263:0] taps = {older_taps, select_tap, 44'd0};
+
     function [23:0] rotated;
         input [263:0] entries;
         input integer k;
@@ -129,10 +130,6 @@ module state_unit #(
     localparam [23:0] real_choice = {3'd3, 3'd0, 3'd4, 3'd2, 3'd4, 3'd0, 3'd3, 3'd1};
     localparam [23:0] imag_choice = {3'd4, 3'd2, 3'd4, 3'd0, 3'd3, 3'd1, 3'd3, 3'd0};
 
-    // edge terms of the unit's newest symbol, right half only
-    wire        edge_row = N == 4 && !gmsk && survivor[2];
-    wire [87:0] edge_terms = metric_edge ? (edge_row ? edge_rows[88 +: 88] : edge_rows[0 +: 88]) : 88'd0;
-
     wire [127:0] metrics_next;
 
     genvar m;
@@ -141,7 +138,6 @@ module state_unit #(
             branch_metric u_metric (
                 .residual_real(part_real[real_choice[3 * m +: 3]]),
                 .residual_imag(part_imag[imag_choice[3 * m +: 3]]),
-                .edge_term(edge_terms[11 * m +: 11]),
                 .metric(metrics_next[16 * m +: 16])
             );
         end

@@ -8,7 +8,10 @@ module trellis #(
     input  wire         burst_valid,
     output reg          burst_done,
     input  wire [263:0] burst_taps,
-    input  wire [179:0] burst_edge,
+    input  wire         end_tap_write,
+    input  wire [2:0]   end_tap_row,
+    input  wire [2:0]   end_tap_index,
+    input  wire [43:0]  end_tap_value,
     input  wire [11:0]  burst_tag,
     output reg          w_read_enable,
     output reg  [7:0]   w_read_address,
@@ -105,33 +108,6 @@ module trellis #(
         endcase
     end
 
-    // edge terms of step 144, one entry a cycle from the launch on
-    reg [6:0] edge_count;
-
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            edge_count <= 7'd0;
-        end else if (launch) begin
-            edge_count <= 7'd64;
-        end else if (edge_count != 7'd0) begin
-            edge_count <= edge_count - 7'd1;
-        end
-    end
-
-    wire [703:0] edge_entries;
-
-    edge_table #(
-        .states(N)
-    ) u_edge_table (
-        .clk(clk),
-        .test_mode(test_mode),
-        .fill(edge_count != 7'd0),
-        .entry(edge_count[5:0] - 6'd1),
-        .gmsk(gmsk),
-        .edge_terms(burst_edge),
-        .table_entries(edge_entries)
-    );
-
     // read sequence, u of step index j / 2 at slot j, one step ahead of its metrics
     wire       entry_left = entry[0];
     wire [6:0] entry_index = entry[7:1];
@@ -152,7 +128,7 @@ module trellis #(
             read_control[4] <= 9'd0;
         end else begin
             entry <= finish ? 8'd0 : issuing ? entry + 8'd1 : entry;
-            w_read_enable <= issuing && entry_index <= 7'd60;
+            w_read_enable <= issuing && entry_index <= (entry_left ? 7'd60 : 7'd57);
             w_read_address <= (entry_left ? 8'd66 : 8'd194) + {1'b0, entry_index};
             read_control[0] <= {issuing, entry_left, entry_index};
             read_control[1] <= read_control[0];
@@ -162,9 +138,10 @@ module trellis #(
         end
     end
 
-    // the read data is captured with no logic in front, as it comes from the other side of the core
+    // the read data is captured with no logic in front, as it comes from the other side of the core.
+    // The right half's tail samples are zero, being on the observation side.
     wire [6:0] read_index = read_control[3][6:0];
-    wire       read_valid = read_control[3][8] && read_index <= 7'd60;
+    wire       read_valid = read_control[3][8] && read_index <= (read_control[3][7] ? 7'd60 : 7'd57);
     reg [25:0] captured;
 
     always @(posedge gated_clk) begin
@@ -176,7 +153,6 @@ module trellis #(
     wire       metric_left = metric_control[7];
     wire [6:0] metric_index = metric_control[6:0];
     wire       metric_start = metric_index == 7'd0;
-    wire       metric_edge = metric_control[8] && !metric_left && metric_index == 7'd58;
     wire       metric_tail = metric_index >= 7'd59;
 
     wire signed [13:0] captured_real = {captured[12], captured[12:0]};
@@ -188,16 +164,82 @@ module trellis #(
                                      : {pattern[21], pattern[22], pattern[23], pattern[24], pattern[25]};
     wire [11:0] training = {history[4], 2'b00, history[3], 2'b00, history[2], 2'b00, history[1], 2'b00};
 
-    // residual offsets of the newest tap beside 0: +phi_0, -phi_0, +q, -q, and for the left half's
-    // imaginary parts the mirror
-    wire signed [11:0] phi_0 = {burst_taps[10], burst_taps[10:0]};
-    wire signed [11:0] diagonal_0 = {burst_taps[32], burst_taps[32:22]};
+    // taps of the end rows, written in the prefilter's filter pass, while no burst of the trellis
+    // reads them; each tap has a clock gate of its own in place of a select per register
+    wire [263:0] end_taps [0:5];
+
+    genvar row;
+    genvar tap;
+    generate
+        for (row = 0; row < 6; row = row + 1) begin : end_rows
+            for (tap = 0; tap < 6; tap = tap + 1) begin : end_row_taps
+                wire tap_clk;
+                reg [43:0] value;
+
+                clock_gate u_tap_clock_gate (
+                    .clk(clk),
+                    .enable(end_tap_write && end_tap_row == row && end_tap_index == tap),
+                    .test_mode(test_mode),
+                    .gated_clk(tap_clk)
+                );
+
+                always @(posedge tap_clk)
+                    value <= end_tap_value;
+
+                assign end_taps[row][44 * tap +: 44] = value;
+            end
+        end
+    endgenerate
+
+    // Taps of the row of a step: the right half's rows 139 to 144 (steps 52 to 57) have their own,
+    // its tail rows none, and every other row the stationary taps.
+    function [263:0] row_taps(input [8:0] control, input [263:0] stationary, input [263:0] row_144,
+                              input [263:0] row_143, input [263:0] row_142, input [263:0] row_141,
+                              input [263:0] row_140, input [263:0] row_139);
+        begin
+            if (control[7] || control[6:0] < 7'd52)
+                row_taps = stationary;
+            else
+                case (control[6:0])
+                    7'd52: row_taps = row_139;
+                    7'd53: row_taps = row_140;
+                    7'd54: row_taps = row_141;
+                    7'd55: row_taps = row_142;
+                    7'd56: row_taps = row_143;
+                    7'd57: row_taps = row_144;
+                    default: row_taps = 264'd0;
+                endcase
+        end
+    endfunction
+
+    // The metric stage of step n takes tap 0 of row n, as residual offsets, and taps 2 to 5 of row
+    // n + 1; the select stage takes tap 1 of row n + 1. Each register is loaded for the half that
+    // enters its stage next. The offsets are registered in every state unit, beside the subtraction
+    // from the residual, whose path they would otherwise lengthen by their fan-out.
+    reg [8:0] select_control;
+
+    wire [263:0] entering_row = row_taps(read_control[3], burst_taps, end_taps[0], end_taps[1], end_taps[2],
+                                         end_taps[3], end_taps[4], end_taps[5]);
+    wire [263:0] offset_row = row_taps(select_control, burst_taps, end_taps[0], end_taps[1], end_taps[2],
+                                       end_taps[3], end_taps[4], end_taps[5]);
+    wire [263:0] select_row = row_taps(metric_control, burst_taps, end_taps[0], end_taps[1], end_taps[2],
+                                       end_taps[3], end_taps[4], end_taps[5]);
+
+    // offsets of the newest tap beside 0: +phi_0, -phi_0, +q, -q (q = A_0[1] real)
+    wire signed [11:0] phi_0 = {offset_row[10], offset_row[10:0]};
+    wire signed [11:0] diagonal_0 = {offset_row[32], offset_row[32:22]};
     wire [47:0] offsets = {-diagonal_0, diagonal_0, -phi_0, phi_0};
     wire [47:0] offsets_mirror = {diagonal_0, -diagonal_0, phi_0, -phi_0};
 
-    // select stage, one cycle behind
-    reg  [8:0] select_control;
+    reg [175:0] metric_taps;
+    reg [43:0]  select_tap;
 
+    always @(posedge gated_clk) begin
+        metric_taps <= entering_row[263:88];
+        select_tap <= select_row[87:44];
+    end
+
+    // select stage, one cycle behind
     always @(posedge gated_clk or negedge rst_n) begin
         if (!rst_n) begin
             select_control <= 9'd0;
@@ -216,14 +258,6 @@ module trellis #(
     genvar s;
     generate
         for (s = 0; s < N; s = s + 1) begin : u_state
-            wire [175:0] edge_rows;
-
-            if (N == 4) begin : paired_rows
-                assign edge_rows = {edge_entries[88 * (s + 4) +: 88], edge_entries[88 * s +: 88]};
-            end else begin : single_row
-                assign edge_rows = {88'd0, edge_entries[88 * s +: 88]};
-            end
-
             // the state of the newest training symbol starts open, taken by the units a cycle later
             wire start_open = N == 8 ? (history[0] ? s == 4 : s == 0)
                                      : gmsk ? (history[0] ? s == 2 : s == 0) : s == 0;
@@ -237,16 +271,15 @@ module trellis #(
                 .gmsk(gmsk),
                 .metric_left(metric_left),
                 .metric_start(metric_start),
-                .metric_edge(metric_edge),
                 .metric_tail(metric_tail),
                 .training(training),
                 .sample(sample),
-                .taps(burst_taps),
+                .older_taps(metric_taps),
                 .offsets(offsets),
                 .offsets_mirror(offsets_mirror),
                 .next_left(read_control[3][7]),
-                .edge_rows(edge_rows),
                 .select_left(select_left),
+                .select_tap(select_tap),
                 .start_choice(start_choice),
                 .start_open(start_open),
                 .bundles(bundles),

@@ -20,6 +20,7 @@ module whitener (
     output wire [275:0] products,
     output reg  [4:0]   products_shift,
     output reg  [39:0]  products_cross,
+    output reg  [37:0]  products_tail,
     output wire         z_valid,
     output wire [7:0]   z_address,
     output wire [63:0]  z_word,
@@ -438,10 +439,12 @@ module whitener (
     wire signed [6:0] round_shift = (token3_kind == KIND_TAPS) ? tap_shift : tap_shift - 7'sd4;
 
     // cross-product steps: s0 two taps a step, then every lag with k falling and c = 0, 1 at
-    // each k, so that the first two terms of s_1 make up the tail cross term
+    // each k, so that the first two terms of s_1 make up the tail cross term. s0 squares taps 4
+    // and 5 of both components first, which leaves the tail powers in the partial sum.
     reg         step_first;
     reg         step_last;
     reg         step_capture;
+    reg         step_tail;
     reg  [2:0]  step_lag;
     reg  [3:0]  step_lead;
     reg  [3:0]  step_partner;
@@ -456,6 +459,7 @@ module whitener (
         step_first = 1'b0;
         step_last = 1'b0;
         step_capture = 1'b0;
+        step_tail = 1'b0;
         step_lag = 3'd0;
         step_lead = 4'd0;
         step_partner = 4'd0;
@@ -465,8 +469,9 @@ module whitener (
             if (cross_step == term_k) begin
                 step_first = (term_k == 0);
                 step_last = (term_k == 5);
-                lead_index = 2 * term_k;
-                partner_index = 2 * term_k + 1;
+                step_tail = (term_k == 2);
+                lead_index = (term_k < 2) ? 6 * term_k + 4 : (term_k < 4) ? 2 * term_k - 4 : 2 * term_k - 2;
+                partner_index = lead_index + 1;
                 step_lead = lead_index[3:0];
                 step_partner = partner_index[3:0];
             end
@@ -502,6 +507,7 @@ module whitener (
     reg         term_square;
     reg         term_first;
     reg         term_capture;
+    reg         term_tail;
     reg  [17:0] lead_tap;
     reg  [17:0] partner_tap;
     reg signed [21:0] cross_real;
@@ -667,6 +673,7 @@ module whitener (
             term_first <= step_first;
             term_last <= step_last;
             term_capture <= step_capture;
+            term_tail <= step_tail;
             term_lag_held <= step_lag;
             lead_tap <= g_tap(g_work, step_lead);
             partner_tap <= g_tap(g_work, step_partner);
@@ -677,6 +684,8 @@ module whitener (
         end
         if (term_valid && term_capture)
             products_cross <= {cross_imag[19:0], cross_real[19:0]};
+        if (term_valid && term_tail)
+            products_tail <= {cross_imag[18:0], cross_real[18:0]};
         cross_done_lag <= term_lag_held;
         if (cross_done)
             case (cross_done_lag)
