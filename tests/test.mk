@@ -7,7 +7,7 @@ FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
 # the function checks run beside the flow, which is the long lane; the checks on the layout
 # follow the flow in their own make, since equivalence reads the final netlist by name
-test: model-check cases-check xcheck assertions bench-states8 bench-slow-clk bench-backpressure
+test: model-check cases-check xcheck assertions bench-root bench-states8 bench-slow-clk bench-backpressure
 	$(MAKE) -j2 function-check layout-check
 
 # the floorplan check runs on the placed design for utilization and chains, and on the final
@@ -55,7 +55,16 @@ bench-slow-clk: tb/mignonette_eq_tb.sv $(RTL_FILES)
 	    | tee $(REPORTS)/bench_slow_clk_registers.log; test $${PIPESTATUS[0]} -eq 0
 	grep -q '^BENCH PASS' $(REPORTS)/bench_slow_clk_registers.log
 
-.PHONY: bench-backpressure stage-latency
+.PHONY: bench-root bench-backpressure stage-latency
+
+# the reciprocal square root unit alone against the integer formula, over the pivot range
+bench-root: tests/reciprocal_sqrt_tb.sv rtl/reciprocal_sqrt.v
+	@mkdir -p $(BUILD)/bench_root $(REPORTS)
+	printf '%s\n' rtl/reciprocal_sqrt.v tests/reciprocal_sqrt_tb.sv > $(BUILD)/bench_root/files.f
+	$(call SIMULATE_RUN,$(BUILD)/bench_root/files.f,reciprocal_sqrt_tb,) 2>&1 \
+	    | tee $(REPORTS)/bench_root.log; test $${PIPESTATUS[0]} -eq 0
+	grep -q '^BENCH PASS' $(REPORTS)/bench_root.log
+
 
 # back-to-back bursts behind a long soft_ready hold, released at once and then in random pulses
 BACKPRESSURE_SEED ?= 1
