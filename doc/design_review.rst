@@ -839,3 +839,87 @@ against the model or the RTL of the four-row attempt.
      - The cap is 148,000 cells at synthesis, and the budget is set from
        the chosen items.
      - cells by unit and sub-block from the flow's synthesis
+
+The specification of release 4.0, revised for the chosen latency direction,
+was then given with the requirements to one fresh reviewer, who worked its
+formulas at their extremes, the engine's schedule and the budgets by hand
+and with small exact computations of the formulas (H1 and H2 serious, H3 to
+H6 moderate, H7 minor). The RTL was checked against each finding.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - H1
+     - Gauss's form with the conjugate folded into the operand overflows a
+       25-bit pre-sum: with L_i,k = -2^23 - 2^23 j, conj gives b = (-2^23,
+       +2^23) and b1 - b0 = 2^24. Legal training samples reach it (code 1,
+       LOAD 0x400, a floored pivot, L_2,1 = (-8388608, -8388608)), and
+       L_3,2 then comes out wrong.
+     - serious
+     - The RTL applies each product's sign at the pair-sum adder and never
+       negates an operand, so every pre-sum of two 24-bit entries, or of an
+       entry and a root of at most 2^23, fits 25 bits and the multiplier
+       stays 25 by 25. The specification states the operand bound.
+     - ``limits`` set: the reviewer's burst, whose generator asserts L_2,1
+       = (-8388608, -8388608), bit-exact
+   * - H2
+     - With the left half first, the recursion would start the left half
+       from the previous pass's u_R(87) to u_R(91), which puts u_L(-5) off
+       on every burst but the first after reset.
+     - serious
+     - The RTL clears the recursion's history at the start of each pass,
+       and slots 66 to 69 carry zeros between the halves. The start
+       condition is stated so.
+     - ``workload`` and ``throughput`` runs, six and more bursts in a row,
+       bit-exact
+   * - H3
+     - The latency chain's estimate could not be derived from the schedule
+       given, which still held the figures of the direction before the
+       chosen one.
+     - moderate
+     - The chain is given with the measured figures of the RTL by stage and
+       its engine trace.
+     - ``make stage-latency``; the workload run's latency (1,362 cycles)
+   * - H4
+     - An odd hold of the filter pass would let a held read fall on the
+       tick of an earlier slot's write on the single-port W buffer.
+     - moderate
+     - The RTL holds the whole pass at tick 139, where only the zero slots
+       66 to 69 are in flight and none touches W, so every slot keeps its
+       tick parity. Stated in the schedule.
+     - backpressure runs (full release and random pulses), whose filter
+       passes start at varying points of the end chain, bit-exact
+   * - H5
+     - The size budget costed the direction before the chosen one and left
+       the factorizer about 1,000 cells short.
+     - moderate
+     - Budget re-split from the chosen items with the factorizer at its
+       synthesized size.
+     - cells by unit and sub-block from the flow's synthesis
+       (runs/synthesis.rst)
+   * - H6
+     - If both streams' next words are squares, the rule that no scale or
+       square starts while the other stream's next word is a square lets
+       neither start, and the engine stops.
+     - moderate
+     - No change to the RTL. Up to the stationary stream's last square
+       both streams run from the front pass's start with waits that do not
+       depend on data or on other units, so one burst shows the only
+       interleaving that the program can take, and in it the state does not
+       arise. A program that reached it would stop every run. The
+       specification states the rule, the reason and this limit on any new
+       program order.
+     - every testbench run (watchdog), with the program of the frozen RTL
+   * - H7
+     - The largest diagonal can be exactly 2^22 (D = 2^30 - 1 with e = 0),
+       while the text gave d below 2^22.
+     - minor
+     - d lies in [256, 2^22], and both root units take any 23-bit d.
+     - ``make bench-root``: 50,000 pivots with 256, 2^22 and 2^23 - 1,
+       against the integer formula

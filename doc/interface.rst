@@ -85,8 +85,10 @@ register reload, and otherwise only for one of ingest's holds:
 - at a burst's first sample, while ``CONTROL`` disables, while both raw
   buffers are taken, or while a committed burst has not yet left the
   factorizer, which it does when the factorizer ends the burst's last
-  engine job, a tap of the end rows, about 346 cycles into the prefilter's
-  filter pass (estimate)
+  engine job, a tap of the end rows. With every unit free that job ends
+  1,037 cycles after the burst's last sample, 288 cycles into the
+  prefilter's filter pass (workload run), so the next burst's first sample
+  is accepted 1,038 cycles after it at the earliest.
 - at a burst's sample 61, while the previous burst's training samples are
   still in use
 
@@ -96,17 +98,17 @@ at the factorizer (doc/plan.rst, Burst flow and throughput). With
 cycles after its last sample was accepted, at any offered rate, and bursts
 offered back to back are accepted at a rate of at least one per 3,000
 cycles. At 4 states the latency from a burst's last sample to its last beat
-is estimated at 1,495 cycles, for a burst alone and for bursts offered back
-to back, and bursts offered back to back are accepted one every 1,315
-cycles (estimates before the RTL, to be replaced by the workload and
-throughput runs; release 3.0 measured 1,413 and 1,160 cycles).
+is 1,362 cycles, for a burst alone (workload run) and for bursts offered
+back to back (throughput run), and bursts offered back to back are accepted
+one every 1,185 cycles (throughput run). Release 3.0 measured 1,413 and
+1,160 cycles.
 
 With ``soft_ready`` held low from a burst's first sample, the input backs
 up and ``sample_ready`` stays low until the bursts in flight can move. A
 testbench that checks the factorizer's hold at the first sample holds
-``soft_ready`` low for 5,801 cycles from the first accepted sample
-(estimate, derived in doc/plan.rst, Burst flow and throughput; release 3.0
-used 5,597).
+``soft_ready`` low for 5,381 cycles from the first accepted sample, derived
+in doc/plan.rst (Burst flow and throughput) from the stage-latency run
+(release 3.0 used 5,597).
 
 Soft values
 -----------

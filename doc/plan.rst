@@ -193,8 +193,9 @@ Every real component is scaled to 24 bits::
     Rw_u,w = sat24( rnd( R'_u,w * 4^e , 8) )        for e >= 0
     Rw_u,w = sat24( rnd( rnd(R'_u,w, 2) , 8) )       for e = -1
 
-so the largest diagonal entry lies in [2^20, 2^22). Rw is read as a fraction
-with 22 fractional bits.
+so the largest diagonal entry lies in [2^20, 2^22]. The upper end is
+reached: D = 2^30 - 1 (e = 0) or D = 2^28 - 1 (e = 1) gives exactly 2^22
+(design review, H7). Rw is read as a fraction with 22 fractional bits.
 
 Cholesky, for i = 0 to 3::
 
@@ -220,104 +221,198 @@ The whitening matrix is the last two rows, with 8 fractional bits::
 
     G_c,u = sat16( rnd(V_2+c,u , 8) )      c = 0, 1;  u = 0..3;  V_2,3 = 0
 
-Engine. The factorizer has one multiplier, which takes one real product a
-cycle, a rounder of 51 bits, two reciprocal square root units of 18 cycles a
-root, complex accumulators of 29 bits a part and two real pivot sums (P and
-Q). Two programs run on them. The first
-factors the 4x4 covariance as above. The second runs the prefilter's banded
-6x6 Cholesky, beta_k, f_0 and phi_0 to phi_5, and the six end rows with
-their roots, coefficients and taps (Prefilter), by the same formulas, so
-every value is the integer that the formulas define. A complex
-multiply-accumulate takes three products, and a square sq(L) or a scale by a
-real factor takes two. The complex product of a and b is formed exactly, in
-Gauss's form, before mul22 rounds it::
+Engine. The factorizer has one multiplier of 25 by 25 bits, which takes one
+real product a cycle, a pair adder and rounder of 51 bits, two reciprocal
+square root units of 18 cycles a root, five complex accumulators of 29 bits
+a part (A and B, and C, D and E for the end chain) and two real pivot sums
+(P and Q). Two programs run on them. The first factors the 4x4 covariance as
+above in A. The second runs the prefilter's banded 6x6 Cholesky,
+beta_k, f_0 and phi_0 to phi_5, and the six end rows with their roots,
+coefficients and taps (Prefilter), by the same formulas, so every value is
+the integer that the formulas define.
 
-    k1 = b0 (a0 + a1)      k2 = a0 (b1 - b0)      k3 = a1 (b0 + b1)
-    Re(a b) = k1 - k3      Im(a b) = k1 + k2
+A complex multiply-accumulate takes three products. With c = 1 for a b and
+c = -1 for a conj(b)::
 
-so it gives the same integers as the four products of the formula. The
-pre-sums are one bit wider than their operands, and the multiplier is as
-wide as the widest pre-sum and operand that the programs give it. The rounder takes the shifts 16, 22 and 27, or none.
-Results bound for F or an accumulator are saturated to 24 bits where the
-formulas saturate. The load path from the whitener forms T_0, the lags and
-their conjugates, and the three corner entries of the end matrix
-(Prefilter). It takes the tail terms off before the shift to the lags'
-scale, which keeps them exact, so one shifter serves each part of a lag and
-one the tail terms of the diagonal. The prefilter's write port forms phi_k =
-sat11(rnd(f_k, 12)), beta_k's sat15 and the conjugates, and the rotated taps
-A_k[1] from phi.
+    k1 = b0 (a0 + a1)      k3 = a1 (b0 + c b1)      k2 = a0 (b0 - c b1)
+    real part = k1 - k3    imaginary part = k1 - k2
+
+The products issue in the order k1, k3, k2, one a cycle. k1 is kept (51
+bits) and the imaginary pair starts from it, so the real and imaginary
+parts land in consecutive cycles. Each pair sum is exact before mul22 rounds
+it, so the result is that of the four products of the formula. The sign of
+a product, which includes the subtraction of a subtracting
+multiply-accumulate, is applied at the pair adder as an inverted term with a
+carry-in and never to an operand. The pre-sums are therefore a0 + a1 and
+b0 + b1 or b0 - b1 of the stored parts. A pivot term, the real part of
+L conj(L) subtracted from P or Q, takes k1 and k3 only. A square sq(L) takes
+the two products of the parts of the entry that a scale has just formed, and
+a scale the products of the two parts of an accumulator and a real factor (a
+root, y_5, an end root or 1). The rounder takes the shifts 16, 22 and 27, or
+none, and a scale's result is saturated to 24 bits.
+
+Every operand of a multiply-accumulate is an F word written by a scale,
+which saturates it to 24 bits, or a root y, 24 bits unsigned with a zero
+imaginary part. No multiply-accumulate of either program reads a word that
+a store or the 4x4 job's input writes. Every pre-sum therefore lies in
+[-2^24, 2^24 - 1] and fits 25 bits (design review, H1). A scale takes its
+accumulator part clamped to 25 bits. The clamp changes no result: it
+engages only in the first program's scales by y_i (the operand Rw - sum
+reaches 27 bits), where y_i >= 2^16 makes every operand at or beyond 2^24
+saturate to the same 24-bit value after rnd(., 16). The scales by 1 and the
+coefficients' scales take F words, and the gains' scales pivots of at most
+2^22.
+
+================================================ ==============================
+value                                            bits
+================================================ ==============================
+entry part, the operand of a multiply-accumulate 24
+root y or y', the factor of a scale              24, unsigned, 2^16 to 2^23
+pre-sum a0 + a1, b0 + b1 or b0 - b1              25
+scale operand, accumulator part clamped          25
+product                                          50
+kept k1, pair sum                                51
+accumulator part, P and Q                        29
+pivot d, input of a root unit                    23, unsigned, 256 to 2^22
+================================================ ==============================
+
+The load path from the whitener forms T_0, the lags and their conjugates,
+and the three corner entries of the end matrix (Prefilter). It takes the
+tail terms off before the shift to the lags' scale, which keeps them exact,
+so one shifter serves each part of a lag and one the tail terms of the
+diagonal. The prefilter's write port forms phi_k = sat11(rnd(f_k, 12)),
+beta_k's sat15 and the conjugates, and the rotated taps A_k[1] from phi.
 
 The first root unit serves the first program and the stationary chain, and
 its registers hold y_0 to y_5, of which the first program uses four. The
-second serves the end chain alone and holds the end roots y'_0 to y'_5. Both
-give isqrt(floor(2^54 / d)) by the same logic. A root unit divides 2^54 by d
-with three quotient bits a cycle, MSB first, and forms the integer square
-root of the quotient by the digit recurrence at the same time: it takes two
-quotient bits a root bit as soon as the divide has made them, up to two root
-bits a cycle. Both recurrences end together, 18 cycles after the start,
-against 37 in release 3.0, where the divide ended before the root began.
+second serves the end chain alone and holds the end roots y'_0 to y'_5.
+Both are the same logic. A root unit divides 2^54 by d with three quotient
+bits a cycle, MSB first, 48 quotient bits in 16 cycles, of which at most 47
+are non-zero. It forms the integer square root of the quotient by the digit
+recurrence at the same time, taking two quotient bits for each root bit as
+soon as the divide has made them: two root bits in a cycle in which at least
+four quotient bits wait, and one when two or three wait. The root's 24 bits
+are known 18 cycles after the start, against 37 in release 3.0, where the
+divide ended before the root began. d lies in [256, 2^22], and d = 2^22
+gives y = 65,536. A test of the unit alone takes at least d = 256,
+2^22 - 1 and 2^22.
 
-The sequencer spends two cycles on a multiply-accumulate, one for each F
-read, and one on a scale or a square, whose second product issues by itself
-in the next cycle. After a multiply-accumulate of three products the next
-one waits a cycle, so the multiplier takes one product a cycle while loads,
-stores and scales fill the cycles in between. A word waits only for an
-operand that is not yet formed (a lag or tail term whose valid bit is low,
-an F word whose write is in flight, an accumulator whose value is on its
-way, a root not yet known, its root unit still busy) and at the waits of its
-program. The first program keeps its sequence and offers its result 5 cycles
-earlier than in release 3.0.
+Issue. The sequencer issues one word a cycle. A load, store, scale, square,
+root start or wait takes one cycle. A multiply-accumulate takes two, one for
+each F read, and the second needs no read when b is a root. Its products
+issue from the cycle in which its second operand arrives, three cycles after
+the read. A scale or a square issues its first product in its own cycle and
+its second by itself in the next, while the sequencer goes on. After the
+second cycle of a multiply-accumulate of three products the next
+multiply-accumulate waits one cycle, so a run of them keeps the multiplier
+busy in every cycle, and a pivot term does not wait. A scale's write to F
+takes the port first, and a word that needs the port in that cycle waits. A
+word issues when the conditions of its kind hold:
+
+=================== ==========================================================================
+word                issues when
+=================== ==========================================================================
+load                its lag, tail power or corner term is valid (Whitener), its accumulator
+                    has no value on its way, and for an F read the port is free and no
+                    scale's write to that word is in flight
+multiply-           first cycle: the pacing above, the port free and no scale's write to
+accumulate          word a in flight; second cycle: the same for word b unless b is a root
+store               the port is free and its accumulator has no value on its way
+scale               the multiplier is free (no products of a multiply-accumulate issuing
+                    or arriving), no second product is pending, its factor is known, its
+                    accumulator has no value on its way, and the other stream's next word
+                    is not a square
+square              the multiplier is free, no second product is pending, the scale before
+                    it has its real part landed and its imaginary part in the rounder, and
+                    the other stream's next word is not a square
+root start          its own root unit is free and its pivot sum (A's real part in the first
+                    program, P or Q in the second) has no value on its way
+wait                front: beta_5 is written; rows: no word is in flight; filter pass: the
+                    filter pass has started; mark: at once (Prefilter, Schedule)
+=================== ==========================================================================
+
+A square takes an entry that a scale has just formed. The end stream's
+squares take it from the rounder's result register, which every scale
+writes, so no scale may start while the end stream's next word is a square.
+The stationary stream's squares take it from a register of their own,
+loaded whenever an entry of the stationary chain (F words 36 to 50) lands,
+because the end stream can scale between a stationary scale and its square.
+The rule is applied to both streams alike: neither stream starts a scale or
+a square while the other stream's next word is a square. Beside the end
+square's operand, this keeps end scales from holding off the landing
+condition of a stationary square.
+
+If the next words of both streams are squares in the same cycle, neither
+can start and the engine stops, because nothing breaks the tie (design
+review, H6). The programs as built never meet this case. The stationary
+stream's last square (its word 75) comes before beta_5, so a tie can arise
+only before the end stream's front wait (end word 81), in a part of the
+front pass whose timing does not depend on the data or on the other units.
+No cycle of any testbench run, at 4 or at 8 states, has both next words
+squares. Any change of a program, of an issue rule or
+of the engine's timing needs this checked again. Letting the stationary
+square win a tie would remove the case, since its operand is held apart.
+
+The first program keeps its sequence and offers its result 366 cycles after
+the burst's last sample, 42 earlier than in release 3.0 (stage-latency run).
 
 The second program runs as two streams on the one multiplier:
 
-=================== =========== =============================================================
-stream              words       work
-=================== =========== =============================================================
-stationary          89          6x6 Cholesky, beta_1 to beta_5, then a wait for the filter
-                                pass, then f_0 and phi
-end                 about 270   end chain (11 rows by 6 columns, six roots) and the end
-                                coefficients, then in the filter pass f'_0 and the taps of
-                                the six end rows
-=================== =========== =============================================================
+=========== ====== ===========================================================================
+stream      words  work
+=========== ====== ===========================================================================
+stationary  89     6x6 Cholesky and beta_1 to beta_5, then a wait for the filter pass
+end         282    end chain (11 rows by 6 columns, six roots) and the 30 end coefficients,
+                   with the release mark after its word 183, then a wait until no word is
+                   in flight and a wait for the filter pass, then the taps f_0 to f_5 of
+                   the stationary row and f'_0 to f'_5 of each end row
+=========== ====== ===========================================================================
 
-The stationary stream has priority. In a cycle in which no word of several
-cycles is in progress, its next word issues if its operands and units are
-ready, and otherwise the end stream's next word issues if its own are. The
-end stream therefore takes every cycle that the stationary stream leaves
-free, and a stationary word is delayed only by a conflict with an end word
-that issued before it (the F port, the multiplier's pace, a square
-pending). A word of several cycles keeps its stream to its last cycle, and
-neither stream starts a scale or a square while the other stream's next
-word is a square, because a square takes the result of the scale before it.
+The stationary stream has priority. In a cycle in which no multiply-
+accumulate holds the sequencer for its second cycle, the stationary word
+issues if it can, and otherwise the end word issues if it can. A
+multiply-accumulate keeps its stream to its second cycle. The end stream
+therefore takes every cycle that the stationary stream leaves free, and a
+stationary word is delayed only by a conflict with an end word that issued
+before it (the F port, the multiplier, the pacing of multiply-accumulates, a
+square). The start conditions of both streams' words are formed side by
+side, and each program counter advances on its own stream's condition.
 
 The end stream starts with the front pass. Its first word loads the corner
 pivot B_0,0 once T_0 and the tail powers are valid, 8 cycles into the pass,
-and its second starts y'_0 on the second root unit, beside the root of y_0.
-Its other operands, the lags and the tail cross term, are valid by cycle 38
-(Whitener).
+and its second starts y'_0 on the second root unit, a cycle after the root
+of y_0 starts. Its other operands, the lags and the tail cross term, are
+valid by cycle 38 (Whitener).
 
 While the stationary stream runs, it uses A, B and P, and the end stream C,
-D and Q. The stationary pivots are formed in P, which keeps d_5 for f_0
+D, E and Q. The stationary pivots are formed in P, which keeps d_5 for f_0
 until the filter pass, and the end pivots in Q. The floored end pivot d'_q
 is left in Q and stored to F for f'_0. Besides the end of its program, the
-end stream has two waits:
+end stream has three waits and the mark:
 
-=================== ==================================================================
-wait                until
-=================== ==================================================================
-stationary end      beta_5 is written, after which the end stream also uses A and B
-filter pass         the filter pass has started, before the first write to the
-                    trellis's end rows (f'_0 and the end taps)
-=================== ==================================================================
+=============== ======= ==================================================================
+word            end pc  until
+=============== ======= ==================================================================
+front           81      beta_5 is written, after which the end stream also uses A and B
+mark            183     no wait; it signals the prefilter that the right half may start
+rows            195     no word is in flight, so every end coefficient has been written
+filter pass     196     the filter pass has started, before the first write to the
+                        trellis's end rows
+=============== ======= ==================================================================
 
-Every end root and every end coefficient sets a valid bit in the prefilter
-when it is written, and the right half of the filter pass waits for the bits
-of each slot (Prefilter, Schedule). The front pass ends when the stationary
-stream has reached its wait with beta_5 written. The order of both streams
-was found on a cycle model of the engine that reproduces release 3.0's and
-the four-row RTL's traces. The engine's timing does not depend on the data,
-so one trace holds for every burst, but any change to an issue rule or a
-wait needs the order to be found again.
+The stationary stream ends at its own wait for the filter pass, and the taps
+of the stationary row are formed by the end stream after its wait. The
+front pass ends when the stationary stream has reached its wait with beta_5
+written. The end coefficients and gains have no valid bits. The right half
+of the filter pass starts only once the end stream has passed the mark, and
+the mark is placed so that every later end coefficient and gain is written
+before the recursion reads it (Prefilter, Schedule). The engine's timing up
+to the wait for the filter pass does not depend on the data or on the other
+units, so one trace holds for every burst. The order of both streams was
+found on a cycle model of the engine that issues every word of a workload
+burst in the cycle that the RTL does (369 of 369 words). Any change to an
+issue rule, a program or a wait needs the order and the mark to be found
+again.
 
 The second program keeps its entries in the F words, one complex value a
 word with the real part in bits 31:0 and the imaginary part in bits 63:32.
@@ -344,8 +439,8 @@ burst's taps, after this burst's last engine job has ended. Partial sums stay
 in the accumulators. The second program writes none of the factorizer's
 output registers, which hold G and the channel taps for the whitener
 throughout its sample pass. Its results go to the prefilter and the trellis
-by target and row: beta_k, the end coefficients and their valid bits to the
-prefilter as soon as they are formed, f_0 and phi to the prefilter's
+by target and row: beta_k and the end coefficients to the prefilter as soon
+as they are formed, f_0 and phi to the prefilter's
 per-burst set, and f'_0 and the end taps to the trellis's end rows, in the
 filter pass. The recursion reads y_5 and y'_0 to y'_5 from the factorizer's
 root registers, which only the next burst's second program overwrites, in a
@@ -353,25 +448,24 @@ front pass that starts after this burst's filter pass. A burst occupies the
 factorizer from the start of its first program until the second program's
 last job, a tap of an end row, has ended (Burst flow and throughput).
 
-Latency of the end chain. With four products a complex multiply-accumulate,
-the end chain needs 310 real products on the multiplier (30 entry scales, 40
-complex multiply-accumulates, 15 squares and 30 end coefficients of two
-products each), the stationary chain 150, and the taps and gains written in
-the filter pass 84 more. About 460 products therefore lie between y_0 and
-the last end coefficient, and none can start before the first root is known
-(design review, G1). The right half of the filter pass uses end coefficient
-(q, k) first at its slot q + k, and the last one, (5, 5), about 153 ticks
-into the pass (Prefilter, Schedule). With the multiplier busy a fraction b
-of the cycles from y_0 to that coefficient, the latency is about 946 + 460 /
-b cycles once the pass has to wait, 1,406 for b = 1, and b stays between
-0.80 and 0.87 on every order found. The directions below were counted on
-the cycle model against both the root units and the multiplier, in the
-engine's issue order, each with an order of both streams found for it.
-Cycles count from the front pass's first cycle, the cells against release
-3.0 with six end rows (Size), and every figure is an estimate. The cells of
-the 18-cycle root unit are from its synthesis alone (1,638 against 1,397 for
-the unit of release 3.0), and the other cell figures are scaled from the
-synthesis of the units that they change.
+Latency of the end chain. The end chain needs 270 real products on the
+multiplier (30 entry scales, 40 complex multiply-accumulates of three
+products, 10 pivot terms and 5 squares of two, and 30 end coefficients of
+two), the stationary chain 130, and the taps and gains written in the filter
+pass 84 more. About 400 products therefore lie between y_0 and the last end
+coefficient, and none can start before the first root is known (design
+review, G1). With four products a complex multiply-accumulate they were
+460, and the directions below were costed on that count. The right half of
+the filter pass uses end coefficient (q, k) first at its slot 70 + q + k,
+and takes the last one, (5, 5), at tick 163 (Prefilter, Schedule). The
+directions were counted on the cycle model against both the root units and
+the multiplier, in the engine's issue order, each with an order of both
+streams found for it. Cycles count from the front pass's first cycle, the cells
+against release 3.0 with six end rows (Size), and every figure is an
+estimate made before the RTL. The cells of the 18-cycle root unit are from
+its synthesis alone (1,638 against 1,377 for the unit of release 3.0), and
+the other cell figures are scaled from the synthesis of the units that they
+change.
 
 =============================================== ======== ===== ====== ============ ======== =========
 direction                                       cells    y_5   y'_5   last end     filter   latency
@@ -404,13 +498,21 @@ path, and forming the end coefficients off the engine removes 60 of the 460
 products, but either one costs more than the cells that the block has left
 (Size). The complex multiply-accumulate in three products removes 60 of the
 460 products as well (160 of the end chain's 310 products are complex
-multiply-accumulates), at the cost of two pre-adders and one bit more on
-the multiplier's inputs.
+multiply-accumulates), at the cost of two pre-adders. The multiplier stays
+25 by 25 bits, because the signs go to the pair adder (Engine).
 
 The last row is taken: a second root unit, the end stream in every free
 cycle, the left half first, the complex multiply-accumulate in three
-products and both root units of 18 cycles. The estimate is 1,416 cycles,
-44 under the 1,460 that the budget keeps and 84 under the limit.
+products and both root units of 18 cycles. The cycle model gave 1,416
+cycles for it with the order then known. The end program that is built
+comes from a new search of the order on the cycle model that matches the
+RTL, and the right half is released by the mark, not slot by slot. As built,
+y_5 is known at cycle 291, y'_5 at 421, the filter pass starts at 317, the
+last end coefficient lands at 508 and the last engine job ends at 605, and
+the workload run measures 1,362 cycles, 98 under the 1,460 that the budget
+keeps and 138 under the limit (Prefilter, Schedule, and Burst flow and
+throughput). The 400 products from y_0 to the last end coefficient take 478
+cycles, with the multiplier busy in 84% of them.
 
 Whitener
 --------
@@ -484,8 +586,10 @@ s_4, T_4           4       36        L_4,0 after y_0, C_4,0 after y'_0
 s_5, T_5           2       38        L_5,0 after y_0, C_5,0 after y'_0
 ================== ======= ========= ==========================================
 
-Every lag is valid by cycle 38, before y_0, and T_0 starts the pivot chain
-without a round trip through F.
+T_0 starts the pivot chain without a round trip through F. T_0 to T_2 are
+valid before y_0 (cycle 30), and the first loads of T_3 to T_5, for L_3,0 to
+L_5,0 and C_3,0 to C_5,0, wait for their valid bits, at most until cycle 38
+(design review, H3).
 
 Widths. Every product and register has the width that the formats give (G
 and H 16 bits, samples 12, g 9, z 11), and no more.
@@ -633,21 +737,27 @@ only slowly, so the rows that it changes are chosen by these draws and not
 by a bound.
 
 Recursive filter. The right half runs backwards in time, n = 144 down to 87,
-with u_R(m) = 0 for m > 144. The left half runs forwards, n = -5 up to 60,
-with u_L(m) = 0 for m < -5. The right half's coefficient b_n,k is
+and the left half forwards, n = -5 up to 60. Each half starts from zero. Its
+coefficient k is zero where u(n + k) or u(n - k) would lie before the
+half's first sample. The right half's coefficient b_n,k is
 beta'_(n+k),k if n + k is an end row, 0 if n + k > 144, and beta_k
-otherwise, and its gain is y(n) as above::
+otherwise, and its gain is y(n) as above. The left half's coefficient
+a_n,k is 0 if n - k < -5 and conj(beta_k) otherwise::
 
     u_R(n) = sat13( rnd( Yhat(n) * y(n) - 256 * sum over k = 1..5 of b_n,k * u_R(n + k) , 19) )
-    u_L(n) = sat13( rnd( Yhat(n) * y_5 - 256 * sum over k = 1..5 of conj(beta_k) * u_L(n - k) , 19) )
+    u_L(n) = sat13( rnd( Yhat(n) * y_5 - 256 * sum over k = 1..5 of a_n,k * u_L(n - k) , 19) )
 
 Each product and the sum are exact, and each sample is rounded and saturated
-once. Y is zero beyond both starting points, and the zero coefficients past
-sample 144 take no value of the left half's history, so the recursions need
-no start value and no clear between the halves. Read as integers, u_R(n)
-approximates the sum of phi_k x(n - k) (phi'_n on the end rows) and u_L(n)
-the sum of conj(phi_k) x(n + k), with the symbols x of unit magnitude and
-x(m) = 0 outside the burst and on the right half's tail.
+once. The zero coefficients alone define the result, and no value of an
+earlier pass or of the other half enters it. The prefilter also clears the
+recursion's history at the start of every filter pass and runs four empty
+slots between the halves (Schedule), so that no earlier value reaches a
+product even with a zero coefficient (design review, H2).
+
+Read as integers, u_R(n) approximates the sum of phi_k x(n - k) (phi'_n on
+the end rows) and u_L(n) the sum of conj(phi_k) x(n + k), with the symbols x
+of unit magnitude and x(m) = 0 outside the burst and on the right half's
+tail.
 
 The filtered samples go into the burst's W buffer in trellis order, beside
 the whitened samples. Address 66 + i holds u_L(60 - i) for i = 0 to 60, and
@@ -688,70 +798,91 @@ columns and on y_j. The pivot chain that gates the filter pass is, for each
 row i = 1 to 5, the scale of L_i,i-1 by y_(i-1), its square subtracted from
 the pivot, and the root. The end chain is the same kind of chain on B, six
 roots on the second root unit, with its products in the cycles that the
-stationary chain leaves free. Cycles count from the front pass's first
-cycle. The estimates are those of the cycle model for the engine taken
-(Factorizer), and the RTL column is filled from the stage-latency run.
+stationary chain leaves free. The trace below is measured on the RTL
+(workload run, every burst alike), in cycles from the front pass's first
+cycle.
 
-============= =============== ============== ============
-value known   release 3.0 RTL estimate 4.0   RTL 4.0
-============= =============== ============== ============
-y_0           49              49
-y'_0                          68
-y_1           98              98
-y'_1                          134
-y_2           149             147
-y_3           213             196
-y'_2                          266
-y_4           281             279
-y_5           331             328
-y'_3                          376
-y'_4                          439
-y'_5                          503
-============= =============== ============== ============
+====================================== =============== ============
+event                                  release 3.0 RTL RTL 4.0
+====================================== =============== ============
+y_0                                    49              30
+y'_0                                                   31
+y_1                                    98              60
+y'_1                                                   71
+y_2                                    149             107
+y'_2                                                   138
+y_3                                    213             154
+y_4                                    281             236
+y'_3                                                   270
+y_5                                    331             291
+filter pass starts                     351             317
+y'_4                                                   323
+y'_5                                                   421
+right half released, tick 140                          489
+last end coefficient written                           508
+last engine job ends                                   605
+====================================== =============== ============
 
-The filter pass starts once the whitener has ended and turned its W buffers
-over, the two zero samples are filtered, and the stationary stream has
-written beta_5 and reached its wait, at about cycle 352 of the front pass
-(release 3.0: 351).
+The filter pass starts once the whitener has ended (cycle 276) and turned
+its W buffers over, the two zero samples are filtered, and the stationary
+stream has written beta_5 and reached its wait.
 
 The recursion takes one slot every two cycles, because a read and a write of
-the single-port W alternate. Its 125 slots run the left half, n = -5 up to
-60 (slots 0 to 65), one slot without a sample (66), then the right half,
-n = 144 down to 87 (slots 67 to 124). Slot j reads its Y at tick 2j, so the
-right half's first read is at tick 134. In each slot the three complex units
+the single-port W alternate. Its 128 slots run the left half, n = -5 up to
+60 (slots 0 to 65), four empty slots (66 to 69), then the right half,
+n = 144 down to 87 (slots 70 to 127). Slot j reads its Y at tick 2j, so the
+right half's first read is at tick 140. In each slot the three complex units
 form Yhat y, beta_4 u and beta_5 u in one cycle and beta_1 u to beta_3 u in
-the other. A slot's u is complete eight cycles after its read and is written
-over Y for n = 0 to 60 and 87 to 144. Three complex units are needed for
-both halves to stay in the pass. With two, a slot would take three cycles
-and the 125 slots 375 cycles against 250 (design review, A1). Every beta_k
-is held before the pass starts.
+the other. A slot's u is complete at the end of tick 2j + 8, and its write
+issues at tick 2j + 9, over Y for n = 0 to 60 and 87 to 144. The empty
+slots read and write nothing. They take a zero Y and zero coefficients, so
+the four u that they shift into the history are zero. The history is also
+cleared when the pass starts. Three complex units are needed for both
+halves to stay in the pass. With two, a slot would take three cycles and
+the 128 slots 384 cycles against 256 (design review, A1). Every beta_k is
+held before the pass starts.
 
-The right half's gain and coefficients are chosen by slot: y'_j for
-n = 144 - j with j <= 5, and for each k the end coefficient of row n + k
-while n + k is an end row. End coefficient (q, k) is therefore first used
-at the right half's slot j = q + k, and the last, (5, 5), at j = 10, tick
-154. Before the read of slot j the pass holds until the valid bits of y'_j
-and of every end coefficient of that slot are set, so the right half never
-takes an end value before it is written, and the slots in flight complete.
-On the cycle model the pass holds about 102 cycles, because the last end coefficient is written about 251 cycles
-after the pass starts, against 153 without a hold. Without a hold the pass
-takes 259 cycles, the 250 of its slots and the pipeline, against 273 in
-release 3.0, because the right half starts at n = 144. The burst is offered
-to the trellis when the pass ends, about 361 cycles after it starts with the
-hold, and the pass ends only once the factorizer has ended its last job.
+The right half's gain and coefficients are chosen by slot. At position
+p = 144 - n the gain is y'_p for p <= 5 and y_5 after, and coefficient k is
+zero for p < k, the end coefficient of row n + k for p - k <= 5, and beta_k
+after. End coefficient (q, k) is therefore used first in slot 70 + q + k.
+The recursion takes it into its operand registers at tick 148 + 2q for
+k = 1 and 2, 150 + 2q for k = 3, 151 + 2q for k = 4 and 153 + 2q for k = 5,
+and the gain y'_q at tick 145 + 2q. The last, (5, 5), is taken at tick 163.
 
-Counted in ticks from the pass's start, the end stream forms the rest of the
-end chain and the end coefficients, then f'_0 and the taps of the six end
-rows (36 scales), and the stationary stream f_0 and phi_0 to phi_5. The
-prefilter's write port forms the rotated tap A_k[1] of each tap in the cycle
-after its phi is written. The last engine job ends at about tick 348, before
-the pass ends.
+Release of the right half. The pass stops at tick 139 until the factorizer's
+end stream has issued its mark, end word 183, and goes on from the cycle
+after the factorizer signals it. While the pass stands at tick 139, the
+tick does not advance, no read issues, and the write of slot 65 (u_L(60) at
+address 66) is repeated in every held cycle with the same data. The slots
+then in flight are that one and the empty slots, whose products are zero,
+so the held cycles change no value. The mark is placed so that every end
+coefficient and gain written after it lands at least 2 cycles before the
+recursion takes it. The engine's timing from the mark on does not depend on
+the filter pass, but for one sequencer cycle that the stationary stream's
+filter wait can take, which the margin covers. In the workload run the pass
+stands 32 cycles at tick 139, and a pass that starts late does not stand at
+all. The margin is measured on the RTL: 2 cycles in every pass of every
+run. With the mark two words earlier the margin is -1 and the workload run
+fails. Any change of the engine, of either program or of the prefilter's
+slot timing needs the mark placed and the margin measured again.
+
+Without the stand the pass takes 265 cycles, the 256 ticks of its slots and
+the pipeline, against 273 in release 3.0. The burst is offered to the
+trellis when the pass ends, 297 cycles after it starts in the workload run,
+and the pass ends only once the factorizer has ended its last job.
+
+After the mark, the end stream forms the last end coefficients and then,
+once the filter pass has started, the taps f_0 to f_5 of the stationary row
+and f'_0 to f'_5 of each end row (42 scales). The prefilter's write port
+forms phi or phi' of each tap as it is written, and its rotated tap A_k[1]
+in the cycle after. The last engine job ends 288 cycles after the pass
+starts (workload run), before the pass ends.
 
 W port. The schedule of the single-port W buffer follows that of release
 3.0, with the recursion's halves in the new order. Neither the whitener's
 cross-products nor the factorizer's engine uses W. Cycles of the front pass
-count from its first cycle, and ticks of the filter pass from its start,
-without a hold. A hold delays every later read and write by its length.
+count from its first cycle, and ticks of the filter pass from its start.
 
 ============= ============================= ====================================================
 pass          cycles                        use of the port
@@ -759,16 +890,18 @@ pass          cycles                        use of the port
 front pass    alternate cycles 11 to 265    127 writes of whitened samples
 front pass    free cycles from 28           119 writes of Y, the last ones after the whitener's
                                             last write
-filter pass   even ticks 10 to 130 and      119 reads of Y, slots 5 to 65 and 67 to 124
-              134 to 248
-filter pass   odd ticks 19 to 139 and       119 writes of u, slots 5 to 65 and 67 to 124
-              143 to 257
+filter pass   even ticks 10 to 130 and      119 reads of Y, slots 5 to 65 and 70 to 127
+              140 to 254
+filter pass   odd ticks 19 to 139 and       119 writes of u, slots 5 to 65 and 70 to 127, and
+              149 to 263                    the write of slot 65 again in each held cycle
 ============= ============================= ====================================================
 
 The whitener ends 276 cycles into the front pass. A Y write waits for a
 cycle without a whitener's write, so the two never meet. Slots 0 to 4 take
-Y from the edge registers, and their u (n = -5 to -1) is not stored. Slot 66
-reads and writes nothing.
+Y from the edge registers, and their u (n = -5 to -1) is not stored. Reads
+issue only on even ticks and writes only on odd ones, and the stand keeps
+the tick at an odd value, so a read and a write never meet, whatever the
+stand's length (design review, H4).
 
 Ownership. A burst owns its W buffer from the whitener's first write to the
 trellis's last step, and bursts alternate between W0 and W1. The prefilter
@@ -779,13 +912,14 @@ the filter pass, after the engine's wait for it, and held until the trellis
 has finished that burst's last step. A burst held at the end of its front
 pass therefore leaves the sets of the burst ahead intact (design review,
 A6), and no end row is ever in memory that the next burst's front pass
-writes (design review, R4). beta_k, the 150 bits of end coefficients of each
-end row and their valid bits, in the prefilter, and y_5 and y'_0 to y'_5, in
-the factorizer's root registers, are the recursion's working registers.
-They are written in the front pass and, for the end chain, in the filter
-pass before the right half uses them. The valid bits are cleared when the
-front pass starts, and a front pass starts only after the previous burst's
-filter pass has ended. The whitener turns its buffers over only once the
+writes (design review, G4). beta_k and the 150 bits of end coefficients of
+each end row, in the prefilter, and y_5 and y'_0 to y'_5, in the
+factorizer's root registers, are the recursion's working registers. Each
+end coefficient has a clock gate of its own. They are written in the front
+pass and, after the mark, in the filter pass before the right half uses
+them. The factorizer's release signal is cleared when its second program
+starts, and a front pass starts only after the previous burst's filter pass
+has ended. The whitener turns its buffers over only once the
 trellis has released the other one, so the next burst's filter pass cannot
 start before that step. The next burst's matched filter runs in the
 meantime in the other W buffer, and its Cholesky in the factorizer.
@@ -816,9 +950,8 @@ rotation product 46341 (Re phi -+ Im phi)        16 x 12        28
 ================================================ ============== ============
 
 The near unit forms Yhat y from the two 12-bit halves of the slot's root, 18
-by 13 bits a product. The factorizer's multiplier of 25 by 25 bits is as wide
-as the operands of the release 2.0 engine, so every product of the second
-program fits it. The rotated tap is rnd(46341 (Re phi - Im phi), 16) and
+by 13 bits a product. Every product of the second program fits the
+factorizer's multiplier of 25 by 25 bits (Factorizer). The rotated tap is rnd(46341 (Re phi - Im phi), 16) and
 rnd(46341 (Re phi + Im phi), 16) (Trellis), and its parts lie within about
 735, as those of phi.
 
@@ -1032,21 +1165,26 @@ tables are A^L_k[m] = conj(A_k[-m]), the residual on conj(u) is the
 conjugate of the left half's residual and ``|d|^2`` is the same, so both halves
 use the right half's tables.
 
-Tap registers. The state units read their taps from two registers of the
-trellis, one for each stage, each loaded in every cycle for the half that
-enters its stage in the next cycle, with its multiplexer in front of the
-register (design review, R2). A tap is phi_k and A_k[1], 44 bits. The slots
-of step n use row n for the offsets of the metric slot and row n + 1 for the
-older part of the next residual and its last term:
+Tap registers. The state units read their taps from registers loaded in
+every cycle for the half that enters the stage in the next cycle, each with
+its row multiplexer in front (design review, G2). A tap is phi_k and
+A_k[1], 44 bits. The slots of step n use row n for the offsets of the
+metric slot and row n + 1 for the older part of the next residual and its
+last term:
 
-==================== ============================================= ======
-register             contents                                      bits
-==================== ============================================= ======
-metric stage         offsets of tap 0 of row n (+phi_0, -phi_0,    224
-                     +q and -q, 12 bits each), taps 2 to 5 of row
-                     n + 1
-select stage         tap 1 of row n + 1                            44
-==================== ============================================= ======
+================================ ============================================ ===========
+register                         contents                                     bits
+================================ ============================================ ===========
+metric stage, in the trellis     taps 2 to 5 of row n + 1                     176
+select stage, in the trellis     tap 1 of row n + 1                           44
+offsets, in every state unit     tap 0 of row n as +phi_0, -phi_0, +q and     48 + 48
+                                 -q, 12 bits each, and the mirrored set for
+                                 the left half
+================================ ============================================ ===========
+
+The offsets stay in the state units, as in release 3.0, because a single
+offset register in the trellis would put its fan-out to every unit in front
+of the residual subtraction.
 
 A row is the stationary set on the left half and on the right half's rows
 87 to 138, end row n from the register file on rows 139 to 144, and zero on
@@ -1060,12 +1198,13 @@ of one step and the metric of the next, so the loop and the survivor path
 keep their depth.
 
 The register file holds the six end rows, 6 by 264 bits (six taps of 44
-bits a row). The factorizer writes it in the filter pass, after the
-engine's wait for the pass, through the prefilter's write port, which forms
-phi'_n,k and A'_n,k[1] as for the stationary set, and it is held until the
-trellis has finished the burst's last step (Prefilter, Ownership). Its
-select by row is a plain multiplexer of the six rows in front of each stage
-register, so no row index becomes a shift of the whole file.
+bits a row), with a clock gate for each tap. The factorizer writes it in the
+filter pass, after the engine's wait for the pass, through the prefilter's
+write port, which forms phi'_n,k and A'_n,k[1] as for the stationary set,
+and it is held until the trellis has finished the burst's last step
+(Prefilter, Ownership). Its select by row is a plain multiplexer of the six
+rows in front of each stage register and of the offsets, so no row index
+becomes a shift of the whole file.
 
 The edge table of release 3.0 and the edge term E of its metric are
 removed.
@@ -1304,16 +1443,16 @@ estimator and factorizer datapaths     14,027 and    Not shared. The covariance 
 ====================================== ============= ==========================================================
 
 Release 4.0. The burst-end remedy with six end rows is budgeted at most
-148,000 cells at synthesis, against release 3.0's 135,304. The estimate
-starts from the trial synthesis of an RTL of four end rows (139,283 cells,
-the end taps in the prefilter, the end roots on the one root unit), adds the
-two further end rows scaled from its sub-blocks, and adds the items of the
+148,000 cells at synthesis, against release 3.0's 135,304. The budget starts
+from the trial synthesis of an RTL of four end rows (139,283 cells, the end
+taps in the prefilter, the end roots on the one root unit), adds the two
+further end rows scaled from its sub-blocks, and adds the items of the
 engine taken (Factorizer) and of the trellis's tap registers. The cells that
 the remedy removes are already credited in that trial: the trellis's edge
 table and edge term (the trellis fell by 3,421 cells), the prefilter's edge
 terms, engine operand port and right Y edge registers, and the factorizer's
-table words. Every figure is an estimate, and synthesis of nearly the same
-RTL has moved the flat count by about 1,300 cells between runs.
+table words. Synthesis of nearly the same RTL has moved the flat count by
+about 1,300 cells between runs.
 
 =============================================================== ============
 item                                                            estimate
@@ -1323,59 +1462,107 @@ end rows 139 and 140: taps and rotated taps, 528 bits           +1,670
 end rows 139 and 140: coefficients, 300 bits                    +1,050
 end roots y'_4 and y'_5                                         +160
 recursion's coefficient and gain select over six rows           +450
-register file row select, six rows                              +300
-end program, about 270 words                                    +450
-second reciprocal square root unit (release 3.0's count)        +1,377
-fourth complex accumulator (D)                                  +800
-issue in every free cycle, valid bits of the end values         +300
+row select of 264 bits over six rows, about 2 cells a bit       +550
+end program, 282 words                                          +450
+second reciprocal square root unit, 18 cycles                   +1,638
+first reciprocal square root unit, 37 to 18 cycles              +261
+complex accumulators D and E of the end chain                   +1,600
+three-product multiply-accumulate: pre-adders, kept k1, signs   +600
+at the pair adder
+issue in every free cycle, release mark                         +300
 two stage tap registers in place of one                         +200
-total against release 3.0                                       +10,736
+a clock gate for each end tap and coefficient, in place of an   -4,410
+enable select (two trial syntheses)
+total against release 3.0                                       +8,498
 =============================================================== ============
 
+The items undercount the factorizer. They give it about 23,900 cells, and
+the trial synthesis of the RTL gives 24,994, most of the difference in the
+two programs' words and the two-stream issue logic, which synthesis maps
+into logic shared with the datapath. The unit budgets are therefore split
+again with the factorizer at its trial size (design review, H5). Its 3,200 cells over the
+earlier 22,000 come from the prefilter and the trellis, which the clock
+gates of the end sets made smaller than their items. The frozen RTL column
+is the trial synthesis of the RTL as built (run synth8 of the RTL's
+record). The final counts are those of the flow's synthesis.
+
 ================= ============ ============ ============ ============
-unit              release 3.0  four rows    budget 4.0   RTL 4.0
-                               (trial)
+unit              release 3.0  four rows    budget 4.0   frozen RTL
+                               (trial)                   (trial
+                                                         synthesis)
 ================= ============ ============ ============ ============
-``u_prefilter``   33,504       38,363       36,700
-``u_trellis``     46,065       42,644       48,200
-``u_factorizer``  16,341       18,923       22,000
-``u_whitener``    21,070       21,153       21,200
-other units       18,324       18,200       18,300
-block             135,304      139,283      146,400
+``u_prefilter``   33,504       38,363       34,600       33,714
+``u_trellis``     46,065       42,644       47,000       45,179
+``u_factorizer``  16,341       18,923       25,200       24,994
+``u_whitener``    21,070       21,153       21,000       20,500
+other units       18,324       18,200       18,200       17,780
+block             135,304      139,283      146,000      142,167
 ================= ============ ============ ============ ============
 
-The end taps move from the prefilter, where the four-row RTL held them
-(3,335 cells), to the trellis's register file of six rows (about 5,000), so
-the prefilter falls and the trellis rises against the four-row trial. The
-unit budgets add up to 146,400, which keeps 1,600 cells under the limit of
-148,000, about the spread between runs. The block deviates from the
-requirements' plan of about 105,000 cells by about 41,000 (39%): the 30,000
-of release 3.0 (below) and about 11,000 for the end rows, the second root
-unit and the tap registers. The end coefficients formed off the engine would
-take about 4,500 cells more and the engine at two products a cycle about
-5,700, which puts either over the limit (Factorizer).
+The unit budgets add up to 146,000, which keeps 2,000 cells under the limit
+of 148,000, more than the spread between runs. The trial synthesis lies
+3,833 cells under the budgets and 5,833 under the limit, and every unit lies
+within its budget. Between the RTL's last two trial syntheses the units
+whose RTL did not change moved by 415 to 910 cells, which is the spread
+between runs. The end taps move
+from the prefilter, where the four-row RTL held them (3,335 cells), to the
+trellis's register file of six rows (1,628 cells and their clock gates in
+the trial), so the prefilter falls and the trellis rises against the
+four-row trial.
+
+In the trial synthesis the factorizer splits as follows. The sub-blocks are
+counted by the registers that each drives, and the logic that feeds several
+sub-blocks, most of it the two programs and the issue logic, is counted as
+shared. The split therefore does not compare row by row with release 3.0's
+table above.
+
+=================================================== ============
+sub-block                                           trial
+=================================================== ============
+multiplier and rounding                             5,570
+accumulators A, B and P, operands                   1,584
+end chain accumulators C, D, E and Q                894
+second products and squares                         546
+reciprocal square root                              1,856
+end reciprocal square root                          1,839
+roots                                               504
+end roots                                           512
+outputs                                             2,014
+F memory                                            2,098
+registers                                           253
+control and muxes                                   756
+shared                                              6,568
+``u_factorizer``                                    24,994
+=================================================== ============
+
+The block deviates from the requirements' plan of about 105,000 cells by
+about 37,000 (35%) in the trial: the 30,000 of release 3.0 (above) and about
+7,000 for the end rows, the second root unit, the end stream and the tap
+registers. The end coefficients formed off the engine would take about
+4,500 cells more and the engine at two products a cycle about 5,700, which
+puts either over the limit (Factorizer).
 
 Floorplan
 ---------
 
 The outline is a 3:2 rectangle on the grid of ``CoreSite`` (0.48 by 3.78 um),
 sized for 62% utilization at placement with every flop counted at the area of
-``sg13g2_sdfrbp_1`` and the SRAMs included. It is fixed at the freeze of the
-RTL (commit 71f2015) from the placed cell area of that RTL on a provisional
-core of 2,574.24 by 1,716.12 um, 2,708,469 um2: a core of 2,562.72 by
-1,708.56 um (5,339 sites by 452 rows, 4.379 mm2, 61.86% at that area), and
-with the supply ring's margins of 20.16 um on the west and east and 22.68 um
-on the south and north a die of 2,603.04 by 1,753.92 um (4,565,524 um2). This
-is the die-area goal of the sign-off configuration, against 5,053,133 um2 for
-release 2.0, which the locked limits keep. The outline is ``core_size`` in
+``sg13g2_sdfrbp_1`` and the SRAMs included. It is fixed at the freeze of
+release 4.0's RTL (commit dee8ef5) from the placed cell area of that RTL on a
+provisional core of 2,636.64 by 1,757.70 um, 2,931,487 um2: a core of
+2,664.96 by 1,776.60 um (5,552 sites by 470 rows, 4.735 mm2, 61.92% at that
+area), and with the supply ring's margins of 20.16 um on the west and east
+and 22.68 um on the south and north a die of 2,705.28 by 1,821.96 um
+(4,928,912 um2). This is the die-area goal of the sign-off configuration,
+against 4,565,524 um2 for release 3.0. The outline is ``core_size`` in
 flow/mignonette_eq/setup.tcl, and every position, keep-out, strap and pin
 span below is derived from it by the floorplan and grid scripts.
 
-On the placement of the fixed outline the utilization is 60.6%, within the
-floorplan check's band of 57% to 67%. The rule gives 2,724,169 um2 for that
-placement and a core of 2,568.48 by 1,712.34 um, 12 sites wider and one row
-taller than the fixed core. Release 2.0's core of 2,699.04 by 1,799.28 um
-would leave this design below the check's 57% floor (design review, A4).
+On the placement of the fixed outline the utilization is 60.2%, within the
+floorplan check's band of 57% to 67%, and the rule gives the fixed core
+again for that placement (2,931,818 um2). Release 3.0's outline of
+2,562.72 by 1,708.56 um was fixed in the same way at its RTL freeze (commit
+71f2015) from 2,708,469 um2.
 
 Release 1.0 kept all six SRAMs in two rows of three. Its outline was fixed at
 the freeze of commit ce9246b from a placed cell area of 3,112,272 um2: a core
@@ -1407,9 +1594,9 @@ west     W0, T0              W1, T1              I0 over I1 at mid-west, beside
 A row's free width is shared out before, between and after its two macros, in
 the shares 0.06, 0.06 and 0.88 (east) or 0.70, 0.30 and 0 (west). North macros
 are R0 on the highest row that holds them, south macros MX on the core's south
-edge. On the fixed outline each row of option west has 993.76 um free beside
-its two macros of 784.48 um, so the W macros start 695.52 um from the core's
-west edge, 297.92 um separate them from the T macros, and the T macros end
+edge. On the fixed outline each row of option west has 1,096.00 um free beside
+its two macros of 784.48 um, so the W macros start 767.04 um from the core's
+west edge, 328.64 um separate them from the T macros, and the T macros end
 0.32 um short of the east edge.
 
 The stack stands back to back. The upper macro is MX with its pins to the
@@ -1445,19 +1632,19 @@ check of the final layout:
 ====== ==================== =====
 macro  corner               orient
 ====== ==================== =====
-I0     (20.16, 876.96)      MX
-I1     (20.16, 756.00)      R0
-W0     (715.68, 1,610.28)   R0
-W1     (715.68, 22.68)      MX
-T0     (1,798.08, 1,610.28) R0
-T1     (1,798.08, 22.68)    MX
-F      (268.80, 1,459.08)   R0
+I0     (20.16, 910.98)      MX
+I1     (20.16, 790.02)      R0
+W0     (787.20, 1,678.32)   R0
+W1     (787.20, 22.68)      MX
+T0     (1,900.32, 1,678.32) R0
+T1     (1,900.32, 22.68)    MX
+F      (294.24, 1,527.12)   R0
 ====== ==================== =====
 
-The state units' region there holds 40,716 cells of 12.09 um2 on average,
-a square of 905.66 um centred at (1,711.56, 876.96). It stands 165.45 um
-clear of F's keep-out, 265.49 um of the north row's, 267.67 um of the south
-row's and 632.09 um of the stack's.
+The state units' region there holds 37,289 cells of 12.37 um2 on average,
+a square of 876.77 um centred at (1,779.03, 910.98). It stands 221.93 um
+clear of F, 313.95 um of the north row, 316.13 um of the south row and
+714.01 um of the stack, by the floorplan check on the placement.
 
 Every keep-out is a placement blockage, snapped outwards to sites and rows and
 clipped to the core.
@@ -1483,8 +1670,8 @@ to its east, in option west between the W and T rows.
 ========= ================== =======================
 option    centre (shares)    centre (um)
 ========= ================== =======================
-east      0.47, 0.50         (1,224.64, 876.96)
-west      0.66, 0.50         (1,711.56, 876.96)
+east      0.47, 0.50         (1,272.69, 910.98)
+west      0.66, 0.50         (1,779.03, 910.98)
 ========= ================== =======================
 
 The region's side and its clearance to each macro's keep-out follow from
@@ -1524,12 +1711,12 @@ grid generator's offset counts to a strap's centre.
 element                layer       width   pitch    arrangement
 ====================== =========== ======= ======== ===================================================
 rails                  Metal1      0.44    one row  along the cell rows
-horizontal straps      Metal5      1.6     98.28    26 rows, VDD 13 rows above VSS, 17 VSS and 17 VDD,
-                                                    the outer ones 43.47 um (11.5 rows) from the core
+horizontal straps      Metal5      1.6     98.28    26 rows, VDD 13 rows above VSS, 18 VSS and 18 VDD,
+                                                    the outer ones 28.35 um (7.5 rows) from the core
                                                     edges
 SRAM straps            Metal5      2.0     10.08    across each SRAM to its Metal4 supply pins, joined
                                                     to TopMetal1
-vertical straps, pins  TopMetal1   2.2     75.6     34 VSS and 33 VDD, the outer ones 33.96 um from the
+vertical straps, pins  TopMetal1   2.2     75.6     35 VSS and 35 VDD, the outer ones 28.38 um from the
                                                     core edges
 ring                   Metal5,     5.0     2.0      4.5 um outside the core
                        TopMetal1           spacing
@@ -1553,17 +1740,16 @@ the state-unit region, and every distance is shorter than in release 1.0,
 whose latest sink arrived at 2.316 ns against the 2.7 ns limit, so the tree
 settings are unchanged.
 
-================================== ============= =========== ===========
-Manhattan distance from ``clk``    fixed outline release 2.0 release 1.0
-================================== ============= =========== ===========
-to the state-unit region's centre  2,564 um      2,699 um    2,744 um
-to the farthest SRAM clock pin     3,771 um      3,998 um    4,073 um
-================================== ============= =========== ===========
+================================== ============= ============= =========== ===========
+Manhattan distance from ``clk``    release 4.0   release 3.0   release 2.0 release 1.0
+================================== ============= ============= =========== ===========
+to the state-unit region's centre  2,666 um      2,564 um      2,699 um    2,744 um
+to the farthest SRAM clock pin     3,941 um      3,771 um      3,998 um    4,073 um
+================================== ============= ============= =========== ===========
 
-On the final layout of the fixed outline the clock arrives at its sinks
-between 1.898 and 2.133 ns at the slow corner on the flow's extraction, a
-skew of 0.235 ns (clock report). Sign-off's figures will be added with the
-release.
+Release 3.0's final layout had its clock at the sinks between 1.898 and
+2.133 ns at the slow corner on the flow's extraction, a skew of 0.235 ns
+(clock report). Release 4.0's figures follow with its closure.
 
 Floorplan check
 ~~~~~~~~~~~~~~~
@@ -1648,63 +1834,63 @@ overlaps the traceback of the one before. Backpressure runs from
 soft value is dropped.
 
 The latency from a burst's last sample to its last soft value is given by
-stage below, for a burst that finds every unit free. The release 3.0 column
-is measured at the handshakes between the units, for the first burst
-(stage-latency run), on its frozen RTL, and the RTL 4.0 column will be
-measured the same way. The budget keeps 40 cycles of the 1,500-cycle limit
-in reserve, and the estimate is that of the cycle model of the engine
-(Factorizer).
+stage below, for a burst that finds every unit free. Both measured columns
+are taken at the handshakes between the units, for the first burst
+(stage-latency run), release 3.0 on its frozen RTL and release 4.0 on its
+RTL as built. The budget keeps 40 cycles of the 1,500-cycle limit in reserve
+(design review, H3).
 
-============================================= ============ ========== ========== ==========
-stage after the burst's last sample           release 3.0  budget 4.0 estimate   RTL 4.0
-                                                                      4.0
-============================================= ============ ========== ========== ==========
-estimator and factorizer (training ended 61   408          403        384
+============================================= ============ ========== ==========
+stage after the burst's last sample           release 3.0  budget 4.0 RTL 4.0
+============================================= ============ ========== ==========
+estimator and factorizer (training ended 61   408          403        366
 samples earlier)
 whitener, tap and sample passes, with the     357          342        342
 prefilter's front pass beside the sample pass
-prefilter's filter pass, from the whitener's  333          399        374
-end to the trellis's launch, with its hold
+prefilter's filter pass, from the whitener's  333          399        338
+end to the trellis's launch, with its stand
 trellis, both halves and pipeline             133          133        133
 traceback and 116 soft-value beats            182          183        183
-total, against the 1,500-cycle limit          1,413        1,460      1,416
-============================================= ============ ========== ========== ==========
+total, against the 1,500-cycle limit          1,413        1,460      1,362
+============================================= ============ ========== ==========
 
-The factorizer offers its result about 19 cycles earlier than in release
-3.0, because its four roots take 18 cycles each. The whitener ends 15 cycles
-earlier, because two zero samples follow the burst in place of the ten
-samples of the continuation of release 3.0. Without a hold the filter pass
-would take 259 cycles against 273, because the right half's recursion
-starts at n = 144. On the estimate the pass starts about 75 cycles after the
-whitener's end, once beta_5 is written, and waits about 40 cycles for the
-end coefficients (Prefilter, Schedule), so it takes about 374 cycles, 25
-under its budget. Every other stage keeps its release 3.0 figure.
+The factorizer offers its result 42 cycles earlier than in release 3.0. The
+whitener ends 15 cycles earlier, because two zero samples follow the burst
+in place of the ten samples of the continuation of release 3.0. The filter
+pass starts 41 cycles after the whitener's end, once beta_5 is written,
+stands 32 cycles at tick 139 for the right half's release, and takes 265
+cycles besides. Every stage lies within its budget, and the total leaves 98
+cycles of the 1,460 and 138 of the limit. In the stage-latency run the
+front pass starts 432 cycles after the last sample, y_5 is known at 723,
+the whitener ends at 708 and the burst is offered to the trellis at 1,046.
 
 The whitener reads G and the channel taps from the factorizer's output
 registers throughout its sample pass, and the factorizer's second program
 runs the burst's Cholesky and most of the end chain in the front pass, and
-the rest of the end chain, the end coefficients and the taps of the end
-rows in the filter pass. A burst therefore counts as in the factorizer until
-its last engine job, a tap of an end row, has ended, about 346 cycles into
-its filter pass with the hold (design review, A2). The end rows may be
-written only in the filter pass, and under backpressure that pass can start
-while the next burst would be factored. Ingest counts the committed bursts
-that have not yet left the factorizer and holds ``sample_ready`` low at a
-burst's first sample while that count is not zero. The factorizer is
-therefore idle in the front pass but for the burst's own second program,
-and every job of both programs finds the engine free.
+the last end coefficients and the taps of the stationary and end rows in
+the filter pass. A burst therefore counts as in the factorizer until its
+last engine job, a tap of an end row, has ended, 1,037 cycles after its last
+sample and 288 cycles into its filter pass (design review, A2). The end
+rows may be written only in the filter pass, and under backpressure that
+pass can start while the next burst would be factored. Ingest counts the
+committed bursts that have not yet left the factorizer and holds
+``sample_ready`` low at a burst's first sample while that count is not
+zero. The factorizer is therefore idle in the front pass but for the
+burst's own second program, and every job of both programs finds the engine
+free.
 
 The hold acts only on a burst's first sample, so it never lengthens the
 latency of a burst that finds every unit free. Take a burst A whose last
 sample is accepted at cycle 0, and a burst B offered right behind it, with
-the estimates above. A's front pass starts at 469, y_5 is known at 797, the
-filter pass starts at 821 and the last engine job ends at 1,167. B's first
-sample waits for that job, and its last sample is accepted at 1,315. A's
-filter pass ends at 1,182, before B's front pass starts at 1,784, and A's
-trellis releases the other W buffer at 1,315, before B's filter pass at
-2,136. B therefore sees every unit free and keeps the latency of A.
-Back-to-back bursts leave every 1,315 cycles (estimate), against 1,160 in
-release 3.0 and the required one per 3,000 cycles.
+the measured figures above. A's front pass starts at 432, y_5 is known at
+723, the filter pass starts at 749, the right half is released at 921 and
+the last engine job ends at 1,037. B's first sample waits for that job, and
+its last sample is accepted at 1,185. A's filter pass ends at 1,046, before
+B's front pass starts at 1,617, and A's trellis releases the other W buffer
+at 1,179, before B's filter pass at 1,934. B therefore sees every unit free
+and keeps the latency of A. Back-to-back bursts leave every 1,185 cycles
+(throughput run), against 1,160 in release 3.0 and the required one per
+3,000 cycles.
 
 Under backpressure the factorizer holds one burst at a time in the same way.
 The backpressure run offers the workload set's six bursts and the edges
@@ -1740,8 +1926,8 @@ the hold releases B once A's last engine job has ended. From its last sample
 B sees every unit free and keeps the latency of a single burst. At most four
 bursts are in flight, against five in release 2.0. Release 4.0 keeps the
 hold and this order of events, and each burst waits for the last engine job
-of the one ahead, which ends about 156 cycles later after its last sample
-than the tables of release 3.0.
+of the one ahead, which ends 1,037 cycles after its last sample, 25 cycles
+later than in release 3.0.
 
 The release of ``soft_ready`` is placed where a factorizer without the hold
 would have let a filter pass and its engine jobs meet the next burst's
@@ -1755,9 +1941,10 @@ fifth burst would have left it::
 
 Release 2.0's figures, X_f = 785 and P = 933, give the 5,597 cycles used in
 releases 2.0 and 3.0. In release 4.0 the stationary stream reaches its wait
-about 819 cycles after the last sample (469 + 350), so X_f = 819, P = 967
-and the hold is 5,801 cycles (estimate). The run takes X_f from the
-stage-latency run of the RTL at hand.
+749 cycles after the last sample (the front pass starts at 432 in the
+stage-latency run and the wait is reached 317 cycles into it), so X_f = 749,
+P = 897 and the hold is 5,381 cycles. A later change of the RTL takes X_f
+again from its own stage-latency run and engine trace.
 
 Clocks, resets and crossings
 ----------------------------

@@ -170,7 +170,7 @@ set sram_clock_tolerance 0.1
 set sram_clock_delay_cell sg13g2_buf_2
 set sram_clock_delay_steps 4
 
-# outline, fixed at the freeze of the area revision's RTL (commit 71f2015) from its placed cell area,
-# 2,708,469 um2 with every flop a scan flop and the SRAMs included: a 3:2 core at 62% on the site and
-# row grid, 5,339 sites by 452 rows, and with the ring margins a die of 2,603.04 by 1,753.92 um
-set core_size {2562.72 1708.56}
+# outline, fixed at the freeze of release 4.0's RTL (commit dee8ef5) from its placed cell area,
+# 2,931,487 um2 with every flop a scan flop and the SRAMs included: a 3:2 core at 62% on the site and
+# row grid, 5,552 sites by 470 rows, and with the ring margins a die of 2,705.28 by 1,821.96 um
+set core_size {2664.96 1776.60}
