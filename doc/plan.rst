@@ -1483,13 +1483,11 @@ into logic shared with the datapath. The unit budgets are therefore split
 again with the factorizer at its trial size (design review, H5). Its 3,200 cells over the
 earlier 22,000 come from the prefilter and the trellis, which the clock
 gates of the end sets made smaller than their items. The frozen RTL column
-is the trial synthesis of the RTL as built (run synth8 of the RTL's
-record). The final counts are those of the flow's synthesis.
+is the flow's synthesis of the frozen RTL (commit dee8ef5, runs/synthesis.rst).
 
 ================= ============ ============ ============ ============
 unit              release 3.0  four rows    budget 4.0   frozen RTL
-                               (trial)                   (trial
-                                                         synthesis)
+                               (trial)
 ================= ============ ============ ============ ============
 ``u_prefilter``   33,504       38,363       34,600       33,714
 ``u_trellis``     46,065       42,644       47,000       45,179
@@ -1500,9 +1498,11 @@ block             135,304      139,283      146,000      142,167
 ================= ============ ============ ============ ============
 
 The unit budgets add up to 146,000, which keeps 2,000 cells under the limit
-of 148,000, more than the spread between runs. The trial synthesis lies
-3,833 cells under the budgets and 5,833 under the limit, and every unit lies
-within its budget. Between the RTL's last two trial syntheses the units
+of 148,000, more than the spread between runs. The frozen RTL lies 3,833
+cells under the budgets and 5,833 under the limit, and every unit lies
+within its budget. Against the requirements' plan of about 105,000 cells the
+block deviates by 37,167 (35%), for the reasons given above for release
+3.0 and the six end rows. Between the RTL's last two trial syntheses the units
 whose RTL did not change moved by 415 to 910 cells, which is the spread
 between runs. The end taps move
 from the prefilter, where the four-row RTL held them (3,335 cells), to the
@@ -1510,14 +1510,14 @@ trellis's register file of six rows (1,628 cells and their clock gates in
 the trial), so the prefilter falls and the trellis rises against the
 four-row trial.
 
-In the trial synthesis the factorizer splits as follows. The sub-blocks are
+In the frozen RTL the factorizer splits as follows. The sub-blocks are
 counted by the registers that each drives, and the logic that feeds several
 sub-blocks, most of it the two programs and the issue logic, is counted as
 shared. The split therefore does not compare row by row with release 3.0's
 table above.
 
 =================================================== ============
-sub-block                                           trial
+sub-block                                           frozen RTL
 =================================================== ============
 multiplier and rounding                             5,570
 accumulators A, B and P, operands                   1,584

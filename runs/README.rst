@@ -73,6 +73,12 @@ bd9037e    sign-off (m)   +0.186                 +0.093                 0
 52c5787    sign-off (n)   +0.186                 +0.093                 0
 593c7e3    sign-off (o)   +0.186                 +0.093                 0
 6eebefb    ECO (p)        -14.232    -11567.7    -1.386      0          0       180,787 3.14
+dee8ef5    synthesis                                                            142,167 2.56
+dee8ef5    placement (q)  +0.330     0.0         ideal                          154,527 2.85
+6173de9    placement      +0.241     0.0         ideal                          154,274 2.85
+6173de9    clock tree     +0.173     0.0         +0.050                         157,830 2.92
+6173de9    routing        +0.179     0.0         +0.053      0          0       158,438 2.92
+6173de9    final          +0.079     0.0         +0.085      0          0       159,995 2.93
 ========== ============== ========== =========== =========== ========== ======= ======= =========
 
 Notes to the table: (a) trial with the compare-select cores in a region of
@@ -102,7 +108,10 @@ fresh clone, SIGNOFF PASS in the whole sign-off and in the release run.
 (p) the functional ECO stage on release 3.0's final database with an RTL of
 the burst-end remedy that is not in the repository (runs/burst_end_remedy.rst);
 the router's timer on the router's extraction, hold at the slow corner
-(-0.953 ns at the fast one); the proof rejected it.
+(-0.953 ns at the fast one); the proof rejected it. (q) release 4.0's frozen
+RTL on a provisional core of 2,636.64 by 1,757.70 um, from which its outline
+was fixed; the rows of 6173de9 are on the fixed outline
+(runs/release_4.0_outline.rst).
 
 Records
 -------
@@ -156,4 +165,6 @@ release_rebuilds.rst         the rebuild commands of releases 2.0 and 1.0 run
 burst_end_remedy.rst         the remedy of finding P11 in the model, six end rows;
                              two RTLs and a layout trial of four; no accepted
                              form fits as an ECO, so a new RTL release is planned
+release_4.0_outline.rst      release 4.0's RTL freeze, its outline from the placed
+                             area, and the first pass on the fixed outline
 ============================ ===================================================

@@ -340,3 +340,108 @@ shared                               445    3%      3,798
 u_factorizer                      16,341          272,679
 ================================ ======= ===== ========== ======================================================
 
+
+Release 4.0
+-----------
+
+The frozen RTL of release 4.0 (commit dee8ef5), with six end rows of their
+own factor, was synthesized by the flow's synthesis step (``make synth
+THREADS=8``) with the same script and settings as release 3.0. It gives
+142,167 cells, 15,433 of them registers, and 2,556,455 um2 with the SRAMs.
+Synthesis's timing estimate misses the clock by 0.14 ns on ingest's sample
+index to ``sample_ready``, the path that release 3.0 missed by 0.09 ns. The
+placement of the fixed outline meets the clock with +0.241 ns (runs/README.rst).
+The budget is the specification's (Size).
+
+================ ========= ============ ============ ==============
+unit             cells     release 3.0  budget 4.0   against budget
+================ ========= ============ ============ ==============
+u_trellis        45,179    46,065       47,000       -1,821
+u_prefilter      33,714    33,504       34,600       -886
+u_factorizer     24,994    16,341       25,200       -206
+u_whitener       20,500    21,070       21,000       -500
+u_estimator      13,679    14,109
+u_traceback      2,047     2,043
+u_registers      1,059     1,068
+u_ingest         868       871
+top              127       233
+other units      17,780    18,324       18,200       -420
+block            142,167   135,304      146,000      -3,833
+================ ========= ============ ============ ==============
+
+The block lies 5,833 cells under the 148,000 limit of the revision and
+37,167 over the requirements' plan of about 105,000. The factorizer grows by
+8,653 cells: the second root unit and the faster first one (3,695 together),
+the end chain's accumulators (894), the end program and the two-stream issue
+logic, most of which synthesis maps into logic shared with the datapath. The
+prefilter holds the end rows' coefficients and the tap turn and write port
+and no longer the edge terms or the right Y edges, and the trellis holds the
+six end rows' taps and the stage tap registers and no longer the edge
+table. The tables below are written by scripts/cells_by_block.py on the
+same netlist, each sub-block counted by the registers that it drives.
+
+============================= ======= ===== ==========
+sub-block                     cells   share area (um2)
+============================= ======= ===== ==========
+multiplier and rounding         5,570   22%     66,846
+accumulators                    1,584    6%     26,459
+end chain accumulators            894    4%     16,215
+second products and squares       546    2%      9,251
+reciprocal square root          1,856    7%     22,619
+end reciprocal square root      1,839    7%     22,412
+roots                             504    2%     10,037
+end roots                         512    2%     10,127
+outputs                         2,014    8%     38,901
+F memory                        2,098    8%     76,815
+registers                         253    1%     12,449
+control and muxes                 756    3%      7,250
+shared                          6,568   26%     62,867
+u_factorizer                   24,994          382,248
+============================= ======= ===== ==========
+
+=================================== ======= ===== ==========
+sub-block                           cells   share area (um2)
+=================================== ======= ===== ==========
+matched filter, taps 3 to                 5            5,548
+matched filter, window and sum        2,518    7%     39,345
+recursion, pair and near units       19,056   57%    222,021
+tables, Y edges                         831    2%     16,997
+tables, phi and rotated                 834    2%     16,819
+tables, beta                            552    2%     10,859
+end rows, beta                          933    3%     44,355
+end rows, tap turn and write port     1,466    4%     17,557
+registers                               174    1%      8,557
+control and muxes                       725    2%      7,443
+shared                                1,077    3%      9,859
+u_prefilter                          33,714          467,830
+=================================== ======= ===== ==========
+
+=================== ======= ===== ==========
+sub-block           cells   share area (um2)
+=================== ======= ===== ==========
+state units          39,472   87%    465,176
+tap registers         1,577    3%     24,303
+end row taps          1,628    4%     72,409
+registers               197   <1%      9,678
+control and muxes     2,292    5%     23,792
+shared                   13   <1%         94
+u_trellis            45,179          595,452
+=================== ======= ===== ==========
+
+===================== ======= ===== ==========
+sub-block             cells   share area (um2)
+===================== ======= ===== ==========
+complex multipliers     6,426   31%     68,719
+multiplier operands       321    2%      6,827
+third multiplier        3,294   16%     36,109
+accumulation            2,012   10%     30,915
+rounding and peak       1,503    7%     16,533
+tap cross-products      3,882   19%     53,090
+operand latch             891    4%     13,614
+tap tables                789    4%     15,351
+W buffers                 692    3%    202,253
+registers                 163    1%      8,002
+control and muxes         453    2%      4,006
+shared                     74   <1%        548
+u_whitener             20,500          455,967
+===================== ======= ===== ==========
