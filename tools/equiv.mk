@@ -33,7 +33,11 @@ cd $(EQUIV_DIR) && $(EQCHECK) $(1).yaml > out/$(1).txt 2>&1; status=$$?; \
   exit $$status
 endef
 
-.PHONY: equiv
+.PHONY: equiv equiv-points
+
+# the compare points of a failed layout proof, added to the list that an ECO's next round forces
+equiv-points:
+	python3 tools/proof_points.py $(EQUIV_DIR)/out/layout.json $(EQUIV_POINTS_FILE)
 
 equiv: tools/equiv_rtl.yaml tools/equiv_layout.yaml
 	ls $(EQUIV_NETLIST) $(EQUIV_SYNTH_NETLIST) $(EQUIV_STAGES)/ladder.txt > /dev/null
