@@ -31,19 +31,25 @@ $(ECO_SOURCE)/.applied: $(ECO_BUILD)/source.sha
 # reruns when the content of its inputs changes
 ECO_RTL = python3 -c 'import json; print(" ".join("$(ECO_SOURCE)/" + f for f in json.load(open("$(ECO_SOURCE)/design.json"))["files"]))'
 ECO_FINAL := $(ECO_BUILD)/final
-.PHONY: eco-synth eco-edits eco-layout eco-equiv
+.PHONY: eco-synth eco-edits eco-layout eco-equiv eco-prove
 
 eco-synth: $(ECO_SOURCE)/.applied
 	$(MAKE) synth BUILD=$(ECO_BUILD) RTL_FILES="$$($(ECO_RTL))"
 
+# inputs that the proof of an earlier round found different are copied whole in the next
+ECO_FORCED := $(ECO_BUILD)/eco/forced.txt
+
 eco-edits: eco-synth
+	mkdir -p $(ECO_BUILD)/eco
+	touch $(ECO_FORCED)
 	$(MAKE) $(ECO_BUILD)/eco/edits.tcl
 
-$(ECO_BUILD)/eco/inputs.sha: $(ECO_BUILD)/synth/$(DESIGN).v $(BUILD)/final/$(DESIGN).odb flow/eco_diff.py flow/eco_netlist.py FORCE
+$(ECO_BUILD)/eco/inputs.sha: $(ECO_BUILD)/synth/$(DESIGN).v $(BUILD)/final/$(DESIGN).odb $(ECO_FORCED) flow/eco_diff.py \
+    flow/eco_netlist.py FORCE
 	$(call hash_inputs)
 
 $(ECO_BUILD)/eco/edits.tcl: $(ECO_BUILD)/eco/inputs.sha
-	python3 flow/eco_diff.py $(BUILD)/final/$(DESIGN).v $(ECO_BUILD)/synth/$(DESIGN).v $@ $(ECO_BUILD)/eco/diff.json \
+	ECO_FORCE=$(ECO_FORCED) python3 flow/eco_diff.py $(BUILD)/final/$(DESIGN).v $(ECO_BUILD)/synth/$(DESIGN).v $@ $(ECO_BUILD)/eco/diff.json \
 	    $(SYNTH_LIBERTY) $(call stage_log,release31/eco,diff)
 
 # on release 3.0's final database and sign-off wires, as make rebuilds them
@@ -76,3 +82,15 @@ eco-layout: eco-edits
 # the ECO's netlist against the patched RTL, through the patched synthesis
 eco-equiv: eco-layout
 	$(MAKE) equiv BUILD=$(ECO_BUILD) RTL_FILES="$$($(ECO_RTL))" EQUIV_NETLIST=$(ECO_FINAL)/$(DESIGN).v
+
+# rounds of layout and proof: the registers that a failed proof names get their whole cones in
+# the next round, until the proof passes, a round names nothing new, or the rounds run out
+ECO_ROUNDS ?= 3
+eco-prove:
+	rm -f $(ECO_FORCED)
+	for round in $$(seq 1 $(ECO_ROUNDS)); do \
+	    echo "eco round $$round"; \
+	    $(MAKE) eco-equiv && exit 0; \
+	    $(MAKE) equiv-points BUILD=$(ECO_BUILD) EQUIV_POINTS_FILE=$(abspath $(ECO_FORCED)) || exit 1; \
+	done; \
+	echo "eco: not proved after $(ECO_ROUNDS) rounds"; exit 1

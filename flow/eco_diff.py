@@ -111,6 +111,38 @@ for port in patched.outputs:
     if not same_function(port, port):
         changed.append(('<port>', port, port))
 
+# inputs that the equivalence proof of an earlier round found different, although they had passed
+# as unchanged: they differ only in states that the random patterns did not reach
+forced_path = os.environ.get('ECO_FORCE', '')
+forced_points = []
+if forced_path:
+    with open(forced_path) as handle:
+        forced_points = sorted(set(line.strip() for line in handle if line.strip()))
+listed = set((name, pin) for name, pin, _ in changed)
+forced_inputs = 0
+for point in forced_points:
+    name = point.split(':')[0]
+    base = name.split('$')[0]
+    if name in patched.outputs:
+        if ('<port>', name) not in listed:
+            changed.append(('<port>', name, name))
+            forced_inputs += 1
+        continue
+    matches = [cell for key, cell in patched_sources.items() if key.lstrip('\\') == base]
+    if not matches:
+        raise SystemExit('the proof names %s, which is no register or port of the patched netlist' % point)
+    key = eco_netlist.base_name(matches[0])
+    if key not in routed_sources:
+        continue
+    routed_name = routed_sources[key]
+    master, connections = patched.cells[matches[0]]
+    for pin, net in connections:
+        if direction(master, pin) == 'output' or (routed_name, pin) in listed:
+            continue
+        changed.append((routed_name, pin, net))
+        listed.add((routed_name, pin))
+        forced_inputs += 1
+
 # nets of the patched netlist, resolved to an existing driver or to a new gate
 lines = []
 resolved = {}
@@ -238,8 +270,10 @@ report = {
     'new_registers': len(new_registers),
     'removed_registers': len(removed_sources),
     'patterns': pattern_bits,
+    'forced_inputs': forced_inputs,
 }
 with open(report_path, 'w') as handle:
     json.dump(report, handle, indent=1, sort_keys=True)
-print('eco_diff: %d endpoints changed, %d cells new (%d registers), %d registers removed' %
-      (len(changed), sum(new_cells.values()), len(new_registers), len(removed_sources)))
+print('eco_diff: %d endpoints changed (%d of them named by the proof), %d cells new (%d registers), '
+      '%d registers removed' % (len(changed), forced_inputs, sum(new_cells.values()), len(new_registers),
+                                len(removed_sources)))
