@@ -85,7 +85,7 @@ eco-equiv: eco-layout
 
 # rounds of layout and proof: the registers that a failed proof names get their whole cones in
 # the next round, until the proof passes, a round names nothing new, or the rounds run out
-ECO_ROUNDS ?= 3
+ECO_ROUNDS ?= 5
 eco-prove:
 	rm -f $(ECO_FORCED)
 	for round in $$(seq 1 $(ECO_ROUNDS)); do \

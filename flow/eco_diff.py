@@ -26,6 +26,7 @@ scan_twins = {
     'sg13g2_dfrbp_2': 'sg13g2_sdfrbp_2',
 }
 scan_pins = {'SCD', 'SCE'}
+clock_reset_pins = {'CLK', 'RESET_B', 'SET_B'}
 
 
 def is_source(master):
@@ -137,7 +138,9 @@ for point in forced_points:
     routed_name = routed_sources[key]
     master, connections = patched.cells[matches[0]]
     for pin, net in connections:
-        if direction(master, pin) == 'output' or (routed_name, pin) in listed:
+        # a point is the register's next state: its clock, reset and scan pins keep their trees
+        if direction(master, pin) == 'output' or pin in clock_reset_pins or pin in scan_pins or \
+                (routed_name, pin) in listed:
             continue
         changed.append((routed_name, pin, net))
         listed.add((routed_name, pin))
