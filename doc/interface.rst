@@ -106,7 +106,7 @@ one every 1,185 cycles (throughput run). Release 3.0 measured 1,413 and
 With ``soft_ready`` held low from a burst's first sample, the input backs
 up and ``sample_ready`` stays low until the bursts in flight can move. A
 testbench that checks the factorizer's hold at the first sample holds
-``soft_ready`` low for 5,381 cycles from the first accepted sample, derived
+``soft_ready`` low for 5,375 cycles from the first accepted sample, derived
 in doc/plan.rst (Burst flow and throughput) from the stage-latency run
 (release 3.0 used 5,597).
 

@@ -1941,9 +1941,9 @@ fifth burst would have left it::
 
 Release 2.0's figures, X_f = 785 and P = 933, give the 5,597 cycles used in
 releases 2.0 and 3.0. In release 4.0 the stationary stream reaches its wait
-749 cycles after the last sample (the front pass starts at 432 in the
-stage-latency run and the wait is reached 317 cycles into it), so X_f = 749,
-P = 897 and the hold is 5,381 cycles. A later change of the RTL takes X_f
+748 cycles after the last sample (the stage-latency run's probe of the
+engine's front-done signal, 316 cycles into the front pass, which starts at
+432), so X_f = 748, P = 896 and the hold is 5,375 cycles. A later change of the RTL takes X_f
 again from its own stage-latency run and engine trace.
 
 Clocks, resets and crossings

@@ -17,6 +17,13 @@ FLAT = np.array([[1, 0, 0, 0, 0], [1, 0, 0, 0, 0]], dtype=complex)
 EQUAL_TAPS = np.array([[1, 1, 1, 1, 0], [0, 0, 0, 0, 0]], dtype=complex)
 TWO_TAPS = np.array([[1, 1, 0.1, 0, 0], [1j, 1j, 0.1j, 0, 0]]) / np.sqrt(2.01)
 LATE_PROFILE = np.array([0.09, 0.25, 0.49, 1, 1])
+EQUAL_PROFILE = np.ones(5)
+
+# Review channel B1 has the whitened taps 128, 0, 0, 0, 128 and -255, with 71% of the power in taps
+# 4 and 5. Its analogues take weak taps in place of its zeros, because without noise an estimate
+# over three taps leaves no residual and floors every pivot.
+B1_POWERS = np.array([0.25, 0.01, 0.01, 0.25, 1])
+B1_SHARE = 2 / 3
 NULL_COUNT = 4
 DATA = list(equalizer.DATA_LEFT) + list(equalizer.DATA_RIGHT)
 DETECTED_PART = 1620
@@ -36,8 +43,8 @@ def pack_beat(beat):
     return beat["soft"] | (beat["tag"] << 18) | (int(beat["first"]) << 30) | (int(beat["last"]) << 31)
 
 
-def soft_fields(beat):
-    fields = [(beat["soft"] >> (6 * b)) & 63 for b in range(3)]
+def soft_fields(soft):
+    fields = [(soft >> (6 * b)) & 63 for b in range(3)]
     return [field - 64 if field >= 32 else field for field in fields]
 
 
@@ -66,6 +73,7 @@ class CaseSet:
         self.framing = 0
         self.floored = 0
         self.census = None
+        self.notes = []
 
     def transfer(self, sample, tag, last=False, start=False):
         self.transfers.append(pack_sample(sample) | (tag << 48) | (int(last) << 60) | (int(start) << 63))
@@ -198,20 +206,69 @@ def saturating_burst(rng, code, tag, states):
             return symbols, samples, census
 
 
-# soft values of a burst decided with the stationary taps on the end rows too
-def beats_without_end_rows(result, tag, states):
+# The right half's recursion from Yhat, repeated beside the model so that the end rows can be
+# altered: rows lists the rows that keep their own coefficients and root, and the end coefficients
+# or roots can lose their lowest bit.
+def right_half(result, rows=None, cleared_roots=False, cleared_coefficients=False):
+    rows = result["end_rows"] if rows is None else rows
+    last = equalizer.LAST_DATA
+
+    def root(n):
+        if n not in rows:
+            return result["yp"][-1]
+        value = result["end_y"][last - n]
+        return value & ~1 if cleared_roots else value
+
+    end_beta = {}
+    for n in rows:
+        end_beta[n] = [None]
+        for k in range(1, 6):
+            product = equalizer.cmul(equalizer.conj(result["end_f"][n][k]), (root(n - k), 0))
+            value = equalizer.cmap(equalizer.sat, equalizer.cmap(equalizer.rnd, product, 27), 15)
+            end_beta[n].append((value[0] & ~1, value[1] & ~1) if cleared_coefficients else value)
+
+    u = {n: (0, 0) for n in range(last + 1, 148)}
+    for n in range(last, 86, -1):
+        total = equalizer.cmul(result["Yhat"][n], (root(n), 0))
+        for k in range(1, 6):
+            if n + k > last:
+                continue
+            coefficient = end_beta[n + k][k] if n + k in end_beta else result["beta"][k]
+            product = equalizer.cmul(coefficient, u[n + k])
+            total = (total[0] - 256 * product[0], total[1] - 256 * product[1])
+        u[n] = equalizer.cmap(equalizer.sat, equalizer.cmap(equalizer.rnd, total, 19), 13)
+    return u, end_beta
+
+
+# the repeated recursion must give the model's own coefficients and filtered samples
+def assert_right_half(result):
+    u, end_beta = right_half(result)
+    assert end_beta == result["end_beta"]
+    assert u == result["u_right"]
+
+
+def soft_values(result, tag, states, u_right, end_phi):
     modulation = equalizer.modulation_of(tag)
-    trellised = equalizer.trellis_direct(result["phi"], result["u_right"], result["u_left"], modulation,
-                                         equalizer.code_of(tag), states)
+    trellised = equalizer.trellis_direct(result["phi"], u_right, result["u_left"], modulation,
+                                         equalizer.code_of(tag), states, end_phi)
     traced = equalizer.traced_symbols_direct(trellised["t_words"], states, modulation)
-    return [{"soft": equalizer.soft_value(traced[n][0], traced[n][1], modulation)} for n in DATA]
+    return [equalizer.soft_value(traced[n][0], traced[n][1], modulation) for n in DATA]
+
+
+def model_soft(result):
+    return [beat["soft"] for beat in result["beats"]]
+
+
+# soft values with the stationary taps, coefficients and root on the end rows too
+def stationary_soft(result, tag, states):
+    return soft_values(result, tag, states, right_half(result, rows=[])[0], None)
 
 
 # the testbench's directed checks on soft values
-def directed_failures(beats, words):
+def directed_failures(soft, words):
     failures = 0
-    for beat, word in zip(beats, words):
-        for b, value in enumerate(soft_fields(beat)):
+    for value_word, word in zip(soft, words):
+        for b, value in enumerate(soft_fields(value_word)):
             if word >> (4 + b) & 1 and (value < 0) != bool(word >> b & 1):
                 failures += 1
             if word >> (8 + b) & 1 and abs(value) > 3:
@@ -220,42 +277,78 @@ def directed_failures(beats, words):
 
 
 def assert_directed(cases):
-    beats = [beat for burst in cases.bursts for beat in burst["result"]["beats"]]
-    assert len(cases.checks) == len(beats)
-    assert directed_failures(beats, cases.checks) == 0
+    soft = [value for burst in cases.bursts for value in model_soft(burst["result"])]
+    assert len(cases.checks) == len(soft)
+    assert directed_failures(soft, cases.checks) == 0
+
+
+def sign_words(symbols):
+    return [check_word(hard_bits(symbols[n], 1), 7, 0) for n in DATA]
+
+
+def rows_replaced(result, rows):
+    end_phi = dict(result["end_phi"])
+    for n in rows:
+        end_phi[n] = result["phi"]
+    return end_phi
+
+
+# A burst is decided by the end rows when the model decides every data symbol right and a sign of
+# the check words fails with the stationary taps, coefficients and root on the end rows. Its soft
+# values must also change with the stationary taps alone and with the stationary coefficients and
+# root alone, so that either half of that fault shows.
+def decided_by_end_rows(result, tag, states, symbols, words):
+    assert_right_half(result)
+    if errors(symbols, result) > 0 or directed_failures(model_soft(result), words) > 0:
+        return False
+    if directed_failures(stationary_soft(result, tag, states), words) == 0:
+        return False
+    base = model_soft(result)
+    if soft_values(result, tag, states, result["u_right"], rows_replaced(result, result["end_rows"])) == base:
+        return False
+    return soft_values(result, tag, states, right_half(result, rows=[])[0], result["end_phi"]) != base
+
+
+def tap_power(result):
+    return [sum(part ** 2 for c in range(2) for part in result["g"][c][k]) for k in range(6)]
+
+
+def late_share(result):
+    power = tap_power(result)
+    return sum(power[4:]) / max(1, sum(power))
+
+
+def rayleigh_channel(rng, profile):
+    taps = (rng.normal(size=(2, 5)) + 1j * rng.normal(size=(2, 5))) * np.sqrt(profile / 2)
+    return taps / np.sqrt(np.sum(np.abs(taps) ** 2, axis=1, keepdims=True))
+
+
+def b1_channel(rng):
+    taps = np.sqrt(B1_POWERS) * np.exp(2j * np.pi * rng.uniform(size=(2, 5)))
+    return taps / np.sqrt(np.sum(np.abs(taps) ** 2, axis=1, keepdims=True))
+
+
+CHANNELS = {
+    "late": lambda rng: rayleigh_channel(rng, LATE_PROFILE),
+    "equal": lambda rng: rayleigh_channel(rng, EQUAL_PROFILE),
+    "b1": b1_channel,
+}
 
 
 # Without noise and with LOAD at 0 the whitener follows the covariance of the quantization error
-# alone, which gives the whitened channel a sixth tap. Over channels whose power lies in their last
-# taps, the first draw that the end rows decide is kept: every data symbol right with them, and a sign
-# of the check words wrong with the stationary taps in their place.
-def late_burst(rng, code, tag, states):
-    for _ in range(1000):
-        taps = (rng.normal(size=(2, 5)) + 1j * rng.normal(size=(2, 5))) * np.sqrt(LATE_PROFILE / 2)
-        taps /= np.sqrt(np.sum(np.abs(taps) ** 2, axis=1, keepdims=True))
-        symbols, samples = channel.make_burst(rng, code, 1, taps, amplitude=500, snr_db=None)
+# alone, which gives the whitened channel a sixth tap. The first draw of the given channel kind that
+# the end rows decide, and whose whitened taps 4 and 5 carry at least the given share of the power,
+# is kept.
+def end_row_analogue(rng, code, tag, states, kind, share=0.0):
+    for _ in range(2000):
+        symbols, samples = channel.make_burst(rng, code, 1, CHANNELS[kind](rng), amplitude=500, snr_db=None)
         result = equalizer.equalize_burst_direct(samples, tag, 0, states)
-        power = [sum(part ** 2 for c in range(2) for part in result["g"][c][k]) for k in range(6)]
-        if sum(power[4:]) <= sum(power[:4]) or errors(symbols, result) > 0:
+        if result["floored"] or late_share(result) < share:
             continue
-        words = [check_word(hard_bits(symbols[n], 1), 7, 0) for n in DATA]
-        if directed_failures(beats_without_end_rows(result, tag, states), words) > 0:
+        words = sign_words(symbols)
+        if decided_by_end_rows(result, tag, states, symbols, words):
             return symbols, samples, words
-    raise RuntimeError("no draw is decided by the end rows")
-
-
-def beats_with_end_taps(result, tag, end_phi, states):
-    modulation = equalizer.modulation_of(tag)
-    trellised = equalizer.trellis_direct(result["phi"], result["u_right"], result["u_left"], modulation,
-                                         equalizer.code_of(tag), states, end_phi)
-    traced = equalizer.traced_symbols_direct(trellised["t_words"], states, modulation)
-    return [equalizer.soft_value(traced[n][0], traced[n][1], modulation) for n in DATA]
-
-
-def row_replaced(result, n):
-    end_phi = dict(result["end_phi"])
-    end_phi[n] = result["phi"]
-    return end_phi
+    raise RuntimeError(f"no {kind} draw is decided by the end rows")
 
 
 def null_channel(rng):
@@ -265,35 +358,111 @@ def null_channel(rng):
 
 
 # Both antennas see the same four spectral nulls, so the factor converges slowly from the burst's end.
-# The first draw whose soft values change when either the first or the last end row takes the
-# stationary taps is kept.
+# The first draw is kept whose soft values change when end row 144 or end row 139 takes the
+# stationary taps, and when the recursion takes the stationary coefficients and root on the end rows.
+def depends_on_end_rows(result, tag, states):
+    assert_right_half(result)
+    base = model_soft(result)
+    for n in (equalizer.LAST_DATA, equalizer.LAST_DATA - equalizer.END_ROWS + 1):
+        if soft_values(result, tag, states, result["u_right"], rows_replaced(result, [n])) == base:
+            return False
+    return soft_values(result, tag, states, right_half(result, rows=[])[0], result["end_phi"]) != base
+
+
 def end_row_burst(rng, code, tag, states):
-    rows = [equalizer.LAST_DATA, equalizer.LAST_DATA - equalizer.END_ROWS + 1]
     for _ in range(500):
         symbols, samples = channel.make_burst(rng, code, 1, null_channel(rng), amplitude=500, snr_db=25)
         result = equalizer.equalize_burst_direct(samples, tag, DEFAULT_LOAD, states)
-        base = [beat["soft"] for beat in result["beats"]]
-        if all(beats_with_end_taps(result, tag, row_replaced(result, n), states) != base for n in rows):
+        if depends_on_end_rows(result, tag, states):
             return symbols, samples
-    raise RuntimeError("no draw depends on both the first and the last end row")
+    raise RuntimeError("no draw depends on the first and the last end row and on the end coefficients")
 
 
 def end_taps_bit_cleared(result):
     return {n: [(tap[0], tap[1] & ~1) for tap in taps] for n, taps in result["end_phi"].items()}
 
 
+# soft values with bit 0 cleared in every end root as the recursion takes it, in both parts of every
+# end coefficient, and in the imaginary parts of the end rows' taps, the rarest change first; a
+# recursion that gives the model's filtered samples leaves the soft values as they are
+def lowest_bit_variants(result, tag, states):
+    for cleared in ({"cleared_roots": True}, {"cleared_coefficients": True}):
+        u_right = right_half(result, **cleared)[0]
+        yield model_soft(result) if u_right == result["u_right"] else soft_values(result, tag, states, u_right,
+                                                                                  result["end_phi"])
+    yield soft_values(result, tag, states, result["u_right"], end_taps_bit_cleared(result))
+
+
+def depends_on_lowest_bits(result, tag, states):
+    assert_right_half(result)
+    base = model_soft(result)
+    return all(soft != base for soft in lowest_bit_variants(result, tag, states))
+
+
 # Over the channels of end_row_burst, the first draw without symbol errors whose soft values change
-# when the imaginary parts of the end rows' taps lose their lowest bit is kept.
+# with each of the three lowest-bit faults is kept.
 def end_bit_burst(rng, code, tag, states):
-    for _ in range(2000):
+    for _ in range(3000):
         symbols, samples = channel.make_burst(rng, code, 1, null_channel(rng), amplitude=500, snr_db=30)
         result = equalizer.equalize_burst_direct(samples, tag, DEFAULT_LOAD, states)
-        if errors(symbols, result) > 0:
-            continue
-        base = [beat["soft"] for beat in result["beats"]]
-        if beats_with_end_taps(result, tag, end_taps_bit_cleared(result), states) != base:
+        if errors(symbols, result) == 0 and depends_on_lowest_bits(result, tag, states):
             return symbols, samples
-    raise RuntimeError("no draw depends on the lowest bit of the end rows' taps")
+    raise RuntimeError("no draw depends on the lowest bit of the end taps, coefficients and roots")
+
+
+# Samples 145 to 147 less the tail's response saturate to 11 bits. The matched filter of rows 140
+# to 144 is formed again with that difference kept at 12 bits, or wrapped to 11 bits, and the right
+# half filtered from it.
+def tail_forms(result):
+    g = result["g"]
+    forms = {"observed": {}, "wide": {}, "wrapped": {}}
+    for c in range(2):
+        for m in range(145, 148):
+            difference = equalizer.csub(result["z"][c][m], equalizer.csum(g[c][m - j] for j in range(145, m + 1)))
+            forms["observed"][c, m] = equalizer.cmap(equalizer.sat, difference, 11)
+            forms["wide"][c, m] = difference
+            forms["wrapped"][c, m] = equalizer.cmap(lambda x: (x + 1024) % 2048 - 1024, difference)
+    return forms
+
+
+def tail_saturations(result):
+    forms = tail_forms(result)
+    return sum(1 for key in forms["observed"] if forms["observed"][key] != forms["wide"][key])
+
+
+def soft_with_tail(result, tag, states, form):
+    forms = tail_forms(result)
+    g = result["g"]
+    Yhat = dict(result["Yhat"])
+    for n in range(140, equalizer.LAST_DATA + 1):
+        Y = result["Y"][n]
+        for c in range(2):
+            for k in range(6):
+                if n + k in range(145, 148):
+                    change = equalizer.csub(forms[form][c, n + k], forms["observed"][c, n + k])
+                    Y = equalizer.cadd(Y, equalizer.cmul(equalizer.conj(g[c][k]), change))
+        Yhat[n] = equalizer.cmap(equalizer.sat, equalizer.cmap(equalizer.rnd, Y, result["r"] - 3), 18)
+    return soft_values(result, tag, states, right_half(dict(result, Yhat=Yhat))[0], result["end_phi"])
+
+
+def depends_on_tail_saturation(result, tag, states):
+    assert_right_half(result)
+    assert soft_with_tail(result, tag, states, "observed") == model_soft(result)
+    base = model_soft(result)
+    return tail_saturations(result) > 0 and all(soft_with_tail(result, tag, states, form) != base
+                                                for form in ("wide", "wrapped"))
+
+
+# Full-scale samples in place of samples 145 to 147, drawn until the difference saturates and the
+# soft values change when it is kept at 12 bits or wrapped to 11 instead.
+def tail_saturating_burst(rng, code, tag, states):
+    for _ in range(500):
+        symbols, samples = channel.make_burst(rng, code, 1, TWO_TAPS, amplitude=600, snr_db=45)
+        replace_samples(rng, samples, [145, 146, 147], 2040)
+        result = equalizer.equalize_burst_direct(samples, tag, DEFAULT_LOAD, states)
+        if depends_on_tail_saturation(result, tag, states):
+            return symbols, samples
+    raise RuntimeError("no draw turns on the saturation of samples 145 to 147 less the tail")
 
 
 def workload(rng):
@@ -400,7 +569,47 @@ def limits(rng):
                                           amplitude=2600, snr_db=30)
     assert channel.saturated_fraction(samples) > 0.2
     cases.add(samples, make_tag(0, 2, 6, 1), symbols=symbols)
+
+    tag = make_tag(0, 3, 3, 1)
+    symbols, samples = tail_saturating_burst(rng, 3, tag, STATES)
+    result = cases.add(samples, tag, symbols=symbols)
+    assert depends_on_tail_saturation(result, tag, STATES)
+    cases.notes.append(f"samples 145 to 147 less the tail: {tail_saturations(result)} parts saturated")
+
+    # at the reset LOAD every pivot of the prefilter floors, and none of the noise covariance's
+    result = cases.add(zero, make_tag(0, 4, 0, 1))
+    assert not result["floored"]
+    assert all(pivot < 256 for pivot in result["pp"] + result["end_pivots"])
+
+    # training samples that drive an entry of the noise covariance's factor to -2^23 - 2^23 j, the
+    # widest operand of the engine's complex multiply-accumulate (design review, H1)
+    samples, code = extreme_factor_burst()
+    result = cases.add(samples, make_tag(0, 5, code, 1), load=0x400)
+    assert result["L"][2][1] == (-8388608, -8388608)
     return cases
+
+
+def extreme_factor_burst():
+    code = 1
+    training = equalizer.training_symbols(code)
+    gains = [(1654, -2048), (2047, 2047)]
+    free = [
+        {4: (-2048, 2047), 5: (2047, 1497), 6: (-2044, 2047), 7: (-174, 2047), 8: (2047, -1984), 25: (2047, -2048)},
+        {4: (-2048, -2048), 5: (677, 1192), 6: (-2048, 3), 7: (1887, 2047), 8: (1961, -60), 25: (2047, 1612)},
+    ]
+    samples = [((0, 0), (0, 0))] * 148
+    for j in range(26):
+        parts = []
+        for antenna in range(2):
+            if j in free[antenna]:
+                parts.append(free[antenna][j])
+            elif 9 <= j <= 24:
+                symbol = training[j - 5]
+                parts.append(tuple(max(-2048, min(2047, part * symbol)) for part in gains[antenna]))
+            else:
+                parts.append((0, 0))
+        samples[61 + j] = tuple(parts)
+    return samples, code
 
 
 def gmsk_lowsir(rng):
@@ -455,8 +664,9 @@ def v1(rng):
         cases.checks += [check_word(hard_bits(symbols[n], 1), 7, 0) for n in DATA]
 
     tag = make_tag(5, 2, 7, 1)
-    symbols, samples, words = late_burst(rng, 7, tag, STATES)
-    cases.add(samples, tag, load=0, symbols=symbols)
+    symbols, samples, words = end_row_analogue(rng, 7, tag, STATES, "late", share=0.5)
+    result = cases.add(samples, tag, load=0, symbols=symbols)
+    assert decided_by_end_rows(result, tag, STATES, symbols, words)
     cases.checks += words
     assert_directed(cases)
     return cases
@@ -514,8 +724,9 @@ def states8(rng):
     cases.checks += [0] * len(DATA)
 
     tag = make_tag(22, 4, 7, 1)
-    symbols, samples, words = late_burst(rng, 7, tag, 8)
-    cases.add(samples, tag, load=0, symbols=symbols)
+    symbols, samples, words = end_row_analogue(rng, 7, tag, 8, "late", share=0.5)
+    result = cases.add(samples, tag, load=0, symbols=symbols)
+    assert decided_by_end_rows(result, tag, 8, symbols, words)
     cases.checks += words
     assert_directed(cases)
     return cases
@@ -527,7 +738,8 @@ def edges(rng):
         code = 3 + 2 * index
         tag = make_tag(17, index, code, 1)
         symbols, samples = end_row_burst(rng, code, tag, STATES)
-        cases.add(samples, tag, symbols=symbols)
+        result = cases.add(samples, tag, symbols=symbols)
+        assert depends_on_end_rows(result, tag, STATES)
     return cases
 
 
@@ -537,13 +749,33 @@ def edge_bits(rng):
         tag = make_tag(9, index, code, 1)
         symbols, samples = end_bit_burst(rng, code, tag, STATES)
         result = cases.add(samples, tag, symbols=symbols)
-        base = [beat["soft"] for beat in result["beats"]]
-        assert beats_with_end_taps(result, tag, end_taps_bit_cleared(result), STATES) != base
+        assert errors(symbols, result) == 0 and depends_on_lowest_bits(result, tag, STATES)
+    return cases
+
+
+# Port-level analogues of the model check's noise-free six-tap bursts: two of the late profile, two
+# of the equal profile and two of review channel B1's kind, each decided by the end rows.
+def end_rows(rng):
+    cases = CaseSet("end_rows")
+    draws = [("late", 0, 0.0), ("late", 6, 0.0), ("equal", 2, 0.0), ("equal", 5, 0.0), ("b1", 1, B1_SHARE),
+             ("b1", 4, B1_SHARE)]
+    for index, (kind, code, share) in enumerate(draws):
+        tag = make_tag(13, index, code, 1)
+        symbols, samples, words = end_row_analogue(rng, code, tag, STATES, kind, share)
+        result = cases.add(samples, tag, load=0, symbols=symbols)
+        assert not result["floored"] and late_share(result) >= share
+        assert decided_by_end_rows(result, tag, STATES, symbols, words)
+        cases.checks += words
+        wrong = [n for n, value in zip(DATA, stationary_soft(result, tag, STATES))
+                 if directed_failures([value], [words[DATA.index(n)]]) > 0]
+        cases.notes.append(f"{kind} code {code}: taps 4 and 5 {100 * late_share(result):.0f}% of the power, "
+                           f"stationary end rows wrong at {wrong}")
+    assert_directed(cases)
     return cases
 
 
 GENERATORS = [workload, maxmetric, oldtaps, correlated, loadchange, framing, limits, gmsk_lowsir, flat,
-              gmsk_mixed, v1, v2, states8, edges, edge_bits]
+              gmsk_mixed, v1, v2, states8, edges, edge_bits, end_rows]
 
 
 def build(seed_base=2024):
@@ -567,6 +799,8 @@ def main():
                   f"{cases.census['zero']}, part {DETECTED_PART} or more {cases.census['detected']}, "
                   f"unclamped with a part {EXACT_PART} or more {cases.census['exact']}, part over 4095 "
                   f"{cases.census['wide']}")
+        for note in cases.notes:
+            print(f"{'':12s} {note}")
     return 0
 
 

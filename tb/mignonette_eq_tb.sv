@@ -28,8 +28,8 @@ module mignonette_eq_tb;
   localparam int trellis_states = 4;
 `endif
 
-  // rst_n in cycles after a burst's last sample, from just past the whitener's end (786, budget 790)
-  // to before the earliest first beat (786 + 132 recursion samples + 122 trellis steps)
+  // rst_n in cycles after a burst's last sample, from past the whitener's end (budget 745) to before
+  // the earliest first beat (the filter pass, 259 cycles without a hold, and 122 trellis steps later)
   localparam int prefilter_first = 800;
   localparam int prefilter_last = 1000;
   localparam int prefilter_step = 25;
@@ -38,10 +38,11 @@ module mignonette_eq_tb;
   localparam int backed_up_cycles = 3000;
 
   // a factorizer that took a burst while the burst ahead still waited for its filter pass would
-  // accept bursts every 933 cycles, each leaving it 785 cycles after its last sample; the hold ends
-  // one such period after the fifth burst would have left it, so its release meets a Cholesky
-  localparam int unheld_accept_period = 933;
-  localparam int unheld_factorizer_exit = 785;
+  // leave it when the engine reaches its filter-pass wait, X_f cycles after the last sample, and
+  // accept a burst every X_f + 148 cycles; the hold ends one such period after the fifth burst would
+  // have left it, so its release meets a Cholesky
+  localparam int unheld_factorizer_exit = 748;
+  localparam int unheld_accept_period = unheld_factorizer_exit + 148;
   localparam int release_hold_cycles = 4 * unheld_accept_period + 147 + unheld_factorizer_exit + unheld_accept_period;
 
   // one burst ahead of the factorizer's exit, one in each W buffer and one in each T buffer
@@ -331,6 +332,17 @@ module mignonette_eq_tb;
   // bit that was sent, and a small magnitude for a point on that bit's decision boundary
   int sign_checks = 0;
   int small_checks = 0;
+  int listed_signs = 0;
+  int listed_smalls = 0;
+
+  // the checks that the check words of the set just loaded ask for
+  task automatic list_checks();
+    for (int line = 0; line < set_checks; line++)
+      for (int b = 0; b < 3; b++) begin
+        listed_signs += check_mem[line][4 + b];
+        listed_smalls += check_mem[line][8 + b];
+      end
+  endtask
 
   task automatic check_directed(logic [17:0] data, logic [11:0] check);
     logic signed [5:0] value;
@@ -1064,26 +1076,18 @@ module mignonette_eq_tb;
     drain(200);
   endtask
 
-  // every check that the set's check words list must have run
+  // every check that the sets' check words list must have run
   task automatic expect_directed_counts(string name);
-    int signs;
-    int smalls;
-    signs = 0;
-    smalls = 0;
-    for (int line = 0; line < set_checks; line++)
-      for (int b = 0; b < 3; b++) begin
-        signs += check_mem[line][4 + b];
-        smalls += check_mem[line][8 + b];
-      end
     $display("%s: %0d signs and %0d boundary magnitudes checked", name, sign_checks, small_checks);
-    if (set_checks == 0 || sign_checks != signs || small_checks != smalls)
-      fail($sformatf("%s: %0d signs and %0d magnitudes checked, the set lists %0d and %0d", name,
-        sign_checks, small_checks, signs, smalls));
+    if (listed_signs + listed_smalls == 0 || sign_checks != listed_signs || small_checks != listed_smalls)
+      fail($sformatf("%s: %0d signs and %0d magnitudes checked, the sets list %0d and %0d", name,
+        sign_checks, small_checks, listed_signs, listed_smalls));
   endtask
 
   // runs
   task automatic run_workload(string name);
     load_set(name);
+    list_checks();
     send_list(every_burst(), 3000);
     drain(600);
     check_counters(name);
@@ -1169,15 +1173,16 @@ module mignonette_eq_tb;
     check_counters("backpressure with every buffer full");
   endtask
 
-  // bursts back to back behind one long soft_ready hold (design review A2), the sets with large
-  // step-144 terms first, so the bursts held at the filter pass are the ones whose tables matter
+  // bursts back to back behind one long soft_ready hold (design review A2), the bursts decided by
+  // the end rows first, so that the bursts held before their filter pass are the ones whose end
+  // rows matter
   task automatic hold_past_factorizer();
     string names [$];
     bit sent;
     longint first_taken;
     int held;
     int out_base;
-    names = {"edges", "edge_bits", "workload", "edges", "edge_bits"};
+    names = {"end_rows", "edges", "edge_bits", "workload"};
     out_base = bursts_out;
     gap_mode = 0;
     ready_mode = 3;
@@ -1223,6 +1228,7 @@ module mignonette_eq_tb;
     ready_mode = mode;
     foreach (names[i]) begin
       load_set(names[i]);
+      list_checks();
       send_list(every_burst(), 0);
     end
     drain(0);
@@ -1259,9 +1265,9 @@ module mignonette_eq_tb;
     if (gmsk_beats == 0 || psk_beats == 0) fail("no mix of GMSK and 8PSK beats");
   endtask
 
-  task automatic run_directed(string name);
-    run_sets({name}, 1);
-    expect_directed_counts(name);
+  task automatic run_directed(string names [$]);
+    run_sets(names, 1);
+    expect_directed_counts(test);
   endtask
 
   task automatic run_loadchange();
@@ -1766,8 +1772,8 @@ module mignonette_eq_tb;
       "framing": run_framing();
       "limits": run_sets({"limits"}, 1);
       "gmsk": run_gmsk();
-      "v1": run_directed("v1");
-      "v2": run_directed("v2");
+      "v1": run_directed({"v1", "end_rows"});
+      "v2": run_directed({"v2"});
       "metrics": run_sets({"maxmetric", "oldtaps", "correlated", "flat", "edges", "edge_bits"}, 0);
       "loadchange": run_loadchange();
       "registers": run_registers();

@@ -17,10 +17,11 @@ module backpressure_tb;
   localparam logic [7:0] addr_bursts_out = 8'h05;
   localparam logic [7:0] addr_framing = 8'h06;
 
-  // with soft_ready free, bursts offered back to back are accepted every 933 cycles, and each
-  // leaves the factorizer 785 cycles after its last sample
-  localparam int accept_period = 933;
-  localparam int factorizer_exit = 785;
+  // a factorizer without the hold at the first sample would let each burst go when the engine
+  // reaches its filter-pass wait, 748 cycles after the last sample (stage-latency run), and accept
+  // one every 748 + 148 cycles
+  localparam int factorizer_exit = 748;
+  localparam int accept_period = factorizer_exit + samples_per_burst;
   localparam int fifth_accepted = 4 * accept_period;
   localparam int fifth_factored = fifth_accepted + samples_per_burst - 1 + factorizer_exit;
 
@@ -33,9 +34,9 @@ module backpressure_tb;
   // plusargs
   string release_mode = "full";
   string cases = "tests/cases";
-  // the edges set's step-144 terms reach the prefilter's tables, which the workload's barely do, and
-  // the soft values of edge_bits turn on the lowest bit of e_148 and e_149
-  string set_name = "workload,edges,edge_bits";
+  // the soft values of edges, edge_bits and end_rows turn on the end rows' taps, coefficients and
+  // roots, which the bursts held behind the factorizer must keep
+  string set_name = "workload,edges,edge_bits,end_rows";
   int unsigned seed = 1;
   int repeats = 2;
   int hold_cycles = hold_default;
@@ -256,11 +257,14 @@ module backpressure_tb;
   bit waiting = 1'b0;
   logic [31:0] waiting_beat;
 
-  // a changed LOAD is written at least 24 cfg_clk cycles ahead of the burst's first sample
+  // a changed LOAD is written at least 24 cfg_clk cycles ahead of the burst's first sample, with the
+  // last sample of the burst before it withdrawn
   task automatic update_load(int b);
     logic [23:0] wanted;
     wanted = load_lines[b % set_bursts][23:0];
     if (wanted == current_load) return;
+    sample_valid = 1'b0;
+    sample_last = 1'b0;
     reg_write_word(addr_load, {8'h0, wanted});
     current_load = wanted;
     repeat (25) @(posedge cfg_clk);

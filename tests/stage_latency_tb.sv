@@ -9,6 +9,7 @@
 `define PROBE_FACTOR (dut.factor_valid & dut.factor_ready)
 `define PROBE_FRONT (dut.whitened_valid & dut.whitened_ready)
 `define PROBE_WHITENER_END dut.samples_done
+`define PROBE_FRONT_DONE dut.engine_front_done
 `define PROBE_TRELLIS_OFFERED dut.burst_valid
 `define PROBE_TRELLIS_END dut.burst_done
 
@@ -22,8 +23,9 @@ module stage_latency_tb;
   localparam int max_bursts = 64;
 
   // table rows
-  localparam int stages = 9;
+  localparam int stages = 10;
   localparam int y5_stage = 5;
+  localparam int front_done_stage = 6;
   localparam string stage_name [stages] = '{
     "estimate accepted by the factorizer",
     "factorizer result offered (factor_valid)",
@@ -31,13 +33,14 @@ module stage_latency_tb;
     "factorizer result accepted by the whitener",
     "whitener end (samples_done)",
     "prefilter y_5 known",
+    "engine at its filter-pass wait (front done)",
     "burst offered to the trellis (burst_valid)",
     "trellis end (burst_done)",
     "last soft beat"
   };
 
   // a handshake counts at the edge that transfers, a flag at the edge that sets it
-  localparam bit stage_handshake [stages] = '{1, 0, 1, 1, 0, 0, 0, 0, 1};
+  localparam bit stage_handshake [stages] = '{1, 0, 1, 1, 0, 0, 0, 0, 0, 1};
 
   string cases = "tests/cases";
   string set_name = "workload";
@@ -205,9 +208,10 @@ module stage_latency_tb;
       record(3, `PROBE_FACTOR === 1'b1, cycle + 1);
       record(4, `PROBE_WHITENER_END === 1'b1, cycle);
       record(y5_stage, `PROBE_Y5 === 1'b1, cycle);
-      record(6, `PROBE_TRELLIS_OFFERED === 1'b1, cycle);
-      record(7, `PROBE_TRELLIS_END === 1'b1, cycle);
-      record(8, soft_valid === 1'b1 && soft_ready && soft_last === 1'b1, cycle + 1);
+      record(front_done_stage, `PROBE_FRONT_DONE === 1'b1, cycle);
+      record(7, `PROBE_TRELLIS_OFFERED === 1'b1, cycle);
+      record(8, `PROBE_TRELLIS_END === 1'b1, cycle);
+      record(9, soft_valid === 1'b1 && soft_ready && soft_last === 1'b1, cycle + 1);
 
       if (soft_valid === 1'b1 && soft_ready) begin
         if (beat_count >= set_beats) fail("beat beyond the expected ones");
@@ -244,7 +248,7 @@ module stage_latency_tb;
     $display("  %-46s %8s %8s", "stage", "cycles", "step");
     earlier = 0;
     for (int stage = 0; stage < stages; stage++) begin
-      if (stage == y5_stage) begin
+      if (stage == y5_stage || stage == front_done_stage) begin
         $display("  %-46s %8d %8s   (cycle %0d, %0d after the front pass start)", stage_name[stage],
                  since_last(stage, b), "", event_cycle[stage][b], event_cycle[stage][b] - event_cycle[2][b]);
       end else begin
