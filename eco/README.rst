@@ -26,19 +26,22 @@ the patched synthesis and that to the patched RTL.
 failed layout proof names as different, whose inputs passed as unchanged on
 the random patterns, have their whole input cones copied in the next round
 (flow/eco_diff.py reads them from build/release31/eco/forced.txt), until the
-proof passes, a round names nothing new, or the rounds (``ECO_ROUNDS``, 3)
+proof passes, a round names nothing new, or the rounds (``ECO_ROUNDS``, 5)
 run out.
 
 On release 4.0's final database, a one-bit stand-in change of the
 prefilter (bit 0 of the tap turn's sum cleared) changed 201 inputs by the
-random patterns and added 10,020 cells. The first proof named 16 registers
-of the stationary row's rotated taps, the second 16 more, and the third
-round was proved equal to the patched synthesis, and that to the patched
-RTL (10,112 cells added, 2,380 swept, 0 DRC). The layout then misses setup
-by 13.47 ns and hold by 1.52 ns at the slow corner in the router's timer,
-because the copied cones are placed without timing and repaired once, so
-the stage gives a proved netlist but not yet a closed layout for a change
-that synthesis spreads this far.
+random patterns and added 10,020 cells. The proofs of the first three
+rounds named 16, 14 and 2 registers of the stationary row's rotated taps,
+and the fourth round was proved equal to the patched synthesis, and that to
+the patched RTL (32 registers forced, 10,111 cells added, 2,380 swept, no
+router violation). The layout then misses setup by 1.913 ns at the slow
+corner in the router's timer (hold +0.085 ns), because the copied cones are
+placed from their drivers' positions and repaired once, so the stage gives
+a proved netlist but not yet a closed layout for a change that synthesis
+spreads this far. A first version that also forced the clock, reset and
+scan pins of the named registers hooked them straight to a clock gate's
+output and missed setup by 13.47 ns.
 
 The stage was tried on release 3.0's database. On a one-bit stand-in
 change of the prefilter both targets pass (485 cells added). On an RTL of
