@@ -69,10 +69,10 @@ bench-root: tests/reciprocal_sqrt_tb.sv rtl/reciprocal_sqrt.v
 # back-to-back bursts behind a long soft_ready hold, released at once and then in random pulses
 BACKPRESSURE_SEED ?= 1
 
-bench-backpressure: tests/backpressure_tb.sv tests/unit_checks.sv $(RTL_FILES)
+bench-backpressure: tests/backpressure_tb.sv tests/unit_checks.sv tests/end_row_check.sv $(RTL_FILES)
 	@mkdir -p $(BUILD)/bench_backpressure $(REPORTS)
 	printf '%s\n' -DFUNCTIONAL $(RTL_FILES) $(foreach f,$(SRAM_MODELS) $(CELL_MODELS),'-v $(f)') \
-	    tests/backpressure_tb.sv tests/unit_checks.sv > $(BUILD)/bench_backpressure/files.f
+	    tests/backpressure_tb.sv tests/unit_checks.sv tests/end_row_check.sv > $(BUILD)/bench_backpressure/files.f
 	$(call SIMULATE_RUN,$(BUILD)/bench_backpressure/files.f,backpressure_tb,+release=full) 2>&1 \
 	    | tee $(REPORTS)/bench_backpressure_full.log; test $${PIPESTATUS[0]} -eq 0
 	grep -q '^BENCH PASS' $(REPORTS)/bench_backpressure_full.log
