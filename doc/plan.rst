@@ -565,8 +565,9 @@ real part (the first tap) and the imaginary part (the second), then 12 - 2l
 steps for s_l, l = 1 to 5, with k falling and both components at each k.
 The s0 steps take the tap pairs (4, 5) of both components first, so after
 two steps the partial sum holds the squares of g_4 in its real part and
-those of g_5 in its imaginary part. p_45 is captured as the sum of the two
-parts and p_5 as the imaginary part. The first two steps of s_1 are x_45,
+those of g_5 in its imaginary part. That partial sum is captured as it
+stands, and the factorizer's load path forms p_45 as the sum of its two
+parts and takes p_5 as its imaginary part. The first two steps of s_1 are x_45,
 which is captured from the partial sum as in release 3.0. Each value is held
 in a register of its own with a valid bit, the tail powers and s0 with r,
 and the factorizer loads T_l and the corner entries of the end matrix
