@@ -9,19 +9,74 @@ datapath runs at 156 MHz from ``clk`` and the register port at 50 MHz from
 ``cfg_clk``. The baseband carries two instances. Each serves 24 carriers
 and receives at most one burst per 3,000 ``clk`` cycles.
 
-These notes describe release 3.0 (commit 593c7e3, whose layout is that of
-52c5787), the area revision of the 4-state block. It keeps the ports, registers, clocks, modes and constraints
-of release 2.0 (commit 7e34722) with a smaller netlist (135,297 cells at
-synthesis, the SRAMs aside) on a smaller outline. Release 2.0 and release
-1.0 (commit 7d209f9, the 8-state block) have their own notes in those
-commits. The figures below come from the whole sign-off run of release 3.0
-on a fresh clone, which ended SIGNOFF PASS in the whole sign-off and in the
-release run, and from the hand-off views built from the same final DEF
-(runs/release_3.0.rst).
+These notes describe release 4.0 (commit 0e45442, whose RTL, constraints and
+flow are those of b4fe895). It gives the last six rows of the right
+half-burst a factor of their own, the remedy for review finding P11, and
+keeps the ports, stream protocol, register map, clocks, modes, port budgets
+and pin sides of release 3.0 (commit 593c7e3). The netlist is larger
+(142,160 cells at synthesis against 135,297, the SRAMs aside) and sits on a
+larger outline. Releases 3.0, 2.0 (commit 7e34722) and 1.0 (commit 7d209f9,
+the 8-state block) have their own notes in those commits. The figures below
+come from the whole sign-off run of b4fe895 on a fresh clone with an empty
+build folder, which ended SIGNOFF PASS with 29 checks passed, from the
+project's own checks in the same run, and from the hand-off views and the
+views check built from the same final DEF. The sign-off record is committed
+in 0e45442 (runs/signoff.csv).
 
 The ports, streams, registers and resets are specified in the interface
 specification (doc/interface.rst) and the block itself in the block
 specification (doc/plan.rst).
+
+Changes from release 3.0
+------------------------
+
+A chip that integrates release 3.0 keeps its port connections, constraints
+and register software. The hard block itself is new, so every view of the
+hand-off must be replaced, the placement slot grown to the new outline and
+the pins taken again from the abstract (Outline and pins). The timing of
+the streams changes as below.
+
+=================================================== ============ ============ ==========================================
+figure                                              release 3.0  release 4.0  run
+=================================================== ============ ============ ==========================================
+last sample to last soft value, ``soft_ready`` high 1,413        1,362        workload and throughput runs, release 4.0
+                                                                              sign-off
+bursts offered back to back, cycles between bursts  1,160        1,185        throughput run, release 4.0 sign-off
+first-sample hold, end after the previous burst's   1,012        1,037        doc/plan.rst, Burst flow and throughput
+last sample
+``soft_ready`` low in the backpressure run, from    5,597        5,375        backpressure run, release 4.0 sign-off
+the first accepted sample
+=================================================== ============ ============ ==========================================
+
+The figures are ``clk`` cycles. The last soft value of a burst leaves 51
+cycles earlier than in release 3.0, and the latency is the same for a burst
+alone and for bursts offered back to back. Bursts offered back to back are
+accepted 25 cycles further apart. Both remain well inside the limits of
+1,500 cycles of latency and one burst per 3,000 cycles.
+
+``sample_ready`` stays low at a burst's first sample until the burst ahead
+has left the factorizer, which happens when its last engine job, a tap of
+the end rows, ends. With every unit free that is 1,037 cycles after the
+previous burst's last sample, so the next first sample is accepted 1,038
+cycles after it at the earliest (doc/interface.rst, Streams). A front end
+that offers bursts closer than that holds the samples while
+``sample_ready`` is low, as with release 3.0, now for up to 25 cycles
+longer. A chip-level test that holds ``soft_ready`` low to check this hold
+takes 5,375 cycles from the first accepted sample, derived in doc/plan.rst
+(Burst flow and throughput).
+
+For the same samples, release 4.0 gives other soft values than release 3.0
+at the end of the right half. Rows 139 to 144 of the right half have their
+own factor rows, roots and filter coefficients, taken from the truncated
+autocorrelation at the burst's end, and the right half's recursion starts
+from them at row 144 (review finding P11, doc/design_review.rst). The
+expected outputs of the testbench's case sets (tests/cases), which the
+bit-exact model writes, differ between 593c7e3 and 0e45442 in 96 of the
+3,944 beats of the eight 4-state sets whose samples are unchanged. Every
+difference lies at right-half symbols 105 to 144, 50 of them at symbols 139
+to 144, and one soft value changes its sign. Reference soft values taken
+from release 3.0 must therefore be generated again from the model of release
+4.0 (model/equalizer.py).
 
 Placement in the baseband
 -------------------------
@@ -41,11 +96,11 @@ below, with heights measured from the instance's lower edge as placed.
 ============ ================================ ================================ ======================================
 orientation  sample pins                      soft-value pins                  south-edge group and ``clk``
 ============ ================================ ================================ ======================================
-R0           west edge, 427.04 to 740.98 um   east edge, 347.66 to 467.14 um   south edge, ``clk`` 24.0 um from the
+R0           west edge, 276.26 to 748.54 um   east edge, 270.38 to 376.00 um   south edge, ``clk`` 24.0 um from the
                                                                                south-west corner
-MY           east edge, 427.04 to 740.98 um   west edge, 347.66 to 467.14 um   south edge in reverse order, ``clk``
+MY           east edge, 276.26 to 748.54 um   west edge, 270.38 to 376.00 um   south edge in reverse order, ``clk``
                                                                                24.0 um from the south-east corner
-MX           west edge, 1,012.94 to 1,326.88  east edge, 1,286.78 to 1,406.26  north edge, ``clk`` 24.0 um from the
+MX           west edge, 1,073.42 to 1,545.70  east edge, 1,445.96 to 1,551.58  north edge, ``clk`` 24.0 um from the
              um, in reverse order             um, in reverse order             north-west corner
 ============ ================================ ================================ ======================================
 
@@ -57,36 +112,38 @@ clock pin is no longer at the south-west corner, where the clock pad is.
 Outline and pins
 ----------------
 
-The outline was fixed at the freeze of the area revision's RTL (commit
-71f2015) and set in the flow by commit 7f04298. The die is 9.6% smaller in
-area than that of release 2.0 (2,739.36 by 1,844.64 um).
+The outline was fixed at the freeze of release 4.0's RTL (commit dee8ef5)
+from that RTL's placed area and set in the flow by commit 6173de9. The die
+is 8.0% larger in area than that of release 3.0 (2,603.04 by 1,753.92 um).
+The SRAMs keep the arrangement of release 3.0.
 
 ====== ========================= ==================================================
 item   size                      note
 ====== ========================= ==================================================
-die    2,603.04 by 1,753.92 um   4,565,524 um2, the SIZE of the abstract
-core   2,562.72 by 1,708.56 um   452 rows, lower-left corner at (20.16, 22.68) um
+die    2,705.28 by 1,821.96 um   4,928,912 um2, the SIZE of the abstract
+core   2,664.96 by 1,776.60 um   470 rows, lower-left corner at (20.16, 22.68) um
 ====== ========================= ==================================================
 
 ===== ======= ===== ======================================================= ====================================
 edge  layer   pins  ports                                                   span along the edge
 ===== ======= ===== ======================================================= ====================================
-west  Metal3  63    ``sample_valid``, ``sample_ready``, ``sample_data``,    427.04 to 740.98 um north of the
+west  Metal3  63    ``sample_valid``, ``sample_ready``, ``sample_data``,    276.26 to 748.54 um north of the
                     ``sample_tag``, ``sample_last``                         south-west corner
-east  Metal3  34    ``soft_valid``, ``soft_ready``, ``soft_data``,          347.66 to 467.14 um north of the
+east  Metal3  34    ``soft_valid``, ``soft_ready``, ``soft_data``,          270.38 to 376.00 um north of the
                     ``soft_tag``, ``soft_first``, ``soft_last``             south-east corner
-south Metal2  113   ``clk``, ``cfg_clk``, ``rst_n``, ``cfg_rst_n``,         23.90 to 1,798.18 um east of the
+south Metal2  113   ``clk``, ``cfg_clk``, ``rst_n``, ``cfg_rst_n``,         23.90 to 1,900.42 um east of the
                     ``reg_*``, ``scan_en``, ``test_mode``, ``scan_in``,     south-west corner
                     ``scan_out``
 north         0
 ===== ======= ===== ======================================================= ====================================
 
-The spans are those of the abstract of the release 3.0 hand-off, which is the
+The spans are those of the abstract of the release 4.0 hand-off, which is the
 reference for the pin positions. Signal pins are 0.20 by 0.72 um shapes on
 the die boundary, at least one track apart (0.48 um on Metal2, 0.42 um on
 Metal3). No pin is placed behind an SRAM. The south pins therefore lie in the
-gaps of the south SRAM row and the east pins between the two rows. The west
-pins lie between the south row and the SRAM stack at mid-west. The supply
+gaps of the south SRAM row, the outermost of them level with an SRAM's
+edge, and the east pins between the two rows. The west pins lie between the
+south row and the SRAM stack at mid-west. The supply
 pins are described under Power.
 
 ``clk`` is a Metal2 pin centred 24.0 um east of the south-west corner. The
@@ -112,22 +169,27 @@ to ``clk``. The crossings between the two are handshakes inside the block.
 Insertion is the delay from the clock pin to the clock pins of the registers
 and SRAMs, timed with propagated clocks and without the on-chip variation
 derates. Each arrival is the mean of its early and late value. Skew is the
-latest less the earliest sink of the clock. The limits are the
+latest less the earliest sink of the clock, and the mean is taken over all
+its sinks (15,286 for ``clk`` and 161 for ``cfg_clk``). The limits are the
 specification's and apply at the slow corner.
 
-=========== ====== ============== ============== ============== =========================================
-clock       corner earliest (ns)  latest (ns)    skew (ns)      run
-=========== ====== ============== ============== ============== =========================================
-``clk``     slow   1.898          2.133          0.235          clock report, release 3.0 hand-off
-``clk``     fast   0.907          1.033          0.126          clock report, release 3.0 hand-off
-``cfg_clk`` slow   0.525          0.533          0.008          clock report, release 3.0 hand-off
-``cfg_clk`` fast   0.219          0.228          0.008          clock report, release 3.0 hand-off
-limit       slow                  2.7            0.6
-=========== ====== ============== ============== ============== =========================================
+=========== ====== ============= ============= ========= ========= =========================================
+clock       corner earliest (ns) latest (ns)   mean (ns) skew (ns) run
+=========== ====== ============= ============= ========= ========= =========================================
+``clk``     slow   2.094         2.328         2.218     0.234     clock report, release 4.0 hand-off
+``clk``     fast   0.896         1.009         0.942     0.113     clock report, release 4.0 hand-off
+``cfg_clk`` slow   0.429         0.442         0.436     0.013     clock report, release 4.0 hand-off
+``cfg_clk`` fast   0.185         0.195         0.190     0.011     clock report, release 4.0 hand-off
+limit       slow                 2.7                     0.6
+=========== ====== ============= ============= ========= ========= =========================================
 
 The hand-off writes the clock report of each corner (see Hand-off views).
 The port budgets below count from the mean arrival inside the block, so the
 clocks of the front end and the decoder are balanced against that arrival.
+Sign-off puts that mean at 2.221 ns for ``clk`` and 0.436 ns for
+``cfg_clk`` at the slow corner. The clock of the 319 ``clk`` registers at the
+ports arrives within 0.103 ns of it, and that of the 59 ``cfg_clk`` registers
+within 0.007 ns (release 4.0 sign-off).
 
 Port timing
 -----------
@@ -167,21 +229,30 @@ each reset pin to the registers at 6.0 ns, without clock latency, and check
 no hold on them. The crossings between ``clk`` and ``cfg_clk`` inside the
 block are bounded the same way.
 
-The release 3.0 sign-off timed the block with these constraints at the
-slow, typical and fast corners. The worst setup and recovery slacks are those
-of the slow corner (1.08 V, 125 C), and the worst hold slacks those of the
-fast corner (1.32 V, -40 C).
+The release 4.0 sign-off timed the block with these constraints at the
+slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C)
+corners. Setup and hold include the checks at the output ports. Removal is
+checked in functional mode only.
 
-========= ====== ========== ===========================
-check     mode   slack (ns) run
-========= ====== ========== ===========================
-setup     func   +0.186     release 3.0 sign-off
-hold      func   +0.093     release 3.0 sign-off
-recovery  func   +1.085     release 3.0 sign-off
-setup     shift  +2.026     release 3.0 sign-off
-hold      shift  +0.093     release 3.0 sign-off
-recovery  shift  +0.880     release 3.0 sign-off
-========= ====== ========== ===========================
+========= ====== ========== ========== ========== ===========================
+check     mode   slow (ns)  typ (ns)   fast (ns)  run
+========= ====== ========== ========== ========== ===========================
+setup     func   +0.162     +1.607     +2.128     release 4.0 sign-off
+hold      func   +0.265     +0.168     +0.091     release 4.0 sign-off
+recovery  func   +1.073     +3.035     +4.144     release 4.0 sign-off
+removal   func   +0.877     +0.518     +0.321     release 4.0 sign-off
+setup     shift  +1.921     +3.451     +4.321     release 4.0 sign-off
+hold      shift  +0.265     +0.167     +0.091     release 4.0 sign-off
+recovery  shift  +0.544     +2.627     +3.797     release 4.0 sign-off
+========= ====== ========== ========== ========== ===========================
+
+The worst setup path of the functional mode at the slow corner is internal,
+from an SRAM of ingest to its read register. At the ports the worst
+functional setup slacks are +0.668 ns at an output (``sample_ready``) and
++0.812 ns at an input (``soft_ready``), at the slow corner. The worst hold
+slacks are +0.098 ns at an input (``scan_in[7]``) and +0.148 ns at an output
+(``reg_rdata[20]``), at the fast corner. In shift mode the worst setup and
+recovery paths start at ``rst_n``, which is bounded at 6.0 ns as above.
 
 Power
 -----
@@ -194,12 +265,12 @@ block.
 element                layer                 width (um)   pitch (um)   arrangement
 ====================== ===================== ============ ============ ==========================================
 rails                  Metal1                0.44         one row      along the cell rows
-horizontal straps      Metal5                1.6          98.28        VDD and VSS alternating, 17 VDD and
-                                                                       17 VSS straps, joined to TopMetal1
+horizontal straps      Metal5                1.6          98.28        VDD and VSS alternating, 18 VDD and
+                                                                       18 VSS straps, joined to TopMetal1
 SRAM straps            Metal5                2.0          10.08        across each SRAM to its Metal4 supply
                                                                        pins, joined to TopMetal1
-vertical straps, pins  TopMetal1             2.2          75.6         VDD and VSS alternating, 33 VDD and
-                                                                       34 VSS straps
+vertical straps, pins  TopMetal1             2.2          75.6         VDD and VSS alternating, 35 VDD and
+                                                                       35 VSS straps
 ring                   Metal5 and TopMetal1  5.0          2.0 spacing  4.5 um outside the core, VDD outside
                                                                        VSS
 ====================== ===================== ============ ============ ==========================================
@@ -211,17 +282,22 @@ only shapes of the block that it may reach.
 ================ ============== ============ =============================
 figure           value          limit        run
 ================ ============== ============ =============================
-IR drop, VDD     0.076%         3%           release 3.0 sign-off
-IR drop, VSS     0.074%         3%           release 3.0 sign-off
-workload power   44.4 mW                     release 3.0 sign-off
+IR drop, VDD     0.086%         3%           release 4.0 sign-off
+IR drop, VSS     0.085%         3%           release 4.0 sign-off
+workload power   44.99 mW                    release 4.0 sign-off
 ================ ============== ============ =============================
 
-The IR drop is static and counts from the block's TopMetal1 pins. The 3% per
-rail is the specification's limit for the block alone. The drop of the
-chip's grid up to those pins adds to that of the block, so the budget of
-each rail is shared between the two levels, and the chip's share must leave
-room for the block's. The power figure is that of the workload run at the
-typical corner (1.20 V, 25 C). Release 2.0 drew 43.5 mW on the same run.
+The IR drop is static and counts from the block's TopMetal1 pins, 37
+shapes on each net, taken as ideal supplies. The worst drop is 1.03 mV on
+VDD and 1.02 mV on VSS. The 3% per rail is the specification's limit for the
+block alone. The drop of the chip's grid up to those pins adds to that of the
+block, so the budget of each rail is shared between the two levels, and the
+chip's share must leave room for the block's.
+
+The power figure is that of the workload run at the typical corner
+(1.20 V, 25 C). Its activity comes from a simulation without cell delays, so
+glitch power is left out. The clock network takes 13.64 mW of it and leakage
+0.03 mW. Release 3.0 drew 44.4 mW on the same run.
 
 Routing layers
 --------------
@@ -231,7 +307,8 @@ cell rails and TopMetal1 the supply straps. The abstract blocks Metal1 to
 Metal5 and TopMetal1 over the whole outline, so the chip reaches TopMetal1
 only at the supply pins and the signal pins only at the die edge. TopMetal2
 is free over the whole block for the chip's grid and for chip signals that
-cross it.
+cross it. The sign-off's routing check found no signal net above Metal5 and
+none open (160,529 nets).
 
 Resets
 ------
@@ -303,7 +380,7 @@ to 31. In GMSK bursts d0 carries the GMSK bit and d1 and d2 are zero.
 Scan
 ----
 
-Full scan covers the 13,349 registers in 16 chains, chain k running from
+Full scan covers the 15,433 registers in 16 chains, chain k running from
 ``scan_in[k]`` to ``scan_out[k]``. Chain 15 holds the ``cfg_clk`` registers
 and chains 0 to 14 the ``clk`` registers, so no chain mixes clocks. No chain
 ends on the first stage of a synchronizer.
@@ -311,9 +388,9 @@ ends on the first stage of a synchronizer.
 ======================== =========== ========== =================================
 chains                   clock       flops      source
 ======================== =========== ========== =================================
-0 to 3, 5 to 8, 10 to 13 ``clk``     879 each   chain list, release 3.0 hand-off
-4, 9, 14                 ``clk``     880 each   chain list, release 3.0 hand-off
-15                       ``cfg_clk`` 161        chain list, release 3.0 hand-off
+0 to 6, 8 to 13          ``clk``     1,018 each chain list, release 4.0 hand-off
+7, 14                    ``clk``     1,019 each chain list, release 4.0 hand-off
+15                       ``cfg_clk`` 161        chain list, release 4.0 hand-off
 ======================== =========== ========== =================================
 
 Scan shift uses the shift mode, with ``scan_en`` and ``test_mode`` at 1
@@ -321,8 +398,8 @@ and both clocks at 25 MHz (40 ns), against the shift budgets of the port
 timing table. ``test_mode`` opens the clock gates and bypasses the reset
 synchronizers. ``scan_out[k]`` repeats ``scan_in[k]`` delayed by as many
 shift cycles as chain k has flops. The scan-shift check of the sign-off run
-of release 3.0 shifted all 16 chains of the final netlist in this way, with
-both resets released, and passed.
+of release 4.0 shifted all 16 chains of the final netlist in this way, with
+both resets released, and passed on every chain.
 
 In functional operation ``scan_en`` and ``test_mode`` are held at 0. The
 constraints define only the functional and shift modes, so no capture mode
@@ -386,9 +463,9 @@ model writer takes the capture latency off it, which the block's 6.0 ns
 bound on the resets does not do. The hand-off adds the latency of the worst
 register back to these arcs, so under the same bound the chip sees each reset
 with at most the block's slack (runs/reset_arcs.rst). The models'
-reset slack is 0.0005 to 0.0008 ns below the block's at both corners.
+reset slack is at most 0.0009 ns below the block's at either corner.
 Against the chip's clock at the model's clock pin, these arcs are
-pessimistic by that latency (about 1.82 ns slow for ``clk``).
+pessimistic by that latency (about 2.07 ns slow for ``clk``).
 
 ``make check-views`` compares the abstract with the final DEF (size, and the
 layers and rectangles of every pin), checks that the supply pins lie on
@@ -402,43 +479,45 @@ compares every input again behind the specification's driver, sg13g2_buf_4,
 with the clocks at an ideal edge. The resets are compared on their 6.0 ns
 bound.
 
-On the release 3.0 hand-off the check failed on one of its 394 port checks
-at the slow corner, where the model gives the hold check of ``soft_ready``
-0.6310 ns of slack against the block's 0.6511 ns, which is outside the
-tolerance, and behind the driver by the same 0.020 ns. The model errs on the
-safe side there, since its slack is the smaller. The model writer gives the
-paths into ``u_traceback/queue_count[0]`` 0.014 to 0.020 ns less delay than
-the timer reports for them (runs/soft_ready_model.rst), so the chip sees up
-to 0.020 ns less hold slack on ``soft_ready`` than the block has. No model
-slack exceeded the block's by more than 0.0001 ns at either corner with bare
-inputs, or by more than 0.0008 ns behind the driver.
+On the release 4.0 hand-off the check passed at both corners. The 394 port
+checks of each model lie between -0.0038 and +0.0000 ns of the block, and
+the inputs behind the driver between -0.0066 and +0.0008 ns, all within the
+tolerance. With bare inputs no model slack exceeds the block's, so the
+models err on the safe side. The hold of ``soft_ready``, on which the slow
+model of release 3.0 failed by 0.020 ns (runs/soft_ready_model.rst), is
+within 0.0030 ns with bare inputs and 0.0066 ns behind the driver.
 
 ======================= ====== ======== ================================================
 comparison              corner result   detail
 ======================= ====== ======== ================================================
 abstract against DEF           pass     size equal to the die, 212 pins with equal
-                                        layers and rectangles, 35 ``VDD`` and 36 ``VSS``
+                                        layers and rectangles, 37 ``VDD`` and 37 ``VSS``
                                         shapes on TopMetal1, none on TopMetal2
 functional constraints         pass     no unconstrained endpoint besides the eight
                                         unused inputs
 shift constraints              pass     the same
-timing model            slow   fail     worst -0.0200 ns (``soft_ready`` hold), next
-                                        -0.0030 ns (``reg_addr[6]`` setup)
-timing model            fast   pass     worst -0.0083 ns (``soft_ready`` hold), next
-                                        -0.0051 ns (``reg_addr[7]`` setup)
-inputs behind driver    slow   fail     worst -0.0199 ns (``soft_ready`` hold), others
-                                        -0.0036 to +0.0008 ns
-inputs behind driver    fast   pass     worst -0.0083 ns (``soft_ready`` hold), others
-                                        -0.0056 to +0.0003 ns
+timing model            slow   pass     worst -0.0027 ns (``reg_addr[6:4]`` setup),
+                                        next -0.0026 ns (``sample_ready`` hold)
+timing model            fast   pass     worst -0.0038 ns (``reg_addr[0]`` setup), next
+                                        -0.0030 ns (``soft_ready`` hold)
+inputs behind driver    slow   pass     228 input checks, -0.0066 to +0.0008 ns, worst
+                                        at ``soft_ready`` hold
+inputs behind driver    fast   pass     228 input checks, -0.0049 to +0.0003 ns, worst
+                                        at ``soft_ready`` hold
+reset bounds            slow   pass     ``cfg_rst_n`` -0.0009 ns, ``rst_n`` +0.0000 ns
+reset bounds            fast   pass     ``cfg_rst_n`` -0.0008 ns, ``rst_n`` -0.0000 ns
 ======================= ====== ======== ================================================
 
 The differences are model slack less block slack.
 
-The release 3.0 sign-off found the layout clean in DRC, LVS and antenna
-checks. Its DRC used the kit's deck without the extra rules, which sign-off
-leaves out above 10,000 cells, and did not check density. Its DRC and LVS
-treated the SRAMs as black boxes. The same run proved the final netlist
-equal to the synthesis netlist register by register (13,349 registers).
+The release 4.0 sign-off found the layout clean in DRC, LVS and antenna
+checks. Its DRC ran the kit's deck (590 rules) without the extra rules,
+which sign-off leaves out above 10,000 cells, and did not check density.
+Its DRC and LVS treated the SRAMs as black boxes. LVS compared 414,971
+instances, 160,531 nets and 212 ports. The same run proved the final
+netlist equal to the synthesis netlist register by register (15,433
+registers). Against the RTL, 1,875 of 48,208 compare points rest on 20,000
+random cycles and the rest are proved.
 
 The loop report times the state-metric loop and the survivor to
 branch-metric path against one 6.41 ns cycle in functional mode. For the
@@ -452,11 +531,12 @@ path of be5d38d with the same parasitics.
 ========================== ====== ================ ================ ====================================
 loop                       corner setup slack (ns) hold slack (ns)  run
 ========================== ====== ================ ================ ====================================
-state-metric loop          slow   +0.120           +0.538           loop report, release 3.0 hand-off
-survivor to branch metric  slow   +0.260           +0.719           loop report, release 3.0 hand-off
-state-metric loop          fast   +3.770           +0.166           loop report, release 3.0 hand-off
-survivor to branch metric  fast   +3.770           +0.246           loop report, release 3.0 hand-off
+state-metric loop          slow   +0.173           +0.465           loop report, release 4.0 hand-off
+survivor to branch metric  slow   +0.219           +0.696           loop report, release 4.0 hand-off
+state-metric loop          fast   +3.736           +0.148           loop report, release 4.0 hand-off
+survivor to branch metric  fast   +3.736           +0.245           loop report, release 4.0 hand-off
 ========================== ====== ================ ================ ====================================
 
 No exception of the constraints touches a loop path (loop report, release
-3.0 hand-off).
+4.0 hand-off). The worst state-metric path at the slow corner passes 29
+cells with 5.581 ns of cell delay and 0.055 ns of wire delay.
