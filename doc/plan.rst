@@ -735,7 +735,16 @@ wrong at symbols 134 to 144 (one whitened component with taps 128, 0, 0, 0,
 128 and -255), and six decide all of them right at 4 and at 8 states
 (design review, B1). The truncated factor converges to the stationary one
 only slowly, so the rows that it changes are chosen by these draws and not
-by a bound.
+by a bound. A seeded draw of channels with most of their energy in the late
+taps (model check, ``--late-draw``, 1,000 noise-free bursts of each class at
+4 states) confirms six for three of its four classes: late-heavy channels
+need three rows, rising-power channels four, and two-ray channels with the
+second ray at tap 4 or 5 seven, where six rows leave 2 of 1,000 bursts in
+error. Channels with a strong last tap and a weak first tap, of B1's kind,
+are not served by any count up to ten: six rows leave 29 of 1,000 in error
+(all with one whitened component), against 691 with no end rows, and the
+errors fall at the junction of the stationary and end rows. This class
+stays a limit of the remedy (model/README.rst).
 
 Recursive filter. The right half runs backwards in time, n = 144 down to 87,
 and the left half forwards, n = -5 up to 60. Each half starts from zero. Its

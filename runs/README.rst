@@ -79,6 +79,7 @@ dee8ef5    placement (q)  +0.330     0.0         ideal                          
 6173de9    clock tree     +0.173     0.0         +0.050                         157,830 2.92
 6173de9    routing        +0.179     0.0         +0.053      0          0       158,438 2.92
 6173de9    final          +0.079     0.0         +0.085      0          0       159,995 2.93
+b4fe895    sign-off (r)   +0.162                 +0.091                 0
 ========== ============== ========== =========== =========== ========== ======= ======= =========
 
 Notes to the table: (a) trial with the compare-select cores in a region of
@@ -111,7 +112,9 @@ the router's timer on the router's extraction, hold at the slow corner
 (-0.953 ns at the fast one); the proof rejected it. (q) release 4.0's frozen
 RTL on a provisional core of 2,636.64 by 1,757.70 um, from which its outline
 was fixed; the rows of 6173de9 are on the fixed outline
-(runs/release_4.0_outline.rst).
+(runs/release_4.0_outline.rst). (r) release 4.0, the whole sign-off from a
+fresh clone, SIGNOFF PASS (runs/release_4.0.rst); the layout equals
+6173de9's.
 
 Records
 -------
@@ -167,4 +170,6 @@ burst_end_remedy.rst         the remedy of finding P11 in the model, six end row
                              form fits as an ECO, so a new RTL release is planned
 release_4.0_outline.rst      release 4.0's RTL freeze, its outline from the placed
                              area, and the first pass on the fixed outline
+release_4.0.rst              the sign-off, hand-off views, views check and release
+                             verdict of release 4.0
 ============================ ===================================================
