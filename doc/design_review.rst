@@ -890,9 +890,11 @@ H6 moderate, H7 minor). The RTL was checked against each finding.
      - An odd hold of the filter pass would let a held read fall on the
        tick of an earlier slot's write on the single-port W buffer.
      - moderate
-     - The RTL holds the whole pass at tick 139, where only the zero slots
-       66 to 69 are in flight and none touches W, so every slot keeps its
-       tick parity. Stated in the schedule.
+     - The RTL holds the whole pass at tick 139, between the halves. Every
+       slot's timing stops with the tick, no read issues while the pass
+       waits, and the write of slot 65 repeats with the same data, so a read
+       and a write never meet for any length of hold. Stated in the
+       schedule.
      - backpressure runs (full release and random pulses), whose filter
        passes start at varying points of the end chain, bit-exact
    * - H5
