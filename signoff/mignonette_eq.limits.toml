@@ -85,3 +85,8 @@ max = 3000
 [[goal]]
 figure = "bench_latency_cycles"
 max = 1500
+
+# outline of release 4.0, fixed at its RTL freeze: 3:2 core at 62% of the placed area
+[[goal]]
+figure = "die_area_um2"
+max = 4928912

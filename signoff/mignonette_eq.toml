@@ -7,12 +7,6 @@ synth = "build/synth/mignonette_eq.v"
 def = "build/final/mignonette_eq.def"
 gds = "build/final/mignonette_eq.gds"
 
-# outline of release 4.0, fixed at its RTL freeze (dee8ef5): 3:2 core at 62% of the placed area,
-# die 2,705.28 x 1,821.96 um
-[[goal]]
-figure = "die_area_um2"
-max = 4928912
-
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
