@@ -32,7 +32,7 @@ export SYNTH_DONT_USE := sg13g2_sdf* sg13g2_sighold sg13g2_lgcp_1 sg13g2_dfrbp_2
 export SYNTH_KEEP_MODULES := registers ingest estimator factorizer whitener prefilter trellis traceback state_unit
 export SDC_HELPER_DIR := /opt/signoff
 
-.PHONY: flow synth floorplan place cts route eco finish handoff image picture check-floorplan clean-flow FORCE
+.PHONY: flow synth floorplan place cts route eco finish handoff image picture check-floorplan spare-list spare-list-check clean-flow FORCE
 
 flow: finish
 
@@ -72,7 +72,7 @@ $(BUILD)/floorplan/$(DESIGN).odb: $(BUILD)/floorplan/inputs.sha
 # placement, scan stitching and repair
 place: $(BUILD)/place/$(DESIGN).odb
 
-$(BUILD)/place/inputs.sha: $(BUILD)/floorplan/$(DESIGN).odb $(FLOW_SDC) $(FLOW_LIB) flow/place.tcl flow/sram_registers.tcl flow/scan_stitch.tcl $(PLACE_HOOK) FORCE
+$(BUILD)/place/inputs.sha: $(BUILD)/floorplan/$(DESIGN).odb $(FLOW_SDC) $(FLOW_LIB) flow/place.tcl flow/sram_registers.tcl flow/spare_cells.tcl flow/scan_stitch.tcl $(PLACE_HOOK) FORCE
 	$(call hash_inputs)
 
 $(BUILD)/place/$(DESIGN).odb: $(BUILD)/place/inputs.sha
@@ -221,3 +221,15 @@ check-floorplan: $(CHECK_DEF)
 
 clean-flow:
 	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/place $(BUILD)/cts $(BUILD)/route $(BUILD)/eco $(BUILD)/final $(BUILD)/handoff
+
+# the spare cells of the final layout, the list that the ECO stage reads; the committed copy
+# must be the one that the layout gives
+SPARE_LIST := flow/$(DESIGN)/spares.csv
+spare-list: $(BUILD)/final/$(DESIGN).odb $(BUILD)/place/scan_chains.txt flow/spare_list.tcl
+	SPARE_DEF=$(BUILD)/final/$(DESIGN).def SPARE_CHAINS=$(BUILD)/place/scan_chains.txt SPARE_LIST=$(SPARE_LIST) \
+	    openroad -exit flow/spare_list.tcl
+
+spare-list-check: $(BUILD)/final/$(DESIGN).odb $(BUILD)/place/scan_chains.txt flow/spare_list.tcl
+	SPARE_DEF=$(BUILD)/final/$(DESIGN).def SPARE_CHAINS=$(BUILD)/place/scan_chains.txt SPARE_LIST=$(BUILD)/final/spares.csv \
+	    openroad -exit flow/spare_list.tcl
+	diff $(BUILD)/final/spares.csv $(SPARE_LIST)

@@ -35,6 +35,7 @@ source $::env(FLOW_DIR)/sram_registers.tcl
 # first placement, for the chains
 set_placement_padding -global -left $place_pad -right $place_pad
 global_placement -density $place_density -skip_io
+source $::env(FLOW_DIR)/spare_cells.tcl
 source $::env(FLOW_DIR)/scan_stitch.tcl
 write_stage place stitched
 

@@ -154,6 +154,44 @@ set final_setup_margin 0.05
 set utilization_band {0.57 0.67}
 set place_wns_target -0.32
 
+# spare cells: islands at most a pitch apart, with a denser mix beside the control-heavy units;
+# each entry is function, master and count, and the flop and ties are added by the script
+set spare_pitch 150.0
+set spare_island_width 24.0
+set spare_search_step 5.0
+set spare_unit_reach 75.0
+set spare_control_units {u_factorizer u_ingest u_registers u_traceback}
+set spare_mix_datapath {
+    nand2 sg13g2_nand2_1 1
+    nor2 sg13g2_nor2_1 1
+    inv sg13g2_inv_1 1
+    aoi21 sg13g2_a21oi_1 1
+    oai21 sg13g2_o21ai_1 1
+    xnor2 sg13g2_xnor2_1 1
+    mux2 sg13g2_mux2_1 1
+    buf sg13g2_buf_2 1
+    delay sg13g2_dlygate4sd3_1 1
+    diode sg13g2_antennanp 1
+}
+set spare_mix_control {
+    nand2 sg13g2_nand2_1 2
+    nor2 sg13g2_nor2_1 2
+    inv sg13g2_inv_1 2
+    aoi21 sg13g2_a21oi_1 1
+    oai21 sg13g2_o21ai_1 1
+    xnor2 sg13g2_xnor2_1 1
+    xor2 sg13g2_xor2_1 1
+    mux2 sg13g2_mux2_1 1
+    buf sg13g2_buf_2 2
+    delay sg13g2_dlygate4sd3_1 2
+    diode sg13g2_antennanp 2
+}
+set spare_flop_master sg13g2_sdfrbpq_1
+set spare_tie_low sg13g2_tielo
+set spare_tie_high sg13g2_tiehi
+set spare_tie_fanout 8
+set spare_diode sg13g2_antennanp
+
 # clock tree
 # the tree's levels are all of the strongest buffer and the sink clusters of the next, since
 # weaker cells on the long upper nets cost 0.4 ns of insertion
