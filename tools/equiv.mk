@@ -20,7 +20,9 @@ EQUIV_FILL = -e "s|@DESIGN@|$(DESIGN)|" \
   -e "s|@HINTS@|$(call yaml_list,$(realpath $(EQUIV_STAGES)))|" \
   -e "s|@THREADS@|$(EQUIV_THREADS)|" -e "s|@BUDGET@|$(EQUIV_BUDGET)|"
 
-# scan_out is tied low in the RTL and stitched by the flow, so it leaves both netlists
+# scan_out is tied low in the RTL and stitched by the flow, so it leaves both netlists; the proof
+# pairs registers one to one, so the spare flops that no fix has taken leave the layout netlist,
+# with their Q tied low, because in functional mode that Q reaches only a deselected SCD pin
 EQUIV_STRIP_SCAN = sed -E -z -e 's/,\s*scan_out\s*\)/)/' -e 's/\(\s*scan_out\s*,/(/' -e 's/,\s*scan_out\s*,/,/' \
   -e 's/output\s*\[15:0\]\s*scan_out;/wire [15:0] scan_out;/'
 
@@ -47,7 +49,8 @@ equiv: tools/equiv_rtl.yaml tools/equiv_layout.yaml
 	$(EQ_REFERENCE) $(foreach lib,$(EQUIV_MACRO_LIBERTY),--lib $(lib)) --threads $(EQUIV_THREADS) \
 	  --remove-port scan_out --findings $(EQUIV_DIR)/in/findings.txt -o $(EQUIV_DIR)/in/ref.v $(RTL_FILES)
 	$(EQUIV_STRIP_SCAN) $(EQUIV_SYNTH_NETLIST) > $(EQUIV_DIR)/in/synth.v
-	$(EQUIV_STRIP_SCAN) $(EQUIV_NETLIST) > $(EQUIV_DIR)/in/net.v
+	$(EQUIV_STRIP_SCAN) $(EQUIV_NETLIST) > $(EQUIV_DIR)/in/net_spares.v
+	python3 tools/strip_spare_flops.py $(EQUIV_DIR)/in/net_spares.v $(EQUIV_DIR)/in/net.v
 	! grep -q 'output.*scan_out' $(EQUIV_DIR)/in/synth.v $(EQUIV_DIR)/in/net.v
 
 	printf 'rtl     %s\nsynth   %s\nlayout  %s\n\n' "$(RTL_FILES)" $(realpath $(EQUIV_SYNTH_NETLIST) $(EQUIV_NETLIST)) > $(EQUIV_REPORT)
