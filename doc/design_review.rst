@@ -925,3 +925,103 @@ H6 moderate, H7 minor). The RTL was checked against each finding.
      - d lies in [256, 2^22], and both root units take any 23-bit d.
      - ``make bench-root``: 50,000 pivots with 256, 2^22 and 2^23 - 1,
        against the integer formula
+
+Review of release 4.1
+---------------------
+
+Release 4.1 lays out release 4.0's RTL again with islands of spare cells, so
+that a late fix can be made by a change of metal alone (Specification, Spare
+cells). Its plan was read by one fresh reviewer against the requirements,
+the whole plan, the sign-off command's pages on ECOs, equivalence, decks and
+layout, and release 4.0's README, ECO stage, integration notes and
+configuration. Nothing was run. K1 and K2 are serious, K3 to K5 moderate.
+The plan was changed as the fix column gives.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - K1
+     - A drill that misses setup or hold after its change is mended by
+       upsizing a driver, as the plan then allowed. The larger cell is
+       another master, in this kit mostly a wider one that pushes its
+       neighbours or the fill aside, so the drill fails the [frozen] check
+       with the base layers kept. The islands held one buffer and no delay
+       cell, which left the hold repair little to work with.
+     - serious
+     - The metal-only form never resizes. Setup and hold are repaired with
+       spare buffers and delay cells and by rerouting, and every island
+       holds a delay cell (``sg13g2_dlygate4sd3_1``). A change that needs a
+       resize goes to the all-layer form, which is judged with placement
+       kept and its exceptions named.
+     - each drill's [frozen] check with base layers kept, run after its
+       timing repair, and its slack at both corners (runs/drill_control.rst,
+       runs/drill_datapath.rst, runs/drill_flop.rst)
+   * - K2
+     - About 180 spare scan flops with every input tied and Q unloaded sit
+       outside the chains, so the floorplan check's count of scan flops in
+       chains fails on every CI run. Plain flops as spares would leave the
+       register of a fix unscanned. With the clock pin tied, a fix has to
+       hang the flop on a clock leaf that may already hold the limit's eight
+       sinks, and "every input tied" contradicts leaving the flops free for
+       the tree builder.
+     - serious
+     - A spare flop is the block's scan flop with reset
+       (``sg13g2_sdfrbpq_1``), created before stitching and stitched into a
+       chain of its own clock domain. CLK is on the tree, D is tied low and
+       the reset held inactive, which the specification states as the
+       exception to the tie rule. The spare list gives each flop's chain and
+       place.
+     - ``make check-floorplan`` on the placed and the final design, with the
+       spare flops in its count of scan flops in chains; ``make scan-shift``
+       through all 16 chains; the flop drill (runs/drill_flop.rst) with its
+       flop in its chain
+   * - K3
+     - About 180 spare flops on the ungated clock draw about 5 uW each by
+       the typical Liberty's clock-pin energy, 0.8 to 1 mW in all, which is
+       the whole 2% power allowance before any other cost of the spares.
+     - moderate
+     - Spare flops stand only in the control islands and in every other
+       datapath island, each on the gated clock of the unit around it. The
+       allowance is 3% of release 4.0's workload power, derived again from
+       the count in the specification.
+     - workload power of release 4.1's sign-off against release 4.0's
+       44.992 mW (runs/release_4.1.rst)
+   * - K4
+     - The drills were to pass the timing, layout and deck groups. The power
+       check runs the workload bench on the final netlist, which compares the
+       soft values with the release's model, and the IR drop check takes that
+       power, so a stand-in that changes function fails both by design.
+     - moderate
+     - The drills name checks, not groups: frozen, equiv, rtl, structure,
+       crossings, the timing checks, placement, macros, grid, routing,
+       antenna, drc and lvs. Power and IR drop stand from release 4.1, whose
+       cells and grid a metal-only change keeps.
+     - each drill's ``signoff run --only`` on those checks, every one
+       passing, with its verdict in the drill's record (runs/drill_*.rst)
+   * - K5
+     - A drill's new net from an island to loads 100 um away breaks an
+       antenna rule. The flow's repair inserts a diode, a new cell, which
+       fails the base-layer check, and the fill leaves it no room.
+     - moderate
+     - Every island holds one or two unconnected antenna diodes
+       (``sg13g2_antennanp``), which a fix joins by metal. The antenna rules
+       of the changed nets are met by a change of layer or a joined diode,
+       and the antenna check runs before the [frozen] check.
+     - each drill's antenna and [frozen] checks (runs/drill_*.rst)
+
+The reviewer noted one case and did not count it. A hand-edited netlist of
+the datapath drill may leave arithmetic points undecided against a fresh
+synthesis of the changed RTL, and an undecided point fails equivalence, so
+the drill's record states how its proof was closed.
+
+Three points were checked and hold. The structure check does not flag
+unloaded spares, because it flags constant outputs only at ports. The
+spares add about 1.2% to release 4.0's utilization of 60.2%, and 0.72% on
+the placement's count (Specification, Spare cells). The outline and its
+die-area goal do not change.

@@ -1830,6 +1830,293 @@ region is centred at (0.66, 0.50). The setting ``floorplan_option`` is west,
 and the environment variable ``FLOORPLAN_OPTION`` overrides it for such
 comparisons.
 
+Spare cells
+-----------
+
+Release 4.1 is release 4.0's frozen RTL (commit dee8ef5) in release 4.0's
+outline, laid out again with islands of spare cells, so that a late fix can
+reach the block by a change of metal and vias alone. Function, ports, pins,
+clocks, modes, memories and macro places are those of release 4.0. The
+islands are placed by flow/spare_cells.tcl after the first global placement,
+which gives the units' places and the registers' clock nets, and before the
+chains are stitched, so that the spare flops are stitched with all other
+flops. Every spare is fixed from then on (FIXED in the DEF), and the later placement steps
+place the other cells around the islands. The counts in this section are the
+placement's, from its spare list.
+
+Islands
+~~~~~~~
+
+The islands stand on a grid that divides the core into 18 columns and 12
+lines (2,664.96 um and 1,776.60 um over 150 um, rounded up), so the grid
+points lie 148.05 um apart in both directions, the first half a pitch from
+the core's lower-left corner. An island's cells stand in rows of at most
+24 um, two sites apart (the placement's padding of one site each side), with the island's lower-left corner on the site and
+row grid. An island whose box meets a macro or a macro's keep-out, or leaves
+the core, is moved to the nearest free place within half a pitch, searched
+in steps of 5 um, and a grid point with no free place gets no island. Of the
+216 grid points, 189 carry an island, 8 of them moved, and 27 have none.
+
+The unit of an island is the unit with the most placed cells in the grid
+point's bin of 75 um and the eight bins around it. An island whose unit is
+the factorizer, ingest, the register block or the traceback takes
+the control mix, because the control logic of these units takes most late
+fixes, and every other island takes the datapath mix. Every control island
+holds a spare flop, and a datapath island holds one where its column and
+line add up to an even number, so that the datapath flops stand in a
+checkerboard.
+
+========== ======================== ======================= ==============
+function   cell                     datapath island         control island
+========== ======================== ======================= ==============
+nand2      ``sg13g2_nand2_1``       1                       2
+nor2       ``sg13g2_nor2_1``        1                       2
+inv        ``sg13g2_inv_1``         1                       2
+aoi21      ``sg13g2_a21oi_1``       1                       1
+oai21      ``sg13g2_o21ai_1``       1                       1
+xnor2      ``sg13g2_xnor2_1``       1                       1
+xor2       ``sg13g2_xor2_1``                                1
+mux2       ``sg13g2_mux2_1``        1                       1
+buf        ``sg13g2_buf_2``         1                       2
+delay      ``sg13g2_dlygate4sd3_1`` 1                       2
+diode      ``sg13g2_antennanp``     1                       2
+flop       ``sg13g2_sdfrbpq_1``     1, every other island   1
+tielo      ``sg13g2_tielo``         3                       4
+tiehi      ``sg13g2_tiehi``         1 with the flop         1
+cells                               13, or 15 with the flop 23
+area (um2)                          123.38, or 194.14       266.72
+========== ======================== ======================= ==============
+
+Every input of a combinational spare is tied to one of the island's own
+``sg13g2_tielo`` cells, at most 8 loads to a tie (the Liberty's
+``default_max_fanout``), so that a change of metal can free any input on its
+own. The outputs drive nothing, and the diodes stay unconnected until a fix
+joins one to a net. The combinational spares and the tie nets are
+dont_touch, so that the repairs neither size nor buffer them, and the tie
+repair, which gives every tied pin a tie cell of its own, leaves the
+islands' ties as they are. The spares are named
+``spare_<island>_<function>_<k>``, and the tie nets ``spare_<island>_low_<k>``
+and ``spare_<island>_high``.
+
+Spare flops
+~~~~~~~~~~~
+
+A spare flop is ``sg13g2_sdfrbpq_1``, the block's scan flop with reset. It is
+created before the chains are stitched, so the stitching takes it by location
+like any other flop of its clock, into chain 15 if that clock is
+``cfg_clk`` and into one of chains 0 to 14 otherwise.
+
+======== ========================================================================
+pin      net
+======== ========================================================================
+CLK      ``cfg_clk`` in an island of the register block; elsewhere the clock
+         net of the nearest register of the island's unit that sits behind a
+         clock gate, or ``clk`` where the unit has no clock gate (ingest)
+D        a ``sg13g2_tielo`` of the island
+RESET_B  the island's ``sg13g2_tiehi``
+SCE      ``scan_en``
+SCD, Q   the scan chain
+======== ========================================================================
+
+The spare flops are the exception to the tie rule. The clock pin is on a
+clock net, not tied, because the tree builder then balances the flop as any
+other sink, so that a fix that takes it finds it on a leaf within the leaf
+limit. On the gated clock of its unit it draws clock power only while that
+unit runs. Spare flops are not dont_touch, because a dont_touch sink stops
+the tree builder. A fix that takes a spare flop joins its D and Q to the
+fix's nets, and its RESET_B to the unit's reset where the fix needs one. Its
+clock and its chain place stay.
+
+In functional mode a spare flop loads 0 at the first edge of its clock and
+keeps it. Until that edge, which comes with the first burst for a flop
+behind a gate that stays shut during reset, it holds its power-up value. Its
+Q reaches only the SCD pin of the next flop in its chain, directly or through
+the shift path's hold buffers, and ``scan_en`` at 0 deselects that pin, so
+no functional value depends on the flop.
+
+Cost
+~~~~
+
+Areas are the Liberty's cell areas.
+
+================= ======= ===== ==========
+island            islands cells area (um2)
+================= ======= ===== ==========
+datapath, no flop 75      975   9,253.4
+datapath, flop    76      1,140 14,754.7
+control           38      874   10,135.2
+all               189     2,989 34,143.4
+================= ======= ===== ==========
+
+The 2,989 spare cells are 1.9% of release 4.0's 159,988 standard cells
+(final layout, fill left out). They take 34,143 um2, 1.44% of those cells'
+area of 2,363,238 um2, within the limit of 2% (47,265 um2). On release 4.0's placement, 60.19% of the core with the SRAMs
+counted, they add 0.72% to 60.91%, inside the floorplan check's band of 57%
+to 67%. Their leakage is 0.44 uW.
+
+The clock cost of a spare flop is taken from the typical Liberty (1.20 V,
+25 C) per clock cycle, in the state that the flop holds (D 0, RESET_B 1,
+SCE 0, Q 0) at a clock slew of 0.1 ns.
+
+======================================================================= ===================
+part                                                                    energy a cycle (fJ)
+======================================================================= ===================
+CLK pin, conditional table (rise 10.46, fall 10.35)                     20.81
+CLK pin, unconditional table (rise 10.46, fall 10.71)                   21.17
+CLK pin capacitance, 2.94 fF at 1.20 V                                  4.23
+an eighth of a ``sg13g2_buf_8`` leaf at 0.08 pF, with its 8.57 fF input 10.78
+total, 8.89 uW at 156 MHz and 2.85 uW at 50 MHz                         56.98
+======================================================================= ===================
+
+The power analysis of the sign-off adds the CLK pin's unconditional table to
+the conditional one that holds. In the timer that it runs, one spare flop at
+156 MHz draws 6.55 uW at the pin, against 3.25 uW from the conditional table
+alone, so the cost counts both. The eighth of a leaf buffer stands for the leaves
+that the tree builder adds for the spare sinks, eight to a leaf. A gated
+clock runs in the share of ``clk`` cycles in which its gate is open, taken
+for each gate from the activity of its output in the workload run of
+release 4.0's sign-off.
+
+============== =========== =================== =============== ==========
+unit           spare flops clock               share open      power (uW)
+============== =========== =================== =============== ==========
+factorizer     33          the unit's gate     0.327           95.9
+prefilter      19          the unit's gate     0.215           36.2
+prefilter      2           end-term gates      0.0003          0.0
+whitener       13          the unit's gate     0.119           13.7
+trellis        22          the unit's gate     0.048           9.4
+trellis        6           end-tap gates       0.0003          0.0
+ingest         1           ``clk``, 156 MHz    1               8.9
+register block 1           ``cfg_clk``, 50 MHz 1               2.8
+estimator      14          eight gates         0.0003 to 0.043 2.6
+traceback      3           the unit's gate     0.065           1.7
+all            114                                             171.4
+============== =========== =================== =============== ==========
+
+The spare flops' clocks thus take 171.4 uW, 0.38% of release 4.0's
+workload power of 44.992 mW, and the spares' leakage 0.44 uW. The allowance
+stays at 3% of release 4.0's figure, 1.350 mW. The spares take 171.8 uW of
+it, and the rest, 1,178 uW, is left to the new layout's clock tree and
+repair buffers, which are built again around the islands and which
+no count predicts. That is 8.6% of the 13.64 mW that release 4.0's clock
+network draws.
+
+Skew. A spare flop is one more sink on its clock. The tree builder puts at
+most 8 sinks on a leaf, so a spare takes a place on a leaf of at most 8 pins
+like any register and adds no level. One more pin with its wire, about 5 fF,
+moves a ``sg13g2_buf_8`` leaf by about 3 ps at the slow corner (0.61 ps per
+fF in the slow Liberty), against release 4.0's skew of 0.234 ns, the tree's
+target of 0.4 ns and the limit of 0.6 ns.
+
+Chain length. The stitching divides the ``clk`` flops evenly over chains 0
+to 14 by location, so the 113 spare flops on ``clk`` (5 to 18 in a chain, by
+where its strip lies) leave the chains 1,025 or 1,026 flops long, against
+1,018 or 1,019 in release 4.0. The one spare flop on ``cfg_clk`` makes chain
+15 162 flops long, against 161. Shift takes as many cycles as the longest
+chain, 1,026 against 1,019 (+0.7%).
+
+Equivalence and structure
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Spares load nothing that a check compares. A combinational spare has tied
+inputs and an open output, and a spare flop's Q reaches only an SCD pin,
+which the sign-off's ``[[inserted]]`` entry deselects by holding ``scan_en``
+at 0. The sign-off's equiv and rtl checks therefore find no port, register
+or macro input that depends on a spare, and its structure check, which flags
+constant outputs only at ports, passes unloaded cells.
+Sign-off needs no ``[[allow]]`` entry and no proof setting for the spares.
+The project's proof of the synthesis netlist against the RTL does not see
+them.
+
+The project's own proof of the final netlist against the synthesis netlist
+pairs registers one to one, and a spare flop has no partner there, so that
+proof gives no answer. On a netlist of one register and one spare
+flop it reported the spare as a register without a partner. The proof's
+copy of the final netlist therefore leaves out every spare flop whose D is
+still on its tie and ties the flop's Q net low, as it already leaves out
+``scan_out``. On the same small netlist the proof then passed with every
+register paired. Every other register of the block is still proved one to
+one, and a spare flop that a fix has taken is no longer on its tie, so it
+stays in the proof and is paired with the register of the changed RTL.
+
+Spare list
+~~~~~~~~~~
+
+flow/mignonette_eq/spares.csv lists every spare cell of the layout, one a
+line, after a first line that names its generator. flow/spare_list.tcl
+writes it from the final DEF and the chain list, and the list is committed
+with the layout. The ECO stage reads it to find the free spares near a
+change.
+
+================== ==============================================================
+column             contents
+================== ==============================================================
+``island``         the island's index
+``instance``       the instance name
+``function``       nand2, nor2, inv, aoi21, oai21, xnor2, xor2, mux2, buf, delay,
+                   diode, flop, tielo or tiehi
+``master``         the cell
+``x_um``, ``y_um`` the lower-left corner of the cell in um
+``orient``         the orientation
+``status``         the placement status
+``chain``          the chain k of a flop
+``chain_place``    the flop's place in chain k, counted from 1 at ``scan_in[k]``
+``clock_net``      the net on a flop's CLK pin, after the tree a leaf net named
+                   after the gated net (``clknet_leaf_35_u_whitener__00129_``)
+``pins``           every signal pin with its net, ``-`` where it has none
+================== ==============================================================
+
+ECO stage
+~~~~~~~~~
+
+A late change reaches the block as a gate-level edit list on the routed
+netlist of release 4.1: the gates to add, each by function and near the
+pins it serves, the pins to cut from their nets, and the nets to join, tie
+or give a diode. Its form and the stage's targets are given in
+eco/README.rst. The list is as small as the change. Release 4.0's stage
+took a change only as a changed RTL, whose netlist it matched with the
+release's cone by cone, and so spread a one-bit stand-in change over 10,111
+new cells, which missed setup by 1.913 ns. That item is closed by an edit
+list carrying the same change, or stays listed in eco/README.rst with its
+cause.
+
+In the metal-only form the stage maps every added gate onto the free spare
+of its function nearest its pins, or builds it from NAND and NOR spares, and
+cuts the inputs that it uses from their ties, whose cells stay in place. It
+routes only the changed nets, with every other wire held, so no cell is
+added, moved, resized or removed and the fill stays. Setup and hold are
+closed after a change at both corners with spare buffers and delay cells and
+by rerouting alone, because a resized cell is another master, in this kit
+mostly a wider one, and so a change of the base layers. The antenna rules of
+the changed nets are met by a change of layer or by joining an island's free
+diode, and the antenna check runs before the [frozen] check.
+
+A change that the spares cannot carry, or that needs a resize, goes to the
+all-layer form, the stage that copies the changed registers' input cones
+into the final database and places their new cells (flow/functional_eco.tcl,
+``make eco-layout`` and ``make eco-prove``). It is judged with placement,
+pins and outline kept, and its new cells and any new flop on the tree are
+named as exceptions with their reason. Its build folders are named for the
+stage, not for a release.
+
+Drills. The stage is tried on three stand-in changes on release 4.1's final
+database, each a patch of the RTL applied to a copy of the tree: a control
+change of a few gates in the ``clk`` domain, a one-bit datapath change at a
+register boundary, and a change that needs a spare flop. Each is judged by
+``signoff run --only`` with an output folder of its own, on the checks
+frozen, equiv, rtl, structure, crossings, corners, parasitics, slack,
+clocks, electrical, sdc, constrained, exceptions, placement, macros, grid,
+routing, antenna, drc and lvs. Its configuration includes the locked limits
+and adds a ``[frozen]`` table that starts from release 4.1's final DEF and
+keeps ``base_layers``, ``pins`` and ``outline``. Power and IR drop stand from
+release 4.1, because the workload bench compares the soft values with the
+release's model, which fails a change of function by design, and a
+metal-only change keeps the cells and the grid that they were measured on.
+Each drill's record (runs/drill_control.rst, runs/drill_datapath.rst,
+runs/drill_flop.rst) gives the change, the edit list, the spares used, the
+cells added and moved, the nets rerouted, the slack before and after at both
+corners, and the verdict. No drill's layout is a release.
+
 Burst flow and throughput
 -------------------------
 

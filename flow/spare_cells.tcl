@@ -221,7 +221,11 @@ for {set line 0} {$line < $lines} {incr line} {
             if {$name in [list $spare_tie_low $spare_tie_high]} continue
             if {$name eq $spare_diode} continue
             if {$name eq $spare_flop_master} {
-                set clock_net [spare_clock $unit [expr {int($center_x)}] [expr {int($center_y)}]]
+                if {$unit eq $spare_config_unit} {
+                    set clock_net $scan_config_clock
+                } else {
+                    set clock_net [spare_clock $unit [expr {int($center_x)}] [expr {int($center_y)}]]
+                }
                 if {$clock_net eq ""} { error "spare island $index: no register of $unit for the flop's clock" }
                 [$inst findITerm CLK] connect [$block findNet $clock_net]
                 lappend pins [$inst findITerm D]
