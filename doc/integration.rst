@@ -271,8 +271,8 @@ SRAM straps            Metal5                2.0          10.08        across ea
                                                                        pins, joined to TopMetal1
 vertical straps, pins  TopMetal1             2.2          75.6         VDD and VSS alternating, 35 VDD and
                                                                        35 VSS straps
-ring                   Metal5 and TopMetal1  5.0          2.0 spacing  4.5 um outside the core, VDD outside
-                                                                       VSS
+ring                   TopMetal1             5.0          2.0 spacing  west and east sides only, 4.5 um outside
+                                                                       the core, VDD outside VSS
 ====================== ===================== ============ ============ ==========================================
 
 TopMetal2 is left to the chip. The chip's grid runs on TopMetal2 over the
@@ -298,6 +298,74 @@ The power figure is that of the workload run at the typical corner
 (1.20 V, 25 C). Its activity comes from a simulation without cell delays, so
 glitch power is left out. The clock network takes 13.64 mW of it and leakage
 0.03 mW. Release 3.0 drew 44.4 mW on the same run.
+
+Current density
+~~~~~~~~~~~~~~~
+
+Sign-off does not judge current density, so the grid is set against the
+kit's limits in an analysis of the currents of sign-off's static IR drop
+run. That run gives the average current of every wire segment and via of
+each supply net in amperes, at the workload power above, which is 37.49 mA
+on each net at 1.20 V. ``make current-density``
+(scripts/current_density.py) reads the currents of both nets from a
+sign-off folder (``SIGNOFF_DIR``, by default build/signoff/mignonette_eq).
+It takes the width of each segment from the drawn shape of the final DEF
+that holds it along its length, and the cuts of each via from the via's
+definition, and writes the worst density of each layer to
+build/reports/current_density.txt. A missing or empty current file, or a
+line that it cannot parse, stops it with an error.
+
+The limits are those of the SG13G2 Process Specification, Rev. 1.2, section
+2.15 (Maximum Current Densities). They were estimated for less than 0.01%
+failures in 11 years at 105 C. The DCCURRENTDENSITY values of the
+technology LEF are the same for every layer of the grid. Note that the slow
+corner's 125 C lies above 105 C, and the specification gives no limit for
+it. The limits hold for average current, which is what the analysis gives,
+so peak and RMS currents are not covered. The ratio is the worst figure
+over the limit.
+
+========================= ======= ======== ============== ============ ====== ====================
+layer                     width   worst    worst density  limit        ratio  run
+                                  current
+========================= ======= ======== ============== ============ ====== ====================
+Metal1, rails             0.44 um 0.083 mA 0.190 mA/um    1 mA/um      0.19   release 4.0 sign-off
+Via1 to Via4, rail stacks 5 cuts  0.055 mA 0.011 mA a cut 0.4 mA a cut 0.03   release 4.0 sign-off
+Via1 to Via4, ring stacks 12 cuts 0.031 mA 0.031 mA a cut 0.4 mA a cut 0.08   release 4.0 sign-off
+Metal5, straps            1.6 um  0        0              2 mA/um      0      release 4.0 sign-off
+Metal5, SRAM straps       2.0 um  0.002 mA 0.001 mA/um    2 mA/um      0.0005 release 4.0 sign-off
+TopVia1, rail stacks      2 cuts  0.055 mA 0.028 mA a cut 1.4 mA a cut 0.02   release 4.0 sign-off
+TopVia1, ring stacks      5 cuts  0.017 mA 0.017 mA a cut 1.4 mA a cut 0.01   release 4.0 sign-off
+TopMetal1, straps, load   2.2 um  1.848 mA 0.840 mA/um    15 mA/um     0.06   release 4.0 sign-off
+TopMetal1, ring, load     5.0 um  1.051 mA 0.210 mA/um    15 mA/um     0.01   release 4.0 sign-off
+========================= ======= ======== ============== ============ ====== ====================
+
+The worst rail segment lies on VSS at (306.25, 1481.76) um, and the worst
+on VDD carries 0.071 mA at (329.26, 1477.98) um. Each stack from a rail to
+a TopMetal1 strap carries Via1 to Via4 with 5 cuts and TopVia1 with 2, and
+the worst of them lies on VSS at (2316.54, 173.88) um. The analysis joins
+the cuts of such a stack into one connection and shares its current evenly.
+It splits the wider stacks under the ring into groups of cuts that its file
+does not name, so there each connection is counted as one cut, which bounds
+the figure from above. The worst of these lies on VSS at (2689.87,
+1655.64) um. The same holds for 81 TopVia1 connections whose nodes the
+analysis moved off their via, which carry at most 0.004 mA. The pads of the
+ring stacks on Metal2 to Metal4 and the fill beside them on Metal5 carry at
+most 0.005 mA, below 1% of their limits.
+
+The analysis feeds each net at its 37 TopMetal1 pin shapes along their
+whole length, as the IR drop does, so the TopMetal1 straps and the ring
+carry no current in it. Their rows give the load of the worst strap
+instead, the current that its vias pass down into the block (VDD at x =
+1069.14 um, and the VSS ring side at x = 2692.12 um). A strap that the chip
+feeds from one end alone carries that load at that end. The Metal5 straps
+join only TopMetal1 straps, which the analysis holds at one voltage, so they
+carry no current in it either.
+
+The connections from the rails into the cells' own Metal1 pin shapes are
+not part of the grid. The largest of them carries 0.062 mA, below the 0.16
+mA of the narrowest Metal1 line at the LEF's density and the
+specification's 0.36 mA for a line up to 0.36 um wide. The Metal4 supply
+pins of the SRAMs carry at most 0.002 mA.
 
 Routing layers
 --------------

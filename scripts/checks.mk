@@ -7,7 +7,7 @@ SRAM_MODELS := $(foreach m,$(MACROS),$(KIT)/sg13g2_sram/verilog/$(m).v) \
     $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 CELL_MODELS := $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
 
-.PHONY: checks loop-report clock-report xcheck scan-shift assertions
+.PHONY: checks loop-report clock-report xcheck scan-shift assertions current-density
 
 checks: xcheck loop-report clock-report scan-shift
 
@@ -30,6 +30,14 @@ clock-report: $(CLOCK_DEF) $(CHECK_SDC) scripts/clock_report.tcl
 	CLOCK_DEF=$(CLOCK_DEF) CLOCK_SPEF='$(CLOCK_SPEF)' CLOCK_SDC=$(CHECK_SDC) CLOCK_REPORT=$(REPORTS)/clock_report.txt \
 	    THREADS=$(CHECK_THREADS) $(PNR) scripts/clock_report.tcl 2>&1 | tee $(REPORTS)/clock_report.log; \
 	    test $${PIPESTATUS[0]} -eq 0
+
+# current density of the supply grid from the static IR analysis of a sign-off run
+SIGNOFF_DIR ?= $(BUILD)/signoff/$(DESIGN)
+
+current-density: scripts/current_density.py
+	@mkdir -p $(REPORTS)
+	python3 scripts/current_density.py --def $(SIGNOFF_DIR)/layout/final.def --lef $(TECH_LEF) \
+	    --report $(REPORTS)/current_density.txt $(SIGNOFF_DIR)/ir/VDD.current.csv $(SIGNOFF_DIR)/ir/VSS.current.csv
 
 # control outputs after reset, in four states
 xcheck: tests/xcheck_tb.sv $(RTL_FILES)
