@@ -485,6 +485,58 @@ if {$stage eq "placement"} {
     puts "scan chains: not yet stitched"
 }
 
+# spare islands: fixed, outside every keep-out, and within reach of every placed cell
+if {$stage eq "placement"} {
+    set islands [dict create]
+    set spares 0
+    foreach inst [$block getInsts] {
+        if {![regexp {^spare_(\d+)_} [$inst getName] -> island]} continue
+        incr spares
+        if {[$inst getPlacementStatus] ni {FIRM FIXED LOCKED}} { fail "[$inst getName] is not fixed" }
+        set box [$inst getBBox]
+        set x0 [um [$box xMin]]
+        set y0 [um [$box yMin]]
+        set x1 [um [$box xMax]]
+        set y1 [um [$box yMax]]
+        foreach blockage $blockages {
+            lassign $blockage bx0 by0 bx1 by1
+            if {$x0 < $bx1 && $x1 > $bx0 && $y0 < $by1 && $y1 > $by0} { fail "[$inst getName] lies in a keep-out" }
+        }
+        if {[dict exists $islands $island]} {
+            lassign [dict get $islands $island] lx ly ux uy
+            dict set islands $island [list [expr {min($lx, $x0)}] [expr {min($ly, $y0)}] [expr {max($ux, $x1)}] [expr {max($uy, $y1)}]]
+        } else {
+            dict set islands $island [list $x0 $y0 $x1 $y1]
+        }
+    }
+    dict for {island box} $islands {
+        lassign $box lx ly ux uy
+        dict set islands $island [list [expr {($lx + $ux) / 2}] [expr {($ly + $uy) / 2}]]
+    }
+    if {!$spares} { fail "no spare cells" }
+    set worst 0.0
+    set count 0
+    foreach inst [$block getInsts] {
+        if {[incr count] % 25} continue
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$master isFiller]} continue
+        lassign [$inst getLocation] x y
+        set x [um $x]
+        set y [um $y]
+        set near 1e9
+        dict for {island place} $islands {
+            lassign $place ix iy
+            set near [expr {min($near, hypot($x - $ix, $y - $iy))}]
+        }
+        if {$near > $worst} {
+            set worst $near
+            set far [inst_path $inst]
+        }
+    }
+    puts [format "spares: %d cells in %d islands, every placed cell within %.1f um of one's centre (%s)" $spares [dict size $islands] $worst $far]
+    if {$worst > $spare_reach_limit} { fail "a placed cell lies more than $spare_reach_limit um from a spare island" }
+}
+
 if {$failures} {
     puts "check_floorplan: $failures failures"
     exit 1

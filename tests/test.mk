@@ -14,7 +14,7 @@ test: model-check cases-check xcheck assertions bench-root bench-states8 bench-s
 # one for the routing layers, which only the routed nets show
 layout-check:
 	$(MAKE) flow
-	$(MAKE) check-floorplan flow-gate equiv early-check
+	$(MAKE) check-floorplan flow-gate equiv early-check spare-list-check
 	$(MAKE) check-floorplan CHECK_DEF=$(BUILD)/final/$(DESIGN).def
 
 model-check:

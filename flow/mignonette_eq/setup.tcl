@@ -192,6 +192,9 @@ set spare_tie_low sg13g2_tielo
 set spare_tie_high sg13g2_tiehi
 set spare_tie_fanout 8
 set spare_diode sg13g2_antennanp
+# the SRAM wrappers' registers along the macro rows lie beside grid points that the macros
+# leave without an island, up to 156 um from the nearest island's centre
+set spare_reach_limit 160.0
 
 # clock tree
 # the tree's levels are all of the strongest buffer and the sink clusters of the next, since
