@@ -110,3 +110,5 @@ own-checks:
 	$(MAKE) -k xcheck assertions scan-shift loop-report clock-report SCAN_NETLIST=$(BUILD)/final/$(DESIGN).v \
 	    LOOP_DEF=$(BUILD)/final/$(DESIGN).def CLOCK_DEF=$(BUILD)/final/$(DESIGN).def \
 	    LOOP_SPEF='$(SIGNOFF_SPEF)' CLOCK_SPEF='$(SIGNOFF_SPEF)'
+	$(MAKE) check-floorplan spare-list-check
+	$(MAKE) check-floorplan CHECK_DEF=$(BUILD)/final/$(DESIGN).def
