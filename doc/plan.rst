@@ -1856,6 +1856,10 @@ row grid. An island whose box meets a macro or a macro's keep-out, or leaves
 the core, is moved to the nearest free place within half a pitch, searched
 in steps of 5 um, and a grid point with no free place gets no island. Of the
 216 grid points, 189 carry an island, 8 of them moved, and 27 have none.
+The floorplan check holds every spare fixed and outside every keep-out, and
+every placed cell within 160 um of an island's centre. The farthest is
+155.4 um away, an SRAM wrapper register along W0's row beside grid points
+that the macros leave empty.
 
 The unit of an island is the unit with the most placed cells in the grid
 point's bin of 75 um and the eight bins around it. An island whose unit is

@@ -80,6 +80,11 @@ dee8ef5    placement (q)  +0.330     0.0         ideal                          
 6173de9    routing        +0.179     0.0         +0.053      0          0       158,438 2.92
 6173de9    final          +0.079     0.0         +0.085      0          0       159,995 2.93
 b4fe895    sign-off (r)   +0.162                 +0.091                 0
+f35225b    placement (s)  +0.330     0.0         ideal                          158,187 2.89
+f35225b    clock tree     +0.189     0.0         +0.050                         161,836 2.97
+f35225b    routing        +0.134     0.0         +0.057      0          0       162,520 2.97
+f35225b    final          +0.182     0.0         +0.097      0          0       163,401 2.98
+f35225b    sign-off (c)   +0.199                 +0.108
 ========== ============== ========== =========== =========== ========== ======= ======= =========
 
 Notes to the table: (a) trial with the compare-select cores in a region of
@@ -114,7 +119,8 @@ RTL on a provisional core of 2,636.64 by 1,757.70 um, from which its outline
 was fixed; the rows of 6173de9 are on the fixed outline
 (runs/release_4.0_outline.rst). (r) release 4.0, the whole sign-off from a
 fresh clone, SIGNOFF PASS (runs/release_4.0.rst); the layout equals
-6173de9's.
+6173de9's. (s) release 4.1, release 4.0's RTL and outline with 2,989 spare
+cells in 189 islands (runs/spare_cells.rst).
 
 Records
 -------
@@ -172,4 +178,6 @@ release_4.0_outline.rst      release 4.0's RTL freeze, its outline from the plac
                              area, and the first pass on the fixed outline
 release_4.0.rst              the sign-off, hand-off views, views check and release
                              verdict of release 4.0
+spare_cells.rst              release 4.1's spare islands, clear of the SRAM
+                             wrappers' fixed registers and two sites apart
 ============================ ===================================================
