@@ -1990,19 +1990,18 @@ prefilter      2           end-term gates      0.0003          0.0
 whitener       13          the unit's gate     0.119           13.7
 trellis        22          the unit's gate     0.048           9.4
 trellis        6           end-tap gates       0.0003          0.0
-ingest         1           ``clk``, 156 MHz    1               8.9
-register block 1           ``cfg_clk``, 50 MHz 1               2.8
+register block 2           ``cfg_clk``, 50 MHz 1               5.7
 estimator      14          eight gates         0.0003 to 0.043 2.6
 traceback      3           the unit's gate     0.065           1.7
-all            114                                             171.4
+all            114                                             165.4
 ============== =========== =================== =============== ==========
 
-The spare flops' clocks thus take 171.4 uW, 0.38% of release 4.0's
+The spare flops' clocks thus take 165.4 uW, 0.37% of release 4.0's
 workload power of 44.992 mW, and the spares' leakage 0.44 uW. The allowance
-stays at 3% of release 4.0's figure, 1.350 mW. The spares take 171.8 uW of
-it, and the rest, 1,178 uW, is left to the new layout's clock tree and
+stays at 3% of release 4.0's figure, 1.350 mW. The spares take 165.8 uW of
+it, and the rest, 1,184 uW, is left to the new layout's clock tree and
 repair buffers, which are built again around the islands and which
-no count predicts. That is 8.6% of the 13.64 mW that release 4.0's clock
+no count predicts. That is 8.7% of the 13.64 mW that release 4.0's clock
 network draws.
 
 Skew. A spare flop is one more sink on its clock. The tree builder puts at
@@ -2013,10 +2012,10 @@ fF in the slow Liberty), against release 4.0's skew of 0.234 ns, the tree's
 target of 0.4 ns and the limit of 0.6 ns.
 
 Chain length. The stitching divides the ``clk`` flops evenly over chains 0
-to 14 by location, so the 113 spare flops on ``clk`` (5 to 18 in a chain, by
+to 14 by location, so the 112 spare flops on ``clk`` (5 to 17 in a chain, by
 where its strip lies) leave the chains 1,025 or 1,026 flops long, against
-1,018 or 1,019 in release 4.0. The one spare flop on ``cfg_clk`` makes chain
-15 162 flops long, against 161. Shift takes as many cycles as the longest
+1,018 or 1,019 in release 4.0. The two spare flops on ``cfg_clk`` make chain
+15 163 flops long, against 161. Shift takes as many cycles as the longest
 chain, 1,026 against 1,019 (+0.7%).
 
 Equivalence and structure

@@ -23,12 +23,12 @@ were placed, 8 of them moved off their grid point, and 27 grid points
 inside the macro rows and the I0/I1 stack have none.
 
 A first complete pass ended at +0.138 ns in the router's timer and +0.197
-ns at sign-off. Its spare list was not kept: the next pass, after the rule
-that a register-block island's flop takes ``cfg_clk`` was written into the
-script, gave another placement (the flop's clock was the same, but the
-chain order of one spare flop moved by one place), and every later pass
-gave that same final DEF (sha256 140d385c...), also after the floorplan
-check's settings changed the flow's input hash.
+ns at sign-off. In it one island of the register block had its flop on
+``clk``, the clock of the nearest register, where the specification asks
+for ``cfg_clk``. With that rule written into the script the flop moved to
+chain 15 (163 flops), and every later pass gave the same final DEF (sha256
+140d385c...), also after the floorplan check's settings changed the flow's
+input hash, and so did the fresh clone of release 4.1.
 
 Result
 ------
@@ -51,7 +51,7 @@ sign-off clock skew      0.234 ns           0.236 ns
 cells, final             159,995            163,401
 cell area, final         2.93 mm2           2.98 mm2
 utilization, final       (not recorded)     62.89%
-chains 0 to 14 / 15      1,018-1,019 / 161  1,025-1,026 / 162
+chains 0 to 14 / 15      1,018-1,019 / 161  1,025-1,026 / 163
 ======================== ================== ==================
 
 Release 4.0's placement row (q) is its provisional core. The sign-off rows
