@@ -9,74 +9,91 @@ datapath runs at 156 MHz from ``clk`` and the register port at 50 MHz from
 ``cfg_clk``. The baseband carries two instances. Each serves 24 carriers
 and receives at most one burst per 3,000 ``clk`` cycles.
 
-These notes describe release 4.0 (commit 0e45442, whose RTL, constraints and
-flow are those of b4fe895). It gives the last six rows of the right
-half-burst a factor of their own, the remedy for review finding P11, and
-keeps the ports, stream protocol, register map, clocks, modes, port budgets
-and pin sides of release 3.0 (commit 593c7e3). The netlist is larger
-(142,160 cells at synthesis against 135,297, the SRAMs aside) and sits on a
-larger outline. Releases 3.0, 2.0 (commit 7e34722) and 1.0 (commit 7d209f9,
-the 8-state block) have their own notes in those commits. The figures below
-come from the whole sign-off run of b4fe895 on a fresh clone with an empty
-build folder, which ended SIGNOFF PASS with 29 checks passed, from the
-project's own checks in the same run, and from the hand-off views and the
-views check built from the same final DEF. The sign-off record is committed
-in 0e45442 (runs/signoff.csv).
+These notes describe release 4.1 (commit f35225b). It is the frozen RTL of
+release 4.0 (commit dee8ef5) in the outline of release 4.0, laid out again
+with 2,989 spare cells in 189 islands, so that a late fix can reach the
+block by a change of metal and vias alone (Spare cells and late fixes).
+Function, ports, stream protocol, register map, clocks, modes, port budgets,
+pins and outline are those of release 4.0 (commit 0e45442), and so are the
+soft values, the latency and the burst interval. The layout is new, and
+with it every view of the hand-off. Releases 4.0, 3.0 (commit 593c7e3), 2.0
+(commit 7e34722) and 1.0 (commit 7d209f9, the 8-state block) have their own
+notes in those commits. The figures below come from the whole sign-off run
+of f35225b on a fresh clone with an empty build folder, which ended SIGNOFF
+PASS with 29 checks passed, from the project's own checks in the same run,
+and from the hand-off views and the views check built from the same final
+DEF (sha256 140d385c...). The sign-off record of that run is committed in
+8b88024 (runs/signoff.csv).
 
 The ports, streams, registers and resets are specified in the interface
 specification (doc/interface.rst) and the block itself in the block
 specification (doc/plan.rst).
 
-Changes from release 3.0
+Changes from release 4.0
 ------------------------
 
-A chip that integrates release 3.0 keeps its port connections, constraints
-and register software. The hard block itself is new, so every view of the
-hand-off must be replaced, the placement slot grown to the new outline and
-the pins taken again from the abstract (Outline and pins). The timing of
-the streams changes as below.
+A chip that integrates release 4.0 keeps its port connections, constraints,
+register software, reference soft values and the block's placement slot.
+The block reads the same samples and returns the same soft values in the
+same cycles (1,362 cycles from the last sample to the last soft value, 1,185
+between bursts offered back to back, release 4.1 sign-off). The integrator
+must still change the following.
 
-=================================================== ============ ============ ==========================================
-figure                                              release 3.0  release 4.0  run
-=================================================== ============ ============ ==========================================
-last sample to last soft value, ``soft_ready`` high 1,413        1,362        workload and throughput runs, release 4.0
-                                                                              sign-off
-bursts offered back to back, cycles between bursts  1,160        1,185        throughput run, release 4.0 sign-off
-first-sample hold, end after the previous burst's   1,012        1,037        doc/plan.rst, Burst flow and throughput
-last sample
-``soft_ready`` low in the backpressure run, from    5,597        5,375        backpressure run, release 4.0 sign-off
-the first accepted sample
-=================================================== ============ ============ ==========================================
+- Every view of the hand-off is new (GDS, abstract, netlist, both SPEF
+  files, both timing models, the written constraints, the loop and clock
+  reports and the chain list), and each must be taken from release 4.1 as
+  a set.
+- The abstract has the same size, obstructions and pins as that of release
+  4.0. All 212 pins, the supply pins included, have the same layers and
+  rectangles, and only the antenna figures on the pins differ. A chip flow
+  that compares pins should find them equal, and its antenna check must read
+  the new abstract.
+- The scan chains are longer by the spare flops. Chains 0 to 14 hold 1,025
+  or 1,026 flops and chain 15 holds 163, so a chain load takes 1,026 shift
+  cycles instead of 1,019 (Scan). Test patterns must be generated again on
+  the new netlist and chain list.
+- The workload power rises from 44.99 to 45.37 mW (Power).
+- The mean ``clk`` arrival inside the block rises by 0.114 ns to 2.335 ns at
+  the slow corner and the skew by 0.033 ns, so the balance of the front end's
+  and the decoder's clocks against the block must be taken again (Clocks).
+- The port timing must be taken again by corner from the new timing models.
+  The slow model fails the views check at the hold of ``soft_ready`` by
+  0.0201 ns on the safe side (Port timing).
 
-The figures are ``clk`` cycles. The last soft value of a burst leaves 51
-cycles earlier than in release 3.0, and the latency is the same for a burst
-alone and for bursts offered back to back. Bursts offered back to back are
-accepted 25 cycles further apart. Both remain well inside the limits of
-1,500 cycles of latency and one burst per 3,000 cycles.
+====================================== ============================= ============================= =====================
+figure                                 release 4.0                   release 4.1                   run
+====================================== ============================= ============================= =====================
+setup slack, functional, slow          +0.162 ns                     +0.199 ns                     sign-off
+hold slack, functional, fast           +0.091 ns                     +0.108 ns                     sign-off
+setup slack, shift, slow               +1.921 ns                     +2.192 ns                     sign-off
+recovery slack, shift, slow            +0.544 ns                     +0.892 ns                     sign-off
+hold slack, shift, fast                +0.091 ns                     +0.108 ns                     sign-off
+state-metric loop, setup, slow         +0.173 ns                     +0.418 ns                     loop report, hand-off
+survivor to branch metric, setup, slow +0.219 ns                     +0.458 ns                     loop report, hand-off
+``clk`` mean arrival, slow             2.221 ns                      2.335 ns                      sign-off
+``clk`` skew, slow                     0.234 ns                      0.267 ns                      sign-off
+workload power, typical                44.99 mW                      45.37 mW                      sign-off
+clock network power, typical           13.64 mW                      13.76 mW                      sign-off
+IR drop, VDD / VSS                     0.086% / 0.085%               0.093% / 0.071%               sign-off
+placed cells                           159,988                       163,394                       sign-off
+cell area                              2,363,238 um2                 2,412,599 um2                 sign-off
+utilization of the core                61.85%                        62.89%                        sign-off
+chains 0 to 14, chain 15               1,018 or 1,019, 161           1,025 or 1,026, 163           chain list, hand-off
+shift cycles for a chain load          1,019                         1,026                         chain list, hand-off
+input setup, worst port, slow          +0.812 ns (``soft_ready``)    +0.779 ns (``soft_ready``)    sign-off
+output setup, worst port, slow         +0.668 ns (``sample_ready``)  +0.743 ns (``sample_ready``)  sign-off
+input hold, worst port, fast           +0.098 ns (``scan_in[7]``)    +0.136 ns (``reg_wdata[5]``)  sign-off
+output hold, worst port, fast          +0.148 ns (``reg_rdata[20]``) +0.151 ns (``reg_rdata[22]``) sign-off
+slow model against the block           -0.0027 ns, pass              -0.0201 ns, fail              views check
+fast model against the block           -0.0038 ns, pass              -0.0083 ns, pass              views check
+====================================== ============================= ============================= =====================
 
-``sample_ready`` stays low at a burst's first sample until the burst ahead
-has left the factorizer, which happens when its last engine job, a tap of
-the end rows, ends. With every unit free that is 1,037 cycles after the
-previous burst's last sample, so the next first sample is accepted 1,038
-cycles after it at the earliest (doc/interface.rst, Streams). A front end
-that offers bursts closer than that holds the samples while
-``sample_ready`` is low, as with release 3.0, now for up to 25 cycles
-longer. A chip-level test that holds ``soft_ready`` low to check this hold
-takes 5,375 cycles from the first accepted sample, derived in doc/plan.rst
-(Burst flow and throughput).
-
-For the same samples, release 4.0 gives other soft values than release 3.0
-at the end of the right half. Rows 139 to 144 of the right half have their
-own factor rows, roots and filter coefficients, taken from the truncated
-autocorrelation at the burst's end, and the right half's recursion starts
-from them at row 144 (review finding P11, doc/design_review.rst). The
-expected outputs of the testbench's case sets (tests/cases), which the
-bit-exact model writes, differ between 593c7e3 and 0e45442 in 96 of the
-3,944 beats of the eight 4-state sets whose samples are unchanged. Every
-difference lies at right-half symbols 105 to 144, 50 of them at symbols 139
-to 144, and one soft value changes its sign. Reference soft values taken
-from release 3.0 must therefore be generated again from the model of release
-4.0 (model/equalizer.py).
+The rows of release 4.0 come from its fresh-clone sign-off, hand-off and
+views check (commit b4fe895), and those of release 4.1 from the runs of
+f35225b named above. The slack rows of a mode include the checks at the
+output ports. The cell rows count the standard cells without fill. The
+model rows give the worst difference of model slack less block slack over
+the bare port checks.
 
 Placement in the baseband
 -------------------------
@@ -137,8 +154,9 @@ south Metal2  113   ``clk``, ``cfg_clk``, ``rst_n``, ``cfg_rst_n``,         23.9
 north         0
 ===== ======= ===== ======================================================= ====================================
 
-The spans are those of the abstract of the release 4.0 hand-off, which is the
-reference for the pin positions. Signal pins are 0.20 by 0.72 um shapes on
+The spans are those of the abstract of the release 4.1 hand-off, which is the
+reference for the pin positions, and its pins have the same layers and
+rectangles as those of release 4.0. Signal pins are 0.20 by 0.72 um shapes on
 the die boundary, at least one track apart (0.48 um on Metal2, 0.42 um on
 Metal3). No pin is placed behind an SRAM. The south pins therefore lie in the
 gaps of the south SRAM row, the outermost of them level with an SRAM's
@@ -170,26 +188,29 @@ Insertion is the delay from the clock pin to the clock pins of the registers
 and SRAMs, timed with propagated clocks and without the on-chip variation
 derates. Each arrival is the mean of its early and late value. Skew is the
 latest less the earliest sink of the clock, and the mean is taken over all
-its sinks (15,286 for ``clk`` and 161 for ``cfg_clk``). The limits are the
-specification's and apply at the slow corner.
+its sinks (15,398 for ``clk`` and 163 for ``cfg_clk``, the spare flops
+included). The limits are the specification's and apply at the slow corner.
 
 =========== ====== ============= ============= ========= ========= =========================================
 clock       corner earliest (ns) latest (ns)   mean (ns) skew (ns) run
 =========== ====== ============= ============= ========= ========= =========================================
-``clk``     slow   2.094         2.328         2.218     0.234     clock report, release 4.0 hand-off
-``clk``     fast   0.896         1.009         0.942     0.113     clock report, release 4.0 hand-off
-``cfg_clk`` slow   0.429         0.442         0.436     0.013     clock report, release 4.0 hand-off
-``cfg_clk`` fast   0.185         0.195         0.190     0.011     clock report, release 4.0 hand-off
+``clk``     slow   2.194         2.460         2.333     0.266     clock report, release 4.1 hand-off
+``clk``     fast   0.925         1.023         0.970     0.098     clock report, release 4.1 hand-off
+``cfg_clk`` slow   0.429         0.438         0.434     0.009     clock report, release 4.1 hand-off
+``cfg_clk`` fast   0.184         0.192         0.189     0.008     clock report, release 4.1 hand-off
 limit       slow                 2.7                     0.6
 =========== ====== ============= ============= ========= ========= =========================================
 
 The hand-off writes the clock report of each corner (see Hand-off views).
-The port budgets below count from the mean arrival inside the block, so the
-clocks of the front end and the decoder are balanced against that arrival.
-Sign-off puts that mean at 2.221 ns for ``clk`` and 0.436 ns for
-``cfg_clk`` at the slow corner. The clock of the 319 ``clk`` registers at the
-ports arrives within 0.103 ns of it, and that of the 59 ``cfg_clk`` registers
-within 0.007 ns (release 4.0 sign-off).
+The spare flops stand at the top level of the netlist, so each of them
+appears there as a unit of one sink (``spare_<island>_flop_0``). The port
+budgets below count from the mean arrival inside the block, so the clocks of
+the front end and the decoder are balanced against that arrival. Sign-off
+puts that mean at 2.335 ns for ``clk`` and 0.435 ns for ``cfg_clk`` at the
+slow corner, 0.114 ns later and 0.002 ns earlier than in release 4.0. The
+clock of the 319 ``clk`` registers at the ports arrives within 0.126 ns of
+it, and that of the 59 ``cfg_clk`` registers within 0.005 ns (release 4.1
+sign-off).
 
 Port timing
 -----------
@@ -229,7 +250,7 @@ each reset pin to the registers at 6.0 ns, without clock latency, and check
 no hold on them. The crossings between ``clk`` and ``cfg_clk`` inside the
 block are bounded the same way.
 
-The release 4.0 sign-off timed the block with these constraints at the
+The release 4.1 sign-off timed the block with these constraints at the
 slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C)
 corners. Setup and hold include the checks at the output ports. Removal is
 checked in functional mode only.
@@ -237,22 +258,36 @@ checked in functional mode only.
 ========= ====== ========== ========== ========== ===========================
 check     mode   slow (ns)  typ (ns)   fast (ns)  run
 ========= ====== ========== ========== ========== ===========================
-setup     func   +0.162     +1.607     +2.128     release 4.0 sign-off
-hold      func   +0.265     +0.168     +0.091     release 4.0 sign-off
-recovery  func   +1.073     +3.035     +4.144     release 4.0 sign-off
-removal   func   +0.877     +0.518     +0.321     release 4.0 sign-off
-setup     shift  +1.921     +3.451     +4.321     release 4.0 sign-off
-hold      shift  +0.265     +0.167     +0.091     release 4.0 sign-off
-recovery  shift  +0.544     +2.627     +3.797     release 4.0 sign-off
+setup     func   +0.199     +1.644     +2.139     release 4.1 sign-off
+hold      func   +0.272     +0.173     +0.108     release 4.1 sign-off
+recovery  func   +1.678     +3.457     +4.458     release 4.1 sign-off
+removal   func   +0.907     +0.519     +0.312     release 4.1 sign-off
+setup     shift  +2.192     +3.714     +4.567     release 4.1 sign-off
+hold      shift  +0.272     +0.173     +0.108     release 4.1 sign-off
+recovery  shift  +0.892     +2.881     +3.995     release 4.1 sign-off
 ========= ====== ========== ========== ========== ===========================
 
 The worst setup path of the functional mode at the slow corner is internal,
 from an SRAM of ingest to its read register. At the ports the worst
-functional setup slacks are +0.668 ns at an output (``sample_ready``) and
-+0.812 ns at an input (``soft_ready``), at the slow corner. The worst hold
-slacks are +0.098 ns at an input (``scan_in[7]``) and +0.148 ns at an output
-(``reg_rdata[20]``), at the fast corner. In shift mode the worst setup and
-recovery paths start at ``rst_n``, which is bounded at 6.0 ns as above.
+functional setup slacks are +0.743 ns at an output (``sample_ready``) and
++0.779 ns at an input (``soft_ready``), at the slow corner. The worst hold
+slacks are +0.136 ns at an input (``reg_wdata[5]``) and +0.151 ns at an
+output (``reg_rdata[22]``), at the fast corner. In shift mode the worst
+setup and recovery paths start at ``rst_n``, which is bounded at 6.0 ns as
+above.
+
+The chip must time the ports with the timing models of release 4.1, one
+corner at a time (Hand-off views). Note that the slow model fails the views
+check at one port. It gives the hold check of ``soft_ready`` 0.6343 ns of
+slack where the routed block has 0.6544 ns, 0.0201 ns less against a
+tolerance of 0.010 ns, and 0.0140 ns less behind the specification's driver.
+This is the offset of the model writer that release 3.0 showed on the same
+port (runs/soft_ready_model.rst), and it was not traced again on this
+layout. The model errs on the safe side, so a chip that meets the hold of
+``soft_ready`` with it meets it on the block, with up to 0.020 ns of margin
+unseen. The item is open in signoff/pending as a row of the tools. Every
+other port of both models lies within the tolerance, and the fast model
+gives ``soft_ready`` 0.0083 ns less hold slack than the block.
 
 Power
 -----
@@ -277,27 +312,47 @@ ring                   TopMetal1             5.0          2.0 spacing  west and 
 
 TopMetal2 is left to the chip. The chip's grid runs on TopMetal2 over the
 block and connects by TopVia2 vias onto the TopMetal1 pins, which are the
-only shapes of the block that it may reach.
+only shapes of the block that it may reach. The grid is that of release 4.0.
 
-================ ============== ============ =============================
-figure           value          limit        run
-================ ============== ============ =============================
-IR drop, VDD     0.086%         3%           release 4.0 sign-off
-IR drop, VSS     0.085%         3%           release 4.0 sign-off
-workload power   44.99 mW                    release 4.0 sign-off
-================ ============== ============ =============================
+================================ ============== ============ =============================
+figure                           value          limit        run
+================================ ============== ============ =============================
+IR drop, VDD                     0.093%         3%           release 4.1 sign-off
+IR drop, VSS                     0.071%         3%           release 4.1 sign-off
+workload power                   45.37 mW       46.34 mW     release 4.1 sign-off
+clock network                    13.76 mW                    release 4.1 sign-off
+================================ ============== ============ =============================
 
 The IR drop is static and counts from the block's TopMetal1 pins, 37
-shapes on each net, taken as ideal supplies. The worst drop is 1.03 mV on
-VDD and 1.02 mV on VSS. The 3% per rail is the specification's limit for the
-block alone. The drop of the chip's grid up to those pins adds to that of the
-block, so the budget of each rail is shared between the two levels, and the
-chip's share must leave room for the block's.
+shapes on each net, taken as ideal supplies. The worst drop is 1.11 mV on
+VDD and 0.86 mV on VSS, both at leaf buffers of the ``clk`` tree. The 3% per
+rail is the specification's limit for the block alone. The drop of the
+chip's grid up to those pins adds to that of the block, so the budget of
+each rail is shared between the two levels, and the chip's share must leave
+room for the block's.
 
 The power figure is that of the workload run at the typical corner
 (1.20 V, 25 C). Its activity comes from a simulation without cell delays, so
-glitch power is left out. The clock network takes 13.64 mW of it and leakage
-0.03 mW. Release 3.0 drew 44.4 mW on the same run.
+glitch power is left out. Release 4.0 drew 44.992 mW on the same run, and
+release 4.1 draws 0.374 mW (0.83%) more. The specification allows the spare
+cells 3% of release 4.0's figure, 1.350 mW, which sets the limit of 46.34 mW
+(doc/plan.rst, Spare cells). Of that allowance it gives 165.4 uW to the
+clocks of the spare flops and 0.44 uW to the spares' leakage, and leaves the
+rest to the clock tree and repair buffers built again around the islands.
+
+================================ ============= ============= ==========
+part                             release 4.0   release 4.1   change
+================================ ============= ============= ==========
+clock network                    13.64 mW      13.76 mW      +0.11 mW
+registers                        22.78 mW      22.92 mW      +0.14 mW
+combinational cells              7.89 mW       8.01 mW       +0.12 mW
+SRAMs                            0.68 mW       0.68 mW       0
+total                            44.99 mW      45.37 mW      +0.37 mW
+leakage, in the total            0.032 mW      0.033 mW      +0.001 mW
+================================ ============= ============= ==========
+
+The clock network takes 30.3% of the workload power, the same share as in
+release 4.0.
 
 Current density
 ~~~~~~~~~~~~~~~
@@ -305,7 +360,7 @@ Current density
 Sign-off does not judge current density, so the grid is set against the
 kit's limits in an analysis of the currents of sign-off's static IR drop
 run. That run gives the average current of every wire segment and via of
-each supply net in amperes, at the workload power above, which is 37.49 mA
+each supply net in amperes, at the workload power above, which is 37.81 mA
 on each net at 1.20 V. ``make current-density``
 (scripts/current_density.py) reads the currents of both nets from a
 sign-off folder (``SIGNOFF_DIR``, by default build/signoff/mignonette_eq).
@@ -313,7 +368,8 @@ It takes the width of each segment from the drawn shape of the final DEF
 that holds it along its length, and the cuts of each via from the via's
 definition, and writes the worst density of each layer to
 build/reports/current_density.txt. A missing or empty current file, or a
-line that it cannot parse, stops it with an error.
+line that it cannot parse, stops it with an error. The figures below were
+taken with it from the sign-off folder of the release 4.1 run.
 
 The limits are those of the SG13G2 Process Specification, Rev. 1.2, section
 2.15 (Maximum Current Densities). They were estimated for less than 0.01%
@@ -328,29 +384,30 @@ over the limit.
 layer                     width   worst    worst density  limit        ratio  run
                                   current
 ========================= ======= ======== ============== ============ ====== ====================
-Metal1, rails             0.44 um 0.083 mA 0.190 mA/um    1 mA/um      0.19   release 4.0 sign-off
-Via1 to Via4, rail stacks 5 cuts  0.055 mA 0.011 mA a cut 0.4 mA a cut 0.03   release 4.0 sign-off
-Via1 to Via4, ring stacks 12 cuts 0.031 mA 0.031 mA a cut 0.4 mA a cut 0.08   release 4.0 sign-off
-Metal5, straps            1.6 um  0        0              2 mA/um      0      release 4.0 sign-off
-Metal5, SRAM straps       2.0 um  0.002 mA 0.001 mA/um    2 mA/um      0.0005 release 4.0 sign-off
-TopVia1, rail stacks      2 cuts  0.055 mA 0.028 mA a cut 1.4 mA a cut 0.02   release 4.0 sign-off
-TopVia1, ring stacks      5 cuts  0.017 mA 0.017 mA a cut 1.4 mA a cut 0.01   release 4.0 sign-off
-TopMetal1, straps, load   2.2 um  1.848 mA 0.840 mA/um    15 mA/um     0.06   release 4.0 sign-off
-TopMetal1, ring, load     5.0 um  1.051 mA 0.210 mA/um    15 mA/um     0.01   release 4.0 sign-off
+Metal1, rails             0.44 um 0.089 mA 0.203 mA/um    1 mA/um      0.20   release 4.1 sign-off
+Via1 to Via4, rail stacks 5 cuts  0.046 mA 0.009 mA a cut 0.4 mA a cut 0.02   release 4.1 sign-off
+Via1 to Via4, ring stacks 12 cuts 0.032 mA 0.032 mA a cut 0.4 mA a cut 0.08   release 4.1 sign-off
+Metal5, straps            1.6 um  0        0              2 mA/um      0      release 4.1 sign-off
+Metal5, SRAM straps       2.0 um  0.002 mA 0.001 mA/um    2 mA/um      0.0005 release 4.1 sign-off
+TopVia1, rail stacks      2 cuts  0.046 mA 0.023 mA a cut 1.4 mA a cut 0.02   release 4.1 sign-off
+TopVia1, ring stacks      5 cuts  0.020 mA 0.020 mA a cut 1.4 mA a cut 0.01   release 4.1 sign-off
+TopMetal1, straps, load   2.2 um  1.818 mA 0.826 mA/um    15 mA/um     0.06   release 4.1 sign-off
+TopMetal1, ring, load     5.0 um  1.097 mA 0.219 mA/um    15 mA/um     0.01   release 4.1 sign-off
 ========================= ======= ======== ============== ============ ====== ====================
 
-The worst rail segment lies on VSS at (306.25, 1481.76) um, and the worst
-on VDD carries 0.071 mA at (329.26, 1477.98) um. Each stack from a rail to
-a TopMetal1 strap carries Via1 to Via4 with 5 cuts and TopVia1 with 2, and
-the worst of them lies on VSS at (2316.54, 173.88) um. The analysis joins
-the cuts of such a stack into one connection and shares its current evenly.
-It splits the wider stacks under the ring into groups of cuts that its file
-does not name, so there each connection is counted as one cut, which bounds
-the figure from above. The worst of these lies on VSS at (2689.87,
-1655.64) um. The same holds for 81 TopVia1 connections whose nodes the
-analysis moved off their via, which carry at most 0.004 mA. The pads of the
-ring stacks on Metal2 to Metal4 and the fill beside them on Metal5 carry at
-most 0.005 mA, below 1% of their limits.
+The worst rail segment lies on VSS between (287.93, 1481.76) and (288.19,
+1481.76) um. Each stack from a rail to a TopMetal1 strap carries Via1 to
+Via4 with 5 cuts and TopVia1 with 2, and the worst of them lies on VSS at
+(955.74, 1474.20) um. The analysis joins the cuts of such a stack into one
+connection and shares its current evenly. It splits the wider stacks under
+the ring into groups of cuts that its file does not name, so there each
+connection is counted as one cut, which bounds the figure from above. The
+worst of these lies on VSS at (2689.87, 1655.64) um on Via2, and the worst
+TopVia1 connection of the ring on VDD at (2699.12, 161.18) um. The same
+holds for 81 TopVia1 connections whose nodes the analysis moved off their
+via, which carry at most 0.004 mA. The pads of the ring stacks on Metal2 to
+Metal4 and the fill beside them on Metal5 carry at most 0.006 mA, below 1%
+of their limits.
 
 The analysis feeds each net at its 37 TopMetal1 pin shapes along their
 whole length, as the IR drop does, so the TopMetal1 straps and the ring
@@ -362,10 +419,11 @@ join only TopMetal1 straps, which the analysis holds at one voltage, so they
 carry no current in it either.
 
 The connections from the rails into the cells' own Metal1 pin shapes are
-not part of the grid. The largest of them carries 0.062 mA, below the 0.16
-mA of the narrowest Metal1 line at the LEF's density and the
+not part of the grid. The largest of them carries 0.064 mA, 0.40 of the
+0.16 mA of the narrowest Metal1 line at the LEF's density and below the
 specification's 0.36 mA for a line up to 0.36 um wide. The Metal4 supply
-pins of the SRAMs carry at most 0.002 mA.
+pins of the SRAMs carry at most 0.002 mA. Against release 4.0 the worst
+ratio of the grid rises from 0.19 to 0.20, on the Metal1 rails.
 
 Routing layers
 --------------
@@ -376,7 +434,7 @@ Metal5 and TopMetal1 over the whole outline, so the chip reaches TopMetal1
 only at the supply pins and the signal pins only at the die edge. TopMetal2
 is free over the whole block for the chip's grid and for chip signals that
 cross it. The sign-off's routing check found no signal net above Metal5 and
-none open (160,529 nets).
+none open (161,779 nets).
 
 Resets
 ------
@@ -448,26 +506,29 @@ to 31. In GMSK bursts d0 carries the GMSK bit and d1 and d2 are zero.
 Scan
 ----
 
-Full scan covers the 15,433 registers in 16 chains, chain k running from
-``scan_in[k]`` to ``scan_out[k]``. Chain 15 holds the ``cfg_clk`` registers
-and chains 0 to 14 the ``clk`` registers, so no chain mixes clocks. No chain
-ends on the first stage of a synchronizer.
+Full scan covers the 15,433 registers and the 114 spare flops in 16 chains,
+chain k running from ``scan_in[k]`` to ``scan_out[k]``. Chain 15 holds the
+``cfg_clk`` registers and chains 0 to 14 the ``clk`` registers, so no chain
+mixes clocks. The spare flops are stitched by the same rule, 112 of them on
+``clk`` into chains 0 to 14 (5 to 17 in a chain) and 2 on ``cfg_clk`` into
+chain 15. No chain ends on the first stage of a synchronizer.
 
-======================== =========== ========== =================================
-chains                   clock       flops      source
-======================== =========== ========== =================================
-0 to 6, 8 to 13          ``clk``     1,018 each chain list, release 4.0 hand-off
-7, 14                    ``clk``     1,019 each chain list, release 4.0 hand-off
-15                       ``cfg_clk`` 161        chain list, release 4.0 hand-off
-======================== =========== ========== =================================
+================================ =========== ========== =================================
+chains                           clock       flops      source
+================================ =========== ========== =================================
+0, 2, 5, 7, 10, 12               ``clk``     1,025 each chain list, release 4.1 hand-off
+1, 3, 4, 6, 8, 9, 11, 13, 14     ``clk``     1,026 each chain list, release 4.1 hand-off
+15                               ``cfg_clk`` 163        chain list, release 4.1 hand-off
+================================ =========== ========== =================================
 
 Scan shift uses the shift mode, with ``scan_en`` and ``test_mode`` at 1
 and both clocks at 25 MHz (40 ns), against the shift budgets of the port
 timing table. ``test_mode`` opens the clock gates and bypasses the reset
 synchronizers. ``scan_out[k]`` repeats ``scan_in[k]`` delayed by as many
-shift cycles as chain k has flops. The scan-shift check of the sign-off run
-of release 4.0 shifted all 16 chains of the final netlist in this way, with
-both resets released, and passed on every chain.
+shift cycles as chain k has flops, so a load of all chains takes 1,026
+cycles (41.04 us), against 1,019 in release 4.0. The scan-shift check of the
+sign-off run of release 4.1 shifted all 16 chains of the final netlist in
+this way, with both resets released, and passed on every chain.
 
 In functional operation ``scan_en`` and ``test_mode`` are held at 0. The
 constraints define only the functional and shift modes, so no capture mode
@@ -476,7 +537,9 @@ has been timed.
 The chains are stitched by location, so their flop order changes with the
 layout. The hand-off gives the order of this layout in
 mignonette_eq.scan_chains.txt, one chain after the other from ``scan_in[k]``
-to ``scan_out[k]``.
+to ``scan_out[k]``. A spare flop appears there as
+``spare_<island>_flop_0``. A metal-only fix keeps every flop's chain place,
+so the chain list and the chain lengths of release 4.1 hold after it.
 
 Hand-off views
 --------------
@@ -531,9 +594,9 @@ model writer takes the capture latency off it, which the block's 6.0 ns
 bound on the resets does not do. The hand-off adds the latency of the worst
 register back to these arcs, so under the same bound the chip sees each reset
 with at most the block's slack (runs/reset_arcs.rst). The models'
-reset slack is at most 0.0009 ns below the block's at either corner.
+reset slack is at most 0.0010 ns below the block's at either corner.
 Against the chip's clock at the model's clock pin, these arcs are
-pessimistic by that latency (about 2.07 ns slow for ``clk``).
+pessimistic by that latency (about 2.18 ns slow for ``clk``).
 
 ``make check-views`` compares the abstract with the final DEF (size, and the
 layers and rectangles of every pin), checks that the supply pins lie on
@@ -547,13 +610,14 @@ compares every input again behind the specification's driver, sg13g2_buf_4,
 with the clocks at an ideal edge. The resets are compared on their 6.0 ns
 bound.
 
-On the release 4.0 hand-off the check passed at both corners. The 394 port
-checks of each model lie between -0.0038 and +0.0000 ns of the block, and
-the inputs behind the driver between -0.0066 and +0.0008 ns, all within the
-tolerance. With bare inputs no model slack exceeds the block's, so the
-models err on the safe side. The hold of ``soft_ready``, on which the slow
-model of release 3.0 failed by 0.020 ns (runs/soft_ready_model.rst), is
-within 0.0030 ns with bare inputs and 0.0066 ns behind the driver.
+On the release 4.1 hand-off the check fails on one item, the hold of
+``soft_ready`` in the slow model (Port timing), and passes on every other.
+The 394 port checks of the slow model lie between -0.0201 and +0.0001 ns of
+the block and those of the fast model between -0.0083 and +0.0001 ns. Behind
+the driver the inputs lie between -0.0140 and +0.0009 ns at the slow corner
+and between -0.0069 and +0.0003 ns at the fast corner. No model slack
+exceeds the block's by more than 0.0009 ns, so the models err on the safe
+side.
 
 ======================= ====== ======== ================================================
 comparison              corner result   detail
@@ -564,28 +628,31 @@ abstract against DEF           pass     size equal to the die, 212 pins with equ
 functional constraints         pass     no unconstrained endpoint besides the eight
                                         unused inputs
 shift constraints              pass     the same
-timing model            slow   pass     worst -0.0027 ns (``reg_addr[6:4]`` setup),
-                                        next -0.0026 ns (``sample_ready`` hold)
-timing model            fast   pass     worst -0.0038 ns (``reg_addr[0]`` setup), next
-                                        -0.0030 ns (``soft_ready`` hold)
-inputs behind driver    slow   pass     228 input checks, -0.0066 to +0.0008 ns, worst
+timing model            slow   fail     worst -0.0201 ns (``soft_ready`` hold), next
+                                        -0.0084 ns (``reg_addr[6:4]`` setup)
+timing model            fast   pass     worst -0.0083 ns (``soft_ready`` hold), next
+                                        -0.0069 ns (``reg_addr[7]`` setup)
+inputs behind driver    slow   fail     228 input checks, -0.0140 to +0.0009 ns, worst
                                         at ``soft_ready`` hold
-inputs behind driver    fast   pass     228 input checks, -0.0049 to +0.0003 ns, worst
-                                        at ``soft_ready`` hold
-reset bounds            slow   pass     ``cfg_rst_n`` -0.0009 ns, ``rst_n`` +0.0000 ns
-reset bounds            fast   pass     ``cfg_rst_n`` -0.0008 ns, ``rst_n`` -0.0000 ns
+inputs behind driver    fast   pass     228 input checks, -0.0069 to +0.0003 ns, worst
+                                        at ``reg_addr[7]`` setup
+reset bounds            slow   pass     ``cfg_rst_n`` -0.0010 ns, ``rst_n`` +0.0000 ns
+reset bounds            fast   pass     ``cfg_rst_n`` -0.0005 ns, ``rst_n`` +0.0000 ns
 ======================= ====== ======== ================================================
 
 The differences are model slack less block slack.
 
-The release 4.0 sign-off found the layout clean in DRC, LVS and antenna
+The release 4.1 sign-off found the layout clean in DRC, LVS and antenna
 checks. Its DRC ran the kit's deck (590 rules) without the extra rules,
 which sign-off leaves out above 10,000 cells, and did not check density.
-Its DRC and LVS treated the SRAMs as black boxes. LVS compared 414,971
-instances, 160,531 nets and 212 ports. The same run proved the final
-netlist equal to the synthesis netlist register by register (15,433
-registers). Against the RTL, 1,875 of 48,208 compare points rest on 20,000
-random cycles and the rest are proved.
+The extra rules were run once on the same final DEF in a DRC run of their
+own (signoff/mignonette_eq_extra_rules.toml), which ran 862 rules in 75
+minutes and found no violation, again without density. Every DRC and LVS run
+treated the SRAMs as black boxes. LVS compared 360,659 instances, 163,937
+nets and 212 ports. The same run proved the final netlist equal to the
+synthesis netlist register by register (15,433 registers). Against the RTL,
+1,871 of 48,208 compare points rest on 20,000 random cycles and the rest are
+proved.
 
 The loop report times the state-metric loop and the survivor to
 branch-metric path against one 6.41 ns cycle in functional mode. For the
@@ -599,12 +666,103 @@ path of be5d38d with the same parasitics.
 ========================== ====== ================ ================ ====================================
 loop                       corner setup slack (ns) hold slack (ns)  run
 ========================== ====== ================ ================ ====================================
-state-metric loop          slow   +0.173           +0.465           loop report, release 4.0 hand-off
-survivor to branch metric  slow   +0.219           +0.696           loop report, release 4.0 hand-off
-state-metric loop          fast   +3.736           +0.148           loop report, release 4.0 hand-off
-survivor to branch metric  fast   +3.736           +0.245           loop report, release 4.0 hand-off
+state-metric loop          slow   +0.418           +0.500           loop report, release 4.1 hand-off
+survivor to branch metric  slow   +0.458           +0.755           loop report, release 4.1 hand-off
+state-metric loop          fast   +3.829           +0.157           loop report, release 4.1 hand-off
+survivor to branch metric  fast   +3.836           +0.253           loop report, release 4.1 hand-off
 ========================== ====== ================ ================ ====================================
 
 No exception of the constraints touches a loop path (loop report, release
-4.0 hand-off). The worst state-metric path at the slow corner passes 29
-cells with 5.581 ns of cell delay and 0.055 ns of wire delay.
+4.1 hand-off). The worst state-metric path at the slow corner passes 27
+cells with 5.342 ns of cell delay and 0.044 ns of wire delay.
+
+Spare cells and late fixes
+--------------------------
+
+Release 4.1 carries 2,989 spare cells in 189 islands, so that a late fix
+can be made in the block's metal and vias while its cells and their places
+stay as signed off. The islands stand on a grid of 18 columns and 12 lines
+over the core, 148.05 um apart in both directions, so that every placed cell
+lies within 160 um of an island's centre (147.4 um at most, floorplan check
+of the release 4.1 sign-off run). Of the 216 grid points, 27 inside the
+SRAM rows and the ingest SRAM stack carry no island, and 8 islands were
+moved off their point to clear an SRAM or its keep-out. An island whose unit
+is the factorizer, ingest, the register block or the traceback takes the
+control mix, and every other island the datapath mix.
+
+========== ======================== ======================= ==============
+function   cell                     datapath island         control island
+========== ======================== ======================= ==============
+nand2      ``sg13g2_nand2_1``       1                       2
+nor2       ``sg13g2_nor2_1``        1                       2
+inv        ``sg13g2_inv_1``         1                       2
+aoi21      ``sg13g2_a21oi_1``       1                       1
+oai21      ``sg13g2_o21ai_1``       1                       1
+xnor2      ``sg13g2_xnor2_1``       1                       1
+xor2       ``sg13g2_xor2_1``                                1
+mux2       ``sg13g2_mux2_1``        1                       1
+buf        ``sg13g2_buf_2``         1                       2
+delay      ``sg13g2_dlygate4sd3_1`` 1                       2
+diode      ``sg13g2_antennanp``     1                       2
+flop       ``sg13g2_sdfrbpq_1``     1, every other island   1
+tielo      ``sg13g2_tielo``         3                       4
+tiehi      ``sg13g2_tiehi``         1 with the flop         1
+islands                             151 (76 with the flop)  38
+========== ======================== ======================= ==============
+
+The spares are 1,929 gates, 114 flops, 719 ties and 227 diodes, 34,143 um2
+in all. Every input of a gate is tied to a ``sg13g2_tielo`` of its island,
+every output is open, and the diodes are on no net. The spares are fixed in
+the DEF and named ``spare_<island>_<function>_<k>``. The spare list
+flow/mignonette_eq/spares.csv gives every spare with its island, function,
+cell, place, orientation and the nets of its pins, and for a flop its chain,
+chain place and clock net. It is written from the final layout and committed
+with it.
+
+A spare flop has its clock pin on the gated clock of the unit around it
+(``cfg_clk`` in the register block, ``clk`` in ingest), its D on a tie low
+and its reset held inactive by a tie high. In functional mode it holds 0
+and drives only the scan input of the next flop of its chain. It is
+stitched into the chains like any register, so the hand-off's chain list
+names each one in its place (Scan). A fix that takes a spare flop joins its
+D and Q to the fix's nets and keeps its clock and its chain place, so the
+chain order and lengths stay.
+
+A metal-only fix is written as a gate-level edit list on the routed netlist
+of release 4.1. The list names the gates to add, each by function and by
+the pins it serves, the pins to cut from their nets, and the nets to join,
+tie or give a diode. Its form is given in eco/README.rst. The ECO stage maps
+every added gate onto the free spare of its function nearest those pins, or
+builds it from NAND and NOR spares, and takes its inputs off their ties,
+whose cells stay. It routes only the changed nets and holds every other
+wire. Setup and hold are closed at both corners with spare buffers and delay
+cells and by rerouting alone, and the antenna rules by a change of layer or
+an island's free diode. No cell is added, moved, resized or removed, and the
+fill stays.
+
+The result is proved equal to the changed RTL and judged by ``signoff run
+--only`` with an output folder of its own, on the checks frozen, equiv, rtl,
+structure, crossings, corners, parasitics, slack, clocks, electrical, sdc,
+constrained, exceptions, placement, macros, grid, routing, antenna, drc and
+lvs. Its configuration adds to the locked limits a ``[frozen]`` table that
+starts from the final DEF of release 4.1 and keeps ``base_layers``, ``pins``
+and ``outline``. Power and IR drop stand from release 4.1, because a
+metal-only change keeps the cells and the grid on which they were measured.
+The records of the stage's three drills on the final database of release
+4.1 are runs/drill_control.rst (a control change of a few gates in the
+``clk`` domain), runs/drill_datapath.rst (a one-bit datapath change at a
+register boundary) and runs/drill_flop.rst (a change that takes a spare
+flop). No drill's layout is a release.
+
+For a metal-only fix the integrator receives a new GDS, abstract, netlist,
+SPEF files and timing models, with the constraints, reports and chain list
+of the changed layout. The base layers, the outline and the pins are those
+of release 4.1, so the block's place in the chip, the chip's placement
+around it and the chip's base masks stay. The chip's metal and via masks
+over the block change, and the chip must run its timing, LVS and antenna
+checks again on the new views.
+
+A change that the spares cannot carry, or that needs a resized cell, goes to
+the all-layer form of the stage, which places new cells in the final
+database. It keeps the outline and pins but changes the base layers, so the
+chip's base masks over the block change too.
