@@ -85,6 +85,7 @@ f35225b    clock tree     +0.189     0.0         +0.050                         
 f35225b    routing        +0.134     0.0         +0.057      0          0       162,520 2.97
 f35225b    final          +0.182     0.0         +0.097      0          0       163,401 2.98
 f35225b    sign-off (c)   +0.199                 +0.108
+f35225b    sign-off (t)   +0.199                 +0.108                 0
 ========== ============== ========== =========== =========== ========== ======= ======= =========
 
 Notes to the table: (a) trial with the compare-select cores in a region of
@@ -120,7 +121,9 @@ was fixed; the rows of 6173de9 are on the fixed outline
 (runs/release_4.0_outline.rst). (r) release 4.0, the whole sign-off from a
 fresh clone, SIGNOFF PASS (runs/release_4.0.rst); the layout equals
 6173de9's. (s) release 4.1, release 4.0's RTL and outline with 2,989 spare
-cells in 189 islands (runs/spare_cells.rst).
+cells in 189 islands (runs/spare_cells.rst). (t) release 4.1, the whole
+sign-off from a fresh clone, SIGNOFF PASS, and the release run, SIGNOFF
+PASS (runs/release_4.1.rst).
 
 Records
 -------
@@ -180,4 +183,6 @@ release_4.0.rst              the sign-off, hand-off views, views check and relea
                              verdict of release 4.0
 spare_cells.rst              release 4.1's spare islands, clear of the SRAM
                              wrappers' fixed registers and two sites apart
+release_4.1.rst              the sign-off, extra DRC rules, hand-off views,
+                             views check and release verdict of release 4.1
 ============================ ===================================================

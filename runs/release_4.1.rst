@@ -158,7 +158,22 @@ abstract, both constraint files and every other port of both models pass.
 Release run
 -----------
 
-RELEASE RUN PENDING
+``signoff run --release`` on the same build folder, with the record that
+the sign-off had written, took 34 minutes and ended::
+
+    PASS  drc          3 of 3 items passed, 1429 s
+            note: the kit's extra rules were not run: this is a release of over 10,000 cells
+    PASS  mutants      2 of 2 items passed, 1854 s
+    PASS  rtl          7 of 7 items passed, 2004 s
+    PASS  goals        3 of 3 items passed, 0 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS mignonette_eq: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The release counts coverage and mutants by the testbench alone: 98.7% of
+lines and 97.8% of branches, 86.7% of the whole draw and 90% of the
+control draw, with the survivors of release 4.0 (4, 6, 15 and 34; 91 and
+98). The extra rules that the release run leaves out passed in their own
+run above.
 
 Not run
 -------
