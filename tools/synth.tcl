@@ -21,9 +21,14 @@ set_keep_registers
 set_design_rules -same_polarity
 
 read_sdc -read_dir $::env(SDC_HELPER_DIR) $::env(SYNTH_SDC)
-# high effort met the clock on the estimate where the default missed it by 0.45 ns, for 0.7% more cells
-synthesize -effort high -stages $out/stages
+# high effort met the clock on the estimate where the default missed it by 0.45 ns, for 0.7% more cells;
+# a choices file of an earlier run, given as the script's word, has the operators built as that run
+# built them, so that a changed RTL keeps the release's arithmetic and stays provable against its layout
+set like {}
+if {[llength $argv] > 0} { set like [list -like [lindex $argv 0]] }
+synthesize -effort high -stages $out/stages {*}$like
 write_netlist -flat -paths $out/$::env(DESIGN).v
+report_choices > $out/choices.txt
 
 # reports
 report_results > $out/report.txt

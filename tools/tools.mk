@@ -1,7 +1,9 @@
 # command lines of the team's tools; the Makefile names only these variables
 
 # synthesis: gatesyn 0.19.0
-SYNTHESIZE = gatesyn --run-record $(BUILD)/synth/run.json tools/synth.tcl
+# SYNTH_LIKE names the choices file (choices.txt) of an earlier run whose operators the run keeps
+SYNTH_LIKE ?=
+SYNTHESIZE = gatesyn --run-record $(BUILD)/synth/run.json tools/synth.tcl $(SYNTH_LIKE)
 
 # place and route: laypnr 0.25.0, which runs OpenROAD's Tcl
 PNR = laypnr -exit
