@@ -1,7 +1,7 @@
 source $::env(FLOW_DIR)/lib/stage.tcl
 source $::env(DESIGN_SETUP)
 
-# release 3.0's final database, as make rebuilds it, and the edits that eco_diff.py derived from
+# the release's final database, as make rebuilds it, and the edits that eco_diff.py derived from
 # the patched RTL's netlist
 set base $::env(ECO_BASE)
 set edits $::env(ECO_EDITS)
@@ -15,7 +15,7 @@ set ::clock_tree_built 1
 read_timing
 set_propagated_clock [all_clocks]
 
-# release 3.0's wires as its sign-off extracted them; new nets stay unannotated until routed
+# the release's wires as its sign-off extracted them; new nets stay unannotated until routed
 foreach corner $corners { read_spef -corner $corner $::env(ECO_SPEF).$corner.spef }
 
 set block [ord::get_db_block]
@@ -368,13 +368,13 @@ puts "eco: $stitched new flops stitched into the scan chains"
 write_db $out/edited.odb
 
 # repair of the new nets and of the paths through them; only new and resized cells are
-# legalized, everything else stays where release 3.0 placed it
+# legalized, everything else stays where the release placed it
 set before {}
 foreach inst [$block getInsts] {
     lassign [$inst getLocation] x y
     dict set before [$inst getName] [list [[$inst getMaster] getName] $x $y]
 }
-# release 3.0 met hold at sign-off with its own margin, so the ECO repairs hold misses without
+# the release met hold at sign-off with its own margin, so the ECO repairs hold misses without
 # a margin, which leaves the endpoints that the ECO did not touch as they are
 set eco_hold_margin 0.0
 repair_design -slew_margin $slew_margin
@@ -394,8 +394,8 @@ foreach inst [$block getInsts] {
 detailed_placement
 foreach inst $locked { $inst setPlacementStatus PLACED }
 
-# the nets of every new, resized or moved cell are routed again; counts are against release
-# 3.0's database
+# the nets of every new, resized or moved cell are routed again; counts are against the
+# release's database
 set added 0
 set moved 0
 set resized 0
