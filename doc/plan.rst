@@ -2072,53 +2072,67 @@ column             contents
 ECO stage
 ~~~~~~~~~
 
-A late change reaches the block as a gate-level edit list on the routed
-netlist of release 4.1: the gates to add, each by function and near the
-pins it serves, the pins to cut from their nets, and the nets to join, tie
-or give a diode. Its form and the stage's targets are given in
-eco/README.rst. The list is as small as the change. Release 4.0's stage
-took a change only as a changed RTL, whose netlist it matched with the
-release's cone by cone, and so spread a one-bit stand-in change over 10,111
-new cells, which missed setup by 1.913 ns. That item is closed by an edit
-list carrying the same change, or stays listed in eco/README.rst with its
-cause.
+Release 4.0's stage took a change only as a changed RTL, whose netlist it
+matched with the release's cone by cone, and so spread a one-bit stand-in
+change over 10,111 new cells that missed setup by 1.913 ns. The edit list
+below is as small as the change.
 
-In the metal-only form the stage maps every added gate onto the free spare
-of its function nearest its pins, or builds it from NAND and NOR spares, and
-cuts the inputs that it uses from their ties, whose cells stay in place. It
-routes only the changed nets, with every other wire held, so no cell is
-added, moved, resized or removed and the fill stays. Setup and hold are
-closed after a change at both corners with spare buffers and delay cells and
-by rerouting alone, because a resized cell is another master, in this kit
-mostly a wider one, and so a change of the base layers. The antenna rules of
-the changed nets are met by a change of layer or by joining an island's free
-diode, and the antenna check runs before the [frozen] check.
+A late change reaches the signed-off block as a gate-level edit list,
+written by hand from the changed RTL and the routed netlist. Each line is
+one edit, on names of the routed netlist (pins as ``INSTANCE/PIN``) and on
+the list's own gates (``GATE/PIN``):
 
-A change that the spares cannot carry, or that needs a resize, goes to the
-all-layer form, the stage that copies the changed registers' input cones
-into the final database and places their new cells (flow/functional_eco.tcl,
-``make eco-layout`` and ``make eco-prove``). It is judged with placement,
-pins and outline kept, and its new cells and any new flop on the tree are
-named as exceptions with their reason. Its build folders are named for the
-stage, not for a release.
+================================================ ==================================================
+edit                                             effect
+================================================ ==================================================
+``add GATE FUNCTION near PIN... [clock PIN]``    the free spare of that function nearest the pins;
+                                                 ``and2`` and ``or2`` from a nand2 or nor2 and an
+                                                 inverter; a flop only on the pin's clock source
+``cut PIN``                                      the pin leaves its net
+``join NET PIN...``                              the pins join the net (a pin names its net, a new
+                                                 name creates one)
+``tie PIN low|high``                             the pin joins the nearest island tie with fewer
+                                                 than 8 loads
+``diode NET [near PIN...]``                      the nearest free diode joins the net
+``layers NET MIN-MAX``                           the net is routed within that layer range
+================================================ ==================================================
 
-Drills. The stage is tried on three stand-in changes on release 4.1's final
-database, each a patch of the RTL applied to a copy of the tree: a control
-change of a few gates in the ``clk`` domain, a one-bit datapath change at a
-register boundary, and a change that needs a spare flop. Each is judged by
-``signoff run --only`` with an output folder of its own, on the checks
-frozen, equiv, rtl, structure, crossings, corners, parasitics, slack,
-clocks, electrical, sdc, constrained, exceptions, placement, macros, grid,
-routing, antenna, drc and lvs. Its configuration includes the locked limits
-and adds a ``[frozen]`` table that starts from release 4.1's final DEF and
-keeps ``base_layers``, ``pins`` and ``outline``. Power and IR drop stand from
-release 4.1, because the workload bench compares the soft values with the
-release's model, which fails a change of function by design, and a
-metal-only change keeps the cells and the grid that they were measured on.
-Each drill's record (runs/drill_control.rst, runs/drill_datapath.rst,
-runs/drill_flop.rst) gives the change, the edit list, the spares used, the
-cells added and moved, the nets rerouted, the slack before and after at both
-corners, and the verdict. No drill's layout is a release.
+Metal-only form. The stage (flow/eco_spares.tcl, ``make drill``) reads the
+final database and sign-off's wires, maps every added gate onto a free
+spare and frees its inputs from their ties, which stay in place unloaded.
+Only the changed nets lose their wires. Every other routed signal net is
+held as a special, dont_touch net through the detailed route, because the
+router otherwise moves neighbours to make way, and the stage stops if any
+cell was added, moved, resized or removed, or a router or antenna violation
+is left. Antennas on the changed nets are cured by metal bridges, and then
+by joining an island's free diode. The layout is extracted as sign-off does
+it, and setup and hold are checked at both corners. A miss is mended only by
+spare buffers and delay cells added to the list, or by a layer range, never
+by resizing, since a resized cell is a changed base layer.
+
+All-layer form. A change that the spares cannot carry, or that needs a
+resize, goes to the cone-copy stage (``make eco-prove``, flow/functional_eco.tcl,
+in ``build/eco_all``), which places new cells and is judged with placement
+and pins kept and its new cells and clock sinks named under ``except``.
+
+Drills. Each drill is a patch of the RTL (``eco/drills/NAME/change.patch``),
+applied exactly to a copy of the tracked files, synthesized as the release
+was, and carried by its edit list (``eco/drills/NAME/edits.txt``) on release
+4.1's final database. Where a plain synthesis of the changed RTL builds an
+unchanged unit's arithmetic otherwise and leaves points of the equivalence
+undecided, the drill is synthesized with the operator choices that the
+release's synthesis wrote (``DRILL_LIKE=1``). ``make drill-signoff DRILL=NAME`` judges it with
+signoff/drill.toml, which includes the locked limits, repeats the project's
+modes, macros, crossings, inserted scan and allowed inputs, points
+``files.synth`` at the changed RTL's synthesis and ``design`` at the changed
+copy's design.json, and adds ``[frozen]`` against release 4.1's final DEF with
+``base_layers``, ``pins`` and ``outline`` kept. The checks are frozen, equiv,
+rtl, structure, crossings, corners, parasitics, slack, clocks, electrical,
+sdc, constrained, exceptions, placement, macros, grid, routing, antenna, drc
+and lvs, each of which must pass. Power and IR drop stand from release 4.1,
+since their workload run checks soft values against the release's model.
+The records are runs/drill_control.rst, runs/drill_datapath.rst and
+runs/drill_flop.rst. No drill's layout is a release, and CI runs no drill.
 
 Burst flow and throughput
 -------------------------
