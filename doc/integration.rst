@@ -720,7 +720,8 @@ chain place and clock net. It is written from the final layout and committed
 with it.
 
 A spare flop has its clock pin on the gated clock of the unit around it
-(``cfg_clk`` in the register block, ``clk`` in ingest), its D on a tie low
+(``cfg_clk`` in the register block; ingest, whose flops are on the ungated
+``clk``, has no spare flop), its D on a tie low
 and its reset held inactive by a tie high. In functional mode it holds 0
 and drives only the scan input of the next flop of its chain. It is
 stitched into the chains like any register, so the hand-off's chain list
@@ -752,7 +753,11 @@ The records of the stage's three drills on the final database of release
 4.1 are runs/drill_control.rst (a control change of a few gates in the
 ``clk`` domain), runs/drill_datapath.rst (a one-bit datapath change at a
 register boundary) and runs/drill_flop.rst (a change that takes a spare
-flop). No drill's layout is a release.
+flop). Each passed all 20 checks, with no cell added, moved, resized or
+removed and 6, 3 and 5 nets rerouted. A spare flop that a fix takes keeps
+its instance name, so a proof that pairs registers by name needs the
+mapping from the fix's register to the spare. No drill's layout is a
+release.
 
 For a metal-only fix the integrator receives a new GDS, abstract, netlist,
 SPEF files and timing models, with the constraints, reports and chain list
