@@ -19,10 +19,11 @@ the committed copies) and an empty build folder:
 
 The run wrote the sign-off record, runs/signoff.csv, which a later commit
 holds. The commits after f35225b change documents, the record, the pending
-list and the ECO stage, and no RTL, test, constraint or flow script. The
-clone's final DEF equals that of the flow runs in the working tree
-(SHA-256 140d385c...), so the flow rebuilds the layout exactly at eight
-threads, synthesis included.
+list, the ECO stage and the synthesis script, which now also writes its
+operator choices, and no RTL, test, constraint or flow setting. The clone's
+final DEF equals that of the flow runs in the working tree and of a clean
+CI run of a37f09d, after the script's change (SHA-256 140d385c...), so the
+flow rebuilds the layout exactly at eight threads, synthesis included.
 
 Two earlier starts of the same sign-off were stopped by the machine's
 memory limit while a drill's sign-off ran beside them (the kernel ended the
