@@ -14,7 +14,6 @@
     "rtl/mem_sp_256x64.v",
     "rtl/mem_sp_64x64.v",
     "rtl/prefilter.v",
-    "rtl/prefix_adder.v",
     "rtl/reciprocal_sqrt.v",
     "rtl/registers.v",
     "rtl/reset_sync.v",

@@ -27,24 +27,12 @@ module registers (
     localparam [24:0] CONFIG_RESET = {1'b1, 24'h000400};
 
     wire cfg_rst_n;
-    wire link_rst_n;
-    wire cfg_link_rst_n;
-
-    // either raw reset clears both sides of every crossing
-    wire either_rst_n = rst_n_async & cfg_rst_n_async;
 
     reset_sync u_reset_clk (
         .clk(clk),
         .reset_in_n(rst_n_async),
         .test_mode(test_mode),
         .reset_out_n(clk_rst_n)
-    );
-
-    reset_sync u_reset_link (
-        .clk(clk),
-        .reset_in_n(either_rst_n),
-        .test_mode(test_mode),
-        .reset_out_n(link_rst_n)
     );
 
     reset_sync u_reset_cfg (
@@ -54,22 +42,28 @@ module registers (
         .reset_out_n(cfg_rst_n)
     );
 
-    reset_sync u_reset_cfg_link (
-        .clk(cfg_clk),
-        .reset_in_n(either_rst_n),
-        .test_mode(test_mode),
-        .reset_out_n(cfg_link_rst_n)
-    );
-
-    // clk side out of reset, as seen from cfg_clk
+    // each reset seen from the other clock, applied there as a synchronous clear
+    wire cfg_running;
     wire clk_running;
 
-    reset_sync u_reset_clk_in_cfg (
-        .clk(cfg_clk),
-        .reset_in_n(rst_n_async),
-        .test_mode(test_mode),
-        .reset_out_n(clk_running)
+    sync_2ff u_sync_cfg_reset (
+        .clk(clk),
+        .reset_n(rst_n_async),
+        .clear(1'b0),
+        .data_in(cfg_rst_n_async),
+        .data_out(cfg_running)
     );
+
+    sync_2ff u_sync_clk_reset (
+        .clk(cfg_clk),
+        .reset_n(cfg_rst_n_async),
+        .clear(1'b0),
+        .data_in(rst_n_async),
+        .data_out(clk_running)
+    );
+
+    wire clk_link_clear = ~cfg_running;
+    wire cfg_link_clear = ~clk_running;
 
     // register port
     reg         control_enable;
@@ -93,7 +87,7 @@ module registers (
             8'h00: read_value = IDENTIFIER;
             8'h01: read_value = {31'd0, control_enable};
             8'h02: read_value = {8'd0, load};
-            8'h03: read_value = {30'd0, clk_running, synced & ~pending};
+            8'h03: read_value = {30'd0, clk_running, synced & ~pending & clk_running};
             8'h04: read_value = {16'd0, snapshot[15:0]};
             8'h05: read_value = {16'd0, snapshot[31:16]};
             8'h06: read_value = {16'd0, snapshot[47:32]};
@@ -129,8 +123,11 @@ module registers (
     // configuration crossing, resent after either reset
     wire config_start = pending & config_ready;
 
-    always @(posedge cfg_clk or negedge cfg_link_rst_n) begin
-        if (!cfg_link_rst_n) begin
+    always @(posedge cfg_clk or negedge cfg_rst_n) begin
+        if (!cfg_rst_n) begin
+            pending <= 1'b1;
+            synced <= 1'b0;
+        end else if (cfg_link_clear) begin
             pending <= 1'b1;
             synced <= 1'b0;
         end else begin
@@ -151,7 +148,8 @@ module registers (
         .WIDTH(25)
     ) u_config_sender (
         .clk(cfg_clk),
-        .reset_n(cfg_link_rst_n),
+        .reset_n(cfg_rst_n),
+        .clear(cfg_link_clear),
         .send(pending),
         .data_in({control_enable, load}),
         .ack_async(config_ack),
@@ -168,7 +166,8 @@ module registers (
         .RESET_VALUE(CONFIG_RESET)
     ) u_config_receiver (
         .clk(clk),
-        .reset_n(link_rst_n),
+        .reset_n(clk_rst_n),
+        .clear(clk_link_clear),
         .req_async(config_req),
         .data_async(config_hold),
         .captured(config_captured),
@@ -176,8 +175,10 @@ module registers (
         .data_out({cfg_enable, cfg_load})
     );
 
-    always @(posedge clk or negedge link_rst_n) begin
-        if (!link_rst_n) begin
+    always @(posedge clk or negedge clk_rst_n) begin
+        if (!clk_rst_n) begin
+            cfg_loaded <= 1'b0;
+        end else if (clk_link_clear) begin
             cfg_loaded <= 1'b0;
         end else if (config_captured) begin
             cfg_loaded <= 1'b1;
@@ -221,7 +222,8 @@ module registers (
         .WIDTH(64)
     ) u_snapshot_sender (
         .clk(clk),
-        .reset_n(link_rst_n),
+        .reset_n(clk_rst_n),
+        .clear(clk_link_clear),
         .send(1'b1),
         .data_in({floored_pivots, framing_errors, bursts_out, bursts_in}),
         .ack_async(snapshot_ack),
@@ -235,7 +237,8 @@ module registers (
         .WIDTH(64)
     ) u_snapshot_receiver (
         .clk(cfg_clk),
-        .reset_n(cfg_link_rst_n),
+        .reset_n(cfg_rst_n),
+        .clear(cfg_link_clear),
         .req_async(snapshot_req),
         .data_async(snapshot_hold),
         .captured(),

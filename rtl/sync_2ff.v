@@ -1,6 +1,7 @@
 module sync_2ff (
     input  wire clk,
     input  wire reset_n,
+    input  wire clear,
     input  wire data_in,
     output wire data_out
 );
@@ -10,6 +11,9 @@ module sync_2ff (
 
     always @(posedge clk or negedge reset_n) begin
         if (!reset_n) begin
+            stage1 <= 1'b0;
+            stage2 <= 1'b0;
+        end else if (clear) begin
             stage1 <= 1'b0;
             stage2 <= 1'b0;
         end else begin
