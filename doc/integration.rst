@@ -441,9 +441,9 @@ Resets
 
 ``rst_n`` resets the ``clk`` domain and ``cfg_rst_n`` the ``cfg_clk``
 domain. Both are active low, asserted asynchronously and released through a
-two-stage synchronizer inside the block. A pulse must last at least 160 ns
-(8 ``cfg_clk`` cycles, 25 ``clk`` cycles), for either reset alone or both
-together. Either reset may be pulsed alone, and the two may be asserted and
+two-stage synchronizer inside the block. A pulse must last at least the
+minimum of the interface specification (Resets), 160 ns at the rated clocks
+with both clocks running, for either reset alone or both together. Either reset may be pulsed alone, and the two may be asserted and
 released in any order.
 
 ============== ================================================= ===================================================
@@ -457,8 +457,10 @@ reset alone    its domain                                        the other domai
 ``cfg_rst_n``  ``CONTROL`` and ``LOAD`` return to their reset     The ``clk`` side keeps running and the bursts in
                values and a register request in progress is       flight finish. The reset values are sent across and
                abandoned. ``reg_ack`` is low during the reset.    used by the bursts that start after they arrive.
-                                                                  ``sample_ready`` is low until that reload is
-                                                                  complete, which can stall a burst in mid-input.
+                                                                  ``sample_ready`` falls after the third ``clk`` edge
+                                                                  after the reset falls and stays low until that
+                                                                  reload is complete, which can stall a burst in
+                                                                  mid-input.
 ============== ================================================= ===================================================
 
 After either reset the counters read as zero until the first new snapshot
@@ -475,8 +477,10 @@ presented in the first cycle after the release is taken once the block has
 left reset. The counts are given in the interface specification
 (doc/interface.rst, Resets).
 
-With ``test_mode`` at 1 the reset synchronizers are bypassed, and each reset
-reaches the registers directly from its pin.
+Each reset reaches the other domain only through a synchronizer on that
+domain's clock, so no port of the other domain changes between its clock
+edges. With ``test_mode`` at 1 the reset synchronizers are bypassed, and each
+reset reaches the registers of its own domain directly from its pin.
 
 Soft-value stream
 -----------------

@@ -68,8 +68,8 @@ Streams
 -------
 
 A sample or a soft-value beat is transferred on a rising edge of ``clk`` where
-its valid and ready are both high. The source holds data, tag and flags stable
-while valid is high and ready is low. ``sample_ready`` does not depend on
+its valid and ready are both high. Once a source raises valid, it keeps valid
+high and data, tag and flags stable until the transfer. ``sample_ready`` does not depend on
 ``sample_valid`` in the same cycle, and ``soft_valid`` does not depend on
 ``soft_ready`` in the same cycle.
 
@@ -87,8 +87,10 @@ register reload, and otherwise only for one of ingest's holds:
   factorizer, which it does when the factorizer ends the burst's last
   engine job, a tap of the end rows. With every unit free that job ends
   1,037 cycles after the burst's last sample, 288 cycles into the
-  prefilter's filter pass (workload run), so the next burst's first sample
-  is accepted 1,038 cycles after it at the earliest.
+  prefilter's filter pass (workload run), so after a burst whose samples
+  came without gaps the next burst's first sample is accepted 1,038 cycles
+  after its last sample at the earliest, and gaps inside a burst shorten the
+  wait.
 - at a burst's sample 61, while the previous burst's training samples are
   still in use
 
@@ -98,17 +100,16 @@ at the factorizer (doc/plan.rst, Burst flow and throughput). With
 cycles after its last sample was accepted, at any offered rate, and bursts
 offered back to back are accepted at a rate of at least one per 3,000
 cycles. At 4 states the latency from a burst's last sample to its last beat
-is 1,362 cycles, for a burst alone (workload run) and for bursts offered
-back to back (throughput run), and bursts offered back to back are accepted
-one every 1,185 cycles (throughput run). Release 3.0 measured 1,413 and
-1,160 cycles.
+is 1,362 cycles for every burst whose samples come without gaps while
+``soft_ready`` has been high since the block was last empty (workload and
+throughput runs), and bursts offered back to back are accepted one every
+1,185 cycles (throughput run).
 
 With ``soft_ready`` held low from a burst's first sample, the input backs
 up and ``sample_ready`` stays low until the bursts in flight can move. A
 testbench that checks the factorizer's hold at the first sample holds
 ``soft_ready`` low for 5,375 cycles from the first accepted sample, derived
-in doc/plan.rst (Burst flow and throughput) from the stage-latency run
-(release 3.0 used 5,597).
+in doc/plan.rst (Burst flow and throughput) from the stage-latency run.
 
 Soft values
 -----------
@@ -152,8 +153,10 @@ address name               kind  reset        fields
 0x00    ``ID``             RO    0x4D455130   block identifier
 0x01    ``CONTROL``        RW    0x00000001   bit 0 enable: 1 accepts new bursts
 0x02    ``LOAD``           RW    0x00000400   bits 23:0 diagonal load added to the covariance
-0x03    ``STATUS``         RO                 bit 0 synced: the clk side holds every value
-                                              written; bit 1 clk side out of reset
+0x03    ``STATUS``         RO                 bit 0 synced: 0 from each write, and from
+                                              either reset, until the clk side has taken
+                                              the values that follow it, even when they
+                                              are unchanged; bit 1 clk side out of reset
 0x04    ``BURSTS_IN``      RO    0            bits 15:0 committed bursts, wrapping
 0x05    ``BURSTS_OUT``     RO    0            bits 15:0 bursts whose last beat left, wrapping
 0x06    ``FRAMING_ERRORS`` RO    0            bits 15:0 discarded bursts, wrapping
@@ -164,9 +167,12 @@ address name               kind  reset        fields
 
 The counters count in the clk domain and are read from a snapshot that is
 renewed continuously. A counter change shows in a read that starts 24
-cfg_clk cycles or more after the event. After either reset the snapshot reads
-as zero until the first new snapshot arrives, at most 24 cfg_clk cycles after
-both resets have ended.
+cfg_clk cycles, or 16 cfg_clk cycles plus 16 clk cycles where that is
+longer, or more after the event. After either reset the snapshot reads as
+zero until the first new snapshot arrives, at most 24 cfg_clk cycles, or 16
+cfg_clk cycles plus 16 clk cycles where that is longer, after both resets
+have ended. Either clock may stop between reset pulses. The bounds in cycles
+then count only time in which both clocks run.
 
 Requests that meet
 ------------------
@@ -183,7 +189,7 @@ Requests that meet
   them when it arrives and keeps them until the next transfer arrives, so it
   holds the values of every transfer in turn, each for at least one clk
   cycle. This holds at any ratio of the two clock periods, with ``clk``
-  slower than ``cfg_clk`` too. A transfer ends within 8 cfg_clk cycles and
+  slower than ``cfg_clk`` too. A transfer ends within 8 cfg_clk cycles plus
   8 clk cycles of its start. For example, a write that clears the enable
   while no transfer is in flight, followed at once by a write that sets it,
   makes ``sample_ready`` low between bursts for at least one clk cycle.
@@ -193,8 +199,9 @@ Requests that meet
   without a further register, so the transfer bound above is also the bound
   from the write's transfer start to ``sample_ready``.
 - A burst uses the clk-side values of ``LOAD`` and ``CONTROL`` at its first
-  sample. A burst whose first sample is accepted 24 cfg_clk cycles (480 ns)
-  or more after the acknowledge of a write uses the written value. One whose
+  sample. A burst whose first sample is accepted 24 cfg_clk cycles (480 ns),
+  or 17 cfg_clk cycles plus 16 clk cycles where that is longer, or more
+  after the acknowledge of a write uses the written value. One whose
   first sample was accepted before that acknowledge uses the earlier value.
   In between, the order is free: the burst uses one value or the other.
 - Clearing the enable lets the burst in progress and the bursts in flight
@@ -204,7 +211,9 @@ Resets
 ------
 
 Either reset is asserted asynchronously and released synchronously inside the
-block. The minimum reset pulse is 160 ns for either reset, alone or together.
+block. The minimum reset pulse is 160 ns at the rated clocks, and otherwise 8
+cfg_clk cycles and 24 clk cycles, whichever is longer, with both clocks
+running, for either reset alone or both together.
 While a domain is in reset its ports accept nothing: ``sample_ready`` and
 ``soft_valid`` are low during ``rst_n``, and ``reg_ack`` is low during
 ``cfg_rst_n``.
@@ -215,18 +224,27 @@ without ``soft_last``. The decoder must discard an unfinished burst when it
 sees ``soft_first``, so a burst after the reset is never joined to the
 remains of one before it, even when both have the same tag. The cfg_clk
 registers keep their values and are sent to the clk side again.
-``sample_ready`` stays low until that reload is complete.
+``sample_ready`` stays low until that reload is complete. A read sampled on
+the first or second cfg_clk edge after ``rst_n`` falls returns ``STATUS``
+and the counters as before the reset. From the third edge ``STATUS`` bits 1
+and 0 read 0, and from the fourth the counters read zero until the first new
+snapshot arrives.
 
 ``cfg_rst_n`` alone returns ``CONTROL`` and ``LOAD`` to their reset values and
 abandons a register request in progress. The clk side keeps running: bursts
 in flight finish, and the reset values are sent to the clk side, which takes
-them for the bursts that start after they arrive. ``sample_ready`` is low
-from the clk side's view of the reset until the reload is complete, which
-can stall a burst in mid-input. The stalled burst then continues and is
+them for the bursts that start after they arrive. ``sample_ready`` falls
+after the third rising clk edge that follows the fall of ``cfg_rst_n``, so a
+sample can still be accepted on the first three, and it stays low until the
+reload is complete, which can stall a burst in mid-input. The stalled burst then continues and is
 committed or discarded by the framing rules.
 
-Either reset clears its own side of every crossing, and its synchronized copy
-clears the other side, so no transfer is left half done. A request that is
+Either reset clears its own side of every crossing at once. A copy of it
+synchronized to the other clock clears the other side on that clock's
+rising edge, so no transfer is left half done and no port or register of
+the other side changes between its own clock edges. The counts after the
+fall of a reset hold when the fall lies 1 ns or more before an edge of the
+other clock, and with an edge that close the block may take one edge more. A request that is
 presented in the first cycle after ``cfg_rst_n`` rises is acknowledged once
 the block has left reset, and a sample offered in the first cycle after
 ``rst_n`` rises is accepted once ``sample_ready`` rises.
@@ -234,7 +252,8 @@ the block has left reset, and a sample offered in the first cycle after
 The release is counted in edges. Each count below starts at the first edge
 after the reset rises and holds when no edge of the other clock lies within
 1 ns of the cfg_clk edge named. With a clk edge that close, the block may take
-one clk edge more.
+one clk edge more. The first two rows count cfg_clk edges alone and hold at
+any phase of clk.
 
 =============================== ===========================================================
 after the release of            the block

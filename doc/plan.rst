@@ -2207,41 +2207,39 @@ and keeps the latency of A. Back-to-back bursts leave every 1,185 cycles
 3,000 cycles.
 
 Under backpressure the factorizer holds one burst at a time in the same way.
-The backpressure run offers the workload set's six bursts and the edges
-set's two back to back, twice over, 16 bursts in all, with ``soft_ready``
-low from the start and raised some time after the first burst's first
-sample. The release 2.0 and 3.0 columns below give the run on those
-releases. X, Y, Z, A and B are the first five bursts of the workload set.
-Cycles count from the acceptance of X's first sample. The run prints each
-burst's first and last sample and last soft value, so the events inside the
-units are not listed.
+The backpressure run offers the 17 bursts of the workload, edges, edge-bit
+and end-row sets back to back, twice over, 34 bursts in all, with
+``soft_ready`` low for the first 5,375 cycles, the hold derived below. X, Y,
+Z, A and B are the first five bursts of the workload set. Cycles count from
+the acceptance of X's first sample. The run prints each burst's first and
+last sample and last soft value, so the events inside the units are not
+listed.
 
-=========================================================== ============= ===========
-event                                                       release 2.0   release 3.0
-=========================================================== ============= ===========
-X's last sample                                             147           147
-Y's last sample                                             1,080         1,307
-Z's last sample                                             2,013         2,467
-A's last sample                                             2,946         3,627
-B's first sample                                            3,732         6,043
-B's last sample                                             3,879         6,190
-``soft_ready`` rises                                        5,597         5,597
-X's last soft value                                         5,713         5,713
-A's last soft value                                         6,443         6,443
-B's last soft value                                         7,021         7,603
-=========================================================== ============= ===========
+=========================================================== =============
+event                                                       cycle
+=========================================================== =============
+X's last sample                                             147
+Y's last sample                                             1,332
+Z's last sample                                             2,517
+A's last sample                                             3,702
+``soft_ready`` rises                                        5,375
+X's last soft value                                         5,491
+A's last soft value                                         6,213
+B's first sample                                            5,730
+B's last sample                                             5,877
+B's last soft value                                         7,239
+=========================================================== =============
 
-In release 2.0 all five bursts are taken during the hold, and B's result
-waits in the factorizer for the whitener. With the hold at ingest, each
-burst waits for the one ahead to leave the factorizer, so X to A are taken
-1,160 cycles apart in release 3.0 and B's first sample waits from cycle
-3,628. A's filter pass starts when Z's trellis releases the W buffer, and
-the hold releases B once A's last engine job has ended. From its last sample
-B sees every unit free and keeps the latency of a single burst. At most four
-bursts are in flight, against five in release 2.0. Release 4.0 keeps the
-hold and this order of events, and each burst waits for the last engine job
-of the one ahead, which ends 1,037 cycles after its last sample, 25 cycles
-later than in release 3.0.
+The figures are those of the backpressure bench with the release at once
+(``make bench-backpressure``, seed 1) on the RTL of this specification. Each
+burst waits at its first sample for the one ahead to leave the factorizer,
+so X to A are taken 1,185 cycles apart, four bursts during the hold, and B
+waits from cycle 3,702. A's filter pass starts when Z's trellis
+releases the W buffer, which follows the rise of ``soft_ready``, and the
+hold releases B once A's last engine job has ended. From its last sample B
+sees every unit free and keeps the latency of a single burst, 1,362 cycles,
+as does every burst after it. At most four bursts are in flight (from the
+acceptance of its first sample to its last beat).
 
 The release of ``soft_ready`` is placed where a factorizer without the hold
 would have let a filter pass and its engine jobs meet the next burst's
@@ -2253,12 +2251,11 @@ fifth burst would have left it::
 
     hold = 4 P + 147 + X_f + P
 
-Release 2.0's figures, X_f = 785 and P = 933, give the 5,597 cycles used in
-releases 2.0 and 3.0. In release 4.0 the stationary stream reaches its wait
-748 cycles after the last sample (the stage-latency run's probe of the
-engine's front-done signal, 316 cycles into the front pass, which starts at
-432), so X_f = 748, P = 896 and the hold is 5,375 cycles. A later change of the RTL takes X_f
-again from its own stage-latency run and engine trace.
+The stationary stream reaches its wait 748 cycles after the last sample
+(the stage-latency run's probe of the engine's front-done signal, 316
+cycles into the front pass, which starts at 432), so X_f = 748, P = 896 and
+the hold is 5,375 cycles. A change of the RTL takes X_f again from its own
+stage-latency run and engine trace.
 
 Clocks, resets and crossings
 ----------------------------
@@ -2272,10 +2269,13 @@ clock       port        frequency                           use
 
 Each reset (``rst_n`` for clk, ``cfg_rst_n`` for cfg_clk) is active low,
 asserted asynchronously and released through a two-stage synchronizer. The
-minimum reset pulse is 160 ns (8 cfg_clk cycles, which hold at least 24
-rising clk edges), which covers both synchronizers and a handshake in
-flight. The reset behaviour is specified
-in the interface specification.
+minimum reset pulse, given in the interface specification (Resets), covers
+both synchronizers and a handshake in flight. Each reset also reaches the
+other domain through two flip-flops on that domain's clock, and clears the
+other side of both handshakes there as a synchronous clear, so that no
+register of the other domain changes between its clock edges. The clear
+ends on the same edge as a release through a reset synchronizer would. The
+reset behaviour is specified in the interface specification.
 
 Register values cross from cfg_clk to clk by a request/acknowledge handshake.
 The data waits in a holding register without reset in the cfg_clk domain,
