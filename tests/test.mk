@@ -7,7 +7,8 @@ FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
 # the function checks run beside the flow, which is the long lane; the checks on the layout
 # follow the flow in their own make, since equivalence reads the final netlist by name
-test: model-check cases-check xcheck assertions bench-root bench-states8 bench-slow-clk bench-backpressure
+test: model-check cases-check xcheck assertions bench-root bench-states8 bench-slow-clk bench-backpressure \
+    bench-reset-crossing
 	$(MAKE) -j2 function-check layout-check
 
 # the floorplan check runs on the placed design for utilization and chains, and on the final
@@ -55,7 +56,7 @@ bench-slow-clk: tb/mignonette_eq_tb.sv $(RTL_FILES)
 	    | tee $(REPORTS)/bench_slow_clk_registers.log; test $${PIPESTATUS[0]} -eq 0
 	grep -q '^BENCH PASS' $(REPORTS)/bench_slow_clk_registers.log
 
-.PHONY: bench-root bench-backpressure stage-latency
+.PHONY: bench-root bench-backpressure bench-reset-crossing stage-latency
 
 # the reciprocal square root unit alone against the integer formula, over the pivot range
 bench-root: tests/reciprocal_sqrt_tb.sv rtl/reciprocal_sqrt.v
@@ -79,6 +80,20 @@ bench-backpressure: tests/backpressure_tb.sv tests/unit_checks.sv tests/end_row_
 	$(call SIMULATE_RUN,$(BUILD)/bench_backpressure/files.f,backpressure_tb,+release=pulses +seed=$(BACKPRESSURE_SEED)) \
 	    2>&1 | tee $(REPORTS)/bench_backpressure_pulses.log; test $${PIPESTATUS[0]} -eq 0
 	grep -q '^BENCH PASS' $(REPORTS)/bench_backpressure_pulses.log
+
+# each reset against the other domain: cfg_rst_n at random clk phases against sample_ready and the
+# soft stream, rst_n at random cfg_clk phases against the register reads, one run a seed
+RESET_CROSSING_SEEDS ?= 1 2
+
+bench-reset-crossing: tests/reset_crossing_tb.sv $(RTL_FILES)
+	@mkdir -p $(BUILD)/bench_reset_crossing $(REPORTS)
+	printf '%s\n' -DFUNCTIONAL $(RTL_FILES) $(foreach f,$(SRAM_MODELS) $(CELL_MODELS),'-v $(f)') \
+	    tests/reset_crossing_tb.sv > $(BUILD)/bench_reset_crossing/files.f
+	for seed in $(RESET_CROSSING_SEEDS); do \
+	    $(call SIMULATE_RUN,$(BUILD)/bench_reset_crossing/files.f,reset_crossing_tb,+seed=$$seed) 2>&1 \
+	        | tee $(REPORTS)/bench_reset_crossing_$$seed.log; test $${PIPESTATUS[0]} -eq 0 || exit 1; \
+	    grep -q '^BENCH PASS' $(REPORTS)/bench_reset_crossing_$$seed.log || exit 1; \
+	done
 
 # cycles from a burst's last sample to each unit handshake, for the workload set; a measurement,
 # so it stays out of make test, and it fails when a probe never fires
