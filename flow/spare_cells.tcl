@@ -132,6 +132,26 @@ proc island_rows {mix} {
     return $rows
 }
 
+# an island's whole mix: its flop, and ties at most the fanout limit's loads each
+proc island_mix {mix flop} {
+    if {$flop} { set mix [concat [list flop $::spare_flop_master 1] $mix] }
+    set inputs 0
+    foreach {function master count} $mix {
+        if {$function eq "diode"} continue
+        if {$function eq "flop"} { incr inputs $count; continue }
+        foreach mterm [[$::db findMaster $master] getMTerms] {
+            if {[$mterm getSigType] eq "SIGNAL" && [$mterm getIoType] eq "INPUT"} { incr inputs $count }
+        }
+    }
+    lappend mix tielo $::spare_tie_low [expr {($inputs + $::spare_tie_fanout - 1) / $::spare_tie_fanout}]
+    if {$flop} { lappend mix tiehi $::spare_tie_high 1 }
+    return $mix
+}
+
+proc island_height {mix flop} {
+    expr {[llength [island_rows [island_mix $mix $flop]]] * $::row_height}
+}
+
 # grid over the core, at most the pitch apart in each direction
 set columns [expr {int(ceil([$core dx] / ($spare_pitch * $dbu)))}]
 set lines [expr {int(ceil([$core dy] / ($spare_pitch * $dbu)))}]
@@ -140,6 +160,59 @@ set pitch_y [expr {[$core dy] / double($lines)}]
 set island_width [expr {int($spare_island_width * $dbu)}]
 set step [expr {int($spare_search_step * $dbu)}]
 set search [expr {int(0.5 * min($pitch_x, $pitch_y) / $step)}]
+
+# the nearest free place of an island, on the site and row grid, within half a pitch
+set offsets {}
+for {set i -$search} {$i <= $search} {incr i} {
+    for {set j -$search} {$j <= $search} {incr j} { lappend offsets [list [expr {abs($i) + abs($j)}] $i $j] }
+}
+set offsets [lsort -integer -index 0 $offsets]
+
+proc free_place {center_x center_y height} {
+    foreach offset $::offsets {
+        lassign $offset -> i j
+        set lx [expr {[$::core xMin] + int(($center_x + $i * $::step - $::island_width / 2 - [$::core xMin]) / $::site_width) * $::site_width}]
+        set ly [expr {[$::core yMin] + int(($center_y + $j * $::step - $height / 2 - [$::core yMin]) / $::row_height) * $::row_height}]
+        if {![overlaps $lx $ly [expr {$lx + $::island_width}] [expr {$ly + $height}]]} { return [list $lx $ly] }
+    }
+    return ""
+}
+
+# the register block is too small to win an island by the count of cells around it, so the grid
+# points nearest its cfg_clk registers are its own and give the spare flops on that clock
+set config_x 0.0
+set config_y 0.0
+set config_count 0
+dict for {key flops} $flops_at {
+    foreach flop $flops {
+        lassign $flop flop_unit fx fy net
+        if {$flop_unit ne $spare_config_unit || $net ne $scan_config_clock} continue
+        set config_x [expr {$config_x + $fx}]
+        set config_y [expr {$config_y + $fy}]
+        incr config_count
+    }
+}
+if {$config_count == 0} { error "spare_cells: no $scan_config_clock register in $spare_config_unit" }
+set config_x [expr {$config_x / $config_count}]
+set config_y [expr {$config_y / $config_count}]
+set grid_points {}
+for {set line 0} {$line < $lines} {incr line} {
+    for {set column 0} {$column < $columns} {incr column} {
+        set center_x [expr {[$core xMin] + ($column + 0.5) * $pitch_x}]
+        set center_y [expr {[$core yMin] + ($line + 0.5) * $pitch_y}]
+        lappend grid_points [list [expr {hypot($center_x - $config_x, $center_y - $config_y)}] $column $line]
+    }
+}
+set config_points {}
+foreach point [lsort -real -index 0 $grid_points] {
+    if {[llength $config_points] == $spare_config_islands} break
+    lassign $point -> column line
+    set center_x [expr {[$core xMin] + ($column + 0.5) * $pitch_x}]
+    set center_y [expr {[$core yMin] + ($line + 0.5) * $pitch_y}]
+    if {[free_place $center_x $center_y [island_height $spare_mix_control 1]] ne ""} {
+        lappend config_points [list $column $line]
+    }
+}
 
 set spare_islands {}
 set index 0
@@ -150,44 +223,20 @@ for {set line 0} {$line < $lines} {incr line} {
         set key_x [expr {int($center_x) / $bin}]
         set key_y [expr {int($center_y) / $bin}]
         set unit [majority_unit $key_x $key_y]
+        if {[list $column $line] in $config_points} { set unit $spare_config_unit }
         set control [expr {$unit in $spare_control_units}]
         set mix [expr {$control ? $spare_mix_control : $spare_mix_datapath}]
         set flop [expr {$control || ($line + $column) % 2 == 0}]
-        if {$flop} { set mix [concat [list flop $spare_flop_master 1] $mix] }
-
-        # ties, at most the fanout limit's loads each
-        set inputs 0
-        foreach {function master count} $mix {
-            if {$function eq "diode"} continue
-            if {$function eq "flop"} { incr inputs $count; continue }
-            foreach mterm [[$db findMaster $master] getMTerms] {
-                if {[$mterm getSigType] eq "SIGNAL" && [$mterm getIoType] eq "INPUT"} { incr inputs $count }
-            }
-        }
-        lappend mix tielo $spare_tie_low [expr {($inputs + $spare_tie_fanout - 1) / $spare_tie_fanout}]
-        if {$flop} { lappend mix tiehi $spare_tie_high 1 }
+        set mix [island_mix $mix $flop]
         set rows [island_rows $mix]
         set height [expr {[llength $rows] * $row_height}]
 
-        # the nearest free place, on the site and row grid
-        set found 0
-        set offsets {}
-        for {set i -$search} {$i <= $search} {incr i} {
-            for {set j -$search} {$j <= $search} {incr j} { lappend offsets [list [expr {abs($i) + abs($j)}] $i $j] }
-        }
-        foreach offset [lsort -integer -index 0 $offsets] {
-            lassign $offset -> i j
-            set lx [expr {[$core xMin] + int(($center_x + $i * $step - $island_width / 2 - [$core xMin]) / $site_width) * $site_width}]
-            set ly [expr {[$core yMin] + int(($center_y + $j * $step - $height / 2 - [$core yMin]) / $row_height) * $row_height}]
-            if {![overlaps $lx $ly [expr {$lx + $island_width}] [expr {$ly + $height}]]} {
-                set found 1
-                break
-            }
-        }
-        if {!$found} {
+        set place [free_place $center_x $center_y $height]
+        if {$place eq ""} {
             puts "spare island at grid $column,$line: no free place within half a pitch"
             continue
         }
+        lassign $place lx ly
 
         set y $ly
         set cells {}
@@ -257,4 +306,8 @@ for {set line 0} {$line < $lines} {incr line} {
         incr index
     }
 }
-puts "spare_cells: [llength $spare_islands] islands on a $columns by $lines grid"
+set config_islands [llength [lsearch -all -index 1 -exact $spare_islands $spare_config_unit]]
+if {$config_islands < $spare_config_islands} {
+    error "spare_cells: $config_islands islands of $spare_config_unit placed, $spare_config_islands asked for"
+}
+puts "spare_cells: [llength $spare_islands] islands on a $columns by $lines grid, $config_islands of $spare_config_unit"

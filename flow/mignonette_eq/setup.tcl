@@ -162,6 +162,7 @@ set spare_search_step 5.0
 set spare_unit_reach 75.0
 set spare_control_units {u_factorizer u_ingest u_registers u_traceback}
 set spare_config_unit u_registers
+set spare_config_islands 2
 set spare_mix_datapath {
     nand2 sg13g2_nand2_1 1
     nor2 sg13g2_nor2_1 1
