@@ -445,3 +445,43 @@ control and muxes         453    2%      4,006
 shared                     74   <1%        548
 u_whitener             20,500          455,967
 ===================== ======= ===== ==========
+
+Release 4.2: the register block's reset crossings
+-------------------------------------------------
+
+Release 4.2 changes only the register block and its handshake and
+synchronizer modules: each reset reaches the other clock domain through
+two flip-flops on that domain's clock and clears the crossing registers
+there synchronously. The flow's synthesis step (``make synth THREADS=8``,
+commit 9593efa) gives 144,462 cells, 15,431 of them registers, and
+2,579,272 um2 with the SRAMs. The same step on release 4.1's RTL (commit
+15aea07), run again on the same machine, gives 142,167 cells and 2,556,455
+um2, as recorded above.
+
+================ ========= ============ ==============
+unit             cells     release 4.1  difference
+================ ========= ============ ==============
+u_trellis        46,903    45,179       +1,724
+u_prefilter      33,684    33,714       -30
+u_factorizer     24,643    24,994       -351
+u_whitener       21,053    20,500       +553
+u_estimator      14,058    13,679       +379
+u_traceback      2,044     2,047        -3
+u_registers      1,089     1,059        +30
+u_ingest         871       868          +3
+top              117       127          -10
+block            144,462   142,167      +2,295
+================ ========= ============ ==============
+
+The register block gains 30 cells, the synchronous clears in front of its
+crossing registers less two flip-flops (two pairs of synchronizers replace
+three reset synchronizers). The other 2,265 cells come from the units whose
+RTL is unchanged: synthesis maps the block flat and chooses its operator
+architectures by the timing of the whole netlist, so its choices for the
+trellis, the whitener and the estimator differ from release 4.1's
+(choices.txt of the two runs differ in most of their 429 lines). The block
+stays within release 4.0's budget of 146,000 and the limit of 148,000
+(signoff/pending, block_cells). Synthesis's own estimate misses the clock by
+1.22 ns at ``u_whitener/cross_real[17]`` against 1.33 ns at
+``u_prefilter/real_cross_product[5][19]`` for release 4.1's RTL; both are
+before any repair, and the layout meets the clock (runs/release_4.2.rst).
