@@ -1833,10 +1833,9 @@ comparisons.
 Spare cells
 -----------
 
-Release 4.1 is release 4.0's frozen RTL (commit dee8ef5) in release 4.0's
-outline, laid out again with islands of spare cells, so that a late fix can
-reach the block by a change of metal and vias alone. Function, ports, pins,
-clocks, modes, memories and macro places are those of release 4.0. The
+The layout carries islands of spare cells, so that a late fix can reach the
+block by a change of metal and vias alone. Release 4.1 added them to
+release 4.0's RTL and outline, and release 4.2 keeps them. The
 islands are placed by flow/spare_cells.tcl after the first global placement,
 which gives the units' places and the registers' clock nets, and before the
 chains are stitched, so that the spare flops are stitched with all other
@@ -1855,14 +1854,17 @@ the core's lower-left corner. An island's cells stand in rows of at most
 row grid. An island whose box meets a macro or a macro's keep-out, or leaves
 the core, is moved to the nearest free place within half a pitch, searched
 in steps of 5 um, and a grid point with no free place gets no island. Of the
-216 grid points, 189 carry an island, 8 of them moved, and 27 have none.
-The floorplan check holds every spare fixed and outside every keep-out, and
-every placed cell within 160 um of an island's centre. The farthest is
-155.4 um away, an SRAM wrapper register along W0's row beside grid points
-that the macros leave empty.
+216 grid points, 190 carry an island and 26 have none (release 4.2's
+placement). The floorplan check holds every spare fixed and outside every
+keep-out, and every placed cell within 160 um of an island's centre. The
+farthest is 111.9 um away, an SRAM wrapper register of I1.
 
 The unit of an island is the unit with the most placed cells in the grid
-point's bin of 75 um and the eight bins around it. An island whose unit is
+point's bin of 75 um and the eight bins around it. The register block, whose
+1,000 cells never hold that majority, takes the two grid points nearest the
+mean place of its ``cfg_clk`` registers at which an island fits, so that
+its spare flops are on ``cfg_clk``, and the script stops if it places fewer.
+An island whose unit is
 the factorizer, ingest, the register block or the traceback takes
 the control mix, because the control logic of these units takes most late
 fixes, and every other island takes the datapath mix. Every control island
@@ -2012,11 +2014,11 @@ fF in the slow Liberty), against release 4.0's skew of 0.234 ns, the tree's
 target of 0.4 ns and the limit of 0.6 ns.
 
 Chain length. The stitching divides the ``clk`` flops evenly over chains 0
-to 14 by location, so the 112 spare flops on ``clk`` (5 to 17 in a chain, by
-where its strip lies) leave the chains 1,025 or 1,026 flops long, against
-1,018 or 1,019 in release 4.0. The two spare flops on ``cfg_clk`` make chain
-15 163 flops long, against 161. Shift takes as many cycles as the longest
-chain, 1,026 against 1,019 (+0.7%).
+to 14 by location, so the 112 spare flops on ``clk`` (none to 20 in a chain,
+by where its strip lies, in release 4.2) leave the chains 1,025 or 1,026
+flops long, against 1,018 or 1,019 in release 4.0. The two spare flops on
+``cfg_clk`` join chain 15, which holds 161 flops in release 4.2. Shift takes
+as many cycles as the longest chain, 1,026 against 1,019 (+0.7%).
 
 Equivalence and structure
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -2118,7 +2120,9 @@ and pins kept and its new cells and clock sinks named under ``except``.
 Drills. Each drill is a patch of the RTL (``eco/drills/NAME/change.patch``),
 applied exactly to a copy of the tracked files, synthesized as the release
 was, and carried by its edit list (``eco/drills/NAME/edits.txt``) on release
-4.1's final database. Where a plain synthesis of the changed RTL builds an
+4.1's final database. The edit lists name nets of that database, which the
+layout of release 4.2 does not have, so the drills run at release 4.1's
+commit (15aea07) and not on the present tree. Where a plain synthesis of the changed RTL builds an
 unchanged unit's arithmetic otherwise and leaves points of the equivalence
 undecided, the drill is synthesized with the operator choices that the
 release's synthesis wrote (``DRILL_LIKE=1``). ``make drill-signoff DRILL=NAME`` judges it with

@@ -2,8 +2,8 @@ ECO stage
 =========
 
 A late change reaches the routed block in one of two forms. The metal-only
-form carries a change of a few gates on the spare cells that release 4.1
-places in islands over the core, by a change of metal and vias alone, so the
+form carries a change of a few gates on the spare cells that the layout
+places in islands over the core (since release 4.1), by a change of metal and vias alone, so the
 cells, their places, the fill and every other wire stay as signed off. The
 all-layer form copies the changed cones of a fresh synthesis into the
 database as new, placed cells, for a change that the spares cannot carry or
@@ -169,7 +169,10 @@ Drills
 
 Three stand-in changes of different kinds were carried on release 4.1's
 final database, each by spares and metal alone, with no cell added, moved,
-resized or removed. Each passed all 20 checks of its ``--only`` run. Each
+resized or removed. Each passed all 20 checks of its ``--only`` run. Their
+edit lists name nets of that database, which release 4.2's layout does not
+have, so they run at release 4.1's commit (15aea07) with ``make drill
+DRILL=NAME`` on its rebuilt database. CI runs no drill. Each
 record in runs/ gives the change, its edit list, the spares taken, the nets
 rerouted, the slack before and after and the verdict lines.
 
