@@ -74,6 +74,38 @@ proc number {text} {
     expr {[regexp {^-?[0-9.]+(e[-+]?[0-9]+)?$} $text] ? $text : ""}
 }
 
+# worst slack from an input to ends that have a capture clock, and to ends without one (a
+# bypass mux's input that case analysis cuts off), since the model can hold only the first
+proc clocked_slack {port} {
+    set clocked ""
+    set unclocked ""
+    set unclocked_end ""
+    foreach end [find_timing_paths -from $port -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
+                     -unique_paths_to_endpoint] {
+        set slack [sta::time_sta_ui [$end slack]]
+        if {[$end target_clk] eq "NULL"} {
+            if {$unclocked eq "" || $slack < $unclocked} {
+                set unclocked $slack
+                set unclocked_end [get_full_name [$end pin]]
+            }
+        } elseif {$clocked eq "" || $slack < $clocked} {
+            set clocked $slack
+        }
+    }
+    list $clocked $unclocked $unclocked_end
+}
+
+# an endpoint that check_setup calls unconstrained, reached from the resets, whose 6.0 ns bound
+# times it all the same; the worst such path must carry the bound and a slack
+proc bounded_endpoint {name} {
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} { return 0 }
+    set ends [find_timing_paths -to $pin -path_delay max -group_path_count 1]
+    if {![llength $ends]} { return 0 }
+    set end [lindex $ends 0]
+    expr {[$end is_path_delay] && [number [sta::time_sta_ui [$end slack]]] ne ""}
+}
+
 # abstract against the routed DEF
 if {$step eq "abstract"} {
     set lef $handoff/$design.lef
@@ -188,17 +220,25 @@ if {[string match sdc_* $step]} {
     }
     set unconstrained {}
     set idle_inputs {}
+    set bounded {}
     dict for {kind count} $counts {
         note "$mode check_setup: $count $kind: [brief [dict get $names $kind]]"
         if {![string match "unconstrained endpoint*" $kind]} continue
         foreach name [dict get $names $kind] {
             set port [get_ports -quiet $name]
-            if {$port ne "" && [unloaded $port]} { lappend idle_inputs $name } else { lappend unconstrained $name }
+            if {$port ne "" && [unloaded $port]} {
+                lappend idle_inputs $name
+            } elseif {$port eq "" && [bounded_endpoint $name]} {
+                lappend bounded $name
+            } else {
+                lappend unconstrained $name
+            }
         }
         if {[llength [dict get $names $kind]] != $count} { fail "$mode: check_setup names [llength [dict get $names $kind]] of $count unconstrained endpoints" }
     }
     if {![dict size $counts]} { note "$mode check_setup: no gaps" }
     note "$mode: [llength $unconstrained] unconstrained endpoints, besides [llength $idle_inputs] input ports that drive nothing"
+    if {[llength $bounded]} { note "$mode: [llength $bounded] endpoints timed by a maximum delay alone: [brief $bounded]" }
     if {[llength $unconstrained]} { fail "$mode: [llength $unconstrained] unconstrained endpoints: [brief $unconstrained]" }
     finish
 }
@@ -236,6 +276,7 @@ if {[string match block_* $step]} {
     # the model has no clock path in common with a reference pin, so the block is compared
     # without clock reconvergence pessimism removal and the credit is only reported
     set ::sta_crpr_enabled 0
+    set bound_ports {}
     set data [open $work/${corner}_ports.txt w]
     dict for {name port} $ports {
         set direction [get_property $port direction]
@@ -288,6 +329,16 @@ if {[string match block_* $step]} {
             }
         }
         set kind [expr {![llength $clocks] && $bounded ? "bound" : "timed"}]
+        if {$kind eq "bound"} {
+            lappend bound_ports $name
+            lassign [clocked_slack $port] clocked unclocked unclocked_end
+            if {$clocked eq ""} { fail "bound $name: no end with a capture clock" }
+            dict set row slack_max $clocked
+            if {$unclocked ne ""} {
+                note [format "bound %s: worst end with a capture clock %.4f ns; %s, without one, %.4f ns, left out" \
+                    $name $clocked $unclocked_end $unclocked]
+            }
+        }
         puts $data [list {*}$row kind $kind clocks $clocks]
     }
     close $data
@@ -302,7 +353,9 @@ if {[string match block_* $step]} {
     foreach port $data_inputs {
         set name [get_full_name $port]
         if {$name in [dict keys $supply_pins]} continue
-        puts $data [list name $name slack_max [get_property $port slack_max] slack_min [get_property $port slack_min]]
+        set slack_max [get_property $port slack_max]
+        if {$name in $bound_ports} { set slack_max [lindex [clocked_slack $port] 0] }
+        puts $data [list name $name slack_max $slack_max slack_min [get_property $port slack_min]]
         incr driven
     }
     close $data
