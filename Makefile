@@ -62,7 +62,7 @@ $(SYNTH_NETLIST): $(BUILD)/synth/inputs.sha
 floorplan: $(BUILD)/floorplan/$(DESIGN).odb
 
 # the option of the floorplan, when given in the environment, is part of the stage's inputs
-$(BUILD)/floorplan/inputs.sha: $(SYNTH_NETLIST) $(FLOW_SDC) $(FLOW_LIB) flow/floorplan.tcl flow/scan_swap.tcl flow/power.tcl FORCE
+$(BUILD)/floorplan/inputs.sha: $(SYNTH_NETLIST) $(FLOW_SDC) $(FLOW_LIB) flow/floorplan.tcl flow/scan_swap.tcl flow/power.tcl $(PIN_LIST) FORCE
 	$(call hash_inputs,$(FLOORPLAN_OPTION))
 
 $(BUILD)/floorplan/$(DESIGN).odb: $(BUILD)/floorplan/inputs.sha
@@ -221,6 +221,14 @@ check-floorplan: $(CHECK_DEF)
 
 clean-flow:
 	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/place $(BUILD)/cts $(BUILD)/route $(BUILD)/eco $(BUILD)/final $(BUILD)/handoff
+
+# the signal pins as release 4.1 placed them, which later layouts keep for the chip's sake; the
+# list is written once from that release's final DEF and never from the layout that reads it
+PIN_LIST := flow/$(DESIGN)/pins.csv
+.PHONY: pin-list
+pin-list: flow/pin_list.tcl
+	test -n "$(PIN_DEF)" -a -n "$(PIN_SOURCE)"
+	PIN_DEF=$(PIN_DEF) PIN_SOURCE="$(PIN_SOURCE)" PIN_LIST=$(PIN_LIST) openroad -exit flow/pin_list.tcl
 
 # the spare cells of the final layout, the list that the ECO stage reads; the committed copy
 # must be the one that the layout gives

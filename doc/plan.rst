@@ -1700,11 +1700,15 @@ above or below the stack's keep-out on its edge. South pins lie in the gaps of
 the south row.
 
 The west edge holds 63 pins, the east edge 34 and the south edge 113. The
-floorplan script derives each edge's spans from the keep-outs, and the
-floorplan check prints them with the pins above and below the stack. The pin
-optimizer places the pins within the spans on the unplaced netlist, and they
-stay fixed through placement. On the fixed outline all 63 west pins lie
-below the stack and none above it.
+pin optimizer placed them within the spans that the keep-outs leave, on the
+unplaced netlist, up to release 4.1. Since the optimizer follows the
+netlist, a change of the RTL would move them, so the floorplan now places
+every signal pin on the layer, place and shape of release 4.1's layout,
+which the committed list flow/mignonette_eq/pins.csv gives (written by
+flow/pin_list.tcl from that layout's final DEF, ``make pin-list``). A chip
+that integrates release 4.0 or 4.1 therefore keeps its connections. The pins
+stay fixed through placement, and all 63 west pins lie below the stack and
+none above it.
 
 Power grid
 ~~~~~~~~~~
@@ -1776,7 +1780,8 @@ floorplan or of the placed design and fails on any of the following:
 - an F that is not in the north-west, or whose keep-out meets another macro's
 - a state-unit region that leaves the core or meets a macro's keep-out
 - a pin on the wrong edge or behind a macro, or ``clk`` away from the
-  south-west corner
+  south-west corner, or a signal pin whose layer, place or shape differs
+  from the pin list
 - a Metal5 strap that is not midway between rails, or an SRAM without Metal5
   straps on its Metal4 supply pins and TopMetal1 straps joined to them, on
   either net
@@ -1837,9 +1842,11 @@ The layout carries islands of spare cells, so that a late fix can reach the
 block by a change of metal and vias alone. Release 4.1 added them to
 release 4.0's RTL and outline, and release 4.2 keeps them. The
 islands are placed by flow/spare_cells.tcl after the first global placement,
-which gives the units' places and the registers' clock nets, and before the
-chains are stitched, so that the spare flops are stitched with all other
-flops. Every spare is fixed from then on (FIXED in the DEF), and the later placement steps
+which gives the units' places and the registers' clock nets. That placement
+sees the pins, which the floorplan has fixed, so that the register block,
+whose cells connect mostly to its pins, lies beside them as it will in the
+end. The islands are placed before the chains are stitched, so that the
+spare flops are stitched with all other flops. Every spare is fixed from then on (FIXED in the DEF), and the later placement steps
 place the other cells around the islands. The counts in this section are the
 placement's, from its spare list.
 
@@ -1857,7 +1864,7 @@ in steps of 5 um, and a grid point with no free place gets no island. Of the
 216 grid points, 190 carry an island and 26 have none (release 4.2's
 placement). The floorplan check holds every spare fixed and outside every
 keep-out, and every placed cell within 160 um of an island's centre. The
-farthest is 111.9 um away, an SRAM wrapper register of I1.
+farthest is 112.2 um away, an SRAM wrapper register of T0.
 
 The unit of an island is the unit with the most placed cells in the grid
 point's bin of 75 um and the eight bins around it. The register block, whose
@@ -1948,17 +1955,18 @@ Areas are the Liberty's cell areas.
 ================= ======= ===== ==========
 island            islands cells area (um2)
 ================= ======= ===== ==========
-datapath, no flop 75      975   9,253.4
-datapath, flop    76      1,140 14,754.7
-control           38      874   10,135.2
-all               189     2,989 34,143.4
+datapath, no flop 80      1,040 9,870.3
+datapath, flop    77      1,155 14,948.9
+control           33      759   8,801.6
+all               190     2,954 33,620.8
 ================= ======= ===== ==========
 
-The 2,989 spare cells are 1.9% of release 4.0's 159,988 standard cells
-(final layout, fill left out). They take 34,143 um2, 1.44% of those cells'
-area of 2,363,238 um2, within the limit of 2% (47,265 um2). On release 4.0's placement, 60.19% of the core with the SRAMs
-counted, they add 0.72% to 60.91%, inside the floorplan check's band of 57%
-to 67%. Their leakage is 0.44 uW.
+The counts are those of release 4.2's placement. Its 2,954 spare cells are
+1.8% of release 4.0's 159,988 standard cells (final layout, fill left out).
+They take 33,621 um2, 1.42% of those cells' area of 2,363,238 um2, within
+the limit of 2% (47,265 um2). On release 4.0's placement, 60.19% of the core
+with the SRAMs counted, they add 0.71% to 60.90%, inside the floorplan
+check's band of 57% to 67%. Their leakage is about 0.44 uW.
 
 The clock cost of a spare flop is taken from the typical Liberty (1.20 V,
 25 C) per clock cycle, in the state that the flop holds (D 0, RESET_B 1,
@@ -1986,25 +1994,27 @@ release 4.0's sign-off.
 ============== =========== =================== =============== ==========
 unit           spare flops clock               share open      power (uW)
 ============== =========== =================== =============== ==========
-factorizer     33          the unit's gate     0.327           95.9
-prefilter      19          the unit's gate     0.215           36.2
-prefilter      2           end-term gates      0.0003          0.0
-whitener       13          the unit's gate     0.119           13.7
-trellis        22          the unit's gate     0.048           9.4
-trellis        6           end-tap gates       0.0003          0.0
+factorizer     29          the unit's gate     0.327           84.3
+prefilter      19          the unit's gate     0.215           36.3
+prefilter      1           an end-term gate    0.0003          0.0
+whitener       15          the unit's gate     0.119           15.9
+trellis        25          the unit's gate     0.048           10.7
+trellis        5           end-tap gates       0.0003          0.0
 register block 2           ``cfg_clk``, 50 MHz 1               5.7
-estimator      14          eight gates         0.0003 to 0.043 2.6
-traceback      3           the unit's gate     0.065           1.7
-all            114                                             165.4
+estimator      12          six gates           0.0003 to 0.043 4.6 at most
+traceback      2           the unit's gate     0.065           1.2
+all            110                                             158.7 at most
 ============== =========== =================== =============== ==========
 
-The spare flops' clocks thus take 165.4 uW, 0.37% of release 4.0's
-workload power of 44.992 mW, and the spares' leakage 0.44 uW. The allowance
-stays at 3% of release 4.0's figure, 1.350 mW. The spares take 165.8 uW of
-it, and the rest, 1,184 uW, is left to the new layout's clock tree and
-repair buffers, which are built again around the islands and which
-no count predicts. That is 8.7% of the 13.64 mW that release 4.0's clock
-network draws.
+The estimator's row takes the largest share of its gates for every flop,
+since the shares by gate are those of release 4.0's run and its six gates
+are not all among them. The spare flops' clocks thus take at most 158.7 uW,
+0.35% of release 4.0's workload power of 44.992 mW, and the spares' leakage
+about 0.44 uW. The allowance stays at 3% of release 4.0's figure, 1.350 mW.
+The spares take at most 159.1 uW of it, and the rest, 1,191 uW, is left to
+the new layout's clock tree and repair buffers, which are built again
+around the islands and which no count predicts. That is 8.7% of the
+13.64 mW that release 4.0's clock network draws.
 
 Skew. A spare flop is one more sink on its clock. The tree builder puts at
 most 8 sinks on a leaf, so a spare takes a place on a leaf of at most 8 pins
@@ -2014,8 +2024,8 @@ fF in the slow Liberty), against release 4.0's skew of 0.234 ns, the tree's
 target of 0.4 ns and the limit of 0.6 ns.
 
 Chain length. The stitching divides the ``clk`` flops evenly over chains 0
-to 14 by location, so the 112 spare flops on ``clk`` (none to 20 in a chain,
-by where its strip lies, in release 4.2) leave the chains 1,025 or 1,026
+to 14 by location, so the 108 spare flops on ``clk`` of release 4.2 (5 to
+17 in a chain, by where its strip lies) leave the chains 1,025 or 1,026
 flops long, against 1,018 or 1,019 in release 4.0. The two spare flops on
 ``cfg_clk`` join chain 15, which holds 161 flops in release 4.2. Shift takes
 as many cycles as the longest chain, 1,026 against 1,019 (+0.7%).

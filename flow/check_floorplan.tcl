@@ -286,6 +286,37 @@ foreach bterm [$block getBTerms] {
 }
 puts "pins on the $stack_edge edge: [dict get $stack_pins above] above the stack, [dict get $stack_pins below] below"
 
+# every signal pin on the layer and at the place that the committed pin list gives
+set listed {}
+set handle [open $pin_list_file]
+while {[gets $handle line] >= 0} {
+    if {[string match "#*" $line] || [string match "pin,*" $line]} continue
+    set fields [split $line ,]
+    if {[llength $fields] != 6} { fail "unparsed line of $pin_list_file: $line"; continue }
+    dict set listed [lindex $fields 0] [lrange $fields 1 end]
+}
+close $handle
+set moved 0
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    if {![dict exists $listed $name]} { fail "pin $name is not in $pin_list_file"; continue }
+    lassign [dict get $listed $name] layer x y width height
+    set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+    set here [list [[$box getTechLayer] getName] [um [expr {([$box xMin] + [$box xMax]) / 2}]] \
+        [um [expr {([$box yMin] + [$box yMax]) / 2}]] [um [$box getDX]] [um [$box getDY]]]
+    set want [list $layer $x $y $width $height]
+    set same [expr {[lindex $here 0] eq $layer}]
+    foreach a [lrange $here 1 end] b [lrange $want 1 end] { if {abs($a - $b) > 0.0005} { set same 0 } }
+    if {!$same} {
+        fail "pin $name at [format {%s %.3f %.3f %.3f %.3f} {*}$here], the list gives $want"
+        incr moved
+    }
+    dict unset listed $name
+}
+foreach name [dict keys $listed] { fail "pin $name of $pin_list_file is not in the layout" }
+puts "pins against the list: $moved moved"
+
 # clock trunk to the region's centre, and the farthest SRAM clock pin
 if {[info exists clock_pin] && [llength $region_boxes]} {
     lassign $clock_pin px py

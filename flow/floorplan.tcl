@@ -140,43 +140,25 @@ foreach inst [concat $row(north) $row(south) $stack [list $island]] { $inst setP
 # rows under macros go, and so do the short pieces left in the gaps, which carry only pins
 cut_rows -row_min_width $least_row_width
 
-# pins: none behind a macro, the stack's edge above and below it, clk at the south-west corner
-set die_uy [expr {$core_uy + $core_ly}]
-set die_ux [expr {$core_ux + $core_lx}]
-set excludes {}
-foreach inst $row(south) {
-    set box [$inst getBBox]
-    set from [expr {[$box xMin] / double($dbu)}]
-    set to [expr {[$box xMax] / double($dbu)}]
-    if {$to > $core_ux - $least_gap / 2} { set to $die_ux }
-    lappend excludes -exclude [format "bottom:%.2f-%.2f" $from $to]
+# pins at release 4.1's places from the committed list, so that the chip keeps its connections
+# to the block; the list was placed with none behind a macro and clk at the south-west corner
+set listed {}
+set handle [open $pin_list_file]
+while {[gets $handle line] >= 0} {
+    if {[string match "#*" $line] || [string match "pin,*" $line]} continue
+    set fields [split $line ,]
+    if {[llength $fields] != 6} { error "floorplan: unparsed line of $pin_list_file: $line" }
+    lassign $fields name layer x y width height
+    if {[get_ports -quiet $name] eq ""} { error "floorplan: $pin_list_file names $name, which is no port" }
+    place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $height] -placed_status
+    dict set listed $name 1
 }
-set south_top [expr {[[[lindex $row(south) 0] getBBox] yMax] / double($dbu) + $row_halo_core}]
-set north_bottom [expr {[[[lindex $row(north) 0] getBBox] yMin] / double($dbu) - $row_halo_core}]
-foreach edge {left right} {
-    lappend excludes -exclude [format "%s:0-%.2f" $edge $south_top]
-    lappend excludes -exclude [format "%s:%.2f-%.2f" $edge $north_bottom $die_uy]
+close $handle
+foreach port [get_ports *] {
+    set name [get_name $port]
+    if {[[[[ord::get_db_block] findBTerm $name] getNet] getSigType] in {POWER GROUND}} continue
+    if {![dict exists $listed $name]} { error "floorplan: port $name is not in $pin_list_file" }
 }
-set stack_side [expr {$stack_edge eq "east" ? "right" : "left"}]
-lappend excludes -exclude [format "%s:%.2f-%.2f" $stack_side $stack_ly $stack_uy]
-lappend excludes -exclude "bottom:0-[expr {$clock_pin_offset + 4}]"
-lappend excludes -exclude top:*
-
-proc ports {patterns} {
-    set names {}
-    foreach pattern $patterns {
-        foreach port [get_ports $pattern] { lappend names [get_name $port] }
-    }
-    return $names
-}
-set_io_pin_constraint -pin_names [ports $pins_west] -region left:*
-set_io_pin_constraint -pin_names [ports $pins_east] -region right:*
-set_io_pin_constraint -pin_names [ports $pins_south] -region bottom:*
-place_pin -pin_name $clock_port -layer $pin_layer_vertical -location [list $clock_pin_offset 0] -force_to_die_boundary
-
-# pins may take every track
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical \
-    -min_distance 1 -min_distance_in_tracks {*}$excludes
 
 source $::env(FLOW_DIR)/scan_swap.tcl
 

@@ -32,9 +32,9 @@ foreach {prefix where} $regions {
 
 source $::env(FLOW_DIR)/sram_registers.tcl
 
-# first placement, for the chains
+# first placement, against the pins of the floorplan, for the spare islands and the chains
 set_placement_padding -global -left $place_pad -right $place_pad
-global_placement -density $place_density -skip_io
+global_placement -density $place_density
 source $::env(FLOW_DIR)/spare_cells.tcl
 source $::env(FLOW_DIR)/scan_stitch.tcl
 write_stage place stitched

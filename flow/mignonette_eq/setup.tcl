@@ -89,6 +89,7 @@ set clock_port clk
 set clock_pin_offset 24.0
 set pin_layer_vertical Metal2
 set pin_layer_horizontal Metal3
+set pin_list_file flow/mignonette_eq/pins.csv
 
 # tracks on the cells' own grid
 set track_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
