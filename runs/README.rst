@@ -86,6 +86,17 @@ f35225b    routing        +0.134     0.0         +0.057      0          0       
 f35225b    final          +0.182     0.0         +0.097      0          0       163,401 2.98
 f35225b    sign-off (c)   +0.199                 +0.108
 f35225b    sign-off (t)   +0.199                 +0.108                 0
+8637936    synthesis                                                            144,462 2.58
+8637936    placement      +0.330     0.0         ideal                          159,570 2.89
+8637936    clock tree     +0.259     0.0         +0.050                         163,426 2.99
+8637936    routing        +0.263     0.0         +0.058      0          0       164,665 3.00
+8637936    final          +0.266     0.0         +0.089      0          0       166,046 3.01
+8637936    sign-off (u)   +0.282                 +0.098                 0
+e7a0f8d    placement (v)  +0.330     0.0         ideal                          159,864 2.89
+e7a0f8d    clock tree     +0.188     0.0         +0.050                         163,503 3.00
+e7a0f8d    routing        +0.201     0.0         +0.064      0          0       164,179 3.00
+e7a0f8d    final          +0.155     0.0         +0.099      0          0       165,977 3.02
+e7a0f8d    sign-off (w)   +0.184                 +0.108                 0
 ========== ============== ========== =========== =========== ========== ======= ======= =========
 
 Notes to the table: (a) trial with the compare-select cores in a region of
@@ -123,7 +134,13 @@ fresh clone, SIGNOFF PASS (runs/release_4.0.rst); the layout equals
 6173de9's. (s) release 4.1, release 4.0's RTL and outline with 2,989 spare
 cells in 189 islands (runs/spare_cells.rst). (t) release 4.1, the whole
 sign-off from a fresh clone, SIGNOFF PASS, and the release run, SIGNOFF
-PASS (runs/release_4.1.rst).
+PASS (runs/release_4.1.rst). (u) release 4.0's RTL with the register block's
+reset crossings repaired, the whole sign-off from a fresh clone, SIGNOFF
+PASS; its pins had moved and its clock tree drew 2.3 mW more, so it was not
+released (runs/release_4.2.rst). (v) the same RTL with the pins of release
+4.1 from the pin list and the first placement against them. (w) release
+4.2, the whole sign-off from a fresh clone, SIGNOFF PASS
+(runs/release_4.2.rst).
 
 Records
 -------
@@ -185,4 +202,7 @@ spare_cells.rst              release 4.1's spare islands, clear of the SRAM
                              wrappers' fixed registers and two sites apart
 release_4.1.rst              the sign-off, extra DRC rules, hand-off views,
                              views check and release verdict of release 4.1
+release_4.2.rst              the register block's reset crossings, the pins held
+                             to release 4.1's, the sign-off, views and release
+                             verdict of release 4.2
 ============================ ===================================================
