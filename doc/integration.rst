@@ -9,91 +9,118 @@ datapath runs at 156 MHz from ``clk`` and the register port at 50 MHz from
 ``cfg_clk``. The baseband carries two instances. Each serves 24 carriers
 and receives at most one burst per 3,000 ``clk`` cycles.
 
-These notes describe release 4.1 (commit f35225b). It is the frozen RTL of
-release 4.0 (commit dee8ef5) in the outline of release 4.0, laid out again
-with 2,989 spare cells in 189 islands, so that a late fix can reach the
-block by a change of metal and vias alone (Spare cells and late fixes).
-Function, ports, stream protocol, register map, clocks, modes, port budgets,
-pins and outline are those of release 4.0 (commit 0e45442), and so are the
-soft values, the latency and the burst interval. The layout is new, and
-with it every view of the hand-off. Releases 4.0, 3.0 (commit 593c7e3), 2.0
-(commit 7e34722) and 1.0 (commit 7d209f9, the 8-state block) have their own
-notes in those commits. The figures below come from the whole sign-off run
-of f35225b on a fresh clone with an empty build folder, which ended SIGNOFF
-PASS with 29 checks passed, from the project's own checks in the same run,
-and from the hand-off views and the views check built from the same final
-DEF (sha256 140d385c...). The sign-off record of that run is committed in
-8b88024 (runs/signoff.csv).
+These notes describe release 4.2 (commit e7a0f8d). It is the RTL of
+release 4.0 (commit dee8ef5) with one repair in the register block. Each
+reset now reaches the other clock domain only through two flip-flops on that
+domain's clock and clears that side's crossing registers there as a
+synchronous clear, so no port or register of the other domain changes
+between its clock edges (Resets). The unused prefix adder is left out of the
+sources. Function, ports, stream protocol, register map, clocks, modes,
+port budgets, pins and outline are those of release 4.1 (commit f35225b)
+but for the reset behaviour, and so are the soft values, the latency and
+the burst interval. The layout is new, with 2,954 spare cells in 190
+islands on the scheme of release 4.1 (Spare cells and late fixes), and with
+it every view of the hand-off. Release 4.1 and the earlier releases have
+their own notes, those of release 4.1 in commit 15aea07. The figures below
+come from the whole sign-off run of e7a0f8d on a fresh clone with an empty
+build folder, which ended SIGNOFF PASS with 29 checks passed, from the
+project's own checks in the same run, and from the hand-off views and the
+views check built from the same final DEF (sha256 727798d5...).
 
 The ports, streams, registers and resets are specified in the interface
 specification (doc/interface.rst) and the block itself in the block
 specification (doc/plan.rst).
 
-Changes from release 4.0
+Changes from release 4.1
 ------------------------
 
-A chip that integrates release 4.0 keeps its port connections, constraints,
-register software, reference soft values and the block's placement slot.
-The block reads the same samples and returns the same soft values in the
-same cycles (1,362 cycles from the last sample to the last soft value, 1,185
-between bursts offered back to back, release 4.1 sign-off). The integrator
-must still change the following.
+A chip that integrates release 4.1 keeps its port connections, constraints,
+register software, reference soft values and the block's outline and
+placement slot. The block reads the same samples and returns the same soft
+values in the same cycles (1,362 cycles from the last sample to the last
+soft value, 1,185 between bursts offered back to back, release 4.2
+sign-off). The integrator must still change the following.
 
+- The resets act on the other clock domain only at that domain's edges.
+  After ``cfg_rst_n`` falls, ``sample_ready`` falls after the third rising
+  ``clk`` edge that follows the fall, so a sample can still be accepted on
+  the first three, and it stays low until the reload completes. After
+  ``rst_n`` falls, a read sampled on the first or second ``cfg_clk`` edge
+  returns ``STATUS`` and the counters as before the reset. From the third
+  edge ``STATUS`` bits 1 and 0 read 0, and from the fourth the counters read
+  zero until the first new snapshot. These counts hold when the fall lies 1
+  ns or more before an edge of the other clock, and otherwise the block may
+  take one edge more. ``STATUS`` bit 0 reads 0 whenever bit 1 is 0. In
+  release 4.1 a fall of ``cfg_rst_n`` cleared ``sample_ready`` at once,
+  between ``clk`` edges, and a fall of ``rst_n`` cleared the ``cfg_clk``-side
+  copies that ``reg_rdata`` returns between ``cfg_clk`` edges. The release
+  counts are unchanged (Resets).
 - Every view of the hand-off is new (GDS, abstract, netlist, both SPEF
   files, both timing models, the written constraints, the loop and clock
-  reports and the chain list), and each must be taken from release 4.1 as
+  reports and the chain list), and each must be taken from release 4.2 as
   a set.
-- The abstract has the same size, obstructions and pins as that of release
-  4.0. All 212 pins, the supply pins included, have the same layers and
-  rectangles, and only the antenna figures on the pins differ. A chip flow
-  that compares pins should find them equal, and its antenna check must read
-  the new abstract.
-- The scan chains are longer by the spare flops. Chains 0 to 14 hold 1,025
-  or 1,026 flops and chain 15 holds 163, so a chain load takes 1,026 shift
-  cycles instead of 1,019 (Scan). Test patterns must be generated again on
-  the new netlist and chain list.
-- The workload power rises from 44.99 to 45.37 mW (Power).
-- The mean ``clk`` arrival inside the block rises by 0.114 ns to 2.335 ns at
-  the slow corner and the skew by 0.033 ns, so the balance of the front end's
-  and the decoder's clocks against the block must be taken again (Clocks).
+- The abstract has the size and obstructions of release 4.1, and all 212
+  pins, the supply pins included, have the layers and rectangles of release
+  4.1's layout (compared pin by pin with its final DEF). The floorplan places
+  every signal pin from a list written from that layout, so the pins no
+  longer follow the netlist. A chip flow that compares pins should find them
+  equal, and its antenna check must read the new abstract.
+- Chains 0 to 14 still hold 1,025 or 1,026 flops, and chain 15 holds 161
+  instead of 163, because the register block has two ``cfg_clk`` registers
+  fewer. A chain load still takes 1,026 shift cycles (Scan). The chain order
+  is new, so test patterns must be generated again on the new netlist and
+  chain list.
+- The workload power rises from 45.37 to 45.81 mW, and the clock network
+  takes 14.13 mW of it against 13.76 mW. The specification's limit of
+  46.34 mW is met (Power).
+- The mean ``clk`` arrival inside the block rises by 0.049 ns to 2.384 ns at
+  the slow corner and its skew by 0.033 ns to 0.300 ns, and the mean
+  ``cfg_clk`` arrival rises by 0.021 ns to 0.456 ns. The balance of the
+  front end's and the decoder's clocks against the block must be taken
+  again (Clocks).
 - The port timing must be taken again by corner from the new timing models.
-  The slow model fails the views check at the hold of ``soft_ready`` by
-  0.0201 ns on the safe side (Port timing).
+  Both models agree with the block at every bare port and on both resets,
+  but behind the specification's driver they give ``scan_in[0]`` up to
+  0.0262 ns more hold slack than the block, so the views check fails there
+  (Port timing, Hand-off views). The offset of release 4.1's slow model at
+  the hold of ``soft_ready`` does not appear.
 
 ====================================== ============================= ============================= =====================
-figure                                 release 4.0                   release 4.1                   run
+figure                                 release 4.1                   release 4.2                   run
 ====================================== ============================= ============================= =====================
-setup slack, functional, slow          +0.162 ns                     +0.199 ns                     sign-off
-hold slack, functional, fast           +0.091 ns                     +0.108 ns                     sign-off
-setup slack, shift, slow               +1.921 ns                     +2.192 ns                     sign-off
-recovery slack, shift, slow            +0.544 ns                     +0.892 ns                     sign-off
-hold slack, shift, fast                +0.091 ns                     +0.108 ns                     sign-off
-state-metric loop, setup, slow         +0.173 ns                     +0.418 ns                     loop report, hand-off
-survivor to branch metric, setup, slow +0.219 ns                     +0.458 ns                     loop report, hand-off
-``clk`` mean arrival, slow             2.221 ns                      2.335 ns                      sign-off
-``clk`` skew, slow                     0.234 ns                      0.267 ns                      sign-off
-workload power, typical                44.99 mW                      45.37 mW                      sign-off
-clock network power, typical           13.64 mW                      13.76 mW                      sign-off
-IR drop, VDD / VSS                     0.086% / 0.085%               0.093% / 0.071%               sign-off
-placed cells                           159,988                       163,394                       sign-off
-cell area                              2,363,238 um2                 2,412,599 um2                 sign-off
-utilization of the core                61.85%                        62.89%                        sign-off
-chains 0 to 14, chain 15               1,018 or 1,019, 161           1,025 or 1,026, 163           chain list, hand-off
-shift cycles for a chain load          1,019                         1,026                         chain list, hand-off
-input setup, worst port, slow          +0.812 ns (``soft_ready``)    +0.779 ns (``soft_ready``)    sign-off
-output setup, worst port, slow         +0.668 ns (``sample_ready``)  +0.743 ns (``sample_ready``)  sign-off
-input hold, worst port, fast           +0.098 ns (``scan_in[7]``)    +0.136 ns (``reg_wdata[5]``)  sign-off
-output hold, worst port, fast          +0.148 ns (``reg_rdata[20]``) +0.151 ns (``reg_rdata[22]``) sign-off
-slow model against the block           -0.0027 ns, pass              -0.0201 ns, fail              views check
-fast model against the block           -0.0038 ns, pass              -0.0083 ns, pass              views check
+setup slack, functional, slow          +0.199 ns                     +0.184 ns                     sign-off
+hold slack, functional, fast           +0.108 ns                     +0.108 ns                     sign-off
+setup slack, shift, slow               +2.192 ns                     +2.641 ns                     sign-off
+recovery slack, shift, slow            +0.892 ns                     +1.138 ns                     sign-off
+hold slack, shift, fast                +0.108 ns                     +0.108 ns                     sign-off
+state-metric loop, setup, slow         +0.418 ns                     +0.579 ns                     loop report, hand-off
+survivor to branch metric, setup, slow +0.458 ns                     +0.579 ns                     loop report, hand-off
+``clk`` mean arrival, slow             2.335 ns                      2.384 ns                      sign-off
+``clk`` skew, slow                     0.267 ns                      0.300 ns                      sign-off
+workload power, typical                45.37 mW                      45.81 mW                      sign-off
+clock network power, typical           13.76 mW                      14.13 mW                      sign-off
+IR drop, VDD / VSS                     0.093% / 0.071%               0.095% / 0.077%               sign-off
+placed cells                           163,394                       165,970                       sign-off
+cell area                              2,412,599 um2                 2,450,852 um2                 sign-off
+utilization of the core                62.89%                        63.70%                        sign-off
+chains 0 to 14, chain 15               1,025 or 1,026, 163           1,025 or 1,026, 161           chain list, hand-off
+shift cycles for a chain load          1,026                         1,026                         chain list, hand-off
+input setup, worst port, slow          +0.779 ns (``soft_ready``)    +0.800 ns (``soft_ready``)    sign-off
+output setup, worst port, slow         +0.743 ns (``sample_ready``)  +1.025 ns (``sample_ready``)  sign-off
+input hold, worst port, fast           +0.136 ns (``reg_wdata[5]``)  +0.134 ns (``reg_wdata[16]``) sign-off
+output hold, worst port, fast          +0.151 ns (``reg_rdata[22]``) +0.154 ns (``reg_rdata[19]``) sign-off
+slow model against the block           -0.0201 ns, fail              -0.0037 ns, fail              views check
+fast model against the block           -0.0083 ns, pass              -0.0036 ns, fail              views check
 ====================================== ============================= ============================= =====================
 
-The rows of release 4.0 come from its fresh-clone sign-off, hand-off and
-views check (commit b4fe895), and those of release 4.1 from the runs of
-f35225b named above. The slack rows of a mode include the checks at the
+The rows of release 4.1 come from its fresh-clone sign-off, hand-off and
+views check (commit f35225b), and those of release 4.2 from the runs of
+e7a0f8d named above. The slack rows of a mode include the checks at the
 output ports. The cell rows count the standard cells without fill. The
 model rows give the worst difference of model slack less block slack over
-the bare port checks.
+the bare port checks, and the views check's result for the model. On
+release 4.2 both models fail only behind the specification's driver, at
+``scan_in[0]`` (Hand-off views).
 
 Placement in the baseband
 -------------------------
@@ -154,15 +181,17 @@ south Metal2  113   ``clk``, ``cfg_clk``, ``rst_n``, ``cfg_rst_n``,         23.9
 north         0
 ===== ======= ===== ======================================================= ====================================
 
-The spans are those of the abstract of the release 4.1 hand-off, which is the
-reference for the pin positions, and its pins have the same layers and
-rectangles as those of release 4.0. Signal pins are 0.20 by 0.72 um shapes on
-the die boundary, at least one track apart (0.48 um on Metal2, 0.42 um on
-Metal3). No pin is placed behind an SRAM. The south pins therefore lie in the
-gaps of the south SRAM row, the outermost of them level with an SRAM's
-edge, and the east pins between the two rows. The west pins lie between the
-south row and the SRAM stack at mid-west. The supply
-pins are described under Power.
+The spans are those of the abstract of the release 4.2 hand-off, which is
+the reference for the pin positions. Its pins have the layers and
+rectangles of those of release 4.1, because the floorplan places every
+signal pin from the list flow/mignonette_eq/pins.csv, written from release
+4.1's final DEF, and no longer lets the pin placer follow the netlist.
+Signal pins are 0.20 by 0.72 um shapes on the die boundary, at least one
+track apart (0.48 um on Metal2, 0.42 um on Metal3). No pin is placed behind
+an SRAM. The south pins therefore lie in the gaps of the south SRAM row, the
+outermost of them level with an SRAM's edge, and the east pins between the
+two rows. The west pins lie between the south row and the SRAM stack at
+mid-west. The supply pins are described under Power.
 
 ``clk`` is a Metal2 pin centred 24.0 um east of the south-west corner. The
 closest other pin is ``reg_wdata[24]``, centred 28.32 um east of the corner
@@ -188,16 +217,16 @@ Insertion is the delay from the clock pin to the clock pins of the registers
 and SRAMs, timed with propagated clocks and without the on-chip variation
 derates. Each arrival is the mean of its early and late value. Skew is the
 latest less the earliest sink of the clock, and the mean is taken over all
-its sinks (15,398 for ``clk`` and 163 for ``cfg_clk``, the spare flops
+its sinks (15,394 for ``clk`` and 161 for ``cfg_clk``, the spare flops
 included). The limits are the specification's and apply at the slow corner.
 
 =========== ====== ============= ============= ========= ========= =========================================
 clock       corner earliest (ns) latest (ns)   mean (ns) skew (ns) run
 =========== ====== ============= ============= ========= ========= =========================================
-``clk``     slow   2.194         2.460         2.333     0.266     clock report, release 4.1 hand-off
-``clk``     fast   0.925         1.023         0.970     0.098     clock report, release 4.1 hand-off
-``cfg_clk`` slow   0.429         0.438         0.434     0.009     clock report, release 4.1 hand-off
-``cfg_clk`` fast   0.184         0.192         0.189     0.008     clock report, release 4.1 hand-off
+``clk``     slow   2.224         2.524         2.382     0.299     clock report, release 4.2 hand-off
+``clk``     fast   0.946         1.079         1.011     0.133     clock report, release 4.2 hand-off
+``cfg_clk`` slow   0.452         0.459         0.455     0.007     clock report, release 4.2 hand-off
+``cfg_clk`` fast   0.192         0.199         0.196     0.007     clock report, release 4.2 hand-off
 limit       slow                 2.7                     0.6
 =========== ====== ============= ============= ========= ========= =========================================
 
@@ -206,11 +235,16 @@ The spare flops stand at the top level of the netlist, so each of them
 appears there as a unit of one sink (``spare_<island>_flop_0``). The port
 budgets below count from the mean arrival inside the block, so the clocks of
 the front end and the decoder are balanced against that arrival. Sign-off
-puts that mean at 2.335 ns for ``clk`` and 0.435 ns for ``cfg_clk`` at the
-slow corner, 0.114 ns later and 0.002 ns earlier than in release 4.0. The
-clock of the 319 ``clk`` registers at the ports arrives within 0.126 ns of
-it, and that of the 59 ``cfg_clk`` registers within 0.005 ns (release 4.1
+puts that mean at 2.384 ns for ``clk`` and 0.456 ns for ``cfg_clk`` at the
+slow corner, 0.049 ns and 0.021 ns later than in release 4.1. The clock of
+the 319 ``clk`` registers at the ports arrives within 0.121 ns of it, and
+that of the 59 ``cfg_clk`` registers within 0.004 ns (release 4.2
 sign-off).
+
+The earliest ``clk`` sink of the clock report is a register of the
+whitener (2.224 ns at the slow corner) and the latest a register of the
+trellis (2.524 ns). Sign-off takes the skew over the registers alone and
+gives 0.300 ns, from 2.225 to 2.525 ns.
 
 Port timing
 -----------
@@ -250,7 +284,7 @@ each reset pin to the registers at 6.0 ns, without clock latency, and check
 no hold on them. The crossings between ``clk`` and ``cfg_clk`` inside the
 block are bounded the same way.
 
-The release 4.1 sign-off timed the block with these constraints at the
+The release 4.2 sign-off timed the block with these constraints at the
 slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C)
 corners. Setup and hold include the checks at the output ports. Removal is
 checked in functional mode only.
@@ -258,36 +292,36 @@ checked in functional mode only.
 ========= ====== ========== ========== ========== ===========================
 check     mode   slow (ns)  typ (ns)   fast (ns)  run
 ========= ====== ========== ========== ========== ===========================
-setup     func   +0.199     +1.644     +2.139     release 4.1 sign-off
-hold      func   +0.272     +0.173     +0.108     release 4.1 sign-off
-recovery  func   +1.678     +3.457     +4.458     release 4.1 sign-off
-removal   func   +0.907     +0.519     +0.312     release 4.1 sign-off
-setup     shift  +2.192     +3.714     +4.567     release 4.1 sign-off
-hold      shift  +0.272     +0.173     +0.108     release 4.1 sign-off
-recovery  shift  +0.892     +2.881     +3.995     release 4.1 sign-off
+setup     func   +0.184     +1.812     +2.260     release 4.2 sign-off
+hold      func   +0.223     +0.157     +0.108     release 4.2 sign-off
+recovery  func   +1.454     +3.290     +4.325     release 4.2 sign-off
+removal   func   +0.840     +0.488     +0.299     release 4.2 sign-off
+setup     shift  +2.641     +3.990     +4.738     release 4.2 sign-off
+hold      shift  +0.223     +0.157     +0.108     release 4.2 sign-off
+recovery  shift  +1.138     +3.048     +4.116     release 4.2 sign-off
 ========= ====== ========== ========== ========== ===========================
 
 The worst setup path of the functional mode at the slow corner is internal,
-from an SRAM of ingest to its read register. At the ports the worst
-functional setup slacks are +0.743 ns at an output (``sample_ready``) and
-+0.779 ns at an input (``soft_ready``), at the slow corner. The worst hold
-slacks are +0.136 ns at an input (``reg_wdata[5]``) and +0.151 ns at an
-output (``reg_rdata[22]``), at the fast corner. In shift mode the worst
+from an SRAM of the whitener to its read register. At the ports the worst
+functional setup slacks are +1.025 ns at an output (``sample_ready``) and
++0.800 ns at an input (``soft_ready``), at the slow corner. The worst hold
+slacks are +0.134 ns at an input (``reg_wdata[16]``) and +0.154 ns at an
+output (``reg_rdata[19]``), at the fast corner. In shift mode the worst
 setup and recovery paths start at ``rst_n``, which is bounded at 6.0 ns as
 above.
 
-The chip must time the ports with the timing models of release 4.1, one
-corner at a time (Hand-off views). Note that the slow model fails the views
-check at one port. It gives the hold check of ``soft_ready`` 0.6343 ns of
-slack where the routed block has 0.6544 ns, 0.0201 ns less against a
-tolerance of 0.010 ns, and 0.0140 ns less behind the specification's driver.
-This is the offset of the model writer that release 3.0 showed on the same
-port (runs/soft_ready_model.rst), and it was not traced again on this
-layout. The model errs on the safe side, so a chip that meets the hold of
-``soft_ready`` with it meets it on the block, with up to 0.020 ns of margin
-unseen. The item is open in signoff/pending as a row of the tools. Every
-other port of both models lies within the tolerance, and the fast model
-gives ``soft_ready`` 0.0083 ns less hold slack than the block.
+The chip must time the ports with the timing models of release 4.2, one
+corner at a time (Hand-off views). At the bare ports both models lie within
+the views check's tolerance of 0.010 ns, at most 0.0037 ns below the block
+and not measurably above it, and on both resets they equal the block. Behind
+the specification's driver they fail the check at ``scan_in[0]`` alone.
+There they give 0.0262 ns (slow) and 0.0139 ns (fast) more hold slack than
+the block, which has 0.6736 ns and 0.1945 ns, and 0.0283 ns and 0.0163 ns
+less setup slack. At the bare port ``scan_in[0]`` agrees with the block. The
+cause of the difference was not traced. A chip that meets the hold of
+``scan_in[0]`` with the model by more than 0.0262 ns meets it on the block.
+Every other input behind the driver lies within 0.0045 ns below and
+0.0012 ns above the block.
 
 Power
 -----
@@ -317,15 +351,15 @@ only shapes of the block that it may reach. The grid is that of release 4.0.
 ================================ ============== ============ =============================
 figure                           value          limit        run
 ================================ ============== ============ =============================
-IR drop, VDD                     0.093%         3%           release 4.1 sign-off
-IR drop, VSS                     0.071%         3%           release 4.1 sign-off
-workload power                   45.37 mW       46.34 mW     release 4.1 sign-off
-clock network                    13.76 mW                    release 4.1 sign-off
+IR drop, VDD                     0.095%         3%           release 4.2 sign-off
+IR drop, VSS                     0.077%         3%           release 4.2 sign-off
+workload power                   45.81 mW       46.34 mW     release 4.2 sign-off
+clock network                    14.13 mW                    release 4.2 sign-off
 ================================ ============== ============ =============================
 
 The IR drop is static and counts from the block's TopMetal1 pins, 37
-shapes on each net, taken as ideal supplies. The worst drop is 1.11 mV on
-VDD and 0.86 mV on VSS, both at leaf buffers of the ``clk`` tree. The 3% per
+shapes on each net, taken as ideal supplies. The worst drop is 1.14 mV on
+VDD and 0.926 mV on VSS, both at buffers of the ``clk`` tree. The 3% per
 rail is the specification's limit for the block alone. The drop of the
 chip's grid up to those pins adds to that of the block, so the budget of
 each rail is shared between the two levels, and the chip's share must leave
@@ -333,26 +367,29 @@ room for the block's.
 
 The power figure is that of the workload run at the typical corner
 (1.20 V, 25 C). Its activity comes from a simulation without cell delays, so
-glitch power is left out. Release 4.0 drew 44.992 mW on the same run, and
-release 4.1 draws 0.374 mW (0.83%) more. The specification allows the spare
-cells 3% of release 4.0's figure, 1.350 mW, which sets the limit of 46.34 mW
-(doc/plan.rst, Spare cells). Of that allowance it gives 165.4 uW to the
-clocks of the spare flops and 0.44 uW to the spares' leakage, and leaves the
-rest to the clock tree and repair buffers built again around the islands.
+glitch power is left out. Release 4.1 drew 45.366 mW on the same run, and
+release 4.2 draws 45.806 mW, 0.440 mW (1.0%) more. The specification allows
+the spare cells 3% of release 4.0's figure of 44.992 mW, 1.350 mW, which
+sets the limit of 46.34 mW (block specification, Spare cells). Of that
+allowance it gives at most 158.7 uW to the clocks of the spare flops and
+about 0.44 uW to the spares' leakage, and leaves the rest to the clock tree
+and repair buffers built again around the islands. Release 4.2 lies 0.814
+mW above release 4.0 and meets the limit with 0.53 mW to spare. Most of the
+rise over release 4.1 is in the clock network, 0.37 mW.
 
 ================================ ============= ============= ==========
-part                             release 4.0   release 4.1   change
+part                             release 4.1   release 4.2   change
 ================================ ============= ============= ==========
-clock network                    13.64 mW      13.76 mW      +0.11 mW
-registers                        22.78 mW      22.92 mW      +0.14 mW
-combinational cells              7.89 mW       8.01 mW       +0.12 mW
+clock network                    13.76 mW      14.13 mW      +0.37 mW
+registers                        22.92 mW      22.95 mW      +0.03 mW
+combinational cells              8.01 mW       8.04 mW       +0.03 mW
 SRAMs                            0.68 mW       0.68 mW       0
-total                            44.99 mW      45.37 mW      +0.37 mW
-leakage, in the total            0.032 mW      0.033 mW      +0.001 mW
+total                            45.37 mW      45.81 mW      +0.44 mW
+leakage, in the total            0.033 mW      0.034 mW      +0.001 mW
 ================================ ============= ============= ==========
 
-The clock network takes 30.3% of the workload power, the same share as in
-release 4.0.
+The clock network takes 30.8% of the workload power, against 30.3% in
+release 4.1.
 
 Current density
 ~~~~~~~~~~~~~~~
@@ -360,7 +397,7 @@ Current density
 Sign-off does not judge current density, so the grid is set against the
 kit's limits in an analysis of the currents of sign-off's static IR drop
 run. That run gives the average current of every wire segment and via of
-each supply net in amperes, at the workload power above, which is 37.81 mA
+each supply net in amperes, at the workload power above, which is 38.17 mA
 on each net at 1.20 V. ``make current-density``
 (scripts/current_density.py) reads the currents of both nets from a
 sign-off folder (``SIGNOFF_DIR``, by default build/signoff/mignonette_eq).
@@ -369,7 +406,7 @@ that holds it along its length, and the cuts of each via from the via's
 definition, and writes the worst density of each layer to
 build/reports/current_density.txt. A missing or empty current file, or a
 line that it cannot parse, stops it with an error. The figures below were
-taken with it from the sign-off folder of the release 4.1 run.
+taken with it from the sign-off folder of the release 4.2 run.
 
 The limits are those of the SG13G2 Process Specification, Rev. 1.2, section
 2.15 (Maximum Current Densities). They were estimated for less than 0.01%
@@ -384,21 +421,21 @@ over the limit.
 layer                     width   worst    worst density  limit        ratio  run
                                   current
 ========================= ======= ======== ============== ============ ====== ====================
-Metal1, rails             0.44 um 0.089 mA 0.203 mA/um    1 mA/um      0.20   release 4.1 sign-off
-Via1 to Via4, rail stacks 5 cuts  0.046 mA 0.009 mA a cut 0.4 mA a cut 0.02   release 4.1 sign-off
-Via1 to Via4, ring stacks 12 cuts 0.032 mA 0.032 mA a cut 0.4 mA a cut 0.08   release 4.1 sign-off
-Metal5, straps            1.6 um  0        0              2 mA/um      0      release 4.1 sign-off
-Metal5, SRAM straps       2.0 um  0.002 mA 0.001 mA/um    2 mA/um      0.0005 release 4.1 sign-off
-TopVia1, rail stacks      2 cuts  0.046 mA 0.023 mA a cut 1.4 mA a cut 0.02   release 4.1 sign-off
-TopVia1, ring stacks      5 cuts  0.020 mA 0.020 mA a cut 1.4 mA a cut 0.01   release 4.1 sign-off
-TopMetal1, straps, load   2.2 um  1.818 mA 0.826 mA/um    15 mA/um     0.06   release 4.1 sign-off
-TopMetal1, ring, load     5.0 um  1.097 mA 0.219 mA/um    15 mA/um     0.01   release 4.1 sign-off
+Metal1, rails             0.44 um 0.065 mA 0.147 mA/um    1 mA/um      0.15   release 4.2 sign-off
+Via1 to Via4, rail stacks 5 cuts  0.063 mA 0.013 mA a cut 0.4 mA a cut 0.03   release 4.2 sign-off
+Via1 to Via4, ring stacks 12 cuts 0.033 mA 0.033 mA a cut 0.4 mA a cut 0.08   release 4.2 sign-off
+Metal5, straps            1.6 um  0        0              2 mA/um      0      release 4.2 sign-off
+Metal5, SRAM straps       2.0 um  0.002 mA 0.001 mA/um    2 mA/um      0.0005 release 4.2 sign-off
+TopVia1, rail stacks      2 cuts  0.063 mA 0.032 mA a cut 1.4 mA a cut 0.02   release 4.2 sign-off
+TopVia1, ring stacks      5 cuts  0.019 mA 0.019 mA a cut 1.4 mA a cut 0.01   release 4.2 sign-off
+TopMetal1, straps, load   2.2 um  1.828 mA 0.831 mA/um    15 mA/um     0.06   release 4.2 sign-off
+TopMetal1, ring, load     5.0 um  1.084 mA 0.217 mA/um    15 mA/um     0.01   release 4.2 sign-off
 ========================= ======= ======== ============== ============ ====== ====================
 
-The worst rail segment lies on VSS between (287.93, 1481.76) and (288.19,
-1481.76) um. Each stack from a rail to a TopMetal1 strap carries Via1 to
-Via4 with 5 cuts and TopVia1 with 2, and the worst of them lies on VSS at
-(955.74, 1474.20) um. The analysis joins the cuts of such a stack into one
+The worst rail segment lies on VSS between (2680.03, 1655.45) and (2680.34,
+1655.64) um. Each stack from a rail to a TopMetal1 strap carries Via1 to
+Via4 with 5 cuts and TopVia1 with 2, and the worst of them lies on VDD at
+(388.74, 1062.18) um. The analysis joins the cuts of such a stack into one
 connection and shares its current evenly. It splits the wider stacks under
 the ring into groups of cuts that its file does not name, so there each
 connection is counted as one cut, which bounds the figure from above. The
@@ -412,18 +449,18 @@ of their limits.
 The analysis feeds each net at its 37 TopMetal1 pin shapes along their
 whole length, as the IR drop does, so the TopMetal1 straps and the ring
 carry no current in it. Their rows give the load of the worst strap
-instead, the current that its vias pass down into the block (VDD at x =
-1069.14 um, and the VSS ring side at x = 2692.12 um). A strap that the chip
+instead, the current that its vias pass down into the block (VSS at x =
+1031.34 um, and the VSS ring side at x = 2692.12 um). A strap that the chip
 feeds from one end alone carries that load at that end. The Metal5 straps
 join only TopMetal1 straps, which the analysis holds at one voltage, so they
 carry no current in it either.
 
 The connections from the rails into the cells' own Metal1 pin shapes are
-not part of the grid. The largest of them carries 0.064 mA, 0.40 of the
+not part of the grid. The largest of them carries 0.062 mA, 0.389 of the
 0.16 mA of the narrowest Metal1 line at the LEF's density and below the
 specification's 0.36 mA for a line up to 0.36 um wide. The Metal4 supply
-pins of the SRAMs carry at most 0.002 mA. Against release 4.0 the worst
-ratio of the grid rises from 0.19 to 0.20, on the Metal1 rails.
+pins of the SRAMs carry at most 0.002 mA. Against release 4.1 the worst
+ratio of the grid falls from 0.20 to 0.15, on the Metal1 rails.
 
 Routing layers
 --------------
@@ -434,7 +471,7 @@ Metal5 and TopMetal1 over the whole outline, so the chip reaches TopMetal1
 only at the supply pins and the signal pins only at the die edge. TopMetal2
 is free over the whole block for the chip's grid and for chip signals that
 cross it. The sign-off's routing check found no signal net above Metal5 and
-none open (161,779 nets).
+none open (164,378 nets).
 
 Resets
 ------
@@ -510,19 +547,19 @@ to 31. In GMSK bursts d0 carries the GMSK bit and d1 and d2 are zero.
 Scan
 ----
 
-Full scan covers the 15,433 registers and the 114 spare flops in 16 chains,
+Full scan covers the 15,431 registers and the 110 spare flops in 16 chains,
 chain k running from ``scan_in[k]`` to ``scan_out[k]``. Chain 15 holds the
 ``cfg_clk`` registers and chains 0 to 14 the ``clk`` registers, so no chain
-mixes clocks. The spare flops are stitched by the same rule, 112 of them on
+mixes clocks. The spare flops are stitched by the same rule, 108 of them on
 ``clk`` into chains 0 to 14 (5 to 17 in a chain) and 2 on ``cfg_clk`` into
 chain 15. No chain ends on the first stage of a synchronizer.
 
 ================================ =========== ========== =================================
 chains                           clock       flops      source
 ================================ =========== ========== =================================
-0, 2, 5, 7, 10, 12               ``clk``     1,025 each chain list, release 4.1 hand-off
-1, 3, 4, 6, 8, 9, 11, 13, 14     ``clk``     1,026 each chain list, release 4.1 hand-off
-15                               ``cfg_clk`` 163        chain list, release 4.1 hand-off
+0, 1, 3, 4, 6, 7, 9, 10, 12, 13  ``clk``     1,025 each chain list, release 4.2 hand-off
+2, 5, 8, 11, 14                  ``clk``     1,026 each chain list, release 4.2 hand-off
+15                               ``cfg_clk`` 161        chain list, release 4.2 hand-off
 ================================ =========== ========== =================================
 
 Scan shift uses the shift mode, with ``scan_en`` and ``test_mode`` at 1
@@ -530,9 +567,9 @@ and both clocks at 25 MHz (40 ns), against the shift budgets of the port
 timing table. ``test_mode`` opens the clock gates and bypasses the reset
 synchronizers. ``scan_out[k]`` repeats ``scan_in[k]`` delayed by as many
 shift cycles as chain k has flops, so a load of all chains takes 1,026
-cycles (41.04 us), against 1,019 in release 4.0. The scan-shift check of the
-sign-off run of release 4.1 shifted all 16 chains of the final netlist in
-this way, with both resets released, and passed on every chain.
+cycles (41.04 us), as in release 4.1. The scan-shift check of the sign-off
+run of release 4.2 shifted all 16 chains of the final netlist in this way,
+with both resets released, and passed on every chain.
 
 In functional operation ``scan_en`` and ``test_mode`` are held at 0. The
 constraints define only the functional and shift modes, so no capture mode
@@ -543,7 +580,7 @@ layout. The hand-off gives the order of this layout in
 mignonette_eq.scan_chains.txt, one chain after the other from ``scan_in[k]``
 to ``scan_out[k]``. A spare flop appears there as
 ``spare_<island>_flop_0``. A metal-only fix keeps every flop's chain place,
-so the chain list and the chain lengths of release 4.1 hold after it.
+so the chain list and the chain lengths of the release hold after it.
 
 Hand-off views
 --------------
@@ -596,32 +633,43 @@ them tighter. The resets ``rst_n`` and ``cfg_rst_n`` appear as setup arcs to
 both clocks. An arc of that kind counts from the model's clock pin, so the
 model writer takes the capture latency off it, which the block's 6.0 ns
 bound on the resets does not do. The hand-off adds the latency of the worst
-register back to these arcs, so under the same bound the chip sees each reset
-with at most the block's slack (runs/reset_arcs.rst). The models'
-reset slack is at most 0.0010 ns below the block's at either corner.
+register back to these arcs, so that under the same bound the chip sees each
+reset with at most the block's slack (runs/reset_arcs.rst). On release 4.2
+the models' reset slack equals the block's to 0.0000 ns at both corners.
 Against the chip's clock at the model's clock pin, these arcs are
-pessimistic by that latency (about 2.18 ns slow for ``clk``).
+pessimistic by that latency (about 2.06 ns slow for ``clk``).
 
 ``make check-views`` compares the abstract with the final DEF (size, and the
 layers and rectangles of every pin), checks that the supply pins lie on
 TopMetal1 alone and that nothing in the abstract reaches TopMetal2, and reads
 both written constraint files on the routed block to look for unconstrained
-endpoints. It then compares the models with the routed block within 0.010
-ns at every port except the clocks, ``scan_en`` and ``test_mode`` (held by
-case analysis) and the eight inputs that drive nothing
-(``reg_wdata[31:24]``), at 0 ns input transitions and the 15 fF load, and
-compares every input again behind the specification's driver, sg13g2_buf_4,
-with the clocks at an ideal edge. The resets are compared on their 6.0 ns
-bound.
+endpoints. An endpoint that the timer reports as unconstrained passes when
+its worst path carries the resets' 6.0 ns bound. The check then compares the
+models with the routed block within 0.010 ns at every port except the
+clocks, ``scan_en`` and ``test_mode`` (held by case analysis) and the eight
+inputs that drive nothing (``reg_wdata[31:24]``), at 0 ns input transitions
+and the 15 fF load, and compares every input again behind the
+specification's driver, sg13g2_buf_4, with the clocks at an ideal edge. The
+resets are compared on their 6.0 ns bound, over their paths to ends with a
+capture clock. A reset's path to the bypass multiplexer of its synchronizer
+has no capture clock and no arc in the model, so it is listed apart.
 
-On the release 4.1 hand-off the check fails on one item, the hold of
-``soft_ready`` in the slow model (Port timing), and passes on every other.
-The 394 port checks of the slow model lie between -0.0201 and +0.0001 ns of
-the block and those of the fast model between -0.0083 and +0.0001 ns. Behind
-the driver the inputs lie between -0.0140 and +0.0009 ns at the slow corner
-and between -0.0069 and +0.0003 ns at the fast corner. No model slack
-exceeds the block's by more than 0.0009 ns, so the models err on the safe
-side.
+On the release 4.2 hand-off the check fails (``check views: fail``), on
+both models behind the specification's driver at ``scan_in[0]`` (Port
+timing), and passes on every other item. Neither constraint file leaves an
+endpoint unconstrained besides the eight unused inputs. The timer reports
+the D pins of the first stages of the synchronizers that carry each reset
+into the other domain (``u_registers/u_sync_cfg_reset`` and
+``u_registers/u_sync_clk_reset``) as unconstrained, because no clock
+launches their paths, but their worst paths carry the 6.0 ns bound, so the
+check counts them as timed. The 394 port checks of the slow model lie
+between -0.0037 and +0.0000 ns of the block and those of the fast model
+between -0.0036 and +0.0000 ns, the lower ends at ``reg_req`` setup. Behind
+the driver the inputs lie between -0.0283 and +0.0262 ns at the slow corner
+and between -0.0163 and +0.0139 ns at the fast corner, both ends at
+``scan_in[0]``. The reset paths to the bypass multiplexers have 5.621 ns
+(``rst_n``) and 5.905 ns (``cfg_rst_n``) of slack at the slow corner, more
+than the block figures of the resets.
 
 ======================= ====== ======== ================================================
 comparison              corner result   detail
@@ -630,33 +678,37 @@ abstract against DEF           pass     size equal to the die, 212 pins with equ
                                         layers and rectangles, 37 ``VDD`` and 37 ``VSS``
                                         shapes on TopMetal1, none on TopMetal2
 functional constraints         pass     no unconstrained endpoint besides the eight
-                                        unused inputs
+                                        unused inputs, and the D pins of the first
+                                        stages of the two reset synchronizers timed by
+                                        the 6.0 ns bound alone
 shift constraints              pass     the same
-timing model            slow   fail     worst -0.0201 ns (``soft_ready`` hold), next
-                                        -0.0084 ns (``reg_addr[6:4]`` setup)
-timing model            fast   pass     worst -0.0083 ns (``soft_ready`` hold), next
-                                        -0.0069 ns (``reg_addr[7]`` setup)
-inputs behind driver    slow   fail     228 input checks, -0.0140 to +0.0009 ns, worst
-                                        at ``soft_ready`` hold
-inputs behind driver    fast   pass     228 input checks, -0.0069 to +0.0003 ns, worst
-                                        at ``reg_addr[7]`` setup
-reset bounds            slow   pass     ``cfg_rst_n`` -0.0010 ns, ``rst_n`` +0.0000 ns
-reset bounds            fast   pass     ``cfg_rst_n`` -0.0005 ns, ``rst_n`` +0.0000 ns
+timing model            slow   pass     worst -0.0037 ns (``reg_req`` setup), next
+                                        -0.0022 ns (``soft_first`` hold)
+timing model            fast   pass     worst -0.0036 ns (``reg_req`` setup), next
+                                        -0.0029 ns (``reg_addr[1]`` setup)
+inputs behind driver    slow   fail     228 input checks, -0.0283 to +0.0262 ns,
+                                        outside the tolerance at ``scan_in[0]`` setup
+                                        and hold
+inputs behind driver    fast   fail     228 input checks, -0.0163 to +0.0139 ns,
+                                        outside it at the same two checks
+reset bounds            slow   pass     ``cfg_rst_n`` -0.0000 ns, ``rst_n`` +0.0000 ns,
+                                        block 5.326 and 5.287 ns
+reset bounds            fast   pass     ``cfg_rst_n`` +0.0000 ns, ``rst_n`` -0.0000 ns,
+                                        block 5.731 and 5.715 ns
 ======================= ====== ======== ================================================
 
-The differences are model slack less block slack.
+The differences are model slack less block slack. The check's model step
+of each corner fails on the rows behind the driver alone.
 
-The release 4.1 sign-off found the layout clean in DRC, LVS and antenna
+The release 4.2 sign-off found the layout clean in DRC, LVS and antenna
 checks. Its DRC ran the kit's deck (590 rules) without the extra rules,
 which sign-off leaves out above 10,000 cells, and did not check density.
-The extra rules were run once on the same final DEF in a DRC run of their
-own (signoff/mignonette_eq_extra_rules.toml), which ran 862 rules in 75
-minutes and found no violation, again without density. Every DRC and LVS run
-treated the SRAMs as black boxes. LVS compared 360,659 instances, 163,937
-nets and 212 ports. The same run proved the final netlist equal to the
-synthesis netlist register by register (15,433 registers). Against the RTL,
-1,871 of 48,208 compare points rest on 20,000 random cycles and the rest are
-proved.
+The release run did not run the extra rules
+(signoff/mignonette_eq_extra_rules.toml) on this layout. Every DRC and LVS run treated the SRAMs as black boxes. LVS
+compared 360,832 instances, 166,511 nets and 212 ports. The same run proved
+the final netlist equal to the synthesis netlist register by register
+(15,431 registers). Against the RTL, 1,867 of 48,202 compare points rest on
+20,000 random cycles and the rest are proved.
 
 The loop report times the state-metric loop and the survivor to
 branch-metric path against one 6.41 ns cycle in functional mode. For the
@@ -670,27 +722,30 @@ path of be5d38d with the same parasitics.
 ========================== ====== ================ ================ ====================================
 loop                       corner setup slack (ns) hold slack (ns)  run
 ========================== ====== ================ ================ ====================================
-state-metric loop          slow   +0.418           +0.500           loop report, release 4.1 hand-off
-survivor to branch metric  slow   +0.458           +0.755           loop report, release 4.1 hand-off
-state-metric loop          fast   +3.829           +0.157           loop report, release 4.1 hand-off
-survivor to branch metric  fast   +3.836           +0.253           loop report, release 4.1 hand-off
+state-metric loop          slow   +0.579           +0.515           loop report, release 4.2 hand-off
+survivor to branch metric  slow   +0.579           +0.702           loop report, release 4.2 hand-off
+state-metric loop          fast   +3.884           +0.167           loop report, release 4.2 hand-off
+survivor to branch metric  fast   +3.884           +0.250           loop report, release 4.2 hand-off
 ========================== ====== ================ ================ ====================================
 
 No exception of the constraints touches a loop path (loop report, release
-4.1 hand-off). The worst state-metric path at the slow corner passes 27
-cells with 5.342 ns of cell delay and 0.044 ns of wire delay.
+4.2 hand-off). The worst state-metric path at the slow corner passes 33
+cells with 5.156 ns of cell delay and 0.054 ns of wire delay.
 
 Spare cells and late fixes
 --------------------------
 
-Release 4.1 carries 2,989 spare cells in 189 islands, so that a late fix
+Release 4.2 carries 2,954 spare cells in 190 islands, so that a late fix
 can be made in the block's metal and vias while its cells and their places
 stay as signed off. The islands stand on a grid of 18 columns and 12 lines
 over the core, 148.05 um apart in both directions, so that every placed cell
-lies within 160 um of an island's centre (147.4 um at most, floorplan check
-of the release 4.1 sign-off run). Of the 216 grid points, 27 inside the
-SRAM rows and the ingest SRAM stack carry no island, and 8 islands were
-moved off their point to clear an SRAM or its keep-out. An island whose unit
+lies within 160 um of an island's centre (112.2 um at most, floorplan check
+of the final layout in the release 4.2 sign-off run). Of the 216 grid
+points, the 26 inside the SRAM rows and the ingest SRAM stack carry no
+island, and an island whose point meets an SRAM or its keep-out stands at
+the nearest free place within half a pitch. The register block takes the
+two grid points nearest its ``cfg_clk`` registers at which an island fits,
+so that both of its spare flops are on ``cfg_clk``. An island whose unit
 is the factorizer, ingest, the register block or the traceback takes the
 control mix, and every other island the datapath mix.
 
@@ -711,10 +766,10 @@ diode      ``sg13g2_antennanp``     1                       2
 flop       ``sg13g2_sdfrbpq_1``     1, every other island   1
 tielo      ``sg13g2_tielo``         3                       4
 tiehi      ``sg13g2_tiehi``         1 with the flop         1
-islands                             151 (76 with the flop)  38
+islands                             157 (77 with the flop)  33
 ========== ======================== ======================= ==============
 
-The spares are 1,929 gates, 114 flops, 719 ties and 227 diodes, 34,143 um2
+The spares are 1,908 gates, 110 flops, 713 ties and 223 diodes, 33,621 um2
 in all. Every input of a gate is tied to a ``sg13g2_tielo`` of its island,
 every output is open, and the diodes are on no net. The spares are fixed in
 the DEF and named ``spare_<island>_<function>_<k>``. The spare list
@@ -734,7 +789,7 @@ D and Q to the fix's nets and keeps its clock and its chain place, so the
 chain order and lengths stay.
 
 A metal-only fix is written as a gate-level edit list on the routed netlist
-of release 4.1. The list names the gates to add, each by function and by
+of the release. The list names the gates to add, each by function and by
 the pins it serves, the pins to cut from their nets, and the nets to join,
 tie or give a diode. Its form is given in eco/README.rst. The ECO stage maps
 every added gate onto the free spare of its function nearest those pins, or
@@ -750,15 +805,17 @@ The result is proved equal to the changed RTL and judged by ``signoff run
 structure, crossings, corners, parasitics, slack, clocks, electrical, sdc,
 constrained, exceptions, placement, macros, grid, routing, antenna, drc and
 lvs. Its configuration adds to the locked limits a ``[frozen]`` table that
-starts from the final DEF of release 4.1 and keeps ``base_layers``, ``pins``
-and ``outline``. Power and IR drop stand from release 4.1, because a
+starts from the final DEF of the release and keeps ``base_layers``, ``pins``
+and ``outline``. Power and IR drop stand from the release, because a
 metal-only change keeps the cells and the grid on which they were measured.
 The records of the stage's three drills on the final database of release
 4.1 are runs/drill_control.rst (a control change of a few gates in the
 ``clk`` domain), runs/drill_datapath.rst (a one-bit datapath change at a
 register boundary) and runs/drill_flop.rst (a change that takes a spare
 flop). Each passed all 20 checks, with no cell added, moved, resized or
-removed and 6, 3 and 5 nets rerouted. A spare flop that a fix takes keeps
+removed and 6, 3 and 5 nets rerouted. Their edit lists name nets of release
+4.1's database, which the layout of release 4.2 does not have, so the drills
+run at release 4.1's commit (15aea07). A spare flop that a fix takes keeps
 its instance name, so a proof that pairs registers by name needs the
 mapping from the fix's register to the spare. No drill's layout is a
 release.
@@ -766,7 +823,7 @@ release.
 For a metal-only fix the integrator receives a new GDS, abstract, netlist,
 SPEF files and timing models, with the constraints, reports and chain list
 of the changed layout. The base layers, the outline and the pins are those
-of release 4.1, so the block's place in the chip, the chip's placement
+of the release, so the block's place in the chip, the chip's placement
 around it and the chip's base masks stay. The chip's metal and via masks
 over the block change, and the chip must run its timing, LVS and antenna
 checks again on the new views.
