@@ -232,7 +232,21 @@ for those three.
 Release run
 -----------
 
-@RELEASE@
+``signoff run --release`` on the same build folder, with the record that
+the sign-off had written, took 65 minutes beside the hand-off and a CI run
+and ended::
+
+    PASS  drc          3 of 3 items passed, 2888 s
+    PASS  mutants      2 of 2 items passed, 3557 s
+    PASS  rtl          7 of 7 items passed, 3837 s
+    PASS  goals        3 of 3 items passed, 0 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS mignonette_eq: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The release counts coverage and mutants by the testbench alone: 98.7% of
+lines and 97.8% of branches, 90.0% of the whole draw and 90% of the
+control draw. The kit's extra rules, which the release run leaves out for a
+design of this size, were not run on this layout.
 
 Not run
 -------
