@@ -72,7 +72,7 @@ $(BUILD)/floorplan/$(DESIGN).odb: $(BUILD)/floorplan/inputs.sha
 # placement, scan stitching and repair
 place: $(BUILD)/place/$(DESIGN).odb
 
-$(BUILD)/place/inputs.sha: $(BUILD)/floorplan/$(DESIGN).odb $(FLOW_SDC) $(FLOW_LIB) flow/place.tcl flow/sram_registers.tcl flow/spare_cells.tcl flow/scan_stitch.tcl $(PLACE_HOOK) FORCE
+$(BUILD)/place/inputs.sha: $(BUILD)/floorplan/$(DESIGN).odb $(FLOW_SDC) $(FLOW_LIB) flow/place.tcl flow/port_buffers.tcl flow/sram_registers.tcl flow/spare_cells.tcl flow/scan_stitch.tcl $(PLACE_HOOK) FORCE
 	$(call hash_inputs)
 
 $(BUILD)/place/$(DESIGN).odb: $(BUILD)/place/inputs.sha

@@ -317,6 +317,38 @@ foreach bterm [$block getBTerms] {
 foreach name [dict keys $listed] { fail "pin $name of $pin_list_file is not in the layout" }
 puts "pins against the list: $moved moved"
 
+# the first cell behind every input pin and the last before every output pin, beside the pin
+if {$stage eq "placement"} {
+    set worst_port 0.0
+    set worst_port_name ""
+    set unused_inputs 0
+    foreach bterm [$block getBTerms] {
+        set name [$bterm getName]
+        if {[$bterm getSigType] in {POWER GROUND} || $name in $clock_ports} continue
+        set net [$bterm getNet]
+        if {$net eq "NULL" || ![llength [$net getITerms]]} {
+            if {[$bterm getIoType] eq "INPUT"} { incr unused_inputs } else { fail "pin $name has no cell" }
+            continue
+        }
+        set box [$bterm getBBox]
+        set px [expr {([$box xMin] + [$box xMax]) / 2.0}]
+        set py [expr {([$box yMin] + [$box yMax]) / 2.0}]
+        foreach iterm [$net getITerms] {
+            set cell [[$iterm getInst] getBBox]
+            set distance [um [expr {abs(([$cell xMin] + [$cell xMax]) / 2.0 - $px) + abs(([$cell yMin] + [$cell yMax]) / 2.0 - $py)}]]
+            if {$distance > $port_cell_reach} {
+                fail [format "pin %s: its cell %s lies %.1f um from it" $name [inst_path [$iterm getInst]] $distance]
+            }
+            if {$distance > $worst_port} {
+                set worst_port $distance
+                set worst_port_name $name
+            }
+        }
+    }
+    puts [format "port cells: the farthest lies %.1f um from its pin (%s), %.0f um allowed; %d inputs feed nothing" \
+        $worst_port $worst_port_name $port_cell_reach $unused_inputs]
+}
+
 # clock trunk to the region's centre, and the farthest SRAM clock pin
 if {[info exists clock_pin] && [llength $region_boxes]} {
     lassign $clock_pin px py

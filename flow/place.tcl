@@ -57,6 +57,17 @@ repair_tie_fanout sg13g2_tiehi/L_HI
 # a buffer at every port, and buffer trees on the nets of ports under case analysis, which
 # would otherwise keep all their loads
 buffer_ports -inputs -outputs
+
+# buffer_ports passes over a port whose net already holds a buffer, wherever the placement left it,
+# so such a pin gets one of its own; the nets between the pins and their buffers are then kept out
+# of the repairs, which would otherwise take a port's buffer away or rebuild its net from a far cell
+set port_buffer_cell sg13g2_buf_1
+source $::env(FLOW_DIR)/port_buffers.tcl
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getName] in $clock_ports || $net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    $net setDoNotTouch 1
+}
 estimate_parasitics -placement
 repair_design -case_ports -slew_margin $slew_margin
 detailed_placement
@@ -66,6 +77,18 @@ estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin
 detailed_placement
 check_placement
+
+# the cells at the pins stay as this step leaves them; the hold cells of the inputs that the later
+# repairs add crowd the pins, and their legalization pushed port buffers up to 140 um away
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getName] in $clock_ports || $net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        $inst setDoNotTouch 1
+        $inst setPlacementStatus FIRM
+    }
+}
 
 estimate_parasitics -placement
 report_stage place $build/place/report.txt

@@ -86,6 +86,7 @@ set pins_west {sample_*}
 set pins_east {soft_*}
 set pins_south {reg_* scan_* test_mode rst_n cfg_rst_n cfg_clk}
 set clock_port clk
+set clock_ports {clk cfg_clk}
 set clock_pin_offset 24.0
 set pin_layer_vertical Metal2
 set pin_layer_horizontal Metal3
@@ -147,6 +148,10 @@ set sram_register_reach 30.0
 set sram_register_rows 6
 set place_pad 1
 set slew_margin 20
+# the first cell behind an input pin and the last before an output pin stay this close to it, so
+# that the timing models' one pin capacitance stands for the port's net; the register port's 90
+# pins share 50 um of the south edge, and their buffers spread up to about 60 um from them
+set port_cell_reach 100.0
 set setup_margin 0.0
 set hold_margin 0.05
 # repair on sign-off's extraction, with sign-off's corner capacitance, where the flow's timer read
