@@ -1710,6 +1710,21 @@ that integrates release 4.0 or 4.1 therefore keeps its connections. The pins
 stay fixed through placement, and all 63 west pins lie below the stack and
 none above it.
 
+Every signal pin but the two clocks has a cell of its own beside it: the
+buffer behind an input pin, and the buffer that drives an output pin, within
+100 um of the pin's centre. The timing models give the chip's driver the
+port's pin capacitance alone, so a long wire between a pin and its first cell
+would make the model and the block differ. The placement puts a buffer at
+every port that has logic behind it, also at a port whose net already holds
+a buffer far from the pin, which the port buffering passes over. The nets between the pins and
+these cells are then kept out of the repairs, and after the placement's own
+repairs the cells themselves are kept at their size and place, because the
+hold cells that the later repairs add at the inputs crowd the pins and their
+legalization pushed port buffers up to 140 um away. The register port and
+the resets have 70 pins in 50 um of the south edge, and their buffers spread
+up to 62 um from them. The final repair adds a buffer at any pin that has
+again lost its own.
+
 Power grid
 ~~~~~~~~~~
 
@@ -1786,7 +1801,10 @@ floorplan or of the placed design and fails on any of the following:
   straps on its Metal4 supply pins and TopMetal1 straps joined to them, on
   either net
 - signal wires above Metal5 or supply shapes on TopMetal2
-- on the placed design, cells inside a keep-out or a broken scan chain
+- on the placed design, cells inside a keep-out or a broken scan chain, or
+  an input pin's first cell or an output pin's driver more than 100 um from
+  the pin (release 4.2's final layout fails this at ``scan_in[0]``, whose
+  first cell lies 1,211 um away)
 
 It prints the stage, the utilization, the outline that the rule gives for the
 netlist at hand, each macro's position, the region's clearances, the pins on

@@ -149,8 +149,8 @@ set sram_register_rows 6
 set place_pad 1
 set slew_margin 20
 # the first cell behind an input pin and the last before an output pin stay this close to it, so
-# that the timing models' one pin capacitance stands for the port's net; the register port's 90
-# pins share 50 um of the south edge, and their buffers spread up to about 60 um from them
+# that the timing models' one pin capacitance stands for the port's net; the register port and
+# the resets have 70 pins in 50 um of the south edge, and their buffers spread up to 62 um away
 set port_cell_reach 100.0
 set setup_margin 0.0
 set hold_margin 0.05
@@ -204,9 +204,10 @@ set spare_diode sg13g2_antennanp
 set spare_reach_limit 160.0
 
 # clock tree
-# the tree's levels are all of the strongest buffer and the sink clusters of the next, since
-# weaker cells on the long upper nets cost 0.4 ns of insertion
-set clock_buffer_list {sg13g2_buf_16}
+# the tree builder sizes each level by its load from both buffers, and the sink clusters take the
+# weaker; with the strongest alone every upper level stayed at it unless the repair's sizing round
+# was kept, which turned on a few picoseconds of skew (122 or 516 sg13g2_buf_16, 1.8 mW apart)
+set clock_buffer_list {sg13g2_buf_8 sg13g2_buf_16}
 set clock_leaf_buffer sg13g2_buf_8
 set clock_root_buffer sg13g2_buf_16
 set clock_sink_cluster 8
