@@ -9,118 +9,102 @@ datapath runs at 156 MHz from ``clk`` and the register port at 50 MHz from
 ``cfg_clk``. The baseband carries two instances. Each serves 24 carriers
 and receives at most one burst per 3,000 ``clk`` cycles.
 
-These notes describe release 4.2 (commit e7a0f8d). It is the RTL of
-release 4.0 (commit dee8ef5) with one repair in the register block. Each
-reset now reaches the other clock domain only through two flip-flops on that
-domain's clock and clears that side's crossing registers there as a
-synchronous clear, so no port or register of the other domain changes
-between its clock edges (Resets). The unused prefix adder is left out of the
-sources. Function, ports, stream protocol, register map, clocks, modes,
-port budgets, pins and outline are those of release 4.1 (commit f35225b)
-but for the reset behaviour, and so are the soft values, the latency and
-the burst interval. The layout is new, with 2,954 spare cells in 190
-islands on the scheme of release 4.1 (Spare cells and late fixes), and with
-it every view of the hand-off. Release 4.1 and the earlier releases have
-their own notes, those of release 4.1 in commit 15aea07. The figures below
-come from the whole sign-off run of e7a0f8d on a fresh clone with an empty
-build folder, which ended SIGNOFF PASS with 29 checks passed, from the
-project's own checks in the same run, and from the hand-off views and the
-views check built from the same final DEF (sha256 727798d5...).
+These notes describe release 4.3 (commit 9ee7fab). Its RTL is that of
+release 4.2 (commit e7a0f8d), which is the RTL of release 4.0 (commit
+dee8ef5) with one repair in the register block. Each reset reaches the other
+clock domain only through two flip-flops on that domain's clock and clears
+that side's crossing registers there as a synchronous clear, so no port or
+register of the other domain changes between its clock edges (Resets). The
+unused prefix adder is left out of the sources. Function, ports, stream
+protocol, register map, clocks, modes, port budgets, pins, outline and scan
+chain order are those of release 4.2, and so are the soft values, the
+latency and the burst interval. The layout is new. It was made again so that
+the first cell of every signal input and the driver of every signal output
+stand within 100 um of their pin, which release 4.2 missed at ``scan_in[0]``
+(Port timing). The 2,954 spare cells keep their 190 islands and their places
+(Spare cells and late fixes), and every view of the hand-off is new. The
+earlier releases have their own notes, those of release 4.2 in commit
+29d4604. The figures below come from the whole sign-off run of 9ee7fab on a
+fresh clone with an empty build folder, which ended SIGNOFF PASS with 29
+checks passed, from the project's own checks in the same run, and from the
+hand-off views and the views check built from the same final DEF (sha256
+1a66befb...).
 
 The ports, streams, registers and resets are specified in the interface
 specification (doc/interface.rst) and the block itself in the block
 specification (doc/plan.rst).
 
-Changes from release 4.1
+Changes from release 4.2
 ------------------------
 
-A chip that integrates release 4.1 keeps its port connections, constraints,
-register software, reference soft values and the block's outline and
-placement slot. The block reads the same samples and returns the same soft
-values in the same cycles (1,362 cycles from the last sample to the last
-soft value, 1,185 between bursts offered back to back, release 4.2
-sign-off). The integrator must still change the following.
+A chip that integrates release 4.2 keeps its port connections, constraints,
+register software, reference soft values, the block's outline and placement
+slot, and the scan chain order, since the chain list of release 4.3 equals
+that of release 4.2 byte for byte (Scan). The block reads the same samples
+and returns the same soft values in the same cycles (1,362 cycles from the
+last sample to the last soft value, 1,185 between bursts offered back to
+back, release 4.3 sign-off). The integrator must still change the following.
 
-- The resets act on the other clock domain only at that domain's edges.
-  After ``cfg_rst_n`` falls, ``sample_ready`` falls after the third rising
-  ``clk`` edge that follows the fall, so a sample can still be accepted on
-  the first three, and it stays low until the reload completes. After
-  ``rst_n`` falls, a read sampled on the first or second ``cfg_clk`` edge
-  returns ``STATUS`` and the counters as before the reset. From the third
-  edge ``STATUS`` bits 1 and 0 read 0, and from the fourth the counters read
-  zero until the first new snapshot. These counts hold when the fall lies 1
-  ns or more before an edge of the other clock, and otherwise the block may
-  take one edge more. ``STATUS`` bit 0 reads 0 whenever bit 1 is 0. In
-  release 4.1 a fall of ``cfg_rst_n`` cleared ``sample_ready`` at once,
-  between ``clk`` edges, and a fall of ``rst_n`` cleared the ``cfg_clk``-side
-  copies that ``reg_rdata`` returns between ``cfg_clk`` edges. The release
-  counts are unchanged (Resets).
 - Every view of the hand-off is new (GDS, abstract, netlist, both SPEF
   files, both timing models, the written constraints, the loop and clock
-  reports and the chain list), and each must be taken from release 4.2 as
+  reports and the chain list), and each must be taken from release 4.3 as
   a set.
-- The abstract has the size and obstructions of release 4.1, and all 212
-  pins, the supply pins included, have the layers and rectangles of release
-  4.1's layout (compared pin by pin with its final DEF). The floorplan places
-  every signal pin from a list written from that layout, so the pins no
-  longer follow the netlist. A chip flow that compares pins should find them
-  equal, and its antenna check must read the new abstract.
-- Chains 0 to 14 still hold 1,025 or 1,026 flops, and chain 15 holds 161
-  instead of 163, because the register block has two ``cfg_clk`` registers
-  fewer. A chain load still takes 1,026 shift cycles (Scan). The chain order
-  is new, so test patterns must be generated again on the new netlist and
-  chain list.
-- The workload power rises from 45.37 to 45.81 mW, and the clock network
-  takes 14.13 mW of it against 13.76 mW. The specification's limit of
+- The abstract has the size and obstructions of release 4.2, and all 212
+  pins, the supply pins included, have its layers and rectangles (compared
+  pin by pin with the abstract of release 4.2). Only the antenna figures of
+  the pins differ. A chip flow that compares pins should find them equal,
+  and its antenna check must read the new abstract.
+- The workload power falls from 45.81 to 45.45 mW, and the clock network
+  takes 14.00 mW of it against 14.13 mW. The specification's limit of
   46.34 mW is met (Power).
-- The mean ``clk`` arrival inside the block rises by 0.049 ns to 2.384 ns at
-  the slow corner and its skew by 0.033 ns to 0.300 ns, and the mean
-  ``cfg_clk`` arrival rises by 0.021 ns to 0.456 ns. The balance of the
+- The mean ``clk`` arrival inside the block falls by 0.097 ns to 2.287 ns
+  at the slow corner and its skew by 0.145 ns to 0.155 ns, and the mean
+  ``cfg_clk`` arrival rises by 0.015 ns to 0.471 ns. The balance of the
   front end's and the decoder's clocks against the block must be taken
   again (Clocks).
 - The port timing must be taken again by corner from the new timing models.
-  Both models agree with the block at every bare port and on both resets,
-  but behind the specification's driver they give ``scan_in[0]`` up to
-  0.0262 ns more hold slack than the block, so the views check fails there
-  (Port timing, Hand-off views). The offset of release 4.1's slow model at
-  the hold of ``soft_ready`` does not appear.
+  The worst input setup slack at the slow corner falls from +0.800 ns
+  (``soft_ready``) to +0.347 ns (``sample_valid``). Both models agree with
+  the block within the views check's tolerance at every port, bare and
+  behind the specification's driver, and the views check passes (Port
+  timing, Hand-off views).
 
 ====================================== ============================= ============================= =====================
-figure                                 release 4.1                   release 4.2                   run
+figure                                 release 4.2                   release 4.3                   run
 ====================================== ============================= ============================= =====================
-setup slack, functional, slow          +0.199 ns                     +0.184 ns                     sign-off
-hold slack, functional, fast           +0.108 ns                     +0.108 ns                     sign-off
-setup slack, shift, slow               +2.192 ns                     +2.641 ns                     sign-off
-recovery slack, shift, slow            +0.892 ns                     +1.138 ns                     sign-off
-hold slack, shift, fast                +0.108 ns                     +0.108 ns                     sign-off
-state-metric loop, setup, slow         +0.418 ns                     +0.579 ns                     loop report, hand-off
-survivor to branch metric, setup, slow +0.458 ns                     +0.579 ns                     loop report, hand-off
-``clk`` mean arrival, slow             2.335 ns                      2.384 ns                      sign-off
-``clk`` skew, slow                     0.267 ns                      0.300 ns                      sign-off
-workload power, typical                45.37 mW                      45.81 mW                      sign-off
-clock network power, typical           13.76 mW                      14.13 mW                      sign-off
-IR drop, VDD / VSS                     0.093% / 0.071%               0.095% / 0.077%               sign-off
-placed cells                           163,394                       165,970                       sign-off
-cell area                              2,412,599 um2                 2,450,852 um2                 sign-off
-utilization of the core                62.89%                        63.70%                        sign-off
-chains 0 to 14, chain 15               1,025 or 1,026, 163           1,025 or 1,026, 161           chain list, hand-off
+setup slack, functional, slow          +0.184 ns                     +0.217 ns                     sign-off
+hold slack, functional, fast           +0.108 ns                     +0.121 ns                     sign-off
+setup slack, shift, slow               +2.641 ns                     +2.608 ns                     sign-off
+recovery slack, shift, slow            +1.138 ns                     +0.846 ns                     sign-off
+hold slack, shift, fast                +0.108 ns                     +0.121 ns                     sign-off
+state-metric loop, setup, slow         +0.579 ns                     +0.151 ns                     loop report, hand-off
+survivor to branch metric, setup, slow +0.579 ns                     +0.155 ns                     loop report, hand-off
+``clk`` mean arrival, slow             2.384 ns                      2.287 ns                      sign-off
+``clk`` skew, slow                     0.300 ns                      0.155 ns                      sign-off
+workload power, typical                45.81 mW                      45.45 mW                      sign-off
+clock network power, typical           14.13 mW                      14.00 mW                      sign-off
+IR drop, VDD / VSS                     0.095% / 0.077%               0.092% / 0.080%               sign-off
+placed cells                           165,970                       165,540                       sign-off
+cell area                              2,450,852 um2                 2,415,839 um2                 sign-off
+utilization of the core                63.70%                        62.96%                        sign-off
+chains 0 to 14, chain 15               1,025 or 1,026, 161           1,025 or 1,026, 161           chain list, hand-off
 shift cycles for a chain load          1,026                         1,026                         chain list, hand-off
-input setup, worst port, slow          +0.779 ns (``soft_ready``)    +0.800 ns (``soft_ready``)    sign-off
-output setup, worst port, slow         +0.743 ns (``sample_ready``)  +1.025 ns (``sample_ready``)  sign-off
-input hold, worst port, fast           +0.136 ns (``reg_wdata[5]``)  +0.134 ns (``reg_wdata[16]``) sign-off
-output hold, worst port, fast          +0.151 ns (``reg_rdata[22]``) +0.154 ns (``reg_rdata[19]``) sign-off
-slow model against the block           -0.0201 ns, fail              -0.0037 ns, fail              views check
-fast model against the block           -0.0083 ns, pass              -0.0036 ns, fail              views check
+input setup, worst port, slow          +0.800 ns (``soft_ready``)    +0.347 ns (``sample_valid``)  sign-off
+output setup, worst port, slow         +1.025 ns (``sample_ready``)  +0.903 ns (``sample_ready``)  sign-off
+input hold, worst port, fast           +0.134 ns (``reg_wdata[16]``) +0.121 ns (``scan_in[2]``)    sign-off
+output hold, worst port, fast          +0.154 ns (``reg_rdata[19]``) +0.155 ns (``reg_rdata[19]``) sign-off
+slow model against the block           -0.0037 ns, fail              -0.0061 ns, pass              views check
+fast model against the block           -0.0036 ns, fail              -0.0040 ns, pass              views check
 ====================================== ============================= ============================= =====================
 
-The rows of release 4.1 come from its fresh-clone sign-off, hand-off and
-views check (commit f35225b), and those of release 4.2 from the runs of
-e7a0f8d named above. The slack rows of a mode include the checks at the
+The rows of release 4.2 come from its fresh-clone sign-off, hand-off and
+views check (commit e7a0f8d), and those of release 4.3 from the runs of
+9ee7fab named above. The slack rows of a mode include the checks at the
 output ports. The cell rows count the standard cells without fill. The
 model rows give the worst difference of model slack less block slack over
-the bare port checks, and the views check's result for the model. On
-release 4.2 both models fail only behind the specification's driver, at
-``scan_in[0]`` (Hand-off views).
+the bare port checks, and the views check's result for the model. Release
+4.2's models failed only behind the specification's driver, at
+``scan_in[0]``.
 
 Placement in the baseband
 -------------------------
@@ -181,11 +165,11 @@ south Metal2  113   ``clk``, ``cfg_clk``, ``rst_n``, ``cfg_rst_n``,         23.9
 north         0
 ===== ======= ===== ======================================================= ====================================
 
-The spans are those of the abstract of the release 4.2 hand-off, which is
-the reference for the pin positions. Its pins have the layers and
-rectangles of those of release 4.1, because the floorplan places every
-signal pin from the list flow/mignonette_eq/pins.csv, written from release
-4.1's final DEF, and no longer lets the pin placer follow the netlist.
+The spans are those of the abstract of the release 4.3 hand-off, which is
+the reference for the pin positions. The floorplan places every signal pin
+from the list flow/mignonette_eq/pins.csv, written from release 4.1's final
+DEF, and does not let the pin placer follow the netlist, so the pins keep
+their layers and rectangles from one layout to the next.
 Signal pins are 0.20 by 0.72 um shapes on the die boundary, at least one
 track apart (0.48 um on Metal2, 0.42 um on Metal3). No pin is placed behind
 an SRAM. The south pins therefore lie in the gaps of the south SRAM row, the
@@ -223,10 +207,10 @@ included). The limits are the specification's and apply at the slow corner.
 =========== ====== ============= ============= ========= ========= =========================================
 clock       corner earliest (ns) latest (ns)   mean (ns) skew (ns) run
 =========== ====== ============= ============= ========= ========= =========================================
-``clk``     slow   2.224         2.524         2.382     0.299     clock report, release 4.2 hand-off
-``clk``     fast   0.946         1.079         1.011     0.133     clock report, release 4.2 hand-off
-``cfg_clk`` slow   0.452         0.459         0.455     0.007     clock report, release 4.2 hand-off
-``cfg_clk`` fast   0.192         0.199         0.196     0.007     clock report, release 4.2 hand-off
+``clk``     slow   2.188         2.357         2.284     0.169     clock report, release 4.3 hand-off
+``clk``     fast   0.953         1.044         1.005     0.091     clock report, release 4.3 hand-off
+``cfg_clk`` slow   0.465         0.474         0.471     0.009     clock report, release 4.3 hand-off
+``cfg_clk`` fast   0.197         0.208         0.203     0.011     clock report, release 4.3 hand-off
 limit       slow                 2.7                     0.6
 =========== ====== ============= ============= ========= ========= =========================================
 
@@ -235,16 +219,15 @@ The spare flops stand at the top level of the netlist, so each of them
 appears there as a unit of one sink (``spare_<island>_flop_0``). The port
 budgets below count from the mean arrival inside the block, so the clocks of
 the front end and the decoder are balanced against that arrival. Sign-off
-puts that mean at 2.384 ns for ``clk`` and 0.456 ns for ``cfg_clk`` at the
-slow corner, 0.049 ns and 0.021 ns later than in release 4.1. The clock of
-the 319 ``clk`` registers at the ports arrives within 0.121 ns of it, and
-that of the 59 ``cfg_clk`` registers within 0.004 ns (release 4.2
-sign-off).
+puts that mean at 2.287 ns for ``clk`` and 0.471 ns for ``cfg_clk`` at the
+slow corner. The clock of the 319 ``clk`` registers at the ports arrives
+within 0.058 ns of it, and that of the 59 ``cfg_clk`` registers within
+0.005 ns (release 4.3 sign-off).
 
-The earliest ``clk`` sink of the clock report is a register of the
-whitener (2.224 ns at the slow corner) and the latest a register of the
-trellis (2.524 ns). Sign-off takes the skew over the registers alone and
-gives 0.300 ns, from 2.225 to 2.525 ns.
+The earliest ``clk`` sink of the clock report is the clock pin of the
+factorizer's SRAM (2.188 ns at the slow corner) and the latest a register
+of the trellis (2.357 ns). Sign-off takes the skew over the registers alone
+and gives 0.155 ns, from 2.204 to 2.359 ns.
 
 Port timing
 -----------
@@ -284,7 +267,7 @@ each reset pin to the registers at 6.0 ns, without clock latency, and check
 no hold on them. The crossings between ``clk`` and ``cfg_clk`` inside the
 block are bounded the same way.
 
-The release 4.2 sign-off timed the block with these constraints at the
+The release 4.3 sign-off timed the block with these constraints at the
 slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C)
 corners. Setup and hold include the checks at the output ports. Removal is
 checked in functional mode only.
@@ -292,36 +275,40 @@ checked in functional mode only.
 ========= ====== ========== ========== ========== ===========================
 check     mode   slow (ns)  typ (ns)   fast (ns)  run
 ========= ====== ========== ========== ========== ===========================
-setup     func   +0.184     +1.812     +2.260     release 4.2 sign-off
-hold      func   +0.223     +0.157     +0.108     release 4.2 sign-off
-recovery  func   +1.454     +3.290     +4.325     release 4.2 sign-off
-removal   func   +0.840     +0.488     +0.299     release 4.2 sign-off
-setup     shift  +2.641     +3.990     +4.738     release 4.2 sign-off
-hold      shift  +0.223     +0.157     +0.108     release 4.2 sign-off
-recovery  shift  +1.138     +3.048     +4.116     release 4.2 sign-off
+setup     func   +0.217     +1.611     +2.237     release 4.3 sign-off
+hold      func   +0.304     +0.196     +0.121     release 4.3 sign-off
+recovery  func   +0.822     +2.927     +4.151     release 4.3 sign-off
+removal   func   +1.065     +0.623     +0.375     release 4.3 sign-off
+setup     shift  +2.608     +3.974     +4.736     release 4.3 sign-off
+hold      shift  +0.304     +0.196     +0.121     release 4.3 sign-off
+recovery  shift  +0.846     +2.854     +4.016     release 4.3 sign-off
 ========= ====== ========== ========== ========== ===========================
 
 The worst setup path of the functional mode at the slow corner is internal,
-from an SRAM of the whitener to its read register. At the ports the worst
-functional setup slacks are +1.025 ns at an output (``sample_ready``) and
-+0.800 ns at an input (``soft_ready``), at the slow corner. The worst hold
-slacks are +0.134 ns at an input (``reg_wdata[16]``) and +0.154 ns at an
-output (``reg_rdata[19]``), at the fast corner. In shift mode the worst
-setup and recovery paths start at ``rst_n``, which is bounded at 6.0 ns as
-above.
+from an SRAM of ingest to its read register. At the ports the worst
+functional setup slacks are +0.903 ns at an output (``sample_ready``) and
++0.347 ns at an input (``sample_valid``), at the slow corner. The worst hold
+slacks are +0.121 ns at an input (``scan_in[2]``, to the scan input of a
+register) and +0.155 ns at an output (``reg_rdata[19]``), at the fast
+corner, and the first of them is also the block's worst hold slack. In
+shift mode the worst setup and recovery paths start at ``rst_n``, which is
+bounded at 6.0 ns as above.
 
-The chip must time the ports with the timing models of release 4.2, one
-corner at a time (Hand-off views). At the bare ports both models lie within
-the views check's tolerance of 0.010 ns, at most 0.0037 ns below the block
-and not measurably above it, and on both resets they equal the block. Behind
-the specification's driver they fail the check at ``scan_in[0]`` alone.
-There they give 0.0262 ns (slow) and 0.0139 ns (fast) more hold slack than
-the block, which has 0.6736 ns and 0.1945 ns, and 0.0283 ns and 0.0163 ns
-less setup slack. At the bare port ``scan_in[0]`` agrees with the block. The
-cause of the difference was not traced. A chip that meets the hold of
-``scan_in[0]`` with the model by more than 0.0262 ns meets it on the block.
-Every other input behind the driver lies within 0.0045 ns below and
-0.0012 ns above the block.
+The chip must time the ports with the timing models of release 4.3, one
+corner at a time (Hand-off views). Both models agree with the block at every
+port within the views check's tolerance of 0.010 ns, at the bare ports and
+behind the specification's driver. At the bare ports the slow model lies at
+most 0.0061 ns below the block (``rst_n`` setup) and the fast model at most
+0.0040 ns below it (``reg_req`` setup), and neither is measurably above it.
+Behind the driver the inputs lie between 0.0068 ns below and 0.0008 ns
+above the block at the slow corner and between 0.0042 ns below and
+0.0003 ns above it at the fast corner.
+
+The first cell of every signal input and the driver of every signal output
+lie within 100 um of the pin, the farthest 62.0 um from it (``cfg_rst_n``,
+floorplan check of the final layout in the release 4.3 sign-off run). The
+pin capacitance of the models therefore stands for the whole net at the
+port. The eight inputs ``reg_wdata[31:24]`` drive no cell.
 
 Power
 -----
@@ -351,45 +338,42 @@ only shapes of the block that it may reach. The grid is that of release 4.0.
 ================================ ============== ============ =============================
 figure                           value          limit        run
 ================================ ============== ============ =============================
-IR drop, VDD                     0.095%         3%           release 4.2 sign-off
-IR drop, VSS                     0.077%         3%           release 4.2 sign-off
-workload power                   45.81 mW       46.34 mW     release 4.2 sign-off
-clock network                    14.13 mW                    release 4.2 sign-off
+IR drop, VDD                     0.092%         3%           release 4.3 sign-off
+IR drop, VSS                     0.080%         3%           release 4.3 sign-off
+workload power                   45.45 mW       46.34 mW     release 4.3 sign-off
+clock network                    14.00 mW                    release 4.3 sign-off
 ================================ ============== ============ =============================
 
-The IR drop is static and counts from the block's TopMetal1 pins, 37
-shapes on each net, taken as ideal supplies. The worst drop is 1.14 mV on
-VDD and 0.926 mV on VSS, both at buffers of the ``clk`` tree. The 3% per
-rail is the specification's limit for the block alone. The drop of the
+The IR drop is static and counts from the block's TopMetal1 pins, 37 shapes
+on each net, taken as ideal supplies. The worst drop is 1.10 mV on VDD, at a
+buffer of the ``clk`` tree, and 0.954 mV on VSS, at a hold buffer. The 3%
+per rail is the specification's limit for the block alone. The drop of the
 chip's grid up to those pins adds to that of the block, so the budget of
 each rail is shared between the two levels, and the chip's share must leave
 room for the block's.
 
-The power figure is that of the workload run at the typical corner
-(1.20 V, 25 C). Its activity comes from a simulation without cell delays, so
-glitch power is left out. Release 4.1 drew 45.366 mW on the same run, and
-release 4.2 draws 45.806 mW, 0.440 mW (1.0%) more. The specification allows
-the spare cells 3% of release 4.0's figure of 44.992 mW, 1.350 mW, which
-sets the limit of 46.34 mW (block specification, Spare cells). Of that
-allowance it gives at most 158.7 uW to the clocks of the spare flops and
-about 0.44 uW to the spares' leakage, and leaves the rest to the clock tree
-and repair buffers built again around the islands. Release 4.2 lies 0.814
-mW above release 4.0 and meets the limit with 0.53 mW to spare. Most of the
-rise over release 4.1 is in the clock network, 0.37 mW.
+The power figure is that of the workload run at the typical corner (1.20 V,
+25 C). Its activity comes from a simulation without cell delays, so glitch
+power is left out. Release 4.3 draws 45.445 mW. The specification allows the
+spare cells 3% of release 4.0's figure of 44.992 mW, 1.350 mW, which sets
+the limit of 46.34 mW (block specification, Spare cells). Of that allowance
+it gives at most 158.7 uW to the clocks of the spare flops and about 0.44 uW
+to the spares' leakage, and leaves the rest to the clock tree and repair
+buffers built again around the islands. Release 4.3 lies 0.453 mW above
+release 4.0 and meets the limit with 0.89 mW to spare.
 
 ================================ ============= ============= ==========
-part                             release 4.1   release 4.2   change
+part                             release 4.2   release 4.3   change
 ================================ ============= ============= ==========
-clock network                    13.76 mW      14.13 mW      +0.37 mW
-registers                        22.92 mW      22.95 mW      +0.03 mW
-combinational cells              8.01 mW       8.04 mW       +0.03 mW
+clock network                    14.13 mW      14.00 mW      -0.13 mW
+registers                        22.95 mW      22.92 mW      -0.03 mW
+combinational cells              8.04 mW       7.85 mW       -0.19 mW
 SRAMs                            0.68 mW       0.68 mW       0
-total                            45.37 mW      45.81 mW      +0.44 mW
-leakage, in the total            0.033 mW      0.034 mW      +0.001 mW
+total                            45.81 mW      45.45 mW      -0.36 mW
+leakage, in the total            0.034 mW      0.033 mW      -0.001 mW
 ================================ ============= ============= ==========
 
-The clock network takes 30.8% of the workload power, against 30.3% in
-release 4.1.
+The clock network takes 30.8% of the workload power.
 
 Current density
 ~~~~~~~~~~~~~~~
@@ -397,7 +381,7 @@ Current density
 Sign-off does not judge current density, so the grid is set against the
 kit's limits in an analysis of the currents of sign-off's static IR drop
 run. That run gives the average current of every wire segment and via of
-each supply net in amperes, at the workload power above, which is 38.17 mA
+each supply net in amperes, at the workload power above, which is 37.87 mA
 on each net at 1.20 V. ``make current-density``
 (scripts/current_density.py) reads the currents of both nets from a
 sign-off folder (``SIGNOFF_DIR``, by default build/signoff/mignonette_eq).
@@ -406,7 +390,7 @@ that holds it along its length, and the cuts of each via from the via's
 definition, and writes the worst density of each layer to
 build/reports/current_density.txt. A missing or empty current file, or a
 line that it cannot parse, stops it with an error. The figures below were
-taken with it from the sign-off folder of the release 4.2 run.
+taken with it from the sign-off folder of the release 4.3 run.
 
 The limits are those of the SG13G2 Process Specification, Rev. 1.2, section
 2.15 (Maximum Current Densities). They were estimated for less than 0.01%
@@ -421,26 +405,26 @@ over the limit.
 layer                     width   worst    worst density  limit        ratio  run
                                   current
 ========================= ======= ======== ============== ============ ====== ====================
-Metal1, rails             0.44 um 0.065 mA 0.147 mA/um    1 mA/um      0.15   release 4.2 sign-off
-Via1 to Via4, rail stacks 5 cuts  0.063 mA 0.013 mA a cut 0.4 mA a cut 0.03   release 4.2 sign-off
-Via1 to Via4, ring stacks 12 cuts 0.033 mA 0.033 mA a cut 0.4 mA a cut 0.08   release 4.2 sign-off
-Metal5, straps            1.6 um  0        0              2 mA/um      0      release 4.2 sign-off
-Metal5, SRAM straps       2.0 um  0.002 mA 0.001 mA/um    2 mA/um      0.0005 release 4.2 sign-off
-TopVia1, rail stacks      2 cuts  0.063 mA 0.032 mA a cut 1.4 mA a cut 0.02   release 4.2 sign-off
-TopVia1, ring stacks      5 cuts  0.019 mA 0.019 mA a cut 1.4 mA a cut 0.01   release 4.2 sign-off
-TopMetal1, straps, load   2.2 um  1.828 mA 0.831 mA/um    15 mA/um     0.06   release 4.2 sign-off
-TopMetal1, ring, load     5.0 um  1.084 mA 0.217 mA/um    15 mA/um     0.01   release 4.2 sign-off
+Metal1, rails             0.44 um 0.074 mA 0.168 mA/um    1 mA/um      0.17   release 4.3 sign-off
+Via1 to Via4, rail stacks 5 cuts  0.054 mA 0.011 mA a cut 0.4 mA a cut 0.03   release 4.3 sign-off
+Via1 to Via4, ring stacks 12 cuts 0.032 mA 0.032 mA a cut 0.4 mA a cut 0.08   release 4.3 sign-off
+Metal5, straps            1.6 um  0        0              2 mA/um      0      release 4.3 sign-off
+Metal5, SRAM straps       2.0 um  0.002 mA 0.001 mA/um    2 mA/um      0.0005 release 4.3 sign-off
+TopVia1, rail stacks      2 cuts  0.054 mA 0.027 mA a cut 1.4 mA a cut 0.02   release 4.3 sign-off
+TopVia1, ring stacks      5 cuts  0.022 mA 0.022 mA a cut 1.4 mA a cut 0.02   release 4.3 sign-off
+TopMetal1, straps, load   2.2 um  1.828 mA 0.831 mA/um    15 mA/um     0.06   release 4.3 sign-off
+TopMetal1, ring, load     5.0 um  1.086 mA 0.217 mA/um    15 mA/um     0.01   release 4.3 sign-off
 ========================= ======= ======== ============== ============ ====== ====================
 
-The worst rail segment lies on VSS between (2680.03, 1655.45) and (2680.34,
-1655.64) um. Each stack from a rail to a TopMetal1 strap carries Via1 to
+The worst rail segment lies on VSS between (53.69, 756.00) and (53.95,
+756.00) um. Each stack from a rail to a TopMetal1 strap carries Via1 to
 Via4 with 5 cuts and TopVia1 with 2, and the worst of them lies on VDD at
-(388.74, 1062.18) um. The analysis joins the cuts of such a stack into one
+(464.34, 1062.18) um. The analysis joins the cuts of such a stack into one
 connection and shares its current evenly. It splits the wider stacks under
 the ring into groups of cuts that its file does not name, so there each
 connection is counted as one cut, which bounds the figure from above. The
 worst of these lies on VSS at (2689.87, 1655.64) um on Via2, and the worst
-TopVia1 connection of the ring on VDD at (2699.12, 161.18) um. The same
+TopVia1 connection of the ring on VDD at (2699.12, 1651.18) um. The same
 holds for 81 TopVia1 connections whose nodes the analysis moved off their
 via, which carry at most 0.004 mA. The pads of the ring stacks on Metal2 to
 Metal4 and the fill beside them on Metal5 carry at most 0.006 mA, below 1%
@@ -456,11 +440,11 @@ join only TopMetal1 straps, which the analysis holds at one voltage, so they
 carry no current in it either.
 
 The connections from the rails into the cells' own Metal1 pin shapes are
-not part of the grid. The largest of them carries 0.062 mA, 0.389 of the
+not part of the grid. The largest of them carries 0.061 mA, 0.383 of the
 0.16 mA of the narrowest Metal1 line at the LEF's density and below the
 specification's 0.36 mA for a line up to 0.36 um wide. The Metal4 supply
-pins of the SRAMs carry at most 0.002 mA. Against release 4.1 the worst
-ratio of the grid falls from 0.20 to 0.15, on the Metal1 rails.
+pins of the SRAMs carry at most 0.002 mA. The worst ratio of the grid is
+0.17, on the Metal1 rails.
 
 Routing layers
 --------------
@@ -471,7 +455,7 @@ Metal5 and TopMetal1 over the whole outline, so the chip reaches TopMetal1
 only at the supply pins and the signal pins only at the die edge. TopMetal2
 is free over the whole block for the chip's grid and for chip signals that
 cross it. The sign-off's routing check found no signal net above Metal5 and
-none open (164,378 nets).
+none open (163,950 nets).
 
 Resets
 ------
@@ -557,19 +541,19 @@ chain 15. No chain ends on the first stage of a synchronizer.
 ================================ =========== ========== =================================
 chains                           clock       flops      source
 ================================ =========== ========== =================================
-0, 1, 3, 4, 6, 7, 9, 10, 12, 13  ``clk``     1,025 each chain list, release 4.2 hand-off
-2, 5, 8, 11, 14                  ``clk``     1,026 each chain list, release 4.2 hand-off
-15                               ``cfg_clk`` 161        chain list, release 4.2 hand-off
+0, 1, 3, 4, 6, 7, 9, 10, 12, 13  ``clk``     1,025 each chain list, release 4.3 hand-off
+2, 5, 8, 11, 14                  ``clk``     1,026 each chain list, release 4.3 hand-off
+15                               ``cfg_clk`` 161        chain list, release 4.3 hand-off
 ================================ =========== ========== =================================
 
-Scan shift uses the shift mode, with ``scan_en`` and ``test_mode`` at 1
-and both clocks at 25 MHz (40 ns), against the shift budgets of the port
-timing table. ``test_mode`` opens the clock gates and bypasses the reset
+Scan shift uses the shift mode, with ``scan_en`` and ``test_mode`` at 1 and
+both clocks at 25 MHz (40 ns), against the shift budgets of the port timing
+table. ``test_mode`` opens the clock gates and bypasses the reset
 synchronizers. ``scan_out[k]`` repeats ``scan_in[k]`` delayed by as many
 shift cycles as chain k has flops, so a load of all chains takes 1,026
-cycles (41.04 us), as in release 4.1. The scan-shift check of the sign-off
-run of release 4.2 shifted all 16 chains of the final netlist in this way,
-with both resets released, and passed on every chain.
+cycles (41.04 us). The scan-shift check of the sign-off run of release 4.3
+shifted all 16 chains of the final netlist in this way, with both resets
+released, and passed on every chain.
 
 In functional operation ``scan_en`` and ``test_mode`` are held at 0. The
 constraints define only the functional and shift modes, so no capture mode
@@ -624,20 +608,21 @@ its capacitance as sign-off does. In the written constraints the mean clock
 arrival is resolved into the clock pin of the register whose arrival lies
 nearest that mean at both corners (``-reference_pin``).
 
-Each timing model is written in a separate session. With both corners
-loaded the fast model would take the slow clock-to-output times and hide
-hold misses at the chip level. The driving cell is left out because it would
-be counted into each arc. The models cover the functional mode only and
-leave out path exceptions with ``-to`` or ``-through``, which can only make
-them tighter. The resets ``rst_n`` and ``cfg_rst_n`` appear as setup arcs to
-both clocks. An arc of that kind counts from the model's clock pin, so the
-model writer takes the capture latency off it, which the block's 6.0 ns
-bound on the resets does not do. The hand-off adds the latency of the worst
-register back to these arcs, so that under the same bound the chip sees each
-reset with at most the block's slack (runs/reset_arcs.rst). On release 4.2
-the models' reset slack equals the block's to 0.0000 ns at both corners.
-Against the chip's clock at the model's clock pin, these arcs are
-pessimistic by that latency (about 2.06 ns slow for ``clk``).
+Each timing model is written in a separate session. With both corners loaded
+the fast model would take the slow clock-to-output times and hide hold
+misses at the chip level. The driving cell is left out because it would be
+counted into each arc. The models cover the functional mode only and leave
+out path exceptions with ``-to`` or ``-through``, which can only make them
+tighter. The resets ``rst_n`` and ``cfg_rst_n`` appear as setup arcs to both
+clocks. An arc of that kind counts from the model's clock pin, so the model
+writer takes the capture latency off it, which the block's 6.0 ns bound on
+the resets does not do. The hand-off adds the latency of the worst register
+back to these arcs, so that under the same bound the chip sees each reset
+with at most the block's slack (runs/reset_arcs.rst). On release 4.3 the
+models' reset slack equals the block's to 0.0000 ns, except that the slow
+model gives ``rst_n`` 0.0061 ns less. Against the chip's clock at the
+model's clock pin, these arcs are pessimistic by that latency (about 2.07 ns
+slow for ``clk``).
 
 ``make check-views`` compares the abstract with the final DEF (size, and the
 layers and rectangles of every pin), checks that the supply pins lie on
@@ -654,22 +639,20 @@ resets are compared on their 6.0 ns bound, over their paths to ends with a
 capture clock. A reset's path to the bypass multiplexer of its synchronizer
 has no capture clock and no arc in the model, so it is listed apart.
 
-On the release 4.2 hand-off the check fails (``check views: fail``), on
-both models behind the specification's driver at ``scan_in[0]`` (Port
-timing), and passes on every other item. Neither constraint file leaves an
-endpoint unconstrained besides the eight unused inputs. The timer reports
-the D pins of the first stages of the synchronizers that carry each reset
-into the other domain (``u_registers/u_sync_cfg_reset`` and
-``u_registers/u_sync_clk_reset``) as unconstrained, because no clock
-launches their paths, but their worst paths carry the 6.0 ns bound, so the
-check counts them as timed. The 394 port checks of the slow model lie
-between -0.0037 and +0.0000 ns of the block and those of the fast model
-between -0.0036 and +0.0000 ns, the lower ends at ``reg_req`` setup. Behind
-the driver the inputs lie between -0.0283 and +0.0262 ns at the slow corner
-and between -0.0163 and +0.0139 ns at the fast corner, both ends at
-``scan_in[0]``. The reset paths to the bypass multiplexers have 5.621 ns
-(``rst_n``) and 5.905 ns (``cfg_rst_n``) of slack at the slow corner, more
-than the block figures of the resets.
+On the release 4.3 hand-off the check passes on every item (``check views:
+pass``). Neither constraint file leaves an endpoint unconstrained besides
+the eight unused inputs. The timer reports the D pins of the first stages of
+the synchronizers that carry each reset into the other domain
+(``u_registers/u_sync_cfg_reset`` and ``u_registers/u_sync_clk_reset``) as
+unconstrained, because no clock launches their paths, but their worst paths
+carry the 6.0 ns bound, so the check counts them as timed. The 394 port
+checks of the slow model lie between -0.0061 and +0.0000 ns of the block,
+the lower end at ``rst_n`` setup, and those of the fast model between
+-0.0040 and +0.0000 ns, the lower end at ``reg_req`` setup. Behind the
+driver the inputs lie between -0.0068 and +0.0008 ns at the slow corner and
+between -0.0042 and +0.0003 ns at the fast corner. The reset paths to the
+bypass multiplexers have 5.606 ns (``rst_n``) and 5.896 ns (``cfg_rst_n``)
+of slack at the slow corner, more than the block figures of the resets.
 
 ======================= ====== ======== ================================================
 comparison              corner result   detail
@@ -682,33 +665,32 @@ functional constraints         pass     no unconstrained endpoint besides the ei
                                         stages of the two reset synchronizers timed by
                                         the 6.0 ns bound alone
 shift constraints              pass     the same
-timing model            slow   pass     worst -0.0037 ns (``reg_req`` setup), next
-                                        -0.0022 ns (``soft_first`` hold)
-timing model            fast   pass     worst -0.0036 ns (``reg_req`` setup), next
-                                        -0.0029 ns (``reg_addr[1]`` setup)
-inputs behind driver    slow   fail     228 input checks, -0.0283 to +0.0262 ns,
-                                        outside the tolerance at ``scan_in[0]`` setup
-                                        and hold
-inputs behind driver    fast   fail     228 input checks, -0.0163 to +0.0139 ns,
-                                        outside it at the same two checks
-reset bounds            slow   pass     ``cfg_rst_n`` -0.0000 ns, ``rst_n`` +0.0000 ns,
-                                        block 5.326 and 5.287 ns
-reset bounds            fast   pass     ``cfg_rst_n`` +0.0000 ns, ``rst_n`` -0.0000 ns,
-                                        block 5.731 and 5.715 ns
+timing model            slow   pass     worst -0.0061 ns (``rst_n`` setup), next
+                                        -0.0039 ns (``reg_req`` setup)
+timing model            fast   pass     worst -0.0040 ns (``reg_req`` setup), next
+                                        -0.0026 ns (``reg_addr[1]`` setup)
+inputs behind driver    slow   pass     228 input checks, -0.0068 to +0.0008 ns,
+                                        worst at ``rst_n`` setup
+inputs behind driver    fast   pass     228 input checks, -0.0042 to +0.0003 ns,
+                                        worst at ``reg_req`` setup
+reset bounds            slow   pass     ``cfg_rst_n`` -0.0000 ns, ``rst_n`` -0.0061 ns,
+                                        block 5.175 and 5.371 ns
+reset bounds            fast   pass     ``cfg_rst_n`` -0.0000 ns, ``rst_n`` +0.0000 ns,
+                                        block 5.681 and 5.756 ns
 ======================= ====== ======== ================================================
 
-The differences are model slack less block slack. The check's model step
-of each corner fails on the rows behind the driver alone.
+The differences are model slack less block slack.
 
-The release 4.2 sign-off found the layout clean in DRC, LVS and antenna
+The release 4.3 sign-off found the layout clean in DRC, LVS and antenna
 checks. Its DRC ran the kit's deck (590 rules) without the extra rules,
-which sign-off leaves out above 10,000 cells, and did not check density.
-The release run did not run the extra rules
-(signoff/mignonette_eq_extra_rules.toml) on this layout. Every DRC and LVS run treated the SRAMs as black boxes. LVS
-compared 360,832 instances, 166,511 nets and 212 ports. The same run proved
-the final netlist equal to the synthesis netlist register by register
-(15,431 registers). Against the RTL, 1,867 of 48,202 compare points rest on
-20,000 random cycles and the rest are proved.
+which sign-off leaves out above 10,000 cells, and did not check density. The
+release run did not run the extra rules
+(signoff/mignonette_eq_extra_rules.toml) on this layout. Every DRC and LVS
+run treated the SRAMs as black boxes. LVS compared 418,832 instances,
+166,083 nets and 212 ports. The same run proved the final netlist equal to
+the synthesis netlist register by register (15,431 registers). Against the
+RTL, 1,866 of 48,202 compare points rest on 20,000 random cycles and the
+rest are proved.
 
 The loop report times the state-metric loop and the survivor to
 branch-metric path against one 6.41 ns cycle in functional mode. For the
@@ -722,25 +704,25 @@ path of be5d38d with the same parasitics.
 ========================== ====== ================ ================ ====================================
 loop                       corner setup slack (ns) hold slack (ns)  run
 ========================== ====== ================ ================ ====================================
-state-metric loop          slow   +0.579           +0.515           loop report, release 4.2 hand-off
-survivor to branch metric  slow   +0.579           +0.702           loop report, release 4.2 hand-off
-state-metric loop          fast   +3.884           +0.167           loop report, release 4.2 hand-off
-survivor to branch metric  fast   +3.884           +0.250           loop report, release 4.2 hand-off
+state-metric loop          slow   +0.151           +0.528           loop report, release 4.3 hand-off
+survivor to branch metric  slow   +0.155           +0.684           loop report, release 4.3 hand-off
+state-metric loop          fast   +3.748           +0.183           loop report, release 4.3 hand-off
+survivor to branch metric  fast   +3.748           +0.238           loop report, release 4.3 hand-off
 ========================== ====== ================ ================ ====================================
 
 No exception of the constraints touches a loop path (loop report, release
-4.2 hand-off). The worst state-metric path at the slow corner passes 33
-cells with 5.156 ns of cell delay and 0.054 ns of wire delay.
+4.3 hand-off). The worst state-metric path at the slow corner passes 28
+cells with 5.537 ns of cell delay and 0.052 ns of wire delay.
 
 Spare cells and late fixes
 --------------------------
 
-Release 4.2 carries 2,954 spare cells in 190 islands, so that a late fix
+Release 4.3 carries 2,954 spare cells in 190 islands, so that a late fix
 can be made in the block's metal and vias while its cells and their places
 stay as signed off. The islands stand on a grid of 18 columns and 12 lines
 over the core, 148.05 um apart in both directions, so that every placed cell
-lies within 160 um of an island's centre (112.2 um at most, floorplan check
-of the final layout in the release 4.2 sign-off run). Of the 216 grid
+lies within 160 um of an island's centre (108.2 um at most, floorplan check
+of the final layout in the release 4.3 sign-off run). Of the 216 grid
 points, the 26 inside the SRAM rows and the ingest SRAM stack carry no
 island, and an island whose point meets an SRAM or its keep-out stands at
 the nearest free place within half a pitch. The register block takes the
@@ -814,7 +796,7 @@ The records of the stage's three drills on the final database of release
 register boundary) and runs/drill_flop.rst (a change that takes a spare
 flop). Each passed all 20 checks, with no cell added, moved, resized or
 removed and 6, 3 and 5 nets rerouted. Their edit lists name nets of release
-4.1's database, which the layout of release 4.2 does not have, so the drills
+4.1's database, which the layout of release 4.3 does not have, so the drills
 run at release 4.1's commit (15aea07). A spare flop that a fix takes keeps
 its instance name, so a proof that pairs registers by name needs the
 mapping from the fix's register to the spare. No drill's layout is a

@@ -1762,9 +1762,15 @@ Clock
 ~~~~~
 
 The clock tree keeps the plan of release 1.0. ``clk`` enters at the
-south-west corner, every level is ``sg13g2_buf_16`` with ``sg13g2_buf_8``
-driving the sink clusters of at most eight pins, and the upper half of the
-levels is routed with a non-default rule. The trunk runs from the corner to
+south-west corner, ``sg13g2_buf_8`` drives the sink clusters of at most
+eight pins, and the upper half of the levels is routed with a non-default
+rule. The tree builder sizes each upper level by its load from
+``sg13g2_buf_8`` and ``sg13g2_buf_16``. Up to release 4.2 it had
+``sg13g2_buf_16`` alone, and those levels stayed at that size unless the
+tree repair's sizing round, judged by a few picoseconds of skew, was kept.
+On one layout it was not, and the tree had 516 ``sg13g2_buf_16`` and drew
+1.8 mW more (runs/release_4.3.rst). Release 4.3's tree has 176
+``sg13g2_buf_16`` and 2,398 ``sg13g2_buf_8``. The trunk runs from the corner to
 the state-unit region, and every distance is shorter than in release 1.0,
 whose latest sink arrived at 2.316 ns against the 2.7 ns limit, so the tree
 settings are unchanged.
@@ -1858,7 +1864,7 @@ Spare cells
 
 The layout carries islands of spare cells, so that a late fix can reach the
 block by a change of metal and vias alone. Release 4.1 added them to
-release 4.0's RTL and outline, and release 4.2 keeps them. The
+release 4.0's RTL and outline, and releases 4.2 and 4.3 keep them. The
 islands are placed by flow/spare_cells.tcl after the first global placement,
 which gives the units' places and the registers' clock nets. That placement
 sees the pins, which the floorplan has fixed, so that the register block,
@@ -1879,8 +1885,8 @@ the core's lower-left corner. An island's cells stand in rows of at most
 row grid. An island whose box meets a macro or a macro's keep-out, or leaves
 the core, is moved to the nearest free place within half a pitch, searched
 in steps of 5 um, and a grid point with no free place gets no island. Of the
-216 grid points, 190 carry an island and 26 have none (release 4.2's
-placement). The floorplan check holds every spare fixed and outside every
+216 grid points, 190 carry an island and 26 have none (release 4.3's
+placement, whose islands equal release 4.2's). The floorplan check holds every spare fixed and outside every
 keep-out, and every placed cell within 160 um of an island's centre. The
 farthest is 112.2 um away, an SRAM wrapper register of T0.
 
@@ -1979,7 +1985,7 @@ control           33      759   8,801.6
 all               190     2,954 33,620.8
 ================= ======= ===== ==========
 
-The counts are those of release 4.2's placement. Its 2,954 spare cells are
+The counts are those of release 4.3's placement. Its 2,954 spare cells are
 1.8% of release 4.0's 159,988 standard cells (final layout, fill left out).
 They take 33,621 um2, 1.42% of those cells' area of 2,363,238 um2, within
 the limit of 2% (47,265 um2). On release 4.0's placement, 60.19% of the core
@@ -2042,10 +2048,10 @@ fF in the slow Liberty), against release 4.0's skew of 0.234 ns, the tree's
 target of 0.4 ns and the limit of 0.6 ns.
 
 Chain length. The stitching divides the ``clk`` flops evenly over chains 0
-to 14 by location, so the 108 spare flops on ``clk`` of release 4.2 (5 to
+to 14 by location, so the 108 spare flops on ``clk`` of release 4.3 (5 to
 17 in a chain, by where its strip lies) leave the chains 1,025 or 1,026
 flops long, against 1,018 or 1,019 in release 4.0. The two spare flops on
-``cfg_clk`` join chain 15, which holds 161 flops in release 4.2. Shift takes
+``cfg_clk`` join chain 15, which holds 161 flops in release 4.3. Shift takes
 as many cycles as the longest chain, 1,026 against 1,019 (+0.7%).
 
 Equivalence and structure
@@ -2149,7 +2155,7 @@ Drills. Each drill is a patch of the RTL (``eco/drills/NAME/change.patch``),
 applied exactly to a copy of the tracked files, synthesized as the release
 was, and carried by its edit list (``eco/drills/NAME/edits.txt``) on release
 4.1's final database. The edit lists name nets of that database, which the
-layout of release 4.2 does not have, so the drills run at release 4.1's
+present layout does not have, so the drills run at release 4.1's
 commit (15aea07) and not on the present tree. Where a plain synthesis of the changed RTL builds an
 unchanged unit's arithmetic otherwise and leaves points of the equivalence
 undecided, the drill is synthesized with the operator choices that the

@@ -170,7 +170,7 @@ Drills
 Three stand-in changes of different kinds were carried on release 4.1's
 final database, each by spares and metal alone, with no cell added, moved,
 resized or removed. Each passed all 20 checks of its ``--only`` run. Their
-edit lists name nets of that database, which release 4.2's layout does not
+edit lists name nets of that database, which the present layout does not
 have, so they run at release 4.1's commit (15aea07) with ``make drill
 DRILL=NAME`` on its rebuilt database. CI runs no drill. Each
 record in runs/ gives the change, its edit list, the spares taken, the nets

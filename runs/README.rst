@@ -97,6 +97,16 @@ e7a0f8d    clock tree     +0.188     0.0         +0.050                         
 e7a0f8d    routing        +0.201     0.0         +0.064      0          0       164,179 3.00
 e7a0f8d    final          +0.155     0.0         +0.099      0          0       165,977 3.02
 e7a0f8d    sign-off (w)   +0.184                 +0.108                 0
+2091d2b    placement (x)  +0.330     0.0         ideal                          159,656 2.89
+2091d2b    clock tree     +0.138     0.0         +0.050                         163,375 2.98
+2091d2b    routing        +0.121     0.0         +0.062      0          0       163,862 2.97
+2091d2b    final          +0.060     0.0         +0.093      0          0       165,337 2.98
+2091d2b    sign-off (y)   +0.185                 +0.099
+9ee7fab    placement      +0.330     0.0         ideal                          159,656 2.89
+9ee7fab    clock tree     +0.200     0.0         +0.050                         163,018 2.97
+9ee7fab    routing        +0.202     0.0         +0.064      0          0       164,095 2.97
+9ee7fab    final          +0.099     0.0         +0.084      0          0       165,547 2.98
+9ee7fab    sign-off (z)   +0.217                 +0.121                 0
 ========== ============== ========== =========== =========== ========== ======= ======= =========
 
 Notes to the table: (a) trial with the compare-select cores in a region of
@@ -140,7 +150,12 @@ PASS; its pins had moved and its clock tree drew 2.3 mW more, so it was not
 released (runs/release_4.2.rst). (v) the same RTL with the pins of release
 4.1 from the pin list and the first placement against them. (w) release
 4.2, the whole sign-off from a fresh clone, SIGNOFF PASS
-(runs/release_4.2.rst).
+(runs/release_4.2.rst). (x) the same RTL with a cell kept beside every
+signal pin through the repairs; its clock tree drew 1.8 mW more, so it was
+not released (runs/release_4.3.rst). (y) ``signoff run --only
+slack,electrical,clocks,power``, passed, with 47.24 mW of workload power.
+(z) release 4.3, the tree sized by load, the whole sign-off from a fresh
+clone, SIGNOFF PASS (runs/release_4.3.rst).
 
 Records
 -------
@@ -205,4 +220,7 @@ release_4.1.rst              the sign-off, extra DRC rules, hand-off views,
 release_4.2.rst              the register block's reset crossings, the pins held
                              to release 4.1's, the sign-off, views and release
                              verdict of release 4.2
+release_4.3.rst              a cell kept beside every signal pin, the clock tree
+                             sized by load, the sign-off, views and release
+                             verdict of release 4.3
 ============================ ===================================================
