@@ -28,7 +28,10 @@ earlier releases have their own notes, those of release 4.2 in commit
 fresh clone with an empty build folder, which ended SIGNOFF PASS with 29
 checks passed, from the project's own checks in the same run, and from the
 hand-off views and the views check built from the same final DEF (sha256
-1a66befb...).
+1a66befb...). The release run of a fresh clone of 8ac7fd8, which keeps
+9ee7fab's flow, built the same final DEF and passed 30 checks with every
+recorded figure equal, and its hand-off views and views check gave the
+same results.
 
 The ports, streams, registers and resets are specified in the interface
 specification (doc/interface.rst) and the block itself in the block

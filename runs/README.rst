@@ -107,6 +107,7 @@ e7a0f8d    sign-off (w)   +0.184                 +0.108                 0
 9ee7fab    routing        +0.202     0.0         +0.064      0          0       164,095 2.97
 9ee7fab    final          +0.099     0.0         +0.084      0          0       165,547 2.98
 9ee7fab    sign-off (z)   +0.217                 +0.121                 0
+8ac7fd8    release (aa)   +0.217                 +0.121                 0
 ========== ============== ========== =========== =========== ========== ======= ======= =========
 
 Notes to the table: (a) trial with the compare-select cores in a region of
@@ -155,7 +156,9 @@ signal pin through the repairs; its clock tree drew 1.8 mW more, so it was
 not released (runs/release_4.3.rst). (y) ``signoff run --only
 slack,electrical,clocks,power``, passed, with 47.24 mW of workload power.
 (z) release 4.3, the tree sized by load, the whole sign-off from a fresh
-clone, SIGNOFF PASS (runs/release_4.3.rst).
+clone, SIGNOFF PASS (runs/release_4.3.rst). (aa) the release run of a fresh
+clone of 8ac7fd8 on a new machine, the same final DEF as 9ee7fab's, SIGNOFF
+PASS with every recorded figure equal (runs/release_4.3.rst).
 
 Records
 -------

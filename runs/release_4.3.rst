@@ -159,13 +159,41 @@ DRC, LVS, antennas                      clean             clean
 
 Workload power is 1.01% over release 4.0's 44.99 mW, within the
 specification's allowance of 3% (46.34 mW). The loops lost 0.43 ns of
-slack: the worst loop path carries 5.54 ns of cell delay against 5.16 ns
-in release 4.2, at about the same clock arrival, and why the repairs of
-this placement left it slower was not traced. Both loops stay closed at
-both corners with no exception. The worst recovery check of the shift
+slack (Loops, below). Both stay closed at both corners with no exception.
+The worst recovery check of the shift
 mode, from ``rst_n`` within its 6.0 ns bound, fell from +1.138 ns (at
 ``u_whitener/token1_phase``) to +0.846 ns (at ``u_ingest/write_pending``)
 with the rebuilt reset buffering.
+
+Loops
+-----
+
+The worst loop paths of both layouts were read cell by cell on the eco
+stage's extraction at the slow corner, where the loop report gives the same
+worst slacks as on sign-off's (+0.579 ns for release 4.2, +0.151 ns for
+4.3). Release 4.2's worst path stays inside state unit 1 (``residual_imag[5]``
+to ``bundle[94]``, 33 cells, most of them of drive 2, with two repair
+buffers). Release 4.3's runs from state unit 2's ``bundle[13]`` to state
+unit 0's ``residual_imag[1]`` and keeps three cells of the smallest size on
+long nets:
+
+=============================================== ========= ======= ========
+cell on release 4.3's worst loop path            fanout    load    delay
+=============================================== ========= ======= ========
+``u_state[0].unit/_11740_`` (``sg13g2_a21o_1``)  4         63 fF   0.435 ns
+``u_state[0].unit/_15603_`` (``sg13g2_a21o_1``)  2         65 fF   0.410 ns
+``u_state[0].unit/_15604_`` (``sg13g2_inv_1``)   5         25 fF   0.338 ns
+=============================================== ========= ======= ========
+
+These three alone take 1.18 ns, and the path carries 5.54 ns of cell delay
+in 28 cells against 5.16 ns in 33. The clock takes nothing from it: it
+reaches the trellis about 0.13 ns earlier at both ends (launch 2.472
+against 2.601 ns, capture 8.565 against 8.697 ns). The repairs size only
+paths under their setup margin (0 at placement and global route, 0.05 ns
+in the final stage), so a loop path at +0.15 ns keeps the sizes that
+placement gave it, and which unit pairs end up far apart follows the
+placement. A margin on the loop paths alone would need a new layout and is
+not part of this release.
 
 Ports
 -----
@@ -215,12 +243,34 @@ file                              view                    bytes       SHA-256
 The GDS and SPEF files carry time stamps, so a rebuild gives other digests
 for those three. The chain list equals release 4.2's.
 
+Release run
+-----------
+
+The release bars were applied on a new machine to a fresh clone of 8ac7fd8,
+which after 9ee7fab changes only records and documents, with an empty build
+folder::
+
+    make signoff THREADS=8 SIGNOFF_JOBS=6 SIGNOFF_FLAGS=--release
+    make handoff THREADS=8
+    make check-views
+
+Its final DEF equals the one above (SHA-256 1a66befb...). The sign-off took
+34 minutes and compared its figures with the record of 9ee7fab's run::
+
+    PASS  record       17 of 17 items passed, 0 s
+    figures: bench_latency_cycles=1362 bench_burst_cycles=1185 synth_cells=1.4446e+05 ... power_mw=45.445 period_ns=6.41 setup_slack_ns=0.21726 hold_slack_ns=0.12057 ...
+    SIGNOFF PASS mignonette_eq: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The own checks of the same make passed with the figures above. The views
+check passed with the same bounds (slow model -0.0068 to +0.0008 ns behind
+the driver, fast -0.0042 to +0.0003 ns), and every hand-off file in the
+table above but the GDS and SPEF files has the same SHA-256.
+
 Not run
 -------
 
 Density rules were not run, the SRAMs are black boxes in DRC and LVS, and
 the kit's extra DRC rules, which release 4.1 passed in a run of their own,
-were not run on this layout. Why the loop paths carry 0.38 ns more cell
-delay than in release 4.2 was not traced. The drills of the ECO stage name
+were not run on this layout. The drills of the ECO stage name
 nets of release 4.1's layout and run at its commit (15aea07); they were not
 run again in this round.
