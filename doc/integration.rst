@@ -686,9 +686,10 @@ The differences are model slack less block slack.
 
 The release 4.3 sign-off found the layout clean in DRC, LVS and antenna
 checks. Its DRC ran the kit's deck (590 rules) without the extra rules,
-which sign-off leaves out above 10,000 cells, and did not check density. The
-release run did not run the extra rules
-(signoff/mignonette_eq_extra_rules.toml) on this layout. Every DRC and LVS
+which sign-off leaves out above 10,000 cells, and did not check density. A
+run of their own (signoff/mignonette_eq_extra_rules.toml) on the final
+layout of the release run ran all 862 rules and found no violation. Every
+DRC and LVS
 run treated the SRAMs as black boxes. LVS compared 418,832 instances,
 166,083 nets and 212 ports. The same run proved the final netlist equal to
 the synthesis netlist register by register (15,431 registers). Against the

@@ -266,11 +266,25 @@ check passed with the same bounds (slow model -0.0068 to +0.0008 ns behind
 the driver, fast -0.0042 to +0.0003 ns), and every hand-off file in the
 table above but the GDS and SPEF files has the same SHA-256.
 
+Extra DRC rules
+---------------
+
+The kit's extra rules, which sign-off leaves out at this size, ran on the
+release run's final layout in a run of their own (``signoff run
+signoff/mignonette_eq_extra_rules.toml --only drc -j 6``), beside the
+hand-off steps. It took 92 minutes (5,498 s), the longest deck 5,140 s,
+and ended::
+
+    PASS  drc          3 of 3 items passed, 5498 s
+            note: black boxes, not checked inside: RM_IHPSG13_1P_256x48_c2_bm_bist, RM_IHPSG13_1P_256x64_c2_bm_bist, RM_IHPSG13_1P_64x64_c2_bm_bist (the kit's)
+            note: density was not checked
+
+It ran 862 rules and found no violation.
+
 Not run
 -------
 
-Density rules were not run, the SRAMs are black boxes in DRC and LVS, and
-the kit's extra DRC rules, which release 4.1 passed in a run of their own,
-were not run on this layout. The drills of the ECO stage name
+Density rules were not run, and the SRAMs are black boxes in DRC and LVS.
+The drills of the ECO stage name
 nets of release 4.1's layout and run at its commit (15aea07); they were not
 run again in this round.
